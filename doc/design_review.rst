@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through it and reported only faults that they could
+show. A second reading of the plan against the requirements added R14 to R17.
+Each row gives the failing case, its severity, the fix now in the design, and
+the test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The whole SPI domain, request toggle and holding register included, was
+       reset on every rise of ``spi_cs_n``. The toggle fell back after each
+       transfer, the core saw a second request and wrote 0 to address 0.
+     - serious
+     - Only the bit counter and shift register are reset by ``spi_cs_n``. The
+       toggle, holding and read-return registers are reset by ``rst_n`` alone.
+     - Bench ``test=review``: back-to-back writes and reads with minimum
+       ``spi_cs_n`` high time, every register read back, no stray write to
+       address 0.
+   * - R2
+     - The SPI reset went through a synchronizer clocked by ``spi_sclk``, which
+       runs only during transfers, so the first transfer after reset lost two
+       bits.
+     - serious
+     - No synchronizer in the SPI domain. Asynchronous reset while
+       ``spi_cs_n`` is high, released by its fall, timed as recovery.
+     - Bench ``test=resets_alone`` and ``test=review``: an access in the first
+       transfer after ``rst_n`` and after each ``spi_cs_n`` rise. SDC: recovery
+       from ``spi_cs_n`` to ``spi_sclk``.
+   * - R3
+     - Swaps happened only at a strobe outside a window, but the chip had no
+       notion of the window. In a continuous window the DEM never swapped.
+     - serious
+     - The window is defined on chip from the pulse strobe. A pending swap
+       takes effect at the next accepted pulse strobe. Weight writes while the
+       combiner is enabled are dropped and flagged.
+     - Bench ``test=review`` and ``test=workload``: tile strobe in mid-window
+       with the other bank ready; weight write while enabled.
+   * - R4
+     - The core cannot go faster than one sample in 8 cycles. With ``rx_clk``
+       100 ppm fast, latency grew without bound and the FIFO overflowed.
+     - serious
+     - Latency is specified under frequency lock. Under an offset the FIFO is
+       re-centered at each accepted strobe, and a full FIFO drops the word and
+       sets a sticky bit.
+     - Bench ``test=phase_*`` (latency constant per run) and ``test=ppm``
+       (re-centering, latency bound, overflow bit).
+   * - R5
+     - A core-only reset held through two SPI writes filled the FIFO, and
+       latency stayed at 52 to 60 cycles after release.
+     - serious
+     - While the core is in reset its FIFO read pointer follows the
+       synchronized write pointer.
+     - Bench ``test=resets_alone``: latency of the first outputs after the
+       core reset against the run's steady value.
+   * - R6
+     - Every flop was a scan flop, reset synchronizers and reset register bits
+       included. Shifting cleared whole domains.
+     - serious
+     - Under ``test_mode`` every reset comes from ``rst_n``; synchronizers are
+       bypassed and register-bit and ``spi_cs_n`` resets blocked.
+     - Scan shift simulation of the final netlist (not built yet).
+   * - R7
+     - The 8 pF load exceeds every output pad's Liberty ``max_capacitance``,
+       and the 16 mA pad also misses the 2.5 ns slew limit.
+     - serious
+     - ``sg13g2_IOPadOut30mA`` on every output, its pad pins listed as macro
+       pins with that reason.
+     - Sign-off timing, electrical (not run yet).
+   * - R8
+     - Abutted macros break Metal1 to Metal3 spacing at every seam.
+     - serious
+     - 2 um gaps with placement blockages; halos only around the spine.
+     - CI floorplan check; sign-off DRC (not run yet).
+   * - R9
+     - Only window samples entered the history, so the first 7 outputs of a
+       window used the previous window's tail.
+     - minor
+     - Every received sample enters the history.
+     - Bench: model comparison of the first outputs of every window, in every
+       run.
+   * - R10
+     - ``bist_mode`` could change next to a functional access.
+     - minor
+     - ``bist_mode`` changes only while ``rst_n`` is low.
+     - Bench ``test=tables_bist``: BIST entered and left through reset, then a
+       functional workload.
+   * - R11
+     - Receive pads were placed in half-sides too short for them.
+     - minor
+     - Receive pads run outward from the south-west corner on both sides.
+     - CI floorplan check (pin sides and order).
+   * - R12
+     - The size estimate could not reach 31,000 cells, and 5 slots need an
+       eleventh macro.
+     - minor
+     - The core is resized at trial synthesis; a shortfall is reported.
+     - Trial synthesis record in ``runs/``.
+   * - R13
+     - Macro input hold was understated.
+     - minor
+     - Figures corrected; early macro clock and delay cells.
+     - Sign-off timing, hold at slow and fast (not run yet).
+   * - R14
+     - With ``rx_clk`` 100 ppm fast and strobes 6,250 samples apart, the wait
+       grows by 5 cycles a window while the FIFO holds less than one word, so
+       dropping all but the newest word removes nothing. By the third strobe
+       latency reaches 43 cycles.
+     - serious
+     - The core measures the wait of each slot. At an accepted strobe with a
+       wait above 2 cycles it drops the next sample and restarts on the
+       following arrival. The window limit is stated from the strobe.
+     - Bench ``test=ppm``: three strobes 6,250 samples apart at 100 ppm,
+       latency checked at every output.
+   * - R15
+     - ``rst_n`` released in the middle of an SPI data word restarted the bit
+       counter, so the rest of the payload was decoded as a new command.
+     - serious
+     - After ``rst_n`` the bit counter stays in reset until the core has seen
+       ``spi_cs_n`` high for 3 cycles. The rest of the interrupted transfer is
+       ignored.
+     - Bench ``test=review``: ``rst_n`` pulse in mid-word, no register or table
+       change, next transfer accepted.
+   * - R16
+     - A pulse strobe before the window closed either cut the line or mixed two
+       tiles in it, and a delay spanning several pulses never opened the
+       window.
+     - serious
+     - The delay counts from the latest accepted strobe, ``D + L`` must be
+       below the strobe interval, and an early strobe is ignored for counting,
+       swaps and re-centering and sets ``STROBE_EARLY``.
+     - Bench ``test=review``: early strobe, full window length, swap deferred.
+   * - R17
+     - A tile strobe before the DEM bank was marked ready had no defined
+       outcome.
+     - minor
+     - The strobe is remembered in ``TILE_SEEN``. The swap is pending only once
+       the bank is also ready.
+     - Bench ``test=review``: tile strobe, late ready mark, swap at the next
+       accepted strobe.
+
+Checked and found sound by the first review: the latency sum, 8 cycles a
+sample with clean accumulator hand-over, weight address and widths, SRAM read
+slack before the early macro clock, the output window with 30 mA pads and the
+delayed ``tx_clk``, receive setup room, ``spi_miso`` timing, the pad count and
+core-limited die, the peak power and static drop estimates, ping-pong tables
+never read and written at once, and the scan load time.
