@@ -1,0 +1,268 @@
+# Floorplan: core and die from the utilization target, pad ring, macro spine, keep-outs
+
+source flow/lib.tcl
+source flow/settings/floorplan.tcl
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design_name
+source $platform_dir/setRC.tcl
+read_constraints $flow_sdc
+check_constrained
+
+# Synthesis leftovers
+# The ABC buffers go before sizing, because timing repair after placement rebuilds what is needed.
+remove_buffers
+set block [ord::get_db_block]
+
+# Core size
+set logic_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isCore]} {
+        set logic_area [expr {$logic_area + $area}]
+    }
+}
+set core_area_target [expr {($logic_area * $placed_area_growth + $macro_area) / $utilization_target}]
+
+set weights [find_macros $sram_1024 $spine_weight_pattern]
+set dems {}
+foreach name $spine_dem_order {
+    set found [find_macros $sram_1024 "\\m$name\\M"]
+    if {[llength $found] != 1} {
+        fail "expected one $sram_1024 under $name, found [llength $found]"
+    }
+    lappend dems [lindex $found 0]
+}
+set angles {}
+foreach name $angle_order {
+    set found [find_macros $sram_256 "\\m$name\\M"]
+    if {[llength $found] != 1} {
+        fail "expected one $sram_256 under $name, found [llength $found]"
+    }
+    lappend angles [lindex $found 0]
+}
+set weights [lsort -command {apply {{a b} {
+    regexp $::spine_weight_pattern [$a getName] -> index_a
+    regexp $::spine_weight_pattern [$b getName] -> index_b
+    expr {$index_a - $index_b}
+}}} $weights]
+if {[llength $weights] < 3 || [llength $weights] > 5} {
+    fail "found [llength $weights] weight macros, expected 3 to 5"
+}
+set total_macros [llength [find_macros $sram_1024 .]]
+if {$total_macros != [llength $weights] + 4} {
+    fail "$total_macros 1024x32 macros, of which [llength $weights] weights and 4 DEM"
+}
+
+set macro_width [dbu [[[lindex $weights 0] getMaster] getWidth]]
+set macro_height [dbu [[[lindex $weights 0] getMaster] getHeight]]
+set angle_height [dbu [[[lindex $angles 0] getMaster] getHeight]]
+set row_width [expr {[llength $weights] * $macro_width + ([llength $weights] - 1) * $macro_gap}]
+set core_width [expr {max(sqrt($core_area_target), $row_width + 2 * $end_channel)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area_target / $core_width / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "logic %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $logic_area $macro_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+
+# Tracks
+# The platform's tracks miss the cell grid, so Metal1 to Metal5 follow the 0.48 um site and the 0.42 um row pitch.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Pad ring
+connect_pad_supplies
+make_fake_io_site -name IOLibSite -width 1 -height $pad_depth
+make_fake_io_site -name IOLibCSite -width $pad_depth -height $pad_depth
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
+
+proc pad_instance {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        return $inst
+    }
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "pad map names $name, which is neither a pad instance nor a port"
+    }
+    foreach iterm [[$port getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    fail "no pad on port $name"
+}
+
+# place_pad takes the pad's lower or left edge along its row
+set placed_pads {}
+foreach side {north east south west} row_name {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+    foreach row [$block getRows] {
+        if {[$row getName] eq $row_name} {
+            set row_box [$row getBBox]
+        }
+    }
+    if {$side in {north south}} {
+        set row_start [dbu [$row_box xMin]]
+        set row_length [dbu [expr {[$row_box xMax] - [$row_box xMin]}]]
+    } else {
+        set row_start [dbu [$row_box yMin]]
+        set row_length [dbu [expr {[$row_box yMax] - [$row_box yMin]}]]
+    }
+    foreach group $pad_map($side) {
+        lassign $group from to names
+        set pitch [expr {($to - $from) * $row_length / [llength $names]}]
+        set index 0
+        foreach name $names {
+            set inst [pad_instance $name]
+            set pad_width [dbu [[$inst getMaster] getWidth]]
+            set center [expr {$row_start + $from * $row_length + ($index + 0.5) * $pitch}]
+            place_pad -row $row_name -location [expr {round($center - $pad_width / 2)}] [$inst getName]
+            lappend placed_pads [$inst getName]
+            incr index
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && [$inst getName] ni $placed_pads} {
+        fail "pad [$inst getName] is not in the pad map"
+    }
+}
+if {[llength [lsort -unique $placed_pads]] != [llength $placed_pads]} {
+    fail "the pad map names a pad twice"
+}
+
+place_corners sg13g2_Corner
+# The supply pads break spacing rules when they abut a neighbour, so every pad keeps at least one filler apart.
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+    place_io_fill -row $row {*}$io_fillers
+}
+connect_by_abutment
+# One call a pad, because place_bondpad takes patterns and a list of them loses the escapes of bus names
+foreach name $placed_pads {
+    place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] $name
+}
+set bond_pads 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+        incr bond_pads
+    }
+}
+if {$bond_pads != [llength $placed_pads]} {
+    fail "$bond_pads bond pads for [llength $placed_pads] pads"
+}
+place_io_terminals */pad
+remove_io_rows
+
+# Macro spine
+# Weight macros form the lower row with pins facing the lanes to the south, and the DEM macros
+# sit on top, mirrored so that their pins face the control band to the north.
+set core_x $core_margin
+set core_y $core_margin
+set spine_height [expr {2 * $macro_height + $macro_gap}]
+set spine_y [expr {$core_y + $spine_center * $core_height - $spine_height / 2}]
+set spine_y [expr {$core_y + round(($spine_y - $core_y) / $row_height) * $row_height}]
+
+proc place_row {insts y orient} {
+    global core_x core_width macro_width macro_gap site_width
+    set width [expr {[llength $insts] * $macro_width + ([llength $insts] - 1) * $macro_gap}]
+    set x [expr {$core_x + round(($core_width - $width) / 2 / $site_width) * $site_width}]
+    foreach inst $insts {
+        $inst setOrient $orient
+        $inst setLocation [um $x] [um $y]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $macro_width + $macro_gap}]
+    }
+}
+
+place_row $weights $spine_y R0
+place_row $dems [expr {$spine_y + $macro_height + $macro_gap}] MX
+place_row $angles [expr {$core_y + $core_height - $angle_height}] R0
+
+# Keep-outs
+# Gaps between neighbours get a blockage, and every side of a macro that faces no neighbour gets a halo.
+set macros [concat $weights $dems $angles]
+set core [$block getCoreArea]
+proc add_blockage {x1 y1 x2 y2} {
+    global core block
+    set x1 [expr {max($x1, [$core xMin])}]
+    set y1 [expr {max($y1, [$core yMin])}]
+    set x2 [expr {min($x2, [$core xMax])}]
+    set y2 [expr {min($y2, [$core yMax])}]
+    if {$x2 > $x1 && $y2 > $y1} {
+        odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+    }
+}
+set gap [um $macro_gap]
+set halo [um $macro_halo]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set free {left 1 right 1 bottom 1 top 1}
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set near [$other getBBox]
+        set overlap_y [expr {min([$box yMax], [$near yMax]) - max([$box yMin], [$near yMin])}]
+        set overlap_x [expr {min([$box xMax], [$near xMax]) - max([$box xMin], [$near xMin])}]
+        if {$overlap_y > 0 && [$near xMin] - [$box xMax] == $gap} {
+            dict set free right 0
+            add_blockage [$box xMax] [expr {max([$box yMin], [$near yMin])}] [$near xMin] [expr {min([$box yMax], [$near yMax])}]
+        }
+        if {$overlap_y > 0 && [$box xMin] - [$near xMax] == $gap} {
+            dict set free left 0
+        }
+        if {$overlap_x > 0 && [$near yMin] - [$box yMax] == $gap} {
+            dict set free top 0
+            add_blockage [expr {max([$box xMin], [$near xMin]) - $gap}] [$box yMax] [expr {min([$box xMax], [$near xMax]) + $gap}] [$near yMin]
+        }
+        if {$overlap_x > 0 && [$box yMin] - [$near yMax] == $gap} {
+            dict set free bottom 0
+        }
+    }
+    if {[dict get $free left]} {
+        add_blockage [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [$box xMin] [expr {[$box yMax] + $halo}]
+    }
+    if {[dict get $free right]} {
+        add_blockage [$box xMax] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    }
+    if {[dict get $free bottom]} {
+        add_blockage [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [$box yMin]
+    }
+    if {[dict get $free top]} {
+        add_blockage [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+check_macros $macro_gap
+
+# Tie cells
+repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# Supply pins are connected after scan replacement, which crashes on connected supply pins.
+set_routing_layers -signal [join $signal_layers -]
+$block setMinRoutingLayer [[[ord::get_db_tech] findLayer [lindex $signal_layers 0]] getRoutingLevel]
+$block setMaxRoutingLayer [[[ord::get_db_tech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
+
+set report [open $build_dir/reports/2_1_floorplan.txt w]
+puts $report [format "logic_area_um2 %.0f" $logic_area]
+puts $report [format "macro_area_um2 %.0f" $macro_area]
+puts $report [format "core_um %.2f %.2f" $core_width $core_height]
+puts $report [format "die_um %.2f %.2f" $die_width $die_height]
+puts $report [format "spine_y_um %.2f" [expr {$spine_y - $core_y}]]
+close $report
+
+write_stage 2_1_floorplan

@@ -1,0 +1,20 @@
+# Power grid settings
+
+# TopMetal2 lines wider than 5 um need 5 um to any neighbour that runs beside them for over 50 um,
+# so the 10 um ring keeps 5 um spacing and the 4 um stripes keep 5 um from the ring.
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 5.0
+set stripe_width 4.0
+set stripe_spacing 5.0
+set stripe_pitch 75.6
+set stripe_offset 18.9
+set rail_width 0.44
+set rail_pitch 7.56
+# Metal5 straps over the macros; a pitch under 38.8 um puts a VDD strap over the short VDD! pins at the pin edge.
+set macro_strap_width 2.0
+set macro_strap_spacing 2.0
+set macro_strap_pitch 25.0
+set macro_strap_offset 5.0
+# Strap from each core supply pad to its ring, as wide as the pad's bus allows at a 80 um pad
+set pad_strap_width 20.0
