@@ -1,0 +1,122 @@
+// Receive FIFO from rx_clk to clk: four 192-bit words held in gated flops on the write side, with
+// Gray-coded pointers crossing through two-flop synchronizers. A word that finds the FIFO full is
+// dropped and flips overflow_toggle. rd_valid is registered, so it rises at the third rd_clk edge
+// after the write edge, or the fourth when the first one misses the pointer change.
+module rx_fifo (
+    input  logic         wr_clk,
+    input  logic         wr_rst_n,
+    input  logic         wr_valid,
+    input  logic [191:0] wr_data,
+    output logic         overflow_toggle,
+    input  logic         rd_clk,
+    input  logic         rd_rst_n,
+    input  logic         rd_follow,
+    input  logic         rd_flush,
+    input  logic         rd_pop,
+    output logic         rd_valid,
+    output logic [191:0] rd_data,
+    input  logic         scan_en
+);
+
+    logic [191:0] words [4];
+
+    logic [2:0] wr_ptr;
+    logic [2:0] wr_gray;
+    logic [2:0] rd_gray_sync;
+    logic       full;
+    logic       write;
+
+    logic [2:0] rd_ptr;
+    logic [2:0] rd_gray;
+    logic [2:0] wr_gray_sync;
+    logic [2:0] wr_ptr_sync;
+    logic [2:0] rd_ptr_next;
+
+    // Write pointer
+    sync_2ff #(.WIDTH(3)) u_sync_rd_ptr (
+        .clk   (wr_clk),
+        .rst_n (wr_rst_n),
+        .d     (rd_gray),
+        .q     (rd_gray_sync)
+    );
+
+    assign full = wr_gray == {~rd_gray_sync[2:1], rd_gray_sync[0]};
+    assign write = wr_valid & ~full;
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_ptr <= '0;
+            wr_gray <= '0;
+            overflow_toggle <= 1'b0;
+        end else begin
+            if (write) begin
+                wr_ptr <= wr_ptr + 3'd1;
+                wr_gray <= (wr_ptr + 3'd1) ^ ((wr_ptr + 3'd1) >> 1);
+            end
+            if (wr_valid && full) begin
+                overflow_toggle <= ~overflow_toggle;
+            end
+        end
+    end
+
+    // Word storage
+    for (genvar i = 0; i < 4; i++) begin : g_word
+        logic         word_clk;
+        logic [191:0] stored;
+
+        clock_gate u_gate (
+            .clk         (wr_clk),
+            .enable      (write && wr_ptr[1:0] == i),
+            .test_enable (scan_en),
+            .gclk        (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge wr_rst_n) begin
+            if (!wr_rst_n) begin
+                stored <= '0;
+            end else begin
+                stored <= wr_data;
+            end
+        end
+
+        assign words[i] = stored;
+    end
+
+    // Read pointer
+    sync_2ff #(.WIDTH(3)) u_sync_wr_ptr (
+        .clk   (rd_clk),
+        .rst_n (rd_rst_n),
+        .d     (wr_gray),
+        .q     (wr_gray_sync)
+    );
+
+    assign wr_ptr_sync = {wr_gray_sync[2], wr_gray_sync[2] ^ wr_gray_sync[1],
+                          wr_gray_sync[2] ^ wr_gray_sync[1] ^ wr_gray_sync[0]};
+
+    // A follow or flush can move rd_gray by more than one step. The write side may then see a
+    // mixed code for one cycle, which is harmless because the FIFO is empty after the jump.
+    always_comb begin
+        if (rd_follow || rd_flush) begin
+            rd_ptr_next = wr_ptr_sync;
+        end else if (rd_pop) begin
+            rd_ptr_next = rd_ptr + 3'd1;
+        end else begin
+            rd_ptr_next = rd_ptr;
+        end
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_ptr <= '0;
+            rd_gray <= '0;
+            rd_valid <= 1'b0;
+        end else begin
+            rd_ptr <= rd_ptr_next;
+            rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
+            rd_valid <= rd_ptr_next != wr_ptr_sync;
+        end
+    end
+
+    assign rd_data = words[rd_ptr[1:0]];
+
+endmodule
