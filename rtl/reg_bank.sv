@@ -131,22 +131,30 @@ module reg_bank #(
     assign write_status = reg_write & (req_addr[7:0] == ADDR_STATUS);
     assign write_irq_mask = reg_write & (req_addr[7:0] == ADDR_IRQ_MASK);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic ctrl_clk;
+    logic win_delay_clk;
+    logic win_length_clk;
+    logic geom_clk;
+    logic irq_mask_clk;
+
+    clock_gate u_gate_ctrl (
+        .clk         (clk),
+        .enable      (write_ctrl),
+        .test_enable (scan_en),
+        .gclk        (ctrl_clk)
+    );
+
+    always_ff @(posedge ctrl_clk or negedge rst_n) begin
         if (!rst_n) begin
             comb_en <= 1'b0;
             core_reset <= 1'b0;
             rx_reset <= 1'b0;
-        end else if (write_ctrl) begin
+        end else begin
             comb_en <= req_wdata[0];
             core_reset <= req_wdata[1];
             rx_reset <= req_wdata[2];
         end
     end
-
-    logic win_delay_clk;
-    logic win_length_clk;
-    logic geom_clk;
-    logic irq_mask_clk;
 
     clock_gate u_gate_win_delay (
         .clk         (clk),

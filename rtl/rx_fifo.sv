@@ -18,7 +18,7 @@ module rx_fifo (
     input  logic         scan_en
 );
 
-    logic [191:0] words [4];
+    logic [3:0][191:0] words;
 
     logic [2:0] wr_ptr;
     logic [2:0] wr_gray;
@@ -62,11 +62,14 @@ module rx_fifo (
     // Word storage
     for (genvar i = 0; i < 4; i++) begin : g_word
         logic         word_clk;
+        logic         word_write;
         logic [191:0] stored;
+
+        assign word_write = write && wr_ptr[1:0] == i;
 
         clock_gate u_gate (
             .clk         (wr_clk),
-            .enable      (write && wr_ptr[1:0] == i),
+            .enable      (word_write),
             .test_enable (scan_en),
             .gclk        (word_clk)
         );
