@@ -71,19 +71,62 @@ module combiner_lane
   end
 
   // Complex product
-  logic signed [11:0] x_i;
-  logic signed [11:0] x_q;
-  logic signed [11:0] w_i;
-  logic signed [11:0] w_q;
+  // Each weight is Booth-recoded into six radix-4 digits (-2 to 2), so a real product has six
+  // partial-product rows instead of twelve. A row is kept with its sign bit inverted, which
+  // makes it a positive number offset by 2^13, and all offsets are taken off in one constant.
+  localparam logic [PRODUCT_BITS-1:0] ROW_OFFSETS = PRODUCT_BITS'(2 * 8192 * 1365);
+
+  function automatic logic [14:0] booth_row(logic [11:0] x, logic [2:0] digit, logic minus);
+    logic        one;
+    logic        two;
+    logic        negate;
+    logic [12:0] magnitude;
+    logic [13:0] row;
+
+    one = digit[0] ^ digit[1];
+    two = (digit == 3'b011) || (digit == 3'b100);
+    negate = digit[2] ^ minus;
+    magnitude = two ? {x, 1'b0} : (one ? {x[11], x} : 13'd0);
+    row = {magnitude[12], magnitude} ^ {14{negate}};
+    return {negate, !row[13], row[12:0]};
+  endfunction
+
+  // Sum of x_a * w_a and x_b * w_b, each negated when its minus flag is set
+  function automatic logic [PRODUCT_BITS-1:0] product_sum(
+    logic [11:0] x_a, logic [11:0] w_a, logic minus_a,
+    logic [11:0] x_b, logic [11:0] w_b, logic minus_b
+  );
+    logic [12:0]             digits_a;
+    logic [12:0]             digits_b;
+    logic [14:0]             row_a;
+    logic [14:0]             row_b;
+    logic [PRODUCT_BITS-1:0] sum;
+
+    digits_a = {w_a, 1'b0};
+    digits_b = {w_b, 1'b0};
+    sum = -ROW_OFFSETS;
+    for (int j = 0; j < 6; j++) begin
+      row_a = booth_row(x_a, digits_a[2 * j +: 3], minus_a);
+      row_b = booth_row(x_b, digits_b[2 * j +: 3], minus_b);
+      sum = sum + (PRODUCT_BITS'(row_a[13:0]) << (2 * j)) + (PRODUCT_BITS'(row_a[14]) << (2 * j));
+      sum = sum + (PRODUCT_BITS'(row_b[13:0]) << (2 * j)) + (PRODUCT_BITS'(row_b[14]) << (2 * j));
+    end
+    return sum;
+  endfunction
+
+  logic [11:0] x_i;
+  logic [11:0] x_q;
+  logic [11:0] w_i;
+  logic [11:0] w_q;
 
   assign x_i = sample[23:12];
   assign x_q = sample[11:0];
   assign w_i = weight[23:12];
   assign w_q = weight[11:0];
 
-  logic                           product_clk;
-  logic signed [PRODUCT_BITS-1:0] product_i;
-  logic signed [PRODUCT_BITS-1:0] product_q;
+  logic                    product_clk;
+  logic [PRODUCT_BITS-1:0] product_i;
+  logic [PRODUCT_BITS-1:0] product_q;
   logic                           product_valid;
   logic                           product_start;
 
@@ -99,8 +142,8 @@ module combiner_lane
       product_i <= '0;
       product_q <= '0;
     end else begin
-      product_i <= x_i * w_i - x_q * w_q;
-      product_q <= x_i * w_q + x_q * w_i;
+      product_i <= product_sum(x_i, w_i, 1'b0, x_q, w_q, 1'b1);
+      product_q <= product_sum(x_i, w_q, 1'b0, x_q, w_i, 1'b0);
     end
   end
 
@@ -127,8 +170,8 @@ module combiner_lane
       acc_i <= '0;
       acc_q <= '0;
     end else if (product_valid) begin
-      acc_i <= base_i + ACC_BITS'(product_i);
-      acc_q <= base_q + ACC_BITS'(product_q);
+      acc_i <= base_i + ACC_BITS'($signed(product_i));
+      acc_q <= base_q + ACC_BITS'($signed(product_q));
     end
   end
 

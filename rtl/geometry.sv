@@ -286,11 +286,34 @@ module geometry
   end
 
   // Slope times height
-  logic signed [15:0] slope;
-  logic               tilt_clk;
-  logic signed [31:0] tilt;
+  // The slope is Booth-recoded into eight radix-4 digits, as in the combiner lanes. Each row
+  // keeps its sign bit inverted (an offset of 2^17), and the offsets are taken off at once.
+  localparam logic [31:0] ROW_OFFSETS = 32'(64'd131072 * 64'd21845);
 
-  assign slope = angle_word[31:16];
+  function automatic logic [31:0] tilt_product(logic [15:0] x, logic [15:0] w);
+    logic [16:0] digits;
+    logic [2:0]  digit;
+    logic        one;
+    logic        two;
+    logic [16:0] magnitude;
+    logic [17:0] row;
+    logic [31:0] sum;
+
+    digits = {w, 1'b0};
+    sum = -ROW_OFFSETS;
+    for (int j = 0; j < 8; j++) begin
+      digit = digits[2 * j +: 3];
+      one = digit[0] ^ digit[1];
+      two = (digit == 3'b011) || (digit == 3'b100);
+      magnitude = two ? {x, 1'b0} : (one ? {x[15], x} : 17'd0);
+      row = {magnitude[16], magnitude} ^ {18{digit[2]}};
+      sum = sum + (32'({!row[17], row[16:0]}) << (2 * j)) + (32'(digit[2]) << (2 * j));
+    end
+    return sum;
+  endfunction
+
+  logic        tilt_clk;
+  logic [31:0] tilt;
 
   clock_gate u_gate_tilt (
     .clk         (clk),
@@ -303,7 +326,7 @@ module geometry
     if (!rst_n) begin
       tilt <= '0;
     end else begin
-      tilt <= slope * height;
+      tilt <= tilt_product(height, angle_word[31:16]);
     end
   end
 
@@ -313,7 +336,7 @@ module geometry
   logic [BIN_BITS-1:0] bin_now;
   logic [BIN_BITS+2:0] first_scaled;
 
-  assign angle_sum = $signed({5'd0, angle_word[15:0]}) + 21'(tilt >>> 12);
+  assign angle_sum = $signed({5'd0, angle_word[15:0]}) + 21'($signed(tilt) >>> 12);
   assign angle = angle_sum[20] ? 16'd0 : ((angle_sum[19:16] != 4'd0) ? 16'hffff : angle_sum[15:0]);
   assign bin_now = BIN_BITS'(angle >> 9);
   assign first_scaled = bin_now * (BIN_BITS + 3)'(NUM_ELEMENTS + 1 - NUM_SLOTS);

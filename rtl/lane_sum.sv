@@ -79,14 +79,17 @@ module lane_sum
   end
 
   // Rounding
-  // The lane sum stays within 30 bits, so adding the half never overflows 32 bits.
-  logic signed [ACC_BITS-1:0] half;
+  // Half up rounding by u equals a shift by u - 1 and adding the bit that falls out of the
+  // final shift by one, so one shifter and an incrementer do it. A zero shift passes through.
+  logic signed [ACC_BITS:0]   shifted_i;
+  logic signed [ACC_BITS:0]   shifted_q;
   logic signed [ACC_BITS-1:0] rounded_i;
   logic signed [ACC_BITS-1:0] rounded_q;
 
-  assign half = (out_shift == 5'd0) ? '0 : (ACC_BITS'(1) << (out_shift - 5'd1));
-  assign rounded_i = (sum_i + half) >>> out_shift;
-  assign rounded_q = (sum_q + half) >>> out_shift;
+  assign shifted_i = $signed({sum_i, 1'b0}) >>> out_shift;
+  assign shifted_q = $signed({sum_q, 1'b0}) >>> out_shift;
+  assign rounded_i = shifted_i[ACC_BITS:1] + ACC_BITS'(shifted_i[0]);
+  assign rounded_q = shifted_q[ACC_BITS:1] + ACC_BITS'(shifted_q[0]);
 
   logic                       round_clk;
   logic signed [ACC_BITS-1:0] scaled_i;
