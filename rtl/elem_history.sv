@@ -37,8 +37,6 @@ module elem_history
 );
 
   // Slot sequencer
-  // No word is taken in the first cycle after reset, so nothing is popped while in reset.
-  logic       running;
   logic       busy;
   logic [2:0] phase;
   logic       slot_end;
@@ -46,7 +44,7 @@ module elem_history
 
   assign slot_end = busy && (phase == 3'd7);
   assign flush = slot_end && recenter;
-  assign slot_start = running && rd_valid && (!busy || slot_end) && !flush;
+  assign slot_start = rd_valid && (!busy || slot_end) && !flush;
   assign rd_pop = slot_start;
   assign rd_flush = flush;
 
@@ -65,10 +63,8 @@ module elem_history
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running <= 1'b0;
       ev_recentered <= 1'b0;
     end else begin
-      running <= 1'b1;
       ev_recentered <= flush;
     end
   end

@@ -33,13 +33,19 @@ module lane_sum
 
   assign sum_load = lane_done[LANE_DEPTH-1];
 
-  // Lane sum
+  // Lane sum and rounding half
+  // The half for rounding enters the same adder tree as the lanes, so the rounding stage is a
+  // plain arithmetic shift. The lane sum stays within 30 bits, so adding the half never
+  // overflows 32 bits.
+  logic [ACC_BITS-1:0] half;
   logic [ACC_BITS-1:0] total_i;
   logic [ACC_BITS-1:0] total_q;
 
+  assign half = (out_shift == 5'd0) ? '0 : (ACC_BITS'(1) << (out_shift - 5'd1));
+
   always_comb begin
-    total_i = '0;
-    total_q = '0;
+    total_i = half;
+    total_q = half;
     for (int k = 0; k < NUM_SLOTS; k++) begin
       total_i = total_i + acc_i[k * ACC_BITS +: ACC_BITS];
       total_q = total_q + acc_q[k * ACC_BITS +: ACC_BITS];
@@ -79,17 +85,11 @@ module lane_sum
   end
 
   // Rounding
-  // Half up rounding by u equals a shift by u - 1 and adding the bit that falls out of the
-  // final shift by one, so one shifter and an incrementer do it. A zero shift passes through.
-  logic signed [ACC_BITS:0]   shifted_i;
-  logic signed [ACC_BITS:0]   shifted_q;
   logic signed [ACC_BITS-1:0] rounded_i;
   logic signed [ACC_BITS-1:0] rounded_q;
 
-  assign shifted_i = $signed({sum_i, 1'b0}) >>> out_shift;
-  assign shifted_q = $signed({sum_q, 1'b0}) >>> out_shift;
-  assign rounded_i = shifted_i[ACC_BITS:1] + ACC_BITS'(shifted_i[0]);
-  assign rounded_q = shifted_q[ACC_BITS:1] + ACC_BITS'(shifted_q[0]);
+  assign rounded_i = sum_i >>> out_shift;
+  assign rounded_q = sum_q >>> out_shift;
 
   logic                       round_clk;
   logic signed [ACC_BITS-1:0] scaled_i;
