@@ -126,6 +126,8 @@ module angle_store (
   end
 
   // Macros, BIST collars and read-data registers
+  // The collars compare the read-data registers, which load every cycle in BIST mode, so
+  // the compare starts from a flop and not from the macro's slow output.
   logic [31:0] dout [2];
   logic [31:0] data [2];
   logic [1:0]  bist_men;
@@ -181,7 +183,7 @@ module angle_store (
     .bist_ren   (bist_ren[0]),
     .bist_addr  (bist_addr[0]),
     .bist_din   (bist_din[0]),
-    .macro_dout (dout[0]),
+    .macro_dout (data[0]),
     .fail       (bist_fail[0])
   );
 
@@ -200,7 +202,7 @@ module angle_store (
     .bist_ren   (bist_ren[1]),
     .bist_addr  (bist_addr[1]),
     .bist_din   (bist_din[1]),
-    .macro_dout (dout[1]),
+    .macro_dout (data[1]),
     .fail       (bist_fail[1])
   );
 
@@ -210,7 +212,7 @@ module angle_store (
 
     clock_gate u_gate_data (
       .clk         (clk),
-      .enable      (reading[b]),
+      .enable      (reading[b] || bist_en),
       .test_enable (scan_en),
       .gclk        (data_clk)
     );

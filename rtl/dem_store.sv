@@ -140,6 +140,8 @@ module dem_store (
   end
 
   // Macros, BIST collars and read-data registers
+  // The collars compare the read-data registers, which load every cycle in BIST mode, so
+  // the compare starts from a flop and not from the macro's slow output.
   logic [31:0] dout [4];
   logic [31:0] data [4];
   logic [3:0]  bist_men;
@@ -227,7 +229,7 @@ module dem_store (
     .bist_ren   (bist_ren[0]),
     .bist_addr  (bist_addr[0]),
     .bist_din   (bist_din[0]),
-    .macro_dout (dout[0]),
+    .macro_dout (data[0]),
     .fail       (bist_fail[0])
   );
 
@@ -246,7 +248,7 @@ module dem_store (
     .bist_ren   (bist_ren[1]),
     .bist_addr  (bist_addr[1]),
     .bist_din   (bist_din[1]),
-    .macro_dout (dout[1]),
+    .macro_dout (data[1]),
     .fail       (bist_fail[1])
   );
 
@@ -265,7 +267,7 @@ module dem_store (
     .bist_ren   (bist_ren[2]),
     .bist_addr  (bist_addr[2]),
     .bist_din   (bist_din[2]),
-    .macro_dout (dout[2]),
+    .macro_dout (data[2]),
     .fail       (bist_fail[2])
   );
 
@@ -284,7 +286,7 @@ module dem_store (
     .bist_ren   (bist_ren[3]),
     .bist_addr  (bist_addr[3]),
     .bist_din   (bist_din[3]),
-    .macro_dout (dout[3]),
+    .macro_dout (data[3]),
     .fail       (bist_fail[3])
   );
 
@@ -294,7 +296,7 @@ module dem_store (
 
     clock_gate u_gate_data (
       .clk         (clk),
-      .enable      (reading[m]),
+      .enable      (reading[m] || bist_en),
       .test_enable (scan_en),
       .gclk        (data_clk)
     );

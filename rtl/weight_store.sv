@@ -137,6 +137,8 @@ module weight_store
   end
 
   // Macros, BIST collars and read-data registers
+  // The collars compare the read-data registers, which load every cycle in BIST mode, so
+  // the compare starts from a flop and not from the macro's slow output.
   logic [31:0] data [NUM_SLOTS];
 
   for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_slot
@@ -180,13 +182,13 @@ module weight_store
       .bist_ren   (bist_ren),
       .bist_addr  (bist_addr),
       .bist_din   (bist_din),
-      .macro_dout (dout),
+      .macro_dout (macro_data),
       .fail       (bist_fail[k])
     );
 
     clock_gate u_gate_data (
       .clk         (clk),
-      .enable      (data_load[k]),
+      .enable      (data_load[k] || bist_en),
       .test_enable (scan_en),
       .gclk        (data_clk)
     );
