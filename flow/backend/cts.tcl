@@ -1,0 +1,255 @@
+# Clock trees, early macro clock, forwarded tx_clk, then setup and hold repair at both corners
+
+source flow/backend/lib.tcl
+source /opt/signoff/sdc.tcl
+load_stage 3_6_scan_stitch.odb
+read_constraints $flow_sdc
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+# Latest rising clock arrival at a pin, in ns, at one corner
+proc clock_arrival {pin_name clock corner} {
+    sta::worst_slack_cmd max
+    set pin [sta::get_port_pin_error pin $pin_name]
+    set found {}
+    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+        lassign $key key_clock key_corner
+        if {$key_clock eq $clock && $key_corner eq $corner} {
+            lappend found $time
+        }
+    }
+    if {![llength $found]} {
+        fail "no $clock arrival at $pin_name"
+    }
+    return [expr {[tcl::mathfunc::max {*}$found] * 1e9}]
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Macro clock pins off the tree
+# The tree is built over the registers only. The macros are hung on their own early branch afterwards.
+set clock_root [pad_core_net clk]
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^A(_BIST)?_CLK$} [[$iterm getMTerm] getName]]} continue
+        lappend macro_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "[llength $macro_pins] macro clock pins taken off clk"
+
+# Forwarded clock inverter
+# It is kept as it is, because the clock-inverter repair below would replace it by clones.
+set inverter {}
+foreach inst [$block getInsts] {
+    if {[string match "*$tx_clock_inverter" [$inst getName]]} {
+        lappend inverter $inst
+    }
+}
+if {[llength $inverter] != 1} {
+    fail "expected one $tx_clock_inverter, found [llength $inverter]"
+}
+set inverter [lindex $inverter 0]
+$inverter setDoNotTouch 1
+
+# Clock trees
+repair_clock_inverters
+if {[$block findInst [$inverter getName]] eq "NULL"} {
+    fail "$tx_clock_inverter was replaced by the clock-inverter repair"
+}
+$inverter setDoNotTouch 0
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts
+set register_latency [mean_clock_arrival clk slow]
+puts [format "clk register latency at slow %.3f ns" $register_latency]
+
+# Early macro branch
+# Each macro gets a leaf buffer at its clock pins, fed by a trunk buffer for every eight macros.
+# Buffer stages between the clock root and each trunk bring its macros to the target below the
+# registers' latency.
+set macros {}
+foreach iterm $macro_pins {
+    set inst [$iterm getInst]
+    if {$inst ni $macros} {
+        lappend macros $inst
+    }
+}
+set macros [lsort -command {apply {{a b} {
+    set ya [[$a getBBox] yMin]
+    set yb [[$b getBBox] yMin]
+    expr {$ya == $yb ? [[$a getBBox] xMin] - [[$b getBBox] xMin] : $ya - $yb}
+}}} $macros]
+
+proc group_latency {pins} {
+    set sum 0.0
+    set low 1e9
+    set high -1e9
+    foreach iterm $pins {
+        set time [clock_arrival [iterm_name $iterm] clk slow]
+        set sum [expr {$sum + $time}]
+        set low [expr {min($low, $time)}]
+        set high [expr {max($high, $time)}]
+    }
+    return [list [expr {$sum / [llength $pins]}] $low $high]
+}
+
+set root_driver [net_driver $clock_root]
+lassign [inst_center [$root_driver getInst]] root_x root_y
+set target [expr {$register_latency - $macro_clock_advance}]
+set leaf_index 0
+set trunk_index 0
+set branch_lines {}
+for {set first 0} {$first < [llength $macros]} {incr first 8} {
+    set group [lrange $macros $first [expr {$first + 7}]]
+    set trunk_net [new_net macro_clock_trunk_$trunk_index]
+    set group_pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach macro $group {
+        set pins {}
+        foreach iterm $macro_pins {
+            if {[$iterm getInst] eq $macro} {
+                lappend pins $iterm
+            }
+        }
+        set pin_box [[lindex $pins 0] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set leaf [new_inst macro_clock_leaf_$leaf_index $macro_clock_buffer $x $y]
+        set leaf_net [new_net macro_clock_leaf_$leaf_index]
+        connect_pin $leaf A $trunk_net
+        connect_pin $leaf X $leaf_net
+        foreach iterm $pins {
+            $iterm connect $leaf_net
+        }
+        lappend group_pins {*}$pins
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr leaf_index
+    }
+    set trunk_x [expr {$sum_x / [llength $group]}]
+    set trunk_y [expr {$sum_y / [llength $group]}]
+    set trunk [new_inst macro_clock_trunk_$trunk_index $cts_root_buffer $trunk_x $trunk_y]
+    connect_pin $trunk A $clock_root
+    connect_pin $trunk X $trunk_net
+
+    # Stages are added at the root end, each one ahead of the previous
+    set stages 0
+    estimate_parasitics -placement
+    lassign [group_latency $group_pins] mean low high
+    while {$mean < $target - 0.05 && $stages < 16} {
+        set stage [new_inst macro_clock_stage_${trunk_index}_$stages sg13g2_buf_4 $root_x $root_y]
+        set stage_net [new_net macro_clock_stage_${trunk_index}_$stages]
+        set input [[$trunk findITerm A] getNet]
+        if {$stages} {
+            set input [[[$block findInst macro_clock_stage_${trunk_index}_[expr {$stages - 1}]] findITerm A] getNet]
+            connect_pin [$block findInst macro_clock_stage_${trunk_index}_[expr {$stages - 1}]] A $stage_net
+        } else {
+            connect_pin $trunk A $stage_net
+        }
+        connect_pin $stage A $input
+        connect_pin $stage X $stage_net
+        incr stages
+        estimate_parasitics -placement
+        lassign [group_latency $group_pins] mean low high
+    }
+    lappend branch_lines [format "macro_branch_%d macros %d stages %d latency_slow_ns %.3f %.3f %.3f" \
+        $trunk_index [llength $group] $stages $mean $low $high]
+    incr trunk_index
+}
+foreach line $branch_lines {
+    puts $line
+}
+puts [format "clk registers at slow %.3f ns, macro target %.3f ns" $register_latency $target]
+foreach inst [$block getInsts] {
+    if {[string match macro_clock_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# Forwarded tx_clk
+# tx_clk is clk through u_tx_clk_inv and a string of delay cells, so that its rising edge sits
+# near the middle of the output data window after the pads.
+set tx_pad [pad_of_port tx_clk]
+set tx_pad_input [$tx_pad findITerm c2p]
+if {[net_driver [$tx_pad_input getNet]] eq "NULL" || [[net_driver [$tx_pad_input getNet]] getInst] ne $inverter} {
+    fail "[$inverter getName] does not drive the tx_clk pad"
+}
+lassign [inst_center $inverter] inverter_x inverter_y
+lassign [core_point_near $tx_pad] pad_x pad_y
+set inverter_output [iterm_name [$inverter findITerm Y]]
+set tx_delay 0.0
+set delay_cells 0
+while {$tx_delay < $tx_clock_delay - 0.1 && $delay_cells < 12} {
+    set fraction [expr {($delay_cells + 0.5) / 6.0}]
+    set fraction [expr {min($fraction, 1.0)}]
+    set x [expr {round($inverter_x + $fraction * ($pad_x - $inverter_x))}]
+    set y [expr {round($inverter_y + $fraction * ($pad_y - $inverter_y))}]
+    set cell [new_inst tx_clk_delay_$delay_cells $tx_delay_cell $x $y]
+    set net [new_net tx_clk_delay_$delay_cells]
+    set pad_net [$tx_pad_input getNet]
+    $tx_pad_input disconnect
+    connect_pin $cell A $pad_net
+    connect_pin $cell X $net
+    $tx_pad_input connect $net
+    incr delay_cells
+    estimate_parasitics -placement
+    set tx_delay [expr {[clock_arrival [iterm_name $tx_pad_input] clk slow] - [clock_arrival $inverter_output clk slow]}]
+}
+puts [format "tx_clk: %d delay cells, %.3f ns from %s to the pad at slow" $delay_cells $tx_delay [$inverter getName]]
+$inverter setDoNotTouch 1
+foreach inst [$block getInsts] {
+    if {[string match tx_clk_delay_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+detailed_placement
+
+# Port budgets against the built tree
+# The SDC counts port delays from the registers' mean clock arrival once the tree exists.
+read_built_constraints
+estimate_parasitics -placement
+foreach line [timing_summary] {
+    puts "after the tree: $line"
+}
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement
+connect_all_supplies
+estimate_parasitics -placement
+foreach line [timing_summary] {
+    puts "after repair: $line"
+}
+
+set report [open $build_dir/reports/4_1_cts.txt w]
+puts $report [format "register_latency_slow_ns %.3f" $register_latency]
+foreach line $branch_lines {
+    puts $report $line
+}
+puts $report "tx_clk_delay_cells $delay_cells"
+puts $report [format "tx_clk_delay_slow_ns %.3f" $tx_delay]
+foreach line [timing_summary] {
+    puts $report $line
+}
+close $report
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew capacitance fanout}
+report_checks -path_delay min
+
+write_stage 4_1_cts

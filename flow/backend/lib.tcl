@@ -1,0 +1,139 @@
+# Procedures shared by the stages after global placement
+
+source flow/lib.tcl
+source flow/backend/settings.tcl
+
+proc stage_input {} {
+    if {![info exists ::env(STAGE_INPUT)]} {
+        fail "STAGE_INPUT is not set"
+    }
+    return $::env(STAGE_INPUT)
+}
+
+proc pad_of_port {name} {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "no port $name"
+    }
+    foreach iterm [[$port getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    fail "no pad on port $name"
+}
+
+# Core-side net of a pad: p2c of an input pad, c2p of an output pad
+proc pad_core_net {name} {
+    set pad [pad_of_port $name]
+    foreach pin {p2c c2p} {
+        set iterm [$pad findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    fail "pad [$pad getName] of $name has no core-side net"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Point inside the core nearest to an instance outside it, such as a pad
+proc core_point_near {inst} {
+    set core [[ord::get_db_block] getCoreArea]
+    lassign [inst_center $inst] x y
+    set margin [um 10]
+    set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    return [list $x $y]
+}
+
+proc new_inst {name master_name x y} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        fail "no cell $master_name"
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    if {$inst eq "NULL"} {
+        fail "cannot create $name"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} {
+        fail "cannot create net $name"
+    }
+    return $net
+}
+
+proc connect_pin {inst pin net} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        fail "[$inst getName] has no pin $pin"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# Setup and hold per corner, in ns, as lines for the stage report
+proc timing_summary {} {
+    set lines {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        lappend lines [format "%s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e9}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+    }
+    return $lines
+}
+
+# Supply connection that reaches dont_touch cells too, which global_connect skips
+proc connect_all_supplies {} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            lappend held $inst
+            $inst setDoNotTouch 0
+        }
+    }
+    connect_supplies
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+}
+
+# Constraints for the sessions after the tree
+proc read_built_constraints {} {
+    global flow_sdc
+    set ::clock_tree_built 1
+    read_sdc $flow_sdc
+    set_propagated_clock [all_clocks]
+
+    # Shift paths (flop to the next flop's scan input) get hold repair only with scan_en free,
+    # so its functional value is lifted in the flow. Sign-off times each mode with its own SDC.
+    catch {unset_case_analysis [get_ports scan_en]}
+
+    # With both corners in one session the latency of the generated tx_clk mixes them, which shows
+    # false misses of several ns on the output bus. The bus is left to the tx_clk delay string and
+    # judged in one-corner sessions (report_tx_window.tcl), so the repairs here leave it alone.
+    set_false_path -to [get_ports {tx_frame tx_data[*]}]
+}

@@ -1,0 +1,298 @@
+# Scan chains: balanced, stitched by location, ends on the test-mode output muxes
+
+source flow/backend/lib.tcl
+load_stage [stage_input]
+read_constraints $flow_sdc
+set block [ord::get_db_block]
+
+# Clock source of a clock pin
+# Walks back through buffers, inverters and clock gates to a port, and counts the inversions.
+proc clock_source {iterm} {
+    set inverted 0
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return {}
+        }
+        foreach port [$net getBTerms] {
+            return [list [$port getName] $inverted]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            sg13g2_IOPad* {
+                set outside [[$inst findITerm pad] getNet]
+                foreach port [$outside getBTerms] {
+                    return [list [$port getName] $inverted]
+                }
+                return {}
+            }
+            sg13g2_inv_* {
+                set inverted [expr {!$inverted}]
+                set input A
+            }
+            sg13g2_buf_* - sg13g2_dlygate* {
+                set input A
+            }
+            sg13g2_slgcp_* - sg13g2_lgcp_* {
+                set input CLK
+            }
+            default {
+                fail "clock of [[$iterm getInst] getName] passes [$inst getName] ($master), which the tracer does not know"
+            }
+        }
+        set net [[$inst findITerm $input] getNet]
+    }
+    return {}
+}
+
+# Hilbert index of a point on a 2^order grid
+proc hilbert_index {order x y} {
+    set side [expr {1 << $order}]
+    set index 0
+    for {set step [expr {$side >> 1}]} {$step > 0} {set step [expr {$step >> 1}]} {
+        set rx [expr {($x & $step) > 0}]
+        set ry [expr {($y & $step) > 0}]
+        set index [expr {$index + $step * $step * ((3 * $rx) ^ $ry)}]
+        if {!$ry} {
+            if {$rx} {
+                set x [expr {$side - 1 - $x}]
+                set y [expr {$side - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+proc distance {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Scan flops by clock and phase
+set core [$block getCoreArea]
+set order 9
+set cell_x [expr {double([$core dx]) / (1 << $order)}]
+set cell_y [expr {double([$core dy]) / (1 << $order)}]
+array set domain_flops {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} continue
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source eq {}} {
+        fail "cannot trace the clock of [$inst getName]"
+    }
+    lassign $source clock inverted
+    lassign [inst_center $inst] x y
+    set gx [expr {min((1 << $order) - 1, max(0, int(($x - [$core xMin]) / $cell_x)))}]
+    set gy [expr {min((1 << $order) - 1, max(0, int(($y - [$core yMin]) / $cell_y)))}]
+    lappend domain_flops($clock) [list [hilbert_index $order $gx $gy] $inverted $inst]
+    incr scan_flops
+}
+foreach clock [array names domain_flops] {
+    puts "$clock: [llength $domain_flops($clock)] scan flops"
+}
+
+# Chain members
+# The flops of each clock are cut into equal runs along the Hilbert curve, so each chain covers
+# one compact region. Inside a chain the falling-edge flops come first, then a lockup latch,
+# then the rising-edge flops, so every flop holds one bit of the shift.
+set chain_clocks {}
+foreach chain $scan_chains {
+    lassign $chain index clock
+    dict lappend chain_clocks $clock $index
+}
+array set members {}
+dict for {clock indices} $chain_clocks {
+    if {![info exists domain_flops($clock)]} {
+        fail "no scan flop on $clock"
+    }
+    set flops [lsort -integer -index 0 $domain_flops($clock)]
+    set count [llength $flops]
+    set parts [llength $indices]
+    set start 0
+    foreach index $indices part [lsearch -all $indices *] {
+        set end [expr {($part + 1) * $count / $parts}]
+        set run [lrange $flops $start [expr {$end - 1}]]
+        set start $end
+        set falling {}
+        set rising {}
+        foreach flop $run {
+            if {[lindex $flop 1]} {
+                lappend falling [lindex $flop 2]
+            } else {
+                lappend rising [lindex $flop 2]
+            }
+        }
+        set members($index) [list $falling $rising]
+    }
+    unset domain_flops($clock)
+}
+if {[array size domain_flops]} {
+    fail "scan flops on clocks without a chain: [array names domain_flops]"
+}
+
+# Orientation and chain ends
+# Each run starts at the end nearer its scan input pad. A chain must not end on the first stage
+# of a synchronizer, so the last such flop is swapped with the nearest earlier flop.
+set test_mode_net [pad_core_net test_mode]
+set scan_enable_net [pad_core_net scan_en]
+set chain_file [open $build_dir/scan_chains.txt w]
+puts $chain_file "# chain clock scan_in scan_out flops"
+set chain_lines {}
+set scan_wire 0
+foreach chain $scan_chains {
+    lassign $chain index clock scan_in scan_out
+    lassign $members($index) falling rising
+    set in_point [inst_center [pad_of_port $scan_in]]
+    set sequence [concat $falling $rising]
+    if {[llength $sequence] == 0} {
+        fail "chain $index is empty"
+    }
+    set head [inst_center [lindex $sequence 0]]
+    set tail [inst_center [lindex $sequence end]]
+    if {[distance $tail $in_point] < [distance $head $in_point]} {
+        set falling [lreverse $falling]
+        set rising [lreverse $rising]
+    }
+    set group [expr {[llength $rising] ? "rising" : "falling"}]
+    set last_group [set $group]
+    if {[string match $synchronizer_first_stage [[lindex $last_group end] getName]]} {
+        set swap -1
+        for {set i [expr {[llength $last_group] - 2}]} {$i >= 0} {incr i -1} {
+            if {![string match $synchronizer_first_stage [[lindex $last_group $i] getName]]} {
+                set swap $i
+                break
+            }
+        }
+        if {$swap < 0} {
+            fail "chain $index holds only synchronizer first stages at its end"
+        }
+        set moved [lindex $last_group $swap]
+        set last_group [lreplace $last_group $swap $swap [lindex $last_group end]]
+        lset last_group end $moved
+        set $group $last_group
+    }
+
+    # Stitching
+    set previous [pad_core_net $scan_in]
+    set order_index 0
+    set lines {}
+    set last_point $in_point
+    foreach flop $falling {
+        connect_pin $flop SCD $previous
+        connect_pin $flop SCE $scan_enable_net
+        set previous [[$flop findITerm Q] getNet]
+        if {$previous eq "NULL"} {
+            set previous [new_net "scan_[$flop getName]_q"]
+            connect_pin $flop Q $previous
+        }
+        set scan_wire [expr {$scan_wire + [distance $last_point [inst_center $flop]]}]
+        set last_point [inst_center $flop]
+        lappend lines "$index $order_index flop [$flop getName]"
+        incr order_index
+    }
+    if {[llength $falling] && [llength $rising]} {
+        # The latch is open while the clock is low: it passes the falling-edge flop's bit
+        # and holds it through the rising edge that the next flop captures on.
+        set first_rising [lindex $rising 0]
+        lassign [inst_center $first_rising] x y
+        set latch [new_inst scan_lockup_$index $scan_lockup_cell $x $y]
+        set tie [new_inst scan_lockup_${index}_tie sg13g2_tiehi $x $y]
+        set tie_net [new_net scan_lockup_${index}_reset_n]
+        connect_pin $tie L_HI $tie_net
+        connect_pin $latch RESET_B $tie_net
+        connect_pin $latch GATE_N [[$first_rising findITerm CLK] getNet]
+        connect_pin $latch D $previous
+        set previous [new_net scan_lockup_${index}_q]
+        connect_pin $latch Q $previous
+        lappend lines "$index $order_index lockup [$latch getName]"
+        incr order_index
+        puts "chain $index: lockup latch between [llength $falling] falling-edge and [llength $rising] rising-edge flops"
+    }
+    foreach flop $rising {
+        connect_pin $flop SCD $previous
+        connect_pin $flop SCE $scan_enable_net
+        set previous [[$flop findITerm Q] getNet]
+        if {$previous eq "NULL"} {
+            set previous [new_net "scan_[$flop getName]_q"]
+            connect_pin $flop Q $previous
+        }
+        set scan_wire [expr {$scan_wire + [distance $last_point [inst_center $flop]]}]
+        set last_point [inst_center $flop]
+        lappend lines "$index $order_index flop [$flop getName]"
+        incr order_index
+    }
+
+    # Scan output mux
+    # The RTL ties the scan side of the output muxes low, and synthesis may fold that mux away.
+    # A mux whose test input is still a tie cell is reconnected; otherwise one is put in front of the pad.
+    set pad [pad_of_port $scan_out]
+    set pad_input [$pad findITerm c2p]
+    set functional [$pad_input getNet]
+    set driver [net_driver $functional]
+    set reconnected 0
+    if {$driver ne "NULL" && [string match sg13g2_mux2* [[[$driver getInst] getMaster] getName]]} {
+        set mux [$driver getInst]
+        if {[[$mux findITerm S] getNet] eq $test_mode_net} {
+            set tied [[$mux findITerm A1] getNet]
+            set tie [net_driver $tied]
+            if {$tie ne "NULL" && [[[$tie getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                connect_pin $mux A1 $previous
+                if {[llength [$tied getITerms]] == 1} {
+                    odb::dbInst_destroy [$tie getInst]
+                    odb::dbNet_destroy $tied
+                }
+                set reconnected 1
+                puts "chain $index: reconnected [$mux getName]/A1"
+            }
+        }
+    }
+    if {!$reconnected} {
+        lassign [core_point_near $pad] x y
+        set mux [new_inst scan_out_mux_$index $scan_mux_cell $x $y]
+        set pad_net [new_net scan_out_pad_$index]
+        $pad_input disconnect
+        $pad_input connect $pad_net
+        connect_pin $mux X $pad_net
+        connect_pin $mux A0 $functional
+        connect_pin $mux A1 $previous
+        connect_pin $mux S $test_mode_net
+        puts "chain $index: inserted [$mux getName] before [$pad getName]"
+    }
+    set scan_wire [expr {$scan_wire + [distance $last_point [inst_center $pad]]}]
+
+    set flops [expr {[llength $falling] + [llength $rising]}]
+    puts $chain_file "chain $index $clock $scan_in $scan_out $flops"
+    puts "chain $index: $clock, $scan_in to $scan_out, $flops flops"
+    lappend chain_lines {*}$lines
+}
+puts $chain_file "# chain order kind instance"
+foreach line $chain_lines {
+    puts $chain_file $line
+}
+close $chain_file
+puts [format "%d scan flops in %d chains, %.0f um of chain by Manhattan distance" \
+    $scan_flops [llength $scan_chains] [dbu $scan_wire]]
+
+# Legalize and buffer
+# The scan enable reaches every flop, so repair_design builds its tree within the fanout limit.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+connect_all_supplies
+
+set report [open $build_dir/reports/3_6_scan_stitch.txt w]
+puts $report "scan_flops $scan_flops"
+puts $report "chains [llength $scan_chains]"
+puts $report [format "chain_wire_um %.0f" [dbu $scan_wire]]
+close $report
+
+write_stage 3_6_scan_stitch

@@ -1,0 +1,49 @@
+# Settings of the stages after global placement
+
+# Cells
+# Pads would serve ABC and the resizer as buffers, and the platform bars three more cells.
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Scan
+# Chains are numbered by their scan output; chain k starts at rx_data[k].
+set scan_chains {
+    {0 clk      rx_data[0] tx_data[0]}
+    {1 clk      rx_data[1] tx_data[1]}
+    {2 clk      rx_data[2] tx_data[2]}
+    {3 clk      rx_data[3] tx_data[3]}
+    {4 spi_sclk rx_data[4] spi_miso}
+    {5 rx_clk   rx_data[5] irq}
+}
+set scan_flop_pattern sg13g2_sdf*
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_mux_cell sg13g2_mux2_2
+set synchronizer_first_stage *stage1*
+
+# Clock tree
+# The kit's Liberty limits every net to a fanout of 8, clock nets too.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set macro_clock_buffer sg13g2_buf_8
+set macro_clock_advance 0.5
+set tx_clock_inverter u_tx_clk_inv
+set tx_clock_delay 1.5
+set tx_delay_cell sg13g2_dlygate4sd3_1
+set setup_margin 0.05
+set hold_margin 0.08
+
+# Global route
+# Metal2 is kept loose because detailed routing slows down sharply when it is crowded.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 15
+
+# Detailed route
+set route_end_iteration 64
+
+# Fill cells
+# Decap cells break Metal1 spacing (M1.b) here, so the rows take plain fill only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
