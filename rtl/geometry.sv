@@ -46,7 +46,7 @@ module geometry
 );
 
   // Pulse strobe
-  // The edge is registered once more than the tile strobe's, which centres the attach point
+  // The edge is registered once more than the tile strobe's, which centers the attach point
   // on bit-times 4 to 7 of the receive sample at the pins.
   logic pulse_sync;
   logic pulse_seen;
@@ -331,8 +331,8 @@ module geometry
   end
 
   // Angle, bin and first element
-  logic signed [20:0] angle_sum;
-  logic [15:0]        angle;
+  logic signed [20:0]  angle_sum;
+  logic [15:0]         angle;
   logic [BIN_BITS-1:0] bin_now;
   logic [BIN_BITS+2:0] first_scaled;
 
