@@ -1,0 +1,251 @@
+"""Static IR drop and supply current density per rail at 1.25 times the workload's power.
+
+Runs under 'openroad -python'. The per-segment currents and the cell voltages are sign-off's
+(ir/NET.current.csv and ir/NET.voltage.csv). Each wire segment is matched to the supply shape
+that carries it for its width, and each via to its cut count, and the current density is held
+to 70% of the technology LEF's DCCURRENTDENSITY.
+"""
+
+import argparse
+import collections
+import csv
+import glob
+import math
+import os
+import re
+import sys
+
+import odb
+
+SCALE = 1.25
+SHARE = 0.70
+DROP_LIMIT_PCT = 2.0
+BUCKET_UM = 50.0
+
+
+def fail(message):
+    print(f"FAIL: {message}")
+    sys.exit(1)
+
+
+def lef_limits(path):
+    """DCCURRENTDENSITY AVERAGE per layer: mA per um of width, or mA per cut."""
+    limits = {}
+    layer = None
+    with open(path) as stream:
+        for line in stream:
+            line = line.split("#")[0].strip()
+            if match := re.match(r"LAYER\s+(\S+)", line):
+                layer = match.group(1)
+            elif re.match(r"END\s+", line):
+                layer = None
+            elif layer and (match := re.match(r"DCCURRENTDENSITY\s+AVERAGE\s+([\d.eE+-]+)\s*;", line)):
+                limits[layer] = float(match.group(1))
+    return limits
+
+
+def newest(paths):
+    return max(paths, key=os.path.getmtime) if paths else None
+
+
+class Shapes:
+    """Supply wires and vias of one net, bucketed on a grid for point look-up."""
+
+    def __init__(self, block, net_name):
+        net = block.findNet(net_name)
+        if net is None:
+            fail(f"no net {net_name} in the database")
+        self.unit = block.getDbUnitsPerMicron()
+        self.wires = collections.defaultdict(list)
+        self.vias = collections.defaultdict(list)
+        self.enclosures = collections.defaultdict(list)
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                if box.isVia():
+                    via = box.getBlockVia() or box.getTechVia()
+                    layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                    cuts = sum(1 for shape in via.getBoxes()
+                               if shape.getTechLayer() is not None and shape.getTechLayer().getType() == "CUT")
+                    cut_layer = next((shape.getTechLayer().getName() for shape in via.getBoxes()
+                                      if shape.getTechLayer() is not None and shape.getTechLayer().getType() == "CUT"), None)
+                    self._add(self.vias, frozenset(layers), rect, (rect, cuts, cut_layer))
+                    for layer in layers:
+                        self._add(self.enclosures, layer, rect, rect)
+                else:
+                    self._add(self.wires, box.getTechLayer().getName(), rect, rect)
+        self.cells = collections.defaultdict(list)
+        for inst in block.getInsts():
+            box = inst.getBBox()
+            rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            self._add(self.cells, "cell", rect, rect)
+
+    def _keys(self, rect):
+        step = BUCKET_UM * self.unit
+        for i in range(int(rect[0] // step), int(rect[2] // step) + 1):
+            for j in range(int(rect[1] // step), int(rect[3] // step) + 1):
+                yield i, j
+
+    def _add(self, table, layer, rect, item):
+        for key in self._keys(rect):
+            table[layer, key].append(item)
+
+    def _near(self, table, layer, x, y):
+        step = BUCKET_UM * self.unit
+        return table.get((layer, (int(x // step), int(y // step))), [])
+
+    def wire_width(self, layer, start, end):
+        """Width across the segment of the narrowest wire that holds both ends, in um."""
+        widths = []
+        for rect in self._near(self.wires, layer, *start):
+            if all(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3] for x, y in (start, end)):
+                across = rect[3] - rect[1] if abs(end[0] - start[0]) >= abs(end[1] - start[1]) else rect[2] - rect[0]
+                widths.append(across / self.unit)
+        return min(widths) if widths else None
+
+    def _inside(self, table, layer, point):
+        return any(rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]
+                   for rect in self._near(table, layer, *point))
+
+    def in_cell(self, layer, start, end):
+        """Each end lies in a cell or macro or on a supply wire, so the segment is part of a supply pin."""
+        return all(self._inside(self.cells, "cell", point) or self._inside(self.wires, layer, point)
+                   for point in (start, end))
+
+    def in_via(self, layer, start, end):
+        """Both ends lie in the metal of one via, which is judged by its cuts."""
+        return any(all(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3] for x, y in (start, end))
+                   for rect in self._near(self.enclosures, layer, *start))
+
+    def via_cuts(self, layers, start, end):
+        """Cut count and cut layer of the via under either end of a segment between two layers."""
+        found = [(cuts, cut_layer) for point in (start, end)
+                 for rect, cuts, cut_layer in self._near(self.vias, frozenset(layers), *point)
+                 if rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]]
+        return min(found) if found else (None, None)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--lef", required=True, help="technology LEF")
+    parser.add_argument("--reports", required=True, help="sign-off folder of the level")
+    parser.add_argument("--nets", default="VDD=1.2,VSS=0", help="rails and their nominal volts")
+    parser.add_argument("--limit", action="append", default=[],
+                        help="LAYER=VALUE for a layer that the LEF gives no DC limit")
+    args = parser.parse_args()
+
+    for path in (args.odb, args.lef):
+        if not os.path.isfile(path):
+            fail(f"no file {path}")
+    limits = lef_limits(args.lef)
+    for entry in args.limit:
+        layer, value = entry.split("=")
+        if layer in limits:
+            fail(f"--limit {layer}: the LEF gives {limits[layer]} already")
+        limits[layer] = float(value)
+        print(f"note: {layer} has no DC limit in the LEF; {value} is used")
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.odb)
+    block = db.getChip().getBlock()
+    unit = block.getDbUnitsPerMicron()
+
+    failures = 0
+    for entry in args.nets.split(","):
+        net, nominal = entry.split("=")
+        nominal = float(nominal)
+        current_file = newest(glob.glob(os.path.join(args.reports, "**", "ir", f"{net}.current.csv"), recursive=True))
+        voltage_file = newest(glob.glob(os.path.join(args.reports, "**", "ir", f"{net}.voltage.csv"), recursive=True))
+        if current_file is None or voltage_file is None:
+            fail(f"no sign-off IR report for {net} under {args.reports} (run signoff with the layout group first)")
+        print(f"{net}: {current_file}")
+
+        # Static drop
+        worst = None
+        with open(voltage_file) as stream:
+            rows = list(csv.DictReader(stream))
+        for row in rows:
+            try:
+                drop = abs(float(row["Voltage"]) - nominal)
+            except (KeyError, ValueError):
+                fail(f"{voltage_file}: unreadable row {row}")
+            if worst is None or drop > worst[0]:
+                worst = (drop, row)
+        if worst is None:
+            fail(f"{voltage_file} holds no voltages")
+        supply = 1.2 if nominal == 0 else nominal
+        drop_pct = 100 * SCALE * worst[0] / supply
+        print(f"  drop at {SCALE}x: {1e3 * SCALE * worst[0]:.2f} mV, {drop_pct:.2f}% of {supply} V "
+              f"(limit {DROP_LIMIT_PCT}%) at {worst[1]['Instance']}")
+        if drop_pct > DROP_LIMIT_PCT:
+            failures += 1
+
+        # Current density
+        shapes = Shapes(block, net)
+        worst_by_layer = {}
+        unmatched = 0
+        in_pins = 0
+        in_vias = 0
+        segments = 0
+        with open(current_file) as stream:
+            reader = csv.reader(stream)
+            header = next(reader, None)
+            if not header or len(header) != 7 or header[-1].strip() != "Current":
+                fail(f"{current_file}: unexpected header {header}")
+            for row in reader:
+                try:
+                    layer0, x0, y0, layer1, x1, y1, amps = row
+                    start = (round(float(x0) * unit), round(float(y0) * unit))
+                    end = (round(float(x1) * unit), round(float(y1) * unit))
+                    milliamps = SCALE * abs(float(amps)) * 1e3
+                except ValueError:
+                    fail(f"{current_file}: unreadable row {row}")
+                segments += 1
+                if layer0 == layer1:
+                    if start == end:
+                        continue
+                    width = shapes.wire_width(layer0, start, end)
+                    if width is None:
+                        if shapes.in_via(layer0, start, end):
+                            in_vias += 1
+                        elif shapes.in_cell(layer0, start, end):
+                            in_pins += 1
+                        else:
+                            unmatched += 1
+                        continue
+                    layer, density, what = layer0, milliamps / width, f"{width:.2f} um wide"
+                else:
+                    cuts, cut_layer = shapes.via_cuts((layer0, layer1), start, end)
+                    if cuts is None or cuts == 0:
+                        if shapes.in_cell(layer0, start, end) and shapes.in_cell(layer1, start, end):
+                            in_pins += 1
+                        else:
+                            unmatched += 1
+                        continue
+                    layer, density, what = cut_layer, milliamps / cuts, f"{cuts} cuts"
+                if layer not in limits:
+                    fail(f"{layer} carries supply current and has no DC limit")
+                ratio = density / limits[layer]
+                if layer not in worst_by_layer or ratio > worst_by_layer[layer][0]:
+                    worst_by_layer[layer] = (ratio, density, what, float(x0), float(y0))
+        if unmatched:
+            fail(f"{net}: {unmatched} of {segments} segments match no supply shape of the database")
+        print(f"  {segments} segments: {in_vias} in via metal, judged by the cuts, and {in_pins} in the supply pins"
+              " of cells and macros, not judged")
+        for layer in sorted(worst_by_layer, key=lambda name: -worst_by_layer[name][0]):
+            ratio, density, what, x, y = worst_by_layer[layer]
+            unit_name = "mA/cut" if "cuts" in what else "mA/um"
+            verdict = "over" if ratio > SHARE else "ok"
+            print(f"  {layer:10s} {density:9.4f} {unit_name} ({what}) at ({x:.1f}, {y:.1f}): "
+                  f"{100 * ratio:5.1f}% of {limits[layer]:g}, {verdict}")
+            if ratio > SHARE:
+                failures += 1
+
+    if failures:
+        fail(f"{failures} drop or current-density misses at {SCALE} times the workload")
+    print(f"PASS: drop and current density within limits at {SCALE} times the workload")
+
+
+if __name__ == "__main__":
+    main()
