@@ -226,8 +226,11 @@ strobe be attached to sample ``a``, and let ``D`` and ``L`` be the values of
 ``WIN_DELAY`` and ``WIN_LENGTH`` at that moment (a ``D`` below 2 is taken as
 2). Samples ``a + D`` to ``a + D + L - 1`` form the window, and sample
 ``a + D + r`` has range index ``r``. After the last window sample's slot has
-begun, the window logic is idle again. With ``L`` equal to 0 no window opens
-and the logic is idle from sample ``a + D``.
+begun, the window logic is idle again, so a strobe attached to any window
+sample, the last included, is early, and one attached to sample ``a + D + L``
+is accepted. With ``L`` equal to 0 no window opens and the logic is idle from
+sample ``a + D``. Two strobe edges that are both detected before the same slot
+begins count as one strobe.
 
 A strobe that arrives while the window logic is not idle is ignored for the
 window count, for bank swaps and for re-centering, and sets
@@ -326,29 +329,29 @@ Latency
 
 Latency is counted from the rising ``rx_clk`` edge that captures bit-time 0 of a
 sample to the rising ``clk`` edge that launches bit-time 0 of its output word,
-in cycles of 10 ns. The plan's budget is below. The figure measured by the
-testbench is given in the plan; under frequency lock it is constant within a
-run and is at most 40 cycles.
+in cycles of 10 ns. Under frequency lock it is 27 cycles, or 28 when the FIFO's
+pointer synchronizer takes one more edge, and it is constant within a run for a
+given phase. The specification's limit is 40 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Pin register and deserialization of 8 bit-times
+   * - Pin register and deserialization of 8 bit-times, FIFO write
      - 9
-   * - FIFO write, pointer synchronizers, read
-     - 4 (plus up to 1 for the crossing)
+   * - Pointer synchronizers and registered read valid
+     - 3 (plus 1 for the crossing)
    * - History write at the slot start
      - 1
-   * - 8 taps, one a cycle
+   * - Tap bus, element select beside the weight register, complex product
+     - 3
+   * - 8 taps accumulated, one a cycle
      - 8
-   * - Weight read, tap select, multiply, accumulate
+   * - Lane sum, rounding shift, saturation and serializer load
      - 3
-   * - Lane sum, rounding, output register
-     - 3
-
-Extra pipeline stages added during implementation are listed in the plan.
+   * - Total
+     - 27 (28)
 
 
 Re-centering
@@ -366,8 +369,8 @@ at least 2, the dropped sample is never a window sample. The window count,
 range index and history skip it.
 
 The latency within a window is then at most the frequency-lock latency plus 2
-plus ``8 x offset x (D + L)`` cycles. The plan gives the longest ``D + L``
-that keeps the latency within 40 cycles at 100 ppm.
+plus ``8 x offset x (D + L)`` cycles. At 100 ppm it stays within 40 cycles
+while ``D + L`` is at most 12,500 samples.
 
 When ``rx_clk`` is slower, a slot starts on its word's arrival, and the core is
 idle for an extra cycle now and then. Latency does not drift.
@@ -413,6 +416,10 @@ Access rules:
 * A weight write or read is performed only while ``CTRL.COMB_EN`` is clear and
   the lanes have finished the last slot that began with it set. Otherwise a
   write is dropped, a read returns 0, and ``STATUS.WEIGHT_ERR`` is set.
+* A refused read sets its error bit only once the host has started to clock
+  that word out. The look-ahead fetch of a word after the end of a burst sets
+  nothing.
+* Weight addresses of slots at or above ``NUM_SLOTS`` are outside the map.
 * Table contents survive every reset. They are undefined at power-up.
 
 Bank swaps:
@@ -450,6 +457,10 @@ Where requests meet:
    * - A ``READY`` write in the same cycle as an accepted pulse strobe
      - The strobe sees the state before the write, so the swap waits for the
        next accepted strobe.
+   * - A ``READY`` write in the same cycle as the swap of that table
+     - The write is judged by the state before the swap, in which the bank was
+       already ready, so it has no effect. The bank that has just become
+       inactive is not ready.
    * - A pulse strobe while a window or its delay is in progress
      - Ignored for counting, swaps and re-centering; ``STROBE_EARLY`` set.
    * - A weight write while the combiner is enabled
@@ -577,7 +588,8 @@ read as 0. Every register is reset by ``rst_n`` to the value given, except
        order DEM A0, A1, B0, B1, angle A, B, weights 0 to ``S - 1``.
 
 ``CTRL.CORE_RESET`` and ``CTRL.RX_RESET`` are level resets: the domain stays in
-reset while the bit is 1.
+reset while the bit is 1. ``irq`` is registered, so it follows the status and
+mask bits one ``clk`` cycle later.
 
 
 Resets
@@ -607,8 +619,9 @@ Resets
      - History (to zero), geometry, window logic (to idle), lanes, lane sum
        and output. While it is set the FIFO read pointer follows the write
        pointer, so no backlog is left when it ends, and received words are
-       dropped without ``RX_OVERFLOW``. Registers, tables, bank state and
-       status keep their values.
+       dropped without ``RX_OVERFLOW``. Pulse strobes are ignored. Registers,
+       tables, bank state and status keep their values, table accesses over
+       SPI are still performed, and a tile strobe still sets ``TILE_SEEN``.
      - 8 ``clk`` cycles. The first slot after release begins on the next
        word to arrive.
    * - ``spi_cs_n`` high
@@ -644,8 +657,10 @@ addresses below 256)::
    up   (r0)
 
 A 0 is a word of zeros and a 1 a word of ones. The run takes about 10,300
-``clk`` cycles. At its end ``done`` rises. ``fail`` is set if any read differed,
-together with the fail bit of each macro that differed. In BIST mode
+``clk`` cycles from the release of ``rst_n``. At its end ``done`` rises.
+``fail`` is set if any read differed, together with the fail bit of each macro
+that differed. ``fail`` can rise before ``done``; it is final once ``done`` is
+high. In BIST mode
 ``tx_data[0]`` shows done and ``tx_data[1]`` fail, while ``tx_frame`` and
 ``tx_data[3:2]`` stay low. The ``BIST`` register can be read over SPI in BIST
 mode and after returning to functional mode through ``rst_n``. The results are

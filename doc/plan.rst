@@ -189,16 +189,53 @@ Latency
 -------
 
 Latency runs from the ``rx_clk`` edge that captures bit-time 0 of a sample to
-the ``clk`` edge that launches bit-time 0 of its output word. The budget is
-28 cycles, against the specification's limit of 40, with up to one more for
-the crossing. The figures measured by the testbench are in the run records.
+the ``clk`` edge that launches bit-time 0 of its output word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - clk edges after the capture of bit-time 0
+   * - Deserializer complete, FIFO write
+     - 9th ``rx_clk`` edge
+   * - Pointer synchronizer and registered read valid
+     - +3, or +4 when the first stage misses the change
+   * - Slot start ``S``: history write and FIFO pop
+     - 13 (14)
+   * - Tap bus holds tap 0
+     - S+1
+   * - Element select, beside the weight register at the macro pins
+     - S+2
+   * - Complex product
+     - S+3
+   * - Accumulation of taps 0 to 7
+     - S+4 to S+11
+   * - Lane sum with the rounding half
+     - S+12
+   * - Rounding shift
+     - S+13
+   * - Saturation and serializer load, bit-time 0 launched
+     - S+14, so 27 (28)
+
+The plan's budget was 28 cycles, against the specification's limit of 40, so
+12 cycles remain for stages that placement may call for. The geometry has no
+spare cycle: the bin for a sample is ready at S+7 of the slot before it and
+used at S+8. A geometry stage more would have to start from the range counter a
+slot earlier.
+
+The pulse strobe passes two synchronizer flops, an edge detect and one more
+register, and is attached to the first slot that begins at least 3 edges after
+the first synchronizer stage captures it. A strobe that rises at the pins
+between about 20 and 91 ns after the capture of bit-time 0 of sample ``n`` is
+attached to sample ``n``, which covers the specification's bit-times 4 to 7
+with at least 11 ns to spare on each side.
 
 Under a frequency offset the wait before each slot grows by ``8 x offset`` a
 sample, and the FIFO is re-centered at each accepted strobe when the wait is
-above 2 cycles. With a frequency-lock latency of ``L0`` cycles, the latency
-stays within 40 cycles at 100 ppm while
-``D + L <= (40 - L0 - 2 - 1) / (8 x 1e-4)`` samples. For ``L0`` of 30 that is
-8,750 samples, more than the 6,250-sample windows of the instrument.
+above 2 cycles. With the frequency-lock latency at its upper value of 28
+cycles, the latency stays within 40 cycles at 100 ppm while
+``D + L <= (40 - 28 - 2) / (8 x 1e-4) = 12,500`` samples, well above the
+6,250-sample windows of the instrument.
 
 
 Memories
