@@ -1,0 +1,835 @@
+// Chip-level testbench of dbf_chip, driven by the plans in tests/cases
+`timescale 1ns/1ps
+
+module dbf_chip_tb;
+
+  // pins
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        pulse_strobe = 1'b0;
+  logic        tile_strobe = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        bist_mode = 1'b0;
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  logic        rx_clk = 1'b0;
+  logic        rx_frame = 1'b0;
+  logic [23:0] rx_data = 24'd0;
+  wire         irq;
+  wire         spi_miso;
+  wire         tx_clk;
+  wire         tx_frame;
+  wire  [3:0]  tx_data;
+
+  dbf_chip dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pulse_strobe (pulse_strobe),
+    .tile_strobe  (tile_strobe),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .bist_mode    (bist_mode),
+    .irq          (irq),
+    .spi_sclk     (spi_sclk),
+    .spi_cs_n     (spi_cs_n),
+    .spi_mosi     (spi_mosi),
+    .spi_miso     (spi_miso),
+    .rx_clk       (rx_clk),
+    .rx_frame     (rx_frame),
+    .rx_data      (rx_data),
+    .tx_clk       (tx_clk),
+    .tx_frame     (tx_frame),
+    .tx_data      (tx_data)
+  );
+
+  // opcodes of the plan files
+  localparam int OP_RST       = 8'h01;
+  localparam int OP_BIST_MODE = 8'h02;
+  localparam int OP_PULSE     = 8'h03;
+  localparam int OP_TILE      = 8'h04;
+  localparam int OP_SEGMENT   = 8'h05;
+  localparam int OP_RX_PERIOD = 8'h06;
+  localparam int OP_SPI       = 8'h10;
+  localparam int OP_BARRIER   = 8'h20;
+  localparam int OP_IRQ       = 8'h21;
+  localparam int OP_MONITOR   = 8'h22;
+  localparam int OP_LATENCY   = 8'h23;
+  localparam int OP_FIGURE    = 8'h24;
+  localparam int OP_END       = 8'h2F;
+
+  localparam int MAX_CMDS     = 8192;
+  localparam int MAX_SPI      = 16384;
+  localparam int MAX_OUT      = 65536;
+  localparam int MAX_RX       = 4100;
+  localparam int MAX_SEGS     = 2048;
+  localparam int MAX_SAMPLES  = 65536;
+  localparam int MAX_VARIANTS = 32;
+
+  localparam int G_PREFIX = 1;
+  localparam int G_SUFFIX = 2;
+
+  // files
+  logic [191:0] plan_mem [0:MAX_CMDS-1];
+  logic [95:0]  spi_mem  [0:MAX_SPI-1];
+  logic [79:0]  out_mem  [0:MAX_OUT-1];
+  logic [191:0] rx_mem   [0:MAX_RX-1];
+
+  string  test_name;
+  real    period_ns;
+  int     slots;
+  longint rx_phase_ps;
+  longint rx_high_ps;
+  longint rx_low_ps;
+  int     rx_modulus;
+  int     n_cmds;
+
+  // receive stream
+  int      seg_edge  [0:MAX_SEGS-1];
+  int      seg_first [0:MAX_SEGS-1];
+  int      seg_count [0:MAX_SEGS-1];
+  int      n_segs;
+  int      period_edge [0:15];
+  longint  period_high [0:15];
+  longint  period_low  [0:15];
+  int      n_periods;
+  int      rx_edge;
+  longint  cap_ps [0:MAX_SAMPLES-1];
+  longint  last_clk_ps;
+  longint  tx_clk_rises;
+
+  // output checking
+  int      n_var;
+  int      var_start [0:MAX_VARIANTS-1];
+  int      var_len   [0:MAX_VARIANTS-1];
+  bit      alive     [0:MAX_VARIANTS-1];
+  int      pos       [0:MAX_VARIANTS-1];
+  bit      skipping  [0:MAX_VARIANTS-1];
+  longint  ref_lat   [0:MAX_VARIANTS-1];
+  longint  lat_max   [0:MAX_VARIANTS-1];
+  longint  lat_min   [0:MAX_VARIANTS-1];
+  int      matched   [0:MAX_VARIANTS-1];
+  longint  win_first [0:MAX_VARIANTS-1];
+  longint  win_last  [0:MAX_VARIANTS-1];
+  int      win_count [0:MAX_VARIANTS-1];
+  int      best_count[0:MAX_VARIANTS-1];
+  real     best_rate [0:MAX_VARIANTS-1];
+  bit      drift_mode;
+  longint  drift_bound_ps;
+  bit      want_cadence;
+  int      words_seen;
+
+  // monitor
+  int      mon_mode;
+  bit      in_word;
+  int      bit_time;
+  logic [31:0] assembled;
+  longint  launch_ps;
+  longint  bist_start_ps;
+  longint  bist_done_min_ps;
+  longint  bist_done_max_ps;
+  longint  bist_done_ps;
+  bit      bist_seen;
+
+  // SPI host
+  bit      spi_busy;
+  int      spi_checked;
+
+  bit      failed;
+  bit      list_words;
+  bit      plan_ready;
+  logic [31:0] last_read_word;
+
+  // $realtime goes through a real variable, because a cast would read it as the integer time
+  function automatic longint now_ps();
+    real t;
+    t = $realtime;
+    return $rtoi(t * 1000.0 + 0.5);
+  endfunction
+
+  task automatic wait_until(input longint t);
+    longint delta;
+    delta = t - now_ps();
+    if (delta > 0)
+      #(real'(delta) / 1000.0);
+  endtask
+
+  function automatic void fail(input string reason);
+    if (!failed || list_words)
+      $display("BENCH FAIL %s: %s at %0.3f ns", test_name, reason, $realtime);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // clocks
+
+  initial begin : clock_gen
+    wait (period_ns > 0.0);
+    forever
+      #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    last_clk_ps = now_ps();
+
+  initial begin : rx_clock_gen
+    int k;
+    wait (rx_high_ps > 0);
+    #(real'(rx_phase_ps) / 1000.0);
+    rx_edge = 0;
+    forever begin
+      rx_clk = 1'b1;
+      for (k = 0; k < n_periods; k++)
+        if (period_edge[k] == rx_edge) begin
+          rx_high_ps = period_high[k];
+          rx_low_ps = period_low[k];
+        end
+      #(real'(rx_high_ps) / 1000.0);
+      rx_clk = 1'b0;
+      #(real'(rx_low_ps) / 1000.0);
+      rx_edge = rx_edge + 1;
+    end
+  end
+
+  // receive driver: bit-time b of a sample is captured at its segment's edge plus 8 n + b
+
+  initial begin : rx_driver
+    int     seg;
+    int     next_edge;
+    int     offset;
+    int     index;
+    int     bt;
+    int     e;
+    logic [191:0] word;
+    bit     drove_frame;
+    int     drove_index;
+    wait (plan_ready);
+    seg = -1;
+    drove_frame = 1'b0;
+    forever begin
+      @(posedge rx_clk);
+      if (drove_frame)
+        cap_ps[drove_index] = now_ps();
+      #3;
+      next_edge = rx_edge + 1;
+      while (seg + 1 < n_segs && seg_edge[seg + 1] <= next_edge)
+        seg = seg + 1;
+      drove_frame = 1'b0;
+      if (seg >= 0 && next_edge - seg_edge[seg] < 8 * seg_count[seg]) begin
+        offset = next_edge - seg_edge[seg];
+        index = seg_first[seg] + offset / 8;
+        bt = offset % 8;
+        word = rx_mem[4 + index % rx_modulus];
+        rx_frame = (bt == 0);
+        for (e = 0; e < 8; e++) begin
+          rx_data[3 * e + 2] = word[24 * e + 23 - bt];
+          rx_data[3 * e + 1] = word[24 * e + 15 - bt];
+          rx_data[3 * e]     = word[24 * e + 7 - bt];
+        end
+        if (bt == 0) begin
+          drove_frame = 1'b1;
+          drove_index = index;
+        end
+      end else begin
+        rx_frame = 1'b0;
+        rx_data = 24'($urandom);
+      end
+    end
+  end
+
+  // output monitor
+
+  always @(posedge tx_clk) begin
+    tx_clk_rises = tx_clk_rises + 1;
+    if (plan_ready && mon_mode == 0) begin
+      if (in_word) begin
+        if (tx_frame)
+          fail("tx_frame high inside a word");
+        assembled = shift_in(assembled, tx_data, bit_time);
+        bit_time = bit_time + 1;
+        if (bit_time == 8) begin
+          in_word = 1'b0;
+          word_arrived(assembled, launch_ps);
+        end
+      end else if (tx_frame) begin
+        in_word = 1'b1;
+        launch_ps = last_clk_ps;
+        assembled = shift_in(32'd0, tx_data, 0);
+        bit_time = 1;
+      end else if (tx_data !== 4'd0) begin
+        fail($sformatf("tx_data %b outside a word", tx_data));
+      end
+    end
+  end
+
+  function automatic logic [31:0] shift_in(input logic [31:0] w, input logic [3:0] d, input int bt);
+    logic [31:0] r;
+    r = w;
+    r[31 - bt] = d[3];
+    r[23 - bt] = d[2];
+    r[15 - bt] = d[1];
+    r[7 - bt]  = d[0];
+    return r;
+  endfunction
+
+  // BIST mode: done and fail on tx_data[1:0], everything else low
+  always @(negedge clk) begin
+    if (plan_ready && mon_mode == 1 && rst_n) begin
+      if (tx_frame !== 1'b0 || tx_data[3:2] !== 2'b00)
+        fail($sformatf("tx_frame %b tx_data %b in BIST mode", tx_frame, tx_data));
+      if (now_ps() > bist_start_ps + 50000) begin
+        if (tx_data[1] !== 1'b0)
+          fail("BIST fail shown on tx_data[1]");
+        if (tx_data[0] === 1'b1 && !bist_seen) begin
+          bist_seen = 1'b1;
+          bist_done_ps = now_ps();
+          $display("BIST done after %0d cycles", (bist_done_ps - bist_start_ps) / 10000);
+          if (bist_done_ps < bist_done_min_ps)
+            fail("BIST done too early");
+        end
+        if (bist_seen && tx_data[0] !== 1'b1)
+          fail("BIST done fell");
+        if (!bist_seen && now_ps() > bist_done_max_ps)
+          fail("BIST not done in time");
+      end
+    end
+  end
+
+  always @(posedge rst_n)
+    if (mon_mode == 1) begin
+      bist_start_ps = now_ps();
+      bist_seen = 1'b0;
+    end
+
+  // expected words: a record is {flags, group, barrier, sample, word}
+
+  function automatic int rec_flags(input int v, input int p);
+    return int'(out_mem[var_start[v] + p][79:72]);
+  endfunction
+
+  function automatic int rec_group(input int v, input int p);
+    return int'(out_mem[var_start[v] + p][71:64]);
+  endfunction
+
+  function automatic int rec_gtype(input int v, input int p);
+    return (rec_flags(v, p) >> 3) & 3;
+  endfunction
+
+  function automatic int rec_barrier(input int v, input int p);
+    return int'(out_mem[var_start[v] + p][63:52]);
+  endfunction
+
+  function automatic int rec_sample(input int v, input int p);
+    return int'(out_mem[var_start[v] + p][51:32]);
+  endfunction
+
+  function automatic logic [31:0] rec_word(input int v, input int p);
+    return out_mem[var_start[v] + p][31:0];
+  endfunction
+
+  function automatic int group_end(input int v, input int p);
+    int q;
+    q = p;
+    while (q < var_len[v] && rec_gtype(v, q) == rec_gtype(v, p) && rec_group(v, q) == rec_group(v, p))
+      q = q + 1;
+    return q;
+  endfunction
+
+  function automatic bit group_start(input int v, input int p);
+    if (p == 0)
+      return 1'b1;
+    return rec_gtype(v, p - 1) != rec_gtype(v, p) || rec_group(v, p - 1) != rec_group(v, p);
+  endfunction
+
+  // a word cut by a reset: its first bit-times are right and the rest are zero
+  function automatic bit truncated_match(input logic [31:0] got, input logic [31:0] expected);
+    logic [31:0] keep;
+    int m;
+    for (m = 1; m < 8; m++) begin
+      keep = {4{8'hFF << (8 - m)}};
+      if (got == (expected & keep))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit latency_ok(input int v, input longint lat);
+    if (lat <= 0 || lat > 400000)
+      return 1'b0;
+    if (drift_mode || ref_lat[v] < 0)
+      return 1'b1;
+    return (lat - ref_lat[v] <= 500) && (ref_lat[v] - lat <= 500);
+  endfunction
+
+  function automatic void note_match(input int v, input int p, input longint launch);
+    longint lat;
+    lat = launch - cap_ps[rec_sample(v, p)];
+    if (ref_lat[v] < 0)
+      ref_lat[v] = lat;
+    if (lat > lat_max[v])
+      lat_max[v] = lat;
+    if (lat_min[v] < 0 || lat < lat_min[v])
+      lat_min[v] = lat;
+    matched[v] = matched[v] + 1;
+    if ((rec_flags(v, p) & 8'h20) != 0) begin
+      close_window(v);
+      win_first[v] = launch;
+      win_count[v] = 0;
+    end
+    win_last[v] = launch;
+    win_count[v] = win_count[v] + 1;
+  endfunction
+
+  function automatic void close_window(input int v);
+    if (win_count[v] > 1 && win_count[v] > best_count[v]) begin
+      best_count[v] = win_count[v];
+      best_rate[v] = real'(win_last[v] - win_first[v]) / real'(win_count[v] - 1) / (period_ns * 1000.0);
+    end
+  endfunction
+
+  // 0 no match, 1 match, 2 content matched but the latency did not
+  function automatic int try_variant(input int v, input logic [31:0] got, input longint launch);
+    int p;
+    int flags;
+    int gt;
+    int verdict;
+    longint lat;
+    bit skip;
+    p = pos[v];
+    skip = skipping[v];
+    verdict = 0;
+    while (p < var_len[v]) begin
+      flags = rec_flags(v, p);
+      gt = rec_gtype(v, p);
+      lat = launch - cap_ps[rec_sample(v, p)];
+      if (got == rec_word(v, p)) begin
+        if (latency_ok(v, lat)) begin
+          note_match(v, p, launch);
+          pos[v] = p + 1;
+          skipping[v] = 1'b0;
+          return 1;
+        end
+        verdict = 2;
+      end else if ((flags & 8'h40) != 0 && truncated_match(got, rec_word(v, p))) begin
+        if (latency_ok(v, lat)) begin
+          note_match(v, p, launch);
+          pos[v] = group_end(v, p);
+          skipping[v] = 1'b0;
+          return 1;
+        end
+        verdict = 2;
+      end
+      if (gt == G_PREFIX) begin
+        p = group_end(v, p);
+        skip = 1'b0;
+      end else if (gt == G_SUFFIX && (group_start(v, p) || skip)) begin
+        p = p + 1;
+        skip = 1'b1;
+      end else begin
+        return verdict;
+      end
+    end
+    return verdict;
+  endfunction
+
+  function automatic void word_arrived(input logic [31:0] got, input longint launch);
+    int v;
+    int verdict;
+    int any;
+    int latency_only;
+    int first_alive;
+    any = 0;
+    latency_only = 0;
+    first_alive = -1;
+    words_seen = words_seen + 1;
+    for (v = 0; v < n_var; v++) begin
+      if (!alive[v])
+        continue;
+      if (first_alive < 0)
+        first_alive = v;
+      verdict = try_variant(v, got, launch);
+      if (verdict == 1)
+        any = any + 1;
+      else begin
+        alive[v] = 1'b0;
+        if (verdict == 2)
+          latency_only = 1;
+      end
+    end
+    if (any == 0 && list_words && first_alive >= 0) begin
+      // diagnosis only: report the word and step over it
+      $display("BENCH FAIL word %0d is %08h, expected %08h for sample %0d", words_seen, got,
+               rec_word(first_alive, pos[first_alive]), rec_sample(first_alive, pos[first_alive]));
+      failed = 1'b1;
+      alive[first_alive] = 1'b1;
+      pos[first_alive] = pos[first_alive] + 1;
+    end else if (any == 0) begin
+      if (latency_only)
+        fail($sformatf("word %08h launched %0.2f cycles after its sample, latency changed", got,
+                       real'(launch - cap_ps[rec_sample(first_alive, pos[first_alive])]) / (period_ns * 1000.0)));
+      else if (first_alive >= 0 && pos[first_alive] < var_len[first_alive])
+        fail($sformatf("word %0d is %08h, expected %08h for sample %0d", words_seen, got,
+                       rec_word(first_alive, pos[first_alive]), rec_sample(first_alive, pos[first_alive])));
+      else
+        fail($sformatf("extra word %08h", got));
+    end
+  endfunction
+
+  task automatic barrier(input int id);
+    int v;
+    int p;
+    int any;
+    int lost_v;
+    int lost_p;
+    any = 0;
+    lost_v = -1;
+    for (v = 0; v < n_var; v++) begin
+      if (!alive[v])
+        continue;
+      p = pos[v];
+      while (p < var_len[v] && rec_barrier(v, p) <= id) begin
+        if (rec_gtype(v, p) == G_PREFIX)
+          p = group_end(v, p);
+        else if (rec_gtype(v, p) == G_SUFFIX && (group_start(v, p) || skipping[v]))
+          p = group_end(v, p);
+        else
+          break;
+      end
+      if (p < var_len[v] && rec_barrier(v, p) <= id) begin
+        alive[v] = 1'b0;
+        lost_v = v;
+        lost_p = p;
+      end else begin
+        pos[v] = p;
+        skipping[v] = 1'b0;
+        any = any + 1;
+      end
+    end
+    if (any == 0)
+      fail($sformatf("missing word %08h for sample %0d (%0d words seen)", rec_word(lost_v, lost_p),
+                     rec_sample(lost_v, lost_p), words_seen));
+  endtask
+
+  // SPI host, mode 0: MOSI set after the falling edge, MISO sampled at the rising edge
+
+  task automatic spi_transfer(input bit write, input int addr, input int count, input int offset,
+                              input longint half_ps, input int abort_bits);
+    int nbits;
+    int j;
+    int w;
+    int b;
+    logic [31:0] got;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [31:0] alt;
+    real half;
+    half = real'(half_ps) / 1000.0;
+    nbits = abort_bits != 0 ? abort_bits : 24 + 32 * count;
+    if (spi_miso !== 1'b0)
+      fail("spi_miso not low while spi_cs_n is high");
+    spi_cs_n = 1'b0;
+    spi_mosi = spi_bit(write, addr, offset, 0);
+    #50;
+    got = 32'd0;
+    for (j = 0; j < nbits; j++) begin
+      if (j >= 16 && j < 24 && !write && spi_miso !== 1'b0)
+        fail($sformatf("spi_miso high in the turnaround of a read of %04h", addr));
+      if (j >= 24) begin
+        got = {got[30:0], spi_miso};
+        if ((j - 24) % 32 == 31 && !write) begin
+          w = (j - 24) / 32;
+          {expected, mask, alt} = spi_mem[offset + w];
+          spi_checked = spi_checked + 1;
+          last_read_word = got;
+          if ((got & mask) !== (expected & mask) && (got & mask) !== (alt & mask))
+            fail($sformatf("SPI read of %04h gave %08h, expected %08h (mask %08h)", addr + w, got, expected, mask));
+        end
+      end
+      spi_sclk = 1'b1;
+      #(half);
+      spi_sclk = 1'b0;
+      if (j + 1 < nbits)
+        spi_mosi = spi_bit(write, addr, offset, j + 1);
+      #(half);
+    end
+    #(50.0 - half);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #50;
+    if (spi_miso !== 1'b0)
+      fail("spi_miso not low after spi_cs_n rose");
+    spi_busy = 1'b0;
+  endtask
+
+  function automatic logic spi_bit(input bit write, input int addr, input int offset, input int j);
+    int w;
+    if (j == 0)
+      return write;
+    if (j < 16)
+      return addr[15 - j];
+    if (j < 24 || !write)
+      return 1'b0;
+    w = (j - 24) / 32;
+    return spi_mem[offset + w][95 - (j - 24) % 32];
+  endfunction
+
+  // plan
+
+  function automatic longint cmd_time(input int k);
+    return longint'(plan_mem[k][191:144]);
+  endfunction
+
+  function automatic int cmd_op(input int k);
+    return int'(plan_mem[k][143:136]);
+  endfunction
+
+  function automatic int cmd_arg(input int k, input int a);
+    return int'(plan_mem[k][127 - 32 * a -: 32]);
+  endfunction
+
+  task automatic load_plan();
+    int k;
+    int v;
+    int p;
+    string prefix;
+    prefix = $sformatf("tests/cases/%s_s%0d", test_name, slots);
+    for (k = 0; k < MAX_CMDS; k++)
+      plan_mem[k] = '1;
+    for (k = 0; k < MAX_OUT; k++)
+      out_mem[k] = '0;
+    $readmemh({prefix, "_plan.hex"}, plan_mem);
+    $readmemh({prefix, "_spi.hex"}, spi_mem);
+    $readmemh({prefix, "_out.hex"}, out_mem);
+    n_cmds = 0;
+    n_segs = 0;
+    n_periods = 0;
+    while (n_cmds < MAX_CMDS && plan_mem[n_cmds] !== '1) begin
+      if (cmd_op(n_cmds) == OP_SEGMENT) begin
+        seg_edge[n_segs] = cmd_arg(n_cmds, 0);
+        seg_first[n_segs] = cmd_arg(n_cmds, 1);
+        seg_count[n_segs] = cmd_arg(n_cmds, 2);
+        n_segs = n_segs + 1;
+      end else if (cmd_op(n_cmds) == OP_RX_PERIOD) begin
+        period_edge[n_periods] = cmd_arg(n_cmds, 0);
+        period_high[n_periods] = cmd_arg(n_cmds, 1);
+        period_low[n_periods] = cmd_arg(n_cmds, 2);
+        n_periods = n_periods + 1;
+      end
+      n_cmds = n_cmds + 1;
+    end
+    if (n_cmds == 0 || cmd_op(n_cmds - 1) != OP_END)
+      fail({"no plan in ", prefix, "_plan.hex"});
+    n_var = 0;
+    p = 0;
+    while (out_mem[p][79] == 1'b1 && n_var < MAX_VARIANTS) begin
+      var_start[n_var] = p + 1;
+      var_len[n_var] = int'(out_mem[p][31:0]);
+      p = p + 1 + var_len[n_var];
+      n_var = n_var + 1;
+    end
+    if (n_var == 0)
+      fail({"no expected words in ", prefix, "_out.hex"});
+    for (v = 0; v < n_var; v++) begin
+      alive[v] = 1'b1;
+      pos[v] = 0;
+      skipping[v] = 1'b0;
+      ref_lat[v] = -1;
+      lat_max[v] = 0;
+      lat_min[v] = -1;
+      matched[v] = 0;
+      win_count[v] = 0;
+      best_count[v] = 0;
+      best_rate[v] = 0.0;
+    end
+  endtask
+
+  task automatic spawn_strobe(input bit tile, input int width_ps);
+    fork
+      begin
+        if (tile)
+          tile_strobe = 1'b1;
+        else
+          pulse_strobe = 1'b1;
+        #(real'(width_ps) / 1000.0);
+        if (tile)
+          tile_strobe = 1'b0;
+        else
+          pulse_strobe = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic spawn_spi(input bit write, input int addr, input int count, input int offset,
+                           input longint half_ps, input int abort_bits);
+    fork
+      spi_transfer(write, addr, count, offset, half_ps, abort_bits);
+    join_none
+  endtask
+
+  task automatic run_plan();
+    int k;
+    int op;
+    int a0;
+    int a3;
+    longint t;
+    for (k = 0; k < n_cmds; k++) begin
+      op = cmd_op(k);
+      if (op == OP_SEGMENT || op == OP_RX_PERIOD)
+        continue;
+      t = cmd_time(k);
+      if (t < now_ps())
+        fail($sformatf("plan command %0d at %0d ps is late", k, t));
+      wait_until(t);
+      case (op)
+        OP_RST:
+          rst_n = cmd_arg(k, 0) != 0;
+        OP_BIST_MODE:
+          bist_mode = cmd_arg(k, 0) != 0;
+        OP_PULSE:
+          spawn_strobe(1'b0, cmd_arg(k, 0));
+        OP_TILE:
+          spawn_strobe(1'b1, cmd_arg(k, 0));
+        OP_SPI: begin
+          if (spi_busy || spi_cs_n !== 1'b1)
+            fail("SPI transfer planned while the bus is busy");
+          spi_busy = 1'b1;
+          a0 = cmd_arg(k, 0);
+          a3 = cmd_arg(k, 3);
+          spawn_spi(a0[31], a0 & 32'hFFFF, cmd_arg(k, 1), cmd_arg(k, 2), longint'(a3[31:16]), a3 & 32'hFFFF);
+        end
+        OP_BARRIER:
+          barrier(cmd_arg(k, 0));
+        OP_IRQ: begin
+          a0 = cmd_arg(k, 0);
+          if (irq !== a0[0])
+            fail($sformatf("irq is %b, expected %0d", irq, a0[0]));
+        end
+        OP_MONITOR: begin
+          if (mon_mode == 1 && cmd_arg(k, 0) == 0 && !bist_seen)
+            fail("BIST never showed done");
+          mon_mode = cmd_arg(k, 0);
+          bist_done_min_ps = longint'(cmd_arg(k, 1)) * 1000;
+          bist_done_max_ps = longint'(cmd_arg(k, 2)) * 1000;
+          in_word = 1'b0;
+        end
+        OP_LATENCY: begin
+          drift_mode = cmd_arg(k, 0) != 0;
+          drift_bound_ps = cmd_arg(k, 1);
+        end
+        OP_FIGURE:
+          case (cmd_arg(k, 0))
+            1: $display("FIGURE peak_start_ns %0d", cmd_arg(k, 1));
+            2: $display("FIGURE peak_end_ns %0d", cmd_arg(k, 1));
+            3: want_cadence = 1'b1;
+            default: fail("unknown figure in the plan");
+          endcase
+        OP_END: begin
+          finish_run();
+          return;
+        end
+        default:
+          fail($sformatf("unknown plan opcode %02h", op));
+      endcase
+    end
+    fail("plan ended without END");
+  endtask
+
+  task automatic finish_run();
+    int v;
+    int done_v;
+    real lat_cycles;
+    done_v = -1;
+    for (v = 0; v < n_var; v++)
+      if (alive[v] && pos[v] == var_len[v] && done_v < 0)
+        done_v = v;
+    if (done_v < 0)
+      fail("expected words left over at the end");
+    if (spi_busy)
+      fail("SPI transfer still running at the end");
+    if (tx_clk_rises < now_ps() / longint'(period_ns * 1000.0) / 2)
+      fail("tx_clk is not running");
+    close_window(done_v);
+    $display("run %s: %0d slots, %0d words checked, %0d SPI words checked, variant %0d of %0d",
+             test_name, slots, matched[done_v], spi_checked, done_v, n_var);
+    if (matched[done_v] > 0) begin
+      lat_cycles = real'(lat_max[done_v]) / (period_ns * 1000.0);
+      $display("latency %0.2f to %0.2f cycles", real'(lat_min[done_v]) / (period_ns * 1000.0), lat_cycles);
+      $display("FIGURE latency_cycles %0.2f", lat_cycles);
+      if (lat_max[done_v] > 40 * longint'(period_ns * 1000.0))
+        fail("latency above 40 cycles");
+      if (drift_mode && lat_max[done_v] - lat_min[done_v] > drift_bound_ps)
+        fail($sformatf("latency spread %0.2f cycles is above the re-centering bound %0.2f",
+                       real'(lat_max[done_v] - lat_min[done_v]) / (period_ns * 1000.0),
+                       real'(drift_bound_ps) / (period_ns * 1000.0)));
+    end
+    if (want_cadence) begin
+      if (best_count[done_v] < 2)
+        fail("no window to measure the cadence");
+      $display("FIGURE cycles_per_sample %0.3f", best_rate[done_v]);
+      if (best_rate[done_v] > 8.0001)
+        fail("output cadence slower than 8 cycles a sample");
+    end
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // main
+
+  initial begin : main
+    int k;
+    failed = 1'b0;
+    plan_ready = 1'b0;
+    mon_mode = 0;
+    in_word = 1'b0;
+    spi_busy = 1'b0;
+    spi_checked = 0;
+    words_seen = 0;
+    tx_clk_rises = 0;
+    drift_mode = 1'b0;
+    want_cadence = 1'b0;
+    bist_seen = 1'b0;
+    rx_high_ps = 0;
+    rx_modulus = 0;
+    n_segs = -1;
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test= given");
+    list_words = $test$plusargs("list_words");
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 10.0;
+    if (period_ns < 9.99 || period_ns > 10.01)
+      fail("the plans are timed for a 10 ns clock");
+    $readmemh({"tests/cases/", test_name, "_rx.hex"}, rx_mem);
+    rx_phase_ps = longint'(rx_mem[0]);
+    rx_low_ps = longint'(rx_mem[2]);
+    rx_modulus = int'(rx_mem[3]);
+    rx_high_ps = longint'(rx_mem[1]);
+    if (rx_high_ps <= 0 || rx_modulus <= 0)
+      fail({"no receive stream in tests/cases/", test_name, "_rx.hex"});
+
+    // power-on reset at its minimum length, then the ID register as the first access
+    #100;
+    rst_n = 1'b1;
+    #100;
+    for (k = 0; k < MAX_SPI; k++)
+      spi_mem[k] = '0;
+    spi_mem[0] = {32'h0DBF0100, 32'hFFFFFF00, 32'h0DBF0100};
+    spi_busy = 1'b1;
+    spi_transfer(1'b0, 0, 1, 0, 50000, 0);
+    slots = int'(last_read_word[7:0]);
+    if (slots < 3 || slots > 5)
+      fail($sformatf("NUM_SLOTS %0d in the ID register", slots));
+    load_plan();
+    plan_ready = 1'b1;
+    run_plan();
+  end
+
+  // watchdog
+  initial begin : watchdog
+    wait (plan_ready);
+    wait_until(cmd_time(n_cmds - 1) + 1_000_000_000);
+    fail("watchdog");
+  end
+
+endmodule
