@@ -45,8 +45,8 @@ set_output_delay -max 4.0 -clock tx_clk $tx_outputs
 set_output_delay -min -1.0 -clock tx_clk $tx_outputs
 
 # SPI
-set_input_delay -max 40.0 -clock spi_sclk [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -min 0.0 -clock spi_sclk [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -max 40.0 -clock spi_sclk [get_ports spi_mosi]
+set_input_delay -min 0.0 -clock spi_sclk [get_ports spi_mosi]
 set_output_delay -max 40.0 -clock spi_sclk [get_ports spi_miso]
 set_output_delay -min 0.0 -clock spi_sclk [get_ports spi_miso]
 
@@ -55,10 +55,44 @@ set_output_delay -max 2.0 -clock clk [get_ports irq]
 set_output_delay -min 0.0 -clock clk [get_ports irq]
 
 # Asynchronous inputs
-set async_inputs [get_ports {pulse_strobe tile_strobe rst_n}]
+set register_inputs [concat [all_registers -data_pins] [all_registers -async_pins]]
+set async_inputs [get_ports {pulse_strobe tile_strobe rst_n spi_cs_n}]
 set_input_delay 0.0 -clock clk $async_inputs
-# The strobes and rst_n are asynchronous and synchronized in the core, so their paths are bounded
-# by wire delay alone, with no clock latency counted.
-set_max_delay 10.0 -ignore_clock_latency -from $async_inputs
+# The strobes, rst_n and spi_cs_n are asynchronous and synchronized in the core, so their paths are
+# bounded by wire delay alone, with no clock latency counted. spi_cs_n also releases the SPI transfer
+# reset, and the host holds it low 50 ns before the first spi_sclk edge, so this bound covers that
+# recovery with 40 ns to spare.
+set_max_delay 10.0 -ignore_clock_latency -from $async_inputs -to $register_inputs
 # Asynchronous inputs have no hold relation to any clock.
 set_false_path -hold -from $async_inputs
+
+# spi_miso is forced low while spi_cs_n is high, a static state that the host never samples; its
+# 40 ns output budget counts from spi_sclk, which spi_cs_n is not timed against.
+set_false_path -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+
+# Clock-domain crossings
+# Gray pointers, toggles and spi_cs_n enter their new domain through two-flop synchronizers,
+# so only the wire to the first stage is bounded, with no clock latency counted.
+set sync_inputs [get_pins {u_core.*sync*.stage1*/D}]
+set_max_delay 10.0 -ignore_clock_latency -to $sync_inputs
+# A synchronizer's first stage has no hold relation to the launching clock.
+set_false_path -hold -to $sync_inputs
+
+# The FIFO words are read in clk only after their write pointer has crossed, so they are bounded like a synchronizer input.
+set fifo_words [get_cells {u_core.u_rx_fifo.g_word*stored*}]
+set_max_delay 10.0 -ignore_clock_latency -from $fifo_words
+# The FIFO words hold still while clk reads them, so their hold is not timed.
+set_false_path -hold -from $fifo_words
+
+# The SPI holding registers are read in clk only after the request toggle has crossed; the read-return
+# register is loaded in clk and taken by spi_sclk a byte later; armed releases the transfer reset.
+set spi_crossing [get_cells {u_core.u_spi_slave.req_* u_core.u_spi_slave.read_return* u_core.u_spi_slave.armed*}]
+set_max_delay 10.0 -ignore_clock_latency -from $spi_crossing -to $register_inputs
+# These registers hold still while the other clock reads them, so their hold is not timed.
+set_false_path -hold -from $spi_crossing
+
+# The rx_reset register bit resets the rx_clk reset synchronizer asynchronously.
+set rx_reset_sync [get_pins {u_core.u_rst_rx.stage*/RESET_B}]
+set_max_delay 10.0 -ignore_clock_latency -to $rx_reset_sync
+# Asynchronous assertion has no hold relation to clk.
+set_false_path -hold -to $rx_reset_sync

@@ -35,6 +35,9 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Synthesis
+# The RTL imports its package in module headers, which only the slang frontend reads.
+export SYNTH_HDL_FRONTEND = slang
+export YOSYS_FLAGS = -v 3 -m slang
 # ABC would use input pads as buffers, so every pad is kept out of mapping.
 export DONT_USE_CELLS += sg13g2_IOPad*
 export ABC_AREA = 1

@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 set core_area_target [expr {($logic_area * $placed_area_growth + $macro_area) / $utilization_target}]
 
-set weights [find_macros $sram_1024 $spine_weight_pattern]
+set weights [find_macros $sram_1024 "\\m$weight_name"]
 set dems {}
 foreach name $spine_dem_order {
     set found [find_macros $sram_1024 "\\m$name\\M"]
@@ -46,11 +46,7 @@ foreach name $angle_order {
     }
     lappend angles [lindex $found 0]
 }
-set weights [lsort -command {apply {{a b} {
-    regexp $::spine_weight_pattern [$a getName] -> index_a
-    regexp $::spine_weight_pattern [$b getName] -> index_b
-    expr {$index_a - $index_b}
-}}} $weights]
+set weights [lsort -command {apply {{a b} {expr {[weight_slot $a] - [weight_slot $b]}}}} $weights]
 if {[llength $weights] < 3 || [llength $weights] > 5} {
     fail "found [llength $weights] weight macros, expected 3 to 5"
 }
@@ -165,7 +161,6 @@ foreach inst [$block getInsts] {
 if {$bond_pads != [llength $placed_pads]} {
     fail "$bond_pads bond pads for [llength $placed_pads] pads"
 }
-place_io_terminals */pad
 remove_io_rows
 
 # Macro spine

@@ -52,7 +52,7 @@ proc read_constraints {sdc} {
     if {$code} {
         fail "$sdc: $message"
     }
-    if {[regexp -line {^.*(Warning|Error).*$} $log line]} {
+    if {[regexp -nocase -line {^.*(warning|error).*$} $log line]} {
         fail "$sdc: $line"
     }
 }
@@ -60,6 +60,7 @@ proc read_constraints {sdc} {
 # Every endpoint constrained, no unclocked register, no combinational loop.
 # The port of a forwarded clock shows as an unconstrained endpoint; it is a clock source, not a data endpoint.
 # Until the chains are stitched, the scan data and enable pins of the scan flops are open and show there too.
+# An endpoint that no path reaches in a mode is not timed there, which is noted but passes.
 proc check_constrained {{open_scan_pins 0}} {
     set clock_sources {}
     foreach clock [all_clocks] {
@@ -72,6 +73,7 @@ proc check_constrained {{open_scan_pins 0}} {
     set log [utl::teeStringEnd]
     set problems 0
     set open_scan 0
+    set dead {}
     set section ""
     foreach line [split $log "\n"] {
         if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $line]} {
@@ -80,6 +82,10 @@ proc check_constrained {{open_scan_pins 0}} {
             if {$name in $clock_sources} continue
             if {$open_scan_pins && [is_open_scan_pin $name]} {
                 incr open_scan
+                continue
+            }
+            if {[is_dead_endpoint $name]} {
+                lappend dead $name
                 continue
             }
             incr problems
@@ -91,9 +97,20 @@ proc check_constrained {{open_scan_pins 0}} {
     if {$open_scan} {
         puts "$open_scan scan pins open until the chains are stitched"
     }
+    if {[llength $dead]} {
+        puts "[llength $dead] endpoints reached by no path in this mode, among them [lrange $dead 0 2]"
+    }
     if {$problems} {
         fail "check_setup is not clean"
     }
+}
+
+# An endpoint that no path reaches, because case analysis stops every clock or input in its fan-in
+proc is_dead_endpoint {name} {
+    utl::redirectStringBegin
+    report_checks -unconstrained -to [get_pins [string map {[ \\[ ] \\]} $name]]
+    set log [utl::redirectStringEnd]
+    return [regexp {No paths found} $log]
 }
 
 proc is_open_scan_pin {name} {
@@ -154,6 +171,15 @@ proc find_macros {master_name pattern} {
         }
     }
     return $found
+}
+
+# Slot of a weight macro, named u_wgt_K or u_wgt under a generate block g_slot[K]
+proc weight_slot {inst} {
+    set name [$inst getName]
+    if {[regexp {u_wgt_(\d+)} $name -> slot] || [regexp {(\d+)\\?\]\.u_wgt\M} $name -> slot]} {
+        return $slot
+    }
+    fail "no slot number in $name"
 }
 
 # Macros inside the core, on the manufacturing grid, apart from each other by at least the gap

@@ -56,7 +56,7 @@ proc left_to_right {insts} {
     return [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $insts]
 }
 
-set weights [left_to_right [macros_named $sram_1024 $spine_weight_pattern]]
+set weights [left_to_right [macros_named $sram_1024 "\\m$weight_name"]]
 set dems {}
 foreach name $spine_dem_order {
     lappend dems {*}[macros_named $sram_1024 "\\m$name\\M"]
@@ -70,7 +70,7 @@ check "macro count" [expr {[llength $weights] >= 3 && [llength $dems] == 4 && [l
 
 set index 0
 foreach inst $weights {
-    regexp $spine_weight_pattern [$inst getName] -> slot
+    set slot [weight_slot $inst]
     check "[$inst getName] position and orientation" [expr {$slot == $index && [$inst getOrient] eq "R0"}] \
         "slot $slot at position $index, [$inst getOrient]"
     incr index

@@ -22,7 +22,7 @@ set macro_gap 2.0
 set macro_halo 20.0
 set end_channel 65.0
 set spine_center 0.58
-set spine_weight_pattern {u_wgt_(\d+)}
+set weight_name u_wgt
 set spine_dem_order {u_dem_a0 u_dem_a1 u_dem_b0 u_dem_b1}
 set angle_order {u_ang_a u_ang_b}
 

@@ -10,7 +10,6 @@ set stripe_spacing 5.0
 set stripe_pitch 75.6
 set stripe_offset 18.9
 set rail_width 0.44
-set rail_pitch 7.56
 # Metal5 straps over the macros; a pitch under 38.8 um puts a VDD strap over the short VDD! pins at the pin edge.
 set macro_strap_width 2.0
 set macro_strap_spacing 2.0
