@@ -7,7 +7,7 @@ import os
 import random
 import sys
 
-from dbf_model import (Chip, MASK32, ID, CTRL, WIN_DELAY, WIN_LENGTH, GEOM, BANKS, STATUS, IRQ_MASK, BIST,
+from dbf_model import (Chip, MASK32, RX_OVERFLOW, ID, CTRL, WIN_DELAY, WIN_LENGTH, GEOM, BANKS, STATUS, IRQ_MASK, BIST,
                        DEM_BASE, ANG_BASE, WGT_BASE, COMB_EN, CORE_RESET, RX_RESET, weight_word, signed)
 from dbf_plan import (Run, PlanError, P, NS, SPI_SLOW, SPI_FAST, DEADLINE, OP_SEGMENT, OP_SPI, OP_IRQ,
                       F_HEADER, F_TRUNC, F_FIRST, G_PREFIX, G_SUFFIX, BIST_CYCLES)
@@ -142,7 +142,299 @@ def phase_run(name, phase_ps, seed):
     return build
 
 
+def workload_run(name, phase_ps, seed):
+    """Peak workload: back-to-back windows sweeping all 128 bins while bank A refills over SPI."""
+
+    def build(slots):
+        run = Run(name, slots, phase_ps, seed)
+        tables = Tables(seed)
+        run.repeat_samples(2048)
+        interval = 2600
+        delay, length = 2, interval - 4
+        g = geom(6, 3, 11)
+        heights_b = tables.terrain((length >> 6) + 4, level=0, roughness=1500)
+        heights_a = tables.terrain((length >> 6) + 4, level=-2000, roughness=1500)
+        rising = []
+        falling = []
+        for p in range(256):
+            rising.append((tables.rng.randint(-40, 40) & 0xFFFF) << 16 | min(256 * p + tables.rng.randint(0, 127), 65535))
+            falling.append((tables.rng.randint(-40, 40) & 0xFFFF) << 16 | max(65535 - 256 * p - tables.rng.randint(0, 127), 0))
+        rising[0] = 0xFF00 << 16
+        falling[0] = 0x0100 << 16 | 65535
+        for words, heights in ((rising, heights_b), (falling, heights_a)):
+            if bins_used(heights, words, g, length) != list(range(128)):
+                raise PlanError("%s: the sweep misses a bin" % name)
+
+        # bulk loads run the SPI clock at 100 MHz; the refill in the peak windows runs at 10 MHz
+        setup(run, tables, heights_b, rising, list(range(128)), [COMB_EN, delay, 0, g, 0x3F, 0x20])
+        first = run.stream(run.spi_free + 200 * NS, 24)
+        window(run, first[12], delay, 0)
+        run.write(ANG_BASE[0], falling, period=SPI_FAST, at=run.end_of(first[-1]) + 40 * P)
+        run.write(WIN_LENGTH, length)
+        samples = run.stream(run.spi_free + 200 * NS, 2 * interval + 60)
+        start = samples[20]
+        peak_start = run.pulse(start)
+        refill = dem_words(heights_a) + dem_words(tables.terrain(2 * 36, level=300, roughness=900))
+        run.write(DEM_BASE[0], refill, at=run.cap(start + 12))
+        run.write(BANKS, 3)
+        run.tile(run.spi_free)
+        if run.spi_free > run.cap(start + interval - 20):
+            raise PlanError("%s: the refill outlasts the first window" % name)
+        run.pulse(start + interval)
+        last = start + 2 * interval - 4 + delay - 1
+        run.barrier(run.cap(last) + DEADLINE + P)
+        peak_end = run.cap(last) + 40 * P
+        run.read(STATUS, at=peak_end + 100 * NS)
+        run.read(BANKS)
+        run.figure(run.spi_free, "peak_start_ns", peak_start // NS)
+        run.figure(run.spi_free, "peak_end_ns", peak_end // NS)
+        run.figure(run.spi_free, "cycles_per_sample", 0)
+        run.end(run.spi_free)
+        return run
+
+    return build
+
+
+def recenter_run(name, phase_ps, seed):
+    """rx_clk 100 ppm fast: windows of 6,200 samples re-centered at each strobe, then an overflow."""
+
+    def build(slots):
+        run = Run(name, slots, phase_ps, seed, rx_period=9_999)
+        tables = Tables(seed)
+        run.repeat_samples(2048)
+        interval = 6250
+        delay, length = 2, 6200
+        g = geom(0, 0, 11)
+        heights = tables.terrain(4096, level=0, roughness=120)
+        angle_words = tables.angles(256, 0x5000, 8, 300)
+        bins = bins_used(heights, angle_words, g, length)
+
+        # bulk loads run the SPI clock at 100 MHz
+        setup(run, tables, heights, angle_words, bins, [COMB_EN, delay, length, g, 0x3F, RX_OVERFLOW])
+        run.drift(run.spi_free, 2 + 8 * 1.0001e-4 * (delay + length) + 1)
+        samples = run.stream(run.spi_free + 200 * NS, 3 * interval + 1200)
+        first = samples[0]
+        strobes = [first + 60, first + 60 + interval, first + 60 + 2 * interval]
+        run.pulse(strobes[0])
+        run.read(STATUS, at=run.cap(strobes[0] + 3000))
+        # each later strobe sees a wait of about 5 cycles and drops the next sample
+        run.pulse(strobes[1], wait=0.0008 * (strobes[1] - first))
+        run.read(STATUS, at=run.cap(strobes[1] + 1000))
+        run.write(STATUS, 0x3F)
+        run.read(STATUS)
+        run.pulse(strobes[2] + 1, wait=0.0008 * (strobes[2] - strobes[1] - 1))
+        run.read(STATUS, at=run.cap(strobes[2] + 1000))
+        last = strobes[2] + 1 + delay + length
+        run.barrier(run.cap(last) + DEADLINE + P)
+
+        # then 1% fast and no strobes, so that the FIFO overflows
+        edge = run.edge_of(last + 20)
+        run.set_rx_period(edge, 9_900)
+        run.read(STATUS, at=run.cap(last + 80))
+        run.check_irq(run.spi_free)
+        run.read(STATUS, at=run.cap(last + 1100))
+        run.check_irq(run.spi_free)
+        run.end(run.spi_free)
+        return run
+
+    return build
+
+
+def swaps_run(name, phase_ps, seed):
+    """Bank swaps: tile strobes before and after READY, early strobes, writes during windows."""
+
+    def build(slots):
+        run = Run(name, slots, phase_ps, seed)
+        tables = Tables(seed)
+        run.repeat_samples(2048)
+        g = geom(3, 3, 11)
+        length = 560
+        terrains = [tables.terrain(76, level=level, roughness=700) for level in (0, 3000, -3000)]
+        angle_sets = [tables.angles(72, 0x4000, 40, 500), tables.angles(72, 0x5200, 40, 500)]
+        bins = sorted(set().union(*[bins_used(h, a, g, length) for h in terrains for a in angle_sets]))
+        setup(run, tables, terrains[0], angle_sets[0], bins, [COMB_EN, 2, length, g, 0x3F, 0x02])
+        run.stream(run.spi_free + 200 * NS, 7000)
+
+        def gap(t, samples=0):
+            return index_after(run, t) + samples
+
+        # W1 on bank B; then bank A is loaded while inactive
+        w1 = gap(run.spi_free, 10)
+        run.pulse(w1)
+        run.write(DEM_BASE[0], dem_words(terrains[1]), period=SPI_FAST, at=run.cap(w1 + 5))
+        run.write(ANG_BASE[0], angle_sets[1], period=SPI_FAST)
+
+        # a tile strobe before DEM A is ready is remembered, and a second one changes nothing
+        run.tile(run.spi_free)
+        run.read(BANKS, at=run.spi_free + 200 * NS)
+        run.tile(run.spi_free)
+        run.read(BANKS, at=run.spi_free + 200 * NS)
+        w2 = max(gap(run.spi_free, 5), w1 + length + 10)
+        run.pulse(w2)
+        run.write(BANKS, 1, at=run.cap(w2 + 40))
+        run.read(BANKS)
+        run.barrier(run.cap(w2 + length + 1) + DEADLINE + P)
+
+        # the swap became pending only when READY was written, and takes effect now
+        w3 = max(gap(run.spi_free, 5), w2 + length + 10)
+        run.pulse(w3)
+        run.read(BANKS, at=run.cap(w3 + 20))
+        run.write(DEM_BASE[1], dem_words(terrains[2]), period=SPI_FAST, at=run.spi_free)
+        run.write(BANKS, 1)
+        run.barrier(run.cap(w3 + length + 1) + DEADLINE + P)
+
+        # W4: tile strobe mid-window with bank B ready, angle A marked ready, an early strobe,
+        # a weight write while enabled, and new window settings for the next strobe
+        w4 = max(gap(run.spi_free, 5), w3 + length + 10)
+        run.pulse(w4)
+        run.tile(run.cap(w4 + 60))
+        run.write(BANKS, 2, at=run.cap(w4 + 70))
+        run.pulse(w4 + 150)
+        run.read(BANKS, at=run.cap(w4 + 160))
+        used = bins_used(terrains[1], angle_sets[0], g, length)[0]
+        run.write(WGT_BASE + 8 * used + 3, 0x00123456)
+        run.read(STATUS)
+        run.write(WIN_DELAY, [30, 300])
+        if run.spi_free > run.cap(w4 + length):
+            raise PlanError("%s: W4 too short" % name)
+        run.barrier(run.cap(w4 + length + 1) + DEADLINE + P)
+
+        # W5 swaps both banks; an early strobe in its delay is ignored; COMB_EN off and on
+        w5 = w4 + length + 3
+        run.pulse(w5)
+        run.pulse(w5 + 15)
+        run.write(CTRL, 0, at=run.cap(w5 + 80))
+        run.write(WGT_BASE + 0x400 + 8 * bins_used(terrains[2], angle_sets[1], g, 300)[-1] + 1, 0x00FFF001)
+        run.write(CTRL, COMB_EN)
+        if run.spi_free > run.cap(w5 + 30 + 280):
+            raise PlanError("%s: W5 too short" % name)
+        run.barrier(run.cap(w5 + 30 + 300) + DEADLINE + P)
+        run.read(BANKS, at=run.cap(w5 + 340))
+        run.read(STATUS)
+        run.check_irq(run.spi_free)
+        run.write(STATUS, 0x3F)
+        run.read(STATUS)
+        run.check_irq(run.spi_free)
+        run.end(run.spi_free)
+        return run
+
+    return build
+
+
+def tables_run(name, phase_ps, seed):
+    """Register and table access over SPI, access rules, bank swaps and resets that keep tables."""
+
+    def build(slots):
+        run = Run(name, slots, phase_ps, seed)
+        rng = random.Random(seed)
+
+        def values(count):
+            return [rng.getrandbits(32) for _ in range(count)]
+
+        # reset values, then all ones into every register
+        run.read(ID, 9, at=PLAN_START, loose=True)
+        run.write(ID, [MASK32] * 5 + [0] + [MASK32] * 3)
+        run.read(ID, 9, loose=True)
+        run.write(CTRL, [0, 0xFFFF0000, 0x0001ABCD, 0x00000123])
+        run.read(CTRL, 4)
+
+        # single-word writes back to back, each followed by the minimum spi_cs_n high time
+        singles = [(DEM_BASE[1] + j, v) for j, v in enumerate(values(12))]
+        singles += [(ANG_BASE[1] + j, v) for j, v in enumerate(values(6))]
+        singles += [(WGT_BASE + 0x400 * k + 37 * k + 5, v) for k, v in enumerate(values(5))]
+        singles += [(WIN_DELAY, 0x1234), (WIN_LENGTH, 0x0056), (GEOM, 0x0A35), (IRQ_MASK, 0x15)]
+        rng.shuffle(singles)
+        for addr, value in singles:
+            run.write(addr, value)
+        for addr, value in reversed(singles):
+            run.read(addr)
+        run.read(DEM_BASE[1], 12)
+
+        # a burst whose last word is cut short by spi_cs_n
+        run.write(DEM_BASE[1] + 8, values(3), abort_bits=24 + 64 + 17)
+        run.read(DEM_BASE[1] + 7, 5)
+
+        # outside the map: ignored writes and zero reads, also where a loose decoder would alias
+        outside = [0x0009, 0x0010, 0x00FF, 0x0100, 0x0805, 0x0FFF, 0x2205, 0x2305, 0x3105, 0x4C05, 0x5005,
+                   0x5405, 0x6005, 0x7FFF]
+        for addr in outside:
+            run.write(addr, rng.getrandbits(32))
+        for addr in outside:
+            run.read(addr)
+        run.read(DEM_BASE[1], 8)
+        run.read(ANG_BASE[1], 6)
+        run.read(WGT_BASE + 5, 1)
+
+        # the active bank refuses writes and reads; irq follows TABLE_ERR
+        run.write(IRQ_MASK, 0x04)
+        run.write(DEM_BASE[0] + 3, 0x11112222)
+        run.check_irq(run.spi_free)
+        run.read(STATUS)
+        run.write(STATUS, 0x3F)
+        run.check_irq(run.spi_free)
+        run.read(DEM_BASE[0] + 3)
+        run.read(ANG_BASE[0], 2)
+        run.read(STATUS)
+        run.write(STATUS, 0x04)
+
+        # weights only while COMB_EN is clear
+        run.write(CTRL, COMB_EN)
+        run.write(WGT_BASE + 5, 0xCAFE0123)
+        run.read(WGT_BASE + 5)
+        run.read(STATUS)
+        run.write(CTRL, [0])
+        run.read(WGT_BASE + 5)
+        run.write(STATUS, 0x3F)
+
+        # READY cannot be unmarked and stops writes; a ready bank still reads
+        run.write(BANKS, 1)
+        run.write(BANKS, 0)
+        run.read(BANKS)
+        run.write(DEM_BASE[1] + 2, 0x33334444)
+        run.read(DEM_BASE[1], 4)
+        run.read(STATUS)
+        run.write(STATUS, 0x3F)
+
+        # swap with a short stream: bank B active, so bank A takes writes
+        run.write(WIN_DELAY, [2, 0])
+        run.tile(run.spi_free)
+        burst = run.stream(run.spi_free + 200 * NS, 20)
+        run.pulse(burst[10])
+        run.read(BANKS, at=run.end_of(burst[-1]) + 20 * P)
+        run.write(DEM_BASE[0], values(6))
+        run.write(ANG_BASE[0] + 7, values(2))
+        run.read(DEM_BASE[0], 6)
+        run.read(DEM_BASE[1], 2)
+        run.read(STATUS)
+        run.write(STATUS, 0x3F)
+        run.write(BANKS, 2)
+        run.read(BANKS)
+        burst = run.stream(run.spi_free + 200 * NS, 20)
+        run.pulse(burst[10])
+        run.read(BANKS, at=run.end_of(burst[-1]) + 20 * P)
+        run.read(ANG_BASE[1], 8)
+
+        # table contents survive each reset
+        run.write(CTRL, CORE_RESET | RX_RESET)
+        run.write(DEM_BASE[0] + 6, 0x0BADF00D)
+        run.write(CTRL, 0)
+        run.read(DEM_BASE[0], 7)
+        done = run.reset_pulse(run.spi_free)
+        run.read(BANKS, at=done + 100 * NS)
+        run.read(DEM_BASE[1], 12)
+        run.read(WGT_BASE + 5, 1)
+        run.read(ID, 8)
+        run.end(run.spi_free)
+        return run
+
+    return build
+
+
 RUNS = {
+    "tables": tables_run("tables", 1_300, 51),
+    "swaps": swaps_run("swaps", 5_100, 41),
+    "recenter": recenter_run("recenter", 2_500, 31),
+    "workload": workload_run("workload", 3_300, 21),
     "phase_a": phase_run("phase_a", 700, 11),
     "phase_b": phase_run("phase_b", 9_300, 12),
 }

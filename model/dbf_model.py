@@ -246,18 +246,11 @@ class Chip:
         self.tile_seen = 1
 
     def window_busy(self, n):
-        """True if a strobe attached to core sample n finds the window logic busy; None if on the edge."""
+        """True if a strobe attached to core sample n finds the window logic busy."""
         if self.window is None:
             return False
         a, delay, length = self.window
-        if length == 0:
-            return n < a + delay
-        last = a + delay + length - 1
-        if n < last:
-            return True
-        if n == last:
-            return None
-        return False
+        return n < a + delay + length
 
     def accept_strobe(self):
         """Accept a pulse strobe at the current slot and apply the pending swaps."""
@@ -285,10 +278,7 @@ class Chip:
             comb_en = self.ctrl & COMB_EN
         accepted = None
         if strobe:
-            busy = self.window_busy(n)
-            if busy is None:
-                raise ValueError("strobe attached to the last window sample")
-            if busy:
+            if self.window_busy(n):
                 self.status |= STROBE_EARLY
                 accepted = False
             else:

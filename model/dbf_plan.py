@@ -13,7 +13,7 @@ P = 10_000
 NS = 1_000
 DRIVE = 3_000
 SPI_SLOW = 100_000
-SPI_FAST = 20_000
+SPI_FAST = 10_000
 INF = float("inf")
 
 # a word can launch no earlier than 7 cycles after its slot's nominal start, and lands by this after capture
@@ -41,7 +41,7 @@ OP_LATENCY = 0x23
 OP_FIGURE = 0x24
 OP_END = 0x2F
 
-FIGURES = {"peak_start_ns": 1, "peak_end_ns": 2}
+FIGURES = {"peak_start_ns": 1, "peak_end_ns": 2, "cycles_per_sample": 3}
 
 # output record flags
 F_HEADER = 0x80
@@ -208,7 +208,7 @@ class Run:
     def command(self, t, op, a0=0, a1=0, a2=0, a3=0):
         self.commands.append((t, op, a0 & MASK32, a1 & MASK32, a2 & MASK32, a3 & MASK32))
 
-    def spi(self, write, addr, data=None, count=None, at=None, period=SPI_SLOW, abort_bits=0):
+    def spi(self, write, addr, data=None, count=None, at=None, period=SPI_SLOW, abort_bits=0, loose=False):
         data = list(data or [])
         count = len(data) if write else count
         earliest = max(self.spi_free, self.rst_rise + 100 * NS)
@@ -216,6 +216,7 @@ class Run:
         if start < earliest:
             raise PlanError("SPI transfer at %d before the bus is free at %d" % (start, earliest))
         x = Xfer(start, write, addr, data, count, period, abort_bits)
+        x.loose = loose
         self.xfers.append(x)
         self.spi_free = x.end + 100 * NS
         return x
@@ -311,6 +312,8 @@ class Run:
                 values = sorted(values)
                 if len(values) > 2:
                     raise PlanError("read of 0x%04x has more than two outcomes" % (x.addr + w))
+                if mask == 0 and not x.loose:
+                    raise PlanError("%s: read of 0x%04x at %d checks nothing" % (self.name, x.addr + w, x.start))
                 x.expect.append((values[0], mask, values[-1]))
         self.irq_expect = results[0].irq_expect
         for r in results[1:]:
@@ -356,6 +359,7 @@ class Simulation:
         self.unknown_history = False
         self.overflow_unsure = None
         self.overflow_sure = None
+        self.drops = 0
 
     def push(self, t, kind, payload=None):
         heapq.heappush(self.queue, (t, next(self.counter), kind, payload))
@@ -469,9 +473,13 @@ class Simulation:
             self.overflow_unsure = t
             self.unknown_history = True
         if occupancy >= 4:
-            if occupancy >= 5 and self.overflow_sure is None:
+            # the second nominal drop is one word beyond any timing error, so the overflow is certain
+            self.drops += 1
+            if self.drops >= 2 and self.overflow_sure is None:
                 self.overflow_sure = t
+                before = self.state()
                 self.chip.status |= RX_OVERFLOW
+                self.track(before, self.overflow_unsure, t)
             return
         self.fifo.append((visible, index, c))
         self.push(visible, "visible", None)
@@ -564,8 +572,13 @@ class Simulation:
     # strobes
 
     def on_pulse_det(self, t, pin):
-        if self.core_blocked or self.rst_is_low:
-            raise PlanError("%s: pulse strobe at %d during a reset" % (self.run.name, pin))
+        if self.rst_is_low or self.core_blocked & 2:
+            raise PlanError("%s: pulse strobe at %d during rst_n" % (self.run.name, pin))
+        for early, late, before, after, key in self.ctrl_changes:
+            if (before ^ after) & CORE_RESET and early - 6 * P <= pin <= late + P:
+                raise PlanError("%s: pulse strobe at %d next to a CORE_RESET change" % (self.run.name, pin))
+        if self.core_blocked:
+            return
         for start, end_early, end_late in self.rx_resets:
             if pin + 3 * P >= start and (end_late is None or pin <= end_late + 3 * P):
                 raise PlanError("%s: pulse strobe at %d during a receive reset" % (self.run.name, pin))
@@ -622,7 +635,7 @@ class Simulation:
             self.release_windows.append((last - P, last + 11 * P))
             self.push(t, "core_unblock", 1)
         if rising & RX_RESET:
-            if key not in self.choice:
+            if key not in self.choice and not after & CORE_RESET:
                 points = [last - P]
                 for index, edge in self.run.samples():
                     visible = self.run.rx.time(edge) + 13 * P + P // 2
@@ -657,7 +670,7 @@ class Simulation:
             value, alt = self.maybe[addr]
         self.read_expect[key] = (value, mask, alt)
         self.read_windows[key] = (addr, opening, closing)
-        self.track(before, opening, closing)
+        self.track(before, opening, closing + x.period)
 
     # resets and modes
 
@@ -671,7 +684,7 @@ class Simulation:
         self.chip.reset()
         self.track(before, t, t)
         self.fifo = []
-        self.core_blocked |= 2
+        self.core_blocked = 2
         self.rx_resets.append((t, None, None))
         self.cuts.append((t, t))
         self.close_window(t)
@@ -710,9 +723,9 @@ class Simulation:
             raise PlanError("%s: strobe at %d never attached" % (self.run.name, self.pending_strobe))
         if self.open_since is not None:
             self.windows_open.append((self.open_since, None))
-        if self.overflow_unsure is not None:
-            end = INF if self.overflow_sure is None else self.overflow_sure
-            self.status_changes.append((self.overflow_unsure, end, RX_OVERFLOW))
+        if self.overflow_unsure is not None and self.overflow_sure is None:
+            self.status_changes.append((self.overflow_unsure, INF, RX_OVERFLOW))
+            self.irq_changes.append((self.overflow_unsure, INF, None))
         self.check_writes()
         self.apply_cuts()
         self.apply_comb_groups()
@@ -815,7 +828,7 @@ class Simulation:
 
     def irq_at(self, t):
         value = 0
-        for early, late, irq in sorted(self.irq_changes):
+        for early, late, irq in sorted(self.irq_changes, key=lambda change: change[:2]):
             if early - 5 * P <= t <= late + 5 * P:
                 raise PlanError("%s: irq check at %d next to a status change" % (self.run.name, t))
             if late < t:

@@ -145,7 +145,7 @@ module dbf_chip_tb;
   function automatic longint now_ps();
     real t;
     t = $realtime;
-    return $rtoi(t * 1000.0 + 0.5);
+    return longint'(t * 1000.0);
   endfunction
 
   task automatic wait_until(input longint t);
@@ -354,8 +354,14 @@ module dbf_chip_tb;
     return 1'b0;
   endfunction
 
+  function automatic int whole_cycles(input longint lat);
+    longint p;
+    p = longint'(period_ns * 1000.0);
+    return int'((lat + p - 2) / p);
+  endfunction
+
   function automatic bit latency_ok(input int v, input longint lat);
-    if (lat <= 0 || lat > 400000)
+    if (lat <= 0 || whole_cycles(lat) > 40)
       return 1'b0;
     if (drift_mode || ref_lat[v] < 0)
       return 1'b1;
@@ -753,11 +759,14 @@ module dbf_chip_tb;
     $display("run %s: %0d slots, %0d words checked, %0d SPI words checked, variant %0d of %0d",
              test_name, slots, matched[done_v], spi_checked, done_v, n_var);
     if (matched[done_v] > 0) begin
+      // latency counts the cycle that the crossing starts in, so a fraction of a cycle counts as one
       lat_cycles = real'(lat_max[done_v]) / (period_ns * 1000.0);
-      $display("latency %0.2f to %0.2f cycles", real'(lat_min[done_v]) / (period_ns * 1000.0), lat_cycles);
-      $display("FIGURE latency_cycles %0.2f", lat_cycles);
-      if (lat_max[done_v] > 40 * longint'(period_ns * 1000.0))
+      $display("latency %0.2f to %0.2f cycles of 10 ns", real'(lat_min[done_v]) / (period_ns * 1000.0), lat_cycles);
+      $display("FIGURE latency_cycles %0d", whole_cycles(lat_max[done_v]));
+      if (whole_cycles(lat_max[done_v]) > 40)
         fail("latency above 40 cycles");
+      if (!drift_mode && (whole_cycles(lat_max[done_v]) < 27 || whole_cycles(lat_max[done_v]) > 28))
+        fail($sformatf("latency %0d cycles under frequency lock, not 27 or 28", whole_cycles(lat_max[done_v])));
       if (drift_mode && lat_max[done_v] - lat_min[done_v] > drift_bound_ps)
         fail($sformatf("latency spread %0.2f cycles is above the re-centering bound %0.2f",
                        real'(lat_max[done_v] - lat_min[done_v]) / (period_ns * 1000.0),
