@@ -2,7 +2,6 @@
 
 source flow/lib.tcl
 source flow/settings/floorplan.tcl
-source flow/settings/scan.tcl
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/3_detail.odb"}]
 read_libraries
 read_db $odb
@@ -246,7 +245,8 @@ set flops 0
 set open 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]]} continue
+    # Flip-flops only: clock gates and lockup latches are sequential too
+    if {![$master isSequential] || ![string match sg13g2_*df* [$master getName]]} continue
     incr flops
     if {![string match sg13g2_sdf* [$master getName]]} {
         incr plain
@@ -259,10 +259,34 @@ foreach inst [$block getInsts] {
     }
 }
 check "every flop a scan flop" [expr {$flops > 0 && $plain == 0}] "$plain of $flops are not"
-if {$scan_chain_count > 0} {
-    check "scan chains stitched" [expr {$open == 0}] "$open scan pins open"
+# A database after stitching is checked with CHAINS set to the number of chains. Each chain starts
+# at a flop whose scan input comes from an input pad, through buffers at most.
+if {[info exists ::env(CHAINS)]} {
+    set heads 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm SCD] getNet]
+        for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL"} break
+            set master [[$driver getMaster] getName]
+            if {$master eq "sg13g2_IOPadIn"} {
+                incr heads
+                break
+            }
+            if {![string match sg13g2_buf_* $master]} break
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    check "scan chains stitched" [expr {$open == 0 && $heads == $::env(CHAINS)}] \
+        "$open scan pins open, $heads chains start at a pad"
 } else {
-    puts "NOTE scan chains are not stitched in this flow yet, $open scan pins open"
+    puts "NOTE chains not checked in this database, $open scan pins open"
 }
 
 puts "$passed passed, $failed failed"
