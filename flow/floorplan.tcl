@@ -206,26 +206,31 @@ set gap [um $macro_gap]
 set halo [um $macro_halo]
 foreach inst $macros {
     set box [$inst getBBox]
-    set free {left 1 right 1 bottom 1 top 1}
+    set covered {left 0 right 0 bottom 0 top 0}
     foreach other $macros {
         if {$other eq $inst} continue
         set near [$other getBBox]
         set overlap_y [expr {min([$box yMax], [$near yMax]) - max([$box yMin], [$near yMin])}]
         set overlap_x [expr {min([$box xMax], [$near xMax]) - max([$box xMin], [$near xMin])}]
         if {$overlap_y > 0 && [$near xMin] - [$box xMax] == $gap} {
-            dict set free right 0
+            dict incr covered right $overlap_y
             add_blockage [$box xMax] [expr {max([$box yMin], [$near yMin])}] [$near xMin] [expr {min([$box yMax], [$near yMax])}]
         }
         if {$overlap_y > 0 && [$box xMin] - [$near xMax] == $gap} {
-            dict set free left 0
+            dict incr covered left $overlap_y
         }
         if {$overlap_x > 0 && [$near yMin] - [$box yMax] == $gap} {
-            dict set free top 0
+            dict incr covered top $overlap_x
             add_blockage [expr {max([$box xMin], [$near xMin]) - $gap}] [$box yMax] [expr {min([$box xMax], [$near xMax]) + $gap}] [$near yMin]
         }
         if {$overlap_x > 0 && [$box yMin] - [$near yMax] == $gap} {
-            dict set free bottom 0
+            dict incr covered bottom $overlap_x
         }
+    }
+    # A side only partly faced by neighbours, as in a five-slot row under four DEM macros, gets the halo too.
+    set free {}
+    foreach side {left right bottom top} length [list [$box getDY] [$box getDY] [$box getDX] [$box getDX]] {
+        dict set free $side [expr {[dict get $covered $side] < $length}]
     }
     if {[dict get $free left]} {
         add_blockage [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [$box xMin] [expr {[$box yMax] + $halo}]
@@ -247,7 +252,7 @@ check_macros $macro_gap
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
 
-# Supply pins are connected after scan replacement, which crashes on connected supply pins.
+# Routing layers
 set_routing_layers -signal [join $signal_layers -]
 $block setMinRoutingLayer [[[ord::get_db_tech] findLayer [lindex $signal_layers 0]] getRoutingLevel]
 $block setMaxRoutingLayer [[[ord::get_db_tech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
