@@ -115,7 +115,10 @@ def phase_run(name, phase_ps, seed):
             (0, 12, geom(1, 1, 20)),
             (5, 0, geom(2, 3, 11)),
             (2, 33, geom(3, 2, 10)),
+            (2, 30, geom(3, 2, 2)),
+            (3, 30, geom(2, 1, 1)),
         ]
+        quiet = len(configs) - 2
         bins = sorted(set().union(*[bins_used(heights, angle_words, g, length) for _, length, g in configs]))
         delay, length, g = configs[0]
         setup(run, tables, heights, angle_words, bins, [COMB_EN, delay, length, g, 0x3F, 0x20])
@@ -130,6 +133,10 @@ def phase_run(name, phase_ps, seed):
                 delay, length, g = configs[k + 1]
                 run.write(WIN_DELAY, [delay, length, g], at=max(after, run.spi_free))
                 index = index_after(run, run.spi_free) + 3
+                if k + 1 == quiet:
+                    # small samples, so that rounding meets exact halves; the new frame cuts a word
+                    start = run.rx.time(run.edge_of(index) + 3)
+                    index = run.stream(start, 600, amplitude=6)[10]
         run.read(STATUS)
         run.check_irq(run.spi_free)
         run.read(BANKS)
@@ -285,7 +292,11 @@ def swaps_run(name, phase_ps, seed):
 
         # W4: tile strobe mid-window with bank B ready, angle A marked ready, an early strobe,
         # a weight write while enabled, and new window settings for the next strobe
-        w4 = max(gap(run.spi_free, 5), w3 + length + 10)
+        # a strobe on the last window sample is early, and one on the next sample is accepted
+        run.pulse(w3 + 2 + length - 1)
+        w4 = w3 + 2 + length
+        if run.spi_free > run.cap(w4 - 5):
+            raise PlanError("%s: W3 too short" % name)
         run.pulse(w4)
         run.tile(run.cap(w4 + 60))
         run.write(BANKS, 2, at=run.cap(w4 + 70))
@@ -430,7 +441,223 @@ def tables_run(name, phase_ps, seed):
     return build
 
 
+def bist_run(name, phase_ps, seed):
+    """March C- in BIST mode, entered and left through rst_n, then a functional workload."""
+
+    def build(slots):
+        run = Run(name, slots, phase_ps, seed)
+        tables = Tables(seed)
+
+        # enter BIST mode while rst_n is low; done must come after the 10,240 accesses of March C-
+        t = PLAN_START
+        run.rst_low(t)
+        run.bist_mode(t + 20 * NS, 1)
+        rise = t + 100 * NS
+        run.monitor(t + 30 * NS, 1, rise + 10_240 * P, rise + 10_800 * P)
+        run.rst_high(rise)
+        run.read(ID, at=rise + 100 * NS)
+        run.read(BIST)
+        run.write(DEM_BASE[1] + 3, 0x12345678)
+        run.write(WIN_DELAY, 0x5A5A)
+        run.read(WIN_DELAY)
+        run.read(BIST, at=rise + 11_000 * P)
+        run.write(DEM_BASE[1] + 4, 0x87654321)
+        run.write(WGT_BASE + 4, 0x87654321)
+        run.read(BIST)
+
+        # back to functional mode: results kept, tables left at zero by the last March element
+        t = run.spi_free
+        run.rst_low(t)
+        run.bist_mode(t + 20 * NS, 0)
+        run.monitor(t + 30 * NS, 0)
+        rise = t + 100 * NS
+        run.rst_high(rise)
+        run.read(BIST, at=rise + 100 * NS)
+        run.read(DEM_BASE[1], 8)
+        run.read(ANG_BASE[1], 4)
+        run.read(WGT_BASE, 8)
+        run.read(WGT_BASE + 0x800 + 0x3F8, 8)
+        run.read(STATUS)
+
+        # functional workload on the zeroed tables
+        g = geom(2, 2, 10)
+        heights = tables.terrain(80, level=-500, roughness=600)
+        angle_words = tables.angles(64, 0x9000, 200, 800)
+        bins = bins_used(heights, angle_words, g, 200)
+        setup(run, tables, heights, angle_words, bins, [COMB_EN, 3, 200, g, 0x3F, 0], at=run.spi_free)
+        samples = run.stream(run.spi_free + 200 * NS, 520)
+        last = window(run, samples[30], 3, 200)
+        last = window(run, last + 5, 3, 200)
+        run.barrier(run.cap(last) + DEADLINE + P)
+        run.read(BIST, at=run.cap(last) + 60 * P)
+        run.read(BANKS)
+        run.end(run.spi_free)
+        return run
+
+    return build
+
+
+def first_rx_access(run, rise, count=1):
+    """A frame at the first rx_clk edge after the 3-cycle release of the receive reset."""
+    return run.stream_edge(run.rx.first_edge_after(rise + 3 * P), count)
+
+
+def reprogram(run, registers):
+    """After rst_n: registers from CTRL on with both banks marked ready, then a tile strobe."""
+    run.write(CTRL, registers[:4] + [3] + registers[4:])
+    run.tile(run.spi_free)
+
+
+def reset_each_run(name, phase_ps, seed):
+    """Each reset alone in mid-traffic, each followed by an access in its first cycle."""
+
+    def build(slots):
+        run = Run(name, slots, phase_ps, seed)
+        run.repeat_samples(2048)
+        tables = Tables(seed)
+        rng = random.Random(seed)
+        g = geom(2, 3, 11)
+        delay, length = 2, 160
+        heights = tables.terrain(50, level=800, roughness=600)
+        angle_words = tables.angles(24, 0x3000, 300, 600)
+        bins = bins_used(heights, angle_words, g, length)
+        registers = [COMB_EN, delay, length, g, 0x3F, 0]
+        setup(run, tables, heights, angle_words, bins, registers)
+        samples = run.stream(run.spi_free + 200 * NS, 4000)
+
+        # W1 makes bank B active; bank A gets known words for the interrupted writes
+        w1 = samples[12]
+        run.pulse(w1)
+        old = [rng.getrandbits(32) for _ in range(12)]
+        run.write(DEM_BASE[0] + 20, old, at=run.cap(w1 + 3))
+        run.barrier(run.cap(w1 + delay + length) + DEADLINE)
+
+        # rst_n alone, in the middle of a window, with the SPI bus idle
+        w2 = index_after(run, run.spi_free) + 4
+        run.pulse(w2)
+        fall = run.cap(w2 + delay + 50) + 3_300
+        rise = run.reset_pulse(fall)
+        first_rx_access(run, rise)
+        run.read(ID, 8, at=rise + 100 * NS)
+        reprogram(run, registers)
+        resumed = run.stream(run.spi_free + 100 * NS, 4000)
+        run.pulse(resumed[0])
+        run.barrier(run.cap(resumed[0] + delay + length) + DEADLINE)
+
+        # rst_n in the middle of the second data word of a write to bank A, with spi_sclk running
+        w3 = resumed[0]
+        new = [rng.getrandbits(32) for _ in range(3)]
+        x = run.write(DEM_BASE[0] + 20, new, at=run.cap(w3 + 20))
+        fall = x.rise(24 + 32 + 16) + 20 * NS
+        rise = run.reset_pulse(fall)
+        first_rx_access(run, rise)
+        run.spi_free = x.end + 100 * NS
+        reprogram(run, registers)
+        resumed = run.stream(run.spi_free + 100 * NS, 4000)
+        run.pulse(resumed[0])
+        run.read(DEM_BASE[0] + 20, 3, at=run.cap(resumed[0] + 20))
+        run.barrier(run.cap(resumed[0] + delay + length) + DEADLINE)
+
+        # CTRL.RX_RESET alone in a window, held over a read; the first frame follows its release
+        w5 = index_after(run, run.spi_free) + 40
+        run.pulse(w5)
+        run.write(CTRL, COMB_EN | RX_RESET, at=run.cap(w5 + delay + 40) - 56 * SPI_SLOW)
+        run.read(STATUS)
+        x = run.write(CTRL, COMB_EN)
+        resumed = run.stream_edge(run.rx.first_edge_after(x.word_last(0) + 13 * P), 4000)
+        run.barrier(run.cap(resumed[0] + length) + DEADLINE)
+        run.read(STATUS, at=run.cap(resumed[0] + length + 10))
+        run.write(STATUS, 0x3F)
+
+        # CTRL.CORE_RESET alone in a window, held over two transfers, with strobes that it must
+        # ignore (pulse) and keep (tile); the first word after its release starts a window
+        w6 = index_after(run, run.spi_free) + 40
+        run.pulse(w6)
+        x = run.write(CTRL, COMB_EN | CORE_RESET, at=run.cap(w6 + delay + 40) - 56 * SPI_SLOW)
+        run.pulse_at(x.end + 500 * NS)
+        run.tile(x.end + 2_000 * NS)
+        run.read(STATUS)
+        x = run.write(CTRL, COMB_EN)
+        release = x.word_last(0)
+        run.stream_edge(run.rx.first_edge_after(release - 22 * P), 0)
+        resumed = run.stream_edge(run.rx.first_edge_after(release - 2 * P), 4000)
+        run.pulse(resumed[1])
+        run.read(STATUS, at=run.cap(resumed[0] + delay + length + 10))
+        run.read(BANKS)
+        run.barrier(run.spi_free)
+
+        # spi_cs_n alone: a write and a read cut inside a data word, each followed by a transfer
+        w7 = index_after(run, run.spi_free) + 4
+        run.pulse(w7)
+        run.write(DEM_BASE[0] + 30, 0x5555AAAA, at=run.cap(w7 + 10), abort_bits=24 + 20)
+        run.write(DEM_BASE[0] + 31, 0x0F0F0F0F)
+        run.read(DEM_BASE[0] + 31, 2, abort_bits=24 + 32 + 10)
+        run.read(DEM_BASE[0] + 29, 3)
+        run.barrier(run.cap(w7 + delay + length) + DEADLINE)
+        run.read(STATUS, at=run.spi_free)
+        run.end(run.spi_free)
+        return run
+
+    return build
+
+
+def reset_sweep_run(name, phase_ps, seed):
+    """All resets together at their minimum lengths, with rst_n stepped a cycle at a time across an
+    SPI word hand-over and across the bit-times of an rx word; each case ends with first accesses."""
+
+    def build(slots):
+        run = Run(name, slots, phase_ps, seed)
+        run.repeat_samples(2048)
+        tables = Tables(seed)
+        rng = random.Random(seed)
+        heights = tables.terrain(70, level=-1200, roughness=500)
+        angle_words = tables.angles(70, 0xB000, 150, 700)
+        configs = [(rng.randint(2, 5), rng.randint(200, 260), geom(2, 2, rng.randint(8, 13))) for _ in range(17)]
+        bins = sorted(set().union(*[bins_used(heights, angle_words, g, length) for _, length, g in configs]))
+        delay, length, g = configs[0]
+        setup(run, tables, heights, angle_words, bins, [COMB_EN, delay, length, g, 0x3F, 0])
+        samples = run.stream(run.spi_free + 200 * NS, 4000)
+        run.pulse(samples[10])
+        old = [rng.getrandbits(32) for _ in range(16)]
+        run.write(DEM_BASE[0] + 40, old, at=run.cap(samples[14]))
+        window_start = samples[10]
+        for k in range(16):
+            # random state: window settings, READY of bank A, IRQ_MASK, maybe an early strobe
+            if rng.random() < 0.5:
+                run.pulse(window_start + delay + 20)
+            extra = [(BANKS, 1)] if rng.random() < 0.3 else []
+            for addr, value in extra + [(IRQ_MASK, rng.getrandbits(6))]:
+                run.write(addr, value, at=max(run.spi_free, run.cap(window_start + 6)))
+            run.write(CTRL, COMB_EN | CORE_RESET | RX_RESET)
+
+            # the SPI word whose hand-over the reset crosses, and the rx word it falls in
+            offset = (k - 4) * 10 * NS + 3_300
+            i = index_after(run, run.spi_free + 6_000 * NS)
+            fall = run.cap(i) + (k % 8) * P + 5 * NS
+            last = fall - offset
+            x = run.write(DEM_BASE[0] + 40 + k, rng.getrandbits(32), at=last - 50 * NS - 55 * SPI_SLOW)
+            rise = run.reset_pulse(fall)
+            first_rx_access(run, rise)
+            run.spi_free = max(run.spi_free, x.end + 100 * NS)
+            delay, length, g = configs[k + 1]
+            reprogram(run, [COMB_EN, delay, length, g, 0x3F, 0])
+            resumed = run.stream(run.spi_free + 100 * NS, 4000)
+            window_start = resumed[0]
+            run.pulse(window_start)
+            run.barrier(run.cap(window_start + delay + 5) + DEADLINE)
+        run.barrier(run.cap(window_start + delay + length) + DEADLINE)
+        run.read(DEM_BASE[0] + 40, 16, at=run.spi_free)
+        run.read(ID, 8)
+        run.end(run.spi_free)
+        return run
+
+    return build
+
+
 RUNS = {
+    "reset_sweep": reset_sweep_run("reset_sweep", 4_300, 81),
+    "reset_each": reset_each_run("reset_each", 6_100, 71),
+    "bist": bist_run("bist", 8_200, 61),
     "tables": tables_run("tables", 1_300, 51),
     "swaps": swaps_run("swaps", 5_100, 41),
     "recenter": recenter_run("recenter", 2_500, 31),
@@ -499,6 +726,8 @@ def out_lines(run):
 
 def rx_lines(run):
     modulus = run.modulus or run.next_index
+    if modulus > 4096:
+        raise PlanError("%s: %d distinct samples, more than the bench holds" % (run.name, modulus))
     header = [run.rx_phase, (run.rx_period + 1) // 2, run.rx_period // 2, modulus]
     return header + [run.data[i] for i in range(min(modulus, run.next_index))]
 

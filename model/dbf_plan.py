@@ -312,7 +312,7 @@ class Run:
                 values = sorted(values)
                 if len(values) > 2:
                     raise PlanError("read of 0x%04x has more than two outcomes" % (x.addr + w))
-                if mask == 0 and not x.loose:
+                if mask == 0 and not x.loose and w < x.complete_words():
                     raise PlanError("%s: read of 0x%04x at %d checks nothing" % (self.name, x.addr + w, x.start))
                 x.expect.append((values[0], mask, values[-1]))
         self.irq_expect = results[0].irq_expect
