@@ -8,9 +8,9 @@ import random
 import sys
 
 from dbf_model import (Chip, MASK32, RX_OVERFLOW, ID, CTRL, WIN_DELAY, WIN_LENGTH, GEOM, BANKS, STATUS, IRQ_MASK, BIST,
-                       DEM_BASE, ANG_BASE, WGT_BASE, COMB_EN, CORE_RESET, RX_RESET, weight_word, signed)
-from dbf_plan import (Run, PlanError, P, NS, SPI_SLOW, SPI_FAST, DEADLINE, OP_SEGMENT, OP_SPI, OP_IRQ,
-                      F_HEADER, F_TRUNC, F_FIRST, G_PREFIX, G_SUFFIX, BIST_CYCLES)
+                       DEM_BASE, ANG_BASE, WGT_BASE, COMB_EN, CORE_RESET, RX_RESET, weight_word)
+from dbf_plan import (Run, PlanError, P, NS, SPI_SLOW, SPI_FAST, DEADLINE, OP_SEGMENT, OP_RX_PERIOD, OP_SPI,
+                      OP_IRQ, F_HEADER, F_TRUNC, F_FIRST, G_PREFIX, G_SUFFIX)
 
 COMMAND = "python3 model/dbf_cases.py"
 SLOT_CHOICES = (3, 4, 5)
@@ -451,9 +451,9 @@ def bist_run(name, phase_ps, seed):
         # enter BIST mode while rst_n is low; done must come after the 10,240 accesses of March C-
         t = PLAN_START
         run.rst_low(t)
-        run.bist_mode(t + 20 * NS, 1)
         rise = t + 100 * NS
-        run.monitor(t + 30 * NS, 1, rise + 10_240 * P, rise + 10_800 * P)
+        run.monitor(t + 10 * NS, 1, rise + 10_240 * P, rise + 10_800 * P)
+        run.bist_mode(t + 20 * NS, 1)
         run.rst_high(rise)
         run.read(ID, at=rise + 100 * NS)
         run.read(BIST)
@@ -641,7 +641,7 @@ def reset_sweep_run(name, phase_ps, seed):
             run.spi_free = max(run.spi_free, x.end + 100 * NS)
             delay, length, g = configs[k + 1]
             reprogram(run, [COMB_EN, delay, length, g, 0x3F, 0])
-            resumed = run.stream(run.spi_free + 100 * NS, 4000)
+            resumed = run.stream(run.spi_free + 100 * NS, 1500)
             window_start = resumed[0]
             run.pulse(window_start)
             run.barrier(run.cap(window_start + delay + 5) + DEADLINE)
@@ -677,7 +677,6 @@ def hex_file(path, width, values):
 
 
 def plan_lines(run):
-    from dbf_plan import OP_RX_PERIOD
     commands = list(run.commands)
     for edge, first, count in run.segments:
         if run.rx.time(edge) < PLAN_START:
@@ -725,6 +724,8 @@ def out_lines(run):
 
 
 def rx_lines(run):
+    if run.next_index > 131072:
+        raise PlanError("%s: %d stream samples, more than the bench records" % (run.name, run.next_index))
     modulus = run.modulus or run.next_index
     if modulus > 4096:
         raise PlanError("%s: %d distinct samples, more than the bench holds" % (run.name, modulus))

@@ -132,16 +132,15 @@ class Run:
         self.spi_free = 0
         self.rst_rise = 0
         self.end_time = None
-        self.lock = True
         self.modulus = None
         self.pool = None
         self.preamble()
 
     def preamble(self):
         """Power-on reset at its minimum length and the ID read, which the bench does itself."""
-        self.events.append((0, "rst_fall", None))
-        self.events.append((100 * NS, "rst_rise", None))
-        self.rst_rise = 100 * NS
+        self.events.append((1 * NS, "rst_fall", None))
+        self.events.append((101 * NS, "rst_rise", None))
+        self.rst_rise = 101 * NS
         x = self.read(0x0000)
         x.preamble = True
 
@@ -264,7 +263,6 @@ class Run:
         self.command(t, OP_MONITOR, mode, done_min // NS, done_max // NS)
 
     def drift(self, t, bound_cycles):
-        self.lock = False
         self.command(t, OP_LATENCY, 1, int(bound_cycles * P))
 
     def barrier(self, t):

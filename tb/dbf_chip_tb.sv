@@ -5,7 +5,7 @@ module dbf_chip_tb;
 
   // pins
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        pulse_strobe = 1'b0;
   logic        tile_strobe = 1'b0;
   logic        test_mode = 1'b0;
@@ -64,7 +64,7 @@ module dbf_chip_tb;
   localparam int MAX_OUT      = 65536;
   localparam int MAX_RX       = 4100;
   localparam int MAX_SEGS     = 2048;
-  localparam int MAX_SAMPLES  = 65536;
+  localparam int MAX_SAMPLES  = 131072;
   localparam int MAX_VARIANTS = 32;
 
   localparam int G_PREFIX = 1;
@@ -77,12 +77,12 @@ module dbf_chip_tb;
   logic [191:0] rx_mem   [0:MAX_RX-1];
 
   string  test_name;
-  real    period_ns;
+  real    period_ns = 0.0;
   int     slots;
-  longint rx_phase_ps;
-  longint rx_high_ps;
-  longint rx_low_ps;
-  int     rx_modulus;
+  longint rx_phase_ps = 0;
+  longint rx_high_ps = 0;
+  longint rx_low_ps = 0;
+  int     rx_modulus = 0;
   int     n_cmds;
 
   // receive stream
@@ -93,11 +93,11 @@ module dbf_chip_tb;
   int      period_edge [0:15];
   longint  period_high [0:15];
   longint  period_low  [0:15];
-  int      n_periods;
-  int      rx_edge;
+  int      n_periods = 0;
+  int      rx_edge = 0;
   longint  cap_ps [0:MAX_SAMPLES-1];
-  longint  last_clk_ps;
-  longint  tx_clk_rises;
+  longint  last_clk_ps = 0;
+  longint  tx_clk_rises = 0;
 
   // output checking
   int      n_var;
@@ -121,24 +121,24 @@ module dbf_chip_tb;
   int      words_seen;
 
   // monitor
-  int      mon_mode;
-  bit      in_word;
+  int      mon_mode = 0;
+  bit      in_word = 1'b0;
   int      bit_time;
   logic [31:0] assembled;
   longint  launch_ps;
-  longint  bist_start_ps;
+  longint  bist_start_ps = 0;
   longint  bist_done_min_ps;
   longint  bist_done_max_ps;
   longint  bist_done_ps;
-  bit      bist_seen;
+  bit      bist_seen = 1'b0;
 
   // SPI host
-  bit      spi_busy;
-  int      spi_checked;
+  bit      spi_busy = 1'b0;
+  int      spi_checked = 0;
 
-  bit      failed;
-  bit      list_words;
-  bit      plan_ready;
+  bit      failed = 1'b0;
+  bit      list_words = 1'b0;
+  bit      plan_ready = 1'b0;
   logic [31:0] last_read_word;
 
   // $realtime goes through a real variable, because a cast would read it as the integer time
@@ -817,7 +817,10 @@ module dbf_chip_tb;
     if (rx_high_ps <= 0 || rx_modulus <= 0)
       fail({"no receive stream in tests/cases/", test_name, "_rx.hex"});
 
-    // power-on reset at its minimum length, then the ID register as the first access
+    // power-on reset at its minimum length, then the ID register as the first access; rst_n
+    // starts high so that its fall is an edge for flops whose clock is stopped
+    #1;
+    rst_n = 1'b0;
     #100;
     rst_n = 1'b1;
     #100;
