@@ -74,6 +74,8 @@ def setup(run, tables, heights, angle_words, bins, registers, at=PLAN_START, per
 
     The first accepted pulse strobe then makes bank B active.
     """
+    # bulk loads run spi_sclk at 100 MHz, ten times the specified rate, to keep the runs short;
+    # every other transfer runs at 10 MHz
     run.write(DEM_BASE[1], dem_words(heights), period=period, at=at)
     run.write(ANG_BASE[1], angle_words, period=period)
     load_weights(run, tables, bins, period=period)
