@@ -36,6 +36,9 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {![regexp {^A(_BIST)?_CLK$} [[$iterm getMTerm] getName]]} continue
+        if {[$iterm getNet] ne $clock_root} {
+            fail "[iterm_name $iterm] is not on the clk pad's net, so moving it to the macro branch would change the logic"
+        }
         lappend macro_pins $iterm
         $iterm disconnect
     }
@@ -182,7 +185,11 @@ foreach inst [$block getInsts] {
 # near the middle of the output data window after the pads.
 set tx_pad [pad_of_port tx_clk]
 set tx_pad_input [$tx_pad findITerm c2p]
-if {[net_driver [$tx_pad_input getNet]] eq "NULL" || [[net_driver [$tx_pad_input getNet]] getInst] ne $inverter} {
+set driver [net_driver [$tx_pad_input getNet]]
+while {$driver ne "NULL" && [$driver getInst] ne $inverter && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+}
+if {$driver eq "NULL" || [$driver getInst] ne $inverter} {
     fail "[$inverter getName] does not drive the tx_clk pad"
 }
 lassign [inst_center $inverter] inverter_x inverter_y

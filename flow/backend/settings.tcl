@@ -25,11 +25,13 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_buffer_distance 200
 set macro_clock_buffer sg13g2_buf_8
 set macro_clock_advance 0.5
 set tx_clock_inverter u_tx_clk_inv
-set tx_clock_delay 1.5
+# The plan's 1.5 ns left 0.33 ns of setup and 1.6 ns of hold at the pins (slow corner); 2.1 ns
+# brings the two within 0.4 ns of each other, with the fast corner's setup the least at 0.48 ns.
+set tx_clock_delay 2.1
 set tx_delay_cell sg13g2_dlygate4sd3_1
 set setup_margin 0.05
 set hold_margin 0.08

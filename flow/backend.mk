@@ -1,0 +1,92 @@
+# Stages after global placement: scan stitching, clock trees, routing, fill, final views and GDS
+#
+# Included by the top-level Makefile, whose PD_DIR, STAMPS, SIGN, OPENROAD and FORCE it uses.
+# Like the stages before it, each stage reruns only when the hash of its inputs changes.
+
+BACKEND_INPUT ?= 3_detail.odb
+BACKEND_COMMON := flow/lib.tcl flow/settings/common.tcl flow/backend/lib.tcl flow/backend/settings.tcl constraints/func.sdc
+BACKEND_THREADS ?= 0-5
+BACKEND_RUN = taskset -c $(BACKEND_THREADS) $(OPENROAD)
+SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
+
+.PHONY: backend stitch cts grt route fill final gds final-timing tx-window backend-checks \
+        check-tm2 check-supply check-scan check-xprop check-utilization
+
+backend: gds
+stitch: $(PD_DIR)/3_6_scan_stitch.odb
+cts: $(PD_DIR)/4_1_cts.odb
+grt: $(PD_DIR)/5_1_grt.odb
+route: $(PD_DIR)/5_2_route.odb
+fill: $(PD_DIR)/5_3_fill.odb
+final: $(PD_DIR)/6_final.odb
+gds: $(PD_DIR)/6_final.gds
+
+# Stamps
+$(STAMPS)/stitch.sig: FORCE $(STAMPS)/place.sig
+	@$(SIGN) $@ $(STAMPS)/place.sig flow/backend/scan_stitch.tcl $(BACKEND_COMMON)
+$(STAMPS)/cts.sig: FORCE $(STAMPS)/stitch.sig
+	@$(SIGN) $@ $(STAMPS)/stitch.sig flow/backend/cts.tcl $(BACKEND_COMMON) /opt/signoff/sdc.tcl
+$(STAMPS)/grt.sig: FORCE $(STAMPS)/cts.sig
+	@$(SIGN) $@ $(STAMPS)/cts.sig flow/backend/global_route.tcl $(BACKEND_COMMON)
+$(STAMPS)/route.sig: FORCE $(STAMPS)/grt.sig
+	@$(SIGN) $@ $(STAMPS)/grt.sig flow/backend/detail_route.tcl $(BACKEND_COMMON)
+$(STAMPS)/fill.sig: FORCE $(STAMPS)/route.sig
+	@$(SIGN) $@ $(STAMPS)/route.sig flow/backend/fill_cells.tcl $(BACKEND_COMMON)
+$(STAMPS)/final.sig: FORCE $(STAMPS)/fill.sig
+	@$(SIGN) $@ $(STAMPS)/fill.sig flow/backend/final.tcl $(BACKEND_COMMON)
+$(STAMPS)/gds.sig: FORCE $(STAMPS)/final.sig
+	@$(SIGN) $@ $(STAMPS)/final.sig flow/backend/gds.sh flow/backend/active_fill.py
+
+# Stages
+$(PD_DIR)/3_6_scan_stitch.odb: $(STAMPS)/stitch.sig $(PD_DIR)/$(BACKEND_INPUT)
+	STAGE_INPUT=$(BACKEND_INPUT) $(BACKEND_RUN) flow/backend/scan_stitch.tcl 2>&1 | tee $(PD_DIR)/3_6_scan_stitch.log
+
+$(PD_DIR)/4_1_cts.odb: $(STAMPS)/cts.sig $(PD_DIR)/3_6_scan_stitch.odb
+	$(BACKEND_RUN) flow/backend/cts.tcl 2>&1 | tee $(PD_DIR)/4_1_cts.log
+
+$(PD_DIR)/5_1_grt.odb: $(STAMPS)/grt.sig $(PD_DIR)/4_1_cts.odb
+	$(BACKEND_RUN) flow/backend/global_route.tcl 2>&1 | tee $(PD_DIR)/5_1_grt.log
+
+$(PD_DIR)/5_2_route.odb: $(STAMPS)/route.sig $(PD_DIR)/5_1_grt.odb
+	$(BACKEND_RUN) flow/backend/detail_route.tcl 2>&1 | tee $(PD_DIR)/5_2_route.log
+
+$(PD_DIR)/5_3_fill.odb: $(STAMPS)/fill.sig $(PD_DIR)/5_2_route.odb
+	$(BACKEND_RUN) flow/backend/fill_cells.tcl 2>&1 | tee $(PD_DIR)/5_3_fill.log
+
+# The DEF, the netlist and the parasitics come with the final database
+$(PD_DIR)/6_final.def $(PD_DIR)/6_final.v: $(PD_DIR)/6_final.odb
+$(PD_DIR)/6_final.odb: $(STAMPS)/final.sig $(PD_DIR)/5_3_fill.odb
+	$(BACKEND_RUN) flow/backend/final.tcl 2>&1 | tee $(PD_DIR)/6_final.log
+
+$(PD_DIR)/6_final.gds: $(STAMPS)/gds.sig $(PD_DIR)/6_final.odb
+	flow/backend/gds.sh $(PD_DIR) 2>&1 | tee $(PD_DIR)/6_gds.log
+
+# Extracted timing in every mode, and the output window against the forwarded clock one corner a session
+final-timing: $(PD_DIR)/6_final.odb
+	for mode in func shift bist; do \
+	    MODE=$$mode $(BACKEND_RUN) flow/backend/report_mode.tcl 2>&1 | tee $(PD_DIR)/6_timing_$$mode.log; \
+	done
+
+tx-window: $(PD_DIR)/6_final.odb
+	for corner in slow fast; do \
+	    CORNER=$$corner STAGE=6_final.odb $(BACKEND_RUN) flow/backend/report_tx_window.tcl; \
+	done 2>&1 | tee $(PD_DIR)/reports/6_tx_window.txt
+
+# Own checks of the final layout
+backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization
+
+check-tm2: $(PD_DIR)/6_final.gds
+	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
+
+check-supply: $(PD_DIR)/6_final.odb
+	$(BACKEND_RUN) -python scripts/check_supply_current.py --odb $(PD_DIR)/6_final.odb \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --reports $(SIGNOFF_DIR)
+
+check-scan: $(PD_DIR)/6_final.v
+	scripts/check_scan_shift.sh $(PD_DIR)/6_final.v $(PD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift
+
+check-xprop: $(PD_DIR)/6_final.v
+	scripts/check_reset_outputs.sh $(PD_DIR)/6_final.v $(BUILD_DIR)/reset_outputs
+
+check-utilization: $(PD_DIR)/6_final.odb
+	STAGE=6_final.odb $(BACKEND_RUN) scripts/check_utilization.tcl

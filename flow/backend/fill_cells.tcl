@@ -1,0 +1,10 @@
+# Fill cells in the empty row sites
+
+source flow/backend/lib.tcl
+load_stage 5_2_route.odb
+
+filler_placement $fill_cells
+check_placement
+connect_all_supplies
+
+write_stage 5_3_fill

@@ -1,0 +1,124 @@
+# Global route: macro pin diodes, routing, incremental repair, antenna repair
+
+source flow/backend/lib.tcl
+load_stage 4_1_cts.odb
+read_built_constraints
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Diodes at the macros
+# The SRAM abstracts carry no antenna figures, so the router cannot see the gate area behind a macro
+# input or the missing diffusion behind a macro output. Each macro input net gets a diode beside the
+# macro, and each gate that a macro drives gets one beside it.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+proc add_diode {net x y} {
+    global diodes antenna_cell
+    set diode [new_inst macro_diode_$diodes $antenna_cell $x $y]
+    connect_pin $diode A $net
+    incr diodes
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isInputSignal]} {
+            set driver [net_driver $net]
+            if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            set box [$iterm getBBox]
+            add_diode $net [$box xMin] [$box yMin]
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {$sink eq $iterm || ![$sink isInputSignal]} continue
+                lassign [inst_center [$sink getInst]] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+puts "$diodes diodes at macro pins"
+detailed_placement
+check_placement
+connect_all_supplies
+
+# Port pins
+# The router takes one pin per port. Where the pad ring left two (the pad's own pin and the bond
+# pad), the bond pad's larger one is kept.
+set trimmed 0
+foreach port [$block getBTerms] {
+    set pins [$port getBPins]
+    if {[llength $pins] < 2} continue
+    set largest {}
+    set largest_area -1
+    foreach pin $pins {
+        set area 0
+        foreach box [$pin getBoxes] {
+            set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+        }
+        if {$area > $largest_area} {
+            set largest $pin
+            set largest_area $area
+        }
+    }
+    foreach pin $pins {
+        if {$pin ne $largest} {
+            odb::dbBPin_destroy $pin
+            incr trimmed
+        }
+    }
+}
+puts "$trimmed extra port pins removed"
+
+# Routing layers and capacity
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build_dir/reports/5_1_congestion.rpt
+estimate_parasitics -global_routing
+foreach line [timing_summary] {
+    puts "after global route: $line"
+}
+set before_repair [timing_summary]
+
+# Repair on global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+foreach line [timing_summary] {
+    puts "after repair: $line"
+}
+
+# Antennas
+# Antenna repair after the incremental reroutes stopped on a corrupt edge usage (GRT-0229),
+# so the design is routed afresh first.
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/5_1_congestion_final.rpt
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement
+connect_all_supplies
+check_antennas -report_file $build_dir/reports/5_1_antennas.rpt
+estimate_parasitics -global_routing
+
+set report [open $build_dir/reports/5_1_grt.txt w]
+puts $report "macro_diodes $diodes"
+foreach line $before_repair {
+    puts $report "global_route $line"
+}
+foreach line [timing_summary] {
+    puts $report "repaired $line"
+}
+close $report
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max
+report_checks -path_delay min
+
+write_stage 5_1_grt
