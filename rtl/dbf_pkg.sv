@@ -3,7 +3,7 @@
 package dbf_pkg;
 
   // Combiner slots, one lane and one weight macro each (3 to 5)
-  localparam int NUM_SLOTS = 4;
+  localparam int NUM_SLOTS = 5;
 
   // Receive word
   localparam int NUM_ELEMENTS = 8;
