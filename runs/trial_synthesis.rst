@@ -45,8 +45,8 @@ out larger than assumed, so the count at four slots is 28,016, and five slots
 come nearest to the planned 31,000. ``NUM_SLOTS`` is therefore set to 5: five
 lanes and five weight macros, eleven macros in all. The margin over four slots
 is small (150 cells), and the step from four to five slots (5,818 cells) is
-larger than from three to four (2,277), because the lane-sum tree gains a
-level and each lane's element select shrinks only from 5:1 to 4:1.
+larger than from three to four (2,277). That step was not traced to its
+units.
 
 With five weight macros the lower row of the spine is 2,091 um long, so the
 core becomes a rectangle about 2,220 um wide, with the DEM row centered above
