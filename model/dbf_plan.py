@@ -137,10 +137,12 @@ class Run:
         self.preamble()
 
     def preamble(self):
-        """Power-on reset at its minimum length and the ID read, which the bench does itself."""
-        self.events.append((1 * NS, "rst_fall", None))
-        self.events.append((101 * NS, "rst_rise", None))
-        self.rst_rise = 101 * NS
+        """Power-on resets, an empty transfer and the ID read, which the bench does itself."""
+        for fall in (1 * NS, 201 * NS):
+            self.events.append((fall, "rst_fall", None))
+            self.events.append((fall + 100 * NS, "rst_rise", None))
+        self.rst_rise = 301 * NS
+        self.spi_free = 601 * NS
         x = self.read(0x0000)
         x.preamble = True
 

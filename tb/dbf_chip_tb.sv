@@ -817,12 +817,22 @@ module dbf_chip_tb;
     if (rx_high_ps <= 0 || rx_modulus <= 0)
       fail({"no receive stream in tests/cases/", test_name, "_rx.hex"});
 
-    // power-on reset at its minimum length, then the ID register as the first access; rst_n
-    // starts high so that its fall is an edge for flops whose clock is stopped
+    // power-on reset, then the ID register as the first access
+    // From a random start a reset that has been asserted since time 0 gives no edge to flops whose
+    // clock is stopped, so rst_n is pulsed twice and an empty transfer follows, to release each
+    // synchronized reset and the SPI transfer reset once and assert them again.
     #1;
     rst_n = 1'b0;
     #100;
     rst_n = 1'b1;
+    #100;
+    rst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    #100;
+    spi_cs_n = 1'b0;
+    #100;
+    spi_cs_n = 1'b1;
     #100;
     for (k = 0; k < MAX_SPI; k++)
       spi_mem[k] = '0;
