@@ -78,18 +78,26 @@ set_max_delay 10.0 -ignore_clock_latency -to $sync_inputs
 # A synchronizer's first stage has no hold relation to the launching clock.
 set_false_path -hold -to $sync_inputs
 
+set clk_inputs [concat [all_registers -clock clk -data_pins] [all_registers -clock clk -async_pins]]
+set spi_inputs [concat [all_registers -clock spi_sclk -data_pins] [all_registers -clock spi_sclk -async_pins]]
+
 # The FIFO words are read in clk only after their write pointer has crossed, so they are bounded like a synchronizer input.
 set fifo_words [get_cells {u_core.u_rx_fifo.g_word*stored*}]
-set_max_delay 10.0 -ignore_clock_latency -from $fifo_words
+set_max_delay 10.0 -ignore_clock_latency -from $fifo_words -to $clk_inputs
 # The FIFO words hold still while clk reads them, so their hold is not timed.
-set_false_path -hold -from $fifo_words
+set_false_path -hold -from $fifo_words -to $clk_inputs
 
-# The SPI holding registers are read in clk only after the request toggle has crossed; the read-return
-# register is loaded in clk and taken by spi_sclk a byte later; armed releases the transfer reset.
-set spi_crossing [get_cells {u_core.u_spi_slave.req_* u_core.u_spi_slave.read_return* u_core.u_spi_slave.armed*}]
-set_max_delay 10.0 -ignore_clock_latency -from $spi_crossing -to $register_inputs
-# These registers hold still while the other clock reads them, so their hold is not timed.
-set_false_path -hold -from $spi_crossing
+# The SPI holding registers are read in clk only after the request toggle has crossed.
+set spi_holding [get_cells {u_core.u_spi_slave.req_*}]
+set_max_delay 10.0 -ignore_clock_latency -from $spi_holding -to $clk_inputs
+# The holding registers hold still while clk reads them, so their hold is not timed.
+set_false_path -hold -from $spi_holding -to $clk_inputs
+
+# The read-return register is loaded in clk and taken by spi_sclk a byte later, and armed releases the transfer reset.
+set spi_return [get_cells {u_core.u_spi_slave.read_return* u_core.u_spi_slave.armed*}]
+set_max_delay 10.0 -ignore_clock_latency -from $spi_return -to $spi_inputs
+# These registers hold still while spi_sclk uses them, so their hold is not timed.
+set_false_path -hold -from $spi_return -to $spi_inputs
 
 # The rx_reset register bit resets the rx_clk reset synchronizer asynchronously.
 set rx_reset_sync [get_pins {u_core.u_rst_rx.stage*/RESET_B}]
