@@ -1,12 +1,12 @@
 Floorplan
 ---------
 
-The core is one rectangle holding a spine of eight 1024x32 SRAMs a little north
-of its middle, with the datapath in the band below and the control in the band
-above. The two 256x32 angle macros sit at the north edge. A ring of 66 pads
-surrounds the core, and the receive pads wrap the south-west corner so that the
-capture logic sits next to them. The numbers below come from the trial run on
-the RTL at four slots, as its run record gives them; the flow
+The core is one rectangle holding a spine of nine 1024x32 SRAMs a little north
+of its middle (five weight macros below, four DEM macros above), with the
+datapath in the band below and the control in the band above. The two 256x32
+angle macros sit at the north edge. A ring of 66 pads surrounds the core, and
+the receive pads wrap the south-west corner so that the capture logic sits next
+to them. The numbers below come from the run on the RTL at five slots; the flow
 derives them again from every netlist.
 
 Core and die
@@ -17,7 +17,8 @@ takes the synthesized logic area without the ABC buffers, grows it by the
 factor ``placed_area_growth`` (scan flops, repair buffers and tie cells, as
 measured at placement), adds the macro area and divides by the target. The
 outline is square unless the spine needs more width: the width is at least the
-weight row plus an end channel of 65 um at each end.
+weight row plus an end channel of 65 um and one site at each end. At five slots
+the weight row sets the width, so the core is a rectangle.
 
 .. list-table::
    :header-rows: 1
@@ -26,32 +27,36 @@ weight row plus an end channel of 65 um at each end.
      - Value
      - Derivation
    * - Macro area
-     - 1.220 mm2
-     - 8 x 416.64 x 336.46 um plus 2 x 416.64 x 118.78 um
+     - 1.361 mm2
+     - 9 x 416.64 x 336.46 um plus 2 x 416.64 x 118.78 um
    * - Logic area after synthesis
-     - 0.452 mm2
-     - 28,017 logic cells, buffers and ties aside
+     - 0.511 mm2
+     - 33,836 logic cells, buffers and ties aside
    * - Placed cell area
-     - 0.551 mm2
-     - growth of 1.22 over the synthesized area
+     - 0.614 mm2
+     - 1.20 times the synthesized area (the sizing assumes 1.22)
    * - Core
-     - 1802.88 x 1757.70 um
-     - (0.452 x 1.22 + 1.220) / 0.56 = 3.16 mm2, with the width set by the spine
+     - 2222.40 x 1595.16 um
+     - (0.511 x 1.22 + 1.361) / 0.56 = 3.54 mm2, at the width of the weight
+       row (2091.20 um) plus two channels
    * - Utilization after placement
-     - 55.9%
-     - (0.551 + 1.220) / 3.169; the CI band is 53 to 60%
+     - 55.7%
+     - (0.614 + 1.361) / 3.545; the CI band is 53 to 60%
    * - Die
-     - 2528.64 x 2483.46 um
+     - 2948.16 x 2320.92 um
      - core plus 362.88 um a side
    * - Spine
-     - 1672.56 x 674.92 um
-     - four macros and three 2 um gaps wide, two rows and a 2 um gap high
+     - 2091.20 x 674.92 um
+     - five macros and four 2 um gaps wide, two rows and a 2 um gap high
    * - End channels
-     - 65.16 um
-     - core width less the spine, halved
+     - 65.76 um (west), 65.44 um (east)
+     - core width less the weight row, split on the site grid
+   * - Bands
+     - 585.90 um (south), 334.26 um (north)
+     - spine centre at 58% of the core height
    * - Halos
      - 20 um
-     - on every macro side that faces no neighbour
+     - on every macro side that faces no neighbour, or only part of one
 
 A side of the die holds, from the edge inward, the 70 um seal-ring offset, the
 70 um bond pad, the 180 um pad cell, and 42.88 um for the core ring and its pad
@@ -64,18 +69,19 @@ Macro spine
 The weight macros form the lower row in orientation R0, so their pins face the
 lanes to the south, and weight macro ``k`` sits above lane ``k``. The DEM
 macros (``u_dem_a0``, ``u_dem_a1``, ``u_dem_b0``, ``u_dem_b1`` from west to
-east) form the upper row in orientation MX, so their pins face the control band
-to the north. The two angle macros (``u_ang_a``, ``u_ang_b``) sit side by side
-at the middle of the north edge in R0, with their pins facing the DEM pins
-across the control band. The centre of the spine is at 58% of the core height,
-which leaves a south band of 680 um to the datapath and 402 um to the control
-band. At placement the south band held 36% cells and the north band 17%.
+east) form the upper row in orientation MX, centred over the weight row, so
+their pins face the control band to the north. The two angle macros
+(``u_ang_a``, ``u_ang_b``) sit side by side at the middle of the north edge in
+R0, with their pins facing the DEM pins across the control band. The south band
+takes the datapath, four fifths of the logic; at placement it held 39% cells
+and the north band 17%.
 
 Neighbouring macros are 2 um apart in a row, and the two rows are 2 um apart,
 because the kit's layout has metal within 0.06 um of the macro edges. Every gap
 is covered by a hard placement blockage. A hard blockage 20 um wide (the halo)
-runs along every macro side that faces no neighbour, and the rows are cut under
-the macros and their halos. The macros are found by master and by the names of
+runs along every macro side that faces no neighbour or only part of one (the
+ends of the weight row beyond the DEM row), and the rows are cut under the
+macros and their halos. The macros are found by master and by the names of
 their wrappers, and a weight macro's slot is read from its name
 (``g_slot[k].u_wgt`` or ``u_wgt_k``).
 
