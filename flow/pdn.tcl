@@ -31,13 +31,11 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-
 # Pad entries
 # pdngen reaches few of these pads, because inside a pad the vdd bus lies outside the vss bus on TopMetal1.
 # So each pad gets a strap of its own: vdd from its TopMetal2 bus, vss from its TopMetal1 bus, with
 # TopVia2 arrays where the strap changes layer. Depths count inward from the die edge.
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set core_margin [dbu [[$block getCoreArea] xMin]]
 set vdd_ring [list [expr {$core_margin - $ring_offset - 2 * $ring_width - $ring_spacing}] \
