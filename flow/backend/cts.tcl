@@ -28,9 +28,29 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Clock pad buffers
+# A strong buffer at each clock pad takes the long net off the pad's weak output, whose slew
+# otherwise reached 0.85 ns at the slow corner and added as much to every latency.
+foreach port {clk rx_clk spi_sclk} {
+    set pad_net [pad_core_net $port]
+    set pad [pad_of_port $port]
+    lassign [core_point_near $pad] x y
+    set buffer [new_inst ${port}_pad_buffer $cts_root_buffer $x $y]
+    set buffered [new_net ${port}_pad_buffered]
+    foreach iterm [$pad_net getITerms] {
+        if {[$iterm getInst] ne $pad} {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+    }
+    connect_pin $buffer A $pad_net
+    connect_pin $buffer X $buffered
+}
+detailed_placement
+
 # Macro clock pins off the tree
 # The tree is built over the registers only. The macros are hung on their own early branch afterwards.
-set clock_root [pad_core_net clk]
+set clock_root [[[$block findInst clk_pad_buffer] findITerm X] getNet]
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
