@@ -20,6 +20,12 @@ create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
 # Output forwarded clock
 # tx_clk leaves the chip as clk inverted through the core's clock cell, so it is a generated clock on its own port.
 create_generated_clock -name tx_clk -source [get_ports clk] -divide_by 1 -invert [get_ports tx_clk]
+# Before the tree is built the ideal tx_clk edge leaves out the inverter, the 1.5 ns of delay
+# cells and the tx_clk pad (3.9 ns) that the tree stage puts ahead of the pin, while the data
+# path counts its own pad, so placement is timed with that planned delay as source latency.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency -source 5.5 [get_clocks tx_clk]
+}
 
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -1,6 +1,6 @@
 // Bobwhite-DBF chip: signal and supply pads around the core, and the test-mode sharing of the
 // output pins. Under test_mode the outputs carry the scan chains, whose ends are tied low here and
-// reconnected when the chains are stitched. In BIST mode tx_data[1:0] show fail and done.
+// reconnected when the chains are stitched.
 module dbf_chip (
     input  wire         clk,
     input  wire         rst_n,
@@ -41,8 +41,6 @@ module dbf_chip (
     logic        tx_clk_core;
     logic        tx_frame_core;
     logic [3:0]  tx_data_core;
-    logic        bist_done;
-    logic        bist_fail;
 
     logic        irq_pin;
     logic        spi_miso_pin;
@@ -139,9 +137,7 @@ module dbf_chip (
         .tx_clk       (tx_clk_core),
         .tx_frame     (tx_frame_core),
         .tx_data      (tx_data_core),
-        .irq          (irq_core),
-        .bist_done    (bist_done),
-        .bist_fail    (bist_fail)
+        .irq          (irq_core)
     );
 
     // Test-mode sharing of the outputs
@@ -152,14 +148,12 @@ module dbf_chip (
     always_comb begin
         if (test_mode_core) begin
             tx_data_pin = scan_out[3:0];
-        end else if (bist_mode_core) begin
-            tx_data_pin = {2'b00, bist_fail, bist_done};
         end else begin
             tx_data_pin = tx_data_core;
         end
     end
 
-    assign tx_frame_pin = ~test_mode_core & ~bist_mode_core & tx_frame_core;
+    assign tx_frame_pin = ~test_mode_core & tx_frame_core;
     assign spi_miso_pin = test_mode_core ? scan_out[4] : spi_miso_core;
     assign irq_pin = test_mode_core ? scan_out[5] : irq_core;
 

@@ -25,9 +25,7 @@ module dbf_core
   output logic        tx_clk,
   output logic        tx_frame,
   output logic [3:0]  tx_data,
-  output logic        irq,
-  output logic        bist_done,
-  output logic        bist_fail
+  output logic        irq
 );
 
   // Register bank outputs
@@ -206,6 +204,8 @@ module dbf_core
   logic                  pat_data;
   logic                  pat_check;
   logic [NUM_MACROS-1:0] collar_fail;
+  logic                  bist_done;
+  logic                  bist_fail;
   logic [15:0]           bist_fail_vec;
 
   // DEM and angle stores
@@ -332,6 +332,9 @@ module dbf_core
     .scan_en  (scan_en),
     .load     (word_valid),
     .word     (word),
+    .bist_mode (bist_mode),
+    .bist_done (bist_done),
+    .bist_fail (bist_fail),
     .tx_clk   (tx_clk),
     .tx_frame (tx_frame),
     .tx_data  (tx_data)

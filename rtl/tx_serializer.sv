@@ -1,6 +1,7 @@
 // Output serializer: a 32-bit word over eight bit-times on four pins, most significant bit first,
-// with tx_frame on bit-time 0. The pins are driven straight from flops. tx_clk is the core clock
-// through one inverting clock cell, which the flow follows with delay cells.
+// with tx_frame on bit-time 0. The pins are driven straight from flops, which in BIST mode hold
+// done and fail on tx_data[0] and tx_data[1]. tx_clk is the core clock through one inverting clock
+// cell, which the flow follows with delay cells.
 
 module tx_serializer (
   input  logic        clk,
@@ -9,6 +10,10 @@ module tx_serializer (
 
   input  logic        load,
   input  logic [31:0] word,
+
+  input  logic        bist_mode,
+  input  logic        bist_done,
+  input  logic        bist_fail,
 
   output logic        tx_clk,
   output logic        tx_frame,
@@ -31,7 +36,7 @@ module tx_serializer (
       bit_time <= 3'd0;
       tx_frame <= 1'b0;
     end else begin
-      tx_frame <= load;
+      tx_frame <= load && !bist_mode;
       if (load) begin
         active <= 1'b1;
         bit_time <= 3'd0;
@@ -50,7 +55,7 @@ module tx_serializer (
 
   clock_gate u_gate_shift (
     .clk         (clk),
-    .enable      (load || active),
+    .enable      (load || active || bist_mode),
     .test_enable (scan_en),
     .gclk        (shift_clk)
   );
@@ -58,6 +63,8 @@ module tx_serializer (
   always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift <= '0;
+    end else if (bist_mode) begin
+      shift <= {16'd0, bist_fail, 7'd0, bist_done, 7'd0};
     end else if (load) begin
       shift <= word;
     end else begin
