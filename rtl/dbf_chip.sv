@@ -153,7 +153,7 @@ module dbf_chip (
         end
     end
 
-    assign tx_frame_pin = ~test_mode_core & tx_frame_core;
+    assign tx_frame_pin = tx_frame_core;
     assign spi_miso_pin = test_mode_core ? scan_out[4] : spi_miso_core;
     assign irq_pin = test_mode_core ? scan_out[5] : irq_core;
 
