@@ -102,3 +102,38 @@ floorplan-check: $(PD_DIR)/3_detail.odb
 
 clean-pd:
 	rm -rf $(PD_DIR) $(BUILD_DIR)/platform
+
+# ---------------------------------------------------------------------------
+# Back end: scan stitching, clock trees, routing, fill, GDS and own checks
+# ---------------------------------------------------------------------------
+
+include flow/backend.mk
+
+# ---------------------------------------------------------------------------
+# Landing test and sign-off
+#
+# Each signoff run gets its own folder, since a run empties it first.
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/dbf_chip.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: ci ci-function ci-early signoff signoff-run
+
+ci: ci-function place floorplan-check ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_ci_function
+
+ci-early: $(PD_DIR)/3_detail.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PD_DIR)/3_detail.odb --out $(BUILD_DIR)/signoff_ci_early
+
+# The own checks run even when the sign-off run fails, and the target fails if either did.
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=$$?; \
+	$(MAKE) -k backend-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -1,0 +1,64 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner in
+``func`` unless the record says otherwise, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 8 8 8 14
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (core, mm2)
+   * - ``trial_synthesis.rst``
+     - a1e5439
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``floorplan_trial.rst`` (four slots)
+     - d5a0521
+     - placement
+     - -4.61
+     - 
+     - -0.50
+     - 
+     - 
+     - 3.17
+   * - ``floorplan_five_slots.rst``
+     - 4127c64
+     - placement
+     - -4.57
+     - -21.5
+     - -0.48
+     - 
+     - 
+     - 3.55
+   * - ``place_five_slots.rst``
+     - 190f00b
+     - placement
+     - +0.393
+     - 0
+     - -0.531
+     - 
+     - 
+     - 3.55
+   * - ``clock_tree_trial.rst`` (four slots)
+     - 53a08b8
+     - clock tree
+     - see record
+     - 
+     - +0.03
+     - 
+     - 
+     - 3.17
