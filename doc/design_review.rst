@@ -23,7 +23,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - serious
      - Only the bit counter and shift register are reset by ``spi_cs_n``. The
        toggle, holding and read-return registers are reset by ``rst_n`` alone.
-     - Bench ``test=review``: back-to-back writes and reads with minimum
+     - Bench ``test=tables``: back-to-back single transfers at the minimum
        ``spi_cs_n`` high time, every register read back, no stray write to
        address 0.
    * - R2
@@ -33,9 +33,10 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - serious
      - No synchronizer in the SPI domain. Asynchronous reset while
        ``spi_cs_n`` is high, released by its fall, timed as recovery.
-     - Bench ``test=resets_alone`` and ``test=review``: an access in the first
-       transfer after ``rst_n`` and after each ``spi_cs_n`` rise. SDC: recovery
-       from ``spi_cs_n`` to ``spi_sclk``.
+     - Bench ``test=reset_each`` and ``test=tables``: an access in the first
+       transfer after ``rst_n`` and after each ``spi_cs_n`` rise. SDC: the
+       ``spi_cs_n`` path to the transfer reset is bounded (see the run record
+       on the ``spi_cs_n`` bound).
    * - R3
      - Swaps happened only at a strobe outside a window, but the chip had no
        notion of the window. In a continuous window the DEM never swapped.
@@ -43,8 +44,9 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - The window is defined on chip from the pulse strobe. A pending swap
        takes effect at the next accepted pulse strobe. Weight writes while the
        combiner is enabled are dropped and flagged.
-     - Bench ``test=review`` and ``test=workload``: tile strobe in mid-window
-       with the other bank ready; weight write while enabled.
+     - Bench ``test=swaps``: tile strobe in mid-window with the other bank
+       ready, checked at the next pulse strobe; weight write while enabled,
+       dropped and flagged. ``test=workload``: refill and swap under load.
    * - R4
      - The core cannot go faster than one sample in 8 cycles. With ``rx_clk``
        100 ppm fast, latency grew without bound and the FIFO overflowed.
@@ -52,16 +54,17 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - Latency is specified under frequency lock. Under an offset the FIFO is
        re-centered at each accepted strobe, and a full FIFO drops the word and
        sets a sticky bit.
-     - Bench ``test=phase_*`` (latency constant per run) and ``test=ppm``
-       (re-centering, latency bound, overflow bit).
+     - Bench ``test=phase_a`` and ``test=phase_b`` (latency constant in each
+       run) and ``test=recenter`` (re-centering, latency bound, overflow
+       bit).
    * - R5
      - A core-only reset held through two SPI writes filled the FIFO, and
        latency stayed at 52 to 60 cycles after release.
      - serious
      - While the core is in reset its FIFO read pointer follows the
        synchronized write pointer.
-     - Bench ``test=resets_alone``: latency of the first outputs after the
-       core reset against the run's steady value.
+     - Bench ``test=reset_each``: core reset held over two transfers, then the
+       latency of the first outputs against the run's steady value.
    * - R6
      - Every flop was a scan flop, reset synchronizers and reset register bits
        included. Shifting cleared whole domains.
@@ -86,13 +89,13 @@ the test or run that covers it. Bench runs are named by their plusargs.
        window used the previous window's tail.
      - minor
      - Every received sample enters the history.
-     - Bench: model comparison of the first outputs of every window, in every
-       run.
+     - Bench ``test=phase_a`` and ``test=phase_b``: model comparison of the
+       first 8 outputs of every window (and every word of every run).
    * - R10
      - ``bist_mode`` could change next to a functional access.
      - minor
      - ``bist_mode`` changes only while ``rst_n`` is low.
-     - Bench ``test=tables_bist``: BIST entered and left through reset, then a
+     - Bench ``test=bist``: BIST entered and left through reset, then a
        functional workload.
    * - R11
      - Receive pads were placed in half-sides too short for them.
@@ -119,8 +122,8 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - The core measures the wait of each slot. At an accepted strobe with a
        wait above 2 cycles it drops the next sample and restarts on the
        following arrival. The window limit is stated from the strobe.
-     - Bench ``test=ppm``: three strobes 6,250 samples apart at 100 ppm,
-       latency checked at every output.
+     - Bench ``test=recenter``: three strobes 6,250 samples apart at 100 ppm,
+       latency checked at every output, ``RECENTERED`` read.
    * - R15
      - ``rst_n`` released in the middle of an SPI data word restarted the bit
        counter, so the rest of the payload was decoded as a new command.
@@ -128,8 +131,8 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - After ``rst_n`` the bit counter stays in reset until the core has seen
        ``spi_cs_n`` high for 3 cycles. The rest of the interrupted transfer is
        ignored.
-     - Bench ``test=review``: ``rst_n`` pulse in mid-word, no register or table
-       change, next transfer accepted.
+     - Bench ``test=reset_each``: ``rst_n`` pulse in mid-word, no register or
+       table change, next transfer accepted.
    * - R16
      - A pulse strobe before the window closed either cut the line or mixed two
        tiles in it, and a delay spanning several pulses never opened the
@@ -138,15 +141,17 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - The delay counts from the latest accepted strobe, ``D + L`` must be
        below the strobe interval, and an early strobe is ignored for counting,
        swaps and re-centering and sets ``STROBE_EARLY``.
-     - Bench ``test=review``: early strobe, full window length, swap deferred.
+     - Bench ``test=swaps``: early strobe in a window and in its delay, full
+       window length, swap deferred; strobes on the last window sample and
+       the next.
    * - R17
      - A tile strobe before the DEM bank was marked ready had no defined
        outcome.
      - minor
      - The strobe is remembered in ``TILE_SEEN``. The swap is pending only once
        the bank is also ready.
-     - Bench ``test=review``: tile strobe, late ready mark, swap at the next
-       accepted strobe.
+     - Bench ``test=swaps``: tile strobe, late ready mark, swap at the next
+       accepted strobe; a second tile strobe changes nothing.
 
 Checked and found sound by the first review: the latency sum, 8 cycles a
 sample with clean accumulator hand-over, weight address and widths, SRAM read
