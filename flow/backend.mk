@@ -9,7 +9,7 @@ BACKEND_THREADS ?= 0-5
 BACKEND_RUN = taskset -c $(BACKEND_THREADS) $(OPENROAD)
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 
-.PHONY: backend stitch cts grt route fill final gds final-timing tx-window backend-checks \
+.PHONY: backend stitch cts grt route eco fill final gds final-timing tx-window backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization
 
 backend: gds
@@ -17,7 +17,8 @@ stitch: $(PD_DIR)/3_6_scan_stitch.odb
 cts: $(PD_DIR)/4_1_cts.odb
 grt: $(PD_DIR)/5_1_grt.odb
 route: $(PD_DIR)/5_2_route.odb
-fill: $(PD_DIR)/5_3_fill.odb
+eco: $(PD_DIR)/5_3_eco.odb
+fill: $(PD_DIR)/5_4_fill.odb
 final: $(PD_DIR)/6_final.odb
 gds: $(PD_DIR)/6_final.gds
 
@@ -30,8 +31,10 @@ $(STAMPS)/grt.sig: FORCE $(STAMPS)/cts.sig
 	@$(SIGN) $@ $(STAMPS)/cts.sig flow/backend/global_route.tcl $(BACKEND_COMMON)
 $(STAMPS)/route.sig: FORCE $(STAMPS)/grt.sig
 	@$(SIGN) $@ $(STAMPS)/grt.sig flow/backend/detail_route.tcl $(BACKEND_COMMON)
-$(STAMPS)/fill.sig: FORCE $(STAMPS)/route.sig
-	@$(SIGN) $@ $(STAMPS)/route.sig flow/backend/fill_cells.tcl $(BACKEND_COMMON)
+$(STAMPS)/eco.sig: FORCE $(STAMPS)/route.sig
+	@$(SIGN) $@ $(STAMPS)/route.sig flow/backend/eco.tcl $(BACKEND_COMMON)
+$(STAMPS)/fill.sig: FORCE $(STAMPS)/eco.sig
+	@$(SIGN) $@ $(STAMPS)/eco.sig flow/backend/fill_cells.tcl $(BACKEND_COMMON)
 $(STAMPS)/final.sig: FORCE $(STAMPS)/fill.sig
 	@$(SIGN) $@ $(STAMPS)/fill.sig flow/backend/final.tcl $(BACKEND_COMMON)
 $(STAMPS)/gds.sig: FORCE $(STAMPS)/final.sig
@@ -50,12 +53,18 @@ $(PD_DIR)/5_1_grt.odb: $(STAMPS)/grt.sig $(PD_DIR)/4_1_cts.odb
 $(PD_DIR)/5_2_route.odb: $(STAMPS)/route.sig $(PD_DIR)/5_1_grt.odb
 	$(BACKEND_RUN) flow/backend/detail_route.tcl 2>&1 | tee $(PD_DIR)/5_2_route.log
 
-$(PD_DIR)/5_3_fill.odb: $(STAMPS)/fill.sig $(PD_DIR)/5_2_route.odb
-	$(BACKEND_RUN) flow/backend/fill_cells.tcl 2>&1 | tee $(PD_DIR)/5_3_fill.log
+# The parasitics of the routed database come with it
+$(PD_DIR)/5_2_route.spef: $(PD_DIR)/5_2_route.odb
+
+$(PD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sig $(PD_DIR)/5_2_route.odb
+	$(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco.log
+
+$(PD_DIR)/5_4_fill.odb: $(STAMPS)/fill.sig $(PD_DIR)/5_3_eco.odb
+	$(BACKEND_RUN) flow/backend/fill_cells.tcl 2>&1 | tee $(PD_DIR)/5_4_fill.log
 
 # The DEF, the netlist and the parasitics come with the final database
 $(PD_DIR)/6_final.def $(PD_DIR)/6_final.v: $(PD_DIR)/6_final.odb
-$(PD_DIR)/6_final.odb: $(STAMPS)/final.sig $(PD_DIR)/5_3_fill.odb
+$(PD_DIR)/6_final.odb: $(STAMPS)/final.sig $(PD_DIR)/5_4_fill.odb
 	$(BACKEND_RUN) flow/backend/final.tcl 2>&1 | tee $(PD_DIR)/6_final.log
 
 $(PD_DIR)/6_final.gds: $(STAMPS)/gds.sig $(PD_DIR)/6_final.odb

@@ -23,6 +23,21 @@ yosys -q -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdce
              write_verilog -noattr -blackboxes $work/macros.v"
 grep -q "^module sg13g2_slgcp_1(" "$work/cells.v" && { echo "FAIL: Yosys now models sg13g2_slgcp_1 itself"; exit 1; }
 
+# Flop and latch outputs get 10 ps, as a zero-delay model lets a lockup latch open before the
+# falling-edge flop behind it has sampled, which no layout does.
+python3 - "$work/cells.v" <<'DELAY'
+import re
+import sys
+
+path = sys.argv[1]
+modules = re.split(r"(?=^module )", open(path).read(), flags=re.M)
+for index, module in enumerate(modules):
+    if re.search(r"^\s*reg IQ;", module, flags=re.M):
+        modules[index] = re.sub(r"^(\s*)assign (Q|Q_N) = ", r"\1assign #0.01 \2 = ", module, flags=re.M)
+open(path, "w").write("".join(modules))
+DELAY
+grep -q "assign #0.01 Q = " "$work/cells.v" || { echo "FAIL: no flop output found to delay"; exit 1; }
+
 # Pad models with the pad pin as a plain input or output, since Verilator cannot drive an input port
 # through an inout
 sed -e '/^module sg13g2_IOPadIn /,/^endmodule/s/inout pad;/input pad;/' \
@@ -54,7 +69,7 @@ awk -v params="$work/chains_params.svh" -v pins="$work/chains_pins.svh" '
     }' "$chains"
 
 # Build and run
-verilator --binary --timing -j 6 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+verilator --binary --timing --timescale 1ns/1ps -j 6 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
     --top-module scan_shift_tb -I"$work" --Mdir "$work/obj" \
     "$work/cells.v" "$work/macros.v" "$here/scan/sg13g2_slgcp_1.v" "$work/pads.v" \
     "$netlist" "$here/scan/scan_shift_tb.sv" > "$work/build.log" 2>&1 \

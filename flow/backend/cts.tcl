@@ -97,21 +97,24 @@ set register_latency [mean_clock_arrival clk slow]
 puts [format "clk register latency at slow %.3f ns" $register_latency]
 
 # Early macro branch
-# Each macro gets a leaf buffer at its clock pins, fed by a trunk buffer for every eight macros.
-# Buffer stages between the clock root and each trunk bring its macros to the target below the
-# registers' latency.
-set macros {}
+# Each macro gets a leaf buffer at its clock pins, fed by a trunk buffer for each row of macros
+# (eight at most). Buffer stages between the clock root and each trunk bring its macros to the
+# target below the registers' latency.
+set rows {}
 foreach iterm $macro_pins {
     set inst [$iterm getInst]
-    if {$inst ni $macros} {
-        lappend macros $inst
+    set row [[$inst getBBox] yMin]
+    if {![dict exists $rows $row] || $inst ni [dict get $rows $row]} {
+        dict lappend rows $row $inst
     }
 }
-set macros [lsort -command {apply {{a b} {
-    set ya [[$a getBBox] yMin]
-    set yb [[$b getBBox] yMin]
-    expr {$ya == $yb ? [[$a getBBox] xMin] - [[$b getBBox] xMin] : $ya - $yb}
-}}} $macros]
+set groups {}
+foreach row [lsort -integer [dict keys $rows]] {
+    set members [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $rows $row]]
+    for {set first 0} {$first < [llength $members]} {incr first 8} {
+        lappend groups [lrange $members $first [expr {$first + 7}]]
+    }
+}
 
 proc group_latency {pins} {
     set sum 0.0
@@ -132,9 +135,8 @@ set target [expr {$register_latency - $macro_clock_advance}]
 set leaf_index 0
 set trunk_index 0
 set branch_lines {}
-for {set first 0} {$first < [llength $macros]} {incr first 8} {
-    set group [lrange $macros $first [expr {$first + 7}]]
-    set trunk_net [new_net macro_clock_trunk_$trunk_index]
+foreach group $groups {
+    set trunk_net [new_net macro_clock_trunk_${trunk_index}_out]
     set group_pins {}
     set sum_x 0
     set sum_y 0
@@ -149,7 +151,7 @@ for {set first 0} {$first < [llength $macros]} {incr first 8} {
         set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
         set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
         set leaf [new_inst macro_clock_leaf_$leaf_index $macro_clock_buffer $x $y]
-        set leaf_net [new_net macro_clock_leaf_$leaf_index]
+        set leaf_net [new_net macro_clock_leaf_${leaf_index}_out]
         connect_pin $leaf A $trunk_net
         connect_pin $leaf X $leaf_net
         foreach iterm $pins {
@@ -172,7 +174,7 @@ for {set first 0} {$first < [llength $macros]} {incr first 8} {
     lassign [group_latency $group_pins] mean low high
     while {$mean < $target - 0.05 && $stages < 16} {
         set stage [new_inst macro_clock_stage_${trunk_index}_$stages sg13g2_buf_4 $root_x $root_y]
-        set stage_net [new_net macro_clock_stage_${trunk_index}_$stages]
+        set stage_net [new_net macro_clock_stage_${trunk_index}_${stages}_out]
         set input [[$trunk findITerm A] getNet]
         if {$stages} {
             set input [[[$block findInst macro_clock_stage_${trunk_index}_[expr {$stages - 1}]] findITerm A] getNet]
@@ -223,7 +225,7 @@ while {$tx_delay < $tx_clock_delay - 0.1 && $delay_cells < 12} {
     set x [expr {round($inverter_x + $fraction * ($pad_x - $inverter_x))}]
     set y [expr {round($inverter_y + $fraction * ($pad_y - $inverter_y))}]
     set cell [new_inst tx_clk_delay_$delay_cells $tx_delay_cell $x $y]
-    set net [new_net tx_clk_delay_$delay_cells]
+    set net [new_net tx_clk_delay_${delay_cells}_out]
     set pad_net [$tx_pad_input getNet]
     $tx_pad_input disconnect
     connect_pin $cell A $pad_net

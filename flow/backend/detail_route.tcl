@@ -34,3 +34,9 @@ close $report
 puts "router violations $violations, antenna rounds $rounds"
 
 write_stage 5_2_route
+
+# Parasitics for the timing ECO
+# Extraction drops the router's patches from the database in memory, so it runs after the write.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_2_route.spef

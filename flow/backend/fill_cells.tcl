@@ -1,10 +1,10 @@
 # Fill cells in the empty row sites
 
 source flow/backend/lib.tcl
-load_stage 5_2_route.odb
+load_stage 5_3_eco.odb
 
 filler_placement $fill_cells
 check_placement
 connect_all_supplies
 
-write_stage 5_3_fill
+write_stage 5_4_fill

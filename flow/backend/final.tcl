@@ -2,7 +2,7 @@
 
 source flow/backend/lib.tcl
 source /opt/signoff/sdc.tcl
-load_stage 5_3_fill.odb
+load_stage 5_4_fill.odb
 read_built_constraints
 set block [ord::get_db_block]
 
@@ -16,7 +16,7 @@ write_verilog -remove_cells $physical_only $build_dir/6_final.v
 
 # Extracted timing
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/6_final.spef

@@ -101,8 +101,8 @@ foreach clock [array names domain_flops] {
 
 # Chain members
 # The flops of each clock are cut into equal runs along the Hilbert curve, so each chain covers
-# one compact region. Inside a chain the falling-edge flops come first, then a lockup latch,
-# then the rising-edge flops, so every flop holds one bit of the shift.
+# one compact region. Inside a chain the rising-edge flops come first, then a lockup latch,
+# then the falling-edge flops, so every flop holds one bit of the shift.
 set chain_clocks {}
 foreach chain $scan_chains {
     lassign $chain index clock
@@ -151,7 +151,7 @@ foreach chain $scan_chains {
     lassign $chain index clock scan_in scan_out
     lassign $members($index) falling rising
     set in_point [inst_center [pad_of_port $scan_in]]
-    set sequence [concat $falling $rising]
+    set sequence [concat $rising $falling]
     if {[llength $sequence] == 0} {
         fail "chain $index is empty"
     }
@@ -161,7 +161,7 @@ foreach chain $scan_chains {
         set falling [lreverse $falling]
         set rising [lreverse $rising]
     }
-    set group [expr {[llength $rising] ? "rising" : "falling"}]
+    set group [expr {[llength $falling] ? "falling" : "rising"}]
     set last_group [set $group]
     if {[string match $synchronizer_first_stage [[lindex $last_group end] getName]]} {
         set swap -1
@@ -185,38 +185,26 @@ foreach chain $scan_chains {
     set order_index 0
     set lines {}
     set last_point $in_point
-    foreach flop $falling {
-        connect_pin $flop SCD $previous
-        connect_pin $flop SCE $scan_enable_net
-        set previous [[$flop findITerm Q] getNet]
-        if {$previous eq "NULL"} {
-            set previous [new_net "scan_[$flop getName]_q"]
-            connect_pin $flop Q $previous
+    foreach flop [concat $rising $falling] {
+        if {$flop eq [lindex $falling 0] && [llength $rising]} {
+            # The latch is open while the clock is low. It holds the last rising-edge flop's
+            # bit through the high phase, so the falling-edge flop after it takes that bit and
+            # not the one launched on the same rising edge.
+            set last_rising [lindex $rising end]
+            lassign [inst_center $last_rising] x y
+            set latch [new_inst scan_lockup_$index $scan_lockup_cell $x $y]
+            set tie [new_inst scan_lockup_${index}_tie sg13g2_tiehi $x $y]
+            set tie_net [new_net scan_lockup_${index}_reset_n]
+            connect_pin $tie L_HI $tie_net
+            connect_pin $latch RESET_B $tie_net
+            connect_pin $latch GATE_N [[$last_rising findITerm CLK] getNet]
+            connect_pin $latch D $previous
+            set previous [new_net scan_lockup_${index}_q]
+            connect_pin $latch Q $previous
+            lappend lines "$index $order_index lockup [$latch getName]"
+            incr order_index
+            puts "chain $index: lockup latch between [llength $rising] rising-edge and [llength $falling] falling-edge flops"
         }
-        set scan_wire [expr {$scan_wire + [distance $last_point [inst_center $flop]]}]
-        set last_point [inst_center $flop]
-        lappend lines "$index $order_index flop [$flop getName]"
-        incr order_index
-    }
-    if {[llength $falling] && [llength $rising]} {
-        # The latch is open while the clock is low: it passes the falling-edge flop's bit
-        # and holds it through the rising edge that the next flop captures on.
-        set first_rising [lindex $rising 0]
-        lassign [inst_center $first_rising] x y
-        set latch [new_inst scan_lockup_$index $scan_lockup_cell $x $y]
-        set tie [new_inst scan_lockup_${index}_tie sg13g2_tiehi $x $y]
-        set tie_net [new_net scan_lockup_${index}_reset_n]
-        connect_pin $tie L_HI $tie_net
-        connect_pin $latch RESET_B $tie_net
-        connect_pin $latch GATE_N [[$first_rising findITerm CLK] getNet]
-        connect_pin $latch D $previous
-        set previous [new_net scan_lockup_${index}_q]
-        connect_pin $latch Q $previous
-        lappend lines "$index $order_index lockup [$latch getName]"
-        incr order_index
-        puts "chain $index: lockup latch between [llength $falling] falling-edge and [llength $rising] rising-edge flops"
-    }
-    foreach flop $rising {
         connect_pin $flop SCD $previous
         connect_pin $flop SCE $scan_enable_net
         set previous [[$flop findITerm Q] getNet]
