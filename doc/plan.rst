@@ -256,7 +256,7 @@ Memories
      - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - base angle and slope per range post
      - once a slot
-   * - ``u_wgt_0`` to ``u_wgt_3``
+   * - ``g_slot[0].u_wgt`` to ``g_slot[4].u_wgt``
      - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
      - weights of one slot, 128 bins by 8 taps
      - every cycle in the window
