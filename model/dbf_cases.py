@@ -51,14 +51,26 @@ def dem_words(heights):
     return [(heights[2 * j + 1] & 0xFFFF) << 16 | (heights[2 * j] & 0xFFFF) for j in range(len(heights) // 2)]
 
 
-def bins_used(heights, angle_words, geom_value, length):
+def geometry_chip(heights, angle_words, geom_value):
     chip = Chip(4)
     for i, h in enumerate(heights):
         chip.dem[0][i] = h
     for p, w in enumerate(angle_words):
         chip.ang[0][p] = w
     chip.geom = geom_value
+    return chip
+
+
+def bins_used(heights, angle_words, geom_value, length):
+    chip = geometry_chip(heights, angle_words, geom_value)
     return sorted({chip.geometry(r)[0] for r in range(length)})
+
+
+def angle_span(heights, angle_words, geom_value, length):
+    """Lowest and highest angle before clamping."""
+    chip = geometry_chip(heights, angle_words, geom_value)
+    sums = [chip.angle_sum(r) for r in range(length)]
+    return min(sums), max(sums)
 
 
 def load_weights(run, tables, bins, period=SPI_FAST, at=None):
@@ -168,11 +180,14 @@ def workload_run(name, phase_ps, seed):
         for p in range(256):
             rising.append((tables.rng.randint(-40, 40) & 0xFFFF) << 16 | min(256 * p + tables.rng.randint(0, 127), 65535))
             falling.append((tables.rng.randint(-40, 40) & 0xFFFF) << 16 | max(65535 - 256 * p - tables.rng.randint(0, 127), 0))
-        rising[0] = 0xFF00 << 16
-        falling[0] = 0x0100 << 16 | 65535
+        # the first post drives the angle below 0 on the rising sweep and above 65535 on the falling one
+        rising[0] = ((-1024 if heights_b[0] > 0 else 1024) & 0xFFFF) << 16
+        falling[0] = ((1024 if heights_a[0] > 0 else -1024) & 0xFFFF) << 16 | 65535
         for words, heights in ((rising, heights_b), (falling, heights_a)):
             if bins_used(heights, words, g, length) != list(range(128)):
                 raise PlanError("%s: the sweep misses a bin" % name)
+        if angle_span(heights_b, rising, g, length)[0] >= 0 or angle_span(heights_a, falling, g, length)[1] <= 65535:
+            raise PlanError("%s: the angle never clamps" % name)
 
         # bulk loads run the SPI clock at 100 MHz; the refill in the peak windows runs at 10 MHz
         setup(run, tables, heights_b, rising, list(range(128)), [COMB_EN, delay, 0, g, 0x3F, 0x20])
@@ -219,14 +234,16 @@ def recenter_run(name, phase_ps, seed):
         bins = bins_used(heights, angle_words, g, length)
 
         # bulk loads run the SPI clock at 100 MHz
-        setup(run, tables, heights, angle_words, bins, [COMB_EN, delay, length, g, 0x3F, RX_OVERFLOW])
+        setup(run, tables, heights, angle_words, bins, [COMB_EN, delay, 3700, g, 0x3F, RX_OVERFLOW])
         run.drift(run.spi_free, 2 + 8 * 1.0001e-4 * (delay + length) + 1)
         samples = run.stream(run.spi_free + 200 * NS, 3 * interval + 1200)
         first = samples[0]
-        strobes = [first + 60, first + 60 + interval, first + 60 + 2 * interval]
-        run.pulse(strobes[0])
+        # 2,500 samples after the idle start the words have gained exactly 2 cycles, a wait that is
+        # not re-centered; each later strobe sees a wait of about 5 cycles and drops the next sample
+        strobes = [first + 2500, first + 60 + interval, first + 60 + 2 * interval]
+        run.pulse(strobes[0], wait=2.0)
+        run.write(WIN_LENGTH, length, at=run.cap(strobes[0] + 100))
         run.read(STATUS, at=run.cap(strobes[0] + 3000))
-        # each later strobe sees a wait of about 5 cycles and drops the next sample
         run.pulse(strobes[1], wait=0.0008 * (strobes[1] - first))
         run.read(STATUS, at=run.cap(strobes[1] + 1000))
         run.write(STATUS, 0x3F)
@@ -444,18 +461,26 @@ def tables_run(name, phase_ps, seed):
 
 
 def bist_run(name, phase_ps, seed):
-    """March C- in BIST mode, entered and left through rst_n, then a functional workload."""
+    """Scan mode under rst_n, March C- in BIST mode entered and left through rst_n, a second run cut short,
+    then a functional workload."""
 
     def build(slots):
         run = Run(name, slots, phase_ps, seed)
         tables = Tables(seed)
 
-        # enter BIST mode while rst_n is low; done must come after the 10,240 accesses of March C-
+        # scan mode and a shift of 20 cycles under rst_n, before the tables hold anything
         t = PLAN_START
         run.rst_low(t)
-        rise = t + 100 * NS
-        run.monitor(t + 10 * NS, 1, rise + 10_240 * P, rise + 10_800 * P)
-        run.bist_mode(t + 20 * NS, 1)
+        run.monitor(t + 10 * NS, 2)
+        run.test_mode(t + 20 * NS, 1)
+        run.test_mode(t + 40 * NS, 1, scan=1)
+        run.test_mode(t + 240 * NS, 1)
+        run.test_mode(t + 260 * NS, 0)
+
+        # enter BIST mode while rst_n is low; done must come after the 10,240 accesses of March C-
+        rise = t + 380 * NS
+        run.monitor(t + 270 * NS, 1, rise + 10_240 * P, rise + 10_800 * P)
+        run.bist_mode(t + 280 * NS, 1)
         run.rst_high(rise)
         run.read(ID, at=rise + 100 * NS)
         run.read(BIST)
@@ -481,7 +506,27 @@ def bist_run(name, phase_ps, seed):
         run.read(WGT_BASE + 0x800 + 0x3F8, 8)
         run.read(STATUS)
 
-        # functional workload on the zeroed tables
+        # a second BIST run cut by rst_n in the rising (r0, w1) element, near address 516; every
+        # macro steps in lockstep, so each weight slot must hold the same words around the cut
+        t = run.spi_free
+        run.rst_low(t)
+        run.monitor(t + 10 * NS, 1)
+        run.bist_mode(t + 20 * NS, 1)
+        rise = t + 100 * NS
+        run.rst_high(rise)
+        t = rise + (1024 + 2 * 516 + 3) * P
+        run.rst_low(t)
+        run.bist_mode(t + 20 * NS, 0)
+        run.monitor(t + 30 * NS, 0)
+        rise = t + 100 * NS
+        run.rst_high(rise)
+        run.read(BIST, at=rise + 100 * NS)
+        run.read(ANG_BASE[1], 4)
+        run.read(WGT_BASE + 484, 64, period=SPI_FAST, capture=True)
+        for k in range(1, slots):
+            run.read(WGT_BASE + 0x400 * k + 484, 64, period=SPI_FAST, compare=True)
+
+        # functional workload on the tables that the cut run left
         g = geom(2, 2, 10)
         heights = tables.terrain(80, level=-500, roughness=600)
         angle_words = tables.angles(64, 0x9000, 200, 800)
@@ -693,7 +738,8 @@ def plan_lines(run):
             spi += [d << 64 for d in x.data]
         else:
             spi += [v << 64 | m << 32 | a for v, m, a in x.expect]
-        commands.append((x.start, OP_SPI, int(x.write) << 31 | x.addr, x.count, offset,
+        flags = int(x.write) << 31 | int(x.capture) << 30 | int(x.compare) << 29
+        commands.append((x.start, OP_SPI, flags | x.addr, x.count, offset,
                          (x.period // 2) << 16 | x.abort_bits))
     for t in run.irq_checks:
         commands.append((t, OP_IRQ, run.irq_expect[t], 0, 0, 0))

@@ -300,6 +300,13 @@ class Chip:
     # geometry and combiner
 
     def geometry(self, r):
+        angle = min(max(self.angle_sum(r), 0), 65535)
+        angle_bin = angle >> 9
+        first = (angle_bin * (9 - self.slots)) >> 7
+        return angle_bin, first
+
+    def angle_sum(self, r):
+        """Angle of range index r before clamping."""
         shift = self.geom & 7
         post_shift = min((self.geom >> 4) & 15, 8)
         heights = self.dem[self.dem_active]
@@ -315,10 +322,7 @@ class Chip:
             raise ValueError("angle post %d read before it was loaded" % p)
         base = word & 0xFFFF
         slope = signed(word >> 16, 16)
-        angle = min(max(base + ((slope * h) >> 12), 0), 65535)
-        angle_bin = angle >> 9
-        first = (angle_bin * (9 - self.slots)) >> 7
-        return angle_bin, first
+        return base + ((slope * h) >> 12)
 
     def beam(self, r):
         angle_bin, first = self.geometry(r)

@@ -33,6 +33,7 @@ OP_PULSE = 0x03
 OP_TILE = 0x04
 OP_SEGMENT = 0x05
 OP_RX_PERIOD = 0x06
+OP_TEST_MODE = 0x07
 OP_SPI = 0x10
 OP_BARRIER = 0x20
 OP_IRQ = 0x21
@@ -95,6 +96,8 @@ class Xfer:
         self.end = self.rise(self.nbits - 1) + period // 2 + 50 * NS
         self.expect = []
         self.preamble = False
+        self.capture = False
+        self.compare = False
 
     def rise(self, bit):
         return self.start + 50 * NS + bit * self.period
@@ -209,7 +212,8 @@ class Run:
     def command(self, t, op, a0=0, a1=0, a2=0, a3=0):
         self.commands.append((t, op, a0 & MASK32, a1 & MASK32, a2 & MASK32, a3 & MASK32))
 
-    def spi(self, write, addr, data=None, count=None, at=None, period=SPI_SLOW, abort_bits=0, loose=False):
+    def spi(self, write, addr, data=None, count=None, at=None, period=SPI_SLOW, abort_bits=0, loose=False,
+            capture=False, compare=False):
         data = list(data or [])
         count = len(data) if write else count
         earliest = max(self.spi_free, self.rst_rise + 100 * NS)
@@ -218,6 +222,8 @@ class Run:
             raise PlanError("SPI transfer at %d before the bus is free at %d" % (start, earliest))
         x = Xfer(start, write, addr, data, count, period, abort_bits)
         x.loose = loose
+        x.capture = capture
+        x.compare = compare
         self.xfers.append(x)
         self.spi_free = x.end + 100 * NS
         return x
@@ -261,6 +267,10 @@ class Run:
         self.events.append((t, "bist_mode", value))
         self.command(t, OP_BIST_MODE, value)
 
+    def test_mode(self, t, test, scan=0):
+        self.events.append((t, "test_mode", test))
+        self.command(t, OP_TEST_MODE, test | scan << 1)
+
     def monitor(self, t, mode, done_min=0, done_max=0):
         self.command(t, OP_MONITOR, mode, done_min // NS, done_max // NS)
 
@@ -297,6 +307,10 @@ class Run:
             results = [base]
         for x in self.xfers:
             if x.write:
+                continue
+            if x.capture or x.compare:
+                # words left by a BIST run cut short: each all zeros or all ones, the same in every slot
+                x.expect = [(0, MASK32, MASK32)] * x.count
                 continue
             x.expect = []
             for w in range(x.count):
@@ -341,6 +355,7 @@ class Simulation:
         self.release_windows = []
         self.pending_strobe = None
         self.last_slot = -INF
+        self.chain_start = None
         self.slot_log = []
         self.words = []
         self.status_changes = []
@@ -537,7 +552,7 @@ class Simulation:
             if (chip.dem_active, chip.ang_active) != active:
                 self.swaps.append(s)
             wait = (s - visible) / P
-            if 1.0 < wait < 3.5:
+            if 1.0 < wait < 3.5 and not self.exact_wait(wait):
                 raise PlanError("%s: wait of %.2f cycles at the strobe at %d" % (self.run.name, wait, s))
             if wait >= 3.5:
                 chip.status |= RECENTERED
@@ -545,6 +560,8 @@ class Simulation:
         if unsure and (chip.status & 0x20) != saturated:
             raise PlanError("%s: saturation next to a COMB_EN change at %d" % (self.run.name, s))
         self.track(before, s, s + 30 * P)
+        if s == visible:
+            self.chain_start = c if self.core_free <= visible - P else None
         self.last_slot = s
         self.slot_log.append((s, accepted, r is not None))
         if r is not None and self.open_since is None:
@@ -559,6 +576,17 @@ class Simulation:
                                "unsure": unsure, "group": None, "trunc": False})
         self.core_free = s + 8 * P
         self.push(s + 8 * P, "core_free", None)
+
+    def exact_wait(self, wait):
+        """True for a wait of exactly 2 cycles, which is not re-centered.
+
+        The wait is exact when the busy slots since an idle start have gained exactly two cycles on their
+        words, so that the word is captured at the same phase as the first one, and that phase is clear of
+        the clk edge.
+        """
+        if wait != 2.0 or self.chain_start is None:
+            return False
+        return 2 * NS <= (self.chain_start - P // 2) % P <= 8 * NS
 
     def on_flush(self, t, limit):
         kept = []
@@ -676,7 +704,7 @@ class Simulation:
 
     def on_rst_fall(self, t, payload):
         if self.bist_span and self.bist_span[1] is None:
-            raise PlanError("%s: reset during the BIST run" % self.run.name)
+            self.cut_bist(t)
         if self.pending_strobe is not None:
             raise PlanError("%s: reset next to a pulse strobe" % self.run.name)
         before = self.state()
@@ -705,11 +733,36 @@ class Simulation:
                 bank[:] = [None] * 256
             for table in chip.wgt:
                 table[:] = [None] * 1024
-            self.push(t + BIST_CYCLES * P, "bist_done", None)
+            self.push(t + BIST_CYCLES * P, "bist_done", t + 3 * P)
 
     def on_bist_done(self, t, payload):
+        if self.bist_span is None or self.bist_span[0] != payload:
+            return
         self.chip.bist_run()
         self.bist_span[1] = t
+
+    def cut_bist(self, t):
+        """rst_n in a BIST run: the results stay cleared, and the tables hold what March C- had written.
+
+        Weights are checked slot against slot by the bench. The angle macros hold ones if the cut falls in
+        the second element beyond address 255, and the DEM words, whose macro addresses are not given,
+        are left open.
+        """
+        operations = (t - self.bist_span[0]) // P
+        if not 1024 + 2 * 300 <= operations <= 1024 + 2 * 1000:
+            raise PlanError("%s: BIST cut outside the rising w1 element" % self.run.name)
+        for bank in self.chip.ang:
+            bank[:] = [MASK32] * 256
+        for bank in self.chip.dem:
+            bank[:] = [None] * 4096
+        for table in self.chip.wgt:
+            table[:] = [None] * 1024
+        self.chip.bist = 0
+        self.bist_span = None
+
+    def on_test_mode(self, t, value):
+        if not self.rst_is_low:
+            raise PlanError("%s: test_mode changed while rst_n is high" % self.run.name)
 
     def on_bist_mode(self, t, value):
         if not self.rst_is_low:

@@ -51,6 +51,7 @@ module dbf_chip_tb;
   localparam int OP_TILE      = 8'h04;
   localparam int OP_SEGMENT   = 8'h05;
   localparam int OP_RX_PERIOD = 8'h06;
+  localparam int OP_TEST_MODE = 8'h07;
   localparam int OP_SPI       = 8'h10;
   localparam int OP_BARRIER   = 8'h20;
   localparam int OP_IRQ       = 8'h21;
@@ -66,6 +67,7 @@ module dbf_chip_tb;
   localparam int MAX_SEGS     = 2048;
   localparam int MAX_SAMPLES  = 131072;
   localparam int MAX_VARIANTS = 32;
+  localparam int MAX_CAPTURE  = 256;
 
   localparam int G_PREFIX = 1;
   localparam int G_SUFFIX = 2;
@@ -135,6 +137,7 @@ module dbf_chip_tb;
   // SPI host
   bit      spi_busy = 1'b0;
   int      spi_checked = 0;
+  logic [31:0] captured [0:MAX_CAPTURE-1];
 
   bit      failed = 1'b0;
   bit      list_words = 1'b0;
@@ -281,6 +284,8 @@ module dbf_chip_tb;
       if (now_ps() > bist_start_ps + 50000) begin
         if (tx_data[1] !== 1'b0)
           fail("BIST fail shown on tx_data[1]");
+        if (tx_data[0] === 1'b1 && bist_done_max_ps == 0)
+          fail("BIST done in a run cut short");
         if (tx_data[0] === 1'b1 && !bist_seen) begin
           bist_seen = 1'b1;
           bist_done_ps = now_ps();
@@ -290,10 +295,18 @@ module dbf_chip_tb;
         end
         if (bist_seen && tx_data[0] !== 1'b1)
           fail("BIST done fell");
-        if (!bist_seen && now_ps() > bist_done_max_ps)
+        if (!bist_seen && bist_done_max_ps > 0 && now_ps() > bist_done_max_ps)
           fail("BIST not done in time");
       end
     end
+  end
+
+  // test mode under rst_n: every scan output and tx_frame low
+  always @(negedge clk) begin
+    if (plan_ready && mon_mode == 2 && test_mode)
+      if (tx_frame !== 1'b0 || tx_data !== 4'd0 || spi_miso !== 1'b0 || irq !== 1'b0)
+        fail($sformatf("tx_frame %b tx_data %b spi_miso %b irq %b in test mode under rst_n", tx_frame, tx_data,
+                       spi_miso, irq));
   end
 
   always @(posedge rst_n)
@@ -519,8 +532,10 @@ module dbf_chip_tb;
 
   // SPI host, mode 0: MOSI set after the falling edge, MISO sampled at the rising edge
 
+  // a capturing read keeps its words, and a comparing read must return the same words
   task automatic spi_transfer(input bit write, input int addr, input int count, input int offset,
-                              input longint half_ps, input int abort_bits);
+                              input longint half_ps, input int abort_bits, input bit capture = 1'b0,
+                              input bit compare = 1'b0);
     int nbits;
     int j;
     int w;
@@ -550,6 +565,10 @@ module dbf_chip_tb;
           last_read_word = got;
           if ((got & mask) !== (expected & mask) && (got & mask) !== (alt & mask))
             fail($sformatf("SPI read of %04h gave %08h, expected %08h (mask %08h)", addr + w, got, expected, mask));
+          if (capture && w < MAX_CAPTURE)
+            captured[w] = got;
+          if (compare && (w >= MAX_CAPTURE || got !== captured[w]))
+            fail($sformatf("SPI read of %04h gave %08h, unlike word %0d of the captured read", addr + w, got, w));
         end
       end
       spi_sclk = 1'b1;
@@ -667,9 +686,9 @@ module dbf_chip_tb;
   endtask
 
   task automatic spawn_spi(input bit write, input int addr, input int count, input int offset,
-                           input longint half_ps, input int abort_bits);
+                           input longint half_ps, input int abort_bits, input bit capture, input bit compare);
     fork
-      spi_transfer(write, addr, count, offset, half_ps, abort_bits);
+      spi_transfer(write, addr, count, offset, half_ps, abort_bits, capture, compare);
     join_none
   endtask
 
@@ -692,6 +711,11 @@ module dbf_chip_tb;
           rst_n = cmd_arg(k, 0) != 0;
         OP_BIST_MODE:
           bist_mode = cmd_arg(k, 0) != 0;
+        OP_TEST_MODE: begin
+          a0 = cmd_arg(k, 0);
+          test_mode = a0[0];
+          scan_en = a0[1];
+        end
         OP_PULSE:
           spawn_strobe(1'b0, cmd_arg(k, 0));
         OP_TILE:
@@ -702,7 +726,8 @@ module dbf_chip_tb;
           spi_busy = 1'b1;
           a0 = cmd_arg(k, 0);
           a3 = cmd_arg(k, 3);
-          spawn_spi(a0[31], a0 & 32'hFFFF, cmd_arg(k, 1), cmd_arg(k, 2), longint'(a3[31:16]), a3 & 32'hFFFF);
+          spawn_spi(a0[31], a0 & 32'hFFFF, cmd_arg(k, 1), cmd_arg(k, 2), longint'(a3[31:16]), a3 & 32'hFFFF, a0[30],
+                    a0[29]);
         end
         OP_BARRIER:
           barrier(cmd_arg(k, 0));
@@ -712,7 +737,7 @@ module dbf_chip_tb;
             fail($sformatf("irq is %b, expected %0d", irq, a0[0]));
         end
         OP_MONITOR: begin
-          if (mon_mode == 1 && cmd_arg(k, 0) == 0 && !bist_seen)
+          if (mon_mode == 1 && cmd_arg(k, 0) != 1 && bist_done_max_ps > 0 && !bist_seen)
             fail("BIST never showed done");
           mon_mode = cmd_arg(k, 0);
           bist_done_min_ps = longint'(cmd_arg(k, 1)) * 1000;
