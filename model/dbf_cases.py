@@ -14,7 +14,7 @@ from dbf_plan import (Run, PlanError, P, NS, SPI_SLOW, SPI_FAST, DEADLINE, OP_SE
 
 COMMAND = "python3 model/dbf_cases.py"
 SLOT_CHOICES = (3, 4, 5)
-PLAN_START = 6_500 * NS
+PLAN_START = 6_700 * NS
 
 
 def geom(dem_shift, post_shift, out_shift):

@@ -141,11 +141,11 @@ class Run:
 
     def preamble(self):
         """Power-on resets, an empty transfer and the ID read, which the bench does itself."""
-        for fall in (1 * NS, 201 * NS):
+        for fall in (1 * NS, 201 * NS, 401 * NS):
             self.events.append((fall, "rst_fall", None))
             self.events.append((fall + 100 * NS, "rst_rise", None))
-        self.rst_rise = 301 * NS
-        self.spi_free = 601 * NS
+        self.rst_rise = 501 * NS
+        self.spi_free = 801 * NS
         x = self.read(0x0000)
         x.preamble = True
 

@@ -843,18 +843,17 @@ module dbf_chip_tb;
       fail({"no receive stream in tests/cases/", test_name, "_rx.hex"});
 
     // power-on reset, then the ID register as the first access
-    // From a random start a reset that has been asserted since time 0 gives no edge to flops whose
-    // clock is stopped, so rst_n is pulsed twice and an empty transfer follows, to release each
-    // synchronized reset and the SPI transfer reset once and assert them again.
+    // From a random start a reset that is asserted from time 0 gives no edge to flops whose clock is
+    // stopped, so each reset must be released once and asserted again. rst_n is pulsed three times
+    // because the core reset also follows CTRL.CORE_RESET, which may start at 1 and is first released
+    // after the second pulse, and an empty transfer does the same for the SPI transfer reset.
     #1;
-    rst_n = 1'b0;
-    #100;
-    rst_n = 1'b1;
-    #100;
-    rst_n = 1'b0;
-    #100;
-    rst_n = 1'b1;
-    #100;
+    for (k = 0; k < 3; k++) begin
+      rst_n = 1'b0;
+      #100;
+      rst_n = 1'b1;
+      #100;
+    end
     spi_cs_n = 1'b0;
     #100;
     spi_cs_n = 1'b1;
