@@ -123,7 +123,7 @@ SIGNOFF_CORES ?= 8
 ci: ci-function place floorplan-check ci-early
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_ci_function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci_function
 
 ci-early: $(PD_DIR)/3_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PD_DIR)/3_detail.odb --out $(BUILD_DIR)/signoff_ci_early

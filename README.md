@@ -48,7 +48,7 @@ KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Building and testing
 
-    make ci          # the landing test: sign-off's lock, design, bench and mutants,
+    make ci          # the landing test: sign-off's lock, design, bench, coverage and mutants,
                      # the flow through placement, the early sign-off and the floorplan check
     make place       # synthesis, pad ring and floorplan, scan replacement, power grid, placement
     make signoff     # every stage to GDS, then the whole sign-off run and the own checks
