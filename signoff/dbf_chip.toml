@@ -37,3 +37,70 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# Power from the peak workload's window, which the bench prints
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
+# Output pads at the 8 pF board load
+[[timing.macro_pin]]
+name = ["u_pad_tx_clk/pad", "u_pad_tx_frame/pad", "g_pad_tx_data[0].u_pad/pad", "g_pad_tx_data[1].u_pad/pad",
+        "g_pad_tx_data[2].u_pad/pad", "g_pad_tx_data[3].u_pad/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the 30 mA pad's Liberty max_capacitance (2.63 pF at slow) lies below the 8 pF board load that the specification sets, while its delay tables reach 30 pF"
+
+# Scan chains
+[[inserted]]
+hold = { test_mode = 0, scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops and chain stitching are added after synthesis; the scan outputs share tx_data, spi_miso and irq only under test_mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the rising-edge and falling-edge flops of the spi_sclk scan chain"
+
+# Outside pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["pulse_strobe", "tile_strobe", "spi_cs_n"]
+to = ["u_core.u_geometry.u_pulse_sync.stage1", "u_core.u_geometry.u_tile_sync.stage1", "u_core.u_spi_slave.u_sync_cs.stage1"]
+reason = "asynchronous strobes and chip select, two flops into clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_reg_bank.rx_reset"]
+to = ["u_core.u_rst_clk.*", "u_core.u_rst_rx.*"]
+reason = "chip reset and the receive reset bit, asserted at once and released through reset_sync"
+
+# Receive FIFO and SPI handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_fifo.wr_gray", "u_core.u_rx_fifo.wr_ptr[2]", "u_core.u_rx_fifo.rd_gray", "u_core.u_rx_fifo.overflow_toggle",
+        "u_core.u_spi_slave.request_toggle"]
+reason = "Gray pointers (the top bit is shared with the binary count), the overflow toggle and the SPI request toggle, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_fifo.g_word[*].stored"]
+reason = "a FIFO word is read in clk only after its write pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_wdata", "u_core.u_spi_slave.req_write"]
+reason = "the holding registers are read in clk only after the request toggle has crossed"
+
+# SPI domain, whose clock runs only during transfers
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_slave.read_return"]
+to = ["u_core.u_spi_slave.shift"]
+reason = "the read-return register is loaded in clk at least 8 spi_sclk periods before the shift register takes it, and holds still while it does"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n", "u_core.u_spi_slave.armed", "rst_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "the SPI transfer reset and the chip reset act on spi_sclk flops asynchronously; they change only while spi_sclk is stopped (spi_cs_n high, or 50 ns before the first edge), so no synchronizer is used"
