@@ -3,18 +3,21 @@
 Usage: python3 model/dbf_cases.py [run ...]
 """
 
+import collections
 import os
 import random
 import sys
 
 from dbf_model import (Chip, MASK32, RX_OVERFLOW, ID, CTRL, WIN_DELAY, WIN_LENGTH, GEOM, BANKS, STATUS, IRQ_MASK, BIST,
-                       DEM_BASE, ANG_BASE, WGT_BASE, COMB_EN, CORE_RESET, RX_RESET, weight_word)
-from dbf_plan import (Run, PlanError, P, NS, SPI_SLOW, SPI_FAST, DEADLINE, OP_SEGMENT, OP_RX_PERIOD, OP_SPI,
-                      OP_IRQ, F_HEADER, F_TRUNC, F_FIRST, G_PREFIX, G_SUFFIX)
+                       DEM_BASE, ANG_BASE, WGT_BASE, COMB_EN, CORE_RESET, RX_RESET, ANG_MACRO, WGT_MACRO, weight_word)
+from dbf_plan import (Run, Simulation, PlanError, P, NS, SPI_SLOW, SPI_FAST, DEADLINE, BIST_DONE_EARLY,
+                      BIST_DONE_LATE, OP_SEGMENT, OP_RX_PERIOD, OP_SPI, OP_IRQ, OP_FAULT, F_HEADER, F_TRUNC, F_FIRST,
+                      G_PREFIX, G_SUFFIX)
 
 COMMAND = "python3 model/dbf_cases.py"
 SLOT_CHOICES = (3, 4, 5)
 PLAN_START = 6_700 * NS
+FAULT_END_NS = 600_000
 
 
 def geom(dem_shift, post_shift, out_shift):
@@ -544,6 +547,92 @@ def bist_run(name, phase_ps, seed):
     return build
 
 
+def bist_fault_run(name, phase_ps, seed):
+    """March C- with stuck bits in a weight, a DEM and an angle macro, the results kept through rst_n, the
+    stuck weight bit in two windows, then a fault-free BIST run that clears the results."""
+
+    def build(slots):
+        run = Run(name, slots, phase_ps, seed)
+        tables = Tables(seed)
+        g = geom(2, 2, 10)
+        length = 200
+        heights = tables.terrain(80, level=-500, roughness=600)
+        angle_words = tables.angles(64, 0x9000, 200, 800)
+        bins = bins_used(heights, angle_words, g, length)
+
+        # The weight fault sits in wi bit 8 of tap 3 of the bin that most window samples use, stuck against
+        # the loaded value. The DEM and angle faults sit in bank A, which no window reads.
+        chip = geometry_chip(heights, angle_words, g)
+        uses = collections.Counter(chip.geometry(r)[0] for r in range(length))
+        weight_bin = max(bins, key=lambda b: (uses[b], -b))
+        if uses[weight_bin] == length:
+            raise PlanError("%s: every window sample uses one bin" % name)
+        weight_address = 8 * weight_bin + 3
+        weight_bit = 20
+        stuck = 1 - (tables.weights[1][weight_address] >> weight_bit & 1)
+        run.fault(WGT_MACRO + 1, weight_address, weight_bit, stuck, FAULT_END_NS)
+        run.fault(1, 700, 30, 1, FAULT_END_NS)
+        run.fault(ANG_MACRO, 200, 5, 0, FAULT_END_NS)
+
+        # faulty BIST run, in which fail rises at the first failing read and the register gains each
+        # macro's bit as its fault is found
+        t = PLAN_START
+        run.rst_low(t)
+        run.bist_mode(t + 20 * NS, 1)
+        rise = t + 100 * NS
+        run.monitor(t + 30 * NS, 1, rise + BIST_DONE_EARLY * P, rise + BIST_DONE_LATE * P,
+                    fail=run.bist_fail_window(rise))
+        run.rst_high(rise)
+        run.read(BIST, at=rise + 100 * NS)
+        run.read(BIST, at=rise + 3_000 * P)
+        run.read(BIST, at=rise + 4_000 * P)
+        run.read(BIST, at=rise + 6_000 * P)
+        run.read(BIST, at=rise + 12_000 * P)
+
+        # functional mode keeps the results
+        t = run.spi_free
+        run.rst_low(t)
+        run.bist_mode(t + 20 * NS, 0)
+        run.monitor(t + 30 * NS, 0)
+        rise = t + 100 * NS
+        run.rst_high(rise)
+        run.read(BIST, at=rise + 100 * NS)
+
+        # two windows over the stuck weight, then the weight read back with the combiner off
+        setup(run, tables, heights, angle_words, bins, [COMB_EN, 3, length, g, 0x3F, 0], at=run.spi_free)
+        samples = run.stream(run.spi_free + 200 * NS, 520)
+        last = window(run, samples[30], 3, length)
+        last = window(run, last + 5, 3, length)
+        run.barrier(run.cap(last) + DEADLINE + P)
+        run.write(CTRL, 0, at=run.cap(last) + 60 * P)
+        run.read(WGT_BASE + 0x400 + 8 * weight_bin, 8)
+        run.read(STATUS)
+        if run.spi_free > FAULT_END_NS * NS:
+            raise PlanError("%s: the functional checks end at %d, after the faults" % (name, run.spi_free))
+
+        # fault-free BIST run, which clears the results
+        t = FAULT_END_NS * NS + 1_000 * NS
+        run.rst_low(t)
+        run.bist_mode(t + 20 * NS, 1)
+        rise = t + 100 * NS
+        run.monitor(t + 30 * NS, 1, rise + BIST_DONE_EARLY * P, rise + BIST_DONE_LATE * P)
+        run.rst_high(rise)
+        run.read(BIST, at=rise + 100 * NS)
+        run.read(BIST, at=rise + 12_000 * P)
+        t = run.spi_free
+        run.rst_low(t)
+        run.bist_mode(t + 20 * NS, 0)
+        run.monitor(t + 30 * NS, 0)
+        rise = t + 100 * NS
+        run.rst_high(rise)
+        run.read(BIST, at=rise + 100 * NS)
+        run.read(WGT_BASE + 0x400 + weight_address)
+        run.end(run.spi_free)
+        return run
+
+    return build
+
+
 def first_rx_access(run, rise, count=1):
     """A frame at the first rx_clk edge after the 3-cycle release of the receive reset."""
     return run.stream_edge(run.rx.first_edge_after(rise + 3 * P), count)
@@ -702,6 +791,7 @@ def reset_sweep_run(name, phase_ps, seed):
 
 
 RUNS = {
+    "bist_fault": bist_fault_run("bist_fault", 4_700, 63),
     "reset_sweep": reset_sweep_run("reset_sweep", 4_300, 81),
     "reset_each": reset_each_run("reset_each", 6_100, 71),
     "bist": bist_run("bist", 8_200, 61),
@@ -744,7 +834,7 @@ def plan_lines(run):
     for t in run.irq_checks:
         commands.append((t, OP_IRQ, run.irq_expect[t], 0, 0, 0))
     for t, op, a0, a1, a2, a3 in commands:
-        if op not in (OP_SEGMENT, OP_RX_PERIOD) and t < PLAN_START:
+        if op not in (OP_SEGMENT, OP_RX_PERIOD, OP_FAULT) and t < PLAN_START:
             raise PlanError("%s: command %02x at %d before the plan starts" % (run.name, op, t))
     commands.sort(key=lambda c: (c[0], c[1] != OP_SEGMENT))
     lines = [t << 144 | op << 136 | a0 << 96 | a1 << 64 | a2 << 32 | a3 for t, op, a0, a1, a2, a3 in commands]
@@ -798,6 +888,14 @@ def emit(name, outdir):
         hex_file(prefix + "_spi.hex", 24, spi)
         hex_file(prefix + "_out.hex", 20, out_lines(run))
         words = [len(r.words) for r in run.results]
+        if run.faults:
+            # the stuck bits must change some output words and leave others
+            clean = Simulation(run, {}, faults=False).execute().words
+            faulty = run.results[0].words
+            changed = sum(a["word"] != b["word"] for a, b in zip(faulty, clean))
+            if len(clean) != len(faulty) or not 0 < changed < len(faulty):
+                raise PlanError("%s: stuck bits change %d of %d words" % (name, changed, len(faulty)))
+            print("%s S=%d: %d of %d words carry a stuck bit" % (name, slots, changed, len(faulty)))
         print("%s S=%d: %d commands, %d SPI words, %d variants, %s words, ends at %.1f us"
               % (name, slots, len(plan), len(spi), len(run.results), words, run.end_time / 1e6))
 

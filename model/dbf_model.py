@@ -34,6 +34,10 @@ WINDOW_OPEN = 256
 
 ZERO_SAMPLE = ((0, 0),) * 8
 
+# macro numbers, in the order of the BIST register's fail bits
+ANG_MACRO = 4
+WGT_MACRO = 6
+
 
 def signed(value, bits):
     value &= (1 << bits) - 1
@@ -70,6 +74,7 @@ class Chip:
         self.wgt = [[None] * 1024 for _ in range(slots)]
         self.bist = None
         self.bist_mode = 0
+        self.faults = []
         self.reset()
 
     # resets
@@ -100,7 +105,22 @@ class Chip:
             bank[:] = [0] * 256
         for table in self.wgt:
             table[:] = [0] * 1024
-        self.bist = 1
+        self.bist = (self.bist or 0) | 1
+
+    # stuck bits: (macro, macro address, bit, value)
+
+    def stuck(self, macro, address, word):
+        """A word read from a macro cell, with the stuck bits of that cell."""
+        for m, a, bit, value in self.faults:
+            if (m, a) == (macro, address):
+                word = word & ~(1 << bit) | value << bit
+        return word
+
+    def unfaulted(self, macro, address):
+        """Stop at a functional read of a stuck DEM or angle cell, whose effect is not modelled."""
+        for m, a, bit, value in self.faults:
+            if (m, a) == (macro, address):
+                raise ValueError("functional read of the stuck cell %d of macro %d" % (address, macro))
 
     # register and table access
 
@@ -184,6 +204,7 @@ class Chip:
             _, bank, index = place
             if bank == self.dem_active:
                 return 0, MASK32, TABLE_ERR
+            self.unfaulted(2 * bank + (index & 1), index >> 1)
             low, high = self.dem[bank][2 * index], self.dem[bank][2 * index + 1]
             value = ((high or 0) & 0xFFFF) << 16 | ((low or 0) & 0xFFFF)
             mask = (0 if high is None else 0xFFFF0000) | (0 if low is None else 0xFFFF)
@@ -192,6 +213,7 @@ class Chip:
             _, bank, index = place
             if bank == self.ang_active:
                 return 0, MASK32, TABLE_ERR
+            self.unfaulted(ANG_MACRO + bank, index)
             word = self.ang[bank][index]
             return (0, 0, 0) if word is None else (word, MASK32, 0)
         if kind == "wgt":
@@ -199,7 +221,7 @@ class Chip:
             if self.ctrl & COMB_EN:
                 return 0, MASK32, WEIGHT_ERR
             word = self.wgt[slot][index]
-            return (0, 0, 0) if word is None else (word, MASK32, 0)
+            return (0, 0, 0) if word is None else (self.stuck(WGT_MACRO + slot, index, word), MASK32, 0)
         return 0, MASK32, 0
 
     def writable(self, addr):
@@ -315,9 +337,12 @@ class Chip:
         f = r & ((1 << shift) - 1)
         if heights[i] is None or heights[i1] is None:
             raise ValueError("height %d read before it was loaded" % i)
+        for word in (i >> 1, i1 >> 1):
+            self.unfaulted(2 * self.dem_active + (word & 1), word >> 1)
         h = heights[i] + (((heights[i1] - heights[i]) * f) >> shift)
         p = min(r >> post_shift, 255)
         word = self.ang[self.ang_active][p]
+        self.unfaulted(ANG_MACRO + self.ang_active, p)
         if word is None:
             raise ValueError("angle post %d read before it was loaded" % p)
         base = word & 0xFFFF
@@ -334,6 +359,7 @@ class Chip:
                 w = self.wgt[k][8 * angle_bin + t]
                 if w is None:
                     raise ValueError("weight %d/%d/%d read before it was loaded" % (k, angle_bin, t))
+                w = self.stuck(WGT_MACRO + k, 8 * angle_bin + t, w)
                 wi = signed(w >> 12, 12)
                 wq = signed(w, 12)
                 xi, xq = self.history[t][element]

@@ -1,5 +1,6 @@
 """Timed test plans for the chip-level testbench, with their expected results."""
 
+import collections
 import heapq
 import itertools
 import random
@@ -24,7 +25,12 @@ DEADLINE = 50 * P
 DETECT_EARLY = 27 * P // 10
 DETECT_LATE = 57 * P // 10
 
+# March C- takes 10,240 operations, one a cycle, and done comes within this window after rst_n rises.
+# The fail pin follows the first failing read within the run's overhead of about 60 cycles.
 BIST_CYCLES = 10_300
+BIST_DONE_EARLY = 10_240
+BIST_DONE_LATE = 10_800
+BIST_FAIL_SLACK = 60
 
 # bench opcodes
 OP_RST = 0x01
@@ -40,6 +46,8 @@ OP_IRQ = 0x21
 OP_MONITOR = 0x22
 OP_LATENCY = 0x23
 OP_FIGURE = 0x24
+OP_FAULT = 0x25
+OP_BIST_FAIL = 0x26
 OP_END = 0x2F
 
 FIGURES = {"peak_start_ns": 1, "peak_end_ns": 2, "cycles_per_sample": 3}
@@ -54,6 +62,22 @@ G_SUFFIX = 2
 
 class PlanError(Exception):
     pass
+
+
+# A stuck bit in one macro cell, removed at `until` (ns) if that is given. Macros are numbered as the
+# BIST register's fail bits.
+Fault = collections.namedtuple("Fault", "macro address bit value until")
+
+
+def bist_first_read(fault):
+    """March C- operation that first reads the stuck cell against its value.
+
+    A cell stuck at 1 fails the r0 of the rising (r0, w1) element, and one stuck at 0 the r1 of the
+    rising (r1, w0) element.
+    """
+    if fault.value:
+        return 1024 + 2 * fault.address
+    return 3 * 1024 + 2 * fault.address
 
 
 class RxClock:
@@ -132,6 +156,7 @@ class Run:
         self.commands = []
         self.barriers = []
         self.irq_checks = []
+        self.faults = []
         self.spi_free = 0
         self.rst_rise = 0
         self.end_time = None
@@ -271,8 +296,26 @@ class Run:
         self.events.append((t, "test_mode", test))
         self.command(t, OP_TEST_MODE, test | scan << 1)
 
-    def monitor(self, t, mode, done_min=0, done_max=0):
+    def monitor(self, t, mode, done_min=0, done_max=0, fail=None):
         self.command(t, OP_MONITOR, mode, done_min // NS, done_max // NS)
+        if fail is not None:
+            self.command(t + 1, OP_BIST_FAIL, fail[0] // NS, fail[1] // NS)
+
+    def fault(self, macro, address, bit, value, until=None):
+        """A stuck bit for the whole run, or until a time in ns; the bench checks its plusarg."""
+        if macro >= 6 + self.slots or address >= (256 if macro in (4, 5) else 1024):
+            raise PlanError("%s: no cell %d in macro %d" % (self.name, address, macro))
+        fault = Fault(macro, address, bit, value, until)
+        self.command(0, OP_FAULT, len(self.faults), macro, address << 8 | bit << 1 | value, until or 0)
+        self.faults.append(fault)
+        return fault
+
+    def bist_fail_window(self, rise):
+        """Times at which the fail pin may first rise in a BIST run released at `rise`."""
+        reads = [bist_first_read(f) for f in self.faults if f.until is None or f.until * NS > rise]
+        if not reads:
+            return None
+        return rise + min(reads) * P, rise + (min(reads) + BIST_FAIL_SLACK) * P
 
     def drift(self, t, bound_cycles):
         self.command(t, OP_LATENCY, 1, int(bound_cycles * P))
@@ -340,9 +383,10 @@ class Run:
 class Simulation:
     """One pass of a run through the chip model in time order."""
 
-    def __init__(self, run, choice):
+    def __init__(self, run, choice, faults=True):
         self.run = run
         self.choice = choice
+        self.faults = run.faults if faults else []
         self.chip = Chip(run.slots)
         self.variant_candidates = {}
         self.queue = []
@@ -370,6 +414,8 @@ class Simulation:
         self.tile_log = []
         self.cuts = []
         self.bist_span = None
+        self.bist_spans = []
+        self.bist_changes = []
         self.maybe = {}
         self.unknown_history = False
         self.overflow_unsure = None
@@ -443,6 +489,8 @@ class Simulation:
                 self.push(t, kind, value)
         while self.queue:
             t, _, kind, payload = heapq.heappop(self.queue)
+            self.chip.faults = [(f.macro, f.address, f.bit, f.value) for f in self.faults
+                                if f.until is None or t < f.until * NS]
             getattr(self, "on_" + kind)(t, payload)
         self.finish()
         return self
@@ -725,8 +773,16 @@ class Simulation:
         self.push(t + 3 * P, "core_unblock", 2)
         chip = self.chip
         if chip.bist_mode:
-            self.bist_span = [t + 3 * P, None]
+            self.bist_span = [t + 3 * P, None, t]
+            self.bist_spans.append(self.bist_span)
             chip.bist = 0
+            for f in self.faults:
+                if f.until is not None and f.until * NS <= t:
+                    continue
+                if f.until is not None and f.until * NS < t + BIST_DONE_LATE * P:
+                    raise PlanError("%s: a fault is removed during a BIST run" % self.run.name)
+                early = t + bist_first_read(f) * P
+                self.push(early + BIST_FAIL_SLACK * P, "bist_detect", (t + 3 * P, early, f.macro))
             for bank in chip.dem:
                 bank[:] = [None] * 4096
             for bank in chip.ang:
@@ -741,6 +797,14 @@ class Simulation:
         self.chip.bist_run()
         self.bist_span[1] = t
 
+    def on_bist_detect(self, t, payload):
+        start, early, macro = payload
+        if self.bist_span is None or self.bist_span[0] != start:
+            return
+        before = self.chip.bist
+        self.chip.bist |= 2 | 1 << (16 + macro)
+        self.bist_changes.append((early, t, before ^ self.chip.bist))
+
     def cut_bist(self, t):
         """rst_n in a BIST run: the results stay cleared, and the tables hold what March C- had written.
 
@@ -751,6 +815,8 @@ class Simulation:
         operations = (t - self.bist_span[0]) // P
         if not 1024 + 2 * 300 <= operations <= 1024 + 2 * 1000:
             raise PlanError("%s: BIST cut outside the rising w1 element" % self.run.name)
+        if self.faults:
+            raise PlanError("%s: a cut BIST run with stuck bits" % self.run.name)
         for bank in self.chip.ang:
             bank[:] = [MASK32] * 256
         for bank in self.chip.dem:
@@ -758,6 +824,7 @@ class Simulation:
         for table in self.chip.wgt:
             table[:] = [None] * 1024
         self.chip.bist = 0
+        self.bist_spans.remove(self.bist_span)
         self.bist_span = None
 
     def on_test_mode(self, t, value):
@@ -869,10 +936,12 @@ class Simulation:
                     value = (value & ~WINDOW_OPEN) | (WINDOW_OPEN if openness else 0)
             elif addr == BANKS:
                 mask &= ~self.changed_bits(self.banks_changes, opening, closing)
-            elif addr == BIST and self.bist_span:
-                start, done = self.bist_span
-                if done is None or (opening <= done + 1_300 * P and closing >= done - 100 * P):
-                    mask &= ~1
+            elif addr == BIST:
+                mask &= ~self.changed_bits(self.bist_changes, opening, closing)
+                for start, done, rise in self.bist_spans:
+                    late = INF if done is None else rise + BIST_DONE_LATE * P
+                    if opening <= late and closing >= rise + BIST_DONE_EARLY * P:
+                        mask &= ~1
             elif 0x1000 <= addr < 0x2200:
                 for s in self.swaps:
                     if opening - 3 * P <= s <= closing + 3 * P:

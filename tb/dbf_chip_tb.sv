@@ -58,6 +58,8 @@ module dbf_chip_tb;
   localparam int OP_MONITOR   = 8'h22;
   localparam int OP_LATENCY   = 8'h23;
   localparam int OP_FIGURE    = 8'h24;
+  localparam int OP_FAULT     = 8'h25;
+  localparam int OP_BIST_FAIL = 8'h26;
   localparam int OP_END       = 8'h2F;
 
   localparam int MAX_CMDS     = 8192;
@@ -68,6 +70,7 @@ module dbf_chip_tb;
   localparam int MAX_SAMPLES  = 131072;
   localparam int MAX_VARIANTS = 32;
   localparam int MAX_CAPTURE  = 256;
+  localparam int MAX_FAULTS   = 8;
 
   localparam int G_PREFIX = 1;
   localparam int G_SUFFIX = 2;
@@ -133,6 +136,9 @@ module dbf_chip_tb;
   longint  bist_done_max_ps;
   longint  bist_done_ps;
   bit      bist_seen = 1'b0;
+  longint  bist_fail_min_ps = 0;
+  longint  bist_fail_max_ps = 0;
+  bit      bist_fail_seen = 1'b0;
 
   // SPI host
   bit      spi_busy = 1'b0;
@@ -282,8 +288,18 @@ module dbf_chip_tb;
       if (tx_frame !== 1'b0 || tx_data[3:2] !== 2'b00)
         fail($sformatf("tx_frame %b tx_data %b in BIST mode", tx_frame, tx_data));
       if (now_ps() > bist_start_ps + 50000) begin
-        if (tx_data[1] !== 1'b0)
-          fail("BIST fail shown on tx_data[1]");
+        if (tx_data[1] !== 1'b0 && !bist_fail_seen) begin
+          if (bist_fail_max_ps == 0)
+            fail("BIST fail shown on tx_data[1]");
+          bist_fail_seen = 1'b1;
+          $display("BIST fail after %0d cycles", (now_ps() - bist_start_ps) / 10000);
+          if (now_ps() < bist_fail_min_ps)
+            fail("BIST fail too early");
+        end
+        if (bist_fail_seen && tx_data[1] !== 1'b1)
+          fail("BIST fail fell");
+        if (!bist_fail_seen && bist_fail_max_ps > 0 && now_ps() > bist_fail_max_ps)
+          fail("BIST fail not shown in time");
         if (tx_data[0] === 1'b1 && bist_done_max_ps == 0)
           fail("BIST done in a run cut short");
         if (tx_data[0] === 1'b1 && !bist_seen) begin
@@ -313,6 +329,7 @@ module dbf_chip_tb;
     if (mon_mode == 1) begin
       bist_start_ps = now_ps();
       bist_seen = 1'b0;
+      bist_fail_seen = 1'b0;
     end
 
   // expected words: a record is {flags, group, barrier, sample, word}
@@ -613,6 +630,43 @@ module dbf_chip_tb;
     return int'(plan_mem[k][127 - 32 * a -: 32]);
   endfunction
 
+  // stuck SRAM bits: the plan names them, and the run's plusargs must give exactly those
+  function automatic string macro_name(input int macro);
+    if (macro < 4)
+      return $sformatf("u_dem_%s%0d", macro < 2 ? "a" : "b", macro % 2);
+    if (macro < 6)
+      return macro == 4 ? "u_ang_a" : "u_ang_b";
+    return $sformatf("g_slot[%0d].u_wgt", macro - 6);
+  endfunction
+
+  function automatic string fault_text(input int k);
+    int place;
+    int removal;
+    place = cmd_arg(k, 2);
+    removal = cmd_arg(k, 3);
+    return {$sformatf("%s:%0d:%0d:%0d", macro_name(cmd_arg(k, 1)), place >> 8, (place >> 1) & 31, place & 1),
+            removal != 0 ? $sformatf(":%0d", removal) : ""};
+  endfunction
+
+  task automatic check_faults();
+    string planned [MAX_FAULTS];
+    string given;
+    int k;
+    int n;
+    for (k = 0; k < n_cmds; k++)
+      if (cmd_op(k) == OP_FAULT)
+        planned[cmd_arg(k, 0)] = fault_text(k);
+    for (n = 0; n < MAX_FAULTS; n++) begin
+      if (!$value$plusargs($sformatf("sram_fault%0d=%%s", n), given))
+        given = "";
+      if (given != planned[n])
+        fail(planned[n] == "" ? $sformatf("+sram_fault%0d=%s given, but the plan has no such fault", n, given)
+                              : $sformatf("the plan needs +sram_fault%0d=%s", n, planned[n]));
+      if (given != "")
+        $display("stuck SRAM bit %s", given);
+    end
+  endtask
+
   task automatic load_plan();
     int k;
     int v;
@@ -645,6 +699,7 @@ module dbf_chip_tb;
     end
     if (n_cmds == 0 || cmd_op(n_cmds - 1) != OP_END)
       fail({"no plan in ", prefix, "_plan.hex"});
+    check_faults();
     n_var = 0;
     p = 0;
     while (out_mem[p][79] == 1'b1 && n_var < MAX_VARIANTS) begin
@@ -700,7 +755,7 @@ module dbf_chip_tb;
     longint t;
     for (k = 0; k < n_cmds; k++) begin
       op = cmd_op(k);
-      if (op == OP_SEGMENT || op == OP_RX_PERIOD)
+      if (op == OP_SEGMENT || op == OP_RX_PERIOD || op == OP_FAULT)
         continue;
       t = cmd_time(k);
       if (t < now_ps())
@@ -739,10 +794,18 @@ module dbf_chip_tb;
         OP_MONITOR: begin
           if (mon_mode == 1 && cmd_arg(k, 0) != 1 && bist_done_max_ps > 0 && !bist_seen)
             fail("BIST never showed done");
+          if (mon_mode == 1 && cmd_arg(k, 0) != 1 && bist_fail_max_ps > 0 && !bist_fail_seen)
+            fail("BIST never showed fail");
           mon_mode = cmd_arg(k, 0);
           bist_done_min_ps = longint'(cmd_arg(k, 1)) * 1000;
           bist_done_max_ps = longint'(cmd_arg(k, 2)) * 1000;
+          bist_fail_min_ps = 0;
+          bist_fail_max_ps = 0;
           in_word = 1'b0;
+        end
+        OP_BIST_FAIL: begin
+          bist_fail_min_ps = longint'(cmd_arg(k, 0)) * 1000;
+          bist_fail_max_ps = longint'(cmd_arg(k, 1)) * 1000;
         end
         OP_LATENCY: begin
           drift_mode = cmd_arg(k, 0) != 0;
