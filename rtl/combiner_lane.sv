@@ -16,7 +16,9 @@ module combiner_lane
   input  logic [WORD_BITS-1:0]  tap_bus,
   input  logic [FIRST_BITS-1:0] tap_first,
   input  logic                  tap_valid,
-  input  logic                  tap_start,
+  input  logic                  sample_valid,
+  input  logic                  product_valid,
+  input  logic                  product_start,
 
   input  logic [WEIGHT_BITS-1:0] weight,
 
@@ -42,8 +44,6 @@ module combiner_lane
   // Sample register, aligned with the weight register
   logic                   sample_clk;
   logic [SAMPLE_BITS-1:0] sample;
-  logic                   sample_valid;
-  logic                   sample_start;
 
   clock_gate u_gate_sample (
     .clk         (clk),
@@ -57,16 +57,6 @@ module combiner_lane
       sample <= '0;
     end else begin
       sample <= element;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sample_valid <= 1'b0;
-      sample_start <= 1'b0;
-    end else begin
-      sample_valid <= tap_valid;
-      sample_start <= tap_start;
     end
   end
 
@@ -124,11 +114,11 @@ module combiner_lane
   assign w_i = weight[23:12];
   assign w_q = weight[11:0];
 
+  // The real part fits in 24 bits, because a 12-bit product reaches 2^22 but never -2^22.
+  // A 25th bit would only repeat the sign, and flat synthesis would merge it into bit 23.
   logic                    product_clk;
-  logic [PRODUCT_BITS-1:0] product_i;
+  logic [PRODUCT_BITS-2:0] product_i;
   logic [PRODUCT_BITS-1:0] product_q;
-  logic                           product_valid;
-  logic                           product_start;
 
   clock_gate u_gate_product (
     .clk         (clk),
@@ -142,18 +132,8 @@ module combiner_lane
       product_i <= '0;
       product_q <= '0;
     end else begin
-      product_i <= product_sum(x_i, w_i, 1'b0, x_q, w_q, 1'b1);
+      product_i <= (PRODUCT_BITS - 1)'(product_sum(x_i, w_i, 1'b0, x_q, w_q, 1'b1));
       product_q <= product_sum(x_i, w_q, 1'b0, x_q, w_i, 1'b0);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_start <= 1'b0;
-    end else begin
-      product_valid <= sample_valid;
-      product_start <= sample_start;
     end
   end
 

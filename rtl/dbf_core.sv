@@ -107,7 +107,6 @@ module dbf_core
   logic                  recenter;
   logic                  next_window;
   logic [BIN_BITS-1:0]   next_bin;
-  logic [FIRST_BITS-1:0] next_first;
   logic [WORD_BITS-1:0]  tap_bus;
   logic [FIRST_BITS-1:0] tap_first;
   logic                  tap_valid;
@@ -130,7 +129,7 @@ module dbf_core
     .slot_start      (slot_start),
     .slot_wait_long  (slot_wait_long),
     .slot_compute    (next_window && comb_en),
-    .slot_first      (next_first),
+    .slot_bin        (next_bin),
     .recenter        (recenter),
     .ev_recentered   (ev_recentered),
     .tap_bus         (tap_bus),
@@ -177,8 +176,7 @@ module dbf_core
     .dem_height_after (dem_height_after),
     .angle_word      (angle_word),
     .next_window     (next_window),
-    .next_bin        (next_bin),
-    .next_first      (next_first)
+    .next_bin        (next_bin)
   );
 
   // Table access from the register bank
@@ -293,18 +291,41 @@ module dbf_core
   logic [NUM_SLOTS*ACC_BITS-1:0] acc_i;
   logic [NUM_SLOTS*ACC_BITS-1:0] acc_q;
 
+  // Lane stage flags
+  // The lanes share one set, because flat synthesis would merge five equal copies anyway.
+  logic sample_valid;
+  logic sample_start;
+  logic product_valid;
+  logic product_start;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sample_valid <= 1'b0;
+      sample_start <= 1'b0;
+      product_valid <= 1'b0;
+      product_start <= 1'b0;
+    end else begin
+      sample_valid <= tap_valid;
+      sample_start <= tap_start;
+      product_valid <= sample_valid;
+      product_start <= sample_start;
+    end
+  end
+
   for (genvar k = 0; k < NUM_SLOTS; k++) begin : g_lane
     combiner_lane #(.LANE(k)) u_lane (
-      .clk       (clk),
-      .rst_n     (core_rst_n),
-      .scan_en   (scan_en),
-      .tap_bus   (tap_bus),
-      .tap_first (tap_first),
-      .tap_valid (tap_valid),
-      .tap_start (tap_start),
-      .weight    (weight[k * WEIGHT_BITS +: WEIGHT_BITS]),
-      .acc_i     (acc_i[k * ACC_BITS +: ACC_BITS]),
-      .acc_q     (acc_q[k * ACC_BITS +: ACC_BITS])
+      .clk           (clk),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .tap_bus       (tap_bus),
+      .tap_first     (tap_first),
+      .tap_valid     (tap_valid),
+      .sample_valid  (sample_valid),
+      .product_valid (product_valid),
+      .product_start (product_start),
+      .weight        (weight[k * WEIGHT_BITS +: WEIGHT_BITS]),
+      .acc_i         (acc_i[k * ACC_BITS +: ACC_BITS]),
+      .acc_q         (acc_q[k * ACC_BITS +: ACC_BITS])
     );
   end
 

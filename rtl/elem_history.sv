@@ -24,7 +24,7 @@ module elem_history
   output logic                  slot_start,
   output logic                  slot_wait_long,
   input  logic                  slot_compute,
-  input  logic [FIRST_BITS-1:0] slot_first,
+  input  logic [BIN_BITS-1:0]   slot_bin,
   input  logic                  recenter,
   output logic                  ev_recentered,
 
@@ -86,8 +86,14 @@ module elem_history
   end
 
   // Current slot
+  // The first element is taken from the registered bin here rather than registered beside
+  // it in the geometry, because at five slots it is a copy of the bin's top bits and flat
+  // synthesis would merge the two registers.
   logic                  compute;
   logic [FIRST_BITS-1:0] first;
+  logic [BIN_BITS+2:0]   first_scaled;
+
+  assign first_scaled = slot_bin * (BIN_BITS + 3)'(NUM_ELEMENTS + 1 - NUM_SLOTS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,7 +101,7 @@ module elem_history
       first <= '0;
     end else if (slot_start) begin
       compute <= slot_compute;
-      first <= slot_first;
+      first <= FIRST_BITS'(first_scaled >> BIN_BITS);
     end
   end
 

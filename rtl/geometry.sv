@@ -1,8 +1,8 @@
 // Echo window and beam geometry.
 // The pulse strobe is synchronized, delayed and attached to the next slot that begins. At each
 // slot start the window logic works out whether the following sample lies in the window and
-// its range index, and during the slot we compute that sample's height, elevation angle, angle
-// bin and first element, ready seven cycles after the slot start.
+// its range index, and during the slot we compute that sample's height, elevation angle and
+// angle bin, ready seven cycles after the slot start.
 
 module geometry
   import dbf_pkg::*;
@@ -41,8 +41,7 @@ module geometry
 
   // Next sample
   output logic                  next_window,
-  output logic [BIN_BITS-1:0]   next_bin,
-  output logic [FIRST_BITS-1:0] next_first
+  output logic [BIN_BITS-1:0]   next_bin
 );
 
   // Pulse strobe
@@ -330,16 +329,14 @@ module geometry
     end
   end
 
-  // Angle, bin and first element
+  // Angle and bin
   logic signed [20:0]  angle_sum;
   logic [15:0]         angle;
   logic [BIN_BITS-1:0] bin_now;
-  logic [BIN_BITS+2:0] first_scaled;
 
   assign angle_sum = $signed({5'd0, angle_word[15:0]}) + 21'($signed(tilt) >>> 12);
   assign angle = angle_sum[20] ? 16'd0 : ((angle_sum[19:16] != 4'd0) ? 16'hffff : angle_sum[15:0]);
   assign bin_now = BIN_BITS'(angle >> 9);
-  assign first_scaled = bin_now * (BIN_BITS + 3)'(NUM_ELEMENTS + 1 - NUM_SLOTS);
 
   logic result_clk;
 
@@ -353,10 +350,8 @@ module geometry
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_bin <= '0;
-      next_first <= '0;
     end else begin
       next_bin <= bin_now;
-      next_first <= FIRST_BITS'(first_scaled >> BIN_BITS);
     end
   end
 

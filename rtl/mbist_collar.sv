@@ -37,6 +37,9 @@ module mbist_collar #(
     end
 
     // Pattern at the macro
+    // Every collar keeps its own pattern and delay registers, so that they can be placed at its
+    // macro. Flat synthesis would otherwise merge the equal copies into one set for all macros.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_men <= 1'b0;
@@ -56,6 +59,7 @@ module mbist_collar #(
     assign bist_din = {32{data_q}};
 
     // Expected data, aligned with the registered read data
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_delay <= '0;

@@ -86,6 +86,9 @@ module mbist_ctrl (
     end
 
     // Compare strobe
+    // Kept apart from the collars' equal read flags, so that the strobe starts at the sequencer
+    // and not at whichever macro synthesis would pick.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_delay <= '0;

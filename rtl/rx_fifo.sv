@@ -20,13 +20,17 @@ module rx_fifo (
 
     logic [3:0][191:0] words;
 
+    // The top bit of a Gray count equals that of its binary count, so each side registers it
+    // once. Flat synthesis would merge the two copies anyway.
     logic [2:0] wr_ptr;
-    logic [2:0] wr_gray;
+    logic [1:0] wr_gray;
+    logic [2:0] wr_code;
     logic [2:0] rd_gray_sync;
     logic       full;
     logic       write;
 
-    logic [2:0] rd_ptr;
+    logic [1:0] rd_ptr;
+    logic [2:0] rd_count;
     logic [2:0] rd_gray;
     logic [2:0] wr_gray_sync;
     logic [2:0] wr_ptr_sync;
@@ -40,7 +44,8 @@ module rx_fifo (
         .q     (rd_gray_sync)
     );
 
-    assign full = wr_gray == {~rd_gray_sync[2:1], rd_gray_sync[0]};
+    assign wr_code = {wr_ptr[2], wr_gray};
+    assign full = wr_code == {~rd_gray_sync[2:1], rd_gray_sync[0]};
     assign write = wr_valid & ~full;
 
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
@@ -51,7 +56,7 @@ module rx_fifo (
         end else begin
             if (write) begin
                 wr_ptr <= wr_ptr + 3'd1;
-                wr_gray <= (wr_ptr + 3'd1) ^ ((wr_ptr + 3'd1) >> 1);
+                wr_gray <= 2'((wr_ptr + 3'd1) ^ ((wr_ptr + 3'd1) >> 1));
             end
             if (wr_valid && full) begin
                 overflow_toggle <= ~overflow_toggle;
@@ -89,12 +94,14 @@ module rx_fifo (
     sync_2ff #(.WIDTH(3)) u_sync_wr_ptr (
         .clk   (rd_clk),
         .rst_n (rd_rst_n),
-        .d     (wr_gray),
+        .d     (wr_code),
         .q     (wr_gray_sync)
     );
 
     assign wr_ptr_sync = {wr_gray_sync[2], wr_gray_sync[2] ^ wr_gray_sync[1],
                           wr_gray_sync[2] ^ wr_gray_sync[1] ^ wr_gray_sync[0]};
+
+    assign rd_count = {rd_gray[2], rd_ptr};
 
     // A follow or flush can move rd_gray by more than one step. The write side may then see a
     // mixed code for one cycle, which is harmless because the FIFO is empty after the jump.
@@ -102,9 +109,9 @@ module rx_fifo (
         if (rd_follow || rd_flush) begin
             rd_ptr_next = wr_ptr_sync;
         end else if (rd_pop) begin
-            rd_ptr_next = rd_ptr + 3'd1;
+            rd_ptr_next = rd_count + 3'd1;
         end else begin
-            rd_ptr_next = rd_ptr;
+            rd_ptr_next = rd_count;
         end
     end
 
@@ -114,12 +121,12 @@ module rx_fifo (
             rd_gray <= '0;
             rd_valid <= 1'b0;
         end else begin
-            rd_ptr <= rd_ptr_next;
+            rd_ptr <= rd_ptr_next[1:0];
             rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
             rd_valid <= rd_ptr_next != wr_ptr_sync;
         end
     end
 
-    assign rd_data = words[rd_ptr[1:0]];
+    assign rd_data = words[rd_ptr];
 
 endmodule
