@@ -173,16 +173,18 @@ def workload_run(name, phase_ps, seed):
         run = Run(name, slots, phase_ps, seed)
         tables = Tables(seed)
         run.repeat_samples(2048)
-        interval = 2600
+        # a post spans 16 samples and one bin, so the sweep reads 130 posts of each angle bank
+        posts = 130
+        interval = 16 * posts + 4
         delay, length = 2, interval - 4
-        g = geom(6, 3, 11)
+        g = geom(6, 4, 11)
         heights_b = tables.terrain((length >> 6) + 4, level=0, roughness=1500)
         heights_a = tables.terrain((length >> 6) + 4, level=-2000, roughness=1500)
         rising = []
         falling = []
-        for p in range(256):
-            rising.append((tables.rng.randint(-40, 40) & 0xFFFF) << 16 | min(256 * p + tables.rng.randint(0, 127), 65535))
-            falling.append((tables.rng.randint(-40, 40) & 0xFFFF) << 16 | max(65535 - 256 * p - tables.rng.randint(0, 127), 0))
+        for p in range(posts):
+            rising.append((tables.rng.randint(-40, 40) & 0xFFFF) << 16 | min(512 * p + tables.rng.randint(128, 383), 65535))
+            falling.append((tables.rng.randint(-40, 40) & 0xFFFF) << 16 | max(65535 - 512 * p - tables.rng.randint(128, 383), 0))
         # the first post drives the angle below 0 on the rising sweep and above 65535 on the falling one
         rising[0] = ((-1024 if heights_b[0] > 0 else 1024) & 0xFFFF) << 16
         falling[0] = ((1024 if heights_a[0] > 0 else -1024) & 0xFFFF) << 16 | 65535
@@ -192,16 +194,25 @@ def workload_run(name, phase_ps, seed):
         if angle_span(heights_b, rising, g, length)[0] >= 0 or angle_span(heights_a, falling, g, length)[1] <= 65535:
             raise PlanError("%s: the angle never clamps" % name)
 
-        # bulk loads run the SPI clock at 100 MHz; the refill in the peak windows runs at 10 MHz
-        setup(run, tables, heights_b, rising, list(range(128)), [COMB_EN, delay, 0, g, 0x3F, 0x20])
+        # every transfer runs spi_sclk at its specified 10 MHz, because the power analysis takes this run
+        run.write(DEM_BASE[1], dem_words(heights_b), at=PLAN_START)
+        run.write(ANG_BASE[1], rising)
+        # all five weight tables in one transfer, so that rx_clk starts at the same time for every slot count
+        run.write(WGT_BASE, sum(tables.weights, []))
+        run.write(CTRL, [COMB_EN, delay, 0, g, 3, 0x3F, 0x20])
+        run.tile(run.spi_free)
+
+        # rx_clk stays low through the table loads, as a digitizer's would before the chip is set up,
+        # which saves a third of the run's simulation wall time
+        run.start_rx(run.spi_free)
         first = run.stream(run.spi_free + 200 * NS, 24)
         window(run, first[12], delay, 0)
-        run.write(ANG_BASE[0], falling, period=SPI_FAST, at=run.end_of(first[-1]) + 40 * P)
+        run.write(ANG_BASE[0], falling, at=run.end_of(first[-1]) + 40 * P)
         run.write(WIN_LENGTH, length)
         samples = run.stream(run.spi_free + 200 * NS, 2 * interval + 60)
         start = samples[20]
         peak_start = run.pulse(start)
-        refill = dem_words(heights_a) + dem_words(tables.terrain(2 * 36, level=300, roughness=900))
+        refill = dem_words(heights_a) + dem_words(tables.terrain(2 * 30, level=300, roughness=900))
         run.write(DEM_BASE[0], refill, at=run.cap(start + 12))
         run.write(BANKS, 3)
         run.tile(run.spi_free)
@@ -217,6 +228,8 @@ def workload_run(name, phase_ps, seed):
         run.figure(run.spi_free, "peak_end_ns", peak_end // NS)
         run.figure(run.spi_free, "cycles_per_sample", 0)
         run.end(run.spi_free)
+        if any(x.period != SPI_SLOW for x in run.xfers):
+            raise PlanError("%s: spi_sclk above 10 MHz in the power run" % name)
         return run
 
     return build

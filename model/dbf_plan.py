@@ -228,6 +228,13 @@ class Run:
         """Time at which the sample's last bit-time has been captured."""
         return self.rx.time(self.edge_of(index) + 7)
 
+    def start_rx(self, t):
+        """Hold rx_clk low until t, keeping its phase to clk; its first rising edge is the first one after t."""
+        if self.segments or len(self.rx.changes) > 1:
+            raise PlanError("%s: rx_clk started after the stream" % self.name)
+        self.rx_phase += max(0, t - self.rx_phase + self.rx_period - 1) // self.rx_period * self.rx_period
+        self.rx = RxClock(self.rx_phase, self.rx_period)
+
     def set_rx_period(self, edge, period):
         self.rx.set_period(edge, period)
         self.command(0, OP_RX_PERIOD, edge, (period + 1) // 2, period // 2)
@@ -767,9 +774,11 @@ class Simulation:
 
     def on_rst_rise(self, t, payload):
         self.rst_is_low = False
+        # the receive reset ends on rx_clk edges, so a stopped rx_clk holds it
+        release = max(t, self.run.rx.time(0))
         for k, (start, early, late) in enumerate(self.rx_resets):
             if early is None:
-                self.rx_resets[k] = (start, t, t + 3 * P)
+                self.rx_resets[k] = (start, release, release + 3 * P)
         self.push(t + 3 * P, "core_unblock", 2)
         chip = self.chip
         if chip.bist_mode:
