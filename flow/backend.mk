@@ -38,7 +38,7 @@ $(STAMPS)/fill.sig: FORCE $(STAMPS)/eco.sig
 $(STAMPS)/final.sig: FORCE $(STAMPS)/fill.sig
 	@$(SIGN) $@ $(STAMPS)/fill.sig flow/backend/final.tcl $(BACKEND_COMMON)
 $(STAMPS)/gds.sig: FORCE $(STAMPS)/final.sig
-	@$(SIGN) $@ $(STAMPS)/final.sig flow/backend/gds.sh flow/backend/active_fill.py
+	@$(SIGN) $@ $(STAMPS)/final.sig flow/backend/gds.sh flow/backend/active_fill.py flow/backend/metal_fill.py
 
 # Stages
 $(PD_DIR)/3_6_scan_stitch.odb: $(STAMPS)/stitch.sig $(PD_DIR)/$(BACKEND_INPUT)

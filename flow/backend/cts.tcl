@@ -19,7 +19,7 @@ proc clock_arrival {pin_name clock corner} {
         }
     }
     if {![llength $found]} {
-        fail "no $clock arrival at $pin_name"
+        error "no $clock arrival at $pin_name"
     }
     return [expr {[tcl::mathfunc::max {*}$found] * 1e9}]
 }
@@ -244,6 +244,83 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# Port registers to their clock's mean
+# Sign-off holds the registers on port paths to 300 ps of their clock's mean arrival. The receive
+# capture registers hang near the rx tree's root, 0.6 ns ahead of the FIFO behind its clock gates,
+# so early port registers get their own delay stages off their leaf net.
+estimate_parasitics -placement
+set port_names [functional_port_registers]
+set port_insts {}
+foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] in $port_names} {
+        lappend port_insts $inst
+    }
+}
+set skew_lines {}
+set skew_stage 0
+foreach clock {clk rx_clk} {
+    set mean [mean_clock_arrival $clock slow]
+    set early {}
+    foreach inst $port_insts {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [catch {clock_arrival [iterm_name $pin] $clock slow} time]} continue
+        if {$mean - $time > $port_skew_target} {
+            dict lappend early [[$pin getNet] getName] $pin
+        }
+    }
+    dict for {net_name pins} $early {
+        set leaf [$block findNet $net_name]
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [inst_center [$pin getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $pins]}]
+        set y [expr {$sum_y / [llength $pins]}]
+        set driver [new_inst port_clock_stage_$skew_stage sg13g2_buf_4 $x $y]
+        set driven [new_net port_clock_stage_${skew_stage}_out]
+        incr skew_stage
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $driven
+        }
+        connect_pin $driver A $leaf
+        connect_pin $driver X $driven
+        set stages 1
+        while 1 {
+            estimate_parasitics -placement
+            set late 0.0
+            foreach pin $pins {
+                set late [expr {$late + [clock_arrival [iterm_name $pin] $clock slow]}]
+            }
+            set late [expr {$late / [llength $pins]}]
+            if {$mean - $late <= $port_skew_target || $stages >= 8} break
+            set cell [expr {$mean - $late > 0.3 ? $port_delay_cell : "sg13g2_buf_2"}]
+            set stage [new_inst port_clock_stage_$skew_stage $cell $x $y]
+            set stage_out [new_net port_clock_stage_${skew_stage}_out]
+            incr skew_stage
+            connect_pin $driver A $stage_out
+            connect_pin $stage X $stage_out
+            connect_pin $stage A $leaf
+            set driver $stage
+            incr stages
+        }
+        lappend skew_lines [format "port_clock %s %s registers %d stages %d arrival_slow_ns %.3f mean_ns %.3f" \
+            $clock $net_name [llength $pins] $stages $late $mean]
+    }
+}
+foreach line $skew_lines {
+    puts $line
+}
+foreach inst [$block getInsts] {
+    if {[string match port_clock_stage_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+detailed_placement
+
 # Port budgets against the built tree
 # The SDC counts port delays from the registers' mean clock arrival once the tree exists.
 read_built_constraints
@@ -270,6 +347,9 @@ foreach line $branch_lines {
     puts $report $line
 }
 puts $report "tx_clk_delay_cells $delay_cells"
+foreach line $skew_lines {
+    puts $report $line
+}
 puts $report [format "tx_clk_delay_slow_ns %.3f" $tx_delay]
 foreach line [timing_summary] {
     puts $report $line

@@ -52,52 +52,7 @@ foreach line [timing_summary] {
 # Signoff holds the registers on port paths to 2% of the period (3% with macros) or 300 ps
 # (500 ps) of the mean at every corner. These are the functional ones; the scan inputs and
 # outputs are left out.
-proc port_registers {net forward depth} {
-    set found {}
-    if {$depth < 0 || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        return $found
-    }
-    if {$forward} {
-        set steps {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SCD SCE}} {
-                lappend steps $iterm
-            }
-        }
-    } else {
-        set steps [net_driver $net]
-        if {$steps eq "NULL"} {
-            return $found
-        }
-    }
-    foreach iterm $steps {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(s?dfr|dl[lh]r?q?_)} $master]} {
-            lappend found [string map {\\ {}} [$inst getName]]
-            continue
-        }
-        if {[[$inst getMaster] isBlock] || [string match sg13g2_IOPad* $master]} continue
-        foreach other [$inst getITerms] {
-            if {!$forward && [string match scan_out_mux_* [$inst getName]] && [[$other getMTerm] getName] eq "A1"} continue
-            if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
-                lappend found {*}[port_registers [$other getNet] $forward [expr {$depth - 1}]]
-            }
-        }
-    }
-    return $found
-}
-set port_cells {}
-foreach port {rx_frame spi_mosi spi_cs_n} {
-    lappend port_cells {*}[port_registers [pad_core_net $port] 1 4]
-}
-for {set bit 0} {$bit < 24} {incr bit} {
-    lappend port_cells {*}[port_registers [pad_core_net rx_data\[$bit\]] 1 4]
-}
-foreach port {tx_frame spi_miso irq tx_data[0] tx_data[1] tx_data[2] tx_data[3]} {
-    lappend port_cells {*}[port_registers [pad_core_net $port] 0 4]
-}
-set port_cells [lsort -unique $port_cells]
+set port_cells [functional_port_registers]
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     foreach corner {slow fast} {
         set all {}

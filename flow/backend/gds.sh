@@ -57,9 +57,12 @@ CHECK
 
 # Fill
 # Activ and GatPoly are filled in tiles by our own script, because the kit's filler takes too
-# long on them at this die size. The kit's filler then does Metal1 to TopMetal2.
+# long on them at this die size. The kit's filler then does Metal1 to TopMetal2, but keeps 1.5 to
+# 2 um from every wire and leaves the rows' Metal2 to Metal4 under 25% in 800 um windows, so our
+# own bars and squares fill between the signal wires there.
 python3 "$here/active_fill.py" "$build/6_2_sealed.gds" "$build/6_3_active_fill.gds" dbf_chip
 klayout -n sg13g2 -zz -r "$kit/libs.tech/klayout/tech/scripts/filler.py" \
-    -rd output_file="$build/6_final.gds" -rd no_activ "$build/6_3_active_fill.gds"
+    -rd output_file="$build/6_4_kit_fill.gds" -rd no_activ "$build/6_3_active_fill.gds"
+python3 "$here/metal_fill.py" "$build/6_4_kit_fill.gds" "$build/6_final.gds" dbf_chip
 
 echo "wrote $build/6_final.gds"

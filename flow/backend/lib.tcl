@@ -137,3 +137,56 @@ proc read_built_constraints {} {
     # judged in one-corner sessions (report_tx_window.tcl), so these sessions leave it out.
     set_false_path -to [get_ports {tx_frame tx_data[*]}]
 }
+
+# Registers within a few gates of a pad, forward from an input or back from an output. SCD and
+# SCE inputs and the scan side of the output muxes are not followed, so these are the registers
+# on functional port paths, named as the timer names them.
+proc port_registers {net forward depth} {
+    set found {}
+    if {$depth < 0 || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        return $found
+    }
+    if {$forward} {
+        set steps {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SCD SCE}} {
+                lappend steps $iterm
+            }
+        }
+    } else {
+        set steps [net_driver $net]
+        if {$steps eq "NULL"} {
+            return $found
+        }
+    }
+    foreach iterm $steps {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(s?dfr|dl[lh]r?q?_)} $master]} {
+            lappend found [string map {\\ {}} [$inst getName]]
+            continue
+        }
+        if {[[$inst getMaster] isBlock] || [string match sg13g2_IOPad* $master]} continue
+        foreach other [$inst getITerms] {
+            if {!$forward && [string match scan_out_mux_* [$inst getName]] && [[$other getMTerm] getName] eq "A1"} continue
+            if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
+                lappend found {*}[port_registers [$other getNet] $forward [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+proc functional_port_registers {} {
+    set found {}
+    foreach port {rx_frame spi_mosi spi_cs_n} {
+        lappend found {*}[port_registers [pad_core_net $port] 1 4]
+    }
+    for {set bit 0} {$bit < 24} {incr bit} {
+        lappend found {*}[port_registers [pad_core_net rx_data\[$bit\]] 1 4]
+    }
+    foreach port {tx_frame spi_miso irq tx_data[0] tx_data[1] tx_data[2] tx_data[3]} {
+        lappend found {*}[port_registers [pad_core_net $port] 0 4]
+    }
+    return [lsort -unique $found]
+}

@@ -33,6 +33,8 @@ set tx_clock_inverter u_tx_clk_inv
 # brings the two within 0.4 ns of each other, with the fast corner's setup the least at 0.48 ns.
 set tx_clock_delay 2.1
 set tx_delay_cell sg13g2_dlygate4sd3_1
+set port_skew_target 0.15
+set port_delay_cell sg13g2_dlygate4sd1_1
 set setup_margin 0.05
 set hold_margin 0.08
 

@@ -1,0 +1,83 @@
+"""Metal2 to Metal5 fill over the standard-cell rows, which the kit's filler leaves empty."""
+
+import sys
+
+import klayout.db as db
+
+# Layer number and preferred direction of each metal (kit layer map and technology LEF)
+METALS = {"Metal2": (10, "vertical"), "Metal3": (30, "horizontal"), "Metal4": (50, "vertical"),
+          "Metal5": (67, "horizontal")}
+DRAWING = 0
+FILLER = 22
+PIN = 2
+EDGE_SEAL = (39, 0)
+
+# Bars of 0.8 x 2.0 um along the layer's direction, 0.6 um apart, fit between the signal wires,
+# which the kit's 1.5 to 2 um distances leave unfilled. They keep 0.45 um from drawn metal and
+# pins of their layer (the rule asks 0.42 um) and 0.6 um from the kit's own filler.
+# Squares of 0.8 um then fill what the bars leave.
+BAR = (0.8, 2.0)
+SQUARE = 0.8
+GAP = 0.6
+FROM_METAL = 0.45
+FROM_FILLER = 0.6
+
+# Cells whose own metal the fill must keep out of; standard cells carry Metal1 only.
+KEEP_OUT_CELLS = ("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
+KEEP_OUT_MARGIN = 2.0
+
+
+def main(source, target, top_name):
+    layout = db.Layout()
+    layout.read(source)
+    top = layout.cell(top_name)
+    if top is None:
+        sys.exit(f"metal_fill: no cell {top_name} in {source}")
+    unit = layout.dbu
+
+    def region(layer, datatype):
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            return db.Region()
+        return db.Region(top.begin_shapes_rec(index)).merged()
+
+    seal = region(*EDGE_SEAL)
+    if seal.is_empty():
+        sys.exit("metal_fill: no seal ring (EdgeSeal) in the layout")
+    inside = seal.holes()
+
+    keep_out = db.Region()
+    for instance in top.each_inst():
+        if instance.cell.name.startswith(KEEP_OUT_CELLS):
+            keep_out.insert(instance.bbox())
+    keep_out.merge()
+    keep_out.size(int(round(KEEP_OUT_MARGIN / unit)))
+    base = inside - keep_out
+
+    across, along = (int(round(size / unit)) for size in BAR)
+    gap = int(round(GAP / unit))
+    for name, (layer, direction) in METALS.items():
+        metal = region(layer, DRAWING) + region(layer, PIN)
+        filler = region(layer, FILLER)
+        # Each tile already keeps half the gap round its shape, so the region gives up the rest.
+        free = (base - metal.sized(int(round(FROM_METAL / unit)) - gap // 2)
+                - filler.sized(int(round(FROM_FILLER / unit)) - gap // 2))
+        width, height = (across, along) if direction == "vertical" else (along, across)
+        bar = layout.create_cell(f"dbf_{name.lower()}_fill_bar")
+        bar.shapes(layout.layer(layer, FILLER)).insert(db.Box(gap // 2, gap // 2, gap // 2 + width, gap // 2 + height))
+        left = db.Region()
+        top.fill_region(free, bar.cell_index(), db.Box(0, 0, width + gap, height + gap), None, left, db.Vector(0, 0), None)
+        square = layout.create_cell(f"dbf_{name.lower()}_fill_square")
+        side = int(round(SQUARE / unit))
+        square.shapes(layout.layer(layer, FILLER)).insert(db.Box(gap // 2, gap // 2, gap // 2 + side, gap // 2 + side))
+        top.fill_region(left, square.cell_index(), db.Box(0, 0, side + gap, side + gap), None)
+        tiles = sum(instance.cell_inst.size() for instance in top.each_inst()
+                    if instance.cell_index in (bar.cell_index(), square.cell_index()))
+        print(f"metal_fill: {name} {tiles} bars and squares")
+    layout.write(target)
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4:
+        sys.exit("usage: metal_fill.py INPUT OUTPUT TOP")
+    main(*sys.argv[1:])
