@@ -95,7 +95,7 @@ check-scan: $(PD_DIR)/6_final.v
 	scripts/check_scan_shift.sh $(PD_DIR)/6_final.v $(PD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift
 
 check-xprop: $(PD_DIR)/6_final.v
-	scripts/check_reset_outputs.sh $(PD_DIR)/6_final.v $(BUILD_DIR)/reset_outputs
+	scripts/check_reset_outputs.sh $(BUILD_DIR)/reset_outputs $(PD_DIR)/6_final.v
 
 check-utilization: $(PD_DIR)/6_final.odb
 	STAGE=6_final.odb $(BACKEND_RUN) scripts/check_utilization.tcl
