@@ -324,6 +324,39 @@ area. The core is sized for 56% at the placed cell area, as the Floorplan
 section derives.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 706a5da. The core outline is fixed from then on as a
+rectangle of 2222.40 x 1595.16 um (3.545 mm2) in a die of 2948.16 x 2320.92 um,
+sized for 56% utilization: the placed design at freeze fills 55.7% of it, and
+58.6% after the clock trees, repair and hold buffers. Later changes are made as
+ECOs on the frozen design's database.
+
+The last RTL changes came from these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - a8d394d
+     - BIST done and fail leave through the tx pin flops.
+     - Placed timing: the mux from the sequencer to the tx pads missed
+       ``tx_clk`` by 6.8 ns in BIST mode.
+   * - 190f00b
+     - ``tx_frame`` drives its pad straight from its flop.
+     - Placed timing: a weak test-mode gate cost 0.65 ns (-0.25 ns).
+   * - 706a5da
+     - No register duplicates another, and each BIST collar keeps its own
+       pattern registers.
+     - Sign-off's rtl check: flat synthesis had merged equal registers, and
+       1,374 register next states and 446 macro inputs could not be matched.
+
+
+
 Floorplan
 ---------
 

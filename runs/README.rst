@@ -62,3 +62,21 @@ One row for each run that decided something. Timing is at the slow corner in
      - 
      - 
      - 3.17
+   * - ``route_four_slots.rst`` (four slots)
+     - 906bdb3
+     - GDS
+     - -0.72
+     - -0.72
+     - -0.03
+     - 0
+     - not run
+     - 3.17
+   * - ``signoff_first_pass.rst``
+     - 706a5da
+     - GDS, sign-off
+     - -1.043
+     - -2.21
+     - +0.067 (shift -3.09)
+     - 0
+     - see record
+     - 3.55

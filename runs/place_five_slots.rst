@@ -85,3 +85,8 @@ will move. The floorplan check passed all 121 items, and the early sign-off
 run passed in all three modes.
 
 Not checked here: routing congestion, hold after repair, and the supply drop.
+
+After the RTL freeze (commit 706a5da, which keeps no register that synthesis
+merges into another) the placed setup WNS at the slow corner is +0.363 ns in
+func and bist and +0.320 ns in shift, with 32,721 logic cells and a placed
+utilization of 55.7%.

@@ -8,23 +8,54 @@ beam sample every 8 core cycles. The angle follows the terrain height, which is
 interpolated from a DEM held on chip. The chip is one flat level, `dbf_chip`,
 in IHP SG13G2 at 100 MHz, with 11 SRAM macros and 66 pads.
 
-![placed dbf_chip](runs/place_layout.png)
+![routed dbf_chip, TopMetal grid hidden](runs/final_first_pass.png)
 
 ## Status
 
-The design is **not signed off**. It is placed; clock tree, routing, GDS and the
-full sign-off run are still open (see Open items).
+The design is **not signed off**. It has been taken once from RTL to a GDS with
+seal ring and fill, and sign-off was run on it in all three modes
+(`runs/signoff_first_pass.rst`). Twenty of sign-off's checks pass. Timing in
+shift mode, `irq` and one lane-sum path, electrical limits, clock skew at the
+receive registers, one supply short, the port pins' layer and DRC are open and
+stand in `signoff/pending`. RTL is frozen at commit 706a5da (see the plan,
+RTL freeze).
 
-| Target (specification) | Measured | Run | Commit |
-|---|---|---|---|
-| One sample per 8 core cycles | 8.000 cycles per sample | bench `test=workload` | see runs/ |
-| Latency pin to pin, at most 40 cycles | 27 cycles (28 with the crossing's extra edge) | bench, every run | see runs/ |
-| Clock 100 MHz, setup and hold at slow with OCV, hold at fast | placed WNS only, see runs/ | `make place` | see runs/ |
-| Core utilization 56%, rectangular core | see runs/ | `make place` | see runs/ |
-| Static IR drop 2% per rail at 1.25 x peak power | not run | | |
-| Current density under 70% of the DC limit | not run | | |
-| Seal ring and fill in the final GDS | not run | | |
-| MBIST passes on the final netlist | RTL only | bench `test=bist` | see runs/ |
+Figures come from the first full pass (RTL 706a5da, sign-off run in two parts)
+unless the run named says otherwise.
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| One sample per 8 core cycles | 8.000 | bench `test=workload`, first full pass |
+| Latency pin to pin at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run |
+| Setup and hold at slow with 5% OCV, hold at fast | func: setup -0.265 ns (core), -1.043 ns (`irq`), hold +0.092 and +0.067 ns; bist the same; shift: hold -3.09 ns, recovery -5.19 ns | first full pass |
+| Placed timing within 5% of the period in every mode | func +0.363, shift +0.320, bist +0.363 ns (slow, placed) | `make place` at 706a5da |
+| Core utilization 56% at RTL freeze, rectangular core | 55.7% placed, 58.6% final; core 2222.40 x 1595.16 um | first full pass |
+| Signals on Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5 only; 44 port pins on TopMetal2 at the bond pads | first full pass (routing) |
+| Static IR drop 2% per rail at 1.25 x peak power | 1.598% at the workload's power (limit 1.6%), 19.18 mV | first full pass (ir) |
+| Current density under 70% of the DC limit at 1.25 x | worst Metal1 rail at 61.1% of the limit; TopMetal1 18.4%, TopMetal2 14.5% | own check on the first full pass |
+| Seal ring and fill in the final GDS | seal ring and fill drawn; density rules: see DRC | first full pass |
+| MBIST passes on the final netlist | passes (gatesim of `test=bist` and `test=bist_fault`) | first full pass |
+
+Open items are listed in `signoff/pending` with their figures. Not yet run:
+`make signoff` from a clean checkout, and `signoff run --record`. The kit's SRAM
+models are behavioural, so BIST and timing through the macros rest on the kit's
+views as given.
+
+## Notes on the checks
+
+- The chip is one level, so flat timing is sign-off's own timing check; no
+  timing of our own is run across levels.
+- Port budgets are timed against the pins (the locked limits give
+  `against = "pin"` for every port), so the constraints do not use the
+  mean-arrival helper of `/opt/signoff/sdc.tcl`.
+- The locked `cells` figure is 62,000 ("twice the planned 31,000"), so the size
+  check's bar (93,000) is twice as loose as the specification's 31,000 would
+  give. The synthesized design has 32,718 logic cells.
+- Bench runs other than `workload` and `tables` load their tables with
+  `spi_sclk` at 100 MHz to keep the runs short; every transfer of those two runs,
+  and every read in all runs, is at 10 MHz.
+- The BIST fault run uses our own macro simulation model (`tb/sram_models.sv`),
+  which wraps the kit's behavioural core and can stick one bit.
 
 ## Layout of the repository
 
