@@ -71,19 +71,23 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - serious
      - Under ``test_mode`` every reset comes from ``rst_n``; synchronizers are
        bypassed and register-bit and ``spi_cs_n`` resets blocked.
-     - Scan shift simulation of the final netlist (not built yet).
+     - Own scan shift simulation of the final netlist: six chains, alternating
+       and random patterns, all lengths as stitched (first full pass).
    * - R7
      - The 8 pF load exceeds every output pad's Liberty ``max_capacitance``,
        and the 16 mA pad also misses the 2.5 ns slew limit.
      - serious
      - ``sg13g2_IOPadOut30mA`` on every output, its pad pins listed as macro
        pins with that reason.
-     - Sign-off timing, electrical (not run yet).
+     - Sign-off timing and electrical: the eight pad pins are held to the
+       pad's tables; output hold and setup pass at every corner but ``irq``
+       (first full pass, listed in the open items).
    * - R8
      - Abutted macros break Metal1 to Metal3 spacing at every seam.
      - serious
      - 2 um gaps with placement blockages; halos only around the spine.
-     - CI floorplan check; sign-off DRC (not run yet).
+     - CI floorplan check (macro gaps and orientation); sign-off DRC of the
+       first full pass.
    * - R9
      - Only window samples entered the history, so the first 7 outputs of a
        window used the previous window's tail.
@@ -112,7 +116,8 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - Macro input hold was understated.
      - minor
      - Figures corrected; early macro clock and delay cells.
-     - Sign-off timing, hold at slow and fast (not run yet).
+     - Sign-off timing: hold +0.092 ns at slow and +0.067 ns at fast in func
+       and bist (first full pass).
    * - R14
      - With ``rx_clk`` 100 ppm fast and strobes 6,250 samples apart, the wait
        grows by 5 cycles a window while the FIFO holds less than one word, so
