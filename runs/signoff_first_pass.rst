@@ -68,8 +68,8 @@ macros, constraints and exceptions. The misses stand in ``signoff/pending``.
      - 32,718, 42,983
    * - Power, peak workload (typ)
      - 96.2 mW, of it 28.1 mW in the pads and 26.0 mW in the macros
-   * - Static drop
-     - 19.18 mV, 1.598% (limit 1.6% at the workload's power)
+   * - Static drop at the workload's power (limit 1.6%)
+     - VDD 16.5 mV (1.373%), VSS 19.2 mV (1.598%)
    * - Clock latency, skew (clk, slow)
      - 3.29 ns mean, 2.20 ns skew over all sinks
 
@@ -78,8 +78,9 @@ Own checks on the same database and GDS (run by hand, each exit 0):
 .. code-block:: text
 
    check_tm2_spacing     pairs closer than 5 um over a run of more than 50 um: 0
-   check_supply_current  Metal1 61.1% of its limit at 1.25 times, TopMetal1 18.4%,
-                         TopMetal2 14.5%, TopVia1 11.2%, TopVia2 7.4%; drop within limits
+   check_supply_current  at 1.25 times: VDD drop 1.72%, VSS 2.00% (limit 2.0%);
+                         VSS Metal1 61.1% of its limit, TopMetal1 18.4%, TopMetal2 14.5%;
+                         VDD Metal1 36.8%, TopMetal2 20.9%, TopMetal1 13.1%
    check_scan_shift      6 chains (933, 932, 933, 104, 1004 and one more), 6 passed, 0 failed
    check_reset_outputs   80 samples, 0 with an unknown control output
    check_utilization     utilization 58.6% (band 53% to 60%), outline as planned
