@@ -47,7 +47,7 @@ views as given.
   timing of our own is run across levels.
 - Port budgets are timed against the pins (the locked limits give
   `against = "pin"` for every port), so the constraints do not use the
-  mean-arrival helper of `/opt/signoff/sdc.tcl`.
+  mean-arrival procedure of `/opt/signoff/sdc.tcl`.
 - The locked `cells` figure is 62,000 ("twice the planned 31,000"), so the size
   check's bar (93,000) is twice as loose as the specification's 31,000 would
   give. The synthesized design has 32,718 logic cells.
