@@ -166,6 +166,9 @@ def main():
         with open(voltage_file) as stream:
             rows = list(csv.DictReader(stream))
         for row in rows:
+            # Fill cells draw no current; the drop is judged at the cells that do.
+            if row.get("Instance", "").startswith("FILLER_"):
+                continue
             try:
                 drop = abs(float(row["Voltage"]) - nominal)
             except (KeyError, ValueError):

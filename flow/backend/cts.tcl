@@ -90,6 +90,49 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
     -repair_clock_nets -apply_ndr none
+
+# Tree repairs
+# The tree builder left some leaf wires of over a millimetre to gated registers north and south
+# of the spine (0.9 ns of clock slew at the typical corner), and two gated roots driving 16 loads.
+# Long clock wires are buffered, and every tree buffer with more than eight loads gets a buffer
+# for each eight of them.
+repair_clock_nets -max_wire_length $clock_wire_limit
+set split_buffers 0
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+            lappend loads [list [lindex [inst_center [$iterm getInst]] 0] $iterm]
+        }
+    }
+    if {[llength $loads] <= $cts_cluster_size} continue
+    set loads [lsort -integer -index 0 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $cts_cluster_size} {
+        set group [lrange $loads $first [expr {$first + $cts_cluster_size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign [inst_center [[lindex $load 1] getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set buffer [new_inst clock_split_$split_buffers [[[$driver getInst] getMaster] getName] \
+            [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        set split_net [new_net clock_split_${split_buffers}_out]
+        foreach load $group {
+            set iterm [lindex $load 1]
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        connect_pin $buffer A $net
+        connect_pin $buffer X $split_net
+        incr split_buffers
+    }
+}
+puts "$split_buffers buffers split clock nets of more than $cts_cluster_size loads"
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts
@@ -330,7 +373,7 @@ foreach line [timing_summary] {
 }
 
 # Repair
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

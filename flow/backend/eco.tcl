@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_electrical
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement

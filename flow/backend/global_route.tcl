@@ -87,7 +87,7 @@ set before_repair [timing_summary]
 
 # Repair on global-route parasitics
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

@@ -190,3 +190,22 @@ proc functional_port_registers {} {
     }
     return [lsort -unique $found]
 }
+
+# Slew, capacitance and fanout repair in every mode
+# The functional SDC holds test_mode and bist_mode at 0, which makes the nets they drive constant
+# there, and the resizer skips constant nets; sign-off judges them in the test and BIST modes.
+# Their case analysis is lifted for the repair, which keeps a margin for the extraction's
+# 12% of extra capacitance at the slow corner.
+proc repair_electrical {} {
+    global electrical_margin
+    set lifted {}
+    foreach port {test_mode bist_mode} {
+        if {![catch {unset_case_analysis [get_ports $port]}]} {
+            lappend lifted $port
+        }
+    }
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    foreach port $lifted {
+        set_case_analysis 0 [get_ports $port]
+    }
+}

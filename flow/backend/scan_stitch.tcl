@@ -182,6 +182,14 @@ foreach chain $scan_chains {
 
     # Stitching
     set previous [pad_core_net $scan_in]
+    lassign [core_point_near [pad_of_port $scan_in]] pad_x pad_y
+    for {set i 0} {$i < $scan_input_delay_cells} {incr i} {
+        set cell [new_inst scan_in_delay_${index}_$i $scan_input_delay_cell $pad_x $pad_y]
+        set delayed [new_net scan_in_delay_${index}_${i}_out]
+        connect_pin $cell A $previous
+        connect_pin $cell X $delayed
+        set previous $delayed
+    }
     set order_index 0
     set lines {}
     set last_point $in_point
@@ -270,9 +278,9 @@ puts [format "%d scan flops in %d chains, %.0f um of chain by Manhattan distance
     $scan_flops [llength $scan_chains] [dbu $scan_wire]]
 
 # Legalize and buffer
-# The scan enable reaches every flop, so repair_design builds its tree within the fanout limit.
+# The scan enable reaches every flop, so the electrical repair builds its tree within the fanout limit.
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 check_placement
 connect_all_supplies

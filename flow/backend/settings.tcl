@@ -18,6 +18,10 @@ set scan_flop_pattern sg13g2_sdf*
 set scan_lockup_cell sg13g2_dllrq_1
 set scan_mux_cell sg13g2_mux2_2
 set synchronizer_first_stage *stage1*
+# The tester's scan inputs have no minimum delay, so each chain's first scan input is reached
+# through delay cells that cover the tree's latency at both corners.
+set scan_input_delay_cells 5
+set scan_input_delay_cell sg13g2_dlygate4sd3_1
 
 # Clock tree
 # The kit's Liberty limits every net to a fanout of 8, clock nets too.
@@ -34,9 +38,13 @@ set tx_clock_inverter u_tx_clk_inv
 set tx_clock_delay 2.1
 set tx_delay_cell sg13g2_dlygate4sd3_1
 set port_skew_target 0.15
+set clock_wire_limit 300
+set electrical_margin 20
 set port_delay_cell sg13g2_dlygate4sd1_1
 set setup_margin 0.05
 set hold_margin 0.08
+# The ECO works on nominal extraction, which sign-off's slow corner exceeds by 12% of capacitance.
+set eco_setup_margin 0.3
 
 # Global route
 # Metal2 is kept loose because detailed routing slows down sharply when it is crowded.
