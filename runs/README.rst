@@ -78,5 +78,5 @@ One row for each run that decided something. Timing is at the slow corner in
      - -2.21
      - +0.067 (shift -3.09)
      - 0
-     - see record
+     - 1,028,930 (fill)
      - 3.55

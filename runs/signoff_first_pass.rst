@@ -99,13 +99,18 @@ The misses, by class:
   24 clock pins behind the weight store's gated clocks have 924 ps of slew.
 * Layout: one VDD to VSS short on TopMetal1 below the core (routing and lvs),
   and the port pins made on TopMetal2 at the bond pads (top_layer).
-* DRC: see the end of this record.
+* DRC (49 minutes): our own metal fill draws shapes under the 1.0 um minimum
+  fill width on Metal2 to Metal5 (over a million markers of MxFil.a1; the
+  density rules pass), 80 TopVia2 width and space markers in the pad entries'
+  via arrays, and one GatPoly fill marker at a die corner. The 851 Pad.fR
+  markers where the kit's bond pads meet their I/O cells are not counted.
 
 Stage times (``make gds``, six cores, machine shared): synthesis about 1
 minute, floorplan to power grid 1, placement 3, scan stitching under 1, clock
 trees 5, global route with repair 9, detailed route 19, routed ECO 16, fill
 cells and final views 1, GDS with seal ring and fill 19; 72.6 minutes in all.
-Sign-off: 8.5 minutes without the decks, LVS 15.4 minutes.
+Sign-off: 8.5 minutes without the decks, LVS 15.4 minutes and DRC 49
+minutes beside each other.
 
 Not run: ``make signoff`` from a clean checkout (a first attempt was stopped
 during global route), and ``--record``.

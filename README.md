@@ -33,7 +33,7 @@ unless the run named says otherwise.
 | Signals on Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5 only; 44 port pins on TopMetal2 at the bond pads | first full pass (routing) |
 | Static IR drop 2% per rail at 1.25 x peak power | at the workload's power (limit 1.6%): VDD 1.373% (16.5 mV), VSS 1.598% (19.2 mV) | first full pass (ir) |
 | Current density under 70% of the DC limit at 1.25 x | worst of each rail: VSS Metal1 61.1% (TopMetal1 18.4%, TopMetal2 14.5%), VDD Metal1 36.8% (TopMetal2 20.9%, TopMetal1 13.1%) | own check on the first full pass |
-| Seal ring and fill in the final GDS | seal ring and fill drawn; density rules: see DRC | first full pass |
+| Seal ring and fill in the final GDS | seal ring and fill drawn, density rules pass; our metal fill breaks the minimum fill width (open) | first full pass (drc) |
 | MBIST passes on the final netlist | passes (gatesim of `test=bist` and `test=bist_fault`) | first full pass |
 
 Open items are listed in `signoff/pending` with their figures. Not yet run:
