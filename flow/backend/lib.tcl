@@ -128,9 +128,12 @@ proc read_built_constraints {} {
     read_sdc $flow_sdc
     set_propagated_clock [all_clocks]
 
-    # Shift paths (flop to the next flop's scan input) get hold repair only with scan_en free,
-    # so its functional value is lifted in the flow. Sign-off times each mode with its own SDC.
-    catch {unset_case_analysis [get_ports scan_en]}
+    # The mode pins are left free in the flow, so that one session repairs what sign-off times in
+    # each mode with its own SDC: shift paths into the scan inputs (scan_en), the reset tree that
+    # rst_n drives directly under test_mode, and the nets that bist_mode drives.
+    foreach port {scan_en test_mode bist_mode} {
+        catch {unset_case_analysis [get_ports $port]}
+    }
 
     # With both corners in one session the latency of the generated tx_clk mixes them, which shows
     # false misses of about 4 ns on the output bus. The bus is set by the tx_clk delay string and
