@@ -1,0 +1,86 @@
+Routing the five-slot placement, and what sign-off found in it
+==============================================================
+
+The five-slot placement (11 macros, core 2222.40 x 1595.16 um) went through
+every back-end stage twice. The first layout, from the scripts at commit
+f36527a, was given to ``signoff run`` in a separate folder. Its faults that
+the back end can reach were fixed in the scripts, and the second layout was
+built from them. Both used the placed database of the front of the flow as it
+stood (4,838 scan flops in the second).
+
+The first layout routed cleanly (no global-route overflow at 15% usage, no
+router or antenna violation, density passed with the metal fill) and its own
+checks passed, but sign-off failed it on the following, among others.
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 159 pins over; worst _52863_/B 6.279 ns (at most 2.507)
+   fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_0_u_core.u_lane_sum.round_clk/X 16 (at most 8)
+   fail setup/func/slow_1p08V_125C: -0.26535 ns (at least 0), u_core.u_reg_bank.out_shift[2]$_DFF_PN0_/Q to u_core.u_lane_sum.sum_q[30]$_DFF_PN0_/D
+   fail recovery/shift/slow_1p08V_125C: -5.1892 ns (at least 0), rst_n to u_core.g_lane[4].u_lane.product_q[4]$_DFF_PN0_/RESET_B
+   fail port_skew/func/slow_1p08V_125C/rx_clk: 0.63129 ns (at most 0.5), u_core.u_rx_capture.frame_q$_DFF_PN0_/CLK at 1.432, mean 2.063
+   fail slew/func/typ_1p20V_25C: 924.49 ps (at most 150), u_core.u_weight_store.din[19]$_DFF_PN0_/CLK
+
+The slew misses, the BIST enables at 3.6 ns and the shift-mode reset tree had
+one cause. The functional SDC holds ``test_mode`` and ``bist_mode`` at 0, so the
+nets they drive (an ``inv_1`` on 0.94 pF with 39 loads, a ``nand2_1`` on
+0.65 pF in the reset path) are constant there, and the resizer left them alone.
+The flow's timing sessions now leave all three mode pins free, and the
+electrical repair keeps 20% of margin for sign-off's extraction, which puts
+12% more capacitance on the slow corner than the nominal rules. The clock tree
+had two gated roots with 16 loads and leaf wires of over a millimetre to weight
+registers on both sides of the spine; the tree stage now buffers clock wires
+over 300 um and splits every tree buffer of more than eight loads. The receive
+capture registers sat 0.6 ns ahead of rx_clk's mean, because the FIFO behind its
+gates sets the mean, and now get their own delay stages. The ECO repairs setup
+with 0.3 ns of margin for the same extraction difference, and the chain heads
+get five delay cells for the tester's zero minimum input delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (OpenROAD, extracted, slow corner unless noted)
+     - First layout
+     - Second layout
+   * - Setup WNS, all mode pins free
+     - not measured
+     - -2.20 ns (rst_n to lane reset pins)
+   * - Setup WNS, functional constraints
+     - -0.85 ns (irq)
+     - -1.66 ns (irq)
+   * - Hold WNS slow / fast
+     - +0.14 / +0.07 ns
+     - +0.14 / +0.03 ns
+   * - Port registers, largest distance from the mean
+     - clk 0.49, rx_clk 0.62 ns
+     - clk 0.41, rx_clk 0.30 ns
+   * - Output window slow (setup, hold)
+     - 1.07, 1.03 ns
+     - 0.90, 1.09 ns
+   * - Output window fast (setup, hold)
+     - 0.80, 2.46 ns
+     - 0.76, 2.48 ns
+   * - Router violations, antenna violations
+     - 0, 0
+     - 0, 0
+   * - Utilization
+     - 58.4%
+     - 58.7%
+
+In the second layout the only functional miss is ``irq``: its 2 ns output
+delay counts from the ideal clock edge in the SDC, so the tree's latency of
+about 3 ns falls on it, while sign-off counts port budgets from the mean
+clock arrival. The reset tree that rst_n drives under test_mode still misses
+its 10 ns bound by 2.2 ns; it is made of the placement's ``buf_1`` fanout trees.
+The scan shift simulation passed all six chains at their listed lengths (932,
+933, 932, 933, 104 and 1,004 flops), and the four-state reset check passed.
+
+Sign-off's shift mode also failed hold on 1,684 D inputs of clk registers: the
+shift SDC times the functional crossings from rx_clk and spi_sclk into clk as
+synchronous, which no layout can meet. That is for the constraints, not the
+layout. Stage times of the second layout on six cores: stitching 0.5 minutes,
+tree 11, global route 16, detailed route 19, ECO 17, fill and final views 1,
+GDS with fill about 20.
+
+.. image:: route_five_slots.png
+   :width: 350
