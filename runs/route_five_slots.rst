@@ -75,6 +75,26 @@ its 10 ns bound by 2.2 ns; it is made of the placement's ``buf_1`` fanout trees.
 The scan shift simulation passed all six chains at their listed lengths (932,
 933, 932, 933, 104 and 1,004 flops), and the four-state reset check passed.
 
+Sign-off was run on the second layout too (layout and timing groups). Port
+skew and clock-pin slew now pass at every corner, and no clock buffer drives
+more than eight loads. What is left:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 67 pins over; worst _52795_/B1 3.995 ns (at most 2.507)
+   fail slew/func/fast_1p32V_m40C: 2 pins over; worst u_core.u_weight_store.g_slot[1].u_wgt.u_macro/A_DIN[13] 0.5313 ns (at most 0.38)
+   fail setup/func/slow_1p08V_125C: -0.23064 ns (at least 0), u_core.u_weight_store.tbl_rvalid$_DFF_PN0_/Q to u_core.u_spi_slave.read_return[0]$_DFF_PN0_/D
+   fail recovery/shift/slow_1p08V_125C: -3.0933 ns (at least 0), rst_n to u_core.g_lane[2].u_lane.acc_i[0]$_DFFE_PN0P_/RESET_B
+   fail drop/VSS: 1.6306 % (at most 1.6), 19.6 mV at clkbuf_5_30__f_clk_pad_buffered_regs (1779.6, 922.709)
+
+The slew and setup misses are on nets rerouted by the ECO itself: the repair
+sees the routed wires, but the nets it changes are routed again afterwards,
+and a few of the spine crossings come out longer than before. The VSS drop
+misses by 0.03 points at a leaf buffer of the clk tree in the south band.
+``check_supply_current.py`` read the same report and failed it (2.04% at 1.25
+times the workload), with every grid, ring and via segment under 58% of its
+DC limit.
+
 Sign-off's shift mode also failed hold on 1,684 D inputs of clk registers: the
 shift SDC times the functional crossings from rx_clk and spi_sclk into clk as
 synchronous, which no layout can meet. That is for the constraints, not the
