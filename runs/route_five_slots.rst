@@ -102,5 +102,18 @@ layout. Stage times of the second layout on six cores: stitching 0.5 minutes,
 tree 11, global route 16, detailed route 19, ECO 17, fill and final views 1,
 GDS with fill about 20.
 
+The layout now in the build folder was made by ``make gds`` from commit
+758eab5, which also leaves every mode pin free in the tree and global-route
+stages. Its figures, as OpenROAD saw them with extraction: setup -1.73 ns at
+the slow corner with every mode pin free (TNS -805 ns, all on the rst_n reset
+tree but ``irq``), -1.73 ns in func (``irq`` alone, once the output bus is judged
+one corner a session), hold +0.13 ns (slow) and +0.04 ns (fast), output window
+0.88 and 1.10 ns (slow), 0.75 and 2.48 ns (fast), port registers within 0.40 ns
+(clk) and 0.30 ns (rx_clk) of their means, no global-route overflow (15.0%),
+no router or antenna violation, utilization 58.7%. Stage times on six cores:
+tree 10 minutes, global route 17, detailed route 15, ECO 14, final views 1,
+GDS 16. A second ECO round on the second layout changed 240 instances and
+left the reset tree where it was (-2.29 ns), so it is not part of the flow.
+
 .. image:: route_five_slots.png
    :width: 350
