@@ -117,6 +117,7 @@ include flow/backend.mk
 
 SIGNOFF_CONFIG := signoff/dbf_chip.toml
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci ci-function ci-early signoff signoff-run
 
@@ -131,7 +132,7 @@ ci-early: $(PD_DIR)/3_detail.odb
 # The own checks run even when the sign-off run fails, and the target fails if either did.
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k backend-checks || status=1; \
 	exit $$status
 
