@@ -53,6 +53,11 @@ name = ["u_pad_tx_clk/pad", "u_pad_tx_frame/pad", "g_pad_tx_data[0].u_pad/pad", 
         "g_pad_tx_data[2].u_pad/pad", "g_pad_tx_data[3].u_pad/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the 30 mA pad's Liberty max_capacitance (2.63 pF at slow) lies below the 8 pF board load that the specification sets, while its delay tables reach 30 pF"
 
+# Interrupt register on an early branch of the clk tree
+[[timing.offset]]
+name = ["u_core.u_reg_bank.irq$_DFF_PN0_"]
+reason = "irq's 2 ns output budget counts from the clk pin and its 30 mA pad takes 4.1 ns into 8 pF at the slow corner, so its register is clocked from the clk pad buffer ahead of the tree"
+
 # Scan chains
 [[inserted]]
 hold = { test_mode = 0, scan_en = 0 }

@@ -28,6 +28,133 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Reset trees
+# Placement buffered the reset nets as fanout trees of buf_1 cells, which put the test-mode path
+# from rst_n to the far registers at 11 ns, over its 10 ns bound. Every net that reaches more than
+# 64 reset pins through buffers loses those buffers and gets a tree of eight loads a buffer instead,
+# grouped by location, with a strong buffer at its driver.
+proc is_buffer {inst} {
+    return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}]
+}
+
+proc buffered_loads {net buffers_name loads_name} {
+    upvar $buffers_name buffers $loads_name loads
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend buffers $inst
+            buffered_loads [[$inst findITerm X] getNet] buffers loads
+        } else {
+            lappend loads $iterm
+        }
+    }
+}
+
+# Groups of at most size loads, split along the longer side so that every group but one is full
+proc split_loads {loads size} {
+    if {[llength $loads] <= $size} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lappend xs [lindex $load 0]
+        lappend ys [lindex $load 1]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {$size * int(ceil([llength $loads] / (2.0 * $size)))}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [split_loads [lrange $sorted $half end] $size]]
+}
+
+set reset_roots {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [is_buffer [$driver getInst]]} continue
+    set buffers {}
+    set loads {}
+    buffered_loads $net buffers loads
+    set reset_pins 0
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            incr reset_pins
+        }
+    }
+    if {$reset_pins > 64 && [llength $buffers]} {
+        lappend reset_roots [list $net $buffers $loads]
+    }
+}
+set reset_lines {}
+set reset_index 0
+foreach root $reset_roots {
+    lassign $root net buffers loads
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set outputs {}
+    foreach buffer $buffers {
+        lappend outputs [[$buffer findITerm X] getNet]
+    }
+    foreach buffer $buffers {
+        odb::dbInst_destroy $buffer
+    }
+    foreach output $outputs {
+        if {$output ne "NULL" && $output ne $net && ![llength [$output getITerms]]} {
+            odb::dbNet_destroy $output
+        }
+    }
+    set items {}
+    foreach iterm $loads {
+        lassign [inst_center [$iterm getInst]] x y
+        lappend items [list $x $y $iterm]
+    }
+    set level 0
+    while {[llength $items] > $reset_tree_fanout} {
+        set cell [lindex $reset_tree_buffers [expr {min($level, [llength $reset_tree_buffers] - 1)}]]
+        set next {}
+        foreach group [split_loads $items $reset_tree_fanout] {
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                set sum_x [expr {$sum_x + [lindex $item 0]}]
+                set sum_y [expr {$sum_y + [lindex $item 1]}]
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            set buffer [new_inst reset_tree_$reset_index $cell $x $y]
+            set output [new_net reset_tree_${reset_index}_out]
+            incr reset_index
+            foreach item $group {
+                connect_pin [[lindex $item 2] getInst] [[[lindex $item 2] getMTerm] getName] $output
+            }
+            connect_pin $buffer X $output
+            connect_pin $buffer A $net
+            lappend next [list $x $y [$buffer findITerm A]]
+        }
+        set items $next
+        incr level
+    }
+    lassign [core_point_near [[net_driver $net] getInst]] x y
+    set buffer [new_inst reset_tree_$reset_index [lindex $reset_tree_buffers end] $x $y]
+    set output [new_net reset_tree_${reset_index}_out]
+    incr reset_index
+    foreach item $items {
+        connect_pin [[lindex $item 2] getInst] [[[lindex $item 2] getMTerm] getName] $output
+    }
+    connect_pin $buffer X $output
+    connect_pin $buffer A $net
+    lappend reset_lines [format "reset_tree %s loads %d removed_buffers %d levels %d" \
+        [$net getName] [llength $loads] [llength $buffers] [expr {$level + 1}]]
+}
+foreach line $reset_lines {
+    puts $line
+}
+
 # Clock pad buffers
 # A strong buffer at each clock pad takes the long net off the pad's weak output, whose slew
 # otherwise reached 0.85 ns at the slow corner and added as much to every latency.
@@ -245,6 +372,26 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Early output registers
+# irq's 2 ns output budget counts from the clk pin, and its 30 mA pad alone takes 4.1 ns into 8 pF
+# at the slow corner, which leaves its register no room behind a 3.6 ns tree. It is clocked from
+# the clk pad buffer instead, ahead of the tree, and sign-off lists it as a register clocked apart.
+set early_lines {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {$name ni $early_clock_registers} continue
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $clock_root
+    lappend early_lines "early_clock $name"
+}
+if {[llength $early_lines] != [llength $early_clock_registers]} {
+    fail "found [llength $early_lines] of the early clock registers $early_clock_registers"
+}
+foreach line $early_lines {
+    puts $line
+}
+
 # Forwarded tx_clk
 # tx_clk is clk through u_tx_clk_inv and a string of delay cells, so that its rising edge sits
 # near the middle of the output data window after the pads.
@@ -292,7 +439,12 @@ detailed_placement
 # capture registers hang near the rx tree's root, 0.6 ns ahead of the FIFO behind its clock gates,
 # so early port registers get their own delay stages off their leaf net.
 estimate_parasitics -placement
-set port_names [functional_port_registers]
+set port_names {}
+foreach name [functional_port_registers] {
+    if {$name ni $early_clock_registers} {
+        lappend port_names $name
+    }
+}
 set port_insts {}
 foreach inst [$block getInsts] {
     if {[string map {\\ {}} [$inst getName]] in $port_names} {
@@ -387,6 +539,9 @@ foreach line [timing_summary] {
 set report [open $build_dir/reports/4_1_cts.txt w]
 puts $report [format "register_latency_slow_ns %.3f" $register_latency]
 foreach line $branch_lines {
+    puts $report $line
+}
+foreach line [concat $reset_lines $early_lines] {
     puts $report $line
 }
 puts $report "tx_clk_delay_cells $delay_cells"

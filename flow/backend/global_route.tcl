@@ -43,32 +43,23 @@ check_placement
 connect_all_supplies
 
 # Port pins
-# The router takes one pin per port. Where the pad ring left two (the pad's own pin and the bond
-# pad), the bond pad's larger one is kept.
-set trimmed 0
+# The pad ring gave each port its pins on TopMetal2 at the bond pad, above the signal layers. Each
+# port gets one pin instead, on its pad cell's pad pin, which has the same shape on every layer
+# from Metal2 to TopMetal2 under the bond pad.
+set pin_layer [[ord::get_db_tech] findLayer $port_pin_layer]
+set moved 0
 foreach port [$block getBTerms] {
-    set pins [$port getBPins]
-    if {[llength $pins] < 2} continue
-    set largest {}
-    set largest_area -1
-    foreach pin $pins {
-        set area 0
-        foreach box [$pin getBoxes] {
-            set area [expr {$area + double([$box getDX]) * [$box getDY]}]
-        }
-        if {$area > $largest_area} {
-            set largest $pin
-            set largest_area $area
-        }
+    if {[$port getSigType] ni {SIGNAL CLOCK}} continue
+    set box [[[pad_of_port [$port getName]] findITerm pad] getBBox]
+    foreach pin [$port getBPins] {
+        odb::dbBPin_destroy $pin
     }
-    foreach pin $pins {
-        if {$pin ne $largest} {
-            odb::dbBPin_destroy $pin
-            incr trimmed
-        }
-    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin $pin_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $pin setPlacementStatus FIRM
+    incr moved
 }
-puts "$trimmed extra port pins removed"
+puts "$moved port pins moved to $port_pin_layer"
 
 # Routing layers and capacity
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]

@@ -139,6 +139,10 @@ proc read_built_constraints {} {
     # false misses of about 4 ns on the output bus. The bus is set by the tx_clk delay string and
     # judged in one-corner sessions (report_tx_window.tcl), so these sessions leave it out.
     set_false_path -to [get_ports {tx_frame tx_data[*]}]
+
+    # Shift mode times the receive inputs from the tester with no minimum delay, where the
+    # functional SDC gives them 1 ns, so hold is repaired against the lower of the two.
+    set_input_delay -min 0.0 -clock rx_clk [get_ports {rx_frame rx_data[*]}]
 }
 
 # Registers within a few gates of a pad, forward from an input or back from an output. SCD and

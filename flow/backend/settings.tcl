@@ -23,6 +23,10 @@ set synchronizer_first_stage *stage1*
 set scan_input_delay_cells 5
 set scan_input_delay_cell sg13g2_dlygate4sd3_1
 
+# Reset trees
+set reset_tree_fanout 8
+set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Clock tree
 # The kit's Liberty limits every net to a fanout of 8, clock nets too.
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -38,6 +42,7 @@ set tx_clock_inverter u_tx_clk_inv
 set tx_clock_delay 2.1
 set tx_delay_cell sg13g2_dlygate4sd3_1
 set port_skew_target 0.15
+set early_clock_registers {u_core.u_reg_bank.irq$_DFF_PN0_}
 set clock_wire_limit 300
 set electrical_margin 20
 set port_delay_cell sg13g2_dlygate4sd1_1
@@ -47,6 +52,7 @@ set hold_margin 0.08
 set eco_setup_margin 0.3
 
 # Global route
+set port_pin_layer Metal5
 # Metal2 is kept loose because detailed routing slows down sharply when it is crowded.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
