@@ -522,8 +522,8 @@ Power grid
    * - Pad entries
      - TopMetal2 (VDD), TopMetal1 (VSS on north and south), TopMetal2 (VSS on
        east and west)
-     - 20 um
-     -
+     - 60 um (VDD), 75 um (VSS), less the gaps at stripes
+     - 3 um to the other net
      -
 
 A TopMetal2 line wider than 5 um needs 5 um to any line that runs beside it for
@@ -541,13 +541,32 @@ to west anyway.
 
 Inside a supply pad the vdd bus lies outside the vss bus on TopMetal1, so
 pdngen reaches only a few of the pads. Each core supply pad therefore gets its
-own 20 um strap: VDD from the pad's TopMetal2 bus, VSS from its TopMetal1 bus,
-with TopVia2 arrays where a strap changes layer. With the peak current of
-47 mA at 1.25 times (58 mA), one pad pair carries about 20 mA in the worst
-sharing; the limits at 70% of the LEF's are 11.2 mA/um on TopMetal2,
-10.5 mA/um on TopMetal1 and 7 mA per TopVia2 cut, so the ring (112 mA),
-a stripe (45 mA) and a pad entry (224 mA, 50 cuts) have a wide margin. The drop
-is left to sign-off, which feeds the grid only from the 12 core supply pads.
+own entry: VDD from the pad's TopMetal2 bus, VSS from its TopMetal1 bus, with
+TopVia2 arrays where the entry changes layer. An entry covers the pad's bus less
+2.5 um at each end, which is 60 um for the 65 um TopMetal2 bus of a VDD pad and
+75 um for the 80 um TopMetal1 bus of a VSS pad.
+
+The stripes of the other net run through the ring to its outer edge, so an
+entry often lies across one of them. For example, the VSS entry of
+``u_pad_vss_2`` on the south side crosses a VDD TopMetal1 stripe at x = 2052 um,
+which would short the two nets. The entry is therefore split around such a
+stripe with 3 um on each side, and a part narrower than 10 um is dropped. The
+3 um are above the TopMetal1 and TopMetal2 spacing (1.64 and 2 um), and the
+wide-line rule does not apply, because an entry runs beside a stripe for only
+the 25 um between the ring's outer edge and the core side of the VSS ring.
+Where a stripe of the entry's own net crosses the ring, pdngen has already put
+a TopVia2 array there, and the entry's arrays keep 1.06 um (one cut space) from
+it, because two overlapping arrays merge their cuts into shapes that break the
+TopVia2 width and space rules. The pdn stage stops if any entry shape overlaps
+the other net's grid or a TopVia2 array of either net.
+
+With the peak current of 47 mA at 1.25 times (58 mA), one pad pair carries
+about 20 mA in the worst sharing. The limits at 70% of the LEF's are
+11.2 mA/um on TopMetal2, 10.5 mA/um on TopMetal1 and 7 mA per TopVia2 cut, so
+the ring (112 mA), a stripe (45 mA) and a pad entry (at least 59 um wide, over
+600 mA, and at least 110 cuts at the ring, 770 mA) have a wide margin. The
+drop is left to sign-off, which feeds the grid only from the 12 core supply
+pads.
 
 Flow
 ~~~~

@@ -33,8 +33,9 @@ pdngen
 
 # Pad entries
 # pdngen reaches few of these pads, because inside a pad the vdd bus lies outside the vss bus on TopMetal1.
-# So each pad gets a strap of its own: vdd from its TopMetal2 bus, vss from its TopMetal1 bus, with
-# TopVia2 arrays where the strap changes layer. Depths count inward from the die edge.
+# So each pad gets straps of its own: vdd from its TopMetal2 bus, vss from its TopMetal1 bus, with
+# TopVia2 arrays where a strap changes layer. Along a side, positions count from the lower or left
+# die edge, and depths count inward from the die edge.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core_margin [dbu [[$block getCoreArea] xMin]]
@@ -42,18 +43,21 @@ set vdd_ring [list [expr {$core_margin - $ring_offset - 2 * $ring_width - $ring_
                    [expr {$core_margin - $ring_offset - $ring_width - $ring_spacing}]]
 set vss_ring [list [expr {$core_margin - $ring_offset - $ring_width}] [expr {$core_margin - $ring_offset}]]
 
-# Depth band of a pad pin's innermost shape on a layer; the cell's y runs inward from its outer edge
-proc pin_band {inst pin layer outer} {
+# Along and depth ranges of a pad pin's innermost shape on a layer; the cell's x runs along the side
+# and its y inward from its outer edge
+proc pin_band {inst pin layer start outer} {
     set best {}
     foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
         foreach box [$mpin getGeometry] {
             if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
-            if {$best eq "" || [$box yMin] > [lindex $best 0]} {
-                set best [list [$box yMin] [$box yMax]]
+            if {$best eq "" || [$box yMin] > [lindex $best 1]} {
+                set best [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
-    return [list [expr {[dbu [lindex $best 0]] + $outer}] [expr {[dbu [lindex $best 1]] + $outer}]]
+    lassign $best x1 y1 x2 y2
+    return [list [list [expr {[dbu $x1] + $start}] [expr {[dbu $x2] + $start}]] \
+                 [list [expr {[dbu $y1] + $outer}] [expr {[dbu $y2] + $outer}]]]
 }
 
 # Die box of a band along a side, given as along-side and depth ranges
@@ -71,13 +75,107 @@ proc side_box {side along depth} {
     }
 }
 
-proc add_strap {swire layer box} {
-    lassign $box x1 y1 x2 y2
-    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] [um $x1] [um $y1] [um $x2] [um $y2] STRIPE
+# Supply shapes that pdngen drew on the top layers, as net, layer and die box
+set grid_shapes {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            set box [list [dbu [$wire xMin]] [dbu [$wire yMin]] [dbu [$wire xMax]] [dbu [$wire yMax]]]
+            if {![$wire isVia]} {
+                set layer [[$wire getTechLayer] getName]
+                if {$layer in {TopMetal1 TopMetal2}} {
+                    lappend grid_shapes [list $net $layer $box]
+                }
+                continue
+            }
+            set via [$wire getTechVia]
+            if {$via eq "NULL"} {
+                set via [$wire getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+                foreach layer {TopMetal1 TopVia2 TopMetal2} {
+                    lappend grid_shapes [list $net $layer $box]
+                }
+            }
+        }
+    }
 }
 
-proc add_topvia2 {swire box} {
-    global via_count
+# Along ranges of the grid shapes of a net on a layer that reach into a band
+proc grid_spans {side net layer along depth} {
+    global grid_shapes
+    set band [side_box $side $along $depth]
+    set spans {}
+    foreach shape $grid_shapes {
+        lassign $shape shape_net shape_layer box
+        if {$shape_net ne $net || $shape_layer ne $layer} continue
+        if {[lindex $box 0] >= [lindex $band 2] || [lindex $box 2] <= [lindex $band 0] ||
+            [lindex $box 1] >= [lindex $band 3] || [lindex $box 3] <= [lindex $band 1]} continue
+        if {$side in {south north}} {
+            lappend spans [list [lindex $box 0] [lindex $box 2]]
+        } else {
+            lappend spans [list [lindex $box 1] [lindex $box 3]]
+        }
+    }
+    return $spans
+}
+
+# Parts of a range that stay a gap away from every span, and are at least a minimum long
+proc free_ranges {range spans gap minimum} {
+    set free [list $range]
+    foreach span $spans {
+        set s1 [expr {[lindex $span 0] - $gap}]
+        set s2 [expr {[lindex $span 1] + $gap}]
+        set left {}
+        foreach part $free {
+            lassign $part p1 p2
+            if {$s2 <= $p1 || $s1 >= $p2} {
+                lappend left $part
+                continue
+            }
+            if {$s1 > $p1} {
+                lappend left [list $p1 $s1]
+            }
+            if {$s2 < $p2} {
+                lappend left [list $s2 $p2]
+            }
+        }
+        set free $left
+    }
+    set long {}
+    foreach part $free {
+        if {[lindex $part 1] - [lindex $part 0] >= $minimum} {
+            lappend long $part
+        }
+    }
+    return $long
+}
+
+# A strap that would end closer than the layer's spacing to a shape of its own net is drawn on to it
+proc join_spans {range spans space} {
+    lassign $range r1 r2
+    foreach span $spans {
+        lassign $span s1 s2
+        if {$s2 < $r1 && $r1 - $s2 < $space} {
+            set r1 $s2
+        }
+        if {$s1 > $r2 && $s1 - $r2 < $space} {
+            set r2 $s1
+        }
+    }
+    return [list $r1 $r2]
+}
+
+set entry_shapes {}
+proc add_strap {swire net layer box} {
+    global entry_shapes
+    lassign $box x1 y1 x2 y2
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] [um $x1] [um $y1] [um $x2] [um $y2] STRIPE
+    lappend entry_shapes [list $net $layer $box]
+}
+
+proc add_topvia2 {swire net box} {
+    global via_count entry_shapes
     lassign $box x1 y1 x2 y2
     set cut 0.9
     set space 1.06
@@ -100,10 +198,52 @@ proc add_topvia2 {swire box} {
     $params setNumCutRows $rows
     set via [odb::dbVia_create [ord::get_db_block] pad_entry_via_[incr via_count]]
     $via setViaParams $params
-    odb::dbSBox_create $swire $via [um [expr {($x1 + $x2) / 2}]] [um [expr {($y1 + $y2) / 2}]] STRIPE
+    # The array is centred on a 10 nm point, so that its cut edges fall on the 5 nm grid.
+    set x [expr {round(($x1 + $x2) * 50) / 100.0}]
+    set y [expr {round(($y1 + $y2) * 50) / 100.0}]
+    odb::dbSBox_create $swire $via [um $x] [um $y] STRIPE
+    set half_x [expr {($cols * $cut + ($cols - 1) * $space) / 2 + $enclosure}]
+    set half_y [expr {($rows * $cut + ($rows - 1) * $space) / 2 + $enclosure}]
+    set via_box [list [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}]]
+    foreach layer {TopMetal1 TopVia2 TopMetal2} {
+        lappend entry_shapes [list $net $layer $via_box]
+    }
+}
+
+# TopVia2 arrays across a band, beside the arrays that pdngen put there for the stripes
+proc add_topvia2_band {swire net side along depth} {
+    set cut_space 1.06
+    foreach part [free_ranges $along [grid_spans $side $net TopVia2 $along $depth] $cut_space 1.9] {
+        add_topvia2 $swire $net [side_box $side $part $depth]
+    }
+}
+
+# Straps of one pad to its ring. They cover the pad's bus less a margin at each end, and split
+# around the other net's stripes, which run through the ring to its outer edge.
+proc add_pad_entry {swire net side bus layer ring_end} {
+    global pad_strap_margin pad_strap_clearance pad_strap_min_width
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    lassign [lindex $bus 0] b1 b2
+    set along [list [expr {$b1 + $pad_strap_margin}] [expr {$b2 - $pad_strap_margin}]]
+    set depth [list [lindex $bus 1 0] $ring_end]
+    set blocked [grid_spans $side $other $layer $along $depth]
+    set space [expr {$layer eq "TopMetal2" ? 2.0 : 1.64}]
+    set reach [list [expr {[lindex $along 0] - $space}] [expr {[lindex $along 1] + $space}]]
+    set own [grid_spans $side $net $layer $reach $depth]
+    set straps {}
+    foreach part [free_ranges $along $blocked $pad_strap_clearance $pad_strap_min_width] {
+        set part [join_spans $part $own $space]
+        add_strap $swire $net $layer [side_box $side $part $depth]
+        lappend straps $part
+    }
+    if {![llength $straps]} {
+        fail "no room for a $net strap from its pad on the $side side"
+    }
+    return $straps
 }
 
 set via_count 0
+set pads 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} continue
@@ -125,33 +265,60 @@ foreach inst [$block getInsts] {
         east {set outer [dbu [expr {[$die xMax] - [$box xMax]}]]}
     }
     if {$side in {south north}} {
-        set center [dbu [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set start [dbu [$box xMin]]
     } else {
-        set center [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set start [dbu [$box yMin]]
     }
-    set along [list [expr {$center - $pad_strap_width / 2}] [expr {$center + $pad_strap_width / 2}]]
     if {$master eq "sg13g2_IOPadVdd"} {
-        set net [$block findNet VDD]
-        set bus [pin_band $inst vdd TopMetal2 $outer]
-        set swire [odb::dbSWire_create $net ROUTED]
-        add_strap $swire TopMetal2 [side_box $side $along [list [lindex $bus 0] [lindex $vdd_ring 1]]]
+        set net VDD
+        set bus [pin_band $inst vdd TopMetal2 $start $outer]
+        set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+        set straps [add_pad_entry $swire $net $side $bus TopMetal2 [lindex $vdd_ring 1]]
         if {$side in {east west}} {
-            add_topvia2 $swire [side_box $side $along $vdd_ring]
+            foreach strap $straps {
+                add_topvia2_band $swire $net $side $strap $vdd_ring
+            }
         }
     } else {
-        set net [$block findNet VSS]
-        set bus [pin_band $inst vss TopMetal1 $outer]
-        set swire [odb::dbSWire_create $net ROUTED]
+        set net VSS
+        set bus [pin_band $inst vss TopMetal1 $start $outer]
+        set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
         if {$side in {south north}} {
-            add_strap $swire TopMetal1 [side_box $side $along [list [lindex $bus 0] [lindex $vss_ring 1]]]
+            set straps [add_pad_entry $swire $net $side $bus TopMetal1 [lindex $vss_ring 1]]
         } else {
-            add_strap $swire TopMetal2 [side_box $side $along [list [lindex $bus 0] [lindex $vss_ring 1]]]
-            add_topvia2 $swire [side_box $side $along $bus]
+            set straps [add_pad_entry $swire $net $side $bus TopMetal2 [lindex $vss_ring 1]]
+            foreach strap $straps {
+                add_topvia2_band $swire $net $side $strap [lindex $bus 1]
+            }
         }
-        add_topvia2 $swire [side_box $side $along $vss_ring]
+        foreach strap $straps {
+            add_topvia2_band $swire $net $side $strap $vss_ring
+        }
+    }
+    incr pads
+}
+puts "$pads pads entered with $via_count TopVia2 arrays"
+
+# Pad entry shorts and stacked vias
+# check_power_grid sees neither a strap on a stripe of the other net nor two TopVia2 arrays on top
+# of each other, so every pad entry shape is held against the grid here.
+set faults 0
+foreach entry $entry_shapes {
+    lassign $entry net layer box
+    lassign $box x1 y1 x2 y2
+    foreach shape $grid_shapes {
+        lassign $shape shape_net shape_layer shape_box
+        if {$shape_layer ne $layer || ($shape_net eq $net && $layer ne "TopVia2")} continue
+        lassign $shape_box sx1 sy1 sx2 sy2
+        if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+            incr faults
+            puts "$net $layer at $box overlaps $shape_net at $shape_box"
+        }
     }
 }
-puts "$via_count TopVia2 arrays at the pad entries"
+if {$faults} {
+    fail "$faults pad entry shapes overlap the grid"
+}
 
 # Grid connectivity
 # PSM does not follow a pad from its bond pad to its bus, so the grid is checked for islands here

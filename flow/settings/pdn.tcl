@@ -15,5 +15,7 @@ set macro_strap_width 2.0
 set macro_strap_spacing 2.0
 set macro_strap_pitch 25.0
 set macro_strap_offset 5.0
-# Strap from each core supply pad to its ring, as wide as the pad's bus allows at a 80 um pad
-set pad_strap_width 20.0
+# Pad entries cover the pad's bus less a margin at each end, and keep the clearance from the other net's stripes
+set pad_strap_margin 2.5
+set pad_strap_clearance 3.0
+set pad_strap_min_width 10.0
