@@ -18,8 +18,9 @@ TILE = (10.0, 5.0)
 ACTIV_BOXES = [(0.8, 0.8, 4.2, 4.2), (5.8, 0.8, 9.2, 4.2)]
 GATPOLY_BOXES = [(2.5, 0.55, 7.5, 1.95), (2.5, 3.05, 7.5, 4.45)]
 
-# Cell outlines are kept out with this margin, which covers the NWell, Activ and GatPoly
-# spacings of the filler rules (1.0, 0.42 and 1.1 um).
+# Cell outlines and the seal ring are kept out with this margin, which covers the NWell, Activ
+# and GatPoly spacings of the filler rules (1.0, 0.42 and 1.1 um). The inner edge of the seal
+# ring is Activ, and without the margin a tile beside one of its stepped corners breaks GFil.d.
 CELL_MARGIN = 1.5
 
 
@@ -55,7 +56,7 @@ def main(source, target, top_name):
     margin = int(round(CELL_MARGIN / unit))
     keep_out.size(margin)
     keep_out += region(ACTIV_NOFILL) + region(GATPOLY_NOFILL)
-    free = inside - keep_out
+    free = inside.sized(-margin) - keep_out
 
     tile = layout.create_cell("dbf_active_fill_tile")
     activ_layer = layout.layer(*ACTIV_FILLER)

@@ -9,18 +9,23 @@ METALS = {"Metal2": (10, "vertical"), "Metal3": (30, "horizontal"), "Metal4": (5
           "Metal5": (67, "horizontal")}
 DRAWING = 0
 FILLER = 22
+NOFILL = 23
 PIN = 2
 EDGE_SEAL = (39, 0)
+TRANS = (26, 0)
+NO_METAL_FILLER = (160, 0)
 
-# Bars of 0.8 x 2.0 um along the layer's direction, 0.6 um apart, fit between the signal wires,
-# which the kit's 1.5 to 2 um distances leave unfilled. They keep 0.45 um from drawn metal and
-# pins of their layer (the rule asks 0.42 um) and 0.6 um from the kit's own filler.
-# Squares of 0.8 um then fill what the bars leave.
-BAR = (0.8, 2.0)
-SQUARE = 0.8
-GAP = 0.6
+# Bars of 1.0 x 2.0 um along the layer's direction, 0.5 um apart, fit between the signal wires,
+# which the kit's 1.5 to 2 um distances leave unfilled. No filler may be narrower than 1.0 um
+# (MFil.a1). The bars keep 0.45 um from metal, pins and the kit's filler of their layer, where
+# MFil.c and MFil.b ask 0.42 um, and 1.0 um from TRANS (MFil.d). Squares of 1.0 um then fill
+# what the bars leave.
+BAR = (1.0, 2.0)
+SQUARE = 1.0
+GAP = 0.5
 FROM_METAL = 0.45
-FROM_FILLER = 0.6
+FROM_FILLER = 0.45
+FROM_TRANS = 1.0
 
 # Cells whose own metal the fill must keep out of; standard cells carry Metal1 only.
 KEEP_OUT_CELLS = ("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
@@ -52,6 +57,7 @@ def main(source, target, top_name):
             keep_out.insert(instance.bbox())
     keep_out.merge()
     keep_out.size(int(round(KEEP_OUT_MARGIN / unit)))
+    keep_out += region(*TRANS).sized(int(round(FROM_TRANS / unit))) + region(*NO_METAL_FILLER)
     base = inside - keep_out
 
     across, along = (int(round(size / unit)) for size in BAR)
@@ -60,7 +66,7 @@ def main(source, target, top_name):
         metal = region(layer, DRAWING) + region(layer, PIN)
         filler = region(layer, FILLER)
         # Each tile already keeps half the gap round its shape, so the region gives up the rest.
-        free = (base - metal.sized(int(round(FROM_METAL / unit)) - gap // 2)
+        free = (base - region(layer, NOFILL) - metal.sized(int(round(FROM_METAL / unit)) - gap // 2)
                 - filler.sized(int(round(FROM_FILLER / unit)) - gap // 2))
         width, height = (across, along) if direction == "vertical" else (along, across)
         bar = layout.create_cell(f"dbf_{name.lower()}_fill_bar")
