@@ -192,6 +192,62 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_pins] macro clock pins taken off clk"
 
+# North and south trunks
+# The spine blocks Metal1 to Metal4 and its Metal5 carries the macro grid, so a clock wire crosses
+# it only at the spine's ends. A single tree rooted in the middle of the core crossed it on the way
+# to its root and again on the way back to the north band, with over 6 mm of wire. Each band gets a
+# tree of its own. The south one is fed through the end of the spine nearer to the clk pad, and the
+# band that comes out earlier is delayed to the other's latency once the trees are built.
+set spine_low 1e12
+set spine_high -1e12
+set spine_left 1e12
+set spine_right -1e12
+foreach inst [$block getInsts] {
+    if {![string match $spine_macro_pattern [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set spine_low [expr {min($spine_low, [$box yMin])}]
+    set spine_high [expr {max($spine_high, [$box yMax])}]
+    set spine_left [expr {min($spine_left, [$box xMin])}]
+    set spine_right [expr {max($spine_right, [$box xMax])}]
+}
+set core [$block getCoreArea]
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set band_sinks {north {} south {}}
+foreach iterm [$clock_root getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] isDoNotTouch]} continue
+    if {[string match "*$tx_clock_inverter" [[$iterm getInst] getName]]} continue
+    lassign [inst_center [$iterm getInst]] x y
+    dict lappend band_sinks [expr {$y > $spine_middle ? "north" : "south"}] $iterm
+}
+lassign [inst_center [$block findInst clk_pad_buffer]] pad_x pad_y
+if {abs($pad_x - $spine_left) <= abs($pad_x - $spine_right)} {
+    set channel_x [expr {([$core xMin] + $spine_left) / 2}]
+} else {
+    set channel_x [expr {($spine_right + [$core xMax]) / 2}]
+}
+set band_roots {}
+foreach band {north south} {
+    set root [new_inst clk_${band}_root $cts_root_buffer $pad_x $pad_y]
+    set band_net [new_net clk_${band}]
+    foreach iterm [dict get $band_sinks $band] {
+        $iterm disconnect
+        $iterm connect $band_net
+    }
+    connect_pin $root X $band_net
+    dict set band_roots $band $root
+}
+connect_pin [dict get $band_roots north] A $clock_root
+set entry [new_inst clk_south_entry $cts_root_buffer $channel_x [expr {$spine_high + [um 30]}]]
+set entry_net [new_net clk_south_entry_out]
+connect_pin $entry A $clock_root
+connect_pin $entry X $entry_net
+set south_root [dict get $band_roots south]
+$south_root setLocation $channel_x [expr {$spine_low - [um 30]}]
+connect_pin $south_root A $entry_net
+puts [format "clk bands: north %d sinks, south %d sinks, south fed at x %.1f um" \
+    [llength [dict get $band_sinks north]] [llength [dict get $band_sinks south]] [dbu $channel_x]]
+detailed_placement
+
 # Forwarded clock inverter
 # It is kept as it is, because the clock-inverter repair below would replace it by clones.
 set inverter {}
@@ -265,6 +321,55 @@ estimate_parasitics -placement
 report_cts
 set register_latency [mean_clock_arrival clk slow]
 puts [format "clk register latency at slow %.3f ns" $register_latency]
+
+# Band balance
+# Buffer stages ahead of the earlier band's root bring its registers to the other band's mean.
+proc band_latency {band} {
+    set sum 0.0
+    set count 0
+    foreach iterm [dict get $::band_registers $band] {
+        set sum [expr {$sum + [clock_arrival [iterm_name $iterm] clk slow]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+set band_registers {north {} south {}}
+foreach band {north south} {
+    foreach iterm [dict get $band_sinks $band] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^sg13g2_s?dfr} [[[$iterm getInst] getMaster] getName]]} {
+            dict lappend band_registers $band $iterm
+        }
+    }
+}
+set north_latency [band_latency north]
+set south_latency [band_latency south]
+set early_band [expr {$north_latency < $south_latency ? "north" : "south"}]
+set early_root [expr {$early_band eq "north" ? [dict get $band_roots north] : $entry}]
+set band_stages 0
+while {abs($north_latency - $south_latency) > $band_balance_target && $band_stages < 16} {
+    set input [[$early_root findITerm A] getNet]
+    lassign [inst_center $early_root] x y
+    set stage [new_inst clk_band_stage_$band_stages sg13g2_buf_4 $x $y]
+    set stage_net [new_net clk_band_stage_${band_stages}_out]
+    connect_pin $early_root A $stage_net
+    connect_pin $stage A $input
+    connect_pin $stage X $stage_net
+    $stage setDoNotTouch 1
+    incr band_stages
+    estimate_parasitics -placement
+    set north_latency [band_latency north]
+    set south_latency [band_latency south]
+}
+foreach inst [list [dict get $band_roots north] $entry $south_root] {
+    $inst setDoNotTouch 1
+}
+set band_line [format "clk_bands early %s stages %d north_slow_ns %.3f south_slow_ns %.3f" \
+    $early_band $band_stages $north_latency $south_latency]
+puts $band_line
+detailed_placement
+estimate_parasitics -placement
+set register_latency [mean_clock_arrival clk slow]
+puts [format "clk register latency at slow after the band balance %.3f ns" $register_latency]
 
 # Early macro branch
 # Each macro gets a leaf buffer at its clock pins, fed by a trunk buffer for each row of macros
@@ -541,7 +646,7 @@ puts $report [format "register_latency_slow_ns %.3f" $register_latency]
 foreach line $branch_lines {
     puts $report $line
 }
-foreach line [concat $reset_lines $early_lines] {
+foreach line [concat $reset_lines [list $band_line] $early_lines] {
     puts $report $line
 }
 puts $report "tx_clk_delay_cells $delay_cells"

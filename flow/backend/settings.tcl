@@ -35,6 +35,8 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set macro_clock_buffer sg13g2_buf_8
+set spine_macro_pattern RM_IHPSG13_1P_1024x32*
+set band_balance_target 0.1
 set macro_clock_advance 0.5
 set tx_clock_inverter u_tx_clk_inv
 # The plan's 1.5 ns left 0.33 ns of setup and 1.6 ns of hold at the pins (slow corner); 2.1 ns
