@@ -108,13 +108,20 @@ foreach root $reset_roots {
             odb::dbNet_destroy $output
         }
     }
+    # Gates that make further resets hang on the root, so that trees in series add one stage, not a whole tree
     set items {}
+    set gates {}
     foreach iterm $loads {
         lassign [inst_center [$iterm getInst]] x y
-        lappend items [list $x $y $iterm]
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            lappend items [list $x $y $iterm]
+        } else {
+            lappend gates [list $x $y $iterm]
+        }
     }
+    set top_fanout [expr {max(2, $reset_tree_fanout - [llength $gates])}]
     set level 0
-    while {[llength $items] > $reset_tree_fanout} {
+    while {[llength $items] > $top_fanout} {
         set cell [lindex $reset_tree_buffers [expr {min($level, [llength $reset_tree_buffers] - 1)}]]
         set next {}
         foreach group [split_loads $items $reset_tree_fanout] {
@@ -143,13 +150,13 @@ foreach root $reset_roots {
     set buffer [new_inst reset_tree_$reset_index [lindex $reset_tree_buffers end] $x $y]
     set output [new_net reset_tree_${reset_index}_out]
     incr reset_index
-    foreach item $items {
+    foreach item [concat $items $gates] {
         connect_pin [[lindex $item 2] getInst] [[[lindex $item 2] getMTerm] getName] $output
     }
     connect_pin $buffer X $output
     connect_pin $buffer A $net
-    lappend reset_lines [format "reset_tree %s loads %d removed_buffers %d levels %d" \
-        [$net getName] [llength $loads] [llength $buffers] [expr {$level + 1}]]
+    lappend reset_lines [format "reset_tree %s loads %d gates %d removed_buffers %d levels %d" \
+        [$net getName] [llength $loads] [llength $gates] [llength $buffers] [expr {$level + 1}]]
 }
 foreach line $reset_lines {
     puts $line
