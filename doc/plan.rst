@@ -160,6 +160,35 @@ on the macro inputs. ``tx_clk`` is ``clk`` through an inverter and about 1.5 ns
 of delay cells at the slow corner, which centres the output data window (see
 Budgets).
 
+The macro spine blocks Metal1 to Metal4, and its Metal5 carries the macro grid,
+so a clock wire can cross it only at the spine's ends. A single clk tree rooted
+in the middle of the core crossed the spine on the way to its root and again on
+the way back to the north band, with over 6 mm of wire, and the north band's
+gated registers came out 1.3 ns after the south band's. The clk pad buffer
+therefore drives two trees, one for each band. The south tree is fed through the
+end of the spine nearer to the clk pad, and the north tree gets buffer stages
+ahead of its root until the two bands' mean arrivals agree within 0.1 ns.
+
+The ``irq`` register is the one register clocked apart. Its output budget is
+2 ns against the clk pin, and the 30 mA pad alone takes 4.1 ns into 8 pF at the
+slow corner, so the register hangs on the clk pad buffer ahead of both trees.
+
+Placement buffers a reset net like any other high-fanout net, with chains of
+small buffers, which put the test-mode path from ``rst_n`` to the far registers
+at 11 ns against its 10 ns bound. Before the clock trees are built, every net
+that reaches more than 64 reset pins through buffers, and the ``rst_n`` pad's
+own net, loses those buffers and gets a tree of eight loads a buffer, grouped
+by location, with a strong buffer at its driver. The registers of the band
+across the spine get a subtree of their own, fed through the channel at the
+spine's nearer end, so that no reset wire has to find its own way round the
+spine.
+
+Routing shows the same detours on ordinary signals that cross the spine. Global
+routing finds a straight path between the macros, detailed routing takes the
+long way round the spine's ends, and such a net comes out three times as long as
+the repair planned for. The timing ECO therefore runs twice, and the second round
+repairs slew, capacitance and timing on the extraction of the first.
+
 
 Modes
 -----

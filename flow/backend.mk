@@ -9,7 +9,7 @@ BACKEND_THREADS ?= 0-5
 BACKEND_RUN = taskset -c $(BACKEND_THREADS) $(OPENROAD)
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 
-.PHONY: backend stitch cts grt route eco fill final gds final-timing tx-window backend-checks \
+.PHONY: backend stitch cts grt route eco eco2 fill final gds final-timing tx-window backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization
 
 backend: gds
@@ -18,6 +18,7 @@ cts: $(PD_DIR)/4_1_cts.odb
 grt: $(PD_DIR)/5_1_grt.odb
 route: $(PD_DIR)/5_2_route.odb
 eco: $(PD_DIR)/5_3_eco.odb
+eco2: $(PD_DIR)/5_3_eco2.odb
 fill: $(PD_DIR)/5_4_fill.odb
 final: $(PD_DIR)/6_final.odb
 gds: $(PD_DIR)/6_final.gds
@@ -33,8 +34,10 @@ $(STAMPS)/route.sig: FORCE $(STAMPS)/grt.sig
 	@$(SIGN) $@ $(STAMPS)/grt.sig flow/backend/detail_route.tcl $(BACKEND_COMMON)
 $(STAMPS)/eco.sig: FORCE $(STAMPS)/route.sig
 	@$(SIGN) $@ $(STAMPS)/route.sig flow/backend/eco.tcl $(BACKEND_COMMON)
-$(STAMPS)/fill.sig: FORCE $(STAMPS)/eco.sig
-	@$(SIGN) $@ $(STAMPS)/eco.sig flow/backend/fill_cells.tcl $(BACKEND_COMMON)
+$(STAMPS)/eco2.sig: FORCE $(STAMPS)/eco.sig
+	@$(SIGN) $@ $(STAMPS)/eco.sig flow/backend/eco.tcl $(BACKEND_COMMON)
+$(STAMPS)/fill.sig: FORCE $(STAMPS)/eco2.sig
+	@$(SIGN) $@ $(STAMPS)/eco2.sig flow/backend/fill_cells.tcl $(BACKEND_COMMON)
 $(STAMPS)/final.sig: FORCE $(STAMPS)/fill.sig
 	@$(SIGN) $@ $(STAMPS)/fill.sig flow/backend/final.tcl $(BACKEND_COMMON)
 $(STAMPS)/gds.sig: FORCE $(STAMPS)/final.sig
@@ -56,10 +59,14 @@ $(PD_DIR)/5_2_route.odb: $(STAMPS)/route.sig $(PD_DIR)/5_1_grt.odb
 # The parasitics of the routed database come with it
 $(PD_DIR)/5_2_route.spef: $(PD_DIR)/5_2_route.odb
 
+# Two rounds, the second on the extraction of the first
 $(PD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sig $(PD_DIR)/5_2_route.odb
-	$(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco.log
+	ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco.log
 
-$(PD_DIR)/5_4_fill.odb: $(STAMPS)/fill.sig $(PD_DIR)/5_3_eco.odb
+$(PD_DIR)/5_3_eco2.odb: $(STAMPS)/eco2.sig $(PD_DIR)/5_3_eco.odb
+	ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 $(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco2.log
+
+$(PD_DIR)/5_4_fill.odb: $(STAMPS)/fill.sig $(PD_DIR)/5_3_eco2.odb
 	$(BACKEND_RUN) flow/backend/fill_cells.tcl 2>&1 | tee $(PD_DIR)/5_4_fill.log
 
 # The DEF, the netlist and the parasitics come with the final database

@@ -28,6 +28,41 @@ proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Macro spine
+# The spine blocks Metal1 to Metal4 and its Metal5 carries the macro grid, so a wire crosses it only
+# at the spine's ends. The reset and clock trees are built for each band, north and south of it,
+# and reach the far band through the end nearer to their root.
+set spine_low 1e12
+set spine_high -1e12
+set spine_left 1e12
+set spine_right -1e12
+foreach inst [$block getInsts] {
+    if {![string match $spine_macro_pattern [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set spine_low [expr {min($spine_low, [$box yMin])}]
+    set spine_high [expr {max($spine_high, [$box yMax])}]
+    set spine_left [expr {min($spine_left, [$box xMin])}]
+    set spine_right [expr {max($spine_right, [$box xMax])}]
+}
+set core [$block getCoreArea]
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+
+proc band_of {y} {
+    return [expr {$y > $::spine_middle ? "north" : "south"}]
+}
+
+# Channel at the spine's end nearer to x, and the points where it meets the two bands
+proc channel_points {x} {
+    global spine_left spine_right spine_low spine_high core
+    if {abs($x - $spine_left) <= abs($x - $spine_right)} {
+        set channel_x [expr {([$core xMin] + $spine_left) / 2}]
+    } else {
+        set channel_x [expr {($spine_right + [$core xMax]) / 2}]
+    }
+    return [dict create north [list $channel_x [expr {$spine_high + [um 30]}]] \
+        south [list $channel_x [expr {$spine_low - [um 30]}]]]
+}
+
 # Reset trees
 # Placement buffered the reset nets as fanout trees of buf_1 cells, which put the test-mode path
 # from rst_n to the far registers at 11 ns, over its 10 ns bound. Every net that reaches more than
@@ -70,56 +105,9 @@ proc split_loads {loads size} {
         [split_loads [lrange $sorted $half end] $size]]
 }
 
-set reset_roots {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || [is_buffer [$driver getInst]]} continue
-    set buffers {}
-    set loads {}
-    buffered_loads $net buffers loads
-    set reset_pins 0
-    foreach iterm $loads {
-        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-            incr reset_pins
-        }
-    }
-    if {$reset_pins > 64 && [llength $buffers]} {
-        lappend reset_roots [list $net $buffers $loads]
-    }
-}
-set reset_lines {}
-set reset_index 0
-foreach root $reset_roots {
-    lassign $root net buffers loads
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    set outputs {}
-    foreach buffer $buffers {
-        lappend outputs [[$buffer findITerm X] getNet]
-    }
-    foreach buffer $buffers {
-        odb::dbInst_destroy $buffer
-    }
-    foreach output $outputs {
-        if {$output ne "NULL" && $output ne $net && ![llength [$output getITerms]]} {
-            odb::dbNet_destroy $output
-        }
-    }
-    # Gates that make further resets hang on the root, so that trees in series add one stage, not a whole tree
-    set items {}
-    set gates {}
-    foreach iterm $loads {
-        lassign [inst_center [$iterm getInst]] x y
-        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
-            lappend items [list $x $y $iterm]
-        } else {
-            lappend gates [list $x $y $iterm]
-        }
-    }
-    set top_fanout [expr {max(2, $reset_tree_fanout - [llength $gates])}]
+# Levels of buffers over a band's reset pins, until at most top_fanout loads are left for the root
+proc reset_subtree {net items top_fanout} {
+    global reset_tree_fanout reset_tree_buffers reset_index
     set level 0
     while {[llength $items] > $top_fanout} {
         set cell [lindex $reset_tree_buffers [expr {min($level, [llength $reset_tree_buffers] - 1)}]]
@@ -146,15 +134,100 @@ foreach root $reset_roots {
         set items $next
         incr level
     }
-    lassign [core_point_near [[net_driver $net] getInst]] x y
-    set buffer [new_inst reset_tree_$reset_index [lindex $reset_tree_buffers end] $x $y]
+    set ::reset_levels $level
+    return $items
+}
+
+# The reset pins' own nets count too, whatever their fanout, because their buffer chains come first on every reset path
+set reset_port_nets {}
+foreach port $reset_ports {
+    lappend reset_port_nets [pad_core_net $port]
+}
+set reset_roots {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [is_buffer [$driver getInst]]} continue
+    set buffers {}
+    set loads {}
+    buffered_loads $net buffers loads
+    set reset_pins 0
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            incr reset_pins
+        }
+    }
+    if {($reset_pins > 64 || ($reset_pins && $net in $reset_port_nets)) && [llength $buffers]} {
+        lappend reset_roots [list $net $buffers $loads]
+    }
+}
+set reset_lines {}
+set reset_index 0
+foreach root $reset_roots {
+    lassign $root net buffers loads
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set outputs {}
+    foreach buffer $buffers {
+        lappend outputs [[$buffer findITerm X] getNet]
+    }
+    foreach buffer $buffers {
+        odb::dbInst_destroy $buffer
+    }
+    foreach output $outputs {
+        if {$output ne "NULL" && $output ne $net && ![llength [$output getITerms]]} {
+            odb::dbNet_destroy $output
+        }
+    }
+    # Gates that make further resets hang on the root, so that trees in series add one stage, not
+    # a whole tree. The far band's registers get a subtree of their own, fed through the channel.
+    lassign [core_point_near [[net_driver $net] getInst]] root_x root_y
+    set near [band_of $root_y]
+    set items {north {} south {}}
+    set gates {}
+    foreach iterm $loads {
+        lassign [inst_center [$iterm getInst]] x y
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            dict lappend items [band_of $y] [list $x $y $iterm]
+        } else {
+            lappend gates [list $x $y $iterm]
+        }
+    }
+    set far [expr {$near eq "north" ? "south" : "north"}]
+    set top_items [concat [reset_subtree $net [dict get $items $near] \
+        [expr {max(2, $reset_tree_fanout - [llength $gates] - 1)}]] $gates]
+    set levels $::reset_levels
+    if {[llength [dict get $items $far]]} {
+        set channel [channel_points $root_x]
+        set far_top [reset_subtree $net [dict get $items $far] $reset_tree_fanout]
+        set exit [new_inst reset_tree_$reset_index [lindex $reset_tree_buffers end] {*}[dict get $channel $far]]
+        set exit_net [new_net reset_tree_${reset_index}_out]
+        incr reset_index
+        foreach item $far_top {
+            connect_pin [[lindex $item 2] getInst] [[[lindex $item 2] getMTerm] getName] $exit_net
+        }
+        connect_pin $exit X $exit_net
+        set entry [new_inst reset_tree_$reset_index [lindex $reset_tree_buffers end] {*}[dict get $channel $near]]
+        set entry_net [new_net reset_tree_${reset_index}_out]
+        incr reset_index
+        connect_pin $exit A $entry_net
+        connect_pin $entry X $entry_net
+        connect_pin $entry A $net
+        lassign [dict get $channel $near] x y
+        lappend top_items [list $x $y [$entry findITerm A]]
+        set levels [expr {max($levels, $::reset_levels + 2)}]
+    }
+    set buffer [new_inst reset_tree_$reset_index [lindex $reset_tree_buffers end] $root_x $root_y]
     set output [new_net reset_tree_${reset_index}_out]
     incr reset_index
-    foreach item [concat $items $gates] {
+    foreach item $top_items {
         connect_pin [[lindex $item 2] getInst] [[[lindex $item 2] getMTerm] getName] $output
     }
     connect_pin $buffer X $output
     connect_pin $buffer A $net
+    set level $levels
     lappend reset_lines [format "reset_tree %s loads %d gates %d removed_buffers %d levels %d" \
         [$net getName] [llength $loads] [llength $gates] [llength $buffers] [expr {$level + 1}]]
 }
@@ -200,38 +273,20 @@ foreach inst [$block getInsts] {
 puts "[llength $macro_pins] macro clock pins taken off clk"
 
 # North and south trunks
-# The spine blocks Metal1 to Metal4 and its Metal5 carries the macro grid, so a clock wire crosses
-# it only at the spine's ends. A single tree rooted in the middle of the core crossed it on the way
-# to its root and again on the way back to the north band, with over 6 mm of wire. Each band gets a
-# tree of its own. The south one is fed through the end of the spine nearer to the clk pad, and the
-# band that comes out earlier is delayed to the other's latency once the trees are built.
-set spine_low 1e12
-set spine_high -1e12
-set spine_left 1e12
-set spine_right -1e12
-foreach inst [$block getInsts] {
-    if {![string match $spine_macro_pattern [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set spine_low [expr {min($spine_low, [$box yMin])}]
-    set spine_high [expr {max($spine_high, [$box yMax])}]
-    set spine_left [expr {min($spine_left, [$box xMin])}]
-    set spine_right [expr {max($spine_right, [$box xMax])}]
-}
-set core [$block getCoreArea]
-set spine_middle [expr {($spine_low + $spine_high) / 2}]
+# A single tree rooted in the middle of the core crossed the spine on the way to its root and again
+# on the way back to the north band, with over 6 mm of wire. Each band gets a tree of its own. The
+# south one is fed through the channel nearer to the clk pad, and the band that comes out earlier
+# is delayed to the other's latency once the trees are built.
 set band_sinks {north {} south {}}
 foreach iterm [$clock_root getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getInst] isDoNotTouch]} continue
     if {[string match "*$tx_clock_inverter" [[$iterm getInst] getName]]} continue
     lassign [inst_center [$iterm getInst]] x y
-    dict lappend band_sinks [expr {$y > $spine_middle ? "north" : "south"}] $iterm
+    dict lappend band_sinks [band_of $y] $iterm
 }
 lassign [inst_center [$block findInst clk_pad_buffer]] pad_x pad_y
-if {abs($pad_x - $spine_left) <= abs($pad_x - $spine_right)} {
-    set channel_x [expr {([$core xMin] + $spine_left) / 2}]
-} else {
-    set channel_x [expr {($spine_right + [$core xMax]) / 2}]
-}
+set channel [channel_points $pad_x]
+set channel_x [lindex [dict get $channel north] 0]
 set band_roots {}
 foreach band {north south} {
     set root [new_inst clk_${band}_root $cts_root_buffer $pad_x $pad_y]
@@ -244,12 +299,12 @@ foreach band {north south} {
     dict set band_roots $band $root
 }
 connect_pin [dict get $band_roots north] A $clock_root
-set entry [new_inst clk_south_entry $cts_root_buffer $channel_x [expr {$spine_high + [um 30]}]]
+set entry [new_inst clk_south_entry $cts_root_buffer {*}[dict get $channel north]]
 set entry_net [new_net clk_south_entry_out]
 connect_pin $entry A $clock_root
 connect_pin $entry X $entry_net
 set south_root [dict get $band_roots south]
-$south_root setLocation $channel_x [expr {$spine_low - [um 30]}]
+$south_root setLocation {*}[dict get $channel south]
 connect_pin $south_root A $entry_net
 puts [format "clk bands: north %d sinks, south %d sinks, south fed at x %.1f um" \
     [llength [dict get $band_sinks north]] [llength [dict get $band_sinks south]] [dbu $channel_x]]

@@ -1,7 +1,12 @@
 # Timing ECO on the routed database with extracted parasitics, then routing of the changed nets
+#
+# It runs twice. Nets that the first round changes can come out of detailed routing longer than
+# global routing planned, around the spine, so a second round repairs them on their own extraction.
 
 source flow/backend/lib.tcl
-load_stage 5_2_route.odb
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+load_stage $eco_input.odb
 read_built_constraints
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -13,7 +18,7 @@ foreach {layer adjustment} $layer_adjustments {
 # Long nets that cross the macro spine are routed well past their global-route length, so the
 # repair works from the extraction of the routed database (written by detail_route.tcl).
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_2_route.spef
+    read_spef -corner $corner $build_dir/$eco_input.spef
 }
 set before [timing_summary]
 foreach line $before {
@@ -56,9 +61,9 @@ dict for {name net} $stale {
     }
 }
 puts "$changed_insts instances changed, [dict size $stale] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/${eco_output}_congestion.rpt
 
-set route_arguments [list -output_drc $build_dir/reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+set route_arguments [list -output_drc $build_dir/reports/${eco_output}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
 detailed_route {*}$route_arguments
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
@@ -67,10 +72,10 @@ while {[check_antennas] && $rounds < 3} {
     detailed_route {*}$route_arguments
     incr rounds
 }
-check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
+check_antennas -report_file $build_dir/reports/${eco_output}_antennas.rpt
 set violations [detailed_route_num_drvs]
 
-set report [open $build_dir/reports/5_3_eco.txt w]
+set report [open $build_dir/reports/$eco_output.txt w]
 foreach line $before {
     puts $report "routed $line"
 }
@@ -80,4 +85,10 @@ puts $report "router_violations $violations"
 puts $report "antenna_rounds $rounds"
 close $report
 
-write_stage 5_3_eco
+write_stage $eco_output
+
+# Parasitics for the next round
+# Extraction drops the router's patches from the database in memory, so it runs after the write.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$eco_output.spef

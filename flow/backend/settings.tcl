@@ -25,6 +25,7 @@ set scan_input_delay_cell sg13g2_dlygate4sd3_1
 
 # Reset trees
 set reset_tree_fanout 8
+set reset_ports {rst_n}
 set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Clock tree
