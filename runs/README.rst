@@ -80,3 +80,21 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 1,028,930 (fill)
      - 3.55
+   * - ``clean_signoff.rst`` (first clean run)
+     - c38a60f
+     - GDS, sign-off
+     - -1.947
+     - -4.47
+     - +0.077 (shift -3.75)
+     - 0
+     - 1,023,701 (fill)
+     - 3.55
+   * - ``clean_signoff.rst`` (second clean run)
+     - d13259b
+     - GDS, sign-off
+     - -0.586
+     - -3.24
+     - +0.020
+     - 0
+     - see record
+     - 3.55

@@ -1,0 +1,169 @@
+make signoff from a clean checkout
+==================================
+
+``make signoff`` was run twice on a fresh clone of main, each time with an
+empty ``build/`` and an empty ``HOME``, as
+``make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=0-5 SIGNOFF_CORES=8``.
+The first run, at commit c38a60f, shows that every result is rebuilt from the
+committed files. It carries the back end of the five-slot record
+(``route_five_slots.rst``). The second run, at commit d13259b, carries the
+closure work described below. Both reach a GDS and a whole sign-off run in the
+three modes, followed by the own checks.
+
+First clean run (c38a60f)
+-------------------------
+
+The run took 117 minutes: synthesis to the placed database 4, clock trees 9,
+global route 15, detailed route 16, ECO 13, fill cells and final views under 1,
+GDS with fill 16, sign-off 44 (DRC 41 of them, beside the other checks) and the
+own checks under 1. Sign-off's verdict was SIGNOFF FAIL, with 22 checks passed.
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.35156 ns, u_core.u_reg_bank.out_shift[0]$_DFF_PN0_/Q to u_core.u_lane_sum.sum_q[31]$_DFF_PN0_/D; 14 of 10717 endpoints miss
+   fail output_setup/func/slow_1p08V_125C: -1.9472 ns, u_core.u_reg_bank.irq$_DFF_PN0_/Q to irq
+   fail recovery/shift/slow_1p08V_125C: -2.0369 ns, rst_n to u_core.g_lane[2].u_lane.acc_i[0]$_DFFE_PN0P_/RESET_B; 2555 of 4825 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -3.7545 ns, spi_cs_n to u_core.u_spi_slave.u_sync_cs.stage1$_DFF_PN0_/D; 1710 of 10715 endpoints miss
+   fail slew/func/slow_1p08V_125C: 65 pins over; worst fanout17280/A 3.55 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 35 pins over; worst u_core.u_weight_store.din[13]$_DFF_PN0_/Q 791.1 fF (at most 600)
+   fail shorts: 1 shorts: VDD to VSS on TopMetal1 at 2053.980 345.380 um
+   fail top_layer: 44 nets above Metal5
+   fail drop/VSS: 1.6428 % (at most 1.6), 19.7 mV at clkbuf_5_30__f_clk_pad_buffered_regs (1779.6, 922.709)
+   fail rule/M2Fil.a1: 198030 of 'Min. Metal2:filler width = 1.00'
+   fail rule/TV2.b: 50 of '5.24. TV2.b : Min. TopVia2 space: 1.06 µm'
+
+The own checks passed but one: TopMetal2 spacing, scan shift (six chains at
+932, 933, 932, 933, 104 and 1,004 flops), the four-state reset check and the
+outline (58.7%) passed, while the supply check read 2.05% of VSS drop at 1.25
+times the workload. The drop misses had a cause that no earlier record
+noticed. Global routing trimmed every port to one pin, supply ports too, so
+sign-off fed each rail from a single pad ("VSS over its 1 pin shapes") instead
+of six. On a copy of that layout with the pins restored, sign-off read 0.59%
+(VSS) and 0.51% (VDD).
+
+Closure work between the two runs
+---------------------------------
+
+Each change answers one line above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Miss
+     - Change
+   * - Shift hold, 1,710 endpoints
+     - ``shift.sdc`` keeps the functional crossing bounds, and ``spi_cs_n`` is an
+       asynchronous input there as in func. The flow repairs hold with the
+       receive inputs at the tester's zero minimum delay.
+   * - Shift recovery
+     - Reset nets are rebuilt before the clock trees, as trees of eight loads a
+       buffer per band, with a subtree fed through the spine's channel.
+   * - ``irq`` output
+     - Its register is clocked from the clk pad buffer and listed under
+       ``[[timing.offset]]``.
+   * - Lane-sum setup
+     - The clk tree is split into a north and a south tree, balanced to 0.1 ns,
+       because the single tree crossed the spine twice on the way to the north
+       band (over 6 mm of wire).
+   * - Slew and capacitance
+     - The timing ECO runs a second round on its own extraction.
+   * - Port pins on TopMetal2
+     - Each signal port gets one pin on Metal5 at its pad cell. Supply ports
+       keep all six pins.
+   * - Supply short, TopVia2
+     - Pad entries are split around the other net's stripes and keep a cut space
+       from pdngen's via arrays.
+   * - Fill width, GatPoly fill
+     - Our metal fill is 1.0 um wide, and the active fill keeps its margin from
+       the seal ring.
+
+Two ideas were tried and dropped. Routing obstructions in the 2 um gaps between
+the macros left global routing unchanged (384,084 against 384,119 units of
+demand), so it had not been routing through the gaps. Repeaters at the channel
+for every routed net across the spine (212 nets on the test layout) held the
+incremental global route of the ECO for over 30 minutes without finishing, and
+the run was stopped.
+
+Second clean run (d13259b)
+--------------------------
+
+Stage times on six cores: synthesis to the placed database 3 minutes, clock
+trees 14, global route 48 (hold repair alone took most of it, 250 iterations
+for 316 endpoints), detailed route 16, the two ECO rounds 10 and 9, fill cells
+and final views 1, GDS with fill 23. The sign-off run and
+its figures are below. A second sign-off run on the same files without the
+decks (``--only`` on every layout, logic and timing check) gave the same
+timing figures and was used to write ``signoff/pending`` before the whole run
+ended.
+
+The tree stage reported:
+
+.. code-block:: text
+
+   reset_tree rst_n_core loads 54 gates 3 removed_buffers 8 levels 3
+   reset_tree u_core.chip_rst_n loads 955 gates 0 removed_buffers 159 levels 5
+   reset_tree u_core.core_rst_n loads 2744 gates 0 removed_buffers 455 levels 6
+   reset_tree u_core.rx_rst_n loads 1002 gates 0 removed_buffers 165 levels 4
+   clk bands: north 304 sinks, south 492 sinks, south fed at x 395.8 um
+   clk_bands early north stages 9 north_slow_ns 3.392 south_slow_ns 3.397
+   macro_branch_0 macros 5 stages 12 latency_slow_ns 3.200 3.067 3.260
+   tx_clk: 3 delay cells, 2.026 ns from u_core.u_tx_serializer.u_tx_clk_inv to the pad at slow
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, slow corner unless noted)
+     - First clean run
+     - Second clean run
+   * - Setup WNS func (TNS)
+     - -0.352 ns (-2.52), lane sum
+     - -0.586 ns (-1.39), weight store to SPI
+   * - Output setup func
+     - -1.947 ns at ``irq``
+     - -0.584 ns at ``tx_data[0]`` (typ -0.055)
+   * - Shift recovery, setup, hold (slow)
+     - -2.037, -, -3.755 ns
+     - +0.556, +0.556, +0.065 ns
+   * - Hold func slow, typ, fast
+     - +0.106, +0.134, +0.077 ns
+     - +0.065, +0.042, +0.020 ns
+   * - Slew and capacitance pins over (slow)
+     - 65 and 35
+     - 32 and 33
+   * - Port skew clk, rx_clk (limit 0.5)
+     - passed
+     - 0.476, 0.333 ns
+   * - Clock-pin slew at typ (limit 150)
+     - passed
+     - 99 ps
+   * - Routing shorts, pins above Metal5
+     - 1, 44
+     - 0, 0
+   * - Static drop VDD, VSS (limit 1.6%)
+     - 1.39%, 1.64% (one pad a rail)
+     - 0.45%, 0.48% (six pads a rail)
+   * - Power at typ
+     - 97.4 mW
+     - 95.3 mW
+   * - Utilization
+     - 58.7%
+     - 58.9%
+
+The setup miss is a path from ``tbl_rvalid`` in the weight store, south of the
+spine, to the SPI read-return register in the north band. Detailed routing takes
+it round the spine's end, as it does every net across the spine, at about three
+times the length that placement and the repair planned for. The tx bus misses
+its window because the tx_clk delay string is sized to 2.1 ns from its inverter
+on its own, while the band trees moved the data registers' clock: the string
+should be sized against those registers' mean arrival. Most slew misses are on
+the gates that ``rst_n``'s pad net drives, whose output reaches the roots of four
+reset trees across the core unbuffered (825 fF), and the rest on nets across the
+spine.
+
+Weaknesses seen in this run: the band balance puts nine ``buf_4`` stages ahead of
+the north tree, the macro branches need 12 to 16 stages to come within 0.5 ns of
+the registers, the tree stage inserts 1,259 hold buffers, and global routing's
+hold repair runs 250 iterations. A shorter south feed (through both ends of the
+spine) would remove much of that delay.

@@ -8,38 +8,39 @@ beam sample every 8 core cycles. The angle follows the terrain height, which is
 interpolated from a DEM held on chip. The chip is one flat level, `dbf_chip`,
 in IHP SG13G2 at 100 MHz, with 11 SRAM macros and 66 pads.
 
-![routed dbf_chip, TopMetal grid hidden](runs/final_first_pass.png)
+![routed dbf_chip, TopMetal grid hidden](runs/final_closure.png)
 
 ## Status
 
-The design is **not signed off**. It has been taken once from RTL to a GDS with
-seal ring and fill, and sign-off was run on it in all three modes
-(`runs/signoff_first_pass.rst`). Twenty of sign-off's checks pass. Timing in
-shift mode, `irq` and one lane-sum path, electrical limits, clock skew at the
-receive registers, one supply short, the port pins' layer and DRC are open and
-stand in `signoff/pending`. RTL is frozen at commit 706a5da (see the plan,
-RTL freeze).
+The design is **not signed off**. `make signoff` has been run from a clean
+checkout twice (`runs/clean_signoff.rst`): at commit c38a60f it rebuilt every
+result to a GDS and a whole sign-off run in all three modes, and at commit
+d13259b it did so with the closure work of this pass. On that second layout
+scan shift timing, `irq`, port skew, clock slew, routing, the supply grid and
+drop pass. Open, and listed in `signoff/pending` with their figures: one
+setup path across the macro spine (-0.586 ns), the tx bus window at the slow
+and typical corners (-0.584 ns), and slew and capacitance on 32 and 33 pins.
+RTL is frozen at commit 706a5da (see the plan, RTL freeze).
 
-Figures come from the first full pass (RTL 706a5da, sign-off run in two parts)
-unless the run named says otherwise.
+Figures come from the second clean run (layout of d13259b, sign-off run on
+its files) unless the row says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| One sample per 8 core cycles | 8.000 | bench `test=workload`, first full pass |
+| One sample per 8 core cycles | 8.000 | bench `test=workload` |
 | Latency pin to pin at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run |
-| Setup and hold at slow with 5% OCV, hold at fast | func: setup -0.265 ns (core), -1.043 ns (`irq`), hold +0.092 and +0.067 ns; bist the same; shift: hold -3.09 ns, recovery -5.19 ns | first full pass |
+| Setup and hold at slow with 5% OCV, hold at fast | func and bist: setup -0.586 ns (slow), -0.055 ns (typ), +0.209 ns (fast); hold +0.065, +0.042, +0.020 ns. shift: setup +0.556, +4.80, +6.62 ns; hold +0.065, +0.042, +0.020 ns | second clean run |
 | Placed timing within 5% of the period in every mode | func +0.363, shift +0.320, bist +0.363 ns (slow, placed) | `make place` at 706a5da |
-| Core utilization 56% at RTL freeze, rectangular core | 55.7% placed, 58.6% final; core 2222.40 x 1595.16 um | first full pass |
-| Signals on Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5 only; 44 port pins on TopMetal2 at the bond pads | first full pass (routing) |
-| Static IR drop 2% per rail at 1.25 x peak power | at the workload's power (limit 1.6%): VDD 1.373% (16.5 mV), VSS 1.598% (19.2 mV) | first full pass (ir) |
-| Current density under 70% of the DC limit at 1.25 x | worst of each rail: VSS Metal1 61.1% (TopMetal1 18.4%, TopMetal2 14.5%), VDD Metal1 36.8% (TopMetal2 20.9%, TopMetal1 13.1%) | own check on the first full pass |
-| Seal ring and fill in the final GDS | seal ring and fill drawn, density rules pass; our metal fill breaks the minimum fill width (open) | first full pass (drc) |
-| MBIST passes on the final netlist | passes (gatesim of `test=bist` and `test=bist_fault`) | first full pass |
+| Core utilization 56% at RTL freeze, rectangular core | 55.7% placed, 58.9% final; core 2222.40 x 1595.16 um | second clean run |
+| Signals on Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signal wires and port pins on Metal2 to Metal5 only | second clean run (routing) |
+| Static IR drop 2% per rail at 1.25 x peak power | at the workload's power (limit 1.6%): VDD 0.45% (5.4 mV), VSS 0.48% (5.8 mV), fed from all twelve core supply pads | second clean run (ir) |
+| Current density under 70% of the DC limit at 1.25 x | see `runs/clean_signoff.rst` | own check, second clean run |
+| Seal ring and fill in the final GDS | see `runs/clean_signoff.rst` | second clean run (drc) |
+| MBIST passes on the final netlist | passes (gatesim of `test=bist` and `test=bist_fault`) | first clean run |
 
-Open items are listed in `signoff/pending` with their figures. Not yet run:
-`make signoff` from a clean checkout, and `signoff run --record`. The kit's SRAM
-models are behavioural, so BIST and timing through the macros rest on the kit's
-views as given.
+Power at the typical corner on the peak workload is 95.3 mW, 28.1 mW of it in
+the pads. The kit's SRAM models are behavioural, so BIST and timing through the
+macros rest on the kit's views as given.
 
 ## Notes on the checks
 
@@ -56,6 +57,14 @@ views as given.
   and every read in all runs, is at 10 MHz.
 - The BIST fault run uses our own macro simulation model (`tb/sram_models.sv`),
   which wraps the kit's behavioural core and can stick one bit.
+- `make signoff` also runs the own checks: TopMetal2 wide-line spacing, supply
+  drop and current density at 1.25 times the workload from sign-off's
+  per-segment currents, scan shift through every chain of the final netlist,
+  the four-state reset check and the outline. The SDC sets no clock-path slew
+  limit, so no clock-slew check of our own is run; sign-off's clock-pin slew
+  limit applies.
+- The `irq` register is clocked from the clk pad buffer, ahead of the tree, and
+  is listed under `[[timing.offset]]` in `signoff/dbf_chip.toml`.
 
 ## Layout of the repository
 
@@ -83,6 +92,7 @@ KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
                      # the flow through placement, the early sign-off and the floorplan check
     make place       # synthesis, pad ring and floorplan, scan replacement, power grid, placement
     make signoff     # every stage to GDS, then the whole sign-off run and the own checks
+                     # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 
 Each stage keeps a hash of its inputs and is redone only when their content
 changes. `build/` holds every result and can be removed at any time.
