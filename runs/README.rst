@@ -96,5 +96,5 @@ One row for each run that decided something. Timing is at the slow corner in
      - -3.24
      - +0.020
      - 0
-     - see record
+     - 12 (slits)
      - 3.55

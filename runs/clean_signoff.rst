@@ -91,11 +91,17 @@ Second clean run (d13259b)
 Stage times on six cores: synthesis to the placed database 3 minutes, clock
 trees 14, global route 48 (hold repair alone took most of it, 250 iterations
 for 316 endpoints), detailed route 16, the two ECO rounds 10 and 9, fill cells
-and final views 1, GDS with fill 23. The sign-off run and
-its figures are below. A second sign-off run on the same files without the
-decks (``--only`` on every layout, logic and timing check) gave the same
-timing figures and was used to write ``signoff/pending`` before the whole run
-ended.
+and final views 1, GDS with fill 23, sign-off 52 (DRC all of it, beside the
+other checks), 180 minutes in all. Sign-off's verdict was SIGNOFF FAIL: 26
+checks passed, slack and electrical were open, and DRC failed on the slit rule
+of the widened pad entries, which had not been listed yet. Every fill, density
+and TopVia2 rule passed, and so did LVS, routing, the grid, IR drop, clocks and
+the own checks (TopMetal2 spacing, supply current and drop at 1.25 times the
+workload, scan shift, four-state reset, outline). A second sign-off run on the
+same files without the decks (``--only`` on every layout, logic and timing check) gave the same
+timing figures and was used to write ``signoff/pending`` (commit 503a9be), which
+was copied into the clone before its sign-off started. ``runs/signoff.csv`` is
+this run's record.
 
 The tree stage reported:
 
@@ -150,6 +156,15 @@ The tree stage reported:
    * - Utilization
      - 58.7%
      - 58.9%
+   * - DRC markers (outside the kit's cells)
+     - 1,023,701 (fill 1,023,620; TV2 80; GFil.d 1)
+     - 12 (Slt.c.TM1 3, Slt.c.TM2 9)
+   * - LVS
+     - one VDD-VSS short
+     - clean
+   * - Own supply check at 1.25 x: drop VDD, VSS; worst density
+     - 1.74%, 2.05% (fail); VSS Metal1 57.2%
+     - 0.57%, 0.60%; VDD Metal1 31.3%
 
 The setup miss is a path from ``tbl_rvalid`` in the weight store, south of the
 spine, to the SPI read-return register in the north band. Detailed routing takes

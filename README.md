@@ -17,9 +17,12 @@ checkout twice (`runs/clean_signoff.rst`): at commit c38a60f it rebuilt every
 result to a GDS and a whole sign-off run in all three modes, and at commit
 d13259b it did so with the closure work of this pass. On that second layout
 scan shift timing, `irq`, port skew, clock slew, routing, the supply grid and
-drop pass. Open, and listed in `signoff/pending` with their figures: one
-setup path across the macro spine (-0.586 ns), the tx bus window at the slow
-and typical corners (-0.584 ns), and slew and capacitance on 32 and 33 pins.
+drop, LVS and every fill and density rule pass. Sign-off's verdict was SIGNOFF
+FAIL: 26 checks passed, slack and electrical were open, and DRC failed on the
+slit rule (3 TopMetal1 and 9 TopMetal2 markers on the widened pad entries), which
+is listed in `signoff/pending` since. Open, with their figures: one setup path
+across the macro spine (-0.586 ns), the tx bus window at the slow and typical
+corners (-0.584 ns), slew and capacitance on 32 and 33 pins, and the slit rule.
 RTL is frozen at commit 706a5da (see the plan, RTL freeze).
 
 Figures come from the second clean run (layout of d13259b, sign-off run on
@@ -29,14 +32,14 @@ its files) unless the row says otherwise.
 |---|---|---|
 | One sample per 8 core cycles | 8.000 | bench `test=workload` |
 | Latency pin to pin at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run |
-| Setup and hold at slow with 5% OCV, hold at fast | func and bist: setup -0.586 ns (slow), -0.055 ns (typ), +0.209 ns (fast); hold +0.065, +0.042, +0.020 ns. shift: setup +0.556, +4.80, +6.62 ns; hold +0.065, +0.042, +0.020 ns | second clean run |
+| Setup and hold at slow with 5% OCV, hold at fast | func and bist: setup -0.586 ns (slow), -0.055 ns (typ), +0.209 ns (fast); hold +0.065, +0.042, +0.020 ns. shift: setup and recovery +0.556, +4.80, +6.62 ns; hold +0.065, +0.042, +0.020 ns | second clean run |
 | Placed timing within 5% of the period in every mode | func +0.363, shift +0.320, bist +0.363 ns (slow, placed) | `make place` at 706a5da |
 | Core utilization 56% at RTL freeze, rectangular core | 55.7% placed, 58.9% final; core 2222.40 x 1595.16 um | second clean run |
 | Signals on Metal1 to Metal5, supply on TopMetal1 and TopMetal2 | signal wires and port pins on Metal2 to Metal5 only | second clean run (routing) |
 | Static IR drop 2% per rail at 1.25 x peak power | at the workload's power (limit 1.6%): VDD 0.45% (5.4 mV), VSS 0.48% (5.8 mV), fed from all twelve core supply pads | second clean run (ir) |
-| Current density under 70% of the DC limit at 1.25 x | see `runs/clean_signoff.rst` | own check, second clean run |
-| Seal ring and fill in the final GDS | see `runs/clean_signoff.rst` | second clean run (drc) |
-| MBIST passes on the final netlist | passes (gatesim of `test=bist` and `test=bist_fault`) | first clean run |
+| Current density under 70% of the DC limit at 1.25 x | worst of each rail: VDD Metal1 31.3% (TopMetal2 7.9%), VSS Metal1 23.4% (TopVia1 10.8%); drop at 1.25 x 0.57% and 0.60% | own check, second clean run |
+| Seal ring and fill in the final GDS | seal ring and fill drawn; every fill and density rule passes; 12 slit markers on the pad entries (open) | second clean run (drc) |
+| MBIST passes on the final netlist | passes (gatesim of `test=bist` and `test=bist_fault`) | second clean run |
 
 Power at the typical corner on the peak workload is 95.3 mW, 28.1 mW of it in
 the pads. The kit's SRAM models are behavioural, so BIST and timing through the
