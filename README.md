@@ -26,7 +26,8 @@ corners (-0.584 ns), slew and capacitance on 32 and 33 pins, and the slit rule.
 RTL is frozen at commit 706a5da (see the plan, RTL freeze).
 
 Figures come from the second clean run (layout of d13259b, sign-off run on
-its files) unless the row says otherwise.
+its files) unless the row says otherwise. Later commits change only documents,
+the open items and the run record.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
