@@ -113,3 +113,8 @@ max = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 40
+
+# outline fixed at RTL freeze: core 2222.40 x 1595.16 um at 56% utilization, die 2948.16 x 2320.92 um
+[[goal]]
+figure = "die_area_um2"
+max = 6842500
