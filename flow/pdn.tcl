@@ -166,6 +166,34 @@ proc join_spans {range spans space} {
     return [list $r1 $r2]
 }
 
+# Strips of at most a maximum width with a gap between them, across a strap's range. Gaps are kept
+# off the own net's stripes, so the strip before a stripe takes it in or ends one gap short of it.
+proc split_strips {range spans maximum gap} {
+    lassign $range start stop
+    set strips {}
+    while {$stop - $start > $maximum} {
+        set count [expr {int(ceil(double($stop - $start + $gap) / ($maximum + $gap) - 1e-9))}]
+        set end [expr {floor(($start + double($stop - $start - ($count - 1) * $gap) / $count) * 100 + 1e-6) / 100.0}]
+        foreach span $spans {
+            lassign $span s1 s2
+            if {$s1 <= $start && $s2 >= $stop} continue
+            if {$s1 < $end + $gap && $s2 > $end} {
+                set end [expr {$s2 - $start <= $maximum && $stop - $s2 >= 2 * $gap ? $s2 : $s1 - $gap}]
+            }
+        }
+        if {$end - $start < $gap} {
+            fail "no room for a strip at [list $start $stop] beside the stripes at $spans"
+        }
+        lappend strips [list $start $end]
+        set start [expr {$end + $gap}]
+    }
+    if {$stop - $start < $gap} {
+        fail "no room for a last strip at [list $start $stop]"
+    }
+    lappend strips [list $start $stop]
+    return $strips
+}
+
 set entry_shapes {}
 proc add_strap {swire net layer box} {
     global entry_shapes
@@ -219,9 +247,10 @@ proc add_topvia2_band {swire net side along depth} {
 }
 
 # Straps of one pad to its ring. They cover the pad's bus less a margin at each end, and split
-# around the other net's stripes, which run through the ring to its outer edge.
+# around the other net's stripes, which run through the ring to its outer edge. Each strap is drawn
+# as strips no wider than the slit limit (Slt.c), because a wider TopMetal shape would need slits.
 proc add_pad_entry {swire net side bus layer ring_end} {
-    global pad_strap_margin pad_strap_clearance pad_strap_min_width
+    global pad_strap_margin pad_strap_clearance pad_strap_min_width pad_strip_max_width pad_strip_gap
     set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
     lassign [lindex $bus 0] b1 b2
     set along [list [expr {$b1 + $pad_strap_margin}] [expr {$b2 - $pad_strap_margin}]]
@@ -233,8 +262,10 @@ proc add_pad_entry {swire net side bus layer ring_end} {
     set straps {}
     foreach part [free_ranges $along $blocked $pad_strap_clearance $pad_strap_min_width] {
         set part [join_spans $part $own $space]
-        add_strap $swire $net $layer [side_box $side $part $depth]
-        lappend straps $part
+        foreach strip [split_strips $part $own $pad_strip_max_width $pad_strip_gap($layer)] {
+            add_strap $swire $net $layer [side_box $side $strip $depth]
+            lappend straps $strip
+        }
     }
     if {![llength $straps]} {
         fail "no room for a $net strap from its pad on the $side side"

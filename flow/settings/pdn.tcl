@@ -19,3 +19,8 @@ set macro_strap_offset 5.0
 set pad_strap_margin 2.5
 set pad_strap_clearance 3.0
 set pad_strap_min_width 10.0
+# Pad entry strips stay within the kit's 30 um slit limit (Slt.c). Their gap is 5 um on TopMetal2
+# for the wide-line spacing, and 2 um on TopMetal1 (its minimum space is 1.64 um).
+set pad_strip_max_width 30.0
+set pad_strip_gap(TopMetal1) 2.0
+set pad_strip_gap(TopMetal2) 5.0
