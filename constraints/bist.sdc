@@ -1,12 +1,10 @@
 # dbf_chip memory BIST mode
 
 # Mode pins
-# BIST mode runs the March sequencer from reset release with scan off.
+# BIST mode runs the March sequencer from reset release.
 set_case_analysis 1 [get_ports bist_mode]
-# BIST mode runs the March sequencer from reset release with scan off.
-set_case_analysis 0 [get_ports test_mode]
-# BIST mode runs the March sequencer from reset release with scan off.
-set_case_analysis 0 [get_ports scan_en]
+# Scan is off in BIST mode.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Core clock
 create_clock -name clk -period 10.0 [get_ports clk]

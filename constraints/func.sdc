@@ -2,11 +2,7 @@
 
 # Mode pins
 # Functional mode holds the test and BIST pins low.
-set_case_analysis 0 [get_ports test_mode]
-# Functional mode holds the test and BIST pins low.
-set_case_analysis 0 [get_ports scan_en]
-# Functional mode holds the test and BIST pins low.
-set_case_analysis 0 [get_ports bist_mode]
+set_case_analysis 0 [get_ports {test_mode scan_en bist_mode}]
 
 # Core clock
 create_clock -name clk -period 10.0 [get_ports clk]

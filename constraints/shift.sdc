@@ -2,9 +2,7 @@
 
 # Mode pins
 # Shift mode holds test_mode and scan_en high, so the chains run from rx_data[5:0] to the outputs.
-set_case_analysis 1 [get_ports test_mode]
-# Shift mode holds test_mode and scan_en high, so the chains run from rx_data[5:0] to the outputs.
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {test_mode scan_en}]
 # BIST is off in shift mode.
 set_case_analysis 0 [get_ports bist_mode]
 
