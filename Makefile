@@ -108,6 +108,16 @@ clean-pd:
 # ---------------------------------------------------------------------------
 
 include flow/backend.mk
+include flow/pad_map.mk
+
+# README picture of the final layout
+.PHONY: readme-image
+readme-image: $(PD_DIR)/chip.png
+$(PD_DIR)/chip.png: $(PD_DIR)/6_final.def scripts/render_chip.py
+	klayout -b -r scripts/render_chip.py -rd def_file=$(PD_DIR)/6_final.def -rd out=$@ -rd width=1000 \
+	    -rd caption="$(README_CAPTION)" \
+	    -rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_1024x32_c2_bm_bist.lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef)"
+README_CAPTION ?= dbf_chip in IHP SG13G2, die 2.95 x 2.32 mm, final layout
 
 # ---------------------------------------------------------------------------
 # Landing test and sign-off
