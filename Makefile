@@ -109,6 +109,7 @@ clean-pd:
 
 include flow/backend.mk
 include flow/pad_map.mk
+include flow/views.mk
 
 # README picture of the final layout
 .PHONY: readme-image

@@ -1,0 +1,112 @@
+# Read-back of the netlist, parasitics, one mode's constraints and the models in one sta session
+
+source flow/settings/common.tcl
+set views_dir $::env(VIEWS_DIR)
+set mode $::env(MODE)
+
+proc fail {message} {
+    puts stderr "\[FAIL\] $message"
+    exit 1
+}
+
+proc report_of {args} {
+    sta::redirect_string_begin
+    set code [catch {uplevel 1 $args} message]
+    set report [sta::redirect_string_end]
+    if {$code} {
+        fail "$args: $message"
+    }
+    return $report
+}
+
+proc checked {command} {
+    if {[catch {uplevel 1 $command} message]} {
+        fail "$command: $message"
+    }
+}
+
+foreach lib $lib_files(slow) {
+    checked [list read_liberty $lib]
+}
+checked [list read_verilog $views_dir/dbf_chip.v]
+checked [list link_design dbf_chip]
+
+# Parasitics
+# A truncated SPEF can load without an error, so every driver without parasitics must be one
+# that has no wire: a port or pad pin on the short net between them, or a dummy clock load.
+checked [list read_spef $views_dir/dbf_chip_nominal.spef]
+set annotation [report_of report_parasitic_annotation -report_unannotated]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+    fail "no summary from report_parasitic_annotation"
+}
+set unwired 0
+foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        fail "unannotated driver $name not found in the netlist"
+    }
+    if {[$pin is_top_level_port]} {
+        set loads [get_pins -quiet -of_objects [get_nets $name]]
+    } elseif {[get_property $pin lib_pin_name] eq "pad" && [string match sg13g2_IOPad* [get_property [$pin instance] ref_name]]} {
+        set loads {}
+    } else {
+        set net [$pin net]
+        set loads {}
+        if {$net ni {"" NULL}} {
+            foreach load [get_pins -quiet -of_objects $net] {
+                if {[get_full_name $load] ne $name} {
+                    lappend loads $load
+                }
+            }
+        }
+    }
+    foreach load $loads {
+        if {[get_property $load lib_pin_name] ne "pad" || ![string match sg13g2_IOPad* [get_property [$load instance] ref_name]]} {
+            fail "driver $name of a wired net has no parasitics in dbf_chip_nominal.spef"
+        }
+    }
+    incr unwired
+}
+if {$unwired != $count} {
+    fail "$count unannotated drivers reported, $unwired listed"
+}
+puts "parasitics on every wired net, $unwired drivers without a wire"
+
+# Constraints and a path
+set log [report_of read_sdc $views_dir/dbf_chip_$mode.sdc]
+if {[regexp -nocase -line {^.*(warning|error).*$} $log line]} {
+    fail "dbf_chip_$mode.sdc: $line"
+}
+foreach side {max min} {
+    set report [report_of report_checks -path_delay $side -digits 3]
+    puts $report
+    if {![regexp {slack \((MET|VIOLATED)\)} $report]} {
+        fail "no $side path reported in the $mode mode"
+    }
+}
+
+# Models against the netlist's ports
+# The tx_clk pin of every model carries arcs from itself, which sta drops with a warning.
+set port_names {}
+foreach port [get_ports *] {
+    lappend port_names [get_full_name $port]
+}
+foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
+    set model $views_dir/dbf_chip_$corner.lib
+    checked [list read_liberty $model]
+    if {[get_lib_cells -quiet dbf_chip_$corner/dbf_chip] eq ""} {
+        fail "$model has no cell dbf_chip"
+    }
+    foreach name $port_names {
+        set pin [get_lib_pins -quiet dbf_chip_$corner/dbf_chip/$name]
+        set port [get_ports $name]
+        if {$pin eq ""} {
+            fail "port $name has no pin in $model"
+        }
+        if {[get_property $pin direction] ne [get_property $port direction]} {
+            fail "port $name is [get_property $port direction] in the netlist and [get_property $pin direction] in $model"
+        }
+    }
+    puts "[llength $port_names] ports of the netlist found in $model"
+}

@@ -1,0 +1,124 @@
+"""Read-back of the layout views in KLayout, the corner order of the models, and the manifest."""
+
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+SEAL_RING = (39, 4)
+ACTIVE_FILL = (1, 22)
+METAL1_FILL = (8, 22)
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+MODES = ["func", "shift", "bist"]
+
+VIEWS = [
+    ("dbf_chip.gds", "final layout with pad ring, seal ring and fill (GDSII)"),
+    ("dbf_chip.lef", "abstract with pins and obstructions (LEF)"),
+    *[(f"dbf_chip_{corner}.lib", f"timing model at {corner}, functional mode (Liberty)") for corner in CORNERS],
+    ("dbf_chip.v", "netlist without supply pins (Verilog)"),
+    ("dbf_chip_pg.v", "netlist with supply pins (Verilog)"),
+    ("dbf_chip_nominal.spef", "parasitics from the platform's only rule set, nominal (SPEF)"),
+    *[(f"dbf_chip_{mode}.sdc", f"constraints of the {mode} mode after the clock tree (SDC)") for mode in MODES],
+]
+
+
+def fail(message):
+    print(f"[FAIL] {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def has_shapes(layout, cell, layer):
+    shapes = cell.begin_shapes_rec(layout.layer(*layer))
+    return not shapes.at_end()
+
+
+def netlist_ports(path):
+    ports = set()
+    for line in path.read_text().splitlines():
+        match = re.match(r"\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(\w+);", line)
+        if not match:
+            continue
+        if match.group(2):
+            high, low = int(match.group(3)), int(match.group(4))
+            for bit in range(min(high, low), max(high, low) + 1):
+                ports.add(f"{match.group(5)}[{bit}]")
+        else:
+            ports.add(match.group(5))
+    if not ports:
+        fail(f"no ports found in {path}")
+    return ports
+
+
+def check_gds(path):
+    layout = db.Layout()
+    layout.read(str(path))
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != ["dbf_chip"]:
+        fail(f"{path.name}: top cells {tops}, expected dbf_chip alone")
+    top = layout.cell("dbf_chip")
+    if top.bbox().empty() or not top.child_cells():
+        fail(f"{path.name}: dbf_chip is empty")
+    pads = sorted(cell.name for cell in layout.each_cell() if cell.name.startswith("sg13g2_IOPad"))
+    if not pads:
+        fail(f"{path.name}: no pad cells")
+    for name, layer in (("seal ring", SEAL_RING), ("active fill", ACTIVE_FILL), ("Metal1 fill", METAL1_FILL)):
+        if not has_shapes(layout, top, layer):
+            fail(f"{path.name}: no {name} on {layer[0]}/{layer[1]}")
+    box = top.dbbox()
+    print(f"{path.name}: dbf_chip {box.width():.2f} x {box.height():.2f} um, {top.child_cells()} child cells, "
+          f"pads {', '.join(pads)}, seal ring and fill present")
+
+
+def check_lef(path, ports):
+    layout = db.Layout()
+    layout.read(str(path))
+    if not layout.has_cell("dbf_chip"):
+        fail(f"{path.name}: no macro dbf_chip")
+    top = layout.cell("dbf_chip")
+    pins = set()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).name.endswith(".LABEL"):
+            pins.update(shape.text_string for shape in top.shapes(index).each(db.Shapes.STexts))
+    missing = sorted(ports - pins)
+    if missing:
+        fail(f"{path.name}: ports without a pin: {' '.join(missing[:10])}")
+    print(f"{path.name}: macro dbf_chip {top.dbbox().width():.2f} x {top.dbbox().height():.2f} um, {len(pins)} pins")
+
+
+# A model written with several corners loaded carries the slow corner's delays, so the clock to
+# irq delay must fall from the slow to the fast corner.
+def check_corner_order(views):
+    delays = {}
+    for corner in CORNERS:
+        text = (views / f"dbf_chip_{corner}.lib").read_text()
+        pin = re.search(r'pin\("irq"\)\s*\{.*?related_pin\s*:\s*"clk".*?cell_rise\(\w+\)\s*\{.*?values\("([-\d.]+)', text, re.S)
+        if not pin:
+            fail(f"dbf_chip_{corner}.lib: no clk to irq arc")
+        delays[corner] = float(pin.group(1))
+    values = [delays[corner] for corner in CORNERS]
+    if not values[0] > values[1] > values[2]:
+        fail(f"clk to irq delays do not fall from slow to fast: {delays}")
+    print("clk to irq at the smallest load: " + ", ".join(f"{corner} {delays[corner]:.3f} ns" for corner in CORNERS))
+
+
+def main():
+    views = Path(sys.argv[1])
+    for name, _ in VIEWS:
+        path = views / name
+        if not path.is_file() or path.stat().st_size == 0:
+            fail(f"{path} is missing or empty")
+
+    check_gds(views / "dbf_chip.gds")
+    check_lef(views / "dbf_chip.lef", netlist_ports(views / "dbf_chip.v"))
+    check_corner_order(views)
+
+    lines = [f"{'file':<34} {'bytes':>11}  content"]
+    for name, content in VIEWS:
+        lines.append(f"{name:<34} {(views / name).stat().st_size:>11}  {content}")
+    (views / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()

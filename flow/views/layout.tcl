@@ -1,0 +1,23 @@
+# Abstract, netlists and parasitics of the final layout
+
+source flow/lib.tcl
+set views_dir $::env(VIEWS_DIR)
+set_thread_count $::env(VIEW_THREADS)
+load_stage 6_final.odb
+
+# Abstract
+write_abstract_lef $views_dir/dbf_chip.lef
+
+# Netlists
+# Fill, corner and bond-pad cells have no logic and no Verilog model, so they are left out of both.
+set physical_only {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_Corner bondpad_70x70
+    sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000}
+write_verilog -remove_cells $physical_only $views_dir/dbf_chip.v
+write_verilog -include_pwr_gnd -remove_cells $physical_only $views_dir/dbf_chip_pg.v
+
+# Parasitics
+# The platform has a single OpenRCX rule set (rcx_patterns.rules, with IHP_rcx_patterns.rules
+# as an identical copy) holding one nominal corner, so one SPEF is written and named for it.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/dbf_chip_nominal.spef
