@@ -1,0 +1,620 @@
+Bobwhite-DBF integration notes
+==============================
+
+Bobwhite-DBF is the receive beamformer of a small-satellite SAR instrument and
+sits on the board beside the feed digitizer. It takes eight feed elements of
+12-bit I/Q at 12.5 MSPS on 24 pins with a forwarded clock, combines the five
+adjacent elements that the echo's elevation angle points at, and sends one
+16-bit I/Q beam sample every 8 core cycles on four pins with a forwarded clock.
+The instrument controller loads its tables and registers over SPI.
+
+The chip is ``dbf_chip`` in IHP SG13G2, a die of 2948.16 x 2320.92 um with 66
+pads, and it is not signed off. The open items and what they mean on the board
+are listed under Known limits. Measured figures in these notes come from the
+second clean ``make signoff`` run, on the layout of commit d13259b (run record
+"make signoff from a clean checkout", section "Second clean run"). Each table or
+sentence that holds such figures names that run, so a later run replaces those
+figures and nothing else. All other figures are constraint values or come
+from the interface document (Bobwhite-DBF interface).
+
+
+Pins and supplies
+-----------------
+
+The position of every pad is listed in the generated pad map (Pad map), and the
+function of every pin in the interface document (Ports). The signal pins fall
+into these groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 14 24
+
+   * - Group
+     - Pins
+     - Side
+     - Pad cell
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - north
+     - ``sg13g2_IOPadIn``
+   * - Strobes
+     - ``pulse_strobe``, ``tile_strobe``
+     - north
+     - ``sg13g2_IOPadIn``
+   * - Mode pins
+     - ``test_mode``, ``scan_en``, ``bist_mode``
+     - north
+     - ``sg13g2_IOPadIn``
+   * - SPI
+     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi`` in, ``spi_miso`` out
+     - north
+     - ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut30mA``
+   * - Interrupt
+     - ``irq``
+     - north
+     - ``sg13g2_IOPadOut30mA``
+   * - Receive bus
+     - ``rx_clk``, ``rx_frame``, ``rx_data[11:0]`` on the west side and
+       ``rx_data[23:12]`` on the south side
+     - west, south
+     - ``sg13g2_IOPadIn``
+   * - Output bus
+     - ``tx_clk``, ``tx_frame``, ``tx_data[3:0]``
+     - east
+     - ``sg13g2_IOPadOut30mA``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Pads
+     - Nominal
+     - Timed at (slow, typical, fast)
+   * - ``VDD``, ``VSS`` (core)
+     - 6 and 6, on all four sides
+     - 1.2 V
+     - 1.08 V at 125 C, 1.20 V at 25 C, 1.32 V at -40 C
+   * - ``IOVDD``, ``IOVSS`` (pad ring)
+     - 5 and 5
+     - 3.3 V
+     - 3.0 V, 3.3 V, 3.6 V
+
+The kit's input pad has no pull resistor, so every input must be driven. In the
+instrument ``test_mode`` and ``scan_en`` are held low, and ``bist_mode`` is low
+except for a BIST run. Note that ``scan_en`` drives the scan enable of every flop
+and the test enable of every clock gate directly, without gating by
+``test_mode``, so it must be low in functional and BIST modes.
+
+Every output is the kit's 30 mA push-pull pad, and the chip is timed with 8 pF of
+board load on each. ``spi_miso`` is driven low while ``spi_cs_n`` is high and is
+never released, so it needs an external buffer if it shares a line with other
+SPI slaves.
+
+The drop figures below assume that all twelve core supply pads are bonded, since
+the grid was analysed as fed from all of them.
+
+
+Power-up and reset
+------------------
+
+Every register except the BIST results has an asynchronous reset, so ``rst_n``
+acts without a clock.
+Its release passes through a two-flop synchronizer in each of the ``clk`` and
+``rx_clk`` domains, so both clocks must run when ``rst_n`` rises. We recommend
+this sequence:
+
+1. Ramp ``VDD`` and ``IOVDD`` with ``rst_n``, ``test_mode``, ``scan_en`` and
+   ``bist_mode`` low, ``spi_cs_n`` high and ``spi_sclk`` low.
+2. Start ``clk`` and ``rx_clk``.
+3. Hold ``rst_n`` low for at least 100 ns with the supplies stable and both
+   clocks running, then release it. The two domains leave reset 2 to 3 cycles
+   of their own clock after the pin rises.
+4. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises. The SPI
+   slave ignores transfers until the core has seen ``spi_cs_n`` high for 3
+   ``clk`` cycles after its own reset release, and 100 ns covers that.
+5. Read ``ID`` (address 0x0000) as the first access. This chip answers
+   0x0DBF0105, where the low byte is ``NUM_SLOTS`` (5).
+6. Load the tables, set the registers, and set ``CTRL.COMB_EN`` last.
+
+The tables are undefined at power-up and keep their contents through every
+reset, but not through a BIST run. After reset bank A of the DEM and angle
+tables is active, and only the inactive bank can be written. The first tables
+therefore go into bank B, which becomes active at the first accepted pulse
+strobe after the host has marked it ready (the DEM swap also needs a tile
+strobe). Weights can be written only while ``COMB_EN`` is clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 48
+
+   * - Reset
+     - Minimum length
+     - Release
+   * - ``rst_n`` pin
+     - 100 ns
+     - 2 to 3 cycles after the pin rises, in each of ``clk`` and ``rx_clk``
+   * - ``CTRL.RX_RESET``
+     - 8 ``clk`` cycles, with ``rx_clk`` running
+     - capture waits for the next ``rx_frame``
+   * - ``CTRL.CORE_RESET``
+     - 8 ``clk`` cycles
+     - the first slot begins on the next received word
+   * - ``spi_cs_n`` high
+     - 100 ns
+     - the next transfer is decoded from its first bit
+
+``CTRL.RX_RESET`` is the way to recover after the digitizer's clock has stopped
+or glitched. Set it, keep it for 8 ``clk`` cycles once ``rx_clk`` runs again, and
+clear it. Words in flight are lost and the window count pauses meanwhile.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 22 46
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Relation
+   * - ``clk``
+     - ``clk``, north
+     - 100 MHz
+     - reference of the core and of ``tx_clk``
+   * - ``rx_clk``
+     - ``rx_clk``, west, at the south-west corner
+     - 100 MHz
+     - forwarded by the digitizer, asynchronous to ``clk``, frequency-locked
+       to it for a fixed latency
+   * - ``spi_sclk``
+     - ``spi_sclk``, north
+     - at most 10 MHz
+     - asynchronous, runs only during transfers
+   * - ``tx_clk``
+     - ``tx_clk``, east, output
+     - 100 MHz
+     - ``clk`` inverted and delayed, running whenever ``clk`` runs
+
+Every clock is timed with a 50% duty cycle, an uncertainty of 0.3 ns for setup
+and 0.05 ns for hold, and 5% on-chip variation on cells and nets. No separate
+jitter figure was given to the timing, so the period jitter of ``clk`` and
+``rx_clk`` must fit inside the 0.3 ns together with everything else that the
+uncertainty covers.
+
+The duty cycle of ``clk`` matters more than usual. ``tx_clk`` rises after the
+falling edge of ``clk``, delayed by an inverter, three delay cells and its pad
+(2.03 ns from the inverter to the pad at the slow corner in the second clean
+run), while the output data change after the rising edge. A high phase of ``clk`` shorter
+than 5 ns moves the ``tx_clk`` edge earlier by the same amount and takes that
+time off the output setup window, which already misses at the slow corner.
+
+``rx_clk`` and ``clk`` should both come from the instrument's reference
+oscillator. Under frequency lock the latency from receive pin to output pin is
+27 or 28 cycles for a given phase, and the phase may wander. With ``rx_clk`` up
+to 100 ppm fast the latency grows and is brought back at each accepted pulse
+strobe. It stays within the specification's 40 cycles while the window delay
+plus length is at most 12,500 samples, and the testbench measured 32 cycles at
+most in that case (second clean run). A slow ``rx_clk`` only inserts an idle
+bit-time on the output now and then.
+
+
+Receive bus
+-----------
+
+Element ``e`` arrives on ``rx_data[3e+2:3e]``, most significant bit first over 8
+bit-times, with ``rx_frame`` high during bit-time 0. Every pin is captured on the
+rising ``rx_clk`` edge. The constraints give ``rx_data`` and ``rx_frame`` an input
+delay of 4.5 ns maximum and 1.0 ns minimum against that edge at the pin.
+
+At the pins this means that a data line may change only between 1.0 ns and
+4.5 ns after a rising edge of ``rx_clk``. It is then stable for 5.5 ns before the
+next rising edge and held 1.0 ns after it. The digitizer's clock-to-output time
+and the trace skew between ``rx_clk`` and each data line must fit in this window.
+The inputs are modelled as driven by a ``sg13g2_buf_4`` cell, so slow edges on
+the board are not covered by the timing.
+
+.. list-table:: Receive capture margins, second clean run (commit d13259b)
+   :header-rows: 1
+
+   * - Corner
+     - Setup margin
+     - Hold margin
+   * - slow, 1.08 V, 125 C
+     - +2.40 ns
+     - +1.49 ns
+   * - typical, 1.20 V, 25 C
+     - +3.53 ns
+     - +1.27 ns
+   * - fast, 1.32 V, -40 C
+     - +4.13 ns
+     - +1.13 ns
+
+The margins are the worst over ``rx_frame`` and ``rx_data`` into the capture
+registers, after the uncertainty. For example, data that change up to 2.4 ns
+later or 1.1 ns earlier than the window allows are still captured at every
+corner. The scan input paths from ``rx_data[5:0]`` are left out of this table.
+
+
+Output bus
+----------
+
+Output bits change after the rising ``clk`` edge, and the receiver samples them
+on the rising ``tx_clk`` edge, about half a cycle later. ``tx_frame`` is high
+during bit-time 0 of each word. Outside the echo window, or with ``COMB_EN``
+clear, ``tx_frame`` and ``tx_data`` stay low while ``tx_clk`` keeps running.
+
+The constraints give ``tx_frame`` and ``tx_data`` an output delay of 4.0 ns
+maximum and -1.0 ns minimum against ``tx_clk`` at its pin, with 8 pF on every
+output. On the board, the receiving device together with the trace skew between
+``tx_clk`` and the data may therefore need up to 4.0 ns of setup and 1.0 ns of
+hold at the chip's pins. In the second clean run the layout does not deliver
+the setup part at the slow and typical corners.
+
+.. list-table:: Output window at the pins, second clean run (commit d13259b)
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup slack
+     - Data valid before ``tx_clk`` rises
+     - Worst hold slack
+     - Data held after ``tx_clk`` rises
+   * - slow, 1.08 V, 125 C
+     - -0.584 ns (``tx_data[0]``)
+     - 3.42 ns
+     - +2.016 ns (``tx_frame``)
+     - 3.02 ns
+   * - typical, 1.20 V, 25 C
+     - -0.055 ns (``tx_data[0]``)
+     - 3.95 ns
+     - +2.531 ns (``tx_frame``)
+     - 3.53 ns
+   * - fast, 1.32 V, -40 C
+     - +0.209 ns (``tx_data[0]``)
+     - 4.21 ns
+     - +2.880 ns (``tx_frame``)
+     - 3.88 ns
+
+The windows keep the uncertainty as margin. With this layout a receiver that
+needs no more than 3.4 ns of setup and 3.0 ns of hold at these pins, board skew
+included, works at every corner.
+
+``tx_clk`` and the data leave through the same pad type, so their pad delays
+cancel only if the board loads them alike. The ``tx_clk`` trace and its load
+should therefore match those of the data lines. The kit's Liberty gives the
+30 mA pad a ``max_capacitance`` of 2.63 pF at the slow corner, below the 8 pF
+board load. Sign-off uses the pad's delay tables, which reach 30 pF, and does
+not judge the slew at the pad pins, so the edge rate on the board is not
+checked.
+
+
+SPI, strobes and interrupt
+--------------------------
+
+The SPI slave works in mode 0. ``spi_mosi`` is sampled on the rising edge of
+``spi_sclk``, ``spi_miso`` changes after the falling edge, and ``spi_sclk`` idles
+low between transfers. The frame format (read or write bit, 15-bit word address,
+8 turnaround bits, then 32-bit words) is given in the interface document (SPI
+protocol). A write takes effect in the core within 10 ``clk`` cycles after the
+last bit of its word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Parameter
+     - Value
+     - Source
+   * - ``spi_sclk`` period
+     - at least 100 ns, 50% duty
+     - constraint
+   * - ``spi_cs_n`` falling to the first rising ``spi_sclk``
+     - at least 50 ns
+     - interface
+   * - Last falling ``spi_sclk`` to ``spi_cs_n`` rising
+     - at least 50 ns
+     - interface
+   * - ``spi_cs_n`` high between transfers
+     - at least 100 ns
+     - interface
+   * - ``spi_mosi`` changes after the rising ``spi_sclk`` edge
+     - 0 to 40 ns
+     - constraint
+   * - ``spi_miso`` valid before the next rising ``spi_sclk`` edge
+     - at least 40 ns, held 0 ns after it
+     - constraint
+   * - ``spi_mosi`` setup that the chip needs
+     - 5.6 ns at the slow corner
+     - second clean run
+   * - ``spi_miso`` change after the falling ``spi_sclk`` edge
+     - 2.5 ns (fast) to 8.4 ns (slow)
+     - second clean run
+
+A mode 0 host that changes ``spi_mosi`` on the falling edge puts the change
+50 ns after the rising edge at 10 MHz, later than the 40 ns of the constraint.
+The chip itself needs only 5.6 ns of setup, so such a host still has about 44 ns
+of margin less its own output and trace delay. The SPI interface is timed and
+verified at 10 MHz only.
+
+The pulse and tile strobes are active high and asynchronous. Each passes two
+flops into ``clk``, and the wire from the pad to the first flop is bounded to
+10 ns. A strobe must stay high for at least 3 ``clk`` cycles (30 ns) and low for
+at least 3 between strobes. Under frequency lock, a pulse strobe whose rising
+edge reaches the pin during bit-times 4 to 7 of a receive sample is attached to
+that sample. Nearer a sample boundary it may be attached to either neighbour.
+
+``irq`` is an active-high level, high while any sticky status bit with its mask
+bit set is set. It is registered and follows the status one ``clk`` cycle later.
+Its register is clocked from the ``clk`` pad buffer ahead of the clock tree, and
+the constraint is an output delay of 2 ns against ``clk``. In the second clean
+run ``irq`` settles within 6.2 ns of the rising ``clk`` edge at the slow corner.
+The controller can treat it as an asynchronous level and clears it by writing
+ones to ``STATUS``.
+
+
+Memory BIST
+-----------
+
+Every macro is tested at once with March C- through the macros' BIST ports.
+A run goes as follows:
+
+1. With ``rst_n`` low, set ``bist_mode`` high. ``test_mode`` and ``scan_en`` stay
+   low.
+2. Release ``rst_n``. The run ends about 10,300 ``clk`` cycles later (about
+   103 us at 100 MHz).
+3. Watch ``tx_data[0]`` (done) and ``tx_data[1]`` (fail), or poll the ``BIST``
+   register over SPI. ``fail`` can rise before ``done`` and is final once
+   ``done`` is high.
+4. Pull ``rst_n`` low, set ``bist_mode`` low, and release ``rst_n``. The
+   results survive this reset and can be read again in functional mode.
+5. Load every table again, because the run has written every word of every
+   macro.
+
+``bist_mode`` may change only while ``rst_n`` is low. In BIST mode register
+access over SPI works, table accesses are ignored, and ``tx_frame`` and
+``tx_data[3:2]`` stay low. The results are undefined before the first run after
+power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Where
+     - What
+   * - ``tx_data[0]``
+     - done, in BIST mode
+   * - ``tx_data[1]``
+     - fail, in BIST mode
+   * - ``BIST`` bit 0 (address 0x0008)
+     - done
+   * - ``BIST`` bit 1
+     - fail
+   * - ``BIST`` bits 16 to 26
+     - one fail bit per macro, in the order DEM A0, A1, B0, B1, angle A, B,
+       weights 0 to 4
+
+BIST passed in a simulation of the final netlist in the second clean run, both
+without faults and with a stuck bit injected in each of three macros. The macros
+are simulated there by the kit's behavioural model, so BIST rests on the kit's
+macro views as given.
+
+
+Scan test
+---------
+
+Scan is full. Every flop is on one of six chains, which share functional pins
+under ``test_mode``. The chains are balanced by location, so their lengths can
+change with each layout.
+
+.. list-table:: Scan chains, second clean run (commit d13259b)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Scan in
+     - Scan out
+     - Flops
+   * - 0
+     - ``clk``
+     - ``rx_data[0]``
+     - ``tx_data[0]``
+     - 932
+   * - 1
+     - ``clk``
+     - ``rx_data[1]``
+     - ``tx_data[1]``
+     - 933
+   * - 2
+     - ``clk``
+     - ``rx_data[2]``
+     - ``tx_data[2]``
+     - 932
+   * - 3
+     - ``clk``
+     - ``rx_data[3]``
+     - ``tx_data[3]``
+     - 933
+   * - 4
+     - ``spi_sclk``
+     - ``rx_data[4]``
+     - ``spi_miso``
+     - 104
+   * - 5
+     - ``rx_clk``
+     - ``rx_data[5]``
+     - ``irq``
+     - 1004
+
+Shift runs at 25 MHz with the pins held as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Pin
+     - In shift
+   * - ``test_mode``
+     - high for the whole test
+   * - ``scan_en``
+     - high while shifting
+   * - ``bist_mode``
+     - low
+   * - ``rst_n``
+     - high (it resets every flop directly under ``test_mode``)
+   * - ``clk``, ``rx_clk``, ``spi_sclk``
+     - 40 ns, driven in phase, since they are timed as one tester clock
+   * - ``rx_frame``, ``rx_data``, ``spi_mosi``
+     - change 0 to 10 ns after the rising ``clk`` edge
+   * - ``tx_frame``, ``tx_data``, ``spi_miso``, ``irq``
+     - valid 10 ns before the next rising ``clk`` edge, held until it
+
+Chain 4 ends in the SPI output flop, which works on the falling edge. A lockup
+latch sits ahead of it, so the chain shifts 104 positions like a rising-edge
+chain, but ``spi_miso`` changes after the falling edge in shift. The longest
+chain takes 1004 cycles, 40.2 us at 25 MHz, for one load or unload.
+
+In the second clean run shift timing passes at every corner, with a worst
+setup or recovery slack of +0.556 ns at the slow corner (``rst_n`` recovery) and
+hold slack of +0.065, +0.042 and +0.020 ns at the slow, typical and fast
+corners. Under ``test_mode`` the path from ``rst_n`` to every flop is bounded to
+10 ns, so ``rst_n`` must change at least 10 ns before a clock edge. A shift
+simulation of the final netlist moved patterns through all six chains with no
+wrong bit at the lengths above.
+
+Only shift is constrained. A capture cycle with ``test_mode`` high and
+``scan_en`` low has no constraints of its own, and the switching of ``scan_en``
+is timed in no mode, because it is constant in each. Capture cycles should
+therefore run at the shift rate, with ``scan_en`` changed only while the scan
+clocks are held.
+
+
+Power and supply drop
+---------------------
+
+Power is reported at the typical corner on the peak workload of the testbench
+(``test=workload``). That window runs back-to-back echo windows sweeping all 128
+angle bins with every lane and macro active while a DEM bank refills over SPI,
+for 333.5 us of the run.
+
+.. list-table:: Power at the typical corner (1.20 V, 25 C), second clean run (commit d13259b)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Total
+     - 95.3 mW
+   * - Pad cells
+     - 28.1 mW
+   * - SRAM macros
+     - 25.9 mW
+   * - Combinational cells
+     - 15.0 mW
+   * - Registers
+     - 14.5 mW
+   * - Clock network
+     - 11.9 mW
+   * - Leakage (included above)
+     - 0.01 mW
+
+The report does not split power by supply. The 67.2 mW outside the pad cells is
+about 56 mA from ``VDD`` at 1.2 V. The activity comes from a simulation without
+cell delays, so glitch power is left out, and the macro share rests on the kit's
+SRAM Liberty as given. Power at the slow and fast corners was not computed.
+
+.. list-table:: Static supply drop, second clean run (commit d13259b)
+   :header-rows: 1
+   :widths: 10 26 26 38
+
+   * - Rail
+     - At the workload's power (limit 1.6%)
+     - At 1.25 times it (limit 2%)
+     - Worst current density at 1.25 times (limit 70% of the DC rating)
+   * - ``VDD``
+     - 0.45% (5.4 mV)
+     - 0.57%
+     - 31.3% on Metal1 (7.9% on TopMetal2)
+   * - ``VSS``
+     - 0.48% (5.8 mV)
+     - 0.60%
+     - 23.4% on Metal1 (10.8% on TopVia1)
+
+The first column is sign-off's own analysis, and the other two come from the
+project's supply check in the same run. Both are static drops with ideal
+supplies at the twelve core supply pads, and both leave out the pads' own
+current. ``IOVDD`` and ``IOVSS`` were not analysed, and no dynamic drop was
+computed.
+
+
+Known limits
+------------
+
+Sign-off's verdict on the second clean run was SIGNOFF FAIL, with 26 checks
+passed. The items below remain open in ``signoff/pending``.
+
+.. list-table:: Open items, second clean run (commit d13259b)
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Item
+     - Figure
+     - Meaning for the integrator
+   * - Setup across the macro spine
+     - -0.586 ns at the slow corner in func and BIST modes, 4 endpoints,
+       TNS -1.39 ns, from the weight store's read-valid flag to bits 8, 12, 23
+       and 26 of the SPI read-return register
+     - Read-back of the weight tables over SPI is not guaranteed at 1.08 V and
+       125 C at 100 MHz. The typical and fast corners pass, and no other
+       register path misses.
+   * - Output bus window
+     - -0.584 ns at ``tx_data[0]`` at the slow corner (4 of 7 outputs, TNS
+       -1.85 ns), -0.055 ns at the typical corner
+     - The receiver gets 3.42 ns of setup at slow instead of 4.0 ns (see Output
+       bus). The ``tx_clk`` delay string is sized from its inverter alone and
+       not against the data registers' clock.
+   * - Slew
+     - 32 pins over at the slow corner in every mode, worst 4.16 ns against
+       2.51 ns
+     - Internal. The reset trees' roots are driven unbuffered (825 fF), and
+       nets across the spine are about three times their planned length. Delays
+       on these pins lie beyond the Liberty tables, so their timing is less
+       certain. Recovery and removal pass at every corner.
+   * - Capacitance
+     - 33 pins over at slow in func and BIST and 34 in shift (worst 825 fF
+       against 600 fF, 493 fF against 300 fF), 9 or 10 at typical, 3 or 4 at
+       fast
+     - Internal, the same causes.
+   * - DRC slit rule
+     - 3 TopMetal1 and 9 TopMetal2 markers on the core supply pad entries,
+       which are wider than the 30 um allowed without a slit
+     - The GDS cannot be released for manufacture until the entries are
+       slitted or drawn as strips of at most 30 um.
+
+These limits of the verification also apply:
+
+* The kit's SRAM models are behavioural, so BIST and every timing figure
+  through the macros rest on the kit's macro views as given. The BIST fault run
+  uses a wrapper of our own around the kit's model to stick one bit.
+* The 8 pF board load lies above the output pad's Liberty ``max_capacitance``,
+  and the pad's slew is not judged (see Output bus).
+* Antenna rules were not checked on the inputs of the bond pads and of the
+  30 mA output pads, because the kit's LEF gives them no gate area.
+* Sign-off checks DRC outside the kit's cells only. The macros and pad cells
+  are taken as drawn, and 851 markers where a bond pad meets its I/O cell are
+  not counted.
+
+
+Not delivered
+-------------
+
+* A signed-off design. The hand-off views come from the best routed database
+  with the open items above.
+* Test patterns. No ATPG was run, so there are no patterns and no fault
+  coverage figure. The chains are stitched and checked by shift simulation
+  only, and capture timing is not constrained.
+* IBIS or other board-level models of the pads. Output edge rates and
+  simultaneous switching on the output bus were not analysed.
+* Power at the slow and fast corners, dynamic supply drop, drop on the I/O
+  supplies, and a study of the order in which ``VDD`` and ``IOVDD`` come up.
+* Package, bonding diagram and thermal figures.
+* Measurements on silicon.
