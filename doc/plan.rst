@@ -156,18 +156,22 @@ passes through a flop that resets its own chain.
 
 The clock tree takes the macro clock pins from an earlier point of the clk tree
 than the registers (about 0.5 ns). That buys setup on the read path and hold
-on the macro inputs. ``tx_clk`` is ``clk`` through an inverter and about 1.5 ns
-of delay cells at the slow corner, which centres the output data window (see
-Budgets).
+on the macro inputs. ``tx_clk`` is ``clk`` through an inverter and a string of
+delay cells, which centres the output data window (see Budgets). The inverter,
+the ``tx_frame`` register and the clock gate of the output shift register hang
+on one leaf buffer at the tx pads, so the tree's insertion delay is common to
+the data and the forwarded clock and cancels in the window. The string is sized
+from the output registers' mean clock arrival to 2.1 ns at the slow corner.
 
 The macro spine blocks Metal1 to Metal4, and its Metal5 carries the macro grid,
-so a clock wire can cross it only at the spine's ends. A single clk tree rooted
-in the middle of the core crossed the spine on the way to its root and again on
-the way back to the north band, with over 6 mm of wire, and the north band's
-gated registers came out 1.3 ns after the south band's. The clk pad buffer
-therefore drives two trees, one for each band. The south tree is fed through the
-end of the spine nearer to the clk pad, and the north tree gets buffer stages
-ahead of its root until the two bands' mean arrivals agree within 0.1 ns.
+so a clock wire can cross it only in the crossing channels and at its ends. A
+single clk tree rooted in the middle of the core crossed the spine on the way to
+its root and again on the way back to the north band, with over 6 mm of wire,
+and the north band's gated registers came out 1.3 ns after the south band's.
+The clk pad buffer therefore drives two trees, one for each band. The south tree
+is fed through the crossing channel nearest to the clk pad, and the earlier
+band gets buffer stages ahead of its root until the two bands' mean arrivals
+agree within 0.1 ns.
 
 The ``irq`` register is the one register clocked apart. Its output budget is
 2 ns against the clk pin, and the 30 mA pad alone takes 4.1 ns into 8 pF at the
@@ -179,9 +183,8 @@ at 11 ns against its 10 ns bound. Before the clock trees are built, every net
 that reaches more than 64 reset pins through buffers, and the ``rst_n`` pad's
 own net, loses those buffers and gets a tree of eight loads a buffer, grouped
 by location, with a strong buffer at its driver. The registers of the band
-across the spine get a subtree of their own, fed through the channel at the
-spine's nearer end, so that no reset wire has to find its own way round the
-spine.
+across the spine get a subtree of their own, fed through the channel nearest to
+the tree's root, so that no reset wire has to find its own way round the spine.
 
 Routing shows the same detours on ordinary signals that cross the spine. Global
 routing finds a straight path between the macros, detailed routing takes the
@@ -311,13 +314,19 @@ SRAM input hold. The macro inputs need about 1.0 ns of hold at the slow corner
 macro clock covers about 0.5 ns and delay cells the rest.
 
 Output bus. Data are launched on the rising ``clk`` edge and pass the same
-30 mA pad (about 3.9 ns) as ``tx_clk``, so the pad delays cancel to first
-order. ``tx_clk`` rises half a period plus the inverter and 1.5 ns of delay
-cells after the launch. The setup margin at the pins is then about
-``5 + 1.5 - 0.4 - 4.0 = 2.1`` ns before uncertainty and derate (about 1.3 ns
-after), and the hold margin about ``10 - 6.5 + 0.4 - 1.0 = 2.9`` ns (about
-2.4 ns after). The plain inverted clock would leave setup short by about
-0.2 ns.
+30 mA pad (about 3.9 ns at slow) as ``tx_clk``, so the pad delays cancel to
+first order, and the tree's insertion delay cancels because data and forwarded
+clock share a leaf. Let ``d`` be the inverter and delay string less the output
+register's clock-to-output and the scan-out mux (about 0.5 ns at slow).
+``tx_clk`` rises half a period plus ``d`` after the data at the pins, so the
+setup margin is ``5 + d - 4.0 - 0.3`` and the hold margin
+``10 - 5 - d - 1.0 - 0.05``, each less about 0.5 ns of 5% OCV on the two pad
+paths and the string. The two margins are equal at ``d = 1.6`` ns, about 1.8 ns
+each at slow. The string is therefore sized to 2.1 ns from the registers' clock
+(``d`` about 1.7 ns). At the fast corner every delay is about 0.55 times as
+long, ``d`` is about 0.95 ns, and the setup margin of about 1.3 ns is the
+smallest of the window. The plain inverted clock would leave setup short by
+about 0.2 ns.
 
 Receive bus. Data are valid 4.5 ns to 11 ns after the rising ``rx_clk`` edge and
 are captured on the next edge, so setup has about 5 ns of room. Hold needs the
@@ -405,8 +414,10 @@ takes the synthesized logic area without the ABC buffers, grows it by the
 factor ``placed_area_growth`` (scan flops, repair buffers and tie cells, as
 measured at placement), adds the macro area and divides by the target. The
 outline is square unless the spine needs more width: the width is at least the
-weight row plus an end channel of 65 um and one site at each end. At five slots
-the weight row sets the width, so the core is a rectangle.
+unbroken weight row plus 65 um and one site at each end. At five slots the
+weight row sets the width, so the core is a rectangle. This outline was fixed at
+RTL freeze, and the crossing channels below are paid for out of the 65 um end
+channels.
 
 .. list-table::
    :header-rows: 1
@@ -434,11 +445,16 @@ the weight row sets the width, so the core is a rectangle.
      - 2948.16 x 2320.92 um
      - core plus 362.88 um a side
    * - Spine
-     - 2091.20 x 674.92 um
-     - five macros and four 2 um gaps wide, two rows and a 2 um gap high
+     - 2147.60 x 674.92 um
+     - five macros in groups of two, one and two, with two 2 um gaps and two
+       30 um crossing channels; two rows and a 2 um gap high
+   * - Crossing channels
+     - 30.16 um and 30.24 um, at 872.72 um and 1319.52 um from the core's
+       west edge
+     - open through both rows, snapped to the site grid
    * - End channels
-     - 65.76 um (west), 65.44 um (east)
-     - core width less the weight row, split on the site grid
+     - 37.44 um (west), 37.36 um (east)
+     - core width less the spine, split on the site grid
    * - Bands
      - 585.90 um (south), 334.26 um (north)
      - spine centre at 58% of the core height
@@ -457,21 +473,42 @@ Macro spine
 The weight macros form the lower row in orientation R0, so their pins face the
 lanes to the south, and weight macro ``k`` sits above lane ``k``. The DEM
 macros (``u_dem_a0``, ``u_dem_a1``, ``u_dem_b0``, ``u_dem_b1`` from west to
-east) form the upper row in orientation MX, centred over the weight row, so
-their pins face the control band to the north. The two angle macros
-(``u_ang_a``, ``u_ang_b``) sit side by side at the middle of the north edge in
-R0, with their pins facing the DEM pins across the control band. The south band
-takes the datapath, four fifths of the logic; at placement it held 39% cells
-and the north band 17%.
+east) form the upper row in orientation MX, so their pins face the control band
+to the north. The two angle macros (``u_ang_a``, ``u_ang_b``) sit side by side
+at the middle of the north edge in R0, with their pins facing the DEM pins
+across the control band. The south band takes the datapath, four fifths of the
+logic; at placement it held 39% cells and the north band 17%.
 
-Neighbouring macros are 2 um apart in a row, and the two rows are 2 um apart,
+The spine blocks Metal1 to Metal4 over its whole height, and Metal5, the one
+free layer over the macros, runs east to west, so a net between the bands can
+only pass the spine where no macro stands in either row. With an unbroken weight
+row those places were the two end channels, and every crossing net went round an
+end. On the second clean run's layout the 147 crossing nets came out at 2.42
+times their half-perimeter length, already so in the global route, and they
+carried the worst setup path and most slew and capacitance misses (the record
+of the spine crossings in runs/). The crossing logic (SPI slave, register bank
+and BIST sequencer to the weight store and the lanes) sits near the middle of
+the core, while the end channels were only a third used.
+
+The weight row is therefore split into groups of two, one and two macros, with a
+30 um crossing channel between groups, and the DEM row is placed in groups of
+two, one and one that start where the weight groups start. Both channels are
+open through both rows, at 223 um either side of the core's centre line. A
+channel carries 62 Metal2 and 62 Metal4 tracks, 248 in all against the 147
+crossing nets, and the end channels keep 78 tracks a layer each. The channels'
+60 um come out of the end channels (37.4 um each now), since the outline was
+fixed at RTL freeze. The DEM row now leaves the top of ``W4`` free for the
+control band instead of half of ``W0`` and ``W4``.
+
+Neighbouring macros in a group are 2 um apart, and the two rows are 2 um apart,
 because the kit's layout has metal within 0.06 um of the macro edges. Every gap
 is covered by a hard placement blockage. A hard blockage 20 um wide (the halo)
 runs along every macro side that faces no neighbour or only part of one (the
-ends of the weight row beyond the DEM row), and the rows are cut under the
-macros and their halos. The macros are found by master and by the names of
-their wrappers, and a weight macro's slot is read from its name
-(``g_slot[k].u_wgt`` or ``u_wgt_k``).
+spine's ends, both sides of each crossing channel and the top of ``W4``), so the
+channels hold wires only, and the rows are cut under the macros and their
+halos. The macros are found by master and by the names of their wrappers, and
+a weight macro's slot is read from its name (``g_slot[k].u_wgt`` or
+``u_wgt_k``).
 
 Pad map
 ~~~~~~~

@@ -173,6 +173,43 @@ set spine_height [expr {2 * $macro_height + $macro_gap}]
 set spine_y [expr {$core_y + $spine_center * $core_height - $spine_height / 2}]
 set spine_y [expr {$core_y + round(($spine_y - $core_y) / $row_height) * $row_height}]
 
+# The weight row is split into groups with a crossing channel between them, so that nets between the
+# bands pass the spine near the middle rather than round its ends. The DEM row's groups start where
+# the weight row's do, so each channel is open through both rows.
+proc place_groups {insts groups starts y orient} {
+    global macro_width macro_gap
+    set index 0
+    foreach count $groups x $starts {
+        foreach inst [lrange $insts $index [expr {$index + $count - 1}]] {
+            $inst setOrient $orient
+            $inst setLocation [um $x] [um $y]
+            $inst setPlacementStatus FIRM
+            set x [expr {$x + $macro_width + $macro_gap}]
+        }
+        incr index $count
+    }
+    if {$index != [llength $insts]} {
+        fail "groups {$groups} hold $index macros, not [llength $insts]"
+    }
+}
+
+if {[tcl::mathop::+ {*}$weight_groups] != [llength $weights] || [llength $dem_groups] > [llength $weight_groups]} {
+    fail "weight groups {$weight_groups} and DEM groups {$dem_groups} do not fit [llength $weights] weight macros"
+}
+set spine_width [expr {$row_width + ([llength $weight_groups] - 1) * ($crossing_channel - $macro_gap)}]
+if {$spine_width > $core_width - 2 * ($macro_halo + $site_width)} {
+    fail "the spine with its crossing channels ([format %.2f $spine_width] um) leaves no end channels"
+}
+set x [expr {$core_x + round(($core_width - $spine_width) / 2 / $site_width) * $site_width}]
+set group_starts {}
+foreach count $weight_groups {
+    lappend group_starts $x
+    set x [expr {$x + $count * ($macro_width + $macro_gap) - $macro_gap + $crossing_channel}]
+    set x [expr {round($x / $site_width) * $site_width}]
+}
+place_groups $weights $weight_groups $group_starts $spine_y R0
+place_groups $dems $dem_groups [lrange $group_starts 0 [llength $dem_groups]-1] [expr {$spine_y + $macro_height + $macro_gap}] MX
+
 proc place_row {insts y orient} {
     global core_x core_width macro_width macro_gap site_width
     set width [expr {[llength $insts] * $macro_width + ([llength $insts] - 1) * $macro_gap}]
@@ -185,8 +222,6 @@ proc place_row {insts y orient} {
     }
 }
 
-place_row $weights $spine_y R0
-place_row $dems [expr {$spine_y + $macro_height + $macro_gap}] MX
 place_row $angles [expr {$core_y + $core_height - $angle_height}] R0
 
 # Keep-outs

@@ -101,15 +101,42 @@ foreach blockage [$block getBlockages] {
     }
 }
 set gap [um $macro_gap]
+set channel_low [um [expr {$crossing_channel - $site_width}]]
+set channel_high [um [expr {$crossing_channel + $site_width}]]
+set row_channels {}
 foreach row [list $weights $dems $angles] {
+    set channels {}
     foreach a [lrange $row 0 end-1] b [lrange $row 1 end] {
         set box_a [$a getBBox]
         set box_b [$b getBBox]
         set space [expr {[$box_b xMin] - [$box_a xMax]}]
-        check "gap [$a getName] to [$b getName]" [expr {$space == $gap}] "[dbu $space] um"
-        set gap_box [list [$box_a xMax] [expr {max([$box_a yMin], [$box_b yMin])}] [$box_b xMin] [expr {min([$box_a yMax], [$box_b yMax])}]]
-        check "blockage over that gap" [contained $gap_box $hard]
+        if {$space == $gap} {
+            set gap_box [list [$box_a xMax] [expr {max([$box_a yMin], [$box_b yMin])}] [$box_b xMin] [expr {min([$box_a yMax], [$box_b yMax])}]]
+            check "gap [$a getName] to [$b getName], with a blockage" [contained $gap_box $hard]
+        } else {
+            check "crossing channel [$a getName] to [$b getName]" [expr {$space >= $channel_low && $space <= $channel_high}] "[dbu $space] um"
+            lappend channels [list [$box_a xMax] [$box_b xMin]]
+        }
     }
+    lappend row_channels $channels
+}
+
+# Crossing channels
+# Each channel of the weight row must be open through the DEM row too: no DEM macro over any of it.
+lassign $row_channels weight_channels
+check "crossing channels in the weight row" [expr {[llength $weight_channels] == [llength $weight_groups] - 1}] \
+    "[llength $weight_channels] found, [expr {[llength $weight_groups] - 1}] planned"
+foreach channel $weight_channels {
+    lassign $channel left right
+    set covered {}
+    foreach inst $dems {
+        set box [$inst getBBox]
+        if {[$box xMax] > $left && [$box xMin] < $right} {
+            lappend covered [$inst getName]
+        }
+    }
+    check [format "channel at %.2f um open through the DEM row" [dbu [expr {$left - [$core xMin]}]]] [expr {![llength $covered]}] \
+        "covered by $covered"
 }
 set spine_bottom [tcl::mathfunc::min {*}[lmap inst $weights {[$inst getBBox] yMin}]]
 set weight_top [tcl::mathfunc::max {*}[lmap inst $weights {[$inst getBBox] yMax}]]
@@ -153,8 +180,10 @@ foreach inst $angles {
     set box [$inst getBBox]
     check "halo under [$inst getName]" [contained [clip [list [$box xMin] [expr {[$box yMin] - $halo}] [$box xMax] [$box yMin]]] $hard]
 }
+# The crossing channels come out of the end channels
 set channel [expr {min($spine_left - [$core xMin], [$core xMax] - $spine_right)}]
-check "end channels" [expr {$channel >= [um $end_channel]}] "[dbu $channel] um"
+set end_target [expr {$end_channel - ([llength $weight_groups] - 1) * ($crossing_channel - $macro_gap) / 2 - $site_width}]
+check "end channels" [expr {$channel >= [um $end_target]}] [format "%.2f um, planned %.2f" [dbu $channel] $end_target]
 
 # Pads
 proc pad_instance {name} {
@@ -222,10 +251,11 @@ foreach net {VDD VSS} {
             if {$layer in $supply_layers || ($layer eq "Metal1" && [$wire getDY] < [um 1]) || $small} continue
             if {$layer eq "Metal5"} {
                 set over 0
-                # pdngen may carry a strap into the gap beside its macro to reach a TopMetal1 stripe
+                # pdngen may carry a strap into the gap or halo beside its macro to reach a TopMetal1
+                # stripe; no cell sits there.
                 foreach inst [concat $weights $dems $angles] {
                     set box [$inst getBBox]
-                    if {[$wire xMin] >= [$box xMin] - $gap && [$wire xMax] <= [$box xMax] + $gap &&
+                    if {[$wire xMin] >= [$box xMin] - $halo && [$wire xMax] <= [$box xMax] + $halo &&
                         [$wire yMin] >= [$box yMin] - $gap && [$wire yMax] <= [$box yMax] + $gap} {
                         set over 1
                     }

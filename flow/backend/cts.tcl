@@ -30,34 +30,48 @@ proc iterm_name {iterm} {
 
 # Macro spine
 # The spine blocks Metal1 to Metal4 and its Metal5 carries the macro grid, so a wire crosses it only
-# at the spine's ends. The reset and clock trees are built for each band, north and south of it,
-# and reach the far band through the end nearer to their root.
+# in the channels between its macro groups and at its ends. The reset and clock trees are built for
+# each band, north and south of it, and reach the far band through the channel nearest their root.
 set spine_low 1e12
 set spine_high -1e12
-set spine_left 1e12
-set spine_right -1e12
+set spine_spans {}
 foreach inst [$block getInsts] {
     if {![string match $spine_macro_pattern [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     set spine_low [expr {min($spine_low, [$box yMin])}]
     set spine_high [expr {max($spine_high, [$box yMax])}]
-    set spine_left [expr {min($spine_left, [$box xMin])}]
-    set spine_right [expr {max($spine_right, [$box xMax])}]
+    lappend spine_spans [list [$box xMin] [$box xMax]]
 }
 set core [$block getCoreArea]
 set spine_middle [expr {($spine_low + $spine_high) / 2}]
+
+# Channels are the stretches that no spine macro covers in either row, the 2 um gaps aside
+set channel_centers {}
+set open_from [$core xMin]
+foreach span [lsort -integer -index 0 $spine_spans] {
+    lassign $span left right
+    if {$left - $open_from > [um 10]} {
+        lappend channel_centers [expr {($open_from + $left) / 2}]
+    }
+    set open_from [expr {max($open_from, $right)}]
+}
+if {[$core xMax] - $open_from > [um 10]} {
+    lappend channel_centers [expr {($open_from + [$core xMax]) / 2}]
+}
+puts "spine channels at x [lmap x $channel_centers {format %.1f [dbu $x]}] um"
 
 proc band_of {y} {
     return [expr {$y > $::spine_middle ? "north" : "south"}]
 }
 
-# Channel at the spine's end nearer to x, and the points where it meets the two bands
+# Channel nearest to x, and the points where it meets the two bands
 proc channel_points {x} {
-    global spine_left spine_right spine_low spine_high core
-    if {abs($x - $spine_left) <= abs($x - $spine_right)} {
-        set channel_x [expr {([$core xMin] + $spine_left) / 2}]
-    } else {
-        set channel_x [expr {($spine_right + [$core xMax]) / 2}]
+    global channel_centers spine_low spine_high
+    set channel_x [lindex $channel_centers 0]
+    foreach center $channel_centers {
+        if {abs($x - $center) < abs($x - $channel_x)} {
+            set channel_x $center
+        }
     }
     return [dict create north [list $channel_x [expr {$spine_high + [um 30]}]] \
         south [list $channel_x [expr {$spine_low - [um 30]}]]]
@@ -277,10 +291,44 @@ puts "[llength $macro_pins] macro clock pins taken off clk"
 # on the way back to the north band, with over 6 mm of wire. Each band gets a tree of its own. The
 # south one is fed through the channel nearer to the clk pad, and the band that comes out earlier
 # is delayed to the other's latency once the trees are built.
+set tx_registers {}
+foreach port $tx_bus_ports {
+    lappend tx_registers {*}[port_registers [pad_core_net $port] 0 4]
+}
+
+# Pins on the clk net that clock the tx registers: their own clock pins, or those of the clock
+# gates and buffers ahead of them
+set tx_register_pins {}
+set tx_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] ni $tx_registers} continue
+    set pin [$inst findITerm CLK]
+    lappend tx_register_pins $pin
+    set steps 0
+    while {[$pin getNet] ne $clock_root && $steps < 4} {
+        set driver [[net_driver [$pin getNet]] getInst]
+        set pin [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+        incr steps
+    }
+    if {[$pin getNet] ne $clock_root} {
+        fail "the clock of [$inst getName] does not come from clk within four cells"
+    }
+    if {$pin ni $tx_clock_pins} {
+        lappend tx_clock_pins $pin
+    }
+}
+if {[llength $tx_register_pins] != [llength $tx_bus_ports]} {
+    fail "found [llength $tx_register_pins] tx output registers for the ports $tx_bus_ports"
+}
+
 set band_sinks {north {} south {}}
 foreach iterm [$clock_root getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getInst] isDoNotTouch]} continue
-    if {[string match "*$tx_clock_inverter" [[$iterm getInst] getName]]} continue
+    if {$iterm in $tx_clock_pins} continue
+    if {[string match "*$tx_clock_inverter" [[$iterm getInst] getName]]} {
+        lappend tx_clock_pins $iterm
+        continue
+    }
     lassign [inst_center [$iterm getInst]] x y
     dict lappend band_sinks [band_of $y] $iterm
 }
@@ -308,6 +356,20 @@ $south_root setLocation {*}[dict get $channel south]
 connect_pin $south_root A $entry_net
 puts [format "clk bands: north %d sinks, south %d sinks, south fed at x %.1f um" \
     [llength [dict get $band_sinks north]] [llength [dict get $band_sinks south]] [dbu $channel_x]]
+
+# Forwarded clock leaf
+# The tx output registers and the tx_clk inverter share one leaf buffer at the tx pads, so the tree's
+# insertion delay is common to the output data and the forwarded clock and cancels in the window.
+lassign [core_point_near [pad_of_port tx_clk]] x y
+set tx_leaf [new_inst tx_clock_leaf $macro_clock_buffer $x $y]
+set tx_leaf_net [new_net tx_clock_leaf_out]
+foreach iterm $tx_clock_pins {
+    $iterm disconnect
+    $iterm connect $tx_leaf_net
+}
+connect_pin $tx_leaf X $tx_leaf_net
+connect_pin $tx_leaf A [[[dict get $band_roots [band_of $y]] findITerm X] getNet]
+puts "tx clock leaf: [llength $tx_clock_pins] clock pins of the tx registers and $tx_clock_inverter in the [band_of $y] band"
 detailed_placement
 
 # Forwarded clock inverter
@@ -561,7 +623,9 @@ foreach line $early_lines {
 
 # Forwarded tx_clk
 # tx_clk is clk through u_tx_clk_inv and a string of delay cells, so that its rising edge sits
-# near the middle of the output data window after the pads.
+# near the middle of the output data window after the pads. The string is sized from the output
+# registers' mean clock arrival, not from the inverter's, as the two differ by the clock gate
+# and the small tree ahead of the shift register.
 set tx_pad [pad_of_port tx_clk]
 set tx_pad_input [$tx_pad findITerm c2p]
 set driver [net_driver [$tx_pad_input getNet]]
@@ -574,7 +638,16 @@ if {$driver eq "NULL" || [$driver getInst] ne $inverter} {
 lassign [inst_center $inverter] inverter_x inverter_y
 lassign [core_point_near $tx_pad] pad_x pad_y
 set inverter_output [iterm_name [$inverter findITerm Y]]
-set tx_delay 0.0
+set inverter_input [iterm_name [$inverter findITerm A]]
+proc tx_register_arrival {} {
+    set sum 0.0
+    foreach pin $::tx_register_pins {
+        set sum [expr {$sum + [clock_arrival [iterm_name $pin] clk slow]}]
+    }
+    return [expr {$sum / [llength $::tx_register_pins]}]
+}
+estimate_parasitics -placement
+set tx_delay [expr {[clock_arrival $inverter_input clk slow] - [tx_register_arrival]}]
 set delay_cells 0
 while {$tx_delay < $tx_clock_delay - 0.1 && $delay_cells < 12} {
     set fraction [expr {($delay_cells + 0.5) / 6.0}]
@@ -590,9 +663,11 @@ while {$tx_delay < $tx_clock_delay - 0.1 && $delay_cells < 12} {
     $tx_pad_input connect $net
     incr delay_cells
     estimate_parasitics -placement
-    set tx_delay [expr {[clock_arrival [iterm_name $tx_pad_input] clk slow] - [clock_arrival $inverter_output clk slow]}]
+    set tx_delay [expr {[clock_arrival [iterm_name $tx_pad_input] clk slow] - [clock_arrival $inverter_output clk slow] \
+        + [clock_arrival $inverter_input clk slow] - [tx_register_arrival]}]
 }
-puts [format "tx_clk: %d delay cells, %.3f ns from %s to the pad at slow" $delay_cells $tx_delay [$inverter getName]]
+puts [format "tx_clk: %d delay cells, %.3f ns from the output registers' clock to the pad at slow, less %s" \
+    $delay_cells $tx_delay [$inverter getName]]
 $inverter setDoNotTouch 1
 foreach inst [$block getInsts] {
     if {[string match tx_clk_delay_* [$inst getName]]} {
@@ -608,7 +683,7 @@ detailed_placement
 estimate_parasitics -placement
 set port_names {}
 foreach name [functional_port_registers] {
-    if {$name ni $early_clock_registers} {
+    if {$name ni $early_clock_registers && $name ni $tx_registers} {
         lappend port_names $name
     }
 }

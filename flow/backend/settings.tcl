@@ -40,8 +40,10 @@ set spine_macro_pattern RM_IHPSG13_1P_1024x32*
 set band_balance_target 0.1
 set macro_clock_advance 0.5
 set tx_clock_inverter u_tx_clk_inv
-# The plan's 1.5 ns left 0.33 ns of setup and 1.6 ns of hold at the pins (slow corner); 2.1 ns
-# brings the two within 0.4 ns of each other, with the fast corner's setup the least at 0.48 ns.
+set tx_bus_ports {tx_frame tx_data[0] tx_data[1] tx_data[2] tx_data[3]}
+# With the string counted from the output registers' clock, the window at the pins is x + 0.7 ns of
+# setup and 3.95 - x of hold, where x is the inverter and string less the registers' clock-to-output
+# and the scan-out mux (about 0.5 ns at slow). Both equal about 2.3 ns at x = 1.6 ns, so 2.1 ns.
 set tx_clock_delay 2.1
 set tx_delay_cell sg13g2_dlygate4sd3_1
 set port_skew_target 0.15

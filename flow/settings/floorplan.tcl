@@ -20,8 +20,13 @@ set core_margin 362.88
 # Floorplan: macro spine
 set macro_gap 2.0
 set macro_halo 20.0
+# The core width allows 65 um at each end of an unbroken weight row (the outline fixed at RTL freeze);
+# the crossing channels are taken out of those end channels.
 set end_channel 65.0
 set spine_center 0.58
+set crossing_channel 30.0
+set weight_groups {2 1 2}
+set dem_groups {2 1 1}
 set weight_name u_wgt
 set spine_dem_order {u_dem_a0 u_dem_a1 u_dem_b0 u_dem_b1}
 set angle_order {u_ang_a u_ang_b}
