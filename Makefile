@@ -110,6 +110,7 @@ clean-pd:
 include flow/backend.mk
 include flow/pad_map.mk
 include flow/views.mk
+include flow/gate_sim.mk
 
 # README picture of the final layout
 .PHONY: readme-image
@@ -140,11 +141,13 @@ ci-function:
 ci-early: $(PD_DIR)/3_detail.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PD_DIR)/3_detail.odb --out $(BUILD_DIR)/signoff_ci_early
 
-# The own checks run even when the sign-off run fails, and the target fails if either did.
+# The own checks and the hand-off views run even when the sign-off run fails, and the target
+# fails if any of them did.
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k backend-checks || status=1; \
+	$(MAKE) -k views readme-image || status=1; \
 	exit $$status
 
 signoff-run:

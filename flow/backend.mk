@@ -10,7 +10,7 @@ BACKEND_RUN = taskset -c $(BACKEND_THREADS) $(OPENROAD)
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 
 .PHONY: backend stitch cts grt route eco eco2 fill final gds final-timing tx-window backend-checks \
-        check-tm2 check-supply check-scan check-xprop check-utilization
+        check-tm2 check-supply check-scan check-xprop check-utilization check-pad-map
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -89,7 +89,7 @@ tx-window: $(PD_DIR)/6_final.odb
 	done 2>&1 | tee $(PD_DIR)/reports/6_tx_window.txt
 
 # Own checks of the final layout
-backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization
+backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-pad-map check-bist-gate
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip

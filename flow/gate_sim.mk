@@ -1,0 +1,6 @@
+# Gate-level simulation of the final netlist
+
+.PHONY: check-bist-gate
+
+check-bist-gate: $(PD_DIR)/6_final.v
+	scripts/check_gate_bist.sh $(PD_DIR)/6_final.v $(BUILD_DIR)/bist_gate
