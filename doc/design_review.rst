@@ -164,3 +164,102 @@ slack before the early macro clock, the output window with 30 mA pads and the
 delayed ``tx_clk``, receive setup room, ``spi_miso`` timing, the pad count and
 core-limited die, the peak power and static drop estimates, ping-pong tables
 never read and written at once, and the scan load time.
+
+Crossing channels through the macro spine
+-----------------------------------------
+
+Opening two crossing channels through the macro spine changed the floorplan
+after RTL freeze, so the changed plan was reviewed again by a reviewer who got
+only the requirements and the plan. Two of its cases were claimed as serious;
+the flow settings that the plan did not state answer both, and the plan now
+states them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The rows between a spine end's halo and the core edge are 17.44 um wide
+       and no TopMetal1 stripe falls on them, so the Metal1 rails of a cell
+       placed there would reach no stripe.
+     - serious
+     - None needed in the layout: the rails extend to the core ring and are
+       joined to its TopMetal1 sides. The plan's grid table and floorplan text
+       now say so.
+     - Sign-off grid and IR checks (unconnected instances) on the third clean
+       run.
+   * - R19
+     - The 248 tracks of the two channels are raw counts. With a layer
+       adjustment of 0.5 the channels would offer 124 tracks against about 151
+       crossing nets and trunks, and the rest would go round the ends again.
+     - serious
+     - The flow reserves 65% of Metal2 and 15% of Metal4, which leaves about 75
+       tracks a channel, stated in the plan. Measured at global route on the
+       test layout: 54 and 57 of 124 tracks used, no overflow, and 110 of 191
+       crossing nets through the channels.
+     - Global route of the test layout (run record on the spine crossings);
+       congestion report of the third clean run.
+   * - R20
+     - The clk, rst_n and spi_sclk pads sit over the angle macros, so their pad
+       nets must go round ``u_ang_a`` or ``u_ang_b`` before turning south, and
+       the clk pad buffer cannot sit under its pad.
+     - minor
+     - None in the floorplan. The pad buffers are legalized beside the angle
+       macros, and the trees are balanced from there.
+     - Clock tree report of the third clean run: insertion delay per band, port
+       skew and the ``irq`` output at slow.
+   * - R21
+     - The output bus text gave ``d`` as 1.7 ns while its own figures gave
+       1.6 ns, and gave the 30 mA pad into 8 pF as 3.9 ns there and 4.1 ns for
+       ``irq``.
+     - minor
+     - The inverter's 0.1 ns is now counted in ``d``, and the pad figure is
+       4.1 ns in both places.
+     - Sign-off output setup and hold at every corner.
+   * - R22
+     - The window is centred at the slow corner only: setup 1.80 and hold
+       1.85 ns at slow, setup 1.31 and hold 2.80 ns at fast. A string of about
+       2.45 ns would give 1.5 ns at both.
+     - minor
+     - Kept at 2.1 ns. The plan states that fast-corner setup (about 1.3 ns) is
+       the least margin of the window.
+     - Sign-off output setup and hold at every corner.
+   * - R23
+     - The clocks section still said that crossing nets take the long way round
+       the spine's ends.
+     - minor
+     - Rewritten for the channel layout, as a past finding.
+     - None needed.
+   * - R24
+     - The RTL freeze section said later changes are ECOs on the frozen
+       database, which moving macros contradicts.
+     - minor
+     - The plan states that the change keeps the RTL and the outline and is
+       rebuilt from the committed floorplan script.
+     - ``make`` from a clean checkout.
+   * - R25
+     - The halo rule ("every side that faces no neighbour") and the list after
+       it disagreed on the spine's south and north faces.
+     - minor
+     - One definition: every side without a neighbour 2 um away over its whole
+       length, with the full list.
+     - Floorplan check in CI.
+   * - R26
+     - Figures: the north band is 334.34 um, not 334.26; the spine grows by
+       56.4 um, not 60.
+     - minor
+     - Corrected.
+     - None needed.
+
+Checked and found sound: the spine's size (2147.60 x 674.92 um), both channels
+open through both rows, 62 tracks a layer in each channel with 0.31 um kept
+from the macros' obstructions, Metal5 being horizontal so that thinner macro
+straps free no track between the bands, trunk wires through a channel (about
+60 ps and 0.15 ns slew from a ``buf_16``), the area left for the cells (about
+36% average density after the clock trees), the pad entries' and ring's
+current margins, and the output window's margins of about 1.8 ns at slow.

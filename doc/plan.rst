@@ -186,11 +186,11 @@ by location, with a strong buffer at its driver. The registers of the band
 across the spine get a subtree of their own, fed through the channel nearest to
 the tree's root, so that no reset wire has to find its own way round the spine.
 
-Routing shows the same detours on ordinary signals that cross the spine. Global
-routing finds a straight path between the macros, detailed routing takes the
-long way round the spine's ends, and such a net comes out three times as long as
-the repair planned for. The timing ECO therefore runs twice, and the second round
-repairs slew, capacitance and timing on the extraction of the first.
+Ordinary signals that cross the spine went the same long way round its ends
+before the crossing channels were opened, at about 2.4 times their
+half-perimeter length, which the repair after placement does not see. The
+timing ECO therefore runs twice, and the second round repairs slew, capacitance
+and timing on the extraction of the first.
 
 
 Modes
@@ -314,12 +314,12 @@ SRAM input hold. The macro inputs need about 1.0 ns of hold at the slow corner
 macro clock covers about 0.5 ns and delay cells the rest.
 
 Output bus. Data are launched on the rising ``clk`` edge and pass the same
-30 mA pad (about 3.9 ns at slow) as ``tx_clk``, so the pad delays cancel to
-first order, and the tree's insertion delay cancels because data and forwarded
-clock share a leaf. Let ``d`` be the inverter and delay string less the output
-register's clock-to-output and the scan-out mux (about 0.5 ns at slow).
-``tx_clk`` rises half a period plus ``d`` after the data at the pins, so the
-setup margin is ``5 + d - 4.0 - 0.3`` and the hold margin
+30 mA pad (about 4.1 ns into 8 pF at slow) as ``tx_clk``, so the pad delays
+cancel to first order, and the tree's insertion delay cancels because data and
+forwarded clock share a leaf. Let ``d`` be the inverter (about 0.1 ns) and the
+delay string less the output register's clock-to-output and the scan-out mux
+(about 0.5 ns at slow). ``tx_clk`` rises half a period plus ``d`` after the data
+at the pins, so the setup margin is ``5 + d - 4.0 - 0.3`` and the hold margin
 ``10 - 5 - d - 1.0 - 0.05``, each less about 0.5 ns of 5% OCV on the two pad
 paths and the string. The two margins are equal at ``d = 1.6`` ns, about 1.8 ns
 each at slow. The string is therefore sized to 2.1 ns from the registers' clock
@@ -368,8 +368,10 @@ RTL freeze
 The RTL is frozen at commit 706a5da. The core outline is fixed from then on as a
 rectangle of 2222.40 x 1595.16 um (3.545 mm2) in a die of 2948.16 x 2320.92 um,
 sized for 56% utilization: the placed design at freeze fills 55.7% of it, and
-58.6% after the clock trees, repair and hold buffers. Later changes are made as
-ECOs on the frozen design's database.
+58.6% after the clock trees, repair and hold buffers. Later changes keep the RTL
+and the outline. The crossing channels through the macro spine (see Floorplan)
+are such a change: the floorplan script places the same macros in the same
+outline, and every stage after it is rebuilt from the committed scripts.
 
 The last RTL changes came from these runs:
 
@@ -456,11 +458,12 @@ channels.
      - 37.44 um (west), 37.36 um (east)
      - core width less the spine, split on the site grid
    * - Bands
-     - 585.90 um (south), 334.26 um (north)
+     - 585.90 um (south), 334.34 um (north)
      - spine centre at 58% of the core height
    * - Halos
      - 20 um
-     - on every macro side that faces no neighbour, or only part of one
+     - on every macro side that faces no neighbour 2 um away, or only part of
+       one
 
 A side of the die holds, from the edge inward, the 70 um seal-ring offset, the
 70 um bond pad, the 180 um pad cell, and 42.88 um for the core ring and its pad
@@ -494,19 +497,24 @@ The weight row is therefore split into groups of two, one and two macros, with a
 30 um crossing channel between groups, and the DEM row is placed in groups of
 two, one and one that start where the weight groups start. Both channels are
 open through both rows, at 223 um either side of the core's centre line. A
-channel carries 62 Metal2 and 62 Metal4 tracks, 248 in all against the 147
-crossing nets, and the end channels keep 78 tracks a layer each. The channels'
-60 um come out of the end channels (37.4 um each now), since the outline was
-fixed at RTL freeze. The DEM row now leaves the top of ``W4`` free for the
-control band instead of half of ``W0`` and ``W4``.
+channel holds 62 Metal2 and 62 Metal4 tracks. Global routing reserves 65% of
+Metal2 and 15% of Metal4 (Flow), which leaves about 75 usable tracks a channel
+against the 147 crossing nets of the old layout, spread over two channels and
+the ends. On the test layout at global route the channels used 54 and 57 of
+their 124 tracks, with no overflow. The end channels keep 78 tracks a layer
+each. The spine grows by 56.4 um, taken out of the end channels (37.4 um each
+now), since the outline was fixed at RTL freeze. The DEM row now leaves the top
+of ``W4`` free for the control band instead of half of ``W0`` and ``W4``.
 
 Neighbouring macros in a group are 2 um apart, and the two rows are 2 um apart,
 because the kit's layout has metal within 0.06 um of the macro edges. Every gap
 is covered by a hard placement blockage. A hard blockage 20 um wide (the halo)
-runs along every macro side that faces no neighbour or only part of one (the
-spine's ends, both sides of each crossing channel and the top of ``W4``), so the
-channels hold wires only, and the rows are cut under the macros and their
-halos. The macros are found by master and by the names of their wrappers, and
+runs along every macro side that has no neighbour 2 um away over its whole
+length: the spine's south and north faces, its ends, both sides of each
+crossing channel and the top of ``W4``. The crossing channels therefore hold
+wires only, and the rows are cut under the macros and their halos. The rows
+left between an end halo and the core edge (17.4 um) are short, and their Metal1
+rails reach the core ring, which joins them to the grid. The macros are found by master and by the names of their wrappers, and
 a weight macro's slot is read from its name (``g_slot[k].u_wgt`` or
 ``u_wgt_k``).
 
@@ -575,7 +583,8 @@ Power grid
      - 4 um
      - 5 um
      - 75.6 um
-   * - Cell rails, stacked to every TopMetal1 stripe
+   * - Cell rails, stacked to every TopMetal1 stripe and to the ring's
+       TopMetal1 sides
      - Metal1
      - 0.44 um
      -
@@ -588,7 +597,7 @@ Power grid
    * - Pad entries
      - TopMetal2 (VDD), TopMetal1 (VSS on north and south), TopMetal2 (VSS on
        east and west)
-     - 60 um (VDD), 75 um (VSS), less the gaps at stripes
+     - 55 to 63 um in strips of at most 30 um, less the gaps at stripes
      - 3 um to the other net
      -
 
@@ -603,7 +612,8 @@ The macros' VDD! pins are Metal4 bars, most only 38.8 um long at the pin edge,
 and their VSS! and VDDARRAY! pins run the full height. A Metal5 strap pitch of
 25 um puts at least one VDD strap across the short pins in either orientation.
 The straps take 16% of Metal5 over the macros, where signals may only run east
-to west anyway.
+to west anyway. Thinner straps would therefore free no track for a net between
+the bands, which can only pass the spine where no macro stands.
 
 Inside a supply pad the vdd bus lies outside the vss bus on TopMetal1, so
 pdngen reaches only a few of the pads. Each core supply pad therefore gets its
@@ -629,8 +639,11 @@ the other net's grid or a TopVia2 array of either net.
 With the peak current of 47 mA at 1.25 times (58 mA), one pad pair carries
 about 20 mA in the worst sharing. The limits at 70% of the LEF's are
 11.2 mA/um on TopMetal2, 10.5 mA/um on TopMetal1 and 7 mA per TopVia2 cut, so
-the ring (112 mA), a stripe (45 mA) and a pad entry (at least 59 um wide, over
-600 mA, and at least 110 cuts at the ring, 770 mA) have a wide margin. The
+the ring (112 mA), a stripe (45 mA) and a pad entry (at least 54.6 um wide,
+over 600 mA, and at least 110 cuts at the ring, 770 mA) have a wide margin. The
+entries are drawn as strips of at most 30 um, the widest TopMetal that the kit
+allows without slits, 5 um apart on TopMetal2 and 2 um on TopMetal1, so an
+entry is 55 to 63 um wide in all. The
 drop is left to sign-off, which feeds the grid only from the 12 core supply
 pads.
 
