@@ -213,3 +213,47 @@ which are too coarse to place a net in a 2 um gap. The congestion run left out
 the macro diodes. A ``find_timing_paths`` query after the path report above
 stopped the OpenROAD session with a segmentation fault, so the places of the
 path's cells were read from the database instead.
+
+Crossing channels, judged at global route
+-----------------------------------------
+
+The fix opens channels through both rows of the spine, paid for by the end
+channels, since the outline is fixed. Two variants were built side by side from
+the same netlist, each with 4 threads, through placement, scan stitching and
+the clock trees to global route, with the scripts of commit 0ede359 before its
+tx_clk leaf (the pad entries were still the unslit ones, which does not touch
+these figures). The d13259b layout's global route is the reference. Timing is
+the flow's own before any repair at global route, slow corner, in ns.
+
+.. code-block:: text
+
+   layout                                   setup    TNS     hold    TNS    wire      crossing nets  guide/HPWL
+   d13259b, no channel                      -0.896  -16.21  -0.578  -14.64  3.60 m    196            2.87
+   one 50 um channel (weights 2|3, DEM 2|2) -1.591  -29.40  -0.263   -2.13  -         -              -
+   two 30 um channels (2|1|2, DEM 2|1|1)    -0.803   -6.02  -0.194   -1.72  3.45 m    191            1.79
+
+The single channel sits 230 um west of the centre, where the north band's
+logic is not, and made timing worse; it was stopped at global route. The two
+channels lie 223 um either side of the centre line. On that layout the
+crossing nets pass the spine as follows (script on the global-route database,
+without repair):
+
+.. code-block:: text
+
+   place                       nets    share      tracks used at the row's middle
+   gap (either channel)         110    57.6%      channel 1: 54 of 124, channel 2: 57 of 124
+   east end channel              33    17.3%      52 of 156
+   beyond the core's east edge   24    12.6%
+   west end channel              15     7.9%      23 of 156
+   other (two zones, or coarse)   9     4.7%
+
+Global routing overflowed nowhere. The -0.803 ns path is the shift-mode
+scan-out path from the FIFO's last word to ``irq``, which the flow's sessions
+time with the mode pins free; the functional paths left were lane multiplier
+and lane sum paths (-0.37 ns at worst), inside the south band. After the
+stage's repair the same run gave setup +0.026 ns and hold +0.117 ns, against
+-0.297 ns and +0.091 ns on the d13259b layout, and the stage took 22 minutes
+instead of 48. The two-channel variant went into commit 0ede359.
+
+Not measured here: detailed-route lengths of the crossing nets on the channel
+layout, and sign-off timing; those come from the third clean run.
