@@ -1,7 +1,8 @@
 # Hand-off views of the final layout
 #
-# Included by the top-level Makefile after flow/backend.mk, whose BACKEND_RUN and BACKEND_THREADS it uses.
-# Every view is written from the final database and its files, then read back once by sta or KLayout.
+# Included by the top-level Makefile after flow/backend.mk, whose BACKEND_RUN, BACKEND_THREADS and
+# SIGNOFF_DIR it uses. Every view is written from the final database and its files, or copied from
+# the sign-off run on it, then read back once by sta or KLayout.
 
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -9,10 +10,11 @@ VIEW_THREADS ?= 6
 VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEW_THREADS) $(BACKEND_RUN)
 VIEWS_STA = VIEWS_DIR=$(VIEWS_DIR) taskset -c $(BACKEND_THREADS) sta -threads $(VIEW_THREADS) -no_init -no_splash -exit
 
-VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/,dbf_chip.lef dbf_chip.v dbf_chip_pg.v dbf_chip_nominal.spef)
+VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/,dbf_chip.lef dbf_chip.v dbf_chip_pg.v)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dbf_chip_$(corner).spef)
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dbf_chip_$(corner).lib)
 VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/dbf_chip_$(mode).sdc)
-VIEW_FILES := $(VIEWS_DIR)/dbf_chip.gds $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEW_SDCS)
+VIEW_FILES := $(VIEWS_DIR)/dbf_chip.gds $(VIEW_LAYOUT) $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS)
 VIEW_READBACK := $(foreach mode,$(MODES),$(VIEWS_DIR)/logs/readback_$(mode).log)
 
 .PHONY: views clean-views
@@ -21,9 +23,6 @@ views: $(VIEWS_DIR)/MANIFEST.txt
 
 clean-views:
 	rm -rf $(VIEWS_DIR)
-
-# The parasitics come with the final database
-$(PD_DIR)/6_final.spef: $(PD_DIR)/6_final.odb
 
 $(VIEWS_DIR)/logs:
 	mkdir -p $@
@@ -35,9 +34,43 @@ $(VIEWS_DIR)/dbf_chip.gds: $(PD_DIR)/6_final.gds | $(VIEWS_DIR)/logs
 $(VIEW_LAYOUT) &: $(PD_DIR)/6_final.odb flow/views/layout.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
 	$(VIEWS_RUN) flow/views/layout.tcl 2>&1 | tee $(VIEWS_DIR)/logs/layout.log
 
-# One session a corner, with that corner's libraries alone
-$(VIEWS_DIR)/dbf_chip_%.lib: $(PD_DIR)/6_final.odb $(PD_DIR)/6_final.spef constraints/func.sdc \
-        flow/views/timing_model.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
+# Parasitics from sign-off
+# The SPEFs are sign-off's own, taken only when its copy of the layout is the final database.
+# The kit's OpenRCX files ihp-sg13g2.{min,nom,max}.magic.rules are not used, because on this
+# layout they give about 2.8 times the capacitance of the rule file that sign-off and the flow
+# extract with (IHP_rcx_patterns.rules). The flow's own nominal SPEF is left out as well, since
+# it is the same extraction as sign-off's typical corner.
+SIGNOFF_LAYOUT := $(SIGNOFF_DIR)/layout/final.odb
+SIGNOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef)
+
+$(VIEW_SPEFS) &: $(PD_DIR)/6_final.odb $(wildcard $(SIGNOFF_LAYOUT) $(SIGNOFF_SPEFS)) | $(VIEWS_DIR)/logs
+	@if [ ! -f $(SIGNOFF_LAYOUT) ]; then \
+	    echo "[FAIL] no $(SIGNOFF_LAYOUT): sign-off parasitics are missing; run make signoff" >&2; exit 1; \
+	fi
+	@if ! cmp -s $(SIGNOFF_LAYOUT) $(PD_DIR)/6_final.odb; then \
+	    echo "[FAIL] $(SIGNOFF_LAYOUT) differs from $(PD_DIR)/6_final.odb:" \
+	        "sign-off parasitics are from another layout; run make signoff" >&2; \
+	    exit 1; \
+	fi
+	@for spef in $(SIGNOFF_SPEFS); do \
+	    if [ ! -s $$spef ]; then \
+	        echo "[FAIL] no $$spef: sign-off parasitics are missing; run make signoff" >&2; exit 1; \
+	    fi; \
+	    if [ $$spef -ot $(SIGNOFF_LAYOUT) ]; then \
+	        echo "[FAIL] $$spef is older than $(SIGNOFF_LAYOUT):" \
+	            "sign-off parasitics are from another layout; run make signoff" >&2; \
+	        exit 1; \
+	    fi; \
+	done
+	@echo "sign-off layout copy matches $(PD_DIR)/6_final.odb"
+	for corner in $(VIEW_CORNERS); do \
+	    cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(VIEWS_DIR)/dbf_chip_$$corner.spef.tmp; \
+	    mv $(VIEWS_DIR)/dbf_chip_$$corner.spef.tmp $(VIEWS_DIR)/dbf_chip_$$corner.spef; \
+	done
+
+# One session a corner, with that corner's libraries and parasitics alone
+$(VIEWS_DIR)/dbf_chip_%.lib: $(PD_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef constraints/func.sdc \
+        flow/views/timing_model.tcl flow/views/corners.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
 	CORNER=$* $(VIEWS_RUN) flow/views/timing_model.tcl 2>&1 | tee $(VIEWS_DIR)/logs/timing_model_$*.log
 
 $(VIEWS_DIR)/dbf_chip_%.sdc: $(PD_DIR)/6_final.odb constraints/%.sdc flow/views/mode_sdc.tcl flow/lib.tcl \
@@ -45,9 +78,10 @@ $(VIEWS_DIR)/dbf_chip_%.sdc: $(PD_DIR)/6_final.odb constraints/%.sdc flow/views/
 	MODE=$* $(VIEWS_RUN) flow/views/mode_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/logs/sdc_$*.log
 
 # Read-back
-$(VIEWS_DIR)/logs/readback_%.log: $(VIEW_LAYOUT) $(VIEW_MODELS) $(VIEWS_DIR)/dbf_chip_%.sdc flow/views/check_timing.tcl
+$(VIEWS_DIR)/logs/readback_%.log: $(VIEW_LAYOUT) $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEWS_DIR)/dbf_chip_%.sdc \
+        flow/views/check_timing.tcl flow/views/corners.tcl
 	MODE=$* $(VIEWS_STA) flow/views/check_timing.tcl > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
-	grep -h "slack\|\[FAIL\]\|ports of\|parasitics on" $@.tmp
+	grep -h "slack\|\[FAIL\]\|ports of\|parasitics on\|tx_clk arcs" $@.tmp
 	mv $@.tmp $@
 
 $(VIEWS_DIR)/MANIFEST.txt: $(VIEW_FILES) $(VIEW_READBACK) flow/views/check_views.py

@@ -25,76 +25,111 @@ proc checked {command} {
     }
 }
 
-foreach lib $lib_files(slow) {
-    checked [list read_liberty $lib]
+# Libraries and netlist
+source flow/views/corners.tcl
+define_corners {*}$view_corners
+foreach corner $view_corners {
+    foreach lib [corner_libraries $corner] {
+        checked [list read_liberty -corner $corner $lib]
+    }
 }
 checked [list read_verilog $views_dir/dbf_chip.v]
 checked [list link_design dbf_chip]
 
-# Parasitics
+# Parasitics of each corner
 # A truncated SPEF can load without an error, so every driver without parasitics must be one
 # that has no wire: a port or pad pin on the short net between them, or a dummy clock load.
-checked [list read_spef $views_dir/dbf_chip_nominal.spef]
-set annotation [report_of report_parasitic_annotation -report_unannotated]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
-    fail "no summary from report_parasitic_annotation"
-}
-set unwired 0
-foreach line [split $annotation "\n"] {
-    if {![regexp {^ (\S+)$} $line -> name]} continue
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-        fail "unannotated driver $name not found in the netlist"
+proc check_annotation {spef} {
+    set annotation [report_of report_parasitic_annotation -name $spef -report_unannotated]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+        fail "no summary from report_parasitic_annotation for $spef"
     }
-    if {[$pin is_top_level_port]} {
-        set loads [get_pins -quiet -of_objects [get_nets $name]]
-    } elseif {[get_property $pin lib_pin_name] eq "pad" && [string match sg13g2_IOPad* [get_property [$pin instance] ref_name]]} {
-        set loads {}
-    } else {
-        set net [$pin net]
-        set loads {}
-        if {$net ni {"" NULL}} {
-            foreach load [get_pins -quiet -of_objects $net] {
-                if {[get_full_name $load] ne $name} {
-                    lappend loads $load
+    set unwired 0
+    foreach line [split $annotation "\n"] {
+        if {![regexp {^ (\S+)$} $line -> name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            fail "unannotated driver $name not found in the netlist"
+        }
+        if {[$pin is_top_level_port]} {
+            set loads [get_pins -quiet -of_objects [get_nets $name]]
+        } elseif {[get_property $pin lib_pin_name] eq "pad" && [string match sg13g2_IOPad* [get_property [$pin instance] ref_name]]} {
+            set loads {}
+        } else {
+            set net [$pin net]
+            set loads {}
+            if {$net ni {"" NULL}} {
+                foreach load [get_pins -quiet -of_objects $net] {
+                    if {[get_full_name $load] ne $name} {
+                        lappend loads $load
+                    }
                 }
             }
         }
-    }
-    foreach load $loads {
-        if {[get_property $load lib_pin_name] ne "pad" || ![string match sg13g2_IOPad* [get_property [$load instance] ref_name]]} {
-            fail "driver $name of a wired net has no parasitics in dbf_chip_nominal.spef"
+        foreach load $loads {
+            if {[get_property $load lib_pin_name] ne "pad" || ![string match sg13g2_IOPad* [get_property [$load instance] ref_name]]} {
+                fail "driver $name of a wired net has no parasitics in $spef"
+            }
         }
+        incr unwired
     }
-    incr unwired
+    if {$unwired != $count} {
+        fail "$count unannotated drivers reported, $unwired listed, in $spef"
+    }
+    puts "parasitics on every wired net in $spef, $unwired drivers without a wire"
 }
-if {$unwired != $count} {
-    fail "$count unannotated drivers reported, $unwired listed"
+
+foreach corner $view_corners {
+    set spef dbf_chip_$corner.spef
+    checked [list read_spef -name $spef -corner $corner $views_dir/$spef]
+    check_annotation $spef
 }
-puts "parasitics on every wired net, $unwired drivers without a wire"
 
 # Constraints and a path
 set log [report_of read_sdc $views_dir/dbf_chip_$mode.sdc]
 if {[regexp -nocase -line {^.*(warning|error).*$} $log line]} {
     fail "dbf_chip_$mode.sdc: $line"
 }
-foreach side {max min} {
-    set report [report_of report_checks -path_delay $side -digits 3]
-    puts $report
-    if {![regexp {slack \((MET|VIOLATED)\)} $report]} {
-        fail "no $side path reported in the $mode mode"
+foreach corner $view_corners {
+    foreach side {max min} {
+        set report [report_of report_checks -corner $corner -path_delay $side -digits 3]
+        puts $report
+        if {![regexp {slack \((MET|VIOLATED)\)} $report]} {
+            fail "no $side path reported at $corner in the $mode mode"
+        }
     }
 }
 
 # Models against the netlist's ports
-# The tx_clk pin of every model carries arcs from itself, which sta drops with a warning.
+# write_timing_model relates the arcs of the tx_clk output to tx_clk itself, the generated clock
+# on that port, and sta drops them with Warning 1212. The models therefore carry no clk to tx_clk
+# delay, which is printed as a known limit; any other warning fails.
+proc pin_at_line {file number} {
+    set source [open $file]
+    set pin ""
+    for {set index 1} {$index <= $number && [gets $source line] >= 0} {incr index} {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    }
+    close $source
+    return $pin
+}
+
 set port_names {}
 foreach port [get_ports *] {
     lappend port_names [get_full_name $port]
 }
-foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
+foreach corner $view_corners {
     set model $views_dir/dbf_chip_$corner.lib
-    checked [list read_liberty $model]
+    set log [report_of read_liberty -corner $corner $model]
+    set dropped 0
+    foreach line [split $log "\n"] {
+        if {[regexp {^Warning 1212: \S+ line (\d+), timing group from output port} $line -> number]
+                && [pin_at_line $model $number] eq "tx_clk"} {
+            incr dropped
+        } elseif {[regexp -nocase {warning|error} $line]} {
+            fail "$model: $line"
+        }
+    }
     if {[get_lib_cells -quiet dbf_chip_$corner/dbf_chip] eq ""} {
         fail "$model has no cell dbf_chip"
     }
@@ -109,4 +144,9 @@ foreach corner {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} {
         }
     }
     puts "[llength $port_names] ports of the netlist found in $model"
+    if {$dropped} {
+        puts "tx_clk arcs: not modelled at $corner, $dropped timing groups related to tx_clk itself dropped (Warning 1212)"
+    } else {
+        puts "tx_clk arcs: none dropped at $corner"
+    }
 }

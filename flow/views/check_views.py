@@ -1,4 +1,4 @@
-"""Read-back of the layout views in KLayout, the corner order of the models, and the manifest."""
+"""Read-back of the layout views in KLayout, the corner order of the models, the parasitics, and the manifest."""
 
 import re
 import sys
@@ -10,6 +10,7 @@ SEAL_RING = (39, 4)
 ACTIVE_FILL = (1, 22)
 METAL1_FILL = (8, 22)
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+LONG_NETS = 5
 MODES = ["func", "shift", "bist"]
 
 VIEWS = [
@@ -18,7 +19,7 @@ VIEWS = [
     *[(f"dbf_chip_{corner}.lib", f"timing model at {corner}, functional mode (Liberty)") for corner in CORNERS],
     ("dbf_chip.v", "netlist without supply pins (Verilog)"),
     ("dbf_chip_pg.v", "netlist with supply pins (Verilog)"),
-    ("dbf_chip_nominal.spef", "parasitics from the platform's only rule set, nominal (SPEF)"),
+    *[(f"dbf_chip_{corner}.spef", f"parasitics at {corner} as extracted and timed by sign-off (SPEF)") for corner in CORNERS],
     *[(f"dbf_chip_{mode}.sdc", f"constraints of the {mode} mode after the clock tree (SDC)") for mode in MODES],
 ]
 
@@ -102,6 +103,50 @@ def check_corner_order(views):
     print("clk to irq at the smallest load: " + ", ".join(f"{corner} {delays[corner]:.3f} ns" for corner in CORNERS))
 
 
+def net_capacitances(path):
+    """Capacitance unit in pF and total capacitance of every net in pF, by net name."""
+    names = {}
+    capacitances = {}
+    scale = None
+    units = {"PF": 1.0, "FF": 1e-3}
+    with path.open() as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * units[unit.upper()]
+            elif line.startswith("*D_NET"):
+                if scale is None:
+                    fail(f"{path.name}: net before *C_UNIT")
+                _, name, total = line.split()[:3]
+                capacitances[names.get(name, name)] = float(total) * scale
+            elif re.match(r"\*\d+ ", line) and not capacitances:
+                index, name = line.split()[:2]
+                names[index] = name
+    if scale is None or not capacitances:
+        fail(f"{path.name}: no unit or no nets")
+    return scale, capacitances
+
+
+# Sign-off may give its corners equal capacitance, so only the net lists must agree and the
+# totals are printed.
+def check_parasitics(views):
+    units = {}
+    capacitances = {}
+    for corner in CORNERS:
+        units[corner], capacitances[corner] = net_capacitances(views / f"dbf_chip_{corner}.spef")
+    typical = capacitances["typ_1p20V_25C"]
+    for corner in CORNERS:
+        if capacitances[corner].keys() != typical.keys():
+            fail(f"dbf_chip_{corner}.spef and dbf_chip_typ_1p20V_25C.spef differ in their nets")
+    longest = sorted(typical, key=typical.get, reverse=True)[:LONG_NETS]
+    rows = [("C_UNIT, pF", [units[corner] for corner in CORNERS])]
+    rows += [(name, [capacitances[corner][name] for corner in CORNERS]) for name in longest]
+    rows.append((f"all {len(typical)} nets", [sum(capacitances[corner].values()) for corner in CORNERS]))
+    print(f"{'net capacitance, pF':<28}" + "".join(f"{corner:>18}" for corner in CORNERS))
+    for name, values in rows:
+        print(f"{name:<28}" + "".join(f"{value:>18.4f}" for value in values))
+
+
 def main():
     views = Path(sys.argv[1])
     for name, _ in VIEWS:
@@ -112,6 +157,7 @@ def main():
     check_gds(views / "dbf_chip.gds")
     check_lef(views / "dbf_chip.lef", netlist_ports(views / "dbf_chip.v"))
     check_corner_order(views)
+    check_parasitics(views)
 
     lines = [f"{'file':<34} {'bytes':>11}  content"]
     for name, content in VIEWS:

@@ -1,4 +1,4 @@
-# Abstract, netlists and parasitics of the final layout
+# Abstract and netlists of the final layout
 
 source flow/lib.tcl
 set views_dir $::env(VIEWS_DIR)
@@ -14,10 +14,3 @@ set physical_only {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g
     sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000}
 write_verilog -remove_cells $physical_only $views_dir/dbf_chip.v
 write_verilog -include_pwr_gnd -remove_cells $physical_only $views_dir/dbf_chip_pg.v
-
-# Parasitics
-# The platform has a single OpenRCX rule set (rcx_patterns.rules, with IHP_rcx_patterns.rules
-# as an identical copy) holding one nominal corner, so one SPEF is written and named for it.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/dbf_chip_nominal.spef

@@ -1,4 +1,4 @@
-# Liberty model of the chip at one corner, from the final layout's parasitics
+# Liberty model of the chip at one corner, from sign-off's parasitics of that corner
 #
 # Each corner runs in a session of its own with only its libraries loaded. With several corners
 # in one session the model takes the slow corner's delays for every corner.
@@ -8,31 +8,16 @@ set views_dir $::env(VIEWS_DIR)
 set corner $::env(CORNER)
 set_thread_count $::env(VIEW_THREADS)
 
-# Libraries of the corner
-# The kit characterises its SRAMs at -55 C for the fast corner.
-set io_corners {
-    slow_1p08V_125C slow_1p08V_3p0V_125C
-    typ_1p20V_25C typ_1p2V_3p3V_25C
-    fast_1p32V_m40C fast_1p32V_3p6V_m40C
-}
-set sram_corners {
-    slow_1p08V_125C slow_1p08V_125C
-    typ_1p20V_25C typ_1p20V_25C
-    fast_1p32V_m40C fast_1p32V_m55C
-}
-if {![dict exists $io_corners $corner]} {
-    fail "unknown corner $corner"
-}
+# Libraries and parasitics of the corner
+source flow/views/corners.tcl
 foreach lef $lef_files {
     read_lef $lef
 }
-read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
-read_liberty $platform_dir/lib/sg13g2_io_[dict get $io_corners $corner].lib
-foreach sram [list $sram_1024 $sram_256] {
-    read_liberty $platform_dir/lib/${sram}_[dict get $sram_corners $corner].lib
+foreach lib [corner_libraries $corner] {
+    read_liberty $lib
 }
 read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
+read_spef $views_dir/dbf_chip_$corner.spef
 
 # Functional constraints without the board driver
 # write_timing_model adds the driving cell's delay to every arc of the model, so the
