@@ -2,9 +2,9 @@ Bobwhite-DBF interface
 ======================
 
 Bobwhite-DBF takes eight feed elements of 12-bit I/Q at 12.5 MSPS, picks the
-four adjacent elements that the echo's elevation angle points at, filters each
-with an 8-tap complex FIR whose weights depend on that angle, and sends one
-16-bit I/Q beam sample every 8 core cycles. This document gives everything that
+``NUM_SLOTS`` adjacent elements (five in this build) that the echo's elevation
+angle points at, filters each with an 8-tap complex FIR whose weights depend on
+that angle, and sends one 16-bit I/Q beam sample every 8 core cycles. This document gives everything that
 is seen at the pins and in the registers. It is written so that a testbench and
 a reference model can be built from it without the RTL.
 
