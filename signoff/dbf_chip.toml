@@ -53,6 +53,13 @@ name = ["u_pad_tx_clk/pad", "u_pad_tx_frame/pad", "g_pad_tx_data[0].u_pad/pad", 
         "g_pad_tx_data[2].u_pad/pad", "g_pad_tx_data[3].u_pad/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
 reason = "the 30 mA pad's Liberty max_capacitance (2.63 pF at slow) lies below the 8 pF board load that the specification sets, while its delay tables reach 30 pF"
 
+# Output bus registers on the forwarded clock's leaf
+[[timing.offset]]
+name = ["u_core.u_tx_serializer.tx_frame$_DFF_PN0_", "u_core.u_tx_serializer.shift[7]$_DFF_PN0_",
+        "u_core.u_tx_serializer.shift[15]$_DFF_PN0_", "u_core.u_tx_serializer.shift[23]$_DFF_PN0_",
+        "u_core.u_tx_serializer.shift[31]$_DFF_PN0_"]
+reason = "the tx output registers share one clock leaf with the tx_clk inverter, so the tree's insertion delay cancels in the output window, which is timed against tx_clk at the pins; their clock is therefore apart from the tree's mean by the leaf, the clock gate and its subtree"
+
 # Interrupt register on an early branch of the clk tree
 [[timing.offset]]
 name = ["u_core.u_reg_bank.irq$_DFF_PN0_"]
