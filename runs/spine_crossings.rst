@@ -257,3 +257,29 @@ instead of 48. The two-channel variant went into commit 0ede359.
 
 Not measured here: detailed-route lengths of the crossing nets on the channel
 layout, and sign-off timing; those come from the third clean run.
+
+Crossing nets in the third clean run's final layout
+---------------------------------------------------
+
+The same script on the final database of the third clean ``make signoff`` run
+(commit 8ef8d7d, two 30 um channels), against the second clean run's final
+layout at the top of this record:
+
+.. code-block:: text
+
+                                       d13259b (no channel)   8ef8d7d (two channels)
+   crossing nets                       147                    173
+   hpwl total                          156,886 um             169,041 um
+   routed total, ratio to HPWL         379,638 um  2.42       252,579 um  1.49
+   through a channel                   0                      117 (67.6%)
+   west end, east end, east of core    58, 77, 12             10, 36, 8 (two zones: 2)
+
+   zone (weight row)   tracks   used at the row's middle
+   west end            156      19
+   channel 1           124      54
+   channel 2           124      65
+   east end            156      51
+
+Detailed routing follows the global route here too (guides 1.50, route 1.49).
+The nets left at the east end run between the east half of the north band and
+the lane sum and tx serializer in the south-east corner.
