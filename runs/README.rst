@@ -98,3 +98,39 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 12 (slits)
      - 3.55
+   * - ``spine_crossings.rst`` (two 30 um channels, test layout)
+     - 0ede359 before its tx leaf
+     - global route
+     - -0.803 (+0.026 repaired)
+     - -6.02
+     - -0.194 (+0.117 repaired)
+     - 0
+     - not run
+     - 3.55
+   * - ``spine_crossings.rst`` (one 50 um channel, test layout, dropped)
+     - 0ede359 variant
+     - global route
+     - -1.591
+     - -29.40
+     - -0.263
+     - 0
+     - not run
+     - 3.55
+   * - ``clean_signoff.rst`` (third clean run), ``tx_window.rst``
+     - 8ef8d7d
+     - GDS, sign-off
+     - -0.325
+     - -0.50
+     - -0.157 (bist, fast)
+     - 0
+     - 0
+     - 3.55
+   * - ``pad_entries.rst`` (entries as strips, test of the grid stage)
+     - 1ccd7ae
+     - power grid, DRC of the top metals
+     - 
+     - 
+     - 
+     - 
+     - 0 (Slt.c 12 before)
+     - 3.55

@@ -1,14 +1,15 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff`` was run twice on a fresh clone of main, each time with an
-empty ``build/`` and an empty ``HOME``, as
+``make signoff`` was run three times on a fresh clone of main, each time with
+an empty ``build/`` and an empty ``HOME``, as
 ``make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=0-5 SIGNOFF_CORES=8``.
 The first run, at commit c38a60f, shows that every result is rebuilt from the
 committed files. It carries the back end of the five-slot record
 (``route_five_slots.rst``). The second run, at commit d13259b, carries the
-closure work described below. Both reach a GDS and a whole sign-off run in the
-three modes, followed by the own checks.
+closure work described below, and the third, at commit 8ef8d7d (threads 4-9),
+the crossing channels through the macro spine. Each reaches a GDS and a whole
+sign-off run in the three modes, followed by the own checks.
 
 First clean run (c38a60f)
 -------------------------
@@ -182,3 +183,138 @@ the north tree, the macro branches need 12 to 16 stages to come within 0.5 ns of
 the registers, the tree stage inserts 1,259 hold buffers, and global routing's
 hold repair runs 250 iterations. A shorter south feed (through both ends of the
 spine) would remove much of that delay.
+
+Third clean run (8ef8d7d)
+-------------------------
+
+This run carries the crossing channels through the macro spine, the tx_clk leaf
+shared with the output registers, the pad entries drawn as strips and the
+hand-off views (commits 1ccd7ae to 8ef8d7d). It ran in two steps on one fresh
+clone with an empty ``build/`` and ``HOME``: ``make gds BACKEND_THREADS=4-9``
+at 8ef8d7d, then, after a sign-off run without the decks on the same files had
+shown what was still open, a pull of commit 99da1d1 (open items, and the tx
+output registers listed under ``[[timing.offset]]``; no build input changed,
+so make redid no stage) and ``make signoff SIGNOFF_FLAGS=--record
+BACKEND_THREADS=4-9 SIGNOFF_CORES=8``. ``runs/signoff.csv`` is this run's
+record.
+
+Stage times on six cores: synthesis to the placed database 3 minutes, clock
+trees 6, global route 33, detailed route 18, the two ECO rounds 9 and 16, fill
+cells and final views under 1, GDS with fill 25, sign-off 45 (DRC all of it, beside the other checks), own checks
+and views 5; 165 minutes in all.
+
+Sign-off's verdict was SIGNOFF OPEN: 26 checks passed, and slack, clocks and
+electrical are open, each item under a row of ``signoff/pending``. DRC passed
+with 0 markers outside the kit's cells (851 markers where a bond pad meets its
+I/O cell are inside black boxes and not counted), LVS compared 153,983
+instances, 42,146 nets and 48 ports with no fault, and routing, the grid, IR
+drop, power, gatesim on the final netlist and the outline goal passed. Every own
+check passed: TopMetal2 spacing, drop (0.55% and 0.57%) and current density at
+1.25 times the workload (worst VSS Metal1 31.5%), scan shift through every
+chain, four-state reset, outline, the pad map against the layout, and the BIST
+and BIST fault runs on the final netlist. The hand-off views were written and
+read back.
+
+The tree stage reported:
+
+.. code-block:: text
+
+   spine channels at x 381.6 1250.7 1697.5 2566.6 um
+   reset_tree u_core.core_rst_n loads 2744 gates 0 removed_buffers 450 levels 6
+   clk bands: north 324 sinks, south 470 sinks, south fed at x 1250.7 um
+   tx clock leaf: 3 clock pins of the tx registers and u_tx_clk_inv in the south band
+   clk_bands early north stages 4 north_slow_ns 2.675 south_slow_ns 2.689
+   macro_branch_0 macros 5 stages 6 latency_slow_ns 2.443 2.300 2.506
+   macro_branch_1 macros 4 stages 11 latency_slow_ns 2.547 2.516 2.575
+   macro_branch_2 macros 2 stages 11 latency_slow_ns 2.436 2.436 2.437
+   tx_clk: 5 delay cells, 2.286 ns from the output registers' clock to the pad at slow
+   Inserted 1327 hold buffers.
+
+Clock trees at the slow corner in sign-off's timing (func), register clock pins
+only, in ns:
+
+.. code-block:: text
+
+   tree              sinks   earliest   mean    latest   buffer stages to a register
+   clk, north band     870     0.708*   2.940    3.329   14 (4 of them band balance)
+   clk, south band    2860     3.055    3.662    4.712** 10 (entry and root in channel 1)
+   rx_clk             1004     1.994    2.386    2.850
+   spi_sclk            105     1.194    1.481    1.899
+   *  the irq register on the clk pad buffer
+   ** the tx output registers behind the shared leaf and the shift register's gate
+
+The band balance on placement estimates aimed at 0.1 ns, but after extraction
+the south band's mean is 0.72 ns after the north band's: the channel trunk from
+the south tree's entry to its root takes about 0.8 ns in sign-off's timing. The
+band balance stages fell from 9 to 4 and the macro branches from 12 to 16
+stages to 6 to 11. Hold buffers: 1,327 at the tree stage, 1 at global route,
+101 and 38 in the two ECO rounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, slow corner unless noted)
+     - Second clean run
+     - Third clean run
+   * - Setup WNS func (TNS)
+     - -0.586 ns (-1.39), weight store to SPI
+     - -0.325 ns (-0.50), angle store to geometry
+   * - Output bus setup, hold (worst corner)
+     - -0.584 ns (slow), passing
+     - +1.179 ns (fast), +0.170 ns (slow)
+   * - Hold func slow, typ, fast
+     - +0.065, +0.042, +0.020 ns
+     - +0.170, +0.116, +0.080 ns
+   * - Hold bist typ, fast
+     - +0.042, +0.020 ns
+     - -0.049, -0.157 ns
+   * - Shift recovery, setup (slow)
+     - +0.556, +0.556 ns
+     - +4.724, +5.252 ns
+   * - Slew and capacitance pins over (slow)
+     - 32 and 33
+     - 3 and 21
+   * - Port skew clk (limit 0.5)
+     - 0.476 ns
+     - 0.54 ns (tx registers listed apart)
+   * - Clock-pin slew at typ (limit 150)
+     - 99 ps
+     - 81 ps
+   * - Crossing nets routed against HPWL
+     - 2.42
+     - 1.49
+   * - Static drop VDD, VSS (limit 1.6%)
+     - 0.45%, 0.48%
+     - 0.44%, 0.46%
+   * - Power at typ
+     - 95.3 mW
+     - 96.5 mW
+   * - Utilization
+     - 58.9%
+     - 59.0%
+   * - DRC markers (outside the kit's cells)
+     - 12 (Slt.c.TM1 3, Slt.c.TM2 9)
+     - 0
+   * - LVS
+     - clean
+     - clean
+
+What is left, and why. Every remaining miss is one that the routed ECO should
+have repaired and did not. The ECO reads its own nominal extraction for both
+corners, while sign-off's slow corner has 1.12 times that capacitance and its
+fast corner 0.88 times, so the ECO sees every slow-corner load 12% lighter and
+every fast-corner path slower than sign-off does.
+With the ECO's extraction scaled as sign-off scales it (``*C_UNIT`` 1.12 and
+0.88), a session on the same database reproduced sign-off's figures to the
+picosecond (next_bin -0.325 ns, hold -0.157 ns, ``_52776_/A2`` 3.15 ns,
+``din[3]`` 357 fF). A trial round on a copy of the ECO database with those
+corners, setup repair under ``test_mode`` and ``scan_en`` held at 0 (so that
+the scan-out path to ``irq``, which only shift mode uses, stops taking the
+repair's effort) and the electrical repair first, brought setup and hold to
+passing and the capacitance pins to none (the output pads' board-load pins
+aside) on its own extraction, but left
+``_52776_/A2`` and put 11 macro ``A_DIN`` pins over the macros' 0.6 ns slew limit.
+Its setup repair also reported no setup violation once the electrical repair
+had changed nets (OpenROAD warns that it falls back to wire-load estimates
+there), which is probably why the flow's own rounds left the next_bin path. That trial is not in the flow; it is the next step.
