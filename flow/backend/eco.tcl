@@ -1,7 +1,7 @@
 # Timing ECO on the routed database with extracted parasitics, then routing of the changed nets
 #
-# It runs twice. Nets that the first round changes can come out of detailed routing longer than
-# global routing planned, around the spine, so a second round repairs them on their own extraction.
+# It runs twice, so that the nets that the first round changes are repaired again on their own
+# extraction.
 
 source flow/backend/lib.tcl
 set eco_input $::env(ECO_INPUT)
@@ -15,10 +15,14 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Long nets that cross the macro spine are routed well past their global-route length, so the
-# repair works from the extraction of the routed database (written by detail_route.tcl).
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$eco_input.spef
+# Parasitics at sign-off's corners
+# Sign-off extracts with the same nominal rules and scales the capacitance by 1.12 at the slow
+# corner and 0.88 at the fast one. Read unscaled, it showed the repair 12% less load at the slow
+# corner than sign-off judges, which left a 0.325 ns setup path, 0.157 ns of hold and 21 loads over
+# 300 fF in the third clean run, so it is scaled the same way here.
+foreach {corner scale} $eco_capacitance_scale {
+    scale_spef_capacitance $build_dir/$eco_input.spef $build_dir/${eco_input}_$corner.spef $scale
+    read_spef -corner $corner $build_dir/${eco_input}_$corner.spef
 }
 set before [timing_summary]
 foreach line $before {
@@ -32,8 +36,18 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The resizer sizes the buffers that it adds without their wires, and chose a buf_1 for the data
+# inputs of two DEM macros (1.04 ns of slew), so the weakest buffers are barred here.
+set_dont_use $eco_barred_buffers
 repair_electrical
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
+unset_dont_use $eco_barred_buffers
+
+# Setup is repaired in the functional view. The scan-out path from the FIFO to irq belongs to shift
+# mode, whose clocks run at 40 ns, and with the mode pins free it took the repair's whole effort.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement
@@ -92,3 +106,13 @@ write_stage $eco_output
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$eco_output.spef
+foreach {corner scale} $eco_capacitance_scale {
+    scale_spef_capacitance $build_dir/$eco_output.spef $build_dir/${eco_output}_$corner.spef $scale
+    read_spef -corner $corner $build_dir/${eco_output}_$corner.spef
+}
+set report [open $build_dir/reports/$eco_output.txt a]
+foreach line [timing_summary] {
+    puts "extracted: $line"
+    puts $report "extracted $line"
+}
+close $report

@@ -216,3 +216,17 @@ proc repair_electrical {} {
         set_case_analysis 0 [get_ports $port]
     }
 }
+
+# Copy of a SPEF with its capacitance unit scaled, as sign-off derives its slow and fast corners
+proc scale_spef_capacitance {source target scale} {
+    set in [open $source]
+    set text [read $in]
+    close $in
+    if {![regexp -line {^\*C_UNIT\s+([0-9.]+)\s+(\S+)\s*$} $text line value unit]} {
+        fail "no *C_UNIT line in $source"
+    }
+    regsub -line {^\*C_UNIT\s.*$} $text "*C_UNIT [expr {$value * $scale}] $unit" text
+    set out [open $target w]
+    puts -nonewline $out $text
+    close $out
+}

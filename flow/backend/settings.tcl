@@ -53,8 +53,9 @@ set electrical_margin 20
 set port_delay_cell sg13g2_dlygate4sd1_1
 set setup_margin 0.05
 set hold_margin 0.08
-# The ECO works on nominal extraction, which sign-off's slow corner exceeds by 12% of capacitance.
-set eco_setup_margin 0.3
+# Routed ECO
+set eco_capacitance_scale {slow 1.12 fast 0.88}
+set eco_barred_buffers {sg13g2_buf_1 sg13g2_buf_2}
 
 # Global route
 set port_pin_layer Metal5

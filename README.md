@@ -32,10 +32,16 @@ length 1.49 times HPWL against 2.42). Open, as `signoff/pending` lists them:
 - slew on 3 pins at slow and 1 at typical, capacitance on 21 pins at slow and 6
   at typical.
 
-All of them are left by the routed ECO, whose repair works on the nominal
+All of them are left by the routed ECO, whose repair worked on the nominal
 extraction while sign-off's slow corner has 12% more capacitance (see
-`runs/clean_signoff.rst`, third run). RTL is frozen at commit 706a5da; the
-outline is the one fixed at RTL freeze.
+`runs/clean_signoff.rst`, third run). The ECO stage now reads its extraction
+scaled as sign-off scales it, bars the weakest buffers in its electrical
+repair and repairs setup in the functional view (`runs/eco_corners.rst`). One
+round of it on a copy of the third run's ECO database cleared the setup, hold
+and capacitance misses and left one net over its slew limit; it has not been
+through a clean `make signoff` yet, so the figures here are still those of
+commit 8ef8d7d's build inputs. RTL is frozen at commit 706a5da; the outline is
+the one fixed at RTL freeze.
 
 ## Targets
 
