@@ -134,12 +134,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 
      - 0 (Slt.c 12 before)
      - 3.55
-   * - ``eco_corners.rst`` (one ECO round on a copy of the third run's ECO database)
-     - after c957742
-     - routed ECO
-     - passes (func view)
-     - 0 (func view)
-     - +0.080
+   * - ``eco_corners.rst`` (both new ECO rounds on a copy of the third run's routed database)
+     - 235ddfc
+     - routed ECO, sign-off without decks
+     - +0.308
+     - 0
+     - -0.161 (bist, fast)
      - 0
      - not run
      - 3.55

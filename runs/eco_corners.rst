@@ -84,3 +84,36 @@ missing (seen to fail on a SPEF without it).
 Not run: a clean ``make signoff`` with the changed ECO, so neither its two-round
 result nor sign-off's verdict on it is known. Open: the one net above, and the
 port skew of a DEM read-data register (0.54 ns against 0.5).
+
+Both rounds, judged by sign-off
+-------------------------------
+
+After the change was committed, both ECO rounds of the committed stage were run
+on a copy of the third clean run's routed database (``5_2_route.odb`` and its
+extraction; a scratch folder, stage scripts called directly, six threads),
+followed by fill cells and the final views, and sign-off was run on that final
+database without the decks (``--only`` the timing, electrical, clock, layout
+and grid checks; its ``macros`` check stopped on the scratch configuration's
+relative file paths and is not counted). Against the third clean run:
+
+.. code-block:: text
+
+   figure (sign-off, slow unless noted)      third clean run            both new ECO rounds (copy)
+   setup WNS func, bist                       -0.325 ns (2 endpoints)    +0.308 ns
+   hold bist typ, fast                        -0.049, -0.157 ns          -0.055, -0.161 ns (same 2 paths)
+   port skew clk                              0.538 ns                   0.536 ns
+   slew pins over                             3 (+1 at typ)              4 (+2 at typ, +2 at fast): weight
+                                                                         macros' A_ADDR[2], 1.256 ns
+                                                                         against 0.595
+   capacitance pins over                      21 (+6 at typ)             7: worst _45633_/X 631 fF against
+                                                                         600, din[0] 319 fF against 300
+   ECO rounds' own view (scaled, after each)  -                          hold +0.062 and +0.080 ns at fast
+
+Setup closes. The two BIST hold paths do not: each round's hold repair found
+and buffered them on its own view (24 endpoints in the second round), yet
+sign-off still sees the same two paths at -0.161 ns, so the flow's view of
+those paths (into the tx shift register, clocked from the shared leaf through
+its clock gate) differs from sign-off's; that difference is not found yet. The
+electrical misses moved rather than closed: the weight address nets to slots 2
+and 3 came out slower after the rounds' changes. Sign-off's verdict on this
+copy was SIGNOFF FAIL on slack, clocks and electrical (no deck run).

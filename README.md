@@ -36,11 +36,12 @@ All of them are left by the routed ECO, whose repair worked on the nominal
 extraction while sign-off's slow corner has 12% more capacitance (see
 `runs/clean_signoff.rst`, third run). The ECO stage now reads its extraction
 scaled as sign-off scales it, bars the weakest buffers in its electrical
-repair and repairs setup in the functional view (`runs/eco_corners.rst`). One
-round of it on a copy of the third run's ECO database cleared the setup, hold
-and capacitance misses and left one net over its slew limit; it has not been
-through a clean `make signoff` yet, so the figures here are still those of
-commit 8ef8d7d's build inputs. RTL is frozen at commit 706a5da; the outline is
+repair and repairs setup in the functional view (`runs/eco_corners.rst`). Its
+two rounds on a copy of the third run's routed database closed setup (+0.308 ns
+in sign-off's timing) and brought the capacitance pins from 21 to 7, but left
+the two BIST hold paths (-0.161 ns) and put two weight macros' address inputs
+over their slew limit. It has not been through a clean `make signoff` yet, so
+the figures here are still those of commit 8ef8d7d's build inputs. RTL is frozen at commit 706a5da; the outline is
 the one fixed at RTL freeze.
 
 ## Targets
