@@ -18,7 +18,9 @@ the north edge, the pad ring with bond pads.*
 
 The design is **not signed off**. The third clean `make signoff` run (fresh
 clone, empty `build/` and `HOME`; build inputs of commit 8ef8d7d, sign-off
-configuration and open items of commit 99da1d1) ended SIGNOFF OPEN: 26 checks passed, DRC (0 markers) and LVS among them, and slack, clocks and electrical are open. Closed since
+configuration and open items of commit 99da1d1) ended SIGNOFF OPEN: 26 checks
+passed, DRC (0 markers) and LVS among them, and slack, clocks and electrical
+are open. Closed since
 the second clean run: the tx bus window (now on a clock leaf shared with
 `tx_clk`), the slit rule on the pad entries (drawn as strips of at most 30 um),
 and the detours of nets across the macro spine (two crossing channels, routed
@@ -32,7 +34,7 @@ length 1.49 times HPWL against 2.42). Open, as `signoff/pending` lists them:
 - slew on 3 pins at slow and 1 at typical, capacitance on 21 pins at slow and 6
   at typical.
 
-All of them are left by the routed ECO, whose repair worked on the nominal
+All but the port skew are left by the routed ECO, whose repair worked on the nominal
 extraction while sign-off's slow corner has 12% more capacitance (see
 `runs/clean_signoff.rst`, third run). The ECO stage now reads its extraction
 scaled as sign-off scales it, bars the weakest buffers in its electrical
@@ -41,8 +43,10 @@ two rounds on a copy of the third run's routed database closed setup (+0.308 ns
 in sign-off's timing) and brought the capacitance pins from 21 to 7, but left
 the two BIST hold paths (-0.161 ns) and put two weight macros' address inputs
 over their slew limit. It has not been through a clean `make signoff` yet, so
-the figures here are still those of commit 8ef8d7d's build inputs. RTL is frozen at commit 706a5da; the outline is
-the one fixed at RTL freeze.
+the figures here are still those of commit 8ef8d7d's build inputs. RTL is
+frozen at commit 706a5da; the outline is the one fixed at RTL freeze. The port
+skew comes from the tree stage, whose port-register balance works on placement
+estimates.
 
 ## Targets
 
