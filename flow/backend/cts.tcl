@@ -347,15 +347,29 @@ foreach band {north south} {
     dict set band_roots $band $root
 }
 connect_pin [dict get $band_roots north] A $clock_root
-set entry [new_inst clk_south_entry $cts_root_buffer {*}[dict get $channel north]]
+
+# South trunk
+# In the third clean run the trunk was placed through the crossing channel nearest the clk pad,
+# which the crossing data nets fill: the router took it round the west end of the spine instead,
+# 2.4 mm of wire where the tree stage had counted 0.73 mm, and the south band came out 0.72 ns
+# after the north band that the stage had balanced to it. The trunk now crosses in the end channel
+# that the router took, between a buffer at each of its mouths, so that its wire is placed and
+# estimated as it is routed; the south root stays at the crossing channel's south mouth.
+set trunk [channel_points [lindex $channel_centers $clk_trunk_channel]]
+set entry [new_inst clk_south_entry $cts_root_buffer {*}[dict get $trunk north]]
 set entry_net [new_net clk_south_entry_out]
 connect_pin $entry A $clock_root
 connect_pin $entry X $entry_net
+set trunk_exit [new_inst clk_south_exit $cts_root_buffer {*}[dict get $trunk south]]
+set exit_net [new_net clk_south_exit_out]
+connect_pin $trunk_exit A $entry_net
+connect_pin $trunk_exit X $exit_net
 set south_root [dict get $band_roots south]
 $south_root setLocation {*}[dict get $channel south]
-connect_pin $south_root A $entry_net
-puts [format "clk bands: north %d sinks, south %d sinks, south fed at x %.1f um" \
-    [llength [dict get $band_sinks north]] [llength [dict get $band_sinks south]] [dbu $channel_x]]
+connect_pin $south_root A $exit_net
+puts [format "clk bands: north %d sinks, south %d sinks, south root at x %.1f um, trunk through the channel at x %.1f um" \
+    [llength [dict get $band_sinks north]] [llength [dict get $band_sinks south]] [dbu $channel_x] \
+    [dbu [lindex [dict get $trunk north] 0]]]
 
 # Forwarded clock leaf
 # The tx output registers and the tx_clk inverter share one leaf buffer at the tx pads, so the tree's
@@ -484,7 +498,7 @@ while {abs($north_latency - $south_latency) > $band_balance_target && $band_stag
     set north_latency [band_latency north]
     set south_latency [band_latency south]
 }
-foreach inst [list [dict get $band_roots north] $entry $south_root] {
+foreach inst [list [dict get $band_roots north] $entry $trunk_exit $south_root] {
     $inst setDoNotTouch 1
 }
 set band_line [format "clk_bands early %s stages %d north_slow_ns %.3f south_slow_ns %.3f" \
@@ -681,8 +695,22 @@ detailed_placement
 # capture registers hang near the rx tree's root, 0.6 ns ahead of the FIFO behind its clock gates,
 # so early port registers get their own delay stages off their leaf net.
 estimate_parasitics -placement
+# Each chain's first flop counts too: sign-off times the scan input into it as a port path in
+# every mode, and in the third clean run the head of chain 1 was the register 0.54 ns ahead of the
+# clk mean.
+set chain_heads {}
+set chain_file [open $build_dir/scan_chains.txt]
+foreach line [split [read $chain_file] "\n"] {
+    if {[regexp {^\d+\s+0\s+flop\s+(\S+)$} $line -> name]} {
+        lappend chain_heads [string map {\\ {}} $name]
+    }
+}
+close $chain_file
+if {[llength $chain_heads] != [llength $scan_chains]} {
+    fail "found [llength $chain_heads] chain heads in scan_chains.txt for [llength $scan_chains] chains"
+}
 set port_names {}
-foreach name [functional_port_registers] {
+foreach name [concat [functional_port_registers] $chain_heads] {
     if {$name ni $early_clock_registers && $name ni $tx_registers} {
         lappend port_names $name
     }
@@ -768,8 +796,7 @@ foreach line [timing_summary] {
 
 # Repair
 repair_electrical
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing_modes
 detailed_placement
 check_placement
 connect_all_supplies

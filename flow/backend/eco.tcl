@@ -43,12 +43,12 @@ set_dont_use $eco_barred_buffers
 repair_electrical
 unset_dont_use $eco_barred_buffers
 
-# Setup is repaired in the functional view. The scan-out path from the FIFO to irq belongs to shift
-# mode, whose clocks run at 40 ns, and with the mode pins free it took the repair's whole effort.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Loads and slews near their limit on the extraction, which the resizer's own estimate misses
+set overloaded [overloaded_drivers slow $eco_load_fraction]
+set load_buffers [buffer_at_drivers $overloaded $eco_load_buffer [string map {5_3_ {}} $eco_output]_load]
+puts "$load_buffers drivers at [expr {round($eco_load_fraction * 100)}]% of their limit or more buffered"
+
+repair_timing_modes
 detailed_placement
 check_placement
 connect_all_supplies
@@ -93,6 +93,7 @@ set report [open $build_dir/reports/$eco_output.txt w]
 foreach line $before {
     puts $report "routed $line"
 }
+puts $report "load_buffers $load_buffers"
 puts $report "changed_instances $changed_insts"
 puts $report "rerouted_nets [dict size $stale]"
 puts $report "router_violations $violations"

@@ -79,8 +79,7 @@ set before_repair [timing_summary]
 # Repair on global-route parasitics
 global_route -start_incremental
 repair_electrical
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing_modes
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -121,6 +121,10 @@ proc connect_all_supplies {} {
     }
 }
 
+# Mode pins that the functional SDC holds at 0, and those that the session has freed
+set ::mode_pins {scan_en test_mode bist_mode}
+set ::free_mode_pins {}
+
 # Constraints for the sessions after the tree
 proc read_built_constraints {} {
     global flow_sdc
@@ -131,9 +135,10 @@ proc read_built_constraints {} {
     # The mode pins are left free in the flow, so that one session repairs what sign-off times in
     # each mode with its own SDC: shift paths into the scan inputs (scan_en), the reset tree that
     # rst_n drives directly under test_mode, and the nets that bist_mode drives.
-    foreach port {scan_en test_mode bist_mode} {
+    foreach port $::mode_pins {
         catch {unset_case_analysis [get_ports $port]}
     }
+    set ::free_mode_pins $::mode_pins
 
     # With both corners in one session the latency of the generated tx_clk mixes them, which shows
     # false misses of about 4 ns on the output bus. The bus is set by the tx_clk delay string and
@@ -201,20 +206,113 @@ proc functional_port_registers {} {
 # Slew, capacitance and fanout repair in every mode
 # The functional SDC holds test_mode and bist_mode at 0, which makes the nets they drive constant
 # there, and the resizer skips constant nets; sign-off judges them in the test and BIST modes.
-# Their case analysis is lifted for the repair, which keeps a margin for the extraction's
-# 12% of extra capacitance at the slow corner.
+# Their case analysis is lifted for the repair and put back only where the session had it: the
+# sessions after the tree leave them free, and an earlier version of this procedure set them to
+# 0 there, so that every later timing repair ran in the functional mode alone and left the BIST
+# paths' hold misses of the third clean run. The repair keeps a margin for the extraction's 12% of
+# extra capacitance at the slow corner.
 proc repair_electrical {} {
-    global electrical_margin
+    global electrical_margin electrical_barred_cells
     set lifted {}
     foreach port {test_mode bist_mode} {
-        if {![catch {unset_case_analysis [get_ports $port]}]} {
-            lappend lifted $port
-        }
+        if {$port in $::free_mode_pins} continue
+        unset_case_analysis [get_ports $port]
+        lappend lifted $port
     }
+    set_dont_use $electrical_barred_cells
     repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+    unset_dont_use $electrical_barred_cells
     foreach port $lifted {
         set_case_analysis 0 [get_ports $port]
     }
+}
+
+# Setup and hold repair after the tree, with the mode pins free
+# Setup is repaired with test_mode and scan_en at 0: shift paths are timed at shift's 40 ns clocks
+# in sign-off, and the scan-out path to irq took the repair's whole effort at the flow's 10 ns.
+# Hold is repaired with every mode pin free, so that BIST and shift paths get their buffers.
+proc repair_timing_modes {} {
+    global setup_margin hold_margin
+    if {[llength $::free_mode_pins] != [llength $::mode_pins]} {
+        fail "repair_timing_modes needs the mode pins free (read_built_constraints)"
+    }
+    set held [get_ports {test_mode scan_en}]
+    set_case_analysis 0 $held
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    unset_case_analysis $held
+    repair_timing -hold -hold_margin $hold_margin -verbose
+}
+
+# Drivers at a fraction of their capacitance or slew limit or more in a scene, on the parasitics
+# that the session has read, as a dictionary of net name to driver pin. The timer's report of the
+# worst pins is parsed, and a line that does not parse stops the stage. Pad pins are left out
+# (the board's load is sign-off's [[timing.macro_pin]]), and so are clock nets.
+proc overloaded_drivers {scene fraction} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach kind {-max_capacitance -max_slew} {
+        utl::teeStringBegin
+        report_check_types $kind -scenes $scene -max_count 2000 -no_line_splits
+        set text [utl::teeStringEnd]
+        set rows 0
+        foreach line [split $text "\n"] {
+            set line [string trim $line]
+            if {$line eq "" || [regexp {^(max (capacitance|slew)|Pin\s+Limit\s+\S+\s+Slack|-+)$} $line]} {
+                continue
+            }
+            if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)(\s+\((VIOLATED|MET)\))?$} $line -> name limit value slack]} {
+                fail "overloaded_drivers: unparsed line '$line'"
+            }
+            incr rows
+            if {$limit <= 0 || $value < $fraction * $limit} continue
+            set parts [split $name /]
+            set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+            if {$inst eq "NULL" || [[$inst getMaster] isPad]} continue
+            set iterm [$inst findITerm [lindex $parts end]]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [$driver getInst] eq "NULL"} continue
+            if {[[[$driver getInst] getMaster] isPad]} continue
+            set clocked 0
+            foreach term [$net getITerms] {
+                if {[[$term getMTerm] getSigType] eq "CLOCK"} {
+                    set clocked 1
+                }
+            }
+            if {$clocked} continue
+            dict set found [$net getName] $driver
+        }
+        if {$rows == 0} {
+            fail "overloaded_drivers: no pin listed by report_check_types $kind"
+        }
+    }
+    return $found
+}
+
+# One buffer at the driver of each net, which then drives all the net's loads
+proc buffer_at_drivers {drivers cell prefix} {
+    set count 0
+    dict for {name driver} $drivers {
+        lassign [$driver getAvgXY] ok x y
+        if {!$ok} {
+            set box [[$driver getInst] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
+        insert_buffer -buffer_cell $cell -net [get_nets $name] -location [list [dbu $x] [dbu $y]] \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        incr count
+    }
+    # The timing repair that follows would take them out again; the tool appends a number to each name.
+    if {$count > 0} {
+        set buffers [get_cells ${prefix}_*]
+        if {[llength $buffers] != $count} {
+            fail "buffer_at_drivers: [llength $buffers] cells named ${prefix}_* for $count buffers"
+        }
+        set_dont_touch $buffers
+    }
+    return $count
 }
 
 # Copy of a SPEF with its capacitance unit scaled, as sign-off derives its slow and fast corners

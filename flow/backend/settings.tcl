@@ -38,6 +38,9 @@ set cts_buffer_distance 200
 set macro_clock_buffer sg13g2_buf_8
 set spine_macro_pattern RM_IHPSG13_1P_1024x32*
 set band_balance_target 0.1
+# Spine channel, counted from the west, through which the clk trunk reaches the south band: the
+# west end channel, which the router took in the third clean run (the crossing channels are full)
+set clk_trunk_channel 0
 set macro_clock_advance 0.5
 set tx_clock_inverter u_tx_clk_inv
 set tx_bus_ports {tx_frame tx_data[0] tx_data[1] tx_data[2] tx_data[3]}
@@ -50,12 +53,22 @@ set port_skew_target 0.15
 set early_clock_registers {u_core.u_reg_bank.irq$_DFF_PN0_}
 set clock_wire_limit 300
 set electrical_margin 20
+# Delay cells are buffers by function, and the electrical repair took them for fanout repair in
+# the routed ECO (a dlygate4sd3_1 drove two weight macros' A_ADDR[2] at 1.26 ns of slew), so it
+# never gets them; the hold repair still does.
+set electrical_barred_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set port_delay_cell sg13g2_dlygate4sd1_1
 set setup_margin 0.05
 set hold_margin 0.08
 # Routed ECO
 set eco_capacitance_scale {slow 1.12 fast 0.88}
 set eco_barred_buffers {sg13g2_buf_1 sg13g2_buf_2}
+# The resizer's electrical repair judges a net by its own Steiner estimate, not by the extraction,
+# and left nets over their limit on sign-off's parasitics (a weight write-data register at 319 fF
+# against 300, a crossing nand2_2 at 2.84 ns of slew). Drivers at this fraction of their limit or
+# more on the extraction get a buffer at the driver.
+set eco_load_fraction 0.85
+set eco_load_buffer sg13g2_buf_8
 
 # Global route
 set port_pin_layer Metal5
