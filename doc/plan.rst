@@ -168,10 +168,14 @@ so a clock wire can cross it only in the crossing channels and at its ends. A
 single clk tree rooted in the middle of the core crossed the spine on the way to
 its root and again on the way back to the north band, with over 6 mm of wire,
 and the north band's gated registers came out 1.3 ns after the south band's.
-The clk pad buffer therefore drives two trees, one for each band. The south tree
-is fed through the crossing channel nearest to the clk pad, and the earlier
-band gets buffer stages ahead of its root until the two bands' mean arrivals
-agree within 0.1 ns.
+The clk pad buffer therefore drives two trees, one for each band. The south
+tree's root sits at the south mouth of the crossing channel nearest to the clk
+pad, and its trunk crosses the spine in the west end channel, between a buffer
+at each mouth: the crossing data nets fill the crossing channels, and a trunk
+placed through one was routed round the west end instead (2.4 mm against the
+0.73 mm counted), which put the south band 0.72 ns after the north band that
+the tree stage had balanced to it. The earlier band gets buffer stages ahead of
+its root until the two bands' mean arrivals agree within 0.1 ns.
 
 The ``irq`` register is the one register clocked apart. Its output budget is
 2 ns against the clk pin, and the 30 mA pad alone takes 4.1 ns into 8 pF at the
@@ -190,7 +194,9 @@ Ordinary signals that cross the spine went the same long way round its ends
 before the crossing channels were opened, at about 2.4 times their
 half-perimeter length, which the repair after placement does not see. The
 timing ECO therefore runs twice, and the second round repairs slew, capacitance
-and timing on the extraction of the first.
+and timing on the extraction of the first. The resizer judges a net's load by
+its own estimate of the wire, so each round also puts a strong buffer at every
+driver that the extraction shows at 85% of its load or slew limit or more.
 
 
 Modes

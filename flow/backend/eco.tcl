@@ -47,6 +47,12 @@ unset_dont_use $eco_barred_buffers
 set overloaded [overloaded_drivers slow $eco_load_fraction]
 set load_buffers [buffer_at_drivers $overloaded $eco_load_buffer [string map {5_3_ {}} $eco_output]_load]
 puts "$load_buffers drivers at [expr {round($eco_load_fraction * 100)}]% of their limit or more buffered"
+# They are left free for the timing repair: in the clean run of commit 47c2a30 its hold repair stopped
+# (RSZ-3009, "insertBufferBeforeLoads: no loads specified") on a register's net whose one load
+# was such a buffer held against change.
+if {$load_buffers > 0} {
+    unset_dont_touch [get_cells [string map {5_3_ {}} $eco_output]_load_*]
+}
 
 repair_timing_modes
 detailed_placement
