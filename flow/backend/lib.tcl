@@ -252,7 +252,7 @@ proc overloaded_drivers {scene fraction} {
     set found [dict create]
     foreach kind {-max_capacitance -max_slew} {
         utl::teeStringBegin
-        report_check_types $kind -scenes $scene -max_count 2000 -no_line_splits
+        report_check_types $kind -scenes $scene -max_count 2000 -digits 4 -no_line_splits
         set text [utl::teeStringEnd]
         set rows 0
         foreach line [split $text "\n"] {
@@ -265,10 +265,17 @@ proc overloaded_drivers {scene fraction} {
             }
             incr rows
             if {$limit <= 0 || $value < $fraction * $limit} continue
-            set parts [split $name /]
-            set inst [$block findInst [join [lrange $parts 0 end-1] /]]
-            if {$inst eq "NULL" || [[$inst getMaster] isPad]} continue
-            set iterm [$inst findITerm [lindex $parts end]]
+            # The database escapes the brackets in flattened names, so the pin is found by the timer
+            if {[string first / $name] < 0 && [llength [get_ports -quiet $name]] == 1} continue
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                fail "overloaded_drivers: pin $name of the report not found"
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} {
+                fail "overloaded_drivers: pin $name of the report not in the database"
+            }
+            if {[[[$iterm getInst] getMaster] isPad]} continue
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
             set driver [net_driver $net]
