@@ -143,3 +143,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - not run
      - 3.55
+   * - ``clean_signoff.rst`` (fourth clean run), ``eco_modes.rst``
+     - 47c2a30, b30c926
+     - GDS, sign-off
+     - +0.240
+     - 0
+     - +0.028 (fast)
+     - 0
+     - 0
+     - 3.55

@@ -318,3 +318,123 @@ aside) on its own extraction, but left
 Its setup repair also reported no setup violation once the electrical repair
 had changed nets (OpenROAD warns that it falls back to wire-load estimates
 there), which is probably why the flow's own rounds left the next_bin path. That trial is not in the flow; it is the next step.
+
+Fourth clean run (47c2a30 and b30c926)
+--------------------------------------
+
+This run carries the changes of ``runs/eco_modes.rst``: timing repairs in every
+mode, delay cells barred from the electrical repair, load buffers on the
+extraction in the ECO, the south clk trunk through the west end channel and
+the scan chain heads in the port balance. It ran on one fresh clone with an
+empty ``build/`` and ``HOME`` (build folder ``clean_d``): ``make gds
+BACKEND_THREADS=6-11`` at 47c2a30 stopped in the first ECO round
+(``RSZ-3009``, see ``runs/eco_modes.rst``); after a pull of b30c926, which
+changed only ``flow/backend/eco.tcl``, the same command went on from the ECO
+stage. A sign-off run without the decks then showed what was open; a pull of
+cf8821d (open items) followed, with ``flow/backend/lib.tcl`` kept at b30c926
+in the checkout, so that make redid no stage, and ``make signoff
+SIGNOFF_FLAGS=--record BACKEND_THREADS=6-11 SIGNOFF_CORES=8``.
+``runs/signoff.csv`` is this run's record.
+
+Stage times on six cores: synthesis to the placed database 4 minutes, clock
+trees 9, global route 31, detailed route 16, the two ECO rounds 12 and 8 (and
+3 for the stopped first attempt), fill cells and final views 1, GDS with fill
+19, sign-off 37, own checks and views 6; about 146 minutes of runs.
+
+Sign-off's verdict was **SIGNOFF OPEN: 28 checks passed; electrical open**,
+with one pin over its limit: a weight macro's ``A_DOUT[28]`` drives 70.1 fF
+against the macro's 64 fF at slow, in every mode. Slack, clocks, DRC (0
+markers outside the kit's cells; 851 inside black boxes where a bond pad meets
+its I/O cell, not counted), LVS, gatesim, equivalence, crossings, IR, power
+and the outline goal passed. Every own check passed: TopMetal2 spacing, drop
+and current density at 1.25 times the workload, scan shift through every
+chain, four-state reset, outline, the pad map against the layout, the BIST and
+BIST fault runs on the final netlist; the views were written and read back.
+
+The tree stage reported:
+
+.. code-block:: text
+
+   clk bands: north 324 sinks, south 470 sinks, south root at x 1250.7 um, trunk through the channel at x 381.6 um
+   clk_bands early north stages 8 north_slow_ns 3.535 south_slow_ns 3.625
+   macro_branch_0 macros 5 stages 13 latency_slow_ns 3.342 3.198 3.405
+   macro_branch_1 macros 4 stages 16 latency_slow_ns 3.190 3.159 3.219
+   macro_branch_2 macros 2 stages 16 latency_slow_ns 3.080 3.079 3.080
+   port_clock clk clknet_leaf_26_clk_south_regs registers 1 stages 2 arrival_slow_ns 3.881 mean_ns 3.934
+   port_clock clk clknet_leaf_39_clk_north_regs registers 1 stages 1 arrival_slow_ns 3.842 mean_ns 3.934
+   Inserted 1287 hold buffers.
+
+Clock trees at the slow corner in sign-off's timing (func), register clock pins
+only, bands split at the spine's middle, in ns:
+
+.. code-block:: text
+
+   tree              sinks   earliest   mean    latest
+   clk, north band     870     0.683*   3.795    4.172
+   clk, south band    2860     3.389    4.003    5.111**
+   rx_clk             1004     2.010    2.385    2.952
+   spi_sclk            105     1.223    1.508    1.932
+   *  the irq register on the clk pad buffer
+   ** the tx output registers behind the shared leaf and the shift register's gate
+
+With the trunk placed where it is routed, the bands come out 0.21 ns apart
+after extraction (0.72 ns in the third run). The price is latency: the clk mean
+is 3.95 ns at slow (3.49 ns in the third run), with eight band-balance stages
+ahead of the north root and 13 to 16 stages on the macro branches. Hold
+buffers: 1,287 at the tree stage, 57 at global route, 129 and 10 in the ECO
+rounds; load buffers 58 and 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, slow corner unless noted)
+     - Third clean run
+     - Fourth clean run
+   * - Setup WNS func and bist, slow, typ, fast (TNS)
+     - -0.325 (-0.50), +1.370, +1.179 ns
+     - +0.240, +1.360, +1.178 ns (0)
+   * - Setup shift, slow, typ, fast
+     - +2.433, +5.212, +6.620 ns
+     - +2.388, +5.185, +6.603 ns
+   * - Hold func, slow, typ, fast
+     - +0.170, +0.116, +0.080 ns
+     - +0.079, +0.071, +0.028 ns
+   * - Hold bist, slow, typ, fast
+     - +0.170, -0.049, -0.157 ns
+     - +0.079, +0.071, +0.028 ns
+   * - Hold shift, slow, typ, fast
+     - +0.173, +0.116, +0.080 ns
+     - +0.119, +0.071, +0.028 ns
+   * - Output bus setup, hold (worst corner)
+     - +1.179 ns (fast), +0.170 ns (slow)
+     - +1.178 ns (fast), +0.079 ns (slow, tx_frame)
+   * - Slew and capacitance pins over (slow)
+     - 3 and 21
+     - 0 and 1
+   * - Port skew clk (limit 0.5)
+     - 0.54 ns
+     - 0.425 ns
+   * - Clock-pin slew at typ (limit 150)
+     - 81 ps
+     - 85 ps
+   * - Static drop VDD, VSS (limit 1.6%)
+     - 0.44%, 0.46%
+     - 0.46% (5.5 mV) worst rail
+   * - Own check at 1.25 x: drop VDD, VSS; worst current density
+     - 0.55%, 0.57%; VSS Metal1 31.5%
+     - 0.55%, 0.58%; VSS Metal1 31.5%
+   * - Power at typ
+     - 96.5 mW
+     - 96.7 mW
+   * - Utilization
+     - 59.0%
+     - 59.0%
+   * - DRC markers (outside the kit's cells), LVS
+     - 0, clean
+     - 0, clean
+
+Weaknesses seen in this run: the hold margin at fast is 28 ps, and the
+output bus's hold at slow is 79 ps (``tx_frame``); the clk tree is 0.46 ns
+longer than in the third run. The one load over its limit is the one that the
+ECO's load buffering passed over (fixed in 6121c52, not yet in a clean run).

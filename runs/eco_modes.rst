@@ -106,3 +106,34 @@ register balance also counts each scan chain's first flop now, since sign-off
 times the scan input into it as a port path in every mode (the head of chain
 1, ``u_dem_store.g_data[1].macro_data[26]``, was the register 0.54 ns ahead of
 the clk mean in the third run).
+
+Two faults found on the way
+---------------------------
+
+The first clean run of these changes (commit 47c2a30, build folder
+``clean_d``) stopped in the first ECO round: the hold repair could not place a
+buffer on an angle macro's write-data register, whose net's one load was a
+load buffer held against change (``RSZ-3009``, "insertBufferBeforeLoads: no
+loads specified"). The load buffers are now left free for the timing repair
+(commit b30c926). The run was resumed at the ECO stage from that commit in the
+same folder; no input of the earlier stages had changed. A sign-off run
+without the decks on its layout then gave:
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 29 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+         u_core.u_weight_store.g_slot[4].u_wgt.u_macro/A_DOUT[28] 70.1 fF (at most 64)
+   FAIL  slack        60 of 63 items passed    (only the three stale rows of signoff/pending)
+   FAIL  clocks       33 of 34 items passed    (only the stale port-skew row)
+   figures: setup_slack_ns=0.23969 hold_slack_ns=0.027924 port_skew_ns=0.4246
+
+Setup, the BIST hold paths, the port skew and every slew limit passed. The one
+load left was on a pin that the ECO's report had listed at its limit: the
+procedure looked the pin up by instance name, the database escapes the
+brackets of flattened names (``g_slot\[4\]``), and the lookup skipped every pin
+under a bracketed name without a word. Pins are now found through the timer,
+a pin that is not found stops the stage, and the report is read at four
+digits (commit 6121c52). On the copy of the third run's first ECO round the
+list grew from 44 drivers to 69, the write-data registers and the weight
+macros' outputs among them.

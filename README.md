@@ -10,69 +10,57 @@ which is interpolated from a DEM held on chip. The chip is one flat level,
 
 ![dbf_chip final layout](runs/chip_layout.png)
 
-*Final layout of the third clean `make signoff` run (build inputs of commit
-8ef8d7d): the macro spine with its two crossing channels, the angle macros at
-the north edge, the pad ring with bond pads.*
+*Final layout of the fourth clean `make signoff` run (build inputs of commits
+47c2a30 and b30c926), drawn by `make readme-image`: the macro spine with its
+two crossing channels, the angle macros at the north edge, the pad ring with
+bond pads.*
 
 ## Status
 
-The design is **not signed off**. The third clean `make signoff` run (fresh
-clone, empty `build/` and `HOME`; build inputs of commit 8ef8d7d, sign-off
-configuration and open items of commit 99da1d1) ended SIGNOFF OPEN: 26 checks
-passed, DRC (0 markers) and LVS among them, and slack, clocks and electrical
-are open. Closed since
-the second clean run: the tx bus window (now on a clock leaf shared with
-`tx_clk`), the slit rule on the pad entries (drawn as strips of at most 30 um),
-and the detours of nets across the macro spine (two crossing channels, routed
-length 1.49 times HPWL against 2.42). Open, as `signoff/pending` lists them:
+The design is **not signed off**. The fourth clean `make signoff` run (fresh
+clone, empty `build/` and `HOME`; build inputs of commits 47c2a30 and b30c926,
+open items of cf8821d; `runs/clean_signoff.rst`) ended **SIGNOFF OPEN: 28
+checks passed; electrical open**. Setup, hold in every mode and corner, the
+clock checks, DRC (0 markers), LVS and every own check pass. Open, as
+`signoff/pending` lists it: one pin over its load limit, a weight macro's
+`A_DOUT[28]` at 70.1 fF against the macro's 64 fF at slow. The ECO stage that
+buffers such loads passed over it because it looked the pin up by a name
+whose brackets the database escapes; that is fixed in commit 6121c52, which
+has not been through a clean run yet.
 
-- setup -0.325 ns at slow in func and bist, 2 endpoints (angle macro read
-  register to the geometry's `next_bin`);
-- hold -0.157 ns at fast and -0.049 ns at typical in bist, 2 endpoints (BIST
-  done and fail into the tx shift register);
-- port skew 0.54 ns against 0.5 ns at slow, one DEM read-data register;
-- slew on 3 pins at slow and 1 at typical, capacitance on 21 pins at slow and 6
-  at typical.
-
-All but the port skew are left by the routed ECO, whose repair worked on the nominal
-extraction while sign-off's slow corner has 12% more capacitance (see
-`runs/clean_signoff.rst`, third run). The ECO stage now reads its extraction
-scaled as sign-off scales it, bars the weakest buffers in its electrical
-repair and repairs setup in the functional view (`runs/eco_corners.rst`). Its
-two rounds on a copy of the third run's routed database closed setup (+0.308 ns
-in sign-off's timing) and brought the capacitance pins from 21 to 7, but left
-the two BIST hold paths (-0.161 ns) and put two weight macros' address inputs
-over their slew limit. It has not been through a clean `make signoff` yet, so
-the figures here are still those of commit 8ef8d7d's build inputs. RTL is
-frozen at commit 706a5da; the outline is the one fixed at RTL freeze. The port
-skew comes from the tree stage, whose port-register balance works on placement
-estimates.
+Closed since the third clean run (`runs/eco_modes.rst`): the BIST hold paths
+(the timing repairs after the tree had run in the functional mode alone), the
+setup path into the geometry's `next_bin`, slew on every pin, 20 of the 21
+loads, and the clk port skew (0.425 ns; the south clk trunk now crosses the
+spine where the router takes it, and the bands come out 0.21 ns apart instead
+of 0.72 ns). RTL is frozen at commit 706a5da; the outline is the one fixed at
+RTL freeze.
 
 ## Targets
 
-Figures come from the third clean run unless the row says otherwise.
+Figures come from the fourth clean run (build inputs of 47c2a30 and b30c926) unless the row says otherwise.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| One sample per 8 core cycles | 8.000 | bench `test=workload`, third clean run |
-| Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run, third clean run |
-| Setup and hold at slow with 5% OCV, hold at fast as well | func: setup -0.325 ns (slow), +1.370 (typ), +1.179 (fast); hold +0.170, +0.116, +0.080 ns. bist: the same setup; hold +0.170, -0.049, -0.157 ns. shift: setup +2.433, +5.212, +6.620 ns; hold +0.173, +0.116, +0.080 ns | third clean run, 8ef8d7d |
-| Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc check, third clean run |
-| Receive bus 4.5 / 1.0 ns against rx_clk | met at every corner | slack, third clean run |
-| Output bus 4.0 ns and 1.0 ns hold against tx_clk, 8 pF | setup +1.659, +1.370, +1.179 ns; hold +0.170, +1.316, +2.023 ns (slow, typ, fast) | slack, third clean run |
-| SPI 40 ns input and output delay | met (spi_miso output setup +2.43 ns at slow in shift, more in func) | slack, third clean run |
-| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 59.0% final; core 2222.40 x 1595.16 um | third clean run |
-| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 (2948.16 x 2320.92 um) | goals, third clean run |
-| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires and port pins on Metal2 to Metal5 only; supply on TopMetal1/2 and Metal5 straps over the macros | routing and grid, third clean run |
-| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power (limit 1.6%): VDD 0.44% (5.2 mV), VSS 0.46% (5.5 mV); own check at 1.25 x: 0.55% and 0.57% (limit 2%) | ir and own check, third clean run |
-| Current density under 70% of the DC limit at 125 C, 1.25 x | worst of each rail: VDD Metal1 29.0% (TopMetal2 7.9%, TopVia1 6.8%), VSS Metal1 31.5% (TopVia1 10.7%, TopMetal2 8.6%); ring, stripes, straps, pad entries and vias all under 11% | own check, third clean run |
-| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; the kit's deck (863 rules with density) gives 0 markers outside the kit's own cells | drc, third clean run |
-| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, order and sides as the pad map (`doc/pad_map.rst`) | `make check-pad-map`, third clean run |
-| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift (40 ns clocks) and bist | third clean run |
-| MBIST passes in simulation of the final netlist | passes: sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both, which checks the March order on all 11 macros and the three stuck bits reported on the pins | gatesim and `make check-bist-gate`, third clean run |
-| About 31,000 standard cells, 10 SRAM macros | 32,718 logic cells after synthesis; 11 macros (9 of 1024x32, 2 of 256x32) at five slots | size, third clean run |
+| One sample per 8 core cycles | 8.000 | bench `test=workload`, fourth clean run |
+| Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run, fourth clean run |
+| Setup and hold at slow with 5% OCV, hold at fast as well | func and bist: setup +0.240 ns (slow), +1.360 (typ), +1.178 (fast); hold +0.079, +0.071, +0.028 ns. shift: setup +2.388, +5.185, +6.603 ns; hold +0.119, +0.071, +0.028 ns. TNS 0 in every mode and corner | slack, fourth clean run |
+| Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc check, fourth clean run |
+| Receive bus 4.5 / 1.0 ns against rx_clk | met at every corner | slack, fourth clean run |
+| Output bus 4.0 ns and 1.0 ns hold against tx_clk, 8 pF | setup +1.628, +1.360, +1.178 ns; hold +0.079, +1.256, +1.982 ns (slow, typ, fast; the hold figure is `tx_frame`) | slack, fourth clean run |
+| SPI 40 ns input and output delay | met (spi_miso output setup +2.39 ns at slow in shift, more in func) | slack, fourth clean run |
+| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 59.0% final; core 2222.40 x 1595.16 um | fourth clean run |
+| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 (2948.16 x 2320.92 um) | goals, fourth clean run |
+| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires and port pins on Metal2 to Metal5 only; supply on TopMetal1/2 and Metal5 straps over the macros | routing and grid, fourth clean run |
+| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power (limit 1.6%): VDD 0.44% (5.2 mV), VSS 0.46% (5.5 mV); own check at 1.25 x: VDD 0.55% (6.6 mV), VSS 0.58% (6.9 mV) (limit 2%) | ir and own check, fourth clean run |
+| Current density under 70% of the DC limit at 125 C, 1.25 x | worst of each rail: VDD Metal1 29.1% (TopMetal2 7.9%, TopVia1 6.9%), VSS Metal1 31.5% (TopVia1 10.7%, TopMetal2 8.7%); ring, stripes, straps, pad entries and vias all under 11% | own check, fourth clean run |
+| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; the kit's deck (863 rules with density) gives 0 markers outside the kit's own cells | drc, fourth clean run |
+| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, order and sides as the pad map (`doc/pad_map.rst`) | `make check-pad-map`, fourth clean run |
+| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift (40 ns clocks) and bist | fourth clean run |
+| MBIST passes in simulation of the final netlist | passes: sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both, which checks the March order on all 11 macros and the three stuck bits reported on the pins | gatesim and `make check-bist-gate`, fourth clean run |
+| About 31,000 standard cells, 10 SRAM macros | 32,718 logic cells after synthesis; 11 macros (9 of 1024x32, 2 of 256x32) at five slots | size, fourth clean run |
 
-Power at the typical corner on the peak workload is 96.5 mW, 28.1 mW of it in
+Power at the typical corner on the peak workload is 96.7 mW, 28.1 mW of it in
 the pads. The kit's SRAM models are behavioural, so BIST and timing through the
 macros rest on the kit's views as given.
 
