@@ -9,14 +9,16 @@ adjacent elements that the echo's elevation angle points at, and sends one
 The instrument controller loads its tables and registers over SPI.
 
 The chip is ``dbf_chip`` in IHP SG13G2, a die of 2948.16 x 2320.92 um with 66
-pads, and it is not signed off. The open items and what they mean on the board
-are listed under Known limits. Measured figures in these notes come from the
-third clean ``make signoff`` run, which built the layout from the inputs of
-commit 8ef8d7d and signed it off with the configuration and open items of
-commit 99da1d1 (run record "make signoff from a clean checkout"). Each table or
+pads. Measured figures in these notes come from the fifth clean ``make
+signoff`` run, which built the layout from the inputs of commit 111141b and
+signed it off with the configuration of commit 2117794, with no item open (run
+record "make signoff from a clean checkout"). The limits of the verification
+are listed under Known limits. Each table or
 sentence that holds such figures names that run, so a later run replaces those
 figures and nothing else. All other figures are constraint values or come
-from the interface document (Bobwhite-DBF interface).
+from the interface document (Bobwhite-DBF interface), except the SPI timing
+that the chip needs, which was last measured in the third clean run and is
+marked so.
 
 
 Pins and supplies
@@ -24,7 +26,7 @@ Pins and supplies
 
 The position of every pad and the centre of its bond pad are listed in the pad
 map (Pad map), which is generated from the final layout, and the function of
-every pin in the interface document (Ports). In the third clean run the pad map
+every pin in the interface document (Ports). In the fifth clean run the pad map
 matched the final layout. The signal pins fall
 into these groups:
 
@@ -192,16 +194,16 @@ The inverter, the ``tx_frame`` register and the clock gate of the output shift
 register hang on one leaf buffer at the tx pads, so the clock tree's insertion
 delay is common to data and ``tx_clk`` and cancels in the output window. The
 delay string is sized from the output registers' mean clock arrival. In the
-third clean run the clock tree stage put 2.29 ns between that arrival and the
+fifth clean run the clock tree stage put 2.29 ns between that arrival and the
 ``tx_clk`` pad at the slow corner, the inverter not counted (placement
 estimate).
 
 The duty cycle of ``clk`` matters more than usual. A high phase
 shorter than 5 ns moves the ``tx_clk`` edge earlier by the same amount and takes
 that time off the output setup margin, and a longer one takes it off the hold
-margin. The smallest margins of the third clean run are +1.18 ns of setup (fast
-corner) and +0.17 ns of hold (``tx_frame``, slow corner), so the high phase of
-``clk`` must stay between about 3.9 ns and 5.1 ns at the pin.
+margin. The smallest margins of the fifth clean run are +1.17 ns of setup (fast
+corner) and +0.06 ns of hold (``tx_frame``, slow corner), so the high phase of
+``clk`` must stay between about 3.9 ns and 5.0 ns at the pin.
 
 ``rx_clk`` and ``clk`` should both come from the instrument's reference
 oscillator. Under frequency lock the latency from receive pin to output pin is
@@ -209,7 +211,7 @@ oscillator. Under frequency lock the latency from receive pin to output pin is
 to 100 ppm fast the latency grows and is brought back at each accepted pulse
 strobe. It stays within the specification's 40 cycles while the window delay
 plus length is at most 12,500 samples, and the testbench measured 32 cycles at
-most in that case (third clean run). A slow ``rx_clk`` only inserts an idle
+most in that case (fifth clean run). A slow ``rx_clk`` only inserts an idle
 bit-time on the output now and then.
 
 
@@ -228,25 +230,25 @@ and the trace skew between ``rx_clk`` and each data line must fit in this window
 The inputs are modelled as driven by a ``sg13g2_buf_4`` cell, so slow edges on
 the board are not covered by the timing.
 
-.. list-table:: Receive capture margins, third clean run (build inputs of commit 8ef8d7d)
+.. list-table:: Receive capture margins, fifth clean run (build inputs of commit 111141b)
    :header-rows: 1
 
    * - Corner
      - Setup margin
      - Hold margin
    * - slow, 1.08 V, 125 C
-     - +2.46 ns
-     - +1.49 ns
+     - +2.48 ns
+     - +1.55 ns
    * - typical, 1.20 V, 25 C
-     - +3.53 ns
-     - +1.23 ns
+     - +3.54 ns
+     - +1.30 ns
    * - fast, 1.32 V, -40 C
      - +4.13 ns
-     - +1.09 ns
+     - +1.17 ns
 
 The margins are the worst over ``rx_frame`` and ``rx_data`` into the capture
 registers in the functional mode, after the uncertainty. For example, data that
-change up to 2.4 ns later or 1.0 ns earlier than the window allows are still
+change up to 2.4 ns later or 1.1 ns earlier than the window allows are still
 captured at every corner. The scan input paths from ``rx_data[5:0]`` are left
 out of this table.
 
@@ -263,30 +265,30 @@ The constraints give ``tx_frame`` and ``tx_data`` an output delay of 4.0 ns
 maximum and -1.0 ns minimum against ``tx_clk`` at its pin, with 8 pF on every
 output. On the board, the receiving device together with the trace skew between
 ``tx_clk`` and the data may therefore need up to 4.0 ns of setup and 1.0 ns of
-hold at the chip's pins. In the third clean run the layout delivers both at
+hold at the chip's pins. In the fifth clean run the layout delivers both at
 every corner, in the functional and BIST modes alike. The table gives the slack
 of each output at the pins in the functional mode.
 
-.. table:: Output slack at the pins in ns, third clean run (build inputs of commit 8ef8d7d)
+.. table:: Output slack at the pins in ns, fifth clean run (build inputs of commit 111141b)
 
    ===============  ============  ===========  ===============  ==============  ============  ===========
    Output           Setup, slow   Hold, slow   Setup, typical   Hold, typical   Setup, fast   Hold, fast
    ===============  ============  ===========  ===============  ==============  ============  ===========
-   ``tx_data[0]``   +1.659        +1.224       +1.370           +1.988          +1.179        +2.465
-   ``tx_data[1]``   +1.779        +1.128       +1.439           +1.935          +1.218        +2.434
-   ``tx_data[2]``   +1.703        +1.185       +1.390           +1.968          +1.195        +2.452
-   ``tx_data[3]``   +1.946        +0.974       +1.540           +1.841          +1.285        +2.373
-   ``tx_frame``     +2.372        +0.170       +1.842           +1.316          +1.540        +2.023
+   ``tx_data[0]``   +1.606        +1.267       +1.346           +2.005          +1.170        +2.469
+   ``tx_data[1]``   +1.725        +1.172       +1.415           +1.952          +1.209        +2.439
+   ``tx_data[2]``   +1.650        +1.229       +1.368           +1.985          +1.186        +2.456
+   ``tx_data[3]``   +1.892        +1.018       +1.516           +1.858          +1.276        +2.377
+   ``tx_frame``     +2.605        +0.058       +1.984           +1.245          +1.621        +1.975
    ===============  ============  ===========  ===============  ==============  ============  ===========
 
-Counting the uncertainty as margin, the data are valid at least 5.66, 5.37 and
-5.18 ns before ``tx_clk`` rises at the slow, typical and fast corners, and are
-held at least 1.17, 2.32 and 3.02 ns after it. A receiver that needs no more
-than 5.1 ns of setup and 1.1 ns of hold at these pins, board skew included,
+Counting the uncertainty as margin, the data are valid at least 5.61, 5.35 and
+5.17 ns before ``tx_clk`` rises at the slow, typical and fast corners, and are
+held at least 1.06, 2.25 and 2.98 ns after it. A receiver that needs no more
+than 5.1 ns of setup and 1.0 ns of hold at these pins, board skew included,
 therefore works at every corner. The window is not centred. ``tx_frame`` has no
 clock gate, so its clock comes earlier than the shift register's, and its hold
 at the slow corner is the smallest margin. The ``tx_data`` bits alone are held
-at least 1.97 ns at slow.
+at least 2.02 ns at slow.
 
 ``tx_clk`` and the data leave through the same pad type, so their pad delays
 cancel only if the board loads them alike. The ``tx_clk`` trace and its load
@@ -355,7 +357,7 @@ that sample. Nearer a sample boundary it may be attached to either neighbour.
 ``irq`` is an active-high level, high while any sticky status bit with its mask
 bit set is set. It is registered and follows the status one ``clk`` cycle later.
 Its register is clocked from the ``clk`` pad buffer ahead of the clock tree, and
-the constraint is an output delay of 2 ns against ``clk``. In the third clean
+the constraint is an output delay of 2 ns against ``clk``. In the fifth clean
 run ``irq`` settles within 6.4 ns of the rising ``clk`` edge at the slow corner.
 The controller can treat it as an asynchronous level and clears it by writing
 ones to ``STATUS``.
@@ -402,7 +404,7 @@ power-up.
      - one fail bit per macro, in the order DEM A0, A1, B0, B1, angle A, B,
        weights 0 to 4
 
-In the third clean run BIST passed in simulations of the final netlist, both
+In the fifth clean run BIST passed in simulations of the final netlist, both
 without faults and with a stuck bit injected in each of three macros (an angle,
 a DEM and a weight macro). Sign-off ran these simulations, and our own
 gate-level BIST check (``make check-bist-gate``) ran them again and counted the
@@ -410,12 +412,9 @@ March C- operations on every macro. Both reported done after 10,249 cycles. The
 macros are simulated by the kit's behavioural model, so BIST rests on the kit's
 macro views as given.
 
-The done and fail registers reach the output shift register with too little
-hold time at the typical and fast corners in BIST mode (see Known limits), so
-``tx_data[0]`` and ``tx_data[1]`` may switch a cycle early or be unstable in the
-cycle where done or fail rises. Both are levels that change once in a run, so
-the pins are safe to read once they have settled, and the ``BIST`` register is
-not affected.
+The paths from the done and fail registers into the output shift register
+pass hold at every corner in BIST mode (the third clean run missed them; see
+the run records).
 
 
 Scan test
@@ -425,7 +424,7 @@ Scan is full. Every flop is on one of six chains, which share functional pins
 under ``test_mode``. The chains are balanced by location, so their lengths can
 change with each layout.
 
-.. list-table:: Scan chains, third clean run (build inputs of commit 8ef8d7d)
+.. list-table:: Scan chains, fifth clean run (build inputs of commit 111141b; the same chains as the third run)
    :header-rows: 1
 
    * - Chain
@@ -492,9 +491,9 @@ latch sits ahead of it, so the chain shifts 104 positions like a rising-edge
 chain, but ``spi_miso`` changes after the falling edge in shift. The longest
 chain takes 1004 cycles, 40.2 us at 25 MHz, for one load or unload.
 
-In the third clean run shift timing passes at every corner. The worst setup
-slack is +2.434 ns at the slow corner (``spi_miso``), the worst recovery slack
-+4.724 ns (``rst_n``), and the hold slack +0.173, +0.116 and +0.080 ns at the
+In the fifth clean run shift timing passes at every corner. The worst setup
+slack is +2.392 ns at the slow corner (``spi_miso``), the worst recovery slack
++4.734 ns (``rst_n``), and the hold slack +0.152, +0.104 and +0.073 ns at the
 slow, typical and fast corners. Under ``test_mode`` the path from ``rst_n`` to
 every flop is bounded to 10 ns, so ``rst_n`` must change at least 10 ns before a
 clock edge. In the same run a shift simulation of the final netlist moved
@@ -515,32 +514,32 @@ Power is reported at the typical corner on the peak workload of the testbench
 angle bins with every lane and macro active while a DEM bank refills over SPI,
 for 333.5 us of the run.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), third clean run (build inputs of commit 8ef8d7d)
+.. list-table:: Power at the typical corner (1.20 V, 25 C), fifth clean run (build inputs of commit 111141b)
    :header-rows: 1
 
    * - Part
      - Power
    * - Total
-     - 96.5 mW
+     - 96.7 mW
    * - Pad cells
      - 28.1 mW
    * - SRAM macros
      - 25.9 mW
    * - Combinational cells
-     - 15.0 mW
+     - 15.1 mW
    * - Registers
      - 14.5 mW
    * - Clock network
-     - 12.9 mW
+     - 13.1 mW
    * - Leakage (included above)
      - 0.01 mW
 
-The report does not split power by supply. The 68.5 mW outside the pad cells is
+The report does not split power by supply. The 68.7 mW outside the pad cells is
 about 57 mA from ``VDD`` at 1.2 V. The activity comes from a simulation without
 cell delays, so glitch power is left out, and the macro share rests on the kit's
 SRAM Liberty as given. Power at the slow and fast corners was not computed.
 
-.. list-table:: Static supply drop, third clean run (build inputs of commit 8ef8d7d)
+.. list-table:: Static supply drop, fifth clean run (build inputs of commit 111141b)
    :header-rows: 1
 
    * - Rail
@@ -551,7 +550,7 @@ SRAM Liberty as given. Power at the slow and fast corners was not computed.
      - 0.55% (6.6 mV)
    * - ``VSS``
      - 0.46% (5.5 mV)
-     - 0.57% (6.9 mV)
+     - 0.58% (6.9 mV)
 
 The first column is sign-off's own analysis, and the second comes from our
 supply check in the same run, which also judges the current density of every
@@ -559,18 +558,18 @@ grid, ring, via and pad-entry segment at 1.25 times the workload's current.
 The worst segment of each layer is given below as a share of the technology
 LEF's DC limit for that layer (limit 70%), per cut for the vias.
 
-.. table:: Worst current density at 1.25 times the workload, third clean run (build inputs of commit 8ef8d7d)
+.. table:: Worst current density at 1.25 times the workload, fifth clean run (build inputs of commit 111141b)
 
    ======================  ========  ========
    Layer                   ``VDD``   ``VSS``
    ======================  ========  ========
-   Metal1 (cell rails)     29.0%     31.5%
+   Metal1 (cell rails)     29.1%     31.5%
    Via1 to Via4            1.8%      1.9%
-   Metal5 (macro straps)   5.5%      6.3%
-   TopVia1                 6.8%      10.7%
+   Metal5 (macro straps)   5.5%      6.4%
+   TopVia1                 6.9%      10.7%
    TopMetal1               4.8%      7.7%
-   TopVia2                 2.3%      2.3%
-   TopMetal2               7.9%      8.6%
+   TopVia2                 2.3%      2.4%
+   TopMetal2               7.9%      8.7%
    ======================  ========  ========
 
 Both analyses are static drops with ideal supplies at the twelve core supply
@@ -583,63 +582,22 @@ TopMetal that the kit allows without slits.
 Known limits
 ------------
 
-Sign-off's verdict on the third clean run was SIGNOFF OPEN, with 26 checks
-passed and slack, clocks and electrical open. DRC and LVS pass, and so do the
-own checks of that run (TopMetal2 spacing, supply drop and current density,
-scan shift, reset outputs, outline, pad map and gate-level BIST). The items
-below remain open in ``signoff/pending``.
-
-.. list-table:: Open items, third clean run (build inputs of commit 8ef8d7d)
-   :header-rows: 1
-   :widths: 22 38 40
-
-   * - Item
-     - Figure
-     - Meaning for the integrator
-   * - Setup at the slow corner
-     - -0.325 ns in func and BIST modes, 2 endpoints, TNS -0.50 ns, from an
-       angle macro's read register to bits 5 and 6 of the geometry's next
-       angle bin
-     - The angle bin that picks the elements and weights of a sample is not
-       guaranteed at 1.08 V and 125 C at 100 MHz. The typical and fast corners
-       pass, and no other register path misses.
-   * - Hold in BIST mode, typical corner
-     - -0.049 ns, 2 endpoints, from the BIST done and fail registers into the
-       output shift register
-     - ``tx_data[0]`` and ``tx_data[1]`` may switch a cycle early or be
-       unstable when done or fail rises (see Memory BIST). The output shift
-       register is clocked from the tx leaf, about 1.2 ns after the tree's
-       mean.
-   * - Hold in BIST mode, fast corner
-     - -0.157 ns, the same 2 endpoints, TNS -0.30 ns
-     - As above.
-   * - Port skew on ``clk``
-     - 0.54 ns against 0.5 ns at slow in func and BIST modes, 2 of 4 port
-       registers (a DEM read-data register at 2.955 ns against the mean of
-       3.493 ns)
-     - None in operation. The four ``clk`` port registers are the first flops
-       of scan chains 0 to 3, fed from ``rx_data[3:0]``, and shift timing
-       passes.
-   * - Slew
-     - 3 pins over at slow in every mode (worst 3.15 ns against 2.51 ns), 1 at
-       typical (0.572 ns against 0.476 ns at a weight macro's data input)
-     - Internal. These are long nets that the routed ECO's repair left as they
-       were or buffered on estimates. Delays on these pins lie beyond the
-       Liberty tables, so their timing is less certain. Recovery and removal
-       pass at every corner.
-   * - Capacitance
-     - 21 pins over at slow in every mode (worst 357 fF against 300 fF), 6 at
-       typical
-     - Internal. The weight write-data registers and their buffers drive all
-       five weight macros.
+Sign-off's verdict on the fifth clean run was SIGNOFF PASS, with 29 checks
+passed and nothing open in ``signoff/pending``, and the release run on the
+same build also passed (30 checks). DRC and LVS pass, and so do the own checks
+of that run (TopMetal2 spacing, supply drop and current density, scan shift,
+reset outputs, outline, pad map and gate-level BIST). The smallest timing
+margins are the output bus's hold at the slow corner (``tx_frame``,
++0.058 ns, see Output bus), hold at the fast corner (+0.073 ns) and setup at
+the slow corner (+0.110 ns, into the geometry's next angle bin).
 
 These limits of the verification also apply:
 
 * The kit's SRAM models are behavioural, so BIST and every timing figure
   through the macros rest on the kit's macro views as given. The BIST fault run
   uses a wrapper of our own around the kit's model to stick one bit.
-* The netlist simulations run without cell delays, so they cannot show the
-  BIST hold misses above.
+* The netlist simulations run without cell delays, so hold is shown by the
+  timing checks alone.
 * The output window is not centred. Its smallest margins are the setup at the
   fast corner and the hold of ``tx_frame`` at the slow corner (see Output bus).
 * The 8 pF board load lies above the output pad's Liberty ``max_capacitance``,
@@ -649,7 +607,7 @@ These limits of the verification also apply:
 * Antenna rules were not checked on the inputs of the bond pads and of the
   30 mA output pads, because the kit's LEF gives them no gate area.
 * Sign-off checks DRC outside the kit's cells only. The macros and pad cells
-  are taken as drawn, and in the third clean run 851 markers where a bond pad
+  are taken as drawn, and in the fifth clean run 851 markers where a bond pad
   meets its I/O cell were not counted.
 
 
@@ -658,7 +616,7 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views`` from the final
 database and reads each one back with OpenSTA or KLayout. The list, with the
-size of each file, goes to ``MANIFEST.txt`` there. In the third clean run every
+size of each file, goes to ``MANIFEST.txt`` there. In the fifth clean run every
 view was written and read back.
 
 .. list-table::
@@ -690,8 +648,6 @@ view was written and read back.
 Not delivered
 -------------
 
-* A signed-off design. The views come from the third clean run's layout, with
-  the open items above.
 * Test patterns. No ATPG was run, so there are no patterns and no fault
   coverage figure. The chains are stitched and checked by shift simulation
   only, and capture timing is not constrained.

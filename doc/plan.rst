@@ -193,8 +193,8 @@ the tree's root, so that no reset wire has to find its own way round the spine.
 Ordinary signals that cross the spine went the same long way round its ends
 before the crossing channels were opened, at about 2.4 times their
 half-perimeter length, which the repair after placement does not see. The
-timing ECO therefore runs twice, and the second round repairs slew, capacitance
-and timing on the extraction of the first. The resizer judges a net's load by
+timing ECO therefore runs three times, and each round repairs slew,
+capacitance and timing on the extraction of the one before. The resizer judges a net's load by
 its own estimate of the wire, so each round also puts a strong buffer at every
 driver that the extraction shows at 85% of its load or slew limit or more.
 

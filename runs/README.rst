@@ -152,3 +152,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0
      - 3.55
+   * - ``clean_signoff.rst`` (fifth clean run, SIGNOFF PASS and release run), ``eco_modes.rst``
+     - 111141b
+     - GDS, sign-off, release
+     - +0.110
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 3.55

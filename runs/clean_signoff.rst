@@ -438,3 +438,122 @@ Weaknesses seen in this run: the hold margin at fast is 28 ps, and the
 output bus's hold at slow is 79 ps (``tx_frame``); the clk tree is 0.46 ns
 longer than in the third run. The one load over its limit is the one that the
 ECO's load buffering passed over (fixed in 6121c52, not yet in a clean run).
+
+Fifth clean run (111141b): SIGNOFF PASS
+---------------------------------------
+
+This run carries the load lookup through the timer (6121c52) and the third
+routed ECO round (111141b); ``runs/eco_modes.rst`` has both. It ran in steps on
+one fresh clone with an empty ``build/`` and ``HOME`` (build folder
+``clean_f``): ``make gds BACKEND_THREADS=0-5`` at 6121c52 to the second ECO
+round; a sign-off run without the decks on that layout showed two slew misses
+and one load on nets of the second round, so the third round went in and, after
+a pull of 111141b (``flow/backend.mk`` and ``flow/backend/fill_cells.tcl``;
+no input of an earlier stage changed), the same command went on from the third
+round. A sign-off run without the decks on the new layout showed no item open,
+so ``signoff/pending`` was emptied (2117794, pulled), and ``make signoff
+SIGNOFF_FLAGS=--record BACKEND_THREADS=0-5 SIGNOFF_CORES=8`` ran. Beside it,
+on the same build, ran the release run, ``signoff run signoff/dbf_chip.toml
+-j 6 --release`` with its own output folder. ``runs/signoff.csv`` is this run's
+record. After the run only comments and documents changed.
+
+Stage times on six cores: synthesis to the placed database 3 minutes, clock
+trees 9, global route 25, detailed route 16, the three ECO rounds 15, 14 and 8,
+fill cells and final views 1, GDS with fill 19, sign-off 36 (the release run
+beside it took as long), own checks and views 8; about 154 minutes of runs, and
+8 minutes of a GDS stage that was stopped when the third round went in.
+
+Sign-off's verdict was **SIGNOFF PASS: 29 checks passed** (frozen, rebuilt,
+levels, faults and record not applicable in a recording run), and the release
+run's **SIGNOFF PASS: 30 checks passed**, its record check comparing the 19
+figures of ``runs/signoff.csv``. DRC ran 863 rules with density in the
+recording run (591 in the release run) and gave 0 markers outside the kit's
+cells (851 inside black boxes where a bond pad meets its I/O cell, not
+counted); LVS compared 153,810 instances, 42,225 nets and 48 ports with no
+fault. Every own check passed: TopMetal2 spacing, drop and current density at
+1.25 times the workload, scan shift through every chain, four-state reset,
+outline, the pad map against the layout, and the BIST and BIST fault runs on
+the final netlist; the views were written and read back.
+
+The tree stage reported the same as in the fourth run (same inputs):
+
+.. code-block:: text
+
+   clk_bands early north stages 8 north_slow_ns 3.535 south_slow_ns 3.625
+   macro_branch_0 macros 5 stages 13 latency_slow_ns 3.342 3.198 3.405
+   macro_branch_1 macros 4 stages 16 latency_slow_ns 3.190 3.159 3.219
+   macro_branch_2 macros 2 stages 16 latency_slow_ns 3.080 3.079 3.080
+   tx_clk: 5 delay cells, 2.286 ns from the output registers' clock to the pad at slow
+   Inserted 1287 hold buffers.
+
+Clock trees at the slow corner in sign-off's timing (func), register clock pins
+only, bands split at the spine's middle, in ns:
+
+.. code-block:: text
+
+   tree              sinks   earliest   mean    latest
+   clk, north band     870     0.680*   3.804    4.182
+   clk, south band    2860     3.390    4.004    5.129**
+   rx_clk             1004     2.012    2.386    2.917
+   spi_sclk            105     1.218    1.503    1.928
+   *  the irq register on the clk pad buffer
+   ** the tx output registers behind the shared leaf and the shift register's gate
+
+Buffers: hold 1,287 at the tree stage, 57 at global route, 129, 10 and 2 in the
+ECO rounds; electrical repair 57, 19 and 5 in the ECO rounds; load buffers 83,
+13 and 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, slow corner unless noted)
+     - Fourth clean run
+     - Fifth clean run
+   * - Setup WNS func and bist, slow, typ, fast (TNS)
+     - +0.240, +1.360, +1.178 ns (0)
+     - +0.110, +1.346, +1.170 ns (0)
+   * - Setup shift, slow, typ, fast
+     - +2.388, +5.185, +6.603 ns
+     - +2.392, +5.188, +6.605 ns
+   * - Hold func and bist, slow, typ, fast (TNS)
+     - +0.079, +0.071, +0.028 ns
+     - +0.058, +0.104, +0.073 ns (0)
+   * - Hold shift, slow, typ, fast
+     - +0.119, +0.071, +0.028 ns
+     - +0.152, +0.104, +0.073 ns
+   * - Recovery shift (slow)
+     - 
+     - +4.734 ns (``rst_n``)
+   * - Output bus setup, hold (worst corner)
+     - +1.178 ns (fast), +0.079 ns (slow)
+     - +1.170 ns (fast), +0.058 ns (slow, ``tx_frame``)
+   * - Slew and capacitance pins over
+     - 0 and 1
+     - 0 and 0
+   * - Port skew clk, rx_clk, spi_sclk (limits 0.5, 0.5, 3)
+     - 0.425 ns (spi_sclk) worst
+     - 0.330, 0.268, 0.425 ns
+   * - Clock-pin slew at typ (limit 150)
+     - 85 ps
+     - 80 ps
+   * - Static drop VDD, VSS (limit 1.6%)
+     - 0.44%, 0.46%
+     - 0.44% (5.25 mV), 0.46% (5.53 mV)
+   * - Own check at 1.25 x: drop VDD, VSS; worst current density
+     - 0.55%, 0.58%; VSS Metal1 31.5%
+     - 0.55% (6.6 mV), 0.58% (6.9 mV); VSS Metal1 31.5%
+   * - Power at typ
+     - 96.7 mW
+     - 96.7 mW
+   * - Utilization
+     - 59.0%
+     - 59.1%
+   * - DRC markers (outside the kit's cells), LVS
+     - 0, clean
+     - 0, clean
+
+Weaknesses seen in this run: the smallest margins are the output bus's hold at
+slow (``tx_frame``, +0.058 ns), hold at fast (+0.073 ns) and setup at slow
+(+0.110 ns, the geometry's ``next_bin``). The clk tree's mean is 3.96 ns at
+slow, with eight band-balance stages ahead of the north root.

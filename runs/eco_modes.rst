@@ -137,3 +137,30 @@ a pin that is not found stops the stage, and the report is read at four
 digits (commit 6121c52). On the copy of the third run's first ECO round the
 list grew from 44 drivers to 69, the write-data registers and the weight
 macros' outputs among them.
+
+A third round
+-------------
+
+The clean run of 6121c52 (build folder ``clean_f``) closed that load: its
+sign-off run without the decks passed slack (setup +0.110 ns, hold +0.057 ns)
+and clocks, but showed two new slew misses and one load, all on nets that the
+second round had changed:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst
+        u_core.u_weight_store.g_slot[1].u_wgt.u_macro/A_ADDR[7] 0.6873 ns (at most 0.5952),
+        u_core.u_weight_store.g_slot[2].u_wgt.u_macro/A_ADDR[7] 0.664 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+        u_core.u_weight_store.men[2]$_DFF_PN0_/Q 303.4 fF (at most 300)
+
+``A_ADDR[7]`` of both macros hangs on ``fanout19129``, a ``buf_4`` that the
+second round's electrical repair added and sized on its own estimate of the
+wire. Each round judges what it changes only on the next round's extraction,
+so the flow now runs a third round on the second round's extraction (commit
+111141b, ``flow/backend.mk``); the round script is unchanged. The run went on
+in the same folder from the third round (no input of the earlier stages
+changed); the round added 5 buffers in its electrical repair, 5 load buffers
+and 2 hold buffers, changed 88 instances and rerouted 111 nets, and the
+sign-off run without the decks on its layout then passed slack, clocks and
+electrical with no item open (setup +0.110 ns, hold +0.058 ns).

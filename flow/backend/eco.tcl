@@ -1,6 +1,6 @@
 # Timing ECO on the routed database with extracted parasitics, then routing of the changed nets
 #
-# It runs twice, so that the nets that the first round changes are repaired again on their own
+# It runs three times, so that the nets that each round changes are repaired again on their own
 # extraction.
 
 source flow/backend/lib.tcl

@@ -10,55 +10,69 @@ which is interpolated from a DEM held on chip. The chip is one flat level,
 
 ![dbf_chip final layout](runs/chip_layout.png)
 
-*Final layout of the fourth clean `make signoff` run (build inputs of commits
-47c2a30 and b30c926), drawn by `make readme-image`: the macro spine with its
-two crossing channels, the angle macros at the north edge, the pad ring with
-bond pads.*
+*Final layout of the fifth clean `make signoff` run (build inputs of commit
+111141b), drawn by `make readme-image`: the macro spine with its two crossing
+channels, the angle macros at the north edge, the pad ring with bond pads.*
 
 ## Status
 
-The design is **not signed off**. The fourth clean `make signoff` run (fresh
-clone, empty `build/` and `HOME`; build inputs of commits 47c2a30 and b30c926,
-open items of cf8821d; `runs/clean_signoff.rst`) ended **SIGNOFF OPEN: 28
-checks passed; electrical open**. Setup, hold in every mode and corner, the
-clock checks, DRC (0 markers), LVS and every own check pass. Open, as
-`signoff/pending` lists it: one pin over its load limit, a weight macro's
-`A_DOUT[28]` at 70.1 fF against the macro's 64 fF at slow. The ECO stage that
-buffers such loads passed over it because it looked the pin up by a name
-whose brackets the database escapes; that is fixed in commit 6121c52, which
-has not been through a clean run yet.
+**Signed off: SIGNOFF PASS.** The fifth clean `make signoff
+SIGNOFF_FLAGS=--record` run (fresh clone, empty `build/` and `HOME`; build
+inputs of commit 111141b, configuration with no open item of commit 2117794;
+`runs/clean_signoff.rst`) ended **SIGNOFF PASS: 29 checks passed** (the
+record check does not apply in a recording run), with nothing in
+`signoff/pending`, and the release run on the same build, `signoff run
+signoff/dbf_chip.toml --release`, ended **SIGNOFF PASS: 30 checks passed**,
+its record check comparing the figures of `runs/signoff.csv`. DRC (0 markers), LVS, timing in every mode and corner, the clock,
+electrical, drop and power checks and every own check pass, and the hand-off
+views were built and read back. This run is release 1.0, and the release
+commit is the one that brought this README.
+
+The run was made in steps on one clone: `make gds` at 6121c52, then a pull
+of 111141b, which added the third routed ECO round, after which make went on
+from that round (no input of the stages before it had changed), then a pull of
+2117794 (the empty list of open items) and `make signoff`. Since the run, the
+only change to a build input is the header comment of `flow/backend/eco.tcl`
+(it now says three rounds); the rest are documents and run records.
 
 Closed since the third clean run (`runs/eco_modes.rst`): the BIST hold paths
 (the timing repairs after the tree had run in the functional mode alone), the
-setup path into the geometry's `next_bin`, slew on every pin, 20 of the 21
-loads, and the clk port skew (0.425 ns; the south clk trunk now crosses the
-spine where the router takes it, and the bands come out 0.21 ns apart instead
-of 0.72 ns). RTL is frozen at commit 706a5da; the outline is the one fixed at
-RTL freeze.
+setup path into the geometry's `next_bin`, every slew and load limit (the ECO
+now buffers each driver that the extraction shows near its limit, and runs
+three rounds), and the clk port skew (the south clk trunk now crosses the
+spine where the router takes it; the bands come out 0.20 ns apart instead of
+0.72 ns). RTL is frozen at commit 706a5da; the outline is the one fixed at RTL
+freeze.
+
+Weaknesses, listed: the smallest margins are the output bus's hold at slow
+(`tx_frame`, +0.058 ns), hold at fast (+0.073 ns) and setup at slow (+0.110 ns);
+the clk tree's mean is 3.96 ns at slow with eight band-balance stages ahead of
+the north root; the mutant survivor at `rtl/rx_fifo.sv:82`; and the items under
+Notes on the checks below. `doc/integration.rst` lists what is not delivered.
 
 ## Targets
 
-Figures come from the fourth clean run (build inputs of 47c2a30 and b30c926) unless the row says otherwise.
+Figures come from the fifth clean run (build inputs of 111141b) unless the row says otherwise.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| One sample per 8 core cycles | 8.000 | bench `test=workload`, fourth clean run |
-| Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run, fourth clean run |
-| Setup and hold at slow with 5% OCV, hold at fast as well | func and bist: setup +0.240 ns (slow), +1.360 (typ), +1.178 (fast); hold +0.079, +0.071, +0.028 ns. shift: setup +2.388, +5.185, +6.603 ns; hold +0.119, +0.071, +0.028 ns. TNS 0 in every mode and corner | slack, fourth clean run |
-| Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc check, fourth clean run |
-| Receive bus 4.5 / 1.0 ns against rx_clk | met at every corner | slack, fourth clean run |
-| Output bus 4.0 ns and 1.0 ns hold against tx_clk, 8 pF | setup +1.628, +1.360, +1.178 ns; hold +0.079, +1.256, +1.982 ns (slow, typ, fast; the hold figure is `tx_frame`) | slack, fourth clean run |
-| SPI 40 ns input and output delay | met (spi_miso output setup +2.39 ns at slow in shift, more in func) | slack, fourth clean run |
-| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 59.0% final; core 2222.40 x 1595.16 um | fourth clean run |
-| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 (2948.16 x 2320.92 um) | goals, fourth clean run |
-| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires and port pins on Metal2 to Metal5 only; supply on TopMetal1/2 and Metal5 straps over the macros | routing and grid, fourth clean run |
-| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power (limit 1.6%): VDD 0.44% (5.2 mV), VSS 0.46% (5.5 mV); own check at 1.25 x: VDD 0.55% (6.6 mV), VSS 0.58% (6.9 mV) (limit 2%) | ir and own check, fourth clean run |
-| Current density under 70% of the DC limit at 125 C, 1.25 x | worst of each rail: VDD Metal1 29.1% (TopMetal2 7.9%, TopVia1 6.9%), VSS Metal1 31.5% (TopVia1 10.7%, TopMetal2 8.7%); ring, stripes, straps, pad entries and vias all under 11% | own check, fourth clean run |
-| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; the kit's deck (863 rules with density) gives 0 markers outside the kit's own cells | drc, fourth clean run |
-| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, order and sides as the pad map (`doc/pad_map.rst`) | `make check-pad-map`, fourth clean run |
-| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift (40 ns clocks) and bist | fourth clean run |
-| MBIST passes in simulation of the final netlist | passes: sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both, which checks the March order on all 11 macros and the three stuck bits reported on the pins | gatesim and `make check-bist-gate`, fourth clean run |
-| About 31,000 standard cells, 10 SRAM macros | 32,718 logic cells after synthesis; 11 macros (9 of 1024x32, 2 of 256x32) at five slots | size, fourth clean run |
+| One sample per 8 core cycles | 8.000 | bench `test=workload`, fifth clean run |
+| Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run, fifth clean run |
+| Setup and hold at slow with 5% OCV, hold at fast as well | func and bist: setup +0.110 ns (slow), +1.346 (typ), +1.170 (fast); hold +0.058, +0.104, +0.073 ns. shift: setup +2.392, +5.188, +6.605 ns; hold +0.152, +0.104, +0.073 ns. TNS 0 in every mode and corner | slack, fifth clean run |
+| Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc check, fifth clean run |
+| Receive bus 4.5 / 1.0 ns against rx_clk | met at every corner | slack, fifth clean run |
+| Output bus 4.0 ns and 1.0 ns hold against tx_clk, 8 pF | setup +1.606, +1.346, +1.170 ns; hold +0.058, +1.245, +1.975 ns (slow, typ, fast; the hold figure is `tx_frame`) | slack, fifth clean run |
+| SPI 40 ns input and output delay | met (spi_miso output setup +2.39 ns at slow in shift, more in func) | slack, fifth clean run |
+| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 59.1% final; core 2222.40 x 1595.16 um | fifth clean run |
+| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 (2948.16 x 2320.92 um) | goals, fifth clean run |
+| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires and port pins on Metal2 to Metal5 only; supply on TopMetal1/2 and Metal5 straps over the macros | routing and grid, fifth clean run |
+| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power (limit 1.6%): VDD 0.44% (5.2 mV), VSS 0.46% (5.5 mV); own check at 1.25 x: VDD 0.55% (6.6 mV), VSS 0.58% (6.9 mV) (limit 2%) | ir and own check, fifth clean run |
+| Current density under 70% of the DC limit at 125 C, 1.25 x | worst of each rail: VDD Metal1 29.1% (TopMetal2 7.9%, TopVia1 6.9%), VSS Metal1 31.5% (TopVia1 10.7%, TopMetal2 8.7%); ring, stripes, straps, pad entries and vias all under 11% | own check, fifth clean run |
+| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; the kit's deck (863 rules with density) gives 0 markers outside the kit's own cells | drc, fifth clean run |
+| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, order and sides as the pad map (`doc/pad_map.rst`) | `make check-pad-map`, fifth clean run |
+| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift (40 ns clocks) and bist | fifth clean run |
+| MBIST passes in simulation of the final netlist | passes: sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both, which checks the March order on all 11 macros and the three stuck bits reported on the pins | gatesim and `make check-bist-gate`, fifth clean run |
+| About 31,000 standard cells, 10 SRAM macros | 32,718 logic cells after synthesis; 11 macros (9 of 1024x32, 2 of 256x32) at five slots | size, fifth clean run |
 
 Power at the typical corner on the peak workload is 96.7 mW, 28.1 mW of it in
 the pads. The kit's SRAM models are behavioural, so BIST and timing through the
