@@ -49,8 +49,11 @@ set_output_delay -max 4.0 -clock tx_clk $tx_outputs
 set_output_delay -min -1.0 -clock tx_clk $tx_outputs
 
 # SPI
-set_input_delay -max 40.0 -clock spi_sclk [get_ports spi_mosi]
-set_input_delay -min 0.0 -clock spi_sclk [get_ports spi_mosi]
+# In mode 0 the host changes spi_mosi after the falling spi_sclk edge, and the chip samples it on
+# the rising edge, so its input delay counts from the falling edge. spi_miso changes after the
+# falling edge and the host samples it on the rising edge, which its output delay is against.
+set_input_delay -max 40.0 -clock spi_sclk -clock_fall [get_ports spi_mosi]
+set_input_delay -min 0.0 -clock spi_sclk -clock_fall [get_ports spi_mosi]
 set_output_delay -max 40.0 -clock spi_sclk [get_ports spi_miso]
 set_output_delay -min 0.0 -clock spi_sclk [get_ports spi_miso]
 
