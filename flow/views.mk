@@ -70,8 +70,51 @@ $(VIEW_SPEFS) &: $(PD_DIR)/6_final.odb $(wildcard $(SIGNOFF_LAYOUT) $(SIGNOFF_SP
 
 # One session a corner, with that corner's libraries and parasitics alone
 $(VIEWS_DIR)/dbf_chip_%.lib: $(PD_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef constraints/func.sdc \
-        flow/views/timing_model.tcl flow/views/corners.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
+        flow/views/timing_model.tcl flow/views/model_constraints.tcl flow/views/forward_clock_arc.py \
+        flow/views/corners.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
 	CORNER=$* $(VIEWS_RUN) flow/views/timing_model.tcl 2>&1 | tee $(VIEWS_DIR)/logs/timing_model_$*.log
+	python3 flow/views/forward_clock_arc.py $(VIEWS_DIR)/logs/dbf_chip_$*_raw.lib $@.tmp
+	mv $@.tmp $@
+
+# Arcs from clk to tx_clk and the output bus: the model, the layout under the model's
+# constraints, and the layout as sign-off times it, each corner in sessions of its own
+ARC_CORNER_FILES = $(foreach session,model layout signoff,$(VIEWS_DIR)/logs/arcs_$(session)_$(1).txt)
+
+$(VIEWS_DIR)/logs/arcs_model_%.txt: $(VIEWS_DIR)/dbf_chip_%.lib $(VIEWS_DIR)/dbf_chip.v flow/views/forward_arcs.tcl \
+        flow/settings/common.tcl | $(VIEWS_DIR)/logs
+	CORNER=$* SESSION=model $(VIEWS_STA) flow/views/forward_arcs.tcl > $(VIEWS_DIR)/logs/arcs_model_$*.log 2>&1 \
+	    || { cat $(VIEWS_DIR)/logs/arcs_model_$*.log; exit 1; }
+
+$(VIEWS_DIR)/logs/arcs_layout_%.txt: $(PD_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef constraints/func.sdc \
+        flow/views/forward_arcs.tcl flow/views/model_constraints.tcl flow/views/corners.tcl flow/lib.tcl \
+        flow/settings/common.tcl | $(VIEWS_DIR)/logs
+	CORNER=$* SESSION=layout $(VIEWS_RUN) flow/views/forward_arcs.tcl > $(VIEWS_DIR)/logs/arcs_layout_$*.log 2>&1 \
+	    || { cat $(VIEWS_DIR)/logs/arcs_layout_$*.log; exit 1; }
+
+$(VIEWS_DIR)/logs/arcs_signoff_%.txt: $(PD_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef constraints/func.sdc \
+        flow/views/forward_arcs.tcl flow/views/corners.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
+	CORNER=$* SESSION=signoff $(VIEWS_RUN) flow/views/forward_arcs.tcl > $(VIEWS_DIR)/logs/arcs_signoff_$*.log 2>&1 \
+	    || { cat $(VIEWS_DIR)/logs/arcs_signoff_$*.log; exit 1; }
+
+$(VIEWS_DIR)/logs/arc_table.txt: $(foreach corner,$(VIEW_CORNERS),$(call ARC_CORNER_FILES,$(corner))) flow/views/arc_table.py
+	python3 flow/views/arc_table.py $(VIEWS_DIR) $(SIGNOFF_DIR) > $@.tmp
+	cat $@.tmp
+	mv $@.tmp $@
+
+# Slack at the SPI pins in func and bist, from sign-off's parasitics
+SPI_MODES := func bist
+PORT_TIMING := $(foreach mode,$(SPI_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/logs/port_timing_$(mode)_$(corner).txt))
+
+$(VIEWS_DIR)/logs/port_timing_%.txt: $(PD_DIR)/6_final.odb $(VIEW_SPEFS) flow/views/port_timing.tcl \
+        flow/views/corners.tcl flow/lib.tcl flow/settings/common.tcl $(foreach mode,$(SPI_MODES),constraints/$(mode).sdc) \
+        | $(VIEWS_DIR)/logs
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) $(VIEWS_RUN) \
+	    flow/views/port_timing.tcl > $(VIEWS_DIR)/logs/port_timing_$*.log 2>&1 || { cat $(VIEWS_DIR)/logs/port_timing_$*.log; exit 1; }
+
+$(VIEWS_DIR)/logs/spi_slack.txt: $(PORT_TIMING)
+	cat $^ > $@.tmp
+	cat $@.tmp
+	mv $@.tmp $@
 
 $(VIEWS_DIR)/dbf_chip_%.sdc: $(PD_DIR)/6_final.odb constraints/%.sdc flow/views/mode_sdc.tcl flow/lib.tcl \
         flow/settings/common.tcl | $(VIEWS_DIR)/logs
@@ -81,9 +124,10 @@ $(VIEWS_DIR)/dbf_chip_%.sdc: $(PD_DIR)/6_final.odb constraints/%.sdc flow/views/
 $(VIEWS_DIR)/logs/readback_%.log: $(VIEW_LAYOUT) $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEWS_DIR)/dbf_chip_%.sdc \
         flow/views/check_timing.tcl flow/views/corners.tcl
 	MODE=$* $(VIEWS_STA) flow/views/check_timing.tcl > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
-	grep -h "slack\|\[FAIL\]\|ports of\|parasitics on\|tx_clk arcs" $@.tmp
+	grep -h "slack\|\[FAIL\]\|ports of\|parasitics on\|tx_clk arc" $@.tmp
 	mv $@.tmp $@
 
-$(VIEWS_DIR)/MANIFEST.txt: $(VIEW_FILES) $(VIEW_READBACK) flow/views/check_views.py
+$(VIEWS_DIR)/MANIFEST.txt: $(VIEW_FILES) $(VIEW_READBACK) $(VIEWS_DIR)/logs/arc_table.txt $(VIEWS_DIR)/logs/spi_slack.txt \
+        flow/views/check_views.py
 	rm -f $@
 	python3 flow/views/check_views.py $(VIEWS_DIR)

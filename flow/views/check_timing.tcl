@@ -101,19 +101,7 @@ foreach corner $view_corners {
 }
 
 # Models against the netlist's ports
-# write_timing_model relates the arcs of the tx_clk output to tx_clk itself, the generated clock
-# on that port, and sta drops them with Warning 1212. The models therefore carry no clk to tx_clk
-# delay, which is printed as a known limit; any other warning fails.
-proc pin_at_line {file number} {
-    set source [open $file]
-    set pin ""
-    for {set index 1} {$index <= $number && [gets $source line] >= 0} {incr index} {
-        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-    }
-    close $source
-    return $pin
-}
-
+# Every warning fails, and tx_clk must have its arc from clk.
 set port_names {}
 foreach port [get_ports *] {
     lappend port_names [get_full_name $port]
@@ -121,12 +109,8 @@ foreach port [get_ports *] {
 foreach corner $view_corners {
     set model $views_dir/dbf_chip_$corner.lib
     set log [report_of read_liberty -corner $corner $model]
-    set dropped 0
     foreach line [split $log "\n"] {
-        if {[regexp {^Warning 1212: \S+ line (\d+), timing group from output port} $line -> number]
-                && [pin_at_line $model $number] eq "tx_clk"} {
-            incr dropped
-        } elseif {[regexp -nocase {warning|error} $line]} {
+        if {[regexp -nocase {warning|error} $line]} {
             fail "$model: $line"
         }
     }
@@ -144,9 +128,15 @@ foreach corner $view_corners {
         }
     }
     puts "[llength $port_names] ports of the netlist found in $model"
-    if {$dropped} {
-        puts "tx_clk arcs: not modelled at $corner, $dropped timing groups related to tx_clk itself dropped (Warning 1212)"
-    } else {
-        puts "tx_clk arcs: none dropped at $corner"
+    set roles {}
+    foreach arc_set [[get_lib_cells dbf_chip_$corner/dbf_chip] timing_arc_sets] {
+        set from [$arc_set from]
+        if {$from ne "NULL" && [$from name] eq "clk" && [[$arc_set to] name] eq "tx_clk"} {
+            lappend roles [$arc_set role]
+        }
     }
+    if {$roles ne "combinational"} {
+        fail "$model: arcs from clk to tx_clk are '$roles', expected one combinational arc"
+    }
+    puts "tx_clk arc from clk at $corner: $roles"
 }

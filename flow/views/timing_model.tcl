@@ -19,29 +19,9 @@ foreach lib [corner_libraries $corner] {
 read_db $build_dir/6_final.odb
 read_spef $views_dir/dbf_chip_$corner.spef
 
-# Functional constraints without the board driver
-# write_timing_model adds the driving cell's delay to every arc of the model, so the
-# set_driving_cell lines are dropped from a copy of the mode's SDC.
-set source [open constraints/func.sdc]
-set lines {}
-set dropped 0
-foreach line [split [read $source] "\n"] {
-    if {[regexp {^\s*set_driving_cell\M} $line]} {
-        incr dropped
-        continue
-    }
-    lappend lines $line
-}
-close $source
-if {!$dropped} {
-    fail "constraints/func.sdc has no set_driving_cell line to drop"
-}
-set model_sdc $views_dir/logs/func_model_$corner.sdc
-set sink [open $model_sdc w]
-puts $sink [join $lines "\n"]
-close $sink
-set ::clock_tree_built 1
-read_constraints $model_sdc
-set_propagated_clock [all_clocks]
+# Functional constraints without the board driver, tx_clk an output
+source flow/views/model_constraints.tcl
+read_model_constraints $views_dir/logs/func_model_$corner.sdc
 
-write_timing_model -library_name dbf_chip_$corner -cell_name dbf_chip $views_dir/dbf_chip_$corner.lib
+# The raw model goes to the logs, and forward_clock_arc.py writes the hand-off model from it.
+write_timing_model -library_name dbf_chip_$corner -cell_name dbf_chip $views_dir/logs/dbf_chip_${corner}_raw.lib
