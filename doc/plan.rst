@@ -368,6 +368,33 @@ area. The core is sized for 56% at the placed cell area, as the Floorplan
 section derives.
 
 
+Verification
+------------
+
+The top-level testbench checks every output word against the bit-exact
+reference model, and sign-off grades it with coverage and with mutants drawn
+from the RTL. Where a mutant survives, we first ask whether any test could see
+it at a pin.
+
+One survivor cannot be seen: the lost reset of the receive FIFO's word storage
+(``rx_fifo``, ``g_word[*].stored``). A stored word reaches the rest of the chip
+only when the element history loads ``rd_data`` into a row, which it does only
+at the start of a slot, and that needs ``rd_valid``. ``rd_valid`` is high only
+while the read pointer is behind the synchronized write pointer. The write
+pointer moves on the same ``rx_clk`` edge that stores the word, and its new
+value reaches the read side through two flops, so every word read was written
+after the pointers last left reset. No reset clears only one side. ``rst_n``
+resets both pointers and both synchronizers at once, and ``CTRL.RX_RESET`` does
+the same through ``rx_rst_n`` and the read-side reset. While one side leaves
+reset before the other, the read side sees a write pointer of 0 or words
+written since, so the first read after either reset is again of a new word. A
+follow or flush moves the read pointer onto the write pointer, which empties the
+FIFO. The reset value of a stored word can therefore reach no pin in
+functional or BIST mode. In test mode the words are in the scan chains, where
+a scan shift after reset would show it, but the RTL has no chains and the
+project has no scan patterns.
+
+
 RTL freeze
 ----------
 
