@@ -148,6 +148,10 @@ proc read_built_constraints {} {
     # Shift mode times the receive inputs from the tester with no minimum delay, where the
     # functional SDC gives them 1 ns, so hold is repaired against the lower of the two.
     set_input_delay -min 0.0 -clock rx_clk [get_ports {rx_frame rx_data[*]}]
+    # Shift mode does the same for spi_mosi against the rising edge of the SPI registers' clock,
+    # while the functional SDC times it from the falling spi_sclk edge. Repaired only against the
+    # functional edge, spi_mosi missed hold in shift mode by 0.89 ns at slow.
+    set_input_delay -min 0.0 -clock spi_sclk -add_delay [get_ports spi_mosi]
 }
 
 # Registers within a few gates of a pad, forward from an input or back from an output. SCD and
