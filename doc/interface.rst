@@ -145,8 +145,12 @@ Clocks and timing at the pins
    * - Output (``tx_frame``, ``tx_data``)
      - Valid 4.0 ns before and 1.0 ns after the rising ``tx_clk`` edge, with
        8 pF on every output pin.
-   * - SPI
-     - 40 ns input and output delay against ``spi_sclk``.
+   * - SPI (``spi_mosi``)
+     - Changes 0 to 40 ns after the falling ``spi_sclk`` edge. Sampled on the
+       rising edge.
+   * - SPI (``spi_miso``)
+     - Changes after the falling ``spi_sclk`` edge. Valid 40 ns before the
+       rising edge and held 0 ns after it, where the host samples it.
    * - ``irq``
      - 2 ns output delay against ``clk``.
    * - ``rst_n``, strobes

@@ -342,7 +342,10 @@ registers and delay cells are put on the data where needed.
 
 SPI. ``spi_miso`` changes after the falling ``spi_sclk`` edge and must be valid
 40 ns before the next rising edge, which leaves 10 ns for the clock pad, tree,
-flop and the 30 mA output pad (about 6.6 ns).
+flop and the 30 mA output pad (about 6.6 ns). In mode 0 the host changes
+``spi_mosi`` up to 40 ns after the falling edge, so the chip has 10 ns from the
+``spi_mosi`` pad to the registers that sample it on the rising edge, less the
+``spi_sclk`` pad and tree, which arrive late and give that time back.
 
 Static IR drop. The specification allows 2% per rail at 1.25 times the peak
 workload's power. Static drop is linear in current, so the sign-off limit at the
