@@ -9,16 +9,14 @@ adjacent elements that the echo's elevation angle points at, and sends one
 The instrument controller loads its tables and registers over SPI.
 
 The chip is ``dbf_chip`` in IHP SG13G2, a die of 2948.16 x 2320.92 um with 66
-pads. Measured figures in these notes come from the fifth clean ``make
-signoff`` run, which built the layout from the inputs of commit 111141b and
-signed it off with the configuration of commit 2117794, with no item open (run
-record "make signoff from a clean checkout"). The limits of the verification
-are listed under Known limits. Each table or
-sentence that holds such figures names that run, so a later run replaces those
-figures and nothing else. All other figures are constraint values or come
-from the interface document (Bobwhite-DBF interface), except the SPI timing
-that the chip needs, which was last measured in the third clean run and is
-marked so.
+pads. Measured figures in these notes come from the seventh clean ``make
+signoff`` run, release 1.0.1, which built the layout from the inputs of commit
+2da2771 on a fresh clone and signed it off with no item open (run record "make
+signoff from a clean checkout"). The limits of the verification are listed
+under Known limits. Each table or sentence that holds such figures names that
+run, so a later run replaces those figures and nothing else. All other figures
+are constraint values or come from the interface document (Bobwhite-DBF
+interface).
 
 
 Pins and supplies
@@ -26,7 +24,7 @@ Pins and supplies
 
 The position of every pad and the centre of its bond pad are listed in the pad
 map (Pad map), which is generated from the final layout, and the function of
-every pin in the interface document (Ports). In the fifth clean run the pad map
+every pin in the interface document (Ports). In the seventh clean run the pad map
 matched the final layout. The signal pins fall
 into these groups:
 
@@ -194,14 +192,14 @@ The inverter, the ``tx_frame`` register and the clock gate of the output shift
 register hang on one leaf buffer at the tx pads, so the clock tree's insertion
 delay is common to data and ``tx_clk`` and cancels in the output window. The
 delay string is sized from the output registers' mean clock arrival. In the
-fifth clean run the clock tree stage put 2.29 ns between that arrival and the
+seventh clean run the clock tree stage put 2.29 ns between that arrival and the
 ``tx_clk`` pad at the slow corner, the inverter not counted (placement
 estimate).
 
 The duty cycle of ``clk`` matters more than usual. A high phase
 shorter than 5 ns moves the ``tx_clk`` edge earlier by the same amount and takes
 that time off the output setup margin, and a longer one takes it off the hold
-margin. The smallest margins of the fifth clean run are +1.17 ns of setup (fast
+margin. The smallest margins of the seventh clean run are +1.17 ns of setup (fast
 corner) and +0.06 ns of hold (``tx_frame``, slow corner), so the high phase of
 ``clk`` must stay between about 3.9 ns and 5.0 ns at the pin.
 
@@ -211,7 +209,7 @@ oscillator. Under frequency lock the latency from receive pin to output pin is
 to 100 ppm fast the latency grows and is brought back at each accepted pulse
 strobe. It stays within the specification's 40 cycles while the window delay
 plus length is at most 12,500 samples, and the testbench measured 32 cycles at
-most in that case (fifth clean run). A slow ``rx_clk`` only inserts an idle
+most in that case (seventh clean run). A slow ``rx_clk`` only inserts an idle
 bit-time on the output now and then.
 
 
@@ -230,7 +228,7 @@ and the trace skew between ``rx_clk`` and each data line must fit in this window
 The inputs are modelled as driven by a ``sg13g2_buf_4`` cell, so slow edges on
 the board are not covered by the timing.
 
-.. list-table:: Receive capture margins, fifth clean run (build inputs of commit 111141b)
+.. list-table:: Receive capture margins, seventh clean run (release 1.0.1, build inputs of commit 2da2771)
    :header-rows: 1
 
    * - Corner
@@ -265,11 +263,11 @@ The constraints give ``tx_frame`` and ``tx_data`` an output delay of 4.0 ns
 maximum and -1.0 ns minimum against ``tx_clk`` at its pin, with 8 pF on every
 output. On the board, the receiving device together with the trace skew between
 ``tx_clk`` and the data may therefore need up to 4.0 ns of setup and 1.0 ns of
-hold at the chip's pins. In the fifth clean run the layout delivers both at
+hold at the chip's pins. In the seventh clean run the layout delivers both at
 every corner, in the functional and BIST modes alike. The table gives the slack
 of each output at the pins in the functional mode.
 
-.. table:: Output slack at the pins in ns, fifth clean run (build inputs of commit 111141b)
+.. table:: Output slack at the pins in ns, seventh clean run (release 1.0.1, build inputs of commit 2da2771)
 
    ===============  ============  ===========  ===============  ==============  ============  ===========
    Output           Setup, slow   Hold, slow   Setup, typical   Hold, typical   Setup, fast   Hold, fast
@@ -328,24 +326,28 @@ last bit of its word.
    * - ``spi_cs_n`` high between transfers
      - at least 100 ns
      - interface
-   * - ``spi_mosi`` changes after the rising ``spi_sclk`` edge
+   * - ``spi_mosi`` changes after the falling ``spi_sclk`` edge
      - 0 to 40 ns
      - constraint
-   * - ``spi_miso`` valid before the next rising ``spi_sclk`` edge
+   * - ``spi_miso`` valid before the rising ``spi_sclk`` edge
      - at least 40 ns, held 0 ns after it
      - constraint
-   * - ``spi_mosi`` setup that the chip needs
-     - 5.3 ns at the slow corner
-     - third clean run
+   * - ``spi_mosi`` setup before the rising edge that the chip needs
+     - 5.33 ns at the slow corner
+     - seventh clean run
    * - ``spi_miso`` change after the falling ``spi_sclk`` edge
-     - 2.5 ns (fast) to 8.2 ns (slow)
-     - third clean run
+     - 2.58 ns (fast) to 7.92 ns (slow)
+     - seventh clean run
 
-A mode 0 host that changes ``spi_mosi`` on the falling edge puts the change
-50 ns after the rising edge at 10 MHz, later than the 40 ns of the constraint.
-In the third clean run the chip itself needs only 5.3 ns of setup, so such a
-host still has about 44 ns of margin less its own output and trace delay. The
-SPI interface is timed and verified at 10 MHz only.
+A mode 0 host that changes ``spi_mosi`` up to 40 ns after the falling edge
+leaves the chip 10 ns before the next rising edge at 10 MHz, and in the
+seventh clean run the chip needs 5.33 ns of it at the slow corner (setup slack
++4.668 ns). Hold is no concern, since the line changes half a period after the
+edge that samples it. ``spi_miso`` is valid at least 42.08 ns before the rising
+edge at the slow corner (setup slack +1.784 ns against the 40 ns budget), so a
+host whose own setup and trace delay stay within 40 ns reads it at every
+corner. These figures are the same in the functional and BIST modes. The SPI
+interface is timed and verified at 10 MHz only.
 
 The pulse and tile strobes are active high and asynchronous. Each passes two
 flops into ``clk``, and the wire from the pad to the first flop is bounded to
@@ -357,7 +359,7 @@ that sample. Nearer a sample boundary it may be attached to either neighbour.
 ``irq`` is an active-high level, high while any sticky status bit with its mask
 bit set is set. It is registered and follows the status one ``clk`` cycle later.
 Its register is clocked from the ``clk`` pad buffer ahead of the clock tree, and
-the constraint is an output delay of 2 ns against ``clk``. In the fifth clean
+the constraint is an output delay of 2 ns against ``clk``. In the seventh clean
 run ``irq`` settles within 6.4 ns of the rising ``clk`` edge at the slow corner.
 The controller can treat it as an asynchronous level and clears it by writing
 ones to ``STATUS``.
@@ -404,7 +406,7 @@ power-up.
      - one fail bit per macro, in the order DEM A0, A1, B0, B1, angle A, B,
        weights 0 to 4
 
-In the fifth clean run BIST passed in simulations of the final netlist, both
+In the seventh clean run BIST passed in simulations of the final netlist, both
 without faults and with a stuck bit injected in each of three macros (an angle,
 a DEM and a weight macro). Sign-off ran these simulations, and our own
 gate-level BIST check (``make check-bist-gate``) ran them again and counted the
@@ -424,7 +426,7 @@ Scan is full. Every flop is on one of six chains, which share functional pins
 under ``test_mode``. The chains are balanced by location, so their lengths can
 change with each layout.
 
-.. list-table:: Scan chains, fifth clean run (build inputs of commit 111141b; the same chains as the third run)
+.. list-table:: Scan chains, seventh clean run (release 1.0.1, build inputs of commit 2da2771; the same chains as the third run)
    :header-rows: 1
 
    * - Chain
@@ -491,7 +493,7 @@ latch sits ahead of it, so the chain shifts 104 positions like a rising-edge
 chain, but ``spi_miso`` changes after the falling edge in shift. The longest
 chain takes 1004 cycles, 40.2 us at 25 MHz, for one load or unload.
 
-In the fifth clean run shift timing passes at every corner. The worst setup
+In the seventh clean run shift timing passes at every corner. The worst setup
 slack is +2.392 ns at the slow corner (``spi_miso``), the worst recovery slack
 +4.734 ns (``rst_n``), and the hold slack +0.152, +0.104 and +0.073 ns at the
 slow, typical and fast corners. Under ``test_mode`` the path from ``rst_n`` to
@@ -514,7 +516,7 @@ Power is reported at the typical corner on the peak workload of the testbench
 angle bins with every lane and macro active while a DEM bank refills over SPI,
 for 333.5 us of the run.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), fifth clean run (build inputs of commit 111141b)
+.. list-table:: Power at the typical corner (1.20 V, 25 C), seventh clean run (release 1.0.1, build inputs of commit 2da2771)
    :header-rows: 1
 
    * - Part
@@ -539,7 +541,7 @@ about 57 mA from ``VDD`` at 1.2 V. The activity comes from a simulation without
 cell delays, so glitch power is left out, and the macro share rests on the kit's
 SRAM Liberty as given. Power at the slow and fast corners was not computed.
 
-.. list-table:: Static supply drop, fifth clean run (build inputs of commit 111141b)
+.. list-table:: Static supply drop, seventh clean run (release 1.0.1, build inputs of commit 2da2771)
    :header-rows: 1
 
    * - Rail
@@ -558,7 +560,7 @@ grid, ring, via and pad-entry segment at 1.25 times the workload's current.
 The worst segment of each layer is given below as a share of the technology
 LEF's DC limit for that layer (limit 70%), per cut for the vias.
 
-.. table:: Worst current density at 1.25 times the workload, fifth clean run (build inputs of commit 111141b)
+.. table:: Worst current density at 1.25 times the workload, seventh clean run (release 1.0.1, build inputs of commit 2da2771)
 
    ======================  ========  ========
    Layer                   ``VDD``   ``VSS``
@@ -582,7 +584,7 @@ TopMetal that the kit allows without slits.
 Known limits
 ------------
 
-Sign-off's verdict on the fifth clean run was SIGNOFF PASS, with 29 checks
+Sign-off's verdict on the seventh clean run was SIGNOFF PASS, with 29 checks
 passed and nothing open in ``signoff/pending``, and the release run on the
 same build also passed (30 checks). DRC and LVS pass, and so do the own checks
 of that run (TopMetal2 spacing, supply drop and current density, scan shift,
@@ -602,12 +604,14 @@ These limits of the verification also apply:
   fast corner and the hold of ``tx_frame`` at the slow corner (see Output bus).
 * The 8 pF board load lies above the output pad's Liberty ``max_capacitance``,
   and the pad's slew is not judged (see Output bus).
-* The Liberty models of the chip carry no arc from ``clk`` to ``tx_clk``, so
-  board timing of the output bus must use the window given in these notes.
+* The Liberty models hold one table a corner for each arc, without the 5%
+  on-chip variation that sign-off applies, and their clock-to-output arcs
+  include the chip's clock tree, so they are meant for a propagated ``clk``
+  (see Hand-off views).
 * Antenna rules were not checked on the inputs of the bond pads and of the
   30 mA output pads, because the kit's LEF gives them no gate area.
 * Sign-off checks DRC outside the kit's cells only. The macros and pad cells
-  are taken as drawn, and in the fifth clean run 851 markers where a bond pad
+  are taken as drawn, and in the seventh clean run 851 markers where a bond pad
   meets its I/O cell were not counted.
 
 
@@ -616,7 +620,7 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views`` from the final
 database and reads each one back with OpenSTA or KLayout. The list, with the
-size of each file, goes to ``MANIFEST.txt`` there. In the fifth clean run every
+size of each file, goes to ``MANIFEST.txt`` there. In the seventh clean run every
 view was written and read back.
 
 .. list-table::
@@ -631,7 +635,7 @@ view was written and read back.
      - abstract with pins and obstructions
    * - ``dbf_chip_slow_1p08V_125C.lib``, ``dbf_chip_typ_1p20V_25C.lib``,
        ``dbf_chip_fast_1p32V_m40C.lib``
-     - timing model of the functional mode at each corner, without the ``clk``
+     - timing model of the functional mode at each corner, with the ``clk``
        to ``tx_clk`` arc
    * - ``dbf_chip.v``, ``dbf_chip_pg.v``
      - netlist without and with supply pins
@@ -643,6 +647,45 @@ view was written and read back.
      - constraints of each mode after the clock tree
    * - ``doc/pad_map.rst``
      - pad map, generated from the final layout and checked against it
+
+The Liberty models carry the delay from ``clk`` to ``tx_clk`` as one inverting
+combinational arc, so a timer can propagate ``clk`` through the model to a
+generated clock on ``tx_clk``, and the delays from ``clk`` to ``tx_frame`` and
+``tx_data`` as clock-to-output arcs. The clock-to-output arcs include the
+chip's clock tree, which the model also gives as ``max_clock_tree_path``, and a
+timer removes it again for an ideal clock, so the models must be read with
+``clk`` propagated. Each table holds the late delays without on-chip
+variation. The table gives the arcs at 8 pF in the seventh clean run, where
+every one equalled the layout's own path delay under the same constraints
+within 2 ps (run record on the hand-off views).
+
+.. list-table:: Arcs of the models at 8 pF in ns, seventh clean run (release 1.0.1)
+   :header-rows: 1
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - falling ``clk`` to rising ``tx_clk``
+     - 11.446
+     - 7.159
+     - 4.896
+   * - rising ``clk`` to falling ``tx_clk``
+     - 10.655
+     - 6.416
+     - 4.288
+   * - rising ``clk`` to ``tx_data``, rising
+     - 9.546 to 9.819
+     - 5.916 to 6.078
+     - 4.043 to 4.144
+   * - rising ``clk`` to ``tx_data``, falling
+     - 9.329 to 9.591
+     - 5.577 to 5.731
+     - 3.692 to 3.789
+   * - rising ``clk`` to ``tx_frame``, rising and falling
+     - 8.890, 8.268
+     - 5.485, 4.903
+     - 3.726, 3.253
 
 
 Not delivered

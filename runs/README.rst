@@ -161,3 +161,21 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0
      - 3.55
+   * - ``clean_signoff.rst`` (sixth clean run, SIGNOFF FAIL), ``hand_off_views.rst``
+     - b7bb4cb
+     - GDS, sign-off
+     - +0.309
+     - 0
+     - -0.889 (shift, ``spi_mosi``)
+     - 0
+     - 0
+     - 3.55
+   * - ``clean_signoff.rst`` (seventh clean run, release 1.0.1, SIGNOFF PASS and release run), ``hand_off_views.rst``
+     - 2da2771
+     - GDS, sign-off, release
+     - +0.110
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 3.55

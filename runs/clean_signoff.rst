@@ -557,3 +557,124 @@ Weaknesses seen in this run: the smallest margins are the output bus's hold at
 slow (``tx_frame``, +0.058 ns), hold at fast (+0.073 ns) and setup at slow
 (+0.110 ns, the geometry's ``next_bin``). The clk tree's mean is 3.96 ns at
 slow, with eight band-balance stages ahead of the north root.
+
+Sixth clean run (b7bb4cb): SIGNOFF FAIL on shift hold at ``spi_mosi``
+---------------------------------------------------------------------
+
+This run carries the SPI edge fix of release 1.0.1 (``spi_mosi`` timed from the
+falling ``spi_sclk`` edge) and the new hand-off views (``runs/hand_off_views.rst``).
+It ran uninterrupted on a fresh clone with an empty ``build/`` and ``HOME``:
+``make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=0-5 SIGNOFF_CORES=8``,
+152 minutes in all. Synthesis to the scan-stitched database was identical to
+the fifth run (same MD5), and the tree stage put in 1,285 hold buffers
+against 1,287, so the layouts parted there.
+
+Stage times on six cores: synthesis to the placed database 3 minutes, clock
+trees 8, global route 26, detailed route 16, the three ECO rounds 13, 9 and 10,
+fill cells and final views 1, GDS with fill 20, sign-off 39, own checks and
+views 9.
+
+Sign-off's verdict was **SIGNOFF FAIL: 28 checks passed; slack failed**. Shift
+mode missed hold from ``spi_mosi`` into the SPI registers:
+
+.. code-block:: text
+
+   fail hold/shift/slow_1p08V_125C: -0.88916 ns (at least 0), spi_mosi to u_core.u_spi_slave.req_wdata[0]$_DFF_PN0_/D; 7 of 10603 endpoints miss, by 3.7 ns in all
+   fail hold/shift/typ_1p20V_25C: -0.59587 ns (at least 0), spi_mosi to u_core.u_spi_slave.req_wdata[0]$_DFF_PN0_/D; 7 of 10603 endpoints miss, by 2.573 ns in all
+   fail hold/shift/fast_1p32V_m40C: -0.42053 ns (at least 0), spi_mosi to u_core.u_spi_slave.req_wdata[0]$_DFF_PN0_/D; 7 of 10603 endpoints miss, by 1.925 ns in all
+
+The shift mode times the tester inputs from ``clk`` with a 0 ns minimum. The
+flow repairs hold with the functional SDC, whose 0 ns minimum on ``spi_mosi``
+against the rising edge had covered this in 1.0 and is now counted from the
+falling edge. The flow's timing sessions now add the shift mode's minimum for
+``spi_mosi`` (2da2771). Everything else passed: setup func and bist +0.309,
++1.356, +1.177 ns (slow, typ, fast), hold +0.028, +0.104, +0.041 ns; shift
+setup +2.406 ns at slow; DRC 0 markers, LVS clean, drop 0.44% and 0.46%,
+utilization 59.1%, and every own check and view, the new arc table included.
+
+Seventh clean run (2da2771): release 1.0.1, SIGNOFF PASS
+--------------------------------------------------------
+
+This run carries the flow's hold repair of the shift mode's ``spi_mosi``
+minimum (2da2771) on top of the sixth run's inputs. It ran uninterrupted on a
+fresh clone with an empty ``build/`` and ``HOME`` (build folder ``clean_h``):
+``make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=0-5 SIGNOFF_CORES=8``.
+The release run, ``signoff run signoff/dbf_chip.toml -j 8 --release`` with
+its own output folder, followed on the same build once the recording run's
+sign-off had ended. ``runs/signoff.csv`` is this run's record.
+
+The tree stage wrote the same database as the fifth run (1,287 hold buffers),
+every later stage report matched the fifth run's, and the final database
+``6_final.odb`` is the fifth run's to the byte (same MD5), so every layout
+figure of release 1.0 stands. Only the timing of the ``spi_mosi`` paths moved
+(``runs/hand_off_views.rst``).
+
+Stage times on six cores: synthesis to the placed database 3 minutes, clock
+trees 8, global route 28, detailed route 17, the three ECO rounds 17, 15 and 8,
+fill cells and final views 1, GDS with fill 20, sign-off 39, own checks and
+views 7; 164 minutes in all. The release run took 19 minutes (DRC ran the kit's 591 base rules there, as in
+the fifth run's release run).
+
+Sign-off's verdict was **SIGNOFF PASS: 29 checks passed** (frozen, rebuilt,
+levels, faults and record not applicable in a recording run), and the release
+run's was **SIGNOFF PASS: 30 checks passed**, its record check comparing the
+19 figures of ``runs/signoff.csv``. Every figure that the
+recording run wrote to ``runs/signoff.csv`` equals the fifth run's, so the file
+did not change. DRC ran 863 rules with density and gave 0 markers outside the
+kit's cells (851 inside black boxes where a bond pad meets its I/O cell, not
+counted); LVS compared 153,810 instances, 42,225 nets and 48 ports with no
+fault. Every own check passed, and the views were written and read back with
+the new arc table and SPI slack (``runs/hand_off_views.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, slow corner unless noted)
+     - Sixth clean run (b7bb4cb)
+     - Seventh clean run (2da2771)
+   * - Setup WNS func and bist, slow, typ, fast (TNS)
+     - +0.309, +1.356, +1.177 ns (0)
+     - +0.110, +1.346, +1.170 ns (0)
+   * - Setup shift, slow, typ, fast (TNS)
+     - +2.406, +5.194, +6.607 ns (0)
+     - +2.392, +5.188, +6.605 ns (0)
+   * - Hold func and bist, slow, typ, fast (TNS)
+     - +0.028, +0.104, +0.041 ns (0)
+     - +0.058, +0.104, +0.073 ns (0)
+   * - Hold shift, slow, typ, fast (TNS)
+     - -0.889, -0.596, -0.421 ns (-3.7, -2.6, -1.9)
+     - +0.152, +0.104, +0.073 ns (0)
+   * - Recovery shift (slow)
+     - passed
+     - +4.734 ns (``rst_n``)
+   * - ``spi_mosi`` setup, hold (func and bist, slow)
+     - +6.566, +49.111 ns
+     - +4.668, +50.930 ns
+   * - Port skew clk, rx_clk, spi_sclk (limits 0.5, 0.5, 3)
+     - 0.412 ns worst
+     - 0.330, 0.268, 0.425 ns
+   * - Clock-pin slew at typ (limit 150)
+     - 89 ps
+     - 80 ps
+   * - Static drop VDD, VSS (limit 1.6%)
+     - 0.44%, 0.46%
+     - 0.44% (5.25 mV), 0.46% (5.53 mV)
+   * - Own check at 1.25 x: drop VDD, VSS; worst current density
+     - passed
+     - 0.55% (6.56 mV), 0.58% (6.91 mV); VDD Metal1 29.1%, VSS Metal1 31.5%
+   * - Power at typ
+     - 96.8 mW
+     - 96.7 mW
+   * - Utilization, die area
+     - 59.1%, 6,842,444 um2
+     - 59.1%, 6,842,444 um2
+   * - DRC markers (outside the kit's cells), LVS
+     - 0, clean
+     - 0, clean
+
+Weaknesses of release 1.0 that this run leaves as they were: the smallest
+margins are the output bus's hold at slow (``tx_frame``, +0.058 ns), hold at
+fast (+0.073 ns) and setup at slow (+0.110 ns, the geometry's ``next_bin``),
+and the clk tree's mean is 3.96 ns at slow, with eight band-balance stages
+ahead of the north root.

@@ -1,0 +1,157 @@
+SPI edges and the forwarded-clock arcs of the hand-off models
+=============================================================
+
+Release 1.0 timed ``spi_mosi`` against the wrong ``spi_sclk`` edge, and its
+Liberty models could not time the output bus against ``clk``. This record
+shows both fixes, first on the layout of release 1.0 (fifth clean run, its
+sign-off SPEFs, sessions on four cores in a scratch folder) and then in the
+release 1.0.1 run (seventh clean run, ``runs/clean_signoff.rst``), whose
+figures are in the tables below.
+
+SPI edges
+---------
+
+In mode 0 the host changes ``spi_mosi`` after the falling ``spi_sclk`` edge and
+samples ``spi_miso`` on the rising edge. The SDC of 1.0 gave ``spi_mosi`` its
+40 ns input delay against the rising edge, which left the chip 60 ns of setup
+where such a host leaves 10. ``constraints/func.sdc`` and
+``constraints/bist.sdc`` now count it from the falling edge (``-clock_fall``,
+max 40 ns, min 0 ns). ``spi_miso`` was already right: it is launched by a
+falling-edge register and its 40 ns output delay counts from the rising edge,
+as the reports show (``clock spi_sclk' (rise edge)`` at 50 ns launches,
+``clock spi_sclk (rise edge)`` at 100 ns captures). ``flow/views/port_timing.tcl``
+gives the slack of both pins in each mode and corner from sign-off's
+parasitics; func and bist agree to the picosecond, so one set is shown.
+
+.. list-table:: SPI pin slack in ns, func and bist
+   :header-rows: 1
+
+   * - Pin, check
+     - 1.0 (old SDC), slow / typ / fast
+     - 1.0.1, slow / typ / fast
+   * - ``spi_mosi`` setup
+     - +54.668 / +56.621 / +57.737
+     - +4.668 / +6.621 / +7.737
+   * - ``spi_mosi`` hold
+     - +0.930 / +0.547 / +0.344
+     - +50.930 / +50.547 / +50.344
+   * - ``spi_miso`` setup
+     - +1.784 / +4.839 / +6.402
+     - +1.784 / +4.839 / +6.402
+   * - ``spi_miso`` hold
+     - +56.734 / +53.906 / +52.532
+     - +56.734 / +53.906 / +52.532
+
+The chip therefore needs 5.33 ns of ``spi_mosi`` setup before the rising edge
+at slow (10 ns less the slack), and ``spi_miso`` changes 2.58 ns (fast) to
+7.92 ns (slow) after the falling edge.
+
+The first clean run with the new SDC (sixth, build inputs of b7bb4cb) failed
+sign-off's slack check on one item: shift-mode hold from ``spi_mosi`` into the
+SPI registers, 7 endpoints, worst -0.889 ns (slow), -0.596 (typ) and -0.421
+(fast), ``spi_mosi`` to ``u_spi_slave.req_wdata[0]``. The shift mode times the
+tester inputs from ``clk`` with a 0 ns minimum, and the flow repairs hold with
+the functional SDC alone. The 0 ns minimum against the rising edge in the SDC
+of 1.0 had covered that by chance, and the tree stage's hold repair put in two
+buffers fewer (1,285 against 1,287). The flow's timing sessions now add that
+minimum for ``spi_mosi`` (``read_built_constraints`` in
+``flow/backend/lib.tcl``), next to the same rule for the receive inputs. On a
+rebuild from synthesis the tree stage then wrote a database identical to the
+fifth run's (same MD5, 1,287 hold buffers), and in the seventh clean run so
+did every later stage down to ``6_final.odb``.
+
+Forwarded-clock arcs
+--------------------
+
+``write_timing_model`` relates the arcs of a port that carries a generated
+clock to that clock itself, and OpenSTA drops them on reading (Warning 1212),
+so the models of 1.0 had no ``clk`` to ``tx_clk`` delay. The models are now
+written from a session in which ``tx_clk`` is an ordinary output timed against
+``clk`` (``flow/views/model_constraints.tcl``). There the tool writes a
+``rising_edge`` and a ``falling_edge`` arc to ``tx_clk``, each with both output
+edges. Only two of the four tables are paths, since ``tx_clk`` is ``clk``
+inverted. At slow, for example, the ``rising_edge`` arc's ``cell_rise`` gave
+0.29 to 3.20 ns and the ``falling_edge`` arc's ``cell_fall`` 51.2 to 53.7 ns.
+``flow/views/forward_clock_arc.py`` keeps the other two as one combinational
+``negative_unate`` arc, so that a timer propagates ``clk`` through the model
+to a generated clock on ``tx_clk``.
+
+The clock-to-output arcs include the chip's clock tree, and the model also
+carries the tree as ``max_clock_tree_path`` (4.854 ns rising at slow). A
+reader with an ideal ``clk`` takes the tree out again: the first comparison,
+made with an ideal clock, gave 4.965 ns to ``tx_data[0]`` at slow against
+9.819 ns in the layout. With ``clk`` propagated, as after the top's tree, the
+two agree, so the models are meant for a propagated clock.
+
+``flow/views/forward_arcs.tcl`` times each arc, rise and fall, in three
+sessions a corner: the model in a wrapper with 8 pF on every output, the
+layout under the model's constraints without the 5% on-chip variation, and the
+layout under the functional SDC as sign-off reads it. ``arc_table.py``
+requires the model to equal the layout within 2 ps and the third session to
+equal every arrival that sign-off's own setup and hold reports print for the
+output bus within 0.5 ps (10 arrivals a corner). The delays are from the
+named ``clk`` edge to the output edge at the pin, in ns. The sign-off column
+adds the board driver on ``clk`` and the derate, and for ``tx_clk`` it is the
+rising edge in the hold path's capture clock.
+
+.. code-block:: text
+
+   corner           output      edge  from clk    model   layout sign-off
+   slow_1p08V_125C  tx_clk      rise  fall       11.446   11.446   12.399
+   slow_1p08V_125C  tx_clk      fall  rise       10.655   10.655        -
+   slow_1p08V_125C  tx_frame    rise  rise        8.890    8.890    9.651
+   slow_1p08V_125C  tx_frame    fall  rise        8.268    8.268    8.998
+   slow_1p08V_125C  tx_data[0]  rise  rise        9.819    9.819   10.626
+   slow_1p08V_125C  tx_data[0]  fall  rise        9.591    9.591   10.386
+   slow_1p08V_125C  tx_data[1]  rise  rise        9.705    9.705   10.507
+   slow_1p08V_125C  tx_data[1]  fall  rise        9.491    9.491   10.282
+   slow_1p08V_125C  tx_data[2]  rise  rise        9.777    9.777   10.582
+   slow_1p08V_125C  tx_data[2]  fall  rise        9.551    9.551   10.345
+   slow_1p08V_125C  tx_data[3]  rise  rise        9.546    9.546   10.340
+   slow_1p08V_125C  tx_data[3]  fall  rise        9.329    9.329   10.111
+   typ_1p20V_25C    tx_clk      rise  fall        7.159    7.159    7.762
+   typ_1p20V_25C    tx_clk      fall  rise        6.416    6.416        -
+   typ_1p20V_25C    tx_frame    rise  rise        5.485    5.485    5.951
+   typ_1p20V_25C    tx_frame    fall  rise        4.903    4.903    5.340
+   typ_1p20V_25C    tx_data[0]  rise  rise        6.078    6.078    6.573
+   typ_1p20V_25C    tx_data[0]  fall  rise        5.731    5.731    6.210
+   typ_1p20V_25C    tx_data[1]  rise  rise        6.012    6.012    6.505
+   typ_1p20V_25C    tx_data[1]  fall  rise        5.676    5.676    6.151
+   typ_1p20V_25C    tx_data[2]  rise  rise        6.058    6.058    6.552
+   typ_1p20V_25C    tx_data[2]  fall  rise        5.710    5.710    6.188
+   typ_1p20V_25C    tx_data[3]  rise  rise        5.916    5.916    6.404
+   typ_1p20V_25C    tx_data[3]  fall  rise        5.577    5.577    6.047
+   fast_1p32V_m40C  tx_clk      rise  fall        4.896    4.896    5.323
+   fast_1p32V_m40C  tx_clk      fall  rise        4.288    4.287        -
+   fast_1p32V_m40C  tx_frame    rise  rise        3.726    3.726    4.035
+   fast_1p32V_m40C  tx_frame    fall  rise        3.253    3.253    3.538
+   fast_1p32V_m40C  tx_data[0]  rise  rise        4.144    4.144    4.474
+   fast_1p32V_m40C  tx_data[0]  fall  rise        3.789    3.789    4.101
+   fast_1p32V_m40C  tx_data[1]  rise  rise        4.107    4.107    4.435
+   fast_1p32V_m40C  tx_data[1]  fall  rise        3.757    3.757    4.067
+   fast_1p32V_m40C  tx_data[2]  rise  rise        4.129    4.129    4.458
+   fast_1p32V_m40C  tx_data[2]  fall  rise        3.775    3.775    4.087
+   fast_1p32V_m40C  tx_data[3]  rise  rise        4.043    4.043    4.368
+   fast_1p32V_m40C  tx_data[3]  fall  rise        3.692    3.692    3.999
+   model equals the layout within 2 ps on all 36 arcs
+
+The falling ``tx_clk`` edge appears in no sign-off report, because the bus is
+captured on the rising one. The model holds one table an arc, written from the
+late delays without derate, so integrators apply their own on-chip
+variation and reads early and late delays from the same table.
+
+Checks seen to fail
+-------------------
+
+Each new check was run once on a bad input:
+
+.. code-block:: text
+
+   forward_clock_arc.py on the 1.0 slow model
+   [FAIL] ...: tx_clk arc related to tx_clk, type rising_edge; expected one rising_edge and one falling_edge arc from clk
+   read-back (check_timing.tcl) on the 1.0 models
+   [FAIL] .../dbf_chip_slow_1p08V_125C.lib: Warning 1212: ... line 365, timing group from output port.
+   arc_table.py with one layout delay moved by 10 ps
+   [FAIL] slow_1p08V_125C tx_data[2] fall: model rise 9.5513 ns, layout rise 9.5613 ns
+   arc_table.py with one sign-off-session arrival moved by 1 ps
+   [FAIL] slow_1p08V_125C tx_data[0] rise: sign-off's report gives 10.6261 ns, the session ('rise', 10.6271, 10.6261)
