@@ -1,4 +1,4 @@
-# Scan chains: balanced, stitched by location, ends on the test-mode output muxes
+# Scan chains: balanced, stitched by clock net and location, ends on the test-mode output muxes
 
 source flow/backend/lib.tcl
 load_stage [stage_input]
@@ -92,8 +92,47 @@ foreach inst [$block getInsts] {
     lassign [inst_center $inst] x y
     set gx [expr {min((1 << $order) - 1, max(0, int(($x - [$core xMin]) / $cell_x)))}]
     set gy [expr {min((1 << $order) - 1, max(0, int(($y - [$core yMin]) / $cell_y)))}]
-    lappend domain_flops($clock) [list [hilbert_index $order $gx $gy] $inverted $inst]
+    lappend domain_flops($clock) [list [hilbert_index $order $gx $gy] $inverted $inst [[[$inst findITerm CLK] getNet] getName] $gx $gy]
     incr scan_flops
+}
+
+# Clock nets in chain order
+# Neighbours on a chain that hang on different clock gates differ by the gates' subtrees, and in
+# a tree-stage trial 98% of the scan hold buffers sat on such links: the history rows' gates
+# interleave in placement, and the chains crossed from one gate's registers to another's 3,113
+# times. Each clock's flops are therefore taken one clock net at a time, the nets ordered along
+# the curve by their registers' centre, and each net's flops along the curve.
+proc gate_order {flops} {
+    global order
+    array set sum_x {}
+    array set sum_y {}
+    array set count {}
+    foreach flop $flops {
+        lassign $flop index inverted inst net x y
+        if {![info exists count($net)]} {
+            set sum_x($net) 0
+            set sum_y($net) 0
+            set count($net) 0
+        }
+        incr sum_x($net) $x
+        incr sum_y($net) $y
+        incr count($net)
+    }
+    set rank {}
+    foreach net [array names count] {
+        lappend rank [list [hilbert_index $order [expr {$sum_x($net) / $count($net)}] [expr {$sum_y($net) / $count($net)}]] $net]
+    }
+    set keyed {}
+    set position 0
+    foreach item [lsort -integer -index 0 $rank] {
+        set net_rank([lindex $item 1]) $position
+        incr position
+    }
+    foreach flop $flops {
+        lset flop 0 [expr {$net_rank([lindex $flop 3]) * (1 << (2 * $order)) + [lindex $flop 0]}]
+        lappend keyed $flop
+    }
+    return [list [lsort -integer -index 0 $keyed] [array size count]]
 }
 foreach clock [array names domain_flops] {
     puts "$clock: [llength $domain_flops($clock)] scan flops"
@@ -113,7 +152,8 @@ dict for {clock indices} $chain_clocks {
     if {![info exists domain_flops($clock)]} {
         fail "no scan flop on $clock"
     }
-    set flops [lsort -integer -index 0 $domain_flops($clock)]
+    lassign [gate_order $domain_flops($clock)] flops nets
+    puts "$clock: [llength $flops] scan flops on $nets clock nets"
     set count [llength $flops]
     set parts [llength $indices]
     set start 0
