@@ -286,18 +286,20 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_pins] macro clock pins taken off clk"
 
-# North and south trunks
-# A single tree rooted in the middle of the core crossed the spine on the way to its root and again
-# on the way back to the north band, with over 6 mm of wire. Each band gets a tree of its own. The
-# south one is fed through the channel nearer to the clk pad, and the band that comes out earlier
-# is delayed to the other's latency once the trees are built.
+# Trunk, split and band roots
+# The two bands are reached from one split point at the north mouth of the crossing channel nearest
+# the clk pad: a root buffer there feeds the north band, and one at the channel's south mouth,
+# reached straight through the channel, feeds the south band. Both roots are one stage from the
+# split, so the bands differ only by the channel wire and their own trees. The trunk nets are held
+# against the tree builder and the clock-net repair, whose wire buffers cannot stand in the channel
+# and would take the wire round the end of the spine.
 set tx_registers {}
 foreach port $tx_bus_ports {
     lappend tx_registers {*}[port_registers [pad_core_net $port] 0 4]
 }
 
 # Pins on the clk net that clock the tx registers: their own clock pins, or those of the clock
-# gates and buffers ahead of them
+# gates ahead of them
 set tx_register_pins {}
 set tx_clock_pins {}
 foreach inst [$block getInsts] {
@@ -335,59 +337,31 @@ foreach iterm [$clock_root getITerms] {
 lassign [inst_center [$block findInst clk_pad_buffer]] pad_x pad_y
 set channel [channel_points $pad_x]
 set channel_x [lindex [dict get $channel north] 0]
+set split [new_inst clk_split $cts_root_buffer {*}[dict get $channel north]]
+set trunk_net [new_net clk_trunk]
+connect_pin $split A $clock_root
+connect_pin $split X $trunk_net
 set band_roots {}
 foreach band {north south} {
-    set root [new_inst clk_${band}_root $cts_root_buffer $pad_x $pad_y]
+    set root [new_inst clk_${band}_root $cts_root_buffer {*}[dict get $channel $band]]
     set band_net [new_net clk_${band}]
     foreach iterm [dict get $band_sinks $band] {
         $iterm disconnect
         $iterm connect $band_net
     }
+    connect_pin $root A $trunk_net
     connect_pin $root X $band_net
     dict set band_roots $band $root
 }
-connect_pin [dict get $band_roots north] A $clock_root
+puts [format "clk bands: north %d sinks, south %d sinks, split at the channel's north mouth, x %.1f um" \
+    [llength [dict get $band_sinks north]] [llength [dict get $band_sinks south]] [dbu $channel_x]]
 
-# South trunk
-# In the third clean run the trunk was placed through the crossing channel nearest the clk pad,
-# which the crossing data nets fill: the router took it round the west end of the spine instead,
-# 2.4 mm of wire where the tree stage had counted 0.73 mm, and the south band came out 0.72 ns
-# after the north band that the stage had balanced to it. The trunk now crosses in the end channel
-# that the router took, between a buffer at each of its mouths, so that its wire is placed and
-# estimated as it is routed; the south root stays at the crossing channel's south mouth.
-set trunk [channel_points [lindex $channel_centers $clk_trunk_channel]]
-set entry [new_inst clk_south_entry $cts_root_buffer {*}[dict get $trunk north]]
-set entry_net [new_net clk_south_entry_out]
-connect_pin $entry A $clock_root
-connect_pin $entry X $entry_net
-set trunk_exit [new_inst clk_south_exit $cts_root_buffer {*}[dict get $trunk south]]
-set exit_net [new_net clk_south_exit_out]
-connect_pin $trunk_exit A $entry_net
-connect_pin $trunk_exit X $exit_net
-set south_root [dict get $band_roots south]
-$south_root setLocation {*}[dict get $channel south]
-connect_pin $south_root A $exit_net
-puts [format "clk bands: north %d sinks, south %d sinks, south root at x %.1f um, trunk through the channel at x %.1f um" \
-    [llength [dict get $band_sinks north]] [llength [dict get $band_sinks south]] [dbu $channel_x] \
-    [dbu [lindex [dict get $trunk north] 0]]]
-
-# Forwarded clock leaf
-# The tx output registers and the tx_clk inverter share one leaf buffer at the tx pads, so the tree's
-# insertion delay is common to the output data and the forwarded clock and cancels in the window.
-lassign [core_point_near [pad_of_port tx_clk]] x y
-set tx_leaf [new_inst tx_clock_leaf $macro_clock_buffer $x $y]
-set tx_leaf_net [new_net tx_clock_leaf_out]
+# Forwarded clock pins off the tree
+# The tx registers' clock pins and the tx_clk inverter are hung on their own leaf once the trees
+# are built, so that the tree builder cannot split them over different buffers.
 foreach iterm $tx_clock_pins {
     $iterm disconnect
-    $iterm connect $tx_leaf_net
 }
-connect_pin $tx_leaf X $tx_leaf_net
-connect_pin $tx_leaf A [[[dict get $band_roots [band_of $y]] findITerm X] getNet]
-puts "tx clock leaf: [llength $tx_clock_pins] clock pins of the tx registers and $tx_clock_inverter in the [band_of $y] band"
-detailed_placement
-
-# Forwarded clock inverter
-# It is kept as it is, because the clock-inverter repair below would replace it by clones.
 set inverter {}
 foreach inst [$block getInsts] {
     if {[string match "*$tx_clock_inverter" [$inst getName]]} {
@@ -398,15 +372,41 @@ if {[llength $inverter] != 1} {
     fail "expected one $tx_clock_inverter, found [llength $inverter]"
 }
 set inverter [lindex $inverter 0]
-$inverter setDoNotTouch 1
+detailed_placement
+
+# The split and the roots are fixed where they stand, since the tree builder's buffers took their
+# sites and the legalizer after it moved the south root 0.25 mm off the channel.
+foreach inst [list $split {*}[dict values $band_roots]] {
+    $inst setPlacementStatus FIRM
+}
 
 # Clock trees
+# Only the band nets, the other clocks' pad nets and the gated nets below them get trees.
 repair_clock_inverters
-if {[$block findInst [$inverter getName]] eq "NULL"} {
-    fail "$tx_clock_inverter was replaced by the clock-inverter repair"
+set tree_nets [list [$block findNet clk_north] [$block findNet clk_south] \
+    [$block findNet rx_clk_pad_buffered] [$block findNet spi_sclk_pad_buffered]]
+set gated_from $tree_nets
+while {[llength $gated_from]} {
+    set next {}
+    foreach net $gated_from {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set gated [[$iterm getInst] findITerm GCLK]
+            if {$gated eq "NULL" || [$gated getNet] eq "NULL" || [$gated getNet] in $tree_nets} continue
+            lappend tree_nets [$gated getNet]
+            lappend next [$gated getNet]
+        }
+    }
+    set gated_from $next
 }
-$inverter setDoNotTouch 0
+puts "[llength $tree_nets] clock nets get trees"
+foreach net $tree_nets {
+    if {[cts::set_clock_nets [$net getName]]} {
+        fail "the tree builder cannot find [$net getName]"
+    }
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -clk_nets [join [lmap net $tree_nets {$net getName}]] \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
@@ -418,6 +418,32 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 # Long clock wires are buffered, and every tree buffer with more than eight loads gets a buffer
 # for each eight of them.
 repair_clock_nets -max_wire_length $clock_wire_limit
+
+# The repair's wire buffers come off the trunk again, since they cannot stand in the channel.
+set unbuffered 0
+foreach net [list $clock_root $trunk_net] {
+    set found 1
+    while {$found} {
+        set found 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(wire|max_length)\d+$} [$inst getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            foreach load [$output getITerms] {
+                if {[$load getInst] ne $inst} {
+                    $load disconnect
+                    $load connect $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr unbuffered
+            set found 1
+            break
+        }
+    }
+}
+puts "$unbuffered wire buffers taken off the clk trunk"
 set split_buffers 0
 foreach net [$block getNets] {
     set driver [net_driver $net]
@@ -457,62 +483,45 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts
+
+# Band figures
+# The south band holds three times the north band's registers, so its tree is deeper, and with
+# the channel wire it comes out about 0.6 ns later. No stage evens that
+# out: with four buffer stages ahead of the north root the repair after the tree left the same
+# setup slack and 1,314 hold buffers against 1,324 without them.
+proc mean_arrival {pins corner} {
+    set sum 0.0
+    foreach iterm $pins {
+        set sum [expr {$sum + [clock_arrival [iterm_name $iterm] clk $corner]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+proc spread {pins corner} {
+    set times [lmap iterm $pins {clock_arrival [iterm_name $iterm] clk $corner}]
+    return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+set band_registers {north {} south {}}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] eq "NULL" || [catch {clock_arrival [iterm_name $pin] clk slow}]} continue
+    lassign [inst_center $inst] x y
+    dict lappend band_registers [band_of $y] $pin
+}
+set band_line [format "clk_bands north_slow_ns %.3f south_slow_ns %.3f" \
+    [mean_arrival [dict get $band_registers north] slow] [mean_arrival [dict get $band_registers south] slow]]
+puts $band_line
+foreach inst [list $split {*}[dict values $band_roots]] {
+    $inst setDoNotTouch 1
+}
 set register_latency [mean_clock_arrival clk slow]
 puts [format "clk register latency at slow %.3f ns" $register_latency]
 
-# Band balance
-# Buffer stages ahead of the earlier band's root bring its registers to the other band's mean.
-proc band_latency {band} {
-    set sum 0.0
-    set count 0
-    foreach iterm [dict get $::band_registers $band] {
-        set sum [expr {$sum + [clock_arrival [iterm_name $iterm] clk slow]}]
-        incr count
-    }
-    return [expr {$sum / $count}]
-}
-set band_registers {north {} south {}}
-foreach band {north south} {
-    foreach iterm [dict get $band_sinks $band] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^sg13g2_s?dfr} [[[$iterm getInst] getMaster] getName]]} {
-            dict lappend band_registers $band $iterm
-        }
-    }
-}
-set north_latency [band_latency north]
-set south_latency [band_latency south]
-set early_band [expr {$north_latency < $south_latency ? "north" : "south"}]
-set early_root [expr {$early_band eq "north" ? [dict get $band_roots north] : $entry}]
-set band_stages 0
-while {abs($north_latency - $south_latency) > $band_balance_target && $band_stages < 16} {
-    set input [[$early_root findITerm A] getNet]
-    lassign [inst_center $early_root] x y
-    set stage [new_inst clk_band_stage_$band_stages sg13g2_buf_4 $x $y]
-    set stage_net [new_net clk_band_stage_${band_stages}_out]
-    connect_pin $early_root A $stage_net
-    connect_pin $stage A $input
-    connect_pin $stage X $stage_net
-    $stage setDoNotTouch 1
-    incr band_stages
-    estimate_parasitics -placement
-    set north_latency [band_latency north]
-    set south_latency [band_latency south]
-}
-foreach inst [list [dict get $band_roots north] $entry $trunk_exit $south_root] {
-    $inst setDoNotTouch 1
-}
-set band_line [format "clk_bands early %s stages %d north_slow_ns %.3f south_slow_ns %.3f" \
-    $early_band $band_stages $north_latency $south_latency]
-puts $band_line
-detailed_placement
-estimate_parasitics -placement
-set register_latency [mean_clock_arrival clk slow]
-puts [format "clk register latency at slow after the band balance %.3f ns" $register_latency]
-
-# Early macro branch
-# Each macro gets a leaf buffer at its clock pins, fed by a trunk buffer for each row of macros
-# (eight at most). Buffer stages between the clock root and each trunk bring its macros to the
-# target below the registers' latency.
+# Macro branches
+# Read paths from the macros bind and their address and write paths have over 5 ns to spare, so
+# the macros take the earliest clock at hand: the spine rows hang on the trunk, beside the band
+# roots, and the angle store row at the top edge on the clk pad buffer. Each macro gets a leaf
+# buffer at its clock pins, fed by a buffer for each row of macros (eight at most).
 set rows {}
 foreach iterm $macro_pins {
     set inst [$iterm getInst]
@@ -528,28 +537,11 @@ foreach row [lsort -integer [dict keys $rows]] {
         lappend groups [lrange $members $first [expr {$first + 7}]]
     }
 }
-
-proc group_latency {pins} {
-    set sum 0.0
-    set low 1e9
-    set high -1e9
-    foreach iterm $pins {
-        set time [clock_arrival [iterm_name $iterm] clk slow]
-        set sum [expr {$sum + $time}]
-        set low [expr {min($low, $time)}]
-        set high [expr {max($high, $time)}]
-    }
-    return [list [expr {$sum / [llength $pins]}] $low $high]
-}
-
-set root_driver [net_driver $clock_root]
-lassign [inst_center [$root_driver getInst]] root_x root_y
-set target [expr {$register_latency - $macro_clock_advance}]
 set leaf_index 0
 set trunk_index 0
-set branch_lines {}
+set macro_groups {}
 foreach group $groups {
-    set trunk_net [new_net macro_clock_trunk_${trunk_index}_out]
+    set branch_net [new_net macro_clock_trunk_${trunk_index}_out]
     set group_pins {}
     set sum_x 0
     set sum_y 0
@@ -565,7 +557,7 @@ foreach group $groups {
         set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
         set leaf [new_inst macro_clock_leaf_$leaf_index $macro_clock_buffer $x $y]
         set leaf_net [new_net macro_clock_leaf_${leaf_index}_out]
-        connect_pin $leaf A $trunk_net
+        connect_pin $leaf A $branch_net
         connect_pin $leaf X $leaf_net
         foreach iterm $pins {
             $iterm connect $leaf_net
@@ -575,44 +567,170 @@ foreach group $groups {
         set sum_y [expr {$sum_y + $y}]
         incr leaf_index
     }
-    set trunk_x [expr {$sum_x / [llength $group]}]
-    set trunk_y [expr {$sum_y / [llength $group]}]
-    set trunk [new_inst macro_clock_trunk_$trunk_index $cts_root_buffer $trunk_x $trunk_y]
-    connect_pin $trunk A $clock_root
-    connect_pin $trunk X $trunk_net
-
-    # Stages are added at the root end, each one ahead of the previous
-    set stages 0
-    estimate_parasitics -placement
-    lassign [group_latency $group_pins] mean low high
-    while {$mean < $target - 0.05 && $stages < 16} {
-        set stage [new_inst macro_clock_stage_${trunk_index}_$stages sg13g2_buf_4 $root_x $root_y]
-        set stage_net [new_net macro_clock_stage_${trunk_index}_${stages}_out]
-        set input [[$trunk findITerm A] getNet]
-        if {$stages} {
-            set input [[[$block findInst macro_clock_stage_${trunk_index}_[expr {$stages - 1}]] findITerm A] getNet]
-            connect_pin [$block findInst macro_clock_stage_${trunk_index}_[expr {$stages - 1}]] A $stage_net
-        } else {
-            connect_pin $trunk A $stage_net
-        }
-        connect_pin $stage A $input
-        connect_pin $stage X $stage_net
-        incr stages
-        estimate_parasitics -placement
-        lassign [group_latency $group_pins] mean low high
-    }
-    lappend branch_lines [format "macro_branch_%d macros %d stages %d latency_slow_ns %.3f %.3f %.3f" \
-        $trunk_index [llength $group] $stages $mean $low $high]
+    set branch_x [expr {$sum_x / [llength $group]}]
+    set branch_y [expr {$sum_y / [llength $group]}]
+    set branch [new_inst macro_clock_trunk_$trunk_index $cts_root_buffer $branch_x $branch_y]
+    set in_spine [expr {$branch_y > $spine_low - [um 60] && $branch_y < $spine_high + [um 60]}]
+    connect_pin $branch A [expr {$in_spine ? $trunk_net : $clock_root}]
+    connect_pin $branch X $branch_net
+    lappend macro_groups [list $trunk_index [llength $group] [expr {$in_spine ? "trunk" : "pad"}] $group_pins]
     incr trunk_index
 }
-foreach line $branch_lines {
-    puts $line
-}
-puts [format "clk registers at slow %.3f ns, macro target %.3f ns" $register_latency $target]
 foreach inst [$block getInsts] {
     if {[string match macro_clock_* [$inst getName]]} {
         $inst setDoNotTouch 1
     }
+}
+
+# Forwarded clock leaf
+# The data bits sit behind the shift register's clock gate, so tx_frame and the tx_clk inverter sit
+# behind a buffer of the same delay. The gate and that buffer share one leaf at the tx pads, and
+# each feeds a buf_8 with the bit registers or tx_frame and the inverter on it, so the tree's
+# insertion delay cancels in the window for every bit. The leaf hangs on the nearest leaf net of
+# the south tree, so it comes one stage after the registers' mean.
+lassign [core_point_near [pad_of_port tx_clk]] pad_x pad_y
+set source_net NULL
+set best 1e12
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_*clk_south* [[$driver getInst] getName]]} continue
+    lassign [inst_center [$driver getInst]] x y
+    set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+    if {$distance < $best} {
+        set best $distance
+        set source_net $net
+    }
+}
+if {$source_net eq "NULL"} {
+    fail "no leaf net of the south clk tree for the tx leaf"
+}
+set gate_pin {}
+set frame_pin {}
+foreach iterm $tx_clock_pins {
+    if {[$iterm getInst] eq $inverter} continue
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+        lappend gate_pin $iterm
+    } else {
+        lappend frame_pin $iterm
+    }
+}
+if {[llength $gate_pin] != 1 || [llength $frame_pin] != 1} {
+    fail "expected one clock gate and one ungated register among the tx clock pins, found [llength $gate_pin] and [llength $frame_pin]"
+}
+set gate [[lindex $gate_pin 0] getInst]
+set gated_net [[$gate findITerm GCLK] getNet]
+lassign [inst_center [[lindex $frame_pin 0] getInst]] x y
+set tx_leaf [new_inst tx_clock_leaf $macro_clock_buffer [expr {($x + $pad_x) / 2}] [expr {($y + $pad_y) / 2}]]
+set tx_leaf_net [new_net tx_clock_leaf_out]
+connect_pin $tx_leaf A $source_net
+connect_pin $tx_leaf X $tx_leaf_net
+[lindex $gate_pin 0] connect $tx_leaf_net
+
+# Bit registers behind the gate: the four output bits on one buf_8, the other shift bits in
+# groups of seven behind buf_4 cells on the same net
+lassign [inst_center $gate] gate_x gate_y
+set bit_buffer [new_inst tx_clock_bits $macro_clock_buffer $gate_x $gate_y]
+set bit_net [new_net tx_clock_bits_out]
+set others {}
+foreach iterm [$gated_net getITerms] {
+    if {$iterm eq [$gate findITerm GCLK]} continue
+    $iterm disconnect
+    if {$iterm ni $tx_register_pins} {
+        lappend others [list {*}[inst_center [$iterm getInst]] $iterm]
+    } else {
+        $iterm connect $bit_net
+    }
+}
+if {[llength [$bit_net getITerms]] != [llength $tx_register_pins] - 1} {
+    fail "[llength [$bit_net getITerms]] of the tx bit registers are on [$gated_net getName]"
+}
+connect_pin $bit_buffer A $gated_net
+connect_pin $bit_buffer X $bit_net
+set group_index 0
+foreach group [split_loads $others 7] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+        set sum_x [expr {$sum_x + [lindex $item 0]}]
+        set sum_y [expr {$sum_y + [lindex $item 1]}]
+    }
+    set buffer [new_inst tx_clock_shift_$group_index sg13g2_buf_4 \
+        [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    set net [new_net tx_clock_shift_${group_index}_out]
+    foreach item $group {
+        [lindex $item 2] connect $net
+    }
+    connect_pin $buffer A $bit_net
+    connect_pin $buffer X $net
+    incr group_index
+}
+
+# tx_frame and the inverter behind a buffer matched to the gate, then a buf_8 like the bits'
+set match [new_inst tx_clock_match [lindex $tx_match_cells 0] $x $y]
+set match_net [new_net tx_clock_match_out]
+connect_pin $match A $tx_leaf_net
+connect_pin $match X $match_net
+set frame_buffer [new_inst tx_clock_frame $macro_clock_buffer $x $y]
+set frame_net [new_net tx_clock_frame_out]
+connect_pin $frame_buffer A $match_net
+connect_pin $frame_buffer X $frame_net
+[lindex $frame_pin 0] connect $frame_net
+[$inverter findITerm A] connect $frame_net
+detailed_placement
+set frame_register [lindex $frame_pin 0]
+set bit_registers [lmap iterm $tx_register_pins {if {$iterm eq $frame_register} continue; set iterm}]
+set match_lines {}
+set best_cell {}
+set best_gap 1e9
+foreach cell $tx_match_cells {
+    $match swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set gaps {}
+    foreach corner {slow fast} {
+        lappend gaps [expr {[clock_arrival [iterm_name $frame_register] clk $corner] - [mean_arrival $bit_registers $corner]}]
+    }
+    set gap [tcl::mathfunc::max {*}[lmap value $gaps {expr {abs($value)}}]]
+    lappend match_lines [format "tx_match %s frame_minus_bits_slow_ns %.3f fast_ns %.3f" $cell {*}$gaps]
+    if {$gap < $best_gap} {
+        set best_gap $gap
+        set best_cell $cell
+    }
+}
+$match swapMaster [[ord::get_db] findMaster $best_cell]
+foreach line $match_lines {
+    puts $line
+}
+puts "tx clock leaf on [[[net_driver $source_net] getInst] getName] ([format %.0f [dbu $best]] um from the tx_clk pad), match $best_cell"
+foreach inst [$block getInsts] {
+    if {[string match tx_clock_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+$inverter setDoNotTouch 1
+estimate_parasitics -placement
+
+# Tree figures for the stage report
+set tree_lines {}
+foreach inst [list $split {*}[dict values $band_roots]] {
+    lassign [inst_center $inst] x y
+    lappend tree_lines [format "clk_trunk %s at %.1f %.1f um" [$inst getName] [dbu $x] [dbu $y]]
+}
+foreach corner {slow fast} {
+    foreach band {north south} {
+        set pins [dict get $band_registers $band]
+        lappend tree_lines [format "clk_tree %s registers %d %s mean_ns %.3f spread_ns %.3f" \
+            $band [llength $pins] $corner [mean_arrival $pins $corner] [spread $pins $corner]]
+    }
+    foreach item $macro_groups {
+        lassign $item index count source pins
+        lappend tree_lines [format "macro_branch_%d macros %d on %s %s mean_ns %.3f spread_ns %.3f" \
+            $index $count $source $corner [mean_arrival $pins $corner] [spread $pins $corner]]
+    }
+    lappend tree_lines [format "tx_leaf registers 5 %s frame_ns %.3f bits_mean_ns %.3f" $corner \
+        [clock_arrival [iterm_name $frame_register] clk $corner] [mean_arrival $bit_registers $corner]]
+}
+foreach line $tree_lines {
+    puts $line
 }
 
 # Early output registers
@@ -638,8 +756,7 @@ foreach line $early_lines {
 # Forwarded tx_clk
 # tx_clk is clk through u_tx_clk_inv and a string of delay cells, so that its rising edge sits
 # near the middle of the output data window after the pads. The string is sized from the output
-# registers' mean clock arrival, not from the inverter's, as the two differ by the clock gate
-# and the small tree ahead of the shift register.
+# registers' mean clock arrival.
 set tx_pad [pad_of_port tx_clk]
 set tx_pad_input [$tx_pad findITerm c2p]
 set driver [net_driver [$tx_pad_input getNet]]
@@ -807,7 +924,7 @@ foreach line [timing_summary] {
 
 set report [open $build_dir/reports/4_1_cts.txt w]
 puts $report [format "register_latency_slow_ns %.3f" $register_latency]
-foreach line $branch_lines {
+foreach line [concat $tree_lines $match_lines] {
     puts $report $line
 }
 foreach line [concat $reset_lines [list $band_line] $early_lines] {
