@@ -131,6 +131,7 @@ proc read_built_constraints {} {
     set ::clock_tree_built 1
     read_sdc $flow_sdc
     set_propagated_clock [all_clocks]
+    set_max_transition $::data_transition_limit [current_design]
 
     # The mode pins are left free in the flow, so that one session repairs what sign-off times in
     # each mode with its own SDC: shift paths into the scan inputs (scan_en), the reset tree that

@@ -37,12 +37,10 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set macro_clock_buffer sg13g2_buf_8
 set spine_macro_pattern RM_IHPSG13_1P_1024x32*
-set band_balance_target 0.1
-# Spine channel, counted from the west, through which the clk trunk reaches the south band: the
-# west end channel, which the router took in the third clean run (the crossing channels are full)
-set clk_trunk_channel 0
-set macro_clock_advance 0.5
 set tx_clock_inverter u_tx_clk_inv
+# Candidates for the buffer ahead of tx_frame and the inverter that stands in for the shift
+# register's clock gate; the stage keeps the one whose arrival matches the bits' best.
+set tx_match_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set tx_bus_ports {tx_frame tx_data[0] tx_data[1] tx_data[2] tx_data[3]}
 # With the string counted from the output registers' clock, the window at the pins is x + 0.7 ns of
 # setup and 3.95 - x of hold, where x is the inverter and string less the registers' clock-to-output
@@ -58,8 +56,13 @@ set electrical_margin 20
 # never gets them; the hold repair still does.
 set electrical_barred_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set port_delay_cell sg13g2_dlygate4sd1_1
-set setup_margin 0.05
-set hold_margin 0.08
+# Guard band over sign-off's uncertainty and OCV. With 0.05 and 0.08 the seventh clean run came out
+# at +0.110 ns of setup and +0.058 ns of hold, so repair stops well clear of zero now.
+set setup_margin 0.3
+set hold_margin 0.12
+# Data transition limit of the sessions after the tree, a tenth of the clk period. The kit's
+# Liberty allows up to 2.5 ns, and the 1.0.1 layout had a 1.96 ns net on its worst setup path.
+set data_transition_limit 1.0
 # Routed ECO
 set eco_capacitance_scale {slow 1.12 fast 0.88}
 set eco_barred_buffers {sg13g2_buf_1 sg13g2_buf_2}
