@@ -10,7 +10,7 @@ BACKEND_RUN = taskset -c $(BACKEND_THREADS) $(OPENROAD)
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 
 .PHONY: backend stitch cts grt route eco eco2 eco3 fill final gds final-timing tx-window backend-checks \
-        check-tm2 check-supply check-scan check-xprop check-utilization check-pad-map
+        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -98,7 +98,8 @@ tx-window: $(PD_DIR)/6_final.odb
 	done 2>&1 | tee $(PD_DIR)/reports/6_tx_window.txt
 
 # Own checks of the final layout
-backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-pad-map check-bist-gate
+backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
+                check-pad-map check-bist-gate
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
@@ -115,3 +116,16 @@ check-xprop: $(PD_DIR)/6_final.v
 
 check-utilization: $(PD_DIR)/6_final.odb
 	STAGE=6_final.odb $(BACKEND_RUN) scripts/check_utilization.tcl
+
+check-slew: $(PD_DIR)/6_final.odb
+	status=0; \
+	for mode in func shift bist; do \
+	    ODB=$(PD_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef MODE=$$mode \
+	        $(BACKEND_RUN) scripts/check_data_slew.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Hold buffers by class, at most as many as release 1.0.1 had
+check-hold-buffers: $(PD_DIR)/6_final.odb
+	ODB=$(PD_DIR)/6_final.odb OUT=$(PD_DIR)/reports/6_hold_buffer_classes.txt MAX_BUFFERS=1485 \
+	    $(BACKEND_RUN) scripts/hold_buffer_classes.tcl

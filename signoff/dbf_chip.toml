@@ -29,6 +29,19 @@ model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
+# Release 1.1 margins over release 1.0.1 (+0.110 ns setup, +0.058 ns hold, 96.7 mW)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.25
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "power_mw"
+max = 96.7
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
