@@ -508,14 +508,11 @@ foreach inst [$block getInsts] {
     lassign [inst_center $inst] x y
     dict lappend band_registers [band_of $y] $pin
 }
-set band_line [format "clk_bands north_slow_ns %.3f south_slow_ns %.3f" \
+puts [format "clk bands at slow: north %.3f ns, south %.3f ns" \
     [mean_arrival [dict get $band_registers north] slow] [mean_arrival [dict get $band_registers south] slow]]
-puts $band_line
 foreach inst [list $split {*}[dict values $band_roots]] {
     $inst setDoNotTouch 1
 }
-set register_latency [mean_clock_arrival clk slow]
-puts [format "clk register latency at slow %.3f ns" $register_latency]
 
 # Macro branches
 # Read paths from the macros bind and their address and write paths have over 5 ns to spare, so
@@ -584,26 +581,12 @@ foreach inst [$block getInsts] {
 
 # Forwarded clock leaf
 # The data bits sit behind the shift register's clock gate, so tx_frame and the tx_clk inverter sit
-# behind a buffer of the same delay. The gate and that buffer share one leaf at the tx pads, and
-# each feeds a buf_8 with the bit registers or tx_frame and the inverter on it, so the tree's
-# insertion delay cancels in the window for every bit. The leaf hangs on the nearest leaf net of
-# the south tree, so it comes one stage after the registers' mean.
-lassign [core_point_near [pad_of_port tx_clk]] pad_x pad_y
-set source_net NULL
-set best 1e12
-foreach net [$block getNets] {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match clkbuf_leaf_*clk_south* [[$driver getInst] getName]]} continue
-    lassign [inst_center [$driver getInst]] x y
-    set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
-    if {$distance < $best} {
-        set best $distance
-        set source_net $net
-    }
-}
-if {$source_net eq "NULL"} {
-    fail "no leaf net of the south clk tree for the tx leaf"
-}
+# behind a buffer of the same delay. The gate is moved to the bit registers at the pads, and the
+# gate and that buffer share one leaf there. Each feeds a buf_8 with the bit registers or
+# tx_frame and the inverter on it, so the tree's insertion delay cancels in the window for every
+# bit. The other 28 shift bits hang on a buffer of their own beside the gate, since on the bits'
+# buffer their wire gave the bit registers 0.23 ns of clock slew at the typical corner. The leaf
+# hangs on the nearest leaf net of the south tree that has room for one more load.
 set gate_pin {}
 set frame_pin {}
 foreach iterm $tx_clock_pins {
@@ -617,21 +600,49 @@ foreach iterm $tx_clock_pins {
 if {[llength $gate_pin] != 1 || [llength $frame_pin] != 1} {
     fail "expected one clock gate and one ungated register among the tx clock pins, found [llength $gate_pin] and [llength $frame_pin]"
 }
+set frame_register [lindex $frame_pin 0]
+set bit_registers [lmap iterm $tx_register_pins {if {$iterm eq $frame_register} continue; set iterm}]
+set sum_x 0
+set sum_y 0
+foreach iterm $bit_registers {
+    lassign [inst_center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set bits_x [expr {$sum_x / [llength $bit_registers]}]
+set bits_y [expr {$sum_y / [llength $bit_registers]}]
+
+set source_net NULL
+set best 1e12
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_*clk_south* [[$driver getInst] getName]]} continue
+    if {[llength [$net getITerms]] > $cts_cluster_size} continue
+    lassign [inst_center [$driver getInst]] x y
+    set distance [expr {abs($x - $bits_x) + abs($y - $bits_y)}]
+    if {$distance < $best} {
+        set best $distance
+        set source_net $net
+    }
+}
+if {$source_net eq "NULL"} {
+    fail "no leaf net of the south clk tree with room for the tx leaf"
+}
 set gate [[lindex $gate_pin 0] getInst]
 set gated_net [[$gate findITerm GCLK] getNet]
-lassign [inst_center [[lindex $frame_pin 0] getInst]] x y
-set tx_leaf [new_inst tx_clock_leaf $macro_clock_buffer [expr {($x + $pad_x) / 2}] [expr {($y + $pad_y) / 2}]]
+lassign [inst_center $gate] gate_x gate_y
+$gate setLocation $bits_x $bits_y
+set tx_leaf [new_inst tx_clock_leaf $macro_clock_buffer $bits_x $bits_y]
 set tx_leaf_net [new_net tx_clock_leaf_out]
 connect_pin $tx_leaf A $source_net
 connect_pin $tx_leaf X $tx_leaf_net
 [lindex $gate_pin 0] connect $tx_leaf_net
 
-# Bit registers behind the gate: the four output bits on one buf_8, the other shift bits in
-# groups of seven behind buf_4 cells on the same net
-lassign [inst_center $gate] gate_x gate_y
-set bit_buffer [new_inst tx_clock_bits $macro_clock_buffer $gate_x $gate_y]
+# Bit registers and the rest of the shift register behind the gate
+set bit_buffer [new_inst tx_clock_bits $macro_clock_buffer $bits_x $bits_y]
 set bit_net [new_net tx_clock_bits_out]
 set others {}
+set moved 0
 foreach iterm [$gated_net getITerms] {
     if {$iterm eq [$gate findITerm GCLK]} continue
     $iterm disconnect
@@ -639,13 +650,18 @@ foreach iterm [$gated_net getITerms] {
         lappend others [list {*}[inst_center [$iterm getInst]] $iterm]
     } else {
         $iterm connect $bit_net
+        incr moved
     }
 }
-if {[llength [$bit_net getITerms]] != [llength $tx_register_pins] - 1} {
-    fail "[llength [$bit_net getITerms]] of the tx bit registers are on [$gated_net getName]"
+if {$moved != [llength $bit_registers]} {
+    fail "$moved of the tx bit registers are on [$gated_net getName]"
 }
 connect_pin $bit_buffer A $gated_net
 connect_pin $bit_buffer X $bit_net
+set rest_buffer [new_inst tx_clock_rest $macro_clock_buffer $bits_x $bits_y]
+set rest_net [new_net tx_clock_rest_out]
+connect_pin $rest_buffer A $gated_net
+connect_pin $rest_buffer X $rest_net
 set group_index 0
 foreach group [split_loads $others 7] {
     set sum_x 0
@@ -660,25 +676,26 @@ foreach group [split_loads $others 7] {
     foreach item $group {
         [lindex $item 2] connect $net
     }
-    connect_pin $buffer A $bit_net
+    connect_pin $buffer A $rest_net
     connect_pin $buffer X $net
     incr group_index
 }
 
 # tx_frame and the inverter behind a buffer matched to the gate, then a buf_8 like the bits'
-set match [new_inst tx_clock_match [lindex $tx_match_cells 0] $x $y]
+lassign [inst_center [$frame_register getInst]] frame_x frame_y
+lassign [inst_center $inverter] inverter_x inverter_y
+set match [new_inst tx_clock_match [lindex $tx_match_cells 0] $bits_x $bits_y]
 set match_net [new_net tx_clock_match_out]
 connect_pin $match A $tx_leaf_net
 connect_pin $match X $match_net
-set frame_buffer [new_inst tx_clock_frame $macro_clock_buffer $x $y]
+set frame_buffer [new_inst tx_clock_frame $macro_clock_buffer \
+    [expr {($frame_x + $inverter_x) / 2}] [expr {($frame_y + $inverter_y) / 2}]]
 set frame_net [new_net tx_clock_frame_out]
 connect_pin $frame_buffer A $match_net
 connect_pin $frame_buffer X $frame_net
-[lindex $frame_pin 0] connect $frame_net
+$frame_register connect $frame_net
 [$inverter findITerm A] connect $frame_net
 detailed_placement
-set frame_register [lindex $frame_pin 0]
-set bit_registers [lmap iterm $tx_register_pins {if {$iterm eq $frame_register} continue; set iterm}]
 set match_lines {}
 set best_cell {}
 set best_gap 1e9
@@ -700,7 +717,7 @@ $match swapMaster [[ord::get_db] findMaster $best_cell]
 foreach line $match_lines {
     puts $line
 }
-puts "tx clock leaf on [[[net_driver $source_net] getInst] getName] ([format %.0f [dbu $best]] um from the tx_clk pad), match $best_cell"
+puts "tx clock leaf on [[[net_driver $source_net] getInst] getName] ([format %.0f [dbu $best]] um from the bit registers), match $best_cell"
 foreach inst [$block getInsts] {
     if {[string match tx_clock_* [$inst getName]]} {
         $inst setDoNotTouch 1
@@ -709,41 +726,25 @@ foreach inst [$block getInsts] {
 $inverter setDoNotTouch 1
 estimate_parasitics -placement
 
-# Tree figures for the stage report
-set tree_lines {}
-foreach inst [list $split {*}[dict values $band_roots]] {
-    lassign [inst_center $inst] x y
-    lappend tree_lines [format "clk_trunk %s at %.1f %.1f um" [$inst getName] [dbu $x] [dbu $y]]
-}
-foreach corner {slow fast} {
-    foreach band {north south} {
-        set pins [dict get $band_registers $band]
-        lappend tree_lines [format "clk_tree %s registers %d %s mean_ns %.3f spread_ns %.3f" \
-            $band [llength $pins] $corner [mean_arrival $pins $corner] [spread $pins $corner]]
-    }
-    foreach item $macro_groups {
-        lassign $item index count source pins
-        lappend tree_lines [format "macro_branch_%d macros %d on %s %s mean_ns %.3f spread_ns %.3f" \
-            $index $count $source $corner [mean_arrival $pins $corner] [spread $pins $corner]]
-    }
-    lappend tree_lines [format "tx_leaf registers 5 %s frame_ns %.3f bits_mean_ns %.3f" $corner \
-        [clock_arrival [iterm_name $frame_register] clk $corner] [mean_arrival $bit_registers $corner]]
-}
-foreach line $tree_lines {
-    puts $line
-}
-
 # Early output registers
 # irq's 2 ns output budget counts from the clk pin, and its 30 mA pad alone takes 4.1 ns into 8 pF
-# at the slow corner, which leaves its register no room behind a 3.6 ns tree. It is clocked from
-# the clk pad buffer instead, ahead of the tree, and sign-off lists it as a register clocked apart.
+# at the slow corner, which leaves its register no room behind the tree. It is clocked from the
+# clk pad buffer instead, ahead of the tree, through a leaf buffer of its own, since the 0.5 mm
+# wire from the pad buffer gave its clock pin 0.12 ns of slew at the typical corner. Sign-off
+# lists it as a register clocked apart.
 set early_lines {}
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {$name ni $early_clock_registers} continue
     set pin [$inst findITerm CLK]
     $pin disconnect
-    $pin connect $clock_root
+    lassign [inst_center $inst] x y
+    set leaf [new_inst early_clock_leaf_[llength $early_lines] $macro_clock_buffer $x $y]
+    set leaf_net [new_net early_clock_leaf_[llength $early_lines]_out]
+    connect_pin $leaf A $clock_root
+    connect_pin $leaf X $leaf_net
+    $pin connect $leaf_net
+    $leaf setDoNotTouch 1
     lappend early_lines "early_clock $name"
 }
 if {[llength $early_lines] != [llength $early_clock_registers]} {
@@ -780,7 +781,9 @@ proc tx_register_arrival {} {
 estimate_parasitics -placement
 set tx_delay [expr {[clock_arrival $inverter_input clk slow] - [tx_register_arrival]}]
 set delay_cells 0
-while {$tx_delay < $tx_clock_delay - 0.1 && $delay_cells < 12} {
+set previous_delay 0.0
+while {$tx_delay < $tx_clock_delay && $delay_cells < 12} {
+    set previous_delay $tx_delay
     set fraction [expr {($delay_cells + 0.5) / 6.0}]
     set fraction [expr {min($fraction, 1.0)}]
     set x [expr {round($inverter_x + $fraction * ($pad_x - $inverter_x))}]
@@ -796,6 +799,18 @@ while {$tx_delay < $tx_clock_delay - 0.1 && $delay_cells < 12} {
     estimate_parasitics -placement
     set tx_delay [expr {[clock_arrival [iterm_name $tx_pad_input] clk slow] - [clock_arrival $inverter_output clk slow] \
         + [clock_arrival $inverter_input clk slow] - [tx_register_arrival]}]
+}
+# The string keeps the count whose delay lies nearest the target
+if {$delay_cells && $tx_delay - $tx_clock_delay > $tx_clock_delay - $previous_delay} {
+    incr delay_cells -1
+    set last [$block findInst tx_clk_delay_$delay_cells]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm X] getNet]
+    $tx_pad_input disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    $tx_pad_input connect $input
+    set tx_delay $previous_delay
 }
 puts [format "tx_clk: %d delay cells, %.3f ns from the output registers' clock to the pad at slow, less %s" \
     $delay_cells $tx_delay [$inverter getName]]
@@ -848,6 +863,27 @@ foreach clock {clk rx_clk} {
         if {$pin eq "NULL" || [catch {clock_arrival [iterm_name $pin] $clock slow} time]} continue
         if {$mean - $time > $port_skew_target} {
             dict lappend early [[$pin getNet] getName] $pin
+        }
+    }
+    # Late port registers move up the tree, a level at a time, where the level has room
+    foreach inst $port_insts {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [catch {clock_arrival [iterm_name $pin] $clock slow} time]} continue
+        set steps 0
+        while {$time - $mean > $port_skew_target && $steps < 3} {
+            set driver [net_driver [$pin getNet]]
+            if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} break
+            set upper [[[$driver getInst] findITerm A] getNet]
+            if {[llength [$upper getITerms]] > $cts_cluster_size} break
+            $pin disconnect
+            $pin connect $upper
+            incr steps
+            estimate_parasitics -placement
+            set time [clock_arrival [iterm_name $pin] $clock slow]
+        }
+        if {$steps} {
+            lappend skew_lines [format "port_clock %s %s late, %d levels up, arrival_slow_ns %.3f mean_ns %.3f" \
+                $clock [$inst getName] $steps $time $mean]
         }
     }
     dict for {net_name pins} $early {
@@ -903,6 +939,49 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# Tree figures for the stage report
+# Taken once every clock load is in place. A register clock pin over 0.16 ns of slew at slow
+# stops the stage, as sign-off allows 0.15 ns at the typical corner.
+estimate_parasitics -placement
+set register_latency [mean_clock_arrival clk slow]
+set tree_lines [list [format "clk_bands north_slow_ns %.3f south_slow_ns %.3f" \
+    [mean_arrival [dict get $band_registers north] slow] [mean_arrival [dict get $band_registers south] slow]]]
+foreach inst [list $split {*}[dict values $band_roots]] {
+    lassign [inst_center $inst] x y
+    lappend tree_lines [format "clk_trunk %s at %.1f %.1f um" [$inst getName] [dbu $x] [dbu $y]]
+}
+foreach corner {slow fast} {
+    foreach band {north south} {
+        set pins [dict get $band_registers $band]
+        lappend tree_lines [format "clk_tree %s registers %d %s mean_ns %.3f spread_ns %.3f" \
+            $band [llength $pins] $corner [mean_arrival $pins $corner] [spread $pins $corner]]
+    }
+    foreach item $macro_groups {
+        lassign $item index count source pins
+        lappend tree_lines [format "macro_branch_%d macros %d on %s %s mean_ns %.3f spread_ns %.3f" \
+            $index $count $source $corner [mean_arrival $pins $corner] [spread $pins $corner]]
+    }
+    lappend tree_lines [format "tx_leaf registers 5 %s frame_ns %.3f bits_mean_ns %.3f" $corner \
+        [clock_arrival [iterm_name $frame_register] clk $corner] [mean_arrival $bit_registers $corner]]
+}
+set worst_slew 0.0
+set worst_pin {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} continue
+    set slew [get_property [get_pins [iterm_name [$inst findITerm CLK]]] slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [iterm_name [$inst findITerm CLK]]
+    }
+}
+lappend tree_lines [format "register_clock_slew_slow_ns %.3f at %s" $worst_slew $worst_pin]
+foreach line $tree_lines {
+    puts $line
+}
+if {$worst_slew > 0.16} {
+    fail "clock slew [format %.3f $worst_slew] ns at $worst_pin at slow"
+}
+
 # Port budgets against the built tree
 # The SDC counts port delays from the registers' mean clock arrival once the tree exists.
 read_built_constraints
@@ -927,7 +1006,7 @@ puts $report [format "register_latency_slow_ns %.3f" $register_latency]
 foreach line [concat $tree_lines $match_lines] {
     puts $report $line
 }
-foreach line [concat $reset_lines [list $band_line] $early_lines] {
+foreach line [concat $reset_lines $early_lines] {
     puts $report $line
 }
 puts $report "tx_clk_delay_cells $delay_cells"

@@ -42,10 +42,12 @@ set tx_clock_inverter u_tx_clk_inv
 # register's clock gate; the stage keeps the one whose arrival matches the bits' best.
 set tx_match_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set tx_bus_ports {tx_frame tx_data[0] tx_data[1] tx_data[2] tx_data[3]}
-# With the string counted from the output registers' clock, the window at the pins is x + 0.7 ns of
-# setup and 3.95 - x of hold, where x is the inverter and string less the registers' clock-to-output
-# and the scan-out mux (about 0.5 ns at slow). Both equal about 2.3 ns at x = 1.6 ns, so 2.1 ns.
-set tx_clock_delay 2.1
+# Delay of the string from the output registers' mean rising clock arrival to the tx_clk pad at
+# slow, the inverter left out. The falling clk edge passes the clk pad 0.7 ns slower than the
+# rising one and the pad falls faster than it rises, which the rising arrivals do not show; at
+# 2.02 ns a tree-stage trial measured the smallest margins, fast setup and slow hold, at +0.99
+# and +1.05 ns, so the string keeps the cell count nearest 2.0 ns.
+set tx_clock_delay 2.0
 set tx_delay_cell sg13g2_dlygate4sd3_1
 set port_skew_target 0.15
 set early_clock_registers {u_core.u_reg_bank.irq$_DFF_PN0_}
