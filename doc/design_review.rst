@@ -263,3 +263,73 @@ straps free no track between the bands, trunk wires through a channel (about
 60 ps and 0.15 ns slew from a ``buf_16``), the area left for the cells (about
 36% average density after the clock trees), the pad entries' and ring's
 current margins, and the output window's margins of about 1.8 ns at slow.
+
+Clock trees of release 1.1
+--------------------------
+
+The clk tree of release 1.1 (split at the crossing channel, macros on the
+trunk, matched tx leaf, no delay stages) was reviewed before it was built into
+a layout, by a reviewer who had no part in it and got the requirements, the
+plan, the flow scripts and a tree-stage trial database. The reviewer timed the
+trial in one-corner sessions per mode and worked band-to-band paths, macro
+reads and writes, the output window, shift and BIST through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - The four tx bit registers and four ``buf_4`` cells for the other 28
+       shift bits hung on one ``buf_8`` placed at the clock gate, 1 mm from the
+       bit registers (0.20 pF). Their clock pins saw 0.195 to 0.227 ns of slew
+       at the typical corner in every mode, over sign-off's 0.15 ns.
+     - serious
+     - The gate moves to the bit registers, and its output drives the bits'
+       ``buf_8`` and a separate ``buf_8`` for the rest of the shift register.
+       The tree stage stops on any register clock pin over 0.16 ns at slow.
+     - Tree-stage trial of commit 6276bef, eighth clean run (sign-off
+       ``clocks``).
+   * - R28
+     - The output bus budget left out the edge asymmetries: ``tx_clk`` comes
+       from the falling ``clk`` edge, which passes the clk pad 0.71 ns slower
+       than the rising one, the string was sized on rising arrivals, the
+       30 mA pad falls 0.66 ns faster than it rises into 8 pF, and the data
+       bits pass a ``nor2b_2`` and the scan-out mux that ``tx_frame`` does not.
+       The trial measured +1.47 / +1.05 ns setup / hold at slow and
+       +0.99 / +2.44 ns at fast, not the plan's 1.8 / 1.8 ns, and the
+       integration notes' ``clk`` high-phase window no longer held.
+     - minor
+     - The string keeps the cell count nearest 2.0 ns from the registers'
+       clock, where fast setup and slow hold balance. The Budgets section and
+       the integration notes give the window from sign-off's figures.
+     - Eighth clean run (sign-off ``slack``, tx ports).
+   * - R29
+     - The stage report's latencies were taken before the macro branches,
+       the ``irq`` register and the tx leaf were hung on the trunk (2.444 ns
+       reported, 2.582 ns by sign-off's mean on the same database).
+     - minor
+     - The figures are taken once every clock load is in place.
+     - Stage report of the eighth clean run.
+
+Doubts that were acted on without a failing case: the tx leaf now takes a south
+leaf net that has room for one more load (83 of 173 leaf nets already drove
+8), late port registers move up the tree a level at a time (a history row
+register heading a scan chain was 0.41 ns after the mean), and ``irq`` gets a
+leaf buffer of its own (0.119 ns of clock slew at typ from a 0.5 mm wire).
+Left as they were: the unbuffered trunk through the channel, which the global
+router kept in the channel; and the five scan-input delay cells, which cost
+``rx_data[0]`` setup slack into a scan input (+1.21 ns at slow) but leave shift
+hold at +0.6 ns.
+
+Checked and found sound on the trial: north-to-south setup +1.21 ns at slow
+(0.13 ns of reconvergence pessimism removed) and hold +0.18 ns at fast,
+south-to-north setup +2.82 ns, macro reads +2.15 to +2.26 ns at slow with
++1.20 ns of hold at fast, macro inputs +6.3 ns setup and +0.12 ns hold, shift
+and BIST hold at least +0.12 ns at fast, and the typical corner at least
++1.17 ns setup and +0.19 ns hold. ``irq`` must stay on the pad buffer: on the
+north tree its output would miss by about 0.46 ns.

@@ -154,28 +154,61 @@ reset while ``spi_cs_n`` is high, and after ``rst_n`` until the core has seen
 ``test_mode`` every reset comes from the ``rst_n`` pin, so that scan shift never
 passes through a flop that resets its own chain.
 
-The clock tree takes the macro clock pins from an earlier point of the clk tree
-than the registers (about 0.5 ns). That buys setup on the read path and hold
-on the macro inputs. ``tx_clk`` is ``clk`` through an inverter and a string of
-delay cells, which centres the output data window (see Budgets). The inverter,
-the ``tx_frame`` register and the clock gate of the output shift register hang
-on one leaf buffer at the tx pads, so the tree's insertion delay is common to
-the data and the forwarded clock and cancels in the window. The string is sized
-from the output registers' mean clock arrival to 2.1 ns at the slow corner.
+The clk tree follows the data flow around the macro spine. The spine blocks
+Metal1 to Metal4 and its Metal5 carries the macro grid, so a clock wire can
+cross it only in the crossing channels and at its ends, and the channels have
+no rows. The clk pad buffer drives three loads: a split buffer at the north
+mouth of the crossing channel nearest the pad (x 1250.7 um), the row buffer of
+the angle store macros at the top edge, and the ``irq`` register. The split
+drives the north band's root beside it, the south band's root at the channel's
+south mouth, reached straight through the channel, and the row buffers of the
+two spine rows. Both bands are thus one stage from a common split, and what
+leads up to them differs only by the 0.7 mm channel wire. The split and the
+roots are fixed in place, and the tree builder and the clock-net repair are
+kept off the trunk, whose wire buffers could stand only outside the channel and
+would take the wire round an end of the spine (2.4 mm where 0.73 mm was
+counted, in the third clean run).
 
-The macro spine blocks Metal1 to Metal4, and its Metal5 carries the macro grid,
-so a clock wire can cross it only in the crossing channels and at its ends. A
-single clk tree rooted in the middle of the core crossed the spine on the way to
-its root and again on the way back to the north band, with over 6 mm of wire,
-and the north band's gated registers came out 1.3 ns after the south band's.
-The clk pad buffer therefore drives two trees, one for each band. The south
-tree's root sits at the south mouth of the crossing channel nearest to the clk
-pad, and its trunk crosses the spine in the west end channel, between a buffer
-at each mouth: the crossing data nets fill the crossing channels, and a trunk
-placed through one was routed round the west end instead (2.4 mm against the
-0.73 mm counted), which put the south band 0.72 ns after the north band that
-the tree stage had balanced to it. The earlier band gets buffer stages ahead of
-its root until the two bands' mean arrivals agree within 0.1 ns.
+Each root drives a tree of its own band, built over its registers and clock
+gates, with a tree below each gate. The south band holds 2,827 clk registers
+and the north band 870, so the south tree is deeper. At the tree stage the
+north band's registers arrive at 2.11 ns and the south band's at 2.74 ns at
+the slow corner. We add no delay stage to even this out. With four buffer
+stages ahead of the north root (release 1.0.1 had eight), the repair after the
+tree reached the same setup slack and placed 1,314 hold buffers, against 1,324
+without them, so no path needs the stages and the band-to-band paths are
+repaired like any other skew. The registers' mean clock arrival at slow drops
+from 3.96 ns to about 2.4 ns, which also shrinks the part of each path that the
+5% derate acts on.
+
+The macros take the earliest clock at hand. Their read paths bind, and their
+address and write paths have over 5 ns to spare: on the 1.0.1 layout at slow,
+with the macros clocked 0.7 ns before the registers, the read slack into
+registers was +1.44 to +2.10 ns for the 1024x32 macros and +3.99 ns for the
+256x32 ones, the slack of the address, data and write paths into the macros
++5.61 to +7.76 ns, and the hold slack at the macro inputs +0.15 ns at the
+worst. Moving the macro clock earlier by ``d`` adds ``d`` to the read slack and
+to the input hold slack and takes it from the input setup slack. The spine rows
+therefore hang on the split and the angle store row on the clk pad buffer, each
+through a row buffer and a leaf buffer at every macro's clock pins, without
+stages. At the tree stage the DEM row's clock arrives at 1.23 ns, the weight
+row's at 1.59 ns (through the channel) and the angle store row's at 0.94 ns at
+slow, 0.9 to 1.8 ns ahead of the band means, and 29 hold buffers sit at macro
+inputs, where 1.0.1 had 330.
+
+``tx_clk`` is ``clk`` through an inverter and a string of delay cells, which
+centres the output data window (see Budgets). The four data bits come from the
+output shift register behind its clock gate, so ``tx_frame`` and the inverter
+cannot share their clock net. The gate and a buffer of the same delay share one
+leaf buffer at the tx pads instead. The gate drives a ``buf_8`` with the four
+bit registers on it (the other 28 shift bits hang on four ``buf_4`` cells on
+the same net), and the matched buffer drives a ``buf_8`` with ``tx_frame`` and
+the inverter on it. The matched cell is picked at the tree stage from four
+candidates by the arrival at slow and fast: ``dlygate4sd2_1`` put ``tx_frame``
+0.02 ns (slow) and 0.07 ns (fast) ahead of the bits. The tree's insertion delay
+thus cancels in the window for every bit. The leaf hangs on the nearest leaf
+net of the south tree, and the string is sized from the five registers' mean
+clock arrival to 2.1 ns at slow.
 
 The ``irq`` register is the one register clocked apart. Its output budget is
 2 ns against the clk pin, and the 30 mA pad alone takes 4.1 ns into 8 pF at the
@@ -311,18 +344,20 @@ The figures below are derived from the kit's Liberty at the slow corner
 
 SRAM read. The 1024x32 macro gives read data 7.25 to 7.55 ns after its clock.
 With 5% derate (7.93 ns), 0.3 ns uncertainty and about 0.1 ns setup, a register
-at the pins has about 1.7 ns left, and 2.2 ns with the early macro clock. The
-256x32 macro is 2 ns faster. No logic may stand between the macro and its
+at the pins has about 1.7 ns left with macro and register clocked together, and
+about 2.6 to 3.5 ns with the macro clock 0.9 to 1.8 ns early. The 256x32 macro
+is 2 ns faster. No logic may stand between the macro and its
 register.
 
 SRAM input hold. The macro inputs need about 1.0 ns of hold at the slow corner
 (1.4 ns at the slowest input slew) and 0.64 ns at the fast corner. The early
-macro clock covers about 0.5 ns and delay cells the rest.
+macro clock covers most of it (0.4 to 1.0 ns at the fast corner), and delay
+cells the rest.
 
 Output bus. Data are launched on the rising ``clk`` edge and pass the same
 30 mA pad (about 4.1 ns into 8 pF at slow) as ``tx_clk``, so the pad delays
 cancel to first order, and the tree's insertion delay cancels because data and
-forwarded clock share a leaf. Let ``d`` be the inverter (about 0.1 ns) and the
+forwarded clock hang on one leaf behind matched cells. Let ``d`` be the inverter (about 0.1 ns) and the
 delay string less the output register's clock-to-output and the scan-out mux
 (about 0.5 ns at slow). ``tx_clk`` rises half a period plus ``d`` after the data
 at the pins, so the setup margin is ``5 + d - 4.0 - 0.3`` and the hold margin
@@ -333,6 +368,15 @@ each at slow. The string is therefore sized to 2.1 ns from the registers' clock
 long, ``d`` is about 0.95 ns, and the setup margin of about 1.3 ns is the
 smallest of the window. The plain inverted clock would leave setup short by
 about 0.2 ns.
+
+Margins. Setup is repaired to +0.3 ns and hold to +0.12 ns at both corners,
+on top of the specification's uncertainty and derate, so that sign-off finds at
+least +0.25 ns and +0.10 ns after extraction. Release 1.0.1 was repaired to
++0.05 and +0.08 ns and came out at +0.110 and +0.058 ns. A data pin's
+transition is held to 1.0 ns at slow, a tenth of the period, so that no weak
+driver on a long wire is left to the margin. The flow's repair sees the
+functional constraints with the mode pins free, plus the shift mode's
+minimum delays at the receive inputs and ``spi_mosi``.
 
 Receive bus. Data are valid 4.5 ns to 11 ns after the rising ``rx_clk`` edge and
 are captured on the next edge, so setup has about 5 ns of room. Hold needs the

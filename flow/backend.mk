@@ -9,7 +9,7 @@ BACKEND_THREADS ?= 0-5
 BACKEND_RUN = taskset -c $(BACKEND_THREADS) $(OPENROAD)
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 
-.PHONY: backend stitch cts grt route eco eco2 eco3 fill final gds final-timing tx-window backend-checks \
+.PHONY: backend stitch cts grt route eco eco2 eco3 fill final gds final-timing tx-window clock-tree-image backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map
 
 backend: gds
@@ -96,6 +96,13 @@ tx-window: $(PD_DIR)/6_final.odb
 	for corner in slow fast; do \
 	    CORNER=$$corner STAGE=6_final.odb $(BACKEND_RUN) flow/backend/report_tx_window.tcl; \
 	done 2>&1 | tee $(PD_DIR)/reports/6_tx_window.txt
+
+# Picture of the clk tree after the tree stage
+clock-tree-image: $(PD_DIR)/clock_tree.png
+$(PD_DIR)/clock_tree.png: $(PD_DIR)/4_1_cts.odb scripts/dump_clock_tree.tcl scripts/render_clock_tree.py
+	STAGE=4_1_cts.odb OUT=$(PD_DIR)/reports/4_1_clock_tree.txt $(BACKEND_RUN) scripts/dump_clock_tree.tcl
+	klayout -b -r scripts/render_clock_tree.py -rd tree=$(PD_DIR)/reports/4_1_clock_tree.txt -rd out=$@ \
+	    -rd width=1000 -rd caption="clk tree after the tree stage (4_1_cts)"
 
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \

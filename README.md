@@ -17,6 +17,13 @@ with bond pads.*
 
 ## Status
 
+**Release 1.1 in progress.** Commits after 396de58 rebuild the clock trees
+(a split at the crossing channel, macros on the trunk, no band or macro delay
+stages), stitch the scan chains one clock net at a time, repair to +0.3 ns of
+setup and +0.12 ns of hold, hold data transitions to 1.0 ns, and add goals and
+own checks for these (`runs/clock_tree_1_1.rst`). No clean run of them has
+ended yet, so every figure below is still release 1.0.1's.
+
 **Release 1.0.1, signed off: SIGNOFF PASS.** The seventh clean `make signoff
 SIGNOFF_FLAGS=--record` run ran uninterrupted on a fresh clone with an empty
 `build/` and `HOME`, at the build inputs of commit 2da2771, and ended
