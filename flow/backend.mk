@@ -10,7 +10,7 @@ BACKEND_RUN = taskset -c $(BACKEND_THREADS) $(OPENROAD)
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 
 .PHONY: backend stitch cts grt route eco eco2 eco3 fill final gds final-timing tx-window clock-tree-image backend-checks \
-        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map
+        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map power-shares
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -106,7 +106,7 @@ $(PD_DIR)/clock_tree.png: $(PD_DIR)/4_1_cts.odb scripts/dump_clock_tree.tcl scri
 
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
-                check-pad-map check-bist-gate
+                check-pad-map check-bist-gate power-shares
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
@@ -136,3 +136,8 @@ check-slew: $(PD_DIR)/6_final.odb
 check-hold-buffers: $(PD_DIR)/6_final.odb
 	ODB=$(PD_DIR)/6_final.odb OUT=$(PD_DIR)/reports/6_hold_buffer_classes.txt MAX_BUFFERS=1485 \
 	    $(BACKEND_RUN) scripts/hold_buffer_classes.tcl
+
+# Power by share from sign-off's run, the hold buffers apart
+power-shares:
+	python3 scripts/power_shares.py $(SIGNOFF_DIR) > $(PD_DIR)/reports/6_power_shares.txt
+	cat $(PD_DIR)/reports/6_power_shares.txt
