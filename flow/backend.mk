@@ -10,7 +10,7 @@ BACKEND_RUN = taskset -c $(BACKEND_THREADS) $(OPENROAD)
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 
 .PHONY: backend stitch cts grt route eco eco2 eco3 fill final gds final-timing tx-window clock-tree-image backend-checks \
-        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map power-shares
+        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map power-shares clock-tree-report
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -106,7 +106,7 @@ $(PD_DIR)/clock_tree.png: $(PD_DIR)/4_1_cts.odb scripts/dump_clock_tree.tcl scri
 
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
-                check-pad-map check-bist-gate power-shares
+                check-pad-map check-bist-gate power-shares clock-tree-report
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
@@ -141,3 +141,12 @@ check-hold-buffers: $(PD_DIR)/6_final.odb
 power-shares:
 	python3 scripts/power_shares.py $(SIGNOFF_DIR) > $(PD_DIR)/reports/6_power_shares.txt
 	cat $(PD_DIR)/reports/6_power_shares.txt
+
+# clk arrival by group of sinks at each corner, on sign-off's parasitics
+clock-tree-report: $(PD_DIR)/6_final.odb
+	status=0; \
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef OUT=$(PD_DIR)/reports/6_clock_tree_$$corner.txt \
+	        $(BACKEND_RUN) scripts/report_clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
