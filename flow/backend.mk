@@ -9,7 +9,7 @@ BACKEND_THREADS ?= 0-5
 BACKEND_RUN = taskset -c $(BACKEND_THREADS) $(OPENROAD)
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 
-.PHONY: backend stitch cts grt route eco eco2 eco3 fill final gds final-timing tx-window clock-tree-image backend-checks \
+.PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map power-shares clock-tree-report
 
 backend: gds
@@ -20,6 +20,7 @@ route: $(PD_DIR)/5_2_route.odb
 eco: $(PD_DIR)/5_3_eco.odb
 eco2: $(PD_DIR)/5_3_eco2.odb
 eco3: $(PD_DIR)/5_3_eco3.odb
+eco4: $(PD_DIR)/5_3_eco4.odb
 fill: $(PD_DIR)/5_4_fill.odb
 final: $(PD_DIR)/6_final.odb
 gds: $(PD_DIR)/6_final.gds
@@ -39,8 +40,10 @@ $(STAMPS)/eco2.sig: FORCE $(STAMPS)/eco.sig
 	@$(SIGN) $@ $(STAMPS)/eco.sig flow/backend/eco.tcl $(BACKEND_COMMON)
 $(STAMPS)/eco3.sig: FORCE $(STAMPS)/eco2.sig
 	@$(SIGN) $@ $(STAMPS)/eco2.sig flow/backend/eco.tcl $(BACKEND_COMMON)
-$(STAMPS)/fill.sig: FORCE $(STAMPS)/eco3.sig
-	@$(SIGN) $@ $(STAMPS)/eco3.sig flow/backend/fill_cells.tcl $(BACKEND_COMMON)
+$(STAMPS)/eco4.sig: FORCE $(STAMPS)/eco3.sig
+	@$(SIGN) $@ $(STAMPS)/eco3.sig flow/backend/eco.tcl $(BACKEND_COMMON)
+$(STAMPS)/fill.sig: FORCE $(STAMPS)/eco4.sig
+	@$(SIGN) $@ $(STAMPS)/eco4.sig flow/backend/fill_cells.tcl $(BACKEND_COMMON)
 $(STAMPS)/final.sig: FORCE $(STAMPS)/fill.sig
 	@$(SIGN) $@ $(STAMPS)/fill.sig flow/backend/final.tcl $(BACKEND_COMMON)
 $(STAMPS)/gds.sig: FORCE $(STAMPS)/final.sig
@@ -62,7 +65,7 @@ $(PD_DIR)/5_2_route.odb: $(STAMPS)/route.sig $(PD_DIR)/5_1_grt.odb
 # The parasitics of the routed database come with it
 $(PD_DIR)/5_2_route.spef: $(PD_DIR)/5_2_route.odb
 
-# Three rounds, each on the extraction of the one before. In the clean run of 6121c52 the second
+# Four rounds, each on the extraction of the one before. In the clean run of 6121c52 the second
 # round's electrical repair put a buf_4 on two weight macros' A_ADDR[7], sized on its estimate of the
 # wire (0.687 ns of slew against 0.595 on the extraction), and a register at 303 fF against 300; a
 # third round judges them on their own extraction.
@@ -75,7 +78,12 @@ $(PD_DIR)/5_3_eco2.odb: $(STAMPS)/eco2.sig $(PD_DIR)/5_3_eco.odb
 $(PD_DIR)/5_3_eco3.odb: $(STAMPS)/eco3.sig $(PD_DIR)/5_3_eco2.odb
 	ECO_INPUT=5_3_eco2 ECO_OUTPUT=5_3_eco3 $(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco3.log
 
-$(PD_DIR)/5_4_fill.odb: $(STAMPS)/fill.sig $(PD_DIR)/5_3_eco3.odb
+# A fourth round repairs what the third round's own changes moved. In the eighth clean run the
+# third round left hold at -0.031 ns at fast on its extraction, and a fourth round on it +0.111.
+$(PD_DIR)/5_3_eco4.odb: $(STAMPS)/eco4.sig $(PD_DIR)/5_3_eco3.odb
+	ECO_INPUT=5_3_eco3 ECO_OUTPUT=5_3_eco4 $(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco4.log
+
+$(PD_DIR)/5_4_fill.odb: $(STAMPS)/fill.sig $(PD_DIR)/5_3_eco4.odb
 	$(BACKEND_RUN) flow/backend/fill_cells.tcl 2>&1 | tee $(PD_DIR)/5_4_fill.log
 
 # The DEF, the netlist and the parasitics come with the final database

@@ -1,6 +1,6 @@
 # Timing ECO on the routed database with extracted parasitics, then routing of the changed nets
 #
-# It runs three times, so that the nets that each round changes are repaired again on their own
+# It runs four times, so that the nets that each round changes are repaired again on their own
 # extraction.
 
 source flow/backend/lib.tcl
@@ -55,7 +55,22 @@ if {$load_buffers > 0} {
 }
 
 repair_timing_modes
+
+# Only new and resized cells move in the legalization. In the eighth clean run it moved a buffer
+# 7 um that drives a net through the spine's channel, whose new route cost two weight macros'
+# data inputs 0.15 ns of hold.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists placed($name)] || [lindex $placed($name) 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 connect_all_supplies
 

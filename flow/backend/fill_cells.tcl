@@ -1,7 +1,7 @@
 # Fill cells in the empty row sites
 
 source flow/backend/lib.tcl
-load_stage 5_3_eco3.odb
+load_stage 5_3_eco4.odb
 
 filler_placement $fill_cells
 check_placement

@@ -302,8 +302,43 @@ proc overloaded_drivers {scene fraction} {
     return $found
 }
 
-# One buffer at the driver of each net, which then drives all the net's loads
+# Point of a net's global route that lies farthest from both its driver and its loads, with that
+# distance
+proc route_middle {net driver_x driver_y} {
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [inst_center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+    }
+    if {!$loads} {
+        return [list $driver_x $driver_y 0]
+    }
+    set load_x [expr {$sum_x / $loads}]
+    set load_y [expr {$sum_y / $loads}]
+    set best [list $driver_x $driver_y 0]
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+        if {$distance > [lindex $best 2]} {
+            set best [list $x $y $distance]
+        }
+    }
+    return $best
+}
+
+# One buffer on each net, which then drives all the net's loads: at the driver, or where the route
+# runs far from both ends. Nets that cross the spine go round its ends when the channels are full,
+# and a buffer at the driver left such a 3 mm net at 1.53 ns of slew at slow in the eighth clean
+# run, so those get the buffer half-way along their route.
 proc buffer_at_drivers {drivers cell prefix} {
+    global repeater_distance
     set count 0
     dict for {name driver} $drivers {
         lassign [$driver getAvgXY] ok x y
@@ -311,6 +346,12 @@ proc buffer_at_drivers {drivers cell prefix} {
             set box [[$driver getInst] getBBox]
             set x [$box xCenter]
             set y [$box yCenter]
+        }
+        lassign [route_middle [[ord::get_db_block] findNet $name] $x $y] middle_x middle_y distance
+        if {$distance > [um $repeater_distance]} {
+            set x $middle_x
+            set y $middle_y
+            puts "repeater for $name half-way along its route, [format %.0f [dbu $distance]] um from either end"
         }
         insert_buffer -buffer_cell $cell -net [get_nets $name] -location [list [dbu $x] [dbu $y]] \
             -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count

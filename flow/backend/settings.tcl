@@ -74,6 +74,7 @@ set eco_barred_buffers {sg13g2_buf_1 sg13g2_buf_2}
 # more on the extraction get a buffer at the driver.
 set eco_load_fraction 0.85
 set eco_load_buffer sg13g2_buf_8
+set repeater_distance 500
 
 # Global route
 set port_pin_layer Metal5
