@@ -159,15 +159,20 @@ Metal1 to Metal4 and its Metal5 carries the macro grid, so a clock wire can
 cross it only in the crossing channels and at its ends, and the channels have
 no rows. The clk pad buffer drives three loads: a split buffer at the north
 mouth of the crossing channel nearest the pad (x 1250.7 um), the row buffer of
-the angle store macros at the top edge, and the ``irq`` register. The split
-drives the north band's root beside it, the south band's root at the channel's
-south mouth, reached straight through the channel, and the row buffers of the
-two spine rows. Both bands are thus one stage from a common split, and what
-leads up to them differs only by the 0.7 mm channel wire. The split and the
-roots are fixed in place, and the tree builder and the clock-net repair are
-kept off the trunk, whose wire buffers could stand only outside the channel and
-would take the wire round an end of the spine (2.4 mm where 0.73 mm was
-counted, in the third clean run).
+the angle store macros at the top edge, and the leaf buffer of the ``irq``
+register. The split drives the north band's root and the DEM row's buffer
+beside it, and, straight through the channel, the south band's root at the
+channel's south mouth and the weight row's buffer. Both bands are thus one
+stage from a common split, and what leads up to them differs only by the
+0.7 mm channel wire. The split and the roots are fixed in place, and the tree
+builder and the clock-net repair are kept off the trunk, whose wire buffers
+could stand only outside the channel and would take the wire round an end of
+the spine (2.4 mm where 0.73 mm was counted, in the third clean run). The
+channel wire carries both south loads, and on the eighth clean run's
+extraction the weight row's buffer saw 0.95 ns of slew at its input at slow. A
+hub buffer at the south mouth for both would sharpen that, but with the wire
+ending in a single load the global router took it round the west end of the
+spine (trial of commit 7981457), so the trunk stays as it is.
 
 Each root drives a tree of its own band, built over its registers and clock
 gates, with a tree below each gate. The south band holds 2,827 clk registers
@@ -189,7 +194,7 @@ registers was +1.44 to +2.10 ns for the 1024x32 macros and +3.99 ns for the
 +5.61 to +7.76 ns, and the hold slack at the macro inputs +0.15 ns at the
 worst. Moving the macro clock earlier by ``d`` adds ``d`` to the read slack and
 to the input hold slack and takes it from the input setup slack. The spine rows
-therefore hang on the split and the angle store row on the clk pad buffer, each
+therefore hang on the trunk and the angle store row on the clk pad buffer, each
 through a row buffer and a leaf buffer at every macro's clock pins, without
 stages. At the tree stage the DEM row's clock arrives at 1.23 ns, the weight
 row's at 1.59 ns (through the channel) and the angle store row's at 0.94 ns at
@@ -226,10 +231,14 @@ the tree's root, so that no reset wire has to find its own way round the spine.
 Ordinary signals that cross the spine went the same long way round its ends
 before the crossing channels were opened, at about 2.4 times their
 half-perimeter length, which the repair after placement does not see. The
-timing ECO therefore runs three times, and each round repairs slew,
-capacitance and timing on the extraction of the one before. The resizer judges a net's load by
-its own estimate of the wire, so each round also puts a strong buffer at every
-driver that the extraction shows at 85% of its load or slew limit or more.
+timing ECO therefore runs four times, and each round repairs slew,
+capacitance and timing on the extraction of the one before. The resizer judges
+a net's load by its own estimate of the wire, so each round also buffers every
+net that the extraction shows at 85% of its load or slew limit or more: at the
+driver, or half-way along the global route where that runs over 500 um from
+both ends, as it does for a net that goes round an end of the spine. Only new
+and resized cells move in each round's legalization, since a moved buffer
+reroutes its nets, and a net through a channel can come back 0.15 ns slower.
 
 
 Modes

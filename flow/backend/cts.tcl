@@ -341,15 +341,6 @@ set split [new_inst clk_split $cts_root_buffer {*}[dict get $channel north]]
 set trunk_net [new_net clk_trunk]
 connect_pin $split A $clock_root
 connect_pin $split X $trunk_net
-
-# The channel wire ends in one buffer at the south mouth, which drives the south root and the weight
-# row's macro branch. With the split driving them straight through the channel, the weight row's
-# branch buffer saw 0.95 ns of slew at slow on the extraction of the eighth clean run.
-set hub [new_inst clk_south_hub $cts_root_buffer {*}[dict get $channel south]]
-set hub_net [new_net clk_south_trunk]
-connect_pin $hub A $trunk_net
-connect_pin $hub X $hub_net
-set trunk_nets [dict create north $trunk_net south $hub_net]
 set band_roots {}
 foreach band {north south} {
     set root [new_inst clk_${band}_root $cts_root_buffer {*}[dict get $channel $band]]
@@ -358,7 +349,7 @@ foreach band {north south} {
         $iterm disconnect
         $iterm connect $band_net
     }
-    connect_pin $root A [dict get $trunk_nets $band]
+    connect_pin $root A $trunk_net
     connect_pin $root X $band_net
     dict set band_roots $band $root
 }
@@ -385,7 +376,7 @@ detailed_placement
 
 # The split and the roots are fixed where they stand, since the tree builder's buffers took their
 # sites and the legalizer after it moved the south root 0.25 mm off the channel.
-foreach inst [list $split $hub {*}[dict values $band_roots]] {
+foreach inst [list $split {*}[dict values $band_roots]] {
     $inst setPlacementStatus FIRM
 }
 
@@ -430,7 +421,7 @@ repair_clock_nets -max_wire_length $clock_wire_limit
 
 # The repair's wire buffers come off the trunk again, since they cannot stand in the channel.
 set unbuffered 0
-foreach net [list $clock_root $trunk_net $hub_net] {
+foreach net [list $clock_root $trunk_net] {
     set found 1
     while {$found} {
         set found 0
@@ -519,7 +510,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "clk bands at slow: north %.3f ns, south %.3f ns" \
     [mean_arrival [dict get $band_registers north] slow] [mean_arrival [dict get $band_registers south] slow]]
-foreach inst [list $split $hub {*}[dict values $band_roots]] {
+foreach inst [list $split {*}[dict values $band_roots]] {
     $inst setDoNotTouch 1
 }
 
@@ -577,7 +568,7 @@ foreach group $groups {
     set branch_y [expr {$sum_y / [llength $group]}]
     set branch [new_inst macro_clock_trunk_$trunk_index $cts_root_buffer $branch_x $branch_y]
     set in_spine [expr {$branch_y > $spine_low - [um 60] && $branch_y < $spine_high + [um 60]}]
-    connect_pin $branch A [expr {$in_spine ? [dict get $trunk_nets [band_of $branch_y]] : $clock_root}]
+    connect_pin $branch A [expr {$in_spine ? $trunk_net : $clock_root}]
     connect_pin $branch X $branch_net
     lappend macro_groups [list $trunk_index [llength $group] [expr {$in_spine ? "trunk" : "pad"}] $group_pins]
     incr trunk_index
@@ -955,7 +946,7 @@ estimate_parasitics -placement
 set register_latency [mean_clock_arrival clk slow]
 set tree_lines [list [format "clk_bands north_slow_ns %.3f south_slow_ns %.3f" \
     [mean_arrival [dict get $band_registers north] slow] [mean_arrival [dict get $band_registers south] slow]]]
-foreach inst [list $split $hub {*}[dict values $band_roots]] {
+foreach inst [list $split {*}[dict values $band_roots]] {
     lassign [inst_center $inst] x y
     lappend tree_lines [format "clk_trunk %s at %.1f %.1f um" [$inst getName] [dbu $x] [dbu $y]]
 }
