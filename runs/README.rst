@@ -179,3 +179,21 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0
      - 3.55
+   * - ``clock_tree_1_1.rst`` (tree-stage trials of release 1.1, the last at 6276bef)
+     - 6276bef
+     - clock trees (two trials to global route)
+     - +0.36 (after the ``irq`` scan path, flow only)
+     - 
+     - +0.119 (fast)
+     - 0
+     - 
+     - 3.55
+   * - ``clean_signoff.rst`` (eighth clean run, SIGNOFF FAIL on hold at fast)
+     - 6276bef
+     - GDS, sign-off
+     - +0.462
+     - 0
+     - -0.031 (fast)
+     - 0
+     - 0
+     - 3.55

@@ -678,3 +678,89 @@ margins are the output bus's hold at slow (``tx_frame``, +0.058 ns), hold at
 fast (+0.073 ns) and setup at slow (+0.110 ns, the geometry's ``next_bin``),
 and the clk tree's mean is 3.96 ns at slow, with eight band-balance stages
 ahead of the north root.
+
+Eighth clean run (6276bef): the new clock trees, SIGNOFF FAIL on hold
+--------------------------------------------------------------------
+
+The first whole run of release 1.1's changes: the clk split at the crossing
+channel with the macros on the trunk and no delay stages, the matched tx leaf,
+the scan chains stitched one clock net at a time, repair to +0.3 ns of setup
+and +0.12 ns of hold, and the 1.0 ns data transition limit
+(``runs/clock_tree_1_1.rst``). It ran uninterrupted on a fresh clone with an
+empty ``build/`` and ``HOME`` (build folder ``clean_i``):
+``make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=0-5 SIGNOFF_CORES=8``.
+Stage times on six cores: synthesis to the placed database 3 minutes, stitch
+1, clock trees 4, global route 5, detailed route 17, the three ECO rounds 10,
+9 and 17, fill cells and final views 1, GDS with fill 22, sign-off 41 (DRC
+alone 41 of them, run beside the rest); 129 minutes to the verdict.
+
+Sign-off's verdict was **SIGNOFF FAIL: 27 passed; failed: slack, goals**. Hold
+missed at the fast corner in every mode by 0.031 ns on two paths, from the
+weight store's write-data register ``din[0]`` to ``A_DIN[0]`` of the weight
+macros in slots 3 and 4, and the hold goal (+0.10 ns) failed with it.
+Everything else passed: setup +0.462, +1.316, +1.117 ns in func and bist
+(slow, typ, fast), shift setup +2.376 ns at slow, clocks (port skew 0.456 ns,
+clock-pin slew 68 ps), electrical, DRC 0, LVS, drop 0.46%, and power
+96.37 mW. The own checks passed but for the data transition check (below).
+
+.. code-block:: text
+
+   fail hold/func/fast_1p32V_m40C: -0.030515 ns (at least 0),
+        u_core.u_weight_store.din[0]$_DFF_PN0_/Q to u_core.u_weight_store.g_slot[3].u_wgt.u_macro/A_DIN[0];
+        2 of 10603 endpoints miss, by 0.04215 ns in all
+   fail hold_slack_ns: -0.030523 (at least 0.1)
+
+The third ECO round had repaired hold to +0.12 ns on its estimate, but its own
+extraction gave -0.031 ns. The round's legalization had moved ``wire16786``
+7 um, a buffer at the channel's north mouth whose net runs through the channel
+to the buffer that drives both macros' ``A_DIN[0]``. That net was routed
+again, and the path's hold slack fell by 0.15 ns. The flow's extraction of the third round shows
+the same figure as sign-off. Each round's extraction had fallen below the
+margin: +0.070, +0.013 and -0.031 ns at fast after rounds one to three.
+
+The same round buffered seven nets at their drivers that the extraction showed
+near their slew limit. Four of them cross the spine and were rerouted round
+its ends, up to 3 mm, and ended at 1.08 to 1.53 ns of slew at slow
+(``place14406/A`` 1.529 ns), over the 1.0 ns data transition target
+(``scripts/check_data_slew.tcl`` on the round's extraction).
+
+Fixes (commit 7981457, kept in 76b9dee): unchanged cells are locked around
+each ECO round's legalization, so that only new and resized cells move; an
+overloaded net whose global route runs over 500 um from both its ends gets its
+buffer half-way along the route; and a fourth round follows. On this run's
+databases, the third round redone with the first two fixes ended at +0.098 ns
+of hold at fast with its four long nets cut half-way, and a fourth round on
+this run's third round ended at +0.111 ns; both passed the data transition
+check (worst 0.951 ns, at the weight row's clock branch buffer). A hub buffer at
+the channel's south mouth was tried in the same commit and taken out again
+(76b9dee), because global routing then took the clk trunk round the west end of
+the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, slow corner unless noted)
+     - Seventh clean run (2da2771, release 1.0.1)
+     - Eighth clean run (6276bef)
+   * - Setup WNS func and bist, slow, typ, fast
+     - +0.110, +1.346, +1.170 ns
+     - +0.462, +1.316, +1.117 ns
+   * - Hold func and bist, slow, typ, fast
+     - +0.058, +0.104, +0.073 ns
+     - +0.309, +0.105, -0.031 ns
+   * - Mean clk register arrival (sign-off), slow
+     - 3.957 ns
+     - 3.012 ns
+   * - Port skew, clock-pin slew at typ
+     - 0.425 ns, 80 ps
+     - 0.456 ns, 68 ps
+   * - Power at typ (clock share)
+     - 96.72 mW (13.14)
+     - 96.37 mW (12.44)
+   * - Hold buffers
+     - 1,510
+     - 692
+   * - Utilization, wire length
+     - 59.1%, 2.65 m
+     - 58.9%, 2.77 m
