@@ -58,6 +58,13 @@ parasitics. The last trial is the tree stage of commit 6276bef.
      - 0
      - 555 (52)
      - -1.186 (``irq``)
+   * - H
+     - as E with a hub buffer at the channel's south mouth for the south root
+       and the weight row (commit 7981457, taken out in 76b9dee)
+     - 2.16 / 2.81
+     - 0
+     - 443
+     - -1.186 (``irq``)
 
 Band means of trials A to C were taken before the macro branches, ``irq`` and
 the tx leaf were hung on the trunk, those of trial E after (review finding
@@ -81,6 +88,15 @@ register, after the ``irq`` path), and the hold buffers differed by 10 of 1,314.
 east end being the weight row's branch), the bands came out at 2.34 and 3.06 ns
 at slow, and the only setup miss after repair was the ``irq`` scan path
 (-0.788), with no overflow.
+
+Hub. Trial H ended the channel wire in one buffer at the south mouth, which
+sharpened the weight row's clock (0.95 ns of slew at its branch buffer on the
+eighth clean run's extraction) and made the south band earlier. At global
+route of the ninth clean run's first attempt, though, the router took the
+wire round the west end of the spine (guides x 389 to 1267 um), the south root
+came 0.22 ns later at slow than in trial B, and hold before repair was
+-0.52 ns at fast (TNS -40.4). The hub was taken out again and that attempt
+stopped.
 
 Scan hold buffers. In trial 1, 1,877 of 4,832 scan links carried hold
 buffers, 98% of them links between registers on different clock gates. The
