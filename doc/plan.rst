@@ -177,14 +177,15 @@ spine (trial of commit 7981457), so the trunk stays as it is.
 Each root drives a tree of its own band, built over its registers and clock
 gates, with a tree below each gate. The south band holds 2,827 clk registers
 and the north band 870, so the south tree is deeper. At the tree stage the
-north band's registers arrive at 2.11 ns and the south band's at 2.74 ns at
-the slow corner. We add no delay stage to even this out. With four buffer
+north band's registers arrive at 2.17 ns and the south band's at 2.91 ns at
+the slow corner (0.97 and 1.44 ns at fast). We add no delay stage to even this
+out. With four buffer
 stages ahead of the north root (release 1.0.1 had eight), the repair after the
 tree reached the same setup slack and placed 1,314 hold buffers, against 1,324
 without them, so no path needs the stages and the band-to-band paths are
-repaired like any other skew. The registers' mean clock arrival at slow drops
-from 3.96 ns to about 2.4 ns, which also shrinks the part of each path that the
-5% derate acts on.
+repaired like any other skew. The registers' mean clock arrival at slow, as
+sign-off measures it, drops from 3.96 ns to 3.01 ns (eighth clean run), which
+also shrinks the part of each path that the 5% derate acts on.
 
 The macros take the earliest clock at hand. Their read paths bind, and their
 address and write paths have over 5 ns to spare: on the 1.0.1 layout at slow,
@@ -196,24 +197,28 @@ worst. Moving the macro clock earlier by ``d`` adds ``d`` to the read slack and
 to the input hold slack and takes it from the input setup slack. The spine rows
 therefore hang on the trunk and the angle store row on the clk pad buffer, each
 through a row buffer and a leaf buffer at every macro's clock pins, without
-stages. At the tree stage the DEM row's clock arrives at 1.23 ns, the weight
-row's at 1.59 ns (through the channel) and the angle store row's at 0.94 ns at
-slow, 0.9 to 1.8 ns ahead of the band means, and 29 hold buffers sit at macro
-inputs, where 1.0.1 had 330.
+stages. At the tree stage the DEM row's clock arrives at 1.25 ns, the weight
+row's at 1.61 ns (through the channel) and the angle store row's at 1.00 ns at
+slow, 0.9 to 1.9 ns ahead of the band means, and 30 hold buffers sit at macro
+inputs, where 1.0.1 had 330. The write-data paths from the north band into the
+weight row bind hold at fast, since the channel wire puts the weight row's
+clock at about the north band's arrival there.
 
 ``tx_clk`` is ``clk`` through an inverter and a string of delay cells, which
 centres the output data window (see Budgets). The four data bits come from the
 output shift register behind its clock gate, so ``tx_frame`` and the inverter
-cannot share their clock net. The gate and a buffer of the same delay share one
-leaf buffer at the tx pads instead. The gate drives a ``buf_8`` with the four
-bit registers on it (the other 28 shift bits hang on four ``buf_4`` cells on
-the same net), and the matched buffer drives a ``buf_8`` with ``tx_frame`` and
-the inverter on it. The matched cell is picked at the tree stage from four
-candidates by the arrival at slow and fast: ``dlygate4sd2_1`` put ``tx_frame``
-0.02 ns (slow) and 0.07 ns (fast) ahead of the bits. The tree's insertion delay
+cannot share their clock net. The gate is moved to the bit registers at the pads,
+and the gate and a buffer of the same delay share one leaf buffer there. The
+gate drives a ``buf_8`` with the four bit registers on it and a ``buf_8`` that
+feeds the other 28 shift bits through four ``buf_4`` cells, and the matched
+buffer drives a ``buf_8`` with ``tx_frame`` and the inverter on it. The matched
+cell is picked at the tree stage from four candidates by the arrival at slow
+and fast: ``buf_2`` put ``tx_frame`` 0.08 ns (slow) and 0.04 ns (fast) after
+the bits. The tree's insertion delay
 thus cancels in the window for every bit. The leaf hangs on the nearest leaf
-net of the south tree, and the string is sized from the five registers' mean
-clock arrival to 2.1 ns at slow.
+net of the south tree that has room for one more load, and the string keeps
+the cell count whose delay from the five registers' mean clock arrival lies
+nearest 2.0 ns at slow (three cells, 2.08 ns).
 
 The ``irq`` register is the one register clocked apart. Its output budget is
 2 ns against the clk pin, and the 30 mA pad alone takes 4.1 ns into 8 pF at the
@@ -354,7 +359,7 @@ The figures below are derived from the kit's Liberty at the slow corner
 SRAM read. The 1024x32 macro gives read data 7.25 to 7.55 ns after its clock.
 With 5% derate (7.93 ns), 0.3 ns uncertainty and about 0.1 ns setup, a register
 at the pins has about 1.7 ns left with macro and register clocked together, and
-about 2.6 to 3.5 ns with the macro clock 0.9 to 1.8 ns early. The 256x32 macro
+about 2.6 to 3.6 ns with the macro clock 0.9 to 1.9 ns early. The 256x32 macro
 is 2 ns faster. No logic may stand between the macro and its
 register.
 
@@ -366,17 +371,20 @@ cells the rest.
 Output bus. Data are launched on the rising ``clk`` edge and pass the same
 30 mA pad (about 4.1 ns into 8 pF at slow) as ``tx_clk``, so the pad delays
 cancel to first order, and the tree's insertion delay cancels because data and
-forwarded clock hang on one leaf behind matched cells. Let ``d`` be the inverter (about 0.1 ns) and the
-delay string less the output register's clock-to-output and the scan-out mux
-(about 0.5 ns at slow). ``tx_clk`` rises half a period plus ``d`` after the data
-at the pins, so the setup margin is ``5 + d - 4.0 - 0.3`` and the hold margin
+forwarded clock hang on one leaf behind matched cells. Let ``d`` be the inverter
+and the delay string less the output register's clock-to-output and the
+scan-out mux. ``tx_clk`` rises half a period plus ``d`` after the data at the
+pins, so the setup margin is ``5 + d - 4.0 - 0.3`` and the hold margin
 ``10 - 5 - d - 1.0 - 0.05``, each less about 0.5 ns of 5% OCV on the two pad
-paths and the string. The two margins are equal at ``d = 1.6`` ns, about 1.8 ns
-each at slow. The string is therefore sized to 2.1 ns from the registers' clock
-(``d`` about 1.7 ns). At the fast corner every delay is about 0.55 times as
-long, ``d`` is about 0.95 ns, and the setup margin of about 1.3 ns is the
-smallest of the window. The plain inverted clock would leave setup short by
-about 0.2 ns.
+paths and the string. Four edge effects shift this at slow: ``tx_clk`` comes
+from the falling ``clk`` edge, which passes the clk pad 0.71 ns slower than the
+rising one; the 30 mA pad falls 0.66 ns faster than it rises into 8 pF; the data
+bits pass a ``nor2b_2`` and the scan-out mux that ``tx_frame`` does not; and the
+string is sized on rising arrivals. The string is therefore sized from the
+measured window rather than from ``d``: with 2.0 ns from the registers' clock
+(three cells), fast setup and slow hold, the two smallest margins, came out at
++1.12 and +1.17 ns in the eighth clean run (slow setup +1.63 ns, fast hold
++2.49 ns).
 
 Margins. Setup is repaired to +0.3 ns and hold to +0.12 ns at both corners,
 on top of the specification's uncertainty and derate, so that sign-off finds at
