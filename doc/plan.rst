@@ -178,13 +178,14 @@ Each root drives a tree of its own band, built over its registers and clock
 gates, with a tree below each gate. The south band holds 2,827 clk registers
 and the north band 870, so the south tree is deeper. At the tree stage the
 north band's registers arrive at 2.17 ns and the south band's at 2.91 ns at
-the slow corner (0.97 and 1.44 ns at fast). We add no delay stage to even this
-out. With four buffer
+the slow corner (0.97 and 1.44 ns at fast), and on the ninth clean run's
+extraction at 2.36 and 3.56 ns (0.99 and 1.69 ns at fast), since the channel
+wire is slower than estimated. We add no delay stage to even this out. With four buffer
 stages ahead of the north root (release 1.0.1 had eight), the repair after the
 tree reached the same setup slack and placed 1,314 hold buffers, against 1,324
 without them, so no path needs the stages and the band-to-band paths are
 repaired like any other skew. The registers' mean clock arrival at slow, as
-sign-off measures it, drops from 3.96 ns to 3.01 ns (eighth clean run), which
+sign-off measures it, drops from 3.96 ns to 3.10 ns (ninth clean run), which
 also shrinks the part of each path that the 5% derate acts on.
 
 The macros take the earliest clock at hand. Their read paths bind, and their

@@ -173,5 +173,8 @@ its own ``tx_clk`` latency mixes corners and showed misses of 2.5 to 3.2 ns on
 the output bus, and the resizer crashed when a scene lacked the pad and SRAM
 views. The flow keeps one session with the mode pins free.
 
+The ninth clean run (release 1.1) wrote this tree stage again to the byte,
+and the picture below, drawn by ``make clock-tree-image``, is of it.
+
 .. image:: clock_tree_1_1.png
    :width: 500
