@@ -9,10 +9,11 @@ adjacent elements that the echo's elevation angle points at, and sends one
 The instrument controller loads its tables and registers over SPI.
 
 The chip is ``dbf_chip`` in IHP SG13G2, a die of 2948.16 x 2320.92 um with 66
-pads. Measured figures in these notes come from the seventh clean ``make
-signoff`` run, release 1.0.1, which built the layout from the inputs of commit
-2da2771 on a fresh clone and signed it off with no item open (run record "make
-signoff from a clean checkout"). The limits of the verification are listed
+pads. Measured figures in these notes come from the ninth clean ``make
+signoff`` run, release 1.1, which built the layout from the inputs of commit
+76b9dee on a fresh clone (run record "make signoff from a clean checkout").
+Sign-off passed that layout, and one target of our own stays open (data
+transition, see Known limits). The limits of the verification are listed
 under Known limits. Each table or sentence that holds such figures names that
 run, so a later run replaces those figures and nothing else. All other figures
 are constraint values or come from the interface document (Bobwhite-DBF
@@ -24,7 +25,7 @@ Pins and supplies
 
 The position of every pad and the centre of its bond pad are listed in the pad
 map (Pad map), which is generated from the final layout, and the function of
-every pin in the interface document (Ports). In the seventh clean run the pad map
+every pin in the interface document (Ports). In the ninth clean run the pad map
 matched the final layout. The signal pins fall
 into these groups:
 
@@ -186,22 +187,24 @@ jitter figure was given to the timing, so the period jitter of ``clk`` and
 ``rx_clk`` must fit inside the 0.3 ns together with everything else that the
 uncertainty covers.
 
-``tx_clk`` rises after the falling edge of ``clk``, delayed by an inverter, five
+``tx_clk`` rises after the falling edge of ``clk``, delayed by an inverter, three
 delay cells and its pad, while the output data change after the rising edge.
-The inverter, the ``tx_frame`` register and the clock gate of the output shift
-register hang on one leaf buffer at the tx pads, so the clock tree's insertion
-delay is common to data and ``tx_clk`` and cancels in the output window. The
-delay string is sized from the output registers' mean clock arrival. In the
-seventh clean run the clock tree stage put 2.29 ns between that arrival and the
-``tx_clk`` pad at the slow corner, the inverter not counted (placement
-estimate).
+The four data bits come from the output shift register behind its clock gate,
+which sits at the bit registers at the tx pads. ``tx_frame`` and the inverter
+sit behind a buffer matched to that gate, on the same leaf buffer, so the clock
+tree's insertion delay is common to data and ``tx_clk`` and cancels in the
+output window for every bit. The delay string keeps the cell count whose delay
+from the five output registers' mean clock arrival lies nearest 2.0 ns at the
+slow corner. In the ninth clean run the clock tree stage put 2.08 ns with three
+cells between that arrival and the ``tx_clk`` pad at the slow corner, the
+inverter not counted (placement estimate).
 
 The duty cycle of ``clk`` matters more than usual. A high phase
 shorter than 5 ns moves the ``tx_clk`` edge earlier by the same amount and takes
 that time off the output setup margin, and a longer one takes it off the hold
-margin. The smallest margins of the seventh clean run are +1.17 ns of setup (fast
-corner) and +0.06 ns of hold (``tx_frame``, slow corner), so the high phase of
-``clk`` must stay between about 3.9 ns and 5.0 ns at the pin.
+margin. The smallest margins of the ninth clean run are +1.12 ns of setup (fast
+corner) and +1.22 ns of hold (``tx_frame``, slow corner), so the high phase of
+``clk`` must stay between about 3.9 ns and 6.2 ns at the pin.
 
 ``rx_clk`` and ``clk`` should both come from the instrument's reference
 oscillator. Under frequency lock the latency from receive pin to output pin is
@@ -209,7 +212,7 @@ oscillator. Under frequency lock the latency from receive pin to output pin is
 to 100 ppm fast the latency grows and is brought back at each accepted pulse
 strobe. It stays within the specification's 40 cycles while the window delay
 plus length is at most 12,500 samples, and the testbench measured 32 cycles at
-most in that case (seventh clean run). A slow ``rx_clk`` only inserts an idle
+most in that case (ninth clean run). A slow ``rx_clk`` only inserts an idle
 bit-time on the output now and then.
 
 
@@ -228,21 +231,21 @@ and the trace skew between ``rx_clk`` and each data line must fit in this window
 The inputs are modelled as driven by a ``sg13g2_buf_4`` cell, so slow edges on
 the board are not covered by the timing.
 
-.. list-table:: Receive capture margins, seventh clean run (release 1.0.1, build inputs of commit 2da2771)
+.. list-table:: Receive capture margins, ninth clean run (release 1.1, build inputs of commit 76b9dee)
    :header-rows: 1
 
    * - Corner
      - Setup margin
      - Hold margin
    * - slow, 1.08 V, 125 C
-     - +2.48 ns
-     - +1.55 ns
+     - +2.46 ns
+     - +1.64 ns
    * - typical, 1.20 V, 25 C
-     - +3.54 ns
-     - +1.30 ns
+     - +3.52 ns
+     - +1.35 ns
    * - fast, 1.32 V, -40 C
      - +4.13 ns
-     - +1.17 ns
+     - +1.20 ns
 
 The margins are the worst over ``rx_frame`` and ``rx_data`` into the capture
 registers in the functional mode, after the uncertainty. For example, data that
@@ -263,30 +266,31 @@ The constraints give ``tx_frame`` and ``tx_data`` an output delay of 4.0 ns
 maximum and -1.0 ns minimum against ``tx_clk`` at its pin, with 8 pF on every
 output. On the board, the receiving device together with the trace skew between
 ``tx_clk`` and the data may therefore need up to 4.0 ns of setup and 1.0 ns of
-hold at the chip's pins. In the seventh clean run the layout delivers both at
+hold at the chip's pins. In the ninth clean run the layout delivers both at
 every corner, in the functional and BIST modes alike. The table gives the slack
 of each output at the pins in the functional mode.
 
-.. table:: Output slack at the pins in ns, seventh clean run (release 1.0.1, build inputs of commit 2da2771)
+.. table:: Output slack at the pins in ns, ninth clean run (release 1.1, build inputs of commit 76b9dee)
 
    ===============  ============  ===========  ===============  ==============  ============  ===========
    Output           Setup, slow   Hold, slow   Setup, typical   Hold, typical   Setup, fast   Hold, fast
    ===============  ============  ===========  ===============  ==============  ============  ===========
-   ``tx_data[0]``   +1.606        +1.267       +1.346           +2.005          +1.170        +2.469
-   ``tx_data[1]``   +1.725        +1.172       +1.415           +1.952          +1.209        +2.439
-   ``tx_data[2]``   +1.650        +1.229       +1.368           +1.985          +1.186        +2.456
-   ``tx_data[3]``   +1.892        +1.018       +1.516           +1.858          +1.276        +2.377
-   ``tx_frame``     +2.605        +0.058       +1.984           +1.245          +1.621        +1.975
+   ``tx_data[0]``   +1.632        +1.452       +1.318           +2.171          +1.117        +2.615
+   ``tx_data[1]``   +1.853        +1.271       +1.446           +2.065          +1.196        +2.551
+   ``tx_data[2]``   +1.731        +1.368       +1.376           +2.119          +1.157        +2.582
+   ``tx_data[3]``   +1.779        +1.330       +1.401           +2.098          +1.172        +2.569
+   ``tx_frame``     +1.831        +1.217       +1.466           +2.010          +1.233        +2.502
    ===============  ============  ===========  ===============  ==============  ============  ===========
 
-Counting the uncertainty as margin, the data are valid at least 5.61, 5.35 and
-5.17 ns before ``tx_clk`` rises at the slow, typical and fast corners, and are
-held at least 1.06, 2.25 and 2.98 ns after it. A receiver that needs no more
+Counting the uncertainty as margin, the data are valid at least 5.63, 5.32 and
+5.12 ns before ``tx_clk`` rises at the slow, typical and fast corners, and are
+held at least 2.22, 3.01 and 3.50 ns after it. A receiver that needs no more
 than 5.1 ns of setup and 1.0 ns of hold at these pins, board skew included,
-therefore works at every corner. The window is not centred. ``tx_frame`` has no
-clock gate, so its clock comes earlier than the shift register's, and its hold
-at the slow corner is the smallest margin. The ``tx_data`` bits alone are held
-at least 2.02 ns at slow.
+therefore works at every corner. The window is not centred. Its smallest
+margins are the setup of ``tx_data[0]`` at the fast corner and the hold of
+``tx_frame`` at the slow corner. The data bits pass a gate and the scan-out mux
+that ``tx_frame`` does not, so a falling ``tx_frame`` is the earliest output
+change. The ``tx_data`` bits alone are held at least 2.27 ns at slow.
 
 ``tx_clk`` and the data leave through the same pad type, so their pad delays
 cancel only if the board loads them alike. The ``tx_clk`` trace and its load
@@ -333,18 +337,18 @@ last bit of its word.
      - at least 40 ns, held 0 ns after it
      - constraint
    * - ``spi_mosi`` setup before the rising edge that the chip needs
-     - 5.33 ns at the slow corner
-     - seventh clean run
+     - 5.31 ns at the slow corner
+     - ninth clean run
    * - ``spi_miso`` change after the falling ``spi_sclk`` edge
-     - 2.58 ns (fast) to 7.92 ns (slow)
-     - seventh clean run
+     - 2.59 ns (fast) to 7.90 ns (slow)
+     - ninth clean run
 
 A mode 0 host that changes ``spi_mosi`` up to 40 ns after the falling edge
 leaves the chip 10 ns before the next rising edge at 10 MHz, and in the
-seventh clean run the chip needs 5.33 ns of it at the slow corner (setup slack
-+4.668 ns). Hold is no concern, since the line changes half a period after the
-edge that samples it. ``spi_miso`` is valid at least 42.08 ns before the rising
-edge at the slow corner (setup slack +1.784 ns against the 40 ns budget), so a
+ninth clean run the chip needs 5.31 ns of it at the slow corner (setup slack
++4.689 ns). Hold is no concern, since the line changes half a period after the
+edge that samples it. ``spi_miso`` is valid at least 42.10 ns before the rising
+edge at the slow corner (setup slack +1.797 ns against the 40 ns budget), so a
 host whose own setup and trace delay stay within 40 ns reads it at every
 corner. These figures are the same in the functional and BIST modes. The SPI
 interface is timed and verified at 10 MHz only.
@@ -359,8 +363,8 @@ that sample. Nearer a sample boundary it may be attached to either neighbour.
 ``irq`` is an active-high level, high while any sticky status bit with its mask
 bit set is set. It is registered and follows the status one ``clk`` cycle later.
 Its register is clocked from the ``clk`` pad buffer ahead of the clock tree, and
-the constraint is an output delay of 2 ns against ``clk``. In the seventh clean
-run ``irq`` settles within 6.4 ns of the rising ``clk`` edge at the slow corner.
+the constraint is an output delay of 2 ns against ``clk``. In the ninth clean
+run ``irq`` settles within 6.5 ns of the rising ``clk`` edge at the slow corner.
 The controller can treat it as an asynchronous level and clears it by writing
 ones to ``STATUS``.
 
@@ -406,7 +410,7 @@ power-up.
      - one fail bit per macro, in the order DEM A0, A1, B0, B1, angle A, B,
        weights 0 to 4
 
-In the seventh clean run BIST passed in simulations of the final netlist, both
+In the ninth clean run BIST passed in simulations of the final netlist, both
 without faults and with a stuck bit injected in each of three macros (an angle,
 a DEM and a weight macro). Sign-off ran these simulations, and our own
 gate-level BIST check (``make check-bist-gate``) ran them again and counted the
@@ -423,10 +427,11 @@ Scan test
 ---------
 
 Scan is full. Every flop is on one of six chains, which share functional pins
-under ``test_mode``. The chains are balanced by location, so their lengths can
-change with each layout.
+under ``test_mode``. The chains are balanced and take each clock's flops one
+clock net at a time, by location within each net, so their order can change
+with each layout.
 
-.. list-table:: Scan chains, seventh clean run (release 1.0.1, build inputs of commit 2da2771; the same chains as the third run)
+.. list-table:: Scan chains, ninth clean run (release 1.1, build inputs of commit 76b9dee; the same chains as the eighth run)
    :header-rows: 1
 
    * - Chain
@@ -493,9 +498,9 @@ latch sits ahead of it, so the chain shifts 104 positions like a rising-edge
 chain, but ``spi_miso`` changes after the falling edge in shift. The longest
 chain takes 1004 cycles, 40.2 us at 25 MHz, for one load or unload.
 
-In the seventh clean run shift timing passes at every corner. The worst setup
-slack is +2.392 ns at the slow corner (``spi_miso``), the worst recovery slack
-+4.734 ns (``rst_n``), and the hold slack +0.152, +0.104 and +0.073 ns at the
+In the ninth clean run shift timing passes at every corner. The worst setup
+slack is +2.376 ns at the slow corner (``spi_miso``), the worst recovery slack
++5.768 ns (``rst_n``), and the hold slack +0.318, +0.194 and +0.121 ns at the
 slow, typical and fast corners. Under ``test_mode`` the path from ``rst_n`` to
 every flop is bounded to 10 ns, so ``rst_n`` must change at least 10 ns before a
 clock edge. In the same run a shift simulation of the final netlist moved
@@ -516,43 +521,43 @@ Power is reported at the typical corner on the peak workload of the testbench
 angle bins with every lane and macro active while a DEM bank refills over SPI,
 for 333.5 us of the run.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), seventh clean run (release 1.0.1, build inputs of commit 2da2771)
+.. list-table:: Power at the typical corner (1.20 V, 25 C), ninth clean run (release 1.1, build inputs of commit 76b9dee)
    :header-rows: 1
 
    * - Part
      - Power
    * - Total
-     - 96.7 mW
+     - 96.5 mW
    * - Pad cells
      - 28.1 mW
    * - SRAM macros
      - 25.9 mW
    * - Combinational cells
-     - 15.1 mW
+     - 15.4 mW
    * - Registers
-     - 14.5 mW
+     - 14.6 mW
    * - Clock network
-     - 13.1 mW
+     - 12.5 mW
    * - Leakage (included above)
      - 0.01 mW
 
-The report does not split power by supply. The 68.7 mW outside the pad cells is
+The report does not split power by supply. The 68.4 mW outside the pad cells is
 about 57 mA from ``VDD`` at 1.2 V. The activity comes from a simulation without
 cell delays, so glitch power is left out, and the macro share rests on the kit's
 SRAM Liberty as given. Power at the slow and fast corners was not computed.
 
-.. list-table:: Static supply drop, seventh clean run (release 1.0.1, build inputs of commit 2da2771)
+.. list-table:: Static supply drop, ninth clean run (release 1.1, build inputs of commit 76b9dee)
    :header-rows: 1
 
    * - Rail
      - At the workload's power (limit 1.6%)
      - At 1.25 times it (limit 2%)
    * - ``VDD``
-     - 0.44% (5.2 mV)
-     - 0.55% (6.6 mV)
+     - 0.43% (5.2 mV)
+     - 0.54% (6.5 mV)
    * - ``VSS``
-     - 0.46% (5.5 mV)
-     - 0.58% (6.9 mV)
+     - 0.46% (5.6 mV)
+     - 0.58% (7.0 mV)
 
 The first column is sign-off's own analysis, and the second comes from our
 supply check in the same run, which also judges the current density of every
@@ -560,18 +565,18 @@ grid, ring, via and pad-entry segment at 1.25 times the workload's current.
 The worst segment of each layer is given below as a share of the technology
 LEF's DC limit for that layer (limit 70%), per cut for the vias.
 
-.. table:: Worst current density at 1.25 times the workload, seventh clean run (release 1.0.1, build inputs of commit 2da2771)
+.. table:: Worst current density at 1.25 times the workload, ninth clean run (release 1.1, build inputs of commit 76b9dee)
 
    ======================  ========  ========
    Layer                   ``VDD``   ``VSS``
    ======================  ========  ========
-   Metal1 (cell rails)     29.1%     31.5%
-   Via1 to Via4            1.8%      1.9%
-   Metal5 (macro straps)   5.5%      6.4%
-   TopVia1                 6.9%      10.7%
+   Metal1 (cell rails)     29.3%     28.0%
+   Via1 to Via4            1.7%      1.9%
+   Metal5 (macro straps)   5.4%      6.3%
+   TopVia1                 6.9%      10.6%
    TopMetal1               4.8%      7.7%
    TopVia2                 2.3%      2.4%
-   TopMetal2               7.9%      8.7%
+   TopMetal2               8.0%      8.6%
    ======================  ========  ========
 
 Both analyses are static drops with ideal supplies at the twelve core supply
@@ -584,14 +589,16 @@ TopMetal that the kit allows without slits.
 Known limits
 ------------
 
-Sign-off's verdict on the seventh clean run was SIGNOFF PASS, with 29 checks
-passed and nothing open in ``signoff/pending``, and the release run on the
-same build also passed (30 checks). DRC and LVS pass, and so do the own checks
-of that run (TopMetal2 spacing, supply drop and current density, scan shift,
-reset outputs, outline, pad map and gate-level BIST). The smallest timing
-margins are the output bus's hold at the slow corner (``tx_frame``,
-+0.058 ns, see Output bus), hold at the fast corner (+0.073 ns) and setup at
-the slow corner (+0.110 ns, into the geometry's next angle bin).
+Sign-off's verdict on the ninth clean run was SIGNOFF PASS, with 29 checks
+passed. DRC and LVS pass, and so do the own checks of that run (TopMetal2
+spacing, supply drop and current density, scan shift, reset outputs, outline,
+pad map and gate-level BIST) except the data transition check. It found 6 core
+pins over the 1.0 ns target at the slow corner, worst 1.289 ns at a repeater on
+a weight address net that goes round the spine's west end, and the item stays
+open in ``signoff/pending``. The smallest timing margins are hold at the slow
+corner (+0.318 ns, into a weight macro's BIST address), hold at the fast corner
+(+0.121 ns, and +0.115 ns in BIST mode) and setup at the slow corner
+(+0.483 ns, from a weight macro's read data into a lane's product register).
 
 These limits of the verification also apply:
 
@@ -611,7 +618,7 @@ These limits of the verification also apply:
 * Antenna rules were not checked on the inputs of the bond pads and of the
   30 mA output pads, because the kit's LEF gives them no gate area.
 * Sign-off checks DRC outside the kit's cells only. The macros and pad cells
-  are taken as drawn, and in the seventh clean run 851 markers where a bond pad
+  are taken as drawn, and in the ninth clean run 851 markers where a bond pad
   meets its I/O cell were not counted.
 
 
@@ -620,7 +627,7 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views`` from the final
 database and reads each one back with OpenSTA or KLayout. The list, with the
-size of each file, goes to ``MANIFEST.txt`` there. In the seventh clean run every
+size of each file, goes to ``MANIFEST.txt`` there. In the ninth clean run every
 view was written and read back.
 
 .. list-table::
@@ -655,11 +662,11 @@ generated clock on ``tx_clk``, and the delays from ``clk`` to ``tx_frame`` and
 chip's clock tree, which the model also gives as ``max_clock_tree_path``, and a
 timer removes it again for an ideal clock, so the models must be read with
 ``clk`` propagated. Each table holds the late delays without on-chip
-variation. The table gives the arcs at 8 pF in the seventh clean run, where
+variation. The table gives the arcs at 8 pF in the ninth clean run, where
 every one equalled the layout's own path delay under the same constraints
 within 2 ps (run record on the hand-off views).
 
-.. list-table:: Arcs of the models at 8 pF in ns, seventh clean run (release 1.0.1)
+.. list-table:: Arcs of the models at 8 pF in ns, ninth clean run (release 1.1)
    :header-rows: 1
 
    * - Arc
@@ -667,25 +674,25 @@ within 2 ps (run record on the hand-off views).
      - Typical
      - Fast
    * - falling ``clk`` to rising ``tx_clk``
-     - 11.446
-     - 7.159
-     - 4.896
+     - 9.706
+     - 6.179
+     - 4.311
    * - rising ``clk`` to falling ``tx_clk``
-     - 10.655
-     - 6.416
-     - 4.288
+     - 8.928
+     - 5.471
+     - 3.735
    * - rising ``clk`` to ``tx_data``, rising
-     - 9.546 to 9.819
-     - 5.916 to 6.078
-     - 4.043 to 4.144
+     - 7.950 to 8.160
+     - 5.074 to 5.195
+     - 3.585 to 3.659
    * - rising ``clk`` to ``tx_data``, falling
-     - 9.329 to 9.591
-     - 5.577 to 5.731
-     - 3.692 to 3.789
+     - 7.736 to 7.926
+     - 4.737 to 4.848
+     - 3.235 to 3.301
    * - rising ``clk`` to ``tx_frame``, rising and falling
-     - 8.890, 8.268
-     - 5.485, 4.903
-     - 3.726, 3.253
+     - 8.011, 7.599
+     - 5.079, 4.631
+     - 3.565, 3.153
 
 
 Not delivered

@@ -197,3 +197,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0
      - 3.55
+   * - ``clean_signoff.rst`` (ninth clean run, release 1.1, SIGNOFF PASS; data transition missed on 6 pins)
+     - 76b9dee
+     - GDS, sign-off, release
+     - +0.483
+     - 0
+     - +0.115 (fast)
+     - 0
+     - 0
+     - 3.55

@@ -155,3 +155,79 @@ Each new check was run once on a bad input:
    [FAIL] slow_1p08V_125C tx_data[2] fall: model rise 9.5513 ns, layout rise 9.5613 ns
    arc_table.py with one sign-off-session arrival moved by 1 ps
    [FAIL] slow_1p08V_125C tx_data[0] rise: sign-off's report gives 10.6261 ns, the session ('rise', 10.6271, 10.6261)
+
+Ninth clean run
+---------------
+
+The views of release 1.1 come from the ninth clean run (build inputs of
+76b9dee, ``runs/clean_signoff.rst``), written after its sign-off and read back
+in every mode without a failure. The ``tx_clk`` string now has three delay
+cells instead of five and the clock tree is shorter, so the ``clk`` to
+``tx_clk`` arc is 1.740 ns shorter at slow (9.706 against 11.446 ns rising),
+and ``max_clock_tree_path`` is 3.455 ns rising at slow (4.854 ns in 1.0.1).
+``arc_table.py`` again found the model equal to the layout within 2 ps on all
+36 arcs, and the sign-off session equal to the 10 arrivals a corner in
+sign-off's reports. The SPI slack moved by 33 ps at most, so the chip needs
+5.31 ns of ``spi_mosi`` setup at slow, and ``spi_miso`` changes 2.59 ns (fast)
+to 7.90 ns (slow) after the falling edge. Func and bist again agree to the
+picosecond.
+
+.. list-table:: SPI pin slack in ns, func and bist, ninth clean run
+   :header-rows: 1
+
+   * - Pin, check
+     - 1.0.1, slow / typ / fast
+     - 1.1, slow / typ / fast
+   * - ``spi_mosi`` setup
+     - +4.668 / +6.621 / +7.737
+     - +4.689 / +6.637 / +7.747
+   * - ``spi_mosi`` hold
+     - +50.930 / +50.547 / +50.344
+     - +50.897 / +50.528 / +50.341
+   * - ``spi_miso`` setup
+     - +1.784 / +4.839 / +6.402
+     - +1.797 / +4.847 / +6.404
+   * - ``spi_miso`` hold
+     - +56.734 / +53.906 / +52.532
+     - +56.734 / +53.912 / +52.536
+
+.. code-block:: text
+
+   corner           output      edge  from clk    model   layout sign-off
+   slow_1p08V_125C  tx_clk      rise  fall        9.706    9.706   10.572
+   slow_1p08V_125C  tx_clk      fall  rise        8.928    8.928        -
+   slow_1p08V_125C  tx_frame    rise  rise        8.011    8.011    8.728
+   slow_1p08V_125C  tx_frame    fall  rise        7.599    7.599    8.295
+   slow_1p08V_125C  tx_data[0]  rise  rise        8.160    8.160    8.885
+   slow_1p08V_125C  tx_data[0]  fall  rise        7.926    7.926    8.639
+   slow_1p08V_125C  tx_data[1]  rise  rise        7.950    7.950    8.664
+   slow_1p08V_125C  tx_data[1]  fall  rise        7.736    7.736    8.440
+   slow_1p08V_125C  tx_data[2]  rise  rise        8.066    8.066    8.786
+   slow_1p08V_125C  tx_data[2]  fall  rise        7.838    7.838    8.546
+   slow_1p08V_125C  tx_data[3]  rise  rise        8.020    8.020    8.738
+   slow_1p08V_125C  tx_data[3]  fall  rise        7.798    7.798    8.505
+   typ_1p20V_25C    tx_clk      rise  fall        6.179    6.179    6.734
+   typ_1p20V_25C    tx_clk      fall  rise        5.471    5.471        -
+   typ_1p20V_25C    tx_frame    rise  rise        5.079    5.079    5.525
+   typ_1p20V_25C    tx_frame    fall  rise        4.631    4.631    5.054
+   typ_1p20V_25C    tx_data[0]  rise  rise        5.195    5.195    5.647
+   typ_1p20V_25C    tx_data[0]  fall  rise        4.848    4.848    5.282
+   typ_1p20V_25C    tx_data[1]  rise  rise        5.074    5.074    5.519
+   typ_1p20V_25C    tx_data[1]  fall  rise        4.737    4.737    5.165
+   typ_1p20V_25C    tx_data[2]  rise  rise        5.140    5.140    5.589
+   typ_1p20V_25C    tx_data[2]  fall  rise        4.793    4.793    5.224
+   typ_1p20V_25C    tx_data[3]  rise  rise        5.117    5.117    5.564
+   typ_1p20V_25C    tx_data[3]  fall  rise        4.771    4.771    5.202
+   fast_1p32V_m40C  tx_clk      rise  fall        4.311    4.311    4.709
+   fast_1p32V_m40C  tx_clk      fall  rise        3.735    3.735        -
+   fast_1p32V_m40C  tx_frame    rise  rise        3.565    3.565    3.865
+   fast_1p32V_m40C  tx_frame    fall  rise        3.153    3.153    3.433
+   fast_1p32V_m40C  tx_data[0]  rise  rise        3.659    3.659    3.965
+   fast_1p32V_m40C  tx_data[0]  fall  rise        3.301    3.301    3.588
+   fast_1p32V_m40C  tx_data[1]  rise  rise        3.585    3.585    3.886
+   fast_1p32V_m40C  tx_data[1]  fall  rise        3.235    3.235    3.519
+   fast_1p32V_m40C  tx_data[2]  rise  rise        3.622    3.622    3.925
+   fast_1p32V_m40C  tx_data[2]  fall  rise        3.266    3.266    3.552
+   fast_1p32V_m40C  tx_data[3]  rise  rise        3.608    3.608    3.910
+   fast_1p32V_m40C  tx_data[3]  fall  rise        3.254    3.254    3.539
+   model equals the layout within 2 ps on all 36 arcs
