@@ -764,3 +764,190 @@ the spine.
    * - Utilization, wire length
      - 59.1%, 2.65 m
      - 58.9%, 2.77 m
+
+Ninth clean run (76b9dee): release 1.1, SIGNOFF PASS, data transition missed
+----------------------------------------------------------------------------
+
+This run carries the eighth run's inputs with the ECO changes of 7981457 and
+76b9dee: unchanged cells locked around each round's legalization, overloaded
+nets that run round the spine buffered half-way along their global route, and
+a fourth round. The tree stage wrote the eighth run's database again (same
+MD5), and global and detailed routing matched it. It ran uninterrupted on a
+fresh clone with an empty ``build/`` and ``HOME`` (build folder ``clean_j``):
+``make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=0-5 SIGNOFF_CORES=8``.
+A first attempt at 7981457, with a hub buffer at the channel's south mouth,
+was stopped at global route (``runs/clock_tree_1_1.rst``). The release run,
+``signoff run signoff/dbf_chip.toml -j 8 --release`` with its own output
+folder, followed on the same build once the recording run's sign-off had
+ended, with the data transition row in ``signoff/pending``, and ended
+**SIGNOFF PASS: 30 checks passed** in 23 minutes (DRC ran the kit's base
+rules), its record check comparing the 19 figures of the ``runs/signoff.csv``
+that the recording run wrote. ``runs/signoff.csv`` is this run's record.
+
+Stage times on six cores: synthesis to the placed database 3 minutes, stitch
+1, clock trees 5, global route 6, detailed route 18, the four ECO rounds 10,
+17, 14 and 10, fill cells and final views 1, GDS with fill 23, sign-off
+46, own checks and views 8; 160 minutes in all. ``make signoff`` itself
+exited with an error, because the data transition check failed.
+
+The ECO rounds' own extraction at fast now rose to the margin and stayed
+there:
+
+.. code-block:: text
+
+   5_3_eco   load_buffers 90  changed_instances 416  extracted fast hold_wns_ns 0.074
+   5_3_eco2  load_buffers 38  changed_instances 93   extracted fast hold_wns_ns 0.066
+   5_3_eco3  load_buffers 7   changed_instances 40   extracted fast hold_wns_ns 0.114
+   5_3_eco4  load_buffers 4   changed_instances 9    extracted fast hold_wns_ns 0.115
+
+Sign-off's verdict was **SIGNOFF PASS: 29 checks passed** (frozen, rebuilt,
+levels, faults and record not applicable in a recording run), the goals of
+release 1.1 among them: setup +0.483 ns (at least +0.25), hold +0.115 ns (at
+least +0.10) and power 96.49 mW (at most 96.7). DRC ran 863 rules with
+density and gave 0 markers outside the kit's cells; LVS passed its 25 items.
+The own checks passed but for the data transition check, which found six
+core pins over 1.0 ns at slow on sign-off's extraction:
+
+.. code-block:: text
+
+   data_slew func slow worst_ns 1.289 pin eco4_load_218964/A over_limit 6
+   over_limit func slow eco4_load_218964/A 1.289
+   over_limit func slow eco4_load_018962/A 1.268
+   over_limit func slow u_core.u_weight_store.addr[1]$_DFF_PN0_/Q 1.192
+   over_limit func slow u_core.u_weight_store.addr[4]$_DFFE_PN0P_/Q 1.189
+   over_limit func slow macro_clock_trunk_0/A 1.069
+   over_limit func slow clk_south_root/A 1.060
+
+The first four are two weight address nets from registers in the north band to
+the weight row, which go round the spine's west end (about 2.8 mm). The fourth
+round put one repeater half-way along each, at the spine's west end, which
+leaves about 1.4 mm on either side of it, too long for the register on one
+side and for the repeater on the other. The last two are the clk trunk's loads
+at the channel's south mouth, behind 0.7 mm of channel wire that carries both.
+The miss stands in ``signoff/pending`` as the own check's row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, slow corner unless noted)
+     - Seventh clean run (2da2771, release 1.0.1)
+     - Ninth clean run (76b9dee, release 1.1)
+   * - Setup WNS func and bist, slow, typ, fast
+     - +0.110, +1.346, +1.170 ns
+     - +0.483, +1.318, +1.117 ns
+   * - Hold func and bist, slow, typ, fast
+     - +0.058, +0.104, +0.073 ns
+     - +0.318, +0.194, +0.115 ns (bist; func +0.121 at fast)
+   * - Setup and hold shift, slow
+     - +2.392, +0.152 ns
+     - +2.376, +0.318 ns
+   * - Mean clk register arrival (sign-off), slow, typ, fast
+     - 3.957, 2.476, 1.643 ns
+     - 3.096, 2.056, 1.440 ns
+   * - Port skew, clock-pin slew at typ
+     - 0.425 ns, 80 ps
+     - 0.457 ns, 68 ps
+   * - Output bus at the pins: smallest setup, smallest hold
+     - +1.170 (fast), +0.058 ns (slow, ``tx_frame``)
+     - +1.117 (fast), +1.217 ns (slow, ``tx_frame``)
+   * - Power at typ (clock share)
+     - 96.72 mW (13.14)
+     - 96.49 mW (12.46)
+   * - Hold buffers
+     - 1,510
+     - 696
+   * - Data transition at slow, pins over 1.0 ns (worst)
+     - 1,151 (1.959 ns)
+     - 6 (1.289 ns)
+   * - Static drop VDD, VSS (limit 1.6%)
+     - 0.44%, 0.46%
+     - 0.43%, 0.46%
+   * - Utilization, wire length
+     - 59.1%, 2.65 m
+     - 59.0%, 2.86 m
+   * - DRC markers (outside the kit's cells), LVS
+     - 0, clean
+     - 0, clean
+
+clk arrival by group of sinks on sign-off's parasitics (``make
+clock-tree-report``), mean and spread in ns, against the seventh run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (sinks)
+     - Slow, 1.0.1
+     - Slow, 1.1
+     - Typ, 1.1
+     - Fast, 1.1
+   * - North band registers (869)
+     - 4.025 (0.705)
+     - 2.361 (0.683)
+     - 1.486 (0.422)
+     - 0.987 (0.279)
+   * - South band registers (2,855)
+     - 4.229 (1.676)
+     - 3.557 (0.943)
+     - 2.384 (0.602)
+     - 1.685 (0.403)
+   * - Spine macros (9)
+     - 3.454 (0.232)
+     - 1.868 (0.883)
+     - 1.246 (0.716)
+     - 0.871 (0.589)
+   * - Angle store macros (2)
+     - 3.626
+     - 1.067
+     - 0.670
+     - 0.436
+   * - tx output registers (5)
+     - 5.136 (1.212)
+     - 3.592 (0.056)
+     - 2.404 (0.020)
+     - 1.697 (0.004)
+   * - ``irq`` register
+     - 0.742
+     - 0.900
+     - 0.570
+     - 0.372
+
+On the extraction the south band comes 1.20 ns after the north band at slow
+(0.70 ns at fast), where the tree stage's estimate had 0.75 ns: the channel
+wire is slower than estimated, and the weight row behind it comes 0.9 ns after
+the DEM row. The tx registers now share their clock to within 0.056 ns at slow.
+
+Power at typ by share (``make power-shares``), seventh and ninth runs: clock
+13.14 and 12.46 mW, registers 14.52 and 14.60, combinational without hold
+buffers 14.34 and 14.83, hold buffers 0.72 and 0.61, SRAM 25.93 and 25.94, pads
+28.07 and 28.07; 96.72 and 96.49 mW in all.
+
+Hold buffers by class on the final layout (``make check-hold-buffers``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Seventh clean run
+     - Ninth clean run
+   * - scan
+     - 809
+     - 78
+   * - ports
+     - 94
+     - 97
+   * - macros
+     - 330
+     - 72
+   * - crossings
+     - 23
+     - 0
+   * - band to band
+     - 3
+     - 17
+   * - within a band
+     - 251
+     - 432
+   * - total
+     - 1,510
+     - 696

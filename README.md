@@ -10,80 +10,92 @@ which is interpolated from a DEM held on chip. The chip is one flat level,
 
 ![dbf_chip final layout](runs/chip_layout.png)
 
-*Final layout of the seventh clean `make signoff` run (release 1.0.1, build
-inputs of commit 2da2771), drawn by `make readme-image`: the macro spine with
+*Final layout of the ninth clean `make signoff` run (release 1.1, build
+inputs of commit 76b9dee), drawn by `make readme-image`: the macro spine with
 its two crossing channels, the angle macros at the north edge, the pad ring
 with bond pads.*
 
 ## Status
 
-**Release 1.1 in progress.** Commits after 396de58 rebuild the clock trees
-(a split at the crossing channel, macros on the trunk, no band or macro delay
-stages), stitch the scan chains one clock net at a time, repair to +0.3 ns of
-setup and +0.12 ns of hold, hold data transitions to 1.0 ns, and add goals and
-own checks for these (`runs/clock_tree_1_1.rst`). No clean run of them has
-ended yet, so every figure below is still release 1.0.1's.
-
-**Release 1.0.1, signed off: SIGNOFF PASS.** The seventh clean `make signoff
+**Release 1.1: not signed off.** The ninth clean `make signoff
 SIGNOFF_FLAGS=--record` run ran uninterrupted on a fresh clone with an empty
-`build/` and `HOME`, at the build inputs of commit 2da2771, and ended
-**SIGNOFF PASS: 29 checks passed** (the record check does not apply in a
-recording run) with nothing in `signoff/pending`. The release run that
-followed on the same build, `signoff run signoff/dbf_chip.toml --release`,
-ended **SIGNOFF PASS: 30 checks passed**, its record check comparing the
-figures of `runs/signoff.csv`. DRC (0 markers), LVS, timing in every mode and
-corner, the clock, electrical, drop and power checks and every own check pass,
-and the hand-off views were built and read back (`runs/clean_signoff.rst`).
-The release commit is the one that brought this README; since the run only
-documents and run records changed.
+`build/` and `HOME`, at the build inputs of commit 76b9dee. The sign-off
+command ended **SIGNOFF PASS: 29 checks passed**, the release goals on setup,
+hold and power included, and the release run that followed on the same build,
+`signoff run signoff/dbf_chip.toml --release`, ended **SIGNOFF PASS: 30 checks passed**. One
+of the project's own checks fails, though: the data transition target of
+release 1.1, missed after three attempts, so the design is not signed off and
+the miss stands in `signoff/pending` with its figure (below). Every figure
+below is the ninth run's (`runs/clean_signoff.rst`). Since that run only
+documents, run records and the recorded figures changed.
 
-Release 1.0.1 corrects release 1.0:
+Release 1.1 re-implements the same RTL (frozen at commit 706a5da) in the same
+outline, floorplan, pad ring and power grid, with margin:
 
-- `spi_mosi` is timed from the falling `spi_sclk` edge, as a mode 0 host
-  drives it (max 40 ns, min 0 ns), in func and bist. Its setup slack fell from
-  +54.668 to +4.668 ns at slow; `spi_miso` was already timed against the rising
-  edge on which the host samples it (+1.784 ns). The first run with the new
-  constraint (sixth clean run) missed shift-mode hold at `spi_mosi`, because
-  the flow's hold repair had relied on the old functional minimum; the flow now
-  adds the shift mode's minimum (`runs/clean_signoff.rst`).
-- The Liberty models carry the arcs from `clk` to `tx_clk`, `tx_frame` and
-  `tx_data`, compared arc by arc with the layout and with sign-off
-  (`runs/hand_off_views.rst`).
-- The mutant survivor at `rtl/rx_fifo.sv:82` is shown not observable (see
-  Notes on the checks).
+- The clk trees follow the data flow (`doc/plan.rst`, Clocks and resets). A
+  split buffer at the north mouth of the crossing channel nearest the clk pad
+  drives both band roots, the south one through the channel, and the spine
+  macro rows. No band or macro delay stage is left: the registers' mean clock
+  arrival at slow fell from 3.96 to 3.10 ns, and the macros are clocked 0.9 to
+  1.9 ns before the registers, where their read paths bind.
+- `tx_frame` and the `tx_clk` inverter sit behind a cell matched to the output
+  shift register's clock gate on one leaf, so every output bit sees the same
+  insertion delay (the bits sit behind the RTL's gate, so no single net can
+  clock all five).
+- Scan chains are stitched one clock net at a time, which took the scan hold
+  buffers from 809 to 78 (696 hold buffers in all, against 1,510).
+- Setup is repaired to +0.3 ns and hold to +0.12 ns, data transitions to
+  1.0 ns, in four routed ECO rounds with locked legalization.
+- The plan's review (`doc/design_review.rst`, Clock trees of release 1.1) found
+  three faults, all fixed before the run.
 
-RTL is frozen at commit 706a5da, and the outline is the one fixed at RTL
-freeze. Weaknesses, listed: the smallest margins are the output bus's hold at
-slow (`tx_frame`, +0.058 ns), hold at fast (+0.073 ns) and setup at slow
-(+0.110 ns); the clk tree's mean is 3.96 ns at slow with eight band-balance
-stages ahead of the north root; and the items under Notes on the checks below.
-`doc/integration.rst` lists what is not delivered.
+| Target of release 1.1 | 1.0.1 | 1.1 (ninth clean run) |
+|---|---|---|
+| Setup slack, worst mode and corner (goal >= +0.25 ns) | +0.110 | +0.483 (func and bist, slow) |
+| Hold slack, worst mode and corner (goal >= +0.10 ns) | +0.058 | +0.115 (bist, fast) |
+| Power at typ on the workload (goal <= 96.7 mW) | 96.7 | 96.49 mW |
+| clk register insertion at slow, mean | 3.96 ns, 8 band stages | 3.10 ns, no delay stage |
+| Hold buffers (at most 1,485) | 1,510 | 696 |
+| Data transition at slow, core pins (at most 1.0 ns) | 1.959 ns, 1,151 pins over | 1.289 ns, 6 pins over (missed) |
+
+The data transition target is missed: after the flow's repair to 1.0 ns and repeaters half-way along nets that go round the spine, six pins still exceed it on sign-off's extraction: two repeaters and their driving registers on weight address nets routed round the spine's west end (up to 1.289 ns), and the clk trunk's two loads at the channel's south mouth (1.06 and 1.07 ns). A hub buffer there, which would sharpen the trunk, made the router take it round the west end. It stands in
+`signoff/pending` as the own check's row.
+
+Weaknesses, listed: the data transition miss above; the south band's clock
+arrives 1.20 ns after the north band's at slow (0.70 ns at fast), since its
+tree is deeper and the channel wire is slower than the tree stage estimates,
+and the repair covers the band-to-band paths; each
+routed ECO round still loses up to 0.05 ns of hold on its own extraction; and
+the items under Notes on the checks below. `doc/integration.rst` lists what is
+not delivered. Release 1.0.1 (commit 396de58, build inputs of 2da2771) and the
+eighth clean run (6276bef), which failed hold at fast by 0.031 ns, are in
+`runs/clean_signoff.rst`.
 
 ## Targets
 
-Figures come from the seventh clean run (release 1.0.1, build inputs of 2da2771) unless the row says otherwise.
+Figures come from the ninth clean run (release 1.1, build inputs of 76b9dee) unless the row says otherwise.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| One sample per 8 core cycles | 8.000 | bench `test=workload`, seventh clean run |
-| Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run, seventh clean run |
-| Setup and hold at slow with 5% OCV, hold at fast as well | func and bist: setup +0.110 ns (slow), +1.346 (typ), +1.170 (fast); hold +0.058, +0.104, +0.073 ns. shift: setup +2.392, +5.188, +6.605 ns; hold +0.152, +0.104, +0.073 ns. TNS 0 in every mode and corner | slack, seventh clean run |
-| Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc check, seventh clean run |
-| Receive bus 4.5 / 1.0 ns against rx_clk | met at every corner | slack, seventh clean run |
-| Output bus 4.0 ns and 1.0 ns hold against tx_clk, 8 pF | setup +1.606, +1.346, +1.170 ns; hold +0.058, +1.245, +1.975 ns (slow, typ, fast; the hold figure is `tx_frame`) | slack, seventh clean run |
-| SPI 40 ns input and output delay (mode 0: `spi_mosi` from the falling edge, `spi_miso` to the rising edge) | func and bist at slow: `spi_mosi` setup +4.668 ns, hold +50.930 ns; `spi_miso` setup +1.784 ns, hold +56.734 ns; setup larger at typ and fast (`runs/hand_off_views.rst`) | `make views`, seventh clean run |
-| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 59.1% final; core 2222.40 x 1595.16 um | seventh clean run |
-| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 (2948.16 x 2320.92 um) | goals, seventh clean run |
-| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires and port pins on Metal2 to Metal5 only; supply on TopMetal1/2 and Metal5 straps over the macros | routing and grid, seventh clean run |
-| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power (limit 1.6%): VDD 0.44% (5.2 mV), VSS 0.46% (5.5 mV); own check at 1.25 x: VDD 0.55% (6.6 mV), VSS 0.58% (6.9 mV) (limit 2%) | ir and own check, seventh clean run |
-| Current density under 70% of the DC limit at 125 C, 1.25 x | worst of each rail: VDD Metal1 29.1% (TopMetal2 7.9%, TopVia1 6.9%), VSS Metal1 31.5% (TopVia1 10.7%, TopMetal2 8.7%); ring, stripes, straps, pad entries and vias all under 11% | own check, seventh clean run |
-| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; the kit's deck (863 rules with density) gives 0 markers outside the kit's own cells | drc, seventh clean run |
-| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, order and sides as the pad map (`doc/pad_map.rst`) | `make check-pad-map`, seventh clean run |
-| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift (40 ns clocks) and bist | seventh clean run |
-| MBIST passes in simulation of the final netlist | passes: sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both, which checks the March order on all 11 macros and the three stuck bits reported on the pins | gatesim and `make check-bist-gate`, seventh clean run |
-| About 31,000 standard cells, 10 SRAM macros | 32,718 logic cells after synthesis; 11 macros (9 of 1024x32, 2 of 256x32) at five slots | size, seventh clean run |
+| One sample per 8 core cycles | 8.000 | bench `test=workload`, ninth clean run |
+| Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run, ninth clean run |
+| Setup and hold at slow with 5% OCV, hold at fast as well | func and bist: setup +0.483 ns (slow), +1.318 (typ), +1.117 (fast); hold +0.318, +0.194, +0.115 ns (bist at fast; func +0.121). shift: setup +2.376, +5.181, +6.601 ns; hold +0.318, +0.194, +0.121 ns. TNS 0 in every mode and corner | slack, ninth clean run |
+| Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc check, ninth clean run |
+| Receive bus 4.5 / 1.0 ns against rx_clk | met at every corner | slack, ninth clean run |
+| Output bus 4.0 ns and 1.0 ns hold against tx_clk, 8 pF | setup +1.632, +1.318, +1.117 ns; hold +1.217, +2.010, +2.502 ns (slow, typ, fast; the hold figure is `tx_frame`) | slack, ninth clean run |
+| SPI 40 ns input and output delay (mode 0: `spi_mosi` from the falling edge, `spi_miso` to the rising edge) | func and bist at slow: `spi_mosi` setup +4.689 ns, hold +50.897 ns; `spi_miso` setup +1.797 ns, hold +56.734 ns; setup larger at typ and fast (`runs/hand_off_views.rst`) | `make views`, ninth clean run |
+| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 59.0% final; core 2222.40 x 1595.16 um | ninth clean run |
+| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 (2948.16 x 2320.92 um) | goals, ninth clean run |
+| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires and port pins on Metal2 to Metal5 only; supply on TopMetal1/2 and Metal5 straps over the macros | routing and grid, ninth clean run |
+| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power (limit 1.6%): VDD 0.43% (5.2 mV), VSS 0.46% (5.6 mV); own check at 1.25 x: VDD 0.54% (6.5 mV), VSS 0.58% (7.0 mV) (limit 2%) | ir and own check, ninth clean run |
+| Current density under 70% of the DC limit at 125 C, 1.25 x | worst of each rail: VDD Metal1 29.3% (TopMetal2 8.0%, TopVia1 6.9%), VSS Metal1 28.0% (TopVia1 10.6%, TopMetal2 8.6%); ring, stripes, straps, pad entries and vias all under 11% | own check, ninth clean run |
+| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; the kit's deck (863 rules with density) gives 0 markers outside the kit's own cells | drc, ninth clean run |
+| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, order and sides as the pad map (`doc/pad_map.rst`) | `make check-pad-map`, ninth clean run |
+| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift (40 ns clocks) and bist | ninth clean run |
+| MBIST passes in simulation of the final netlist | passes: sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both, which checks the March order on all 11 macros and the three stuck bits reported on the pins | gatesim and `make check-bist-gate`, ninth clean run |
+| About 31,000 standard cells, 10 SRAM macros | 32,718 logic cells after synthesis; 11 macros (9 of 1024x32, 2 of 256x32) at five slots | size, ninth clean run |
 
-Power at the typical corner on the peak workload is 96.7 mW, 28.1 mW of it in
+Power at the typical corner on the peak workload is 96.5 mW, 28.1 mW of it in
 the pads. The kit's SRAM models are behavioural, so BIST and timing through the
 macros rest on the kit's views as given.
 
@@ -126,9 +138,10 @@ integration notes are `doc/integration.rst`.
   pointers last left reset together, and no reset clears one side alone. The
   argument is in the plan's Verification section. No test can kill it, so it
   stays listed as a survivor.
-- The `irq` register and the five tx output registers are clocked apart (the
-  clk pad buffer, and the leaf shared with `tx_clk`) and are listed under
-  `[[timing.offset]]` in `signoff/dbf_chip.toml` with the reasons.
+- The `irq` register and the five tx output registers are clocked apart (a
+  leaf buffer on the clk pad buffer, and the matched leaf of `tx_clk`) and are
+  listed under `[[timing.offset]]` in `signoff/dbf_chip.toml` with the
+  reasons.
 - The locked `cells` figure is 62,000 ("twice the planned 31,000"), so the size
   check's bar (93,000) is twice as loose as the specification's 31,000 would
   give.
@@ -144,9 +157,13 @@ integration notes are `doc/integration.rst`.
   drop and current density at 1.25 times the workload from sign-off's
   per-segment currents, scan shift through every chain of the final netlist,
   the four-state reset check, the outline, the pad map against the layout, and
-  the BIST and BIST fault runs on the final netlist. The SDC sets no clock-path
-  slew limit, so no clock-slew check of our own is run; sign-off's clock-pin
-  slew limit applies.
+  the BIST and BIST fault runs on the final netlist, the data transition at
+  slow on every core pin (`make check-slew`, limit 1.0 ns; it fails in release
+  1.1, see Status), and the hold buffers by class (`make check-hold-buffers`,
+  at most 1,485). They also print the power shares with the hold buffers apart
+  (`make power-shares`) and the clk arrival by group of sinks at each corner
+  (`make clock-tree-report`). The SDC sets no clock-path slew limit; sign-off's
+  clock-pin slew limit applies.
 
 ## Layout of the repository
 
