@@ -4,12 +4,13 @@
 # Like the stages before it, each stage reruns only when the hash of its inputs changes.
 
 BACKEND_INPUT ?= 3_detail.odb
-BACKEND_COMMON := flow/lib.tcl flow/settings/common.tcl flow/backend/lib.tcl flow/backend/settings.tcl constraints/func.sdc
+BACKEND_COMMON := flow/lib.tcl flow/settings/common.tcl flow/backend/lib.tcl flow/backend/settings.tcl $(BASE_CONSTRAINTS)/func.sdc
 BACKEND_THREADS ?= 0-5
 BACKEND_RUN = taskset -c $(BACKEND_THREADS) $(OPENROAD)
+BASE_RUN = CONSTRAINTS=$(BASE_CONSTRAINTS) $(BACKEND_RUN)
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 
-.PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
+.PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final-1.1 release-1.1 eco-1.2 final gds final-timing tx-window clock-tree-image backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map power-shares clock-tree-report
 
 backend: gds
@@ -22,6 +23,9 @@ eco2: $(PD_DIR)/5_3_eco2.odb
 eco3: $(PD_DIR)/5_3_eco3.odb
 eco4: $(PD_DIR)/5_3_eco4.odb
 fill: $(PD_DIR)/5_4_fill.odb
+final-1.1: $(PD_DIR)/6_final_1_1.odb
+release-1.1: $(PD_DIR)/6_final_1_1.gds
+eco-1.2: $(PD_DIR)/7_1_eco.odb
 final: $(PD_DIR)/6_final.odb
 gds: $(PD_DIR)/6_final.gds
 
@@ -48,19 +52,25 @@ $(STAMPS)/final.sig: FORCE $(STAMPS)/fill.sig
 	@$(SIGN) $@ $(STAMPS)/fill.sig flow/backend/final.tcl $(BACKEND_COMMON)
 $(STAMPS)/gds.sig: FORCE $(STAMPS)/final.sig
 	@$(SIGN) $@ $(STAMPS)/final.sig flow/backend/gds.sh flow/backend/active_fill.py flow/backend/metal_fill.py
+$(STAMPS)/eco_1_2.sig: FORCE $(STAMPS)/final.sig
+	@$(SIGN) $@ $(STAMPS)/final.sig flow/backend/functional_eco.tcl $(BACKEND_COMMON) constraints/func.sdc
+$(STAMPS)/final_1_2.sig: FORCE $(STAMPS)/eco_1_2.sig
+	@$(SIGN) $@ $(STAMPS)/eco_1_2.sig flow/backend/final.tcl $(BACKEND_COMMON) constraints/func.sdc
+$(STAMPS)/gds_1_2.sig: FORCE $(STAMPS)/final_1_2.sig
+	@$(SIGN) $@ $(STAMPS)/final_1_2.sig flow/backend/gds.sh flow/backend/active_fill.py flow/backend/metal_fill.py
 
 # Stages
 $(PD_DIR)/3_6_scan_stitch.odb: $(STAMPS)/stitch.sig $(PD_DIR)/$(BACKEND_INPUT)
-	STAGE_INPUT=$(BACKEND_INPUT) $(BACKEND_RUN) flow/backend/scan_stitch.tcl 2>&1 | tee $(PD_DIR)/3_6_scan_stitch.log
+	STAGE_INPUT=$(BACKEND_INPUT) $(BASE_RUN) flow/backend/scan_stitch.tcl 2>&1 | tee $(PD_DIR)/3_6_scan_stitch.log
 
 $(PD_DIR)/4_1_cts.odb: $(STAMPS)/cts.sig $(PD_DIR)/3_6_scan_stitch.odb
-	$(BACKEND_RUN) flow/backend/cts.tcl 2>&1 | tee $(PD_DIR)/4_1_cts.log
+	$(BASE_RUN) flow/backend/cts.tcl 2>&1 | tee $(PD_DIR)/4_1_cts.log
 
 $(PD_DIR)/5_1_grt.odb: $(STAMPS)/grt.sig $(PD_DIR)/4_1_cts.odb
-	$(BACKEND_RUN) flow/backend/global_route.tcl 2>&1 | tee $(PD_DIR)/5_1_grt.log
+	$(BASE_RUN) flow/backend/global_route.tcl 2>&1 | tee $(PD_DIR)/5_1_grt.log
 
 $(PD_DIR)/5_2_route.odb: $(STAMPS)/route.sig $(PD_DIR)/5_1_grt.odb
-	$(BACKEND_RUN) flow/backend/detail_route.tcl 2>&1 | tee $(PD_DIR)/5_2_route.log
+	$(BASE_RUN) flow/backend/detail_route.tcl 2>&1 | tee $(PD_DIR)/5_2_route.log
 
 # The parasitics of the routed database come with it
 $(PD_DIR)/5_2_route.spef: $(PD_DIR)/5_2_route.odb
@@ -70,28 +80,39 @@ $(PD_DIR)/5_2_route.spef: $(PD_DIR)/5_2_route.odb
 # wire (0.687 ns of slew against 0.595 on the extraction), and a register at 303 fF against 300; a
 # third round judges them on their own extraction.
 $(PD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sig $(PD_DIR)/5_2_route.odb
-	ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco.log
+	ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(BASE_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco.log
 
 $(PD_DIR)/5_3_eco2.odb: $(STAMPS)/eco2.sig $(PD_DIR)/5_3_eco.odb
-	ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 $(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco2.log
+	ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 $(BASE_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco2.log
 
 $(PD_DIR)/5_3_eco3.odb: $(STAMPS)/eco3.sig $(PD_DIR)/5_3_eco2.odb
-	ECO_INPUT=5_3_eco2 ECO_OUTPUT=5_3_eco3 $(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco3.log
+	ECO_INPUT=5_3_eco2 ECO_OUTPUT=5_3_eco3 $(BASE_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco3.log
 
 # A fourth round repairs what the third round's own changes moved. In the eighth clean run the
 # third round left hold at -0.031 ns at fast on its extraction, and a fourth round on it +0.111.
 $(PD_DIR)/5_3_eco4.odb: $(STAMPS)/eco4.sig $(PD_DIR)/5_3_eco3.odb
-	ECO_INPUT=5_3_eco3 ECO_OUTPUT=5_3_eco4 $(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco4.log
+	ECO_INPUT=5_3_eco3 ECO_OUTPUT=5_3_eco4 $(BASE_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco4.log
 
 $(PD_DIR)/5_4_fill.odb: $(STAMPS)/fill.sig $(PD_DIR)/5_3_eco4.odb
-	$(BACKEND_RUN) flow/backend/fill_cells.tcl 2>&1 | tee $(PD_DIR)/5_4_fill.log
+	$(BASE_RUN) flow/backend/fill_cells.tcl 2>&1 | tee $(PD_DIR)/5_4_fill.log
 
-# The DEF, the netlist and the parasitics come with the final database
-$(PD_DIR)/6_final.def $(PD_DIR)/6_final.v: $(PD_DIR)/6_final.odb
-$(PD_DIR)/6_final.odb: $(STAMPS)/final.sig $(PD_DIR)/5_4_fill.odb
-	$(BACKEND_RUN) flow/backend/final.tcl 2>&1 | tee $(PD_DIR)/6_final.log
+# Release 1.1's final database, DEF, netlist and parasitics, and its GDS
+$(PD_DIR)/6_final_1_1.def $(PD_DIR)/6_final_1_1.v $(PD_DIR)/6_final_1_1.spef: $(PD_DIR)/6_final_1_1.odb
+$(PD_DIR)/6_final_1_1.odb: $(STAMPS)/final.sig $(PD_DIR)/5_4_fill.odb
+	FINAL_OUTPUT=6_final_1_1 $(BASE_RUN) flow/backend/final.tcl 2>&1 | tee $(PD_DIR)/6_final_1_1.log
 
-$(PD_DIR)/6_final.gds: $(STAMPS)/gds.sig $(PD_DIR)/6_final.odb
+$(PD_DIR)/6_final_1_1.gds: $(STAMPS)/gds.sig $(PD_DIR)/6_final_1_1.odb
+	flow/backend/gds.sh $(PD_DIR) 6_final_1_1 2>&1 | tee $(PD_DIR)/6_gds_1_1.log
+
+# Release 1.2: the functional ECO on release 1.1's final database, then its final files and GDS
+$(PD_DIR)/7_1_eco.odb: $(STAMPS)/eco_1_2.sig $(PD_DIR)/6_final_1_1.odb
+	$(BACKEND_RUN) flow/backend/functional_eco.tcl 2>&1 | tee $(PD_DIR)/7_1_eco.log
+
+$(PD_DIR)/6_final.def $(PD_DIR)/6_final.v $(PD_DIR)/6_final.spef: $(PD_DIR)/6_final.odb
+$(PD_DIR)/6_final.odb: $(STAMPS)/final_1_2.sig $(PD_DIR)/7_1_eco.odb
+	FINAL_INPUT=7_1_eco $(BACKEND_RUN) flow/backend/final.tcl 2>&1 | tee $(PD_DIR)/6_final.log
+
+$(PD_DIR)/6_final.gds: $(STAMPS)/gds_1_2.sig $(PD_DIR)/6_final.odb
 	flow/backend/gds.sh $(PD_DIR) 2>&1 | tee $(PD_DIR)/6_gds.log
 
 # Extracted timing in every mode, and the output window against the forwarded clock one corner a session
@@ -105,12 +126,12 @@ tx-window: $(PD_DIR)/6_final.odb
 	    CORNER=$$corner STAGE=6_final.odb $(BACKEND_RUN) flow/backend/report_tx_window.tcl; \
 	done 2>&1 | tee $(PD_DIR)/reports/6_tx_window.txt
 
-# Picture of the clk tree after the tree stage
+# Picture of the clk tree of the final layout
 clock-tree-image: $(PD_DIR)/clock_tree.png
-$(PD_DIR)/clock_tree.png: $(PD_DIR)/4_1_cts.odb scripts/dump_clock_tree.tcl scripts/render_clock_tree.py
-	STAGE=4_1_cts.odb OUT=$(PD_DIR)/reports/4_1_clock_tree.txt $(BACKEND_RUN) scripts/dump_clock_tree.tcl
-	klayout -b -r scripts/render_clock_tree.py -rd tree=$(PD_DIR)/reports/4_1_clock_tree.txt -rd out=$@ \
-	    -rd width=1000 -rd caption="clk tree after the tree stage (4_1_cts)"
+$(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scripts/render_clock_tree.py
+	STAGE=6_final.odb OUT=$(PD_DIR)/reports/6_clock_tree.txt $(BACKEND_RUN) scripts/dump_clock_tree.tcl
+	klayout -b -r scripts/render_clock_tree.py -rd tree=$(PD_DIR)/reports/6_clock_tree.txt -rd out=$@ \
+	    -rd width=1000 -rd caption="clk tree of the final layout"
 
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \

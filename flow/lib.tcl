@@ -44,7 +44,11 @@ proc write_stage {name} {
     puts "wrote $build_dir/$name.odb"
 }
 
-# SDC reader that fails on any warning, because a warning there is a name that matches nothing
+# SDC reader that fails on any warning, because a warning there is a name that matches nothing.
+# The one exception is the bound from spi_cs_n to spi_miso's pad inputs, which the timer accepts
+# with a warning that they are no endpoints of their own.
+set ::expected_sdc_warnings {{STA-1551\] .* 'u_pad_spi_miso/c2p(_en)?' is not a valid endpoint\.$}}
+
 proc read_constraints {sdc} {
     utl::teeStringBegin
     set code [catch {read_sdc $sdc} message]
@@ -52,8 +56,16 @@ proc read_constraints {sdc} {
     if {$code} {
         fail "$sdc: $message"
     }
-    if {[regexp -nocase -line {^.*(warning|error).*$} $log line]} {
-        fail "$sdc: $line"
+    foreach line [regexp -all -inline -nocase -line {^.*(?:warning|error).*$} $log] {
+        set expected 0
+        foreach pattern $::expected_sdc_warnings {
+            if {[regexp $pattern $line]} {
+                set expected 1
+            }
+        }
+        if {!$expected} {
+            fail "$sdc: $line"
+        }
     }
 }
 

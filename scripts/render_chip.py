@@ -1,4 +1,5 @@
-# README picture of the final layout (klayout -b -r, with def_file, lefs, out, width and caption given by -rd)
+# README picture of the final layout (klayout -b -r, with def_file, lefs, out, width and caption given by -rd,
+# and optionally marks, instance names to ring)
 import re
 
 import klayout.db as db
@@ -25,6 +26,8 @@ die = top.dbbox_per_layer(outline)
 # Macro units and pad ring cells
 weight_master = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 angle_master = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+marked = set(globals().get("marks", "").split())
+mark_boxes = []
 units = []
 pad_boxes = []
 filler_boxes = []
@@ -34,6 +37,8 @@ for instance in top.each_inst():
     master = instance.cell.name
     name = instance.property("name") or ""
     box = instance.cell.dbbox_per_layer(outline).transformed(instance.dcplx_trans)
+    if name in marked:
+        mark_boxes.append((name, box))
     if master == weight_master:
         slot = re.search(r"g_slot\\?\[(\d+)\\?\]\.u_wgt|u_wgt_(\d+)", name)
         dem = re.search(r"u_dem_([ab])([01])", name)
@@ -58,6 +63,9 @@ for instance in top.each_inst():
         core += box
 
 labels = sorted(label for label, box in units)
+missing_marks = marked - {name for name, box in mark_boxes}
+if missing_marks:
+    raise RuntimeError("instances to mark not in the layout: " + ", ".join(sorted(missing_marks)))
 print("render_chip: %s, %d pad cells, %d bond pads" % (", ".join(labels), len(pad_boxes), len(bond_boxes)))
 missing = {"DEM A0", "DEM A1", "DEM B0", "DEM B1", "ANG A", "ANG B"} - set(labels)
 if missing or len(set(labels)) != len(labels) or not labels[-1].startswith("W"):
@@ -127,6 +135,15 @@ core_region = db.Region(core.to_itype(dbu))
 top.shapes(ring_layer).insert(power - core_region)
 top.shapes(grid_layer).insert(power & core_region)
 
+# Rings round the marked cells, which are too small to see at this scale
+mark_layer = layout.layer(db.LayerInfo(1009, 0))
+for name, box in mark_boxes:
+    ring = db.Region(box.enlarged(14 * scale, 14 * scale).to_itype(dbu))
+    ring -= db.Region(box.enlarged(9 * scale, 9 * scale).to_itype(dbu))
+    top.shapes(mark_layer).insert(ring)
+if marked:
+    print("render_chip: %d cells marked" % len(mark_boxes))
+
 caption_center = db.DPoint(die.center().x, view_box.bottom + 0.5 * (die.bottom - view_box.bottom))
 caption_height = 20 * scale
 caption_width = text_region(caption, caption_height, caption_center).bbox().width() * dbu
@@ -161,6 +178,7 @@ show("1006/0", 0xfff4cc, 0xfff4cc)
 show("1007/0", 0x14306b, 0x14306b)
 show("1003/0", 0xffffff, 0x14306b, 1, 3)
 show("1008/0", 0x202020, 0x202020)
+show("1009/0", 0xd0103a, 0xd0103a)
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

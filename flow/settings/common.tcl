@@ -25,7 +25,9 @@ set lib_files(fast) [list \
     $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
     $platform_dir/lib/${sram_1024}_fast_1p32V_m55C.lib \
     $platform_dir/lib/${sram_256}_fast_1p32V_m55C.lib]
-set flow_sdc constraints/func.sdc
+# Release 1.1's stages read its own constraints, kept under constraints/release_1_1
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+set flow_sdc $constraints_dir/func.sdc
 
 # Routing layers
 set signal_layers {Metal2 Metal5}

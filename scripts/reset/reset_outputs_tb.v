@@ -21,6 +21,9 @@ module reset_outputs_tb;
   wire irq;
   wire spi_miso;
 
+  // Board pull-up, since spi_miso is released while spi_cs_n is high
+  pullup (spi_miso);
+
   // Core and receive clocks at 100 MHz, 3 ns apart
   always #5 clk = ~clk;
   initial #3 forever #5 rx_clk = ~rx_clk;

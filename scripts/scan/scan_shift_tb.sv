@@ -12,7 +12,8 @@ module scan_shift_tb;
   logic test_mode = 1'b1;
   logic scan_en = 1'b1;
   logic bist_mode = 1'b0;
-  logic spi_cs_n = 1'b0;
+  // spi_cs_n high, so that spi_miso carries its chain through the test_mode term of its enable
+  logic spi_cs_n = 1'b1;
   logic spi_mosi = 1'b0;
   logic rx_frame = 1'b0;
   logic pulse_strobe = 1'b0;
