@@ -163,8 +163,10 @@ ci: ci-function place floorplan-check ci-early
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci_function
 
-ci-early: $(PD_DIR)/3_detail.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PD_DIR)/3_detail.odb --out $(BUILD_DIR)/signoff_ci_early
+# The placed database is release 1.1's, the start of the ECO, so the current constraints are
+# judged on the synthesis of the current RTL.
+ci-early: $(PD_DIR)/1_synth_1_2.v
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PD_DIR)/1_synth_1_2.v --out $(BUILD_DIR)/signoff_ci_early
 
 # The own checks and the hand-off views run even when the sign-off run fails, and the target
 # fails if any of them did.

@@ -44,11 +44,8 @@ proc write_stage {name} {
     puts "wrote $build_dir/$name.odb"
 }
 
-# SDC reader that fails on any warning, because a warning there is a name that matches nothing.
-# The one exception is the bound from spi_cs_n to spi_miso's pad inputs, which the timer accepts
-# with a warning that they are no endpoints of their own.
-set ::expected_sdc_warnings {{STA-1551\] .* 'u_pad_spi_miso/c2p(_en)?' is not a valid endpoint\.$}}
-
+# SDC reader that fails on any warning, because a warning there is a name that matches nothing,
+# except the expected ones of the settings
 proc read_constraints {sdc} {
     utl::teeStringBegin
     set code [catch {read_sdc $sdc} message]

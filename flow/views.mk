@@ -71,13 +71,16 @@ $(VIEW_SPEFS) &: $(PD_DIR)/6_final.odb $(wildcard $(SIGNOFF_LAYOUT) $(SIGNOFF_SP
 # One session a corner, with that corner's libraries and parasitics alone
 $(VIEWS_DIR)/dbf_chip_%.lib: $(PD_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef constraints/func.sdc \
         flow/views/timing_model.tcl flow/views/model_constraints.tcl flow/views/forward_clock_arc.py \
-        flow/views/corners.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
+        flow/views/miso_three_state.py flow/views/corners.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
 	CORNER=$* $(VIEWS_RUN) flow/views/timing_model.tcl 2>&1 | tee $(VIEWS_DIR)/logs/timing_model_$*.log
-	python3 flow/views/forward_clock_arc.py $(VIEWS_DIR)/logs/dbf_chip_$*_raw.lib $@.tmp
+	python3 flow/views/forward_clock_arc.py $(VIEWS_DIR)/logs/dbf_chip_$*_raw.lib $(VIEWS_DIR)/logs/dbf_chip_$*_clock_arc.lib
+	python3 flow/views/miso_three_state.py $(VIEWS_DIR)/logs/dbf_chip_$*_clock_arc.lib \
+	    $(VIEWS_DIR)/logs/miso_arcs_$*.txt $@.tmp
 	mv $@.tmp $@
 
-# Arcs from clk to tx_clk and the output bus: the model, the layout under the model's
-# constraints, and the layout as sign-off times it, each corner in sessions of its own
+# Arcs from clk to tx_clk and the output bus, and from spi_cs_n to spi_miso through its pad
+# enable: the model, the layout under the model's constraints, and the layout as sign-off times
+# it, each corner in sessions of its own
 ARC_CORNER_FILES = $(foreach session,model layout signoff,$(VIEWS_DIR)/logs/arcs_$(session)_$(1).txt)
 
 $(VIEWS_DIR)/logs/arcs_model_%.txt: $(VIEWS_DIR)/dbf_chip_%.lib $(VIEWS_DIR)/dbf_chip.v flow/views/forward_arcs.tcl \
@@ -101,7 +104,7 @@ $(VIEWS_DIR)/logs/arc_table.txt: $(foreach corner,$(VIEW_CORNERS),$(call ARC_COR
 	cat $@.tmp
 	mv $@.tmp $@
 
-# Slack at the SPI pins in func and bist, from sign-off's parasitics
+# Slack at the SPI pins and spi_miso's enable and release times in func and bist, from sign-off's parasitics
 SPI_MODES := func bist
 PORT_TIMING := $(foreach mode,$(SPI_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/logs/port_timing_$(mode)_$(corner).txt))
 

@@ -29,6 +29,10 @@ set lib_files(fast) [list \
 set constraints_dir [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
 set flow_sdc $constraints_dir/func.sdc
 
+# The one warning that an SDC reader accepts: the bound from spi_cs_n to spi_miso's pad enable,
+# which the timer takes with a warning that the pin is no endpoint of its own
+set expected_sdc_warnings {{(STA-1551\]|Warning 1551:) .* 'u_pad_spi_miso/c2p_en' is not a valid endpoint\.$}}
+
 # Routing layers
 set signal_layers {Metal2 Metal5}
 set supply_layers {TopMetal1 TopMetal2}

@@ -87,8 +87,16 @@ foreach corner $view_corners {
 
 # Constraints and a path
 set log [report_of read_sdc $views_dir/dbf_chip_$mode.sdc]
-if {[regexp -nocase -line {^.*(warning|error).*$} $log line]} {
-    fail "dbf_chip_$mode.sdc: $line"
+foreach line [regexp -all -inline -nocase -line {^.*(?:warning|error).*$} $log] {
+    set expected 0
+    foreach pattern $expected_sdc_warnings {
+        if {[regexp $pattern $line]} {
+            set expected 1
+        }
+    }
+    if {!$expected} {
+        fail "dbf_chip_$mode.sdc: $line"
+    }
 }
 foreach corner $view_corners {
     foreach side {max min} {
@@ -123,7 +131,12 @@ foreach corner $view_corners {
         if {$pin eq ""} {
             fail "port $name has no pin in $model"
         }
-        if {[get_property $pin direction] ne [get_property $port direction]} {
+        # spi_miso is a plain output in the netlist and a three-state one in the model
+        set model_direction [get_property $pin direction]
+        if {$name eq "spi_miso" && $model_direction eq "tristate"} {
+            set model_direction output
+        }
+        if {$model_direction ne [get_property $port direction]} {
             fail "port $name is [get_property $port direction] in the netlist and [get_property $pin direction] in $model"
         }
     }

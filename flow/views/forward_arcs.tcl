@@ -1,4 +1,5 @@
-# Delays from clk to tx_clk and the output bus at one corner, in one of three sessions
+# Delays from clk to tx_clk and the output bus, and from spi_cs_n to spi_miso through its pad
+# enable, at one corner, in one of three sessions
 #
 #   signoff  the layout with sign-off's parasitics and the functional SDC as sign-off reads it
 #   layout   the layout under the model's constraints, without the 5% on-chip variation
@@ -45,6 +46,23 @@ proc port_path {port edge} {
         fail "the $edge path to $port at $::corner ends on the other edge"
     }
     return [list $launch_edge $launch $arrival $report]
+}
+
+# Pin that drives the pad enable, arrival and delay from spi_cs_n at its pin, of the worst path
+# from one edge of spi_cs_n through the pad enable to one edge of spi_miso
+proc enable_path {cs_edge miso_edge} {
+    set report [report_text report_checks -path_delay max -${cs_edge}_from [get_ports spi_cs_n] \
+        -through [get_pins u_pad_spi_miso/c2p_en] -${miso_edge}_to [get_ports spi_miso] \
+        -format full_clock_expanded -digits 4]
+    set edge_mark [dict create rise ^ fall v]
+    if {![regexp -line {(-?[\d.]+)\s+([v^]) spi_cs_n \(in\)} $report -> start cs_mark]
+            || ![regexp -line {\s[v^] (\S+) \(\w+\)\n\s*-?[\d.]+\s+-?[\d.]+\s+[v^] u_pad_spi_miso/pad } $report -> driver]
+            || ![regexp -line {(-?[\d.]+)\s+([v^]) spi_miso \(out\)} $report -> arrival miso_mark]
+            || $cs_mark ne [dict get $edge_mark $cs_edge] || $miso_mark ne [dict get $edge_mark $miso_edge]} {
+        fail "no path from the $cs_edge of spi_cs_n through the pad enable to the $miso_edge of spi_miso\
+            at $::corner in the $::session session:\n$report"
+    }
+    return [list $driver $arrival [expr {$arrival - $start}] $report]
 }
 
 set lines {}
@@ -129,6 +147,55 @@ if {$session eq "signoff"} {
     lappend lines [format "%s %s tx_clk rise launch fall %.4f arrival %.4f delay %.4f" \
         $session $corner $capture $arrival [expr {$arrival - $capture}]]
     puts $report
+}
+
+# spi_cs_n to spi_miso through the pad enable
+# The enable arc is read on the falling spi_cs_n edge and the disable arc on the rising one. Rise
+# and fall are those of the Liberty arcs: the enable's rise goes from high impedance to 1, the
+# disable's rise from 0 to high impedance.
+set miso_arcs {enable rise fall enable fall fall release rise rise release fall rise}
+if {$session eq "model"} {
+    # The model's combinational, enable and disable arcs all join spi_cs_n to spi_miso, and a path
+    # report names none of them and gives only the worst, which here is the combinational arc. Each
+    # arc is read from report_dcalc instead, at the same 8 pF, and compared with the layout's path
+    # through the pad enable alone.
+    set report [report_text report_dcalc -from [get_pins u_chip/spi_cs_n] -to [get_pins u_chip/spi_miso] -digits 4]
+    set arc_delays {}
+    set arc_type ""
+    set transition ""
+    foreach line [split $report "\n"] {
+        if {[regexp {^Arc type: (.*)$} $line -> arc_type]} {
+            set transition ""
+        } elseif {[regexp {^spi_cs_n ([v^]) -> spi_miso (\S+)$} $line -> from to]} {
+            set transition "$arc_type $from $to"
+        } elseif {$transition ne "" && [regexp {^Delay = (-?[\d.]+)$} $line -> delay]} {
+            dict set arc_delays $transition $delay
+            set transition ""
+        }
+    }
+    set expected {{tristate enable v Z1} {tristate enable v Z0} {tristate disable ^ 0Z} {tristate disable ^ 1Z}}
+    set three_state [lsort [lsearch -all -inline -glob [dict keys $arc_delays] tristate*]]
+    if {$three_state ne [lsort $expected]} {
+        fail "three-state arcs from spi_cs_n to spi_miso in the model at $corner are '$three_state',\
+            expected '$expected':\n$report"
+    }
+    foreach {arc miso_edge cs_edge} $miso_arcs transition $expected {
+        set delay [dict get $arc_delays $transition]
+        lappend lines [format "%s %s spi_miso %s %s from %s via model arrival %.4f delay %.4f" \
+            $session $corner $arc $miso_edge $cs_edge $delay $delay]
+    }
+    puts $report
+} else {
+    # The constraints end spi_cs_n's enable path at the pad and cut its data path to the pin, so both
+    # exceptions are taken out to time spi_cs_n to the pin.
+    unset_path_exceptions -from [get_ports spi_cs_n] -to [get_pins u_pad_spi_miso/c2p_en]
+    unset_path_exceptions -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+    foreach {arc miso_edge cs_edge} $miso_arcs {
+        lassign [enable_path $cs_edge $miso_edge] driver arrival delay report
+        lappend lines [format "%s %s spi_miso %s %s from %s via %s arrival %.4f delay %.4f" \
+            $session $corner $arc $miso_edge $cs_edge $driver $arrival $delay]
+        puts $report
+    }
 }
 
 set table [open $views_dir/logs/arcs_${session}_$corner.txt w]

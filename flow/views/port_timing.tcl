@@ -1,4 +1,5 @@
-# Slack at the SPI pins in one mode at one corner, on sign-off's parasitics of that corner
+# Slack at the SPI pins and spi_miso's enable and release times in one mode at one corner, on
+# sign-off's parasitics of that corner
 
 source flow/lib.tcl
 set views_dir $::env(VIEWS_DIR)
@@ -41,4 +42,41 @@ foreach {port direction} {spi_mosi from spi_miso to} {
     report_checks -path_delay max -$direction [get_ports $port] -format full_clock_expanded -digits 3
     report_checks -path_delay min -$direction [get_ports $port] -format full_clock_expanded -digits 3
 }
+
+# spi_miso enable and release times
+# Both count from spi_cs_n at its pin, after the board driver. spi_miso is valid once the pad is
+# enabled and the data gate has opened, so the enable time is the later of the two after
+# spi_cs_n falls. The release time is the pad's disable after spi_cs_n rises.
+proc miso_delay {cs_edge through miso_edge} {
+    sta::redirect_string_begin
+    set code [catch {report_checks -path_delay max -${cs_edge}_from [get_ports spi_cs_n] \
+        -through [get_pins u_pad_spi_miso/$through] -${miso_edge}_to [get_ports spi_miso] \
+        -format full_clock_expanded -digits 3} message]
+    set report [sta::redirect_string_end]
+    set edge_mark [dict create rise ^ fall v]
+    if {$code || ![regexp -line {(-?[\d.]+)\s+([v^]) spi_cs_n \(in\)} $report -> start cs_mark]
+            || ![regexp -line {(-?[\d.]+)\s+([v^]) spi_miso \(out\)} $report -> arrival miso_mark]
+            || $cs_mark ne [dict get $edge_mark $cs_edge] || $miso_mark ne [dict get $edge_mark $miso_edge]} {
+        fail "no path from the $cs_edge of spi_cs_n through u_pad_spi_miso/$through to the $miso_edge of\
+            spi_miso in the $::mode mode at $::corner:\n$report"
+    }
+    puts $report
+    return [expr {$arrival - $start}]
+}
+
+# The constraints end spi_cs_n's enable path at the pad and cut its data path to the pin, so both
+# exceptions are taken out to time spi_cs_n to the pin.
+unset_path_exceptions -from [get_ports spi_cs_n] -to [get_pins u_pad_spi_miso/c2p_en]
+unset_path_exceptions -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+
+set miso_limit_ns 10.0
+set enable [tcl::mathfunc::max [miso_delay fall c2p_en rise] [miso_delay fall c2p_en fall] [miso_delay fall c2p rise]]
+set release [tcl::mathfunc::max [miso_delay rise c2p_en rise] [miso_delay rise c2p_en fall]]
+set line [format "%s %s spi_miso enable_ns %.3f release_ns %.3f" $mode $corner $enable $release]
+puts $table $line
+puts $line
 close $table
+if {$enable > $miso_limit_ns || $release > $miso_limit_ns} {
+    fail "spi_miso enable time [format %.3f $enable] ns or release time [format %.3f $release] ns is over\
+        $miso_limit_ns ns in the $mode mode at $corner"
+}
