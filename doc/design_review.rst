@@ -333,3 +333,104 @@ south-to-north setup +2.82 ns, macro reads +2.15 to +2.26 ns at slow with
 and BIST hold at least +0.12 ns at fast, and the typical corner at least
 +1.17 ns setup and +0.19 ns hold. ``irq`` must stay on the pad buffer: on the
 north tree its output would miss by about 0.46 ns.
+
+Release 1.2 interface change
+----------------------------
+
+The release 1.2 change (``spi_miso`` on the three-state pad, enabled while
+``spi_cs_n`` is low or ``test_mode`` is high, and ``scan_en`` qualified by
+``test_mode`` at the root of the scan enable net) was reviewed before the ECO
+scripts were settled, by a reviewer who had no part in it. The reviewer worked
+SPI reads and reads cut short in functional and BIST mode, reset with
+``spi_cs_n`` high and low, scan shift with ``test_mode`` high, BIST with
+``scan_en`` held high, the constraints of the new paths and the hand-off views,
+in Icarus and in timing sessions on a netlist of release 1.1's layout edited by
+hand to carry the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R30
+     - A ``set_max_delay`` from ``spi_cs_n`` to the ``spi_miso`` port is judged
+       against the port's 40 ns output delay to ``spi_sclk``, so a 10 ns bound
+       leaves -30.3 ns of required time and misses by 36 ns at slow. A draft
+       that bounded the pad's inputs instead drew the timer's warning that they
+       are no endpoints, which the flow's SDC reader stops on.
+     - serious
+     - The paths end at the pad's inputs with a 5 ns bound, and the flow's
+       reader accepts exactly that warning for those two pins. With the pad's
+       4.3 ns into 8 pF at slow this keeps the 10 ns enable and release times,
+       which the hand-off views measure from pin to pin at every corner and
+       fail above 10 ns. Timing ``spi_cs_n`` against the falling ``spi_sclk``
+       edge instead was tried on a trial layout and failed sign-off's port
+       budget check for ``spi_*`` inputs (0 ns against the required 40 ns),
+       and against its rising edge with 50 ns it lost the bound on the
+       synchronizer path. The reviewer's virtual chip-select clock gives the
+       same zero budgets and was not run through sign-off.
+     - Sign-off ``sdc``, ``constrained`` and ``exceptions`` on the trial
+       layout; the views' SPI table (``enable_ns``, ``release_ns``).
+   * - R31
+     - The release 1.1 stages read the release 1.2 constraints, so the rebuilt
+       start of the ECO need not be the ninth clean run's database.
+     - serious
+     - The stages up to release 1.1's final database read release 1.1's
+       top and constraints, kept as ``rtl/release_1_1/dbf_chip.sv`` and
+       ``constraints/release_1_1/``. The release 1.2 RTL stays the project's
+       RTL, because sign-off's bench, coverage and mutants run on it, so the
+       change is not kept as a patch.
+     - Clean run: MD5 of the rebuilt start against the ninth clean run's.
+   * - R32
+     - The four-state reset check holds ``spi_cs_n`` high, so the released
+       ``spi_miso`` reads Z and counts as unknown (80 of 80 samples on the
+       release 1.2 RTL).
+     - serious
+     - The reset testbench pulls ``spi_miso`` up, as the board must.
+     - ``make check-xprop`` on the final netlist.
+   * - R33
+     - ``write_timing_model`` writes ``spi_miso`` as a plain output with one
+       combinational arc from ``spi_cs_n``, so an integrator's timer sees
+       neither the release nor a shared line.
+     - serious
+     - The hand-off model gets ``three_state`` and the enable and disable
+       arcs from ``spi_cs_n``, measured in the model's session and compared
+       with the layout and with sign-off like the other arcs.
+     - ``make views`` (arc table).
+   * - R34
+     - The scan shift check held ``spi_cs_n`` low, so the enable was on
+       whatever ``test_mode`` did. With the ``test_mode`` term taken out of the
+       enable, chain 4 failed only with ``spi_cs_n`` high (1,458 of 2,972 bits).
+     - minor
+     - The scan shift check runs with ``spi_cs_n`` high.
+     - ``make check-scan`` on the final netlist.
+   * - R35
+     - The interface, integration notes, pad map and the board-load entry in
+       the sign-off configuration still described the output pad (2.63 pF
+       limit). The three-state pad's limit is 0.70 pF at slow and its tables
+       reach 10 pF.
+     - minor
+     - Brought to the three-state pad. The gate on ``spi_miso`` in
+       ``spi_slave`` stays, since the RTL is otherwise frozen, and still sets
+       the data low while ``spi_cs_n`` is high.
+     - ``make check-pad-map``; sign-off ``electrical``.
+
+Doubts that were not faults: at ``spi_cs_n`` rising the release beats the data
+gate's falling edge by only 0.19 ns at fast, so the pad may pull a high line
+partly low before it lets go, which the host never samples; the release time
+is when the driver turns off, after which the line settles with the board's
+pull (8 pF times the resistor); another slave should be selected no sooner than
+10 ns after this chip is deselected; and the pad's state while only the I/O
+supply is up is not given by the kit, so the board should pull ``spi_cs_n``
+high and tie ``test_mode`` low. These are in the integration notes.
+
+Checked and found sound: in functional and BIST mode the line is released while
+``spi_cs_n`` is high, driven low from the enable to the first data bit and
+released again after a read cut short; with ``test_mode`` high it is driven
+whatever ``spi_cs_n`` is; every one of the 4,838 scan flop and 61 clock gate
+scan enables reaches the ``scan_en`` pad only through buffers, so one gate at
+the root covers all of them.

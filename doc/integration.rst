@@ -52,7 +52,7 @@ into these groups:
    * - SPI
      - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi`` in, ``spi_miso`` out
      - north
-     - ``sg13g2_IOPadIn``, ``sg13g2_IOPadOut30mA``
+     - ``sg13g2_IOPadIn``, ``sg13g2_IOPadTriOut30mA``
    * - Interrupt
      - ``irq``
      - north
@@ -84,15 +84,22 @@ into these groups:
      - 3.0 V, 3.3 V, 3.6 V
 
 The kit's input pad has no pull resistor, so every input must be driven. In the
-instrument ``test_mode`` and ``scan_en`` are held low, and ``bist_mode`` is low
-except for a BIST run. Note that ``scan_en`` drives the scan enable of every flop
-and the test enable of every clock gate directly, without gating by
-``test_mode``, so it must be low in functional and BIST modes.
+instrument ``test_mode`` is held low, and ``bist_mode`` is low except for a BIST
+run. ``scan_en`` reaches the scan enables and the clock gates' test enables only
+while ``test_mode`` is high, so in functional and BIST modes its level does not
+matter; we still recommend tying it low.
 
-Every output is the kit's 30 mA push-pull pad, and the chip is timed with 8 pF of
-board load on each. ``spi_miso`` is driven low while ``spi_cs_n`` is high and is
-never released, so it needs an external buffer if it shares a line with other
-SPI slaves.
+Every output but ``spi_miso`` is the kit's 30 mA push-pull pad, and the chip is
+timed with 8 pF of board load on each. ``spi_miso`` is the kit's three-state
+30 mA pad: driven while ``spi_cs_n`` is low, or while ``test_mode`` is high, and
+released otherwise, so it can share a line with other SPI slaves. The board
+needs a pull resistor or a bus keeper on the line, since nothing on the chip
+holds it while it is released. After the release the line settles with the time
+constant of that pull and the line's capacitance (80 ns for 10 kOhm and 8 pF).
+Another slave should be selected no sooner than 10 ns, the release time, after
+this chip is deselected. The kit does not give the pad's state while only
+``IOVDD`` is up, so ``spi_cs_n`` should have a pull-up and ``test_mode`` a
+pull-down on the board.
 
 The drop figures below assume that all twelve core supply pads are bonded, since
 the grid was analysed as fed from all of them.

@@ -16,8 +16,9 @@ at synthesis and can be read from the ``ID`` register. Formulas below use
 Ports
 -----
 
-All signal pins are on kit pads. Inputs use ``sg13g2_IOPadIn``. Every output
-uses ``sg13g2_IOPadOut30mA``, which is rated for the 8 pF board load.
+All signal pins are on kit pads. Inputs use ``sg13g2_IOPadIn``. The outputs
+use ``sg13g2_IOPadOut30mA``, except ``spi_miso``, which uses the three-state
+``sg13g2_IOPadTriOut30mA`` of the same size. Both drive the 8 pF board load.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +51,7 @@ uses ``sg13g2_IOPadOut30mA``, which is rated for the 8 pF board load.
    * - ``scan_en``
      - in
      - north
-     - Scan shift enable. Used only with ``test_mode`` high.
+     - Scan shift enable. Ignored while ``test_mode`` is low.
    * - ``bist_mode``
      - in
      - north
@@ -75,8 +76,9 @@ uses ``sg13g2_IOPadOut30mA``, which is rated for the 8 pF board load.
    * - ``spi_miso``
      - out
      - north
-     - SPI data out. Low while ``spi_cs_n`` is high. Scan output in test
-       mode.
+     - SPI data out, three-state. Driven while ``spi_cs_n`` is low and
+       released while it is high, so the board needs a pull resistor or a
+       bus keeper on the line. Scan output in test mode, driven throughout.
    * - ``rx_clk``
      - in
      - west
@@ -150,7 +152,9 @@ Clocks and timing at the pins
        rising edge.
    * - SPI (``spi_miso``)
      - Changes after the falling ``spi_sclk`` edge. Valid 40 ns before the
-       rising edge and held 0 ns after it, where the host samples it.
+       rising edge and held 0 ns after it, where the host samples it. Driven
+       within 10 ns of ``spi_cs_n`` falling and released within 10 ns of it
+       rising (see SPI protocol).
    * - ``irq``
      - 2 ns output delay against ``clk``.
    * - ``rst_n``, strobes
@@ -500,7 +504,7 @@ starts with ``spi_cs_n`` falling and ends with it rising.
    * - 15
      - word address, most significant bit first
    * - 8
-     - turnaround, ignored; ``spi_miso`` low
+     - turnaround, ignored; ``spi_miso`` driven low
    * - 32 per word
      - data, most significant bit first, on ``spi_mosi`` (write) or
        ``spi_miso`` (read)
@@ -524,6 +528,22 @@ map read as 0 and ignore writes.
      - 50 ns
    * - ``spi_cs_n`` high between transfers
      - 100 ns
+
+``spi_miso`` is driven from ``spi_cs_n`` falling to ``spi_cs_n`` rising and is
+high impedance otherwise, so several slaves can share the line. It is low from
+the enable until the first data bit. The times are from the pin of
+``spi_cs_n`` to the pin of ``spi_miso`` with 8 pF on it, and leave the host the
+40 ns budget above from the first rising ``spi_sclk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing
+     - Maximum
+   * - ``spi_cs_n`` falling to ``spi_miso`` driven (enable time)
+     - 10 ns
+   * - ``spi_cs_n`` rising to ``spi_miso`` released (release time)
+     - 10 ns
 
 The SPI bit counter and shift register are held in reset while ``spi_cs_n`` is
 high. The request toggle and holding registers towards the core are reset only
@@ -682,7 +702,7 @@ Modes
      - Pins
      - Behaviour
    * - Functional
-     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+     - ``test_mode`` 0, ``bist_mode`` 0; ``scan_en`` is ignored
      - As described above.
    * - Scan
      - ``test_mode`` 1
@@ -691,7 +711,8 @@ Modes
        ``tx_data[3:0]``, ``spi_miso`` and ``irq``. Every flop's reset comes
        straight from ``rst_n``; the reset synchronizers are bypassed and the
        register-bit and ``spi_cs_n`` resets are blocked. ``scan_en`` shifts
-       and enables every clock gate. Shift runs at 25 MHz.
+       and enables every clock gate. ``spi_miso`` is driven whatever
+       ``spi_cs_n`` is. Shift runs at 25 MHz.
    * - BIST
      - ``bist_mode`` 1, ``test_mode`` 0
      - Memory BIST as above; SPI register access works.

@@ -409,6 +409,14 @@ flop and the 30 mA output pad (about 6.6 ns). In mode 0 the host changes
 ``spi_mosi`` pad to the registers that sample it on the rising edge, less the
 ``spi_sclk`` pad and tree, which arrive late and give that time back.
 
+SPI enable and release. The host drops ``spi_cs_n`` at least 50 ns before the
+first rising ``spi_sclk`` edge and needs ``spi_miso`` 40 ns before that edge, so
+the chip has 10 ns from the ``spi_cs_n`` pin to a driven ``spi_miso`` pin. The
+release gets the same 10 ns. The three-state pad takes 4.0 ns to drive and
+3.5 ns to release 8 pF at slow by its Liberty (4.3 and 3.7 ns with the derate
+and the enable's slew), so the constraints bound ``spi_cs_n`` to the pad's
+inputs at 5 ns and the views measure the whole path from pin to pin.
+
 Static IR drop. The specification allows 2% per rail at 1.25 times the peak
 workload's power. Static drop is linear in current, so the sign-off limit at the
 workload's own power is 1.6%, 19.2 mV at 1.2 V. The peak power was estimated at
@@ -493,6 +501,97 @@ The last RTL changes came from these runs:
      - Sign-off's rtl check: flat synthesis had merged equal registers, and
        1,374 register next states and 446 macro inputs could not be matched.
 
+
+
+Release 1.2 ECO
+---------------
+
+Release 1.1 left two interface defects that the integration notes had to
+explain away. ``spi_miso`` was driven low whenever ``spi_cs_n`` was high, so the
+chip could not share the SPI line with another slave, and ``scan_en`` reached
+every scan enable and clock gate test enable without ``test_mode``, so a high on
+that pin in the instrument would corrupt the functional state. Release 1.2
+fixes both in the top and nowhere else:
+
+* ``spi_miso`` leaves through the kit's three-state 30 mA pad, which has the
+  output pad's footprint, enabled by ``test_mode | ~spi_cs_n``. The scan-out
+  mux in front of it is unchanged, so under ``test_mode`` the pad carries its
+  chain whatever ``spi_cs_n`` does.
+* The core's ``scan_en`` becomes ``scan_en & test_mode``. One gate at the root
+  of the scan enable net covers every scan flop and clock gate, since each of
+  them reaches the pad through buffers only.
+
+The change is made on release 1.1's signed-off layout rather than by a new
+implementation, to keep its placement, clock tree and closure. ``make`` first
+rebuilds release 1.1's final database (``6_final_1_1.odb``) from its own top and
+constraints, kept as ``rtl/release_1_1/dbf_chip.sv`` and
+``constraints/release_1_1/`` and read through ``flow/release_1_1.json``, by the
+ninth clean run's stages. ``make release-1.1`` writes its GDS too. The ECO stage
+(``flow/backend/functional_eco.tcl``, ``make eco-1.2``) then edits that
+database, and the final and GDS stages run on its result. Sign-off's
+equivalence check compares the final netlist with a synthesis of the current
+RTL (``1_synth_1_2.v``), holding only ``test_mode`` low, so it proves the
+functional netlist independent of ``scan_en``. For a fresh implementation of
+the current RTL the scan stitching takes the top's ``scan_enable`` net, the
+qualified one, where it exists; no such implementation has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Edit
+     - How the ECO finds and makes it
+     - Cells and nets
+   * - ``spi_miso`` pad
+     - The pad on port ``spi_miso`` is made again as
+       ``sg13g2_IOPadTriOut30mA`` with its name, place and orientation, since
+       the three-state pad has one more pin.
+     - 1 cell changed; its data net routed again to the new pin
+   * - ``spi_miso`` enable
+     - ``u_spi_miso_enable`` (``nand2b_1``) takes ``test_mode`` from the
+       branch that selects the scan chain onto the pad and ``spi_cs_n`` from
+       its pad, and drives the pad's enable.
+     - 1 cell, 3 nets
+   * - ``scan_en`` qualifier
+     - ``u_scan_enable`` (``and2_2``) goes between the ``scan_en`` pad and the
+       root of the scan enable net, with ``test_mode`` from its pad.
+     - 1 cell, 3 nets
+   * - Driver buffers
+     - Every data net whose transition at slow exceeds 1.0 ns on the start's
+       extraction gets a ``buf_8`` beside its driver.
+     - 2 cells, 4 nets
+   * - Clock trunk
+     - Every clock net over 1.0 ns is routed again at twice the width and
+       spacing.
+     - 1 net
+
+The cells are legalized with every start cell locked, fill cells are taken
+out and put back by row and site, and only the touched nets lose their wires
+before the incremental global route and the detailed route. The plan was 4
+cells added, 1 resized (the pad), none moved or removed, and 13 nets routed by
+the ECO plus the neighbours that the router moves; sign-off's ``frozen`` figures
+are own goals with ``nets_rerouted`` at most 25. The antenna repair adds
+diodes on the two long new inputs (``spi_cs_n`` and ``test_mode``), which
+``frozen`` does not count as cells.
+
+Data transition. Release 1.1 missed its 1.0 ns target on six pins. Four were
+on two weight address registers, ``addr[1]`` and ``addr[4]``, whose
+``sdfrbpq_2`` drove 1.9 mm of wire round the spine's west end (1.19 to
+1.29 ns). Placement put these registers in the north band because all their
+other connections are there (the next-state logic, the address counter, the
+scan neighbours and the clock gate), while their five macro pins had already
+been reduced to one buffer by the placement repair. Moving them south would
+have taken the next-state cone and the clock leaf across the spine. The route
+behind them is a string of buffers that the four ECO rounds of release 1.1
+added half-way along each long net, which crosses the spine eight times; every
+segment after the first is driven by a ``buf_8`` and met the target, so the
+ECO strengthens the first segment only. The other two pins were the clk
+trunk's loads at the crossing channel's south mouth (1.06 and 1.07 ns). Its
+extraction shows a resistive wire rather than a weak driver: the ``buf_16``
+drives 0.68 pF, about half of it coupling to the channel's other nets, through
+about 1.4 kOhm of minimum-width wire. At twice the width and spacing its
+capacitance fell to 0.38 pF and the far end's transition to 0.77 ns, and the
+south band's clock arrives a little earlier.
 
 
 Floorplan
