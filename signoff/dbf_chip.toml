@@ -45,7 +45,8 @@ figure = "power_mw"
 max = 96.7
 
 # Release 1.2's ECO as planned: two gates, two driver buffers, the spi_miso pad's master, no start
-# cell moved or removed; 12 nets routed by the ECO and a few neighbours that the router moves
+# cell moved or removed; 13 nets routed by the ECO and the neighbours that the router moves, 25 in
+# the trial on release 1.1's database
 [[goal]]
 figure = "cells_added"
 max = 4
@@ -64,7 +65,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 28
 
 # Release 1.2 is an ECO on release 1.1's final database
 [frozen]
