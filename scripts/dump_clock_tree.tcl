@@ -79,6 +79,9 @@ proc classify {iterm} {
         if {$pin eq "A"} {
             return [pass_on $inst Y]
         }
+    } elseif {[regexp {^sg13g2_antenna} $master]} {
+        # Antenna diodes beside the macros' clock pins, which the final layout has
+        return [list other NULL]
     }
     fail "unknown clock load [clean_name [$inst getName]]/$pin ($master)"
 }
