@@ -540,10 +540,26 @@ the enable until the first data bit. The times are from the pin of
 
    * - Timing
      - Maximum
+     - Slow
+     - Typical
+     - Fast
    * - ``spi_cs_n`` falling to ``spi_miso`` driven (enable time)
      - 10 ns
+     - 6.33 ns
+     - 3.89 ns
+     - 2.68 ns
    * - ``spi_cs_n`` rising to ``spi_miso`` released (release time)
      - 10 ns
+     - 4.42 ns
+     - 2.53 ns
+     - 1.66 ns
+
+The corner columns are the final layout's, from the board driver's edge at
+the ``spi_cs_n`` pin with 5% derate. At the slow corner the enable leaves the
+host 43.7 ns of the 50 ns before its first rising ``spi_sclk`` edge for its
+own setup and the trace, against the 40 ns that it must allow in any case.
+The release time is when the pad stops driving; the line then settles with
+the board's pull.
 
 The SPI bit counter and shift register are held in reset while ``spi_cs_n`` is
 high. The request toggle and holding registers towards the core are reset only

@@ -569,10 +569,12 @@ The cells are legalized with every start cell locked, fill cells are taken
 out and put back by row and site, and only the touched nets lose their wires
 before the incremental global route and the detailed route. The plan was 4
 cells added, 1 resized (the pad), none moved or removed, and 13 nets routed by
-the ECO plus the neighbours that the router moves; sign-off's ``frozen`` figures
-are own goals with ``nets_rerouted`` at most 25. The antenna repair adds
-diodes on the two long new inputs (``spi_cs_n`` and ``test_mode``), which
-``frozen`` does not count as cells.
+the ECO plus the neighbours that the router moves, 25 in the trial on the ninth
+clean run's database; sign-off's ``frozen`` figures are own goals with
+``nets_rerouted`` at most 28. The tenth clean run gave exactly the trial's
+figures (4, 1, 0, 0 and 25) and the trial's database (same MD5). The antenna
+repair adds six diodes on the two long new inputs (``spi_cs_n`` and
+``test_mode``), which ``frozen`` does not count as cells.
 
 Data transition. Release 1.1 missed its 1.0 ns target on six pins. Four were
 on two weight address registers, ``addr[1]`` and ``addr[4]``, whose
@@ -591,7 +593,10 @@ extraction shows a resistive wire rather than a weak driver: the ``buf_16``
 drives 0.68 pF, about half of it coupling to the channel's other nets, through
 about 1.4 kOhm of minimum-width wire. At twice the width and spacing its
 capacitance fell to 0.38 pF and the far end's transition to 0.77 ns, and the
-south band's clock arrives a little earlier.
+south band's clock now arrives 1.00 ns after the north band's at slow, against
+1.20 ns in release 1.1. The worst data transition at slow is 0.842 ns, and
+setup lost 0.045 ns to the earlier south clock (+0.438 ns) while hold gained
+0.006 ns (+0.121 ns) (tenth clean run).
 
 
 Floorplan

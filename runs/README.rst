@@ -206,3 +206,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0
      - 3.55
+   * - ``eco_1_2.rst`` (release 1.2 ECO, trial 3 on the ninth clean run's database; sign-off timing and logic only)
+     - e7f0576
+     - ECO, final database
+     - +0.438
+     - 0
+     - +0.121 (fast)
+     - 0
+     - 0 (router)
+     - 3.55

@@ -951,3 +951,114 @@ Hold buffers by class on the final layout (``make check-hold-buffers``):
    * - total
      - 1,510
      - 696
+
+Tenth clean run (d54703a): release 1.2, SIGNOFF PASS
+-----------------------------------------------------
+
+This run rebuilds release 1.1's final database from its own top and
+constraints (``rtl/release_1_1/``, ``constraints/release_1_1/``) and applies the
+release 1.2 ECO to it (plan, Release 1.2 ECO; trials in ``runs/eco_1_2.rst``).
+It ran uninterrupted on a fresh clone with an empty ``build/`` and ``HOME``
+(build folder ``clean_k``): ``make signoff SIGNOFF_FLAGS=--record
+BACKEND_THREADS=0-5 SIGNOFF_CORES=8``. A first start at 4563d5f was stopped
+after two minutes to give the ECO's goal on rerouted nets a margin over the
+trial's 25 (d54703a). The release run, ``signoff run signoff/dbf_chip.toml -j 8
+--release`` with its own output folder, followed on the same build once the
+recording run's sign-off had ended.
+
+Every database up to release 1.1's final one equals the ninth run's, and the
+ECO's output equals the trial's:
+
+.. code-block:: text
+
+   3_detail.odb     74741e10e05d0eade2490ee83db462c2  (ninth run: the same)
+   4_1_cts.odb      4a550e58c8bf370f02490005fcf66c30  (the same)
+   5_2_route.odb    5111ed6141f2b3aefe26ac2e8a3f9122  (the same)
+   6_final_1_1.odb  f3aeddf2bbd689e46f06ff4ee66e5b0e  (ninth run's 6_final.odb: the same)
+   7_1_eco.odb      f431ed4e22cea2e83e88affd1c9b1ba9  (trial 3: the same)
+
+Only the global route database differs (81bd69a8 against 27ba2c7e), while the
+detailed route from it is identical, as in earlier runs.
+
+Stage times on six cores: synthesis to the placed database 3 minutes, stitch
+and clock trees 5, global route 5, detailed route 18, the four ECO rounds of
+release 1.1 9, 16, 11 and 9, fill cells and release 1.1's final files 1, the
+release 1.2 ECO 8, its final files 1, GDS with fill 24, synthesis of the
+current RTL 1, sign-off 45, own checks and views 11; 167 minutes in all.
+
+The ECO's own report:
+
+.. code-block:: text
+
+   driver_buffers 2
+   cells_added 10 ANTENNA_108 ... ANTENNA_113 eco_driver_018967 eco_driver_118968 u_scan_enable u_spi_miso_enable
+   fill_added 174, fill_removed 178
+   start_cells_changed 1 u_pad_spi_miso
+   nets_routed 13 scan_out_pad_4 net16359 spi_cs_n_core spi_miso_enable scan_en_pin scan_en_core test_mode_core clk_trunk spi_miso ...
+   router_violations 0
+   antenna_rounds 1
+
+Sign-off's verdict was **SIGNOFF PASS: 31 passed** (rebuilt, levels and record
+not applicable in a recording run), with the release goals (setup +0.438 ns,
+hold +0.121 ns, power 96.46 mW) and the ECO's goals (``frozen``: 4 cells
+added, 0 removed, 1 resized, 0 moved, 25 nets rerouted) among them. The
+equivalence check proved the final netlist against the synthesis of the
+current RTL with ``test_mode`` alone held low, the three faults on the new
+logic each failed the bench, DRC ran 863 rules with density and gave 0
+markers outside the kit's cells, and LVS passed its 26 items. Every own check
+passed, the data transition at slow among them (worst 0.842 ns, none over
+1.0 ns). ``make signoff`` exited with an error from its last step, the clk tree
+picture: its dump script stopped at an antenna diode on a clock net
+(``[FAIL] unknown clock load macro_diode_238/A``), which no earlier picture of
+a tree stage had met. Commit 026df5f counts such diodes as other loads, and
+``make clock-tree-image`` drew the picture from this build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, slow corner unless noted)
+     - Ninth clean run (76b9dee, release 1.1)
+     - Tenth clean run (d54703a, release 1.2)
+   * - Setup WNS func and bist, slow, typ, fast
+     - +0.483, +1.318, +1.117 ns
+     - +0.438, +1.325, +1.126 ns
+   * - Hold func and bist, slow, typ, fast
+     - +0.318, +0.194, +0.115 ns (bist; func +0.121 at fast)
+     - +0.340, +0.210, +0.121 ns
+   * - Setup and hold shift, slow
+     - +2.376, +0.318 ns
+     - +2.120, +0.340 ns
+   * - Mean clk register arrival (sign-off), slow, typ, fast
+     - 3.096, 2.056, 1.440 ns
+     - 2.938, 1.942, 1.354 ns (bist; func 2.928 at slow)
+   * - South band after north band, slow, fast
+     - 1.20, 0.70 ns
+     - 1.00, 0.59 ns
+   * - Port skew, clock-pin slew at typ
+     - 0.457 ns, 68 ps
+     - 0.457 ns, 68 ps
+   * - Output bus at the pins: smallest setup, smallest hold
+     - +1.117 (fast), +1.217 ns (slow, ``tx_frame``)
+     - +1.126 (fast), +1.207 ns (slow, ``tx_frame``)
+   * - ``spi_miso`` enable and release at slow (at most 10 ns)
+     - never released
+     - 6.33, 4.42 ns
+   * - Power at typ (clock share)
+     - 96.49 mW (12.46)
+     - 96.46 mW (12.42)
+   * - Hold buffers
+     - 696
+     - 696
+   * - Data transition at slow, pins over 1.0 ns (worst)
+     - 6 (1.289 ns)
+     - 0 (0.842 ns)
+   * - Static drop VDD, VSS (limit 1.6%)
+     - 0.43%, 0.46%
+     - 0.43%, 0.46%
+   * - Utilization, wire length
+     - 59.0%, 2.86 m
+     - 59.0%, 2.87 m
+   * - DRC markers (outside the kit's cells), LVS
+     - 0, clean
+     - 0, clean

@@ -10,108 +10,97 @@ which is interpolated from a DEM held on chip. The chip is one flat level,
 
 ![dbf_chip final layout](runs/chip_layout.png)
 
-*Final layout of the ninth clean `make signoff` run (release 1.1, build
-inputs of commit 76b9dee), drawn by `make readme-image`: the macro spine with
+*Final layout of the tenth clean `make signoff` run (release 1.2, build
+inputs of commit d54703a), drawn by `make readme-image`: the macro spine with
 its two crossing channels, the angle macros at the north edge, the pad ring
-with bond pads.*
+with bond pads, and the cells of the release 1.2 ECO ringed in red.*
 
 ## Status
 
-**Release 1.1: signed off, one own goal missed.** The ninth clean `make signoff
+**Release 1.2: signed off.** The tenth clean `make signoff
 SIGNOFF_FLAGS=--record` run ran uninterrupted on a fresh clone with an empty
-`build/` and `HOME`, at the build inputs of commit 76b9dee. The sign-off
-command ended **SIGNOFF PASS: 29 checks passed**, the release goals on setup,
-hold and power included, and the release run that followed on the same build,
-`signoff run signoff/dbf_chip.toml --release`, ended **SIGNOFF PASS: 30 checks passed**. The
-release's own data transition goal was missed after three attempts and stood in
-`signoff/pending` with its figure (below). Every figure below is the ninth run's
-(`runs/clean_signoff.rst`). Since that run only documents, run records and the
-recorded figures changed.
-
-Release 1.1 re-implements the same RTL (frozen at commit 706a5da) in the same
-outline, floorplan, pad ring and power grid, with margin:
-
-- The clk trees follow the data flow (`doc/plan.rst`, Clocks and resets). A
-  split buffer at the north mouth of the crossing channel nearest the clk pad
-  drives both band roots, the south one through the channel, and the spine
-  macro rows. No band or macro delay stage is left: the registers' mean clock
-  arrival at slow fell from 3.96 to 3.10 ns, and the macros are clocked 0.9 to
-  1.9 ns before the registers, where their read paths bind.
-- `tx_frame` and the `tx_clk` inverter sit behind a cell matched to the output
-  shift register's clock gate on one leaf, so every output bit sees the same
-  insertion delay (the bits sit behind the RTL's gate, so no single net can
-  clock all five).
-- Scan chains are stitched one clock net at a time, which took the scan hold
-  buffers from 809 to 78 (696 hold buffers in all, against 1,510).
-- Setup is repaired to +0.3 ns and hold to +0.12 ns, data transitions to
-  1.0 ns, in four routed ECO rounds with locked legalization.
-- The plan's review (`doc/design_review.rst`, Clock trees of release 1.1) found
-  three faults, all fixed before the run.
-
-| Target of release 1.1 | 1.0.1 | 1.1 (ninth clean run) |
-|---|---|---|
-| Setup slack, worst mode and corner (goal >= +0.25 ns) | +0.110 | +0.483 (func and bist, slow) |
-| Hold slack, worst mode and corner (goal >= +0.10 ns) | +0.058 | +0.115 (bist, fast) |
-| Power at typ on the workload (goal <= 96.7 mW) | 96.7 | 96.49 mW |
-| clk register insertion at slow, mean | 3.96 ns, 8 band stages | 3.10 ns, no delay stage |
-| Hold buffers (at most 1,485) | 1,510 | 696 |
-| Data transition at slow, core pins (at most 1.0 ns) | 1.959 ns, 1,151 pins over | 1.289 ns, 6 pins over (missed) |
-
-The data transition target is missed: after the flow's repair to 1.0 ns and repeaters half-way along nets that go round the spine, six pins still exceed it on sign-off's extraction: two repeaters and their driving registers on weight address nets routed round the spine's west end (up to 1.289 ns), and the clk trunk's two loads at the channel's south mouth (1.06 and 1.07 ns). A hub buffer there, which would sharpen the trunk, made the router take it round the west end. It stands in
-`signoff/pending` as the own check's row.
-
-Weaknesses, listed: the data transition miss above; the south band's clock
-arrives 1.20 ns after the north band's at slow (0.70 ns at fast), since its
-tree is deeper and the channel wire is slower than the tree stage estimates,
-and the repair covers the band-to-band paths; each
-routed ECO round still loses up to 0.05 ns of hold on its own extraction; and
-the items under Notes on the checks below. `doc/integration.rst` lists what is
-not delivered. Release 1.0.1 (commit 396de58, build inputs of 2da2771) and the
-eighth clean run (6276bef), which failed hold at fast by 0.031 ns, are in
-`runs/clean_signoff.rst`.
-
-### Release 1.2, in progress
+`build/` and `HOME`, at the build inputs of commit d54703a. The sign-off
+command ended **SIGNOFF PASS: 31 checks passed**, the release goals and the
+ECO's own goals included, and the release run that followed on the same build,
+`signoff run signoff/dbf_chip.toml --release`, ended **SIGNOFF PASS: 32 checks
+passed**. Every own check passed, the data transition at slow among them, so
+`signoff/pending` is empty. `make signoff` itself exited with an error from its
+last step, the clk tree picture, whose dump script stopped at the antenna
+diodes that the final layout has on clock nets; commit 026df5f fixed the
+script and the picture was drawn from the same build. Every figure below is
+the tenth run's (`runs/clean_signoff.rst`) unless it says otherwise.
 
 Release 1.2 fixes two interface defects of release 1.1 by a functional ECO on
-its routed database (`doc/plan.rst`, Release 1.2 ECO): `spi_miso` is now
-released while `spi_cs_n` is high (three-state pad, enabled by
-`test_mode | ~spi_cs_n`), and `scan_en` reaches the core only under
-`test_mode`. The same ECO closes the data transition goal with two driver
-buffers and a wider rule on the clk trunk. `make` rebuilds release 1.1's final
-database from its own top and constraints (`rtl/release_1_1/`,
-`constraints/release_1_1/`; `make release-1.1` also writes its GDS), and the
-ECO stage (`make eco-1.2`) edits it. Trials on the ninth clean run's database
-(`runs/eco_1_2.rst`) passed sign-off's timing, equivalence, crossings and
-frozen checks, with 0 pins over the 1.0 ns transition target; no clean run of
-release 1.2 has been made yet, so release 1.1 stays the release and its figures
-stand below.
+its routed database (`doc/plan.rst`, Release 1.2 ECO), reviewed before the ECO
+was settled (`doc/design_review.rst`, Release 1.2 interface change):
+
+- `spi_miso` leaves through the kit's three-state 30 mA pad, driven while
+  `spi_cs_n` is low or `test_mode` is high and released otherwise, so the chip
+  can share the SPI line. The board needs a pull resistor or a bus keeper.
+- `scan_en` reaches the scan enables and clock gates only under `test_mode`:
+  one gate at the root of the scan enable net. Sign-off's equivalence check
+  holds only `test_mode` low and proves the functional netlist independent of
+  `scan_en`.
+- The same ECO closes release 1.1's data transition miss: a `buf_8` beside
+  each of two weight address registers that drove 1.9 mm, and the clk trunk
+  through the crossing channel routed again at twice the width and spacing.
+- `make` rebuilds release 1.1's final database from its own top and
+  constraints (`make release-1.1` also writes its GDS); the tenth run's copy
+  has the ninth run's MD5 (f3aeddf2bbd689e46f06ff4ee66e5b0e). The ECO stage
+  (`make eco-1.2`) adds 4 cells and changes one pad in place, moves no start
+  cell and leaves the clock tree's cells as they were.
+
+| Target of release 1.2 | 1.1 (ninth clean run) | 1.2 (tenth clean run) |
+|---|---|---|
+| Setup slack, worst mode and corner (goal >= +0.25 ns) | +0.483 | +0.438 (func and bist, slow) |
+| Hold slack, worst mode and corner (goal >= +0.10 ns) | +0.115 | +0.121 (func and bist, fast) |
+| Power at typ on the workload (goal <= 96.7 mW) | 96.49 mW | 96.46 mW |
+| Data transition at slow, core pins (at most 1.0 ns) | 1.289 ns, 6 pins over | 0.842 ns, none over |
+| `spi_miso` enable and release at its pin (at most 10 ns each) | never released | enable 6.33 / 3.89 / 2.68 ns, release 4.42 / 2.53 / 1.66 ns (slow, typ, fast) |
+| Functional state independent of `scan_en` with `test_mode` low | not so | proved: sign-off's equivalence with `test_mode = 0` alone held |
+| Cells added, start cells moved, nets rerouted (goals 4, 0, at most 28) | - | 4, 0, 25 (and 1 resized, 0 removed) |
+
+Release 1.1 (ninth clean run, build inputs of 76b9dee) was signed off: SIGNOFF
+PASS 29 and, in its release run, 30, with its own data transition goal
+missed (6 pins up to 1.289 ns), which stood in `signoff/pending`. Its record
+and those of release 1.0.1 and the eighth clean run are in
+`runs/clean_signoff.rst`.
+
+Weaknesses, listed: the south band's clock arrives 1.00 ns after the north
+band's at slow (0.59 ns at fast), and the repair covers the band-to-band paths;
+the weight address nets of release 1.1 still cross the spine several times
+through the buffers that its ECO rounds added, which costs wire but no slack;
+the bound from `spi_cs_n` ends at the pad's enable pin, with the timer's
+warning that the pin is no endpoint of its own, and the pad's own delay is
+checked by the views' SPI table rather than by sign-off; and the items under
+Notes on the checks below. `doc/integration.rst` lists what is not delivered.
 
 ## Targets
 
-Figures come from the ninth clean run (release 1.1, build inputs of 76b9dee) unless the row says otherwise.
+Figures come from the tenth clean run (release 1.2, build inputs of d54703a) unless the row says otherwise.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| One sample per 8 core cycles | 8.000 | bench `test=workload`, ninth clean run |
-| Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run, ninth clean run |
-| Setup and hold at slow with 5% OCV, hold at fast as well | func and bist: setup +0.483 ns (slow), +1.318 (typ), +1.117 (fast); hold +0.318, +0.194, +0.115 ns (bist at fast; func +0.121). shift: setup +2.376, +5.181, +6.601 ns; hold +0.318, +0.194, +0.121 ns. TNS 0 in every mode and corner | slack, ninth clean run |
-| Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc check, ninth clean run |
-| Receive bus 4.5 / 1.0 ns against rx_clk | met at every corner | slack, ninth clean run |
-| Output bus 4.0 ns and 1.0 ns hold against tx_clk, 8 pF | setup +1.632, +1.318, +1.117 ns; hold +1.217, +2.010, +2.502 ns (slow, typ, fast; the hold figure is `tx_frame`) | slack, ninth clean run |
-| SPI 40 ns input and output delay (mode 0: `spi_mosi` from the falling edge, `spi_miso` to the rising edge) | func and bist at slow: `spi_mosi` setup +4.689 ns, hold +50.897 ns; `spi_miso` setup +1.797 ns, hold +56.734 ns; setup larger at typ and fast (`runs/hand_off_views.rst`) | `make views`, ninth clean run |
-| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 59.0% final; core 2222.40 x 1595.16 um | ninth clean run |
-| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 (2948.16 x 2320.92 um) | goals, ninth clean run |
-| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires and port pins on Metal2 to Metal5 only; supply on TopMetal1/2 and Metal5 straps over the macros | routing and grid, ninth clean run |
-| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power (limit 1.6%): VDD 0.43% (5.2 mV), VSS 0.46% (5.6 mV); own check at 1.25 x: VDD 0.54% (6.5 mV), VSS 0.58% (7.0 mV) (limit 2%) | ir and own check, ninth clean run |
-| Current density under 70% of the DC limit at 125 C, 1.25 x | worst of each rail: VDD Metal1 29.3% (TopMetal2 8.0%, TopVia1 6.9%), VSS Metal1 28.0% (TopVia1 10.6%, TopMetal2 8.6%); ring, stripes, straps, pad entries and vias all under 11% | own check, ninth clean run |
-| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; the kit's deck (863 rules with density) gives 0 markers outside the kit's own cells | drc, ninth clean run |
-| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, order and sides as the pad map (`doc/pad_map.rst`) | `make check-pad-map`, ninth clean run |
-| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift (40 ns clocks) and bist | ninth clean run |
-| MBIST passes in simulation of the final netlist | passes: sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both, which checks the March order on all 11 macros and the three stuck bits reported on the pins | gatesim and `make check-bist-gate`, ninth clean run |
-| About 31,000 standard cells, 10 SRAM macros | 32,718 logic cells after synthesis; 11 macros (9 of 1024x32, 2 of 256x32) at five slots | size, ninth clean run |
+| One sample per 8 core cycles | 8.000 | bench `test=workload`, tenth clean run |
+| Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run, tenth clean run |
+| Setup and hold at slow with 5% OCV, hold at fast as well | func and bist: setup +0.438 ns (slow), +1.325 (typ), +1.126 (fast); hold +0.340, +0.210, +0.121 ns. shift: setup +2.120, +5.032, +6.499 ns; hold +0.340, +0.210, +0.121 ns. TNS 0 in every mode and corner | slack, tenth clean run |
+| Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc check, tenth clean run |
+| Receive bus 4.5 / 1.0 ns against rx_clk | met at every corner | slack, tenth clean run |
+| Output bus 4.0 ns and 1.0 ns hold against tx_clk, 8 pF | setup +1.642, +1.325, +1.126 ns; hold +1.207, +2.002, +2.492 ns (slow, typ, fast; the hold figure is `tx_frame`) | slack, tenth clean run |
+| SPI 40 ns input and output delay (mode 0: `spi_mosi` from the falling edge, `spi_miso` to the rising edge) | func and bist at slow: `spi_mosi` setup +4.688 ns, hold +50.897 ns; `spi_miso` setup +1.551 ns, hold +57.012 ns; setup larger at typ and fast (`runs/hand_off_views.rst`) | `make views`, tenth clean run |
+| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 59.0% final; core 2222.40 x 1595.16 um | tenth clean run |
+| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 (2948.16 x 2320.92 um) | goals, tenth clean run |
+| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires and port pins on Metal2 to Metal5 only; supply on TopMetal1/2 and Metal5 straps over the macros | routing and grid, tenth clean run |
+| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power (limit 1.6%): VDD 0.43% (5.2 mV), VSS 0.46% (5.6 mV); own check at 1.25 x: VDD 0.54% (6.5 mV), VSS 0.58% (7.0 mV) (limit 2%) | ir and own check, tenth clean run |
+| Current density under 70% of the DC limit at 125 C, 1.25 x | worst of each rail: VDD Metal1 29.3% (TopMetal2 8.0%, TopVia1 6.9%), VSS Metal1 28.0% (TopVia1 10.6%, TopMetal2 8.6%); ring, stripes, straps, pad entries and vias all under 11% | own check, tenth clean run |
+| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; the kit's deck (863 rules with density) gives 0 markers outside the kit's own cells | drc, tenth clean run |
+| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, order and sides as the pad map (`doc/pad_map.rst`) | `make check-pad-map`, tenth clean run |
+| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift (40 ns clocks) and bist | tenth clean run |
+| MBIST passes in simulation of the final netlist | passes: sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both, which checks the March order on all 11 macros and the three stuck bits reported on the pins | gatesim and `make check-bist-gate`, tenth clean run |
+| About 31,000 standard cells, 10 SRAM macros | 32,718 logic cells in the synthesis that the layout comes from (release 1.1's RTL), 33,440 in the synthesis of the current RTL that sign-off compares with; 11 macros (9 of 1024x32, 2 of 256x32) at five slots | size, tenth clean run |
 
 Power at the typical corner on the peak workload is 96.5 mW, 28.1 mW of it in
-the pads. The kit's SRAM models are behavioural, so BIST and timing through the
+the pads (tenth clean run). The kit's SRAM models are behavioural, so BIST and timing through the
 macros rest on the kit's views as given.
 
 ## Hand-off views
@@ -136,7 +125,11 @@ since `write_timing_model` relates a generated clock's port to that clock
 itself and a reader drops such arcs. Each arc, rise and fall, is compared at
 every corner with the layout's own path delay and with sign-off's reports
 (`runs/hand_off_views.rst`). The models' clock-to-output arcs include the
-clock tree, so they are meant for a propagated `clk`. The pad map is
+clock tree, so they are meant for a propagated `clk`. `spi_miso` is a
+three-state pin of the models (`three_state : "spi_cs_n & !test_mode"`), with
+enable and disable arcs from `spi_cs_n` measured through the pad's enable in
+the model's session and compared with the layout at 8 pF like the other arcs;
+the LEF and the netlists give it as a plain output. The pad map is
 `doc/pad_map.rst`, generated from the final layout by `make pad-map`, and the
 integration notes are `doc/integration.rst`.
 
@@ -144,6 +137,14 @@ integration notes are `doc/integration.rst`.
 
 - The chip is one level, so flat timing is sign-off's own timing check; no
   timing of our own is run across levels.
+- The bound from `spi_cs_n` to `spi_miso` ends at the pad's enable pin, since
+  the port's output budget counts from `spi_sclk`; the timer warns that the
+  pin is no endpoint of its own, and the flow's SDC readers accept exactly
+  that warning. The pad's own delay into 8 pF is checked by the views' SPI
+  table (`enable_ns`, `release_ns`, at most 10 ns), not by sign-off.
+- The scan shift check runs with `spi_cs_n` high, so `spi_miso` carries its
+  chain only through the `test_mode` term of its enable, and the four-state
+  reset check pulls `spi_miso` up, as the board must.
 - Port budgets are timed against the pins (the locked limits give
   `against = "pin"` for every port), so the constraints do not use the
   sign-off command's mean-arrival procedure.
@@ -173,8 +174,8 @@ integration notes are `doc/integration.rst`.
   per-segment currents, scan shift through every chain of the final netlist,
   the four-state reset check, the outline, the pad map against the layout, and
   the BIST and BIST fault runs on the final netlist, the data transition at
-  slow on every core pin (`make check-slew`, limit 1.0 ns; it fails in release
-  1.1, see Status), and the hold buffers by class (`make check-hold-buffers`,
+  slow on every core pin (`make check-slew`, limit 1.0 ns; release 1.1 missed
+  it, release 1.2 meets it), and the hold buffers by class (`make check-hold-buffers`,
   at most 1,485). They also print the power shares with the hold buffers apart
   (`make power-shares`) and the clk arrival by group of sinks at each corner
   (`make clock-tree-report`). The SDC sets no clock-path slew limit; sign-off's
