@@ -363,11 +363,14 @@ hand to carry the change.
        that bounded the pad's inputs instead drew the timer's warning that they
        are no endpoints, which the flow's SDC reader stops on.
      - serious
-     - The paths end at the pad's inputs with a 5 ns bound, and the flow's
-       reader accepts exactly that warning for those two pins. With the pad's
-       4.3 ns into 8 pF at slow this keeps the 10 ns enable and release times,
-       which the hand-off views measure from pin to pin at every corner and
-       fail above 10 ns. Timing ``spi_cs_n`` against the falling ``spi_sclk``
+     - The enable path ends at the pad's enable pin with a 5 ns bound, and
+       the flow's SDC readers accept exactly that warning for that pin. With
+       the pad's 4.3 ns into 8 pF at slow this keeps the 10 ns enable and
+       release times, which the hand-off views measure from pin to pin at
+       every corner and fail above 10 ns. The data gate keeps its false path
+       to the port. Ending the bound at the pad's data pin as well cut the
+       ``spi_sclk`` data path to ``spi_miso`` out of the timer, so that form
+       was dropped. Timing ``spi_cs_n`` against the falling ``spi_sclk``
        edge instead was tried on a trial layout and failed sign-off's port
        budget check for ``spi_*`` inputs (0 ns against the required 40 ns),
        and against its rising edge with 50 ns it lost the bound on the

@@ -9,12 +9,12 @@ adjacent elements that the echo's elevation angle points at, and sends one
 The instrument controller loads its tables and registers over SPI.
 
 The chip is ``dbf_chip`` in IHP SG13G2, a die of 2948.16 x 2320.92 um with 66
-pads. Measured figures in these notes come from the ninth clean ``make
-signoff`` run, release 1.1, which built the layout from the inputs of commit
-76b9dee on a fresh clone (run record "make signoff from a clean checkout").
-Sign-off passed that layout, and one target of our own stays open (data
-transition, see Known limits). The limits of the verification are listed
-under Known limits. Each table or sentence that holds such figures names that
+pads. Measured figures in these notes come from the tenth clean ``make
+signoff`` run, release 1.2, which built the layout from the inputs of commit
+d54703a on a fresh clone (run record "make signoff from a clean checkout"):
+release 1.1's layout, rebuilt, with the release 1.2 ECO on it. Sign-off passed
+that layout, and every target of our own is met. The limits of the
+verification are listed under Known limits. Each table or sentence that holds such figures names that
 run, so a later run replaces those figures and nothing else. All other figures
 are constraint values or come from the interface document (Bobwhite-DBF
 interface).
@@ -25,7 +25,7 @@ Pins and supplies
 
 The position of every pad and the centre of its bond pad are listed in the pad
 map (Pad map), which is generated from the final layout, and the function of
-every pin in the interface document (Ports). In the ninth clean run the pad map
+every pin in the interface document (Ports). In the tenth clean run the pad map
 matched the final layout. The signal pins fall
 into these groups:
 
@@ -202,15 +202,15 @@ sit behind a buffer matched to that gate, on the same leaf buffer, so the clock
 tree's insertion delay is common to data and ``tx_clk`` and cancels in the
 output window for every bit. The delay string keeps the cell count whose delay
 from the five output registers' mean clock arrival lies nearest 2.0 ns at the
-slow corner. In the ninth clean run the clock tree stage put 2.08 ns with three
-cells between that arrival and the ``tx_clk`` pad at the slow corner, the
-inverter not counted (placement estimate).
+slow corner. In release 1.1's tree stage, which the ninth and tenth clean runs
+share, it put 2.08 ns with three cells between that arrival and the ``tx_clk``
+pad at the slow corner, the inverter not counted (placement estimate).
 
 The duty cycle of ``clk`` matters more than usual. A high phase
 shorter than 5 ns moves the ``tx_clk`` edge earlier by the same amount and takes
 that time off the output setup margin, and a longer one takes it off the hold
-margin. The smallest margins of the ninth clean run are +1.12 ns of setup (fast
-corner) and +1.22 ns of hold (``tx_frame``, slow corner), so the high phase of
+margin. The smallest margins of the tenth clean run are +1.13 ns of setup (fast
+corner) and +1.21 ns of hold (``tx_frame``, slow corner), so the high phase of
 ``clk`` must stay between about 3.9 ns and 6.2 ns at the pin.
 
 ``rx_clk`` and ``clk`` should both come from the instrument's reference
@@ -219,7 +219,7 @@ oscillator. Under frequency lock the latency from receive pin to output pin is
 to 100 ppm fast the latency grows and is brought back at each accepted pulse
 strobe. It stays within the specification's 40 cycles while the window delay
 plus length is at most 12,500 samples, and the testbench measured 32 cycles at
-most in that case (ninth clean run). A slow ``rx_clk`` only inserts an idle
+most in that case (tenth clean run). A slow ``rx_clk`` only inserts an idle
 bit-time on the output now and then.
 
 
@@ -238,7 +238,7 @@ and the trace skew between ``rx_clk`` and each data line must fit in this window
 The inputs are modelled as driven by a ``sg13g2_buf_4`` cell, so slow edges on
 the board are not covered by the timing.
 
-.. list-table:: Receive capture margins, ninth clean run (release 1.1, build inputs of commit 76b9dee)
+.. list-table:: Receive capture margins, tenth clean run (release 1.2, build inputs of commit d54703a)
    :header-rows: 1
 
    * - Corner
@@ -273,39 +273,39 @@ The constraints give ``tx_frame`` and ``tx_data`` an output delay of 4.0 ns
 maximum and -1.0 ns minimum against ``tx_clk`` at its pin, with 8 pF on every
 output. On the board, the receiving device together with the trace skew between
 ``tx_clk`` and the data may therefore need up to 4.0 ns of setup and 1.0 ns of
-hold at the chip's pins. In the ninth clean run the layout delivers both at
+hold at the chip's pins. In the tenth clean run the layout delivers both at
 every corner, in the functional and BIST modes alike. The table gives the slack
 of each output at the pins in the functional mode.
 
-.. table:: Output slack at the pins in ns, ninth clean run (release 1.1, build inputs of commit 76b9dee)
+.. table:: Output slack at the pins in ns, tenth clean run (release 1.2, build inputs of commit d54703a)
 
    ===============  ============  ===========  ===============  ==============  ============  ===========
    Output           Setup, slow   Hold, slow   Setup, typical   Hold, typical   Setup, fast   Hold, fast
    ===============  ============  ===========  ===============  ==============  ============  ===========
-   ``tx_data[0]``   +1.632        +1.452       +1.318           +2.171          +1.117        +2.615
-   ``tx_data[1]``   +1.853        +1.271       +1.446           +2.065          +1.196        +2.551
-   ``tx_data[2]``   +1.731        +1.368       +1.376           +2.119          +1.157        +2.582
-   ``tx_data[3]``   +1.779        +1.330       +1.401           +2.098          +1.172        +2.569
-   ``tx_frame``     +1.831        +1.217       +1.466           +2.010          +1.233        +2.502
+   ``tx_data[0]``   +1.642        +1.442       +1.325           +2.164          +1.126        +2.605
+   ``tx_data[1]``   +1.862        +1.260       +1.453           +2.058          +1.205        +2.541
+   ``tx_data[2]``   +1.740        +1.357       +1.383           +2.112          +1.166        +2.572
+   ``tx_data[3]``   +1.789        +1.319       +1.408           +2.090          +1.181        +2.559
+   ``tx_frame``     +1.841        +1.207       +1.473           +2.002          +1.242        +2.492
    ===============  ============  ===========  ===============  ==============  ============  ===========
 
-Counting the uncertainty as margin, the data are valid at least 5.63, 5.32 and
-5.12 ns before ``tx_clk`` rises at the slow, typical and fast corners, and are
-held at least 2.22, 3.01 and 3.50 ns after it. A receiver that needs no more
+Counting the uncertainty as margin, the data are valid at least 5.64, 5.33 and
+5.13 ns before ``tx_clk`` rises at the slow, typical and fast corners, and are
+held at least 2.21, 3.00 and 3.49 ns after it. A receiver that needs no more
 than 5.1 ns of setup and 1.0 ns of hold at these pins, board skew included,
 therefore works at every corner. The window is not centred. Its smallest
 margins are the setup of ``tx_data[0]`` at the fast corner and the hold of
 ``tx_frame`` at the slow corner. The data bits pass a gate and the scan-out mux
 that ``tx_frame`` does not, so a falling ``tx_frame`` is the earliest output
-change. The ``tx_data`` bits alone are held at least 2.27 ns at slow.
+change. The ``tx_data`` bits alone are held at least 2.26 ns at slow.
 
 ``tx_clk`` and the data leave through the same pad type, so their pad delays
 cancel only if the board loads them alike. The ``tx_clk`` trace and its load
 should therefore match those of the data lines. The kit's Liberty gives the
-30 mA pad a ``max_capacitance`` of 2.63 pF at the slow corner, below the 8 pF
-board load. Sign-off uses the pad's delay tables, which reach 30 pF, and does
-not judge the slew at the pad pins, so the edge rate on the board is not
-checked.
+30 mA pad a ``max_capacitance`` of 2.63 pF at the slow corner, and the
+three-state pad on ``spi_miso`` 0.70 pF, below the 8 pF board load. Sign-off
+uses the pads' delay tables, which reach 30 and 10 pF, and does not judge the
+slew at the pad pins, so the edge rate on the board is not checked.
 
 
 SPI, strobes and interrupt
@@ -343,21 +343,32 @@ last bit of its word.
    * - ``spi_miso`` valid before the rising ``spi_sclk`` edge
      - at least 40 ns, held 0 ns after it
      - constraint
+   * - ``spi_cs_n`` falling to ``spi_miso`` driven (enable time)
+     - at most 10 ns; 2.68 ns (fast) to 6.33 ns (slow)
+     - interface; tenth clean run
+   * - ``spi_cs_n`` rising to ``spi_miso`` released (release time)
+     - at most 10 ns; 1.66 ns (fast) to 4.42 ns (slow)
+     - interface; tenth clean run
    * - ``spi_mosi`` setup before the rising edge that the chip needs
      - 5.31 ns at the slow corner
-     - ninth clean run
+     - tenth clean run
    * - ``spi_miso`` change after the falling ``spi_sclk`` edge
-     - 2.59 ns (fast) to 7.90 ns (slow)
-     - ninth clean run
+     - 2.68 ns (fast) to 8.15 ns (slow)
+     - tenth clean run
 
 A mode 0 host that changes ``spi_mosi`` up to 40 ns after the falling edge
 leaves the chip 10 ns before the next rising edge at 10 MHz, and in the
-ninth clean run the chip needs 5.31 ns of it at the slow corner (setup slack
-+4.689 ns). Hold is no concern, since the line changes half a period after the
-edge that samples it. ``spi_miso`` is valid at least 42.10 ns before the rising
-edge at the slow corner (setup slack +1.797 ns against the 40 ns budget), so a
+tenth clean run the chip needs 5.31 ns of it at the slow corner (setup slack
++4.688 ns). Hold is no concern, since the line changes half a period after the
+edge that samples it. ``spi_miso`` is valid at least 41.85 ns before the rising
+edge at the slow corner (setup slack +1.551 ns against the 40 ns budget), so a
 host whose own setup and trace delay stay within 40 ns reads it at every
-corner. These figures are the same in the functional and BIST modes. The SPI
+corner. After ``spi_cs_n`` falls the pin is driven low within 6.33 ns at slow,
+so a host that drops ``spi_cs_n`` 50 ns before its first rising edge has
+43.7 ns left for its setup and trace, more than the 40 ns that it must allow
+for the data bits anyway. The enable and release times are measured from the
+``spi_cs_n`` pin with 8 pF on ``spi_miso``, in the hand-off views' SPI table.
+These figures are the same in the functional and BIST modes. The SPI
 interface is timed and verified at 10 MHz only.
 
 The pulse and tile strobes are active high and asynchronous. Each passes two
@@ -370,7 +381,7 @@ that sample. Nearer a sample boundary it may be attached to either neighbour.
 ``irq`` is an active-high level, high while any sticky status bit with its mask
 bit set is set. It is registered and follows the status one ``clk`` cycle later.
 Its register is clocked from the ``clk`` pad buffer ahead of the clock tree, and
-the constraint is an output delay of 2 ns against ``clk``. In the ninth clean
+the constraint is an output delay of 2 ns against ``clk``. In the tenth clean
 run ``irq`` settles within 6.5 ns of the rising ``clk`` edge at the slow corner.
 The controller can treat it as an asynchronous level and clears it by writing
 ones to ``STATUS``.
@@ -382,8 +393,8 @@ Memory BIST
 Every macro is tested at once with March C- through the macros' BIST ports.
 A run goes as follows:
 
-1. With ``rst_n`` low, set ``bist_mode`` high. ``test_mode`` and ``scan_en`` stay
-   low.
+1. With ``rst_n`` low, set ``bist_mode`` high. ``test_mode`` stays low, and
+   ``scan_en`` is ignored.
 2. Release ``rst_n``. The run ends about 10,300 ``clk`` cycles later (about
    103 us at 100 MHz).
 3. Watch ``tx_data[0]`` (done) and ``tx_data[1]`` (fail), or poll the ``BIST``
@@ -417,9 +428,9 @@ power-up.
      - one fail bit per macro, in the order DEM A0, A1, B0, B1, angle A, B,
        weights 0 to 4
 
-In the ninth clean run BIST passed in simulations of the final netlist, both
+In the tenth clean run BIST passed in simulations of the final netlist, both
 without faults and with a stuck bit injected in each of three macros (an angle,
-a DEM and a weight macro). Sign-off ran these simulations, and our own
+a DEM and a weight macro), and with ``scan_en`` held high throughout. Sign-off ran these simulations, and our own
 gate-level BIST check (``make check-bist-gate``) ran them again and counted the
 March C- operations on every macro. Both reported done after 10,249 cycles. The
 macros are simulated by the kit's behavioural model, so BIST rests on the kit's
@@ -438,7 +449,7 @@ under ``test_mode``. The chains are balanced and take each clock's flops one
 clock net at a time, by location within each net, so their order can change
 with each layout.
 
-.. list-table:: Scan chains, ninth clean run (release 1.1, build inputs of commit 76b9dee; the same chains as the eighth run)
+.. list-table:: Scan chains, tenth clean run (release 1.2, build inputs of commit d54703a; the same chains as the eighth and ninth runs)
    :header-rows: 1
 
    * - Chain
@@ -505,10 +516,11 @@ latch sits ahead of it, so the chain shifts 104 positions like a rising-edge
 chain, but ``spi_miso`` changes after the falling edge in shift. The longest
 chain takes 1004 cycles, 40.2 us at 25 MHz, for one load or unload.
 
-In the ninth clean run shift timing passes at every corner. The worst setup
-slack is +2.376 ns at the slow corner (``spi_miso``), the worst recovery slack
-+5.768 ns (``rst_n``), and the hold slack +0.318, +0.194 and +0.121 ns at the
-slow, typical and fast corners. Under ``test_mode`` the path from ``rst_n`` to
+In the tenth clean run shift timing passes at every corner. The worst setup
+slack is +2.120 ns at the slow corner (``spi_miso``), the worst recovery slack
++5.771 ns (``rst_n``), and the hold slack +0.340, +0.210 and +0.121 ns at the
+slow, typical and fast corners. ``spi_miso`` is driven throughout shift,
+whatever ``spi_cs_n`` does. Under ``test_mode`` the path from ``rst_n`` to
 every flop is bounded to 10 ns, so ``rst_n`` must change at least 10 ns before a
 clock edge. In the same run a shift simulation of the final netlist moved
 patterns through all six chains with no wrong bit at the lengths above.
@@ -528,7 +540,7 @@ Power is reported at the typical corner on the peak workload of the testbench
 angle bins with every lane and macro active while a DEM bank refills over SPI,
 for 333.5 us of the run.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), ninth clean run (release 1.1, build inputs of commit 76b9dee)
+.. list-table:: Power at the typical corner (1.20 V, 25 C), tenth clean run (release 1.2, build inputs of commit d54703a)
    :header-rows: 1
 
    * - Part
@@ -544,7 +556,7 @@ for 333.5 us of the run.
    * - Registers
      - 14.6 mW
    * - Clock network
-     - 12.5 mW
+     - 12.4 mW
    * - Leakage (included above)
      - 0.01 mW
 
@@ -553,7 +565,7 @@ about 57 mA from ``VDD`` at 1.2 V. The activity comes from a simulation without
 cell delays, so glitch power is left out, and the macro share rests on the kit's
 SRAM Liberty as given. Power at the slow and fast corners was not computed.
 
-.. list-table:: Static supply drop, ninth clean run (release 1.1, build inputs of commit 76b9dee)
+.. list-table:: Static supply drop, tenth clean run (release 1.2, build inputs of commit d54703a)
    :header-rows: 1
 
    * - Rail
@@ -572,7 +584,7 @@ grid, ring, via and pad-entry segment at 1.25 times the workload's current.
 The worst segment of each layer is given below as a share of the technology
 LEF's DC limit for that layer (limit 70%), per cut for the vias.
 
-.. table:: Worst current density at 1.25 times the workload, ninth clean run (release 1.1, build inputs of commit 76b9dee)
+.. table:: Worst current density at 1.25 times the workload, tenth clean run (release 1.2, build inputs of commit d54703a)
 
    ======================  ========  ========
    Layer                   ``VDD``   ``VSS``
@@ -596,16 +608,15 @@ TopMetal that the kit allows without slits.
 Known limits
 ------------
 
-Sign-off's verdict on the ninth clean run was SIGNOFF PASS, with 29 checks
-passed. DRC and LVS pass, and so do the own checks of that run (TopMetal2
-spacing, supply drop and current density, scan shift, reset outputs, outline,
-pad map and gate-level BIST) except the data transition check. It found 6 core
-pins over the 1.0 ns target at the slow corner, worst 1.289 ns at a repeater on
-a weight address net that goes round the spine's west end, and the item stays
-open in ``signoff/pending``. The smallest timing margins are hold at the slow
-corner (+0.318 ns, into a weight macro's BIST address), hold at the fast corner
-(+0.121 ns, and +0.115 ns in BIST mode) and setup at the slow corner
-(+0.483 ns, from a weight macro's read data into a lane's product register).
+Sign-off's verdict on the tenth clean run was SIGNOFF PASS, with 31 checks
+passed, the equivalence of the final netlist with the current RTL under
+``test_mode`` low and the frozen start among them. DRC and LVS pass, and so do
+all the own checks of that run (TopMetal2 spacing, supply drop and current
+density, scan shift, reset outputs, outline, pad map, gate-level BIST, data
+transition at slow with 0.842 ns at worst, and hold buffers). The smallest
+timing margins are hold at the slow corner (+0.340 ns, into a weight macro's
+BIST address), hold at the fast corner (+0.121 ns) and setup at the slow corner
+(+0.438 ns).
 
 These limits of the verification also apply:
 
@@ -616,16 +627,25 @@ These limits of the verification also apply:
   timing checks alone.
 * The output window is not centred. Its smallest margins are the setup at the
   fast corner and the hold of ``tx_frame`` at the slow corner (see Output bus).
-* The 8 pF board load lies above the output pad's Liberty ``max_capacitance``,
-  and the pad's slew is not judged (see Output bus).
+* The 8 pF board load lies above the output pads' Liberty ``max_capacitance``,
+  and the pads' slew is not judged (see Output bus).
+* The bound from ``spi_cs_n`` in the constraints ends at the enable pin of
+  ``spi_miso``'s pad, since the pin's budget counts from ``spi_sclk``. The pad's
+  own delay into 8 pF is therefore checked by the views' SPI table, which fails
+  above 10 ns, and not by sign-off. The data gate from ``spi_cs_n`` to
+  ``spi_miso`` is not timed; it only holds the data low while the pad is
+  released, and at the rise of ``spi_cs_n`` the release wins over the falling
+  data by 0.19 ns at the fast corner, so a high line may be pulled partly low
+  before it is let go.
 * The Liberty models hold one table a corner for each arc, without the 5%
   on-chip variation that sign-off applies, and their clock-to-output arcs
   include the chip's clock tree, so they are meant for a propagated ``clk``
   (see Hand-off views).
 * Antenna rules were not checked on the inputs of the bond pads and of the
-  30 mA output pads, because the kit's LEF gives them no gate area.
+  30 mA output and three-state pads, because the kit's LEF gives them no gate
+  area.
 * Sign-off checks DRC outside the kit's cells only. The macros and pad cells
-  are taken as drawn, and in the ninth clean run 851 markers where a bond pad
+  are taken as drawn, and in the tenth clean run 851 markers where a bond pad
   meets its I/O cell were not counted.
 
 
@@ -634,7 +654,7 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views`` from the final
 database and reads each one back with OpenSTA or KLayout. The list, with the
-size of each file, goes to ``MANIFEST.txt`` there. In the ninth clean run every
+size of each file, goes to ``MANIFEST.txt`` there. In the tenth clean run every
 view was written and read back.
 
 .. list-table::
@@ -650,7 +670,7 @@ view was written and read back.
    * - ``dbf_chip_slow_1p08V_125C.lib``, ``dbf_chip_typ_1p20V_25C.lib``,
        ``dbf_chip_fast_1p32V_m40C.lib``
      - timing model of the functional mode at each corner, with the ``clk``
-       to ``tx_clk`` arc
+       to ``tx_clk`` arc and ``spi_miso`` as a three-state output
    * - ``dbf_chip.v``, ``dbf_chip_pg.v``
      - netlist without and with supply pins
    * - ``dbf_chip_slow_1p08V_125C.spef`` and the same for the other two
@@ -669,11 +689,15 @@ generated clock on ``tx_clk``, and the delays from ``clk`` to ``tx_frame`` and
 chip's clock tree, which the model also gives as ``max_clock_tree_path``, and a
 timer removes it again for an ideal clock, so the models must be read with
 ``clk`` propagated. Each table holds the late delays without on-chip
-variation. The table gives the arcs at 8 pF in the ninth clean run, where
-every one equalled the layout's own path delay under the same constraints
-within 2 ps (run record on the hand-off views).
+variation. ``spi_miso`` is a three-state output of the models, high
+impedance while ``spi_cs_n`` is high and ``test_mode`` low, with enable and
+disable arcs from ``spi_cs_n`` beside the combinational arc of its data gate;
+the LEF and the netlists give it as a plain output. The table gives the arcs
+at 8 pF in the tenth clean run, where every one equalled the layout's own path
+delay under the same constraints within 2 ps (run record on the hand-off
+views).
 
-.. list-table:: Arcs of the models at 8 pF in ns, ninth clean run (release 1.1)
+.. list-table:: Arcs of the models at 8 pF in ns, tenth clean run (release 1.2)
    :header-rows: 1
 
    * - Arc
@@ -681,25 +705,33 @@ within 2 ps (run record on the hand-off views).
      - Typical
      - Fast
    * - falling ``clk`` to rising ``tx_clk``
-     - 9.706
-     - 6.179
-     - 4.311
+     - 9.505
+     - 6.034
+     - 4.204
    * - rising ``clk`` to falling ``tx_clk``
-     - 8.928
-     - 5.471
-     - 3.735
+     - 8.717
+     - 5.319
+     - 3.619
    * - rising ``clk`` to ``tx_data``, rising
-     - 7.950 to 8.160
-     - 5.074 to 5.195
-     - 3.585 to 3.659
+     - 7.740 to 7.949
+     - 4.921 to 5.043
+     - 3.468 to 3.543
    * - rising ``clk`` to ``tx_data``, falling
-     - 7.736 to 7.926
-     - 4.737 to 4.848
-     - 3.235 to 3.301
+     - 7.526 to 7.715
+     - 4.584 to 4.695
+     - 3.118 to 3.184
    * - rising ``clk`` to ``tx_frame``, rising and falling
-     - 8.011, 7.599
-     - 5.079, 4.631
-     - 3.565, 3.153
+     - 7.800, 7.388
+     - 4.926, 4.478
+     - 3.448, 3.036
+   * - falling ``spi_cs_n`` to ``spi_miso`` driven high and low (enable)
+     - 5.225, 4.685
+     - 3.247, 2.659
+     - 2.248, 1.687
+   * - rising ``spi_cs_n`` to ``spi_miso`` released from low and high
+     - 3.035, 4.188
+     - 1.787, 2.403
+     - 1.253, 1.580
 
 
 Not delivered

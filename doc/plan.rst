@@ -415,7 +415,7 @@ the chip has 10 ns from the ``spi_cs_n`` pin to a driven ``spi_miso`` pin. The
 release gets the same 10 ns. The three-state pad takes 4.0 ns to drive and
 3.5 ns to release 8 pF at slow by its Liberty (4.3 and 3.7 ns with the derate
 and the enable's slew), so the constraints bound ``spi_cs_n`` to the pad's
-inputs at 5 ns and the views measure the whole path from pin to pin.
+enable pin at 5 ns and the views measure the whole path from pin to pin.
 
 Static IR drop. The specification allows 2% per rail at 1.25 times the peak
 workload's power. Static drop is linear in current, so the sign-off limit at the

@@ -215,3 +215,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0 (router)
      - 3.55
+   * - ``clean_signoff.rst`` (tenth clean run, release 1.2, SIGNOFF PASS; every own check passes)
+     - d54703a
+     - GDS, sign-off, release
+     - +0.438
+     - 0
+     - +0.121 (fast)
+     - 0
+     - 0
+     - 3.55

@@ -107,8 +107,14 @@ the flow and the others with sign-off's ``timing`` group on trial 2.
        SPI inputs.
    * - ``set_max_delay 5`` to the pad's inputs, false path to the port
      - ``fail paths: 2 of 45 exceptions match no path in any mode``: the
-       bound ends the paths at the pad, so the false path was dropped. The
-       rest passed, with the timer's warning on the two pad pins.
+       bound ends every path through the pad's inputs there, the ``spi_sclk``
+       data path to ``spi_miso`` too, which the views' SPI table then missed
+       (no path to ``spi_miso``).
+   * - ``set_max_delay 5`` to the pad's enable pin alone, false path from
+       ``spi_cs_n`` to the port
+     - Sign-off ``timing`` PASS on trial 3, with the timer's warning on the
+       enable pin; ``spi_miso`` keeps its ``spi_sclk`` path (setup +1.551 ns
+       at slow).
 
 The last form is in the constraints. It leaves the pad's own delay out of the
 timer, so the views measure the enable and release from pin to pin and fail

@@ -231,3 +231,124 @@ picosecond.
    fast_1p32V_m40C  tx_data[3]  rise  rise        3.608    3.608    3.910
    fast_1p32V_m40C  tx_data[3]  fall  rise        3.254    3.254    3.539
    model equals the layout within 2 ps on all 36 arcs
+
+Tenth clean run
+---------------
+
+The views of release 1.2 come from the tenth clean run (build inputs of
+d54703a, ``runs/clean_signoff.rst``), written after its sign-off and read back
+in every mode without a failure. ``spi_miso`` is now the three-state pad's
+pin, so the models carry it as a three-state output
+(``three_state : "spi_cs_n & !test_mode"``) with a ``three_state_enable`` arc
+(negative unate, high impedance to 1 and to 0) and a ``three_state_disable``
+arc (positive unate, 0 and 1 to high impedance) from ``spi_cs_n``, beside the
+combinational arc of the data gate that ``write_timing_model`` writes. Its
+tables are measured in the model's own session through the pad's enable, at
+each load of the model's table, without derate as the tool writes the other
+arcs (``flow/views/timing_model.tcl``, ``flow/views/miso_three_state.py``). The
+read-back takes ``spi_miso``'s direction as output in the netlist and tristate
+in the models.
+
+The constraints end ``spi_cs_n``'s enable path at the pad's enable pin and cut
+its data path to the pin (plan, Budgets), so every session that times
+``spi_cs_n`` to the pin first takes both exceptions out. In the model, a path
+report names only the worst of the three parallel arcs, so
+``forward_arcs.tcl`` reads each arc there with ``report_dcalc`` and compares it
+with the layout's path through the pad enable alone. Sign-off's reports hold no
+``spi_cs_n`` path, so those arcs are not compared with sign-off.
+
+.. code-block:: text
+
+   corner           output      edge  from clk    model   layout sign-off
+   slow_1p08V_125C  tx_clk      rise  fall        9.505    9.505   10.361
+   slow_1p08V_125C  tx_clk      fall  rise        8.717    8.717        -
+   slow_1p08V_125C  tx_frame    rise  rise        7.800    7.800    8.507
+   slow_1p08V_125C  tx_frame    fall  rise        7.388    7.388    8.074
+   slow_1p08V_125C  tx_data[0]  rise  rise        7.949    7.949    8.663
+   slow_1p08V_125C  tx_data[0]  fall  rise        7.715    7.715    8.418
+   slow_1p08V_125C  tx_data[1]  rise  rise        7.740    7.740    8.443
+   slow_1p08V_125C  tx_data[1]  fall  rise        7.526    7.526    8.218
+   slow_1p08V_125C  tx_data[2]  rise  rise        7.856    7.856    8.565
+   slow_1p08V_125C  tx_data[2]  fall  rise        7.627    7.627    8.325
+   slow_1p08V_125C  tx_data[3]  rise  rise        7.809    7.809    8.516
+   slow_1p08V_125C  tx_data[3]  fall  rise        7.588    7.588    8.284
+   typ_1p20V_25C    tx_clk      rise  fall        6.034    6.034    6.581
+   typ_1p20V_25C    tx_clk      fall  rise        5.319    5.319        -
+   typ_1p20V_25C    tx_frame    rise  rise        4.926    4.926    5.364
+   typ_1p20V_25C    tx_frame    fall  rise        4.478    4.478    4.894
+   typ_1p20V_25C    tx_data[0]  rise  rise        5.043    5.043    5.486
+   typ_1p20V_25C    tx_data[0]  fall  rise        4.695    4.695    5.121
+   typ_1p20V_25C    tx_data[1]  rise  rise        4.921    4.921    5.359
+   typ_1p20V_25C    tx_data[1]  fall  rise        4.584    4.584    5.005
+   typ_1p20V_25C    tx_data[2]  rise  rise        4.987    4.987    5.428
+   typ_1p20V_25C    tx_data[2]  fall  rise        4.640    4.640    5.064
+   typ_1p20V_25C    tx_data[3]  rise  rise        4.964    4.964    5.404
+   typ_1p20V_25C    tx_data[3]  fall  rise        4.618    4.618    5.041
+   fast_1p32V_m40C  tx_clk      rise  fall        4.204    4.204    4.596
+   fast_1p32V_m40C  tx_clk      fall  rise        3.619    3.619        -
+   fast_1p32V_m40C  tx_frame    rise  rise        3.448    3.448    3.743
+   fast_1p32V_m40C  tx_frame    fall  rise        3.036    3.036    3.311
+   fast_1p32V_m40C  tx_data[0]  rise  rise        3.543    3.543    3.842
+   fast_1p32V_m40C  tx_data[0]  fall  rise        3.184    3.184    3.466
+   fast_1p32V_m40C  tx_data[1]  rise  rise        3.468    3.468    3.764
+   fast_1p32V_m40C  tx_data[1]  fall  rise        3.118    3.118    3.396
+   fast_1p32V_m40C  tx_data[2]  rise  rise        3.505    3.505    3.803
+   fast_1p32V_m40C  tx_data[2]  fall  rise        3.150    3.150    3.430
+   fast_1p32V_m40C  tx_data[3]  rise  rise        3.491    3.491    3.788
+   fast_1p32V_m40C  tx_data[3]  fall  rise        3.137    3.137    3.417
+   model equals the layout within 2 ps on all 36 clk arcs
+
+   corner           spi_miso edge  spi_cs_n    model   layout sign-off
+   slow_1p08V_125C  enable   rise  fall        5.225    5.225    5.618
+   slow_1p08V_125C  enable   fall  fall        4.685    4.685    5.050
+   slow_1p08V_125C  release  rise  rise        3.035    3.035    3.207
+   slow_1p08V_125C  release  fall  rise        4.188    4.188    4.418
+   typ_1p20V_25C    enable   rise  fall        3.247    3.247    3.506
+   typ_1p20V_25C    enable   fall  fall        2.659    2.659    2.889
+   typ_1p20V_25C    release  rise  rise        1.787    1.787    1.881
+   typ_1p20V_25C    release  fall  rise        2.403    2.403    2.528
+   fast_1p32V_m40C  enable   rise  fall        2.248    2.248    2.442
+   fast_1p32V_m40C  enable   fall  fall        1.687    1.687    1.853
+   fast_1p32V_m40C  release  rise  rise        1.253    1.253    1.317
+   fast_1p32V_m40C  release  fall  rise        1.580    1.580    1.660
+   model equals the layout within 2 ps on all 36 clk arcs and all 12 spi_cs_n arcs
+
+The clk arcs are 0.2 ns shorter than in release 1.1 at slow, since the wider
+clk trunk brings the south band, where the tx registers sit, 0.22 ns earlier.
+The three-state pad's data arc is slower than the output pad's, so
+``spi_miso`` changes 2.68 ns (fast) to 8.15 ns (slow) after the falling
+``spi_sclk`` edge and its setup slack at slow fell from +1.797 to +1.551 ns.
+
+.. list-table:: SPI pin slack and ``spi_miso`` enable and release in ns, func and bist, tenth clean run
+   :header-rows: 1
+
+   * - Pin, check
+     - 1.1, slow / typ / fast
+     - 1.2, slow / typ / fast
+   * - ``spi_mosi`` setup
+     - +4.689 / +6.637 / +7.747
+     - +4.688 / +6.637 / +7.747
+   * - ``spi_mosi`` hold
+     - +50.897 / +50.528 / +50.341
+     - +50.897 / +50.528 / +50.341
+   * - ``spi_miso`` setup
+     - +1.797 / +4.847 / +6.404
+     - +1.551 / +4.705 / +6.310
+   * - ``spi_miso`` hold
+     - +56.734 / +53.912 / +52.536
+     - +57.012 / +54.066 / +52.628
+   * - ``spi_miso`` enable time (at most 10)
+     - never released
+     - 6.326 / 3.885 / 2.675
+   * - ``spi_miso`` release time (at most 10)
+     - never released
+     - 4.419 / 2.528 / 1.660
+
+The enable time is the later of the enable arc and the data gate after
+``spi_cs_n`` falls, measured from the pin after the board driver with the 5%
+derate; the data gate sets it at every corner (the enable arc alone is
+5.618 ns at slow). The new checks were each run once on a bad input: the
+model writer on a data delay 5 ps off, a missing load and a model already
+three-state; the arc table with the layout's enable 3 ps off and a release
+line missing; the model session with the enable arc made positive unate; and
+the SPI table with its limit at 5 ns. Each failed.
