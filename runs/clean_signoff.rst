@@ -964,7 +964,10 @@ BACKEND_THREADS=0-5 SIGNOFF_CORES=8``. A first start at 4563d5f was stopped
 after two minutes to give the ECO's goal on rerouted nets a margin over the
 trial's 25 (d54703a). The release run, ``signoff run signoff/dbf_chip.toml -j 8
 --release`` with its own output folder, followed on the same build once the
-recording run's sign-off had ended.
+recording run's sign-off had ended, with ``signoff/pending`` empty, and ended
+**SIGNOFF PASS: 32 passed** in 36 minutes (rebuilt and levels not applicable),
+its record check comparing the 19 figures of the ``runs/signoff.csv`` that the
+recording run wrote. ``runs/signoff.csv`` is this run's record.
 
 Every database up to release 1.1's final one equals the ninth run's, and the
 ECO's output equals the trial's:
