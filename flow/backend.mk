@@ -1,16 +1,16 @@
-# Stages after global placement: scan stitching, clock trees, routing, fill, final views and GDS
+# Stages after global placement of release 1.1, the frozen design: scan stitching, clock trees,
+# routing, fill, final database and GDS; then the own checks of the release's final layout, which
+# is the ECO's (eco/1_2/eco.mk gives FINAL_DIR and FINAL_RUN)
 #
 # Included by the top-level Makefile, whose PD_DIR, STAMPS, SIGN, OPENROAD and FORCE it uses.
 # Like the stages before it, each stage reruns only when the hash of its inputs changes.
 
 BACKEND_INPUT ?= 3_detail.odb
-BACKEND_COMMON := flow/lib.tcl flow/settings/common.tcl flow/backend/lib.tcl flow/backend/settings.tcl $(BASE_CONSTRAINTS)/func.sdc
+BACKEND_COMMON := flow/lib.tcl flow/settings/common.tcl flow/backend/lib.tcl flow/backend/settings.tcl constraints/func.sdc
 BACKEND_THREADS ?= 0-5
 BACKEND_RUN = taskset -c $(BACKEND_THREADS) $(OPENROAD)
-BASE_RUN = CONSTRAINTS=$(BASE_CONSTRAINTS) $(BACKEND_RUN)
-SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 
-.PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final-1.1 release-1.1 eco-1.2 final gds final-timing tx-window clock-tree-image backend-checks \
+.PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final-1.1 release-1.1 final-timing tx-window clock-tree-image backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map power-shares clock-tree-report
 
 backend: gds
@@ -23,11 +23,8 @@ eco2: $(PD_DIR)/5_3_eco2.odb
 eco3: $(PD_DIR)/5_3_eco3.odb
 eco4: $(PD_DIR)/5_3_eco4.odb
 fill: $(PD_DIR)/5_4_fill.odb
-final-1.1: $(PD_DIR)/6_final_1_1.odb
-release-1.1: $(PD_DIR)/6_final_1_1.gds
-eco-1.2: $(PD_DIR)/7_1_eco.odb
-final: $(PD_DIR)/6_final.odb
-gds: $(PD_DIR)/6_final.gds
+final-1.1: $(PD_DIR)/6_final.odb
+release-1.1: $(PD_DIR)/6_final.gds
 
 # Stamps
 $(STAMPS)/stitch.sig: FORCE $(STAMPS)/place.sig
@@ -52,25 +49,19 @@ $(STAMPS)/final.sig: FORCE $(STAMPS)/fill.sig
 	@$(SIGN) $@ $(STAMPS)/fill.sig flow/backend/final.tcl $(BACKEND_COMMON)
 $(STAMPS)/gds.sig: FORCE $(STAMPS)/final.sig
 	@$(SIGN) $@ $(STAMPS)/final.sig flow/backend/gds.sh flow/backend/active_fill.py flow/backend/metal_fill.py
-$(STAMPS)/eco_1_2.sig: FORCE $(STAMPS)/final.sig
-	@$(SIGN) $@ $(STAMPS)/final.sig flow/backend/functional_eco.tcl $(BACKEND_COMMON) constraints/func.sdc
-$(STAMPS)/final_1_2.sig: FORCE $(STAMPS)/eco_1_2.sig
-	@$(SIGN) $@ $(STAMPS)/eco_1_2.sig flow/backend/final.tcl $(BACKEND_COMMON) constraints/func.sdc
-$(STAMPS)/gds_1_2.sig: FORCE $(STAMPS)/final_1_2.sig
-	@$(SIGN) $@ $(STAMPS)/final_1_2.sig flow/backend/gds.sh flow/backend/active_fill.py flow/backend/metal_fill.py
 
 # Stages
 $(PD_DIR)/3_6_scan_stitch.odb: $(STAMPS)/stitch.sig $(PD_DIR)/$(BACKEND_INPUT)
-	STAGE_INPUT=$(BACKEND_INPUT) $(BASE_RUN) flow/backend/scan_stitch.tcl 2>&1 | tee $(PD_DIR)/3_6_scan_stitch.log
+	STAGE_INPUT=$(BACKEND_INPUT) $(BACKEND_RUN) flow/backend/scan_stitch.tcl 2>&1 | tee $(PD_DIR)/3_6_scan_stitch.log
 
 $(PD_DIR)/4_1_cts.odb: $(STAMPS)/cts.sig $(PD_DIR)/3_6_scan_stitch.odb
-	$(BASE_RUN) flow/backend/cts.tcl 2>&1 | tee $(PD_DIR)/4_1_cts.log
+	$(BACKEND_RUN) flow/backend/cts.tcl 2>&1 | tee $(PD_DIR)/4_1_cts.log
 
 $(PD_DIR)/5_1_grt.odb: $(STAMPS)/grt.sig $(PD_DIR)/4_1_cts.odb
-	$(BASE_RUN) flow/backend/global_route.tcl 2>&1 | tee $(PD_DIR)/5_1_grt.log
+	$(BACKEND_RUN) flow/backend/global_route.tcl 2>&1 | tee $(PD_DIR)/5_1_grt.log
 
 $(PD_DIR)/5_2_route.odb: $(STAMPS)/route.sig $(PD_DIR)/5_1_grt.odb
-	$(BASE_RUN) flow/backend/detail_route.tcl 2>&1 | tee $(PD_DIR)/5_2_route.log
+	$(BACKEND_RUN) flow/backend/detail_route.tcl 2>&1 | tee $(PD_DIR)/5_2_route.log
 
 # The parasitics of the routed database come with it
 $(PD_DIR)/5_2_route.spef: $(PD_DIR)/5_2_route.odb
@@ -80,102 +71,91 @@ $(PD_DIR)/5_2_route.spef: $(PD_DIR)/5_2_route.odb
 # wire (0.687 ns of slew against 0.595 on the extraction), and a register at 303 fF against 300; a
 # third round judges them on their own extraction.
 $(PD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sig $(PD_DIR)/5_2_route.odb
-	ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(BASE_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco.log
+	ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco.log
 
 $(PD_DIR)/5_3_eco2.odb: $(STAMPS)/eco2.sig $(PD_DIR)/5_3_eco.odb
-	ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 $(BASE_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco2.log
+	ECO_INPUT=5_3_eco ECO_OUTPUT=5_3_eco2 $(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco2.log
 
 $(PD_DIR)/5_3_eco3.odb: $(STAMPS)/eco3.sig $(PD_DIR)/5_3_eco2.odb
-	ECO_INPUT=5_3_eco2 ECO_OUTPUT=5_3_eco3 $(BASE_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco3.log
+	ECO_INPUT=5_3_eco2 ECO_OUTPUT=5_3_eco3 $(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco3.log
 
 # A fourth round repairs what the third round's own changes moved. In the eighth clean run the
 # third round left hold at -0.031 ns at fast on its extraction, and a fourth round on it +0.111.
 $(PD_DIR)/5_3_eco4.odb: $(STAMPS)/eco4.sig $(PD_DIR)/5_3_eco3.odb
-	ECO_INPUT=5_3_eco3 ECO_OUTPUT=5_3_eco4 $(BASE_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco4.log
+	ECO_INPUT=5_3_eco3 ECO_OUTPUT=5_3_eco4 $(BACKEND_RUN) flow/backend/eco.tcl 2>&1 | tee $(PD_DIR)/5_3_eco4.log
 
 $(PD_DIR)/5_4_fill.odb: $(STAMPS)/fill.sig $(PD_DIR)/5_3_eco4.odb
-	$(BASE_RUN) flow/backend/fill_cells.tcl 2>&1 | tee $(PD_DIR)/5_4_fill.log
+	$(BACKEND_RUN) flow/backend/fill_cells.tcl 2>&1 | tee $(PD_DIR)/5_4_fill.log
 
-# Release 1.1's final database, DEF, netlist and parasitics, and its GDS
-$(PD_DIR)/6_final_1_1.def $(PD_DIR)/6_final_1_1.v $(PD_DIR)/6_final_1_1.spef: $(PD_DIR)/6_final_1_1.odb
-$(PD_DIR)/6_final_1_1.odb: $(STAMPS)/final.sig $(PD_DIR)/5_4_fill.odb
-	FINAL_OUTPUT=6_final_1_1 $(BASE_RUN) flow/backend/final.tcl 2>&1 | tee $(PD_DIR)/6_final_1_1.log
-
-$(PD_DIR)/6_final_1_1.gds: $(STAMPS)/gds.sig $(PD_DIR)/6_final_1_1.odb
-	flow/backend/gds.sh $(PD_DIR) 6_final_1_1 2>&1 | tee $(PD_DIR)/6_gds_1_1.log
-
-# Release 1.2: the functional ECO on release 1.1's final database, then its final files and GDS
-$(PD_DIR)/7_1_eco.odb: $(STAMPS)/eco_1_2.sig $(PD_DIR)/6_final_1_1.odb
-	$(BACKEND_RUN) flow/backend/functional_eco.tcl 2>&1 | tee $(PD_DIR)/7_1_eco.log
-
+# Release 1.1's final database, with its DEF, netlist and parasitics, and its GDS
 $(PD_DIR)/6_final.def $(PD_DIR)/6_final.v $(PD_DIR)/6_final.spef: $(PD_DIR)/6_final.odb
-$(PD_DIR)/6_final.odb: $(STAMPS)/final_1_2.sig $(PD_DIR)/7_1_eco.odb
-	FINAL_INPUT=7_1_eco $(BACKEND_RUN) flow/backend/final.tcl 2>&1 | tee $(PD_DIR)/6_final.log
+$(PD_DIR)/6_final.odb: $(STAMPS)/final.sig $(PD_DIR)/5_4_fill.odb
+	$(BACKEND_RUN) flow/backend/final.tcl 2>&1 | tee $(PD_DIR)/6_final.log
 
-$(PD_DIR)/6_final.gds: $(STAMPS)/gds_1_2.sig $(PD_DIR)/6_final.odb
+$(PD_DIR)/6_final.gds: $(STAMPS)/gds.sig $(PD_DIR)/6_final.odb
 	flow/backend/gds.sh $(PD_DIR) 2>&1 | tee $(PD_DIR)/6_gds.log
 
 # Extracted timing in every mode, and the output window against the forwarded clock one corner a session
-final-timing: $(PD_DIR)/6_final.odb
+final-timing: $(FINAL_DIR)/6_final.odb
 	for mode in func shift bist; do \
-	    MODE=$$mode $(BACKEND_RUN) flow/backend/report_mode.tcl 2>&1 | tee $(PD_DIR)/6_timing_$$mode.log; \
+	    MODE=$$mode $(FINAL_RUN) flow/backend/report_mode.tcl 2>&1 | tee $(FINAL_DIR)/6_timing_$$mode.log; \
 	done
 
-tx-window: $(PD_DIR)/6_final.odb
+tx-window: $(FINAL_DIR)/6_final.odb
 	for corner in slow fast; do \
-	    CORNER=$$corner STAGE=6_final.odb $(BACKEND_RUN) flow/backend/report_tx_window.tcl; \
-	done 2>&1 | tee $(PD_DIR)/reports/6_tx_window.txt
+	    CORNER=$$corner STAGE=6_final.odb $(FINAL_RUN) flow/backend/report_tx_window.tcl; \
+	done 2>&1 | tee $(FINAL_DIR)/reports/6_tx_window.txt
 
 # Picture of the clk tree of the final layout
-clock-tree-image: $(PD_DIR)/clock_tree.png
-$(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scripts/render_clock_tree.py
-	STAGE=6_final.odb OUT=$(PD_DIR)/reports/6_clock_tree.txt $(BACKEND_RUN) scripts/dump_clock_tree.tcl
-	klayout -b -r scripts/render_clock_tree.py -rd tree=$(PD_DIR)/reports/6_clock_tree.txt -rd out=$@ \
+clock-tree-image: $(FINAL_DIR)/clock_tree.png
+$(FINAL_DIR)/clock_tree.png: $(FINAL_DIR)/6_final.odb scripts/dump_clock_tree.tcl scripts/render_clock_tree.py
+	STAGE=6_final.odb OUT=$(FINAL_DIR)/reports/6_clock_tree.txt $(FINAL_RUN) scripts/dump_clock_tree.tcl
+	klayout -b -r scripts/render_clock_tree.py -rd tree=$(FINAL_DIR)/reports/6_clock_tree.txt -rd out=$@ \
 	    -rd width=1000 -rd caption="clk tree of the final layout"
 
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
                 check-pad-map check-bist-gate power-shares clock-tree-report
 
-check-tm2: $(PD_DIR)/6_final.gds
-	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
+check-tm2: $(FINAL_DIR)/6_final.gds
+	python3 scripts/check_tm2_spacing.py $(FINAL_DIR)/6_final.gds dbf_chip
 
-check-supply: $(PD_DIR)/6_final.odb
-	$(BACKEND_RUN) -python scripts/check_supply_current.py --odb $(PD_DIR)/6_final.odb \
+check-supply: $(FINAL_DIR)/6_final.odb
+	$(FINAL_RUN) -python scripts/check_supply_current.py --odb $(FINAL_DIR)/6_final.odb \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --reports $(SIGNOFF_DIR)
 
-check-scan: $(PD_DIR)/6_final.v
-	scripts/check_scan_shift.sh $(PD_DIR)/6_final.v $(PD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_shift
+check-scan: $(FINAL_DIR)/6_final.v
+	scripts/check_scan_shift.sh $(FINAL_DIR)/6_final.v $(PD_DIR)/scan_chains.txt $(ECO_BUILD)/scan_shift
 
-check-xprop: $(PD_DIR)/6_final.v
-	scripts/check_reset_outputs.sh $(BUILD_DIR)/reset_outputs $(PD_DIR)/6_final.v
+check-xprop: $(FINAL_DIR)/6_final.v
+	scripts/check_reset_outputs.sh $(ECO_BUILD)/reset_outputs $(FINAL_DIR)/6_final.v
 
-check-utilization: $(PD_DIR)/6_final.odb
-	STAGE=6_final.odb $(BACKEND_RUN) scripts/check_utilization.tcl
+check-utilization: $(FINAL_DIR)/6_final.odb
+	STAGE=6_final.odb $(FINAL_RUN) scripts/check_utilization.tcl
 
-check-slew: $(PD_DIR)/6_final.odb
+check-slew: $(FINAL_DIR)/6_final.odb
 	status=0; \
 	for mode in func shift bist; do \
-	    ODB=$(PD_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef MODE=$$mode \
-	        $(BACKEND_RUN) scripts/check_data_slew.tcl || status=1; \
+	    ODB=$(FINAL_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef MODE=$$mode \
+	        $(FINAL_RUN) scripts/check_data_slew.tcl || status=1; \
 	done; \
 	exit $$status
 
 # Hold buffers by class, at most as many as release 1.0.1 had
-check-hold-buffers: $(PD_DIR)/6_final.odb
-	ODB=$(PD_DIR)/6_final.odb OUT=$(PD_DIR)/reports/6_hold_buffer_classes.txt MAX_BUFFERS=1485 \
-	    $(BACKEND_RUN) scripts/hold_buffer_classes.tcl
+check-hold-buffers: $(FINAL_DIR)/6_final.odb
+	ODB=$(FINAL_DIR)/6_final.odb OUT=$(FINAL_DIR)/reports/6_hold_buffer_classes.txt MAX_BUFFERS=1485 \
+	    $(FINAL_RUN) scripts/hold_buffer_classes.tcl
 
 # Power by share from sign-off's run, the hold buffers apart
 power-shares:
-	python3 scripts/power_shares.py $(SIGNOFF_DIR) > $(PD_DIR)/reports/6_power_shares.txt
-	cat $(PD_DIR)/reports/6_power_shares.txt
+	python3 scripts/power_shares.py $(SIGNOFF_DIR) > $(FINAL_DIR)/reports/6_power_shares.txt
+	cat $(FINAL_DIR)/reports/6_power_shares.txt
 
 # clk arrival by group of sinks at each corner, on sign-off's parasitics
-clock-tree-report: $(PD_DIR)/6_final.odb
+clock-tree-report: $(FINAL_DIR)/6_final.odb
 	status=0; \
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	    CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef OUT=$(PD_DIR)/reports/6_clock_tree_$$corner.txt \
-	        $(BACKEND_RUN) scripts/report_clock_tree.tcl || status=1; \
+	    CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef OUT=$(FINAL_DIR)/reports/6_clock_tree_$$corner.txt \
+	        $(FINAL_RUN) scripts/report_clock_tree.tcl || status=1; \
 	done; \
 	exit $$status

@@ -6,8 +6,7 @@ export PLATFORM_DIR = $(abspath $(BUILD_DIR)/platform/ihp-sg13g2)
 
 DESIGN_JSON ?= design.json
 export VERILOG_FILES = $(abspath $(shell jq -r '.files[]' $(DESIGN_JSON)))
-CONSTRAINTS ?= constraints
-export SDC_FILE = $(abspath $(CONSTRAINTS)/func.sdc)
+export SDC_FILE = $(abspath constraints/func.sdc)
 
 # Libraries
 sram_1024 = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist

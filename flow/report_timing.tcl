@@ -4,7 +4,7 @@ source flow/lib.tcl
 set mode $::env(MODE)
 set stage $::env(STAGE)
 load_stage $stage.odb
-read_constraints $constraints_dir/$mode.sdc
+read_constraints constraints/$mode.sdc
 check_constrained 1
 estimate_parasitics -placement
 

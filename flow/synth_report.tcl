@@ -33,8 +33,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-set report_name [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "1_synth"}]
-set report [open $build_dir/reports/${report_name}_cells.txt w]
+set report [open $build_dir/reports/1_synth_cells.txt w]
 puts $report [format "%-8s %8s %12s" group cells area_um2]
 foreach group $groups {
     puts $report [format "%-8s %8d %12.0f" $group $count($group) $area($group)]

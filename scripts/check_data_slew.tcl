@@ -35,7 +35,7 @@ sta::set_path_divider /
 
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::constraints_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Board-side pins of the pad cells and of the bond pads above them

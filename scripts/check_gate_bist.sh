@@ -2,9 +2,11 @@
 # BIST and BIST fault runs of the chip testbench on a netlist, in Verilator with cells from the kit's Liberty
 set -euo pipefail
 
-netlist=${1:?usage: check_gate_bist.sh NETLIST WORK_FOLDER}
-work=${2:?usage: check_gate_bist.sh NETLIST WORK_FOLDER}
+# SOURCES is the folder of design.json and tb/: the project's, or an ECO's patched copy.
+netlist=${1:?usage: check_gate_bist.sh NETLIST WORK_FOLDER [SOURCES]}
+work=${2:?usage: check_gate_bist.sh NETLIST WORK_FOLDER [SOURCES]}
 root=$(cd "$(dirname "$0")/.." && pwd)
+src=$(realpath "${3:-$root}")
 here=$root/scripts/gate_bist
 netlist=$(realpath "$netlist")
 work=$(realpath -m "$work")
@@ -12,7 +14,7 @@ core=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavi
 cpus=${GATE_BIST_CPUS:-5-7}
 run_limit=${GATE_BIST_TIMEOUT:-3600}
 
-for file in "$netlist" "$core" "$root/design.json" "$root/tb/dbf_chip_tb.sv" "$root/tb/sram_models.sv" \
+for file in "$netlist" "$core" "$src/design.json" "$src/tb/dbf_chip_tb.sv" "$src/tb/sram_models.sv" \
             "$root/scripts/scan/sg13g2_slgcp_1.v"; do
     [ -s "$file" ] || { echo "FAIL: no $file"; exit 1; }
 done
@@ -24,7 +26,7 @@ mkdir -p "$work"
 "$here/cell_models.sh" "$work" 0
 
 # Runs and clock period from design.json
-python3 - "$root/design.json" "$work" <<'RUNS'
+python3 - "$src/design.json" "$work" <<'RUNS'
 import json
 import sys
 
@@ -44,8 +46,8 @@ taskset -c "$cpus" verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fat
     -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-assign unique --x-initial unique \
     --top-module dbf_chip_tb --Mdir "$work/obj" \
     "$work/cells.v" "$work/pads.v" "$root/scripts/scan/sg13g2_slgcp_1.v" "$netlist" \
-    "$root/tb/sram_models.sv" "$core" \
-    "$here/march_monitor.sv" "$here/bist_register_watch.sv" "$here/binds.sv" "$root/tb/dbf_chip_tb.sv" \
+    "$src/tb/sram_models.sv" "$core" \
+    "$here/march_monitor.sv" "$here/bist_register_watch.sv" "$here/binds.sv" "$src/tb/dbf_chip_tb.sv" \
     > "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; echo "FAIL: the testbench did not build on $netlist"; exit 1; }
 echo "built in $(( $(date +%s) - start )) s"

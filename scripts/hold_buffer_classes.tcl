@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 # The mode pins are left free, as in the flow's hold repair, so that shift and BIST paths are traced too.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::constraints_dir/func.sdc
 foreach port {test_mode scan_en bist_mode} {
     unset_case_analysis [get_ports $port]
 }

@@ -21,7 +21,7 @@ read_spef $::env(SPEF)
 sta::set_path_divider /
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

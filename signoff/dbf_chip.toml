@@ -2,10 +2,8 @@ include = "signoff/dbf_chip.limits.toml"
 design = "design.json"
 patience = 4
 
-# Release 1.2 is a functional ECO on release 1.1's final database, so the layout comes from
-# release 1.1's RTL and the equivalence check compares it with the synthesis of the current RTL.
 [files]
-synth = "build/dbf_chip/1_synth_1_2.v"
+synth = "build/dbf_chip/1_synth.v"
 odb = "build/dbf_chip/6_final.odb"
 gds = "build/dbf_chip/6_final.gds"
 
@@ -44,35 +42,6 @@ min = 0.10
 figure = "power_mw"
 max = 96.7
 
-# Release 1.2's ECO as planned: two gates, two driver buffers, the spi_miso pad's master, no start
-# cell moved or removed; 13 nets routed by the ECO and the neighbours that the router moves, 25 in
-# the trial on release 1.1's database
-[[goal]]
-figure = "cells_added"
-max = 4
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 1
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 28
-
-# Release 1.2 is an ECO on release 1.1's final database
-[frozen]
-start = "build/dbf_chip/6_final_1_1.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO: u_pad_spi_miso becomes the three-state pad in the same place, and u_spi_miso_enable, u_scan_enable and two driver buffers on the weight address registers are added; every other cell keeps its place and the clock tree is untouched"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -95,7 +64,7 @@ to_ns = "peak_end_ns"
 [[timing.macro_pin]]
 name = ["u_pad_tx_clk/pad", "u_pad_tx_frame/pad", "g_pad_tx_data[0].u_pad/pad", "g_pad_tx_data[1].u_pad/pad",
         "g_pad_tx_data[2].u_pad/pad", "g_pad_tx_data[3].u_pad/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
-reason = "the 30 mA pads' Liberty max_capacitance (2.63 pF at slow for the output pad, 0.70 pF for the three-state pad on spi_miso) lies below the 8 pF board load that the specification sets, while their delay tables reach 30 pF and 10 pF"
+reason = "the 30 mA pad's Liberty max_capacitance (2.63 pF at slow) lies below the 8 pF board load that the specification sets, while its delay tables reach 30 pF"
 
 # Output bus registers on the forwarded clock's leaf
 [[timing.offset]]
@@ -111,10 +80,10 @@ reason = "irq's 2 ns output budget counts from the clk pin and its 30 mA pad tak
 
 # Scan chains
 [[inserted]]
-hold = { test_mode = 0 }
+hold = { test_mode = 0, scan_en = 0 }
 ports = []
 stage = "layout"
-reason = "scan flops and chain stitching are added after synthesis; the scan outputs share tx_data, spi_miso and irq only under test_mode, and scan_en reaches the scan enables only under test_mode, so it is left free"
+reason = "scan flops and chain stitching are added after synthesis; the scan outputs share tx_data, spi_miso and irq only under test_mode"
 
 [[allow]]
 what = "latch"
@@ -163,16 +132,3 @@ scheme = "other"
 from = ["spi_cs_n", "u_core.u_spi_slave.armed", "rst_n"]
 to = ["u_core.u_spi_slave.*"]
 reason = "the SPI transfer reset and the chip reset act on spi_sclk flops asynchronously; they change only while spi_sclk is stopped (spi_cs_n high, or 50 ns before the first edge), so no synchronizer is used"
-
-# Release 1.2 interface logic: each fault must fail the bench
-[[fault]]
-patch = "tests/faults/miso_enable_polarity.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/miso_no_test_mode.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/scan_en_unqualified.patch"
-fails = "bench"

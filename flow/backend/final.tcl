@@ -2,26 +2,26 @@
 
 source flow/backend/lib.tcl
 source /opt/signoff/sdc.tcl
+# An ECO's final files come from its own stage's database (FINAL_INPUT) in its own build folder
 set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_4_fill"}]
-set final [expr {[info exists ::env(FINAL_OUTPUT)] ? $::env(FINAL_OUTPUT) : "6_final"}]
 load_stage $final_input.odb
 read_built_constraints
 set block [ord::get_db_block]
 
 # Hand-off files
 # They are written before extraction, which drops the router's patches from the database.
-write_stage $final
-write_def $build_dir/$final.def
+write_stage 6_final
+write_def $build_dir/6_final.def
 set physical_only {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_Corner bondpad_70x70
     sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000}
-write_verilog -remove_cells $physical_only $build_dir/$final.v
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
 
 # Extracted timing
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$final.spef
+write_spef $build_dir/6_final.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$final.spef
+    read_spef -corner $corner $build_dir/6_final.spef
 }
 
 # Figures
@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {[dbu [$core dx]] * [dbu [$core dy]]}]
-set report [open $build_dir/reports/$final.txt w]
+set report [open $build_dir/reports/6_final.txt w]
 puts $report "cells $cells"
 puts $report [format "cell_area_um2 %.0f" $cell_area]
 puts $report [format "macro_area_um2 %.0f" $macro_area]
@@ -78,7 +78,7 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     }
 }
 close $report
-puts [exec cat $build_dir/reports/$final.txt]
+puts [exec cat $build_dir/reports/6_final.txt]
 
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -2,8 +2,7 @@
 # Final GDS: cells merged onto the routed DEF, seal ring at the die edge, metal and active fill
 set -euo pipefail
 
-build=${1:?usage: gds.sh BUILD_FOLDER [NAME]}
-name=${2:-6_final}
+build=${1:?usage: gds.sh BUILD_FOLDER}
 platform=${PLATFORM_DIR:?PLATFORM_DIR is not set}
 flow_home=${FLOW_HOME:?FLOW_HOME is not set}
 kit=$PDK_ROOT/ihp-sg13g2
@@ -29,22 +28,22 @@ cells="$platform/gds/sg13g2_stdcell.gds $platform/gds/sg13g2_io.gds $platform/gd
 # The SRAM views hold empty placeholder cells of their bit-cell kit, which are allowed to stay empty.
 GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 klayout -zz -rd design_name=dbf_chip \
-    -rd in_def="$build/$name.def" \
+    -rd in_def="$build/6_final.def" \
     -rd in_files="$cells" \
     -rd seal_file="" \
-    -rd out_file="$build/${name}_1_merged.gds" \
+    -rd out_file="$build/6_1_merged.gds" \
     -rd tech_file="$build/klayout.lyt" \
     -rd layer_map="" \
     -r "$flow_home/util/def2stream.py"
 
 # Seal ring
 # The PCell takes the die's height as its width argument, so the two are passed crossed and the result is checked.
-units=$(awk '/^UNITS DISTANCE MICRONS/ {print $4}' "$build/$name.def")
-read -r die_width die_height < <(awk -v units="$units" '/^DIEAREA/ {print ($7 - $3) / units, ($8 - $4) / units}' "$build/$name.def")
+units=$(awk '/^UNITS DISTANCE MICRONS/ {print $4}' "$build/6_final.def")
+read -r die_width die_height < <(awk -v units="$units" '/^DIEAREA/ {print ($7 - $3) / units, ($8 - $4) / units}' "$build/6_final.def")
 klayout -n sg13g2 -zz -r "$kit/libs.tech/klayout/tech/scripts/sealring.py" \
     -rd width="$die_height" -rd height="$die_width" \
-    -rd input="$build/${name}_1_merged.gds" -rd output="$build/${name}_2_sealed.gds"
-python3 - "$build/${name}_2_sealed.gds" "$die_width" "$die_height" <<'CHECK'
+    -rd input="$build/6_1_merged.gds" -rd output="$build/6_2_sealed.gds"
+python3 - "$build/6_2_sealed.gds" "$die_width" "$die_height" <<'CHECK'
 import sys
 import klayout.db as db
 layout = db.Layout()
@@ -61,9 +60,9 @@ CHECK
 # long on them at this die size. The kit's filler then does Metal1 to TopMetal2, but keeps 1.5 to
 # 2 um from every wire and leaves the rows' Metal2 to Metal4 under 25% in 800 um windows, so our
 # own bars and squares fill between the signal wires there.
-python3 "$here/active_fill.py" "$build/${name}_2_sealed.gds" "$build/${name}_3_active_fill.gds" dbf_chip
+python3 "$here/active_fill.py" "$build/6_2_sealed.gds" "$build/6_3_active_fill.gds" dbf_chip
 klayout -n sg13g2 -zz -r "$kit/libs.tech/klayout/tech/scripts/filler.py" \
-    -rd output_file="$build/${name}_4_kit_fill.gds" -rd no_activ "$build/${name}_3_active_fill.gds"
-python3 "$here/metal_fill.py" "$build/${name}_4_kit_fill.gds" "$build/$name.gds" dbf_chip
+    -rd output_file="$build/6_4_kit_fill.gds" -rd no_activ "$build/6_3_active_fill.gds"
+python3 "$here/metal_fill.py" "$build/6_4_kit_fill.gds" "$build/6_final.gds" dbf_chip
 
-echo "wrote $build/$name.gds"
+echo "wrote $build/6_final.gds"

@@ -5,7 +5,7 @@ source /opt/signoff/sdc.tcl
 set mode $::env(MODE)
 load_stage 6_final.odb
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::constraints_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/6_final.spef

@@ -182,12 +182,7 @@ if {[array size domain_flops]} {
 # Each run starts at the end nearer its scan input pad. A chain must not end on the first stage
 # of a synchronizer, so the last such flop is swapped with the nearest earlier flop.
 set test_mode_net [pad_core_net test_mode]
-# From release 1.2 the top qualifies scan_en with test_mode in a net of its own, which the scan
-# enables then take.
-set scan_enable_net [[ord::get_db_block] findNet scan_enable]
-if {$scan_enable_net eq "NULL"} {
-    set scan_enable_net [pad_core_net scan_en]
-}
+set scan_enable_net [pad_core_net scan_en]
 set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file "# chain clock scan_in scan_out flops"
 set chain_lines {}

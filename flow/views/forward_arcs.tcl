@@ -111,7 +111,7 @@ if {$session eq "model"} {
 
     if {$session eq "signoff"} {
         set ::clock_tree_built 1
-        read_constraints constraints/func.sdc
+        read_constraints $::constraints_dir/func.sdc
         set_propagated_clock [all_clocks]
     } else {
         source flow/views/model_constraints.tcl

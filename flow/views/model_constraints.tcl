@@ -9,7 +9,7 @@
 # is timed against clk as well. The output delays are 0, since the model's arcs do not use them.
 
 proc read_model_constraints {model_sdc} {
-    set source [open constraints/func.sdc]
+    set source [open $::constraints_dir/func.sdc]
     set lines {}
     set dropped 0
     foreach line [split [read $source] "\n"] {
@@ -21,7 +21,7 @@ proc read_model_constraints {model_sdc} {
     }
     close $source
     if {!$dropped} {
-        fail "constraints/func.sdc has no set_driving_cell line to drop"
+        fail "$::constraints_dir/func.sdc has no set_driving_cell line to drop"
     }
     set sink [open $model_sdc w]
     puts $sink [join $lines "\n"]
@@ -32,7 +32,7 @@ proc read_model_constraints {model_sdc} {
 
     # Output bus and forwarded clock against clk
     if {[get_clocks -quiet tx_clk] eq ""} {
-        fail "constraints/func.sdc has no tx_clk clock"
+        fail "$::constraints_dir/func.sdc has no tx_clk clock"
     }
     delete_generated_clock [get_clocks tx_clk]
     set_output_delay 0.0 -clock clk [get_ports {tx_clk tx_frame tx_data[*]}]

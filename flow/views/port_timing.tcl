@@ -18,7 +18,7 @@ read_db $build_dir/6_final.odb
 read_spef $views_dir/dbf_chip_$corner.spef
 
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+read_constraints $::constraints_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Worst slack of each check

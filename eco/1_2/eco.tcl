@@ -5,10 +5,19 @@
 # miss it are routed again on a wider rule. Every cell of the start keeps its place; only new cells
 # are legalized, and only the nets they touch are routed.
 
+# The stage runs in the ECO's own build folder (BUILD_DIR) and reads its start, release 1.1's final
+# database and parasitics, from the frozen design's folder (ECO_START, without the extension).
+
 source flow/backend/lib.tcl
-set start 6_final_1_1
+if {![info exists ::env(ECO_START)]} {
+    fail "ECO_START names no start database"
+}
+set start_path $::env(ECO_START)
+set start start
 set output 7_1_eco
-load_stage $start.odb
+read_libraries
+read_db $start_path.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 read_built_constraints
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
@@ -18,7 +27,7 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Parasitics of the start at sign-off's corners
 foreach {corner scale} $eco_capacitance_scale {
-    scale_spef_capacitance $build_dir/$start.spef $build_dir/${start}_$corner.spef $scale
+    scale_spef_capacitance $start_path.spef $build_dir/${start}_$corner.spef $scale
     read_spef -corner $corner $build_dir/${start}_$corner.spef
 }
 set before [timing_summary]
