@@ -87,6 +87,76 @@ def check_lef(path, ports):
     print(f"{path.name}: macro dbf_chip {top.dbbox().width():.2f} x {top.dbbox().height():.2f} um, {len(pins)} pins")
 
 
+def lef_directions(path):
+    """Direction of every pin of the abstract, supplies included, by port name."""
+    directions = {}
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", path.read_text(), re.M | re.S):
+        direction = re.search(r"^\s*DIRECTION\s+([A-Z ]+?)\s*;", body, re.M)
+        if not direction:
+            fail(f"{path.name}: PIN {name} has no DIRECTION")
+        directions[name] = direction.group(1)
+    if not directions:
+        fail(f"{path.name}: no pins")
+    return directions
+
+
+def liberty_directions(path):
+    """Direction of every pin and bus of a model, with OUTPUT TRISTATE for a three_state output."""
+    directions = {}
+    text = path.read_text()
+    for match in re.finditer(r'^\s*(pin|bus)\("?([^")]+)"?\)\s*\{', text, re.M):
+        depth, end = 1, match.end()
+        while depth:
+            brace = re.compile(r"[{}]").search(text, end)
+            if not brace:
+                fail(f"{path.name}: unbalanced braces after {match.group(0).strip()}")
+            depth += 1 if brace.group(0) == "{" else -1
+            end = brace.end()
+        body = text[match.end():end]
+        # Only the group's own attributes: nested groups are cut out
+        own = re.sub(r"\{[^{}]*\}", "", re.sub(r"\{[^{}]*\{[^{}]*\}[^{}]*\}", "", body))
+        direction = re.search(r"^\s*direction\s*:\s*(\w+)\s*;", own, re.M)
+        if not direction:
+            continue
+        value = {"input": "INPUT", "output": "OUTPUT", "inout": "INOUT"}.get(direction.group(1))
+        if value is None:
+            fail(f"{path.name}: {match.group(2)} has direction {direction.group(1)}")
+        if value == "OUTPUT" and re.search(r"^\s*three_state\s*:", own, re.M):
+            value = "OUTPUT TRISTATE"
+        directions.setdefault(match.group(2), value)
+    if not directions:
+        fail(f"{path.name}: no pins")
+    return directions
+
+
+# The abstract and every model give each port the same direction, three-state outputs included.
+def check_directions(views):
+    lef = lef_directions(views / "dbf_chip.lef")
+    by_port = {}
+    for name, direction in lef.items():
+        by_port.setdefault(re.sub(r"\[\d+\]$", "", name), set()).add(direction)
+    for port, directions in by_port.items():
+        if len(directions) != 1:
+            fail(f"dbf_chip.lef: bus {port} has bits of directions {sorted(directions)}")
+    for corner in CORNERS:
+        model = {}
+        for name, direction in liberty_directions(views / f"dbf_chip_{corner}.lib").items():
+            model.setdefault(re.sub(r"\[\d+\]$", "", name), set()).add(direction)
+        for port, directions in model.items():
+            if len(directions) != 1:
+                fail(f"dbf_chip_{corner}.lib: {port} has bits of directions {sorted(directions)}")
+            model[port] = directions.pop()
+        if model.keys() != by_port.keys():
+            fail(f"dbf_chip_{corner}.lib and dbf_chip.lef differ in their ports: "
+                 f"{' '.join(sorted(model.keys() ^ by_port.keys()))}")
+        for port, direction in model.items():
+            if by_port[port] != {direction}:
+                fail(f"{port}: {direction} in dbf_chip_{corner}.lib, {' '.join(sorted(by_port[port]))} in dbf_chip.lef")
+    three_state = sorted(port for port, directions in by_port.items() if "OUTPUT TRISTATE" in directions)
+    print(f"directions: dbf_chip.lef and the {len(CORNERS)} models agree on {len(by_port)} ports; "
+          f"three-state: {' '.join(three_state) or 'none'}")
+
+
 # A model written with several corners loaded carries the slow corner's delays, so the clock to
 # irq delay must fall from the slow to the fast corner.
 def check_corner_order(views):
@@ -156,6 +226,7 @@ def main():
 
     check_gds(views / "dbf_chip.gds")
     check_lef(views / "dbf_chip.lef", netlist_ports(views / "dbf_chip.v"))
+    check_directions(views)
     check_corner_order(views)
     check_parasitics(views)
 
