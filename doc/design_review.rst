@@ -382,12 +382,19 @@ hand to carry the change.
      - The release 1.1 stages read the release 1.2 constraints, so the rebuilt
        start of the ECO need not be the ninth clean run's database.
      - serious
-     - The stages up to release 1.1's final database read release 1.1's
-       top and constraints, kept as ``rtl/release_1_1/dbf_chip.sv`` and
-       ``constraints/release_1_1/``. The release 1.2 RTL stays the project's
-       RTL, because sign-off's bench, coverage and mutants run on it, so the
-       change is not kept as a patch.
-     - Clean run: MD5 of the rebuilt start against the ninth clean run's.
+     - Release 1.1's RTL, constraints, bench, stages and sign-off
+       configuration stay as release 1.1 left them. The ECO's changes are
+       patches in ``eco/1_2/`` that ``make`` applies to a copy under
+       ``build/eco_1_2``, from which the ECO's synthesis, constraints and
+       bench come; the ECO writes into its own build folder and has its own
+       sign-off configuration (``signoff/dbf_chip_eco_1_2.toml``) with the
+       ``[frozen]`` table and release 1.2's goals (plan, Release 1.2 ECO). In
+       release 1.2 itself the RTL and constraints had been changed in place and
+       release 1.1's kept under ``release_1_1/``, which departed from the
+       requirements' form for an ECO; release 1.2.1 replaced that form.
+     - Clean run: MD5 of the rebuilt start against the ninth clean run's
+       (tenth and eleventh clean runs); the ECO's sign-off in its own
+       configuration (eleventh clean run, release 1.2.1).
    * - R32
      - The four-state reset check holds ``spi_cs_n`` high, so the released
        ``spi_miso`` reads Z and counts as unknown (80 of 80 samples on the
@@ -437,3 +444,54 @@ released again after a read cut short; with ``test_mode`` high it is driven
 whatever ``spi_cs_n`` is; every one of the 4,838 scan flop and 61 clock gate
 scan enables reaches the ``scan_en`` pad only through buffers, so one gate at
 the root covers all of them.
+
+Release 1.2.1: form of the ECO
+------------------------------
+
+A review of what release 1.2 landed (the files read, no flow run) found the
+three faults below. Release 1.2.1 fixes them and changes no cell and no wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - The ECO does not have the form that the requirements give (Verification
+       and sign-off): the top, constraints, bench, design list and scan
+       stitching were changed in place, release 1.1's top and constraints
+       moved under ``release_1_1/``, and the ``[frozen]`` table and the ECO's
+       goals went into release 1.1's own sign-off configuration, so the frozen
+       design lost its configuration and the ECO had none of its own.
+     - serious
+     - As R31 now reads: release 1.1's files as they were, the ECO's changes
+       as patches in ``eco/1_2/`` applied to a copy, the ECO's stages in their
+       own build folder and its own configuration
+       (``signoff/dbf_chip_eco_1_2.toml``). ``make ci`` runs lock, design,
+       bench, coverage and mutants on the ECO's configuration and lock, design
+       and bench on release 1.1's.
+     - Eleventh clean run: release 1.1's final database against the ninth
+       run's MD5, the ECO's output against the tenth run's, sign-off in the
+       ECO's configuration; the faults planted in the copy.
+   * - R37
+     - The LEF view gives ``spi_miso`` as a plain output while the Liberty
+       models make it three-state, and integration tools read the LEF's
+       direction.
+     - minor
+     - The views mark ports on pads with an enable pin ``DIRECTION OUTPUT
+       TRISTATE``, and the read-back fails unless the LEF and the three
+       models give every port the same direction (seen failing on the tenth
+       run's LEF).
+     - ``make views``.
+   * - R38
+     - The tenth run's ``make signoff`` exited with an error at its last step,
+       the clk tree picture, so no clean run of the released commit had ended
+       with exit status 0.
+     - minor
+     - Fixed in 026df5f (antenna diodes on clock nets); the eleventh clean
+       run is judged on its exit status.
+     - Eleventh clean run.

@@ -652,7 +652,7 @@ These limits of the verification also apply:
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/views`` from the final
+``make views`` writes the views below into ``build/eco_1_2/views`` from the final
 database and reads each one back with OpenSTA or KLayout. The list, with the
 size of each file, goes to ``MANIFEST.txt`` there. In the tenth clean run every
 view was written and read back.
@@ -666,7 +666,7 @@ view was written and read back.
    * - ``dbf_chip.gds``
      - final layout with pad ring, seal ring and fill
    * - ``dbf_chip.lef``
-     - abstract with pins and obstructions
+     - abstract with pins and obstructions, ``spi_miso`` three-state
    * - ``dbf_chip_slow_1p08V_125C.lib``, ``dbf_chip_typ_1p20V_25C.lib``,
        ``dbf_chip_fast_1p32V_m40C.lib``
      - timing model of the functional mode at each corner, with the ``clk``
@@ -692,7 +692,9 @@ timer removes it again for an ideal clock, so the models must be read with
 variation. ``spi_miso`` is a three-state output of the models, high
 impedance while ``spi_cs_n`` is high and ``test_mode`` low, with enable and
 disable arcs from ``spi_cs_n`` beside the combinational arc of its data gate;
-the LEF and the netlists give it as a plain output. The table gives the arcs
+the LEF gives it as ``DIRECTION OUTPUT TRISTATE`` (the read-back fails unless
+the LEF and the three models agree on every port's direction), and the
+netlists declare it as a plain output. The table gives the arcs
 at 8 pF in the tenth clean run, where every one equalled the layout's own path
 delay under the same constraints within 2 ps (run record on the hand-off
 views).

@@ -522,18 +522,52 @@ fixes both in the top and nowhere else:
   them reaches the pad through buffers only.
 
 The change is made on release 1.1's signed-off layout rather than by a new
-implementation, to keep its placement, clock tree and closure. ``make`` first
-rebuilds release 1.1's final database (``6_final_1_1.odb``) from its own top and
-constraints, kept as ``rtl/release_1_1/dbf_chip.sv`` and
-``constraints/release_1_1/`` and read through ``flow/release_1_1.json``, by the
-ninth clean run's stages. ``make release-1.1`` writes its GDS too. The ECO stage
-(``flow/backend/functional_eco.tcl``, ``make eco-1.2``) then edits that
-database, and the final and GDS stages run on its result. Sign-off's
-equivalence check compares the final netlist with a synthesis of the current
-RTL (``1_synth_1_2.v``), holding only ``test_mode`` low, so it proves the
-functional netlist independent of ``scan_en``. For a fresh implementation of
-the current RTL the scan stitching takes the top's ``scan_enable`` net, the
-qualified one, where it exists; no such implementation has been run.
+implementation, to keep its placement, clock tree and closure, and it takes the
+form that the requirements give for an ECO (Verification and sign-off):
+
+* Release 1.1 stays as it was. Its RTL, constraints, bench, design list, stages
+  and sign-off configuration (``signoff/dbf_chip.toml``, with release 1.1's
+  goals and no ``[frozen]`` table) are release 1.1's text, so ``make`` rebuilds
+  its final database, ``build/dbf_chip/6_final.odb``; ``make release-1.1``
+  writes its GDS as well.
+* The ECO's changes are patches in ``eco/1_2/``: ``rtl.patch`` (the top),
+  ``constraints.patch`` (the ``spi_cs_n`` bound and its comments in the func
+  and bist modes), ``tb.patch`` (the bench's ``spi_miso`` pull probes and its
+  runs ``miso_enable`` and ``scan_en_blocked``) and ``design.patch`` (those two
+  runs in the design list). ``eco/make_copy.sh`` copies ``rtl/``,
+  ``constraints/``, ``tb/`` and ``design.json`` to ``build/eco_1_2/src``,
+  applies the patches there with ``patch -p1`` and stops on any that does not
+  apply exactly (no fuzz and no offset); ``eco/design_list.py`` writes the
+  copy's design list, ``build/eco_1_2/design.json``.
+* From the copy come the synthesis of the ECO's RTL
+  (``build/eco_1_2/dbf_chip/1_synth.v``, sign-off's ``files.synth``), the
+  constraints that the ECO stage, the final stage, the own checks and the
+  views read, and the bench that sign-off runs. The three faults on the new
+  logic (``tests/faults/``) are planted in the copy.
+* The ECO stage (``eco/1_2/eco.tcl``, ``make eco-1.2``) reads release 1.1's
+  final database and parasitics and writes into the ECO's own build folder,
+  ``build/eco_1_2/dbf_chip``, where the final and GDS stages follow (``make
+  gds``), so release 1.1's files stay as built. ``eco/1_2/eco.mk`` holds these
+  targets.
+* The ECO has its own sign-off configuration, ``signoff/dbf_chip_eco_1_2.toml``:
+  the same locked limits, ``design`` from the copy, the layout from the ECO's
+  folder, the ``[frozen]`` table (start: release 1.1's final database; keep
+  ports, pins, pin order, outline, placement and clock tree), release 1.2's
+  goals, the faults and its own rows in ``runs/signoff.csv``. ``make signoff``
+  runs it as the release's sign-off. Its equivalence check compares the final
+  netlist with the ECO's synthesis, holding only ``test_mode`` low, so it
+  proves the functional netlist independent of ``scan_en``.
+
+A few shared scripts differ from release 1.1's text for the ECO's sake and
+change nothing that release 1.1's stages do: ``flow/settings/common.tcl``
+takes the constraints folder from ``CONSTRAINTS`` and lists the one timer
+warning that the ECO's bound draws, which ``read_constraints`` in
+``flow/lib.tcl`` accepts; ``flow/backend/final.tcl`` takes its input database
+from ``FINAL_INPUT``; the own checks and the views read the constraints folder
+and the ECO's build folder, and ``scripts/check_utilization.tcl`` takes the
+floorplan record of release 1.1's folder. Release 1.2's RTL has not been
+implemented from scratch; such a run would need the scan stitching to take the
+top's qualified ``scan_enable`` net, which the flow no longer looks for.
 
 .. list-table::
    :header-rows: 1
