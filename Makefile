@@ -108,8 +108,8 @@ clean-pd:
 # release 1.2's ECO on its final database, and the own checks and views of the ECO's final layout
 # ---------------------------------------------------------------------------
 
-include flow/backend.mk
 include eco/1_2/eco.mk
+include flow/backend.mk
 include flow/pad_map.mk
 include flow/views.mk
 include flow/gate_sim.mk

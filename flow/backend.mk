@@ -1,6 +1,6 @@
 # Stages after global placement of release 1.1, the frozen design: scan stitching, clock trees,
 # routing, fill, final database and GDS; then the own checks of the release's final layout, which
-# is the ECO's (eco/1_2/eco.mk gives FINAL_DIR and FINAL_RUN)
+# is the ECO's (eco/1_2/eco.mk, included first, gives FINAL_DIR and FINAL_RUN)
 #
 # Included by the top-level Makefile, whose PD_DIR, STAMPS, SIGN, OPENROAD and FORCE it uses.
 # Like the stages before it, each stage reruns only when the hash of its inputs changes.

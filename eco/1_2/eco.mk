@@ -7,8 +7,9 @@
 # own sign-off configuration (signoff/dbf_chip_eco_1_2.toml) runs the bench. The ECO's stages write
 # to their own folder, so that release 1.1's files stay as built.
 #
-# Included by the top-level Makefile after flow/backend.mk, whose PD_DIR, STAMPS, SIGN, OPENROAD,
-# BACKEND_RUN, BACKEND_COMMON and FORCE it uses.
+# Included by the top-level Makefile ahead of flow/backend.mk, whose own checks take FINAL_DIR and
+# FINAL_RUN from here; it uses PD_DIR, STAMPS, SIGN, OPENROAD and FORCE of the top-level Makefile,
+# and BACKEND_RUN and BACKEND_COMMON of flow/backend.mk in recipes only.
 
 ECO_BUILD := $(BUILD_DIR)/eco_1_2
 ECO_SRC := $(ECO_BUILD)/src
