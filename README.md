@@ -17,18 +17,30 @@ with bond pads, and the cells of the release 1.2 ECO ringed in red.*
 
 ## Status
 
-**Release 1.2: signed off.** The tenth clean `make signoff
-SIGNOFF_FLAGS=--record` run ran uninterrupted on a fresh clone with an empty
-`build/` and `HOME`, at the build inputs of commit d54703a. The sign-off
+**Release 1.2.1: open.** Release 1.2.1 gives release 1.2's ECO the form that
+the requirements set out for an ECO (Verification and sign-off) and changes no
+cell and no wire: release 1.1's RTL, constraints, bench, stages and sign-off
+configuration are release 1.1's text again, the ECO's changes are patches in
+`eco/1_2/` that `make` applies to a copy under `build/eco_1_2`, and the ECO has
+its own build folder and its own sign-off configuration,
+`signoff/dbf_chip_eco_1_2.toml` (`doc/plan.rst`, Release 1.2 ECO). The LEF view
+now gives `spi_miso` as a three-state output. A trial of the new form on the
+tenth run's release 1.1 database (not a clean run) gave the tenth run's ECO
+output and final database byte for byte (MD5 f431ed4e22cea2e83e88affd1c9b1ba9),
+its GDS equal apart from the file's dates, and the ECO's bench, faults, views
+and own checks passing. The eleventh clean run, which is to sign release 1.2.1
+off, has not finished; until it does, the figures below are the tenth run's.
+
+**Release 1.2: signed off** in the form it then had. The tenth clean `make
+signoff SIGNOFF_FLAGS=--record` run ran uninterrupted on a fresh clone with an
+empty `build/` and `HOME`, at the build inputs of commit d54703a. The sign-off
 command ended **SIGNOFF PASS: 31 checks passed**, the release goals and the
-ECO's own goals included, and the release run that followed on the same build,
-`signoff run signoff/dbf_chip.toml --release`, ended **SIGNOFF PASS: 32 checks
-passed**. Every own check passed, the data transition at slow among them, so
-`signoff/pending` is empty. `make signoff` itself exited with an error from its
-last step, the clk tree picture, whose dump script stopped at the antenna
-diodes that the final layout has on clock nets; commit 026df5f fixed the
-script and the picture was drawn from the same build. Every figure below is
-the tenth run's (`runs/clean_signoff.rst`) unless it says otherwise.
+ECO's own goals included, and the release run that followed on the same build
+ended **SIGNOFF PASS: 32 checks passed**; both ran release 1.1's configuration
+with the ECO's entries in it. Every own check passed, so `signoff/pending` is
+empty. `make signoff` itself exited with an error from its last step, the clk
+tree picture (fixed in 026df5f). Every figure below is the tenth run's
+(`runs/clean_signoff.rst`) unless it says otherwise.
 
 Release 1.2 fixes two interface defects of release 1.1 by a functional ECO on
 its routed database (`doc/plan.rst`, Release 1.2 ECO), reviewed before the ECO
@@ -44,11 +56,11 @@ was settled (`doc/design_review.rst`, Release 1.2 interface change):
 - The same ECO closes release 1.1's data transition miss: a `buf_8` beside
   each of two weight address registers that drove 1.9 mm, and the clk trunk
   through the crossing channel routed again at twice the width and spacing.
-- `make` rebuilds release 1.1's final database from its own top and
-  constraints (`make release-1.1` also writes its GDS); the tenth run's copy
-  has the ninth run's MD5 (f3aeddf2bbd689e46f06ff4ee66e5b0e). The ECO stage
-  (`make eco-1.2`) adds 4 cells and changes one pad in place, moves no start
-  cell and leaves the clock tree's cells as they were.
+- `make` rebuilds release 1.1's final database from its own files (`make
+  release-1.1` also writes its GDS); the tenth run's copy has the ninth run's
+  MD5 (f3aeddf2bbd689e46f06ff4ee66e5b0e). The ECO stage (`make eco-1.2`) adds
+  4 cells and changes one pad in place, moves no start cell and leaves the
+  clock tree's cells as they were.
 
 | Target of release 1.2 | 1.1 (ninth clean run) | 1.2 (tenth clean run) |
 |---|---|---|
