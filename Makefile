@@ -166,6 +166,6 @@ signoff: gds $(ECO_DIR)/1_synth.v
 signoff-run: gds $(ECO_DIR)/1_synth.v
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
-# Release 1.1's own sign-off on its final layout and GDS
-signoff-1.1: release-1.1
+# Release 1.1's own sign-off on its synthesis, final layout and GDS
+signoff-1.1: release-1.1 $(PD_DIR)/1_synth.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff_1_1
