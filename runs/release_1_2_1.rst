@@ -136,6 +136,24 @@ design, bench, coverage and mutants (2 of 2, 145 s), release 1.1's lock,
 design and bench, the flow through placement, the floorplan check and the
 early sign-off on the ECO's synthesis (constrained, sdc, exceptions).
 
+Release 1.1's configuration on its own files (trial)
+----------------------------------------------------
+
+In the same scratch build, ``make signoff-1.1`` (the target as of 60da85f) wrote release 1.1's GDS with release 1.1's ``gds.sh`` from the seeded
+final database and ran ``signoff/dbf_chip.toml`` on it: 25 checks passed,
+``frozen`` and ``faults`` not applicable (the configuration freezes nothing and
+lists no fault), and ``size``, ``equiv``, ``gatesim`` and ``record`` failed
+only because the seed lacked release 1.1's synthesis (``there is no file
+build/dbf_chip/1_synth.v``; the target makes it since d60a184).
+With the tenth run's release 1.1 synthesis copied in, ``--only
+size,equiv,gatesim,record`` passed all four. The GDS equals the ninth run's
+apart from its dates:
+
+.. code-block:: text
+
+   6_final.gds (release 1.1)  f806d6b5de850b65fe705bb7bf0f4062, dates masked a57a6ea51da7b8e533b72025451361f0
+   ninth run's 6_final.gds    7e2fc9844e81ac306a97286190a7637c, dates masked a57a6ea51da7b8e533b72025451361f0
+
 Eleventh clean run
 ------------------
 
