@@ -139,8 +139,9 @@ early sign-off on the ECO's synthesis (constrained, sdc, exceptions).
 Release 1.1's configuration on its own files (trial)
 ----------------------------------------------------
 
-In the same scratch build, ``make signoff-1.1`` (the target as of 60da85f) wrote release 1.1's GDS with release 1.1's ``gds.sh`` from the seeded
-final database and ran ``signoff/dbf_chip.toml`` on it: 25 checks passed,
+In the same scratch build, ``make signoff-1.1`` (the target as of 60da85f)
+wrote release 1.1's GDS with release 1.1's ``gds.sh`` from the seeded final
+database and ran ``signoff/dbf_chip.toml`` on it: 25 checks passed,
 ``frozen`` and ``faults`` not applicable (the configuration freezes nothing and
 lists no fault), and ``size``, ``equiv``, ``gatesim`` and ``record`` failed
 only because the seed lacked release 1.1's synthesis (``there is no file
@@ -154,7 +155,75 @@ apart from its dates:
    6_final.gds (release 1.1)  f806d6b5de850b65fe705bb7bf0f4062, dates masked a57a6ea51da7b8e533b72025451361f0
    ninth run's 6_final.gds    7e2fc9844e81ac306a97286190a7637c, dates masked a57a6ea51da7b8e533b72025451361f0
 
-Eleventh clean run
-------------------
+Eleventh clean run (9e9f866): release 1.2.1, SIGNOFF PASS, exit 0
+------------------------------------------------------------------
 
-Not finished at the time of writing.
+One uninterrupted ``make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=0-5
+SIGNOFF_CORES=8`` on a fresh clone of 9e9f866 with an empty ``build/`` and
+``HOME`` (build folder ``clean_l``), from 19:05:00 to 21:39:57: 155 minutes,
+**exit status 0**. A first start at bb2520c was
+stopped after two minutes when the trial found the make fault of 9e9f866; its
+global route process outlived the stop by two minutes in the deleted folder
+and wrote its end into the new run's log, which is all it touched (the
+databases below equal the earlier runs').
+
+Sign-off in the ECO's configuration: **SIGNOFF PASS dbf_chip_eco_1_2: 30
+passed**; rebuilt and levels not applicable (nothing listed), record not
+applicable in a recording run, and lock not applicable because that clone sat
+outside the project's folder, where the locked files are not found. The release
+run, ``signoff run signoff/dbf_chip_eco_1_2.toml -j 8 --release`` from a clone
+of the same commit inside the project's folder with ``build/`` linked to the
+same build and the recorded ``runs/signoff.csv``, compared the lock and the
+record (below). The recording run added 17 rows named ``dbf_chip_eco_1_2`` to
+``runs/signoff.csv`` and left release 1.1's 17 rows as they were; the figures
+equal the tenth run's.
+
+.. list-table:: MD5 against the ninth and tenth clean runs
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - File (eleventh run)
+     - MD5
+     - Earlier run
+   * - ``build/dbf_chip/6_final.odb`` (release 1.1's final database)
+     - f3aeddf2bbd689e46f06ff4ee66e5b0e
+     - ninth run's ``6_final.odb``, tenth run's ``6_final_1_1.odb``: equal
+   * - ``build/eco_1_2/dbf_chip/7_1_eco.odb`` (the ECO's output)
+     - f431ed4e22cea2e83e88affd1c9b1ba9
+     - tenth run's ``7_1_eco.odb``: equal
+   * - ``build/eco_1_2/dbf_chip/6_final.odb`` (the final database)
+     - f431ed4e22cea2e83e88affd1c9b1ba9
+     - tenth run's ``6_final.odb``: equal
+   * - ``build/eco_1_2/dbf_chip/6_final.gds``
+     - 2f882faed5457bb5d2326e7b33891ef7; dates masked
+       770029116845f1a884ef72f8ee4782ce
+     - tenth run's c313746f329a1fc2c8da9b10152f8ca1 differs in its 361 dates
+       only: masked, equal
+
+Every one of the 122 figures in sign-off's report equals the tenth run's but
+the bench's simulation time (14.0 s against 15.1). Among them: setup +0.438 ns
+(func and bist, slow; +1.325 typ, +1.126 fast), hold +0.121 ns (fast; +0.340
+slow, +0.210 typ), shift setup +2.120 ns, power 96.46 mW, drop 0.46%,
+``frozen``: 4 cells added, 0 removed, 1 resized, 0 moved, 25 nets rerouted;
+equivalence with ``test_mode`` alone held, the three faults failing the bench
+from the copy, DRC 0 markers outside the kit's cells, LVS 26 of 26. The own
+checks' reports (clk tree by group at three corners, hold buffers by class,
+power shares, the ECO's report, the final report) are byte for byte the tenth
+run's; the own checks all passed, with the data transition at slow 0.842 ns
+worst and none over 1.0 ns, drop at 1.25 times 0.54% and 0.58%, every scan
+chain shifting with 0 wrong bits, and the BIST and BIST fault runs on the final
+netlist. The pictures equal the committed ``runs/chip_layout.png`` and
+``runs/clock_tree_1_2.png``.
+
+Views: the LEF now gives ``spi_miso`` as ``DIRECTION OUTPUT TRISTATE`` (its
+only change), and the read-back printed ``directions: dbf_chip.lef and the 3
+models agree on 22 ports; three-state: spi_miso``. The slow and fast models,
+the netlists, the SDCs, the arc table and the SPI table are the tenth run's
+byte for byte; the typical model holds the same 90 timing groups in another
+order.
+
+Stage times on six cores (from the files' times): synthesis to the placed
+database 3 minutes, stitch and clock trees 5, global route 5, detailed route
+18, release 1.1's four ECO rounds 10, 16, 12 and 8, fill and release 1.1's
+final files 1, the release 1.2 ECO 8, its final files 1, GDS with fill 20, the
+ECO's synthesis 1, sign-off 40, own checks, views and pictures 10.
