@@ -9,10 +9,13 @@ adjacent elements that the echo's elevation angle points at, and sends one
 The instrument controller loads its tables and registers over SPI.
 
 The chip is ``dbf_chip`` in IHP SG13G2, a die of 2948.16 x 2320.92 um with 66
-pads. Measured figures in these notes come from the tenth clean ``make
-signoff`` run, release 1.2, which built the layout from the inputs of commit
-d54703a on a fresh clone (run record "make signoff from a clean checkout"):
-release 1.1's layout, rebuilt, with the release 1.2 ECO on it. Sign-off passed
+pads. Measured figures in these notes come from the eleventh clean ``make
+signoff`` run, release 1.2.1, which built the layout from the inputs of commit
+9e9f866 on a fresh clone (run record of release 1.2.1): release 1.1's layout,
+rebuilt from release 1.1's own files, with the release 1.2 ECO on it, applied
+from the patches in ``eco/1_2`` and judged by the ECO's own sign-off
+configuration. Its databases and every sign-off figure equal the tenth clean
+run's (release 1.2). Sign-off passed
 that layout, and every target of our own is met. The limits of the
 verification are listed under Known limits. Each table or sentence that holds such figures names that
 run, so a later run replaces those figures and nothing else. All other figures
@@ -25,7 +28,7 @@ Pins and supplies
 
 The position of every pad and the centre of its bond pad are listed in the pad
 map (Pad map), which is generated from the final layout, and the function of
-every pin in the interface document (Ports). In the tenth clean run the pad map
+every pin in the interface document (Ports). In the eleventh clean run the pad map
 matched the final layout. The signal pins fall
 into these groups:
 
@@ -202,14 +205,14 @@ sit behind a buffer matched to that gate, on the same leaf buffer, so the clock
 tree's insertion delay is common to data and ``tx_clk`` and cancels in the
 output window for every bit. The delay string keeps the cell count whose delay
 from the five output registers' mean clock arrival lies nearest 2.0 ns at the
-slow corner. In release 1.1's tree stage, which the ninth and tenth clean runs
-share, it put 2.08 ns with three cells between that arrival and the ``tx_clk``
+slow corner. In release 1.1's tree stage, which the ninth, tenth and eleventh clean
+runs share, it put 2.08 ns with three cells between that arrival and the ``tx_clk``
 pad at the slow corner, the inverter not counted (placement estimate).
 
 The duty cycle of ``clk`` matters more than usual. A high phase
 shorter than 5 ns moves the ``tx_clk`` edge earlier by the same amount and takes
 that time off the output setup margin, and a longer one takes it off the hold
-margin. The smallest margins of the tenth clean run are +1.13 ns of setup (fast
+margin. The smallest margins of the eleventh clean run are +1.13 ns of setup (fast
 corner) and +1.21 ns of hold (``tx_frame``, slow corner), so the high phase of
 ``clk`` must stay between about 3.9 ns and 6.2 ns at the pin.
 
@@ -219,7 +222,7 @@ oscillator. Under frequency lock the latency from receive pin to output pin is
 to 100 ppm fast the latency grows and is brought back at each accepted pulse
 strobe. It stays within the specification's 40 cycles while the window delay
 plus length is at most 12,500 samples, and the testbench measured 32 cycles at
-most in that case (tenth clean run). A slow ``rx_clk`` only inserts an idle
+most in that case (eleventh clean run). A slow ``rx_clk`` only inserts an idle
 bit-time on the output now and then.
 
 
@@ -238,7 +241,7 @@ and the trace skew between ``rx_clk`` and each data line must fit in this window
 The inputs are modelled as driven by a ``sg13g2_buf_4`` cell, so slow edges on
 the board are not covered by the timing.
 
-.. list-table:: Receive capture margins, tenth clean run (release 1.2, build inputs of commit d54703a)
+.. list-table:: Receive capture margins, eleventh clean run (release 1.2.1, build inputs of commit 9e9f866)
    :header-rows: 1
 
    * - Corner
@@ -273,11 +276,11 @@ The constraints give ``tx_frame`` and ``tx_data`` an output delay of 4.0 ns
 maximum and -1.0 ns minimum against ``tx_clk`` at its pin, with 8 pF on every
 output. On the board, the receiving device together with the trace skew between
 ``tx_clk`` and the data may therefore need up to 4.0 ns of setup and 1.0 ns of
-hold at the chip's pins. In the tenth clean run the layout delivers both at
+hold at the chip's pins. In the eleventh clean run the layout delivers both at
 every corner, in the functional and BIST modes alike. The table gives the slack
 of each output at the pins in the functional mode.
 
-.. table:: Output slack at the pins in ns, tenth clean run (release 1.2, build inputs of commit d54703a)
+.. table:: Output slack at the pins in ns, eleventh clean run (release 1.2.1, build inputs of commit 9e9f866)
 
    ===============  ============  ===========  ===============  ==============  ============  ===========
    Output           Setup, slow   Hold, slow   Setup, typical   Hold, typical   Setup, fast   Hold, fast
@@ -345,20 +348,20 @@ last bit of its word.
      - constraint
    * - ``spi_cs_n`` falling to ``spi_miso`` driven (enable time)
      - at most 10 ns; 2.68 ns (fast) to 6.33 ns (slow)
-     - interface; tenth clean run
+     - interface; eleventh clean run
    * - ``spi_cs_n`` rising to ``spi_miso`` released (release time)
      - at most 10 ns; 1.66 ns (fast) to 4.42 ns (slow)
-     - interface; tenth clean run
+     - interface; eleventh clean run
    * - ``spi_mosi`` setup before the rising edge that the chip needs
      - 5.31 ns at the slow corner
-     - tenth clean run
+     - eleventh clean run
    * - ``spi_miso`` change after the falling ``spi_sclk`` edge
      - 2.68 ns (fast) to 8.15 ns (slow)
-     - tenth clean run
+     - eleventh clean run
 
 A mode 0 host that changes ``spi_mosi`` up to 40 ns after the falling edge
 leaves the chip 10 ns before the next rising edge at 10 MHz, and in the
-tenth clean run the chip needs 5.31 ns of it at the slow corner (setup slack
+eleventh clean run the chip needs 5.31 ns of it at the slow corner (setup slack
 +4.688 ns). Hold is no concern, since the line changes half a period after the
 edge that samples it. ``spi_miso`` is valid at least 41.85 ns before the rising
 edge at the slow corner (setup slack +1.551 ns against the 40 ns budget), so a
@@ -381,7 +384,7 @@ that sample. Nearer a sample boundary it may be attached to either neighbour.
 ``irq`` is an active-high level, high while any sticky status bit with its mask
 bit set is set. It is registered and follows the status one ``clk`` cycle later.
 Its register is clocked from the ``clk`` pad buffer ahead of the clock tree, and
-the constraint is an output delay of 2 ns against ``clk``. In the tenth clean
+the constraint is an output delay of 2 ns against ``clk``. In the eleventh clean
 run ``irq`` settles within 6.5 ns of the rising ``clk`` edge at the slow corner.
 The controller can treat it as an asynchronous level and clears it by writing
 ones to ``STATUS``.
@@ -428,7 +431,7 @@ power-up.
      - one fail bit per macro, in the order DEM A0, A1, B0, B1, angle A, B,
        weights 0 to 4
 
-In the tenth clean run BIST passed in simulations of the final netlist, both
+In the eleventh clean run BIST passed in simulations of the final netlist, both
 without faults and with a stuck bit injected in each of three macros (an angle,
 a DEM and a weight macro), and with ``scan_en`` held high throughout. Sign-off ran these simulations, and our own
 gate-level BIST check (``make check-bist-gate``) ran them again and counted the
@@ -449,7 +452,7 @@ under ``test_mode``. The chains are balanced and take each clock's flops one
 clock net at a time, by location within each net, so their order can change
 with each layout.
 
-.. list-table:: Scan chains, tenth clean run (release 1.2, build inputs of commit d54703a; the same chains as the eighth and ninth runs)
+.. list-table:: Scan chains, eleventh clean run (release 1.2.1, build inputs of commit 9e9f866; the same chains as the eighth to tenth runs)
    :header-rows: 1
 
    * - Chain
@@ -516,7 +519,7 @@ latch sits ahead of it, so the chain shifts 104 positions like a rising-edge
 chain, but ``spi_miso`` changes after the falling edge in shift. The longest
 chain takes 1004 cycles, 40.2 us at 25 MHz, for one load or unload.
 
-In the tenth clean run shift timing passes at every corner. The worst setup
+In the eleventh clean run shift timing passes at every corner. The worst setup
 slack is +2.120 ns at the slow corner (``spi_miso``), the worst recovery slack
 +5.771 ns (``rst_n``), and the hold slack +0.340, +0.210 and +0.121 ns at the
 slow, typical and fast corners. ``spi_miso`` is driven throughout shift,
@@ -540,7 +543,7 @@ Power is reported at the typical corner on the peak workload of the testbench
 angle bins with every lane and macro active while a DEM bank refills over SPI,
 for 333.5 us of the run.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), tenth clean run (release 1.2, build inputs of commit d54703a)
+.. list-table:: Power at the typical corner (1.20 V, 25 C), eleventh clean run (release 1.2.1, build inputs of commit 9e9f866)
    :header-rows: 1
 
    * - Part
@@ -565,7 +568,7 @@ about 57 mA from ``VDD`` at 1.2 V. The activity comes from a simulation without
 cell delays, so glitch power is left out, and the macro share rests on the kit's
 SRAM Liberty as given. Power at the slow and fast corners was not computed.
 
-.. list-table:: Static supply drop, tenth clean run (release 1.2, build inputs of commit d54703a)
+.. list-table:: Static supply drop, eleventh clean run (release 1.2.1, build inputs of commit 9e9f866)
    :header-rows: 1
 
    * - Rail
@@ -584,7 +587,7 @@ grid, ring, via and pad-entry segment at 1.25 times the workload's current.
 The worst segment of each layer is given below as a share of the technology
 LEF's DC limit for that layer (limit 70%), per cut for the vias.
 
-.. table:: Worst current density at 1.25 times the workload, tenth clean run (release 1.2, build inputs of commit d54703a)
+.. table:: Worst current density at 1.25 times the workload, eleventh clean run (release 1.2.1, build inputs of commit 9e9f866)
 
    ======================  ========  ========
    Layer                   ``VDD``   ``VSS``
@@ -608,9 +611,10 @@ TopMetal that the kit allows without slits.
 Known limits
 ------------
 
-Sign-off's verdict on the tenth clean run was SIGNOFF PASS, with 31 checks
-passed, the equivalence of the final netlist with the current RTL under
-``test_mode`` low and the frozen start among them. DRC and LVS pass, and so do
+Sign-off's verdict on the eleventh clean run, in the ECO's own configuration,
+was SIGNOFF PASS, with 30 checks passed, the equivalence of the final netlist
+with the ECO's RTL under ``test_mode`` low and the frozen start among them; its
+release run compared the lock and the record as well. DRC and LVS pass, and so do
 all the own checks of that run (TopMetal2 spacing, supply drop and current
 density, scan shift, reset outputs, outline, pad map, gate-level BIST, data
 transition at slow with 0.842 ns at worst, and hold buffers). The smallest
@@ -645,7 +649,7 @@ These limits of the verification also apply:
   30 mA output and three-state pads, because the kit's LEF gives them no gate
   area.
 * Sign-off checks DRC outside the kit's cells only. The macros and pad cells
-  are taken as drawn, and in the tenth clean run 851 markers where a bond pad
+  are taken as drawn, and in the eleventh clean run 851 markers where a bond pad
   meets its I/O cell were not counted.
 
 
@@ -654,7 +658,7 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/eco_1_2/views`` from the final
 database and reads each one back with OpenSTA or KLayout. The list, with the
-size of each file, goes to ``MANIFEST.txt`` there. In the tenth clean run every
+size of each file, goes to ``MANIFEST.txt`` there. In the eleventh clean run every
 view was written and read back.
 
 .. list-table::
@@ -695,11 +699,11 @@ disable arcs from ``spi_cs_n`` beside the combinational arc of its data gate;
 the LEF gives it as ``DIRECTION OUTPUT TRISTATE`` (the read-back fails unless
 the LEF and the three models agree on every port's direction), and the
 netlists declare it as a plain output. The table gives the arcs
-at 8 pF in the tenth clean run, where every one equalled the layout's own path
+at 8 pF in the eleventh clean run, where every one equalled the layout's own path
 delay under the same constraints within 2 ps (run record on the hand-off
 views).
 
-.. list-table:: Arcs of the models at 8 pF in ns, tenth clean run (release 1.2)
+.. list-table:: Arcs of the models at 8 pF in ns, eleventh clean run (release 1.2.1)
    :header-rows: 1
 
    * - Arc

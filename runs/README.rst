@@ -224,3 +224,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0
      - 3.55
+   * - ``release_1_2_1.rst`` (eleventh clean run, release 1.2.1: the ECO in its own configuration, SIGNOFF PASS, exit 0; same databases as the tenth run)
+     - 9e9f866
+     - GDS, sign-off, release
+     - +0.438
+     - 0
+     - +0.121 (fast)
+     - 0
+     - 0
+     - 3.55

@@ -352,3 +352,19 @@ model writer on a data delay 5 ps off, a missing load and a model already
 three-state; the arc table with the layout's enable 3 ps off and a release
 line missing; the model session with the enable arc made positive unate; and
 the SPI table with its limit at 5 ns. Each failed.
+
+Eleventh clean run
+------------------
+
+The views of release 1.2.1 come from the eleventh clean run (build inputs of
+commit 9e9f866, ``make signoff``, views in ``build/eco_1_2/views``), whose final
+database has the tenth run's MD5. The LEF gives ``spi_miso`` as ``DIRECTION
+OUTPUT TRISTATE``, its only change, and the read-back's new direction check
+printed ``directions: dbf_chip.lef and the 3 models agree on 22 ports;
+three-state: spi_miso``; on the tenth run's LEF the same check failed
+(``spi_miso: OUTPUT TRISTATE in dbf_chip_slow_1p08V_125C.lib, OUTPUT in
+dbf_chip.lef``). The slow and fast models, both netlists, the three SDCs, the
+SPEFs' sign-off source, the arc table and the SPI table are the tenth run's
+byte for byte, so the tables above stand for release 1.2.1; the typical model
+holds the same 90 timing groups in another order. The GDS view equals the
+tenth run's apart from the dates that the file records (``scripts/gds_md5.py``).
