@@ -606,7 +606,9 @@ cells added, 1 resized (the pad), none moved or removed, and 13 nets routed by
 the ECO plus the neighbours that the router moves, 25 in the trial on the ninth
 clean run's database; sign-off's ``frozen`` figures are own goals with
 ``nets_rerouted`` at most 28. The tenth clean run gave exactly the trial's
-figures (4, 1, 0, 0 and 25) and the trial's database (same MD5). The antenna
+figures (4, 1, 0, 0 and 25) and the trial's database (same MD5), and the
+eleventh clean run (release 1.2.1, in the form above, judged by the ECO's own
+configuration) gave the same figures and the same database again. The antenna
 repair adds six diodes on the two long new inputs (``spi_cs_n`` and
 ``test_mode``), which ``frozen`` does not count as cells.
 
@@ -630,7 +632,7 @@ capacitance fell to 0.38 pF and the far end's transition to 0.77 ns, and the
 south band's clock now arrives 1.00 ns after the north band's at slow, against
 1.20 ns in release 1.1. The worst data transition at slow is 0.842 ns, and
 setup lost 0.045 ns to the earlier south clock (+0.438 ns) while hold gained
-0.006 ns (+0.121 ns) (tenth clean run).
+0.006 ns (+0.121 ns) (tenth and eleventh clean runs).
 
 
 Floorplan

@@ -10,37 +10,72 @@ which is interpolated from a DEM held on chip. The chip is one flat level,
 
 ![dbf_chip final layout](runs/chip_layout.png)
 
-*Final layout of the tenth clean `make signoff` run (release 1.2, build
-inputs of commit d54703a), drawn by `make readme-image`: the macro spine with
-its two crossing channels, the angle macros at the north edge, the pad ring
-with bond pads, and the cells of the release 1.2 ECO ringed in red.*
+*Final layout of the eleventh clean `make signoff` run (release 1.2.1, build
+inputs of commit 9e9f866; the same layout as release 1.2's), drawn by `make
+readme-image`: the macro spine with its two crossing channels, the angle
+macros at the north edge, the pad ring with bond pads, and the cells of the
+release 1.2 ECO ringed in red.*
 
 ## Status
 
-**Release 1.2.1: open.** Release 1.2.1 gives release 1.2's ECO the form that
-the requirements set out for an ECO (Verification and sign-off) and changes no
-cell and no wire: release 1.1's RTL, constraints, bench, stages and sign-off
-configuration are release 1.1's text again, the ECO's changes are patches in
-`eco/1_2/` that `make` applies to a copy under `build/eco_1_2`, and the ECO has
-its own build folder and its own sign-off configuration,
-`signoff/dbf_chip_eco_1_2.toml` (`doc/plan.rst`, Release 1.2 ECO). The LEF view
-now gives `spi_miso` as a three-state output. A trial of the new form on the
-tenth run's release 1.1 database (not a clean run) gave the tenth run's ECO
-output and final database byte for byte (MD5 f431ed4e22cea2e83e88affd1c9b1ba9),
-its GDS equal apart from the file's dates, and the ECO's bench, faults, views
-and own checks passing. The eleventh clean run, which is to sign release 1.2.1
-off, has not finished; until it does, the figures below are the tenth run's.
+**Release 1.2.1: signed off.** Release 1.2.1 gives release 1.2's ECO the form
+that the requirements set out for an ECO (Verification and sign-off) and
+changes no cell and no wire (`doc/plan.rst`, Release 1.2 ECO):
 
-**Release 1.2: signed off** in the form it then had. The tenth clean `make
-signoff SIGNOFF_FLAGS=--record` run ran uninterrupted on a fresh clone with an
-empty `build/` and `HOME`, at the build inputs of commit d54703a. The sign-off
-command ended **SIGNOFF PASS: 31 checks passed**, the release goals and the
-ECO's own goals included, and the release run that followed on the same build
-ended **SIGNOFF PASS: 32 checks passed**; both ran release 1.1's configuration
-with the ECO's entries in it. Every own check passed, so `signoff/pending` is
-empty. `make signoff` itself exited with an error from its last step, the clk
-tree picture (fixed in 026df5f). Every figure below is the tenth run's
-(`runs/clean_signoff.rst`) unless it says otherwise.
+- Release 1.1 stays as it was: its RTL, constraints, bench, design list,
+  stages and sign-off configuration `signoff/dbf_chip.toml` (its own goals, no
+  `[frozen]` table) are release 1.1's text, and `make` rebuilds its final
+  database in `build/dbf_chip` (`make release-1.1` adds its GDS).
+- The ECO's changes are the patches in `eco/1_2/` (top, constraints, bench,
+  design list), which `make` applies to a copy of release 1.1's files under
+  `build/eco_1_2/src`, stopping if one does not apply exactly. The ECO's
+  synthesis, constraints and bench come from that copy, and the faults on the
+  new logic are planted in it.
+- The ECO stage (`eco/1_2/eco.tcl`) reads release 1.1's final database and
+  writes into its own folder, `build/eco_1_2/dbf_chip`, where the final files,
+  the GDS, the own checks and the views follow.
+- The ECO has its own sign-off configuration, `signoff/dbf_chip_eco_1_2.toml`,
+  with the same locked limits, the `[frozen]` table (start: release 1.1's
+  final database), release 1.2's goals, the faults and its own rows of
+  `runs/signoff.csv`; `make signoff` runs it as the release's sign-off.
+- The LEF view gives `spi_miso` as `DIRECTION OUTPUT TRISTATE`, and the views'
+  read-back checks that the LEF and the three Liberty models agree on every
+  port's direction.
+
+The eleventh clean `make signoff SIGNOFF_FLAGS=--record` run ran
+uninterrupted on a fresh clone of 9e9f866 with an empty `build/` and `HOME`
+and **exited 0** after 155 minutes. Sign-off in the ECO's configuration ended
+**SIGNOFF PASS: 30 checks passed** (lock, rebuilt, levels and record not
+applicable: that clone lay outside the project's folder, where the locked
+files are not found), and the release run on the same build from a clone
+inside it, `signoff run signoff/dbf_chip_eco_1_2.toml --release`, ended
+**SIGNOFF PASS: RELEASE_COUNT checks passed**, lock and record compared. Every own
+check passed and `signoff/pending` is empty. Release 1.1's final database has
+the ninth and tenth runs' MD5 (f3aeddf2bbd689e46f06ff4ee66e5b0e), the ECO's
+output and the final database the tenth run's (f431ed4e22cea2e83e88affd1c9b1ba9),
+and the GDS equals release 1.2's apart from the dates that the file records;
+every sign-off figure equals the tenth run's. Every figure below is the
+eleventh run's (`runs/release_1_2_1.rst`) unless it says otherwise. Release
+1.1's configuration on its own final database and GDS passed in a scratch
+build (not a clean run; `make signoff-1.1`), and CI runs its lock, design and
+bench.
+
+| Target of release 1.2.1 | 1.2 (tenth clean run) | 1.2.1 (eleventh clean run) |
+|---|---|---|
+| Release 1.1's final database, MD5 | f3aeddf2bbd689e46f06ff4ee66e5b0e (= ninth run) | equal |
+| ECO's final database, MD5; GDS | f431ed4e22cea2e83e88affd1c9b1ba9 | database equal; GDS equal with its dates masked (`scripts/gds_md5.py`) |
+| Sign-off of the ECO | SIGNOFF PASS 31 in release 1.1's configuration | SIGNOFF PASS 30 in its own configuration; `--release` SIGNOFF PASS RELEASE_COUNT |
+| Setup, hold, power | +0.438 ns, +0.121 ns, 96.46 mW | equal |
+| Cells added, removed, resized, moved; nets rerouted | 4, 0, 1, 0, 25 | equal |
+| `spi_miso` in the LEF | plain output | `OUTPUT TRISTATE` |
+| Exit status of `make signoff` on the clean run | error at the last step | 0 |
+| CI (`make ci`) | green | CI_FIGURE |
+
+Release 1.2 (tenth clean run, build inputs of d54703a) was signed off in the
+form it then had, with the ECO's entries in release 1.1's configuration:
+SIGNOFF PASS 31 and, in its release run, 32; its `make signoff` exited with an
+error from its last step, the clk tree picture (fixed in 026df5f). Its record
+is in `runs/clean_signoff.rst`.
 
 Release 1.2 fixes two interface defects of release 1.1 by a functional ECO on
 its routed database (`doc/plan.rst`, Release 1.2 ECO), reviewed before the ECO
@@ -62,7 +97,7 @@ was settled (`doc/design_review.rst`, Release 1.2 interface change):
   4 cells and changes one pad in place, moves no start cell and leaves the
   clock tree's cells as they were.
 
-| Target of release 1.2 | 1.1 (ninth clean run) | 1.2 (tenth clean run) |
+| Target of release 1.2 | 1.1 (ninth clean run) | 1.2 and 1.2.1 (tenth and eleventh clean runs) |
 |---|---|---|
 | Setup slack, worst mode and corner (goal >= +0.25 ns) | +0.483 | +0.438 (func and bist, slow) |
 | Hold slack, worst mode and corner (goal >= +0.10 ns) | +0.115 | +0.121 (func and bist, fast) |
@@ -89,30 +124,30 @@ Notes on the checks below. `doc/integration.rst` lists what is not delivered.
 
 ## Targets
 
-Figures come from the tenth clean run (release 1.2, build inputs of d54703a) unless the row says otherwise.
+Figures come from the eleventh clean run (release 1.2.1, build inputs of 9e9f866), which equal the tenth run's (release 1.2), unless the row says otherwise.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| One sample per 8 core cycles | 8.000 | bench `test=workload`, tenth clean run |
-| Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run, tenth clean run |
-| Setup and hold at slow with 5% OCV, hold at fast as well | func and bist: setup +0.438 ns (slow), +1.325 (typ), +1.126 (fast); hold +0.340, +0.210, +0.121 ns. shift: setup +2.120, +5.032, +6.499 ns; hold +0.340, +0.210, +0.121 ns. TNS 0 in every mode and corner | slack, tenth clean run |
-| Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc check, tenth clean run |
-| Receive bus 4.5 / 1.0 ns against rx_clk | met at every corner | slack, tenth clean run |
-| Output bus 4.0 ns and 1.0 ns hold against tx_clk, 8 pF | setup +1.642, +1.325, +1.126 ns; hold +1.207, +2.002, +2.492 ns (slow, typ, fast; the hold figure is `tx_frame`) | slack, tenth clean run |
-| SPI 40 ns input and output delay (mode 0: `spi_mosi` from the falling edge, `spi_miso` to the rising edge) | func and bist at slow: `spi_mosi` setup +4.688 ns, hold +50.897 ns; `spi_miso` setup +1.551 ns, hold +57.012 ns; setup larger at typ and fast (`runs/hand_off_views.rst`) | `make views`, tenth clean run |
-| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 59.0% final; core 2222.40 x 1595.16 um | tenth clean run |
-| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 (2948.16 x 2320.92 um) | goals, tenth clean run |
-| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires and port pins on Metal2 to Metal5 only; supply on TopMetal1/2 and Metal5 straps over the macros | routing and grid, tenth clean run |
-| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power (limit 1.6%): VDD 0.43% (5.2 mV), VSS 0.46% (5.6 mV); own check at 1.25 x: VDD 0.54% (6.5 mV), VSS 0.58% (7.0 mV) (limit 2%) | ir and own check, tenth clean run |
-| Current density under 70% of the DC limit at 125 C, 1.25 x | worst of each rail: VDD Metal1 29.3% (TopMetal2 8.0%, TopVia1 6.9%), VSS Metal1 28.0% (TopVia1 10.6%, TopMetal2 8.6%); ring, stripes, straps, pad entries and vias all under 11% | own check, tenth clean run |
-| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; the kit's deck (863 rules with density) gives 0 markers outside the kit's own cells | drc, tenth clean run |
-| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, order and sides as the pad map (`doc/pad_map.rst`) | `make check-pad-map`, tenth clean run |
-| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift (40 ns clocks) and bist | tenth clean run |
-| MBIST passes in simulation of the final netlist | passes: sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both, which checks the March order on all 11 macros and the three stuck bits reported on the pins | gatesim and `make check-bist-gate`, tenth clean run |
-| About 31,000 standard cells, 10 SRAM macros | 32,718 logic cells in the synthesis that the layout comes from (release 1.1's RTL), 33,440 in the synthesis of the current RTL that sign-off compares with; 11 macros (9 of 1024x32, 2 of 256x32) at five slots | size, tenth clean run |
+| One sample per 8 core cycles | 8.000 | bench `test=workload`, eleventh clean run |
+| Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench, every run, eleventh clean run |
+| Setup and hold at slow with 5% OCV, hold at fast as well | func and bist: setup +0.438 ns (slow), +1.325 (typ), +1.126 (fast); hold +0.340, +0.210, +0.121 ns. shift: setup +2.120, +5.032, +6.499 ns; hold +0.340, +0.210, +0.121 ns. TNS 0 in every mode and corner | slack, eleventh clean run |
+| Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc check, eleventh clean run |
+| Receive bus 4.5 / 1.0 ns against rx_clk | met at every corner | slack, eleventh clean run |
+| Output bus 4.0 ns and 1.0 ns hold against tx_clk, 8 pF | setup +1.642, +1.325, +1.126 ns; hold +1.207, +2.002, +2.492 ns (slow, typ, fast; the hold figure is `tx_frame`) | slack, eleventh clean run |
+| SPI 40 ns input and output delay (mode 0: `spi_mosi` from the falling edge, `spi_miso` to the rising edge) | func and bist at slow: `spi_mosi` setup +4.688 ns, hold +50.897 ns; `spi_miso` setup +1.551 ns, hold +57.012 ns; setup larger at typ and fast (`runs/hand_off_views.rst`) | `make views`, eleventh clean run |
+| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 59.0% final; core 2222.40 x 1595.16 um | eleventh clean run |
+| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 (2948.16 x 2320.92 um) | goals, eleventh clean run |
+| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires and port pins on Metal2 to Metal5 only; supply on TopMetal1/2 and Metal5 straps over the macros | routing and grid, eleventh clean run |
+| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power (limit 1.6%): VDD 0.43% (5.2 mV), VSS 0.46% (5.6 mV); own check at 1.25 x: VDD 0.54% (6.5 mV), VSS 0.58% (7.0 mV) (limit 2%) | ir and own check, eleventh clean run |
+| Current density under 70% of the DC limit at 125 C, 1.25 x | worst of each rail: VDD Metal1 29.3% (TopMetal2 8.0%, TopVia1 6.9%), VSS Metal1 28.0% (TopVia1 10.6%, TopMetal2 8.6%); ring, stripes, straps, pad entries and vias all under 11% | own check, eleventh clean run |
+| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; the kit's deck (863 rules with density) gives 0 markers outside the kit's own cells | drc, eleventh clean run |
+| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, order and sides as the pad map (`doc/pad_map.rst`) | `make check-pad-map`, eleventh clean run |
+| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift (40 ns clocks) and bist | eleventh clean run |
+| MBIST passes in simulation of the final netlist | passes: sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both, which checks the March order on all 11 macros and the three stuck bits reported on the pins | gatesim and `make check-bist-gate`, eleventh clean run |
+| About 31,000 standard cells, 10 SRAM macros | 32,718 logic cells in the synthesis that the layout comes from (release 1.1's RTL), 33,440 in the synthesis of the current RTL that sign-off compares with; 11 macros (9 of 1024x32, 2 of 256x32) at five slots | size, eleventh clean run |
 
 Power at the typical corner on the peak workload is 96.5 mW, 28.1 mW of it in
-the pads (tenth clean run). The kit's SRAM models are behavioural, so BIST and timing through the
+the pads (eleventh clean run). The kit's SRAM models are behavioural, so BIST and timing through the
 macros rest on the kit's views as given.
 
 ## Hand-off views
