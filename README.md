@@ -119,8 +119,14 @@ the weight address nets of release 1.1 still cross the spine several times
 through the buffers that its ECO rounds added, which costs wire but no slack;
 the bound from `spi_cs_n` ends at the pad's enable pin, with the timer's
 warning that the pin is no endpoint of its own, and the pad's own delay is
-checked by the views' SPI table rather than by sign-off; and the items under
-Notes on the checks below. `doc/integration.rst` lists what is not delivered.
+checked by the views' SPI table rather than by sign-off; the race between
+`spi_miso`'s release and its data gate at `spi_cs_n` rising (0.19 ns at fast)
+is not timed; release 1.2's RTL has never been implemented from scratch, and
+such a run would need the scan stitching to take the top's qualified
+`scan_enable` net, which the flow no longer looks for; the netlist views
+declare `spi_miso` as a plain output; release 1.1's configuration has been
+run whole on its own files only in a scratch build, not in a clean run; and
+the items under Notes on the checks below. `doc/integration.rst` lists what is not delivered.
 
 ## Targets
 
@@ -144,7 +150,7 @@ Figures come from the eleventh clean run (release 1.2.1, build inputs of 9e9f866
 | Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, order and sides as the pad map (`doc/pad_map.rst`) | `make check-pad-map`, eleventh clean run |
 | Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift (40 ns clocks) and bist | eleventh clean run |
 | MBIST passes in simulation of the final netlist | passes: sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both, which checks the March order on all 11 macros and the three stuck bits reported on the pins | gatesim and `make check-bist-gate`, eleventh clean run |
-| About 31,000 standard cells, 10 SRAM macros | 32,718 logic cells in the synthesis that the layout comes from (release 1.1's RTL), 33,440 in the synthesis of the current RTL that sign-off compares with; 11 macros (9 of 1024x32, 2 of 256x32) at five slots | size, eleventh clean run |
+| About 31,000 standard cells, 10 SRAM macros | 32,718 logic cells in the synthesis that the layout comes from (release 1.1's RTL), 33,440 in the synthesis of the ECO's RTL that sign-off compares with; 11 macros (9 of 1024x32, 2 of 256x32) at five slots | size, eleventh clean run |
 
 Power at the typical corner on the peak workload is 96.5 mW, 28.1 mW of it in
 the pads (eleventh clean run). The kit's SRAM models are behavioural, so BIST and timing through the
@@ -205,7 +211,7 @@ integration notes are `doc/integration.rst`.
   stays listed as a survivor.
 - The `irq` register and the five tx output registers are clocked apart (a
   leaf buffer on the clk pad buffer, and the matched leaf of `tx_clk`) and are
-  listed under `[[timing.offset]]` in `signoff/dbf_chip.toml` with the
+  listed under `[[timing.offset]]` in both sign-off configurations with the
   reasons.
 - The locked `cells` figure is 62,000 ("twice the planned 31,000"), so the size
   check's bar (93,000) is twice as loose as the specification's 31,000 would
