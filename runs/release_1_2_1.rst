@@ -227,3 +227,25 @@ database 3 minutes, stitch and clock trees 5, global route 5, detailed route
 18, release 1.1's four ECO rounds 10, 16, 12 and 8, fill and release 1.1's
 final files 1, the release 1.2 ECO 8, its final files 1, GDS with fill 20, the
 ECO's synthesis 1, sign-off 40, own checks, views and pictures 10.
+
+Release run
+-----------
+
+``signoff run signoff/dbf_chip_eco_1_2.toml -j 8 --release --out ...`` from a
+clone of 9e9f866 inside the project's folder, ``build/`` linked to this run's
+build and ``runs/signoff.csv`` as the recording run wrote it, ended
+**SIGNOFF PASS dbf_chip_eco_1_2: 32 passed** in 20 minutes; rebuilt and levels
+not applicable. The lock was compared (2 of 2), the record held 19 of 19
+figures, DRC ran the 591 rules of a release run with density (0 markers outside
+the kit's cells, the extra rules not run for a release of over 10,000 cells),
+and every figure equals the recording run's but the bench's simulation time.
+
+CI
+--
+
+A local run of ``.ci/run`` on a fresh clone of ca956d9 inside the project's
+folder with an empty ``HOME``, pinned to six cores, passed in 7 minutes 55
+seconds: the ECO's configuration lock (compared), design, bench (17 of 17),
+coverage and mutants (174 s), release 1.1's lock, design and bench (15 of 15),
+the flow through placement, the floorplan check and the early sign-off on the
+ECO's synthesis.

@@ -49,8 +49,12 @@ and **exited 0** after 155 minutes. Sign-off in the ECO's configuration ended
 applicable: that clone lay outside the project's folder, where the locked
 files are not found), and the release run on the same build from a clone
 inside it, `signoff run signoff/dbf_chip_eco_1_2.toml --release`, ended
-**SIGNOFF PASS: RELEASE_COUNT checks passed**, lock and record compared. Every own
-check passed and `signoff/pending` is empty. Release 1.1's final database has
+**SIGNOFF PASS: 32 checks passed** (rebuilt and levels not applicable), lock
+and record (19 of 19) compared. Every own check passed and `signoff/pending`
+is empty. Commits after 9e9f866 add a record tool (`scripts/gds_md5.py`, not
+run by `make`), make release 1.1's synthesis a prerequisite of `make
+signoff-1.1` (d60a184, a target that `make signoff` does not run), and change
+documents and run records only. Release 1.1's final database has
 the ninth and tenth runs' MD5 (f3aeddf2bbd689e46f06ff4ee66e5b0e), the ECO's
 output and the final database the tenth run's (f431ed4e22cea2e83e88affd1c9b1ba9),
 and the GDS equals release 1.2's apart from the dates that the file records;
@@ -64,12 +68,12 @@ bench.
 |---|---|---|
 | Release 1.1's final database, MD5 | f3aeddf2bbd689e46f06ff4ee66e5b0e (= ninth run) | equal |
 | ECO's final database, MD5; GDS | f431ed4e22cea2e83e88affd1c9b1ba9 | database equal; GDS equal with its dates masked (`scripts/gds_md5.py`) |
-| Sign-off of the ECO | SIGNOFF PASS 31 in release 1.1's configuration | SIGNOFF PASS 30 in its own configuration; `--release` SIGNOFF PASS RELEASE_COUNT |
+| Sign-off of the ECO | SIGNOFF PASS 31 in release 1.1's configuration | SIGNOFF PASS 30 in its own configuration; `--release` SIGNOFF PASS 32 |
 | Setup, hold, power | +0.438 ns, +0.121 ns, 96.46 mW | equal |
 | Cells added, removed, resized, moved; nets rerouted | 4, 0, 1, 0, 25 | equal |
 | `spi_miso` in the LEF | plain output | `OUTPUT TRISTATE` |
 | Exit status of `make signoff` on the clean run | error at the last step | 0 |
-| CI (`make ci`) | green | CI_FIGURE |
+| CI (`make ci`) | green | local run of `.ci/run` on a fresh clone of ca956d9: passed in 7 min 55 s on six cores, lock compared for both configurations |
 
 Release 1.2 (tenth clean run, build inputs of d54703a) was signed off in the
 form it then had, with the ECO's entries in release 1.1's configuration:
