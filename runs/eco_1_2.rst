@@ -9,6 +9,9 @@ six threads, then ``flow/backend/final.tcl``, and sign-off was run on the
 result with a scratch configuration that differed from ``signoff/dbf_chip.toml``
 only in the paths of the layout files, and only for the groups named below.
 No GDS was written, so DRC, LVS, power and drop were not run on a trial.
+Since release 1.2.1 the ECO stage is ``eco/1_2/eco.tcl`` in the ECO's own
+build folder, and the start is release 1.1's ``build/dbf_chip/6_final.odb``
+(run record of release 1.2.1).
 
 .. list-table::
    :header-rows: 1
