@@ -51,10 +51,9 @@ files are not found), and the release run on the same build from a clone
 inside it, `signoff run signoff/dbf_chip_eco_1_2.toml --release`, ended
 **SIGNOFF PASS: 32 checks passed** (rebuilt and levels not applicable), lock
 and record (19 of 19) compared. Every own check passed and `signoff/pending`
-is empty. Commits after 9e9f866 add a record tool (`scripts/gds_md5.py`, not
-run by `make`), make release 1.1's synthesis a prerequisite of `make
-signoff-1.1` (d60a184, a target that `make signoff` does not run), and change
-documents and run records only. Release 1.1's final database has
+is empty. Commits after 9e9f866 make release 1.1's synthesis a prerequisite
+of `make signoff-1.1` (d60a184, a target that `make signoff` does not run) and
+change documents and run records only. Release 1.1's final database has
 the ninth and tenth runs' MD5 (f3aeddf2bbd689e46f06ff4ee66e5b0e), the ECO's
 output and the final database the tenth run's (f431ed4e22cea2e83e88affd1c9b1ba9),
 and the GDS equals release 1.2's apart from the dates that the file records;
