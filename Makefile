@@ -104,68 +104,51 @@ clean-pd:
 	rm -rf $(PD_DIR) $(BUILD_DIR)/platform
 
 # ---------------------------------------------------------------------------
-# Back end: scan stitching, clock trees, routing, fill and GDS of release 1.1 (the frozen design),
-# release 1.2's ECO on its final database, and the own checks and views of the ECO's final layout
+# Back end: scan stitching, clock trees, routing, fill and GDS, the own checks and the hand-off views
 # ---------------------------------------------------------------------------
 
-include eco/1_2/eco.mk
 include flow/backend.mk
 include flow/pad_map.mk
 include flow/views.mk
 include flow/gate_sim.mk
 
-# README picture of the final layout, with the cells that the ECO added or changed ringed
+# README picture of the final layout
 .PHONY: readme-image
-readme-image: $(FINAL_DIR)/chip.png
-ECO_CELLS = $(shell awk '/^(cells_added|start_cells_changed) / {for (i = 3; i <= NF; i++) print $$i}' $(FINAL_DIR)/reports/7_1_eco.txt)
-$(FINAL_DIR)/chip.png: $(FINAL_DIR)/6_final.def $(FINAL_DIR)/7_1_eco.odb scripts/render_chip.py
-	klayout -b -r scripts/render_chip.py -rd def_file=$(FINAL_DIR)/6_final.def -rd out=$@ -rd width=1000 \
-	    -rd caption="$(README_CAPTION)" -rd marks="$(ECO_CELLS)" \
+readme-image: $(PD_DIR)/chip.png
+$(PD_DIR)/chip.png: $(PD_DIR)/6_final.def scripts/render_chip.py
+	klayout -b -r scripts/render_chip.py -rd def_file=$(PD_DIR)/6_final.def -rd out=$@ -rd width=1000 \
+	    -rd caption="$(README_CAPTION)" \
 	    -rd lefs="$(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_1024x32_c2_bm_bist.lef RM_IHPSG13_1P_256x32_c2_bm_bist.lef)"
-README_CAPTION ?= dbf_chip in IHP SG13G2, die 2.95 x 2.32 mm, final layout, cells of the release 1.2 ECO ringed
+README_CAPTION ?= dbf_chip in IHP SG13G2, die 2.95 x 2.32 mm, final layout
 
 # ---------------------------------------------------------------------------
 # Landing test and sign-off
 #
-# Release 1.2 is signed off by the ECO's own configuration (eco/1_2/eco.mk); release 1.1's
-# configuration judges the frozen design. Each signoff run gets its own folder, since a run
-# empties it first.
+# Each signoff run gets its own folder, since a run empties it first.
 # ---------------------------------------------------------------------------
 
 SIGNOFF_CONFIG := signoff/dbf_chip.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-function ci-function-1.1 ci-early signoff signoff-run signoff-1.1
+.PHONY: ci ci-function ci-early signoff signoff-run
 
-ci: ci-function ci-function-1.1 place floorplan-check ci-early
+ci: ci-function place floorplan-check ci-early
 
-# The released design: the ECO's patched copy
-ci-function: $(ECO_DESIGN)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD_DIR)/signoff_ci_function
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci_function
 
-# The frozen design, whose coverage and mutants were judged with release 1.1
-ci-function-1.1:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff_ci_function_1_1
+ci-early: $(PD_DIR)/3_detail.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PD_DIR)/3_detail.odb --out $(BUILD_DIR)/signoff_ci_early
 
-# The placed database is release 1.1's, the start of the ECO, so the ECO's constraints are
-# judged on the synthesis of the ECO's RTL.
-ci-early: $(ECO_DIR)/1_synth.v
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(ECO_DIR)/1_synth.v --out $(BUILD_DIR)/signoff_ci_early
-
-# Sign-off of the release: the ECO's configuration on the ECO's final layout. The own checks and
-# the hand-off views run even when the sign-off run fails, and the target fails if any of them did.
-signoff: gds $(ECO_DIR)/1_synth.v
+# The own checks, the hand-off views and the pictures run even when the sign-off run fails, and the
+# target fails if any of them did.
+signoff: gds
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) -k backend-checks || status=1; \
 	$(MAKE) -k views readme-image clock-tree-image || status=1; \
 	exit $$status
 
-signoff-run: gds $(ECO_DIR)/1_synth.v
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-
-# Release 1.1's own sign-off on its synthesis, final layout and GDS
-signoff-1.1: release-1.1 $(PD_DIR)/1_synth.v
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff_1_1
+signoff-run: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -1,6 +1,5 @@
-# Stages after global placement of release 1.1, the frozen design: scan stitching, clock trees,
-# routing, fill, final database and GDS; then the own checks of the release's final layout, which
-# is the ECO's (eco/1_2/eco.mk, included first, gives FINAL_DIR and FINAL_RUN)
+# Stages after global placement: scan stitching, clock trees, routing, fill, final database and
+# GDS; then the own checks of the final layout
 #
 # Included by the top-level Makefile, whose PD_DIR, STAMPS, SIGN, OPENROAD and FORCE it uses.
 # Like the stages before it, each stage reruns only when the hash of its inputs changes.
@@ -9,8 +8,10 @@ BACKEND_INPUT ?= 3_detail.odb
 BACKEND_COMMON := flow/lib.tcl flow/settings/common.tcl flow/backend/lib.tcl flow/backend/settings.tcl constraints/func.sdc
 BACKEND_THREADS ?= 0-5
 BACKEND_RUN = taskset -c $(BACKEND_THREADS) $(OPENROAD)
+SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
+CHECK_DIR := $(BUILD_DIR)/checks
 
-.PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final-1.1 release-1.1 final-timing tx-window clock-tree-image backend-checks \
+.PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map power-shares clock-tree-report
 
 backend: gds
@@ -23,8 +24,8 @@ eco2: $(PD_DIR)/5_3_eco2.odb
 eco3: $(PD_DIR)/5_3_eco3.odb
 eco4: $(PD_DIR)/5_3_eco4.odb
 fill: $(PD_DIR)/5_4_fill.odb
-final-1.1: $(PD_DIR)/6_final.odb
-release-1.1: $(PD_DIR)/6_final.gds
+final: $(PD_DIR)/6_final.odb
+gds: $(PD_DIR)/6_final.gds
 
 # Stamps
 $(STAMPS)/stitch.sig: FORCE $(STAMPS)/place.sig
@@ -87,7 +88,7 @@ $(PD_DIR)/5_3_eco4.odb: $(STAMPS)/eco4.sig $(PD_DIR)/5_3_eco3.odb
 $(PD_DIR)/5_4_fill.odb: $(STAMPS)/fill.sig $(PD_DIR)/5_3_eco4.odb
 	$(BACKEND_RUN) flow/backend/fill_cells.tcl 2>&1 | tee $(PD_DIR)/5_4_fill.log
 
-# Release 1.1's final database, with its DEF, netlist and parasitics, and its GDS
+# Final database, with its DEF, netlist and parasitics, and the GDS
 $(PD_DIR)/6_final.def $(PD_DIR)/6_final.v $(PD_DIR)/6_final.spef: $(PD_DIR)/6_final.odb
 $(PD_DIR)/6_final.odb: $(STAMPS)/final.sig $(PD_DIR)/5_4_fill.odb
 	$(BACKEND_RUN) flow/backend/final.tcl 2>&1 | tee $(PD_DIR)/6_final.log
@@ -96,66 +97,66 @@ $(PD_DIR)/6_final.gds: $(STAMPS)/gds.sig $(PD_DIR)/6_final.odb
 	flow/backend/gds.sh $(PD_DIR) 2>&1 | tee $(PD_DIR)/6_gds.log
 
 # Extracted timing in every mode, and the output window against the forwarded clock one corner a session
-final-timing: $(FINAL_DIR)/6_final.odb
+final-timing: $(PD_DIR)/6_final.odb
 	for mode in func shift bist; do \
-	    MODE=$$mode $(FINAL_RUN) flow/backend/report_mode.tcl 2>&1 | tee $(FINAL_DIR)/6_timing_$$mode.log; \
+	    MODE=$$mode $(BACKEND_RUN) flow/backend/report_mode.tcl 2>&1 | tee $(PD_DIR)/6_timing_$$mode.log; \
 	done
 
-tx-window: $(FINAL_DIR)/6_final.odb
+tx-window: $(PD_DIR)/6_final.odb
 	for corner in slow fast; do \
-	    CORNER=$$corner STAGE=6_final.odb $(FINAL_RUN) flow/backend/report_tx_window.tcl; \
-	done 2>&1 | tee $(FINAL_DIR)/reports/6_tx_window.txt
+	    CORNER=$$corner STAGE=6_final.odb $(BACKEND_RUN) flow/backend/report_tx_window.tcl; \
+	done 2>&1 | tee $(PD_DIR)/reports/6_tx_window.txt
 
 # Picture of the clk tree of the final layout
-clock-tree-image: $(FINAL_DIR)/clock_tree.png
-$(FINAL_DIR)/clock_tree.png: $(FINAL_DIR)/6_final.odb scripts/dump_clock_tree.tcl scripts/render_clock_tree.py
-	STAGE=6_final.odb OUT=$(FINAL_DIR)/reports/6_clock_tree.txt $(FINAL_RUN) scripts/dump_clock_tree.tcl
-	klayout -b -r scripts/render_clock_tree.py -rd tree=$(FINAL_DIR)/reports/6_clock_tree.txt -rd out=$@ \
+clock-tree-image: $(PD_DIR)/clock_tree.png
+$(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scripts/render_clock_tree.py
+	STAGE=6_final.odb OUT=$(PD_DIR)/reports/6_clock_tree.txt $(BACKEND_RUN) scripts/dump_clock_tree.tcl
+	klayout -b -r scripts/render_clock_tree.py -rd tree=$(PD_DIR)/reports/6_clock_tree.txt -rd out=$@ \
 	    -rd width=1000 -rd caption="clk tree of the final layout"
 
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
                 check-pad-map check-bist-gate power-shares clock-tree-report
 
-check-tm2: $(FINAL_DIR)/6_final.gds
-	python3 scripts/check_tm2_spacing.py $(FINAL_DIR)/6_final.gds dbf_chip
+check-tm2: $(PD_DIR)/6_final.gds
+	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
 
-check-supply: $(FINAL_DIR)/6_final.odb
-	$(FINAL_RUN) -python scripts/check_supply_current.py --odb $(FINAL_DIR)/6_final.odb \
+check-supply: $(PD_DIR)/6_final.odb
+	$(BACKEND_RUN) -python scripts/check_supply_current.py --odb $(PD_DIR)/6_final.odb \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --reports $(SIGNOFF_DIR)
 
-check-scan: $(FINAL_DIR)/6_final.v
-	scripts/check_scan_shift.sh $(FINAL_DIR)/6_final.v $(PD_DIR)/scan_chains.txt $(ECO_BUILD)/scan_shift
+check-scan: $(PD_DIR)/6_final.v
+	scripts/check_scan_shift.sh $(PD_DIR)/6_final.v $(PD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_shift
 
-check-xprop: $(FINAL_DIR)/6_final.v
-	scripts/check_reset_outputs.sh $(ECO_BUILD)/reset_outputs $(FINAL_DIR)/6_final.v
+check-xprop: $(PD_DIR)/6_final.v
+	scripts/check_reset_outputs.sh $(CHECK_DIR)/reset_outputs $(PD_DIR)/6_final.v
 
-check-utilization: $(FINAL_DIR)/6_final.odb
-	STAGE=6_final.odb $(FINAL_RUN) scripts/check_utilization.tcl
+check-utilization: $(PD_DIR)/6_final.odb
+	STAGE=6_final.odb $(BACKEND_RUN) scripts/check_utilization.tcl
 
-check-slew: $(FINAL_DIR)/6_final.odb
+check-slew: $(PD_DIR)/6_final.odb
 	status=0; \
 	for mode in func shift bist; do \
-	    ODB=$(FINAL_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef MODE=$$mode \
-	        $(FINAL_RUN) scripts/check_data_slew.tcl || status=1; \
+	    ODB=$(PD_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef MODE=$$mode \
+	        $(BACKEND_RUN) scripts/check_data_slew.tcl || status=1; \
 	done; \
 	exit $$status
 
 # Hold buffers by class, at most as many as release 1.0.1 had
-check-hold-buffers: $(FINAL_DIR)/6_final.odb
-	ODB=$(FINAL_DIR)/6_final.odb OUT=$(FINAL_DIR)/reports/6_hold_buffer_classes.txt MAX_BUFFERS=1485 \
-	    $(FINAL_RUN) scripts/hold_buffer_classes.tcl
+check-hold-buffers: $(PD_DIR)/6_final.odb
+	ODB=$(PD_DIR)/6_final.odb OUT=$(PD_DIR)/reports/6_hold_buffer_classes.txt MAX_BUFFERS=1485 \
+	    $(BACKEND_RUN) scripts/hold_buffer_classes.tcl
 
 # Power by share from sign-off's run, the hold buffers apart
 power-shares:
-	python3 scripts/power_shares.py $(SIGNOFF_DIR) > $(FINAL_DIR)/reports/6_power_shares.txt
-	cat $(FINAL_DIR)/reports/6_power_shares.txt
+	python3 scripts/power_shares.py $(SIGNOFF_DIR) > $(PD_DIR)/reports/6_power_shares.txt
+	cat $(PD_DIR)/reports/6_power_shares.txt
 
 # clk arrival by group of sinks at each corner, on sign-off's parasitics
-clock-tree-report: $(FINAL_DIR)/6_final.odb
+clock-tree-report: $(PD_DIR)/6_final.odb
 	status=0; \
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	    CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef OUT=$(FINAL_DIR)/reports/6_clock_tree_$$corner.txt \
-	        $(FINAL_RUN) scripts/report_clock_tree.tcl || status=1; \
+	    CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef OUT=$(PD_DIR)/reports/6_clock_tree_$$corner.txt \
+	        $(BACKEND_RUN) scripts/report_clock_tree.tcl || status=1; \
 	done; \
 	exit $$status

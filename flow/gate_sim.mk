@@ -2,5 +2,5 @@
 
 .PHONY: check-bist-gate
 
-check-bist-gate: $(FINAL_DIR)/6_final.v
-	scripts/check_gate_bist.sh $(FINAL_DIR)/6_final.v $(ECO_BUILD)/bist_gate $(ECO_SRC)
+check-bist-gate: $(PD_DIR)/6_final.v
+	scripts/check_gate_bist.sh $(PD_DIR)/6_final.v $(CHECK_DIR)/bist_gate

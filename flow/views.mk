@@ -1,15 +1,14 @@
 # Hand-off views of the final layout
 #
-# Included by the top-level Makefile after flow/backend.mk and eco/1_2/eco.mk, whose FINAL_DIR,
-# FINAL_RUN, FINAL_CONSTRAINTS, BACKEND_THREADS and SIGNOFF_DIR it uses. Every view is written from
-# the release's final database (the ECO's) and its files, or copied from the sign-off run on it,
-# then read back once by sta or KLayout.
+# Included by the top-level Makefile after flow/backend.mk, whose PD_DIR, BACKEND_RUN,
+# BACKEND_THREADS and SIGNOFF_DIR it uses. Every view is written from the final database and its
+# files, or copied from the sign-off run on it, then read back once by sta or KLayout.
 
-VIEWS_DIR := $(ECO_BUILD)/views
+VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_THREADS ?= 6
-VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEW_THREADS) $(FINAL_RUN)
-VIEWS_STA = VIEWS_DIR=$(VIEWS_DIR) BUILD_DIR=$(ECO_BUILD) CONSTRAINTS=$(FINAL_CONSTRAINTS) taskset -c $(BACKEND_THREADS) sta -threads $(VIEW_THREADS) -no_init -no_splash -exit
+VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEW_THREADS) $(BACKEND_RUN)
+VIEWS_STA = VIEWS_DIR=$(VIEWS_DIR) taskset -c $(BACKEND_THREADS) sta -threads $(VIEW_THREADS) -no_init -no_splash -exit
 
 VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/,dbf_chip.lef dbf_chip.v dbf_chip_pg.v)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dbf_chip_$(corner).spef)
@@ -28,11 +27,11 @@ clean-views:
 $(VIEWS_DIR)/logs:
 	mkdir -p $@
 
-$(VIEWS_DIR)/dbf_chip.gds: $(FINAL_DIR)/6_final.gds | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/dbf_chip.gds: $(PD_DIR)/6_final.gds | $(VIEWS_DIR)/logs
 	cp $< $@.tmp
 	mv $@.tmp $@
 
-$(VIEW_LAYOUT) &: $(FINAL_DIR)/6_final.odb flow/views/layout.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
+$(VIEW_LAYOUT) &: $(PD_DIR)/6_final.odb flow/views/layout.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
 	$(VIEWS_RUN) flow/views/layout.tcl 2>&1 | tee $(VIEWS_DIR)/logs/layout.log
 
 # Parasitics from sign-off
@@ -44,12 +43,12 @@ $(VIEW_LAYOUT) &: $(FINAL_DIR)/6_final.odb flow/views/layout.tcl flow/lib.tcl fl
 SIGNOFF_LAYOUT := $(SIGNOFF_DIR)/layout/final.odb
 SIGNOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef)
 
-$(VIEW_SPEFS) &: $(FINAL_DIR)/6_final.odb $(wildcard $(SIGNOFF_LAYOUT) $(SIGNOFF_SPEFS)) | $(VIEWS_DIR)/logs
+$(VIEW_SPEFS) &: $(PD_DIR)/6_final.odb $(wildcard $(SIGNOFF_LAYOUT) $(SIGNOFF_SPEFS)) | $(VIEWS_DIR)/logs
 	@if [ ! -f $(SIGNOFF_LAYOUT) ]; then \
 	    echo "[FAIL] no $(SIGNOFF_LAYOUT): sign-off parasitics are missing; run make signoff" >&2; exit 1; \
 	fi
-	@if ! cmp -s $(SIGNOFF_LAYOUT) $(FINAL_DIR)/6_final.odb; then \
-	    echo "[FAIL] $(SIGNOFF_LAYOUT) differs from $(FINAL_DIR)/6_final.odb:" \
+	@if ! cmp -s $(SIGNOFF_LAYOUT) $(PD_DIR)/6_final.odb; then \
+	    echo "[FAIL] $(SIGNOFF_LAYOUT) differs from $(PD_DIR)/6_final.odb:" \
 	        "sign-off parasitics are from another layout; run make signoff" >&2; \
 	    exit 1; \
 	fi
@@ -63,14 +62,14 @@ $(VIEW_SPEFS) &: $(FINAL_DIR)/6_final.odb $(wildcard $(SIGNOFF_LAYOUT) $(SIGNOFF
 	        exit 1; \
 	    fi; \
 	done
-	@echo "sign-off layout copy matches $(FINAL_DIR)/6_final.odb"
+	@echo "sign-off layout copy matches $(PD_DIR)/6_final.odb"
 	for corner in $(VIEW_CORNERS); do \
 	    cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(VIEWS_DIR)/dbf_chip_$$corner.spef.tmp; \
 	    mv $(VIEWS_DIR)/dbf_chip_$$corner.spef.tmp $(VIEWS_DIR)/dbf_chip_$$corner.spef; \
 	done
 
 # One session a corner, with that corner's libraries and parasitics alone
-$(VIEWS_DIR)/dbf_chip_%.lib: $(FINAL_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef $(FINAL_CONSTRAINTS)/func.sdc \
+$(VIEWS_DIR)/dbf_chip_%.lib: $(PD_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef constraints/func.sdc \
         flow/views/timing_model.tcl flow/views/model_constraints.tcl flow/views/forward_clock_arc.py \
         flow/views/miso_three_state.py flow/views/corners.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
 	CORNER=$* $(VIEWS_RUN) flow/views/timing_model.tcl 2>&1 | tee $(VIEWS_DIR)/logs/timing_model_$*.log
@@ -89,13 +88,13 @@ $(VIEWS_DIR)/logs/arcs_model_%.txt: $(VIEWS_DIR)/dbf_chip_%.lib $(VIEWS_DIR)/dbf
 	CORNER=$* SESSION=model $(VIEWS_STA) flow/views/forward_arcs.tcl > $(VIEWS_DIR)/logs/arcs_model_$*.log 2>&1 \
 	    || { cat $(VIEWS_DIR)/logs/arcs_model_$*.log; exit 1; }
 
-$(VIEWS_DIR)/logs/arcs_layout_%.txt: $(FINAL_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef $(FINAL_CONSTRAINTS)/func.sdc \
+$(VIEWS_DIR)/logs/arcs_layout_%.txt: $(PD_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef constraints/func.sdc \
         flow/views/forward_arcs.tcl flow/views/model_constraints.tcl flow/views/corners.tcl flow/lib.tcl \
         flow/settings/common.tcl | $(VIEWS_DIR)/logs
 	CORNER=$* SESSION=layout $(VIEWS_RUN) flow/views/forward_arcs.tcl > $(VIEWS_DIR)/logs/arcs_layout_$*.log 2>&1 \
 	    || { cat $(VIEWS_DIR)/logs/arcs_layout_$*.log; exit 1; }
 
-$(VIEWS_DIR)/logs/arcs_signoff_%.txt: $(FINAL_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef $(FINAL_CONSTRAINTS)/func.sdc \
+$(VIEWS_DIR)/logs/arcs_signoff_%.txt: $(PD_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef constraints/func.sdc \
         flow/views/forward_arcs.tcl flow/views/corners.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
 	CORNER=$* SESSION=signoff $(VIEWS_RUN) flow/views/forward_arcs.tcl > $(VIEWS_DIR)/logs/arcs_signoff_$*.log 2>&1 \
 	    || { cat $(VIEWS_DIR)/logs/arcs_signoff_$*.log; exit 1; }
@@ -109,8 +108,8 @@ $(VIEWS_DIR)/logs/arc_table.txt: $(foreach corner,$(VIEW_CORNERS),$(call ARC_COR
 SPI_MODES := func bist
 PORT_TIMING := $(foreach mode,$(SPI_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/logs/port_timing_$(mode)_$(corner).txt))
 
-$(VIEWS_DIR)/logs/port_timing_%.txt: $(FINAL_DIR)/6_final.odb $(VIEW_SPEFS) flow/views/port_timing.tcl \
-        flow/views/corners.tcl flow/lib.tcl flow/settings/common.tcl $(foreach mode,$(SPI_MODES),$(FINAL_CONSTRAINTS)/$(mode).sdc) \
+$(VIEWS_DIR)/logs/port_timing_%.txt: $(PD_DIR)/6_final.odb $(VIEW_SPEFS) flow/views/port_timing.tcl \
+        flow/views/corners.tcl flow/lib.tcl flow/settings/common.tcl $(foreach mode,$(SPI_MODES),constraints/$(mode).sdc) \
         | $(VIEWS_DIR)/logs
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) $(VIEWS_RUN) \
 	    flow/views/port_timing.tcl > $(VIEWS_DIR)/logs/port_timing_$*.log 2>&1 || { cat $(VIEWS_DIR)/logs/port_timing_$*.log; exit 1; }
@@ -120,7 +119,7 @@ $(VIEWS_DIR)/logs/spi_slack.txt: $(PORT_TIMING)
 	cat $@.tmp
 	mv $@.tmp $@
 
-$(VIEWS_DIR)/dbf_chip_%.sdc: $(FINAL_DIR)/6_final.odb $(FINAL_CONSTRAINTS)/%.sdc flow/views/mode_sdc.tcl flow/lib.tcl \
+$(VIEWS_DIR)/dbf_chip_%.sdc: $(PD_DIR)/6_final.odb constraints/%.sdc flow/views/mode_sdc.tcl flow/lib.tcl \
         flow/settings/common.tcl | $(VIEWS_DIR)/logs
 	MODE=$* $(VIEWS_RUN) flow/views/mode_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/logs/sdc_$*.log
 

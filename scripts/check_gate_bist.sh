@@ -2,7 +2,7 @@
 # BIST and BIST fault runs of the chip testbench on a netlist, in Verilator with cells from the kit's Liberty
 set -euo pipefail
 
-# SOURCES is the folder of design.json and tb/: the project's, or an ECO's patched copy.
+# SOURCES is the folder of design.json and tb/: the project's root unless given.
 netlist=${1:?usage: check_gate_bist.sh NETLIST WORK_FOLDER [SOURCES]}
 work=${2:?usage: check_gate_bist.sh NETLIST WORK_FOLDER [SOURCES]}
 root=$(cd "$(dirname "$0")/.." && pwd)

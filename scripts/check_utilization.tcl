@@ -49,8 +49,8 @@ if {$reach_x_min != [$core xMin] || $reach_y_min != [$core yMin] || $reach_x_max
     incr problems
 }
 
-# Outline against the floorplan's record, which an ECO's layout takes from its start (FLOORPLAN_RECORD)
-set record [expr {[info exists ::env(FLOORPLAN_RECORD)] ? $::env(FLOORPLAN_RECORD) : "$build_dir/reports/2_1_floorplan.txt"}]
+# Outline against the floorplan's record
+set record $build_dir/reports/2_1_floorplan.txt
 if {![file exists $record]} {
     fail "no floorplan record $record"
 }

@@ -1,3 +1,5 @@
+# dbf_chip, release 1.3: release 1.2's RTL implemented from its own synthesis, judged against the
+# specification's locked limits
 include = "signoff/dbf_chip.limits.toml"
 design = "design.json"
 patience = 4
@@ -29,7 +31,8 @@ model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
-# Release 1.1 margins over release 1.0.1 (+0.110 ns setup, +0.058 ns hold, 96.7 mW)
+# Release 1.3's goals: the power that the release recovers, and the margins of releases 1.1 and 1.2
+# (+0.438 ns setup, +0.121 ns hold and 96.46 mW in release 1.2.1)
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.25
@@ -40,7 +43,7 @@ min = 0.10
 
 [[goal]]
 figure = "power_mw"
-max = 96.7
+max = 90.0
 
 [[mode]]
 name = "func"
@@ -64,7 +67,7 @@ to_ns = "peak_end_ns"
 [[timing.macro_pin]]
 name = ["u_pad_tx_clk/pad", "u_pad_tx_frame/pad", "g_pad_tx_data[0].u_pad/pad", "g_pad_tx_data[1].u_pad/pad",
         "g_pad_tx_data[2].u_pad/pad", "g_pad_tx_data[3].u_pad/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
-reason = "the 30 mA pad's Liberty max_capacitance (2.63 pF at slow) lies below the 8 pF board load that the specification sets, while its delay tables reach 30 pF"
+reason = "the 30 mA pads' Liberty max_capacitance (2.63 pF at slow for the output pad, 0.70 pF for the three-state pad on spi_miso) lies below the 8 pF board load that the specification sets, while their delay tables reach 30 pF and 10 pF"
 
 # Output bus registers on the forwarded clock's leaf
 [[timing.offset]]
@@ -80,10 +83,10 @@ reason = "irq's 2 ns output budget counts from the clk pin and its 30 mA pad tak
 
 # Scan chains
 [[inserted]]
-hold = { test_mode = 0, scan_en = 0 }
+hold = { test_mode = 0 }
 ports = []
 stage = "layout"
-reason = "scan flops and chain stitching are added after synthesis; the scan outputs share tx_data, spi_miso and irq only under test_mode"
+reason = "scan flops and chain stitching are added after synthesis; the scan outputs share tx_data, spi_miso and irq only under test_mode, and scan_en reaches the scan enables only under test_mode, so it is left free"
 
 [[allow]]
 what = "latch"
@@ -132,3 +135,16 @@ scheme = "other"
 from = ["spi_cs_n", "u_core.u_spi_slave.armed", "rst_n"]
 to = ["u_core.u_spi_slave.*"]
 reason = "the SPI transfer reset and the chip reset act on spi_sclk flops asynchronously; they change only while spi_sclk is stopped (spi_cs_n high, or 50 ns before the first edge), so no synchronizer is used"
+
+# spi_miso's pad enable and the scan_en qualifier of the top: each fault must fail the bench
+[[fault]]
+patch = "tests/faults/miso_enable_polarity.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/miso_no_test_mode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/scan_en_unqualified.patch"
+fails = "bench"

@@ -2,9 +2,7 @@
 
 source flow/backend/lib.tcl
 source /opt/signoff/sdc.tcl
-# An ECO's final files come from its own stage's database (FINAL_INPUT) in its own build folder
-set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_4_fill"}]
-load_stage $final_input.odb
+load_stage 5_4_fill.odb
 read_built_constraints
 set block [ord::get_db_block]
 

@@ -182,7 +182,40 @@ if {[array size domain_flops]} {
 # Each run starts at the end nearer its scan input pad. A chain must not end on the first stage
 # of a synchronizer, so the last such flop is swapped with the nearest earlier flop.
 set test_mode_net [pad_core_net test_mode]
-set scan_enable_net [pad_core_net scan_en]
+# The scan enable is the top's scan_enable net, scan_en qualified by test_mode: the logic that
+# drives it, a few gates at most, must read the two pads and nothing else.
+set scan_enable_net [[ord::get_db_block] findNet scan_enable]
+if {$scan_enable_net eq "NULL"} {
+    fail "no net scan_enable, the top's qualified scan enable"
+}
+set qualifier_pads {}
+set qualifier_cells 0
+set pending [list $scan_enable_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        fail "net [$net getName] in the scan enable's fan-in has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+        lappend qualifier_pads [$inst getName]
+        continue
+    }
+    if {[incr qualifier_cells] > 4} {
+        fail "scan_enable is driven by more than 4 cells"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+}
+set expected_pads [lsort [list [[pad_of_port scan_en] getName] [[pad_of_port test_mode] getName]]]
+if {[lsort -unique $qualifier_pads] ne $expected_pads} {
+    fail "scan_enable is driven from the pads [lsort -unique $qualifier_pads], not from $expected_pads"
+}
+puts "scan enable: net scan_enable, $qualifier_cells cells from $expected_pads"
 set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file "# chain clock scan_in scan_out flops"
 set chain_lines {}

@@ -25,14 +25,12 @@ set lib_files(fast) [list \
     $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
     $platform_dir/lib/${sram_1024}_fast_1p32V_m55C.lib \
     $platform_dir/lib/${sram_256}_fast_1p32V_m55C.lib]
-# Constraints: the project's, or those of an ECO's patched copy (CONSTRAINTS), which the ECO's
-# stages, own checks and views read
-set constraints_dir [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+# Constraints by mode
+set constraints_dir constraints
 set flow_sdc $constraints_dir/func.sdc
 
-# The one warning that an SDC reader accepts: release 1.2's bound from spi_cs_n to spi_miso's pad
-# enable (eco/1_2/constraints.patch), which the timer takes with a warning that the pin is no
-# endpoint of its own
+# The one warning that an SDC reader accepts: the bound from spi_cs_n to spi_miso's pad enable,
+# which the timer takes with a warning that the pin is no endpoint of its own
 set expected_sdc_warnings {{(STA-1551\]|Warning 1551:) .* 'u_pad_spi_miso/c2p_en' is not a valid endpoint\.$}}
 
 # Routing layers

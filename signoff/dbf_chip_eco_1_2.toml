@@ -1,181 +1,0 @@
-# Release 1.2: the functional ECO on release 1.1's final database (eco/1_2), judged against the
-# same locked limits as release 1.1 (signoff/dbf_chip.toml). Its RTL, constraints and bench are
-# release 1.1's with the ECO's patches, in the copy that make writes under build/eco_1_2; its
-# layout and the synthesis of its RTL are in the ECO's own build folder.
-include = "signoff/dbf_chip.limits.toml"
-design = "build/eco_1_2/design.json"
-patience = 4
-
-[files]
-synth = "build/eco_1_2/dbf_chip/1_synth.v"
-odb = "build/eco_1_2/dbf_chip/6_final.odb"
-gds = "build/eco_1_2/dbf_chip/6_final.gds"
-
-# pad views for each corner
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# Kit macros, simulated by the kit's behavioural core behind a model that can stick one bit for the BIST fault run
-[[macro]]
-name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
-model = ["build/eco_1_2/src/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["build/eco_1_2/src/tb/sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-# Release 1.1's goals, which the ECO keeps: margins over release 1.0.1 (+0.110 ns setup,
-# +0.058 ns hold, 96.7 mW)
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.25
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.10
-
-[[goal]]
-figure = "power_mw"
-max = 96.7
-
-# Release 1.2's ECO as planned: two gates, two driver buffers, the spi_miso pad's master, no start
-# cell moved or removed; 13 nets routed by the ECO and the neighbours that the router moves, 25 in
-# the trial on release 1.1's database
-[[goal]]
-figure = "cells_added"
-max = 4
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 1
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 28
-
-# The ECO's start: release 1.1's final database, as its own stages build it
-[frozen]
-start = "build/dbf_chip/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO: u_pad_spi_miso becomes the three-state pad in the same place, and u_spi_miso_enable, u_scan_enable and two driver buffers on the weight address registers are added; every other cell keeps its place and the clock tree is untouched"
-
-[[mode]]
-name = "func"
-sdc = ["build/eco_1_2/src/constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["build/eco_1_2/src/constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["build/eco_1_2/src/constraints/bist.sdc"]
-
-# Power from the peak workload's window, which the bench prints
-[power]
-workload = "test=workload"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
-
-# Output pads at the 8 pF board load
-[[timing.macro_pin]]
-name = ["u_pad_tx_clk/pad", "u_pad_tx_frame/pad", "g_pad_tx_data[0].u_pad/pad", "g_pad_tx_data[1].u_pad/pad",
-        "g_pad_tx_data[2].u_pad/pad", "g_pad_tx_data[3].u_pad/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
-reason = "the 30 mA pads' Liberty max_capacitance (2.63 pF at slow for the output pad, 0.70 pF for the three-state pad on spi_miso) lies below the 8 pF board load that the specification sets, while their delay tables reach 30 pF and 10 pF"
-
-# Output bus registers on the forwarded clock's leaf
-[[timing.offset]]
-name = ["u_core.u_tx_serializer.tx_frame$_DFF_PN0_", "u_core.u_tx_serializer.shift[7]$_DFF_PN0_",
-        "u_core.u_tx_serializer.shift[15]$_DFF_PN0_", "u_core.u_tx_serializer.shift[23]$_DFF_PN0_",
-        "u_core.u_tx_serializer.shift[31]$_DFF_PN0_"]
-reason = "the tx output registers share one clock leaf with the tx_clk inverter, so the tree's insertion delay cancels in the output window, which is timed against tx_clk at the pins; their clock is therefore apart from the tree's mean by the leaf, the clock gate and its subtree"
-
-# Interrupt register on an early branch of the clk tree
-[[timing.offset]]
-name = ["u_core.u_reg_bank.irq$_DFF_PN0_"]
-reason = "irq's 2 ns output budget counts from the clk pin and its 30 mA pad takes 4.1 ns into 8 pF at the slow corner, so its register is clocked from the clk pad buffer ahead of the tree"
-
-# Scan chains
-[[inserted]]
-hold = { test_mode = 0 }
-ports = []
-stage = "layout"
-reason = "scan flops and chain stitching are added after synthesis; the scan outputs share tx_data, spi_miso and irq only under test_mode, and scan_en reaches the scan enables only under test_mode, so it is left free"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches between the rising-edge and falling-edge flops of the spi_sclk scan chain"
-
-# Outside pins
-[[crossing]]
-scheme = "synchroniser"
-from = ["pulse_strobe", "tile_strobe", "spi_cs_n"]
-to = ["u_core.u_geometry.u_pulse_sync.stage1", "u_core.u_geometry.u_tile_sync.stage1", "u_core.u_spi_slave.u_sync_cs.stage1"]
-reason = "asynchronous strobes and chip select, two flops into clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "u_core.u_reg_bank.rx_reset"]
-to = ["u_core.u_rst_clk.*", "u_core.u_rst_rx.*"]
-reason = "chip reset and the receive reset bit, asserted at once and released through reset_sync"
-
-# Receive FIFO and SPI handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_rx_fifo.wr_gray", "u_core.u_rx_fifo.wr_ptr[2]", "u_core.u_rx_fifo.rd_gray", "u_core.u_rx_fifo.overflow_toggle",
-        "u_core.u_spi_slave.request_toggle"]
-reason = "Gray pointers (the top bit is shared with the binary count), the overflow toggle and the SPI request toggle, two flops each"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_rx_fifo.g_word[*].stored"]
-reason = "a FIFO word is read in clk only after its write pointer has crossed"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_wdata", "u_core.u_spi_slave.req_write"]
-reason = "the holding registers are read in clk only after the request toggle has crossed"
-
-# SPI domain, whose clock runs only during transfers
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_spi_slave.read_return"]
-to = ["u_core.u_spi_slave.shift"]
-reason = "the read-return register is loaded in clk at least 8 spi_sclk periods before the shift register takes it, and holds still while it does"
-
-[[crossing]]
-scheme = "other"
-from = ["spi_cs_n", "u_core.u_spi_slave.armed", "rst_n"]
-to = ["u_core.u_spi_slave.*"]
-reason = "the SPI transfer reset and the chip reset act on spi_sclk flops asynchronously; they change only while spi_sclk is stopped (spi_cs_n high, or 50 ns before the first edge), so no synchronizer is used"
-
-# Release 1.2 interface logic, planted in the ECO's patched copy: each fault must fail the bench
-[[fault]]
-patch = "tests/faults/miso_enable_polarity.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/miso_no_test_mode.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/scan_en_unqualified.patch"
-fails = "bench"
