@@ -12,7 +12,7 @@ SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 CHECK_DIR := $(BUILD_DIR)/checks
 
 .PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
-        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map power-shares clock-tree-report
+        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map power-shares power-breakdown clock-tree-report
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -116,7 +116,7 @@ $(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scri
 
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
-                check-pad-map check-bist-gate power-shares clock-tree-report
+                check-pad-map check-bist-gate power-shares power-breakdown clock-tree-report
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
@@ -151,6 +151,11 @@ check-hold-buffers: $(PD_DIR)/6_final.odb
 power-shares:
 	python3 scripts/power_shares.py $(SIGNOFF_DIR) > $(PD_DIR)/reports/6_power_shares.txt
 	cat $(PD_DIR)/reports/6_power_shares.txt
+
+# Core power by clock tree level and gate, register unit, macro access and unit, from sign-off's run
+power-breakdown: $(PD_DIR)/6_final.odb
+	$(BACKEND_RUN) -threads 4 -python scripts/power_breakdown.py --odb $(PD_DIR)/6_final.odb --signoff $(SIGNOFF_DIR) \
+	    --out $(PD_DIR)/reports/6_power_breakdown.txt
 
 # clk arrival by group of sinks at each corner, on sign-off's parasitics
 clock-tree-report: $(PD_DIR)/6_final.odb
