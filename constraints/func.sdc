@@ -76,8 +76,8 @@ set_false_path -hold -from $async_inputs
 # from spi_sclk, so the enable path ends at the pad's enable pin instead, which the timer warns of
 # as an endpoint of its own. The pad then takes up to 4.3 ns into the 8 pF board load at slow.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_pins u_pad_spi_miso/c2p_en]
-# spi_cs_n also gates spi_miso's data low, which shows only while the pad is released, and its
-# 40 ns budget counts from spi_sclk, which spi_cs_n is not timed against.
+# spi_cs_n reaches spi_miso only through the pad's enable, bounded above, and spi_miso's 40 ns
+# budget counts from spi_sclk, which spi_cs_n is not timed against.
 set_false_path -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # Clock-domain crossings
@@ -103,8 +103,9 @@ set_max_delay 10.0 -ignore_clock_latency -from $spi_holding -to $clk_inputs
 # The holding registers hold still while clk reads them, so their hold is not timed.
 set_false_path -hold -from $spi_holding -to $clk_inputs
 
-# The read-return register is loaded in clk and taken by spi_sclk a byte later, and armed releases the transfer reset.
-set spi_return [get_cells {u_core.u_spi_slave.read_return* u_core.u_spi_slave.armed*}]
+# The read-return register is loaded in clk and taken by spi_sclk a byte later, armed releases the
+# transfer reset, and the synchronized spi_cs_n clears spi_miso's register while spi_sclk is stopped.
+set spi_return [get_cells {u_core.u_spi_slave.read_return* u_core.u_spi_slave.armed* u_core.u_spi_slave.u_sync_cs.q*}]
 set_max_delay 10.0 -ignore_clock_latency -from $spi_return -to $spi_inputs
 # These registers hold still while spi_sclk uses them, so their hold is not timed.
 set_false_path -hold -from $spi_return -to $spi_inputs

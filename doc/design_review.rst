@@ -495,3 +495,143 @@ three faults below. Release 1.2.1 fixes them and changes no cell and no wire.
      - Fixed in 026df5f (antenna diodes on clock nets); the eleventh clean
        run is judged on its exit status.
      - Eleventh clean run.
+
+Release 1.3 weight cache
+------------------------
+
+The weight cache (plan, Weight cache) was reviewed before the release's
+layout, from the requirements, the plan and the RTL change. The review ran the
+bench on the old and new RTL with the weight bus, every table read and the
+BIST fail vector logged (identical), and a random test of the old and new
+weight store side by side for about 20 million cycles: back-to-back slots,
+every order of hits and misses, rewrites of a cached bin, table reads next to
+slots, resets in mid-fill and BIST entered under reset. No functional fault
+was found; the rows below are the faults that it did show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R39
+     - Power, drop and current density would be judged on a workload that is
+       no longer the peak. With the cache the weight macros are enabled in
+       about 6% of the workload's window, while inputs that the specification
+       allows (a bin that changes in every slot) read them in every cycle of
+       a slot, about 24 mW more.
+     - serious
+     - The power goal stays on the locked workload, as the release sets it.
+       The own drop and current-density check scales sign-off's per-segment
+       currents by 1.25 times the ratio of the peak power to the workload's,
+       the peak being the workload's power with each weight macro's power
+       scaled from its enable duty to the slots' reading duty.
+     - ``make check-supply``, which prints the peak and fails when an input
+       is missing (seen failing without the reading register's activity).
+   * - R40
+     - No bench run rewrites a cached bin and then computes on it, so a cache
+       that a table write does not empty passes every run of the locked bench.
+     - minor
+     - A random test of the weight store against release 1.2's, side by side,
+       with cached bins rewritten between slots (``tests/weight_cache``).
+     - ``make check-weight-cache`` in CI; seen failing with the clear on a
+       table write removed.
+   * - R41
+     - The plan's budget says that no logic stands between a macro and its
+       register; the cache puts a select on each weight read-data bit (0.19 ns
+       at slow in synthesis).
+     - minor
+     - The budget names the select. On a hit the top eight bits load the
+       macro's output as before, so only the 24 weight bits pass it.
+     - Sign-off's setup check on the read paths.
+   * - R42
+     - ``cached`` was used before its declaration, which strict SystemVerilog
+       front ends refuse.
+     - minor
+     - Declared beside the read-data register.
+     - Synthesis and the bench.
+   * - R43
+     - The plan gave 2 cycles between a fill and the first hit that reads it
+       (it is 7), and the cache's clear on BIST could never act, since BIST is
+       entered and left under reset, which clears the cache.
+     - minor
+     - Plan corrected; the BIST term taken out of the clear.
+     - Review only.
+
+Release 1.3 spi_miso release and weight address copies
+------------------------------------------------------
+
+Two more changes of release 1.3 were reviewed the same way: ``spi_miso``'s data
+no longer depends on ``spi_cs_n`` (its register is cleared by the
+clk-synchronized ``spi_cs_n`` instead of the transfer reset, and the data gate
+is gone), which removes the race between the pad's release and the falling
+data at ``spi_cs_n`` rising that release 1.2 left untimed (0.19 ns at fast);
+and each weight macro has its own copy of the address register. The review
+simulated the old and new SPI slave side by side and the old and new weight
+store (400,000 random cycles, every address copy equal to the old register,
+the tap counter seen to catch a planted fault), and timed the new paths on the
+synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R44
+     - With the data gate gone, the raw Liberty model has no arc from
+       ``spi_cs_n`` to ``spi_miso``, while the views still measured a data
+       path and required one combinational arc, so ``make views`` would stop.
+     - serious
+     - The views measure the enable and release paths alone, take the
+       three-state tables' loads from ``spi_miso``'s own data arc, and fail if
+       the raw model has any arc from ``spi_cs_n``.
+     - ``make views``.
+   * - R45
+     - A ``spi_cs_n`` high pulse shorter than about 18 ns (under the 100 ns
+       minimum), or ``clk`` stopped, leaves the register uncleared, so a
+       transfer after a read cut short on a 1 starts with ``spi_miso`` high
+       until the first falling ``spi_sclk`` edge.
+     - minor
+     - The interface and the integration notes state that the low level
+       from the enable needs ``clk`` running and ``spi_cs_n`` high for three
+       ``clk`` periods, which the 100 ns minimum gives.
+     - Review only.
+   * - R46
+     - The locked bench checks ``spi_miso``'s level only in the turnaround,
+       so a register that ``spi_cs_n`` never clears passes it.
+     - minor
+     - None in the bench, which is locked. The weakness is listed.
+     - Not covered.
+   * - R47
+     - The integration notes, the README and the review still described the
+       data gate.
+     - minor
+     - Rewritten; the release 1.2 rows stay as that review found them.
+     - Review only.
+   * - R48
+     - The address copies do not keep every net off the spine: the slot's
+       load and step controls, the bin and the table address still cross it
+       (about 20 nets against 10 address nets before). The gain is the
+       address nets at the macro pins, with a full cycle ahead of each copy.
+     - minor
+     - Comment and plan reworded. The copies also hold still through a
+       cached slot, since the macros are then disabled.
+     - ``scripts/check_address_nets.py`` on the final layout.
+
+Checked and found sound: the first transfer after reset, a transfer while the
+slave is not yet armed, back-to-back transfers with 100 ns of ``spi_cs_n``
+high after a read cut short on a 1 (the clear lands 10 to 30 ns after the
+rise), the recovery of the new clear against the first falling ``spi_sclk``
+edge (+9.27 ns under the 10 ns bound), test mode and scan (``rst_n`` alone
+clears the register), and the constraints (no path from ``spi_cs_n`` to
+``spi_miso`` other than through the pad enable). Every address copy holds the
+old register's value while it is used, the tap counter and the copies cannot
+drift apart while a slot reads, and synthesis keeps the five copies, each
+with its own D logic and clock gate.

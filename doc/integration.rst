@@ -636,11 +636,14 @@ These limits of the verification also apply:
 * The bound from ``spi_cs_n`` in the constraints ends at the enable pin of
   ``spi_miso``'s pad, since the pin's budget counts from ``spi_sclk``. The pad's
   own delay into 8 pF is therefore checked by the views' SPI table, which fails
-  above 10 ns, and not by sign-off. The data gate from ``spi_cs_n`` to
-  ``spi_miso`` is not timed; it only holds the data low while the pad is
-  released, and at the rise of ``spi_cs_n`` the release wins over the falling
-  data by 0.19 ns at the fast corner, so a high line may be pulled partly low
-  before it is let go.
+  above 10 ns, and not by sign-off.
+* ``spi_miso``'s data does not depend on ``spi_cs_n``. Its register is cleared
+  once the core has seen ``spi_cs_n`` high, at least one ``clk`` period after
+  it rose, so the pad is let go before the data can change. The clear needs
+  ``clk`` running and ``spi_cs_n`` high for three ``clk`` periods, which the
+  100 ns between transfers gives. With ``clk`` stopped, a transfer that follows
+  a read cut short on a 1 starts with ``spi_miso`` high until the first falling
+  ``spi_sclk`` edge.
 * The Liberty models hold one table a corner for each arc, without the 5%
   on-chip variation that sign-off applies, and their clock-to-output arcs
   include the chip's clock tree, so they are meant for a propagated ``clk``
@@ -656,7 +659,7 @@ These limits of the verification also apply:
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/eco_1_2/views`` from the final
+``make views`` writes the views below into ``build/views`` from the final
 database and reads each one back with OpenSTA or KLayout. The list, with the
 size of each file, goes to ``MANIFEST.txt`` there. In the eleventh clean run every
 view was written and read back.
@@ -695,7 +698,7 @@ timer removes it again for an ideal clock, so the models must be read with
 ``clk`` propagated. Each table holds the late delays without on-chip
 variation. ``spi_miso`` is a three-state output of the models, high
 impedance while ``spi_cs_n`` is high and ``test_mode`` low, with enable and
-disable arcs from ``spi_cs_n`` beside the combinational arc of its data gate;
+disable arcs from ``spi_cs_n``;
 the LEF gives it as ``DIRECTION OUTPUT TRISTATE`` (the read-back fails unless
 the LEF and the three models agree on every port's direction), and the
 netlists declare it as a plain output. The table gives the arcs

@@ -531,7 +531,10 @@ map read as 0 and ignore writes.
 
 ``spi_miso`` is driven from ``spi_cs_n`` falling to ``spi_cs_n`` rising and is
 high impedance otherwise, so several slaves can share the line. It is low from
-the enable until the first data bit. The times are from the pin of
+the enable until the first data bit, provided that ``clk`` runs and
+``spi_cs_n`` was high for at least three ``clk`` periods before the transfer,
+which the 100 ns minimum gives. Its data hold still while the pad is released
+at the end of a transfer. The times are from the pin of
 ``spi_cs_n`` to the pin of ``spi_miso`` with 8 pF on it, and leave the host the
 40 ns budget above from the first rising ``spi_sclk`` edge.
 

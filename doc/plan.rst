@@ -345,10 +345,43 @@ Memories
    * - ``g_slot[0].u_wgt`` to ``g_slot[4].u_wgt``
      - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
      - weights of one slot, 128 bins by 8 taps
-     - every cycle in the window
+     - every cycle of a slot whose bin is not in the weight cache
 
 Read data go straight into a register placed at the macro pins. Bit masks are
 tied to all ones, and ``A_DLY`` to 1. Each macro has a BIST collar at its pins.
+
+Weight cache
+~~~~~~~~~~~~
+
+A weight macro read costs about 48 pJ at the typical corner, so five macros
+read every cycle take 24 mW, a quarter of the chip's power. The bin changes
+slowly against the slot rate: in the peak workload 6% of the slots start a
+new bin. Each slot therefore keeps the eight 24-bit weights of the last bin
+that it read in registers beside its macro, and a slot whose bin equals that
+bin takes its taps from there with the macros disabled.
+
+- ``cache_valid`` and ``cache_bin`` are shared by all slots, since all slots
+  read the same address. A slot start that misses sets them and reads the
+  macros as before, and each tap read is copied from the read-data register
+  into the cache one edge after it lands there.
+- A slot start that hits keeps ``A_MEN`` low for its eight cycles. Each tap
+  is loaded from the cache into the read-data register on the edge where the
+  macro read would have landed, so the lanes see the same data in the same
+  cycle, and latency and throughput do not change.
+- Any weight table write clears ``cache_valid``. BIST is entered and left
+  under reset, which clears it too, and it neither fills nor reads the cache.
+  A table read never touches the cache.
+- The next slot starts at least 8 cycles after a miss, and its tap ``t``
+  reads the cache 7 cycles after ``t`` was copied in, so a hit never reads an
+  entry that is still being filled.
+
+The cache adds 960 flops (8 taps by 24 bits by 5 slots) behind 40 clock
+gates that open only on the fill of their tap, and a 24-bit 8:1 mux and a
+2:1 select ahead of each read-data register.
+
+Each weight macro also has its own copy of the 10-bit address register beside
+its pins, behind a clock gate of its own, so no address net crosses the spine.
+A 3-bit tap counter beside them paces the slot.
 
 
 Budgets
@@ -361,8 +394,8 @@ SRAM read. The 1024x32 macro gives read data 7.25 to 7.55 ns after its clock.
 With 5% derate (7.93 ns), 0.3 ns uncertainty and about 0.1 ns setup, a register
 at the pins has about 1.7 ns left with macro and register clocked together, and
 about 2.6 to 3.6 ns with the macro clock 0.9 to 1.9 ns early. The 256x32 macro
-is 2 ns faster. No logic may stand between the macro and its
-register.
+is 2 ns faster. No logic may stand between the macro and its register, save
+the weight cache's select on the 24 weight bits (0.19 ns at slow).
 
 SRAM input hold. The macro inputs need about 1.0 ns of hold at the slow corner
 (1.4 ns at the slowest input slew) and 0.64 ns at the fast corner. The early

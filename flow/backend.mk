@@ -12,7 +12,7 @@ SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 CHECK_DIR := $(BUILD_DIR)/checks
 
 .PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
-        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map power-shares power-breakdown clock-tree-report
+        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map check-address-nets power-shares power-breakdown clock-tree-report
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -116,7 +116,7 @@ $(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scri
 
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
-                check-pad-map check-bist-gate power-shares power-breakdown clock-tree-report
+                check-pad-map check-bist-gate check-address-nets power-shares power-breakdown clock-tree-report
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
@@ -141,6 +141,11 @@ check-slew: $(PD_DIR)/6_final.odb
 	        $(BACKEND_RUN) scripts/check_data_slew.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Routed length of the weight macros' address nets against their driver's farthest sink
+check-address-nets: $(PD_DIR)/6_final.odb
+	$(BACKEND_RUN) -threads 1 -python scripts/check_address_nets.py --odb $(PD_DIR)/6_final.odb \
+	    --out $(PD_DIR)/reports/6_address_nets.txt
 
 # Hold buffers by class, at most as many as release 1.0.1 had
 check-hold-buffers: $(PD_DIR)/6_final.odb

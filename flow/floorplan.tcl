@@ -27,7 +27,6 @@ foreach inst [$block getInsts] {
         set logic_area [expr {$logic_area + $area}]
     }
 }
-set core_area_target [expr {($logic_area * $placed_area_growth + $macro_area) / $utilization_target}]
 
 set weights [find_macros $sram_1024 "\\m$weight_name"]
 set dems {}
@@ -59,14 +58,15 @@ set macro_width [dbu [[[lindex $weights 0] getMaster] getWidth]]
 set macro_height [dbu [[[lindex $weights 0] getMaster] getHeight]]
 set angle_height [dbu [[[lindex $angles 0] getMaster] getHeight]]
 set row_width [expr {[llength $weights] * $macro_width + ([llength $weights] - 1) * $macro_gap}]
-# One site more at each end, so that the end channels keep their width after the spine snaps to the sites
-set core_width [expr {max(sqrt($core_area_target), $row_width + 2 * ($end_channel + $site_width))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area_target / $core_width / $row_height) * $row_height}]
+lassign $core_size core_width core_height
+if {$core_width < $row_width + 2 * ($end_channel + $site_width)} {
+    fail "the core's [format %.2f $core_width] um leave no $end_channel um end channels beside a $row_width um weight row"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "logic %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $logic_area $macro_area $core_width $core_height $die_width $die_height]
+set expected_utilization [expr {($logic_area * $placed_area_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "logic %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, expected utilization %.1f%%" \
+    $logic_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $expected_utilization}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -35,6 +35,8 @@ module spi_slave (
     logic [14:0] word_addr;
     logic        request_toggle;
     logic        miso_q;
+    logic        miso_rst_n;
+    logic        cs_high;
     logic [31:0] read_return;
 
     logic        header_done;
@@ -123,20 +125,21 @@ module spi_slave (
     end
 
     // Read data out
-    always_ff @(negedge spi_sclk or negedge transfer_rst_n) begin
-        if (!transfer_rst_n) begin
+    // The output register clears only once the clk side has seen spi_cs_n high, at least a clk
+    // period after spi_cs_n rose, so spi_miso holds still while its pad is being released.
+    assign miso_rst_n = test_mode ? rst_n : rst_n & ~cs_high;
+
+    always_ff @(negedge spi_sclk or negedge miso_rst_n) begin
+        if (!miso_rst_n) begin
             miso_q <= 1'b0;
         end else begin
             miso_q <= ~write_cmd & (bit_count >= WORD_FIRST) & shift[31];
         end
     end
 
-    // The output is gated by spi_cs_n as well, so that it is low from power-up even before the
-    // first transfer has given the transfer reset an edge in simulation.
-    assign spi_miso = miso_q & ~spi_cs_n;
+    assign spi_miso = miso_q;
 
     // Arming after rst_n
-    logic       cs_high;
     logic [1:0] cs_high_history;
 
     sync_2ff u_sync_cs (

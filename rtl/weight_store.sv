@@ -1,7 +1,9 @@
-// Weight tables, one 1024x32 macro per combiner slot at address {bin, tap}.
-// In a slot that computes, one shared address register steps through the eight taps of the
-// bin, and every macro's read data land in a register at its pins on the same edge as the
-// lane's sample register. Table accesses from the registers come only while no slot reads.
+// Weight tables, one 1024x32 macro per combiner slot at address {bin, tap}. In a slot that
+// computes, the address registers, one beside each macro, step through the eight taps of the bin,
+// and every macro's read data land in a register at its pins on the same edge as the lane's sample
+// register. Each slot also keeps the eight weights of the last bin read, so a slot whose bin is
+// unchanged takes them from there with the macros idle; a table write empties this cache. Table
+// accesses come only while no slot reads.
 
 module weight_store
   import dbf_pkg::*;
@@ -47,53 +49,71 @@ module weight_store
 
   // Macro input registers
   // A computing slot loads tap 0 on its start edge and steps one tap a cycle, so the
-  // register never stops between two slots.
+  // registers never stop between two slots.
   logic                 reading;
   logic                 slot_load;
   logic                 step;
   logic [NUM_SLOTS-1:0] men;
   logic                 wen;
-  logic [9:0]           addr;
+  logic [2:0]           tap;
   logic [31:0]          din;
-  logic                 addr_clk;
   logic                 din_clk;
 
   assign slot_load = slot_start && slot_compute;
-  assign step = reading && (addr[2:0] != 3'd7);
+  assign step = reading && (tap != 3'd7);
   assign weights_idle = !reading;
+
+  // Cache state
+  // The cache holds one bin for every slot at once, since all slots read the same address.
+  logic                cache_valid;
+  logic [BIN_BITS-1:0] cache_bin;
+  logic                cache_hit;
+  logic                slot_cached;
+
+  assign cache_hit = cache_valid && (slot_bin == cache_bin);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cache_valid <= 1'b0;
+      cache_bin <= '0;
+    end else if (tbl_valid && tbl_write) begin
+      cache_valid <= 1'b0;
+    end else if (slot_load && !cache_hit) begin
+      cache_valid <= 1'b1;
+      cache_bin <= slot_bin;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
+      slot_cached <= 1'b0;
       men <= '0;
       wen <= 1'b0;
-    end else if (slot_load || step) begin
+    end else if (slot_load) begin
       reading <= 1'b1;
-      men <= '1;
+      slot_cached <= cache_hit;
+      men <= {NUM_SLOTS{!cache_hit}};
+      wen <= 1'b0;
+    end else if (step) begin
+      reading <= 1'b1;
+      men <= {NUM_SLOTS{!slot_cached}};
       wen <= 1'b0;
     end else begin
       reading <= 1'b0;
+      slot_cached <= 1'b0;
       men <= table_hit;
       wen <= tbl_valid && tbl_write;
     end
   end
 
-  clock_gate u_gate_addr (
-    .clk         (clk),
-    .enable      (slot_load || step || tbl_valid),
-    .test_enable (scan_en),
-    .gclk        (addr_clk)
-  );
-
-  always_ff @(posedge addr_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      addr <= '0;
+      tap <= '0;
     end else if (slot_load) begin
-      addr <= {slot_bin, 3'd0};
+      tap <= '0;
     end else if (step) begin
-      addr[2:0] <= addr[2:0] + 3'd1;
-    end else begin
-      addr <= tbl_addr[9:0];
+      tap <= tap + 3'd1;
     end
   end
 
@@ -136,6 +156,31 @@ module weight_store
     end
   end
 
+  // Cache bookkeeping
+  // A tap read from the cache lands in the read-data register on the edge where a macro read
+  // would have, and a tap read from the macros is copied into the cache one edge later.
+  logic       cache_read;
+  logic [2:0] read_tap;
+  logic       cache_fill;
+  logic       fill_pending;
+  logic [2:0] fill_tap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cache_read <= 1'b0;
+      read_tap <= '0;
+      fill_pending <= 1'b0;
+      cache_fill <= 1'b0;
+      fill_tap <= '0;
+    end else begin
+      cache_read <= reading && slot_cached && !bist_en;
+      read_tap <= tap;
+      fill_pending <= reading && !slot_cached;
+      cache_fill <= fill_pending && !bist_en;
+      fill_tap <= read_tap;
+    end
+  end
+
   // Macros, BIST collars and read-data registers
   // The collars compare the read-data registers, which load every cycle in BIST mode, so
   // the compare starts from a flop and not from the macro's slow output.
@@ -150,6 +195,33 @@ module weight_store
     logic [31:0] bist_din;
     logic        data_clk;
     logic [31:0] macro_data;
+    logic [WEIGHT_BITS-1:0] cached [NUM_TAPS];
+
+    // Address register
+    // Each macro has its own copy beside its pins, and only the slot's load and step controls,
+    // the bin and the table address reach it across the spine. Each copy has a clock gate of its
+    // own, which also keeps synthesis from merging them, and holds still through a cached slot.
+    logic [9:0] addr;
+    logic       addr_clk;
+
+    clock_gate u_gate_addr (
+      .clk         (clk),
+      .enable      ((slot_load && !cache_hit) || (step && !slot_cached) || tbl_valid),
+      .test_enable (scan_en),
+      .gclk        (addr_clk)
+    );
+
+    always_ff @(posedge addr_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        addr <= '0;
+      end else if (slot_load) begin
+        addr <= {slot_bin, 3'd0};
+      end else if (step) begin
+        addr[2:0] <= addr[2:0] + 3'd1;
+      end else begin
+        addr <= tbl_addr[9:0];
+      end
+    end
 
     sram_1024x32 u_wgt (
       .clk       (clk),
@@ -188,7 +260,7 @@ module weight_store
 
     clock_gate u_gate_data (
       .clk         (clk),
-      .enable      (data_load[k] || bist_en),
+      .enable      (data_load[k] || cache_read || bist_en),
       .test_enable (scan_en),
       .gclk        (data_clk)
     );
@@ -196,9 +268,34 @@ module weight_store
     always_ff @(posedge data_clk or negedge rst_n) begin
       if (!rst_n) begin
         macro_data <= '0;
+      end else if (cache_read) begin
+        macro_data <= {dout[31:WEIGHT_BITS], cached[read_tap]};
       end else begin
         macro_data <= dout;
       end
+    end
+
+    // Cached weights of this slot
+    for (genvar t = 0; t < NUM_TAPS; t++) begin : g_tap
+      logic                   cache_clk;
+      logic [WEIGHT_BITS-1:0] tap_weight;
+
+      clock_gate u_gate_cache (
+        .clk         (clk),
+        .enable      (cache_fill && (fill_tap == 3'(t))),
+        .test_enable (scan_en),
+        .gclk        (cache_clk)
+      );
+
+      always_ff @(posedge cache_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          tap_weight <= '0;
+        end else begin
+          tap_weight <= macro_data[WEIGHT_BITS-1:0];
+        end
+      end
+
+      assign cached[t] = tap_weight;
     end
 
     assign data[k] = macro_data;

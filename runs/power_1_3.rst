@@ -14,7 +14,7 @@ Breakdown of release 1.2.1
 --------------------------
 
 From the eleventh clean run's final database and sign-off run (build inputs of
-9e9f866). The whole report is ``runs/power/breakdown_1_2_1.txt``.
+9e9f866). The whole report is ``runs/release_1_3/breakdown_1_2_1.txt``.
 
 .. list-table::
    :header-rows: 1

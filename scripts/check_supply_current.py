@@ -1,15 +1,20 @@
-"""Static IR drop and supply current density per rail at 1.25 times the workload's power.
+"""Static IR drop and supply current density per rail at 1.25 times the peak power.
 
 Runs under 'openroad -python'. The per-segment currents and the cell voltages are sign-off's
-(ir/NET.current.csv and ir/NET.voltage.csv). Each wire segment is matched to the supply shape
-that carries it for its width, and each via to its cut count, and the current density is held
-to 70% of the technology LEF's DCCURRENTDENSITY.
+(ir/NET.current.csv and ir/NET.voltage.csv) on the workload. The workload's slots mostly take
+their weights from the weight cache, so the peak is a workload whose bin changes in every slot,
+with every weight macro read in every cycle of a slot; its power is the workload's with each
+weight macro's power scaled up from its own enable duty to the slots' reading duty, and the
+currents are scaled by 1.25 times its ratio to the workload's. Each wire segment is matched to
+the supply shape that carries it for its width, and each via to its cut count, and the current
+density is held to 70% of the technology LEF's DCCURRENTDENSITY.
 """
 
 import argparse
 import collections
 import csv
 import glob
+import json
 import math
 import os
 import re
@@ -17,7 +22,9 @@ import sys
 
 import odb
 
-SCALE = 1.25
+PEAK_MARGIN = 1.25
+WEIGHT_MACRO = re.compile(r"u_core\.u_weight_store\.g_slot\[\d+\]\.u_wgt\.u_macro$")
+READING_PIN = "u_core.u_weight_store.reading$_DFF_PN0_.Q"
 SHARE = 0.70
 DROP_LIMIT_PCT = 2.0
 BUCKET_UM = 50.0
@@ -42,6 +49,57 @@ def lef_limits(path):
             elif layer and (match := re.match(r"DCCURRENTDENSITY\s+AVERAGE\s+([\d.eE+-]+)\s*;", line)):
                 limits[layer] = float(match.group(1))
     return limits
+
+
+def activity_duties(path):
+    """Duty of every pin in sign-off's activity table."""
+    if not os.path.isfile(path):
+        fail(f"no file {path}")
+    entry = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+    duties = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if not line.startswith("set "):
+                continue
+            match = entry.match(line.rstrip("\n"))
+            try:
+                duties[re.sub(r"\\(.)", r"\1", match[1])] = float(match[3])
+            except (TypeError, ValueError):
+                fail(f"{path} line {number}: cannot parse '{line[:80]}'")
+    return duties
+
+
+def peak_scale(reports):
+    """Current scale for 1.25 times the peak power, from sign-off's power table and activity."""
+    report_path = os.path.join(reports, "report.json")
+    table_path = os.path.join(reports, "power", "instances.tsv")
+    if not os.path.isfile(report_path) or not os.path.isfile(table_path):
+        fail(f"no report.json or power/instances.tsv under {reports}")
+    with open(report_path) as stream:
+        workload_mw = json.load(stream).get("figures", {}).get("power_mw")
+    if not workload_mw:
+        fail(f"{report_path}: no figure power_mw")
+    duties = activity_duties(os.path.join(reports, "activity", "activity.tcl"))
+    if READING_PIN not in duties:
+        fail(f"no activity of {READING_PIN}")
+    reading = duties[READING_PIN]
+    added_mw = 0.0
+    macros = 0
+    with open(table_path) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            if not WEIGHT_MACRO.match(row.get("instance", "")):
+                continue
+            enable = duties.get(row["instance"] + ".A_MEN")
+            if enable is None or enable <= 0:
+                fail(f"no enable duty for {row['instance']}")
+            macros += 1
+            added_mw += 1e3 * float(row["total_w"]) * max(reading / enable - 1, 0.0)
+    if macros == 0:
+        fail(f"{table_path}: no weight macro")
+    peak_mw = workload_mw + added_mw
+    print(f"peak: {peak_mw:.2f} mW with the {macros} weight macros read in {100 * reading:.1f}% of the cycles, "
+          f"against the workload's {workload_mw:.2f} mW; currents scaled by {PEAK_MARGIN} x {peak_mw / workload_mw:.3f}")
+    return PEAK_MARGIN * peak_mw / workload_mw
 
 
 def newest(paths):
@@ -151,6 +209,7 @@ def main():
     block = db.getChip().getBlock()
     unit = block.getDbUnitsPerMicron()
 
+    scale = peak_scale(args.reports)
     failures = 0
     for entry in args.nets.split(","):
         net, nominal = entry.split("=")
@@ -178,8 +237,8 @@ def main():
         if worst is None:
             fail(f"{voltage_file} holds no voltages")
         supply = 1.2 if nominal == 0 else nominal
-        drop_pct = 100 * SCALE * worst[0] / supply
-        print(f"  drop at {SCALE}x: {1e3 * SCALE * worst[0]:.2f} mV, {drop_pct:.2f}% of {supply} V "
+        drop_pct = 100 * scale * worst[0] / supply
+        print(f"  drop at {scale:.3f}x: {1e3 * scale * worst[0]:.2f} mV, {drop_pct:.2f}% of {supply} V "
               f"(limit {DROP_LIMIT_PCT}%) at {worst[1]['Instance']}")
         if drop_pct > DROP_LIMIT_PCT:
             failures += 1
@@ -201,7 +260,7 @@ def main():
                     layer0, x0, y0, layer1, x1, y1, amps = row
                     start = (round(float(x0) * unit), round(float(y0) * unit))
                     end = (round(float(x1) * unit), round(float(y1) * unit))
-                    milliamps = SCALE * abs(float(amps)) * 1e3
+                    milliamps = scale * abs(float(amps)) * 1e3
                 except ValueError:
                     fail(f"{current_file}: unreadable row {row}")
                 segments += 1
@@ -246,8 +305,8 @@ def main():
                 failures += 1
 
     if failures:
-        fail(f"{failures} drop or current-density misses at {SCALE} times the workload")
-    print(f"PASS: drop and current density within limits at {SCALE} times the workload")
+        fail(f"{failures} drop or current-density misses at {PEAK_MARGIN} times the peak power")
+    print(f"PASS: drop and current density within limits at {PEAK_MARGIN} times the peak power")
 
 
 if __name__ == "__main__":

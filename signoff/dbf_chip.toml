@@ -132,9 +132,9 @@ reason = "the read-return register is loaded in clk at least 8 spi_sclk periods 
 
 [[crossing]]
 scheme = "other"
-from = ["spi_cs_n", "u_core.u_spi_slave.armed", "rst_n"]
+from = ["spi_cs_n", "u_core.u_spi_slave.armed", "u_core.u_spi_slave.u_sync_cs.q", "rst_n"]
 to = ["u_core.u_spi_slave.*"]
-reason = "the SPI transfer reset and the chip reset act on spi_sclk flops asynchronously; they change only while spi_sclk is stopped (spi_cs_n high, or 50 ns before the first edge), so no synchronizer is used"
+reason = "the SPI transfer reset, the clear of spi_miso's register from the synchronized spi_cs_n and the chip reset act on spi_sclk flops asynchronously; they change only while spi_sclk is stopped (spi_cs_n high, or 50 ns before the first edge), so no synchronizer is used"
 
 # spi_miso's pad enable and the scan_en qualifier of the top: each fault must fail the bench
 [[fault]]

@@ -287,10 +287,11 @@ foreach inst [$block getInsts] {
 puts "[llength $macro_pins] macro clock pins taken off clk"
 
 # Trunk, split and band roots
-# The two bands are reached from one split point at the north mouth of the crossing channel nearest
-# the clk pad: a root buffer there feeds the north band, and one at the channel's south mouth,
-# reached straight through the channel, feeds the south band. Both roots are one stage from the
-# split, so the bands differ only by the channel wire and their own trees. The trunk nets are held
+# The two bands are reached from one split point at a mouth of the crossing channel nearest the clk
+# pad, with a root buffer at each mouth, both one stage from the split. The south band holds three
+# times the north band's registers and its tree is about 0.45 ns deeper at slow, which is close to
+# what the channel wire adds, so the split sits at the south mouth: the pad's net runs down the
+# channel to it, and the north root is reached back up the channel. The trunk nets are held
 # against the tree builder and the clock-net repair, whose wire buffers cannot stand in the channel
 # and would take the wire round the end of the spine.
 set tx_registers {}
@@ -337,7 +338,7 @@ foreach iterm [$clock_root getITerms] {
 lassign [inst_center [$block findInst clk_pad_buffer]] pad_x pad_y
 set channel [channel_points $pad_x]
 set channel_x [lindex [dict get $channel north] 0]
-set split [new_inst clk_split $cts_root_buffer {*}[dict get $channel north]]
+set split [new_inst clk_split $cts_root_buffer {*}[dict get $channel $clock_split_mouth]]
 set trunk_net [new_net clk_trunk]
 connect_pin $split A $clock_root
 connect_pin $split X $trunk_net
@@ -353,8 +354,8 @@ foreach band {north south} {
     connect_pin $root X $band_net
     dict set band_roots $band $root
 }
-puts [format "clk bands: north %d sinks, south %d sinks, split at the channel's north mouth, x %.1f um" \
-    [llength [dict get $band_sinks north]] [llength [dict get $band_sinks south]] [dbu $channel_x]]
+puts [format "clk bands: north %d sinks, south %d sinks, split at the channel's %s mouth, x %.1f um" \
+    [llength [dict get $band_sinks north]] [llength [dict get $band_sinks south]] $clock_split_mouth [dbu $channel_x]]
 
 # Forwarded clock pins off the tree
 # The tx registers' clock pins and the tx_clk inverter are hung on their own leaf once the trees
@@ -405,7 +406,7 @@ foreach net $tree_nets {
         fail "the tree builder cannot find [$net getName]"
     }
 }
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer \
     -clk_nets [join [lmap net $tree_nets {$net getName}]] \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -485,10 +486,6 @@ estimate_parasitics -placement
 report_cts
 
 # Band figures
-# The south band holds three times the north band's registers, so its tree is deeper, and with
-# the channel wire it comes out about 0.6 ns later. No stage evens that
-# out: with four buffer stages ahead of the north root the repair after the tree left the same
-# setup slack and 1,314 hold buffers against 1,324 without them.
 proc mean_arrival {pins corner} {
     set sum 0.0
     foreach iterm $pins {

@@ -32,10 +32,16 @@ set reset_tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The kit's Liberty limits every net to a fanout of 8, clock nets too.
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# Leaf buffers drive eight clock pins a few tens of microns apart. The tree builder's default, the
+# strongest buffer, put 1,311 buf_16 in release 1.2.1's tree. A buf_4 at the leaves took a fifth
+# off the clock network's power at the tree stage, but gave one lane register 0.18 ns of clock
+# slew at slow, over the stage's 0.16 ns.
+set cts_leaf_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set macro_clock_buffer sg13g2_buf_8
+set clock_split_mouth south
 set spine_macro_pattern RM_IHPSG13_1P_1024x32*
 set tx_clock_inverter u_tx_clk_inv
 # Candidates for the buffer ahead of tx_frame and the inverter that stands in for the shift

@@ -1,10 +1,13 @@
 # Floorplan and pad ring settings
 
 # Floorplan: core size
-# The core is sized from the synthesized logic area, grown by placed_area_growth for scan flops,
-# repair buffers and the clock tree, so that utilization lands on utilization_target.
+# The outline was fixed at RTL freeze for 56% utilization of release 1.1's logic, grown by
+# placed_area_growth for scan flops, repair buffers and the clock tree, and boards are built for
+# its die. Release 1.3's weight cache adds about 67,000 um2 of logic in the same outline, so the
+# band allows for it.
+set core_size {2222.40 1595.16}
 set utilization_target 0.56
-set utilization_band {0.53 0.60}
+set utilization_band {0.53 0.63}
 set placed_area_growth 1.22
 set site_width 0.48
 set row_height 3.78

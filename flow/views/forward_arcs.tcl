@@ -155,10 +155,9 @@ if {$session eq "signoff"} {
 # disable's rise from 0 to high impedance.
 set miso_arcs {enable rise fall enable fall fall release rise rise release fall rise}
 if {$session eq "model"} {
-    # The model's combinational, enable and disable arcs all join spi_cs_n to spi_miso, and a path
-    # report names none of them and gives only the worst, which here is the combinational arc. Each
-    # arc is read from report_dcalc instead, at the same 8 pF, and compared with the layout's path
-    # through the pad enable alone.
+    # The model's enable and disable arcs both join spi_cs_n to spi_miso, and a path report names
+    # neither and gives only the worst. Each arc is read from report_dcalc instead, at the same
+    # 8 pF, and compared with the layout's path through the pad enable.
     set report [report_text report_dcalc -from [get_pins u_chip/spi_cs_n] -to [get_pins u_chip/spi_miso] -digits 4]
     set arc_delays {}
     set arc_type ""

@@ -1,7 +1,7 @@
 """Hand-off model with spi_miso as a three-state output of spi_cs_n and test_mode.
 
 The tables of the enable and disable arcs come from timing_model.tcl's measurements through the
-pad enable, on the loads of the model's own spi_miso tables. As in the kit's
+pad enable, on the loads of the model's own spi_miso data arc. As in the kit's
 sg13g2_IOPadTriOut30mA, each arc has cell_rise, rise_transition, cell_fall and fall_transition.
 The enable's rise is high impedance to 1 and its fall high impedance to 0. The disable's rise is
 0 to high impedance and its fall 1 to high impedance.
@@ -14,9 +14,8 @@ import sys
 from pathlib import Path
 
 THREE_STATE = "spi_cs_n & !test_mode"
-TOLERANCE_NS = 0.002
 TABLES = ("cell_rise", "rise_transition", "cell_fall", "fall_transition")
-MEASURED_ARCS = ("data", "enable", "release")
+MEASURED_ARCS = ("enable", "release")
 
 # Arc, timing type and sense; the sense is that of the output enable, as in the kit's pad.
 THREE_STATE_ARCS = (
@@ -66,12 +65,12 @@ def one_table(group, name):
     """Template, index_1 text and values of the one table called name in a timing group."""
     tables = [group[start:end] for _, _, start, end in subgroups(group, name)]
     if len(tables) != 1:
-        fail(f"{len(tables)} {name} tables in spi_miso's arc from spi_cs_n")
+        fail(f"{len(tables)} {name} tables in spi_miso's arc")
     template = re.match(rf"{name}\((\w+)\)", tables[0])
     index = re.search(r'index_1\("([^"]+)"\)', tables[0])
     values = re.search(r'values\("([^"]+)"\)', tables[0])
     if not (template and index and values) or "index_2" in tables[0]:
-        fail(f"spi_miso's {name} table from spi_cs_n is not one row over the output load:\n{tables[0]}")
+        fail(f"spi_miso's {name} table is not one row over the output load:\n{tables[0]}")
     return template.group(1), index.group(1), [float(value) for value in values.group(1).split(",")]
 
 
@@ -116,35 +115,21 @@ def main():
     body = text[start:end]
     if re.search(r"\bthree_state\s*:", body):
         fail(f"{source}: spi_miso already has a three_state function")
-    from_cs = []
-    for _, _, arc_start, arc_end in subgroups(body, "timing"):
-        arc = body[arc_start:arc_end]
-        if attribute(arc, "related_pin") == "spi_cs_n":
-            from_cs.append(arc)
-    if len(from_cs) != 1 or attribute(from_cs[0], "timing_type") != "combinational":
-        fail(f"{source}: spi_miso has {len(from_cs)} arcs from spi_cs_n; expected one combinational arc")
+    arcs = [body[arc_start:arc_end] for _, _, arc_start, arc_end in subgroups(body, "timing")]
+    from_cs = [arc for arc in arcs if attribute(arc, "related_pin") == "spi_cs_n"]
+    if from_cs:
+        fail(f"{source}: spi_miso has {len(from_cs)} arcs from spi_cs_n; spi_cs_n should reach it only "
+             "through the pad enable, which the raw model leaves out")
+    if not arcs:
+        fail(f"{source}: spi_miso has no timing arc")
 
-    tables = {name: one_table(from_cs[0], name) for name in TABLES}
+    # The three-state tables take the loads of spi_miso's own data arc.
+    tables = {name: one_table(arcs[0], name) for name in TABLES}
     template, index = tables["cell_rise"][:2]
     if any(tables[name][:2] != (template, index) for name in TABLES):
-        fail(f"{source}: spi_miso's tables from spi_cs_n are on different templates or loads")
+        fail(f"{source}: spi_miso's tables are on different templates or loads")
     loads = [float(load) for load in index.split(",")]
     measured = read_measured(measured_path, corner, loads)
-
-    # The data path against the model's own arc
-    # write_timing_model's falling delay from spi_cs_n comes out up to 0.1 ns above the data path
-    # at typ and fast, and equal to it once the pad's enable arcs are disabled, so that delay is
-    # only held not to fall below the data path.
-    for edge in ("rise", "fall"):
-        delays = tables[f"cell_{edge}"][2]
-        transitions = tables[f"{edge}_transition"][2]
-        for (load, delay, transition), model_delay, model_transition in zip(measured[("data", edge)], delays, transitions):
-            above = model_delay - delay > TOLERANCE_NS and edge == "rise"
-            below = delay - model_delay > TOLERANCE_NS
-            if above or below or abs(model_transition - transition) > TOLERANCE_NS:
-                fail(f"{corner} spi_cs_n to spi_miso {edge} at {load} pF: the model's arc gives {model_delay:.5f} ns "
-                     f"and {model_transition:.5f} ns transition, the measured data path {delay:.5f} ns and "
-                     f"{transition:.5f} ns; the measurement does not match write_timing_model's conditions")
 
     indent = re.search(r"\n(\s*)timing\(\)", body).group(1)
     groups = []

@@ -28,15 +28,14 @@ read_model_constraints $views_dir/logs/func_model_$corner.sdc
 set raw_model $views_dir/logs/dbf_chip_${corner}_raw.lib
 write_timing_model -library_name dbf_chip_$corner -cell_name dbf_chip $raw_model
 
-# The constraints end spi_cs_n's enable path at the pad and cut its data path to the pin, so both
-# exceptions are taken out to time spi_cs_n to the pin.
+# The constraints end spi_cs_n's enable path at the pad and cut it from the pin, so both exceptions
+# are taken out to time spi_cs_n to the pin.
 unset_path_exceptions -from [get_ports spi_cs_n] -to [get_pins u_pad_spi_miso/c2p_en]
 unset_path_exceptions -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # spi_cs_n to spi_miso
-# The raw model has only a combinational arc from spi_cs_n to spi_miso, so the paths through the
-# pad enable are measured here for miso_three_state.py, with the data path beside them, against
-# which it checks that combinational arc.
+# spi_cs_n reaches spi_miso only through the pad enable, which the raw model leaves out, so the
+# enable and release paths are measured here for miso_three_state.py.
 # write_timing_model leaves out the derates and indexes its tables by the total capacitance on the
 # pad, so the derates are set to 1 and the pad's own pin capacitance is taken off each load.
 foreach early_late {-early -late} {
@@ -96,8 +95,6 @@ proc arc_slew {from_pin to_label} {
 
 set lines {}
 foreach {arc miso_edge cs_edge through to_label} {
-    data rise fall c2p ^
-    data fall rise c2p v
     enable rise fall c2p_en Z1
     enable fall fall c2p_en Z0
     release rise rise c2p_en 0Z
