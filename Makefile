@@ -131,9 +131,13 @@ SIGNOFF_CONFIG := signoff/dbf_chip.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-function ci-early signoff signoff-run
+.PHONY: ci ci-function ci-early check-weight-cache signoff signoff-run
 
-ci: ci-function place floorplan-check ci-early
+ci: ci-function check-weight-cache place floorplan-check ci-early
+
+# Weight store against release 1.2's, random traffic on three seeds
+check-weight-cache:
+	scripts/check_weight_cache.sh $(CHECK_DIR)/weight_cache
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci_function

@@ -561,6 +561,14 @@ was found; the rows below are the faults that it did show.
      - Plan corrected; the BIST term taken out of the clear.
      - Review only.
 
+The cache test of R40 found one more difference from release 1.2, which is
+accepted: in BIST mode the read-data registers show the macros' last
+functional read until the first BIST read, and hit slots skip the reads that
+set it, so the lanes' weight bus differs for about a thousand cycles after
+reset. The lanes' results are not sent in BIST mode and the collars compare
+only after their own reads, so no pin shows it. The test compares the weight
+bus in BIST mode from the first BIST read on.
+
 Release 1.3 spi_miso release and weight address copies
 ------------------------------------------------------
 

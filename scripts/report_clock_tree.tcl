@@ -81,6 +81,7 @@ foreach inst [$block getInsts] {
     dict lappend groups $group $time
 }
 set out [open $::env(OUT) w]
+set means {}
 foreach group {band_north band_south macros_spine macros_angle tx_registers irq} {
     if {![dict exists $groups $group]} {
         fail "no clk sink in $group"
@@ -92,9 +93,19 @@ foreach group {band_north band_south macros_spine macros_angle tx_registers irq}
     }
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
+    dict set means $group [expr {$sum / [llength $times]}]
     set line [format "%s %-13s sinks %5d mean_ns %.3f min_ns %.3f max_ns %.3f skew_ns %.3f" $corner $group \
-        [llength $times] [expr {$sum / [llength $times]}] $low $high [expr {$high - $low}]]
+        [llength $times] [dict get $means $group] $low $high [expr {$high - $low}]]
     puts $out $line
     puts $line
 }
+
+# Band means at slow, within band_limit of each other
+set band_offset [expr {[dict get $means band_south] - [dict get $means band_north]}]
+set line [format "%s band_offset_ns %.3f (south mean less north mean)" $corner $band_offset]
+puts $out $line
+puts $line
 close $out
+if {[string match slow* $corner] && abs($band_offset) > $band_limit} {
+    fail [format "the bands' mean clk arrivals differ by %.3f ns at %s, over %.2f ns" $band_offset $corner $band_limit]
+}

@@ -406,7 +406,7 @@ foreach net $tree_nets {
         fail "the tree builder cannot find [$net getName]"
     }
 }
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer \
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer -tree_buf $cts_tree_buffer \
     -clk_nets [join [lmap net $tree_nets {$net getName}]] \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \

@@ -37,11 +37,15 @@ set cts_root_buffer sg13g2_buf_16
 # off the clock network's power at the tree stage, but gave one lane register 0.18 ns of clock
 # slew at slow, over the stage's 0.16 ns.
 set cts_leaf_buffer sg13g2_buf_8
+# Inside the tree a buf_8 in place of the buf_16 took another 0.8 mW off at the tree stage.
+set cts_tree_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set macro_clock_buffer sg13g2_buf_8
 set clock_split_mouth south
+# Largest difference between the two bands' mean clk arrivals at slow on the final layout
+set band_limit 0.25
 set spine_macro_pattern RM_IHPSG13_1P_1024x32*
 set tx_clock_inverter u_tx_clk_inv
 # Candidates for the buffer ahead of tx_frame and the inverter that stands in for the shift
