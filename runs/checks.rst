@@ -1,0 +1,62 @@
+Notes on the checks
+===================
+
+What sign-off and the project's own checks leave out or judge in a way of
+their own.
+
+- The chip is one level, so flat timing is sign-off's own timing check; no
+  timing of our own is run across levels.
+- The bound from ``spi_cs_n`` to ``spi_miso`` ends at the pad's enable pin,
+  since the port's output budget counts from ``spi_sclk``. Ended at the port,
+  the timer subtracts the port's 40 ns output delay, and the specification's
+  longest ``set_max_delay`` is 10 ns. The timer warns that the pin is no
+  endpoint of its own, and the flow's SDC readers accept exactly that warning.
+  The pad's own delay into 8 pF is checked by the views' SPI table
+  (``enable_ns``, ``release_ns``, at most 10 ns), not by sign-off.
+- The scan shift check runs with ``spi_cs_n`` high, so ``spi_miso`` carries its
+  chain only through the ``test_mode`` term of its enable, and the four-state
+  reset check pulls ``spi_miso`` up, as the board must.
+- Port budgets are timed against the pins (the locked limits give
+  ``against = "pin"`` for every port), so the constraints do not use the
+  sign-off command's mean-arrival procedure.
+- The one surviving mutant, the lost reset of the receive FIFO's word storage
+  (``rtl/rx_fifo.sv:82``), is not observable at a pin in functional or BIST
+  mode: a stored word is read only under ``rd_valid``, after a write since both
+  pointers last left reset together, and no reset clears one side alone. The
+  argument is in the plan's Verification section. No test can kill it, so it
+  stays listed as a survivor.
+- The locked bench checks ``spi_miso``'s level only in the turnaround of a
+  read, so a data register that ``spi_cs_n`` never clears passes it (design
+  review R46).
+- The weight cache leaves the outputs as release 1.2's weight store gave them,
+  which ``make check-weight-cache`` tests on random traffic against that store
+  (three seeds of 2 million cycles), since no run of the locked bench rewrites
+  a cached bin.
+- The ``irq`` register and the five tx output registers are clocked apart (a
+  leaf buffer on the clk pad buffer, and the matched leaf of ``tx_clk``) and are
+  listed under ``[[timing.offset]]`` with the reasons.
+- The locked ``cells`` figure is 62,000 ("twice the planned 31,000"), so the
+  size check's bar (93,000) is twice as loose as the specification's 31,000
+  would give.
+- Bench runs other than ``workload`` and ``tables`` load their tables with
+  ``spi_sclk`` at 100 MHz to keep the runs short; every transfer of those two
+  runs, and every read in all runs, is at 10 MHz.
+- The BIST fault run uses our own macro simulation model (``tb/sram_models.sv``),
+  which wraps the kit's behavioural core and can stick one bit. The gate-level
+  BIST runs of ``make check-bist-gate`` simulate the cells without the 10 ps
+  flop-output delay that the scan shift check uses, since with it Verilator
+  runs about 125 times slower.
+- ``make signoff`` also runs the own checks: TopMetal2 wide-line spacing,
+  supply drop and current density at 1.25 times the peak power (the workload's
+  with every weight macro read in every cycle of a slot) from sign-off's
+  per-segment currents, scan shift through every chain of the final netlist,
+  the four-state reset check, the outline, the pad map against the layout, the
+  BIST and BIST fault runs on the final netlist, the data transition at slow on
+  every core pin (``make check-slew``, limit 1.0 ns), the hold buffers by class
+  (``make check-hold-buffers``), the routed length of the weight address nets
+  (``make check-address-nets``, at most 1.5 times the distance to the farthest
+  sink) and the clk arrival by group of sinks at each corner with the bands'
+  offset at slow (``make clock-tree-report``, at most 0.25 ns). They also
+  print the power shares with the hold buffers apart (``make power-shares``)
+  and the power breakdown (``make power-breakdown``). The SDC sets no
+  clock-path slew limit; sign-off's clock-pin slew limit applies.
