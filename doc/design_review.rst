@@ -558,8 +558,10 @@ was found; the rows below are the faults that it did show.
        (it is 7), and the cache's clear on BIST could never act, since BIST is
        entered and left under reset, which clears the cache.
      - minor
-     - Plan corrected; the BIST term taken out of the clear.
-     - Review only.
+     - Plan corrected; the BIST term taken out of the clear. The fill was
+       later moved from the read-data register to the macro's output, which
+       toggles only on reads, and the gap became 8 cycles.
+     - Review only; ``make check-weight-cache`` after the move.
 
 The cache test of R40 found one more difference from release 1.2, which is
 accepted: in BIST mode the read-data registers show the macros' last

@@ -362,8 +362,10 @@ bin takes its taps from there with the macros disabled.
 
 - ``cache_valid`` and ``cache_bin`` are shared by all slots, since all slots
   read the same address. A slot start that misses sets them and reads the
-  macros as before, and each tap read is copied from the read-data register
-  into the cache one edge after it lands there.
+  macros as before, and each tap read is taken into the cache from the
+  macro's output on the edge where it lands in the read-data register. The
+  macro's output moves only on reads, so the cache's inputs are quiet while
+  the cache serves.
 - A slot start that hits keeps ``A_MEN`` low for its eight cycles. Each tap
   is loaded from the cache into the read-data register on the edge where the
   macro read would have landed, so the lanes see the same data in the same
@@ -372,7 +374,7 @@ bin takes its taps from there with the macros disabled.
   under reset, which clears it too, and it neither fills nor reads the cache.
   A table read never touches the cache.
 - The next slot starts at least 8 cycles after a miss, and its tap ``t``
-  reads the cache 7 cycles after ``t`` was copied in, so a hit never reads an
+  reads the cache 8 cycles after ``t`` was taken in, so a hit never reads an
   entry that is still being filled.
 
 The cache adds 960 flops (8 taps by 24 bits by 5 slots) behind 40 clock

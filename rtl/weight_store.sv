@@ -157,27 +157,23 @@ module weight_store
   end
 
   // Cache bookkeeping
-  // A tap read from the cache lands in the read-data register on the edge where a macro read
-  // would have, and a tap read from the macros is copied into the cache one edge later.
+  // A tap lands in the read-data register from the cache on the edge where a macro read would
+  // have. A tap read from the macros is taken into the cache from the macro's output on the edge
+  // where it lands in the read-data register, since the output moves only on reads and the
+  // read-data register moves every cycle.
   logic       cache_read;
-  logic [2:0] read_tap;
   logic       cache_fill;
-  logic       fill_pending;
-  logic [2:0] fill_tap;
+  logic [2:0] read_tap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cache_read <= 1'b0;
-      read_tap <= '0;
-      fill_pending <= 1'b0;
       cache_fill <= 1'b0;
-      fill_tap <= '0;
+      read_tap <= '0;
     end else begin
       cache_read <= reading && slot_cached && !bist_en;
+      cache_fill <= reading && !slot_cached && !bist_en;
       read_tap <= tap;
-      fill_pending <= reading && !slot_cached;
-      cache_fill <= fill_pending && !bist_en;
-      fill_tap <= read_tap;
     end
   end
 
@@ -282,7 +278,7 @@ module weight_store
 
       clock_gate u_gate_cache (
         .clk         (clk),
-        .enable      (cache_fill && (fill_tap == 3'(t))),
+        .enable      (cache_fill && (read_tap == 3'(t))),
         .test_enable (scan_en),
         .gclk        (cache_clk)
       );
@@ -291,7 +287,7 @@ module weight_store
         if (!rst_n) begin
           tap_weight <= '0;
         end else begin
-          tap_weight <= macro_data[WEIGHT_BITS-1:0];
+          tap_weight <= dout[WEIGHT_BITS-1:0];
         end
       end
 
