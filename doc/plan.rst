@@ -157,36 +157,33 @@ passes through a flop that resets its own chain.
 The clk tree follows the data flow around the macro spine. The spine blocks
 Metal1 to Metal4 and its Metal5 carries the macro grid, so a clock wire can
 cross it only in the crossing channels and at its ends, and the channels have
-no rows. The clk pad buffer drives three loads: a split buffer at the north
-mouth of the crossing channel nearest the pad (x 1250.7 um), the row buffer of
-the angle store macros at the top edge, and the leaf buffer of the ``irq``
-register. The split drives the north band's root and the DEM row's buffer
-beside it, and, straight through the channel, the south band's root at the
-channel's south mouth and the weight row's buffer. Both bands are thus one
-stage from a common split, and what leads up to them differs only by the
-0.7 mm channel wire. The split and the roots are fixed in place, and the tree
-builder and the clock-net repair are kept off the trunk, whose wire buffers
-could stand only outside the channel and would take the wire round an end of
-the spine (2.4 mm where 0.73 mm was counted, in the third clean run). The
-channel wire carries both south loads, and on the eighth clean run's
-extraction the weight row's buffer saw 0.95 ns of slew at its input at slow. A
-hub buffer at the south mouth for both would sharpen that, but with the wire
-ending in a single load the global router took it round the west end of the
-spine (trial of commit 7981457), so the trunk stays as it is.
+no rows. The clk pad buffer drives three loads: a split buffer at the south
+mouth of the crossing channel nearest the pad (x 1250.7 um), reached straight
+down the channel, the row buffer of the angle store macros at the top edge,
+and the leaf buffer of the ``irq`` register. The split drives the south band's
+root beside it and the weight row's buffer, and, back up the channel, the
+north band's root at the channel's north mouth and the DEM row's buffer. Both
+bands are one stage from a common split. The split and the roots are fixed in
+place, and the tree builder and the clock-net repair are kept off the trunk,
+whose wire buffers could stand only outside the channel and would take the
+wire round an end of the spine (2.4 mm where 0.73 mm was counted, in the
+third clean run).
 
 Each root drives a tree of its own band, built over its registers and clock
-gates, with a tree below each gate. The south band holds 2,827 clk registers
-and the north band 870, so the south tree is deeper. At the tree stage the
-north band's registers arrive at 2.17 ns and the south band's at 2.91 ns at
-the slow corner (0.97 and 1.44 ns at fast), and on the ninth clean run's
-extraction at 2.36 and 3.56 ns (0.99 and 1.69 ns at fast), since the channel
-wire is slower than estimated. We add no delay stage to even this out. With four buffer
-stages ahead of the north root (release 1.0.1 had eight), the repair after the
-tree reached the same setup slack and placed 1,314 hold buffers, against 1,324
-without them, so no path needs the stages and the band-to-band paths are
-repaired like any other skew. The registers' mean clock arrival at slow, as
-sign-off measures it, drops from 3.96 ns to 3.10 ns (ninth clean run), which
-also shrinks the part of each path that the 5% derate acts on.
+gates, with a tree below each gate. The south band holds about three times
+the north band's registers, so its tree is about 0.45 ns deeper at slow, and
+the channel wire up to the north root costs about as much. Releases 1.1 and
+1.2 split at the north mouth, so the two added up: the south band's registers
+came 1.00 ns after the north band's at slow on the eleventh clean run's
+extraction. With the split at the south mouth they cancel, and no delay stage
+evens the bands out. Sign-off's registers' mean clock arrival sets the port
+budgets, and the bands' offset at slow on the final layout is held to
+0.25 ns (``make clock-tree-report``).
+
+The tree builder's default buffer is the strongest, which put 1,311
+``buf_16`` in release 1.2.1's tree for 12.4 mW. The leaves and the tree's
+inner levels take ``buf_8`` instead; a ``buf_4`` at the leaves saved more but
+gave one lane register 0.18 ns of clock slew at slow.
 
 The macros take the earliest clock at hand. Their read paths bind, and their
 address and write paths have over 5 ns to spare: on the 1.0.1 layout at slow,
