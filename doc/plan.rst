@@ -380,7 +380,13 @@ gates that open only on the fill of their tap, and a 24-bit 8:1 mux and a
 
 Each weight macro also has its own copy of the 10-bit address register beside
 its pins, behind a clock gate of its own, so no address net crosses the spine.
-A 3-bit tap counter beside them paces the slot.
+A 3-bit tap counter beside them paces the slot. The placement stage fixes each
+copy and its gate in the row under the macro's halo, below the address pins:
+left to the placer, three copies went north of the spine beside the bin and
+table address that feed them, 34 more nets crossed the spine than in release
+1.2.1 (213 against 179), and global routing failed with 5,319 gcells of
+overflow, most of it on nets pushed round the spine's ends into the pad ring.
+With the copies fixed, 182 nets cross.
 
 
 Budgets
@@ -773,8 +779,15 @@ against the 147 crossing nets of the old layout, spread over two channels and
 the ends. On the test layout at global route the channels used 54 and 57 of
 their 124 tracks, with no overflow. The end channels keep 78 tracks a layer
 each. The spine grows by 56.4 um, taken out of the end channels (37.4 um each
-now), since the outline was fixed at RTL freeze. The DEM row now leaves the top
-of ``W4`` free for the control band instead of half of ``W0`` and ``W4``.
+now), since the outline was fixed at RTL freeze. The DEM row leaves the top of
+``W4`` free. Up to release 1.2 that stretch took cells of the output datapath.
+With release 1.3's weight cache, about 100 nets between it and the south band
+ran round the spine's east end and global routing overflowed there and in the
+pad ring, so the stretch is blocked to placement up to the DEM row's halo
+(438.6 by 358.5 um) and carries wires only. Blocked alone, it sent the lane
+sum north of the spine (291 nets crossing), so the lane sum's and the tx
+serializer's registers are held in the south band's east end, beside the tx
+pads, through global placement.
 
 Neighbouring macros in a group are 2 um apart, and the two rows are 2 um apart,
 because the kit's layout has metal within 0.06 um of the macro edges. Every gap

@@ -281,6 +281,18 @@ foreach inst $macros {
         add_blockage [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
     }
 }
+# The stretch of the DEM row over the weight row's last macro is blocked up to the DEM row's halo.
+# Logic placed there is reached from the south band only round the spine's east end: in a trial
+# about 100 nets between it and the south band overflowed global routing there and in the pad ring.
+set dem_right [tcl::mathfunc::max {*}[lmap inst $dems {[$inst getBBox] xMax}]]
+set weight_right [tcl::mathfunc::max {*}[lmap inst $weights {[$inst getBBox] xMax}]]
+set weight_top [tcl::mathfunc::max {*}[lmap inst $weights {[$inst getBBox] yMax}]]
+set dem_top [tcl::mathfunc::max {*}[lmap inst $dems {[$inst getBBox] yMax}]]
+if {$weight_right > $dem_right} {
+    add_blockage $dem_right $weight_top [expr {$weight_right + $halo}] [expr {$dem_top + $halo}]
+    puts [format "blocked %.1f x %.1f um over the weight row beyond the DEM row" \
+        [dbu [expr {$weight_right + $halo - $dem_right}]] [dbu [expr {$dem_top + $halo - $weight_top}]]]
+}
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 check_macros $macro_gap
 

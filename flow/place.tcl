@@ -9,7 +9,113 @@ check_constrained 1
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
+# Weight address registers
+# Each weight macro's copy of the address register and its clock gate are placed in the row under the
+# macro's halo, below its address pins, and held there through global placement. Left to the placer,
+# three of the five copies went north of the spine, next to the bin and table address that feed them,
+# and 30 address nets crossed it. Legalization may then shift them, as the clock tree's macro leaf
+# buffers land beside them.
+set block [ord::get_db_block]
+set held_cells {}
+set rows_by_y {}
+foreach row [$block getRows] {
+    dict lappend rows_by_y [lindex [$row getOrigin] 1] $row
+}
+foreach macro [$block getInsts] {
+    if {![regexp {^u_core\.u_weight_store\.g_slot\\\[(\d+)\\\]\.u_wgt\.u_macro$} [$macro getName] -> slot]} continue
+    set prefix "u_core.u_weight_store.g_slot\[$slot\]"
+    set pin_x {}
+    foreach iterm [$macro getITerms] {
+        if {[regexp {^A_ADDR\[\d+\]$} [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    set members {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string first "$prefix.addr\[" $name] == 0 || $name eq "$prefix.u_gate_addr.u_cell"} {
+            lappend members $inst
+        }
+    }
+    if {[llength $pin_x] != 10 || [llength $members] != 11} {
+        fail "slot $slot: [llength $pin_x] address pins and [llength $members] address register cells, expected 10 and 11"
+    }
+    set width 0
+    foreach inst $members {
+        incr width [[$inst getMaster] getWidth]
+    }
+    set row_y {}
+    foreach y [dict keys $rows_by_y] {
+        if {$y + [um $row_height] <= [[$macro getBBox] yMin] - [um $macro_halo] && ($row_y eq {} || $y > $row_y)} {
+            set row_y $y
+        }
+    }
+    if {$row_y eq {}} {
+        fail "slot $slot: no row under the macro"
+    }
+    set row [lindex [dict get $rows_by_y $row_y] 0]
+    set site [um $site_width]
+    set x [expr {([tcl::mathop::+ {*}$pin_x] / [llength $pin_x]) - $width / 2}]
+    set x [expr {[lindex [$row getOrigin] 0] + (($x - [lindex [$row getOrigin] 0]) / $site) * $site}]
+    foreach inst $members {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+        lappend held_cells $inst
+    }
+    puts [format "slot %d: address register at x %.1f to %.1f um, y %.1f um" $slot \
+        [dbu [expr {$x - $width}]] [dbu $x] [dbu $row_y]]
+}
+
+# Output datapath
+# The lane sum and the tx serializer lead to the tx pads at the east edge, level with the spine's
+# south face. Left to the placer, they went north of the last weight macro, where the DEM row
+# leaves a stretch free, and about 100 of their nets to the lanes ran round the spine's east end
+# and overflowed global routing there. Their registers are held in the south band's east end,
+# under that macro, through global placement.
+foreach {pattern box} $anchored_registers {
+    lassign $box x_low y_low x_high y_high
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+            lappend cells $inst
+        }
+    }
+    if {![llength $cells]} {
+        fail "no register matches $pattern"
+    }
+    set rows {}
+    foreach y [lsort -integer [dict keys $rows_by_y]] {
+        if {$y >= [um $y_low] && $y + [um $row_height] <= [um $y_high]} {
+            lappend rows [lindex [dict get $rows_by_y $y] 0]
+        }
+    }
+    set index 0
+    foreach row $rows {
+        set x [expr {[lindex [$row getOrigin] 0] + (([um $x_low] - [lindex [$row getOrigin] 0]) / [um $site_width]) * [um $site_width]}]
+        while {$index < [llength $cells]} {
+            set inst [lindex $cells $index]
+            if {$x + [[$inst getMaster] getWidth] > [um $x_high]} break
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [lindex [$row getOrigin] 1]
+            $inst setPlacementStatus FIRM
+            lappend held_cells $inst
+            set x [expr {$x + [[$inst getMaster] getWidth]}]
+            incr index
+        }
+    }
+    if {$index < [llength $cells]} {
+        fail "[llength $cells] registers of $pattern do not fit in {$box}"
+    }
+    puts "[llength $cells] registers of $pattern held in {$box}"
+}
+
 global_placement -density $place_density -timing_driven -routability_driven
+foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design
 check_constrained 1

@@ -49,3 +49,155 @@ From the eleventh clean run's final database and sign-off run (build inputs of
 The weight macros are the one large waste. Every slot reads eight taps from
 each of them, while the bin that sets the address changes in only 6% of the
 slots of the peak workload.
+
+Changes and their expected gains
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Share it attacks
+     - Expected gain
+   * - Weight cache (plan, Weight cache): a slot whose bin repeats takes its
+       eight weights from registers beside its macro and leaves the macro
+       idle
+     - SRAM, 24.2 mW in the weight macros
+     - In the peak window the RTL reads the weight macros in 2,032 of 33,300
+       cycles and 3,903 of 4,157 slot starts hit (probe on the workload run),
+       so the weight macros drop to about 1.5 mW: about 22.7 mW less, less
+       the cache's own 960 flops behind 40 clock gates and its muxes
+   * - Clock buffers: ``buf_8`` at the leaves and inside the tree, in place
+       of the tree builder's ``buf_16``
+     - Clock network, 12.4 mW
+     - At the tree stage on a trial placement (default activity, typical
+       corner), the clock group fell from 13.40 to 10.77 mW with ``buf_4``
+       leaves and to 9.93 mW with ``buf_8`` inside as well; ``buf_4``
+       leaves then broke the 0.16 ns clock slew limit on the final outline,
+       so the leaves are ``buf_8``
+   * - One address register beside each weight macro, holding still through
+       a cached slot
+     - Combinational and registers of the weight store (long address nets)
+     - Small; it removes the buffer strings across the spine
+   * - Split of the clk tree at the crossing channel's south mouth
+     - Hold buffers and the band-to-band skew
+     - The south band's extra depth and the channel wire cancel
+
+Tree-stage trials
+-----------------
+
+Each trial ran the flow from synthesis to the clock tree stage on release
+1.3's RTL at the commit named, six threads, placement parasitics, slow corner.
+The first trial's floorplan still sized the core from the logic area, and the
+cache's 67,000 um2 made it 68 um taller; the outline has been held at release
+1.1's since (``flow/settings/floorplan.tcl``), and that trial's clock
+power comparisons are relative only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - North / south mean (ns)
+     - Hold buffers
+     - Result
+   * - eleventh clean run
+     - release 1.2.1, split at the north mouth
+     - 2.166 / 2.911
+     - 
+     - 1.00 ns apart on the final extraction
+   * - first (taller core)
+     - split at the south mouth
+     - 2.790 / 3.007
+     - 
+     - bands 0.22 ns apart; the outline error found
+   * - first, ``buf_4`` leaves
+     - 
+     - 2.854 / 3.062
+     - 1,146
+     - clock group 13.40 to 10.77 mW
+   * - first, ``buf_4`` leaves, ``buf_8`` tree
+     - 
+     - 2.880 / 3.109
+     - 1,142
+     - clock group 9.93 mW
+   * - second (20b23f4)
+     - outline held, ``buf_4`` leaves
+     - 
+     - 
+     - stage stopped: 0.176 ns clock slew at a lane register at slow
+   * - third
+     - ``buf_8`` leaves and tree, cache filled from the read-data register
+     - 3.060 / 3.122
+     - 287
+     - taken on to global route, then stopped for the next change
+   * - fourth (55edad9)
+     - cache filled from the macro's output
+     - 2.916 / 3.096
+     - 505
+     - global route failed: 5,319 gcells of overflow, most of it on 160
+       nets pushed round the spine's ends into the pad ring; 213 nets crossed
+       the spine against 179 in release 1.2.1, among them the address nets of
+       three copies that the placer had put north of the spine. Routing again
+       with 30% more Metal2 and 20% more Metal3 (adjustments 0.5 and 0.4)
+       still left 3,756
+   * - fifth
+     - as the fourth, the stretch of the DEM row over ``W4`` blocked to
+       placement
+     - 2.823 / 3.119
+     - 803
+     - dropped: the lane sum's registers moved to just north of the DEM row
+       and were still clocked 1.3 ns late through their gate south of the
+       spine, and hold buffers rose
+
+The sixth trial fixes each address copy and its gate under its macro through
+global placement (``flow/place.tcl``): 182 nets cross the spine, the placed
+wire falls from 2.71 to 2.48 m, and the placer's routability figure from 1.155
+to 1.137 (release 1.2.1: 1.135). Held fixed through the tree stage, one of them
+overlapped a leaf buffer and legalization stopped, so they are released after
+global placement.
+
+Global route on the sixth trial's placement still failed with 6,082 gcells of
+overflow, 5,400 of them in the pad ring beside the spine's ends. About 100 of
+the overflowing nets join the south band to logic placed over ``W4``, where
+the DEM row leaves a stretch free (the lane sum, the tx serializer and lane
+registers, 3,136 cells), which the router can reach from the south only round
+the spine's east end. The lanes, the lane sum and the tx serializer are all
+pulled east towards the tx pads, which sit on the east edge level with the
+spine's south face (y 910 to 994 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change on the sixth
+     - Nets crossing the spine
+     - Global route
+   * - seventh, eighth
+     - the stretch over ``W4`` blocked to placement, hard or soft
+     - 291
+     - not routed: the logic moved north of the spine instead, and the tx
+       leaf's clock slew reached 0.197 ns
+   * - ninth
+     - the lane sum's and tx serializer's registers held in the south band's
+       east end through global placement
+     - 191
+     - 0 overflow after 37 extra iterations, but with long detours:
+       4.49 m of wire, and setup -9.1 ns and hold -5.5 ns at slow on the
+       global route's parasitics, so it was stopped
+   * - tenth
+     - as the ninth with the stretch over ``W4`` blocked
+     - 187
+     - 0 overflow after 17 extra iterations (16.5% of the capacity used,
+       4.02 m of wire); setup -1.170 ns (the ``irq`` scan path that only the
+       flow's sessions time at 10 ns) and hold +0.195 / +0.049 ns at slow and
+       fast on the global route's parasitics; taken on to GDS
+   * - eleventh
+     - global-route reserves of 0.5 on Metal2 and 0.35 on Metal3 in place
+       of 0.65 and 0.5
+     - 182
+     - failed with overflow
+
+In every trial the lane sum's registers, behind clock gates on both sides of
+the spine's east end, arrive 1.2 to 1.5 ns after the band means, which the
+setup and hold repair absorbs. They are listed as a weakness.
