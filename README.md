@@ -45,6 +45,10 @@ outline and pad ring, for power (`runs/power_1_3.rst`). Done on main so far:
   band starts earlier, and smaller clock buffers; drop and current density
   judged at 1.25 times the peak power with every weight macro read; checks of
   the band offset and of the weight address nets' routed length.
+- Placement for the new logic in the frozen outline: each address copy fixed
+  under its macro, the output datapath held beside the tx pads, the stretch
+  of the DEM row over the last weight macro blocked. Without these, global
+  routing overflowed (trials in `runs/power_1_3.rst`).
 
 Open for release 1.3: the clean run and its sign-off, the measured power
 (goal at most 90.0 mW), the band offset (at most 0.25 ns) and the address
