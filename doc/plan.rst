@@ -379,8 +379,10 @@ gates that open only on the fill of their tap, and a 24-bit 8:1 mux and a
 2:1 select ahead of each read-data register.
 
 Each weight macro also has its own copy of the 10-bit address register beside
-its pins, behind a clock gate of its own, so no address net crosses the spine.
-A 3-bit tap counter beside them paces the slot. The placement stage fixes each
+its pins, so no address net crosses the spine. A 3-bit tap counter beside them
+paces the slot and gives each copy its next tap. The tap bits and the bin bits
+of a copy have a clock gate each, so no bit feeds back into its own next value
+and each address net joins its register to the macro pin alone. The placement stage fixes each
 copy and its gate in the row under the macro's halo, below the address pins:
 left to the placer, three copies went north of the spine beside the bin and
 table address that feed them, 34 more nets crossed the spine than in release

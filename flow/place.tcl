@@ -10,7 +10,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 # Weight address registers
-# Each weight macro's copy of the address register and its clock gate are placed in the row under the
+# Each weight macro's copy of the address register and its clock gates are placed in the row under the
 # macro's halo, below its address pins, and held there through global placement. Left to the placer,
 # three of the five copies went north of the spine, next to the bin and table address that feed them,
 # and 30 address nets crossed it. Legalization may then shift them, as the clock tree's macro leaf
@@ -34,12 +34,12 @@ foreach macro [$block getInsts] {
     set members {}
     foreach inst [$block getInsts] {
         set name [string map {\\ {}} [$inst getName]]
-        if {[string first "$prefix.addr\[" $name] == 0 || $name eq "$prefix.u_gate_addr.u_cell"} {
+        if {[string first "$prefix.addr\[" $name] == 0 || $name in [list "$prefix.u_gate_addr.u_cell" "$prefix.u_gate_bin.u_cell"]} {
             lappend members $inst
         }
     }
-    if {[llength $pin_x] != 10 || [llength $members] != 11} {
-        fail "slot $slot: [llength $pin_x] address pins and [llength $members] address register cells, expected 10 and 11"
+    if {[llength $pin_x] != 10 || [llength $members] != 12} {
+        fail "slot $slot: [llength $pin_x] address pins and [llength $members] address register cells, expected 10 and 12"
     }
     set width 0
     foreach inst $members {

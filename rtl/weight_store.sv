@@ -107,13 +107,17 @@ module weight_store
     end
   end
 
+  logic [2:0] next_tap;
+
+  assign next_tap = tap + 3'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap <= '0;
     end else if (slot_load) begin
       tap <= '0;
     end else if (step) begin
-      tap <= tap + 3'd1;
+      tap <= next_tap;
     end
   end
 
@@ -195,27 +199,47 @@ module weight_store
 
     // Address register
     // Each macro has its own copy beside its pins, and only the slot's load and step controls,
-    // the bin and the table address reach it across the spine. Each copy has a clock gate of its
-    // own, which also keeps synthesis from merging them, and holds still through a cached slot.
+    // the bin, the next tap and the table address reach it across the spine. The tap bits and the
+    // bin bits have clock gates of their own, so that no bit feeds back into its own next value
+    // and each address net runs from its register to the macro pin alone. The gates also keep
+    // synthesis from merging the copies, and hold them still through a cached slot.
     logic [9:0] addr;
-    logic       addr_clk;
+    logic       tap_clk;
+    logic       bin_clk;
 
     clock_gate u_gate_addr (
       .clk         (clk),
       .enable      ((slot_load && !cache_hit) || (step && !slot_cached) || tbl_valid),
       .test_enable (scan_en),
-      .gclk        (addr_clk)
+      .gclk        (tap_clk)
     );
 
-    always_ff @(posedge addr_clk or negedge rst_n) begin
+    clock_gate u_gate_bin (
+      .clk         (clk),
+      .enable      ((slot_load && !cache_hit) || tbl_valid),
+      .test_enable (scan_en),
+      .gclk        (bin_clk)
+    );
+
+    always_ff @(posedge tap_clk or negedge rst_n) begin
       if (!rst_n) begin
-        addr <= '0;
+        addr[2:0] <= '0;
       end else if (slot_load) begin
-        addr <= {slot_bin, 3'd0};
+        addr[2:0] <= 3'd0;
       end else if (step) begin
-        addr[2:0] <= addr[2:0] + 3'd1;
+        addr[2:0] <= next_tap;
       end else begin
-        addr <= tbl_addr[9:0];
+        addr[2:0] <= tbl_addr[2:0];
+      end
+    end
+
+    always_ff @(posedge bin_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        addr[9:3] <= '0;
+      end else if (slot_load) begin
+        addr[9:3] <= slot_bin;
+      end else begin
+        addr[9:3] <= tbl_addr[9:3];
       end
     end
 

@@ -198,6 +198,13 @@ spine's south face (y 910 to 994 um).
      - 182
      - failed with overflow
 
+The tenth trial's tree stage puts the bands 0.65 ns apart at slow (north
+2.503 ns over 859 registers, south 3.153 ns over 3,855): with the stretch over
+``W4`` blocked and the output datapath held south, the north band lost a sixth
+of its registers and its tree a level, so the split at the south mouth no
+longer evens them out. The 0.25 ns target is open, and 562 hold buffers went
+in at the tree stage.
+
 In every trial the lane sum's registers, behind clock gates on both sides of
 the spine's east end, arrive 1.2 to 1.5 ns after the band means, which the
 setup and hold repair absorbs. They are listed as a weakness.
