@@ -233,3 +233,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0
      - 3.55
+   * - ``power_1_3.rst`` (release 1.3 trials: power breakdown, tree-stage trials, placement trials; the tenth trial to its final database, partial sign-off, 72.78 mW)
+     - 605409a
+     - final database, partial sign-off
+     - +0.389
+     - 0
+     - +0.121 (fast)
+     - 0
+     - 0 (router)
+     - 3.55

@@ -208,3 +208,69 @@ in at the tree stage.
 In every trial the lane sum's registers, behind clock gates on both sides of
 the spine's east end, arrive 1.2 to 1.5 ns after the band means, which the
 setup and hold repair absorbs. They are listed as a weakness.
+
+The tenth trial to its final database
+-------------------------------------
+
+The tenth trial (flow of commit 605409a, weight store of 55edad9, build
+folder ``s25j``, six threads) ran on from global route through detailed route
+(0 router violations), the four routed ECO rounds, fill and the final
+database, and sign-off ran its parasitics, slack, clocks, power and ir checks
+on it (``signoff run --only parasitics,power,ir,slack,clocks``): all five
+passed. It is a trial, not a clean run, and the rest of sign-off, the GDS
+checks and the hand-off views were not run on it. Its breakdown is
+``runs/release_1_3/breakdown_trial10.txt`` and its picture
+``runs/release_1_3/trial10_layout.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2.1 (eleventh clean run)
+     - Tenth trial
+   * - Power at typ on the workload
+     - 96.46 mW
+     - 72.78 mW (goal at most 90.0)
+   * - SRAM macros
+     - 25.94 mW (weight macros 24.20)
+     - 3.39 mW (weight macros 1.66, enabled in 6.1% of the cycles)
+   * - Clock network
+     - 12.42 mW, 1,311 ``buf_16``
+     - 10.39 mW, 892 ``buf_16`` and 734 ``buf_8``, 105 clock gates
+   * - Registers
+     - 14.59 mW
+     - 14.79 mW (5,856 registers; the weight store 2.03 mW with the cache)
+   * - Combinational
+     - 15.45 mW, 696 hold buffers
+     - 16.15 mW, 597 hold buffers
+   * - Pads
+     - 28.07 mW
+     - 28.07 mW
+   * - Power outside the pads
+     - 68.39 mW
+     - 44.71 mW
+   * - Setup, hold (worst mode and corner)
+     - +0.438, +0.121 ns
+     - +0.389, +0.121 ns
+   * - Static drop at the workload (sign-off)
+     - 0.43 / 0.46%
+     - 0.33%
+   * - Drop at 1.25 times the peak (own check, peak 98.12 mW with every
+       weight macro read)
+     - 0.54 / 0.58% at 1.25 x the workload
+     - 0.51 / 0.56%, Metal1 23.3% of its DC limit; the check then failed:
+       8 of 323,912 VSS segments matched no supply shape (open)
+   * - Band offset at slow (own check, at most 0.25 ns)
+     - 1.004 ns
+     - 0.812 ns: missed (north 2.391, south 3.202 ns)
+   * - Weight address nets, worst routed length over distance (at most 1.5)
+     - 2.27 (21 of 88 nets over), strings up to 20 times the distance
+     - 3.59 (51 of 100 over): the copies sit 30 to 70 um from their pins,
+       but each net also fed its own next-state logic; the copies were then
+       split so that each net feeds its pin alone (4cbad8b, not yet laid out)
+
+The power goal is met with 17.2 mW to spare, almost all of it from the
+weight macros, and the clock network gave up 2.0 mW to the smaller buffers
+despite 49 more clock gates and 1,017 more registers. The band offset and the
+address nets are open, as is the unmatched VSS segment of the own supply
+check.
