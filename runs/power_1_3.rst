@@ -271,6 +271,6 @@ checks and the hand-off views were not run on it. Its breakdown is
 
 The power goal is met with 17.2 mW to spare, almost all of it from the
 weight macros, and the clock network gave up 2.0 mW to the smaller buffers
-despite 49 more clock gates and 1,017 more registers. The band offset and the
+despite 44 more clock gates and 1,017 more registers. The band offset and the
 address nets are open, as is the unmatched VSS segment of the own supply
 check.

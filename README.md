@@ -50,14 +50,22 @@ outline and pad ring, for power (`runs/power_1_3.rst`). Done on main so far:
   of the DEM row over the last weight macro blocked. Without these, global
   routing overflowed (trials in `runs/power_1_3.rst`).
 
-Open for release 1.3: the clean run and its sign-off, the measured power
-(goal at most 90.0 mW), the band offset (at most 0.25 ns) and the address
-nets (at most 1.5 times the distance) on a routed layout, and the hand-off
-views and documents brought to it. The bound from `spi_cs_n` still ends at
-the pad's enable pin with the timer's accepted warning: ended at the port,
-the timer subtracts `spi_miso`'s 40 ns output delay, and the specification's
-longest `set_max_delay` is 10 ns. Other weaknesses are listed in
-`doc/integration.rst`: Liberty models late only without OCV, no ATPG
+A trial of this flow to its final database (not a clean run; sign-off's
+parasitics, slack, clocks, power and ir checks only) drew **72.78 mW** on the
+workload against 96.46 mW, with setup +0.389 ns and hold +0.121 ns; the weight
+macros fell from 24.20 to 1.66 mW (`runs/power_1_3.rst`, tenth trial).
+
+Open for release 1.3: the clean run and its full sign-off; the bands' clk
+offset at slow (0.812 ns in the trial, at most 0.25 ns); the weight address
+nets (routed length up to 3.59 times the distance in the trial, at most 1.5;
+the copies have since been split so that each net feeds its pin alone, not
+yet laid out); 8 VSS segments that the own supply check could not match on
+the trial's layout; and the hand-off views, whose `spi_miso` model changed,
+which no final layout has yet been through. The bound from `spi_cs_n` still
+ends at the pad's enable pin with the timer's accepted warning: ended at the
+port, the timer subtracts `spi_miso`'s 40 ns output delay, and the
+specification's longest `set_max_delay` is 10 ns. Other weaknesses are listed
+in `doc/integration.rst`: Liberty models late only without OCV, no ATPG
 patterns, the gate-level BIST check without the flop's 10 ps delay, the
 `rx_fifo.sv:82` mutant survivor, and the locked bench's checks of
 `spi_miso`'s level only in the turnaround. What the checks leave out is in
