@@ -183,7 +183,10 @@ budgets, and the bands' offset at slow on the final layout is held to
 The tree builder's default buffer is the strongest, which put 1,311
 ``buf_16`` in release 1.2.1's tree for 12.4 mW. The leaves and the tree's
 inner levels take ``buf_8`` instead; a ``buf_4`` at the leaves saved more but
-gave one lane register 0.18 ns of clock slew at slow.
+gave one lane register 0.18 ns of clock slew at slow. A leaf whose register
+clock pins see more than 0.13 ns of slew at slow takes a ``buf_16``, and a
+clock gate that drives its registers directly gets a ``buf_16`` at their
+centre.
 
 The macros take the earliest clock at hand. Their read paths bind, and their
 address and write paths have over 5 ns to spare: on the 1.0.1 layout at slow,

@@ -936,6 +936,57 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# Leaf drive
+# A clock gate drove the three registers of its gated net over 0.3 mm in a trial, which left one
+# register's clock at 0.27 ns of slew at slow. Each driver of a register clock pin over the leaf
+# slew limit at slow is strengthened: a tree buffer takes the root buffer's master, and a clock
+# gate gets a root buffer at its loads' centre.
+estimate_parasitics -placement
+set strengthened {}
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    if {[get_property [get_pins [iterm_name $pin]] slew_max] <= $leaf_slew_limit} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[$source isDoNotTouch] || $source in $strengthened} continue
+    if {[string match sg13g2_buf_* $master] && $master ne $cts_root_buffer} {
+        $source swapMaster [[ord::get_db] findMaster $cts_root_buffer]
+        lappend strengthened $source
+    } elseif {[string match *slgcp* $master]} {
+        set loads {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            lappend loads $iterm
+            lassign [inst_center [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set buffer [new_inst clock_gate_buffer_$gate_buffers $cts_root_buffer \
+            [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+        set buffered [new_net clock_gate_buffer_${gate_buffers}_out]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+        connect_pin $buffer A $net
+        connect_pin $buffer X $buffered
+        lappend strengthened $source
+        incr gate_buffers
+    }
+}
+puts "[llength $strengthened] clock drivers strengthened for register clock slew, $gate_buffers of them clock gates"
+if {[llength $strengthened]} {
+    detailed_placement
+}
+
 # Tree figures for the stage report
 # Taken once every clock load is in place. A register clock pin over 0.16 ns of slew at slow
 # stops the stage, as sign-off allows 0.15 ns at the typical corner.

@@ -39,6 +39,8 @@ set cts_root_buffer sg13g2_buf_16
 set cts_leaf_buffer sg13g2_buf_8
 # Inside the tree a buf_8 in place of the buf_16 took another 0.8 mW off at the tree stage.
 set cts_tree_buffer sg13g2_buf_8
+# Register clock slew at slow above which a leaf buffer is upsized; the stage stops at 0.16 ns
+set leaf_slew_limit 0.13
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
