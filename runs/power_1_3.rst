@@ -274,3 +274,14 @@ weight macros, and the clock network gave up 2.0 mW to the smaller buffers
 despite 44 more clock gates and 1,017 more registers. The band offset and the
 address nets are open, as is the unmatched VSS segment of the own supply
 check.
+
+Trial of the split address copies
+---------------------------------
+
+A trial of 4cbad8b (build folder ``s25k``, six threads) stopped at the tree
+stage on 0.272 ns of clock slew at slow at ``u_reg_bank.out_shift[2]``: a clock
+gate drove its three registers over 0.3 mm with no buffer, which the ``buf_16``
+leaves of earlier trials had hidden elsewhere. The stage now strengthens each
+driver of a register clock pin over 0.13 ns at slow (8f0506b), which put one
+``buf_16`` behind that gate, and the worst register clock slew came to
+0.124 ns. Tree-stage bands at slow: north 2.401 ns, south 3.023 ns.
