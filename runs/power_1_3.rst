@@ -285,3 +285,11 @@ leaves of earlier trials had hidden elsewhere. The stage now strengthens each
 driver of a register clock pin over 0.13 ns at slow (8f0506b), which put one
 ``buf_16`` behind that gate, and the worst register clock slew came to
 0.124 ns. Tree-stage bands at slow: north 2.401 ns, south 3.023 ns.
+
+The same trial ran on through global route (0 overflow after 15 extra
+iterations) and detailed route (0 router violations). On its routed
+database the address check still fails: 25 of the 50 ``A_ADDR`` nets and 17 of
+the 50 ``A_BIST_ADDR`` nets are over 1.5, the worst at 2.56 (102 um routed for
+a pin 40 um away). Each address register's output now has two sinks, its
+macro pin and the scan input of the next flop in its chain, and the chain
+order does not yet keep that flop beside it. This is open.

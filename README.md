@@ -58,8 +58,8 @@ macros fell from 24.20 to 1.66 mW (`runs/power_1_3.rst`, tenth trial).
 Open for release 1.3: the clean run and its full sign-off; the bands' clk
 offset at slow (0.812 ns in the trial, at most 0.25 ns); the weight address
 nets (routed length up to 3.59 times the distance in the trial, at most 1.5;
-the copies have since been split so that each net feeds its pin alone, not
-yet laid out); 8 VSS segments that the own supply check could not match on
+with the copies split it is 2.56 on a routed trial database, where each net
+also feeds the next scan flop of its chain); 8 VSS segments that the own supply check could not match on
 the trial's layout; and the hand-off views, whose `spi_miso` model changed,
 which no final layout has yet been through. The bound from `spi_cs_n` still
 ends at the pad's enable pin with the timer's accepted warning: ended at the
