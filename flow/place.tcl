@@ -41,6 +41,34 @@ foreach macro [$block getInsts] {
     if {[llength $pin_x] != 10 || [llength $members] != 12} {
         fail "slot $slot: [llength $pin_x] address pins and [llength $members] address register cells, expected 10 and 12"
     }
+    # Flops in the order of the pins they drive, the two clock gates at the ends, so that no two
+    # address nets cross on their way up to the pins
+    set flops {}
+    set gates {}
+    foreach inst $members {
+        set q [$inst findITerm Q]
+        if {$q eq "NULL"} {
+            lappend gates $inst
+            continue
+        }
+        set driven {}
+        if {[$q getNet] ne "NULL"} {
+            foreach iterm [[$q getNet] getITerms] {
+                if {[$iterm getInst] eq $macro && [regexp {^A_ADDR\[\d+\]$} [[$iterm getMTerm] getName]]} {
+                    set box [$iterm getBBox]
+                    lappend driven [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+        if {[llength $driven] != 1} {
+            fail "slot $slot: [$inst getName] drives [llength $driven] A_ADDR pins, expected 1"
+        }
+        lappend flops [list [lindex $driven 0] $inst]
+    }
+    if {[llength $gates] != 2} {
+        fail "slot $slot: [llength $gates] clock gates among the address register cells, expected 2"
+    }
+    set members [concat [lindex $gates 0] [lmap item [lsort -integer -index 0 $flops] {lindex $item 1}] [lindex $gates 1]]
     set width 0
     foreach inst $members {
         incr width [[$inst getMaster] getWidth]

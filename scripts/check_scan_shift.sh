@@ -44,10 +44,12 @@ sed -e '/^module sg13g2_IOPadIn /,/^endmodule/s/inout pad;/input pad;/' \
     -e '/^module sg13g2_IOPadOut/,/^endmodule/s/inout pad;/output pad;/' \
     "$kit/sg13g2_io/verilog/sg13g2_io.v" > "$work/pads.v"
 
-# Chains from the stitching record: "chain INDEX CLOCK SCAN_IN SCAN_OUT FLOPS"
+# Chains from the stitching record: "chain INDEX CLOCK SCAN_IN SCAN_OUT FLOPS INVERSIONS"; a chain
+# with an odd number of inverting links (flops that shift out from Q_N) delivers its data inverted.
 awk -v params="$work/chains_params.svh" -v pins="$work/chains_pins.svh" '
     $1 == "chain" {
-        index_ = $2; length_[index_] = $6; count++
+        if (NF != 7 || $6 !~ /^[0-9]+$/ || $7 !~ /^[0-9]+$/) { print "FAIL: unreadable chain line: " $0; failed = 1; next }
+        index_ = $2; length_[index_] = $6; invert_[index_] = $7 % 2; count++
         if ($4 !~ /^rx_data\[[0-9]+\]$/) { print "FAIL: scan input " $4 " is not an rx_data bit"; failed = 1 }
         bit = $4; gsub(/[^0-9]/, "", bit); used[bit] = index_
         print "assign scan_out[" index_ "] = " $5 ";" > pins
@@ -55,15 +57,17 @@ awk -v params="$work/chains_params.svh" -v pins="$work/chains_pins.svh" '
     END {
         if (count == 0) { print "FAIL: no chain in the chain file"; exit 1 }
         if (failed) exit 1
-        longest = 0; lengths = ""
+        longest = 0; lengths = ""; inverts = ""
         for (i = 0; i < count; i++) {
             if (!(i in length_)) { print "FAIL: chain " i " is missing"; exit 1 }
             lengths = lengths (i ? ", " : "") length_[i]
+            inverts = inverts (i ? ", " : "") invert_[i]
             if (length_[i] > longest) longest = length_[i]
         }
         print "localparam int CHAINS = " count ";" > params
         print "localparam int LENGTH [CHAINS] = '"'"'{" lengths "};" > params
         print "localparam int MAX_LENGTH = " longest ";" > params
+        print "localparam bit INVERTED [CHAINS] = '"'"'{" inverts "};" > params
         for (bit = 0; bit < 24; bit++)
             print "assign rx_data[" bit "] = " ((bit in used) ? "scan_in[" used[bit] "]" : "1'"'"'b0") ";" > pins
     }' "$chains"

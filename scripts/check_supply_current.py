@@ -176,11 +176,26 @@ class Shapes:
                    for rect in self._near(self.enclosures, layer, *start))
 
     def via_cuts(self, layers, start, end):
-        """Cut count and cut layer of the via under either end of a segment between two layers."""
+        """Cut count and cut layer of the via under either end of a segment between two layers.
+
+        Where the analysis put the two nodes of a via on neighbouring grid points of its layers, as
+        at the TopMetal1 to TopMetal2 vias of the east supply straps in a trial of release 1.3, neither
+        end lies in the via; the via is then the one that overlaps the box between the two ends,
+        if there is exactly one."""
         found = [(cuts, cut_layer) for point in (start, end)
                  for rect, cuts, cut_layer in self._near(self.vias, frozenset(layers), *point)
                  if rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]]
-        return min(found) if found else (None, None)
+        if found:
+            return min(found)
+        low_x, high_x = sorted((start[0], end[0]))
+        low_y, high_y = sorted((start[1], end[1]))
+        between = {(rect, cuts, cut_layer) for point in (start, end)
+                   for rect, cuts, cut_layer in self._near(self.vias, frozenset(layers), *point)
+                   if rect[0] <= high_x and rect[2] >= low_x and rect[1] <= high_y and rect[3] >= low_y}
+        if len(between) == 1:
+            _, cuts, cut_layer = next(iter(between))
+            return cuts, cut_layer
+        return None, None
 
 
 def main():
@@ -247,6 +262,7 @@ def main():
         shapes = Shapes(block, net)
         worst_by_layer = {}
         unmatched = 0
+        unmatched_rows = []
         in_pins = 0
         in_vias = 0
         segments = 0
@@ -275,6 +291,7 @@ def main():
                             in_pins += 1
                         else:
                             unmatched += 1
+                            unmatched_rows.append(row)
                         continue
                     layer, density, what = layer0, milliamps / width, f"{width:.2f} um wide"
                 else:
@@ -284,6 +301,7 @@ def main():
                             in_pins += 1
                         else:
                             unmatched += 1
+                            unmatched_rows.append(row)
                         continue
                     layer, density, what = cut_layer, milliamps / cuts, f"{cuts} cuts"
                 if layer not in limits:
@@ -292,6 +310,8 @@ def main():
                 if layer not in worst_by_layer or ratio > worst_by_layer[layer][0]:
                     worst_by_layer[layer] = (ratio, density, what, float(x0), float(y0))
         if unmatched:
+            for row in unmatched_rows[:10]:
+                print(f"  unmatched: {','.join(row)}")
             fail(f"{net}: {unmatched} of {segments} segments match no supply shape of the database")
         print(f"  {segments} segments: {in_vias} in via metal, judged by the cuts, and {in_pins} in the supply pins"
               " of cells and macros, not judged")

@@ -286,6 +286,78 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $macro_pins] macro clock pins taken off clk"
 
+# Clock gate clones
+# A clock gate with more than clock_gate_clone_above registers is cloned, each clone taking a group
+# of at most clock_gate_clone_size of them by location, so that its subtree is a level or two
+# shallower. The history rows' gates clocked 192 registers each, 0.84 ns below the gate at slow,
+# against 0.37 ns below the north band's gates. A gate with registers on both sides of the spine
+# gets a clone for each side: the tree builder otherwise cloned the output shift's gate, whose
+# registers sit beside the lane sum, on its own and left its clone's clock pin unconnected.
+set clone_count 0
+set cloned_gates 0
+foreach inst [$block getInsts] {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} continue
+    set loads {}
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [inst_center [$iterm getInst]] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set by_band {}
+    foreach load $loads {
+        dict lappend by_band [band_of [lindex $load 1]] $load
+    }
+    if {[dict size $by_band] == 1 && [llength $loads] <= $clock_gate_clone_above} continue
+    set groups {}
+    dict for {band items} $by_band {
+        if {[llength $loads] > $clock_gate_clone_above} {
+            lappend groups {*}[split_loads $items $clock_gate_clone_size]
+        } else {
+            lappend groups $items
+        }
+    }
+    incr cloned_gates
+    foreach group [lrange $groups 1 end] {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            set sum_x [expr {$sum_x + [lindex $load 0]}]
+            set sum_y [expr {$sum_y + [lindex $load 1]}]
+        }
+        set clone [new_inst "[$inst getName]_clone_$clone_count" [[$inst getMaster] getName] \
+            [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        foreach pin {CLK GATE SCE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} {
+                fail "[$inst getName]/$pin is not connected"
+            }
+            connect_pin $clone $pin $net
+        }
+        set clone_net [new_net "[$gclk getName]_clone_$clone_count"]
+        connect_pin $clone GCLK $clone_net
+        foreach load $group {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        incr clone_count
+    }
+    # The original keeps the first group and moves to its centre
+    set sum_x 0
+    set sum_y 0
+    foreach load [lindex $groups 0] {
+        set sum_x [expr {$sum_x + [lindex $load 0]}]
+        set sum_y [expr {$sum_y + [lindex $load 1]}]
+    }
+    set n [llength [lindex $groups 0]]
+    $inst setLocation [expr {$sum_x / $n}] [expr {$sum_y / $n}]
+}
+puts "$cloned_gates clock gates over $clock_gate_clone_above registers or on both sides of the spine got $clone_count clones"
+detailed_placement
+
 # Trunk, split and band roots
 # The two bands are reached from one split point at a mouth of the crossing channel nearest the clk
 # pad, with a root buffer at each mouth, both one stage from the split. The south band holds three
@@ -480,6 +552,41 @@ foreach net [$block getNets] {
     }
 }
 puts "$split_buffers buffers split clock nets of more than $cts_cluster_size loads"
+
+# Band tree sizing
+# Each entry of band_tree_sizes gives a band, a pattern of buffer names and a master: the tree
+# builder's buffers below that band's root, gated subtrees included, whose names match take it.
+foreach entry $band_tree_sizes {
+    lassign $entry band pattern master
+    set resized 0
+    set pending [list [$block findNet clk_$band]]
+    set visited {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net in $visited} continue
+        lappend visited $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match *slgcp* $name]} {
+                set out [[$inst findITerm GCLK] getNet]
+            } elseif {[string match sg13g2_buf_* $name]} {
+                set out [[$inst findITerm X] getNet]
+                if {![$inst isDoNotTouch] && [string match $pattern [$inst getName]] && $name ne $master} {
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                    incr resized
+                }
+            } else {
+                continue
+            }
+            if {$out ne "NULL"} {
+                lappend pending $out
+            }
+        }
+    }
+    puts "clk_$band: $resized tree buffers matching $pattern take $master"
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -830,7 +937,7 @@ estimate_parasitics -placement
 set chain_heads {}
 set chain_file [open $build_dir/scan_chains.txt]
 foreach line [split [read $chain_file] "\n"] {
-    if {[regexp {^\d+\s+0\s+flop\s+(\S+)$} $line -> name]} {
+    if {[regexp {^\d+\s+0\s+flop\s+(\S+)\s+Q(_N)?$} $line -> name]} {
         lappend chain_heads [string map {\\ {}} $name]
     }
 }
@@ -939,52 +1046,63 @@ detailed_placement
 # Leaf drive
 # A clock gate drove the three registers of its gated net over 0.3 mm in a trial, which left one
 # register's clock at 0.27 ns of slew at slow. Each driver of a register clock pin over the leaf
-# slew limit at slow is strengthened: a tree buffer takes the root buffer's master, and a clock
-# gate gets a root buffer at its loads' centre.
-estimate_parasitics -placement
+# slew limit at slow is strengthened: a tree buffer takes the root buffer's master, and behind any
+# other driver (a clock gate, a root-size or fixed buffer, a delay cell) the registers over the
+# limit get a root buffer at their centre. In a trial with 600 um clock wires a register hung on
+# a tree level's net beside six leaf buffers, 0.17 ns of slew at slow, and a buffer at the
+# centre of all seven loads left it there. Up to four passes, each on a new estimate.
 set strengthened {}
 set gate_buffers 0
-foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} continue
-    set pin [$inst findITerm CLK]
-    set net [$pin getNet]
-    if {$net eq "NULL"} continue
-    if {[get_property [get_pins [iterm_name $pin]] slew_max] <= $leaf_slew_limit} continue
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} continue
-    set source [$driver getInst]
-    set master [[$source getMaster] getName]
-    if {[$source isDoNotTouch] || $source in $strengthened} continue
-    if {[string match sg13g2_buf_* $master] && $master ne $cts_root_buffer} {
-        $source swapMaster [[ord::get_db] findMaster $cts_root_buffer]
-        lappend strengthened $source
-    } elseif {[string match *slgcp* $master]} {
-        set loads {}
-        set sum_x 0
-        set sum_y 0
-        foreach iterm [$net getITerms] {
-            if {$iterm eq $driver} continue
-            lappend loads $iterm
-            lassign [inst_center [$iterm getInst]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    set changed 0
+    set seen_nets {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm CLK]
+        set net [$pin getNet]
+        if {$net eq "NULL" || $net in $seen_nets} continue
+        if {[get_property [get_pins [iterm_name $pin]] slew_max] <= $leaf_slew_limit} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        lappend seen_nets $net
+        if {[string match sg13g2_buf_* $master] && $master ne $cts_root_buffer && ![$source isDoNotTouch]} {
+            $source swapMaster [[ord::get_db] findMaster $cts_root_buffer]
+        } else {
+            set loads {}
+            set sum_x 0
+            set sum_y 0
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $driver || [$iterm getMTerm] ne [[[$iterm getInst] getMaster] findMTerm CLK]
+                    || ![regexp {^sg13g2_s?dfr} [[[$iterm getInst] getMaster] getName]]
+                    || [get_property [get_pins [iterm_name $iterm]] slew_max] <= $leaf_slew_limit} continue
+                lappend loads $iterm
+                lassign [inst_center [$iterm getInst]] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set buffer [new_inst clock_gate_buffer_$gate_buffers $cts_root_buffer \
+                [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+            set buffered [new_net clock_gate_buffer_${gate_buffers}_out]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $buffered
+            }
+            connect_pin $buffer A $net
+            connect_pin $buffer X $buffered
+            incr gate_buffers
         }
-        set buffer [new_inst clock_gate_buffer_$gate_buffers $cts_root_buffer \
-            [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
-        set buffered [new_net clock_gate_buffer_${gate_buffers}_out]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $buffered
-        }
-        connect_pin $buffer A $net
-        connect_pin $buffer X $buffered
-        lappend strengthened $source
-        incr gate_buffers
+        lappend strengthened "[$source getName] ($master)"
+        incr changed
     }
-}
-puts "[llength $strengthened] clock drivers strengthened for register clock slew, $gate_buffers of them clock gates"
-if {[llength $strengthened]} {
+    if {!$changed} break
     detailed_placement
+}
+puts "[llength $strengthened] clock drivers strengthened for register clock slew in $pass passes, $gate_buffers of them by a buffer at their loads"
+foreach name $strengthened {
+    puts "  leaf drive: $name"
 }
 
 # Tree figures for the stage report
@@ -1071,5 +1189,15 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew capacitance fanout}
 report_checks -path_delay min
+
+# Every register and clock gate has a clock: the tree builder's own gate cloning had left a
+# clone's clock pin unconnected in a trial.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(s?dfr|s?lgcp)} $master]} continue
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+        fail "[$inst getName] ($master) has no clock at the end of the tree stage"
+    }
+}
 
 write_stage 4_1_cts

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 # macro, and each gate that a macro drives gets one beside it.
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diodes 0
+set driver_side_diodes 0
 proc add_diode {net x y} {
     global diodes antenna_cell
     set diode [new_inst macro_diode_$diodes $antenna_cell $x $y]
@@ -26,8 +27,20 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal]} {
             set driver [net_driver $net]
             if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            # A diode placed at the pin lands wherever the row under the macro's halo has room; in a
+            # trial one weight address net ran 43 um of its 70 to a diode 28 um off its register.
+            # A net whose driver lies within diode_driver_reach of the pin gets its diode beside the
+            # driver instead.
             set box [$iterm getBBox]
-            add_diode $net [$box xMin] [$box yMin]
+            lassign [list [$box xMin] [$box yMin]] x y
+            if {$driver ne "NULL"} {
+                lassign [inst_center [$driver getInst]] driver_x driver_y
+                if {abs($driver_x - $x) + abs($driver_y - $y) <= [um $diode_driver_reach]} {
+                    lassign [list $driver_x $driver_y] x y
+                    incr driver_side_diodes
+                }
+            }
+            add_diode $net $x $y
         } elseif {[$iterm isOutputSignal]} {
             foreach sink [$net getITerms] {
                 if {$sink eq $iterm || ![$sink isInputSignal]} continue
@@ -37,7 +50,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "$diodes diodes at macro pins"
+puts "$diodes diodes at macro pins, $driver_side_diodes of them beside a driver within $diode_driver_reach um"
 detailed_placement
 check_placement
 connect_all_supplies

@@ -75,6 +75,76 @@ proc distance {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+# Address registers with a scan output of their own
+# The registers that drive the weight macros' address pins, through buffers if any, become flops
+# with an inverted output, and the chain leaves them from that output, so that the address nets
+# keep the macro pin as their only load. Each such link inverts the chain's data; the chain file
+# counts the inversions.
+set separate_master [[ord::get_db] findMaster $scan_separate_output_cell]
+if {$separate_master eq "NULL" || [$separate_master findMTerm Q_N] eq "NULL"} {
+    fail "no cell $scan_separate_output_cell with an output Q_N"
+}
+set separate_names {}
+set separate_pins 0
+set separate_macros 0
+foreach macro [$block getInsts] {
+    if {![regexp $scan_separate_output_macros [string map {\\ {}} [$macro getName]]]} continue
+    incr separate_macros
+    foreach iterm [$macro getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp $scan_separate_output_pins $pin]} continue
+        if {[$iterm getNet] eq "NULL"} {
+            fail "[$macro getName]/$pin is not connected"
+        }
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 8} {incr depth} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                fail "the net at [$macro getName]/$pin has no driver"
+            }
+            set inst [$driver getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+            set net [[$inst findITerm A] getNet]
+        }
+        if {![string match $scan_flop_pattern [[$inst getMaster] getName]] || [$driver getMTerm] ne [[$inst getMaster] findMTerm Q]} {
+            fail "[$macro getName]/$pin is driven by [$inst getName] ([[$inst getMaster] getName]), not by a scan flop's Q"
+        }
+        incr separate_pins
+        if {[$inst getName] ni $separate_names} {
+            lappend separate_names [$inst getName]
+        }
+    }
+}
+if {$separate_macros == 0 || $separate_pins == 0} {
+    fail "no pin matching $scan_separate_output_pins on a macro matching $scan_separate_output_macros"
+}
+set separate_flops {}
+foreach name $separate_names {
+    set old [$block findInst $name]
+    set connections {}
+    foreach iterm [$old getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    set location [$old getLocation]
+    set orient [$old getOrient]
+    set status [$old getPlacementStatus]
+    odb::dbInst_destroy $old
+    set new [odb::dbInst_create $block $separate_master $name]
+    if {$new eq "NULL"} {
+        fail "cannot create $name as a $scan_separate_output_cell"
+    }
+    $new setOrient $orient
+    $new setLocation {*}$location
+    $new setPlacementStatus $status
+    foreach {pin net} $connections {
+        connect_pin $new $pin $net
+    }
+    lappend separate_flops $new
+}
+puts "[llength $separate_flops] registers on $separate_pins address pins of $separate_macros macros take $scan_separate_output_cell and shift out from Q_N"
+
 # Scan flops by clock and phase
 set core [$block getCoreArea]
 set order 9
@@ -217,7 +287,7 @@ if {[lsort -unique $qualifier_pads] ne $expected_pads} {
 }
 puts "scan enable: net scan_enable, $qualifier_cells cells from $expected_pads"
 set chain_file [open $build_dir/scan_chains.txt w]
-puts $chain_file "# chain clock scan_in scan_out flops"
+puts $chain_file "# chain clock scan_in scan_out flops inversions"
 set chain_lines {}
 set scan_wire 0
 foreach chain $scan_chains {
@@ -264,6 +334,7 @@ foreach chain $scan_chains {
         set previous $delayed
     }
     set order_index 0
+    set inversions 0
     set lines {}
     set last_point $in_point
     foreach flop [concat $rising $falling] {
@@ -282,20 +353,28 @@ foreach chain $scan_chains {
             connect_pin $latch D $previous
             set previous [new_net scan_lockup_${index}_q]
             connect_pin $latch Q $previous
-            lappend lines "$index $order_index lockup [$latch getName]"
+            lappend lines "$index $order_index lockup [$latch getName] Q"
             incr order_index
             puts "chain $index: lockup latch between [llength $rising] rising-edge and [llength $falling] falling-edge flops"
         }
         connect_pin $flop SCD $previous
         connect_pin $flop SCE $scan_enable_net
-        set previous [[$flop findITerm Q] getNet]
-        if {$previous eq "NULL"} {
-            set previous [new_net "scan_[$flop getName]_q"]
-            connect_pin $flop Q $previous
+        set output Q
+        if {$flop in $separate_flops} {
+            set output Q_N
+            set previous [new_net "scan_[$flop getName]_qn"]
+            connect_pin $flop Q_N $previous
+            incr inversions
+        } else {
+            set previous [[$flop findITerm Q] getNet]
+            if {$previous eq "NULL"} {
+                set previous [new_net "scan_[$flop getName]_q"]
+                connect_pin $flop Q $previous
+            }
         }
         set scan_wire [expr {$scan_wire + [distance $last_point [inst_center $flop]]}]
         set last_point [inst_center $flop]
-        lappend lines "$index $order_index flop [$flop getName]"
+        lappend lines "$index $order_index flop [$flop getName] $output"
         incr order_index
     }
 
@@ -338,11 +417,11 @@ foreach chain $scan_chains {
     set scan_wire [expr {$scan_wire + [distance $last_point [inst_center $pad]]}]
 
     set flops [expr {[llength $falling] + [llength $rising]}]
-    puts $chain_file "chain $index $clock $scan_in $scan_out $flops"
-    puts "chain $index: $clock, $scan_in to $scan_out, $flops flops"
+    puts $chain_file "chain $index $clock $scan_in $scan_out $flops $inversions"
+    puts "chain $index: $clock, $scan_in to $scan_out, $flops flops, $inversions inverting links"
     lappend chain_lines {*}$lines
 }
-puts $chain_file "# chain order kind instance"
+puts $chain_file "# chain order kind instance output"
 foreach line $chain_lines {
     puts $chain_file $line
 }

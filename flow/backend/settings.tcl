@@ -16,6 +16,13 @@ set scan_chains {
 }
 set scan_flop_pattern sg13g2_sdf*
 set scan_lockup_cell sg13g2_dllrq_1
+# Registers that drive the weight macros' address pins shift out from an inverted output of their
+# own, so that each address net has the macro pin as its only load. The scan branch on Q had been
+# the second load of every address net, and in a routed trial 37 of 100 nets ran over 1.5 times
+# the distance to their farthest load, most of them to a next scan flop on the far side.
+set scan_separate_output_macros {^u_core\.u_weight_store\.g_slot\[\d+\]\.u_wgt\.u_macro$}
+set scan_separate_output_pins {^A_(BIST_)?ADDR\[\d+\]$}
+set scan_separate_output_cell sg13g2_sdfrbp_1
 set scan_mux_cell sg13g2_mux2_2
 set synchronizer_first_stage *stage1*
 # The tester's scan inputs have no minimum delay, so each chain's first scan input is reached
@@ -39,13 +46,24 @@ set cts_root_buffer sg13g2_buf_16
 set cts_leaf_buffer sg13g2_buf_8
 # Inside the tree a buf_8 in place of the buf_16 took another 0.8 mW off at the tree stage.
 set cts_tree_buffer sg13g2_buf_8
+# Tree buffers resized by band: {band name-pattern master}. The north band's tree drives a fifth of
+# the registers over a narrower area; a buf_4 throughout it took 0.1 ns off the band offset at the
+# tree stage in a trial, and clock power with it.
+set band_tree_sizes {{north * sg13g2_buf_4}}
 # Register clock slew at slow above which a leaf buffer is upsized; the stage stops at 0.16 ns
 set leaf_slew_limit 0.13
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 200
+# Tree-stage trials on one placement, band offset at slow: 0.62 ns as it was; 0.55 with 500 um
+# between the tree builder's wire buffers; 0.51 with the clock gates cloned; 0.32 with both and a
+# clock wire limit of 600 um.
+set cts_buffer_distance 500
 set macro_clock_buffer sg13g2_buf_8
 set clock_split_mouth south
+# Clock gates with more registers than this are cloned, a clone for each group of at most the size
+set clock_gate_pattern sg13g2_slgcp_*
+set clock_gate_clone_above 64
+set clock_gate_clone_size 48
 # Largest difference between the two bands' mean clk arrivals at slow on the final layout
 set band_limit 0.25
 set spine_macro_pattern RM_IHPSG13_1P_1024x32*
@@ -63,7 +81,10 @@ set tx_clock_delay 2.0
 set tx_delay_cell sg13g2_dlygate4sd3_1
 set port_skew_target 0.15
 set early_clock_registers {u_core.u_reg_bank.irq$_DFF_PN0_}
-set clock_wire_limit 300
+# Clock wires longer than this get wire buffers. At 300 um each band's root reached its tree's
+# first buffer through one (0.15 ns at slow in the south band) and the south band's level nets
+# through more; register clock slew is held by the leaf drive step below.
+set clock_wire_limit 600
 set electrical_margin 20
 # Delay cells are buffers by function, and the electrical repair took them for fanout repair in
 # the routed ECO (a dlygate4sd3_1 drove two weight macros' A_ADDR[2] at 1.26 ns of slew), so it
@@ -93,6 +114,8 @@ set port_pin_layer Metal5
 # Metal2 is kept loose because detailed routing slows down sharply when it is crowded.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
+# Macro input diodes go beside the net's driver when it lies this close to the pin (um)
+set diode_driver_reach 100
 set antenna_iterations 5
 set antenna_margin 15
 

@@ -77,14 +77,15 @@ module scan_shift_tb;
       @(posedge clk);
     end
 
-    // Each chain's delay must be its listed length, with no bit wrong after it
+    // Each chain's delay must be its listed length, with no bit wrong after it; a chain with an odd
+    // number of inverting links delivers the inverse
     for (int c = 0; c < CHAINS; c++) begin
       int best;
       int listed_count;
       for (int delay = 1; delay <= 2 * MAX_LENGTH; delay++) begin
         wrong[c][delay] = 0;
         for (int t = delay; t < CYCLES; t++)
-          if (stream_out[c][t] != stream_in[c][t - delay])
+          if (stream_out[c][t] != (stream_in[c][t - delay] ^ INVERTED[c]))
             wrong[c][delay] = wrong[c][delay] + 1;
       end
       best = 1;
