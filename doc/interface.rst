@@ -731,7 +731,9 @@ Modes
        straight from ``rst_n``; the reset synchronizers are bypassed and the
        register-bit and ``spi_cs_n`` resets are blocked. ``scan_en`` shifts
        and enables every clock gate. ``spi_miso`` is driven whatever
-       ``spi_cs_n`` is. Shift runs at 25 MHz.
+       ``spi_cs_n`` is. Shift runs at 25 MHz. The weight address registers
+       shift out inverted, so a chain's data is inverted at each of them (the
+       integration notes give the count for each chain).
    * - BIST
      - ``bist_mode`` 1, ``test_mode`` 0
      - Memory BIST as above; SPI register access works.

@@ -170,23 +170,39 @@ wire round an end of the spine (2.4 mm where 0.73 mm was counted, in the
 third clean run).
 
 Each root drives a tree of its own band, built over its registers and clock
-gates, with a tree below each gate. The south band holds about three times
-the north band's registers, so its tree is about 0.45 ns deeper at slow, and
-the channel wire up to the north root costs about as much. Releases 1.1 and
-1.2 split at the north mouth, so the two added up: the south band's registers
-came 1.00 ns after the north band's at slow on the eleventh clean run's
-extraction. With the split at the south mouth they cancel, and no delay stage
-evens the bands out. Sign-off's registers' mean clock arrival sets the port
-budgets, and the bands' offset at slow on the final layout is held to
-0.25 ns (``make clock-tree-report``).
+gates, with a tree below each gate. The south band holds four and a half times the
+north band's registers over a wider area, and with the tree builder's defaults
+its tree was about 0.6 ns later at slow: a wire buffer from the root to the
+tree's first buffer, one-load wire buffers every 200 um on the long level nets,
+one more level, and 0.84 ns below each history row's gate of 192 registers.
+Releases 1.1 and 1.2 split at the north mouth, so the channel wire added to
+that: the south band's registers came 1.00 ns after the north band's at slow
+on the eleventh clean run's extraction. Release 1.3 evens the bands out with
+no delay cell and no extra stage:
+
+- the split at the south mouth, so the channel wire falls on the north band;
+- clock gates with more than 64 registers cloned by location, 48 registers a
+  clone, and a gate with registers on both sides of the spine cloned for each
+  side (the tree builder otherwise clones such a gate itself and left its
+  clone's clock pin unconnected);
+- 500 um between the tree builder's wire buffers, and wire buffers only on
+  clock wires over 600 um, with the leaf drive below holding register clock
+  slew;
+- the north band's tree buffers a ``buf_4``, which its lighter load allows.
+
+At the tree stage of the trial that chose these (``runs/power_1_3.rst``) the
+north band's registers came 0.10 ns after the south band's at slow, against
+0.62 ns the other way before. Sign-off's registers' mean clock arrival sets
+the port budgets, and the bands' offset at slow on the final layout is held
+to 0.25 ns (``make clock-tree-report``).
 
 The tree builder's default buffer is the strongest, which put 1,311
 ``buf_16`` in release 1.2.1's tree for 12.4 mW. The leaves and the tree's
-inner levels take ``buf_8`` instead; a ``buf_4`` at the leaves saved more but
-gave one lane register 0.18 ns of clock slew at slow. A leaf whose register
-clock pins see more than 0.13 ns of slew at slow takes a ``buf_16``, and a
-clock gate that drives its registers directly gets a ``buf_16`` at their
-centre.
+inner levels take ``buf_8`` instead (``buf_4`` in the north band); a ``buf_4``
+at every leaf saved more but gave one lane register 0.18 ns of clock slew at
+slow. A tree buffer whose register clock pins see more than 0.13 ns of slew at
+slow takes a ``buf_16``, and behind any other driver the slow registers get a
+``buf_16`` at their own centre, in up to four passes.
 
 The macros take the earliest clock at hand. Their read paths bind, and their
 address and write paths have over 5 ns to spare: on the 1.0.1 layout at slow,
@@ -268,7 +284,9 @@ Modes
 
 Scan is full, with four chains on clk, one on rx_clk and one on spi_sclk.
 Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, enabled by
-``scan_en``.
+``scan_en``. The 100 registers on the weight macros' address pins shift out
+from ``Q_N``, so a chain inverts its data at each of them; the chain file
+counts these links for each chain.
 
 
 Latency
@@ -385,8 +403,14 @@ Each weight macro also has its own copy of the 10-bit address register beside
 its pins, so no address net crosses the spine. A 3-bit tap counter beside them
 paces the slot and gives each copy its next tap. The tap bits and the bin bits
 of a copy have a clock gate each, so no bit feeds back into its own next value
-and each address net joins its register to the macro pin alone. The placement stage fixes each
-copy and its gate in the row under the macro's halo, below the address pins:
+and each address net joins its register to the macro pin alone. In scan the
+address registers and the BIST collar's address registers shift out from their
+inverted output (``sdfrbp_1``'s ``Q_N``), so the next scan flop is not a
+second load of the address net, and a macro input net whose driver lies
+within 100 um of the pin has its antenna diode beside the driver rather than
+wherever the crowded row under the halo has room. The placement stage fixes
+each copy and its gates in the row under the macro's halo, below the address
+pins, the registers in the order of their pins:
 left to the placer, three copies went north of the spine beside the bin and
 table address that feed them, 34 more nets crossed the spine than in release
 1.2.1 (213 against 179), and global routing failed with 5,319 gcells of

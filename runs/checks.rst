@@ -15,7 +15,18 @@ their own.
   (``enable_ns``, ``release_ns``, at most 10 ns), not by sign-off.
 - The scan shift check runs with ``spi_cs_n`` high, so ``spi_miso`` carries its
   chain only through the ``test_mode`` term of its enable, and the four-state
-  reset check pulls ``spi_miso`` up, as the board must.
+  reset check pulls ``spi_miso`` up, as the board must. It takes each chain's
+  count of inverting links (address registers that shift out from ``Q_N``)
+  from the chain file and expects the data inverted where the count is odd;
+  it was seen failing with one chain's count off by one.
+- The address check measures each weight address net's whole routed wire,
+  the branch to its antenna diode included, against the distance from its
+  driver to its farthest load that is not a diode.
+- The supply check matches each of sign-off's current segments to a supply
+  wire or via of the database. A segment between two layers whose nodes both
+  lie outside any via is matched to the one via of that layer pair that
+  overlaps the box between them, as at the east straps' TopMetal1 to
+  TopMetal2 vias; any segment left unmatched fails the check.
 - Port budgets are timed against the pins (the locked limits give
   ``against = "pin"`` for every port), so the constraints do not use the
   sign-off command's mean-arrival procedure.

@@ -293,3 +293,147 @@ the 50 ``A_BIST_ADDR`` nets are over 1.5, the worst at 2.56 (102 um routed for
 a pin 40 um away). Each address register's output now has two sinks, its
 macro pin and the scan input of the next flop in its chain, and the chain
 order does not yet keep that flop beside it. This is open.
+
+Address nets: the scan branch and the diodes
+--------------------------------------------
+
+Each address register now shifts out from its ``Q_N`` (626d510): the stitch
+stage gives the 100 registers that drive the weight macros' ``A_ADDR`` and
+``A_BIST_ADDR`` pins the kit's ``sg13g2_sdfrbp_1``, whose inverted output
+carries the chain, so the macro pin is the address net's only load. Chains 1,
+2 and 3 pass 13, 47 and 40 such links; the chain file counts them and the scan
+shift check expects each chain's data inverted when the count is odd. The
+check passed on the stitched netlist of the trial below (build folder
+``s26a``, Verilator, 6 chains) and failed on the same netlist with chain 1's
+count changed from 13 to 14. The ten registers of each copy also sit in the
+order of their pins now, so no two address nets cross under the macro.
+
+On that trial's routed database (tree stage of ca50dd5, the stitch of
+626d510 without its diode rule) the check still failed: 25 of 100 nets over
+1.5, worst 2.62 (``g_slot[4].addr[3]``: 70.1 um routed for a pin 26.7 um
+away). The net's one other pin was its antenna diode, placed at the macro pin
+and moved 28 um along the crowded row under the halo by legalization; the
+branch to it was 43 um of the 70. A macro input net whose driver lies within
+100 um of the pin now gets its diode beside the driver (626d510).
+
+Clock bands at the tree stage
+-----------------------------
+
+The landing flow's tree put the south band 0.62 ns after the north band at
+the tree stage (build ``s25k``: north 2.401 ns, south 3.023 ns at slow), and
+the tenth trial's final layout 0.81 ns. Walking the clock paths of that
+stage showed where the south band's time went, against a north register's
+path of seven stages from the split:
+
+- a wire buffer between the south root at the channel mouth and the tree's
+  first buffer at the registers' centre, 525 um away (0.15 ns), which the
+  clock-net repair puts on any clock wire over 300 um;
+- wire buffers of one load on the tree builder's long level nets, every
+  200 um (0.14 ns each);
+- one more level of the tree, for 526 sinks against 334;
+- below the clock gates, 0.60 ns on average against 0.37 ns in the north
+  band: the history rows' gates clock 192 registers each, 0.84 ns below the
+  gate.
+
+Each idea was tried as a tree stage of its own on the same stitched database
+(``s25k``, four threads), and judged by the bands' mean arrival at slow
+right after the tree builder and its repairs (``clk bands at slow`` in the
+stage log) and at the end of the stage (``clk_bands`` in its report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against the landing flow
+     - After the tree, north / south (ns)
+     - Offset
+     - End of the stage
+   * - e1
+     - 500 um between the tree builder's wire buffers
+     - 2.378 / 2.927
+     - 0.549
+     -
+   * - e2
+     - south root at its registers' centre instead of the mouth
+     - 2.452 / 3.270
+     - 0.818
+     - dropped
+   * - e4
+     - clock gates over 64 registers cloned, 48 a clone (40 clones)
+     - 2.401 / 2.910
+     - 0.509
+     -
+   * - e5
+     - e1, e4 and a clock wire limit of 600 um
+     - 2.296 / 2.614
+     - 0.318
+     - 2.413 / 2.704; stopped on 0.170 ns of register clock slew
+   * - e6
+     - e5 with clones of 24 over 32 (110 clones)
+     - 2.308 / 2.608
+     - 0.300
+     - stopped on clock slew; dropped for 0.02 ns
+   * - e7
+     - e1, e4, the band roots' nets kept free of wire buffers, limit 300 um
+     - 2.378 / 2.789
+     - 0.411
+     -
+   * - e8
+     - e7 with a limit of 450 um
+     - 2.323 / 2.744
+     - 0.421
+     -
+   * - e10
+     - e5 and the north band's ``buf_8`` tree buffers as ``buf_4`` (67)
+     - 2.396 / 2.614
+     - 0.218
+     - stopped on clock slew
+   * - e11
+     - e5, every north tree buffer a ``buf_4`` (234), a gate with registers
+       on both sides of the spine cloned for each side
+     - 2.656 / 2.586
+     - -0.070
+     - 2.775 / 2.678; stopped on 0.166 ns of clock slew
+   * - e12
+     - e11 and the south band's inner levels as ``buf_16`` (22)
+     - 2.656 / 2.546
+     - -0.110
+     - dropped: no need, and more clock power
+   * - e14
+     - e11, the leaf drive buffering the slow registers at their own centre
+     - 2.656 / 2.586
+     - -0.070
+     - 2.775 / 2.676, register clock slew 0.132 ns; setup -0.778 ns (the
+       irq scan path, which the flow times at 10 ns), hold +0.274 / +0.120 ns
+
+e14 is commit 626d510's tree stage. The register that stopped e5, e10 and
+e11 on clock slew (``u_weight_store.men[0]``) hung on a tree level's net
+beside six leaf buffers, 600 um clock wires allowed, and the leaf drive's
+buffer at the centre of all seven loads left it at 0.166 ns; the buffer now
+goes to the slow registers' own centre. In every trial with the 600 um limit
+the tree builder's own gate cloning appeared too: it cloned the output
+shift's gate, whose five registers sit beside the lane sum south of the
+spine while its other two stay north, and left the clone's clock pin
+unconnected. Sign-off's equivalence check, run on that tree-stage database,
+failed on exactly those five registers. Such a gate is now cloned for each
+side before the tree is built, and the tree stage fails on any register or
+gate left without a clock (seen failing on that database).
+
+A ``buf_4`` tree in the north band is balancing by size: it drives a fifth of
+the registers over a narrower area, saves clock power, and puts no delay cell
+or extra stage on the north band's path. The stage-end figures put the north
+band 0.10 ns after the south band; on the tenth trial the final extraction
+moved the two bands 0.16 ns further towards the south band than the stage's
+estimate did.
+
+Supply check
+------------
+
+The 8 VSS segments of the tenth trial that matched no supply shape were the
+TopMetal1 to TopMetal2 vias of the two east supply straps: sign-off's drop
+analysis put each via's two nodes on neighbouring grid points of the two
+layers, 3.3 to 4.5 um apart, and neither node lay inside the via. The check now
+takes the one via of that layer pair that overlaps the box between the two
+nodes (626d510) and prints the first unmatched segments when it fails. On the
+tenth trial's final database it then passed: drop at 1.685 times the
+workload 0.51% (VDD) and 0.56% (VSS).
