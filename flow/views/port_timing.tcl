@@ -44,9 +44,12 @@ foreach {port direction} {spi_mosi from spi_miso to} {
 }
 
 # spi_miso enable and release times
-# Both count from spi_cs_n at its pin, after the board driver. spi_miso is valid once the pad is
-# enabled and the data gate has opened, so the enable time is the later of the two after
-# spi_cs_n falls. The release time is the pad's disable after spi_cs_n rises.
+# Both count from spi_cs_n at its pin, after the board driver. Since release 1.3 spi_miso's data
+# comes from its register alone, which the synchronized spi_cs_n clears a clk period or more
+# after the rise, so spi_cs_n reaches the pin only through the pad's enable: the enable time is
+# the pad's enable after spi_cs_n falls and the release time its disable after spi_cs_n rises.
+# A path from spi_cs_n through the pad's data input fails the view, since the times would then
+# leave it out.
 proc miso_delay {cs_edge through miso_edge} {
     sta::redirect_string_begin
     set code [catch {report_checks -path_delay max -${cs_edge}_from [get_ports spi_cs_n] \
@@ -70,7 +73,14 @@ unset_path_exceptions -from [get_ports spi_cs_n] -to [get_pins u_pad_spi_miso/c2
 unset_path_exceptions -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 set miso_limit_ns 10.0
-set enable [tcl::mathfunc::max [miso_delay fall c2p_en rise] [miso_delay fall c2p_en fall] [miso_delay fall c2p rise]]
+sta::redirect_string_begin
+catch {report_checks -path_delay max -from [get_ports spi_cs_n] -through [get_pins u_pad_spi_miso/c2p] \
+    -to [get_ports spi_miso] -format end}
+set data_report [sta::redirect_string_end]
+if {![string match "*No paths found*" $data_report]} {
+    fail "spi_cs_n reaches spi_miso through u_pad_spi_miso/c2p in the $mode mode at $corner:\n$data_report"
+}
+set enable [tcl::mathfunc::max [miso_delay fall c2p_en rise] [miso_delay fall c2p_en fall]]
 set release [tcl::mathfunc::max [miso_delay rise c2p_en rise] [miso_delay rise c2p_en fall]]
 set line [format "%s %s spi_miso enable_ns %.3f release_ns %.3f" $mode $corner $enable $release]
 puts $table $line
