@@ -78,9 +78,9 @@ set_false_path -hold -from $async_inputs
 # from spi_sclk, so the enable path ends at the pad's enable pin instead, which the timer warns of
 # as an endpoint of its own. The pad then takes up to 4.3 ns into the 8 pF board load at slow.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_pins u_pad_spi_miso/c2p_en]
-# spi_cs_n reaches spi_miso only through the pad's enable, bounded above, and spi_miso's 40 ns
-# budget counts from spi_sclk, which spi_cs_n is not timed against.
-set_false_path -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+# spi_cs_n reaches spi_miso only through the pad's enable, bounded above: spi_miso's data comes
+# from its register alone since release 1.3, so no path from spi_cs_n to the port is left to cut
+# (sign-off's exceptions check failed on the false path that release 1.2 had here).
 
 # Clock-domain crossings
 # Gray pointers, toggles and spi_cs_n enter their new domain through two-flop synchronizers,

@@ -12,11 +12,13 @@ GATPOLY_FILLER = (5, 22)
 GATPOLY_NOFILL = (5, 23)
 EDGE_SEAL = (39, 0)
 
-# One tile holds two 3.4 um Activ squares and two 5 x 1.4 um GatPoly bars, which gives 46% Activ
-# and 28% GatPoly over the filled area.
+# One tile holds two 3.4 um Activ squares and two 5 x 1.6 um GatPoly bars, which gives 46% Activ
+# and 32% GatPoly over the filled area. The bars are 0.9 um apart (GFil.c: 0.8) and reach 0.35 um
+# past the Activ squares (GFil.j: 0.18). With 1.4 um bars the twelfth clean run's die came to
+# 14.96% GatPoly against the deck's global minimum of 15% (GFil.g).
 TILE = (10.0, 5.0)
 ACTIV_BOXES = [(0.8, 0.8, 4.2, 4.2), (5.8, 0.8, 9.2, 4.2)]
-GATPOLY_BOXES = [(2.5, 0.55, 7.5, 1.95), (2.5, 3.05, 7.5, 4.45)]
+GATPOLY_BOXES = [(2.5, 0.45, 7.5, 2.05), (2.5, 2.95, 7.5, 4.55)]
 
 # Cell outlines and the seal ring are kept out with this margin, which covers the NWell, Activ
 # and GatPoly spacings of the filler rules (1.0, 0.42 and 1.1 um). The inner edge of the seal
