@@ -452,7 +452,7 @@ under ``test_mode``. The chains are balanced and take each clock's flops one
 clock net at a time, by location within each net, so their order can change
 with each layout.
 
-.. list-table:: Scan chains, eleventh clean run (release 1.2.1, build inputs of commit 9e9f866; the same chains as the eighth to tenth runs)
+.. list-table:: Scan chains of release 1.3 in its twelfth clean run (build inputs of 626d510, not signed off; the chain file of that run)
    :header-rows: 1
 
    * - Chain
@@ -460,36 +460,54 @@ with each layout.
      - Scan in
      - Scan out
      - Flops
+     - Inverting links
    * - 0
      - ``clk``
      - ``rx_data[0]``
      - ``tx_data[0]``
-     - 932
+     - 1186
+     - 0
    * - 1
      - ``clk``
      - ``rx_data[1]``
      - ``tx_data[1]``
-     - 933
+     - 1187
+     - 13
    * - 2
      - ``clk``
      - ``rx_data[2]``
      - ``tx_data[2]``
-     - 932
+     - 1187
+     - 47
    * - 3
      - ``clk``
      - ``rx_data[3]``
      - ``tx_data[3]``
-     - 933
+     - 1187
+     - 40
    * - 4
      - ``spi_sclk``
      - ``rx_data[4]``
      - ``spi_miso``
      - 104
+     - 0
    * - 5
      - ``rx_clk``
      - ``rx_data[5]``
      - ``irq``
      - 1004
+     - 0
+
+The 100 registers that drive the weight macros' address pins shift out from
+their inverted output, so that the next scan flop is no load of the address
+net. Each is an inverting link: a bit shifted in emerges inverted once for
+each link it passes, so chains 1 and 2 deliver their data inverted and chain 3
+does not. The chain file (``build/dbf_chip/scan_chains.txt``) lists every flop
+in order with the output it shifts out from, which a pattern generator needs
+to map the chain's bits to registers. Release 1.2.1's chains had 932 to 933
+flops on ``clk``; release 1.3's 960 cache flops and the address copies
+lengthen them. The scan shift check passed on that run's final netlist. The
+shift timing below is release 1.2.1's, the signed-off release.
 
 Shift runs at 25 MHz with the pins held as follows:
 
@@ -517,7 +535,7 @@ Shift runs at 25 MHz with the pins held as follows:
 Chain 4 ends in the SPI output flop, which works on the falling edge. A lockup
 latch sits ahead of it, so the chain shifts 104 positions like a rising-edge
 chain, but ``spi_miso`` changes after the falling edge in shift. The longest
-chain takes 1004 cycles, 40.2 us at 25 MHz, for one load or unload.
+chain takes 1187 cycles, 47.5 us at 25 MHz, for one load or unload.
 
 In the eleventh clean run shift timing passes at every corner. The worst setup
 slack is +2.120 ns at the slow corner (``spi_miso``), the worst recovery slack

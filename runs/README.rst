@@ -242,3 +242,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0 (router)
      - 3.55
+   * - ``power_1_3.rst`` (twelfth clean run, release 1.3, SIGNOFF FAIL: slack, goals, exceptions, drc; 72.56 mW; band offset -0.183 ns; exit status 2)
+     - 626d510
+     - GDS, sign-off
+     - -0.187
+     - -0.187
+     - +0.082 (fast)
+     - 0
+     - 1 (GFil.g)
+     - 3.55

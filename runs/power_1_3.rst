@@ -437,3 +437,162 @@ takes the one via of that layer pair that overlaps the box between the two
 nodes (626d510) and prints the first unmatched segments when it fails. On the
 tenth trial's final database it then passed: drop at 1.685 times the
 workload 0.51% (VDD) and 0.56% (VSS).
+
+Twelfth clean run (626d510)
+---------------------------
+
+One uninterrupted ``make signoff SIGNOFF_FLAGS=--record BACKEND_THREADS=0-5
+SIGNOFF_CORES=8`` on a fresh clone of 626d510 inside the project's folder, with
+an empty ``build/`` and ``HOME`` (build folder ``clean_n``), started at 05:08.
+By the stage databases' times: start to placement 4 minutes, scan stitching 1,
+tree stage 8, global route 16 (0 overflow), detailed route 26 (0 violations,
+two antenna rounds), the four ECO rounds 57, fill and final database 1, GDS 31
+(most of it the metal fill), sign-off 63 (its DRC alone 63, alongside the
+other checks). Sign-off: **SIGNOFF FAIL, 26 passed; failed: drc, slack,
+exceptions, goals** (frozen, rebuilt, levels and record not applicable).
+
+- ``slack``: setup at func and bist slow -0.187 ns on one path, from
+  ``u_angle_store.table_bank`` to ``u_spi_slave.read_return[29]`` (1 of
+  12,842 endpoints). On the routed database the same path had +3.6 ns; each
+  of the four ECO rounds buffered its long net once more at the driver (a
+  ``buf_8`` at 90% of a limit or more, then wire buffers), and the data path
+  grew to 9.1 ns. The ``buf_4`` north tree adds 0.55 ns of skew against it:
+  the launch register's clock came through four ``buf_4`` levels of the
+  register tree, two of them driving 0.16 and 0.22 pF at 0.26 to 0.36 ns of
+  slew (0.37 to 0.51 ns a stage at slow), the capture register's through the
+  lighter clock gate tree.
+- ``goals``: setup -0.187 ns against +0.25; hold +0.082 ns at fast against
+  +0.10, at a weight macro's ``A_BIST_ADDR[0]``: the fourth ECO round's own
+  edits (3 load buffers, 7 changed cells, 11 nets routed again) took the
+  fast hold from +0.121 to +0.082 ns on its extraction, which no later round
+  repairs. The south band now clocks earlier than before, against the
+  macros' early clock.
+- ``exceptions``: the false path from ``spi_cs_n`` to ``spi_miso`` matches
+  no path, since ``spi_miso``'s data no longer passes a ``spi_cs_n`` gate.
+  Removed from the func and bist constraints on main.
+- ``drc``: GFil.g, the die's GatPoly density 14.96% against 15% (1,023,815
+  um2). The own active fill's GatPoly bars are 1.6 um wide now (1.4 before),
+  which adds 32,500 um2 over the same 16,263 tiles (15.44% by count); not yet
+  through the deck.
+
+Figures of that run, sign-off unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2.1 (eleventh clean run)
+     - Twelfth clean run
+   * - Power at typ on the workload
+     - 96.46 mW
+     - 72.56 mW (goal at most 90.0)
+   * - Outside the pads (clock, registers, logic, SRAM)
+     - 68.39 mW (12.42, 14.59, 15.45, 25.94)
+     - 44.48 mW (9.93, 14.78, 16.38, 3.39)
+   * - Pads
+     - 28.07 mW
+     - 28.08 mW
+   * - Setup, func and bist, slow / typ / fast
+     - +0.438 / +1.325 / +1.126 ns
+     - -0.187 / +1.310 / +1.126 ns
+   * - Setup, shift, slow
+     - +2.120 ns
+     - +2.695 ns
+   * - Hold, every mode, slow / typ / fast
+     - +0.340 / +0.210 / +0.121 ns
+     - +0.279 / +0.159 / +0.082 ns
+   * - Static drop at the workload (sign-off)
+     - 0.43% / 0.46%
+     - 0.346% (4.15 mV)
+   * - Placed cells, logic cells, utilization
+     - 42,997, 33,440, 59.0%
+     - 46,995, 35,719, 61.3%
+
+The band offset, the address nets and the other own checks of this run are
+in the next section.
+
+Own checks of the twelfth clean run
+-----------------------------------
+
+``make -k backend-checks`` after sign-off (records in ``runs/release_1_3/``):
+
+- Supply drop and current density at 1.25 times the peak: passed (the
+  supply check's via match of 626d510 found every segment).
+- Scan shift through all six chains of the final netlist, with chains 1 to 3
+  passing 13, 47 and 40 inverting links: passed. Four-state reset, outline and
+  utilization, BIST and BIST fault runs on the final netlist, TopMetal2
+  spacing: passed. ``make pad-map`` leaves ``doc/pad_map.rst`` unchanged.
+- Clock arrival at slow (``clock_tree_clean12.txt``): north band 2.867 ns
+  (846 registers, skew 0.477), south band 2.684 ns (3,895, skew 0.907); band
+  offset **-0.183 ns**, within the 0.25 ns target (1.2.1: +1.004 ns); typ
+  -0.087, fast -0.034 ns. The ``buf_4`` north tree that gives it also gives the
+  setup miss above.
+- Weight address nets (``address_nets_clean12.txt``): **failed**, 12 of 100
+  nets over 1.5, worst 2.49 (``g_slot[4].addr[3]``: 66.6 um routed for a pin
+  26.7 um away). Every net now has the macro pin as its only load, but a
+  macro input's antenna diode, placed beside the driver and moved by
+  legalization, lands up to 23 um away in the crowded rows under the macro
+  (1,480 diodes at macro pins, 586 of them at a driver within 100 um). The
+  buffer strings of release 1.2.1 are gone: no address path has a repeater.
+- Data transition at slow: **failed** on 2 of 157,814 pins, 1.283 and 1.156
+  ns, both on the long net of the setup miss (``_61295_`` and the fourth
+  round's load buffer behind it).
+- Hold buffers by class (``hold_buffers_clean12.txt``):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Class
+       - Release 1.2.1
+       - Twelfth clean run
+     * - scan
+       - 78
+       - 133
+     * - ports
+       - 97
+       - 87
+     * - macros
+       - 72
+       - 20
+     * - crossings
+       - 0
+       - 30
+     * - band to band
+       - 17
+       - 1
+     * - within a band
+       - 432
+       - 377
+     * - total
+       - 696
+       - 648
+
+- Power breakdown (``breakdown_clean12.txt``): clock network 9.93 mW in 1,707
+  cells (953 ``buf_16``, 236 ``buf_4``, 211 ``buf_8``, 151 clock gates of which
+  41 are clones), registers 14.78 mW, logic 15.75 mW and hold buffers 0.62 mW,
+  SRAM 3.39 mW, pads 28.08 mW.
+- Hand-off views: the timing models equal the layout within 2 ps on all 36
+  clk arcs and all 12 ``spi_cs_n`` arcs; the ``spi_miso`` enable view of
+  626d510 stopped on the data path that release 1.3 removed, as on the tenth
+  trial (corrected in a97d35a, which passes on the tenth trial's final
+  database: enable 5.621 ns, release 4.454 ns at slow).
+
+Trials after the clean run
+--------------------------
+
+On the twelfth run's placement (build folders ``t1`` and ``t2``, tree stage
+to detailed route, clock arrival on the routed extraction at slow, nominal
+capacitance):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - North / south (ns)
+     - Band offset
+   * - ``buf_4`` throughout the north tree (the clean run)
+     - 2.765 / 2.614
+     - -0.151
+   * - no band resized (t1)
+     - 2.572 / 2.898
+     - +0.325

@@ -54,9 +54,10 @@ hold the figures; power is at the typical corner on the workload.
        copy, the ECO's own configuration; the LEF gives ``spi_miso`` as
        three-state. No cell or wire changed (``runs/release_1_2_1.rst``).
    * - 1.3
-     - in work
-     - 
-     - 
+     - in work (626d510 ran)
+     - twelfth
+     - SIGNOFF FAIL (slack, goals, exceptions, drc); ``make signoff`` exit
+       status 2; not released
      - A new implementation of release 1.2's RTL in the same outline and pad
        ring, for power: the weight cache, one address register per weight
        macro, ``spi_miso``'s data independent of ``spi_cs_n``, a clock tree

@@ -25,47 +25,56 @@ functional ECO. Every release, its commit, clean run and verdict are in
 `runs/releases.rst`.
 
 **In work: release 1.3**, a new implementation of release 1.2's RTL in the same
-outline and pad ring, for power (`runs/power_1_3.rst`). Done on main so far:
+outline and pad ring, for power (`runs/power_1_3.rst`). Done on main:
 
 - Release 1.2's RTL, constraints and bench are the design (the bench is the
   locked one), and `signoff/dbf_chip.toml` is release 1.3's configuration with
-  its goals (power at most 90.0 mW, setup +0.25 ns, hold +0.10 ns). The ECO's
-  patches, stages and configuration retired; release 1.2.1 is rebuilt from
-  its own commit.
+  its goals (power at most 90.0 mW, setup +0.25 ns, hold +0.10 ns).
 - The power breakdown of release 1.2.1 (`make power-breakdown`): the five
   weight macros take 24.2 of the core's 68.4 mW, read in every cycle while
   the bin changes in 6% of the slots.
 - A weight cache that leaves the weight macros idle when a slot's bin
-  repeats (6% of the cycles read them in the peak window), one address
-  register beside each weight macro, and `spi_miso`'s data independent of
-  `spi_cs_n`, which removes the race with the pad's release. Both changes were
-  reviewed (`doc/design_review.rst`, R39 to R48), and a random test checks the
-  weight store against release 1.2's (`make check-weight-cache`).
-- The clk split at the crossing channel's south mouth, so the deeper south
-  band starts earlier, and smaller clock buffers; drop and current density
-  judged at 1.25 times the peak power with every weight macro read; checks of
-  the band offset and of the weight address nets' routed length.
+  repeats, one address register beside each weight macro, and `spi_miso`'s
+  data independent of `spi_cs_n`, which removes the race with the pad's
+  release. Both changes were reviewed (`doc/design_review.rst`, R39 to R48),
+  and a random test checks the weight store against release 1.2's
+  (`make check-weight-cache`).
+- Clock tree: the clk split at the crossing channel's south mouth, clock
+  gates over 64 registers cloned by location, wire buffers only on clock
+  wires over 600 um, smaller clock buffers; drop and current density judged
+  at 1.25 times the peak power with every weight macro read; checks of the
+  band offset and of the weight address nets' routed length.
+- The address registers shift out from their inverted output, so each
+  address net has the macro pin as its only load; the scan shift check
+  counts each chain's inverting links.
 - Placement for the new logic in the frozen outline: each address copy fixed
   under its macro, the output datapath held beside the tx pads, the stretch
-  of the DEM row over the last weight macro blocked. Without these, global
-  routing overflowed (trials in `runs/power_1_3.rst`).
+  of the DEM row over the last weight macro blocked.
 
-A trial of this flow to its final database (not a clean run; sign-off's
-parasitics, slack, clocks, power and ir checks only) drew **72.78 mW** on the
-workload against 96.46 mW, with setup +0.389 ns and hold +0.121 ns; the weight
-macros fell from 24.20 to 1.66 mW (`runs/power_1_3.rst`, tenth trial).
+**The twelfth clean run (build inputs of 626d510) is not signed off**:
+SIGNOFF FAIL on two checks. `slack`: one path at func and bist slow misses
+setup by 0.187 ns (`u_angle_store.table_bank` to `u_spi_slave.read_return[29]`,
+whose long net the four ECO rounds lengthened with a buffer each round, while
+a `buf_4` north tree put its launch 0.55 ns after its capture).
+`exceptions`: the false path from `spi_cs_n` to `spi_miso` that release 1.2
+needed matches no path now (removed on main since). Every other check passed,
+the power goal included: **72.56 mW** on the workload against 96.46 mW
+(`runs/power_1_3.rst`, twelfth clean run). Commit a97d35a, which corrects
+the `spi_miso` enable view for the new data path, was started as a second
+clean run and stopped once the first had failed, since its layout is the
+same.
 
-Open for release 1.3: the clean run and its full sign-off; the bands' clk
-offset at slow (0.812 ns in the trial, at most 0.25 ns); the weight address
-nets (routed length up to 3.59 times the distance in the trial, at most 1.5;
-with the copies split it is 2.56 on a routed trial database, where each net
-also feeds the next scan flop of its chain); 8 VSS segments that the own supply check could not match on
-the trial's layout; and the hand-off views, whose `spi_miso` model changed,
-which no final layout has yet been through. The bound from `spi_cs_n` still
-ends at the pad's enable pin with the timer's accepted warning: ended at the
-port, the timer subtracts `spi_miso`'s 40 ns output delay, and the
-specification's longest `set_max_delay` is 10 ns. Other weaknesses are listed
-in `doc/integration.rst`: Liberty models late only without OCV, no ATPG
+Open for release 1.3: a clean run that passes sign-off. Its setup miss, the
+bands' clk offset at slow (-0.15 ns on the twelfth run's routed extraction
+with the `buf_4` north tree, +0.33 ns without it, at most 0.25 ns), and the
+weight address nets (18 of 100 nets over 1.5 on the twelfth run's routed
+database, worst 2.49, where the antenna diode of a macro input lands up to
+28 um from its register) are the work; `runs/power_1_3.rst` gives the causes
+and the trials. The bound from `spi_cs_n` still ends at the pad's enable pin
+with the timer's accepted warning: ended at the port, the timer subtracts
+`spi_miso`'s 40 ns output delay, and the specification's longest
+`set_max_delay` is 10 ns. Other weaknesses are listed in
+`doc/integration.rst`: Liberty models late only without OCV, no ATPG
 patterns, the gate-level BIST check without the flop's 10 ps delay, the
 `rx_fifo.sv:82` mutant survivor, and the locked bench's checks of
 `spi_miso`'s level only in the turnaround. What the checks leave out is in
