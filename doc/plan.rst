@@ -188,17 +188,21 @@ no delay cell and no extra stage:
 - 500 um between the tree builder's wire buffers, and wire buffers only on
   clock wires over 600 um, with the leaf drive below holding register clock
   slew;
-- the north band's tree buffers a ``buf_4``, which its lighter load allows.
+- the north band's leaf buffers a ``buf_4``, which its lighter load allows.
 
-At the tree stage of the trial that chose these (``runs/power_1_3.rst``) the
-north band's registers came 0.10 ns after the south band's at slow, against
-0.62 ns the other way before. Sign-off's registers' mean clock arrival sets
-the port budgets, and the bands' offset at slow on the final layout is held
-to 0.25 ns (``make clock-tree-report``).
+The twelfth clean run had a ``buf_4`` at every level of the north tree: the
+bands' offset on its final layout was -0.183 ns at slow (the north band
+later), but the inner ``buf_4`` levels drove up to 0.22 pF at 0.36 ns of
+slew and put a north register tree's launch 0.55 ns after a north gate tree's
+capture, and one path missed setup. With ``buf_4`` at the north leaves alone
+the offset on a routed trial of that placement was -0.131 ns
+(``runs/power_1_3.rst``), against +1.00 ns in release 1.2.1. Sign-off's
+registers' mean clock arrival sets the port budgets, and the bands' offset at
+slow on the final layout is held to 0.25 ns (``make clock-tree-report``).
 
 The tree builder's default buffer is the strongest, which put 1,311
 ``buf_16`` in release 1.2.1's tree for 12.4 mW. The leaves and the tree's
-inner levels take ``buf_8`` instead (``buf_4`` in the north band); a ``buf_4``
+inner levels take ``buf_8`` instead (the north band's leaves ``buf_4``); a ``buf_4``
 at every leaf saved more but gave one lane register 0.18 ns of clock slew at
 slow. A tree buffer whose register clock pins see more than 0.13 ns of slew at
 slow takes a ``buf_16``, and behind any other driver the slow registers get a

@@ -596,3 +596,24 @@ capacitance):
    * - no band resized (t1)
      - 2.572 / 2.898
      - +0.325
+   * - ``buf_4`` at the north leaves alone (t2, 47 leaves)
+     - 2.749 / 2.618
+     - -0.131
+
+On the routed database the setup path of the clean run had +3.617 ns with
+the ``buf_4`` tree (launch clock 0.47 ns after capture), +4.061 ns in t1 and
++4.542 ns in t2 (0.16 ns); it failed only after the ECO rounds. The stage's
+``clk_bands`` line at the tree stage had read 2.775 / 2.676, 2.506 / 2.741
+and 2.585 / 2.741 ns for the three trees: the placement estimate misjudges
+the ``buf_4`` levels that drive long wires, and so the trees are now judged
+on the routed extraction (``scripts/report_clock_tree.tcl`` with ``ODB``
+naming the routed database and ``SPEF`` its extraction; 0.01 ns from the
+final figure on the tenth trial, 0.824 against 0.812 ns). t2 is what main now builds; it has
+not yet run beyond detailed route.
+
+A trial of the address diodes in the held address row (build folder ``d1``:
+each diode created at the placement stage beside its register, the global
+route stage adding none to a net that has one) found the diodes 38 um off
+their registers after the later stages, and 25 of 100 nets over 1.5 (worst
+3.03). It was dropped; placing the diodes so that they stay beside their
+registers is open.

@@ -1,4 +1,5 @@
 # Clock arrival by group of clk sinks on the final layout, at one corner on sign-off's parasitics
+# (ODB names another database, such as a routed one with its own SPEF, for trials)
 
 source flow/lib.tcl
 source flow/backend/settings.tcl
@@ -15,7 +16,11 @@ foreach lef $lef_files {
 foreach lib [corner_libraries $corner] {
     read_liberty $lib
 }
-read_db $build_dir/6_final.odb
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build_dir/6_final.odb"}]
+if {![file exists $odb]} {
+    fail "no database $odb"
+}
+read_db $odb
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(SPEF)] 1]
 read_spef $::env(SPEF)
 sta::set_path_divider /

@@ -46,10 +46,15 @@ set cts_root_buffer sg13g2_buf_16
 set cts_leaf_buffer sg13g2_buf_8
 # Inside the tree a buf_8 in place of the buf_16 took another 0.8 mW off at the tree stage.
 set cts_tree_buffer sg13g2_buf_8
-# Tree buffers resized by band: {band name-pattern master}. The north band's tree drives a fifth of
-# the registers over a narrower area; a buf_4 throughout it took 0.1 ns off the band offset at the
-# tree stage in a trial, and clock power with it.
-set band_tree_sizes {{north * sg13g2_buf_4}}
+# Tree buffers resized by band: {band name-pattern master}. A buf_4 throughout the north band's
+# tree put the north band 0.10 ns after the south band at the tree stage of a trial, but in the
+# clean run of 626d510 its inner levels drove up to 0.22 pF at 0.36 ns of slew, 0.37 to 0.51 ns a
+# stage at slow on sign-off's extraction, and a path from the north band's register tree into a
+# register behind a north clock gate missed setup by 0.19 ns. On that run's placement, clock
+# arrival on the routed extraction at slow put the bands' offset at -0.151 ns with that tree,
+# +0.325 ns with none resized, and -0.131 ns with a buf_4 at the north band's leaves alone, whose
+# inner levels then keep their buf_8 and the path above +4.5 ns at route. The leaves take it.
+set band_tree_sizes {{north clkbuf_leaf_* sg13g2_buf_4}}
 # Register clock slew at slow above which a leaf buffer is upsized; the stage stops at 0.16 ns
 set leaf_slew_limit 0.13
 set cts_cluster_size 8

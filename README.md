@@ -64,13 +64,16 @@ the `spi_miso` enable view for the new data path, was started as a second
 clean run and stopped once the first had failed, since its layout is the
 same.
 
-Open for release 1.3: a clean run that passes sign-off. Its setup miss, the
-bands' clk offset at slow (-0.15 ns on the twelfth run's routed extraction
-with the `buf_4` north tree, +0.33 ns without it, at most 0.25 ns), and the
-weight address nets (18 of 100 nets over 1.5 on the twelfth run's routed
-database, worst 2.49, where the antenna diode of a macro input lands up to
-28 um from its register) are the work; `runs/power_1_3.rst` gives the causes
-and the trials. The bound from `spi_cs_n` still ends at the pad's enable pin
+Open for release 1.3: a clean run that passes sign-off. Its setup and hold
+misses come from the routed ECO rounds (a long net buffered again in each
+round; the last round's own edits cost 0.04 ns of fast hold) and from the
+`buf_4` north tree's skew, which main now keeps to the north band's leaves.
+The bands' clk offset at slow was -0.183 ns on the twelfth run's final layout
+and -0.131 ns on a routed trial with the leaves alone (at most 0.25 ns;
+release 1.2.1 +1.004 ns). The weight address nets fail: 12 of 100 nets over
+1.5 on the final layout, worst 2.49, where the antenna diode of a macro input
+lands up to 23 um from its register. The GatPoly fill change has not yet been
+through the deck. `runs/power_1_3.rst` gives the causes and the trials. The bound from `spi_cs_n` still ends at the pad's enable pin
 with the timer's accepted warning: ended at the port, the timer subtracts
 `spi_miso`'s 40 ns output delay, and the specification's longest
 `set_max_delay` is 10 ns. Other weaknesses are listed in
