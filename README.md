@@ -52,17 +52,29 @@ outline and pad ring, for power (`runs/power_1_3.rst`). Done on main:
   of the DEM row over the last weight macro blocked.
 
 **The twelfth clean run (build inputs of 626d510) is not signed off**:
-SIGNOFF FAIL on two checks. `slack`: one path at func and bist slow misses
-setup by 0.187 ns (`u_angle_store.table_bank` to `u_spi_slave.read_return[29]`,
-whose long net the four ECO rounds lengthened with a buffer each round, while
-a `buf_4` north tree put its launch 0.55 ns after its capture).
-`exceptions`: the false path from `spi_cs_n` to `spi_miso` that release 1.2
-needed matches no path now (removed on main since). Every other check passed,
-the power goal included: **72.56 mW** on the workload against 96.46 mW
-(`runs/power_1_3.rst`, twelfth clean run). Commit a97d35a, which corrects
-the `spi_miso` enable view for the new data path, was started as a second
-clean run and stopped once the first had failed, since its layout is the
-same.
+`make signoff SIGNOFF_FLAGS=--record` on a fresh clone gave SIGNOFF FAIL
+(26 passed; failed: slack, goals, exceptions, drc) and exit status 2 (its
+own data transition and address net checks and the `spi_miso` enable view
+failed too). The power goal is met: **72.56 mW** on the workload against
+96.46 mW. Commit a97d35a, which corrects the `spi_miso` enable view for the
+new data path, was started as a second clean run and stopped once the first
+had failed, since its layout is the same. Release 1.3 against its targets in
+that run:
+
+| Target (issue) | Release 1.2.1 | Twelfth clean run (626d510) |
+|---|---|---|
+| Power at typ on the locked workload, at most 90.0 mW | 96.46 mW | 72.56 mW, met |
+| Power outside the pads (clock, registers, logic, SRAM) | 68.39 mW (12.42, 14.59, 15.45, 25.94) | 44.48 mW (9.93, 14.78, 16.38, 3.39) |
+| Bands' clk offset at slow, at most 0.25 ns | +1.004 ns | -0.183 ns, met |
+| Weight address nets, routed over distance, at most 1.5 | 2.27 (21 of 88 over) | 2.49 (12 of 100 over), missed |
+| Setup, every mode, slow, at least +0.25 ns | +0.438 ns | -0.187 ns (func, bist; one path), missed |
+| Hold, every mode and corner, at least +0.10 ns | +0.121 ns | +0.082 ns (fast), missed |
+| Data transition at slow, at most 1.0 ns | 0.842 ns | 1.283 ns on 2 pins of one net, missed |
+| Pad map unchanged | - | unchanged |
+| Die area | 6,842,444 um2 | the same |
+| Hold buffers | 696 | 648 |
+| DRC with fill and seal ring | 0 | GFil.g: GatPoly 14.96% against 15%, missed |
+| Sign-off, exit status | SIGNOFF PASS 30, release 32; 0 | SIGNOFF FAIL; 2 |
 
 Open for release 1.3: a clean run that passes sign-off. Its setup and hold
 misses come from the routed ECO rounds (a long net buffered again in each
@@ -73,8 +85,8 @@ and -0.131 ns on a routed trial with the leaves alone (at most 0.25 ns;
 release 1.2.1 +1.004 ns). The weight address nets fail: 12 of 100 nets over
 1.5 on the final layout, worst 2.49, where the antenna diode of a macro input
 lands up to 23 um from its register. The GatPoly fill change has not yet been
-through the deck. `runs/power_1_3.rst` gives the causes and the trials. The bound from `spi_cs_n` still ends at the pad's enable pin
-with the timer's accepted warning: ended at the port, the timer subtracts
+through the deck. `runs/power_1_3.rst` gives the causes and the trials.
+The bound from `spi_cs_n` still ends at the pad's enable pin with the timer's accepted warning: ended at the port, the timer subtracts
 `spi_miso`'s 40 ns output delay, and the specification's longest
 `set_max_delay` is 10 ns. Other weaknesses are listed in
 `doc/integration.rst`: Liberty models late only without OCV, no ATPG
