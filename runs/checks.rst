@@ -19,6 +19,12 @@ their own.
   count of inverting links (address registers that shift out from ``Q_N``)
   from the chain file and expects the data inverted where the count is odd;
   it was seen failing with one chain's count off by one.
+- The views' ``spi_miso`` enable time is the pad's enable alone and the view
+  fails if ``spi_cs_n`` reaches the pad's data input; it was seen failing on
+  release 1.2.1's final database, whose data gate is such a path.
+- The tree stage fails on a register or clock gate left without a clock; it
+  was seen failing on a tree-stage database where the tree builder's own
+  gate cloning had left a clone's clock pin open.
 - The address check measures each weight address net's whole routed wire,
   the branch to its antenna diode included, against the distance from its
   driver to its farthest load that is not a diode.
