@@ -615,5 +615,9 @@ A trial of the address diodes in the held address row (build folder ``d1``:
 each diode created at the placement stage beside its register, the global
 route stage adding none to a net that has one) found the diodes 38 um off
 their registers after the later stages, and 25 of 100 nets over 1.5 (worst
-3.03). It was dropped; placing the diodes so that they stay beside their
-registers is open.
+3.03). Followed through the stage databases, a diode stayed beside its
+register through placement; the stitch stage's wider ``sdfrbp_1`` pushed it
+to the row below, and the legalizations of the tree stage and of global
+route took it 23 and 11 um further. The trial was dropped. What it suggests,
+not yet tried: give the address registers their ``sdfrbp_1`` at placement,
+and keep the address row and its diodes fixed through the later stages.
