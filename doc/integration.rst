@@ -581,6 +581,17 @@ for 333.5 us of the run.
    * - Leakage (included above)
      - 0.01 mW
 
+Release 1.3 is not signed off. In its twelfth clean run (build inputs of
+626d510, SIGNOFF FAIL on timing, an exception and a density rule) the same
+workload drew 72.6 mW: pads 28.1, registers 14.8, combinational cells 16.4,
+clock network 9.9 and SRAM macros 3.4 mW. The weight macros are read only
+when a slot's bin changes, so release 1.3's power follows the traffic: a
+workload whose bin changes in every slot reads every weight macro in every
+cycle of a slot, which the own supply check takes as the peak (97.9 mW, 1.35
+times the workload's power, in the twelfth clean run) and judges drop and
+current density at 1.25 times that: 0.55% (VDD) and 0.58% (VSS) of drop, and
+Metal1 at 24.3% and 27.3% of its DC limit, in that run.
+
 The report does not split power by supply. The 68.4 mW outside the pad cells is
 about 57 mA from ``VDD`` at 1.2 V. The activity comes from a simulation without
 cell delays, so glitch power is left out, and the macro share rests on the kit's

@@ -517,7 +517,10 @@ Own checks of the twelfth clean run
 ``make -k backend-checks`` after sign-off (records in ``runs/release_1_3/``):
 
 - Supply drop and current density at 1.25 times the peak: passed (the
-  supply check's via match of 626d510 found every segment).
+  supply check's via match of 626d510 found every segment). Peak 97.90 mW,
+  1.349 times the workload; at 1.25 times it the drop is 0.55% (VDD) and
+  0.58% (VSS), Metal1 at 24.3% and 27.3% of its DC limit, TopMetal1 at 5.1%
+  and 8.3%.
 - Scan shift through all six chains of the final netlist, with chains 1 to 3
   passing 13, 47 and 40 inverting links: passed. Four-state reset, outline and
   utilization, BIST and BIST fault runs on the final netlist, TopMetal2
