@@ -61,7 +61,7 @@ new data path, was started as a second clean run and stopped once the first
 had failed, since its layout is the same. Release 1.3 against its targets in
 that run:
 
-| Target (issue) | Release 1.2.1 | Twelfth clean run (626d510) |
+| Release 1.3 target | Release 1.2.1 | Twelfth clean run (626d510) |
 |---|---|---|
 | Power at typ on the locked workload, at most 90.0 mW | 96.46 mW | 72.56 mW, met |
 | Power outside the pads (clock, registers, logic, SRAM) | 68.39 mW (12.42, 14.59, 15.45, 25.94) | 44.48 mW (9.93, 14.78, 16.38, 3.39) |
