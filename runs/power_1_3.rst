@@ -611,8 +611,10 @@ and 2.585 / 2.741 ns for the three trees: the placement estimate misjudges
 the ``buf_4`` levels that drive long wires, and so the trees are now judged
 on the routed extraction (``scripts/report_clock_tree.tcl`` with ``ODB``
 naming the routed database and ``SPEF`` its extraction; 0.01 ns from the
-final figure on the tenth trial, 0.824 against 0.812 ns). t2 is what main now builds; it has
-not yet run beyond detailed route.
+final figure on the tenth trial, 0.824 against 0.812 ns). t2 is what main now builds. Its run through the ECO rounds was started
+late and had not finished at this record; after the first round its own
+extraction gave +0.084 ns of fast hold, so the rounds' hold loss is not the
+``buf_4`` tree's.
 
 A trial of the address diodes in the held address row (build folder ``d1``:
 each diode created at the placement stage beside its register, the global
