@@ -410,12 +410,17 @@ of a copy have a clock gate each, so no bit feeds back into its own next value
 and each address net joins its register to the macro pin alone. In scan the
 address registers and the BIST collar's address registers shift out from their
 inverted output (``sdfrbp_1``'s ``Q_N``), so the next scan flop is not a
-second load of the address net, and a macro input net whose driver lies
-within 100 um of the pin has its antenna diode beside the driver rather than
-wherever the crowded row under the halo has room. The placement stage fixes
-each copy and its gates in the row under the macro's halo, below the address
-pins, the registers in the order of their pins:
-left to the placer, three copies went north of the spine beside the bin and
+second load of the address net. The placement stage fixes each copy and its
+gates in the row under the macro's halo, below the address pins, and the BIST
+collar's address register in the row below that, below the BIST address
+pins, the registers in the order of their pins. Each of these registers gets
+the macro pin's antenna diode in the slot beside it, the slot is as wide as
+the ``sdfrbp_1`` that the scan stitch gives the register, and both rows stay
+``FIRM`` to the end of the flow; a repair that resizes one of their cells is
+put back after it (one address register in each row of slot 0 went to
+``sdfrbp_2`` at the tree stage of a trial, and overlapped its diode). Other
+macro input nets whose driver lies within 100 um of the pin get their diode
+beside the driver at global route. Left to the placer, three copies went north of the spine beside the bin and
 table address that feed them, 34 more nets crossed the spine than in release
 1.2.1 (213 against 179), and global routing failed with 5,319 gcells of
 overflow, most of it on nets pushed round the spine's ends into the pad ring.

@@ -11,67 +11,139 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 
 # Weight address registers
 # Each weight macro's copy of the address register and its clock gates are placed in the row under the
-# macro's halo, below its address pins, and held there through global placement. Left to the placer,
-# three of the five copies went north of the spine, next to the bin and table address that feed them,
-# and 30 address nets crossed it. Legalization may then shift them, as the clock tree's macro leaf
-# buffers land beside them.
+# macro's halo, below its address pins, and the macro's BIST address register in the row below that,
+# below its BIST address pins. Left to the placer, three of the five copies went north of the spine,
+# next to the bin and table address that feed them, and 30 address nets crossed it; the BIST address
+# registers went up to 180 um off their pins, some behind a buffer.
+#
+# Each register gets the antenna diode of the macro pin that it drives right beside it, and the row
+# keeps room for the wider register with an inverted output that the scan stitch gives it. The rows
+# stay FIRM to the end of the flow. In the twelfth clean run the diodes went in at global route,
+# beside the driver, and legalization in the crowded rows put them up to 26 um off (12 of 100
+# address nets over 1.5 times their distance); in a trial that placed them in the row here but let
+# later legalizations move the row, the wider register pushed them off at the stitch and the tree
+# and global route stages took them 38 um away.
 set block [ord::get_db_block]
 set held_cells {}
+set firm_rows {}
 set rows_by_y {}
 foreach row [$block getRows] {
     dict lappend rows_by_y [lindex [$row getOrigin] 1] $row
 }
-foreach macro [$block getInsts] {
-    if {![regexp {^u_core\.u_weight_store\.g_slot\\\[(\d+)\\\]\.u_wgt\.u_macro$} [$macro getName] -> slot]} continue
-    set prefix "u_core.u_weight_store.g_slot\[$slot\]"
-    set pin_x {}
-    foreach iterm [$macro getITerms] {
-        if {[regexp {^A_ADDR\[\d+\]$} [[$iterm getMTerm] getName]]} {
-            set box [$iterm getBBox]
-            lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-    }
-    set members {}
-    foreach inst [$block getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        if {[string first "$prefix.addr\[" $name] == 0 || $name in [list "$prefix.u_gate_addr.u_cell" "$prefix.u_gate_bin.u_cell"]} {
-            lappend members $inst
-        }
-    }
-    if {[llength $pin_x] != 10 || [llength $members] != 12} {
-        fail "slot $slot: [llength $pin_x] address pins and [llength $members] address register cells, expected 10 and 12"
-    }
-    # Flops in the order of the pins they drive, the two clock gates at the ends, so that no two
-    # address nets cross on their way up to the pins
+set diode_master [[ord::get_db] findMaster $address_diode_cell]
+set register_master [[ord::get_db] findMaster $address_register_cell]
+if {$diode_master eq "NULL" || $register_master eq "NULL"} {
+    fail "no cell $address_diode_cell or $address_register_cell"
+}
+set address_diodes 0
+
+# Registers that drive one pin each of a macro, matched by pin_pattern, in the order of their pins, so
+# that no two nets cross on their way up; each with a diode on its output
+proc pin_ordered_registers {macro members pin_pattern} {
     set flops {}
-    set gates {}
+    set others {}
     foreach inst $members {
         set q [$inst findITerm Q]
         if {$q eq "NULL"} {
-            lappend gates $inst
+            lappend others $inst
             continue
         }
         set driven {}
         if {[$q getNet] ne "NULL"} {
             foreach iterm [[$q getNet] getITerms] {
-                if {[$iterm getInst] eq $macro && [regexp {^A_ADDR\[\d+\]$} [[$iterm getMTerm] getName]]} {
+                if {[$iterm getInst] eq $macro && [regexp $pin_pattern [[$iterm getMTerm] getName]]} {
                     set box [$iterm getBBox]
                     lappend driven [expr {([$box xMin] + [$box xMax]) / 2}]
                 }
             }
         }
         if {[llength $driven] != 1} {
-            fail "slot $slot: [$inst getName] drives [llength $driven] A_ADDR pins, expected 1"
+            fail "[$inst getName] drives [llength $driven] pins matching $pin_pattern of [$macro getName], expected 1"
         }
         lappend flops [list [lindex $driven 0] $inst]
     }
+    return [list [lmap item [lsort -integer -index 0 $flops] {lindex $item 1}] $others]
+}
+
+# Cells placed side by side in a row, centred on x_centre; each register's slot is as wide as the
+# wider of its cell and address_register_cell, and a diode on its output follows it
+proc place_firm_row {row row_y x_centre cells} {
+    global block diode_master register_master address_diodes site_width held_cells
+    set slots {}
+    set width 0
+    foreach inst $cells {
+        set w [[$inst getMaster] getWidth]
+        set diode 0
+        if {[$inst findITerm Q] ne "NULL"} {
+            set w [expr {max($w, [$register_master getWidth])}]
+            set diode [$diode_master getWidth]
+        }
+        lappend slots [list $inst $w $diode]
+        incr width [expr {$w + $diode}]
+    }
+    set site [um $site_width]
+    set origin [lindex [$row getOrigin] 0]
+    set x [expr {$x_centre - $width / 2}]
+    set x [expr {$origin + (($x - $origin) / $site) * $site}]
+    set x_start $x
+    foreach slot $slots {
+        lassign $slot inst w diode_width
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        lappend held_cells $inst
+        incr x $w
+        if {$diode_width > 0} {
+            set net [[$inst findITerm Q] getNet]
+            set diode [odb::dbInst_create $block $diode_master address_diode_$address_diodes]
+            if {$diode eq "NULL"} {
+                fail "cannot create a diode for [$inst getName]"
+            }
+            [$diode findITerm A] connect $net
+            $diode setOrient [$row getOrient]
+            $diode setLocation $x $row_y
+            $diode setPlacementStatus FIRM
+            lappend held_cells $diode
+            incr address_diodes
+            incr x $diode_width
+        }
+    }
+    return [list $x_start $x]
+}
+
+foreach macro [$block getInsts] {
+    if {![regexp {^u_core\.u_weight_store\.g_slot\\\[(\d+)\\\]\.u_wgt\.u_macro$} [$macro getName] -> slot]} continue
+    set prefix "u_core.u_weight_store.g_slot\[$slot\]"
+    set pin_x {}
+    set bist_pin_x {}
+    foreach iterm [$macro getITerms] {
+        set box [$iterm getBBox]
+        if {[regexp {^A_ADDR\[\d+\]$} [[$iterm getMTerm] getName]]} {
+            lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        } elseif {[regexp {^A_BIST_ADDR\[\d+\]$} [[$iterm getMTerm] getName]]} {
+            lappend bist_pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    set members {}
+    set bist_members {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string first "$prefix.addr\[" $name] == 0 || $name in [list "$prefix.u_gate_addr.u_cell" "$prefix.u_gate_bin.u_cell"]} {
+            lappend members $inst
+        } elseif {[string first "$prefix.u_collar.bist_addr\[" $name] == 0} {
+            lappend bist_members $inst
+        }
+    }
+    if {[llength $pin_x] != 10 || [llength $members] != 12 || [llength $bist_pin_x] != 10 || [llength $bist_members] != 10} {
+        fail "slot $slot: [llength $pin_x] address pins, [llength $members] address register cells, [llength $bist_pin_x] BIST address pins and [llength $bist_members] BIST address registers, expected 10, 12, 10 and 10"
+    }
+    lassign [pin_ordered_registers $macro $members {^A_ADDR\[\d+\]$}] flops gates
     if {[llength $gates] != 2} {
         fail "slot $slot: [llength $gates] clock gates among the address register cells, expected 2"
     }
-    set members [concat [lindex $gates 0] [lmap item [lsort -integer -index 0 $flops] {lindex $item 1}] [lindex $gates 1]]
-    set width 0
-    foreach inst $members {
-        incr width [[$inst getMaster] getWidth]
+    lassign [pin_ordered_registers $macro $bist_members {^A_BIST_ADDR\[\d+\]$}] bist_flops others
+    if {[llength $others] != 0} {
+        fail "slot $slot: [llength $others] cells without an output Q among the BIST address registers"
     }
     set row_y {}
     foreach y [dict keys $rows_by_y] {
@@ -79,23 +151,19 @@ foreach macro [$block getInsts] {
             set row_y $y
         }
     }
-    if {$row_y eq {}} {
-        fail "slot $slot: no row under the macro"
+    set bist_row_y [expr {$row_y - [um $row_height]}]
+    if {$row_y eq {} || ![dict exists $rows_by_y $bist_row_y]} {
+        fail "slot $slot: no two rows under the macro"
     }
-    set row [lindex [dict get $rows_by_y $row_y] 0]
-    set site [um $site_width]
-    set x [expr {([tcl::mathop::+ {*}$pin_x] / [llength $pin_x]) - $width / 2}]
-    set x [expr {[lindex [$row getOrigin] 0] + (($x - [lindex [$row getOrigin] 0]) / $site) * $site}]
-    foreach inst $members {
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x $row_y
-        $inst setPlacementStatus FIRM
-        set x [expr {$x + [[$inst getMaster] getWidth]}]
-        lappend held_cells $inst
-    }
-    puts [format "slot %d: address register at x %.1f to %.1f um, y %.1f um" $slot \
-        [dbu [expr {$x - $width}]] [dbu $x] [dbu $row_y]]
+    lassign [place_firm_row [lindex [dict get $rows_by_y $row_y] 0] $row_y \
+        [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}] [concat [lindex $gates 0] $flops [lindex $gates 1]]] x_low x_high
+    puts [format "slot %d: address register at x %.1f to %.1f um, y %.1f um" $slot [dbu $x_low] [dbu $x_high] [dbu $row_y]]
+    lassign [place_firm_row [lindex [dict get $rows_by_y $bist_row_y] 0] $bist_row_y \
+        [expr {[tcl::mathop::+ {*}$bist_pin_x] / [llength $bist_pin_x]}] $bist_flops] x_low x_high
+    puts [format "slot %d: BIST address register at x %.1f to %.1f um, y %.1f um" $slot [dbu $x_low] [dbu $x_high] [dbu $bist_row_y]]
 }
+set firm_rows $held_cells
+puts "$address_diodes address diodes beside their registers"
 
 # Output datapath
 # The lane sum and the tx serializer lead to the tx pads at the east edge, level with the spine's
@@ -142,7 +210,9 @@ foreach {pattern box} $anchored_registers {
 
 global_placement -density $place_density -timing_driven -routability_driven
 foreach inst $held_cells {
-    $inst setPlacementStatus PLACED
+    if {$inst ni $firm_rows} {
+        $inst setPlacementStatus PLACED
+    }
 }
 estimate_parasitics -placement
 repair_design

@@ -27,6 +27,14 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal]} {
             set driver [net_driver $net]
             if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            # The weight address nets got theirs beside their registers at placement
+            set has_diode 0
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] getName] eq $antenna_cell} {
+                    set has_diode 1
+                }
+            }
+            if {$has_diode} continue
             # A diode placed at the pin lands wherever the row under the macro's halo has room; in a
             # trial one weight address net ran 43 um of its 70 to a diode 28 um off its register.
             # A net whose driver lies within diode_driver_reach of the pin gets its diode beside the

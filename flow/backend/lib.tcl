@@ -153,6 +153,43 @@ proc read_built_constraints {} {
     # while the functional SDC times it from the falling spi_sclk edge. Repaired only against the
     # functional edge, spi_mosi missed hold in shift mode by 0.89 ns at slow.
     set_input_delay -min 0.0 -clock spi_sclk -add_delay [get_ports spi_mosi]
+
+    hold_address_rows
+}
+
+# The weight address and BIST address registers and their clock gates stand FIRM in their rows from
+# placement on, each register with its pin's diode beside it, and a repair must not size them: in a
+# trial a resized cell overlapped its neighbour and the tree stage's legalization failed. Held
+# against change (set_dont_touch), their inputs could take no hold buffer (RSZ-3006), so their cells
+# are recorded here and put back after each repair.
+proc hold_address_rows {} {
+    set ::address_row_masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+        if {![regexp $::address_row_cells [string map {\\ {}} [$inst getName]]]} continue
+        dict set ::address_row_masters [$inst getName] [[$inst getMaster] getName]
+    }
+    if {[dict size $::address_row_masters] != $::address_row_count} {
+        fail "hold_address_rows: [dict size $::address_row_masters] FIRM address row cells, expected $::address_row_count"
+    }
+}
+
+proc restore_address_rows {} {
+    set block [ord::get_db_block]
+    set restored 0
+    dict for {name master} $::address_row_masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            fail "restore_address_rows: $name is gone"
+        }
+        if {[[$inst getMaster] getName] eq $master} continue
+        puts "address row: [$inst getName] put back from [[$inst getMaster] getName] to $master"
+        if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+            fail "restore_address_rows: cannot put $name back to $master"
+        }
+        incr restored
+    }
+    return $restored
 }
 
 # Registers within a few gates of a pad, forward from an input or back from an output. SCD and
@@ -246,6 +283,7 @@ proc repair_timing_modes {} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     unset_case_analysis $held
     repair_timing -hold -hold_margin $hold_margin -verbose
+    restore_address_rows
 }
 
 # Drivers at a fraction of their capacitance or slew limit or more in a scene, on the parasitics

@@ -23,6 +23,10 @@ set scan_lockup_cell sg13g2_dllrq_1
 set scan_separate_output_macros {^u_core\.u_weight_store\.g_slot\[\d+\]\.u_wgt\.u_macro$}
 set scan_separate_output_pins {^A_(BIST_)?ADDR\[\d+\]$}
 set scan_separate_output_cell sg13g2_sdfrbp_1
+# Cells of the address rows that placement holds under each weight macro (flow/place.tcl): ten
+# address registers and two clock gates, ten BIST address registers, for each of five macros
+set address_row_cells {^u_core\.u_weight_store\.g_slot\[\d+\]\.(addr\[\d+\]|u_collar\.bist_addr\[\d+\]|u_gate_addr\.u_cell|u_gate_bin\.u_cell)}
+set address_row_count 110
 set scan_mux_cell sg13g2_mux2_2
 set synchronizer_first_stage *stage1*
 # The tester's scan inputs have no minimum delay, so each chain's first scan input is reached
@@ -97,9 +101,12 @@ set electrical_margin 20
 set electrical_barred_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set port_delay_cell sg13g2_dlygate4sd1_1
 # Guard band over sign-off's uncertainty and OCV. With 0.05 and 0.08 the seventh clean run came out
-# at +0.110 ns of setup and +0.058 ns of hold, so repair stops well clear of zero now.
+# at +0.110 ns of setup and +0.058 ns of hold, so repair stops well clear of zero now. Each routed
+# ECO round repairs hold on the extraction before its own edits, and the last round's edits took the
+# twelfth clean run from +0.121 to +0.082 ns at fast; the margin covers the 0.10 ns goal and such a
+# loss.
 set setup_margin 0.3
-set hold_margin 0.12
+set hold_margin 0.14
 # Data transition limit of the sessions after the tree, a tenth of the clk period. The kit's
 # Liberty allows up to 2.5 ns, and the 1.0.1 layout had a 1.96 ns net on its worst setup path.
 set data_transition_limit 1.0

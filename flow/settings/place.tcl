@@ -7,3 +7,8 @@ set anchored_registers {
     u_core.u_lane_sum.* {2150 800 2560 920}
     u_core.u_tx_serializer.* {2350 720 2560 800}
 }
+# Weight address and BIST address registers: the diode beside each (the macro pin's antenna diode),
+# and the cell whose width their row keeps, the scan stitch's register with an inverted output
+# (scan_separate_output_cell in the back end's settings)
+set address_diode_cell sg13g2_antennanp
+set address_register_cell sg13g2_sdfrbp_1
