@@ -27,10 +27,11 @@ foreach inst [$block getInsts] {
         if {[$iterm isInputSignal]} {
             set driver [net_driver $net]
             if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-            # The weight address nets got theirs beside their registers at placement
+            # The weight address nets, one macro pin each, got theirs beside their registers at
+            # placement (address_diode_*). A net into several macros still gets one at each pin.
             set has_diode 0
             foreach other [$net getITerms] {
-                if {[[[$other getInst] getMaster] getName] eq $antenna_cell} {
+                if {[string match address_diode_* [[$other getInst] getName]]} {
                     set has_diode 1
                 }
             }
