@@ -161,16 +161,21 @@ proc read_built_constraints {} {
 # placement on, each register with its pin's diode beside it, and a repair must not size them: in a
 # trial a resized cell overlapped its neighbour and the tree stage's legalization failed. Held
 # against change (set_dont_touch), their inputs could take no hold buffer (RSZ-3006), so their cells
-# are recorded here and put back after each repair.
+# are recorded here and put back after each repair. Global route's antenna repair left one
+# register PLACED where it stood in a clean run's start, so each stage sets them FIRM again.
 proc hold_address_rows {} {
     set ::address_row_masters [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isBlock]} continue
         if {![regexp $::address_row_cells [string map {\\ {}} [$inst getName]]]} continue
         dict set ::address_row_masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            puts "address row: [$inst getName] was [$inst getPlacementStatus], set FIRM again"
+            $inst setPlacementStatus FIRM
+        }
     }
     if {[dict size $::address_row_masters] != $::address_row_count} {
-        fail "hold_address_rows: [dict size $::address_row_masters] FIRM address row cells, expected $::address_row_count"
+        fail "hold_address_rows: [dict size $::address_row_masters] address row cells, expected $::address_row_count"
     }
 }
 
@@ -189,6 +194,7 @@ proc restore_address_rows {} {
         }
         incr restored
     }
+    hold_address_rows
     return $restored
 }
 

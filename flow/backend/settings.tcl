@@ -25,7 +25,7 @@ set scan_separate_output_pins {^A_(BIST_)?ADDR\[\d+\]$}
 set scan_separate_output_cell sg13g2_sdfrbp_1
 # Cells of the address rows that placement holds under each weight macro (flow/place.tcl): ten
 # address registers and two clock gates, ten BIST address registers, for each of five macros
-set address_row_cells {^u_core\.u_weight_store\.g_slot\[\d+\]\.(addr\[\d+\]|u_collar\.bist_addr\[\d+\]|u_gate_addr\.u_cell|u_gate_bin\.u_cell)}
+set address_row_cells {^u_core\.u_weight_store\.g_slot\[\d+\]\.((addr\[\d+\]|u_collar\.bist_addr\[\d+\])\$_[A-Z0-9_]+|(u_gate_addr|u_gate_bin)\.u_cell)$}
 set address_row_count 110
 set scan_mux_cell sg13g2_mux2_2
 set synchronizer_first_stage *stage1*
