@@ -66,20 +66,25 @@ proc pin_ordered_registers {macro members pin_pattern} {
 }
 
 # Cells placed side by side in a row, centred on x_centre; each register's slot is as wide as the
-# wider of its cell and address_register_cell, and a diode on its output follows it
+# wider of its cell and address_register_cell, a diode on its output follows it, and then room for
+# the hold cell that the repairs may put on its output (address_hold_cell wide), which the back
+# end's repairs seat there
 proc place_firm_row {row row_y x_centre cells} {
-    global block diode_master register_master address_diodes site_width held_cells
+    global block diode_master register_master address_diodes site_width held_cells address_hold_cell
+    set hold_room [[[ord::get_db] findMaster $address_hold_cell] getWidth]
     set slots {}
     set width 0
     foreach inst $cells {
         set w [[$inst getMaster] getWidth]
         set diode 0
+        set room 0
         if {[$inst findITerm Q] ne "NULL"} {
             set w [expr {max($w, [$register_master getWidth])}]
             set diode [$diode_master getWidth]
+            set room $hold_room
         }
-        lappend slots [list $inst $w $diode]
-        incr width [expr {$w + $diode}]
+        lappend slots [list $inst $w $diode $room]
+        incr width [expr {$w + $diode + $room}]
     }
     set site [um $site_width]
     set origin [lindex [$row getOrigin] 0]
@@ -87,7 +92,7 @@ proc place_firm_row {row row_y x_centre cells} {
     set x [expr {$origin + (($x - $origin) / $site) * $site}]
     set x_start $x
     foreach slot $slots {
-        lassign $slot inst w diode_width
+        lassign $slot inst w diode_width room
         $inst setOrient [$row getOrient]
         $inst setLocation $x $row_y
         $inst setPlacementStatus FIRM
@@ -105,7 +110,7 @@ proc place_firm_row {row row_y x_centre cells} {
             $diode setPlacementStatus FIRM
             lappend held_cells $diode
             incr address_diodes
-            incr x $diode_width
+            incr x [expr {$diode_width + $room}]
         }
     }
     return [list $x_start $x]

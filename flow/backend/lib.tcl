@@ -177,13 +177,67 @@ proc hold_address_rows {} {
     if {[dict size $::address_row_masters] != $::address_row_count} {
         fail "hold_address_rows: [dict size $::address_row_masters] address row cells, expected $::address_row_count"
     }
+    seat_address_hold_cells
 }
+
+# A repeater that a repair puts on an address register's output, its one load beside the diode, is
+# moved into the room that the row keeps after the diode and held FIRM there, so that the net from
+# it to the macro pin runs as the register's would. In a trial the hold repair gave 21 of the 50
+# BIST address nets a dlygate4sd3_1, which legalization put below the rows, up to 38 um off the
+# line to the pin, and 3 nets ran over 1.5 times their distance.
+proc seat_address_hold_cells {} {
+    set block [ord::get_db_block]
+    set room [[[ord::get_db] findMaster $::address_hold_cell] getWidth]
+    set seated 0
+    foreach inst [$block getInsts] {
+        if {![regexp $::address_row_cells [string map {\\ {}} [$inst getName]]]} continue
+        set q [$inst findITerm Q]
+        if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+        set diode {}
+        set loads {}
+        foreach iterm [[$q getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match address_diode_* [$load getName]]} {
+                set diode $load
+            } elseif {![[$load getMaster] isBlock] && [[$load getMaster] getName] ne $::antenna_cell} {
+                lappend loads $load
+            }
+        }
+        if {$diode eq {}} {
+            fail "seat_address_hold_cells: [$inst getName] has no address diode on its output"
+        }
+        if {[llength $loads] != 1} continue
+        set cell [lindex $loads 0]
+        set master [[$cell getMaster] getName]
+        if {![regexp {^sg13g2_(buf|dlygate)} $master]} continue
+        if {[[$cell getMaster] getWidth] > $room} {
+            puts "address row: [$cell getName] ($master) on [$inst getName]'s output is wider than the room"
+            continue
+        }
+        set x [expr {[lindex [$diode getLocation] 0] + [[$diode getMaster] getWidth]}]
+        set y [lindex [$diode getLocation] 1]
+        dict set ::address_hold_masters [$cell getName] $master
+        if {[$cell getPlacementStatus] eq "FIRM" && [$cell getLocation] eq [list $x $y]} continue
+        $cell setOrient [$diode getOrient]
+        $cell setLocation $x $y
+        $cell setPlacementStatus FIRM
+        incr seated
+    }
+    puts "address row: $seated repeaters seated beside their registers, [dict size $::address_hold_masters] in all"
+}
+set ::address_hold_masters [dict create]
 
 proc restore_address_rows {} {
     set block [ord::get_db_block]
     set restored 0
-    dict for {name master} $::address_row_masters {
+    dict for {name master} [dict merge $::address_row_masters $::address_hold_masters] {
         set inst [$block findInst $name]
+        if {$inst eq "NULL" && [dict exists $::address_hold_masters $name]} {
+            puts "address row: repeater $name was removed"
+            dict unset ::address_hold_masters $name
+            continue
+        }
         if {$inst eq "NULL"} {
             fail "restore_address_rows: $name is gone"
         }

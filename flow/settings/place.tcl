@@ -12,3 +12,6 @@ set anchored_registers {
 # (scan_separate_output_cell in the back end's settings)
 set address_diode_cell sg13g2_antennanp
 set address_register_cell sg13g2_sdfrbp_1
+# Room after each diode for the hold cell that the repairs put on a BIST address net: 21 of 50 took
+# a dlygate4sd3_1 in a trial, placed up to 38 um off the straight line to the pin
+set address_hold_cell sg13g2_dlygate4sd3_1
