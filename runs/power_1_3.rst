@@ -626,3 +626,55 @@ to the row below, and the legalizations of the tree stage and of global
 route took it 23 and 11 um further. The trial was dropped. What it suggests,
 not yet tried: give the address registers their ``sdfrbp_1`` at placement,
 and keep the address row and its diodes fixed through the later stages.
+
+Trial t2 to the final layout
+----------------------------
+
+t2 (main at 9e503d7: ``buf_4`` at the north leaves; the twelfth run's
+placement) was taken through the four ECO rounds, fill, final and GDS with
+the GatPoly fill of 8da6525, and sign-off was run on it for antenna,
+electrical, slack, clocks, drc and goals (build folder ``t2``; not a clean
+run). Fast hold
+on each round's own extraction: +0.084, +0.108, +0.121, +0.121 ns; the
+flow's worst setup at slow, -0.148 ns in every round, is a path that exists
+only with the mode pins free (an ``rx_fifo`` register through the scan-out
+mux to ``irq``, launched by rx_clk and timed against clk), which sign-off's
+shift mode times at +2.70 ns. Sign-off on the final database: antenna,
+electrical, slack, clocks and drc passed (the deck with density, 53 min: the
+1.6 um GatPoly bars clear GFil.g); goals failed only on the figures that a
+partial run does not measure (power, die area, bench); setup +0.415 ns in func and bist at slow (the
+path of the twelfth run's miss, ``table_bank`` to ``read_return``, at
++3.59 ns), +2.703 ns in shift; hold +0.121 ns at fast in every mode (+0.205
+typ, +0.351 slow). The own data transition check at slow (func): 0.839 ns
+worst, passed. The weight address check on its third round: 16 of 100 nets
+over 1.5 (worst 2.44), each the diode placed beside the driver and moved off
+by legalization, as in the clean run.
+
+Address rows (trial a1)
+-----------------------
+
+a1 (build folder ``a1``) placed each slot's address register and its two
+clock gates in the row under the macro's halo and the BIST collar's address
+register in the row below, both in pin order, each register with its pin's
+diode in the slot beside it and the slot as wide as ``sdfrbp_1``; both rows
+stay ``FIRM`` to the end. Findings, each fixed on main before the clean run:
+
+- At the tree stage the timing repair sized two slot-0 registers up to
+  ``sdfrbp_2``, which overlapped their diodes, and legalization failed
+  (DPL-0033). Held with ``set_dont_touch``, a register's input could take no
+  hold buffer (RSZ-3006). The repairs' sizes of row cells are now put back
+  after each repair (one or two per stage since).
+- Global route gave one diode to a net into several macros, since a net with
+  any diode was skipped (1,009 diodes against 1,480). Only the placement
+  stage's own diodes now stand for a pin's.
+- Global route's antenna repair left one row register ``PLACED`` where it
+  stood; each stage now sets the rows ``FIRM`` again by name and counts them
+  (110).
+- On the routed database, 3 of 100 nets over 1.5 (worst 1.88). Every A_ADDR
+  net and every BIST net without a repeater was within 1.08; the three were
+  BIST address nets whose hold repair (the registers now sit 30 um under
+  their pins, and the macro's BIST address hold time is 0.29 ns at fast) had
+  put a ``dlygate4sd3_1`` on 21 of the 50, legalized below the rows up to
+  38 um off the line to the pin. Each row slot now keeps 4.32 um after the
+  diode, and each repair's repeater on a row register's output is seated
+  there ``FIRM``.
