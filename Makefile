@@ -32,6 +32,8 @@ MODES := func shift bist
 ORFS_ARGS = DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(BUILD_DIR) DESIGN_JSON=$(DESIGN_JSON)
 
 export BUILD_DIR PLATFORM_DIR
+# Threads of each OpenROAD session (flow/settings/common.tcl), 6 unless given
+export FLOW_THREADS
 
 .PHONY: platform synth floorplan scan pdn place place-timing place-image floorplan-check clean-pd
 

@@ -63,7 +63,7 @@ set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists placed($name)] || [lindex $placed($name) 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $::address_room_evicted $name]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }

@@ -189,6 +189,7 @@ proc seat_address_hold_cells {} {
     set block [ord::get_db_block]
     set room [[[ord::get_db] findMaster $::address_hold_cell] getWidth]
     set seated 0
+    set rooms [dict create]
     foreach inst [$block getInsts] {
         if {![regexp $::address_row_cells [string map {\\ {}} [$inst getName]]]} continue
         set q [$inst findITerm Q]
@@ -222,11 +223,30 @@ proc seat_address_hold_cells {} {
         $cell setOrient [$diode getOrient]
         $cell setLocation $x $y
         $cell setPlacementStatus FIRM
+        dict lappend rooms $y [list $x [expr {$x + [[$cell getMaster] getWidth]}] $cell]
         incr seated
     }
-    puts "address row: $seated repeaters seated beside their registers, [dict size $::address_hold_masters] in all"
+    # Cells that an earlier legalization put into a room now taken are left free to move: the routed
+    # ECO locks every unchanged cell, and in a clean run's first round 22 seated cells overlapped
+    # locked ones (DPL-0033).
+    set ::address_room_evicted [dict create]
+    if {$seated > 0} {
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {![dict exists $rooms [$box yMin]] || [$inst getPlacementStatus] eq "FIRM"} continue
+            foreach room [dict get $rooms [$box yMin]] {
+                lassign $room low high cell
+                if {$inst ne $cell && [$box xMin] < $high && [$box xMax] > $low} {
+                    dict set ::address_room_evicted [$inst getName] 1
+                }
+            }
+        }
+    }
+    puts "address row: $seated repeaters seated beside their registers, [dict size $::address_hold_masters] in all,\
+        [dict size $::address_room_evicted] cells in their rooms to be moved"
 }
 set ::address_hold_masters [dict create]
+set ::address_room_evicted [dict create]
 
 proc restore_address_rows {} {
     set block [ord::get_db_block]

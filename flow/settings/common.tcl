@@ -1,7 +1,12 @@
 # dbf_chip flow settings for every stage
 
 # Run
+# Threads of each OpenROAD session: 6 unless FLOW_THREADS names another count, given on make's
+# command line (the Makefile passes it on) and recorded with the run that used it
 set thread_count 6
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+    set thread_count $::env(FLOW_THREADS)
+}
 set design_name dbf_chip
 
 # Libraries
