@@ -251,3 +251,21 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 1 (GFil.g)
      - 3.55
+   * - ``power_1_3.rst`` (trial t2: the twelfth run's placement, ``buf_4`` at the north leaves, to the final database; sign-off antenna, electrical, slack, clocks and drc passed)
+     - 9e503d7
+     - GDS, partial sign-off
+     - +0.415
+     - 0
+     - +0.121 (fast)
+     - 0
+     - 0
+     - 3.55
+   * - ``power_1_3.rst`` (trial a1: address rows with their diodes, to detailed route; 3 of 100 address nets over 1.5, each behind a hold cell)
+     - a69105f
+     - detailed route
+     - see record
+     - 
+     - 
+     - 0
+     - 
+     - 3.55
