@@ -205,13 +205,23 @@ proc seat_address_hold_cells {} {
                 lappend loads $load
             }
         }
-        if {$diode eq {}} {
-            fail "seat_address_hold_cells: [$inst getName] has no address diode on its output"
+        set cell {}
+        if {[llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[[lindex $loads 0] getMaster] getName]]} {
+            set cell [lindex $loads 0]
         }
-        if {[llength $loads] != 1} continue
-        set cell [lindex $loads 0]
+        # Once its repeater is seated, the diode serves the repeater's output net, the macro pin's
+        if {$diode eq {} && $cell ne {} && [$cell findITerm X] ne "NULL" && [[$cell findITerm X] getNet] ne "NULL"} {
+            foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+                if {[string match address_diode_* [[$iterm getInst] getName]]} {
+                    set diode [$iterm getInst]
+                }
+            }
+        }
+        if {$diode eq {}} {
+            fail "seat_address_hold_cells: [$inst getName] has no address diode on its output or its repeater's"
+        }
+        if {$cell eq {}} continue
         set master [[$cell getMaster] getName]
-        if {![regexp {^sg13g2_(buf|dlygate)} $master]} continue
         if {[[$cell getMaster] getWidth] > $room} {
             puts "address row: [$cell getName] ($master) on [$inst getName]'s output is wider than the room"
             continue
@@ -219,6 +229,15 @@ proc seat_address_hold_cells {} {
         set x [expr {[lindex [$diode getLocation] 0] + [[$diode getMaster] getWidth]}]
         set y [lindex [$diode getLocation] 1]
         dict set ::address_hold_masters [$cell getName] $master
+        # The diode moves to the repeater's output, so that the net into the macro pin keeps it
+        # beside its driver: left on the register's net, global route gave the pin's net a diode of
+        # its own, which legalization put up to 32 um off (2 of 100 nets over 1.5 in a clean run's
+        # start).
+        set out_net [[$cell findITerm X] getNet]
+        if {[[$diode findITerm A] getNet] ne $out_net} {
+            [$diode findITerm A] disconnect
+            [$diode findITerm A] connect $out_net
+        }
         if {[$cell getPlacementStatus] eq "FIRM" && [$cell getLocation] eq [list $x $y]} continue
         $cell setOrient [$diode getOrient]
         $cell setLocation $x $y
