@@ -678,3 +678,42 @@ stay ``FIRM`` to the end. Findings, each fixed on main before the clean run:
   38 um off the line to the pin. Each row slot now keeps 4.32 um after the
   diode, and each repair's repeater on a row register's output is seated
   there ``FIRM``.
+
+Starts before the thirteenth clean run
+--------------------------------------
+
+Each start was a fresh clone with an empty ``build/`` and ``HOME``; each was
+stopped or failed before its end, and the next commit fixed what it showed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stopped at
+     - Cause, fix
+   * - a69105f
+     - placement (stopped)
+     - global route skipped every net with a diode, so a net into several
+       macros kept one diode (1,009 against 1,480); 6ac43b4 skips only the
+       placement stage's own
+   * - 6ac43b4
+     - detailed route (failed)
+     - global route's antenna repair left one row register ``PLACED``; the
+       route stage's count found 109 of 110; 1c93378 sets the rows ``FIRM``
+       again by name in each stage
+   * - 1c93378
+     - global route (stopped)
+     - trial a1's hold cells off the line to the pin; 1b946c0 keeps room
+       for them and seats them
+   * - 1b946c0
+     - first ECO round (failed)
+     - 32 cells that earlier legalizations had put into the rooms were
+       locked under the newly seated hold cells (DPL-0033); 7b4cdb1 leaves
+       them free to move
+   * - 7b4cdb1
+     - first ECO round (stopped)
+     - on its routed database 2 of 100 address nets over 1.5 (worst 2.06):
+       the net from a seated hold cell to the pin had no address diode, and
+       global route gave it one beside the driver that legalization put
+       32 um off; ef73914 moves the address diode onto the seated cell's
+       output
