@@ -452,7 +452,7 @@ under ``test_mode``. The chains are balanced and take each clock's flops one
 clock net at a time, by location within each net, so their order can change
 with each layout.
 
-.. list-table:: Scan chains of release 1.3 in its twelfth clean run (build inputs of 626d510, not signed off; the chain file of that run)
+.. list-table:: Scan chains of release 1.3 in its thirteenth clean run (build inputs of ef73914; the chain file of that run)
    :header-rows: 1
 
    * - Chain
@@ -478,13 +478,13 @@ with each layout.
      - ``rx_data[2]``
      - ``tx_data[2]``
      - 1187
-     - 47
+     - 45
    * - 3
      - ``clk``
      - ``rx_data[3]``
      - ``tx_data[3]``
      - 1187
-     - 40
+     - 42
    * - 4
      - ``spi_sclk``
      - ``rx_data[4]``
@@ -581,16 +581,18 @@ for 333.5 us of the run.
    * - Leakage (included above)
      - 0.01 mW
 
-Release 1.3 is not signed off. In its twelfth clean run (build inputs of
-626d510, SIGNOFF FAIL on timing, an exception and a density rule) the same
-workload drew 72.6 mW: pads 28.1, registers 14.8, combinational cells 16.4,
-clock network 9.9 and SRAM macros 3.4 mW. The weight macros are read only
-when a slot's bin changes, so release 1.3's power follows the traffic: a
-workload whose bin changes in every slot reads every weight macro in every
-cycle of a slot, which the own supply check takes as the peak (97.9 mW, 1.35
-times the workload's power, in the twelfth clean run) and judges drop and
-current density at 1.25 times that: 0.55% (VDD) and 0.58% (VSS) of drop, and
-Metal1 at 24.3% and 27.3% of its DC limit, in that run.
+Release 1.3 (thirteenth clean run, build inputs of ef73914) draws 72.9 mW on
+the same workload: pads 28.1, registers 14.8, combinational cells 16.4 (0.7
+of it in 764 hold buffers), clock network 10.2 and SRAM macros 3.4 mW. The
+weight macros are read only when a slot's bin changes, so release 1.3's power
+follows the traffic: a workload whose bin changes in every slot reads every
+weight macro in every cycle of a slot, which the own supply check takes as
+the peak (98.2 mW, 1.35 times the workload's power) and judges drop and
+current density at 1.25 times that: 0.56% (VDD) and 0.60% (VSS) of drop, and
+Metal1 at 26.9% and 25.4% of its DC limit; sign-off's drop at the workload's
+power is 0.354% (4.25 mV) on the worse rail. The peak is 1.8 mW above
+release 1.2.1's workload power (96.5 mW), so a supply budget made for release
+1.2.1's workload covers release 1.3's workload but needs 2% more for its peak.
 
 The report does not split power by supply. The 68.4 mW outside the pad cells is
 about 57 mA from ``VDD`` at 1.2 V. The activity comes from a simulation without

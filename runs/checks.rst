@@ -27,7 +27,14 @@ their own.
   gate cloning had left a clone's clock pin open.
 - The address check measures each weight address net's whole routed wire,
   the branch to its antenna diode included, against the distance from its
-  driver to its farthest load that is not a diode.
+  driver to its farthest load that is not a diode. Where a hold cell sits
+  between the register and the pin, the net judged is the one from the hold
+  cell to the pin; the register's short net to the hold cell is not judged.
+- Each stage after the tree counts the address rows' cells by name (110) and
+  fails on another count; it was seen failing on a global route database
+  where antenna repair had left one register ``PLACED`` (109 ``FIRM``).
+  The repeater seating fails if an address register has no address diode on
+  its output or its repeater's.
 - The supply check matches each of sign-off's current segments to a supply
   wire or via of the database. A segment between two layers whose nodes both
   lie outside any via is matched to the one via of that layer pair that

@@ -368,3 +368,49 @@ SPEFs' sign-off source, the arc table and the SPI table are the tenth run's
 byte for byte, so the tables above stand for release 1.2.1; the typical model
 holds the same 90 timing groups in another order. The GDS view equals the
 tenth run's apart from the dates that the file records (``scripts/gds_md5.py``).
+
+Thirteenth clean run
+--------------------
+
+The views of release 1.3 come from the thirteenth clean run (build inputs of
+ef73914, ``make signoff``, views in ``build/views``). The read-back, the arc
+table and the SPI table passed. ``spi_miso``'s data now comes from its
+register alone, so its enable time is the pad's enable arc after
+``spi_cs_n`` falls (``flow/views/port_timing.tcl`` fails if ``spi_cs_n``
+reaches the pad's data pin). Arc table (``build/views/logs/arc_table.txt``),
+``spi_miso`` part:
+
+::
+
+   corner           spi_miso edge  spi_cs_n    model   layout sign-off
+   slow_1p08V_125C  enable   rise  fall        5.270    5.269    5.667
+   slow_1p08V_125C  enable   fall  fall        4.738    4.738    5.109
+   slow_1p08V_125C  release  rise  rise        3.011    3.011    3.177
+   slow_1p08V_125C  release  fall  rise        4.194    4.194    4.419
+   typ_1p20V_25C    enable   rise  fall        3.264    3.264    3.523
+   typ_1p20V_25C    enable   fall  fall        2.682    2.682    2.912
+   typ_1p20V_25C    release  rise  rise        1.782    1.782    1.874
+   typ_1p20V_25C    release  fall  rise        2.387    2.387    2.509
+   fast_1p32V_m40C  enable   rise  fall        2.257    2.257    2.452
+   fast_1p32V_m40C  enable   fall  fall        1.697    1.697    1.864
+   fast_1p32V_m40C  release  rise  rise        1.246    1.246    1.309
+   fast_1p32V_m40C  release  fall  rise        1.570    1.570    1.649
+   model equals the layout within 2 ps on all 36 clk arcs and all 12 spi_cs_n arcs
+
+.. list-table:: SPI pin slack and ``spi_miso`` enable and release in ns, func, thirteenth clean run (release 1.3)
+   :header-rows: 1
+
+   * - Pin, check
+     - 1.3, slow / typ / fast
+   * - ``spi_mosi`` setup
+     - +3.891 / +6.198 / +7.481
+   * - ``spi_mosi`` hold
+     - +50.991 / +50.573 / +50.355
+   * - ``spi_miso`` setup
+     - +2.377 / +5.172 / +6.583
+   * - ``spi_miso`` hold
+     - +56.312 / +53.679 / +52.398
+   * - ``spi_miso`` enable time (at most 10)
+     - 5.668 / 3.523 / 2.452
+   * - ``spi_miso`` release time (at most 10)
+     - 4.420 / 2.509 / 1.650

@@ -717,3 +717,53 @@ stopped or failed before its end, and the next commit fixed what it showed:
        global route gave it one beside the driver that legalization put
        32 um off; ef73914 moves the address diode onto the seated cell's
        output
+
+Thirteenth clean run (release 1.3)
+----------------------------------
+
+One uninterrupted ``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=12
+BACKEND_THREADS=0-11 SIGNOFF_CORES=12`` on a fresh clone of ef73914 inside
+the project's folder, with an empty ``build/`` and ``HOME`` (build folder
+``clean_p``), 150 min, exit status 0. Sign-off: **SIGNOFF PASS
+dbf_chip: 30 passed** (frozen, rebuilt and levels not applicable, record
+written). Release run on the same build from the same clone, with the
+recorded ``runs/signoff.csv``, ``signoff run signoff/dbf_chip.toml -j 12
+--release``: (the release run had not ended at this commit). It was started once sign-off had given its verdict,
+while the own checks and the views still ran; neither writes what sign-off
+reads.
+
+Stage times, twelve threads: synthesis to placement 4 min, stitch 1, tree 7,
+global route 6, detailed route 11, four ECO rounds 30, final 1, GDS 30,
+sign-off 54, own checks, views and pictures 6.
+
+Figures:
+
+- Power at typ on the workload **72.88 mW** (goal 90.0; 1.2.1 96.46): pads
+  28.08, clock network 10.20, registers 14.84, combinational 16.38 (hold
+  buffers 0.69 of it), SRAM 3.39 mW (``breakdown_clean13.txt``).
+- Setup at slow **+0.313 ns** in func and bist (``setup_worst_clean13.txt``:
+  ``rx_data[1]`` into a cache register's scan input, through the receive
+  bus's hold cells and the scan input's delay string), +2.567 ns in shift;
+  typ +1.248, fast +1.094 ns. Hold **+0.141 ns** at fast (a slot-0 address
+  register into its macro pin), +0.224 typ, +0.344 slow. TNS 0 everywhere.
+  The ECO rounds' own extractions gave fast hold +0.066, +0.101, +0.141,
+  +0.141 ns: the 0.14 ns margin let the third round end above the goal.
+- Bands' clk offset at slow **+0.148 ns** (north 2.474, south 2.622 ns; typ
+  +0.086, fast +0.050; ``clock_tree_clean13.txt``).
+- Weight address nets **within 1.19**, all 100 (``address_nets_clean13.txt``;
+  1.2.1: 2.27). 43 of them run through a hold cell seated beside its
+  register; the net from it to the pin is the one judged.
+- Data transition at slow 0.836 ns worst (func, shift, bist).
+- Hold buffers 764 (``hold_buffers_clean13.txt``): scan 178, ports 93,
+  macros 89, crossings 26, band to band 0, within a band 378 (twelfth run
+  648: 133, 87, 20, 30, 1, 377). The macro class grew by the address and BIST
+  address nets, whose registers now sit 30 um under their pins. The hold
+  margin is 0.14 ns (0.12 in the twelfth run).
+- DRC 0 with fill and seal ring, LVS, antenna, equivalence, RTL check,
+  gate-level simulation, crossings, mutants (96.7%) and faults passed. IR
+  drop 0.354% at the workload; own check at 1.25 times the peak of 98.22 mW:
+  0.56% (VDD) and 0.60% (VSS), Metal1 at 26.9% and 25.4% of its DC limit.
+- Own checks: scan shift through all six chains (inverting links 0, 13, 45,
+  42, 0, 0), four-state reset, outline and utilization (61.5%), TopMetal2
+  spacing, BIST and BIST fault runs on the final netlist, pad map unchanged,
+  power shares: passed. Views: written and read back; the timing models equal the layout within 2 ps on the 36 clk and 12 spi_cs_n arcs; spi_miso enable 5.668 ns and release 4.420 ns at slow (at most 10; ``runs/hand_off_views.rst``).

@@ -54,12 +54,15 @@ hold the figures; power is at the typical corner on the workload.
        copy, the ECO's own configuration; the LEF gives ``spi_miso`` as
        three-state. No cell or wire changed (``runs/release_1_2_1.rst``).
    * - 1.3
-     - in work (626d510 ran)
-     - twelfth
-     - SIGNOFF FAIL (slack, goals, exceptions, drc); ``make signoff`` exit
-       status 2; not released
+     - ef73914
+     - thirteenth
+     - SIGNOFF PASS 30, ``--release`` (running); exit status 0
      - A new implementation of release 1.2's RTL in the same outline and pad
        ring, for power: the weight cache, one address register per weight
-       macro, ``spi_miso``'s data independent of ``spi_cs_n``, a clock tree
-       split at the crossing channel's south mouth with smaller buffers
-       (``runs/power_1_3.rst``).
+       macro held with its BIST address register, diodes and hold cells in
+       rows under the macro, ``spi_miso``'s data independent of
+       ``spi_cs_n``, a clock tree split at the crossing channel's south mouth
+       with smaller buffers. 72.88 mW (96.46), setup +0.313 ns, hold +0.141
+       ns, band offset +0.148 ns, 764 hold buffers (``runs/power_1_3.rst``).
+       The twelfth clean run (626d510) had failed sign-off (slack, goals,
+       exceptions, drc).
