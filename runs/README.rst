@@ -269,7 +269,7 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 
      - 3.55
-   * - ``power_1_3.rst`` (thirteenth clean run, release 1.3, SIGNOFF PASS 30, ``--release`` (running); 72.88 mW; band offset +0.148 ns; address nets within 1.19; exit status 0)
+   * - ``power_1_3.rst`` (thirteenth clean run, release 1.3, SIGNOFF PASS 30, ``--release`` 31; 72.88 mW; band offset +0.148 ns; address nets within 1.19; exit status 0)
      - ef73914
      - GDS, sign-off, release run
      - +0.313

@@ -728,7 +728,7 @@ the project's folder, with an empty ``build/`` and ``HOME`` (build folder
 dbf_chip: 30 passed** (frozen, rebuilt and levels not applicable, record
 written). Release run on the same build from the same clone, with the
 recorded ``runs/signoff.csv``, ``signoff run signoff/dbf_chip.toml -j 12
---release``: (the release run had not ended at this commit). It was started once sign-off had given its verdict,
+--release``: SIGNOFF PASS (31 checks: lock and record compared; frozen, rebuilt and levels not applicable), 22 min. It was started once sign-off had given its verdict,
 while the own checks and the views still ran; neither writes what sign-off
 reads.
 

@@ -56,7 +56,7 @@ hold the figures; power is at the typical corner on the workload.
    * - 1.3
      - ef73914
      - thirteenth
-     - SIGNOFF PASS 30, ``--release`` (running); exit status 0
+     - SIGNOFF PASS 30, ``--release`` 31; exit status 0
      - A new implementation of release 1.2's RTL in the same outline and pad
        ring, for power: the weight cache, one address register per weight
        macro held with its BIST address register, diodes and hold cells in

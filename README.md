@@ -22,7 +22,7 @@ ef73914): `make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=12
 BACKEND_THREADS=0-11 SIGNOFF_CORES=12` on a fresh clone with an empty
 `build/` and `HOME` gave SIGNOFF PASS (30 checks) and exit status 0, and
 `signoff run signoff/dbf_chip.toml --release` on the same build gave
-(the release run had not ended at this commit). Release 1.3 is a new implementation of release 1.2's RTL in the
+SIGNOFF PASS (31 checks: lock and record compared; frozen, rebuilt and levels not applicable), 22 min. Release 1.3 is a new implementation of release 1.2's RTL in the
 die, core outline and pad ring of release 1.2.1, for power: 72.88 mW on the
 locked workload against 96.46 mW. A board built for release 1.2.1 takes it
 unchanged (`make check-pad-map`: `doc/pad_map.rst` unchanged).
@@ -64,7 +64,7 @@ ef73914) against release 1.2.1 (eleventh clean run, build inputs of 9e9f866):
 | Die area | 6,842,444 um2 | 6,842,444 um2 |
 | Logic cells (buffers and ties aside) | 33,440 | 35,719 (synthesis 43,847 with buffers) |
 | Hold buffers | 696 | 764 (scan 178, ports 93, macros 89, crossings 26, within a band 378) |
-| Sign-off | SIGNOFF PASS 30 / `--release` 32 | SIGNOFF PASS 30 / `--release` (running) |
+| Sign-off | SIGNOFF PASS 30 / `--release` 32 | SIGNOFF PASS 30 / `--release` 31 |
 | Exit status of `make signoff` | 0 | 0 |
 
 The specification's targets in the same run:
