@@ -28,7 +28,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/dbf_chip/base
 RTL_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON) 2>/dev/null)
 SIGN := flow/signature.sh
 OPENROAD := openroad -no_init -exit
-MODES := func shift bist
+MODES := func shift bist capture
 ORFS_ARGS = DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) BUILD_DIR=$(BUILD_DIR) DESIGN_JSON=$(DESIGN_JSON)
 
 export BUILD_DIR PLATFORM_DIR

@@ -285,12 +285,35 @@ Modes
    * - ``bist``
      - ``bist_mode`` 1, ``test_mode`` 0
      - clk at 10 ns, spi_sclk at 100 ns
+   * - ``capture``
+     - ``test_mode`` 1, ``scan_en`` 0
+     - clk, rx_clk, spi_sclk at 40 ns, one pulsed in each capture cycle
 
 Scan is full, with four chains on clk, one on rx_clk and one on spi_sclk.
 Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, enabled by
 ``scan_en``. The 100 registers on the weight macros' address pins shift out
 from ``Q_N``, so a chain inverts its data at each of them; the chain file
 counts these links for each chain.
+
+A scan test loads the chains in shift, drops ``scan_en`` and pulses one tester
+clock (the capture cycle), then raises ``scan_en`` and unloads the chains
+while the next pattern is loaded. We pulse one clock domain at a time: a
+capture cycle pulses ``clk``, ``rx_clk`` or ``spi_sclk`` and holds the other
+two low. A path from one domain into another is therefore launched in one
+capture cycle and captured at least one tester period (40 ns) later, so its
+hold is not timed and its setup keeps the functional crossings' 10 ns bound.
+Paths inside a domain are timed in full at 40 ns. Pulsing all three together
+would need every crossing to meet hold between clocks from different pads,
+and the FIFO words and SPI holding registers would race their readers.
+
+Under ``test_mode`` the reset synchronizers are bypassed and the register-bit
+resets are blocked, so ``rst_n`` resets every flop directly. The tester holds
+``rst_n`` high through shift and capture and may pull it low only with every
+clock stopped, which is how the reset paths are tested. The tester inputs are
+timed against the clock that captures them (``rx_frame`` and ``rx_data`` on
+``rx_clk``, ``spi_mosi`` on ``spi_sclk``), and each output against its chain's
+clock (``tx_data`` and ``tx_frame`` on ``clk``, ``spi_miso`` on ``spi_sclk``,
+``irq`` on ``rx_clk``), all 0 to 10 ns against the pin.
 
 
 Latency

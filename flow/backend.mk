@@ -12,7 +12,8 @@ SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 CHECK_DIR := $(BUILD_DIR)/checks
 
 .PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
-        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map check-address-nets power-shares power-breakdown clock-tree-report
+        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map check-address-nets power-shares power-breakdown clock-tree-report \
+        functional-paths-report
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -98,7 +99,7 @@ $(PD_DIR)/6_final.gds: $(STAMPS)/gds.sig $(PD_DIR)/6_final.odb
 
 # Extracted timing in every mode, and the output window against the forwarded clock one corner a session
 final-timing: $(PD_DIR)/6_final.odb
-	for mode in func shift bist; do \
+	for mode in $(MODES); do \
 	    MODE=$$mode $(BACKEND_RUN) flow/backend/report_mode.tcl 2>&1 | tee $(PD_DIR)/6_timing_$$mode.log; \
 	done
 
@@ -116,7 +117,8 @@ $(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scri
 
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
-                check-pad-map check-bist-gate check-address-nets power-shares power-breakdown clock-tree-report
+                check-pad-map check-bist-gate check-address-nets power-shares power-breakdown clock-tree-report \
+                functional-paths-report
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
@@ -136,7 +138,7 @@ check-utilization: $(PD_DIR)/6_final.odb
 
 check-slew: $(PD_DIR)/6_final.odb
 	status=0; \
-	for mode in func shift bist; do \
+	for mode in $(MODES); do \
 	    ODB=$(PD_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef MODE=$$mode \
 	        $(BACKEND_RUN) scripts/check_data_slew.tcl || status=1; \
 	done; \
@@ -161,6 +163,16 @@ power-shares:
 power-breakdown: $(PD_DIR)/6_final.odb
 	$(BACKEND_RUN) -threads 4 -python scripts/power_breakdown.py --odb $(PD_DIR)/6_final.odb --signoff $(SIGNOFF_DIR) \
 	    --out $(PD_DIR)/reports/6_power_breakdown.txt
+
+# Worst functional paths with the scan-data and macro BIST pins cut, beside sign-off's figure, at each corner
+functional-paths-report: $(PD_DIR)/6_final.odb
+	status=0; \
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef OUT=$(PD_DIR)/reports/6_functional_paths_$$corner.txt \
+	        $(BACKEND_RUN) scripts/report_functional_paths.tcl > $(PD_DIR)/reports/6_functional_paths_$$corner.log 2>&1 \
+	        && cat $(PD_DIR)/reports/6_functional_paths_$$corner.txt || { tail -5 $(PD_DIR)/reports/6_functional_paths_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
 
 # clk arrival by group of sinks at each corner, on sign-off's parasitics
 clock-tree-report: $(PD_DIR)/6_final.odb

@@ -16,20 +16,3 @@ dbf_chip,setup_slack_ns,0.312604
 dbf_chip,synth_cells,43847
 dbf_chip,timed_endpoints,55779
 dbf_chip,wire_length_um,3.10559e+06
-dbf_chip_eco_1_2,bench_cycles_per_sample,8
-dbf_chip_eco_1_2,bench_latency_cycles,27
-dbf_chip_eco_1_2,bench_peak_end_ns,1.76591e+07
-dbf_chip_eco_1_2,bench_peak_start_ns,1.73256e+07
-dbf_chip_eco_1_2,cell_area_um2,729394
-dbf_chip_eco_1_2,core_area_um2,3.54508e+06
-dbf_chip_eco_1_2,die_area_um2,6.84244e+06
-dbf_chip_eco_1_2,excepted_endpoints,20678
-dbf_chip_eco_1_2,exceptions,45
-dbf_chip_eco_1_2,hold_slack_ns,0.120636
-dbf_chip_eco_1_2,max_delays_ns,15
-dbf_chip_eco_1_2,period_ns,10
-dbf_chip_eco_1_2,power_mw,96.4564
-dbf_chip_eco_1_2,setup_slack_ns,0.438008
-dbf_chip_eco_1_2,synth_cells,41411
-dbf_chip_eco_1_2,timed_endpoints,46358
-dbf_chip_eco_1_2,wire_length_um,2.86539e+06

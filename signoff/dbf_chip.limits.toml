@@ -51,10 +51,10 @@ modes = ["func", "bist"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 0.3]
 
-# scan shift at 25 MHz
+# scan shift and scan capture at 25 MHz
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
 
@@ -79,10 +79,10 @@ input_ns = [0.0, 40.0]
 output_ns = [0.0, 40.0]
 against = "pin"
 
-# tester in scan shift
+# tester in scan shift and scan capture
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 against = "pin"

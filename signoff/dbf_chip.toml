@@ -1,4 +1,4 @@
-# dbf_chip, release 1.3: release 1.2's RTL implemented from its own synthesis, judged against the
+# dbf_chip, release 1.4: release 1.3's RTL in a new implementation, judged against the
 # specification's locked limits
 include = "signoff/dbf_chip.limits.toml"
 design = "design.json"
@@ -57,6 +57,10 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # Power from the peak workload's window, which the bench prints
 [power]
 workload = "test=workload"
@@ -99,6 +103,13 @@ scheme = "synchroniser"
 from = ["pulse_strobe", "tile_strobe", "spi_cs_n"]
 to = ["u_core.u_geometry.u_pulse_sync.stage1", "u_core.u_geometry.u_tile_sync.stage1", "u_core.u_spi_slave.u_sync_cs.stage1"]
 reason = "asynchronous strobes and chip select, two flops into clk"
+
+# Reset bypass in scan capture
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizers, so rst_n resets every flop directly; the tester holds rst_n high through shift and capture and pulls it low only with every clock stopped"
 
 [[crossing]]
 scheme = "reset"
