@@ -133,13 +133,17 @@ SIGNOFF_CONFIG := signoff/dbf_chip.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-function ci-early check-weight-cache signoff signoff-run
+.PHONY: ci ci-function ci-early check-weight-cache check-spi-release signoff signoff-run
 
-ci: ci-function check-weight-cache place floorplan-check ci-early
+ci: ci-function check-weight-cache check-spi-release place floorplan-check ci-early
 
 # Weight store against release 1.2's, random traffic on three seeds
 check-weight-cache:
 	scripts/check_weight_cache.sh $(CHECK_DIR)/weight_cache
+
+# spi_miso low at the start of a transfer after a read that ended on a 1
+check-spi-release:
+	scripts/check_spi_release.sh $(CHECK_DIR)/spi_release
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci_function

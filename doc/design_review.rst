@@ -617,8 +617,11 @@ synthesized netlist.
      - The locked bench checks ``spi_miso``'s level only in the turnaround,
        so a register that ``spi_cs_n`` never clears passes it.
      - minor
-     - None in the bench, which is locked. The weakness is listed.
-     - Not covered.
+     - None in the bench, which is locked. A chip-level test of our own
+       (``tests/spi_release``) ends two reads with ``spi_miso`` high and
+       checks the next transfer from the enable through the turnaround.
+     - ``make check-spi-release`` in CI; seen failing with the clear of the
+       data register removed.
    * - R47
      - The integration notes, the README and the review still described the
        data gate.

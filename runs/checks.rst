@@ -51,7 +51,45 @@ their own.
   stays listed as a survivor.
 - The locked bench checks ``spi_miso``'s level only in the turnaround of a
   read, so a data register that ``spi_cs_n`` never clears passes it (design
-  review R46).
+  review R46). ``make check-spi-release`` covers it in Verilator on
+  ``dbf_chip`` with the kit's pads and the macro models of the sign-off
+  configuration. It ends a read of ``ID`` cut short on its bit 0, and a full
+  read of a DEM word whose next word has its top bit set, with ``spi_miso``
+  high. A full read of a register cannot end high, since the line then
+  carries the next word's top bit, which no register sets. After exactly
+  100 ns of ``spi_cs_n`` high, with the clear landing 19 ns and 11 ns after
+  the rise, it checks that the next transfer drives ``spi_miso`` low from the
+  enable through the turnaround. It also checks that the pad is released
+  while ``spi_cs_n`` is high and that the pad's data hold for the 10 ns
+  release time. It builds in about 10 s and runs in under a second:
+
+  .. code-block:: text
+
+     read of ID cut short at bit 0, then a full read: 0 failures
+     full read of DEM bank B with the next word's top bit on the line: 0 failures
+     SPI RELEASE PASS
+     PASS: spi_miso release test on rtl
+
+  It was seen failing with the clear removed (``miso_rst_n`` tied to
+  ``rst_n``) in a copy of the RTL, which the script takes as its second
+  argument:
+
+  .. code-block:: text
+
+     $ cp -r rtl build/rtl_no_clear
+     $ sed -i 's/rst_n & ~cs_high;/rst_n;/' build/rtl_no_clear/spi_slave.sv
+     $ scripts/check_spi_release.sh build/checks/spi_release_no_clear build/rtl_no_clear
+     FAIL at 5966.002 ns: spi_miso HIGH 10 ns after spi_cs_n fell, expected LOW
+     FAIL at 6006.000 ns: spi_miso 1 at header bit 0, expected 0
+     read of ID cut short at bit 0, then a full read: 2 failures
+     FAIL at 26434.002 ns: spi_miso HIGH 10 ns after spi_cs_n fell, expected LOW
+     FAIL at 26474.000 ns: spi_miso 1 at header bit 0, expected 0
+     full read of DEM bank B with the next word's top bit on the line: 2 failures
+     SPI RELEASE FAIL: 4 failures
+     FAIL: spi_miso release test on build/rtl_no_clear
+
+  With the register cleared by ``spi_cs_n`` directly, it fails on the held
+  data instead (``pad data 0 10 ns after spi_cs_n rose, expected 1 held``).
 - The weight cache leaves the outputs as release 1.2's weight store gave them,
   which ``make check-weight-cache`` tests on random traffic against that store
   (three seeds of 2 million cycles), since no run of the locked bench rewrites
