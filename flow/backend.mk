@@ -13,7 +13,7 @@ CHECK_DIR := $(BUILD_DIR)/checks
 
 .PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map check-address-nets power-shares power-breakdown clock-tree-report \
-        functional-paths-report
+        functional-paths-report scan-enable-report
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -118,7 +118,7 @@ $(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scri
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
                 check-pad-map check-bist-gate check-address-nets power-shares power-breakdown clock-tree-report \
-                functional-paths-report
+                functional-paths-report scan-enable-report
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
@@ -171,6 +171,16 @@ functional-paths-report: $(PD_DIR)/6_final.odb
 	    CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef OUT=$(PD_DIR)/reports/6_functional_paths_$$corner.txt \
 	        $(BACKEND_RUN) scripts/report_functional_paths.tcl > $(PD_DIR)/reports/6_functional_paths_$$corner.log 2>&1 \
 	        && cat $(PD_DIR)/reports/6_functional_paths_$$corner.txt || { tail -5 $(PD_DIR)/reports/6_functional_paths_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+# scan_en switching between shift and capture against its tester window, at each corner
+scan-enable-report: $(PD_DIR)/6_final.odb
+	status=0; \
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef OUT=$(PD_DIR)/reports/6_scan_enable_$$corner.txt \
+	        $(BACKEND_RUN) scripts/report_scan_enable.tcl > $(PD_DIR)/reports/6_scan_enable_$$corner.log 2>&1 \
+	        && cat $(PD_DIR)/reports/6_scan_enable_$$corner.txt || { tail -5 $(PD_DIR)/reports/6_scan_enable_$$corner.log; status=1; }; \
 	done; \
 	exit $$status
 

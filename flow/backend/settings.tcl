@@ -36,6 +36,10 @@ set synchronizer_first_stage *stage1*
 # through delay cells that cover the tree's latency at both corners.
 set scan_input_delay_cells 5
 set scan_input_delay_cell sg13g2_dlygate4sd3_1
+# The tester changes scan_en this long after a rising clock edge (ns). At 0 ns its fanout tree
+# reached the scan enables of the DEM store's BIST registers 0.34 ns ahead of their clock at slow.
+set scan_enable_min_ns 5.0
+set scan_enable_max_ns 10.0
 
 # Reset trees
 set reset_tree_fanout 8
