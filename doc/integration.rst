@@ -675,10 +675,10 @@ These limits of the verification also apply:
   100 ns between transfers gives. With ``clk`` stopped, a transfer that follows
   a read cut short on a 1 starts with ``spi_miso`` high until the first falling
   ``spi_sclk`` edge.
-* The Liberty models hold one table a corner for each arc, without the 5%
-  on-chip variation that sign-off applies, and their clock-to-output arcs
-  include the chip's clock tree, so they are meant for a propagated ``clk``
-  (see Hand-off views).
+* The Liberty models carry sign-off's 5% on-chip variation in their tables,
+  so a timer must not derate the chip's arcs again, and their clock-to-output
+  arcs include the chip's clock tree, so they are meant for a propagated
+  ``clk`` (see Hand-off views).
 * Antenna rules were not checked on the inputs of the bond pads and of the
   30 mA output and three-state pads, because the kit's LEF gives them no gate
   area.
@@ -705,10 +705,12 @@ view was written and read back.
      - final layout with pad ring, seal ring and fill
    * - ``dbf_chip.lef``
      - abstract with pins and obstructions, ``spi_miso`` three-state
-   * - ``dbf_chip_slow_1p08V_125C.lib``, ``dbf_chip_typ_1p20V_25C.lib``,
-       ``dbf_chip_fast_1p32V_m40C.lib``
-     - timing model of the functional mode at each corner, with the ``clk``
-       to ``tx_clk`` arc and ``spi_miso`` as a three-state output
+   * - ``dbf_chip_slow_1p08V_125C_early.lib`` and
+       ``dbf_chip_slow_1p08V_125C_late.lib``, and the same for the other two
+       corners
+     - early and late timing model of the functional mode at each corner,
+       with sign-off's derates, the ``clk`` to ``tx_clk`` arc and
+       ``spi_miso`` as a three-state output
    * - ``dbf_chip.v``, ``dbf_chip_pg.v``
      - netlist without and with supply pins
    * - ``dbf_chip_slow_1p08V_125C.spef`` and the same for the other two
@@ -720,24 +722,47 @@ view was written and read back.
    * - ``doc/pad_map.rst``
      - pad map, generated from the final layout and checked against it
 
-The Liberty models carry the delay from ``clk`` to ``tx_clk`` as one inverting
+Each corner has an early and a late model. The early one holds the chip's
+shortest paths with sign-off's early derate of 0.95 on cell and net delays, and
+the late one its longest paths with the late derate of 1.05. Both hold the same
+setup and hold arcs and clock tree delays, which already pair late data with an
+early clock for setup and early data with a late clock for hold. We give two
+files because a Liberty arc holds one delay table, and OpenSTA's
+``write_timing_model`` writes one, while a timer takes a minimum and a maximum
+library for each corner. A timer then takes the late arcs for setup checks at
+the board and the early arcs for hold checks. In OpenSTA or OpenROAD:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -min dbf_chip_slow_1p08V_125C_early.lib
+   read_liberty -corner slow -max dbf_chip_slow_1p08V_125C_late.lib
+
+Other timers take the two files as the early and late library set of a delay
+corner. The derate is already in the tables, so the top's own derate must
+leave the chip out, or its arcs are derated twice:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 1.0 -cell_delay [get_cells u_chip]
+   set_timing_derate -late 1.0 -cell_delay [get_cells u_chip]
+
+The models carry the delay from ``clk`` to ``tx_clk`` as one inverting
 combinational arc, so a timer can propagate ``clk`` through the model to a
 generated clock on ``tx_clk``, and the delays from ``clk`` to ``tx_frame`` and
 ``tx_data`` as clock-to-output arcs. The clock-to-output arcs include the
 chip's clock tree, which the model also gives as ``max_clock_tree_path``, and a
 timer removes it again for an ideal clock, so the models must be read with
-``clk`` propagated. Each table holds the late delays without on-chip
-variation. ``spi_miso`` is a three-state output of the models, high
+``clk`` propagated. ``spi_miso`` is a three-state output of the models, high
 impedance while ``spi_cs_n`` is high and ``test_mode`` low, with enable and
 disable arcs from ``spi_cs_n``;
 the LEF gives it as ``DIRECTION OUTPUT TRISTATE`` (the read-back fails unless
-the LEF and the three models agree on every port's direction), and the
-netlists declare it as a plain output. The table gives the arcs
-at 8 pF in the eleventh clean run, where every one equalled the layout's own path
-delay under the same constraints within 2 ps (run record on the hand-off
-views).
+the LEF and the six models agree on every port's direction), and the
+netlists declare it as a plain output. The table gives the arcs at 8 pF on
+release 1.3's layout, where every early and late arc equalled the layout's own
+path under the same constraints and derates within 2 ps (run record on the
+hand-off views, Early and late models).
 
-.. list-table:: Arcs of the models at 8 pF in ns, eleventh clean run (release 1.2.1)
+.. list-table:: Arcs of the models at 8 pF in ns, early / late, release 1.3's layout (thirteenth clean run)
    :header-rows: 1
 
    * - Arc
@@ -745,33 +770,45 @@ views).
      - Typical
      - Fast
    * - falling ``clk`` to rising ``tx_clk``
-     - 9.505
-     - 6.034
-     - 4.204
+     - 8.504 / 9.451
+     - 5.290 / 5.882
+     - 3.633 / 4.039
    * - rising ``clk`` to falling ``tx_clk``
-     - 8.717
-     - 5.319
-     - 3.619
+     - 7.801 / 8.650
+     - 4.649 / 5.159
+     - 3.091 / 3.434
    * - rising ``clk`` to ``tx_data``, rising
-     - 7.740 to 7.949
-     - 4.921 to 5.043
-     - 3.468 to 3.543
+     - 6.989 to 7.130 / 7.793 to 7.934
+     - 4.342 to 4.422 / 4.841 to 4.921
+     - 2.997 to 3.037 / 3.335 to 3.378
    * - rising ``clk`` to ``tx_data``, falling
-     - 7.526 to 7.715
-     - 4.584 to 4.695
-     - 3.118 to 3.184
-   * - rising ``clk`` to ``tx_frame``, rising and falling
-     - 7.800, 7.388
-     - 4.926, 4.478
-     - 3.448, 3.036
-   * - falling ``spi_cs_n`` to ``spi_miso`` driven high and low (enable)
-     - 5.225, 4.685
-     - 3.247, 2.659
-     - 2.248, 1.687
-   * - rising ``spi_cs_n`` to ``spi_miso`` released from low and high
-     - 3.035, 4.188
-     - 1.787, 2.403
-     - 1.253, 1.580
+     - 6.785 to 6.859 / 7.562 to 7.642
+     - 4.019 to 4.060 / 4.482 to 4.527
+     - 2.658 to 2.681 / 2.962 to 2.986
+   * - rising ``clk`` to ``tx_frame``, rising
+     - 6.722 / 7.456
+     - 4.164 / 4.620
+     - 2.874 / 3.189
+   * - rising ``clk`` to ``tx_frame``, falling
+     - 6.434 / 7.126
+     - 3.796 / 4.206
+     - 2.510 / 2.784
+   * - falling ``spi_cs_n`` to ``spi_miso`` driven high
+     - 4.975 / 5.533
+     - 3.085 / 3.427
+     - 2.134 / 2.370
+   * - falling ``spi_cs_n`` to ``spi_miso`` driven low
+     - 4.470 / 4.974
+     - 2.531 / 2.816
+     - 1.602 / 1.782
+   * - rising ``spi_cs_n`` to ``spi_miso`` released from low
+     - 2.814 / 3.162
+     - 1.667 / 1.871
+     - 1.170 / 1.308
+   * - rising ``spi_cs_n`` to ``spi_miso`` released from high
+     - 3.940 / 4.404
+     - 2.241 / 2.506
+     - 1.477 / 1.649
 
 
 Not delivered

@@ -12,7 +12,8 @@ VIEWS_STA = VIEWS_DIR=$(VIEWS_DIR) taskset -c $(BACKEND_THREADS) sta -threads $(
 
 VIEW_LAYOUT := $(addprefix $(VIEWS_DIR)/,dbf_chip.lef dbf_chip.v dbf_chip_pg.v)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dbf_chip_$(corner).spef)
-VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dbf_chip_$(corner).lib)
+VIEW_SIDES := early late
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach side,$(VIEW_SIDES),$(VIEWS_DIR)/dbf_chip_$(corner)_$(side).lib))
 VIEW_SDCS := $(foreach mode,$(MODES),$(VIEWS_DIR)/dbf_chip_$(mode).sdc)
 VIEW_FILES := $(VIEWS_DIR)/dbf_chip.gds $(VIEW_LAYOUT) $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS)
 VIEW_READBACK := $(foreach mode,$(MODES),$(VIEWS_DIR)/logs/readback_$(mode).log)
@@ -68,23 +69,33 @@ $(VIEW_SPEFS) &: $(PD_DIR)/6_final.odb $(wildcard $(SIGNOFF_LAYOUT) $(SIGNOFF_SP
 	    mv $(VIEWS_DIR)/dbf_chip_$$corner.spef.tmp $(VIEWS_DIR)/dbf_chip_$$corner.spef; \
 	done
 
-# One session a corner, with that corner's libraries and parasitics alone
-$(VIEWS_DIR)/dbf_chip_%.lib: $(PD_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef constraints/func.sdc \
-        flow/views/timing_model.tcl flow/views/model_constraints.tcl flow/views/forward_clock_arc.py \
-        flow/views/miso_three_state.py flow/views/corners.tcl flow/lib.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
+# Early and late models
+# Liberty holds one table an arc, so each corner has an early and a late model, which a timer
+# reads as its minimum and maximum library. One session a corner, with that corner's libraries
+# and parasitics alone, measures the arcs of both. The single model of earlier releases is
+# removed, so that nobody takes it for one of these.
+$(VIEWS_DIR)/dbf_chip_%_early.lib $(VIEWS_DIR)/dbf_chip_%_late.lib: $(PD_DIR)/6_final.odb $(VIEWS_DIR)/dbf_chip_%.spef \
+        constraints/func.sdc flow/views/timing_model.tcl flow/views/model_constraints.tcl flow/views/forward_clock_arc.py \
+        flow/views/derated_model.py flow/views/miso_three_state.py flow/views/corners.tcl flow/lib.tcl \
+        flow/settings/common.tcl | $(VIEWS_DIR)/logs
+	rm -f $(VIEWS_DIR)/dbf_chip_$*.lib
 	CORNER=$* $(VIEWS_RUN) flow/views/timing_model.tcl 2>&1 | tee $(VIEWS_DIR)/logs/timing_model_$*.log
 	python3 flow/views/forward_clock_arc.py $(VIEWS_DIR)/logs/dbf_chip_$*_raw.lib $(VIEWS_DIR)/logs/dbf_chip_$*_clock_arc.lib
-	python3 flow/views/miso_three_state.py $(VIEWS_DIR)/logs/dbf_chip_$*_clock_arc.lib \
-	    $(VIEWS_DIR)/logs/miso_arcs_$*.txt $@.tmp
-	mv $@.tmp $@
+	for side in $(VIEW_SIDES); do \
+	    python3 flow/views/derated_model.py $(VIEWS_DIR)/logs/dbf_chip_$*_clock_arc.lib $(VIEWS_DIR)/logs/model_arcs_$*.txt \
+	        $$side $(VIEWS_DIR)/logs/dbf_chip_$*_$${side}_derated.lib || exit 1; \
+	    python3 flow/views/miso_three_state.py $(VIEWS_DIR)/logs/dbf_chip_$*_$${side}_derated.lib \
+	        $(VIEWS_DIR)/logs/miso_arcs_$*.txt $(VIEWS_DIR)/dbf_chip_$*_$$side.lib.tmp || exit 1; \
+	done
+	for side in $(VIEW_SIDES); do mv $(VIEWS_DIR)/dbf_chip_$*_$$side.lib.tmp $(VIEWS_DIR)/dbf_chip_$*_$$side.lib; done
 
-# Arcs from clk to tx_clk and the output bus, and from spi_cs_n to spi_miso through its pad
-# enable: the model, the layout under the model's constraints, and the layout as sign-off times
-# it, each corner in sessions of its own
+# Early and late arcs from clk to tx_clk and the output bus, and from spi_cs_n to spi_miso
+# through its pad enable: the models, the layout under the model's constraints, and the layout as
+# sign-off times it, each corner in sessions of its own
 ARC_CORNER_FILES = $(foreach session,model layout signoff,$(VIEWS_DIR)/logs/arcs_$(session)_$(1).txt)
 
-$(VIEWS_DIR)/logs/arcs_model_%.txt: $(VIEWS_DIR)/dbf_chip_%.lib $(VIEWS_DIR)/dbf_chip.v flow/views/forward_arcs.tcl \
-        flow/settings/common.tcl | $(VIEWS_DIR)/logs
+$(VIEWS_DIR)/logs/arcs_model_%.txt: $(VIEWS_DIR)/dbf_chip_%_early.lib $(VIEWS_DIR)/dbf_chip_%_late.lib $(VIEWS_DIR)/dbf_chip.v \
+        flow/views/forward_arcs.tcl flow/settings/common.tcl | $(VIEWS_DIR)/logs
 	CORNER=$* SESSION=model $(VIEWS_STA) flow/views/forward_arcs.tcl > $(VIEWS_DIR)/logs/arcs_model_$*.log 2>&1 \
 	    || { cat $(VIEWS_DIR)/logs/arcs_model_$*.log; exit 1; }
 
@@ -133,4 +144,4 @@ $(VIEWS_DIR)/logs/readback_%.log: $(VIEW_LAYOUT) $(VIEW_SPEFS) $(VIEW_MODELS) $(
 $(VIEWS_DIR)/MANIFEST.txt: $(VIEW_FILES) $(VIEW_READBACK) $(VIEWS_DIR)/logs/arc_table.txt $(VIEWS_DIR)/logs/spi_slack.txt \
         flow/views/check_views.py
 	rm -f $@
-	python3 flow/views/check_views.py $(VIEWS_DIR)
+	python3 flow/views/check_views.py $(VIEWS_DIR) $(MODES)

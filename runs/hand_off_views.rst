@@ -414,3 +414,135 @@ reaches the pad's data pin). Arc table (``build/views/logs/arc_table.txt``),
      - 5.668 / 3.523 / 2.452
    * - ``spi_miso`` release time (at most 10)
      - 4.420 / 2.509 / 1.650
+
+Early and late models
+---------------------
+
+The models of release 1.3 held one table an arc, written from the late paths
+without derate, so a hold check at the board on them was optimistic: at slow
+they gave 7.422 ns from ``clk`` to ``tx_data[0]`` rising, where the layout's
+early path with sign-off's derate takes 6.989 ns. Each corner now has an early and a
+late model, ``dbf_chip_<corner>_early.lib`` and ``dbf_chip_<corner>_late.lib``,
+with sign-off's derates of 0.95 and 1.05 on cell and net delays. A Liberty arc
+holds one delay table, ``write_timing_model`` writes one, and a timer takes a
+minimum and a maximum library for each corner (``read_liberty -min`` and
+``-max`` in OpenSTA), so two files a corner are what both ends handle.
+
+We first looked at what ``write_timing_model`` does, in one session on release
+1.3's layout at slow. It wrote the same file byte for byte at derates of 1, of
+0.95 and 1.05, and of 0.5 and 1.5, so it leaves the derates out. Its
+clock-to-output tables are the late paths even without derate: the early path
+to ``tx_data[0]`` rising at 8 pF takes 7.357 ns against 7.422 ns, because on
+the early side the timer takes the smaller slew at the outputs of the NOR gate
+and the scan-out mux on that path. Its setup and hold arcs do follow the minimum and maximum
+analysis, with late data and an early clock for setup and the reverse for
+hold, and its clock tree arcs give the earliest and the latest register.
+
+``flow/views/timing_model.tcl`` therefore measures every table in the corner's
+session. It times the clock-to-output arcs at each load of their table, on the
+minimum path for the early model and the maximum path for the late one. It
+forms the setup and hold arcs as ``write_timing_model`` does, over the
+endpoints of each clock edge, and takes the clock tree delays from
+``report_clock_latency``. The same measurements without derate must give every
+table of the raw model within 1 ps (``flow/views/derated_model.py``). The worst
+is 0.73 ps, on ``spi_miso``'s rising data arc at slow, where the raw table lies
+0.72 ps below the layout's path at every load. The models are then written
+from the measurements at sign-off's derates, and ``miso_three_state.py`` adds
+the enable and disable arcs of the same side. Both models of a corner hold the
+same setup, hold and clock tree values.
+
+``forward_arcs.tcl`` now reads the early model as the minimum library and the
+late one as the maximum, and times both paths in each session, the layout
+session keeping sign-off's derates. ``arc_table.py`` compares both sides with
+the layout within 2 ps, and the sign-off session with sign-off's setup report
+(late data, early ``tx_clk``) and hold report (early data, late ``tx_clk``)
+within 0.5 ps. ``check_views.py`` requires the two models of a corner to hold
+the same arcs on the same loads and the same setup, hold and clock tree
+values, and no early delay above the late one. ``port_timing.tcl`` adds the
+early enable and release times. On release 1.3's layout (a copy of its
+signed-off build, with only the views rerun) the read-back gave:
+
+::
+
+   slow_1p08V_125C: 10 early and 10 late arrivals in sign-off's setup and hold reports equal the sign-off session's
+   typ_1p20V_25C: 10 early and 10 late arrivals in sign-off's setup and hold reports equal the sign-off session's
+   fast_1p32V_m40C: 10 early and 10 late arrivals in sign-off's setup and hold reports equal the sign-off session's
+   slow_1p08V_125C early: model equals the layout on 12 clk arcs and 4 spi_cs_n arcs, worst 0.40 ps
+   slow_1p08V_125C late: model equals the layout on 12 clk arcs and 4 spi_cs_n arcs, worst 0.40 ps
+   typ_1p20V_25C early: model equals the layout on 12 clk arcs and 4 spi_cs_n arcs, worst 0.10 ps
+   typ_1p20V_25C late: model equals the layout on 12 clk arcs and 4 spi_cs_n arcs, worst 0.10 ps
+   fast_1p32V_m40C early: model equals the layout on 12 clk arcs and 4 spi_cs_n arcs, worst 0.10 ps
+   fast_1p32V_m40C late: model equals the layout on 12 clk arcs and 4 spi_cs_n arcs, worst 0.00 ps
+   early: model equals the layout within 2 ps on all 36 clk arcs and all 12 spi_cs_n arcs
+   late: model equals the layout within 2 ps on all 36 clk arcs and all 12 spi_cs_n arcs
+   early and late models at slow_1p08V_125C: 88 arcs alike, setup, hold and clock tree values equal, late delays 1.107 to 1.123 times the early ones
+   early and late models at typ_1p20V_25C: 88 arcs alike, setup, hold and clock tree values equal, late delays 1.108 to 1.123 times the early ones
+   early and late models at fast_1p32V_m40C: 88 arcs alike, setup, hold and clock tree values equal, late delays 1.108 to 1.118 times the early ones
+
+Sign-off's reports hold no path from ``spi_cs_n`` through the pad enable, so
+the 12 ``spi_cs_n`` arcs a side are compared with the layout alone, as before.
+The sessions print their delays to 0.1 ps. The arc table is in
+``build/views/logs/arc_table.txt``, and the models' figures at 8 pF are in the
+integration notes (Hand-off views). The late delays are 1.107 to 1.123 times
+the early ones, more than the 1.105 of the derates alone, since the early
+paths also take the smaller slews.
+
+.. list-table:: ``spi_miso`` enable and release in ns, func, release 1.3's layout
+   :header-rows: 1
+
+   * - Time
+     - early, slow / typ / fast
+     - late, slow / typ / fast
+   * - enable
+     - 4.567 / 2.605 / 1.667
+     - 5.668 / 3.523 / 2.452
+   * - release
+     - 2.829 / 1.669 / 1.171
+     - 4.420 / 2.509 / 1.650
+
+The late times are release 1.3's to the picosecond, and bist gives the same.
+``make views`` reran only the views and took 5 min 57 s on six threads, and
+after a change to ``timing_model.tcl`` alone the models and their read-back
+took 3 min 1 s and gave the same files. Each model session takes about 40 s,
+against about 15 s for the single model.
+
+Each new or changed check was run once on a bad input, and each failed:
+
+.. code-block:: text
+
+   derated_model.py, raw model with tx_data[2]'s cell_fall scaled by 1.01
+   [FAIL] tx_data[2] cell_fall from the rise of clk: the raw model gives 6.65754 ns, the measurement without derate 6.59162 ns
+   derated_model.py, the derated setup of rx_frame rising left out of the measurements
+   [FAIL] no measurement of rx_frame setup_rising rise_constraint to rx_clk (check rx_frame rise setup rx_clk rise derated)
+   derated_model.py, a measured hold arc that the raw model lacks
+   [FAIL] measured arcs that the model does not have: check rx_frame rise hold spi_sclk rise raw
+   arc_table.py, early slow model with tx_data[2]'s cell_fall scaled by 1.01
+   [FAIL] slow_1p08V_125C early tx_data[2] fall: model rise 6.8547 ns, layout rise 6.7868 ns
+   arc_table.py, late slow model with spi_miso's enable cell_rise scaled by 1.01
+   [FAIL] slow_1p08V_125C late spi_miso enable rise: model from spi_cs_n fall 5.5884 ns, layout from spi_cs_n fall 5.5327 ns
+   arc_table.py, the sign-off session's early tx_data[0] fall moved by 1 ps
+   [FAIL] slow_1p08V_125C early tx_data[0] fall: sign-off's hold.rpt gives 17.0206 ns, the session ('rise', 17.0216, 7.0206)
+   arc_table.py, the sign-off session's early tx_clk rise moved by 1 ps
+   [FAIL] slow_1p08V_125C early tx_clk rise in the path to tx_data[3]: sign-off's setup.rpt gives 13.7924 ns, the session ('fall', 13.7934, 8.7924)
+   check_views.py, late typical model with tx_frame's cell_rise scaled by 0.85
+   [FAIL] tx_frame rising_edge from clk at typ_1p20V_25C: cell_rise is 3.65965 ns early and 3.45379 ns late
+   check_views.py, late typical model with rx_frame's setup 10 ps above the early one's
+   [FAIL] rx_frame setup_rising from rx_clk at typ_1p20V_25C: rise_constraint is [1.05409] early and [1.06409] late
+   check_views.py, the slow early model copied over the fast early one
+   [FAIL] early clk to irq delays do not fall from slow to fast: {'slow_1p08V_125C': 4.39156, 'typ_1p20V_25C': 2.67568, 'fast_1p32V_m40C': 4.39156}
+   read-back (check_timing.tcl, func), the slow late model copied over the early one
+   [FAIL] .../dbf_chip_slow_1p08V_125C_early.lib has no cell dbf_chip in a library dbf_chip_slow_1p08V_125C_early
+   model session (forward_arcs.tcl), early slow model without the three-state arcs
+   [FAIL] early three-state arcs from spi_cs_n to spi_miso in the model at slow_1p08V_125C are '', expected '...'
+   miso_three_state.py, the late release fall lines left out
+   [FAIL] bad_miso.txt: release fall measured at loads [], the model's tables are on [1.0, 2.0, 3.0, 4.0, 7.0, 10.0]
+   port_timing.tcl (func, slow), early cell derate of 1.2 in the SDC
+   [FAIL] spi_miso early enable time 5.761 ns or early release time 3.565 ns is not positive or above the late time in the func mode at slow_1p08V_125C
+   model constraints, functional SDC without set_timing_derate
+   [FAIL] constraints/func.sdc has no set_timing_derate line
+
+The first measurements also failed on the layout itself, once with ``spi_miso``'s
+pad seeing 1.00343 pF for a load of 1 pF, since the three-state pad's pin
+capacitance differs between rise and fall and must be taken off per edge, and
+once on the launch of ``spi_miso``'s register, which the timer shows as the
+rise of the inverted clock ``spi_sclk'``.

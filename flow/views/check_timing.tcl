@@ -109,47 +109,51 @@ foreach corner $view_corners {
 }
 
 # Models against the netlist's ports
-# Every warning fails, and tx_clk must have its arc from clk.
+# Every warning fails, and tx_clk must have its arc from clk. Each corner's early model is read as
+# its minimum library and the late one as its maximum, as an integrator's timer takes them.
 set port_names {}
 foreach port [get_ports *] {
     lappend port_names [get_full_name $port]
 }
 foreach corner $view_corners {
-    set model $views_dir/dbf_chip_$corner.lib
-    set log [report_of read_liberty -corner $corner $model]
-    foreach line [split $log "\n"] {
-        if {[regexp -nocase {warning|error} $line]} {
-            fail "$model: $line"
+    foreach {side min_max} {early -min late -max} {
+        set library dbf_chip_${corner}_$side
+        set model $views_dir/$library.lib
+        set log [report_of read_liberty -corner $corner $min_max $model]
+        foreach line [split $log "\n"] {
+            if {[regexp -nocase {warning|error} $line]} {
+                fail "$model: $line"
+            }
         }
-    }
-    if {[get_lib_cells -quiet dbf_chip_$corner/dbf_chip] eq ""} {
-        fail "$model has no cell dbf_chip"
-    }
-    foreach name $port_names {
-        set pin [get_lib_pins -quiet dbf_chip_$corner/dbf_chip/$name]
-        set port [get_ports $name]
-        if {$pin eq ""} {
-            fail "port $name has no pin in $model"
+        if {[get_lib_cells -quiet $library/dbf_chip] eq ""} {
+            fail "$model has no cell dbf_chip in a library $library"
         }
-        # spi_miso is a plain output in the netlist and a three-state one in the model
-        set model_direction [get_property $pin direction]
-        if {$name eq "spi_miso" && $model_direction eq "tristate"} {
-            set model_direction output
+        foreach name $port_names {
+            set pin [get_lib_pins -quiet $library/dbf_chip/$name]
+            set port [get_ports $name]
+            if {$pin eq ""} {
+                fail "port $name has no pin in $model"
+            }
+            # spi_miso is a plain output in the netlist and a three-state one in the model
+            set model_direction [get_property $pin direction]
+            if {$name eq "spi_miso" && $model_direction eq "tristate"} {
+                set model_direction output
+            }
+            if {$model_direction ne [get_property $port direction]} {
+                fail "port $name is [get_property $port direction] in the netlist and [get_property $pin direction] in $model"
+            }
         }
-        if {$model_direction ne [get_property $port direction]} {
-            fail "port $name is [get_property $port direction] in the netlist and [get_property $pin direction] in $model"
+        puts "[llength $port_names] ports of the netlist found in $model"
+        set roles {}
+        foreach arc_set [[get_lib_cells $library/dbf_chip] timing_arc_sets] {
+            set from [$arc_set from]
+            if {$from ne "NULL" && [$from name] eq "clk" && [[$arc_set to] name] eq "tx_clk"} {
+                lappend roles [$arc_set role]
+            }
         }
-    }
-    puts "[llength $port_names] ports of the netlist found in $model"
-    set roles {}
-    foreach arc_set [[get_lib_cells dbf_chip_$corner/dbf_chip] timing_arc_sets] {
-        set from [$arc_set from]
-        if {$from ne "NULL" && [$from name] eq "clk" && [[$arc_set to] name] eq "tx_clk"} {
-            lappend roles [$arc_set role]
+        if {$roles ne "combinational"} {
+            fail "$model: arcs from clk to tx_clk are '$roles', expected one combinational arc"
         }
+        puts "tx_clk arc from clk at $corner, $side: $roles"
     }
-    if {$roles ne "combinational"} {
-        fail "$model: arcs from clk to tx_clk are '$roles', expected one combinational arc"
-    }
-    puts "tx_clk arc from clk at $corner: $roles"
 }

@@ -1,7 +1,8 @@
 """Hand-off model with spi_miso as a three-state output of spi_cs_n and test_mode.
 
 The tables of the enable and disable arcs come from timing_model.tcl's measurements through the
-pad enable, on the loads of the model's own spi_miso data arc. As in the kit's
+pad enable, on the loads of the model's own spi_miso data arc, from the early paths for the early
+model and the late ones for the late model. As in the kit's
 sg13g2_IOPadTriOut30mA, each arc has cell_rise, rise_transition, cell_fall and fall_transition.
 The enable's rise is high impedance to 1 and its fall high impedance to 0. The disable's rise is
 0 to high impedance and its fall 1 to high impedance.
@@ -74,19 +75,22 @@ def one_table(group, name):
     return template.group(1), index.group(1), [float(value) for value in values.group(1).split(",")]
 
 
-def read_measured(path, corner, loads):
-    """(load, delay, transition) rows of each measured arc and spi_miso edge."""
+def read_measured(path, corner, side, loads):
+    """(load, delay, transition) rows of each measured arc and spi_miso edge of one side."""
     if not path.is_file():
         fail(f"no {path}")
     measured = {}
     for line in path.read_text().splitlines():
-        match = re.fullmatch(r"(\w+) (\w+) (rise|fall) load ([\d.]+) delay ([\d.]+) transition ([\d.]+)", line.strip())
-        if not match or match.group(2) not in MEASURED_ARCS:
+        match = re.fullmatch(r"(\w+) (early|late) (\w+) (rise|fall) load ([\d.]+) delay ([\d.]+) transition ([\d.]+)",
+                             line.strip())
+        if not match or match.group(3) not in MEASURED_ARCS:
             fail(f"{path}: unparsed line '{line}'")
         if match.group(1) != corner:
             fail(f"{path}: measured at {match.group(1)}, the model is of {corner}")
-        row = tuple(float(value) for value in match.group(4, 5, 6))
-        measured.setdefault((match.group(2), match.group(3)), []).append(row)
+        if match.group(2) != side:
+            continue
+        row = tuple(float(value) for value in match.group(5, 6, 7))
+        measured.setdefault((match.group(3), match.group(4)), []).append(row)
     for arc in MEASURED_ARCS:
         for edge in ("rise", "fall"):
             rows = measured.get((arc, edge), [])
@@ -101,10 +105,10 @@ def read_measured(path, corner, loads):
 def main():
     source, measured_path, model_path = (Path(argument) for argument in sys.argv[1:4])
     text = source.read_text()
-    library = re.search(r"^library \(dbf_chip_(\w+)\)", text, re.M)
+    library = re.search(r"^library \(dbf_chip_(\w+)_(early|late)\)", text, re.M)
     if not library:
-        fail(f"{source}: no library dbf_chip_CORNER")
-    corner = library.group(1)
+        fail(f"{source}: no library dbf_chip_CORNER_early or dbf_chip_CORNER_late")
+    corner, side = library.group(1, 2)
 
     for name in ("spi_cs_n", "test_mode"):
         start, end = pin_group(text, name)
@@ -129,7 +133,7 @@ def main():
     if any(tables[name][:2] != (template, index) for name in TABLES):
         fail(f"{source}: spi_miso's tables are on different templates or loads")
     loads = [float(load) for load in index.split(",")]
-    measured = read_measured(measured_path, corner, loads)
+    measured = read_measured(measured_path, corner, side, loads)
 
     indent = re.search(r"\n(\s*)timing\(\)", body).group(1)
     groups = []
@@ -156,8 +160,8 @@ def main():
 
     summary = ", ".join(f"{arc} {measured[(arc, 'rise')][0][1]:.3f}/{measured[(arc, 'fall')][0][1]:.3f} ns"
                         for arc, _, _ in THREE_STATE_ARCS)
-    print(f"{model_path.name}: spi_miso three-state when {THREE_STATE}, enable and disable arcs from spi_cs_n "
-          f"on {len(loads)} loads ({summary} rise/fall at {loads[0]:g} pF)")
+    print(f"{model_path.name}: spi_miso three-state when {THREE_STATE}, {side} enable and disable arcs from "
+          f"spi_cs_n on {len(loads)} loads ({summary} rise/fall at {loads[0]:g} pF)")
 
 
 if __name__ == "__main__":

@@ -7,21 +7,31 @@
 # port's arcs to tx_clk itself, which a reader drops (Warning 1212). Here tx_clk is an ordinary
 # output timed against clk, so the model carries the delay from clk to tx_clk, and the output bus
 # is timed against clk as well. The output delays are 0, since the model's arcs do not use them.
+#
+# The derate lines are kept in model_derates, so that a session that sets the derates to 1 can
+# put sign-off's back.
 
 proc read_model_constraints {model_sdc} {
     set source [open $::constraints_dir/func.sdc]
     set lines {}
     set dropped 0
+    set ::model_derates {}
     foreach line [split [read $source] "\n"] {
         if {[regexp {^\s*set_driving_cell\M} $line]} {
             incr dropped
             continue
+        }
+        if {[regexp {^\s*set_timing_derate\M} $line]} {
+            lappend ::model_derates [string trim $line]
         }
         lappend lines $line
     }
     close $source
     if {!$dropped} {
         fail "$::constraints_dir/func.sdc has no set_driving_cell line to drop"
+    }
+    if {![llength $::model_derates]} {
+        fail "$::constraints_dir/func.sdc has no set_timing_derate line"
     }
     set sink [open $model_sdc w]
     puts $sink [join $lines "\n"]

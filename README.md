@@ -38,10 +38,10 @@ and smaller buffers. The work,
 its trials and each run that decided something are in `runs/power_1_3.rst`;
 every release, its commit, clean run and verdict in `runs/releases.rst`.
 
-Still open and listed in `doc/integration.rst`: Liberty models late only
-without OCV, no ATPG patterns, the gate-level BIST check without the flop's
-10 ps delay, the `rx_fifo.sv:82` mutant survivor, and the locked bench's
-check of `spi_miso`'s level only in the turnaround. The bound from
+Still open and listed in `doc/integration.rst`: no ATPG patterns, the
+gate-level BIST check without the flop's 10 ps delay, the `rx_fifo.sv:82`
+mutant survivor, and the locked bench's check of `spi_miso`'s level only in
+the turnaround. The bound from
 `spi_cs_n` ends at the pad's enable pin with the timer's accepted warning
 (ended at the port, the timer subtracts `spi_miso`'s 40 ns output delay).
 What the checks leave out is in `runs/checks.rst`.
