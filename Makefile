@@ -35,7 +35,7 @@ export BUILD_DIR PLATFORM_DIR
 # Threads of each OpenROAD session (flow/settings/common.tcl), 6 unless given
 export FLOW_THREADS
 
-.PHONY: platform synth floorplan scan pdn place place-timing place-image floorplan-check clean-pd
+.PHONY: platform synth floorplan scan pdn place place-timing place-image floorplan-check check-spares clean-pd
 
 platform: $(PLATFORM_DIR)/config.mk
 synth: $(PD_DIR)/1_synth.v
@@ -59,7 +59,7 @@ $(STAMPS)/scan.sig: FORCE $(STAMPS)/floorplan.sig
 $(STAMPS)/pdn.sig: FORCE $(STAMPS)/scan.sig
 	@$(SIGN) $@ $(STAMPS)/scan.sig flow/pdn.tcl flow/lib.tcl flow/settings/common.tcl flow/settings/pdn.tcl constraints/func.sdc
 $(STAMPS)/place.sig: FORCE $(STAMPS)/pdn.sig
-	@$(SIGN) $@ $(STAMPS)/pdn.sig flow/place.tcl flow/lib.tcl flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/place.tcl constraints/func.sdc
+	@$(SIGN) $@ $(STAMPS)/pdn.sig flow/place.tcl flow/lib.tcl flow/settings/common.tcl flow/settings/floorplan.tcl flow/settings/place.tcl flow/spares.tcl constraints/func.sdc
 $(STAMPS)/timing_%.sig: FORCE $(STAMPS)/place.sig
 	@$(SIGN) $@ $(STAMPS)/place.sig flow/report_timing.tcl flow/lib.tcl constraints/$*.sdc
 
@@ -102,6 +102,11 @@ $(PD_DIR)/3_detail.png: $(PD_DIR)/3_detail.odb scripts/render_layout.py
 floorplan-check: $(PD_DIR)/3_detail.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
+# Spare groups of the placed database, or of another such as 6_final.odb given as SPARES_ODB
+SPARES_ODB ?= $(PD_DIR)/3_detail.odb
+check-spares: $(SPARES_ODB)
+	ODB=$(SPARES_ODB) $(OPENROAD) scripts/check_spares.tcl
+
 clean-pd:
 	rm -rf $(PD_DIR) $(BUILD_DIR)/platform
 
@@ -135,7 +140,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: ci ci-function ci-early check-weight-cache signoff signoff-run
 
-ci: ci-function check-weight-cache place floorplan-check ci-early
+ci: ci-function check-weight-cache place floorplan-check check-spares ci-early
 
 # Weight store against release 1.2's, random traffic on three seeds
 check-weight-cache:

@@ -447,8 +447,8 @@ the run records).
 Scan test
 ---------
 
-Scan is full. Every flop is on one of six chains, which share functional pins
-under ``test_mode``. The chains are balanced and take each clock's flops one
+Scan is full. Every flop but the spare flops (Spare cells) is on one of six
+chains, which share functional pins under ``test_mode``. The chains are balanced and take each clock's flops one
 clock net at a time, by location within each net, so their order can change
 with each layout.
 
@@ -551,6 +551,38 @@ Only shift is constrained. A capture cycle with ``test_mode`` high and
 is timed in no mode, because it is constant in each. Capture cycles should
 therefore run at the shift rate, with ``scan_en`` changed only while the scan
 clocks are held.
+
+
+Spare cells
+-----------
+
+The layout holds spare cells for metal-only fixes, in 54 groups over the core
+so that every logic cell has a group within 250 um. They are counted apart
+from the logic cells: they do no work, their outputs are open, their inputs
+are tied, and their flops are clocked by ``clk`` and held in reset, on no scan
+chain. The figures below are those of the placed database built from release
+1.3's inputs with the groups, where the worst logic cell lay 223.3 um from its
+nearest group. The back end keeps every spare in place and stops if one is
+lost.
+
+.. list-table:: Spare cells at placement, release 1.3's inputs with the groups
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_dfrbp_1``
+     - 108
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``,
+       ``sg13g2_buf_4``
+     - 108 each
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_xor2_1``
+     - 54 each
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 54 and 162
+   * - All spares
+     - 972 cells, 13,913 um2: 2.43% of the 39,978 logic cells and 2.00% of
+       their 696,142 um2
 
 
 Power and supply drop

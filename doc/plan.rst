@@ -968,6 +968,85 @@ entry is 55 to 63 um wide in all. The
 drop is left to sign-off, which feeds the grid only from the 12 core supply
 pads.
 
+Spare cells
+~~~~~~~~~~~
+
+A fix after the base layers are made may change only the metal, so placement
+leaves groups of spare cells over the core for it, with every logic cell within
+250 um of a group's centre (Manhattan distance). A square grid of pitch ``P``
+has every point within ``P`` of its nearest node, so the core is cut into tiles
+of at most 230 um a side, 10 by 7 tiles of 222.24 by 227.88 um, and the 20 um
+left over allow for a group's spread about its point (at most 15.2 um here). A
+tile centre that falls on a macro, a halo or a crossing channel moves to the
+nearest open row, unless another group already stands within half a tile. The
+spine's faces thus get one row of groups each, below the weight row and above
+the DEM row, the four centres beside the spine's ends go into the end channels,
+and those under the angle macros move below their halo. The open rows are then
+sampled every 15 um, and a group is added wherever a sample lies more than 230
+um from every group. This floorplan needed none, which gives 54 groups.
+Placement puts each group's cells, the widest first, in the free sites nearest
+its point, after detailed placement and the address rows, keeps the room that
+each address diode holds for its repeater, and fixes the cells ``FIRM``. A
+legalization after them must move no other cell.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+   * - ``flop``
+     - ``sg13g2_dfrbp_1``
+     - 2
+     - ``CLK`` on the clk tree, ``D`` and ``RESET_B`` tied low
+   * - ``nand``, ``nor``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - tied high
+   * - ``inv``, ``buf``
+     - ``sg13g2_inv_2``, ``sg13g2_buf_4``
+     - 2 each
+     - tied high
+   * - ``mux``, ``aoi``, ``oai``, ``xor``
+     - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_xor2_1``
+     - 1 each
+     - tied high
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 and 3
+     - 4 and 23 loads, at most 8 a tie
+
+The flop is the plain ``dfrbp_1``, since the end channels' rows are 17.28 um
+long and the scan flop ``sdfrbp_1`` is 18.24 um wide. The spare flops are on no
+scan chain, so a register that a fix adds is not in the scan test. Each cell is
+named ``spare_<group>_<kind>_<n>``, every output is left open, and the gates'
+inputs are tied high so that a fix finds both constants in its group. The gates
+and ties are ``dont_touch``. The flops are not, since the tree builder
+reconnects their clock pins and stops on a held cell (ODB-0370).
+
+Each spare flop hangs on the clk tree like any other register and is held in
+reset by ``RESET_B`` and ``D`` on its group's tie-low, so its ``Q`` stays low.
+With the clock pin tied low as well, check_setup listed every spare flop as an
+unclocked register, and the flow's constraint check stops on that. Sign-off's
+early constrained check passed either way. On the tree the spare flops cost the
+power of their clock pins, about 4 uW each at the slow corner by the placement
+estimate (0.42 mW for the 108 flops). A fix that uses a spare flop cuts ``D``
+and ``RESET_B`` from the tie and joins them to its logic and to a reset net or
+the group's tie-high. A flop for another clock takes its clock pin off the clk
+leaf and onto the nearest leaf of that clock.
+
+A metal-only change may touch Metal1 to Metal5 and the vias between them (Via1
+to Via4). The base layers, from the wells to the contacts, stay as they are,
+and so do the cells and their places, and the supply grid on TopMetal1 and
+TopMetal2. A fix cuts the inputs of the spares that it uses from their ties and
+wires those spares into the logic on these layers alone. Every stage after
+placement sets the spares ``FIRM`` again by name and stops if their count
+differs from the one that placement recorded in the database (the block's
+property ``spare_cells``). ``make check-spares`` holds a placed or final
+database to the reach and the contents above.
+
 Flow
 ~~~~
 
@@ -999,10 +1078,15 @@ previous database. ``make`` rebuilds a stage only when the hash of its inputs
    * - ``make place``
      - ``3_place.odb``, ``3_detail.odb``, ``reports/3_detail_timing_*.txt``
      - timing- and routability-driven global placement, repair of slew,
-       capacitance and fanout, legalization, then timing in each mode
+       capacitance and fanout, legalization, spare cell groups, then timing
+       in each mode
    * - ``make floorplan-check``
      - 
      - the floorplan and scan targets held against the placed database
+   * - ``make check-spares``
+     - 
+     - the spare groups' reach, contents, ties and open outputs, on the
+       placed database or on ``SPARES_ODB``
 
 Every stage reads the functional constraints and stops on an endpoint that no
 constraint reaches, on an SDC name that matches nothing, on a macro that is

@@ -239,6 +239,7 @@ foreach net {VDD VSS} {
     }
 }
 check_macros $macro_gap
+source flow/spares.tcl
 
 # Utilization and timing at the slow corner
 set cell_area 0.0

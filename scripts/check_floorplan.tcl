@@ -270,13 +270,19 @@ foreach net {VDD VSS} {
 check "supply on TopMetal1 and TopMetal2, Metal5 straps only over macros" [expr {$stray == 0}] "$stray other supply shapes"
 
 # Scan
+# The spare flops are on no chain and are counted apart.
 set plain 0
 set flops 0
+set spare_flops 0
 set open 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     # Flip-flops only: clock gates and lockup latches are sequential too
     if {![$master isSequential] || ![string match sg13g2_*df* [$master getName]]} continue
+    if {[regexp {^spare_\d+_[a-z]+_\d+$} [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     if {![string match sg13g2_sdf* [$master getName]]} {
         incr plain
@@ -289,6 +295,7 @@ foreach inst [$block getInsts] {
     }
 }
 check "every flop a scan flop" [expr {$flops > 0 && $plain == 0}] "$plain of $flops are not"
+puts "NOTE $spare_flops spare flops apart from the $flops flops above"
 # A database after stitching is checked with CHAINS set to the number of chains. Each chain starts
 # at a flop whose scan input comes from an input pad, through buffers at most.
 if {[info exists ::env(CHAINS)]} {

@@ -155,6 +155,7 @@ proc read_built_constraints {} {
     set_input_delay -min 0.0 -clock spi_sclk -add_delay [get_ports spi_mosi]
 
     hold_address_rows
+    hold_spares
 }
 
 # The weight address and BIST address registers and their clock gates stand FIRM in their rows from
@@ -288,7 +289,30 @@ proc restore_address_rows {} {
         incr restored
     }
     hold_address_rows
+    hold_spares
     return $restored
+}
+
+# The spare cells stand FIRM where placement put them (flow/spares.tcl), found by name. Placement
+# records how many it placed as the block's property spare_cells, so a lost group shows here too.
+proc hold_spares {} {
+    set block [ord::get_db_block]
+    set recorded [odb::dbIntProperty_find $block spare_cells]
+    if {$recorded eq "NULL"} {
+        fail "hold_spares: the database records no spare cells"
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![regexp $::spare_cell_names [$inst getName]]} continue
+        incr count
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            puts "spare: [$inst getName] was [$inst getPlacementStatus], set FIRM again"
+            $inst setPlacementStatus FIRM
+        }
+    }
+    if {$count != [$recorded getValue]} {
+        fail "hold_spares: $count spare cells, [$recorded getValue] placed"
+    }
 }
 
 # Registers within a few gates of a pad, forward from an input or back from an output. SCD and

@@ -153,6 +153,8 @@ set cell_y [expr {double([$core dy]) / (1 << $order)}]
 array set domain_flops {}
 set scan_flops 0
 foreach inst [$block getInsts] {
+    # Spare flops stay off the chains, whatever their cell
+    if {[regexp $spare_cell_names [$inst getName]]} continue
     if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} continue
     set source [clock_source [$inst findITerm CLK]]
     if {$source eq {}} {

@@ -27,6 +27,8 @@ set scan_separate_output_cell sg13g2_sdfrbp_1
 # address registers and two clock gates, ten BIST address registers, for each of five macros
 set address_row_cells {^u_core\.u_weight_store\.g_slot\[\d+\]\.((addr\[\d+\]|u_collar\.bist_addr\[\d+\])\$_[A-Z0-9_]+|(u_gate_addr|u_gate_bin)\.u_cell)$}
 set address_row_count 110
+# Spare cells that placement puts in groups over the core (flow/spares.tcl), kept off the chains
+set spare_cell_names {^spare_\d+_[a-z]+_\d+$}
 # Widest repeater that the room after each address register's diode takes (flow/place.tcl keeps
 # room for this cell)
 set address_hold_cell sg13g2_dlygate4sd3_1

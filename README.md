@@ -94,7 +94,7 @@ rest on the kit's views as given.
 
     make ci                  # the landing test: sign-off's lock, design, bench, coverage and mutants,
                              # the weight cache test, the flow through placement, the early sign-off
-                             # on the placed database and the floorplan check
+                             # on the placed database, the floorplan check and the spare cell check
     make place               # synthesis, pad ring and floorplan, scan replacement, power grid, placement
     make gds                 # scan stitching, clock trees, routing, the routed ECO rounds, fill, GDS
     make signoff             # every stage, sign-off (SIGNOFF_FLAGS=--record renews runs/signoff.csv),
