@@ -12,7 +12,8 @@ SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/dbf_chip
 CHECK_DIR := $(BUILD_DIR)/checks
 
 .PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
-        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map check-address-nets power-shares power-breakdown clock-tree-report
+        check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map check-address-nets power-shares power-breakdown clock-tree-report \
+        clock-groups-report
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -170,3 +171,14 @@ clock-tree-report: $(PD_DIR)/6_final.odb
 	        $(BACKEND_RUN) scripts/report_clock_tree.tcl || status=1; \
 	done; \
 	exit $$status
+
+# clk arrival of the band registers by group and by part of their clock path, at one corner. The
+# final layout is read on sign-off's parasitics and any other stage on its own estimate, so that
+# CLOCK_GROUPS_STAGE=4_1_cts reports a tree-stage trial.
+CLOCK_GROUPS_STAGE ?= 6_final
+CLOCK_GROUPS_CORNER ?= slow_1p08V_125C
+CLOCK_GROUPS_SPEF ?= $(if $(filter 6_final,$(CLOCK_GROUPS_STAGE)),$(SIGNOFF_DIR)/parasitics/$(CLOCK_GROUPS_CORNER).spef)
+clock-groups-report: $(PD_DIR)/$(CLOCK_GROUPS_STAGE).odb
+	CORNER=$(CLOCK_GROUPS_CORNER) ODB=$< SPEF=$(CLOCK_GROUPS_SPEF) \
+	    OUT=$(PD_DIR)/reports/$(CLOCK_GROUPS_STAGE)_clock_groups_$(CLOCK_GROUPS_CORNER).txt \
+	    $(BACKEND_RUN) scripts/report_clock_groups.tcl

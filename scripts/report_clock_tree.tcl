@@ -4,6 +4,7 @@
 source flow/lib.tcl
 source flow/backend/settings.tcl
 source flow/views/corners.tcl
+source scripts/clock_sinks.tcl
 foreach name {CORNER SPEF OUT} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
@@ -28,59 +29,16 @@ source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::constraints_dir/func.sdc
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
-# Spine
-set spine_low 1e12
-set spine_high -1e12
-foreach inst [$block getInsts] {
-    if {[string match $spine_macro_pattern [[$inst getMaster] getName]]} {
-        set spine_low [expr {min($spine_low, [[$inst getBBox] yMin])}]
-        set spine_high [expr {max($spine_high, [[$inst getBBox] yMax])}]
-    }
-}
-if {$spine_high < $spine_low} {
-    fail "no spine macro"
-}
-set spine_middle [expr {($spine_low + $spine_high) / 2}]
-
-# Latest rising clk arrival at a pin
-proc clk_arrival {pin_name} {
-    set vertex [lindex [[sta::get_port_pin_error pin $pin_name] vertices] 0]
-    set found {}
-    dict for {key time} [::clock_arrival::edges $vertex rise max] {
-        lassign $key clock key_corner
-        if {$clock eq "clk"} {
-            lappend found $time
-        }
-    }
-    if {![llength $found]} {
-        return {}
-    }
-    return [expr {[tcl::mathfunc::max {*}$found] * 1e9}]
-}
 
 # Groups
+set block [ord::get_db_block]
+set middle [spine_middle $block]
 sta::worst_slack_cmd max
 set groups {}
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    set name [string map {\\ {}} [$inst getName]]
-    if {[[$inst getMaster] isBlock]} {
-        set pin "[$inst getName]/A_CLK"
-        set group [expr {[string match $spine_macro_pattern $master] ? "macros_spine" : "macros_angle"}]
-    } elseif {[regexp {^sg13g2_s?dfr} $master]} {
-        set pin "[$inst getName]/CLK"
-        if {$name in $early_clock_registers} {
-            set group irq
-        } elseif {[string match u_core.u_tx_serializer.tx_frame* $name] || [regexp {u_tx_serializer\.shift\[(7|15|23|31)\]} $name]} {
-            set group tx_registers
-        } else {
-            set group [expr {[[$inst getBBox] yMin] > $spine_middle ? "band_north" : "band_south"}]
-        }
-    } else {
-        continue
-    }
+    set sink [sink_group $inst $middle]
+    if {![llength $sink]} continue
+    lassign $sink group pin
     set time [clk_arrival $pin]
     if {$time eq {}} continue
     dict lappend groups $group $time
