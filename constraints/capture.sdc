@@ -83,8 +83,9 @@ set_max_delay 10.0 -ignore_clock_latency -from $spi_holding -to $clk_inputs
 # spi_sclk is low while clk captures, so their hold is not timed.
 set_false_path -hold -from $spi_holding -to $clk_inputs
 
-# The read-return register, armed and the synchronized spi_cs_n are clocked by clk and read on spi_sclk.
-set spi_return [get_cells {u_core.u_spi_slave.read_return* u_core.u_spi_slave.armed* u_core.u_spi_slave.u_sync_cs.q*}]
+# The read-return register is loaded on clk and read on spi_sclk. armed and the synchronized
+# spi_cs_n reach the SPI registers only outside test_mode.
+set spi_return [get_cells {u_core.u_spi_slave.read_return*}]
 set_max_delay 10.0 -ignore_clock_latency -from $spi_return -to $spi_inputs
 # clk is low while spi_sclk captures, so their hold is not timed.
 set_false_path -hold -from $spi_return -to $spi_inputs

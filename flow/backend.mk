@@ -149,9 +149,9 @@ check-address-nets: $(PD_DIR)/6_final.odb
 	$(BACKEND_RUN) -threads 1 -python scripts/check_address_nets.py --odb $(PD_DIR)/6_final.odb \
 	    --out $(PD_DIR)/reports/6_address_nets.txt
 
-# Hold buffers by class, at most as many as release 1.0.1 had
+# Hold buffers by class, at most as many as release 1.3 had
 check-hold-buffers: $(PD_DIR)/6_final.odb
-	ODB=$(PD_DIR)/6_final.odb OUT=$(PD_DIR)/reports/6_hold_buffer_classes.txt MAX_BUFFERS=1485 \
+	ODB=$(PD_DIR)/6_final.odb OUT=$(PD_DIR)/reports/6_hold_buffer_classes.txt MAX_BUFFERS=764 \
 	    $(BACKEND_RUN) scripts/hold_buffer_classes.tcl
 
 # Power by share from sign-off's run, the hold buffers apart
@@ -164,13 +164,17 @@ power-breakdown: $(PD_DIR)/6_final.odb
 	$(BACKEND_RUN) -threads 4 -python scripts/power_breakdown.py --odb $(PD_DIR)/6_final.odb --signoff $(SIGNOFF_DIR) \
 	    --out $(PD_DIR)/reports/6_power_breakdown.txt
 
-# Worst functional paths with the scan-data and macro BIST pins cut, beside sign-off's figure, at each corner
+# Worst paths with the scan-data and macro BIST pins cut, beside sign-off's figure, in the
+# functional and capture modes at each corner
 functional-paths-report: $(PD_DIR)/6_final.odb
 	status=0; \
-	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	    CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef OUT=$(PD_DIR)/reports/6_functional_paths_$$corner.txt \
-	        $(BACKEND_RUN) scripts/report_functional_paths.tcl > $(PD_DIR)/reports/6_functional_paths_$$corner.log 2>&1 \
-	        && cat $(PD_DIR)/reports/6_functional_paths_$$corner.txt || { tail -5 $(PD_DIR)/reports/6_functional_paths_$$corner.log; status=1; }; \
+	for mode in func capture; do \
+	    for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	        report=$(PD_DIR)/reports/6_functional_paths_$${mode}_$$corner; \
+	        MODE=$$mode CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef OUT=$$report.txt \
+	            $(BACKEND_RUN) scripts/report_functional_paths.tcl > $$report.log 2>&1 \
+	            && cat $$report.txt || { tail -5 $$report.log; status=1; }; \
+	    done; \
 	done; \
 	exit $$status
 

@@ -231,9 +231,11 @@ proc take_site {y x width} {
 
 # Clock, reset and ties
 # With their clock pins tied low the flops showed in check_setup as unclocked registers, which
-# stops check_constrained, so they hang on the clk tree like any register and are held in reset
-# by RESET_B and D tied low. The gates' inputs are tied high, so that a fix finds both constants
-# in its group.
+# stops check_constrained, so they hang on the clk tree like any register, with D tied low. Each
+# group's first flop is reset by the chip reset and its second by the core reset, as the
+# registers around them are: the reset trees' buffers drive eight pins each, the kit's fanout
+# limit, so a fix could not join a reset net by metal alone. The gates' inputs are tied high, so
+# that a fix finds both constants in its group.
 set clock_net NULL
 set port [$block findBTerm $spare_clock_port]
 if {$port ne "NULL" && [$port getNet] ne "NULL"} {
@@ -245,6 +247,14 @@ if {$port ne "NULL" && [$port getNet] ne "NULL"} {
 }
 if {$clock_net eq "NULL"} {
     fail "spares: no core net of the $spare_clock_port pad"
+}
+set reset_nets {}
+foreach name $spare_reset_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        fail "spares: no reset net $name"
+    }
+    lappend reset_nets $net
 }
 
 proc new_cell {name master_name} {
@@ -295,6 +305,8 @@ foreach point [lsort -integer -index 1 [lsort -integer -index 0 $points]] {
                 if {![$iterm isInputSignal]} continue
                 if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
                     $iterm connect $clock_net
+                } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+                    $iterm connect [lindex $reset_nets [expr {$n % [llength $reset_nets]}]]
                 } elseif {[[$inst getMaster] isSequential]} {
                     lappend low_pins $iterm
                 } else {

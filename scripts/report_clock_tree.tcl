@@ -45,6 +45,7 @@ foreach inst [$block getInsts] {
 }
 set out [open $::env(OUT) w]
 set means {}
+set spreads {}
 foreach group {band_north band_south macros_spine macros_angle tx_registers irq} {
     if {![dict exists $groups $group]} {
         fail "no clk sink in $group"
@@ -57,6 +58,7 @@ foreach group {band_north band_south macros_spine macros_angle tx_registers irq}
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     dict set means $group [expr {$sum / [llength $times]}]
+    dict set spreads $group [expr {$high - $low}]
     set line [format "%s %-13s sinks %5d mean_ns %.3f min_ns %.3f max_ns %.3f skew_ns %.3f" $corner $group \
         [llength $times] [dict get $means $group] $low $high [expr {$high - $low}]]
     puts $out $line
@@ -71,4 +73,12 @@ puts $line
 close $out
 if {[string match slow* $corner] && abs($band_offset) > $band_limit} {
     fail [format "the bands' mean clk arrivals differ by %.3f ns at %s, over %.2f ns" $band_offset $corner $band_limit]
+}
+
+# Registers of each band within band_spread_limit of each other at slow
+foreach group {band_north band_south} {
+    if {[string match slow* $corner] && [dict get $spreads $group] > $band_spread_limit} {
+        fail [format "%s registers arrive over %.3f ns at %s, more than %.2f ns" $group [dict get $spreads $group] \
+            $corner $band_spread_limit]
+    }
 }

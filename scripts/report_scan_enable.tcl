@@ -2,8 +2,9 @@
 #
 # scan_en is constant in every sign-off mode, so its own edges are timed here. The capture SDC is
 # read with scan_en freed, and the tester changes scan_en between scan_enable_min_ns and
-# scan_enable_max_ns after a rising edge of each tester clock; setup and hold from scan_en must be
-# met against all three.
+# scan_enable_max_ns after a falling edge of each tester clock, while all three are low; setup and
+# hold from scan_en must be met against all three. Changed after the rising edge instead, it would
+# reach the falling-edge flop that drives spi_miso within the same cycle.
 
 source flow/lib.tcl
 source flow/backend/settings.tcl
@@ -40,8 +41,8 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set option {}
 foreach clock {clk rx_clk spi_sclk} {
-    set_input_delay -max $scan_enable_max_ns -clock $clock {*}$option [get_ports scan_en]
-    set_input_delay -min $scan_enable_min_ns -clock $clock -add_delay [get_ports scan_en]
+    set_input_delay -max $scan_enable_max_ns -clock $clock -clock_fall {*}$option [get_ports scan_en]
+    set_input_delay -min $scan_enable_min_ns -clock $clock -clock_fall -add_delay [get_ports scan_en]
     set option -add_delay
 }
 
@@ -54,7 +55,7 @@ foreach delay {max min} kind {setup hold} {
     }
     set path [lindex $paths 0]
     set slack [get_property $path slack]
-    set line [format "%s scan_en %-5s slack_ns %.3f arrival_ns %.3f to %s (window %.1f to %.1f ns)" $corner $kind \
+    set line [format "%s scan_en %-5s slack_ns %.3f arrival_ns %.3f to %s (window %.1f to %.1f ns after the falling edge)" $corner $kind \
         $slack [expr {[$path data_arrival_time] * 1e9}] [get_full_name [get_property $path endpoint]] \
         $scan_enable_min_ns $scan_enable_max_ns]
     puts $report $line

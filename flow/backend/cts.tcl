@@ -435,6 +435,19 @@ puts [format "clk bands: north %d sinks, south %d sinks, split at the channel's 
 foreach iterm $tx_clock_pins {
     $iterm disconnect
 }
+
+# Spare flops off the tree
+# Each spare group's two flops stand alone, up to 250 um from other registers, and in a trial the
+# tree builder reached them through eight or nine buffers, 0.3 ns after their band's mean. They are
+# hung on the nearest leaf net of their band once the trees are built.
+set spare_clock_pins {}
+foreach band {north south} {
+    foreach iterm [dict get $band_sinks $band] {
+        if {![regexp $spare_cell_names [[$iterm getInst] getName]]} continue
+        $iterm disconnect
+        dict lappend spare_clock_pins $band $iterm
+    }
+}
 set inverter {}
 foreach inst [$block getInsts] {
     if {[string match "*$tx_clock_inverter" [$inst getName]]} {
@@ -466,6 +479,7 @@ while {[llength $gated_from]} {
             if {[$iterm isOutputSignal]} continue
             set gated [[$iterm getInst] findITerm GCLK]
             if {$gated eq "NULL" || [$gated getNet] eq "NULL" || [$gated getNet] in $tree_nets} continue
+            if {[regexp $untreed_gates [string map {\\ {}} [[$iterm getInst] getName]]]} continue
             lappend tree_nets [$gated getNet]
             lappend next [$gated getNet]
         }
@@ -552,6 +566,111 @@ foreach net [$block getNets] {
     }
 }
 puts "$split_buffers buffers split clock nets of more than $cts_cluster_size loads"
+
+# Register trees one level down
+# The tree builder hangs each band's ungated registers on a tree of their own, rooted beside the
+# clock gates' tree on the band net, and gives both five buffers. The gated registers then have
+# the gate and its subtree on top, 0.31 ns more in the north band of release 1.3 and 0.34 ns in
+# the south at slow. The register tree's root moves onto the output of the gates' tree root, one
+# level further down, which adds no cell.
+foreach band {north south} {
+    set register_root {}
+    set gate_roots {}
+    foreach iterm [[$block findNet clk_$band] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[[$inst findITerm X] getNet] getName] eq "clk_${band}_regs"} {
+            lappend register_root $inst
+        } else {
+            lappend gate_roots $inst
+        }
+    }
+    if {[llength $register_root] != 1 || [llength $gate_roots] != 1} {
+        fail "clk_$band: expected one register tree and one gate tree, found [llength $register_root] and [llength $gate_roots]"
+    }
+    set level_net [[[lindex $gate_roots 0] findITerm X] getNet]
+    set pin [[lindex $register_root 0] findITerm A]
+    $pin disconnect
+    $pin connect $level_net
+    puts "clk_$band: register tree [[lindex $register_root 0] getName] on [$level_net getName]"
+}
+
+# Lone registers on a tree level
+# The tree builder left a few registers on the register trees' level nets beside leaf buffers, a
+# level or two ahead of their neighbours: the earliest north register of release 1.3 sat 0.13 ns
+# before the rest. Each moves to the nearest sibling leaf net with room for one more load.
+set moved_down 0
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^clkbuf_.*_clk_(north|south)_regs$} [[$driver getInst] getName]]} continue
+    set registers {}
+    set siblings {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} {
+            lappend registers $iterm
+        } elseif {[string match clkbuf_* [$inst getName]]} {
+            lappend siblings $inst
+        }
+    }
+    if {![llength $registers] || ![llength $siblings]} continue
+    foreach iterm $registers {
+        lassign [inst_center [$iterm getInst]] x y
+        set nearest {}
+        set nearest_distance 1e12
+        foreach sibling $siblings {
+            set out [[$sibling findITerm X] getNet]
+            if {[llength [$out getITerms]] > $cts_cluster_size} continue
+            lassign [inst_center $sibling] sibling_x sibling_y
+            set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest_distance $distance
+                set nearest $out
+            }
+        }
+        if {$nearest eq {}} continue
+        $iterm disconnect
+        $iterm connect $nearest
+        incr moved_down
+        puts [format "%s moved down to %s, %.0f um" [[$iterm getInst] getName] [$nearest getName] [dbu $nearest_distance]]
+    }
+}
+puts "$moved_down lone registers moved down to a leaf net"
+
+# Spare flops on the nearest leaf net of their band's register tree with room for one more load
+set spare_leaves 0
+dict for {band pins} $spare_clock_pins {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[regexp "^clknet_leaf_\\d+_clk_${band}_regs\$" [$net getName]]} {
+            lappend leaves $net
+        }
+    }
+    if {![llength $leaves]} {
+        fail "no leaf net of the $band register tree for the spare flops"
+    }
+    foreach iterm $pins {
+        lassign [inst_center [$iterm getInst]] x y
+        set nearest {}
+        set nearest_distance 1e12
+        foreach net $leaves {
+            if {[llength [$net getITerms]] > $cts_cluster_size} continue
+            lassign [inst_center [[net_driver $net] getInst]] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest_distance $distance
+                set nearest $net
+            }
+        }
+        if {$nearest eq {}} {
+            fail "no leaf net of the $band register tree has room for [[$iterm getInst] getName]"
+        }
+        $iterm connect $nearest
+        incr spare_leaves
+    }
+}
+puts "$spare_leaves spare flops hung on leaf nets"
 
 # Band tree sizing
 # Each entry of band_tree_sizes gives a band, a pattern of buffer names and a master: the tree
@@ -690,7 +809,9 @@ foreach inst [$block getInsts] {
 # tx_frame and the inverter on it, so the tree's insertion delay cancels in the window for every
 # bit. The other 28 shift bits hang on a buffer of their own beside the gate, since on the bits'
 # buffer their wire gave the bit registers 0.23 ns of clock slew at the typical corner. The leaf
-# hangs on the nearest leaf net of the south tree that has room for one more load.
+# hangs on the nearest level net of the south gates' tree that has room for one more load. On a
+# leaf net of the register tree, as in release 1.3, the 28 shift bits came last in the south band,
+# 0.22 ns after the next group at slow.
 set gate_pin {}
 set frame_pin {}
 foreach iterm $tx_clock_pins {
@@ -720,7 +841,7 @@ set source_net NULL
 set best 1e12
 foreach net [$block getNets] {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match clkbuf_leaf_*clk_south* [[$driver getInst] getName]]} continue
+    if {$driver eq "NULL" || ![regexp {^clkbuf_[0-9]+_[0-9]+_[0-9]+_clk_south$} [[$driver getInst] getName]]} continue
     if {[llength [$net getITerms]] > $cts_cluster_size} continue
     lassign [inst_center [$driver getInst]] x y
     set distance [expr {abs($x - $bits_x) + abs($y - $bits_y)}]
@@ -730,7 +851,7 @@ foreach net [$block getNets] {
     }
 }
 if {$source_net eq "NULL"} {
-    fail "no leaf net of the south clk tree with room for the tx leaf"
+    fail "no level net of the south clk tree with room for the tx leaf"
 }
 set gate [[lindex $gate_pin 0] getInst]
 set gated_net [[$gate findITerm GCLK] getNet]
@@ -1110,6 +1231,13 @@ foreach name $strengthened {
 # stops the stage, as sign-off allows 0.15 ns at the typical corner.
 estimate_parasitics -placement
 set register_latency [mean_clock_arrival clk slow]
+# The irq and tx registers are clocked apart from the bands on purpose.
+foreach band {north south} {
+    dict set band_registers $band [lmap iterm [dict get $band_registers $band] {
+        if {$iterm in $tx_register_pins || [string map {\\ {}} [[$iterm getInst] getName]] in $early_clock_registers} continue
+        set iterm
+    }]
+}
 set tree_lines [list [format "clk_bands north_slow_ns %.3f south_slow_ns %.3f" \
     [mean_arrival [dict get $band_registers north] slow] [mean_arrival [dict get $band_registers south] slow]]]
 foreach inst [list $split {*}[dict values $band_roots]] {

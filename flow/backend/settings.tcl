@@ -38,8 +38,8 @@ set synchronizer_first_stage *stage1*
 # through delay cells that cover the tree's latency at both corners.
 set scan_input_delay_cells 5
 set scan_input_delay_cell sg13g2_dlygate4sd3_1
-# The tester changes scan_en this long after a rising clock edge (ns). At 0 ns its fanout tree
-# reached the scan enables of the DEM store's BIST registers 0.34 ns ahead of their clock at slow.
+# The tester changes scan_en this long after a falling clock edge (ns), while the clocks are low.
+# After the rising edge it would reach spi_miso's falling-edge register within the same cycle.
 set scan_enable_min_ns 5.0
 set scan_enable_max_ns 10.0
 
@@ -66,8 +66,10 @@ set cts_tree_buffer sg13g2_buf_8
 # register behind a north clock gate missed setup by 0.19 ns. On that run's placement, clock
 # arrival on the routed extraction at slow put the bands' offset at -0.151 ns with that tree,
 # +0.325 ns with none resized, and -0.131 ns with a buf_4 at the north band's leaves alone, whose
-# inner levels then keep their buf_8 and the path above +4.5 ns at route. The leaves take it.
-set band_tree_sizes {{north clkbuf_leaf_* sg13g2_buf_4}}
+# inner levels then keep their buf_8 and the path above +4.5 ns at route. The register tree's
+# leaves take it. The gates' tree leaves keep their buf_8: with a buf_4 each drove about 675 um of
+# wire to the north clock gates, and the angle store's gated registers came last in the band.
+set band_tree_sizes {{north clkbuf_leaf_*_regs sg13g2_buf_4}}
 # Register clock slew at slow above which a leaf buffer is upsized; the stage stops at 0.16 ns
 set leaf_slew_limit 0.13
 set cts_cluster_size 8
@@ -80,10 +82,20 @@ set macro_clock_buffer sg13g2_buf_8
 set clock_split_mouth south
 # Clock gates with more registers than this are cloned, a clone for each group of at most the size
 set clock_gate_pattern sg13g2_slgcp_*
-set clock_gate_clone_above 64
+# The lane sum's two gates clock 64 registers each, three levels below the gate, and came 0.17 ns
+# after the gates that are cloned, so they are cloned too.
+set clock_gate_clone_above 63
 set clock_gate_clone_size 48
+# Gates of the address rows, whose three or seven registers stand FIRM beside them under each
+# weight macro. With a tree of their own below them these gates took 0.36 to 0.40 ns and their
+# registers came among the south band's last; without one, the leaf drive step puts a buffer at
+# their registers where the slew needs it, and a tree-stage trial had them 0.12 ns earlier.
+set untreed_gates {^u_core\.u_weight_store\.g_slot\[\d+\]\.u_gate_(addr|bin)}
 # Largest difference between the two bands' mean clk arrivals at slow on the final layout
 set band_limit 0.25
+# Largest spread of one band's register clk arrivals at slow on the final layout, the registers
+# clocked apart on purpose (irq, the tx registers) left out
+set band_spread_limit 0.50
 set spine_macro_pattern RM_IHPSG13_1P_1024x32*
 set tx_clock_inverter u_tx_clk_inv
 # Candidates for the buffer ahead of tx_frame and the inverter that stands in for the shift

@@ -36,5 +36,7 @@ set spare_group {
     buf sg13g2_buf_4 2
 }
 set spare_clock_port clk
+# Reset nets of each group's first and second flop
+set spare_reset_nets {u_core.chip_rst_n u_core.core_rst_n}
 # The kit's Liberty limits every net to a fanout of 8, tie nets too
 set spare_tie_fanout 8
