@@ -648,3 +648,166 @@ clears the register), and the constraints (no path from ``spi_cs_n`` to
 old register's value while it is used, the tap counter and the copies cannot
 drift apart while a slot reads, and synthesis keeps the five copies, each
 with its own D logic and clock gate.
+
+Release 1.4 scan capture and spare cells
+----------------------------------------
+
+Release 1.4's scan capture mode (plan, Modes) and spare cells (plan, Spare
+cells) were reviewed before the release's layout, from the plan, the
+constraints, the flow scripts, the RTL's test-mode logic and the sign-off
+configuration. We timed the capture constraints and the ``scan_en`` report on
+release 1.3's final layout with sign-off's extraction at the slow and fast
+corners, once with the window as committed and once with it moved after the
+falling clock edge. On the databases of a build with the spare cells (placed,
+clock trees and global route) we listed every spare's cell, placement status,
+ties and clock, compared the bands' clock arrival with and without the spare
+flops, estimated their clock power, measured each logic cell's distance to a
+group by a route round the spine, and counted the loads of the reset trees.
+Sign-off's structure and equivalence checks were run on the global-route
+database with the spares, and ``make check-spares`` on a copy of the placed
+database with two groups spoiled. LVS and the antenna repair of a fix's new
+wires were not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R49
+     - The tester changes ``scan_en`` 5 to 10 ns after a rising clock edge
+       (``flow/backend/settings.tcl`` lines 43 and 44), while the 40 ns tester
+       clocks are high until 20 ns. ``spi_miso``'s register, the last flop of
+       chain 4, takes its data on the falling ``spi_sclk`` edge, so it sees
+       the new ``scan_en`` at 20 ns in the same cycle, half a cycle before
+       every rising-edge flop. When ``scan_en`` drops after the last shift
+       edge, the register loads its functional input instead of its last scan
+       bit, and when it rises after a capture edge, the register shifts instead
+       of capturing. The first bit that chain 4 shows on ``spi_miso`` after a
+       capture is then not the one that the pattern expects, whenever the two
+       values differ. The report
+       (``scripts/report_scan_enable.tcl``) times exactly this relation and
+       passes it: setup +7.424 ns at slow (+8.890 ns at fast) to the
+       register's ``SCE`` against the falling edge at 20 ns.
+     - serious
+     - Move the window into the clocks' low phase, 5 to 10 ns after the
+       falling edge, and give it to the report as input delays with
+       ``-clock_fall``. On release 1.3's layout that passes with setup
+       +5.135 ns (slow) and +8.068 ns (fast) to the rising-edge flops and
+       hold +6.212 and +5.351 ns against the falling edge of ``spi_miso``'s
+       register. A window of 25 to 30 ns against the rising edge would not do,
+       since the timer still pairs it with the falling edge of the same cycle
+       (-12.576 ns at slow). The plan and the integration notes state the
+       window and the clocks' 20 ns high time.
+     - ``make scan-enable-report`` with the new window. A capture cycle on
+       ``spi_sclk`` in the scan shift simulation, with ``scan_en`` switched
+       in its window, that checks the first bit unloaded from chain 4.
+   * - R50
+     - The integration notes (Scan test, Not delivered) still say that only
+       shift is constrained, that a capture cycle has no constraints of its
+       own and runs at the shift rate, that ``scan_en`` is timed in no mode
+       and changes only while the clocks are held, and that the three clocks
+       are driven in phase. A test engineer who follows them pulses all three
+       clocks in the capture cycle, which the capture constraints do not time
+       (the FIFO words, the SPI holding registers and the synchronizer inputs
+       are safe only because one clock pulses), and finds neither the
+       ``scan_en`` window nor the rule for ``rst_n``.
+     - serious
+     - The Scan test section gets a table for capture: one tester clock
+       pulsed in each capture cycle with the other two held low, its pulse
+       (rising at 0, falling at 20 ns), the ``scan_en`` window of R49,
+       ``rst_n`` high through shift and capture and changed only with every
+       clock stopped, at least 10 ns before the next edge, and each port
+       against the clock that captures or launches it. The capture line
+       leaves Not delivered.
+     - Review only.
+   * - R51
+     - Capture times paths that its own procedure rules out, and its hold
+       figures come from them. With ``scan_en`` low no scan-data input is
+       used, yet the scan inputs are timed across clocks, because
+       ``rx_data`` is an ``rx_clk`` input in capture: ``rx_data[0]`` to the
+       first flop of chain 0 (clk) has +0.415 ns of hold at fast and
+       ``rx_data[4]`` to ``u_spi_slave.shift[3]`` +0.965 ns. At slow the
+       worst hold of the ``rx_clk`` and ``spi_sclk`` groups is a ``SCD`` pin,
+       and that of the clk group a macro's BIST address input (+0.34 ns),
+       which the macro ignores with ``bist_mode`` low. The SPI holding
+       registers also reach the enables of eight clock gates in the register
+       bank, which the crossing lists miss (``all_registers -data_pins``
+       gives no clock-gate pin), so those crossings are timed as synchronous
+       ``spi_sclk`` to clk paths, with a hold check (+0.557 ns at fast)
+       between clocks that never pulse together. ``armed`` and the
+       synchronized ``spi_cs_n`` in the capture list
+       (``constraints/capture.sdc`` line 87) reach no ``spi_sclk`` register
+       under ``test_mode``, where the SPI resets come from ``rst_n`` alone.
+     - minor
+     - Add the clock gates' enable pins to ``clk_inputs`` and
+       ``spi_inputs`` (all three SDCs build the same lists) and drop the two
+       names from capture's list. Cut the scan-data pins and the macros' BIST
+       inputs in capture with that reason, or report capture beside sign-off's
+       figure without them, as the functional-paths report does for func
+       (it already takes ``MODE``).
+     - Sign-off's slack and exceptions checks in capture;
+       ``make functional-paths-report`` with capture added.
+   * - R52
+     - The spare check takes a group as complete with one ``nand2`` and one
+       ``nor2`` (``scripts/check_spares.tcl`` lines 26 and 27), where the plan
+       has two of each. It requires no tie of either polarity and accepts an
+       input on either kind of tie (line 170), so a spare flop whose ``D``
+       and ``RESET_B`` are tied high, and which is therefore out of reset,
+       passes. On a copy of the placed database with group 0 short of a
+       ``nand2`` and a ``nor2``, and group 1's tie-low replaced by a fourth
+       tie-high that carries the flops' pins (the recorded count adjusted),
+       it gave 57 passed and 0 failed. The check runs only on the placed
+       database in CI, ``make signoff`` never runs it on the final one, and
+       the later stages' ``hold_spares`` counts names alone.
+     - minor
+     - Take the kinds and counts from ``spare_group`` in the placement
+       settings, require a ``tielo`` and enough ``tiehi`` in every group, and
+       hold each input to its level (the flops' ``D`` and ``RESET_B`` low,
+       the gates' inputs high). Add ``check-spares`` on ``6_final.odb`` to
+       the back end's checks.
+     - ``make check-spares``, to be seen failing on the spoiled copy; the
+       same check on the final database.
+   * - R53
+     - The plan lets a fix join a spare flop's ``RESET_B`` to a reset net,
+       but the reset trees have no free load for it. At the tree stage of the
+       spare-cell build, 718 of the 724 reset tree buffers drive exactly eight
+       reset pins, the kit's fanout limit that sign-off's electrical check
+       holds, so such a fix by metal alone fails sign-off.
+     - minor
+     - At placement, join one spare flop of each group to the ``chip_rst_n``
+       tree and the other to the ``core_rst_n`` tree instead of the tie-low,
+       so that the tree stage counts them among its loads, and keep ``D`` on
+       the tie-low, which holds ``Q`` low once reset has been applied. A fix
+       then only cuts ``D`` from its tie.
+     - ``make check-spares`` holding each spare flop's reset pin to its tree;
+       sign-off's electrical check.
+
+Checked and found sound in capture: the chains' clocks against the ports'
+(chains 0 to 3 on clk to ``tx_data``, chain 4 on ``spi_sclk`` to
+``spi_miso``, chain 5 on ``rx_clk`` to ``irq``), the reset bypass with every
+register-bit reset blocked under ``test_mode`` (``rst_n``'s worst path
++6.24 ns under its 10 ns bound at slow), the crossings bounded to 10 ns with no
+hold (worst +4.66 ns, ``read_return[11]``), the lockup latch and the clock
+gates' latches, which are transparent while their clock is held low and see no
+change at their inputs in a capture on another clock, the half-cycle paths
+into ``spi_miso``'s register (+18.79 ns) and ``spi_miso`` itself (+2.567 ns),
+``spi_miso``'s pad enable, which ``test_mode`` holds on, and ``scan_en``'s
+hold at the rising-edge flops (+4.663 ns at slow, +4.695 ns at fast).
+
+For the spare cells we found sound the reach (no logic cell's nearest group
+lies across the spine, and the worst distance by route is 223.3 um, 223.5 um
+at global route) and the placement, which moved no other cell. Through the
+clock trees and global route all 972 spares keep their cells, ``FIRM`` status
+and ties, their outputs stay open, no other pin joins their nets, and the
+spare check passes. The 108 spare flops hang on 63 leaf nets of at most eight
+loads, seven of them for spares alone, which costs about 0.04 mW at slow beside
+the flops' 0.42 mW. They move the bands' mean arrival by under 4 ps and widen
+the bands' ranges by at most 29 ps. Sign-off's structure check and its
+equivalence check (5855 of 5855 registers) pass with the spares, the scan
+stitch and the floorplan check leave them apart, and the 1.44 um that an
+address register's slot leaves free before the scan stitch is narrower than
+the narrowest spare (1.92 um).
