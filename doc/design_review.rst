@@ -693,8 +693,8 @@ wires were not checked.
        passes it: setup +7.424 ns at slow (+8.890 ns at fast) to the
        register's ``SCE`` against the falling edge at 20 ns.
      - serious
-     - Move the window into the clocks' low phase, 5 to 10 ns after the
-       falling edge, and give it to the report as input delays with
+     - The window lies in the clocks' low phase, 5 to 10 ns after the
+       falling edge, and the report takes it as input delays with
        ``-clock_fall``. On release 1.3's layout that passes with setup
        +5.135 ns (slow) and +8.068 ns (fast) to the rising-edge flops and
        hold +6.212 and +5.351 ns against the falling edge of ``spi_miso``'s
@@ -702,9 +702,9 @@ wires were not checked.
        since the timer still pairs it with the falling edge of the same cycle
        (-12.576 ns at slow). The plan and the integration notes state the
        window and the clocks' 20 ns high time.
-     - ``make scan-enable-report`` with the new window. A capture cycle on
-       ``spi_sclk`` in the scan shift simulation, with ``scan_en`` switched
-       in its window, that checks the first bit unloaded from chain 4.
+     - ``make scan-enable-report``, seen failing with the window ending 18 ns
+       after the falling edge (-2.865 ns at slow). No capture cycle was added
+       to the scan shift simulation.
    * - R50
      - The integration notes (Scan test, Not delivered) still say that only
        shift is constrained, that a capture cycle has no constraints of its
@@ -716,13 +716,13 @@ wires were not checked.
        are safe only because one clock pulses), and finds neither the
        ``scan_en`` window nor the rule for ``rst_n``.
      - serious
-     - The Scan test section gets a table for capture: one tester clock
+     - The Scan test section has a table for capture: one tester clock
        pulsed in each capture cycle with the other two held low, its pulse
        (rising at 0, falling at 20 ns), the ``scan_en`` window of R49,
        ``rst_n`` high through shift and capture and changed only with every
        clock stopped, at least 10 ns before the next edge, and each port
-       against the clock that captures or launches it. The capture line
-       leaves Not delivered.
+       against the clock that captures or launches it. The capture line left
+       Not delivered.
      - Review only.
    * - R51
      - Capture times paths that its own procedure rules out, and its hold
@@ -743,14 +743,15 @@ wires were not checked.
        (``constraints/capture.sdc`` line 87) reach no ``spi_sclk`` register
        under ``test_mode``, where the SPI resets come from ``rst_n`` alone.
      - minor
-     - Add the clock gates' enable pins to ``clk_inputs`` and
-       ``spi_inputs`` (all three SDCs build the same lists) and drop the two
-       names from capture's list. Cut the scan-data pins and the macros' BIST
-       inputs in capture with that reason, or report capture beside sign-off's
-       figure without them, as the functional-paths report does for func
-       (it already takes ``MODE``).
+     - The two names left capture's list. The scan-data pins and the
+       macros' BIST inputs stay timed in capture, as in func, and
+       ``make functional-paths-report`` gives capture's figures without them
+       beside sign-off's. The clock gates' enables were not added to the
+       crossing lists: those paths keep a hold check and a synchronous setup
+       check, both met, which is stricter than the crossing's bound, and the
+       weakness is listed.
      - Sign-off's slack and exceptions checks in capture;
-       ``make functional-paths-report`` with capture added.
+       ``make functional-paths-report`` in func and capture.
    * - R52
      - The spare check takes a group as complete with one ``nand2`` and one
        ``nor2`` (``scripts/check_spares.tcl`` lines 26 and 27), where the plan
@@ -778,11 +779,12 @@ wires were not checked.
        reset pins, the kit's fanout limit that sign-off's electrical check
        holds, so such a fix by metal alone fails sign-off.
      - minor
-     - At placement, join one spare flop of each group to the ``chip_rst_n``
-       tree and the other to the ``core_rst_n`` tree instead of the tie-low,
-       so that the tree stage counts them among its loads, and keep ``D`` on
-       the tie-low, which holds ``Q`` low once reset has been applied. A fix
-       then only cuts ``D`` from its tie.
+     - At placement each group's first spare flop joins the chip reset
+       (``u_core.chip_rst_n``) and its second the core reset
+       (``u_core.core_rst_n``) instead of the tie-low, so that the tree stage
+       counts them among its loads, and ``D`` stays on the tie-low, which
+       holds ``Q`` low once reset has been applied. A fix then only cuts
+       ``D`` from its tie.
      - ``make check-spares`` holding each spare flop's reset pin to its tree;
        sign-off's electrical check.
 

@@ -546,11 +546,47 @@ every flop is bounded to 10 ns, so ``rst_n`` must change at least 10 ns before a
 clock edge. In the same run a shift simulation of the final netlist moved
 patterns through all six chains with no wrong bit at the lengths above.
 
-Only shift is constrained. A capture cycle with ``test_mode`` high and
-``scan_en`` low has no constraints of its own, and the switching of ``scan_en``
-is timed in no mode, because it is constant in each. Capture cycles should
-therefore run at the shift rate, with ``scan_en`` changed only while the scan
-clocks are held.
+A pattern is loaded in shift, captured in one capture cycle and unloaded in
+shift while the next one is loaded. Capture pulses one clock domain at a
+time, and sign-off times it as its own mode (``constraints/capture.sdc``).
+
+.. list-table:: Capture cycle
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Pin
+     - In capture
+   * - ``test_mode``
+     - high
+   * - ``scan_en``
+     - low; changes 5 to 10 ns after a falling clock edge, while all three
+       clocks are low
+   * - ``bist_mode``
+     - low
+   * - ``rst_n``
+     - high; may be pulled low only with every clock stopped, and must be
+       back high at least 10 ns before the next clock edge
+   * - ``clk``, ``rx_clk``, ``spi_sclk``
+     - 40 ns cycle, high from 0 to 20 ns; one of them pulses in a capture
+       cycle and the other two stay low
+   * - ``rx_frame``, ``rx_data``
+     - change 0 to 10 ns after the rising ``rx_clk`` edge
+   * - ``spi_mosi``
+     - changes 0 to 10 ns after the rising ``spi_sclk`` edge
+   * - ``tx_frame``, ``tx_data``
+     - valid 10 ns before the next rising ``clk`` edge
+   * - ``spi_miso``
+     - valid 10 ns before the next rising ``spi_sclk`` edge
+   * - ``irq``
+     - valid 10 ns before the next rising ``rx_clk`` edge
+
+With one clock pulsed at a time, a path from one domain into another is
+launched in one capture cycle and captured in a later one, so the FIFO words,
+the SPI holding registers and the synchronizer inputs need no hold between
+clocks. A tester that pulses two clocks in one capture cycle would race them.
+``scan_en`` must change while the clocks are low, because the register behind
+``spi_miso``, the last flop of chain 4, takes its data on the falling
+``spi_sclk`` edge.
 
 
 Spare cells
@@ -846,9 +882,11 @@ hand-off views, Early and late models).
 Not delivered
 -------------
 
-* Test patterns. No ATPG was run, so there are no patterns and no fault
-  coverage figure. The chains are stitched and checked by shift simulation
-  only, and capture timing is not constrained.
+* Test patterns. No ATPG program is installed on the build machine, so there
+  are no patterns and no fault coverage figure. A test engineer gets the six
+  chains with their chain file (order, inverting links, scan in and out), the
+  shift and capture procedures above with their timing at every corner, and
+  the final netlist from which a pattern generator can work.
 * IBIS or other board-level models of the pads. Output edge rates and
   simultaneous switching on the output bus were not analysed.
 * Power at the slow and fast corners, dynamic supply drop, drop on the I/O

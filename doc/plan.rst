@@ -306,6 +306,14 @@ Paths inside a domain are timed in full at 40 ns. Pulsing all three together
 would need every crossing to meet hold between clocks from different pads,
 and the FIFO words and SPI holding registers would race their readers.
 
+The tester clocks rise at the start of each 40 ns cycle and fall at 20 ns.
+``scan_en`` changes 5 to 10 ns after a falling edge, while all three clocks are
+low. Changed after a rising edge, it would reach the register behind
+``spi_miso``, the last flop of chain 4, which takes its data on the falling
+``spi_sclk`` edge, within the same cycle. No sign-off mode times ``scan_en``'s
+edges, since it is constant in each, so ``make scan-enable-report`` times them
+against that window.
+
 Under ``test_mode`` the reset synchronizers are bypassed and the register-bit
 resets are blocked, so ``rst_n`` resets every flop directly. The tester holds
 ``rst_n`` high through shift and capture and may pull it low only with every
@@ -1022,7 +1030,8 @@ legalization after them must move no other cell.
    * - ``flop``
      - ``sg13g2_dfrbp_1``
      - 2
-     - ``CLK`` on the clk tree, ``D`` and ``RESET_B`` tied low
+     - ``CLK`` on the clk tree, ``D`` tied low, ``RESET_B`` on the chip or
+       the core reset
    * - ``nand``, ``nor``
      - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 2 each
@@ -1039,7 +1048,7 @@ legalization after them must move no other cell.
    * - ``tielo``, ``tiehi``
      - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - 1 and 3
-     - 4 and 23 loads, at most 8 a tie
+     - 2 and 23 loads, at most 8 a tie
 
 The flop is the plain ``dfrbp_1``, since the end channels' rows are 17.28 um
 long and the scan flop ``sdfrbp_1`` is 18.24 um wide. The spare flops are on no
@@ -1049,16 +1058,21 @@ inputs are tied high so that a fix finds both constants in its group. The gates
 and ties are ``dont_touch``. The flops are not, since the tree builder
 reconnects their clock pins and stops on a held cell (ODB-0370).
 
-Each spare flop hangs on the clk tree like any other register and is held in
-reset by ``RESET_B`` and ``D`` on its group's tie-low, so its ``Q`` stays low.
-With the clock pin tied low as well, check_setup listed every spare flop as an
-unclocked register, and the flow's constraint check stops on that. Sign-off's
-early constrained check passed either way. On the tree the spare flops cost the
-power of their clock pins, about 4 uW each at the slow corner by the placement
-estimate (0.42 mW for the 108 flops). A fix that uses a spare flop cuts ``D``
-and ``RESET_B`` from the tie and joins them to its logic and to a reset net or
-the group's tie-high. A flop for another clock takes its clock pin off the clk
-leaf and onto the nearest leaf of that clock.
+Each spare flop hangs on the clk tree like any other register, with ``D`` on
+its group's tie-low, so its ``Q`` stays low once reset has been applied. A
+group's first flop is reset by the chip reset (``u_core.chip_rst_n``) and its
+second by the core reset (``u_core.core_rst_n``), so that the reset trees count
+them among their loads: their buffers drive eight reset pins each, the kit's
+fanout limit, and a fix could not join a reset net by metal alone. With the
+clock pin tied low, check_setup listed every spare flop as an unclocked
+register, and the flow's constraint check stops on that. The tree stage hangs
+the spare flops on the nearest leaf net of their band once the trees are
+built, since the tree builder reached them through eight or nine buffers. On
+the tree they cost the power of their clock pins, about 4 uW each at the slow
+corner by the placement estimate (0.42 mW for the 108 flops). A fix that uses
+a spare flop cuts ``D`` from the tie and joins it to its logic. A flop for
+another clock takes its clock pin off the clk leaf and onto the nearest leaf of
+that clock.
 
 A metal-only change may touch Metal1 to Metal5 and the vias between them (Via1
 to Via4). The base layers, from the wells to the contacts, stay as they are,
