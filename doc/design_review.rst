@@ -764,13 +764,17 @@ wires were not checked.
        database in CI, ``make signoff`` never runs it on the final one, and
        the later stages' ``hold_spares`` counts names alone.
      - minor
-     - Take the kinds and counts from ``spare_group`` in the placement
-       settings, require a ``tielo`` and enough ``tiehi`` in every group, and
-       hold each input to its level (the flops' ``D`` and ``RESET_B`` low,
-       the gates' inputs high). Add ``check-spares`` on ``6_final.odb`` to
-       the back end's checks.
-     - ``make check-spares``, to be seen failing on the spoiled copy; the
-       same check on the final database.
+     - The check now takes each group's cells and counts from
+       ``spare_group`` and requires a tie of each level, every tie driving at
+       most eight pins of its own group. It holds the gates' inputs and the
+       flops' ``D`` to a tie of their group at the planned level, traces each
+       flop's ``RESET_B`` to its reset net and its ``CLK`` to the clk pad
+       through buffers, and also runs on ``6_final.odb`` as
+       ``make check-spares-final`` among the back end's checks.
+     - ``make check-spares`` in CI, seen failing on copies of the placed
+       database short of a ``nand2``, with a flop's ``RESET_B`` on a tie-high,
+       a gate input on a tie-low or a tie driving another group's pin, and on
+       release 1.3's placement. ``make check-spares-final`` in ``make signoff``.
    * - R53
      - The plan lets a fix join a spare flop's ``RESET_B`` to a reset net,
        but the reset trees have no free load for it. At the tree stage of the

@@ -13,7 +13,7 @@ CHECK_DIR := $(BUILD_DIR)/checks
 
 .PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map check-address-nets power-shares power-breakdown clock-tree-report \
-        functional-paths-report scan-enable-report clock-groups-report
+        functional-paths-report scan-enable-report clock-groups-report check-spares-final
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -117,8 +117,8 @@ $(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scri
 
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
-                check-pad-map check-bist-gate check-address-nets power-shares power-breakdown clock-tree-report \
-                functional-paths-report scan-enable-report
+                check-pad-map check-bist-gate check-address-nets check-spares-final power-shares power-breakdown \
+                clock-tree-report functional-paths-report scan-enable-report
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
@@ -143,6 +143,10 @@ check-slew: $(PD_DIR)/6_final.odb
 	        $(BACKEND_RUN) scripts/check_data_slew.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Spare groups of the final layout, each flop's reset and clock traced back through its tree
+check-spares-final: $(PD_DIR)/6_final.odb
+	ODB=$(PD_DIR)/6_final.odb $(BACKEND_RUN) scripts/check_spares.tcl
 
 # Routed length of the weight macros' address nets against their driver's farthest sink
 check-address-nets: $(PD_DIR)/6_final.odb

@@ -108,6 +108,38 @@ their own.
   BIST runs of ``make check-bist-gate`` simulate the cells without the 10 ps
   flop-output delay that the scan shift check uses, since with it Verilator
   runs about 125 times slower.
+- The spare check takes each group's cells and counts from the placement
+  settings and holds every input to its level. The gates' inputs must be on a
+  tie-high of their own group and each flop's ``D`` on a tie-low of its group.
+  The first flop's ``RESET_B`` must reach ``u_core.chip_rst_n`` and the
+  second's ``u_core.core_rst_n``, directly or through buffers of that tree.
+  ``CLK`` must be on the clk pad's net at placement, and once the tree is built
+  on a net that buffers alone lead back to it. Every tie drives one to eight
+  pins, all of its own group. ``make check-spares`` runs it on the placed
+  database in CI and ``make check-spares-final`` on the final one. On a copy
+  of the placed database it gives ``58 passed, 0 failed``, and also passes with
+  a buffer pair and a delay cell put between a flop and its reset net. It was
+  seen failing on copies with one change each (group 3 short of a ``nand2``,
+  a flop's ``RESET_B`` on a tie-high, a gate input on a tie-low, a tie-high of
+  group 10 driving a pin of group 9, an inverter on a reset pin, and a clock
+  pin on ``rx_clk``):
+
+  .. code-block:: text
+
+     FAIL group 3 at 1140.2 476.6 um, 17 cells: spare_3_nand_1 missing
+     FAIL group 5 at 1587.8 475.9 um, 18 cells: spare_5_flop_0/RESET_B on spare_5_high_2, not reached from u_core.chip_rst_n through buffers (stops at spare_5_tiehi_2 (sg13g2_tiehi))
+     FAIL group 7 at 2029.5 476.5 um, 18 cells: spare_7_nor_0/A on spare_7_low_0, not on a tiehi of group 7
+     FAIL group 9 at 2474.3 476.5 um, 18 cells: spare_9_xor_0/B on spare_10_high_2, not on a tiehi of group 9
+     FAIL group 10 at 477.2 702.9 um, 18 cells: spare_10_tiehi_2 drives spare_9_xor_0/B, outside group 10
+     FAIL group 11 at 699.7 704.5 um, 18 cells: spare_11_flop_0/RESET_B on reset_test_0_out, not reached from u_core.chip_rst_n through buffers (stops at reset_test_0 (sg13g2_inv_2))
+     FAIL group 13 at 1141.9 702.5 um, 18 cells: spare_13_flop_0/CLK on rx_clk_core, not reached from the clk pad through buffers (stops at u_pad_rx_clk (sg13g2_IOPadIn))
+
+  Release 1.3's placed and final databases, which have no spares, fail with
+  ``FAIL spare groups found`` and 4 failed. The tracing through a built clock
+  tree was tried on the tree stage of a build from before the flops joined
+  the reset nets. All 108 clock pins passed and all 108 reset pins failed on
+  the tie-low. The check has not yet run on a final database with spares on
+  the reset nets, since none has been built.
 - ``make signoff`` also runs the own checks: TopMetal2 wide-line spacing,
   supply drop and current density at 1.25 times the peak power (the workload's
   with every weight macro read in every cycle of a slot) from sign-off's
@@ -117,8 +149,9 @@ their own.
   every core pin (``make check-slew``, limit 1.0 ns), the hold buffers by class
   (``make check-hold-buffers``), the routed length of the weight address nets
   (``make check-address-nets``, at most 1.5 times the distance to the farthest
-  sink) and the clk arrival by group of sinks at each corner with the bands'
-  offset at slow (``make clock-tree-report``, at most 0.25 ns). They also
+  sink), the spare groups (``make check-spares-final``) and the clk arrival by
+  group of sinks at each corner with the bands' offset at slow
+  (``make clock-tree-report``, at most 0.25 ns). They also
   print the power shares with the hold buffers apart (``make power-shares``)
   and the power breakdown (``make power-breakdown``). The SDC sets no
   clock-path slew limit; sign-off's clock-pin slew limit applies.

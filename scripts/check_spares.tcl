@@ -1,4 +1,4 @@
-# Spare cell groups of a placed or final database: reach, contents, ties and open outputs
+# Spare cell groups of a placed or final database: reach, contents, input levels and open outputs
 
 source flow/lib.tcl
 source flow/settings/place.tcl
@@ -16,23 +16,9 @@ proc check {name ok {detail ""}} {
         puts "PASS $name"
     } else {
         incr failed
-        puts "FAIL $name $detail"
+        puts "FAIL $name: $detail"
     }
 }
-
-# Kinds that every group holds, with the cell's name pattern and the least count
-set required {
-    flop {{^sg13g2_s?dfrbp_\d$} 2}
-    nand {{^sg13g2_nand2_\d$} 1}
-    nor {{^sg13g2_nor2_\d$} 1}
-    inv {{^sg13g2_inv_\d+$} 2}
-    mux {{^sg13g2_mux2_\d$} 1}
-    aoi {{^sg13g2_a21oi_\d$} 1}
-    oai {{^sg13g2_o21ai_\d$} 1}
-    xor {{^sg13g2_xor2_\d$} 1}
-    buf {{^sg13g2_buf_[2-8]$} 2}
-}
-set tie_masters {tielo sg13g2_tielo tiehi sg13g2_tiehi}
 
 set block [ord::get_db_block]
 proc center {inst} {
@@ -54,8 +40,8 @@ set logic {}
 set logic_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[regexp {^spare_(\d+)_([a-z]+)_(\d+)$} [$inst getName] -> group kind]} {
-        dict lappend groups $group [list $kind $inst]
+    if {[regexp {^spare_(\d+)_[a-z]+_\d+$} [$inst getName] -> group]} {
+        dict set groups $group [$inst getName] $inst
         incr spare_count
         set spare_area [expr {$spare_area + [area $inst]}]
         dict incr spare_masters [$master getName]
@@ -68,83 +54,157 @@ foreach inst [$block getInsts] {
     set logic_area [expr {$logic_area + [area $inst]}]
 }
 check "spare groups found" [expr {[dict size $groups] > 0}] "no cell named spare_<group>_<kind>_<n>"
-set recorded [odb::dbIntProperty_find $block spare_cells]
-check "spare count as recorded at placement" [expr {$recorded ne "NULL" && [$recorded getValue] == $spare_count}] \
-    "$spare_count found, [expr {$recorded eq "NULL" ? "none" : [$recorded getValue]}] recorded"
-
-# Clock source of a spare flop: the clock port, through buffers and inverters
-proc clock_port {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            return {}
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match sg13g2_IOPad* $master]} {
-            set outside [[$driver findITerm pad] getNet]
-            if {$outside eq "NULL"} {
-                return {}
-            }
-            foreach port [$outside getBTerms] {
-                return [$port getName]
-            }
-            return {}
-        }
-        if {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
-            return {}
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return {}
+foreach {property found} [list spare_cells $spare_count spare_groups [dict size $groups]] {
+    set recorded [odb::dbIntProperty_find $block $property]
+    check "$property as recorded at placement" [expr {$recorded ne "NULL" && [$recorded getValue] == $found}] \
+        "$found found, [expr {$recorded eq "NULL" ? "none" : [$recorded getValue]}] recorded"
 }
+
+# Planned cells of a group
+set planned [dict create]
+foreach {kind master_name count} $spare_group {
+    for {set n 0} {$n < $count} {incr n} {
+        dict set planned ${kind}_$n $master_name
+    }
+}
+set tie_masters {tielo sg13g2_tielo tiehi sg13g2_tiehi}
+
+# Clock and reset sources
+set clock_net NULL
+set port [$block findBTerm $spare_clock_port]
+if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+    foreach iterm [[$port getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "pad" && [[[$iterm getInst] getMaster] isPad]} {
+            set clock_net [[[$iterm getInst] findITerm p2c] getNet]
+        }
+    }
+}
+if {$clock_net eq "NULL"} {
+    fail "no core net of the $spare_clock_port pad"
+}
+set reset_nets {}
+foreach name $spare_reset_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        fail "no reset net $name"
+    }
+    lappend reset_nets $net
+}
+
+# Once the tree is built the pad's net drives a buffer, and a spare flop left on that net is
+# off the tree.
+set clock_tree 0
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+        set clock_tree 1
+    }
+}
+puts "$spare_clock_port pad net [$clock_net getName], [expr {$clock_tree ? "clock tree built" : "no clock tree"}]"
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Walk from a net up through buffers of the given cells to the goal net, as {buffers stop}, where
+# stop is empty once the goal is reached and otherwise says where the walk ended
+proc trace_back {net cells goal} {
+    set buffers 0
+    while {$net ne $goal} {
+        set output [driver $net]
+        if {$output eq "NULL"} {
+            return [list $buffers "undriven [$net getName]"]
+        }
+        set inst [$output getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp $cells $master] || [regexp {^spare_} [$inst getName]] || [incr buffers] > 64} {
+            return [list $buffers "[$inst getName] ($master)"]
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return [list $buffers "[$inst getName] with its input open"]
+        }
+    }
+    return [list $buffers {}]
+}
+
+# The repairs after the tree stage may put a delay cell on a reset branch, which keeps its level.
+set clock_buffers {^sg13g2_buf_\d+$}
+set reset_buffers {^sg13g2_(buf_\d+|dlygate4sd\d_1)$}
 
 # Groups
 set centers {}
 foreach group [lsort -integer [dict keys $groups]] {
-    set members [dict get $groups $group]
-    set counts [dict create]
+    set cells [dict get $groups $group]
     set misses {}
+    dict for {key master_name} $planned {
+        if {![dict exists $cells spare_${group}_$key]} {
+            lappend misses "spare_${group}_$key missing"
+        }
+    }
+    set ties {tielo 0 tiehi 0}
     set sum_x 0
     set sum_y 0
-    foreach member $members {
-        lassign $member kind inst
-        set name [$inst getName]
+    dict for {name inst} $cells {
+        regexp {^spare_\d+_([a-z]+)_(\d+)$} $name -> kind index
         set master [[$inst getMaster] getName]
         lassign [center $inst] x y
         incr sum_x $x
         incr sum_y $y
+        if {[dict exists $tie_masters $kind]} {
+            set expected [dict get $tie_masters $kind]
+            dict incr ties $kind
+        } elseif {[dict exists $planned ${kind}_$index]} {
+            set expected [dict get $planned ${kind}_$index]
+        } else {
+            lappend misses "$name is not in spare_group"
+            continue
+        }
+        if {$master ne $expected} {
+            lappend misses "$name is a $master, not $expected"
+        }
         if {[$inst getPlacementStatus] ne "FIRM"} {
             lappend misses "$name [$inst getPlacementStatus]"
         }
+        set flop [[$inst getMaster] isSequential]
+        if {$flop == [$inst isDoNotTouch]} {
+            lappend misses "$name dont_touch [$inst isDoNotTouch]"
+        }
+
+        # Tie loads
         if {[dict exists $tie_masters $kind]} {
-            if {$master ne [dict get $tie_masters $kind]} {
-                lappend misses "$name is a $master"
-            }
-            if {![$inst isDoNotTouch]} {
-                lappend misses "$name not dont_touch"
-            }
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 set net [$iterm getNet]
-                set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
-                if {$loads < 1 || $loads > $spare_tie_fanout} {
-                    lappend misses "$name drives $loads pins"
+                set loads {}
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {$other ne $iterm} {
+                            lappend loads $other
+                        }
+                    }
+                    if {[llength [$net getBTerms]]} {
+                        lappend misses "$name drives a port"
+                    }
+                }
+                if {![llength $loads] || [llength $loads] > $spare_tie_fanout} {
+                    lappend misses "$name drives [llength $loads] pins, not 1 to $spare_tie_fanout"
+                }
+                foreach load $loads {
+                    set load_name [[$load getInst] getName]
+                    if {![regexp "^spare_${group}_\[a-z\]+_\\d+\$" $load_name] || [regexp {_tie(lo|hi)_\d+$} $load_name]} {
+                        lappend misses "$name drives $load_name/[[$load getMTerm] getName], outside group $group"
+                    }
                 }
             }
             continue
         }
-        if {[dict exists $required $kind] && [regexp [lindex [dict get $required $kind] 0] $master]} {
-            dict incr counts $kind
-        }
-        set flop [regexp {^sg13g2_s?dfrbp_\d$} $master]
-        if {$flop == [$inst isDoNotTouch]} {
-            lappend misses "$name dont_touch [$inst isDoNotTouch]"
-        }
+
+        # Input levels and open outputs
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
@@ -160,33 +220,43 @@ foreach group [lsort -integer [dict keys $groups]] {
                 continue
             }
             if {$flop && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-                if {[clock_port $net] ne $spare_clock_port} {
-                    lappend misses "$name/$pin not on the $spare_clock_port tree"
+                lassign [trace_back $net $clock_buffers $clock_net] buffers stop
+                if {$stop ne ""} {
+                    lappend misses "$name/$pin on [$net getName], not reached from the $spare_clock_port pad through buffers (stops at $stop)"
+                } elseif {$clock_tree && !$buffers} {
+                    lappend misses "$name/$pin on the $spare_clock_port pad's net, off the clock tree"
                 }
                 continue
             }
-            set tied 0
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal] && [regexp "^spare_${group}_tie(lo|hi)_\\d+\$" [[$other getInst] getName]]} {
-                    set tied 1
+            if {$flop && $pin eq "RESET_B"} {
+                set reset [lindex $reset_nets [expr {$index % [llength $reset_nets]}]]
+                lassign [trace_back $net $reset_buffers $reset] buffers stop
+                if {$stop ne ""} {
+                    lappend misses "$name/$pin on [$net getName], not reached from [$reset getName] through buffers (stops at $stop)"
                 }
+                continue
             }
-            if {!$tied} {
-                lappend misses "$name/$pin on [$net getName], not on a tie of its group"
+            set tie [expr {$flop ? "tielo" : "tiehi"}]
+            set output [driver $net]
+            if {$output eq "NULL" || ![regexp "^spare_${group}_${tie}_\\d+\$" [[$output getInst] getName]]
+                || [[[$output getInst] getMaster] getName] ne [dict get $tie_masters $tie]} {
+                lappend misses "$name/$pin on [$net getName], not on a $tie of group $group"
             }
         }
     }
-    dict for {kind rule} $required {
-        set least [lindex $rule 1]
-        set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
-        if {$count < $least} {
-            lappend misses "$count $kind of $least"
+    dict for {kind count} $ties {
+        if {!$count} {
+            lappend misses "no $kind"
         }
     }
-    set n [llength $members]
+    set n [dict size $cells]
     lappend centers [list [expr {$sum_x / $n}] [expr {$sum_y / $n}] $group]
+    set detail [join [lrange $misses 0 4] "; "]
+    if {[llength $misses] > 5} {
+        append detail " and [expr {[llength $misses] - 5}] more"
+    }
     check "group $group at [format "%.1f %.1f" [dbu [expr {$sum_x / $n}]] [dbu [expr {$sum_y / $n}]]] um, $n cells" \
-        [expr {![llength $misses]}] "[llength $misses] misses: [lrange $misses 0 4]"
+        [expr {![llength $misses]}] $detail
 }
 
 # Reach
