@@ -33,7 +33,8 @@ proc clk_arrival {pin_name} {
 }
 
 # Group and clock pin of a clk sink, empty for any other instance. The irq register, the tx
-# registers and the macros are clocked apart from the bands on purpose.
+# registers and the macros are clocked apart from the bands on purpose. The spare flops do no
+# work and hang on leaf buffers of their own, so they are counted apart too.
 proc sink_group {inst spine_middle} {
     set master [[$inst getMaster] getName]
     set name [string map {\\ {}} [$inst getName]]
@@ -46,6 +47,8 @@ proc sink_group {inst spine_middle} {
     }
     if {$name in $::early_clock_registers} {
         set group irq
+    } elseif {[regexp $::spare_cell_names $name]} {
+        set group spares
     } elseif {[string match u_core.u_tx_serializer.tx_frame* $name] || [regexp {u_tx_serializer\.shift\[(7|15|23|31)\]} $name]} {
         set group tx_registers
     } else {

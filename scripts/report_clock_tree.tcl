@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 set out [open $::env(OUT) w]
 set means {}
 set spreads {}
-foreach group {band_north band_south macros_spine macros_angle tx_registers irq} {
+foreach group {band_north band_south macros_spine macros_angle tx_registers irq spares} {
     if {![dict exists $groups $group]} {
         fail "no clk sink in $group"
     }

@@ -435,19 +435,6 @@ puts [format "clk bands: north %d sinks, south %d sinks, split at the channel's 
 foreach iterm $tx_clock_pins {
     $iterm disconnect
 }
-
-# Spare flops off the tree
-# Each spare group's two flops stand alone, up to 250 um from other registers, and in a trial the
-# tree builder reached them through eight or nine buffers, 0.3 ns after their band's mean. They are
-# hung on the nearest leaf net of their band once the trees are built.
-set spare_clock_pins {}
-foreach band {north south} {
-    foreach iterm [dict get $band_sinks $band] {
-        if {![regexp $spare_cell_names [[$iterm getInst] getName]]} continue
-        $iterm disconnect
-        dict lappend spare_clock_pins $band $iterm
-    }
-}
 set inverter {}
 foreach inst [$block getInsts] {
     if {[string match "*$tx_clock_inverter" [$inst getName]]} {
@@ -608,7 +595,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {$iterm eq $driver} continue
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]] && ![regexp $spare_cell_names [$inst getName]]} {
             lappend registers $iterm
         } elseif {[string match clkbuf_* [$inst getName]]} {
             lappend siblings $inst
@@ -638,39 +625,65 @@ foreach net [$block getNets] {
 }
 puts "$moved_down lone registers moved down to a leaf net"
 
-# Spare flops on the nearest leaf net of their band's register tree with room for one more load
-set spare_leaves 0
-dict for {band pins} $spare_clock_pins {
-    set leaves {}
-    foreach net [$block getNets] {
-        if {[regexp "^clknet_leaf_\\d+_clk_${band}_regs\$" [$net getName]]} {
-            lappend leaves $net
-        }
+# Slow clock nets split beside their driver
+# In a trial a wire buffer of the south register tree drove eight leaf buffers over 1.4 mm of
+# wire, 0.51 ns of slew at their inputs at slow, and their registers came 0.5 ns after the band's
+# mean. A driver whose loads see more than clock_net_slew_limit at slow gets a twin on its own
+# input net, where that net has room, and the loads are parted between the two by location, so
+# no level is added.
+estimate_parasitics -placement
+set twins 0
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {$inst eq "NULL" || ![regexp {^(clkbuf_|wire|max_length|clock_split_)} [$inst getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lappend loads $iterm
+        set worst [expr {max($worst, [get_property [get_pins [iterm_name $iterm]] slew_max])}]
     }
-    if {![llength $leaves]} {
-        fail "no leaf net of the $band register tree for the spare flops"
+    if {$worst <= $clock_net_slew_limit || [llength $loads] < 2} continue
+    set feed [[$inst findITerm A] getNet]
+    if {[llength [$feed getITerms]] > $cts_cluster_size} {
+        puts [format "%s: %.3f ns of slew at its loads, no room on %s for a twin" [$inst getName] $worst [$feed getName]]
+        continue
     }
-    foreach iterm $pins {
-        lassign [inst_center [$iterm getInst]] x y
-        set nearest {}
-        set nearest_distance 1e12
-        foreach net $leaves {
-            if {[llength [$net getITerms]] > $cts_cluster_size} continue
-            lassign [inst_center [[net_driver $net] getInst]] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$distance < $nearest_distance} {
-                set nearest_distance $distance
-                set nearest $net
-            }
+    set xs [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 0}]
+    set ys [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [inst_center [$iterm getInst]] $axis] $iterm}]]
+    set half [expr {[llength $sorted] / 2}]
+    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set centres {}
+    foreach part $parts {
+        set sum_x 0
+        set sum_y 0
+        foreach item $part {
+            lassign [inst_center [[lindex $item 1] getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
         }
-        if {$nearest eq {}} {
-            fail "no leaf net of the $band register tree has room for [[$iterm getInst] getName]"
-        }
-        $iterm connect $nearest
-        incr spare_leaves
+        lappend centres [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
     }
+    set twin [new_inst clock_twin_$twins [[$inst getMaster] getName] {*}[lindex $centres 1]]
+    set twin_net [new_net clock_twin_${twins}_out]
+    connect_pin $twin A $feed
+    connect_pin $twin X $twin_net
+    foreach item [lindex $parts 1] {
+        set iterm [lindex $item 1]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    $inst setLocation {*}[lindex $centres 0]
+    puts [format "%s: %.3f ns of slew at its %d loads, twin %s takes %d" [$inst getName] $worst [llength $loads] \
+        [$twin getName] [llength [lindex $parts 1]]]
+    incr twins
 }
-puts "$spare_leaves spare flops hung on leaf nets"
+puts "$twins clock drivers got a twin"
 
 # Band tree sizing
 # Each entry of band_tree_sizes gives a band, a pattern of buffer names and a master: the tree
@@ -1231,10 +1244,11 @@ foreach name $strengthened {
 # stops the stage, as sign-off allows 0.15 ns at the typical corner.
 estimate_parasitics -placement
 set register_latency [mean_clock_arrival clk slow]
-# The irq and tx registers are clocked apart from the bands on purpose.
+# The irq and tx registers are clocked apart from the bands on purpose, and the spare flops do no work.
 foreach band {north south} {
     dict set band_registers $band [lmap iterm [dict get $band_registers $band] {
-        if {$iterm in $tx_register_pins || [string map {\\ {}} [[$iterm getInst] getName]] in $early_clock_registers} continue
+        set name [string map {\\ {}} [[$iterm getInst] getName]]
+        if {$iterm in $tx_register_pins || $name in $early_clock_registers || [regexp $spare_cell_names $name]} continue
         set iterm
     }]
 }

@@ -72,6 +72,8 @@ set cts_tree_buffer sg13g2_buf_8
 set band_tree_sizes {{north clkbuf_leaf_*_regs sg13g2_buf_4}}
 # Register clock slew at slow above which a leaf buffer is upsized; the stage stops at 0.16 ns
 set leaf_slew_limit 0.13
+# Slew at slow at the loads of a clock tree net above which its driver gets a twin
+set clock_net_slew_limit 0.25
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 # Tree-stage trials on one placement, band offset at slow: 0.62 ns as it was; 0.55 with 500 um
