@@ -429,6 +429,32 @@ foreach band {north south} {
 puts [format "clk bands: north %d sinks, south %d sinks, split at the channel's %s mouth, x %.1f um" \
     [llength [dict get $band_sinks north]] [llength [dict get $band_sinks south]] $clock_split_mouth [dbu $channel_x]]
 
+# Spare flops on trees of their own
+# Each group's two flops stand up to 250 um from other registers. Among the band's registers they
+# changed the tree builder's clusters, and the bands' address rows came through eight or nine
+# buffers, 0.3 ns after their band's mean; on a buffer of the band net they changed the clock
+# gates' tree. Each band's spare flops hang on a buffer of the trunk beside the band root, and
+# the tree builder gives that net a tree of its own.
+set spare_nets {}
+foreach band {north south} {
+    set spare_root [new_inst clk_${band}_spare_root $cts_tree_buffer {*}[dict get $channel $band]]
+    set spare_net [new_net clk_${band}_spares]
+    set count 0
+    foreach iterm [[$block findNet clk_$band] getITerms] {
+        if {![regexp $spare_cell_names [[$iterm getInst] getName]]} continue
+        $iterm disconnect
+        $iterm connect $spare_net
+        incr count
+    }
+    if {!$count} {
+        fail "no spare flop in the $band band"
+    }
+    connect_pin $spare_root A $trunk_net
+    connect_pin $spare_root X $spare_net
+    lappend spare_nets $spare_net
+    puts "clk_$band: $count spare flops on [$spare_net getName]"
+}
+
 # Forwarded clock pins off the tree
 # The tx registers' clock pins and the tx_clk inverter are hung on their own leaf once the trees
 # are built, so that the tree builder cannot split them over different buffers.
@@ -456,7 +482,7 @@ foreach inst [list $split {*}[dict values $band_roots]] {
 # Clock trees
 # Only the band nets, the other clocks' pad nets and the gated nets below them get trees.
 repair_clock_inverters
-set tree_nets [list [$block findNet clk_north] [$block findNet clk_south] \
+set tree_nets [list [$block findNet clk_north] [$block findNet clk_south] {*}$spare_nets \
     [$block findNet rx_clk_pad_buffered] [$block findNet spi_sclk_pad_buffered]]
 set gated_from $tree_nets
 while {[llength $gated_from]} {
@@ -554,12 +580,13 @@ foreach net [$block getNets] {
 }
 puts "$split_buffers buffers split clock nets of more than $cts_cluster_size loads"
 
-# Register trees one level down
+# Register trees further down
 # The tree builder hangs each band's ungated registers on a tree of their own, rooted beside the
 # clock gates' tree on the band net, and gives both five buffers. The gated registers then have
 # the gate and its subtree on top, 0.31 ns more in the north band of release 1.3 and 0.34 ns in
-# the south at slow. The register tree's root moves onto the output of the gates' tree root, one
-# level further down, which adds no cell.
+# the south at slow. The register tree's root moves down the gates' tree by the band's entry in
+# register_tree_levels, each level onto the output of the gate tree's buffer nearest to it that
+# has room, which adds no cell.
 foreach band {north south} {
     set register_root {}
     set gate_roots {}
@@ -575,11 +602,38 @@ foreach band {north south} {
     if {[llength $register_root] != 1 || [llength $gate_roots] != 1} {
         fail "clk_$band: expected one register tree and one gate tree, found [llength $register_root] and [llength $gate_roots]"
     }
-    set level_net [[[lindex $gate_roots 0] findITerm X] getNet]
-    set pin [[lindex $register_root 0] findITerm A]
-    $pin disconnect
-    $pin connect $level_net
-    puts "clk_$band: register tree [[lindex $register_root 0] getName] on [$level_net getName]"
+    set register_root [lindex $register_root 0]
+    set pin [$register_root findITerm A]
+    lassign [inst_center $register_root] root_x root_y
+    set candidates $gate_roots
+    for {set level 0} {$level < [dict get $register_tree_levels $band]} {incr level} {
+        set nearest {}
+        set nearest_distance 1e12
+        foreach inst $candidates {
+            set out [[$inst findITerm X] getNet]
+            if {[llength [$out getITerms]] > $cts_cluster_size} continue
+            lassign [inst_center $inst] x y
+            set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+            if {$distance < $nearest_distance} {
+                set nearest_distance $distance
+                set nearest $inst
+            }
+        }
+        if {$nearest eq {}} {
+            fail "clk_$band: no buffer of the gates' tree at level $level has room for the register tree"
+        }
+        set level_net [[$nearest findITerm X] getNet]
+        $pin disconnect
+        $pin connect $level_net
+        puts "clk_$band: register tree [$register_root getName] on [$level_net getName]"
+        set candidates {}
+        foreach iterm [$level_net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && $inst ne $register_root && [string match clkbuf_* [$inst getName]]} {
+                lappend candidates $inst
+            }
+        }
+    }
 }
 
 # Lone registers on a tree level

@@ -72,6 +72,10 @@ set cts_tree_buffer sg13g2_buf_8
 set band_tree_sizes {{north clkbuf_leaf_*_regs sg13g2_buf_4}}
 # Register clock slew at slow above which a leaf buffer is upsized; the stage stops at 0.16 ns
 set leaf_slew_limit 0.13
+# Levels that each band's register tree moves down the clock gates' tree. In a tree-stage trial a
+# second level in the south band put its ungated registers 0.18 ns after its gated registers'
+# mean, where one level left them 0.18 ns ahead.
+set register_tree_levels {north 1 south 1}
 # Slew at slow at the loads of a clock tree net above which its driver gets a twin
 set clock_net_slew_limit 0.25
 set cts_cluster_size 8
