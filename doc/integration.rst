@@ -9,18 +9,14 @@ adjacent elements that the echo's elevation angle points at, and sends one
 The instrument controller loads its tables and registers over SPI.
 
 The chip is ``dbf_chip`` in IHP SG13G2, a die of 2948.16 x 2320.92 um with 66
-pads. Measured figures in these notes come from the eleventh clean ``make
-signoff`` run, release 1.2.1, which built the layout from the inputs of commit
-9e9f866 on a fresh clone (run record of release 1.2.1): release 1.1's layout,
-rebuilt from release 1.1's own files, with the release 1.2 ECO on it, applied
-from the patches in ``eco/1_2`` and judged by the ECO's own sign-off
-configuration. Its databases and every sign-off figure equal the tenth clean
-run's (release 1.2). Sign-off passed
-that layout, and every target of our own is met. The limits of the
-verification are listed under Known limits. Each table or sentence that holds such figures names that
-run, so a later run replaces those figures and nothing else. All other figures
-are constraint values or come from the interface document (Bobwhite-DBF
-interface).
+pads. These notes describe release 1.4. Its measured figures come from the
+release run, the fourteenth clean ``make signoff`` run, which built the layout
+from the inputs of commit FIGURE:COMMIT on a fresh clone, and which ``signoff
+run signoff/dbf_chip.toml --release`` judged again on the same build. Each table
+or sentence that holds such a figure names that run, so a later run replaces
+those figures and nothing else. All other figures are constraint values or come
+from the interface document (Bobwhite-DBF interface). Earlier releases, their
+runs and what each changed are listed in the record of the releases (Releases).
 
 
 Pins and supplies
@@ -28,9 +24,8 @@ Pins and supplies
 
 The position of every pad and the centre of its bond pad are listed in the pad
 map (Pad map), which is generated from the final layout, and the function of
-every pin in the interface document (Ports). In the eleventh clean run the pad map
-matched the final layout. The signal pins fall
-into these groups:
+every pin in the interface document (Ports). The signal pins fall into these
+groups:
 
 .. list-table::
    :header-rows: 1
@@ -197,33 +192,35 @@ jitter figure was given to the timing, so the period jitter of ``clk`` and
 ``rx_clk`` must fit inside the 0.3 ns together with everything else that the
 uncertainty covers.
 
-``tx_clk`` rises after the falling edge of ``clk``, delayed by an inverter, three
-delay cells and its pad, while the output data change after the rising edge.
+``tx_clk`` rises after the falling edge of ``clk``, delayed by an inverter, a
+string of delay cells and its pad, while the output data change after the
+rising edge.
 The four data bits come from the output shift register behind its clock gate,
 which sits at the bit registers at the tx pads. ``tx_frame`` and the inverter
 sit behind a buffer matched to that gate, on the same leaf buffer, so the clock
 tree's insertion delay is common to data and ``tx_clk`` and cancels in the
 output window for every bit. The delay string keeps the cell count whose delay
 from the five output registers' mean clock arrival lies nearest 2.0 ns at the
-slow corner. In release 1.1's tree stage, which the ninth, tenth and eleventh clean
-runs share, it put 2.08 ns with three cells between that arrival and the ``tx_clk``
-pad at the slow corner, the inverter not counted (placement estimate).
+slow corner. In the release run the tree stage kept FIGURE:TX_DELAY_CELLS cells,
+which put FIGURE:TX_DELAY_NS ns between that arrival and the ``tx_clk`` pad at the
+slow corner, the inverter not counted (placement estimate).
 
 The duty cycle of ``clk`` matters more than usual. A high phase
 shorter than 5 ns moves the ``tx_clk`` edge earlier by the same amount and takes
 that time off the output setup margin, and a longer one takes it off the hold
-margin. The smallest margins of the eleventh clean run are +1.13 ns of setup (fast
-corner) and +1.21 ns of hold (``tx_frame``, slow corner), so the high phase of
-``clk`` must stay between about 3.9 ns and 6.2 ns at the pin.
+margin. The smallest output margins of the release run are FIGURE:TX_SETUP_MIN ns
+of setup (FIGURE:TX_SETUP_MIN_AT) and FIGURE:TX_HOLD_MIN ns of hold
+(FIGURE:TX_HOLD_MIN_AT), so the high phase of ``clk`` must stay between about
+FIGURE:CLK_HIGH_MIN ns and FIGURE:CLK_HIGH_MAX ns at the pin.
 
 ``rx_clk`` and ``clk`` should both come from the instrument's reference
 oscillator. Under frequency lock the latency from receive pin to output pin is
 27 or 28 cycles for a given phase, and the phase may wander. With ``rx_clk`` up
 to 100 ppm fast the latency grows and is brought back at each accepted pulse
 strobe. It stays within the specification's 40 cycles while the window delay
-plus length is at most 12,500 samples, and the testbench measured 32 cycles at
-most in that case (eleventh clean run). A slow ``rx_clk`` only inserts an idle
-bit-time on the output now and then.
+plus length is at most 12,500 samples, and in the release run the testbench
+measured FIGURE:BENCH_MAX_LATENCY cycles at most in that case. A slow ``rx_clk``
+only inserts an idle bit-time on the output now and then.
 
 
 Receive bus
@@ -241,27 +238,27 @@ and the trace skew between ``rx_clk`` and each data line must fit in this window
 The inputs are modelled as driven by a ``sg13g2_buf_4`` cell, so slow edges on
 the board are not covered by the timing.
 
-.. list-table:: Receive capture margins, eleventh clean run (release 1.2.1, build inputs of commit 9e9f866)
+.. list-table:: Receive capture margins, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
    :header-rows: 1
 
    * - Corner
      - Setup margin
      - Hold margin
    * - slow, 1.08 V, 125 C
-     - +2.46 ns
-     - +1.64 ns
+     - FIGURE:RX_SETUP_SLOW ns
+     - FIGURE:RX_HOLD_SLOW ns
    * - typical, 1.20 V, 25 C
-     - +3.52 ns
-     - +1.35 ns
+     - FIGURE:RX_SETUP_TYP ns
+     - FIGURE:RX_HOLD_TYP ns
    * - fast, 1.32 V, -40 C
-     - +4.13 ns
-     - +1.20 ns
+     - FIGURE:RX_SETUP_FAST ns
+     - FIGURE:RX_HOLD_FAST ns
 
 The margins are the worst over ``rx_frame`` and ``rx_data`` into the capture
 registers in the functional mode, after the uncertainty. For example, data that
-change up to 2.4 ns later or 1.1 ns earlier than the window allows are still
-captured at every corner. The scan input paths from ``rx_data[5:0]`` are left
-out of this table.
+change up to FIGURE:RX_SETUP_MIN ns later or FIGURE:RX_HOLD_MIN ns earlier than the
+window allows are still captured at every corner. The scan input paths from
+``rx_data[5:0]`` are left out of this table.
 
 
 Output bus
@@ -276,31 +273,67 @@ The constraints give ``tx_frame`` and ``tx_data`` an output delay of 4.0 ns
 maximum and -1.0 ns minimum against ``tx_clk`` at its pin, with 8 pF on every
 output. On the board, the receiving device together with the trace skew between
 ``tx_clk`` and the data may therefore need up to 4.0 ns of setup and 1.0 ns of
-hold at the chip's pins. In the eleventh clean run the layout delivers both at
-every corner, in the functional and BIST modes alike. The table gives the slack
-of each output at the pins in the functional mode.
+hold at the chip's pins. The table gives the slack of each output at the pins
+in the functional mode.
 
-.. table:: Output slack at the pins in ns, eleventh clean run (release 1.2.1, build inputs of commit 9e9f866)
+.. list-table:: Output slack at the pins in ns, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
+   :header-rows: 1
 
-   ===============  ============  ===========  ===============  ==============  ============  ===========
-   Output           Setup, slow   Hold, slow   Setup, typical   Hold, typical   Setup, fast   Hold, fast
-   ===============  ============  ===========  ===============  ==============  ============  ===========
-   ``tx_data[0]``   +1.642        +1.442       +1.325           +2.164          +1.126        +2.605
-   ``tx_data[1]``   +1.862        +1.260       +1.453           +2.058          +1.205        +2.541
-   ``tx_data[2]``   +1.740        +1.357       +1.383           +2.112          +1.166        +2.572
-   ``tx_data[3]``   +1.789        +1.319       +1.408           +2.090          +1.181        +2.559
-   ``tx_frame``     +1.841        +1.207       +1.473           +2.002          +1.242        +2.492
-   ===============  ============  ===========  ===============  ==============  ============  ===========
+   * - Output
+     - Setup, slow
+     - Hold, slow
+     - Setup, typical
+     - Hold, typical
+     - Setup, fast
+     - Hold, fast
+   * - ``tx_data[0]``
+     - FIGURE:TX_D0_SETUP_SLOW
+     - FIGURE:TX_D0_HOLD_SLOW
+     - FIGURE:TX_D0_SETUP_TYP
+     - FIGURE:TX_D0_HOLD_TYP
+     - FIGURE:TX_D0_SETUP_FAST
+     - FIGURE:TX_D0_HOLD_FAST
+   * - ``tx_data[1]``
+     - FIGURE:TX_D1_SETUP_SLOW
+     - FIGURE:TX_D1_HOLD_SLOW
+     - FIGURE:TX_D1_SETUP_TYP
+     - FIGURE:TX_D1_HOLD_TYP
+     - FIGURE:TX_D1_SETUP_FAST
+     - FIGURE:TX_D1_HOLD_FAST
+   * - ``tx_data[2]``
+     - FIGURE:TX_D2_SETUP_SLOW
+     - FIGURE:TX_D2_HOLD_SLOW
+     - FIGURE:TX_D2_SETUP_TYP
+     - FIGURE:TX_D2_HOLD_TYP
+     - FIGURE:TX_D2_SETUP_FAST
+     - FIGURE:TX_D2_HOLD_FAST
+   * - ``tx_data[3]``
+     - FIGURE:TX_D3_SETUP_SLOW
+     - FIGURE:TX_D3_HOLD_SLOW
+     - FIGURE:TX_D3_SETUP_TYP
+     - FIGURE:TX_D3_HOLD_TYP
+     - FIGURE:TX_D3_SETUP_FAST
+     - FIGURE:TX_D3_HOLD_FAST
+   * - ``tx_frame``
+     - FIGURE:TX_FRAME_SETUP_SLOW
+     - FIGURE:TX_FRAME_HOLD_SLOW
+     - FIGURE:TX_FRAME_SETUP_TYP
+     - FIGURE:TX_FRAME_HOLD_TYP
+     - FIGURE:TX_FRAME_SETUP_FAST
+     - FIGURE:TX_FRAME_HOLD_FAST
 
-Counting the uncertainty as margin, the data are valid at least 5.64, 5.33 and
-5.13 ns before ``tx_clk`` rises at the slow, typical and fast corners, and are
-held at least 2.21, 3.00 and 3.49 ns after it. A receiver that needs no more
-than 5.1 ns of setup and 1.0 ns of hold at these pins, board skew included,
-therefore works at every corner. The window is not centred. Its smallest
-margins are the setup of ``tx_data[0]`` at the fast corner and the hold of
-``tx_frame`` at the slow corner. The data bits pass a gate and the scan-out mux
+With the clock uncertainty kept as margin, the data are valid at least
+FIGURE:TX_VALID_SLOW, FIGURE:TX_VALID_TYP and FIGURE:TX_VALID_FAST ns before
+``tx_clk`` rises at the slow, typical and fast corners (the output delay plus
+the smallest setup slack), and are held at least FIGURE:TX_HELD_SLOW,
+FIGURE:TX_HELD_TYP and FIGURE:TX_HELD_FAST ns after it. A receiver that needs no
+more than FIGURE:TX_RECEIVER_SETUP ns of setup and 1.0 ns of hold at these pins,
+board skew included, therefore works at every corner. The window is not
+centred. Its smallest margins are the setup of FIGURE:TX_SETUP_MIN_AT and the
+hold of FIGURE:TX_HOLD_MIN_AT. The data bits pass a gate and the scan-out mux
 that ``tx_frame`` does not, so a falling ``tx_frame`` is the earliest output
-change. The ``tx_data`` bits alone are held at least 2.26 ns at slow.
+change. The ``tx_data`` bits alone are held at least FIGURE:TX_DATA_HELD_SLOW ns
+at slow.
 
 ``tx_clk`` and the data leave through the same pad type, so their pad delays
 cancel only if the board loads them alike. The ``tx_clk`` trace and its load
@@ -347,32 +380,37 @@ last bit of its word.
      - at least 40 ns, held 0 ns after it
      - constraint
    * - ``spi_cs_n`` falling to ``spi_miso`` driven (enable time)
-     - at most 10 ns; 2.68 ns (fast) to 6.33 ns (slow)
-     - interface; eleventh clean run
+     - at most 10 ns; FIGURE:SPI_ENABLE_FAST ns (fast, early) to
+       FIGURE:SPI_ENABLE_SLOW ns (slow, late)
+     - interface; release run
    * - ``spi_cs_n`` rising to ``spi_miso`` released (release time)
-     - at most 10 ns; 1.66 ns (fast) to 4.42 ns (slow)
-     - interface; eleventh clean run
+     - at most 10 ns; FIGURE:SPI_RELEASE_FAST ns (fast, early) to
+       FIGURE:SPI_RELEASE_SLOW ns (slow, late)
+     - interface; release run
    * - ``spi_mosi`` setup before the rising edge that the chip needs
-     - 5.31 ns at the slow corner
-     - eleventh clean run
+     - FIGURE:SPI_MOSI_NEED ns at the slow corner
+     - release run
    * - ``spi_miso`` change after the falling ``spi_sclk`` edge
-     - 2.68 ns (fast) to 8.15 ns (slow)
-     - eleventh clean run
+     - FIGURE:SPI_MISO_CHANGE_FAST ns (fast) to FIGURE:SPI_MISO_CHANGE_SLOW ns
+       (slow)
+     - release run
 
 A mode 0 host that changes ``spi_mosi`` up to 40 ns after the falling edge
-leaves the chip 10 ns before the next rising edge at 10 MHz, and in the
-eleventh clean run the chip needs 5.31 ns of it at the slow corner (setup slack
-+4.688 ns). Hold is no concern, since the line changes half a period after the
-edge that samples it. ``spi_miso`` is valid at least 41.85 ns before the rising
-edge at the slow corner (setup slack +1.551 ns against the 40 ns budget), so a
-host whose own setup and trace delay stay within 40 ns reads it at every
-corner. After ``spi_cs_n`` falls the pin is driven low within 6.33 ns at slow,
-so a host that drops ``spi_cs_n`` 50 ns before its first rising edge has
-43.7 ns left for its setup and trace, more than the 40 ns that it must allow
-for the data bits anyway. The enable and release times are measured from the
-``spi_cs_n`` pin with 8 pF on ``spi_miso``, in the hand-off views' SPI table.
-These figures are the same in the functional and BIST modes. The SPI
-interface is timed and verified at 10 MHz only.
+leaves the chip 10 ns before the next rising edge at 10 MHz, and in the release
+run the chip needs FIGURE:SPI_MOSI_NEED ns of it at the slow corner (setup slack
+FIGURE:SPI_MOSI_SETUP_SLACK ns). Hold is no concern, since the line changes half
+a period after the edge that samples it. ``spi_miso`` meets the 40 ns budget with
+FIGURE:SPI_MISO_SETUP_SLACK ns of setup slack at the slow corner, so a host whose
+own setup and trace delay stay within 40 ns reads it at every corner. After
+``spi_cs_n`` falls the pin is driven within FIGURE:SPI_ENABLE_SLOW ns at slow, so
+a host that drops ``spi_cs_n`` 50 ns before its first rising edge has
+FIGURE:SPI_ENABLE_LEFT ns left for its setup and trace, more than the 40 ns that
+it must allow for the data bits anyway. The enable and release times are
+measured from the ``spi_cs_n`` pin with 8 pF on ``spi_miso``, the late times on
+the longest path and the early ones on the shortest, in the hand-off views' SPI
+table. The figures are those of the functional mode, and the views give the
+BIST mode's beside them. The SPI interface is timed and verified at 10 MHz
+only.
 
 The pulse and tile strobes are active high and asynchronous. Each passes two
 flops into ``clk``, and the wire from the pad to the first flop is bounded to
@@ -384,10 +422,10 @@ that sample. Nearer a sample boundary it may be attached to either neighbour.
 ``irq`` is an active-high level, high while any sticky status bit with its mask
 bit set is set. It is registered and follows the status one ``clk`` cycle later.
 Its register is clocked from the ``clk`` pad buffer ahead of the clock tree, and
-the constraint is an output delay of 2 ns against ``clk``. In the eleventh clean
-run ``irq`` settles within 6.5 ns of the rising ``clk`` edge at the slow corner.
-The controller can treat it as an asynchronous level and clears it by writing
-ones to ``STATUS``.
+the constraint is an output delay of 2 ns against ``clk``. In the release run
+``irq`` settles within FIGURE:IRQ_SETTLE ns of the rising ``clk`` edge at the slow
+corner. The controller can treat it as an asynchronous level and clears it by
+writing ones to ``STATUS``.
 
 
 Memory BIST
@@ -431,28 +469,25 @@ power-up.
      - one fail bit per macro, in the order DEM A0, A1, B0, B1, angle A, B,
        weights 0 to 4
 
-In the eleventh clean run BIST passed in simulations of the final netlist, both
-without faults and with a stuck bit injected in each of three macros (an angle,
-a DEM and a weight macro), and with ``scan_en`` held high throughout. Sign-off ran these simulations, and our own
-gate-level BIST check (``make check-bist-gate``) ran them again and counted the
-March C- operations on every macro. Both reported done after 10,249 cycles. The
-macros are simulated by the kit's behavioural model, so BIST rests on the kit's
-macro views as given.
-
-The paths from the done and fail registers into the output shift register
-pass hold at every corner in BIST mode (the third clean run missed them; see
-the run records).
+Sign-off simulates BIST on the final netlist, both without faults and with a
+stuck bit injected in each of three macros (an angle, a DEM and a weight macro),
+and with ``scan_en`` held high throughout. Our own gate-level BIST check (``make
+check-bist-gate``) runs both again and counts the March C- operations on every
+macro. In the release run sign-off's simulations gave FIGURE:GATESIM_BIST, the
+own check FIGURE:BIST_GATE_CHECK, and both reported done after
+FIGURE:BIST_DONE_CYCLES cycles. The macros are simulated by the kit's behavioural
+model, so BIST rests on the kit's macro views as given.
 
 
 Scan test
 ---------
 
 Scan is full. Every flop but the spare flops (Spare cells) is on one of six
-chains, which share functional pins under ``test_mode``. The chains are balanced and take each clock's flops one
-clock net at a time, by location within each net, so their order can change
-with each layout.
+chains, which share functional pins under ``test_mode``. The chains are
+balanced and take each clock's flops one clock net at a time, by location within
+each net, so their order can change with each layout.
 
-.. list-table:: Scan chains of release 1.3 in its thirteenth clean run (build inputs of ef73914; the chain file of that run)
+.. list-table:: Scan chains, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
    :header-rows: 1
 
    * - Chain
@@ -465,49 +500,46 @@ with each layout.
      - ``clk``
      - ``rx_data[0]``
      - ``tx_data[0]``
-     - 1186
-     - 0
+     - FIGURE:CHAIN0_FLOPS
+     - FIGURE:CHAIN0_LINKS
    * - 1
      - ``clk``
      - ``rx_data[1]``
      - ``tx_data[1]``
-     - 1187
-     - 13
+     - FIGURE:CHAIN1_FLOPS
+     - FIGURE:CHAIN1_LINKS
    * - 2
      - ``clk``
      - ``rx_data[2]``
      - ``tx_data[2]``
-     - 1187
-     - 45
+     - FIGURE:CHAIN2_FLOPS
+     - FIGURE:CHAIN2_LINKS
    * - 3
      - ``clk``
      - ``rx_data[3]``
      - ``tx_data[3]``
-     - 1187
-     - 42
+     - FIGURE:CHAIN3_FLOPS
+     - FIGURE:CHAIN3_LINKS
    * - 4
      - ``spi_sclk``
      - ``rx_data[4]``
      - ``spi_miso``
-     - 104
-     - 0
+     - FIGURE:CHAIN4_FLOPS
+     - FIGURE:CHAIN4_LINKS
    * - 5
      - ``rx_clk``
      - ``rx_data[5]``
      - ``irq``
-     - 1004
-     - 0
+     - FIGURE:CHAIN5_FLOPS
+     - FIGURE:CHAIN5_LINKS
 
 The 100 registers that drive the weight macros' address pins shift out from
 their inverted output, so that the next scan flop is no load of the address
 net. Each is an inverting link: a bit shifted in emerges inverted once for
-each link it passes, so chains 1 and 2 deliver their data inverted and chain 3
-does not. The chain file (``build/dbf_chip/scan_chains.txt``) lists every flop
-in order with the output it shifts out from, which a pattern generator needs
-to map the chain's bits to registers. Release 1.2.1's chains had 932 to 933
-flops on ``clk``; release 1.3's 960 cache flops and the address copies
-lengthen them. The scan shift check passed on that run's final netlist. The
-shift timing below is release 1.2.1's, the signed-off release.
+each link it passes, so a chain with an odd count of links delivers its data
+inverted. The chain file (``build/dbf_chip/scan_chains.txt``) lists every flop
+in order with the output it shifts out from, which a pattern generator needs to
+map the chain's bits to registers.
 
 Shift runs at 25 MHz with the pins held as follows:
 
@@ -533,18 +565,20 @@ Shift runs at 25 MHz with the pins held as follows:
      - valid 10 ns before the next rising ``clk`` edge, held until it
 
 Chain 4 ends in the SPI output flop, which works on the falling edge. A lockup
-latch sits ahead of it, so the chain shifts 104 positions like a rising-edge
-chain, but ``spi_miso`` changes after the falling edge in shift. The longest
-chain takes 1187 cycles, 47.5 us at 25 MHz, for one load or unload.
+latch sits ahead of it, so the chain shifts FIGURE:CHAIN4_FLOPS positions like a
+rising-edge chain, but ``spi_miso`` changes after the falling edge in shift. The
+longest chain takes FIGURE:CHAIN_MAX_FLOPS cycles, FIGURE:CHAIN_MAX_US us at
+25 MHz, for one load or unload.
 
-In the eleventh clean run shift timing passes at every corner. The worst setup
-slack is +2.120 ns at the slow corner (``spi_miso``), the worst recovery slack
-+5.771 ns (``rst_n``), and the hold slack +0.340, +0.210 and +0.121 ns at the
+In the release run the worst shift setup slack is FIGURE:SHIFT_SETUP_SLOW ns at
+the slow corner (FIGURE:SHIFT_SETUP_SLOW_AT), the worst recovery slack
+FIGURE:SHIFT_RECOVERY_SLOW ns (``rst_n``), and the hold slack
+FIGURE:SHIFT_HOLD_SLOW, FIGURE:SHIFT_HOLD_TYP and FIGURE:SHIFT_HOLD_FAST ns at the
 slow, typical and fast corners. ``spi_miso`` is driven throughout shift,
-whatever ``spi_cs_n`` does. Under ``test_mode`` the path from ``rst_n`` to
-every flop is bounded to 10 ns, so ``rst_n`` must change at least 10 ns before a
-clock edge. In the same run a shift simulation of the final netlist moved
-patterns through all six chains with no wrong bit at the lengths above.
+whatever ``spi_cs_n`` does. Under ``test_mode`` the path from ``rst_n`` to every
+flop is bounded to 10 ns, so ``rst_n`` must change at least 10 ns before a clock
+edge. In the same run a shift simulation of the final netlist moved patterns
+through all six chains at the lengths above, with FIGURE:SCAN_SHIFT_CHECK.
 
 A pattern is loaded in shift, captured in one capture cycle and unloaded in
 shift while the next one is loaded. Capture pulses one clock domain at a
@@ -588,37 +622,48 @@ clocks. A tester that pulses two clocks in one capture cycle would race them.
 ``spi_miso``, the last flop of chain 4, takes its data on the falling
 ``spi_sclk`` edge.
 
+In the release run the worst capture setup slack is FIGURE:CAPTURE_SETUP_SLOW ns
+at the slow corner and the worst capture hold slack FIGURE:CAPTURE_HOLD_SLOW,
+FIGURE:CAPTURE_HOLD_TYP and FIGURE:CAPTURE_HOLD_FAST ns at the slow, typical and
+fast corners. Sign-off times the scan-data pins and the macros' BIST inputs in
+capture as well, although a capture cycle uses neither. Without them the worst
+capture hold slack is FIGURE:CAPTURE_FUNCTIONAL_HOLD_FAST ns at the fast corner.
+``scan_en`` changed anywhere in its window meets the rising-edge flops with
+FIGURE:SCAN_EN_SETUP_SLOW ns of setup slack at slow (FIGURE:SCAN_EN_SETUP_FAST ns
+at fast) and the falling edge of ``spi_miso``'s register with
+FIGURE:SCAN_EN_HOLD_SLOW ns of hold slack (FIGURE:SCAN_EN_HOLD_FAST ns at fast).
+
 
 Spare cells
 -----------
 
-The layout holds spare cells for metal-only fixes, in 54 groups over the core
-so that every logic cell has a group within 250 um. They are counted apart
-from the logic cells: they do no work, their outputs are open, their inputs
-are tied, and their flops are clocked by ``clk`` and held in reset, on no scan
-chain. The figures below are those of the placed database built from release
-1.3's inputs with the groups, where the worst logic cell lay 223.3 um from its
-nearest group. The back end keeps every spare in place and stops if one is
-lost.
+The layout holds spare cells for metal-only fixes, in groups over the core so
+that every logic cell has a group within 250 um. They are counted apart from
+the logic cells: they do no work, their outputs are open and their inputs are
+tied. Their flops are clocked by ``clk`` on trees of their own and held in
+reset by the chip and core resets, and they are on no scan chain. The back end
+keeps every spare in place and stops if one is lost. In the release run the
+worst logic cell lay FIGURE:SPARE_WORST_DISTANCE um from its nearest group.
 
-.. list-table:: Spare cells at placement, release 1.3's inputs with the groups
+.. list-table:: Spare cells of the final layout, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
    :header-rows: 1
 
    * - Cell
      - Count
    * - ``sg13g2_dfrbp_1``
-     - 108
+     - FIGURE:SPARE_FLOPS
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``,
        ``sg13g2_buf_4``
-     - 108 each
+     - FIGURE:SPARE_PAIRS each
    * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
        ``sg13g2_xor2_1``
-     - 54 each
+     - FIGURE:SPARE_SINGLES each
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 54 and 162
-   * - All spares
-     - 972 cells, 13,913 um2: 2.43% of the 39,978 logic cells and 2.00% of
-       their 696,142 um2
+     - FIGURE:SPARE_TIELO and FIGURE:SPARE_TIEHI
+   * - All spares, in FIGURE:SPARE_GROUPS groups
+     - FIGURE:SPARE_CELLS cells, FIGURE:SPARE_AREA um2: FIGURE:SPARE_COUNT_SHARE%
+       of the FIGURE:SPARE_LOGIC_CELLS logic cells and FIGURE:SPARE_AREA_SHARE% of
+       their FIGURE:SPARE_LOGIC_AREA um2
 
 
 Power and supply drop
@@ -626,79 +671,89 @@ Power and supply drop
 
 Power is reported at the typical corner on the peak workload of the testbench
 (``test=workload``). That window runs back-to-back echo windows sweeping all 128
-angle bins with every lane and macro active while a DEM bank refills over SPI,
-for 333.5 us of the run.
+angle bins with every lane and macro active while a DEM bank refills over SPI.
+In the release run power was averaged over FIGURE:WORKLOAD_US us of it.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), eleventh clean run (release 1.2.1, build inputs of commit 9e9f866)
+.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
    :header-rows: 1
 
    * - Part
      - Power
    * - Total
-     - 96.5 mW
+     - FIGURE:POWER_TOTAL mW
    * - Pad cells
-     - 28.1 mW
+     - FIGURE:POWER_PADS mW
    * - SRAM macros
-     - 25.9 mW
+     - FIGURE:POWER_MACROS mW
    * - Combinational cells
-     - 15.4 mW
+     - FIGURE:POWER_COMBINATIONAL mW, FIGURE:POWER_HOLD_BUFFERS mW of it in
+       FIGURE:HOLD_BUFFERS hold buffers
    * - Registers
-     - 14.6 mW
+     - FIGURE:POWER_REGISTERS mW
    * - Clock network
-     - 12.4 mW
+     - FIGURE:POWER_CLOCK mW
    * - Leakage (included above)
-     - 0.01 mW
+     - FIGURE:POWER_LEAKAGE mW
 
-Release 1.3 (thirteenth clean run, build inputs of ef73914) draws 72.9 mW on
-the same workload: pads 28.1, registers 14.8, combinational cells 16.4 (0.7
-of it in 764 hold buffers), clock network 10.2 and SRAM macros 3.4 mW. The
-weight macros are read only when a slot's bin changes, so release 1.3's power
-follows the traffic: a workload whose bin changes in every slot reads every
-weight macro in every cycle of a slot, which the own supply check takes as
-the peak (98.2 mW, 1.35 times the workload's power) and judges drop and
-current density at 1.25 times that: 0.56% (VDD) and 0.60% (VSS) of drop, and
-Metal1 at 26.9% and 25.4% of its DC limit; sign-off's drop at the workload's
-power is 0.354% (4.25 mV) on the worse rail. The peak is 1.8 mW above
-release 1.2.1's workload power (96.5 mW), so a supply budget made for release
-1.2.1's workload covers release 1.3's workload but needs 2% more for its peak.
+The weight macros are read only when a slot's bin changes, so the power follows
+the traffic. A workload whose bin changes in every slot reads every weight macro
+in every cycle of a slot. Our supply check takes that as the peak,
+FIGURE:PEAK_POWER mW in the release run (FIGURE:PEAK_RATIO times the workload's
+power), and judges drop and current density at 1.25 times it. A supply budget
+for the chip should be made for that peak.
 
-The report does not split power by supply. The 68.4 mW outside the pad cells is
-about 57 mA from ``VDD`` at 1.2 V. The activity comes from a simulation without
-cell delays, so glitch power is left out, and the macro share rests on the kit's
-SRAM Liberty as given. Power at the slow and fast corners was not computed.
+The report does not split power by supply. The FIGURE:POWER_CORE mW outside the
+pad cells is about FIGURE:CORE_CURRENT mA from ``VDD`` at 1.2 V on the workload.
+The activity comes from a simulation without cell delays, so glitch power is
+left out, and the macro share rests on the kit's SRAM Liberty as given. Power at
+the slow and fast corners was not computed.
 
-.. list-table:: Static supply drop, eleventh clean run (release 1.2.1, build inputs of commit 9e9f866)
+.. list-table:: Static supply drop, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
    :header-rows: 1
 
    * - Rail
      - At the workload's power (limit 1.6%)
-     - At 1.25 times it (limit 2%)
+     - At 1.25 times the peak (limit 2%)
    * - ``VDD``
-     - 0.43% (5.2 mV)
-     - 0.54% (6.5 mV)
+     - FIGURE:IR_VDD_PCT% (FIGURE:IR_VDD_MV mV)
+     - FIGURE:PEAK_DROP_VDD_PCT% (FIGURE:PEAK_DROP_VDD_MV mV)
    * - ``VSS``
-     - 0.46% (5.6 mV)
-     - 0.58% (7.0 mV)
+     - FIGURE:IR_VSS_PCT% (FIGURE:IR_VSS_MV mV)
+     - FIGURE:PEAK_DROP_VSS_PCT% (FIGURE:PEAK_DROP_VSS_MV mV)
 
 The first column is sign-off's own analysis, and the second comes from our
 supply check in the same run, which also judges the current density of every
-grid, ring, via and pad-entry segment at 1.25 times the workload's current.
-The worst segment of each layer is given below as a share of the technology
-LEF's DC limit for that layer (limit 70%), per cut for the vias.
+grid, ring, via and pad-entry segment at 1.25 times the peak current. The
+worst segment of each layer is given below as a share of the technology LEF's
+DC limit for that layer (limit 70%), per cut for the vias.
 
-.. table:: Worst current density at 1.25 times the workload, eleventh clean run (release 1.2.1, build inputs of commit 9e9f866)
+.. list-table:: Worst current density at 1.25 times the peak, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
+   :header-rows: 1
 
-   ======================  ========  ========
-   Layer                   ``VDD``   ``VSS``
-   ======================  ========  ========
-   Metal1 (cell rails)     29.3%     28.0%
-   Via1 to Via4            1.7%      1.9%
-   Metal5 (macro straps)   5.4%      6.3%
-   TopVia1                 6.9%      10.6%
-   TopMetal1               4.8%      7.7%
-   TopVia2                 2.3%      2.4%
-   TopMetal2               8.0%      8.6%
-   ======================  ========  ========
+   * - Layer
+     - ``VDD``
+     - ``VSS``
+   * - Metal1 (cell rails)
+     - FIGURE:CD_METAL1_VDD%
+     - FIGURE:CD_METAL1_VSS%
+   * - Via1 to Via4
+     - FIGURE:CD_VIA1_4_VDD%
+     - FIGURE:CD_VIA1_4_VSS%
+   * - Metal5 (macro straps)
+     - FIGURE:CD_METAL5_VDD%
+     - FIGURE:CD_METAL5_VSS%
+   * - TopVia1
+     - FIGURE:CD_TOPVIA1_VDD%
+     - FIGURE:CD_TOPVIA1_VSS%
+   * - TopMetal1
+     - FIGURE:CD_TOPMETAL1_VDD%
+     - FIGURE:CD_TOPMETAL1_VSS%
+   * - TopVia2
+     - FIGURE:CD_TOPVIA2_VDD%
+     - FIGURE:CD_TOPVIA2_VSS%
+   * - TopMetal2
+     - FIGURE:CD_TOPMETAL2_VDD%
+     - FIGURE:CD_TOPMETAL2_VSS%
 
 Both analyses are static drops with ideal supplies at the twelve core supply
 pads, and both leave out the pads' own current. ``IOVDD`` and ``IOVSS`` were not
@@ -710,16 +765,21 @@ TopMetal that the kit allows without slits.
 Known limits
 ------------
 
-Sign-off's verdict on the eleventh clean run, in the ECO's own configuration,
-was SIGNOFF PASS, with 30 checks passed, the equivalence of the final netlist
-with the ECO's RTL under ``test_mode`` low and the frozen start among them; its
-release run compared the lock and the record as well. DRC and LVS pass, and so do
-all the own checks of that run (TopMetal2 spacing, supply drop and current
-density, scan shift, reset outputs, outline, pad map, gate-level BIST, data
-transition at slow with 0.842 ns at worst, and hold buffers). The smallest
-timing margins are hold at the slow corner (+0.340 ns, into a weight macro's
-BIST address), hold at the fast corner (+0.121 ns) and setup at the slow corner
-(+0.438 ns).
+Sign-off's verdict on the release run was FIGURE:SIGNOFF_VERDICT, with the
+equivalence of the final netlist with the RTL under ``test_mode`` low among the
+checks, and ``signoff run signoff/dbf_chip.toml --release`` on the same build,
+which compares the lock and the record as well, gave FIGURE:RELEASE_VERDICT. The own checks of that run (TopMetal2
+spacing, supply drop and current density, scan shift, reset outputs, outline,
+pad map, gate-level BIST, data transition at slow, hold buffers, weight address
+nets, spare cells and the clk tree's band figures) gave FIGURE:OWN_CHECKS. The
+worst data transition at slow was FIGURE:DATA_TRANSITION_SLOW ns. The smallest
+timing margins are hold at the slow corner (FIGURE:HOLD_SLOW ns,
+FIGURE:HOLD_SLOW_AT), hold at the fast corner (FIGURE:HOLD_FAST ns,
+FIGURE:HOLD_FAST_AT) and setup at the slow corner (FIGURE:SETUP_SLOW ns,
+FIGURE:SETUP_SLOW_AT). Without the scan-data pins and the macros' BIST inputs,
+which the functional mode does not use, the smallest functional margins are
+FIGURE:FUNCTIONAL_SETUP_SLOW ns of setup at slow and FIGURE:FUNCTIONAL_HOLD_FAST ns
+of hold at fast.
 
 These limits of the verification also apply:
 
@@ -728,8 +788,9 @@ These limits of the verification also apply:
   uses a wrapper of our own around the kit's model to stick one bit.
 * The netlist simulations run without cell delays, so hold is shown by the
   timing checks alone.
-* The output window is not centred. Its smallest margins are the setup at the
-  fast corner and the hold of ``tx_frame`` at the slow corner (see Output bus).
+* The output window is not centred, and its smallest margins are the setup of
+  FIGURE:TX_SETUP_MIN_AT and the hold of FIGURE:TX_HOLD_MIN_AT (see Output
+  bus).
 * The 8 pF board load lies above the output pads' Liberty ``max_capacitance``,
   and the pads' slew is not judged (see Output bus).
 * The bound from ``spi_cs_n`` in the constraints ends at the enable pin of
@@ -751,8 +812,14 @@ These limits of the verification also apply:
   30 mA output and three-state pads, because the kit's LEF gives them no gate
   area.
 * Sign-off checks DRC outside the kit's cells only. The macros and pad cells
-  are taken as drawn, and in the eleventh clean run 851 markers where a bond pad
-  meets its I/O cell were not counted.
+  are taken as drawn, and in the release run FIGURE:DRC_PAD_MARKERS markers where
+  a bond pad meets its I/O cell were not counted.
+* In capture, the SPI holding registers also reach the enables of eight clock
+  gates in the register bank, which the crossing lists do not name. Those paths
+  are timed as synchronous ``spi_sclk`` to ``clk`` paths with a hold check,
+  which is stricter than the crossing's bound.
+* A fix that uses a spare flop adds a register that is on no scan chain. The
+  antenna repair of a fix's new wires and its LVS are left to the fix.
 
 
 Hand-off views
@@ -760,8 +827,8 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views`` from the final
 database and reads each one back with OpenSTA or KLayout. The list, with the
-size of each file, goes to ``MANIFEST.txt`` there. In the eleventh clean run every
-view was written and read back.
+size of each file, goes to ``MANIFEST.txt`` there. In the release run the views
+gave FIGURE:VIEWS_READBACK.
 
 .. list-table::
    :header-rows: 1
@@ -785,7 +852,8 @@ view was written and read back.
        corners
      - parasitics of each corner, taken from sign-off's own extraction of the
        same final database
-   * - ``dbf_chip_func.sdc``, ``dbf_chip_shift.sdc``, ``dbf_chip_bist.sdc``
+   * - ``dbf_chip_func.sdc``, ``dbf_chip_shift.sdc``, ``dbf_chip_bist.sdc``,
+       ``dbf_chip_capture.sdc``
      - constraints of each mode after the clock tree
    * - ``doc/pad_map.rst``
      - pad map, generated from the final layout and checked against it
@@ -822,15 +890,13 @@ chip's clock tree, which the model also gives as ``max_clock_tree_path``, and a
 timer removes it again for an ideal clock, so the models must be read with
 ``clk`` propagated. ``spi_miso`` is a three-state output of the models, high
 impedance while ``spi_cs_n`` is high and ``test_mode`` low, with enable and
-disable arcs from ``spi_cs_n``;
-the LEF gives it as ``DIRECTION OUTPUT TRISTATE`` (the read-back fails unless
-the LEF and the six models agree on every port's direction), and the
-netlists declare it as a plain output. The table gives the arcs at 8 pF on
-release 1.3's layout, where every early and late arc equalled the layout's own
-path under the same constraints and derates within 2 ps (run record on the
-hand-off views, Early and late models).
+disable arcs from ``spi_cs_n``. The LEF gives it as ``DIRECTION OUTPUT
+TRISTATE`` (the read-back fails unless the LEF and the six models agree on every
+port's direction), and the netlists declare it as a plain output. The table gives the arcs at 8 pF. The read-back
+compares every early and late arc with the layout's own path under the same
+constraints and derates, and in the release run found FIGURE:ARC_AGREEMENT.
 
-.. list-table:: Arcs of the models at 8 pF in ns, early / late, release 1.3's layout (thirteenth clean run)
+.. list-table:: Arcs of the models at 8 pF in ns, early / late, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
    :header-rows: 1
 
    * - Arc
@@ -838,45 +904,45 @@ hand-off views, Early and late models).
      - Typical
      - Fast
    * - falling ``clk`` to rising ``tx_clk``
-     - 8.504 / 9.451
-     - 5.290 / 5.882
-     - 3.633 / 4.039
+     - FIGURE:ARC_TXCLK_RISE_SLOW
+     - FIGURE:ARC_TXCLK_RISE_TYP
+     - FIGURE:ARC_TXCLK_RISE_FAST
    * - rising ``clk`` to falling ``tx_clk``
-     - 7.801 / 8.650
-     - 4.649 / 5.159
-     - 3.091 / 3.434
+     - FIGURE:ARC_TXCLK_FALL_SLOW
+     - FIGURE:ARC_TXCLK_FALL_TYP
+     - FIGURE:ARC_TXCLK_FALL_FAST
    * - rising ``clk`` to ``tx_data``, rising
-     - 6.989 to 7.130 / 7.793 to 7.934
-     - 4.342 to 4.422 / 4.841 to 4.921
-     - 2.997 to 3.037 / 3.335 to 3.378
+     - FIGURE:ARC_TXDATA_RISE_SLOW
+     - FIGURE:ARC_TXDATA_RISE_TYP
+     - FIGURE:ARC_TXDATA_RISE_FAST
    * - rising ``clk`` to ``tx_data``, falling
-     - 6.785 to 6.859 / 7.562 to 7.642
-     - 4.019 to 4.060 / 4.482 to 4.527
-     - 2.658 to 2.681 / 2.962 to 2.986
+     - FIGURE:ARC_TXDATA_FALL_SLOW
+     - FIGURE:ARC_TXDATA_FALL_TYP
+     - FIGURE:ARC_TXDATA_FALL_FAST
    * - rising ``clk`` to ``tx_frame``, rising
-     - 6.722 / 7.456
-     - 4.164 / 4.620
-     - 2.874 / 3.189
+     - FIGURE:ARC_TXFRAME_RISE_SLOW
+     - FIGURE:ARC_TXFRAME_RISE_TYP
+     - FIGURE:ARC_TXFRAME_RISE_FAST
    * - rising ``clk`` to ``tx_frame``, falling
-     - 6.434 / 7.126
-     - 3.796 / 4.206
-     - 2.510 / 2.784
+     - FIGURE:ARC_TXFRAME_FALL_SLOW
+     - FIGURE:ARC_TXFRAME_FALL_TYP
+     - FIGURE:ARC_TXFRAME_FALL_FAST
    * - falling ``spi_cs_n`` to ``spi_miso`` driven high
-     - 4.975 / 5.533
-     - 3.085 / 3.427
-     - 2.134 / 2.370
+     - FIGURE:ARC_MISO_ENABLE_HIGH_SLOW
+     - FIGURE:ARC_MISO_ENABLE_HIGH_TYP
+     - FIGURE:ARC_MISO_ENABLE_HIGH_FAST
    * - falling ``spi_cs_n`` to ``spi_miso`` driven low
-     - 4.470 / 4.974
-     - 2.531 / 2.816
-     - 1.602 / 1.782
+     - FIGURE:ARC_MISO_ENABLE_LOW_SLOW
+     - FIGURE:ARC_MISO_ENABLE_LOW_TYP
+     - FIGURE:ARC_MISO_ENABLE_LOW_FAST
    * - rising ``spi_cs_n`` to ``spi_miso`` released from low
-     - 2.814 / 3.162
-     - 1.667 / 1.871
-     - 1.170 / 1.308
+     - FIGURE:ARC_MISO_RELEASE_LOW_SLOW
+     - FIGURE:ARC_MISO_RELEASE_LOW_TYP
+     - FIGURE:ARC_MISO_RELEASE_LOW_FAST
    * - rising ``spi_cs_n`` to ``spi_miso`` released from high
-     - 3.940 / 4.404
-     - 2.241 / 2.506
-     - 1.477 / 1.649
+     - FIGURE:ARC_MISO_RELEASE_HIGH_SLOW
+     - FIGURE:ARC_MISO_RELEASE_HIGH_TYP
+     - FIGURE:ARC_MISO_RELEASE_HIGH_FAST
 
 
 Not delivered

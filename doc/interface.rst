@@ -534,35 +534,23 @@ high impedance otherwise, so several slaves can share the line. It is low from
 the enable until the first data bit, provided that ``clk`` runs and
 ``spi_cs_n`` was high for at least three ``clk`` periods before the transfer,
 which the 100 ns minimum gives. Its data hold still while the pad is released
-at the end of a transfer. The times are from the pin of
-``spi_cs_n`` to the pin of ``spi_miso`` with 8 pF on it, and leave the host the
-40 ns budget above from the first rising ``spi_sclk`` edge.
+at the end of a transfer. The times are from the pin of ``spi_cs_n`` to the pin
+of ``spi_miso`` with 8 pF on it, and leave the host the 40 ns budget above from
+the first rising ``spi_sclk`` edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Timing
      - Maximum
-     - Slow
-     - Typical
-     - Fast
    * - ``spi_cs_n`` falling to ``spi_miso`` driven (enable time)
      - 10 ns
-     - 6.33 ns
-     - 3.89 ns
-     - 2.68 ns
    * - ``spi_cs_n`` rising to ``spi_miso`` released (release time)
      - 10 ns
-     - 4.42 ns
-     - 2.53 ns
-     - 1.66 ns
 
-The corner columns are the final layout's, from the board driver's edge at
-the ``spi_cs_n`` pin with 5% derate. At the slow corner the enable leaves the
-host 43.7 ns of the 50 ns before its first rising ``spi_sclk`` edge for its
-own setup and the trace, against the 40 ns that it must allow in any case.
-The release time is when the pad stops driving; the line then settles with
-the board's pull.
+The release time is when the pad stops driving, and the line then settles with
+the board's pull. The times that the layout gives at each corner are in the
+integration notes (SPI, strobes and interrupt).
 
 The SPI bit counter and shift register are held in reset while ``spi_cs_n`` is
 high. The request toggle and holding registers towards the core are reset only
@@ -725,15 +713,16 @@ Modes
      - As described above.
    * - Scan
      - ``test_mode`` 1
-     - Every flop is on a scan chain (four on ``clk``, one on ``rx_clk``, one
-       on ``spi_sclk``). Scan inputs are ``rx_data[5:0]``; outputs are
-       ``tx_data[3:0]``, ``spi_miso`` and ``irq``. Every flop's reset comes
-       straight from ``rst_n``; the reset synchronizers are bypassed and the
-       register-bit and ``spi_cs_n`` resets are blocked. ``scan_en`` shifts
-       and enables every clock gate. ``spi_miso`` is driven whatever
-       ``spi_cs_n`` is. Shift runs at 25 MHz. The weight address registers
-       shift out inverted, so a chain's data is inverted at each of them (the
-       integration notes give the count for each chain).
+     - Every flop but the spare flops, which do no work, is on a scan chain
+       (four on ``clk``, one on ``rx_clk``, one on ``spi_sclk``). Scan inputs
+       are ``rx_data[5:0]``; outputs are ``tx_data[3:0]``, ``spi_miso`` and
+       ``irq``. Every flop's reset comes straight from ``rst_n``; the reset
+       synchronizers are bypassed and the register-bit and ``spi_cs_n`` resets
+       are blocked. ``scan_en`` shifts and enables every clock gate.
+       ``spi_miso`` is driven whatever ``spi_cs_n`` is. Shift runs at 25 MHz.
+       The weight address registers shift out inverted, so a chain's data is
+       inverted at each of them (the integration notes give the count for each
+       chain).
    * - BIST
      - ``bist_mode`` 1, ``test_mode`` 0
      - Memory BIST as above; SPI register access works.

@@ -161,55 +161,88 @@ no rows. The clk pad buffer drives three loads: a split buffer at the south
 mouth of the crossing channel nearest the pad (x 1250.7 um), reached straight
 down the channel, the row buffer of the angle store macros at the top edge,
 and the leaf buffer of the ``irq`` register. The split drives the south band's
-root beside it and the weight row's buffer, and, back up the channel, the
-north band's root at the channel's north mouth and the DEM row's buffer. Both
-bands are one stage from a common split. The split and the roots are fixed in
+root beside it, the buffer of the south band's spare flops and the weight row's
+buffer, and, back up the channel, the north band's root at the channel's north
+mouth, the buffer of the north band's spare flops and the DEM row's buffer.
+Both bands are one stage from the split. The split and the roots are fixed in
 place, and the tree builder and the clock-net repair are kept off the trunk,
 whose wire buffers could stand only outside the channel and would take the
-wire round an end of the spine (2.4 mm where 0.73 mm was counted, in the
-third clean run).
+wire round an end of the spine (2.4 mm where 0.73 mm was counted).
 
-Each root drives a tree of its own band, built over its registers and clock
-gates, with a tree below each gate. The south band holds four and a half times the
-north band's registers over a wider area, and with the tree builder's defaults
-its tree was about 0.6 ns later at slow: a wire buffer from the root to the
-tree's first buffer, one-load wire buffers every 200 um on the long level nets,
-one more level, and 0.84 ns below each history row's gate of 192 registers.
-Releases 1.1 and 1.2 split at the north mouth, so the channel wire added to
-that: the south band's registers came 1.00 ns after the north band's at slow
-on the eleventh clean run's extraction. Release 1.3 evens the bands out with
-no delay cell and no extra stage:
+Each root drives a tree of its own band, which the tree builder builds over the
+band's registers and clock gates, with a tree below each gate. The south band
+holds four and a half times the north band's registers over a wider area, and
+its tree is deeper, so the split sits at the south mouth and the channel wire
+falls on the north band. Sign-off's registers' mean clock arrival sets the port
+budgets, so on the final layout the two bands' mean clk arrivals at slow are
+held within 0.25 ns of each other. Each band's registers are held within
+0.50 ns of each other, with the registers clocked apart on purpose (``irq`` and
+the tx registers) and the spare flops left out (``make clock-tree-report``).
+The tree stage shapes the trees towards both limits with no delay cell and no
+extra stage:
 
-- the split at the south mouth, so the channel wire falls on the north band;
-- clock gates with more than 64 registers cloned by location, 48 registers a
-  clone, and a gate with registers on both sides of the spine cloned for each
-  side (the tree builder otherwise clones such a gate itself and left its
-  clone's clock pin unconnected);
-- 500 um between the tree builder's wire buffers, and wire buffers only on
-  clock wires over 600 um, with the leaf drive below holding register clock
-  slew;
-- the north band's leaf buffers a ``buf_4``, which its lighter load allows.
+- Clock gates with more than 63 registers are cloned by location, 48 registers
+  a clone, and a gate with registers on both sides of the spine gets a clone
+  for each side (the tree builder otherwise clones such a gate itself and left
+  its clone's clock pin unconnected). A history row's gate of 192 registers
+  put them 0.84 ns below the gate at slow, and the lane sum's two gates, with
+  64 registers each three levels down, came 0.17 ns after the cloned gates.
+- The tree builder hangs a band's ungated registers on a tree of their own,
+  rooted beside the gates' tree on the band net and as deep, so a gated
+  register had its gate and the gate's subtree on top of that depth: 0.31 ns
+  more in the north band and 0.34 ns in the south at slow. The register tree's root
+  therefore moves one level down the gates' tree in each band, onto the output
+  of the nearest buffer of that tree with room for one more load, which adds
+  no cell. A second level in the south band put its ungated registers 0.18 ns
+  after its gated registers' mean, where one level left them 0.18 ns ahead.
+- The tree builder leaves a few registers on the register trees' level nets
+  beside leaf buffers, a level or two ahead of their neighbours (one north
+  register came 0.13 ns before the rest). Each moves to the nearest sibling
+  leaf net with room for one more load.
+- A tree driver whose loads see more than 0.25 ns of slew at slow gets a twin
+  on its own input net, where that net has room, and the loads are parted
+  between the two by location, so no level is added. In a trial a wire buffer
+  of the south register tree drove eight leaf buffers over 1.4 mm of wire, at
+  0.51 ns of slew, and their registers came 0.5 ns after the band's mean.
+- The gates of the weight macros' address rows get no tree below them, since
+  their three or seven registers stand ``FIRM`` beside them under the macro.
+  With a tree of their own these gates took 0.36 to 0.40 ns and their
+  registers came among the south band's last. Without one, a tree-stage trial
+  had them 0.12 ns earlier, and the leaf drive below adds a buffer where the
+  slew needs it.
+- The tree builder's wire buffers stand 500 um apart, and the clock-net repair
+  buffers only clock wires over 600 um. At 300 um each band's root reached its
+  tree's first buffer through a wire buffer (0.15 ns at slow in the south
+  band). Tree-stage trials on one placement put the bands' offset at 0.62 ns
+  with the defaults, 0.55 ns with 500 um between wire buffers, 0.51 ns with
+  the gates cloned, and 0.32 ns with both and the 600 um limit.
 
-The twelfth clean run had a ``buf_4`` at every level of the north tree: the
-bands' offset on its final layout was -0.183 ns at slow (the north band
-later), but the inner ``buf_4`` levels drove up to 0.22 pF at 0.36 ns of
-slew and put a north register tree's launch 0.55 ns after a north gate tree's
-capture, and one path missed setup. With ``buf_4`` at the north leaves alone
-the offset on a routed trial of that placement was -0.131 ns
-(``runs/power_1_3.rst``), against +1.00 ns in release 1.2.1. Sign-off's
-registers' mean clock arrival sets the port budgets, and the bands' offset at
-slow on the final layout is held to 0.25 ns (``make clock-tree-report``).
+The spare flops of each band hang on a ``buf_8`` of the trunk beside the band's
+root, and the tree builder gives that net a tree of its own. A group's two
+flops stand up to 250 um from other registers. Among the band's registers they
+changed the tree builder's clusters, and the address rows then came through
+eight or nine buffers, 0.3 ns after their band's mean. On a buffer of the band
+net they changed the clock gates' tree instead.
 
-The tree builder's default buffer is the strongest, which put 1,311
-``buf_16`` in release 1.2.1's tree for 12.4 mW. The leaves and the tree's
-inner levels take ``buf_8`` instead (the north band's leaves ``buf_4``); a ``buf_4``
-at every leaf saved more but gave one lane register 0.18 ns of clock slew at
-slow. A tree buffer whose register clock pins see more than 0.13 ns of slew at
-slow takes a ``buf_16``, and behind any other driver the slow registers get a
-``buf_16`` at their own centre, in up to four passes.
+The tree builder's default buffer is the strongest, which put 1,311 ``buf_16``
+in a tree of 12.4 mW. The leaves and the tree's inner levels take ``buf_8``
+instead. A ``buf_4`` at every leaf took a fifth off the clock network's power
+at the tree stage, but gave one lane register 0.18 ns of clock slew at slow,
+over the stage's 0.16 ns. The north band's register tree has ``buf_4`` at its
+leaves, which its lighter load allows, while the north gates' tree keeps
+``buf_8`` at its leaves: with a ``buf_4`` each drove about 675 um of wire to the
+north clock gates, and the angle store's gated registers came last in the band.
+A ``buf_4`` throughout the north tree had driven up to 0.22 pF at 0.36 ns of
+slew on its inner levels, 0.37 to 0.51 ns a stage at slow, and a path from the
+north register tree into a register behind a north clock gate missed setup by
+0.19 ns. A tree buffer whose register clock pins see more than 0.13 ns of slew
+at slow takes a ``buf_16``, and behind any other driver the slow registers get
+a ``buf_16`` at their own centre, in up to four passes. The stage stops on a
+register clock pin over 0.16 ns at slow, since sign-off allows 0.15 ns at the
+typical corner.
 
 The macros take the earliest clock at hand. Their read paths bind, and their
-address and write paths have over 5 ns to spare: on the 1.0.1 layout at slow,
+address and write paths have over 5 ns to spare: on an earlier layout at slow,
 with the macros clocked 0.7 ns before the registers, the read slack into
 registers was +1.44 to +2.10 ns for the 1024x32 macros and +3.99 ns for the
 256x32 ones, the slack of the address, data and write paths into the macros
@@ -217,29 +250,26 @@ registers was +1.44 to +2.10 ns for the 1024x32 macros and +3.99 ns for the
 worst. Moving the macro clock earlier by ``d`` adds ``d`` to the read slack and
 to the input hold slack and takes it from the input setup slack. The spine rows
 therefore hang on the trunk and the angle store row on the clk pad buffer, each
-through a row buffer and a leaf buffer at every macro's clock pins, without
-stages. At the tree stage the DEM row's clock arrives at 1.25 ns, the weight
-row's at 1.61 ns (through the channel) and the angle store row's at 1.00 ns at
-slow, 0.9 to 1.9 ns ahead of the band means, and 30 hold buffers sit at macro
-inputs, where 1.0.1 had 330. The write-data paths from the north band into the
-weight row bind hold at fast, since the channel wire puts the weight row's
-clock at about the north band's arrival there.
+through a row buffer and a ``buf_8`` leaf at every macro's clock pins, without
+stages, so their clocks arrive ahead of the band means. The write-data paths
+from the north band into the weight row bind hold at fast, since the channel
+wire puts the weight row's clock at about the north band's arrival there.
 
 ``tx_clk`` is ``clk`` through an inverter and a string of delay cells, which
 centres the output data window (see Budgets). The four data bits come from the
 output shift register behind its clock gate, so ``tx_frame`` and the inverter
-cannot share their clock net. The gate is moved to the bit registers at the pads,
-and the gate and a buffer of the same delay share one leaf buffer there. The
-gate drives a ``buf_8`` with the four bit registers on it and a ``buf_8`` that
-feeds the other 28 shift bits through four ``buf_4`` cells, and the matched
-buffer drives a ``buf_8`` with ``tx_frame`` and the inverter on it. The matched
-cell is picked at the tree stage from four candidates by the arrival at slow
-and fast: ``buf_2`` put ``tx_frame`` 0.08 ns (slow) and 0.04 ns (fast) after
-the bits. The tree's insertion delay
-thus cancels in the window for every bit. The leaf hangs on the nearest leaf
-net of the south tree that has room for one more load, and the string keeps
-the cell count whose delay from the five registers' mean clock arrival lies
-nearest 2.0 ns at slow (three cells, 2.08 ns).
+cannot share their clock net. The gate is moved to the bit registers at the
+pads, and the gate and a buffer of the same delay share one leaf buffer there.
+The gate drives a ``buf_8`` with the four bit registers on it and a ``buf_8``
+that feeds the other 28 shift bits through four ``buf_4`` cells, and the
+matched buffer drives a ``buf_8`` with ``tx_frame`` and the inverter on it. The
+matched cell is picked at the tree stage from four candidates by the arrival at
+slow and fast, so the tree's insertion delay cancels in the window for every
+bit. The leaf hangs on the nearest level net of the south gates' tree that has
+room for one more load. On a leaf net of the register tree the 28 shift bits
+came last in the south band, 0.22 ns after the next group at slow. The string
+keeps the cell count whose delay from the five registers' mean clock arrival
+lies nearest 2.0 ns at slow.
 
 The ``irq`` register is the one register clocked apart. Its output budget is
 2 ns against the clk pin, and the 30 mA pad alone takes 4.1 ns into 8 pF at the
@@ -289,7 +319,8 @@ Modes
      - ``test_mode`` 1, ``scan_en`` 0
      - clk, rx_clk, spi_sclk at 40 ns, one pulsed in each capture cycle
 
-Scan is full, with four chains on clk, one on rx_clk and one on spi_sclk.
+Scan is full, with four chains on clk, one on rx_clk and one on spi_sclk, and
+every flop but the spare flops (Spare cells) on a chain.
 Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, enabled by
 ``scan_en``. The 100 registers on the weight macros' address pins shift out
 from ``Q_N``, so a chain inverts its data at each of them; the chain file
@@ -440,22 +471,23 @@ paces the slot and gives each copy its next tap. The tap bits and the bin bits
 of a copy have a clock gate each, so no bit feeds back into its own next value
 and each address net joins its register to the macro pin alone. In scan the
 address registers and the BIST collar's address registers shift out from their
-inverted output (``sdfrbp_1``'s ``Q_N``), so the next scan flop is not a
-second load of the address net. The placement stage fixes each copy and its
-gates in the row under the macro's halo, below the address pins, and the BIST
-collar's address register in the row below that, below the BIST address
-pins, the registers in the order of their pins. Each of these registers gets
-the macro pin's antenna diode in the slot beside it, the slot is as wide as
-the ``sdfrbp_1`` that the scan stitch gives the register, and both rows stay
+inverted output (``sdfrbp_1``'s ``Q_N``), so the next scan flop is not a second
+load of the address net. The placement stage fixes each copy and its gates in
+the row under the macro's halo, below the address pins, and the BIST collar's
+address register in the row below that, below the BIST address pins, the
+registers in the order of their pins. Each of these registers gets the macro
+pin's antenna diode in the slot beside it, the slot is as wide as the
+``sdfrbp_1`` that the scan stitch gives the register, and both rows stay
 ``FIRM`` to the end of the flow; a repair that resizes one of their cells is
 put back after it (one address register in each row of slot 0 went to
 ``sdfrbp_2`` at the tree stage of a trial, and overlapped its diode). Other
 macro input nets whose driver lies within 100 um of the pin get their diode
-beside the driver at global route. Left to the placer, three copies went north of the spine beside the bin and
-table address that feed them, 34 more nets crossed the spine than in release
-1.2.1 (213 against 179), and global routing failed with 5,319 gcells of
-overflow, most of it on nets pushed round the spine's ends into the pad ring.
-With the copies fixed, 182 nets cross.
+beside the driver at global route. Left to the placer, three copies went north
+of the spine beside the bin and table address that feed them, 34 more nets
+crossed the spine than with a single address register (213 against 179), and
+global routing failed with 5,319 gcells of overflow, most of it on nets pushed
+round the spine's ends into the pad ring. With the copies fixed, 182 nets
+cross.
 
 
 Budgets
@@ -489,15 +521,16 @@ from the falling ``clk`` edge, which passes the clk pad 0.71 ns slower than the
 rising one; the 30 mA pad falls 0.66 ns faster than it rises into 8 pF; the data
 bits pass a ``nor2b_2`` and the scan-out mux that ``tx_frame`` does not; and the
 string is sized on rising arrivals. The string is therefore sized from the
-measured window rather than from ``d``: with 2.0 ns from the registers' clock
-(three cells), fast setup and slow hold, the two smallest margins, came out at
-+1.12 and +1.17 ns in the eighth clean run (slow setup +1.63 ns, fast hold
-+2.49 ns).
+measured window rather than from ``d``: with 2.02 ns from the registers'
+clock, a tree-stage trial measured fast setup and slow hold, the two smallest
+margins, at +0.99 and +1.05 ns.
 
-Margins. Setup is repaired to +0.3 ns and hold to +0.12 ns at both corners,
+Margins. Setup is repaired to +0.3 ns and hold to +0.14 ns at both corners,
 on top of the specification's uncertainty and derate, so that sign-off finds at
-least +0.25 ns and +0.10 ns after extraction. Release 1.0.1 was repaired to
-+0.05 and +0.08 ns and came out at +0.110 and +0.058 ns. A data pin's
+least +0.25 ns and +0.10 ns after extraction. Repaired to +0.05 and +0.08 ns, a
+layout came out at +0.110 and +0.058 ns. Each routed ECO round repairs hold on
+the extraction before its own edits, and the last round's edits once took hold
+at fast from +0.121 to +0.082 ns, which the hold margin covers. A data pin's
 transition is held to 1.0 ns at slow, a tenth of the period, so that no weak
 driver on a long wire is left to the margin. The flow's repair sees the
 functional constraints with the mode pins free, plus the shift mode's
@@ -610,137 +643,6 @@ The last RTL changes came from these runs:
 
 
 
-Release 1.2 ECO
----------------
-
-Release 1.1 left two interface defects that the integration notes had to
-explain away. ``spi_miso`` was driven low whenever ``spi_cs_n`` was high, so the
-chip could not share the SPI line with another slave, and ``scan_en`` reached
-every scan enable and clock gate test enable without ``test_mode``, so a high on
-that pin in the instrument would corrupt the functional state. Release 1.2
-fixes both in the top and nowhere else:
-
-* ``spi_miso`` leaves through the kit's three-state 30 mA pad, which has the
-  output pad's footprint, enabled by ``test_mode | ~spi_cs_n``. The scan-out
-  mux in front of it is unchanged, so under ``test_mode`` the pad carries its
-  chain whatever ``spi_cs_n`` does.
-* The core's ``scan_en`` becomes ``scan_en & test_mode``. One gate at the root
-  of the scan enable net covers every scan flop and clock gate, since each of
-  them reaches the pad through buffers only.
-
-The change is made on release 1.1's signed-off layout rather than by a new
-implementation, to keep its placement, clock tree and closure, and it takes the
-form that the requirements give for an ECO (Verification and sign-off):
-
-* Release 1.1 stays as it was. Its RTL, constraints, bench, design list, stages
-  and sign-off configuration (``signoff/dbf_chip.toml``, with release 1.1's
-  goals and no ``[frozen]`` table) are release 1.1's text, so ``make`` rebuilds
-  its final database, ``build/dbf_chip/6_final.odb``; ``make release-1.1``
-  writes its GDS as well.
-* The ECO's changes are patches in ``eco/1_2/``: ``rtl.patch`` (the top),
-  ``constraints.patch`` (the ``spi_cs_n`` bound and its comments in the func
-  and bist modes), ``tb.patch`` (the bench's ``spi_miso`` pull probes and its
-  runs ``miso_enable`` and ``scan_en_blocked``) and ``design.patch`` (those two
-  runs in the design list). ``eco/make_copy.sh`` copies ``rtl/``,
-  ``constraints/``, ``tb/`` and ``design.json`` to ``build/eco_1_2/src``,
-  applies the patches there with ``patch -p1`` and stops on any that does not
-  apply exactly (no fuzz and no offset); ``eco/design_list.py`` writes the
-  copy's design list, ``build/eco_1_2/design.json``.
-* From the copy come the synthesis of the ECO's RTL
-  (``build/eco_1_2/dbf_chip/1_synth.v``, sign-off's ``files.synth``), the
-  constraints that the ECO stage, the final stage, the own checks and the
-  views read, and the bench that sign-off runs. The three faults on the new
-  logic (``tests/faults/``) are planted in the copy.
-* The ECO stage (``eco/1_2/eco.tcl``, ``make eco-1.2``) reads release 1.1's
-  final database and parasitics and writes into the ECO's own build folder,
-  ``build/eco_1_2/dbf_chip``, where the final and GDS stages follow (``make
-  gds``), so release 1.1's files stay as built. ``eco/1_2/eco.mk`` holds these
-  targets.
-* The ECO has its own sign-off configuration, ``signoff/dbf_chip_eco_1_2.toml``:
-  the same locked limits, ``design`` from the copy, the layout from the ECO's
-  folder, the ``[frozen]`` table (start: release 1.1's final database; keep
-  ports, pins, pin order, outline, placement and clock tree), release 1.2's
-  goals, the faults and its own rows in ``runs/signoff.csv``. ``make signoff``
-  runs it as the release's sign-off. Its equivalence check compares the final
-  netlist with the ECO's synthesis, holding only ``test_mode`` low, so it
-  proves the functional netlist independent of ``scan_en``.
-
-A few shared scripts differ from release 1.1's text for the ECO's sake and
-change nothing that release 1.1's stages do: ``flow/settings/common.tcl``
-takes the constraints folder from ``CONSTRAINTS`` and lists the one timer
-warning that the ECO's bound draws, which ``read_constraints`` in
-``flow/lib.tcl`` accepts; ``flow/backend/final.tcl`` takes its input database
-from ``FINAL_INPUT``; the own checks and the views read the constraints folder
-and the ECO's build folder, and ``scripts/check_utilization.tcl`` takes the
-floorplan record of release 1.1's folder. Release 1.2's RTL has not been
-implemented from scratch; such a run would need the scan stitching to take the
-top's qualified ``scan_enable`` net, which the flow no longer looks for.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 30
-
-   * - Edit
-     - How the ECO finds and makes it
-     - Cells and nets
-   * - ``spi_miso`` pad
-     - The pad on port ``spi_miso`` is made again as
-       ``sg13g2_IOPadTriOut30mA`` with its name, place and orientation, since
-       the three-state pad has one more pin.
-     - 1 cell changed; its data net routed again to the new pin
-   * - ``spi_miso`` enable
-     - ``u_spi_miso_enable`` (``nand2b_1``) takes ``test_mode`` from the
-       branch that selects the scan chain onto the pad and ``spi_cs_n`` from
-       its pad, and drives the pad's enable.
-     - 1 cell, 3 nets
-   * - ``scan_en`` qualifier
-     - ``u_scan_enable`` (``and2_2``) goes between the ``scan_en`` pad and the
-       root of the scan enable net, with ``test_mode`` from its pad.
-     - 1 cell, 3 nets
-   * - Driver buffers
-     - Every data net whose transition at slow exceeds 1.0 ns on the start's
-       extraction gets a ``buf_8`` beside its driver.
-     - 2 cells, 4 nets
-   * - Clock trunk
-     - Every clock net over 1.0 ns is routed again at twice the width and
-       spacing.
-     - 1 net
-
-The cells are legalized with every start cell locked, fill cells are taken
-out and put back by row and site, and only the touched nets lose their wires
-before the incremental global route and the detailed route. The plan was 4
-cells added, 1 resized (the pad), none moved or removed, and 13 nets routed by
-the ECO plus the neighbours that the router moves, 25 in the trial on the ninth
-clean run's database; sign-off's ``frozen`` figures are own goals with
-``nets_rerouted`` at most 28. The tenth clean run gave exactly the trial's
-figures (4, 1, 0, 0 and 25) and the trial's database (same MD5), and the
-eleventh clean run (release 1.2.1, in the form above, judged by the ECO's own
-configuration) gave the same figures and the same database again. The antenna
-repair adds six diodes on the two long new inputs (``spi_cs_n`` and
-``test_mode``), which ``frozen`` does not count as cells.
-
-Data transition. Release 1.1 missed its 1.0 ns target on six pins. Four were
-on two weight address registers, ``addr[1]`` and ``addr[4]``, whose
-``sdfrbpq_2`` drove 1.9 mm of wire round the spine's west end (1.19 to
-1.29 ns). Placement put these registers in the north band because all their
-other connections are there (the next-state logic, the address counter, the
-scan neighbours and the clock gate), while their five macro pins had already
-been reduced to one buffer by the placement repair. Moving them south would
-have taken the next-state cone and the clock leaf across the spine. The route
-behind them is a string of buffers that the four ECO rounds of release 1.1
-added half-way along each long net, which crosses the spine eight times; every
-segment after the first is driven by a ``buf_8`` and met the target, so the
-ECO strengthens the first segment only. The other two pins were the clk
-trunk's loads at the crossing channel's south mouth (1.06 and 1.07 ns). Its
-extraction shows a resistive wire rather than a weak driver: the ``buf_16``
-drives 0.68 pF, about half of it coupling to the channel's other nets, through
-about 1.4 kOhm of minimum-width wire. At twice the width and spacing its
-capacitance fell to 0.38 pF and the far end's transition to 0.77 ns, and the
-south band's clock now arrives 1.00 ns after the north band's at slow, against
-1.20 ns in release 1.1. The worst data transition at slow is 0.842 ns, and
-setup lost 0.045 ns to the earlier south clock (+0.438 ns) while hold gained
-0.006 ns (+0.121 ns) (tenth and eleventh clean runs).
-
 
 Floorplan
 ---------
@@ -831,9 +733,9 @@ The spine blocks Metal1 to Metal4 over its whole height, and Metal5, the one
 free layer over the macros, runs east to west, so a net between the bands can
 only pass the spine where no macro stands in either row. With an unbroken weight
 row those places were the two end channels, and every crossing net went round an
-end. On the second clean run's layout the 147 crossing nets came out at 2.42
-times their half-perimeter length, already so in the global route, and they
-carried the worst setup path and most slew and capacitance misses (the record
+end. On such a layout the 147 crossing nets came out at 2.42 times their
+half-perimeter length, already so in the global route, and they carried the
+worst setup path and most slew and capacitance misses (the record
 of the spine crossings in runs/). The crossing logic (SPI slave, register bank
 and BIST sequencer to the weight store and the lanes) sits near the middle of
 the core, while the end channels were only a third used.
@@ -849,10 +751,10 @@ the ends. On the test layout at global route the channels used 54 and 57 of
 their 124 tracks, with no overflow. The end channels keep 78 tracks a layer
 each. The spine grows by 56.4 um, taken out of the end channels (37.4 um each
 now), since the outline was fixed at RTL freeze. The DEM row leaves the top of
-``W4`` free. Up to release 1.2 that stretch took cells of the output datapath.
-With release 1.3's weight cache, about 100 nets between it and the south band
-ran round the spine's east end and global routing overflowed there and in the
-pad ring, so the stretch is blocked to placement up to the DEM row's halo
+``W4`` free. Placement put cells of the output datapath in that stretch, and
+with the weight cache about 100 nets between it and the south band ran round
+the spine's east end and global routing overflowed there and in the pad ring,
+so the stretch is blocked to placement up to the DEM row's halo
 (438.6 by 358.5 um) and carries wires only. Blocked alone, it sent the lane
 sum north of the spine (291 nets crossing), so the lane sum's and the tx
 serializer's registers are held in the south band's east end, beside the tx
@@ -1058,21 +960,19 @@ inputs are tied high so that a fix finds both constants in its group. The gates
 and ties are ``dont_touch``. The flops are not, since the tree builder
 reconnects their clock pins and stops on a held cell (ODB-0370).
 
-Each spare flop hangs on the clk tree like any other register, with ``D`` on
-its group's tie-low, so its ``Q`` stays low once reset has been applied. A
-group's first flop is reset by the chip reset (``u_core.chip_rst_n``) and its
-second by the core reset (``u_core.core_rst_n``), so that the reset trees count
-them among their loads: their buffers drive eight reset pins each, the kit's
-fanout limit, and a fix could not join a reset net by metal alone. With the
-clock pin tied low, check_setup listed every spare flop as an unclocked
-register, and the flow's constraint check stops on that. The tree stage hangs
-the spare flops on the nearest leaf net of their band once the trees are
-built, since the tree builder reached them through eight or nine buffers. On
-the tree they cost the power of their clock pins, about 4 uW each at the slow
-corner by the placement estimate (0.42 mW for the 108 flops). A fix that uses
-a spare flop cuts ``D`` from the tie and joins it to its logic. A flop for
-another clock takes its clock pin off the clk leaf and onto the nearest leaf of
-that clock.
+Each spare flop is clocked by clk, with ``D`` on its group's tie-low, so its
+``Q`` stays low once reset has been applied. A group's first flop is reset by
+the chip reset (``u_core.chip_rst_n``) and its second by the core reset
+(``u_core.core_rst_n``), so that the reset trees count them among their loads:
+their buffers drive eight reset pins each, the kit's fanout limit, and a fix
+could not join a reset net by metal alone. With the clock pin tied low,
+check_setup listed every spare flop as an unclocked register, and the flow's
+constraint check stops on that. The spare flops of each band get a clk tree of
+their own from the trunk (Clocks and resets), so they stay out of the band's
+tree. Their clock pins cost about 4 uW each at the slow corner by the placement
+estimate (0.42 mW for the 108 flops). A fix that uses a spare flop cuts ``D``
+from the tie and joins it to its logic. A flop for another clock takes its
+clock pin off the spare tree's leaf and onto the nearest leaf of that clock.
 
 A metal-only change may touch Metal1 to Metal5 and the vias between them (Via1
 to Via4). The base layers, from the wells to the contacts, stay as they are,

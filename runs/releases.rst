@@ -4,8 +4,10 @@ Releases
 Each release was built by one ``make signoff SIGNOFF_FLAGS=--record`` on a
 fresh clone with an empty ``build/`` and ``HOME`` (a clean run), and judged
 again by ``signoff run ... --release`` on the same build. A release is rebuilt
-from its own commit. ``runs/clean_signoff.rst`` and the records named below
-hold the figures; power is at the typical corner on the workload.
+from its own commit: the main line builds release 1.4, and release 1.3 comes
+from ``make signoff`` on a clone of ef73914. The record of the clean runs (make
+signoff from a clean checkout) and the records named below hold the figures.
+Power is at the typical corner on the workload.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +68,72 @@ hold the figures; power is at the typical corner on the workload.
        ns, band offset +0.148 ns, 764 hold buffers (``runs/power_1_3.rst``).
        The twelfth clean run (626d510) had failed sign-off (slack, goals,
        exceptions, drc).
+   * - 1.4
+     - FIGURE:COMMIT
+     - fourteenth
+     - FIGURE:SIGNOFF_SHORT, ``--release`` FIGURE:RELEASE_SHORT; exit status
+       FIGURE:EXIT_STATUS
+     - A new implementation of release 1.3's RTL in the same die, core outline
+       and pad ring: the scan capture mode in sign-off, spare cells for
+       metal-only fixes, a clk tree that holds each band's registers within
+       0.50 ns at slow, early and late Liberty models for each corner, the
+       ``spi_miso`` release test and the ``scan_en`` window and functional-paths
+       reports. FIGURE:POWER_TOTAL mW, setup FIGURE:SETUP_WORST ns, hold
+       FIGURE:HOLD_WORST ns, band offset FIGURE:BAND_OFFSET_SLOW ns, band spread
+       FIGURE:BAND_SPREAD_NORTH ns (north) and FIGURE:BAND_SPREAD_SOUTH ns
+       (south), FIGURE:HOLD_BUFFERS hold buffers, FIGURE:SPARE_CELLS spare cells
+       (Release 1.4: capture timing, spare cells and the band spread).
+
+
+Where each release's story is
+-----------------------------
+
+Release 1.0 is the first implementation, from the trial synthesis that set five
+slots through the floorplan, the crossing channels through the macro spine, the
+core supply pad entries and the routed ECO rounds to the first signed-off run.
+The records of the trial synthesis, the trial placements, the placement and
+routing at five slots, the nets across the SRAM spine, the core supply pad
+entries and the first full pass to GDS hold the work, and the record of the
+clean runs (First to Fifth clean run) its runs. Release 1.0.1 added the hold
+repair of the shift mode's ``spi_mosi`` minimum (make signoff from a clean
+checkout, Sixth and Seventh clean run; SPI edges and the forwarded-clock arcs of
+the hand-off models, SPI edges).
+
+Release 1.1 rebuilt the clock trees around the spine from one split at the
+crossing channel's north mouth, with the macros on the trunk, and added a fourth
+routed ECO round. The tree-stage trials are in the record of release 1.1's clock
+trees, the output window on a shared clock leaf in its own record, the repairs
+in every mode and on sign-off's corners in the two records of the routed ECO,
+and the eighth and ninth runs in the record of the clean runs.
+
+Release 1.2 was a functional ECO on release 1.1's routed database, which kept
+its placement, clock tree and closure. ``spi_miso`` moved to the kit's
+three-state pad, enabled by ``test_mode`` or a low ``spi_cs_n``, the core's
+``scan_en`` was qualified by ``test_mode`` with one gate at the root of its net,
+and two driver buffers on the weight address nets and the clk trunk through the
+crossing channel, routed again at twice the width and spacing, closed release
+1.1's data transition miss. The south band's clock then came 1.00 ns after the
+north band's at slow, against 1.20 ns. The trials are in the record of the release 1.2
+ECO, and the tenth run in the record of the clean runs (Tenth clean run).
+Release 1.2.1 gave that ECO the form that the requirements set for an ECO, with
+release 1.1's files unchanged, the changes as patches applied to a copy and the
+ECO's own sign-off configuration. It changed no cell or wire (Release 1.2.1:
+the release 1.2 ECO in the requirements' form). Neither form is in the main line
+any more, and release 1.2.1 is rebuilt from 9e9f866.
+
+Release 1.3 implemented release 1.2's RTL again for power: the weight cache,
+one address register beside each weight macro in a row under it with its BIST
+address register, diodes and hold cells, and a clk tree split at the crossing
+channel's south mouth with cloned clock gates and smaller buffers. The twelfth
+clean run, with a ``buf_4`` at every level of the north tree, failed sign-off,
+and the thirteenth was released (Release 1.3 power). The models of its layout
+are in the record of the hand-off models (Thirteenth clean run).
+
+Release 1.4 rests on the design review of its scan capture and spare cells
+(Design review, Release 1.4 scan capture and spare cells). Its record (Release
+1.4: capture timing, spare cells and the band spread) holds capture and the
+``scan_en`` window on release 1.3's layout, the functional paths, the bands'
+spread by group, the tree-stage trials behind the new clk tree, the spare cells
+through a back end and the release run. The early and late models were first
+built on release 1.3's layout (SPI edges and the forwarded-clock arcs of the
+hand-off models, Early and late models).

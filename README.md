@@ -17,76 +17,80 @@ bond pads.*
 
 ## Status
 
-**Signed off: release 1.3**, from the thirteenth clean run (build inputs of
-ef73914): `make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=12
-BACKEND_THREADS=0-11 SIGNOFF_CORES=12` on a fresh clone with an empty
-`build/` and `HOME` gave SIGNOFF PASS (30 checks) and exit status 0, and
-`signoff run signoff/dbf_chip.toml --release` on the same build gave
-SIGNOFF PASS (31 checks: lock and record compared; frozen, rebuilt and levels not applicable), 22 min. Release 1.3 is a new implementation of release 1.2's RTL in the
-die, core outline and pad ring of release 1.2.1, for power: 72.88 mW on the
-locked workload against 96.46 mW. A board built for release 1.2.1 takes it
-unchanged (`make check-pad-map`: `doc/pad_map.rst` unchanged).
+Release 1.3 is the signed-off release. Its thirteenth clean run (build inputs
+of ef73914, `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an
+empty `build/` and `HOME`) gave SIGNOFF PASS (30 checks) and exit status 0, and
+`signoff run signoff/dbf_chip.toml --release` on the same build gave SIGNOFF
+PASS (31 checks). It is rebuilt by `make signoff` on a clone of ef73914.
 
-What it changed: a weight cache that leaves the weight macros idle while a
-slot's bin repeats (reviewed, `doc/design_review.rst` R39 to R48); one
-address register beside each weight macro, FIRM in a row under the macro
-with its BIST address register, each with its pin's antenna diode and, where
-the hold repair gives it one, its hold cell beside it; `spi_miso`'s data
-independent of `spi_cs_n`, which removes the race with the pad's release; a
-clk tree split at the crossing channel's south mouth, with clock gate clones
-and smaller buffers. The work,
-its trials and each run that decided something are in `runs/power_1_3.rst`;
-every release, its commit, clean run and verdict in `runs/releases.rst`.
+Release 1.4 is in progress on the main line. It is a new implementation of
+release 1.3's RTL in the same die, core outline and pad ring. Sign-off times
+scan capture as a fourth mode, groups of spare cells for metal-only fixes are
+placed so that every logic cell has one within 250 um, the clk tree is built to
+keep each band's registers within 0.50 ns of each other at slow, and the
+hand-off views give an early and a late Liberty model for each corner. A test
+of `spi_miso`'s release and reports of the `scan_en` window and of the
+functional paths were added. The capture mode and the spare cells were
+reviewed first (Design review, R49 to R53). Its
+release run is the fourteenth clean run (build inputs of FIGURE:COMMIT), which
+gave FIGURE:SIGNOFF_SHORT and exit status FIGURE:EXIT_STATUS, and
+FIGURE:RELEASE_SHORT at the release bars on the same build. Release 1.4 is not
+signed off until both verdicts are SIGNOFF PASS. Every release, its commit,
+clean run and verdict are listed in the record of the releases (Releases).
 
-Still open and listed in `doc/integration.rst`: no ATPG patterns, the
+Still open and listed in the integration notes: no ATPG patterns, the
 gate-level BIST check without the flop's 10 ps delay, and the `rx_fifo.sv:82`
 mutant survivor. The locked bench checks `spi_miso`'s level only in the
-turnaround, and `make check-spi-release` checks it from the enable after a
-read that ended high. The bound from
-`spi_cs_n` ends at the pad's enable pin with the timer's accepted warning
-(ended at the port, the timer subtracts `spi_miso`'s 40 ns output delay).
-What the checks leave out is in `runs/checks.rst`.
+turnaround, and `make check-spi-release` checks it from the enable after a read
+that ended high. The bound from `spi_cs_n` ends at the pad's enable pin with
+the timer's accepted warning (ended at the port, the timer subtracts
+`spi_miso`'s 40 ns output delay). What the checks leave out is in the notes on
+the checks (Notes on the checks).
 
 ## Targets
 
-Release 1.3's targets, from the thirteenth clean run (build inputs of
-ef73914) against release 1.2.1 (eleventh clean run, build inputs of 9e9f866):
+Release 1.4's targets, from its release run, the fourteenth clean run (build
+inputs of FIGURE:COMMIT), against release 1.3 (thirteenth clean run, build
+inputs of ef73914):
 
-| Release 1.3 target | Release 1.2.1 | Release 1.3 |
+| Release 1.4 target | Release 1.3 | Release 1.4 |
 |---|---|---|
-| Power at typ on the locked workload, at most 90.0 mW (goal) | 96.46 mW | **72.88 mW** |
-| Power outside the pads (clock, registers, logic, SRAM) | 68.39 mW (12.42, 14.59, 15.45, 25.94) | 44.80 mW (10.20, 14.84, 16.38, 3.39) |
-| Bands' clk offset at slow, at most 0.25 ns (own script) | +1.004 ns | **+0.148 ns** (typ +0.086, fast +0.050) |
-| Weight address nets, routed over driver-to-sink distance, at most 1.5 (own script) | 2.27 (21 of 88 nets over) | **1.19**, all 100 within |
-| Setup, every mode, slow, at least +0.25 ns (goal) | +0.438 ns | **+0.313 ns** (func, bist; shift +2.567) |
-| Hold, every mode and corner, at least +0.10 ns (goal) | +0.121 ns | **+0.141 ns** (fast) |
-| Data transition at slow, core pins, at most 1.0 ns | 0.842 ns | **0.836 ns** |
-| Pad ring | pad map of release 1.2.1 | unchanged |
-| Die area | 6,842,444 um2 | 6,842,444 um2 |
-| Logic cells (buffers and ties aside) | 33,440 | 35,719 (synthesis 43,847 with buffers) |
-| Hold buffers | 696 | 764 (scan 178, ports 93, macros 89, crossings 26, within a band 378) |
-| Sign-off | SIGNOFF PASS 30 / `--release` 32 | SIGNOFF PASS 30 / `--release` 31 |
-| Exit status of `make signoff` | 0 | 0 |
+| Scan capture timed as its own mode at every corner (sign-off) | not a mode | setup FIGURE:CAPTURE_SETUP_SLOW ns (slow), hold FIGURE:CAPTURE_HOLD_FAST ns (fast) |
+| Setup, every mode, slow, at least +0.25 ns (goal) | +0.313 ns | FIGURE:SETUP_WORST ns |
+| Hold, every mode and corner, at least +0.10 ns (goal) | +0.141 ns | FIGURE:HOLD_WORST ns |
+| Every logic cell within 250 um of a spare group (own check) | no spare cells | FIGURE:SPARE_WORST_DISTANCE um, FIGURE:SPARE_GROUPS groups |
+| Each band's register clk arrivals at slow within 0.50 ns (own script) | north 0.650 ns, south 0.818 ns | north FIGURE:BAND_SPREAD_NORTH ns, south FIGURE:BAND_SPREAD_SOUTH ns |
+| Hold buffers, at most 764 (own check) | 764 | FIGURE:HOLD_BUFFERS |
+| Bands' clk offset at slow, at most 0.25 ns (own script) | +0.148 ns | FIGURE:BAND_OFFSET_SLOW ns |
+| Weight address nets, routed over driver-to-sink distance, at most 1.5 (own script) | 1.19 | FIGURE:ADDRESS_NET_RATIO |
+| Power at typ on the locked workload, at most 90.0 mW (goal) | 72.88 mW | FIGURE:POWER_TOTAL mW |
+| Data transition at slow, core pins, at most 1.0 ns | 0.836 ns | FIGURE:DATA_TRANSITION_SLOW ns |
+| Early and late Liberty model for each corner, equal to the layout's paths | one model a corner, late paths only | FIGURE:ARC_AGREEMENT |
+| Pad ring | pad map of release 1.2.1 | FIGURE:PAD_MAP_CHECK |
+| Die area | 6,842,444 um2 | FIGURE:DIE_AREA um2 |
+| Logic cells (buffers and ties aside) and spare cells, counted apart | 35,719, no spare cells | FIGURE:LOGIC_CELLS and FIGURE:SPARE_CELLS spare cells |
+| Sign-off | SIGNOFF PASS 30 / `--release` 31 | FIGURE:SIGNOFF_SHORT / `--release` FIGURE:RELEASE_SHORT |
+| Exit status of `make signoff` | 0 | FIGURE:EXIT_STATUS |
 
 The specification's targets in the same run:
 
-| Target (specification) | Measured (thirteenth clean run) | Check |
+| Target (specification) | Measured (fourteenth clean run) | Check |
 |---|---|---|
-| One sample per 8 core cycles | 8.000 | bench `test=workload` |
-| Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench |
-| Setup and hold at slow with 5% OCV, hold at fast as well | func and bist: setup +0.313 ns (slow), +1.248 (typ), +1.094 (fast); hold +0.344, +0.224, +0.141 ns. shift: setup +2.567, +5.293, +6.655 ns; hold as func. TNS 0 in every mode and corner | slack |
+| One sample per 8 core cycles | FIGURE:BENCH_CYCLES_PER_SAMPLE | bench `test=workload` |
+| Latency pin to pin fixed, at most 40 cycles | FIGURE:BENCH_LATENCY under frequency lock, FIGURE:BENCH_MAX_LATENCY at most with rx_clk 100 ppm fast | bench |
+| Setup and hold at slow with 5% OCV, hold at fast as well | setup FIGURE:SETUP_WORST ns and hold FIGURE:HOLD_WORST ns, the worst over func, shift, bist and capture at three corners | slack |
 | Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc |
-| Receive bus 4.5 / 1.0 ns against rx_clk, output bus 4.0 / 1.0 ns against tx_clk at 8 pF, SPI 40 ns | met at every corner in every mode | slack, `make views` |
-| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 61.5% final; core 2222.40 x 1595.16 um | placement, own outline check |
-| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 (2948.16 x 2320.92 um) | goals |
-| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires and port pins on Metal2 to Metal5 only; supply on TopMetal1/2 and Metal5 straps over the macros | routing, grid |
-| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power: 0.354% (4.25 mV); own check at 1.25 x the peak (98.22 mW, every weight macro read): VDD 0.56% (6.68 mV), VSS 0.60% (7.16 mV) | ir, own supply check |
-| Current density under 70% of the DC limit at 125 C, 1.25 x peak | worst of each rail: VDD Metal1 26.9% (TopMetal2 8.2%, TopVia1 5.5%), VSS Metal1 25.4% (TopVia1 8.6%, TopMetal1 8.3%); every other layer and via under 6% | own supply check |
-| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; 0 markers of the kit's deck with density | drc |
-| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, as the pad map (`doc/pad_map.rst`) | `make check-pad-map` |
-| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift (40 ns clocks) and bist; scan shift through all six chains of the final netlist | slack, own scan check |
-| MBIST passes in simulation of the final netlist | sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both | gatesim, `make check-bist-gate` |
-| About 31,000 standard cells, 10 SRAM macros | 35,719 logic cells (buffers and ties aside); 11 macros (9 of 1024x32, 2 of 256x32) | size |
+| Receive bus 4.5 / 1.0 ns against rx_clk, output bus 4.0 / 1.0 ns against tx_clk at 8 pF, SPI 40 ns | receive FIGURE:RX_SETUP_MIN / FIGURE:RX_HOLD_MIN ns, output FIGURE:TX_SETUP_MIN / FIGURE:TX_HOLD_MIN ns, `spi_mosi` FIGURE:SPI_MOSI_SETUP_SLACK ns, `spi_miso` FIGURE:SPI_MISO_SETUP_SLACK ns of slack at worst | slack, `make views` |
+| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); FIGURE:UTILIZATION% final; core 2222.40 x 1595.16 um | placement, own outline check |
+| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | FIGURE:DIE_AREA um2 | goals |
+| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires on FIGURE:SIGNAL_LAYERS; supply on TopMetal1/2 and Metal5 straps over the macros | routing, grid |
+| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power FIGURE:IR_WORST_PCT% (FIGURE:IR_WORST_MV mV); own check at 1.25 x the peak (FIGURE:PEAK_POWER mW): VDD FIGURE:PEAK_DROP_VDD_PCT%, VSS FIGURE:PEAK_DROP_VSS_PCT% | ir, own supply check |
+| Current density under 70% of the DC limit at 125 C, 1.25 x peak | worst of each rail: VDD FIGURE:CD_WORST_VDD, VSS FIGURE:CD_WORST_VSS | own supply check |
+| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; FIGURE:DRC_VIOLATIONS markers of the kit's deck with density | drc |
+| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, as the pad map (FIGURE:PAD_MAP_CHECK) | `make check-pad-map` |
+| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift and capture (40 ns clocks) and bist; scan shift through all six chains of the final netlist (FIGURE:SCAN_SHIFT_CHECK) | slack, own scan check |
+| MBIST passes in simulation of the final netlist | sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist (FIGURE:GATESIM_BIST), and the own run of both (FIGURE:BIST_GATE_CHECK) | gatesim, `make check-bist-gate` |
+| About 31,000 standard cells, 10 SRAM macros | FIGURE:LOGIC_CELLS logic cells (buffers and ties aside) and FIGURE:SPARE_CELLS spare cells; 11 macros (9 of 1024x32, 2 of 256x32) | size, own spare check |
 
 The kit's SRAM models are behavioural, so BIST and timing through the macros
 rest on the kit's views as given.
@@ -100,14 +104,15 @@ rest on the kit's views as given.
     make place               # synthesis, pad ring and floorplan, scan replacement, power grid, placement
     make gds                 # scan stitching, clock trees, routing, the routed ECO rounds, fill, GDS
     make signoff             # every stage, sign-off (SIGNOFF_FLAGS=--record renews runs/signoff.csv),
-                             # the own checks, the hand-off views and the pictures
+                             # the own checks and reports, the hand-off views and the pictures
     make views               # the hand-off views of the final layout, after make signoff
     make power-breakdown     # power by clock tree level and gate, unit and macro access, after sign-off
 
-`FLOW_THREADS=N` sets each OpenROAD session's thread count (6 unless given;
-the thirteenth clean run used 12 with `BACKEND_THREADS=0-11`). Each stage
-keeps a hash of its inputs and is redone only when their content changes. `build/` holds every result and can be removed at any time. The
-hand-off views go to `build/views` (`doc/integration.rst`, Hand-off views).
+`FLOW_THREADS=N` sets the thread count of each OpenROAD run (6 unless given),
+and `BACKEND_THREADS` the cores that the back end's runs use. Each stage
+keeps a hash of its inputs and is redone only when their content changes.
+`build/` holds every result and can be removed at any time. The hand-off views
+go to `build/views` (integration notes, Hand-off views).
 
 The test command for CI is `make ci`.
 
@@ -124,9 +129,9 @@ KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `design.json` lists the files |
 | `tb/`, `model/`, `tests/` | top-level testbench, bit-exact reference model, vectors generated by the model, the weight cache and spi_miso release tests, and the planted faults |
-| `constraints/` | SDC by mode: `func`, `shift`, `bist` |
-| `flow/` | ORFS synthesis settings, our own Tcl stages after it, the hand-off views |
-| `scripts/` | the project's own checks and generators (floorplan targets, layout checks, power breakdown, pad map, pictures) |
+| `constraints/` | SDC by mode: `func`, `shift`, `bist`, `capture` |
+| `flow/` | ORFS synthesis settings, our own Tcl stages after it (spare cells among them), the hand-off views |
+| `scripts/` | the project's own checks, reports and generators (floorplan targets, layout and spare checks, clock tree, `scan_en` window, functional paths, power breakdown, pad map, pictures) |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `doc/` | the plan, the interface specification, the design review, the integration notes and the pad map |
 | `runs/` | the releases, a table of runs and a record of each run that decided something |
