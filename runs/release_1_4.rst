@@ -1,0 +1,239 @@
+Release 1.4: capture timing, spare cells and the band spread
+=============================================================
+
+Release 1.4 takes release 1.3's RTL to a new layout in the same die, core and
+pad ring. This record holds the work before its clean run: the capture mode
+and the ``scan_en`` window judged on release 1.3's layout, the clock tree's
+spread by group and the tree-stage trials that led to the tree of the clean
+run, and the spare cells through a full back end. The clean run itself is
+recorded at the end.
+
+Capture mode on release 1.3's layout
+------------------------------------
+
+Before any layout change we ran sign-off's timing, clocks, constraints,
+electrical and crossing checks with the new ``[[mode]] capture`` on release
+1.3's final database (a copy of the thirteenth clean run's build). Slack,
+clocks, sdc, constrained, exceptions and electrical passed in every mode.
+Crossings failed in capture alone:
+
+.. code-block:: text
+
+   FAIL  crossings    12 of 13 items passed, 146 s
+           fail unlisted/capture: 5694 crossings with no [[crossing]] entry: rst_n (asynchronous)
+           to u_core.u_rx_fifo.wr_ptr[2] (rx_clk), rst_n (asynchronous) to u_core.u_weight_store.wen (clk).
+
+Under ``test_mode`` the reset synchronizers are bypassed, so ``rst_n`` reaches
+every flop. The ``[[crossing]]`` entry of scheme ``other`` for ``rst_n`` with
+``modes = ["capture"]`` takes those crossings first in capture, with the
+tester's rule as its reason, and crossings then passed (14 of 14). Every other
+capture crossing was already listed: the FIFO words and SPI holding registers
+as qualified, the Gray pointers and toggles as synchronizers.
+
+.. list-table:: Capture on release 1.3's layout, sign-off's figures
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - slow
+     - +2.567 (``spi_miso``)
+     - +0.344 (a weight macro's BIST address)
+   * - typical
+     - +5.293
+     - +0.224
+   * - fast
+     - +6.655
+     - +0.141 (a weight macro's address)
+
+The flow's hold repair runs with every mode pin free, so capture's paths were
+already repaired as part of it: capture has the functional paths and the
+``rst_n`` bypass, which the repair sees with ``test_mode`` free.
+
+``scan_en`` window
+------------------
+
+No sign-off mode times ``scan_en``'s own edges, since it is constant in each.
+``scripts/report_scan_enable.tcl`` reads the capture SDC with ``scan_en`` free
+and an input window on each tester clock. With the window 5 to 10 ns after the
+rising edge, the design review (R49) showed that the falling-edge register
+behind ``spi_miso`` sees the change in the same cycle, so the window moved to
+5 to 10 ns after the falling edge.
+
+.. list-table:: ``scan_en`` on release 1.3's layout at slow
+   :header-rows: 1
+
+   * - Window
+     - Setup (ns)
+     - Hold (ns)
+   * - 0 to 10 ns after the rising edge
+     - +7.424
+     - -0.337 (DEM store BIST registers)
+   * - 5 to 10 ns after the rising edge
+     - +7.424
+     - +4.663
+   * - 5 to 10 ns after the falling edge
+     - +5.135
+     - +6.212
+   * - 5 to 18 ns after the falling edge
+     - -2.865
+     - +6.212
+
+The first and last rows are the report's failing cases.
+
+Functional paths
+----------------
+
+Sign-off's functional setup figure of release 1.3 (+0.313 ns at slow) is a
+path from ``rx_data[1]`` into a weight cache register's scan-data pin, which
+carries no data with ``test_mode`` low. The scan-data pins stay timed in func
+and capture, and ``scripts/report_functional_paths.tcl`` cuts them (with the
+macros' BIST inputs and the lockup latches) in a session of its own and gives
+the worst remaining path beside sign-off's.
+
+.. list-table:: Worst paths on release 1.3's layout, func
+   :header-rows: 1
+
+   * - Corner
+     - Sign-off's figure (ns)
+     - Function alone (ns)
+   * - slow, setup
+     - +0.313 (``rx_data[1]`` to a cache register's ``SCD``)
+     - +0.324 (a weight macro's ``A_DOUT[1]`` to ``macro_data[1]``)
+   * - slow, hold
+     - +0.344 (a BIST address into its macro)
+     - +0.430 (``scaled_q[2]`` to the tx shift register)
+   * - fast, hold
+     - +0.141 (a weight address into its macro)
+     - +0.141 (the same path)
+
+Spread of the bands by group
+----------------------------
+
+``scripts/report_clock_groups.tcl`` splits each register's clock arrival into
+the trunk, the tree above the first gate, the gate, its subtree, the leaf
+driver and the leaf wire. On release 1.3's final layout at slow
+(``runs/release_1_4/clock_spread_1_3.txt``) the spread is almost all
+insertion difference ahead of the leaf drivers (0.663 of 0.650 ns north,
+0.779 of 0.818 ns south):
+
+- the ungated registers come first. Their tree and the gates' tree both have
+  five buffers, and the gated registers have the gate (0.27 ns) and its
+  subtree on top, 0.31 ns later in the north band;
+- the 28 tx shift bits that are not tx registers come last (3.06 ns), behind
+  the tx leaf on a leaf of the south register tree;
+- the north gate tree's leaves were ``buf_4`` through a name pattern meant for
+  the register tree's leaves;
+- the lane sum's two gates, with 64 registers each three levels below the
+  gate, and the address-row gates, whose subtrees gave them 0.36 to 0.40 ns;
+- one register alone on a level net, 0.13 ns before the rest of the north band.
+
+The tree builder's own balancing inserted no delay buffer in any tree
+(1,001 CTS-0179 warnings), and ``-balance_levels`` gave a tree identical to the
+one without it.
+
+Tree-stage trials
+-----------------
+
+Each trial ran the tree stage on a placed database and judged the bands at
+slow on the placement estimate, the spare flops, the irq and tx registers left
+out. On release 1.3's tree the tree stage read 0.517 and 0.806 ns for the north
+and south bands against 0.650 and 0.818 ns on the final layout, so it predicts
+the south well and the north 0.13 ns short. Trials T1 to T5 used release 1.3's
+placement, the others the new placement with the spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 54 18 18
+
+   * - Trial
+     - Tree
+     - North (ns)
+     - South (ns)
+   * - 1.3
+     - release 1.3's
+     - 0.517
+     - 0.806
+   * - T1
+     - register trees one level down, tx leaf on a gate-tree leaf, ``buf_8``
+       at the north gate leaves
+     - 0.282
+     - 0.478
+   * - T3
+     - T1, lone registers moved to sibling leaves, tx leaf on the south gates'
+       level net
+     - 0.251
+     - 0.500
+   * - T4
+     - T3, lane-sum gates cloned
+     - 0.251
+     - 0.401
+   * - T5
+     - T4, address-row gates without a tree (global route 0.274 and 0.319)
+     - 0.251
+     - 0.372
+   * - k2
+     - T5 with the spare cells, spare flops left to the tree builder (the
+       spare flops counted in, since they came last)
+     - 0.532
+     - 0.529
+   * - k3a
+     - spare flops hung on the nearest register leaf after the tree
+     - failed: no leaf with room in the north band
+     -
+   * - k3b
+     - spare flops on leaf buffers of their own, fed from the net ahead of the
+       nearest leaf
+     - 0.374
+     - 0.679
+   * - k3c
+     - spare flops left to the tree builder, slow clock nets split by a twin
+     - 0.502
+     - 0.492
+   * - k3e
+     - spare flops on trees of their own from the band nets
+     - 0.213
+     - 0.633
+   * - k3f
+     - spare flops on trees of their own from the trunk
+     - 0.251
+     - 0.519
+   * - k3g
+     - k3f, the south register tree two levels down
+     - 0.251
+     - 0.589
+
+In k2 the spare flops came through eight or nine buffers, 0.3 ns after their
+band's mean, and the address rows' BIST registers with them. In k3b the spare
+leaves loaded level nets with long wires, and the first weight macro's BIST
+address row came behind a wire buffer that drove eight leaves over 1.4 mm:
+
+.. code-block:: text
+
+     8    0.285    0.210    2.617 ^ wire17010/X (sg13g2_buf_16)
+     8    0.050    0.561    3.178 ^ clkbuf_leaf_3_clk_south_regs/X (sg13g2_buf_8)
+                   0.003    3.181 ^ u_core.u_weight_store.g_slot[0].u_collar.bist_addr[5]$_DFF_PN0_/CLK
+
+The leaf's input saw 0.51 ns of slew. The twins of k3c take half of such a
+net's loads on the driver's input net. In k3e the spare tree's root on the
+band net became a sink of the gates' tree and moved 507 gated registers a
+level down. From the trunk (k3f) the spare trees leave the bands' trees as
+they were. A second level for the south register tree (k3g) overshot: its
+ungated registers came 0.18 ns after the gated mean, where one level left them
+0.18 ns ahead. The clean run takes k3f's tree. Its south band is set by the
+lane registers on the register tree (2.37 ns) and by the 1,172 gated
+registers whose gates sit a level deeper in the gates' tree (2.89 ns).
+
+Spare cells through a back end
+------------------------------
+
+A build of release 1.3's inputs with the first form of the spare cells (flops
+held in reset by a tie, on the clk tree through the tree builder) ran to the
+final database at four threads in 76 minutes. No spare was lost or left
+unfixed at any stage. Setup was +0.092 ns and hold +0.346 / +0.140 ns in the
+flow's own figures, and sign-off's structure, electrical, slack, clocks,
+constrained, size, equiv, rtl and crossing checks passed on its final
+database (setup +0.359 ns, hold +0.140 ns). DRC and LVS were not run on it.
+The design review then moved each group's flops onto the chip and core
+resets (R53), and the spare check was made to hold every input to its level
+(R52).
