@@ -388,7 +388,7 @@ hand to carry the change.
        ``build/eco_1_2``, from which the ECO's synthesis, constraints and
        bench come; the ECO writes into its own build folder and has its own
        sign-off configuration (``signoff/dbf_chip_eco_1_2.toml``) with the
-       ``[frozen]`` table and release 1.2's goals (plan, Release 1.2 ECO). In
+       ``[frozen]`` table and release 1.2's goals (Releases, Where each release's story is). In
        release 1.2 itself the RTL and constraints had been changed in place and
        release 1.1's kept under ``release_1_1/``, which departed from the
        requirements' form for an ECO; release 1.2.1 replaced that form.

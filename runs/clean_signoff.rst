@@ -957,7 +957,7 @@ Tenth clean run (d54703a): release 1.2, SIGNOFF PASS
 
 This run rebuilds release 1.1's final database from its own top and
 constraints (``rtl/release_1_1/``, ``constraints/release_1_1/``) and applies the
-release 1.2 ECO to it (plan, Release 1.2 ECO; trials in ``runs/eco_1_2.rst``).
+release 1.2 ECO to it (Releases, Where each release's story is; trials in ``runs/eco_1_2.rst``).
 It ran uninterrupted on a fresh clone with an empty ``build/`` and ``HOME``
 (build folder ``clean_k``): ``make signoff SIGNOFF_FLAGS=--record
 BACKEND_THREADS=0-5 SIGNOFF_CORES=8``. A first start at 4563d5f was stopped

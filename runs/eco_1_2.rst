@@ -1,7 +1,7 @@
 Release 1.2 ECO: trials on the ninth clean run's database
 ==========================================================
 
-The release 1.2 ECO (plan, Release 1.2 ECO) was developed on the final database
+The release 1.2 ECO (Releases, Where each release's story is) was developed on the final database
 of the ninth clean run (release 1.1, build inputs of 76b9dee), copied as
 ``6_final_1_1.odb`` with its nominal SPEF into a scratch build folder. Each
 trial ran ``flow/backend/functional_eco.tcl`` of the working tree of the time on

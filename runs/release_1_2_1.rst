@@ -6,7 +6,7 @@ form that the requirements set out (Verification and sign-off): the frozen
 design's RTL and scripts stay as they are, the ECO is a script on its final
 database, the RTL and test changes are patches in ``eco/`` that ``make`` applies
 to a copy, and the ECO has its own sign-off configuration with the same limits,
-a ``[frozen]`` table and its own targets (plan, Release 1.2 ECO; review items
+a ``[frozen]`` table and its own targets (Releases, Where each release's story is; review items
 R31 and R36 to R38). It also gives ``spi_miso`` as ``DIRECTION OUTPUT
 TRISTATE`` in the LEF view.
 
