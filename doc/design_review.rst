@@ -809,9 +809,11 @@ lies across the spine, and the worst distance by route is 223.3 um, 223.5 um
 at global route) and the placement, which moved no other cell. Through the
 clock trees and global route all 972 spares keep their cells, ``FIRM`` status
 and ties, their outputs stay open, no other pin joins their nets, and the
-spare check passes. The 108 spare flops hang on 63 leaf nets of at most eight
-loads, seven of them for spares alone, which costs about 0.04 mW at slow beside
-the flops' 0.42 mW. They move the bands' mean arrival by under 4 ps and widen
+spare check passes. In the reviewed form the 108 spare flops hung on 63 leaf nets of at most
+eight loads, seven of them for spares alone, which cost about 0.04 mW at slow
+beside the flops' 0.42 mW. Since the review they hang on a tree of their own in
+each band (plan, Spare cells), because among the bands' registers they changed
+the tree builder's clusters in a tree-stage trial. In that form they moved the bands' mean arrival by under 4 ps and widened
 the bands' ranges by at most 29 ps. Sign-off's structure check and its
 equivalence check (5855 of 5855 registers) pass with the spares, the scan
 stitch and the floorplan check leave them apart, and the 1.44 um that an
