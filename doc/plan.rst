@@ -532,9 +532,14 @@ layout came out at +0.110 and +0.058 ns. Each routed ECO round repairs hold on
 the extraction before its own edits, and the last round's edits once took hold
 at fast from +0.121 to +0.082 ns, which the hold margin covers. A data pin's
 transition is held to 1.0 ns at slow, a tenth of the period, so that no weak
-driver on a long wire is left to the margin. The flow's repair sees the
-functional constraints with the mode pins free, plus the shift mode's
-minimum delays at the receive inputs and ``spi_mosi``.
+driver on a long wire is left to the margin. The flow's repair of setup, hold and slew sees the
+functional constraints with the mode pins free, plus the shift and capture
+modes' minimum delays at the receive inputs and ``spi_mosi``, at the slow and
+fast corners, which bound the typical one. With ``test_mode`` and ``scan_en``
+free, one session holds the paths of all four modes: the scan paths of shift,
+the reset bypass of shift and capture, and the BIST paths. Setup alone is
+repaired with ``test_mode`` and ``scan_en`` at 0, since shift and capture run
+at 40 ns.
 
 Receive bus. Data are valid 4.5 ns to 11 ns after the rising ``rx_clk`` edge and
 are captured on the next edge, so setup has about 5 ns of room. Hold needs the
