@@ -237,3 +237,42 @@ database (setup +0.359 ns, hold +0.140 ns). DRC and LVS were not run on it.
 The design review then moved each group's flops onto the chip and core
 resets (R53), and the spare check was made to hold every input to its level
 (R52).
+
+Spare groups of the clean run
+-----------------------------
+
+Placement put the 54 groups of the clean run's database at the centres below
+(um in the die, from ``3_detail.odb``), each group of 18 cells. The rows at
+912 to 917 and 1650 to 1653 um are the spine's south and north faces, the
+four groups at x 375 and 2573 stand in the end channels, and the groups
+between 1810 and 1845 um lie below the angle macros' halo or in the rows
+beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Groups
+     - Centre x
+     - Centre y
+   * - 0 to 9
+     - 474, 696, 916, 1140, 1364, 1588, 1810, 2030, 2251, 2474
+     - 475 to 478
+   * - 10 to 19
+     - 477, 700, 918, 1142, 1363, 1587, 1807, 2026, 2251, 2475
+     - 702 to 709
+   * - 20 to 29
+     - 471, 696, 915, 1144, 1358, 1589, 1802, 2030, 2250, 2480
+     - 912 to 917
+   * - 30, 31
+     - 375, 2573
+     - 1158
+   * - 32, 33
+     - 375, 2573
+     - 1389
+   * - 34 to 43
+     - 471, 694, 916, 1142, 1361, 1586, 1805, 2029, 2252, 2474
+     - 1650 to 1653
+   * - 44 to 53
+     - 474, 696, 919, 1139, 1361, 1585, 1808, 2030, 2252, 2474
+     - 1810 to 1845
