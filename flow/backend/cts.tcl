@@ -679,10 +679,45 @@ foreach net [$block getNets] {
 }
 puts "$moved_down lone registers moved down to a leaf net"
 
+
+# Band tree sizing
+# Each entry of band_tree_sizes gives a band, a pattern of buffer names and a master: the tree
+# builder's buffers below that band's root, gated subtrees included, whose names match take it.
+foreach entry $band_tree_sizes {
+    lassign $entry band pattern master
+    set resized 0
+    set pending [list [$block findNet clk_$band]]
+    set visited {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net in $visited} continue
+        lappend visited $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match *slgcp* $name]} {
+                set out [[$inst findITerm GCLK] getNet]
+            } elseif {[string match sg13g2_buf_* $name]} {
+                set out [[$inst findITerm X] getNet]
+                if {![$inst isDoNotTouch] && [string match $pattern [$inst getName]] && $name ne $master} {
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                    incr resized
+                }
+            } else {
+                continue
+            }
+            if {$out ne "NULL"} {
+                lappend pending $out
+            }
+        }
+    }
+    puts "clk_$band: $resized tree buffers matching $pattern take $master"
+}
 # Slow clock nets split beside their driver
-# In a trial a wire buffer of the south register tree drove eight leaf buffers over 1.4 mm of
-# wire, 0.51 ns of slew at their inputs at slow, and their registers came 0.5 ns after the band's
-# mean. A driver whose loads see more than clock_net_slew_limit at slow gets a twin on its own
+# After the band tree sizing, so that a resized driver's twin takes its size. In a trial a wire
+# buffer of the south register tree drove eight leaf buffers over 1.4 mm of wire, 0.51 ns of slew
+# at their inputs at slow, and their registers came 0.5 ns after the band's mean. A driver whose loads see more than clock_net_slew_limit at slow gets a twin on its own
 # input net, where that net has room, and the loads are parted between the two by location, so
 # no level is added.
 estimate_parasitics -placement
@@ -739,40 +774,6 @@ foreach net [$block getNets] {
 }
 puts "$twins clock drivers got a twin"
 
-# Band tree sizing
-# Each entry of band_tree_sizes gives a band, a pattern of buffer names and a master: the tree
-# builder's buffers below that band's root, gated subtrees included, whose names match take it.
-foreach entry $band_tree_sizes {
-    lassign $entry band pattern master
-    set resized 0
-    set pending [list [$block findNet clk_$band]]
-    set visited {}
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        if {$net in $visited} continue
-        lappend visited $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set name [[$inst getMaster] getName]
-            if {[string match *slgcp* $name]} {
-                set out [[$inst findITerm GCLK] getNet]
-            } elseif {[string match sg13g2_buf_* $name]} {
-                set out [[$inst findITerm X] getNet]
-                if {![$inst isDoNotTouch] && [string match $pattern [$inst getName]] && $name ne $master} {
-                    $inst swapMaster [[ord::get_db] findMaster $master]
-                    incr resized
-                }
-            } else {
-                continue
-            }
-            if {$out ne "NULL"} {
-                lappend pending $out
-            }
-        }
-    }
-    puts "clk_$band: $resized tree buffers matching $pattern take $master"
-}
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -69,7 +69,12 @@ set cts_tree_buffer sg13g2_buf_8
 # inner levels then keep their buf_8 and the path above +4.5 ns at route. The register tree's
 # leaves take it. The gates' tree leaves keep their buf_8: with a buf_4 each drove about 675 um of
 # wire to the north clock gates, and the angle store's gated registers came last in the band.
-set band_tree_sizes {{north clkbuf_leaf_*_regs sg13g2_buf_4}}
+# In the south band the register tree's two first-level buffers take a buf_4: on the fourteenth
+# clean run's final layout its ungated lane registers came first, 0.25 ns ahead of the gated
+# registers' mean at slow, and the band spread 0.531 ns. At the tree stage of its placement the
+# south band went from 0.519 to 0.404 ns with them, and to 0.719 ns with every level of the
+# register tree at buf_4.
+set band_tree_sizes {{north clkbuf_leaf_*_regs sg13g2_buf_4} {south clkbuf_1_*_clk_south_regs sg13g2_buf_4}}
 # Register clock slew at slow above which a leaf buffer is upsized; the stage stops at 0.16 ns
 set leaf_slew_limit 0.13
 # Levels that each band's register tree moves down the clock gates' tree. In a tree-stage trial a
