@@ -2,11 +2,11 @@ Release 1.4: capture timing, spare cells and the band spread
 =============================================================
 
 Release 1.4 takes release 1.3's RTL to a new layout in the same die, core and
-pad ring. This record holds the work before its clean run: the capture mode
-and the ``scan_en`` window judged on release 1.3's layout, the clock tree's
-spread by group and the tree-stage trials that led to the tree of the clean
-run, and the spare cells through a full back end. The clean run itself is
-recorded at the end.
+pad ring. This record holds the capture mode and the ``scan_en`` window judged on
+release 1.3's layout, the clock tree's spread by group and the tree-stage
+trials that led to the tree of the fourteenth clean run, the spare cells
+through a full back end, and that clean run, which passed sign-off but missed
+two of the release's own targets.
 
 Capture mode on release 1.3's layout
 ------------------------------------
@@ -276,3 +276,157 @@ beside it.
    * - 44 to 53
      - 474, 696, 919, 1139, 1361, 1585, 1808, 2030, 2252, 2474
      - 1810 to 1845
+
+Fourteenth clean run
+--------------------
+
+The fourteenth clean run was one ``make signoff SIGNOFF_FLAGS=--record
+FLOW_THREADS=12 BACKEND_THREADS=0-11 SIGNOFF_CORES=12`` on a fresh clone of
+69e3c67 inside the project's folder, with an empty ``build/`` and ``HOME``. It
+took 118 minutes: synthesis to placement 4, stitch 1, tree 5, global route 11,
+detailed route 8, four ECO rounds 18, final 1, GDS 20, sign-off 40, own checks,
+views and pictures 14. Sign-off gave SIGNOFF PASS (30 checks), capture
+included, and ``make signoff`` exited with status 2, because two own checks
+failed:
+
+.. code-block:: text
+
+   [FAIL] 779 hold buffers, more than 764
+   [FAIL] band_south registers arrive over 0.531 ns at slow_1p08V_125C, more than 0.50 ns
+
+Release 1.4 is therefore not signed off, and both misses stand in
+``signoff/pending``. Every other figure met its target:
+
+.. list-table:: Fourteenth clean run (69e3c67) against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Fourteenth clean run
+   * - Setup, every mode, slow (goal at least +0.25 ns)
+     - +0.313 (a scan-data pin)
+     - +0.485 (a weight macro's read into ``macro_data[1]``, a functional
+       path)
+   * - Hold, every mode and corner (goal at least +0.10 ns)
+     - +0.141
+     - +0.140 (a weight address into its macro, fast)
+   * - Capture, setup at slow and hold at fast
+     - not a mode
+     - +2.548 and +0.140 ns
+   * - ``scan_en`` window, setup and hold at slow
+     - none
+     - +5.234 and +6.144 ns
+   * - Band spread at slow, north and south (at most 0.50 ns)
+     - 0.650 and 0.818 ns
+     - 0.304 and **0.531** ns
+   * - Band offset at slow (at most 0.25 ns)
+     - +0.148 ns
+     - +0.204 ns
+   * - Hold buffers (at most 764)
+     - 764
+     - **779**
+   * - Spare groups, worst distance from a logic cell (at most 250 um)
+     - none
+     - 54 groups, 223.5 um
+   * - Power at typ on the workload (goal at most 90 mW)
+     - 72.88 mW
+     - 74.54 mW
+   * - Weight address nets, routed over distance (at most 1.5)
+     - 1.19
+     - 1.18
+   * - Data transition at slow (at most 1.0 ns)
+     - 0.836 ns
+     - 0.838 ns
+   * - Early and late models against the layout
+     - late only
+     - within 0.40 ps on all 36 clk and 12 ``spi_cs_n`` arcs, both sides
+
+.. list-table:: Clock arrival by group at slow on sign-off's extraction, ns
+   (``clock_spread_1_3.txt`` and ``clock_spread_clean14.txt`` in ``runs/release_1_4``)
+   :header-rows: 1
+
+   * - Band and group
+     - Registers
+     - Release 1.3 (min, mean, max)
+     - Fourteenth clean run (min, mean, max)
+   * - north, ungated
+     - 280
+     - 2.070, 2.269, 2.325
+     - 2.296, 2.363, 2.422
+   * - north, gated
+     - 559
+     - 2.389, 2.576, 2.719
+     - 2.268, 2.434, 2.572
+   * - south, ungated
+     - 476
+     - 2.250, 2.343, 2.647
+     - 2.303, 2.394, 2.671
+   * - south, weight cache gates
+     - 960
+     - 2.493, 2.597, 2.687
+     - 2.470, 2.626, 2.784
+   * - south, cloned gates
+     - 1,303 and 1,335
+     - 2.561, 2.685, 2.832
+     - 2.546, 2.646, 2.793
+   * - south, other gates (the 28 tx shift bits among them)
+     - 1,163 and 1,131
+     - 2.436, 2.686, 3.069
+     - 2.489, 2.659, 2.834
+
+At slow the south band ran from the lane registers on the register tree
+(2.303 ns, six buffers) to the registers behind the clock gates that the tree
+builder had put a level deeper in the gates' tree (2.834 ns, 1,172 registers);
+the ungated registers' mean was 0.25 ns ahead of the gated ones'. The tree
+stage had read 0.519 ns on the same placement, so the final layout added
+0.012 ns. The north band (0.304 ns) and the band offset (+0.204 ns) passed.
+
+The hold buffers fell inside the bands (336, from 378) and rose at the macros
+(122, from 89) and at the crossings (44, from 26). The new macro buffers sit on
+address pins: ten on ``u_dem_a1``'s ``A_ADDR`` and three each on ``u_dem_b0``
+and ``u_dem_b1`` (none in release 1.3), eight and ten on the first two weight
+macros' ``A_ADDR`` (two and three). The weight address registers behind the
+address-row gates, which lost their subtree, and the north band's gated
+registers now come earlier against the macros' clock on the trunk.
+
+Power rose by 1.66 mW: the clock network by 1.10 mW (the 108 spare flops'
+clock pins and their two trees, and the tree's twins), the registers by 0.61
+mW (the spare flops, 0.57 mW), with logic, macros and pads unchanged within
+0.05 mW.
+
+Trial after the clean run
+-------------------------
+
+On the fourteenth clean run's own placement (``3_6_scan_stitch.odb``), three
+tree-stage trials looked for the south band's missing 0.03 ns and more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Trial
+     - Tree
+     - North (ns)
+     - South (ns)
+   * - run
+     - the fourteenth clean run's tree
+     - 0.251
+     - 0.519
+   * - k4a
+     - gates deeper than their band's most common depth raised a level (6
+       of 40 raised, the rest had no room)
+     - 0.251
+     - 0.547
+   * - k4b
+     - every level of the south register tree at ``buf_4``
+     - 0.251
+     - 0.719
+   * - k4c
+     - the south register tree's two first-level buffers at ``buf_4``, the
+       twins after the sizing
+     - 0.251
+     - 0.404
+
+k4c is in the main line (8cc8b87). Taken on through global and detailed
+route, its routed database read 0.298 and 0.414 ns on the route's own
+extraction at slow, with the band offset at +0.201 ns.
