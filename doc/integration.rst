@@ -9,12 +9,14 @@ adjacent elements that the echo's elevation angle points at, and sends one
 The instrument controller loads its tables and registers over SPI.
 
 The chip is ``dbf_chip`` in IHP SG13G2, a die of 2948.16 x 2320.92 um with 66
-pads. These notes describe release 1.4. Its measured figures come from the
-release run, the fourteenth clean ``make signoff`` run, which built the layout
-from the inputs of commit FIGURE:COMMIT on a fresh clone, and which ``signoff
-run signoff/dbf_chip.toml --release`` judged again on the same build. Each table
-or sentence that holds such a figure names that run, so a later run replaces
-those figures and nothing else. All other figures are constraint values or come
+pads. These notes describe release 1.4, which is not signed off yet. Its
+measured figures come from the fourteenth clean ``make signoff`` run, which
+built the layout from the inputs of commit 69e3c67 on a fresh clone. Sign-off
+passed on it, and ``signoff run signoff/dbf_chip.toml --release`` judged it
+again on the same build, but two of the release's own targets were missed (see
+Known limits), so a later clean run will replace its figures. Each table or
+sentence that holds such a figure names that run. Release 1.3 is the
+signed-off release. All other figures are constraint values or come
 from the interface document (Bobwhite-DBF interface). Earlier releases, their
 runs and what each changed are listed in the record of the releases (Releases).
 
@@ -201,25 +203,25 @@ sit behind a buffer matched to that gate, on the same leaf buffer, so the clock
 tree's insertion delay is common to data and ``tx_clk`` and cancels in the
 output window for every bit. The delay string keeps the cell count whose delay
 from the five output registers' mean clock arrival lies nearest 2.0 ns at the
-slow corner. In the release run the tree stage kept FIGURE:TX_DELAY_CELLS cells,
-which put FIGURE:TX_DELAY_NS ns between that arrival and the ``tx_clk`` pad at the
+slow corner. In the fourteenth clean run the tree stage kept 3 cells,
+which put 2.08 ns between that arrival and the ``tx_clk`` pad at the
 slow corner, the inverter not counted (placement estimate).
 
 The duty cycle of ``clk`` matters more than usual. A high phase
 shorter than 5 ns moves the ``tx_clk`` edge earlier by the same amount and takes
 that time off the output setup margin, and a longer one takes it off the hold
-margin. The smallest output margins of the release run are FIGURE:TX_SETUP_MIN ns
-of setup (FIGURE:TX_SETUP_MIN_AT) and FIGURE:TX_HOLD_MIN ns of hold
-(FIGURE:TX_HOLD_MIN_AT), so the high phase of ``clk`` must stay between about
-FIGURE:CLK_HIGH_MIN ns and FIGURE:CLK_HIGH_MAX ns at the pin.
+margin. The smallest output margins of the fourteenth clean run are 1.10 ns
+of setup (``tx_data[2]`` at the fast corner) and 1.11 ns of hold
+(``tx_frame`` at the slow corner), so the high phase of ``clk`` must stay between about
+3.9 ns and 6.1 ns at the pin.
 
 ``rx_clk`` and ``clk`` should both come from the instrument's reference
 oscillator. Under frequency lock the latency from receive pin to output pin is
 27 or 28 cycles for a given phase, and the phase may wander. With ``rx_clk`` up
 to 100 ppm fast the latency grows and is brought back at each accepted pulse
 strobe. It stays within the specification's 40 cycles while the window delay
-plus length is at most 12,500 samples, and in the release run the testbench
-measured FIGURE:BENCH_MAX_LATENCY cycles at most in that case. A slow ``rx_clk``
+plus length is at most 12,500 samples, and in the fourteenth clean run the testbench
+measured 32 cycles at most in that case. A slow ``rx_clk``
 only inserts an idle bit-time on the output now and then.
 
 
@@ -238,25 +240,25 @@ and the trace skew between ``rx_clk`` and each data line must fit in this window
 The inputs are modelled as driven by a ``sg13g2_buf_4`` cell, so slow edges on
 the board are not covered by the timing.
 
-.. list-table:: Receive capture margins, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
+.. list-table:: Receive capture margins, release 1.4, fourteenth clean run (build inputs of 69e3c67)
    :header-rows: 1
 
    * - Corner
      - Setup margin
      - Hold margin
    * - slow, 1.08 V, 125 C
-     - FIGURE:RX_SETUP_SLOW ns
-     - FIGURE:RX_HOLD_SLOW ns
+     - +1.93 ns
+     - +1.94 ns
    * - typical, 1.20 V, 25 C
-     - FIGURE:RX_SETUP_TYP ns
-     - FIGURE:RX_HOLD_TYP ns
+     - +3.22 ns
+     - +1.54 ns
    * - fast, 1.32 V, -40 C
-     - FIGURE:RX_SETUP_FAST ns
-     - FIGURE:RX_HOLD_FAST ns
+     - +3.93 ns
+     - +1.34 ns
 
 The margins are the worst over ``rx_frame`` and ``rx_data`` into the capture
 registers in the functional mode, after the uncertainty. For example, data that
-change up to FIGURE:RX_SETUP_MIN ns later or FIGURE:RX_HOLD_MIN ns earlier than the
+change up to 1.93 ns later or 1.34 ns earlier than the
 window allows are still captured at every corner. The scan input paths from
 ``rx_data[5:0]`` are left out of this table.
 
@@ -276,7 +278,7 @@ output. On the board, the receiving device together with the trace skew between
 hold at the chip's pins. The table gives the slack of each output at the pins
 in the functional mode.
 
-.. list-table:: Output slack at the pins in ns, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
+.. list-table:: Output slack at the pins in ns, release 1.4, fourteenth clean run (build inputs of 69e3c67)
    :header-rows: 1
 
    * - Output
@@ -287,52 +289,52 @@ in the functional mode.
      - Setup, fast
      - Hold, fast
    * - ``tx_data[0]``
-     - FIGURE:TX_D0_SETUP_SLOW
-     - FIGURE:TX_D0_HOLD_SLOW
-     - FIGURE:TX_D0_SETUP_TYP
-     - FIGURE:TX_D0_HOLD_TYP
-     - FIGURE:TX_D0_SETUP_FAST
-     - FIGURE:TX_D0_HOLD_FAST
+     - +1.641
+     - +1.450
+     - +1.309
+     - +2.184
+     - +1.124
+     - +2.613
    * - ``tx_data[1]``
-     - FIGURE:TX_D1_SETUP_SLOW
-     - FIGURE:TX_D1_HOLD_SLOW
-     - FIGURE:TX_D1_SETUP_TYP
-     - FIGURE:TX_D1_HOLD_TYP
-     - FIGURE:TX_D1_SETUP_FAST
-     - FIGURE:TX_D1_HOLD_FAST
+     - +1.558
+     - +1.448
+     - +1.267
+     - +2.179
+     - +1.100
+     - +2.608
    * - ``tx_data[2]``
-     - FIGURE:TX_D2_SETUP_SLOW
-     - FIGURE:TX_D2_HOLD_SLOW
-     - FIGURE:TX_D2_SETUP_TYP
-     - FIGURE:TX_D2_HOLD_TYP
-     - FIGURE:TX_D2_SETUP_FAST
-     - FIGURE:TX_D2_HOLD_FAST
+     - +1.552
+     - +1.458
+     - +1.260
+     - +2.184
+     - +1.098
+     - +2.610
    * - ``tx_data[3]``
-     - FIGURE:TX_D3_SETUP_SLOW
-     - FIGURE:TX_D3_HOLD_SLOW
-     - FIGURE:TX_D3_SETUP_TYP
-     - FIGURE:TX_D3_HOLD_TYP
-     - FIGURE:TX_D3_SETUP_FAST
-     - FIGURE:TX_D3_HOLD_FAST
+     - +1.576
+     - +1.468
+     - +1.276
+     - +2.190
+     - +1.106
+     - +2.614
    * - ``tx_frame``
-     - FIGURE:TX_FRAME_SETUP_SLOW
-     - FIGURE:TX_FRAME_HOLD_SLOW
-     - FIGURE:TX_FRAME_SETUP_TYP
-     - FIGURE:TX_FRAME_HOLD_TYP
-     - FIGURE:TX_FRAME_SETUP_FAST
-     - FIGURE:TX_FRAME_HOLD_FAST
+     - +2.052
+     - +1.110
+     - +1.576
+     - +1.962
+     - +1.298
+     - +2.464
 
 With the clock uncertainty kept as margin, the data are valid at least
-FIGURE:TX_VALID_SLOW, FIGURE:TX_VALID_TYP and FIGURE:TX_VALID_FAST ns before
+5.55, 5.26 and 5.10 ns before
 ``tx_clk`` rises at the slow, typical and fast corners (the output delay plus
-the smallest setup slack), and are held at least FIGURE:TX_HELD_SLOW,
-FIGURE:TX_HELD_TYP and FIGURE:TX_HELD_FAST ns after it. A receiver that needs no
-more than FIGURE:TX_RECEIVER_SETUP ns of setup and 1.0 ns of hold at these pins,
+the smallest setup slack), and are held at least 2.11,
+2.96 and 3.46 ns after it. A receiver that needs no
+more than 5.0 ns of setup and 1.0 ns of hold at these pins,
 board skew included, therefore works at every corner. The window is not
-centred. Its smallest margins are the setup of FIGURE:TX_SETUP_MIN_AT and the
-hold of FIGURE:TX_HOLD_MIN_AT. The data bits pass a gate and the scan-out mux
+centred. Its smallest margins are the setup of ``tx_data[2]`` at the fast corner and the
+hold of ``tx_frame`` at the slow corner. The data bits pass a gate and the scan-out mux
 that ``tx_frame`` does not, so a falling ``tx_frame`` is the earliest output
-change. The ``tx_data`` bits alone are held at least FIGURE:TX_DATA_HELD_SLOW ns
+change. The ``tx_data`` bits alone are held at least 2.45 ns
 at slow.
 
 ``tx_clk`` and the data leave through the same pad type, so their pad delays
@@ -380,31 +382,31 @@ last bit of its word.
      - at least 40 ns, held 0 ns after it
      - constraint
    * - ``spi_cs_n`` falling to ``spi_miso`` driven (enable time)
-     - at most 10 ns; FIGURE:SPI_ENABLE_FAST ns (fast, early) to
-       FIGURE:SPI_ENABLE_SLOW ns (slow, late)
-     - interface; release run
+     - at most 10 ns; 1.67 ns (fast, early) to
+       5.68 ns (slow, late)
+     - interface; fourteenth clean run
    * - ``spi_cs_n`` rising to ``spi_miso`` released (release time)
-     - at most 10 ns; FIGURE:SPI_RELEASE_FAST ns (fast, early) to
-       FIGURE:SPI_RELEASE_SLOW ns (slow, late)
-     - interface; release run
+     - at most 10 ns; 1.17 ns (fast, early) to
+       4.43 ns (slow, late)
+     - interface; fourteenth clean run
    * - ``spi_mosi`` setup before the rising edge that the chip needs
-     - FIGURE:SPI_MOSI_NEED ns at the slow corner
-     - release run
+     - 6.43 ns at the slow corner
+     - fourteenth clean run
    * - ``spi_miso`` change after the falling ``spi_sclk`` edge
-     - FIGURE:SPI_MISO_CHANGE_FAST ns (fast) to FIGURE:SPI_MISO_CHANGE_SLOW ns
+     - 2.45 ns (fast) to 7.34 ns
        (slow)
-     - release run
+     - fourteenth clean run
 
 A mode 0 host that changes ``spi_mosi`` up to 40 ns after the falling edge
 leaves the chip 10 ns before the next rising edge at 10 MHz, and in the release
-run the chip needs FIGURE:SPI_MOSI_NEED ns of it at the slow corner (setup slack
-FIGURE:SPI_MOSI_SETUP_SLACK ns). Hold is no concern, since the line changes half
+run the chip needs 6.43 ns of it at the slow corner (setup slack
++3.573 ns). Hold is no concern, since the line changes half
 a period after the edge that samples it. ``spi_miso`` meets the 40 ns budget with
-FIGURE:SPI_MISO_SETUP_SLACK ns of setup slack at the slow corner, so a host whose
++2.359 ns of setup slack at the slow corner, so a host whose
 own setup and trace delay stay within 40 ns reads it at every corner. After
-``spi_cs_n`` falls the pin is driven within FIGURE:SPI_ENABLE_SLOW ns at slow, so
+``spi_cs_n`` falls the pin is driven within 5.68 ns at slow, so
 a host that drops ``spi_cs_n`` 50 ns before its first rising edge has
-FIGURE:SPI_ENABLE_LEFT ns left for its setup and trace, more than the 40 ns that
+44.3 ns left for its setup and trace, more than the 40 ns that
 it must allow for the data bits anyway. The enable and release times are
 measured from the ``spi_cs_n`` pin with 8 pF on ``spi_miso``, the late times on
 the longest path and the early ones on the shortest, in the hand-off views' SPI
@@ -422,8 +424,8 @@ that sample. Nearer a sample boundary it may be attached to either neighbour.
 ``irq`` is an active-high level, high while any sticky status bit with its mask
 bit set is set. It is registered and follows the status one ``clk`` cycle later.
 Its register is clocked from the ``clk`` pad buffer ahead of the clock tree, and
-the constraint is an output delay of 2 ns against ``clk``. In the release run
-``irq`` settles within FIGURE:IRQ_SETTLE ns of the rising ``clk`` edge at the slow
+the constraint is an output delay of 2 ns against ``clk``. In the fourteenth clean run
+``irq`` settles within 6.0 ns of the rising ``clk`` edge at the slow
 corner. The controller can treat it as an asynchronous level and clears it by
 writing ones to ``STATUS``.
 
@@ -473,9 +475,9 @@ Sign-off simulates BIST on the final netlist, both without faults and with a
 stuck bit injected in each of three macros (an angle, a DEM and a weight macro),
 and with ``scan_en`` held high throughout. Our own gate-level BIST check (``make
 check-bist-gate``) runs both again and counts the March C- operations on every
-macro. In the release run sign-off's simulations gave FIGURE:GATESIM_BIST, the
-own check FIGURE:BIST_GATE_CHECK, and both reported done after
-FIGURE:BIST_DONE_CYCLES cycles. The macros are simulated by the kit's behavioural
+macro. In the fourteenth clean run sign-off's simulations gave pass on 2 runs, the
+own check PASS, and both reported done after
+10,249 cycles. The macros are simulated by the kit's behavioural
 model, so BIST rests on the kit's macro views as given.
 
 
@@ -487,7 +489,7 @@ chains, which share functional pins under ``test_mode``. The chains are
 balanced and take each clock's flops one clock net at a time, by location within
 each net, so their order can change with each layout.
 
-.. list-table:: Scan chains, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
+.. list-table:: Scan chains, release 1.4, fourteenth clean run (build inputs of 69e3c67)
    :header-rows: 1
 
    * - Chain
@@ -500,38 +502,38 @@ each net, so their order can change with each layout.
      - ``clk``
      - ``rx_data[0]``
      - ``tx_data[0]``
-     - FIGURE:CHAIN0_FLOPS
-     - FIGURE:CHAIN0_LINKS
+     - 1186
+     - 0
    * - 1
      - ``clk``
      - ``rx_data[1]``
      - ``tx_data[1]``
-     - FIGURE:CHAIN1_FLOPS
-     - FIGURE:CHAIN1_LINKS
+     - 1187
+     - 13
    * - 2
      - ``clk``
      - ``rx_data[2]``
      - ``tx_data[2]``
-     - FIGURE:CHAIN2_FLOPS
-     - FIGURE:CHAIN2_LINKS
+     - 1187
+     - 45
    * - 3
      - ``clk``
      - ``rx_data[3]``
      - ``tx_data[3]``
-     - FIGURE:CHAIN3_FLOPS
-     - FIGURE:CHAIN3_LINKS
+     - 1187
+     - 42
    * - 4
      - ``spi_sclk``
      - ``rx_data[4]``
      - ``spi_miso``
-     - FIGURE:CHAIN4_FLOPS
-     - FIGURE:CHAIN4_LINKS
+     - 104
+     - 0
    * - 5
      - ``rx_clk``
      - ``rx_data[5]``
      - ``irq``
-     - FIGURE:CHAIN5_FLOPS
-     - FIGURE:CHAIN5_LINKS
+     - 1004
+     - 0
 
 The 100 registers that drive the weight macros' address pins shift out from
 their inverted output, so that the next scan flop is no load of the address
@@ -565,20 +567,20 @@ Shift runs at 25 MHz with the pins held as follows:
      - valid 10 ns before the next rising ``clk`` edge, held until it
 
 Chain 4 ends in the SPI output flop, which works on the falling edge. A lockup
-latch sits ahead of it, so the chain shifts FIGURE:CHAIN4_FLOPS positions like a
+latch sits ahead of it, so the chain shifts 104 positions like a
 rising-edge chain, but ``spi_miso`` changes after the falling edge in shift. The
-longest chain takes FIGURE:CHAIN_MAX_FLOPS cycles, FIGURE:CHAIN_MAX_US us at
+longest chain takes 1187 cycles, 47.5 us at
 25 MHz, for one load or unload.
 
-In the release run the worst shift setup slack is FIGURE:SHIFT_SETUP_SLOW ns at
-the slow corner (FIGURE:SHIFT_SETUP_SLOW_AT), the worst recovery slack
-FIGURE:SHIFT_RECOVERY_SLOW ns (``rst_n``), and the hold slack
-FIGURE:SHIFT_HOLD_SLOW, FIGURE:SHIFT_HOLD_TYP and FIGURE:SHIFT_HOLD_FAST ns at the
+In the fourteenth clean run the worst shift setup slack is +2.548 ns at
+the slow corner (``spi_miso`` from its falling-edge register), the worst recovery slack
++6.208 ns (``rst_n``), and the hold slack
++0.392, +0.230 and +0.140 ns at the
 slow, typical and fast corners. ``spi_miso`` is driven throughout shift,
 whatever ``spi_cs_n`` does. Under ``test_mode`` the path from ``rst_n`` to every
 flop is bounded to 10 ns, so ``rst_n`` must change at least 10 ns before a clock
 edge. In the same run a shift simulation of the final netlist moved patterns
-through all six chains at the lengths above, with FIGURE:SCAN_SHIFT_CHECK.
+through all six chains at the lengths above, with 0 bits wrong in all chains (6 passed, 0 failed).
 
 A pattern is loaded in shift, captured in one capture cycle and unloaded in
 shift while the next one is loaded. Capture pulses one clock domain at a
@@ -622,16 +624,16 @@ clocks. A tester that pulses two clocks in one capture cycle would race them.
 ``spi_miso``, the last flop of chain 4, takes its data on the falling
 ``spi_sclk`` edge.
 
-In the release run the worst capture setup slack is FIGURE:CAPTURE_SETUP_SLOW ns
-at the slow corner and the worst capture hold slack FIGURE:CAPTURE_HOLD_SLOW,
-FIGURE:CAPTURE_HOLD_TYP and FIGURE:CAPTURE_HOLD_FAST ns at the slow, typical and
+In the fourteenth clean run the worst capture setup slack is +2.548 ns
+at the slow corner and the worst capture hold slack +0.392,
++0.230 and +0.140 ns at the slow, typical and
 fast corners. Sign-off times the scan-data pins and the macros' BIST inputs in
 capture as well, although a capture cycle uses neither. Without them the worst
-capture hold slack is FIGURE:CAPTURE_FUNCTIONAL_HOLD_FAST ns at the fast corner.
+capture hold slack is +0.140 ns at the fast corner.
 ``scan_en`` changed anywhere in its window meets the rising-edge flops with
-FIGURE:SCAN_EN_SETUP_SLOW ns of setup slack at slow (FIGURE:SCAN_EN_SETUP_FAST ns
++5.234 ns of setup slack at slow (+8.099 ns
 at fast) and the falling edge of ``spi_miso``'s register with
-FIGURE:SCAN_EN_HOLD_SLOW ns of hold slack (FIGURE:SCAN_EN_HOLD_FAST ns at fast).
++6.144 ns of hold slack (+5.334 ns at fast).
 
 
 Spare cells
@@ -642,28 +644,28 @@ that every logic cell has a group within 250 um. They are counted apart from
 the logic cells: they do no work, their outputs are open and their inputs are
 tied. Their flops are clocked by ``clk`` on trees of their own and held in
 reset by the chip and core resets, and they are on no scan chain. The back end
-keeps every spare in place and stops if one is lost. In the release run the
-worst logic cell lay FIGURE:SPARE_WORST_DISTANCE um from its nearest group.
+keeps every spare in place and stops if one is lost. In the fourteenth clean run the
+worst logic cell lay 223.5 um from its nearest group.
 
-.. list-table:: Spare cells of the final layout, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
+.. list-table:: Spare cells of the final layout, release 1.4, fourteenth clean run (build inputs of 69e3c67)
    :header-rows: 1
 
    * - Cell
      - Count
    * - ``sg13g2_dfrbp_1``
-     - FIGURE:SPARE_FLOPS
+     - 108
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``,
        ``sg13g2_buf_4``
-     - FIGURE:SPARE_PAIRS each
+     - 108 each
    * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
        ``sg13g2_xor2_1``
-     - FIGURE:SPARE_SINGLES each
+     - 54 each
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - FIGURE:SPARE_TIELO and FIGURE:SPARE_TIEHI
-   * - All spares, in FIGURE:SPARE_GROUPS groups
-     - FIGURE:SPARE_CELLS cells, FIGURE:SPARE_AREA um2: FIGURE:SPARE_COUNT_SHARE%
-       of the FIGURE:SPARE_LOGIC_CELLS logic cells and FIGURE:SPARE_AREA_SHARE% of
-       their FIGURE:SPARE_LOGIC_AREA um2
+     - 54 and 162
+   * - All spares, in 54 groups
+     - 972 cells, 13,913 um2: 2.17%
+       of the 44,820 logic cells and 1.72% of
+       their 808,134 um2
 
 
 Power and supply drop
@@ -672,54 +674,54 @@ Power and supply drop
 Power is reported at the typical corner on the peak workload of the testbench
 (``test=workload``). That window runs back-to-back echo windows sweeping all 128
 angle bins with every lane and macro active while a DEM bank refills over SPI.
-In the release run power was averaged over FIGURE:WORKLOAD_US us of it.
+In the fourteenth clean run power was averaged over 333.5 us of it.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
+.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.4, fourteenth clean run (build inputs of 69e3c67)
    :header-rows: 1
 
    * - Part
      - Power
    * - Total
-     - FIGURE:POWER_TOTAL mW
+     - 74.54 mW
    * - Pad cells
-     - FIGURE:POWER_PADS mW
+     - 28.08 mW
    * - SRAM macros
-     - FIGURE:POWER_MACROS mW
+     - 3.39 mW
    * - Combinational cells
-     - FIGURE:POWER_COMBINATIONAL mW, FIGURE:POWER_HOLD_BUFFERS mW of it in
-       FIGURE:HOLD_BUFFERS hold buffers
+     - 16.33 mW, 0.65 mW of it in
+       779 hold buffers
    * - Registers
-     - FIGURE:POWER_REGISTERS mW
+     - 15.45 mW
    * - Clock network
-     - FIGURE:POWER_CLOCK mW
+     - 11.30 mW
    * - Leakage (included above)
-     - FIGURE:POWER_LEAKAGE mW
+     - 0.02 mW
 
 The weight macros are read only when a slot's bin changes, so the power follows
 the traffic. A workload whose bin changes in every slot reads every weight macro
 in every cycle of a slot. Our supply check takes that as the peak,
-FIGURE:PEAK_POWER mW in the release run (FIGURE:PEAK_RATIO times the workload's
+99.88 mW in the fourteenth clean run (1.34 times the workload's
 power), and judges drop and current density at 1.25 times it. A supply budget
 for the chip should be made for that peak.
 
-The report does not split power by supply. The FIGURE:POWER_CORE mW outside the
-pad cells is about FIGURE:CORE_CURRENT mA from ``VDD`` at 1.2 V on the workload.
+The report does not split power by supply. The 46.5 mW outside the
+pad cells is about 39 mA from ``VDD`` at 1.2 V on the workload.
 The activity comes from a simulation without cell delays, so glitch power is
 left out, and the macro share rests on the kit's SRAM Liberty as given. Power at
 the slow and fast corners was not computed.
 
-.. list-table:: Static supply drop, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
+.. list-table:: Static supply drop, release 1.4, fourteenth clean run (build inputs of 69e3c67)
    :header-rows: 1
 
    * - Rail
      - At the workload's power (limit 1.6%)
      - At 1.25 times the peak (limit 2%)
    * - ``VDD``
-     - FIGURE:IR_VDD_PCT% (FIGURE:IR_VDD_MV mV)
-     - FIGURE:PEAK_DROP_VDD_PCT% (FIGURE:PEAK_DROP_VDD_MV mV)
+     - 0.340% (4.07 mV)
+     - 0.57% (6.82 mV)
    * - ``VSS``
-     - FIGURE:IR_VSS_PCT% (FIGURE:IR_VSS_MV mV)
-     - FIGURE:PEAK_DROP_VSS_PCT% (FIGURE:PEAK_DROP_VSS_MV mV)
+     - 0.364% (4.37 mV)
+     - 0.61% (7.32 mV)
 
 The first column is sign-off's own analysis, and the second comes from our
 supply check in the same run, which also judges the current density of every
@@ -727,33 +729,33 @@ grid, ring, via and pad-entry segment at 1.25 times the peak current. The
 worst segment of each layer is given below as a share of the technology LEF's
 DC limit for that layer (limit 70%), per cut for the vias.
 
-.. list-table:: Worst current density at 1.25 times the peak, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
+.. list-table:: Worst current density at 1.25 times the peak, release 1.4, fourteenth clean run (build inputs of 69e3c67)
    :header-rows: 1
 
    * - Layer
      - ``VDD``
      - ``VSS``
    * - Metal1 (cell rails)
-     - FIGURE:CD_METAL1_VDD%
-     - FIGURE:CD_METAL1_VSS%
+     - 25.8%
+     - 27.3%
    * - Via1 to Via4
-     - FIGURE:CD_VIA1_4_VDD%
-     - FIGURE:CD_VIA1_4_VSS%
+     - 2.8%
+     - 2.5%
    * - Metal5 (macro straps)
-     - FIGURE:CD_METAL5_VDD%
-     - FIGURE:CD_METAL5_VSS%
+     - 4.7%
+     - 5.3%
    * - TopVia1
-     - FIGURE:CD_TOPVIA1_VDD%
-     - FIGURE:CD_TOPVIA1_VSS%
+     - 5.6%
+     - 8.9%
    * - TopMetal1
-     - FIGURE:CD_TOPMETAL1_VDD%
-     - FIGURE:CD_TOPMETAL1_VSS%
+     - 5.2%
+     - 8.5%
    * - TopVia2
-     - FIGURE:CD_TOPVIA2_VDD%
-     - FIGURE:CD_TOPVIA2_VSS%
+     - 1.9%
+     - 3.4%
    * - TopMetal2
-     - FIGURE:CD_TOPMETAL2_VDD%
-     - FIGURE:CD_TOPMETAL2_VSS%
+     - 8.3%
+     - 7.1%
 
 Both analyses are static drops with ideal supplies at the twelve core supply
 pads, and both leave out the pads' own current. ``IOVDD`` and ``IOVSS`` were not
@@ -765,20 +767,20 @@ TopMetal that the kit allows without slits.
 Known limits
 ------------
 
-Sign-off's verdict on the release run was FIGURE:SIGNOFF_VERDICT, with the
+Sign-off's verdict on the fourteenth clean run was SIGNOFF PASS (30 checks), with the
 equivalence of the final netlist with the RTL under ``test_mode`` low among the
 checks, and ``signoff run signoff/dbf_chip.toml --release`` on the same build,
 which compares the lock and the record as well, gave FIGURE:RELEASE_VERDICT. The own checks of that run (TopMetal2
 spacing, supply drop and current density, scan shift, reset outputs, outline,
 pad map, gate-level BIST, data transition at slow, hold buffers, weight address
-nets, spare cells and the clk tree's band figures) gave FIGURE:OWN_CHECKS. The
-worst data transition at slow was FIGURE:DATA_TRANSITION_SLOW ns. The smallest
-timing margins are hold at the slow corner (FIGURE:HOLD_SLOW ns,
-FIGURE:HOLD_SLOW_AT), hold at the fast corner (FIGURE:HOLD_FAST ns,
-FIGURE:HOLD_FAST_AT) and setup at the slow corner (FIGURE:SETUP_SLOW ns,
-FIGURE:SETUP_SLOW_AT). Without the scan-data pins and the macros' BIST inputs,
+nets, spare cells and the clk tree's band figures) gave a pass from every one but two: 779 hold buffers against the 764 allowed, and a spread of 0.531 ns in the south band at slow against 0.50 ns, both listed in signoff/pending. The
+worst data transition at slow was 0.838 ns. The smallest
+timing margins are hold at the slow corner (+0.392 ns,
+from a receive capture word into the FIFO), hold at the fast corner (+0.140 ns,
+from a weight address register into the third weight macro's ``A_ADDR[1]``) and setup at the slow corner (+0.485 ns,
+from the first weight macro's read data into its read register). Without the scan-data pins and the macros' BIST inputs,
 which the functional mode does not use, the smallest functional margins are
-FIGURE:FUNCTIONAL_SETUP_SLOW ns of setup at slow and FIGURE:FUNCTIONAL_HOLD_FAST ns
++0.485 ns of setup at slow and +0.140 ns
 of hold at fast.
 
 These limits of the verification also apply:
@@ -789,7 +791,7 @@ These limits of the verification also apply:
 * The netlist simulations run without cell delays, so hold is shown by the
   timing checks alone.
 * The output window is not centred, and its smallest margins are the setup of
-  FIGURE:TX_SETUP_MIN_AT and the hold of FIGURE:TX_HOLD_MIN_AT (see Output
+  ``tx_data[2]`` at the fast corner and the hold of ``tx_frame`` at the slow corner (see Output
   bus).
 * The 8 pF board load lies above the output pads' Liberty ``max_capacitance``,
   and the pads' slew is not judged (see Output bus).
@@ -812,7 +814,7 @@ These limits of the verification also apply:
   30 mA output and three-state pads, because the kit's LEF gives them no gate
   area.
 * Sign-off checks DRC outside the kit's cells only. The macros and pad cells
-  are taken as drawn, and in the release run FIGURE:DRC_PAD_MARKERS markers where
+  are taken as drawn, and in the fourteenth clean run 851 markers where
   a bond pad meets its I/O cell were not counted.
 * In capture, the SPI holding registers also reach the enables of eight clock
   gates in the register bank, which the crossing lists do not name. Those paths
@@ -827,8 +829,8 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views`` from the final
 database and reads each one back with OpenSTA or KLayout. The list, with the
-size of each file, goes to ``MANIFEST.txt`` there. In the release run the views
-gave FIGURE:VIEWS_READBACK.
+size of each file, goes to ``MANIFEST.txt`` there. In the fourteenth clean run the views
+gave every view written and read back, with the models within 0.40 ps of the layout on every arc.
 
 .. list-table::
    :header-rows: 1
@@ -894,9 +896,10 @@ disable arcs from ``spi_cs_n``. The LEF gives it as ``DIRECTION OUTPUT
 TRISTATE`` (the read-back fails unless the LEF and the six models agree on every
 port's direction), and the netlists declare it as a plain output. The table gives the arcs at 8 pF. The read-back
 compares every early and late arc with the layout's own path under the same
-constraints and derates, and in the release run found FIGURE:ARC_AGREEMENT.
+constraints and derates, and in the fourteenth clean run found both models
+equal to the layout within 2 ps on all 36 clk arcs and all 12 ``spi_cs_n`` arcs.
 
-.. list-table:: Arcs of the models at 8 pF in ns, early / late, release 1.4, fourteenth clean run (build inputs of FIGURE:COMMIT)
+.. list-table:: Arcs of the models at 8 pF in ns, early / late, release 1.4, fourteenth clean run (build inputs of 69e3c67)
    :header-rows: 1
 
    * - Arc
@@ -904,45 +907,45 @@ constraints and derates, and in the release run found FIGURE:ARC_AGREEMENT.
      - Typical
      - Fast
    * - falling ``clk`` to rising ``tx_clk``
-     - FIGURE:ARC_TXCLK_RISE_SLOW
-     - FIGURE:ARC_TXCLK_RISE_TYP
-     - FIGURE:ARC_TXCLK_RISE_FAST
+     - 7.972 / 8.863
+     - 4.959 / 5.516
+     - 3.411 / 3.793
    * - rising ``clk`` to falling ``tx_clk``
-     - FIGURE:ARC_TXCLK_FALL_SLOW
-     - FIGURE:ARC_TXCLK_FALL_TYP
-     - FIGURE:ARC_TXCLK_FALL_FAST
+     - 7.266 / 8.059
+     - 4.315 / 4.790
+     - 2.869 / 3.188
    * - rising ``clk`` to ``tx_data``, rising
-     - FIGURE:ARC_TXDATA_RISE_SLOW
-     - FIGURE:ARC_TXDATA_RISE_TYP
-     - FIGURE:ARC_TXDATA_RISE_FAST
+     - 6.485 to 6.575 / 7.235 to 7.323
+     - 4.027 to 4.076 / 4.494 to 4.543
+     - 2.786 to 2.811 / 3.103 to 3.129
    * - rising ``clk`` to ``tx_data``, falling
-     - FIGURE:ARC_TXDATA_FALL_SLOW
-     - FIGURE:ARC_TXDATA_FALL_TYP
-     - FIGURE:ARC_TXDATA_FALL_FAST
+     - 6.273 to 6.294 / 6.998 to 7.018
+     - 3.701 to 3.712 / 4.131 to 4.141
+     - 2.446 to 2.452 / 2.728 to 2.732
    * - rising ``clk`` to ``tx_frame``, rising
-     - FIGURE:ARC_TXFRAME_RISE_SLOW
-     - FIGURE:ARC_TXFRAME_RISE_TYP
-     - FIGURE:ARC_TXFRAME_RISE_FAST
+     - 6.183 / 6.860
+     - 3.828 / 4.249
+     - 2.651 / 2.943
    * - rising ``clk`` to ``tx_frame``, falling
-     - FIGURE:ARC_TXFRAME_FALL_SLOW
-     - FIGURE:ARC_TXFRAME_FALL_TYP
-     - FIGURE:ARC_TXFRAME_FALL_FAST
+     - 5.899 / 6.535
+     - 3.462 / 3.838
+     - 2.288 / 2.539
    * - falling ``spi_cs_n`` to ``spi_miso`` driven high
-     - FIGURE:ARC_MISO_ENABLE_HIGH_SLOW
-     - FIGURE:ARC_MISO_ENABLE_HIGH_TYP
-     - FIGURE:ARC_MISO_ENABLE_HIGH_FAST
+     - 4.984 / 5.541
+     - 3.090 / 3.433
+     - 2.138 / 2.373
    * - falling ``spi_cs_n`` to ``spi_miso`` driven low
-     - FIGURE:ARC_MISO_ENABLE_LOW_SLOW
-     - FIGURE:ARC_MISO_ENABLE_LOW_TYP
-     - FIGURE:ARC_MISO_ENABLE_LOW_FAST
+     - 4.479 / 4.983
+     - 2.537 / 2.821
+     - 1.606 / 1.786
    * - rising ``spi_cs_n`` to ``spi_miso`` released from low
-     - FIGURE:ARC_MISO_RELEASE_LOW_SLOW
-     - FIGURE:ARC_MISO_RELEASE_LOW_TYP
-     - FIGURE:ARC_MISO_RELEASE_LOW_FAST
+     - 2.822 / 3.169
+     - 1.672 / 1.876
+     - 1.173 / 1.311
    * - rising ``spi_cs_n`` to ``spi_miso`` released from high
-     - FIGURE:ARC_MISO_RELEASE_HIGH_SLOW
-     - FIGURE:ARC_MISO_RELEASE_HIGH_TYP
-     - FIGURE:ARC_MISO_RELEASE_HIGH_FAST
+     - 3.949 / 4.412
+     - 2.247 / 2.511
+     - 1.480 / 1.651
 
 
 Not delivered

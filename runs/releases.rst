@@ -68,21 +68,21 @@ Power is at the typical corner on the workload.
        ns, band offset +0.148 ns, 764 hold buffers (``runs/power_1_3.rst``).
        The twelfth clean run (626d510) had failed sign-off (slack, goals,
        exceptions, drc).
-   * - 1.4
-     - FIGURE:COMMIT
+   * - 1.4 (not signed off)
+     - 69e3c67
      - fourteenth
-     - FIGURE:SIGNOFF_SHORT, ``--release`` FIGURE:RELEASE_SHORT; exit status
-       FIGURE:EXIT_STATUS
+     - SIGNOFF PASS 30, ``--release`` FIGURE:RELEASE_SHORT; exit status
+       2, two own targets missed
      - A new implementation of release 1.3's RTL in the same die, core outline
        and pad ring: the scan capture mode in sign-off, spare cells for
-       metal-only fixes, a clk tree that holds each band's registers within
-       0.50 ns at slow, early and late Liberty models for each corner, the
-       ``spi_miso`` release test and the ``scan_en`` window and functional-paths
-       reports. FIGURE:POWER_TOTAL mW, setup FIGURE:SETUP_WORST ns, hold
-       FIGURE:HOLD_WORST ns, band offset FIGURE:BAND_OFFSET_SLOW ns, band spread
-       FIGURE:BAND_SPREAD_NORTH ns (north) and FIGURE:BAND_SPREAD_SOUTH ns
-       (south), FIGURE:HOLD_BUFFERS hold buffers, FIGURE:SPARE_CELLS spare cells
-       (Release 1.4: capture timing, spare cells and the band spread).
+       metal-only fixes, a clk tree built to hold each band's registers
+       within 0.50 ns at slow, early and late Liberty models for each corner,
+       the ``spi_miso`` release test and the ``scan_en`` window and
+       functional-paths reports. 74.54 mW, setup +0.485 ns, hold +0.140 ns,
+       band offset +0.204 ns, band spread 0.304 ns (north) and 0.531 ns
+       (south, over the 0.50 ns target), 779 hold buffers (over the 764
+       target), 972 spare cells (Release 1.4: capture timing, spare cells and
+       the band spread).
 
 
 Where each release's story is

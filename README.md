@@ -31,11 +31,18 @@ keep each band's registers within 0.50 ns of each other at slow, and the
 hand-off views give an early and a late Liberty model for each corner. A test
 of `spi_miso`'s release and reports of the `scan_en` window and of the
 functional paths were added. The capture mode and the spare cells were
-reviewed first (Design review, R49 to R53). Its
-release run is the fourteenth clean run (build inputs of FIGURE:COMMIT), which
-gave FIGURE:SIGNOFF_SHORT and exit status FIGURE:EXIT_STATUS, and
-FIGURE:RELEASE_SHORT at the release bars on the same build. Release 1.4 is not
-signed off until both verdicts are SIGNOFF PASS. Every release, its commit,
+reviewed first (Design review, R49 to R53).
+
+Its first clean run, the fourteenth (build inputs of 69e3c67), gave SIGNOFF
+PASS (30 checks) with capture timed, and FIGURE:RELEASE_SHORT at the release
+bars on the same build, but `make signoff` exited with status 2: two of the
+release's own targets were missed. The south band's registers spread over
+0.531 ns at slow (limit 0.50 ns), and the flow left 779 hold buffers (limit
+764). Both stand in `signoff/pending`, so release 1.4 is not signed off. The
+tree of 8cc8b87 sizes the south register tree's first level and read 0.404 ns
+at the tree stage and 0.414 ns at detailed route on the same placement. The
+run, the trials and the causes are in the record of release 1.4 (Release 1.4:
+capture timing, spare cells and the band spread). Every release, its commit,
 clean run and verdict are listed in the record of the releases (Releases).
 
 Still open and listed in the integration notes: no ATPG patterns, the
@@ -49,48 +56,48 @@ the checks (Notes on the checks).
 
 ## Targets
 
-Release 1.4's targets, from its release run, the fourteenth clean run (build
-inputs of FIGURE:COMMIT), against release 1.3 (thirteenth clean run, build
-inputs of ef73914):
+Release 1.4's targets, from its first clean run, the fourteenth (build inputs
+of 69e3c67), against release 1.3 (thirteenth clean run, build inputs of
+ef73914). Misses are in bold:
 
 | Release 1.4 target | Release 1.3 | Release 1.4 |
 |---|---|---|
-| Scan capture timed as its own mode at every corner (sign-off) | not a mode | setup FIGURE:CAPTURE_SETUP_SLOW ns (slow), hold FIGURE:CAPTURE_HOLD_FAST ns (fast) |
-| Setup, every mode, slow, at least +0.25 ns (goal) | +0.313 ns | FIGURE:SETUP_WORST ns |
-| Hold, every mode and corner, at least +0.10 ns (goal) | +0.141 ns | FIGURE:HOLD_WORST ns |
-| Every logic cell within 250 um of a spare group (own check) | no spare cells | FIGURE:SPARE_WORST_DISTANCE um, FIGURE:SPARE_GROUPS groups |
-| Each band's register clk arrivals at slow within 0.50 ns (own script) | north 0.650 ns, south 0.818 ns | north FIGURE:BAND_SPREAD_NORTH ns, south FIGURE:BAND_SPREAD_SOUTH ns |
-| Hold buffers, at most 764 (own check) | 764 | FIGURE:HOLD_BUFFERS |
-| Bands' clk offset at slow, at most 0.25 ns (own script) | +0.148 ns | FIGURE:BAND_OFFSET_SLOW ns |
-| Weight address nets, routed over driver-to-sink distance, at most 1.5 (own script) | 1.19 | FIGURE:ADDRESS_NET_RATIO |
-| Power at typ on the locked workload, at most 90.0 mW (goal) | 72.88 mW | FIGURE:POWER_TOTAL mW |
-| Data transition at slow, core pins, at most 1.0 ns | 0.836 ns | FIGURE:DATA_TRANSITION_SLOW ns |
-| Early and late Liberty model for each corner, equal to the layout's paths | one model a corner, late paths only | FIGURE:ARC_AGREEMENT |
-| Pad ring | pad map of release 1.2.1 | FIGURE:PAD_MAP_CHECK |
-| Die area | 6,842,444 um2 | FIGURE:DIE_AREA um2 |
-| Logic cells (buffers and ties aside) and spare cells, counted apart | 35,719, no spare cells | FIGURE:LOGIC_CELLS and FIGURE:SPARE_CELLS spare cells |
-| Sign-off | SIGNOFF PASS 30 / `--release` 31 | FIGURE:SIGNOFF_SHORT / `--release` FIGURE:RELEASE_SHORT |
-| Exit status of `make signoff` | 0 | FIGURE:EXIT_STATUS |
+| Scan capture timed as its own mode at every corner (sign-off) | not a mode | setup +2.548 ns (slow), hold +0.140 ns (fast) |
+| Setup, every mode, slow, at least +0.25 ns (goal) | +0.313 ns | +0.485 ns |
+| Hold, every mode and corner, at least +0.10 ns (goal) | +0.141 ns | +0.140 ns |
+| Every logic cell within 250 um of a spare group (own check) | no spare cells | 223.5 um, 54 groups |
+| Each band's register clk arrivals at slow within 0.50 ns (own script) | north 0.650 ns, south 0.818 ns | north 0.304 ns, south **0.531 ns** |
+| Hold buffers, at most 764 (own check) | 764 | **779** |
+| Bands' clk offset at slow, at most 0.25 ns (own script) | +0.148 ns | +0.204 ns |
+| Weight address nets, routed over driver-to-sink distance, at most 1.5 (own script) | 1.19 | 1.18 |
+| Power at typ on the locked workload, at most 90.0 mW (goal) | 72.88 mW | 74.54 mW |
+| Data transition at slow, core pins, at most 1.0 ns | 0.836 ns | 0.838 ns |
+| Early and late Liberty model for each corner, equal to the layout's paths | one model a corner, late paths only | early: model equals the layout within 2 ps on all 36 clk arcs and all 12 spi_cs_n arcs; late: model equals the layout within 2 ps on all 36 clk arcs and all 12 spi_cs_n arcs |
+| Pad ring | pad map of release 1.2.1 | unchanged, make check-pad-map PASS |
+| Die area | 6,842,444 um2 | 6,842,444 um2 |
+| Logic cells (buffers and ties aside) and spare cells, counted apart | 35,719, no spare cells | 35,719 and 972 spare cells |
+| Sign-off | SIGNOFF PASS 30 / `--release` 31 | SIGNOFF PASS 30 / `--release` FIGURE:RELEASE_SHORT |
+| Exit status of `make signoff` | 0 | **2** |
 
 The specification's targets in the same run:
 
 | Target (specification) | Measured (fourteenth clean run) | Check |
 |---|---|---|
-| One sample per 8 core cycles | FIGURE:BENCH_CYCLES_PER_SAMPLE | bench `test=workload` |
-| Latency pin to pin fixed, at most 40 cycles | FIGURE:BENCH_LATENCY under frequency lock, FIGURE:BENCH_MAX_LATENCY at most with rx_clk 100 ppm fast | bench |
-| Setup and hold at slow with 5% OCV, hold at fast as well | setup FIGURE:SETUP_WORST ns and hold FIGURE:HOLD_WORST ns, the worst over func, shift, bist and capture at three corners | slack |
+| One sample per 8 core cycles | 8.000 | bench `test=workload` |
+| Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench |
+| Setup and hold at slow with 5% OCV, hold at fast as well | setup +0.485 ns and hold +0.140 ns, the worst over func, shift, bist and capture at three corners | slack |
 | Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc |
-| Receive bus 4.5 / 1.0 ns against rx_clk, output bus 4.0 / 1.0 ns against tx_clk at 8 pF, SPI 40 ns | receive FIGURE:RX_SETUP_MIN / FIGURE:RX_HOLD_MIN ns, output FIGURE:TX_SETUP_MIN / FIGURE:TX_HOLD_MIN ns, `spi_mosi` FIGURE:SPI_MOSI_SETUP_SLACK ns, `spi_miso` FIGURE:SPI_MISO_SETUP_SLACK ns of slack at worst | slack, `make views` |
-| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); FIGURE:UTILIZATION% final; core 2222.40 x 1595.16 um | placement, own outline check |
-| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | FIGURE:DIE_AREA um2 | goals |
-| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires on FIGURE:SIGNAL_LAYERS; supply on TopMetal1/2 and Metal5 straps over the macros | routing, grid |
-| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power FIGURE:IR_WORST_PCT% (FIGURE:IR_WORST_MV mV); own check at 1.25 x the peak (FIGURE:PEAK_POWER mW): VDD FIGURE:PEAK_DROP_VDD_PCT%, VSS FIGURE:PEAK_DROP_VSS_PCT% | ir, own supply check |
-| Current density under 70% of the DC limit at 125 C, 1.25 x peak | worst of each rail: VDD FIGURE:CD_WORST_VDD, VSS FIGURE:CD_WORST_VSS | own supply check |
-| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; FIGURE:DRC_VIOLATIONS markers of the kit's deck with density | drc |
-| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, as the pad map (FIGURE:PAD_MAP_CHECK) | `make check-pad-map` |
-| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift and capture (40 ns clocks) and bist; scan shift through all six chains of the final netlist (FIGURE:SCAN_SHIFT_CHECK) | slack, own scan check |
-| MBIST passes in simulation of the final netlist | sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist (FIGURE:GATESIM_BIST), and the own run of both (FIGURE:BIST_GATE_CHECK) | gatesim, `make check-bist-gate` |
-| About 31,000 standard cells, 10 SRAM macros | FIGURE:LOGIC_CELLS logic cells (buffers and ties aside) and FIGURE:SPARE_CELLS spare cells; 11 macros (9 of 1024x32, 2 of 256x32) | size, own spare check |
+| Receive bus 4.5 / 1.0 ns against rx_clk, output bus 4.0 / 1.0 ns against tx_clk at 8 pF, SPI 40 ns | receive 1.93 / 1.34 ns, output 1.10 / 1.11 ns, `spi_mosi` +3.573 ns, `spi_miso` +2.359 ns of slack at worst | slack, `make views` |
+| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 62.0% final; core 2222.40 x 1595.16 um | placement, own outline check |
+| Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 | goals |
+| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires on Metal2 Metal3 Metal4 Metal5 (layers with signal wire in report.json); supply on TopMetal1/2 and Metal5 straps over the macros | routing, grid |
+| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power 0.364% (4.37 mV); own check at 1.25 x the peak (99.88 mW): VDD 0.57%, VSS 0.61% | ir, own supply check |
+| Current density under 70% of the DC limit at 125 C, 1.25 x peak | worst of each rail: VDD Metal1 25.8%, VSS Metal1 27.3% | own supply check |
+| Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; 0 markers of the kit's deck with density | drc |
+| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, as the pad map (unchanged, make check-pad-map PASS) | `make check-pad-map` |
+| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift and capture (40 ns clocks) and bist; scan shift through all six chains of the final netlist (0 bits wrong in all chains (6 passed, 0 failed)) | slack, own scan check |
+| MBIST passes in simulation of the final netlist | sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist (pass on 2 runs), and the own run of both (PASS) | gatesim, `make check-bist-gate` |
+| About 31,000 standard cells, 10 SRAM macros | 35,719 logic cells (buffers and ties aside) and 972 spare cells; 11 macros (9 of 1024x32, 2 of 256x32) | size, own spare check |
 
 The kit's SRAM models are behavioural, so BIST and timing through the macros
 rest on the kit's views as given.
