@@ -278,3 +278,39 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0
      - 3.55
+   * - ``release_1_4.rst`` (capture mode and the ``scan_en`` window on release 1.3's layout, sign-off's timing, constraint and crossing checks only; capture setup +2.567 / hold +0.141 ns)
+     - 2a0b052
+     - partial sign-off
+     - +0.313
+     - 0
+     - +0.141 (fast)
+     - 
+     - 
+     - 3.55
+   * - ``release_1_4.rst`` (tree-stage trials T1 to T5 on release 1.3's placement and k2 to k3g with the spare cells; bands 0.251 / 0.372 ns at best on release 1.3's placement, 0.251 / 0.519 ns taken for the clean run)
+     - 5e54094 to 69e3c67
+     - tree (global route for T4, T5)
+     - see record
+     - 
+     - 
+     - 
+     - 
+     - 3.55
+   * - ``release_1_4.rst`` (fourteenth clean run, release 1.4's first: SIGNOFF PASS 30, exit status 2 on the south band spread 0.531 ns and 779 hold buffers; 74.54 mW)
+     - 69e3c67
+     - GDS, sign-off, release run
+     - +0.485
+     - 0
+     - +0.140 (fast)
+     - 0
+     - 0
+     - 3.55
+   * - ``release_1_4.rst`` (trials k4a to k4c on the fourteenth clean run's placement; k4c: south band 0.404 ns at the tree stage, 0.414 ns at detailed route)
+     - 8cc8b87
+     - detailed route (k4c)
+     - see record
+     - 
+     - 
+     - 
+     - 0
+     - 3.55
