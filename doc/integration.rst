@@ -642,10 +642,20 @@ Spare cells
 The layout holds spare cells for metal-only fixes, in groups over the core so
 that every logic cell has a group within 250 um. They are counted apart from
 the logic cells: they do no work, their outputs are open and their inputs are
-tied. Their flops are clocked by ``clk`` on trees of their own and held in
-reset by the chip and core resets, and they are on no scan chain. The back end
-keeps every spare in place and stops if one is lost. In the fourteenth clean run the
-worst logic cell lay 223.5 um from its nearest group.
+tied. Their flops are clocked by ``clk`` on trees of their own and reset by the
+chip and core resets with ``D`` tied low, so their outputs stay low, and they
+are on no scan chain. The back end keeps every spare in place and stops if one
+is lost. In the fourteenth clean run the worst logic cell lay 223.5 um from its
+nearest group.
+
+A metal-only change may touch Metal1 to Metal5 and Via1 to Via4. The base
+layers, the cells and their places, and the supply grid on TopMetal1 and
+TopMetal2 stay as they are. A fix cuts the inputs of the spares that it uses
+from their group's tie cells and wires them into the logic on those layers. A
+spare flop already has its clock and reset, so a fix only cuts ``D`` from its
+tie. Each group holds a tie-low and three tie-highs for inputs that a fix
+leaves constant. The spare flops are not in the scan test, and a fix must be
+timed and checked again by sign-off.
 
 .. list-table:: Spare cells of the final layout, release 1.4, fourteenth clean run (build inputs of 69e3c67)
    :header-rows: 1
