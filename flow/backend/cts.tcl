@@ -360,10 +360,10 @@ detailed_placement
 
 # Trunk, split and band roots
 # The two bands are reached from one split point at a mouth of the crossing channel nearest the clk
-# pad, with a root buffer at each mouth, both one stage from the split. The south band holds three
-# times the north band's registers and its tree is about 0.45 ns deeper at slow, which is close to
-# what the channel wire adds, so the split sits at the south mouth: the pad's net runs down the
-# channel to it, and the north root is reached back up the channel. The trunk nets are held
+# pad, with a root buffer at each mouth, both one stage from the split. The south band holds four
+# and a half times the north band's registers and its tree is about 0.45 ns deeper at slow, which
+# is close to what the channel wire adds, so the split sits at the south mouth: the pad's net runs
+# down the channel to it, and the north root is reached back up the channel. The trunk nets are held
 # against the tree builder and the clock-net repair, whose wire buffers cannot stand in the channel
 # and would take the wire round the end of the spine.
 set tx_registers {}
