@@ -427,6 +427,31 @@ tree-stage trials looked for the south band's missing 0.03 ns and more:
      - 0.251
      - 0.404
 
-k4c is in the main line (8cc8b87). Taken on through global and detailed
-route, its routed database read 0.298 and 0.414 ns on the route's own
-extraction at slow, with the band offset at +0.201 ns.
+k4c is in the main line (8cc8b87). We took it on through global route,
+detailed route and the four ECO rounds, with the stage scripts run by hand on
+a copy of the run's stitched database (not a clean run, and without fill, GDS
+or sign-off). On the fourth round's own extraction at slow its bands spread
+0.296 ns (north) and 0.413 ns (south), with the offset at +0.203 ns, and it
+held 689 hold buffers. On the same extraction the fourteenth clean run's
+final layout reads 0.304 and 0.531 ns, as on sign-off's.
+
+.. list-table:: Hold buffers by round
+   :header-rows: 1
+
+   * - Database
+     - Fourteenth clean run
+     - k4c
+   * - tree stage
+     - 424
+     - 424
+   * - global route
+     - 661
+     - 616
+   * - second ECO round
+     - 776
+     - 688
+   * - fourth ECO round
+     - 779
+     - 689
+
+Hold at fast on the fourth round's extraction was +0.140 ns in both.
