@@ -71,7 +71,7 @@ Power is at the typical corner on the workload.
    * - 1.4 (not signed off)
      - 69e3c67
      - fourteenth
-     - SIGNOFF PASS 30, ``--release`` FIGURE:RELEASE_SHORT; exit status
+     - SIGNOFF PASS 30, ``--release`` SIGNOFF PASS 31; exit status
        2, two own targets missed
      - A new implementation of release 1.3's RTL in the same die, core outline
        and pad ring: the scan capture mode in sign-off, spare cells for

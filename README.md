@@ -34,13 +34,14 @@ functional paths were added. The capture mode and the spare cells were
 reviewed first (Design review, R49 to R53).
 
 Its first clean run, the fourteenth (build inputs of 69e3c67), gave SIGNOFF
-PASS (30 checks) with capture timed, and FIGURE:RELEASE_SHORT at the release
+PASS (30 checks) with capture timed, and SIGNOFF PASS 31 at the release
 bars on the same build, but `make signoff` exited with status 2: two of the
 release's own targets were missed. The south band's registers spread over
 0.531 ns at slow (limit 0.50 ns), and the flow left 779 hold buffers (limit
 764). Both stand in `signoff/pending`, so release 1.4 is not signed off. The
-tree of 8cc8b87 sizes the south register tree's first level and read 0.404 ns
-at the tree stage and 0.414 ns at detailed route on the same placement. The
+tree of 8cc8b87 sizes the south register tree's first level. On the same
+placement, taken through the four ECO rounds as a trial, it read 0.413 ns in
+the south band and left 689 hold buffers. The
 run, the trials and the causes are in the record of release 1.4 (Release 1.4:
 capture timing, spare cells and the band spread). Every release, its commit,
 clean run and verdict are listed in the record of the releases (Releases).
@@ -76,7 +77,7 @@ ef73914). Misses are in bold:
 | Pad ring | pad map of release 1.2.1 | unchanged, make check-pad-map PASS |
 | Die area | 6,842,444 um2 | 6,842,444 um2 |
 | Logic cells (buffers and ties aside) and spare cells, counted apart | 35,719, no spare cells | 35,719 and 972 spare cells |
-| Sign-off | SIGNOFF PASS 30 / `--release` 31 | SIGNOFF PASS 30 / `--release` FIGURE:RELEASE_SHORT |
+| Sign-off | SIGNOFF PASS 30 / `--release` 31 | SIGNOFF PASS 30 / `--release` SIGNOFF PASS 31 |
 | Exit status of `make signoff` | 0 | **2** |
 
 The specification's targets in the same run:
