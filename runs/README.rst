@@ -314,3 +314,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 
      - 0
      - 3.55
+   * - ``release_1_4.rst`` (fifteenth clean run, release 1.4's release run: SIGNOFF PASS 30, ``--release`` 31, exit status 0; bands 0.296 / 0.413 ns, 689 hold buffers; 74.53 mW)
+     - fa21099
+     - GDS, sign-off, release run
+     - +0.481
+     - 0
+     - +0.140 (fast)
+     - 0
+     - 0
+     - 3.55

@@ -6,7 +6,9 @@ pad ring. This record holds the capture mode and the ``scan_en`` window judged o
 release 1.3's layout, the clock tree's spread by group and the tree-stage
 trials that led to the tree of the fourteenth clean run, the spare cells
 through a full back end, and that clean run, which passed sign-off but missed
-two of the release's own targets.
+two of the release's own targets, the trial that fixed them, and the fifteenth
+clean run, release 1.4's release run, which met every target (SIGNOFF PASS 30,
+``--release`` SIGNOFF PASS 31, exit status 0).
 
 Capture mode on release 1.3's layout
 ------------------------------------
@@ -455,3 +457,145 @@ final layout reads 0.304 and 0.531 ns, as on sign-off's.
      - 689
 
 Hold at fast on the fourth round's extraction was +0.140 ns in both.
+
+Fifteenth clean run: the release run
+------------------------------------
+
+The fifteenth clean run was one ``make signoff SIGNOFF_FLAGS=--record
+FLOW_THREADS=12 BACKEND_THREADS=0-11 SIGNOFF_CORES=12`` on a fresh clone of
+fa21099 (the tree of 8cc8b87 and the documents after it) inside the project's
+folder, with an empty ``build/`` and ``HOME``. It took 114 minutes: synthesis
+to placement 3, stitch 1, tree 4, global route 4, detailed route 8, four ECO
+rounds 22, final 1, GDS 18, sign-off 41, own checks, views and pictures 13.
+Sign-off gave SIGNOFF PASS (30 checks), every own check passed, and ``make
+signoff`` exited with status 0. ``signoff run signoff/dbf_chip.toml -j 8
+--release --out <folder>`` on the same build, started once sign-off's verdict
+was printed, gave SIGNOFF PASS (31 checks, lock 3 of 3 and record 19 of 19
+compared) in 20 minutes. This is release 1.4's release run, and
+``signoff/pending`` is empty.
+
+The tree stage read 0.251 ns (north) and 0.404 ns (south) on the run's own
+placement, as trial k4c had on the fourteenth run's placement, since placement
+repeats exactly. The final figures equal k4c's after its four ECO rounds.
+
+.. list-table:: Fifteenth clean run (fa21099) against the fourteenth (69e3c67) and release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Fourteenth clean run
+     - Fifteenth clean run
+   * - Setup, every mode, slow (goal at least +0.25 ns)
+     - +0.313
+     - +0.485
+     - +0.481 (the first weight macro's read data into its read register, a
+       functional path)
+   * - Hold, every mode and corner (goal at least +0.10 ns)
+     - +0.141
+     - +0.140
+     - +0.140 at fast (a DEM macro's BIST address; the worst functional path,
+       a receive word into the FIFO, +0.140 ns as well)
+   * - Capture, setup at slow and hold at fast
+     - not a mode
+     - +2.548 and +0.140 ns
+     - +2.559 and +0.140 ns
+   * - ``scan_en`` window, setup and hold at slow
+     - none
+     - +5.234 and +6.144 ns
+     - +5.384 and +6.054 ns
+   * - Band spread at slow, north and south (at most 0.50 ns)
+     - 0.650 and 0.818 ns
+     - 0.304 and 0.531 ns
+     - 0.296 and 0.413 ns
+   * - Band offset at slow (at most 0.25 ns)
+     - +0.148 ns
+     - +0.204 ns
+     - +0.203 ns
+   * - Hold buffers (at most 764)
+     - 764
+     - 779
+     - 689
+   * - Spare groups, worst distance from a logic cell (at most 250 um)
+     - none
+     - 54 groups, 223.5 um
+     - 54 groups, 225.1 um
+   * - Power at typ on the workload (goal at most 90 mW)
+     - 72.88 mW
+     - 74.54 mW
+     - 74.53 mW
+   * - Weight address nets, routed over distance (at most 1.5)
+     - 1.19
+     - 1.18
+     - 1.41
+   * - Data transition at slow (at most 1.0 ns)
+     - 0.836 ns
+     - 0.838 ns
+     - 0.835 ns
+   * - Early and late models against the layout
+     - late only
+     - within 0.40 ps
+     - within 0.40 ps on all 36 ``clk`` and 12 ``spi_cs_n`` arcs, both sides
+
+.. list-table:: Clock arrival by group at slow on sign-off's extraction, ns
+   (``clock_spread_clean14.txt`` and ``clock_spread_clean15.txt`` in ``runs/release_1_4``)
+   :header-rows: 1
+
+   * - Band and group
+     - Registers
+     - Fourteenth clean run (min, mean, max)
+     - Fifteenth clean run (min, mean, max)
+   * - north, ungated
+     - 280
+     - 2.296, 2.363, 2.422
+     - 2.335, 2.417, 2.483
+   * - north, gated
+     - 559
+     - 2.268, 2.434, 2.572
+     - 2.303, 2.477, 2.599
+   * - south, ungated
+     - 476
+     - 2.303, 2.394, 2.671
+     - 2.465, 2.589, 2.878
+   * - south, weight cache gates
+     - 960
+     - 2.470, 2.626, 2.784
+     - 2.488, 2.654, 2.833
+   * - south, cloned gates
+     - 1,335
+     - 2.546, 2.646, 2.793
+     - 2.568, 2.670, 2.827
+   * - south, other gates
+     - 1,131
+     - 2.489, 2.659, 2.834
+     - 2.510, 2.682, 2.862
+
+The buf_4 first level of the south register tree moved the ungated registers'
+mean 0.195 ns later, to within 0.09 ns of the gated ones', and the south band's
+earliest register from 2.303 to 2.465 ns. Its latest register is now ungated:
+the receive history's registers on the register tree's deepest branch (2.878
+ns, seven buffers). The gated groups came 0.02 to 0.03 ns later with the
+trunk.
+
+Hold buffers fell from 779 to 689 (``hold_buffers_clean15.txt``): within the
+bands 293 (336), at the macros 94 (122), at the crossings 32 (44), band to band
+0 (3), scan 173 (177), ports 97 (97). With the ungated south registers later,
+fewer paths from them into the gated registers and the macros needed a delay.
+
+Power is 1.65 mW above release 1.3's: the clock network +1.12 mW (11.32 mW;
+the spare flops' clock pins and trees, and the twins) and the registers +0.62
+mW (15.46 mW; the spare flops), with the combinational cells 0.09 mW lower
+(0.59 mW in hold buffers, from 0.69) and the pads and macros unchanged
+(``6_power_shares.txt`` of the run).
+
+The weight address nets' worst ratio rose from 1.18 to 1.41, inside the 1.5
+limit. The worst net is short: a hold cell 28.3 um from the second weight
+macro's ``A_ADDR[3]``, routed over 39.8 um. The next is 1.20, and the other 98
+nets lie at 1.18 or less (``build/dbf_chip/reports/6_address_nets.txt`` of the
+run).
+
+Excerpts of the run are in ``runs/release_1_4``: ``clock_tree_clean15.txt``
+(band figures at the three corners), ``clock_spread_clean15.txt`` (arrival by
+group at slow), ``hold_buffers_clean15.txt``, ``functional_paths_clean15.txt``
+(sign-off's worst path beside the worst functional path, func and capture at
+each corner), ``scan_enable_clean15.txt``, and the pictures
+``clean15_layout.png`` and ``clean15_clock_tree.png``.
