@@ -9,14 +9,12 @@ adjacent elements that the echo's elevation angle points at, and sends one
 The instrument controller loads its tables and registers over SPI.
 
 The chip is ``dbf_chip`` in IHP SG13G2, a die of 2948.16 x 2320.92 um with 66
-pads. These notes describe release 1.4, which is not signed off yet. Its
-measured figures come from the fourteenth clean ``make signoff`` run, which
-built the layout from the inputs of commit 69e3c67 on a fresh clone. Sign-off
-passed on it, and ``signoff run signoff/dbf_chip.toml --release`` judged it
-again on the same build, but two of the release's own targets were missed (see
-Known limits), so a later clean run will replace its figures. Each table or
-sentence that holds such a figure names that run. Release 1.3 is the
-signed-off release. All other figures are constraint values or come
+pads. These notes describe release 1.4. Its measured figures come from the
+release run, the fifteenth clean ``make signoff`` run, which built the layout
+from the inputs of commit fa21099 on a fresh clone, and which ``signoff
+run signoff/dbf_chip.toml --release`` judged again on the same build. Each table
+or sentence that holds such a figure names that run, so a later run replaces
+those figures and nothing else. All other figures are constraint values or come
 from the interface document (Bobwhite-DBF interface). Earlier releases, their
 runs and what each changed are listed in the record of the releases (Releases).
 
@@ -203,15 +201,15 @@ sit behind a buffer matched to that gate, on the same leaf buffer, so the clock
 tree's insertion delay is common to data and ``tx_clk`` and cancels in the
 output window for every bit. The delay string keeps the cell count whose delay
 from the five output registers' mean clock arrival lies nearest 2.0 ns at the
-slow corner. In the fourteenth clean run the tree stage kept 3 cells,
+slow corner. In the release run the tree stage kept 3 cells,
 which put 2.08 ns between that arrival and the ``tx_clk`` pad at the
 slow corner, the inverter not counted (placement estimate).
 
 The duty cycle of ``clk`` matters more than usual. A high phase
 shorter than 5 ns moves the ``tx_clk`` edge earlier by the same amount and takes
 that time off the output setup margin, and a longer one takes it off the hold
-margin. The smallest output margins of the fourteenth clean run are 1.10 ns
-of setup (``tx_data[2]`` at the fast corner) and 1.11 ns of hold
+margin. The smallest output margins of the release run are 1.09 ns
+of setup (``tx_data[3]`` at the fast corner) and 1.12 ns of hold
 (``tx_frame`` at the slow corner), so the high phase of ``clk`` must stay between about
 3.9 ns and 6.1 ns at the pin.
 
@@ -220,7 +218,7 @@ oscillator. Under frequency lock the latency from receive pin to output pin is
 27 or 28 cycles for a given phase, and the phase may wander. With ``rx_clk`` up
 to 100 ppm fast the latency grows and is brought back at each accepted pulse
 strobe. It stays within the specification's 40 cycles while the window delay
-plus length is at most 12,500 samples, and in the fourteenth clean run the testbench
+plus length is at most 12,500 samples, and in the release run the testbench
 measured 32 cycles at most in that case. A slow ``rx_clk``
 only inserts an idle bit-time on the output now and then.
 
@@ -240,25 +238,25 @@ and the trace skew between ``rx_clk`` and each data line must fit in this window
 The inputs are modelled as driven by a ``sg13g2_buf_4`` cell, so slow edges on
 the board are not covered by the timing.
 
-.. list-table:: Receive capture margins, release 1.4, fourteenth clean run (build inputs of 69e3c67)
+.. list-table:: Receive capture margins, release 1.4, fifteenth clean run (build inputs of fa21099)
    :header-rows: 1
 
    * - Corner
      - Setup margin
      - Hold margin
    * - slow, 1.08 V, 125 C
-     - +1.93 ns
      - +1.94 ns
+     - +1.90 ns
    * - typical, 1.20 V, 25 C
-     - +3.22 ns
-     - +1.54 ns
+     - +3.23 ns
+     - +1.52 ns
    * - fast, 1.32 V, -40 C
-     - +3.93 ns
-     - +1.34 ns
+     - +3.94 ns
+     - +1.33 ns
 
 The margins are the worst over ``rx_frame`` and ``rx_data`` into the capture
 registers in the functional mode, after the uncertainty. For example, data that
-change up to 1.93 ns later or 1.34 ns earlier than the
+change up to 1.94 ns later or 1.33 ns earlier than the
 window allows are still captured at every corner. The scan input paths from
 ``rx_data[5:0]`` are left out of this table.
 
@@ -278,7 +276,7 @@ output. On the board, the receiving device together with the trace skew between
 hold at the chip's pins. The table gives the slack of each output at the pins
 in the functional mode.
 
-.. list-table:: Output slack at the pins in ns, release 1.4, fourteenth clean run (build inputs of 69e3c67)
+.. list-table:: Output slack at the pins in ns, release 1.4, fifteenth clean run (build inputs of fa21099)
    :header-rows: 1
 
    * - Output
@@ -289,49 +287,49 @@ in the functional mode.
      - Setup, fast
      - Hold, fast
    * - ``tx_data[0]``
-     - +1.641
-     - +1.450
-     - +1.309
-     - +2.184
-     - +1.124
-     - +2.613
-   * - ``tx_data[1]``
-     - +1.558
-     - +1.448
-     - +1.267
-     - +2.179
-     - +1.100
-     - +2.608
-   * - ``tx_data[2]``
-     - +1.552
+     - +1.629
      - +1.458
-     - +1.260
-     - +2.184
-     - +1.098
-     - +2.610
-   * - ``tx_data[3]``
-     - +1.576
-     - +1.468
-     - +1.276
-     - +2.190
-     - +1.106
+     - +1.306
+     - +2.186
+     - +1.123
      - +2.614
+   * - ``tx_data[1]``
+     - +1.559
+     - +1.446
+     - +1.270
+     - +2.175
+     - +1.102
+     - +2.606
+   * - ``tx_data[2]``
+     - +1.567
+     - +1.447
+     - +1.272
+     - +2.175
+     - +1.104
+     - +2.605
+   * - ``tx_data[3]``
+     - +1.535
+     - +1.499
+     - +1.254
+     - +2.204
+     - +1.095
+     - +2.622
    * - ``tx_frame``
-     - +2.052
-     - +1.110
-     - +1.576
-     - +1.962
-     - +1.298
-     - +2.464
+     - +2.036
+     - +1.122
+     - +1.570
+     - +1.967
+     - +1.294
+     - +2.466
 
 With the clock uncertainty kept as margin, the data are valid at least
-5.55, 5.26 and 5.10 ns before
+5.54, 5.25 and 5.09 ns before
 ``tx_clk`` rises at the slow, typical and fast corners (the output delay plus
-the smallest setup slack), and are held at least 2.11,
-2.96 and 3.46 ns after it. A receiver that needs no
+the smallest setup slack), and are held at least 2.12,
+2.97 and 3.47 ns after it. A receiver that needs no
 more than 5.0 ns of setup and 1.0 ns of hold at these pins,
 board skew included, therefore works at every corner. The window is not
-centred. Its smallest margins are the setup of ``tx_data[2]`` at the fast corner and the
+centred. Its smallest margins are the setup of ``tx_data[3]`` at the fast corner and the
 hold of ``tx_frame`` at the slow corner. The data bits pass a gate and the scan-out mux
 that ``tx_frame`` does not, so a falling ``tx_frame`` is the earliest output
 change. The ``tx_data`` bits alone are held at least 2.45 ns
@@ -383,28 +381,28 @@ last bit of its word.
      - constraint
    * - ``spi_cs_n`` falling to ``spi_miso`` driven (enable time)
      - at most 10 ns; 1.67 ns (fast, early) to
-       5.68 ns (slow, late)
-     - interface; fourteenth clean run
+       5.67 ns (slow, late)
+     - interface; release run
    * - ``spi_cs_n`` rising to ``spi_miso`` released (release time)
      - at most 10 ns; 1.17 ns (fast, early) to
-       4.43 ns (slow, late)
-     - interface; fourteenth clean run
+       4.42 ns (slow, late)
+     - interface; release run
    * - ``spi_mosi`` setup before the rising edge that the chip needs
-     - 6.43 ns at the slow corner
-     - fourteenth clean run
+     - 6.15 ns at the slow corner
+     - release run
    * - ``spi_miso`` change after the falling ``spi_sclk`` edge
-     - 2.45 ns (fast) to 7.34 ns
+     - 2.45 ns (fast) to 7.33 ns
        (slow)
-     - fourteenth clean run
+     - release run
 
 A mode 0 host that changes ``spi_mosi`` up to 40 ns after the falling edge
 leaves the chip 10 ns before the next rising edge at 10 MHz, and in the release
-run the chip needs 6.43 ns of it at the slow corner (setup slack
-+3.573 ns). Hold is no concern, since the line changes half
+run the chip needs 6.15 ns of it at the slow corner (setup slack
++3.852 ns). Hold is no concern, since the line changes half
 a period after the edge that samples it. ``spi_miso`` meets the 40 ns budget with
-+2.359 ns of setup slack at the slow corner, so a host whose
++2.370 ns of setup slack at the slow corner, so a host whose
 own setup and trace delay stay within 40 ns reads it at every corner. After
-``spi_cs_n`` falls the pin is driven within 5.68 ns at slow, so
+``spi_cs_n`` falls the pin is driven within 5.67 ns at slow, so
 a host that drops ``spi_cs_n`` 50 ns before its first rising edge has
 44.3 ns left for its setup and trace, more than the 40 ns that
 it must allow for the data bits anyway. The enable and release times are
@@ -424,8 +422,8 @@ that sample. Nearer a sample boundary it may be attached to either neighbour.
 ``irq`` is an active-high level, high while any sticky status bit with its mask
 bit set is set. It is registered and follows the status one ``clk`` cycle later.
 Its register is clocked from the ``clk`` pad buffer ahead of the clock tree, and
-the constraint is an output delay of 2 ns against ``clk``. In the fourteenth clean run
-``irq`` settles within 6.0 ns of the rising ``clk`` edge at the slow
+the constraint is an output delay of 2 ns against ``clk``. In the release run
+``irq`` settles within 6.1 ns of the rising ``clk`` edge at the slow
 corner. The controller can treat it as an asynchronous level and clears it by
 writing ones to ``STATUS``.
 
@@ -475,7 +473,7 @@ Sign-off simulates BIST on the final netlist, both without faults and with a
 stuck bit injected in each of three macros (an angle, a DEM and a weight macro),
 and with ``scan_en`` held high throughout. Our own gate-level BIST check (``make
 check-bist-gate``) runs both again and counts the March C- operations on every
-macro. In the fourteenth clean run sign-off's simulations gave pass on 2 runs, the
+macro. In the release run sign-off's simulations gave pass on 2 runs, the
 own check PASS, and both reported done after
 10,249 cycles. The macros are simulated by the kit's behavioural
 model, so BIST rests on the kit's macro views as given.
@@ -489,7 +487,7 @@ chains, which share functional pins under ``test_mode``. The chains are
 balanced and take each clock's flops one clock net at a time, by location within
 each net, so their order can change with each layout.
 
-.. list-table:: Scan chains, release 1.4, fourteenth clean run (build inputs of 69e3c67)
+.. list-table:: Scan chains, release 1.4, fifteenth clean run (build inputs of fa21099)
    :header-rows: 1
 
    * - Chain
@@ -572,10 +570,10 @@ rising-edge chain, but ``spi_miso`` changes after the falling edge in shift. The
 longest chain takes 1187 cycles, 47.5 us at
 25 MHz, for one load or unload.
 
-In the fourteenth clean run the worst shift setup slack is +2.548 ns at
+In the release run the worst shift setup slack is +2.559 ns at
 the slow corner (``spi_miso`` from its falling-edge register), the worst recovery slack
-+6.208 ns (``rst_n``), and the hold slack
-+0.392, +0.230 and +0.140 ns at the
++6.229 ns (``rst_n``), and the hold slack
++0.366, +0.221 and +0.140 ns at the
 slow, typical and fast corners. ``spi_miso`` is driven throughout shift,
 whatever ``spi_cs_n`` does. Under ``test_mode`` the path from ``rst_n`` to every
 flop is bounded to 10 ns, so ``rst_n`` must change at least 10 ns before a clock
@@ -624,16 +622,16 @@ clocks. A tester that pulses two clocks in one capture cycle would race them.
 ``spi_miso``, the last flop of chain 4, takes its data on the falling
 ``spi_sclk`` edge.
 
-In the fourteenth clean run the worst capture setup slack is +2.548 ns
-at the slow corner and the worst capture hold slack +0.392,
-+0.230 and +0.140 ns at the slow, typical and
+In the release run the worst capture setup slack is +2.559 ns
+at the slow corner and the worst capture hold slack +0.365,
++0.221 and +0.140 ns at the slow, typical and
 fast corners. Sign-off times the scan-data pins and the macros' BIST inputs in
 capture as well, although a capture cycle uses neither. Without them the worst
 capture hold slack is +0.140 ns at the fast corner.
 ``scan_en`` changed anywhere in its window meets the rising-edge flops with
-+5.234 ns of setup slack at slow (+8.099 ns
++5.384 ns of setup slack at slow (+8.167 ns
 at fast) and the falling edge of ``spi_miso``'s register with
-+6.144 ns of hold slack (+5.334 ns at fast).
++6.054 ns of hold slack (+5.292 ns at fast).
 
 
 Spare cells
@@ -645,8 +643,8 @@ the logic cells: they do no work, their outputs are open and their inputs are
 tied. Their flops are clocked by ``clk`` on trees of their own and reset by the
 chip and core resets with ``D`` tied low, so their outputs stay low, and they
 are on no scan chain. The back end keeps every spare in place and stops if one
-is lost. In the fourteenth clean run the worst logic cell lay 223.5 um from its
-nearest group.
+is lost. In the release run the worst logic cell lay 225.1 um
+from its nearest group.
 
 A metal-only change may touch Metal1 to Metal5 and Via1 to Via4. The base
 layers, the cells and their places, and the supply grid on TopMetal1 and
@@ -657,7 +655,7 @@ tie. Each group holds a tie-low and three tie-highs for inputs that a fix
 leaves constant. The spare flops are not in the scan test, and a fix must be
 timed and checked again by sign-off.
 
-.. list-table:: Spare cells of the final layout, release 1.4, fourteenth clean run (build inputs of 69e3c67)
+.. list-table:: Spare cells of the final layout, release 1.4, fifteenth clean run (build inputs of fa21099)
    :header-rows: 1
 
    * - Cell
@@ -674,8 +672,8 @@ timed and checked again by sign-off.
      - 54 and 162
    * - All spares, in 54 groups
      - 972 cells, 13,913 um2: 2.17%
-       of the 44,820 logic cells and 1.72% of
-       their 808,134 um2
+       of the 44,730 logic cells and 1.72% of
+       their 806,686 um2
 
 
 Power and supply drop
@@ -684,33 +682,33 @@ Power and supply drop
 Power is reported at the typical corner on the peak workload of the testbench
 (``test=workload``). That window runs back-to-back echo windows sweeping all 128
 angle bins with every lane and macro active while a DEM bank refills over SPI.
-In the fourteenth clean run power was averaged over 333.5 us of it.
+In the release run power was averaged over 333.5 us of it.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.4, fourteenth clean run (build inputs of 69e3c67)
+.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.4, fifteenth clean run (build inputs of fa21099)
    :header-rows: 1
 
    * - Part
      - Power
    * - Total
-     - 74.54 mW
+     - 74.53 mW
    * - Pad cells
      - 28.08 mW
    * - SRAM macros
      - 3.39 mW
    * - Combinational cells
-     - 16.33 mW, 0.65 mW of it in
-       779 hold buffers
+     - 16.29 mW, 0.59 mW of it in
+       689 hold buffers
    * - Registers
-     - 15.45 mW
+     - 15.46 mW
    * - Clock network
-     - 11.30 mW
+     - 11.32 mW
    * - Leakage (included above)
      - 0.02 mW
 
 The weight macros are read only when a slot's bin changes, so the power follows
 the traffic. A workload whose bin changes in every slot reads every weight macro
 in every cycle of a slot. Our supply check takes that as the peak,
-99.88 mW in the fourteenth clean run (1.34 times the workload's
+99.87 mW in the release run (1.34 times the workload's
 power), and judges drop and current density at 1.25 times it. A supply budget
 for the chip should be made for that peak.
 
@@ -720,18 +718,18 @@ The activity comes from a simulation without cell delays, so glitch power is
 left out, and the macro share rests on the kit's SRAM Liberty as given. Power at
 the slow and fast corners was not computed.
 
-.. list-table:: Static supply drop, release 1.4, fourteenth clean run (build inputs of 69e3c67)
+.. list-table:: Static supply drop, release 1.4, fifteenth clean run (build inputs of fa21099)
    :header-rows: 1
 
    * - Rail
      - At the workload's power (limit 1.6%)
      - At 1.25 times the peak (limit 2%)
    * - ``VDD``
-     - 0.340% (4.07 mV)
+     - 0.339% (4.07 mV)
      - 0.57% (6.82 mV)
    * - ``VSS``
      - 0.364% (4.37 mV)
-     - 0.61% (7.32 mV)
+     - 0.61% (7.31 mV)
 
 The first column is sign-off's own analysis, and the second comes from our
 supply check in the same run, which also judges the current density of every
@@ -739,15 +737,15 @@ grid, ring, via and pad-entry segment at 1.25 times the peak current. The
 worst segment of each layer is given below as a share of the technology LEF's
 DC limit for that layer (limit 70%), per cut for the vias.
 
-.. list-table:: Worst current density at 1.25 times the peak, release 1.4, fourteenth clean run (build inputs of 69e3c67)
+.. list-table:: Worst current density at 1.25 times the peak, release 1.4, fifteenth clean run (build inputs of fa21099)
    :header-rows: 1
 
    * - Layer
      - ``VDD``
      - ``VSS``
    * - Metal1 (cell rails)
-     - 25.8%
      - 27.3%
+     - 30.6%
    * - Via1 to Via4
      - 2.8%
      - 2.5%
@@ -777,20 +775,21 @@ TopMetal that the kit allows without slits.
 Known limits
 ------------
 
-Sign-off's verdict on the fourteenth clean run was SIGNOFF PASS (30 checks), with the
+Sign-off's verdict on the release run was SIGNOFF PASS (30 checks), with the
 equivalence of the final netlist with the RTL under ``test_mode`` low among the
 checks, and ``signoff run signoff/dbf_chip.toml --release`` on the same build,
-which compares the lock and the record as well, gave SIGNOFF PASS (31 checks, the lock and the record compared). The own checks of that run (TopMetal2
-spacing, supply drop and current density, scan shift, reset outputs, outline,
-pad map, gate-level BIST, data transition at slow, hold buffers, weight address
-nets, spare cells and the clk tree's band figures) gave a pass from every one but two: 779 hold buffers against the 764 allowed, and a spread of 0.531 ns in the south band at slow against 0.50 ns, both listed in signoff/pending. The
-worst data transition at slow was 0.838 ns. The smallest
-timing margins are hold at the slow corner (+0.392 ns,
-from a receive capture word into the FIFO), hold at the fast corner (+0.140 ns,
-from a weight address register into the third weight macro's ``A_ADDR[1]``) and setup at the slow corner (+0.485 ns,
-from the first weight macro's read data into its read register). Without the scan-data pins and the macros' BIST inputs,
+which compares the lock and the record as well, gave SIGNOFF PASS (31 checks).
+The own checks of that run (TopMetal2 spacing, supply drop and current density,
+scan shift, reset outputs, outline, pad map, gate-level BIST, data transition
+at slow, hold buffers, weight address nets, spare cells and the clk tree's band
+figures) all passed. The worst data transition at slow was 0.835 ns. The
+smallest timing margins are hold at the slow corner (+0.365 ns, from a receive
+capture word into the FIFO), hold at the fast corner (+0.140 ns, from the first
+DEM macro's BIST address register into its ``A_BIST_ADDR[4]``) and setup at the
+slow corner (+0.481 ns, from the first weight macro's read data into its read
+register). Without the scan-data pins and the macros' BIST inputs,
 which the functional mode does not use, the smallest functional margins are
-+0.485 ns of setup at slow and +0.140 ns
++0.481 ns of setup at slow and +0.140 ns
 of hold at fast.
 
 These limits of the verification also apply:
@@ -801,7 +800,7 @@ These limits of the verification also apply:
 * The netlist simulations run without cell delays, so hold is shown by the
   timing checks alone.
 * The output window is not centred, and its smallest margins are the setup of
-  ``tx_data[2]`` at the fast corner and the hold of ``tx_frame`` at the slow corner (see Output
+  ``tx_data[3]`` at the fast corner and the hold of ``tx_frame`` at the slow corner (see Output
   bus).
 * The 8 pF board load lies above the output pads' Liberty ``max_capacitance``,
   and the pads' slew is not judged (see Output bus).
@@ -824,7 +823,7 @@ These limits of the verification also apply:
   30 mA output and three-state pads, because the kit's LEF gives them no gate
   area.
 * Sign-off checks DRC outside the kit's cells only. The macros and pad cells
-  are taken as drawn, and in the fourteenth clean run 851 markers where
+  are taken as drawn, and in the release run 851 markers where
   a bond pad meets its I/O cell were not counted.
 * In capture, the SPI holding registers also reach the enables of eight clock
   gates in the register bank, which the crossing lists do not name. Those paths
@@ -839,8 +838,8 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views`` from the final
 database and reads each one back with OpenSTA or KLayout. The list, with the
-size of each file, goes to ``MANIFEST.txt`` there. In the fourteenth clean run the views
-gave every view written and read back, with the models within 0.40 ps of the layout on every arc.
+size of each file, goes to ``MANIFEST.txt`` there. In the release run the views
+were all written and read back without a failure.
 
 .. list-table::
    :header-rows: 1
@@ -897,19 +896,20 @@ leave the chip out, or its arcs are derated twice:
 The models carry the delay from ``clk`` to ``tx_clk`` as one inverting
 combinational arc, so a timer can propagate ``clk`` through the model to a
 generated clock on ``tx_clk``, and the delays from ``clk`` to ``tx_frame`` and
-``tx_data`` as clock-to-output arcs. The clock-to-output arcs include the
-chip's clock tree, which the model also gives as ``max_clock_tree_path``, and a
-timer removes it again for an ideal clock, so the models must be read with
-``clk`` propagated. ``spi_miso`` is a three-state output of the models, high
-impedance while ``spi_cs_n`` is high and ``test_mode`` low, with enable and
-disable arcs from ``spi_cs_n``. The LEF gives it as ``DIRECTION OUTPUT
-TRISTATE`` (the read-back fails unless the LEF and the six models agree on every
-port's direction), and the netlists declare it as a plain output. The table gives the arcs at 8 pF. The read-back
-compares every early and late arc with the layout's own path under the same
-constraints and derates, and in the fourteenth clean run found both models
-equal to the layout within 2 ps on all 36 clk arcs and all 12 ``spi_cs_n`` arcs.
+``tx_data`` as clock-to-output arcs. The clock-to-output arcs include the chip's
+clock tree, which the model also gives as ``max_clock_tree_path``, and a timer
+removes it again for an ideal clock, so the models must be read with ``clk``
+propagated. ``spi_miso`` is a three-state output of the models, high impedance
+while ``spi_cs_n`` is high and ``test_mode`` low, with enable and disable arcs
+from ``spi_cs_n``. The LEF gives it as ``DIRECTION OUTPUT TRISTATE`` (the
+read-back fails unless the LEF and the six models agree on every port's
+direction), and the netlists declare it as a plain output. The table gives the
+arcs at 8 pF. The read-back compares every early and late arc with the layout's
+own path under the same constraints and derates, and in the release run found
+every early and late arc within 0.40 ps of the layout's own path (36 ``clk`` and
+12 ``spi_cs_n`` arcs a side, against a tolerance of 2 ps).
 
-.. list-table:: Arcs of the models at 8 pF in ns, early / late, release 1.4, fourteenth clean run (build inputs of 69e3c67)
+.. list-table:: Arcs of the models at 8 pF in ns, early / late, release 1.4, fifteenth clean run (build inputs of fa21099)
    :header-rows: 1
 
    * - Arc
@@ -917,45 +917,45 @@ equal to the layout within 2 ps on all 36 clk arcs and all 12 ``spi_cs_n`` arcs.
      - Typical
      - Fast
    * - falling ``clk`` to rising ``tx_clk``
-     - 7.972 / 8.863
-     - 4.959 / 5.516
-     - 3.411 / 3.793
+     - 8.000 / 8.894
+     - 4.986 / 5.546
+     - 3.430 / 3.814
    * - rising ``clk`` to falling ``tx_clk``
-     - 7.266 / 8.059
-     - 4.315 / 4.790
-     - 2.869 / 3.188
+     - 7.300 / 8.097
+     - 4.343 / 4.822
+     - 2.889 / 3.210
    * - rising ``clk`` to ``tx_data``, rising
-     - 6.485 to 6.575 / 7.235 to 7.323
-     - 4.027 to 4.076 / 4.494 to 4.543
-     - 2.786 to 2.811 / 3.103 to 3.129
+     - 6.523 to 6.621 / 7.278 to 7.372
+     - 4.057 to 4.112 / 4.528 to 4.579
+     - 2.806 to 2.833 / 3.125 to 3.153
    * - rising ``clk`` to ``tx_data``, falling
-     - 6.273 to 6.294 / 6.998 to 7.018
-     - 3.701 to 3.712 / 4.131 to 4.141
-     - 2.446 to 2.452 / 2.728 to 2.732
+     - 6.301 to 6.354 / 7.029 to 7.085
+     - 3.725 to 3.754 / 4.158 to 4.188
+     - 2.462 to 2.479 / 2.746 to 2.762
    * - rising ``clk`` to ``tx_frame``, rising
-     - 6.183 / 6.860
-     - 3.828 / 4.249
-     - 2.651 / 2.943
+     - 6.227 / 6.909
+     - 3.862 / 4.287
+     - 2.673 / 2.968
    * - rising ``clk`` to ``tx_frame``, falling
-     - 5.899 / 6.535
-     - 3.462 / 3.838
-     - 2.288 / 2.539
+     - 5.939 / 6.579
+     - 3.494 / 3.873
+     - 2.309 / 2.562
    * - falling ``spi_cs_n`` to ``spi_miso`` driven high
-     - 4.984 / 5.541
-     - 3.090 / 3.433
-     - 2.138 / 2.373
+     - 4.978 / 5.534
+     - 3.086 / 3.428
+     - 2.135 / 2.371
    * - falling ``spi_cs_n`` to ``spi_miso`` driven low
-     - 4.479 / 4.983
-     - 2.537 / 2.821
-     - 1.606 / 1.786
+     - 4.473 / 4.976
+     - 2.533 / 2.817
+     - 1.603 / 1.783
    * - rising ``spi_cs_n`` to ``spi_miso`` released from low
-     - 2.822 / 3.169
-     - 1.672 / 1.876
-     - 1.173 / 1.311
+     - 2.816 / 3.162
+     - 1.668 / 1.871
+     - 1.171 / 1.308
    * - rising ``spi_cs_n`` to ``spi_miso`` released from high
-     - 3.949 / 4.412
-     - 2.247 / 2.511
-     - 1.480 / 1.651
+     - 3.942 / 4.405
+     - 2.243 / 2.506
+     - 1.478 / 1.649
 
 
 Not delivered

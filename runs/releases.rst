@@ -68,21 +68,21 @@ Power is at the typical corner on the workload.
        ns, band offset +0.148 ns, 764 hold buffers (``runs/power_1_3.rst``).
        The twelfth clean run (626d510) had failed sign-off (slack, goals,
        exceptions, drc).
-   * - 1.4 (not signed off)
-     - 69e3c67
-     - fourteenth
+   * - 1.4
+     - fa21099
+     - fifteenth
      - SIGNOFF PASS 30, ``--release`` SIGNOFF PASS 31; exit status
-       2, two own targets missed
+       0
      - A new implementation of release 1.3's RTL in the same die, core outline
        and pad ring: the scan capture mode in sign-off, spare cells for
-       metal-only fixes, a clk tree built to hold each band's registers
-       within 0.50 ns at slow, early and late Liberty models for each corner,
-       the ``spi_miso`` release test and the ``scan_en`` window and
-       functional-paths reports. 74.54 mW, setup +0.485 ns, hold +0.140 ns,
-       band offset +0.204 ns, band spread 0.304 ns (north) and 0.531 ns
-       (south, over the 0.50 ns target), 779 hold buffers (over the 764
-       target), 972 spare cells (Release 1.4: capture timing, spare cells and
-       the band spread).
+       metal-only fixes, a clk tree that holds each band's registers within
+       0.50 ns at slow, early and late Liberty models for each corner, the
+       ``spi_miso`` release test and the ``scan_en`` window and functional-paths
+       reports. 74.53 mW, setup +0.481 ns, hold
+       +0.140 ns, band offset +0.203 ns, band spread
+       0.296 ns (north) and 0.413 ns
+       (south), 689 hold buffers, 972 spare cells
+       (Release 1.4: capture timing, spare cells and the band spread).
 
 
 Where each release's story is
@@ -134,6 +134,7 @@ Release 1.4 rests on the design review of its scan capture and spare cells
 1.4: capture timing, spare cells and the band spread) holds capture and the
 ``scan_en`` window on release 1.3's layout, the functional paths, the bands'
 spread by group, the tree-stage trials behind the new clk tree, the spare cells
-through a back end and the release run. The early and late models were first
+through a back end, the fourteenth clean run with its two missed own
+targets, and the fifteenth, the release run. The early and late models were first
 built on release 1.3's layout (SPI edges and the forwarded-clock arcs of the
 hand-off models, Early and late models).

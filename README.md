@@ -10,90 +10,85 @@ which is interpolated from a DEM held on chip. The chip is one flat level,
 
 ![dbf_chip final layout](runs/chip_layout.png)
 
-*Final layout of release 1.3 (thirteenth clean `make signoff` run, build
-inputs of ef73914), drawn by `make readme-image`: the macro spine with its two
+*Final layout of release 1.4 (fifteenth clean `make signoff` run, build
+inputs of fa21099), drawn by `make readme-image`: the macro spine with its two
 crossing channels, the angle macros at the north edge and the pad ring with
 bond pads.*
 
 ## Status
 
-Release 1.3 is the signed-off release. Its thirteenth clean run (build inputs
-of ef73914, `make signoff SIGNOFF_FLAGS=--record` on a fresh clone with an
-empty `build/` and `HOME`) gave SIGNOFF PASS (30 checks) and exit status 0, and
+Release 1.4 is the signed-off release. It is a new implementation of release
+1.3's RTL in the same die, core outline and pad ring. Sign-off times scan
+capture as a fourth mode, 54 groups of spare cells for metal-only fixes are
+placed so that every logic cell has one within 250 um, the clk tree holds each
+band's registers within 0.50 ns of each other at slow, and the hand-off views
+give an early and a late Liberty model for each corner. A test of `spi_miso`'s
+release and reports of the `scan_en` window and of the functional paths were
+added. The capture mode and the spare cells were reviewed first (Design
+review, R49 to R53).
+
+Its release run is the fifteenth clean run: `make signoff
+SIGNOFF_FLAGS=--record` on a fresh clone of fa21099 with an empty `build/` and
+`HOME` gave SIGNOFF PASS (30 checks) and exit status 0 in 114 minutes, and
 `signoff run signoff/dbf_chip.toml --release` on the same build gave SIGNOFF
-PASS (31 checks). It is rebuilt by `make signoff` on a clone of ef73914.
-
-Release 1.4 is in progress on the main line. It is a new implementation of
-release 1.3's RTL in the same die, core outline and pad ring. Sign-off times
-scan capture as a fourth mode, groups of spare cells for metal-only fixes are
-placed so that every logic cell has one within 250 um, the clk tree is built to
-keep each band's registers within 0.50 ns of each other at slow, and the
-hand-off views give an early and a late Liberty model for each corner. A test
-of `spi_miso`'s release and reports of the `scan_en` window and of the
-functional paths were added. The capture mode and the spare cells were
-reviewed first (Design review, R49 to R53).
-
-Its first clean run, the fourteenth (build inputs of 69e3c67), gave SIGNOFF
-PASS (30 checks) with capture timed, and SIGNOFF PASS 31 at the release
-bars on the same build, but `make signoff` exited with status 2: two of the
-release's own targets were missed. The south band's registers spread over
-0.531 ns at slow (limit 0.50 ns), and the flow left 779 hold buffers (limit
-764). Both stand in `signoff/pending`, so release 1.4 is not signed off. The
-tree of 8cc8b87 sizes the south register tree's first level. On the same
-placement, taken through the four ECO rounds as a trial, it read 0.413 ns in
-the south band and left 689 hold buffers. The
-run, the trials and the causes are in the record of release 1.4 (Release 1.4:
-capture timing, spare cells and the band spread). Every release, its commit,
-clean run and verdict are listed in the record of the releases (Releases).
+PASS (31 checks). `signoff/pending` is empty. The fourteenth clean run
+(69e3c67) had passed sign-off but missed two own targets (south band spread
+0.531 ns, 779 hold buffers); the run, the trials and the causes are in the
+record of release 1.4 (Release 1.4: capture timing, spare cells and the band
+spread). Release 1.3 (ef73914) stays buildable from its own commit. Every
+release, its commit, clean run and verdict are listed in the record of the
+releases (Releases).
 
 Still open and listed in the integration notes: no ATPG patterns, the
-gate-level BIST check without the flop's 10 ps delay, and the `rx_fifo.sv:82`
-mutant survivor. The locked bench checks `spi_miso`'s level only in the
-turnaround, and `make check-spi-release` checks it from the enable after a read
-that ended high. The bound from `spi_cs_n` ends at the pad's enable pin with
-the timer's accepted warning (ended at the port, the timer subtracts
-`spi_miso`'s 40 ns output delay). What the checks leave out is in the notes on
-the checks (Notes on the checks).
+gate-level BIST check without the flop's 10 ps delay, the `rx_fifo.sv:82`
+mutant survivor, the clock-gate enables reached by the SPI holding registers
+kept on a synchronous check rather than a crossing bound (Design review, R51),
+and no capture cycle in the scan shift simulation (R49). The locked bench
+checks `spi_miso`'s level only in the turnaround, and `make check-spi-release`
+checks it from the enable after a read that ended high. The bound from
+`spi_cs_n` ends at the pad's enable pin with the timer's accepted warning
+(ended at the port, the timer subtracts `spi_miso`'s 40 ns output delay). What
+the checks leave out is in the notes on the checks (Notes on the checks).
 
 ## Targets
 
-Release 1.4's targets, from its first clean run, the fourteenth (build inputs
-of 69e3c67), against release 1.3 (thirteenth clean run, build inputs of
-ef73914). Misses are in bold:
+Release 1.4's targets, from its release run, the fifteenth clean run (build
+inputs of fa21099), against release 1.3 (thirteenth clean run, build
+inputs of ef73914):
 
 | Release 1.4 target | Release 1.3 | Release 1.4 |
 |---|---|---|
-| Scan capture timed as its own mode at every corner (sign-off) | not a mode | setup +2.548 ns (slow), hold +0.140 ns (fast) |
-| Setup, every mode, slow, at least +0.25 ns (goal) | +0.313 ns | +0.485 ns |
-| Hold, every mode and corner, at least +0.10 ns (goal) | +0.141 ns | +0.140 ns |
-| Every logic cell within 250 um of a spare group (own check) | no spare cells | 223.5 um, 54 groups |
-| Each band's register clk arrivals at slow within 0.50 ns (own script) | north 0.650 ns, south 0.818 ns | north 0.304 ns, south **0.531 ns** |
-| Hold buffers, at most 764 (own check) | 764 | **779** |
-| Bands' clk offset at slow, at most 0.25 ns (own script) | +0.148 ns | +0.204 ns |
-| Weight address nets, routed over driver-to-sink distance, at most 1.5 (own script) | 1.19 | 1.18 |
-| Power at typ on the locked workload, at most 90.0 mW (goal) | 72.88 mW | 74.54 mW |
-| Data transition at slow, core pins, at most 1.0 ns | 0.836 ns | 0.838 ns |
-| Early and late Liberty model for each corner, equal to the layout's paths | one model a corner, late paths only | early: model equals the layout within 2 ps on all 36 clk arcs and all 12 spi_cs_n arcs; late: model equals the layout within 2 ps on all 36 clk arcs and all 12 spi_cs_n arcs |
+| Scan capture timed as its own mode at every corner (sign-off) | not a mode | setup +2.559 ns (slow), hold +0.140 ns (fast) |
+| Setup, every mode, slow, at least +0.25 ns (goal) | +0.313 ns (a scan-data path) | +0.481 ns, func, the first weight macro's read data into its read register; the worst functional path (scan-data and BIST pins cut, `make functional-paths-report`) is the same |
+| Hold, every mode and corner, at least +0.10 ns (goal) | +0.141 ns | +0.140 ns at fast, into a DEM macro's BIST address; the worst functional path +0.140 ns, a receive word into the FIFO |
+| Every logic cell within 250 um of a spare group (own check) | no spare cells | 225.1 um, 54 groups |
+| Each band's register clk arrivals at slow within 0.50 ns (own script) | north 0.650 ns, south 0.818 ns | north 0.296 ns, south 0.413 ns |
+| Hold buffers, at most 764 (own check) | 764 | 689 |
+| Bands' clk offset at slow, at most 0.25 ns (own script) | +0.148 ns | +0.203 ns |
+| Weight address nets, routed over driver-to-sink distance, at most 1.5 (own script) | 1.19 | 1.41 |
+| Power at typ on the locked workload, at most 90.0 mW (goal) | 72.88 mW | 74.53 mW |
+| Data transition at slow, core pins, at most 1.0 ns | 0.836 ns | 0.835 ns |
+| Early and late Liberty model for each corner, equal to the layout's paths | one model a corner, late paths only | every early and late arc within 0.40 ps of the layout (36 clk and 12 spi_cs_n arcs a side; tolerance 2 ps) |
 | Pad ring | pad map of release 1.2.1 | unchanged, make check-pad-map PASS |
 | Die area | 6,842,444 um2 | 6,842,444 um2 |
 | Logic cells (buffers and ties aside) and spare cells, counted apart | 35,719, no spare cells | 35,719 and 972 spare cells |
 | Sign-off | SIGNOFF PASS 30 / `--release` 31 | SIGNOFF PASS 30 / `--release` SIGNOFF PASS 31 |
-| Exit status of `make signoff` | 0 | **2** |
+| Exit status of `make signoff` | 0 | 0 |
 
 The specification's targets in the same run:
 
-| Target (specification) | Measured (fourteenth clean run) | Check |
+| Target (specification) | Measured (fifteenth clean run) | Check |
 |---|---|---|
 | One sample per 8 core cycles | 8.000 | bench `test=workload` |
 | Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench |
-| Setup and hold at slow with 5% OCV, hold at fast as well | setup +0.485 ns and hold +0.140 ns, the worst over func, shift, bist and capture at three corners | slack |
+| Setup and hold at slow with 5% OCV, hold at fast as well | setup +0.481 ns and hold +0.140 ns, the worst over func, shift, bist and capture at three corners | slack |
 | Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc |
-| Receive bus 4.5 / 1.0 ns against rx_clk, output bus 4.0 / 1.0 ns against tx_clk at 8 pF, SPI 40 ns | receive 1.93 / 1.34 ns, output 1.10 / 1.11 ns, `spi_mosi` +3.573 ns, `spi_miso` +2.359 ns of slack at worst | slack, `make views` |
-| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 62.0% final; core 2222.40 x 1595.16 um | placement, own outline check |
+| Receive bus 4.5 / 1.0 ns against rx_clk, output bus 4.0 / 1.0 ns against tx_clk at 8 pF, SPI 40 ns | receive 1.94 / 1.33 ns, output 1.09 / 1.12 ns, `spi_mosi` +3.852 ns, `spi_miso` +2.370 ns of slack at worst | slack, `make views` |
+| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 61.9% final; core 2222.40 x 1595.16 um | placement, own outline check |
 | Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 | goals |
 | Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires on Metal2 Metal3 Metal4 Metal5 (layers with signal wire in report.json); supply on TopMetal1/2 and Metal5 straps over the macros | routing, grid |
-| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power 0.364% (4.37 mV); own check at 1.25 x the peak (99.88 mW): VDD 0.57%, VSS 0.61% | ir, own supply check |
-| Current density under 70% of the DC limit at 125 C, 1.25 x peak | worst of each rail: VDD Metal1 25.8%, VSS Metal1 27.3% | own supply check |
+| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power 0.364% (4.37 mV); own check at 1.25 x the peak (99.87 mW): VDD 0.57%, VSS 0.61% | ir, own supply check |
+| Current density under 70% of the DC limit at 125 C, 1.25 x peak | worst of each rail: VDD Metal1 27.3%, VSS Metal1 30.6% | own supply check |
 | Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; 0 markers of the kit's deck with density | drc |
 | Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, as the pad map (unchanged, make check-pad-map PASS) | `make check-pad-map` |
 | Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift and capture (40 ns clocks) and bist; scan shift through all six chains of the final netlist (0 bits wrong in all chains (6 passed, 0 failed)) | slack, own scan check |
