@@ -66,7 +66,7 @@ inputs of ef73914):
 | Hold buffers, at most 764 (own check) | 764 | 689 |
 | Bands' clk offset at slow, at most 0.25 ns (own script) | +0.148 ns | +0.203 ns |
 | Weight address nets, routed over driver-to-sink distance, at most 1.5 (own script) | 1.19 | 1.41 |
-| Power at typ on the locked workload, at most 90.0 mW (goal) | 72.88 mW | 74.53 mW |
+| Power at typ on the locked workload, at most 90.0 mW (goal) | 72.88 mW | 74.53 mW: clock network +1.12 mW (spare flops' clock pins and trees, twins), registers +0.62 mW (spare flops), combinational -0.09 mW (fewer hold buffers), pads and macros unchanged |
 | Data transition at slow, core pins, at most 1.0 ns | 0.836 ns | 0.835 ns |
 | Early and late Liberty model for each corner, equal to the layout's paths | one model a corner, late paths only | every early and late arc within 0.40 ps of the layout (36 clk and 12 spi_cs_n arcs a side; tolerance 2 ps) |
 | Pad ring | pad map of release 1.2.1 | unchanged, make check-pad-map PASS |
