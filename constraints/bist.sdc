@@ -90,8 +90,24 @@ set_max_delay 10.0 -ignore_clock_latency -to $sync_inputs
 # A synchronizer's first stage has no hold relation to the launching clock.
 set_false_path -hold -to $sync_inputs
 
-set clk_inputs [concat [all_registers -clock clk -data_pins] [all_registers -clock clk -async_pins]]
-set spi_inputs [concat [all_registers -clock spi_sclk -data_pins] [all_registers -clock spi_sclk -async_pins]]
+# Clock gates' enables
+# all_registers names no clock gate pin, so each gate's enable is found by the clock at its clock
+# pin and joins that clock's register inputs below. The SPI holding registers reach eight enables
+# on clk, each through a decode that req_valid qualifies.
+set clk_gate_enables {}
+set spi_gate_enables {}
+foreach gate [get_cells -filter "ref_name =~ sg13g2_*lgcp_*"] {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+    foreach gate_clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks] {
+        switch [get_name $gate_clock] {
+            clk {lappend clk_gate_enables $enable}
+            spi_sclk {lappend spi_gate_enables $enable}
+        }
+    }
+}
+
+set clk_inputs [concat [all_registers -clock clk -data_pins] [all_registers -clock clk -async_pins] $clk_gate_enables]
+set spi_inputs [concat [all_registers -clock spi_sclk -data_pins] [all_registers -clock spi_sclk -async_pins] $spi_gate_enables]
 
 # The FIFO words are read in clk only after their write pointer has crossed, so they are bounded like a synchronizer input.
 set fifo_words [get_cells {u_core.u_rx_fifo.g_word*stored*}]

@@ -13,7 +13,7 @@ CHECK_DIR := $(BUILD_DIR)/checks
 
 .PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map check-address-nets power-shares power-breakdown clock-tree-report \
-        functional-paths-report scan-enable-report clock-groups-report check-spares-final
+        functional-paths-report scan-enable-report clock-groups-report check-spares-final crossing-paths-report
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -118,7 +118,7 @@ $(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scri
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
                 check-pad-map check-bist-gate check-address-nets check-spares-final power-shares power-breakdown \
-                clock-tree-report functional-paths-report scan-enable-report
+                clock-tree-report functional-paths-report scan-enable-report crossing-paths-report
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
@@ -179,6 +179,17 @@ functional-paths-report: $(PD_DIR)/6_final.odb
 	            $(BACKEND_RUN) scripts/report_functional_paths.tcl > $$report.log 2>&1 \
 	            && cat $$report.txt || { tail -5 $$report.log; status=1; }; \
 	    done; \
+	done; \
+	exit $$status
+
+# Paths between clocks in each mode, bounded or synchronous, on sign-off's slow parasitics
+crossing-paths-report: $(PD_DIR)/6_final.odb
+	status=0; \
+	for mode in $(MODES); do \
+	    report=$(PD_DIR)/reports/6_crossing_paths_$$mode; \
+	    MODE=$$mode CORNER=slow_1p08V_125C SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef OUT=$$report.txt \
+	        $(BACKEND_RUN) scripts/report_crossing_paths.tcl > $$report.log 2>&1 \
+	        && sed -n '1,/^$$/p;$$p' $$report.txt || { tail -5 $$report.log; status=1; }; \
 	done; \
 	exit $$status
 
