@@ -13,7 +13,8 @@ CHECK_DIR := $(BUILD_DIR)/checks
 
 .PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map check-address-nets power-shares power-breakdown clock-tree-report \
-        functional-paths-report scan-enable-report clock-groups-report check-spares-final crossing-paths-report
+        functional-paths-report scan-enable-report clock-groups-report check-spares-final crossing-paths-report \
+        power-corners check-supply-corners
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -118,7 +119,8 @@ $(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scri
 # Own checks of the final layout
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
                 check-pad-map check-bist-gate check-address-nets check-spares-final power-shares power-breakdown \
-                clock-tree-report functional-paths-report scan-enable-report crossing-paths-report
+                clock-tree-report functional-paths-report scan-enable-report crossing-paths-report \
+                power-corners check-supply-corners
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
@@ -157,6 +159,25 @@ check-address-nets: $(PD_DIR)/6_final.odb
 check-hold-buffers: $(PD_DIR)/6_final.odb
 	ODB=$(PD_DIR)/6_final.odb OUT=$(PD_DIR)/reports/6_hold_buffer_classes.txt MAX_BUFFERS=764 \
 	    $(BACKEND_RUN) scripts/hold_buffer_classes.tcl
+
+# Workload and peak power at each corner by group and supply, on sign-off's parasitics and activity
+POWER_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+power-corners: $(PD_DIR)/6_final.odb
+	mkdir -p $(PD_DIR)/reports/power_corners
+	for corner in $(POWER_CORNERS); do \
+	    CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef SIGNOFF=$(SIGNOFF_DIR) \
+	        OUT=$(PD_DIR)/reports/power_corners/$$corner.tsv \
+	        $(BACKEND_RUN) scripts/report_power_corners.tcl > $(PD_DIR)/reports/power_corners/$$corner.log 2>&1 \
+	        || { tail -5 $(PD_DIR)/reports/power_corners/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/power_corners.py --signoff $(SIGNOFF_DIR) --out $(PD_DIR)/reports/6_power_corners.txt \
+	    --scale-out $(PD_DIR)/reports/6_power_corners_scale.txt $(POWER_CORNERS:%=$(PD_DIR)/reports/power_corners/%.tsv)
+
+# Supply check at 1.25 times the highest corner's peak VDD current, with the same limits
+check-supply-corners: power-corners
+	$(BACKEND_RUN) -python scripts/check_supply_current.py --odb $(PD_DIR)/6_final.odb \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --reports $(SIGNOFF_DIR) \
+	    --scale $$(cat $(PD_DIR)/reports/6_power_corners_scale.txt)
 
 # Power by share from sign-off's run, the hold buffers apart
 power-shares:

@@ -4,10 +4,12 @@ Runs under 'openroad -python'. The per-segment currents and the cell voltages ar
 (ir/NET.current.csv and ir/NET.voltage.csv) on the workload. The workload's slots mostly take
 their weights from the weight cache, so the peak is a workload whose bin changes in every slot,
 with every weight macro read in every cycle of a slot; its power is the workload's with each
-weight macro's power scaled up from its own enable duty to the slots' reading duty, and the
-currents are scaled by 1.25 times its ratio to the workload's. Each wire segment is matched to
-the supply shape that carries it for its width, and each via to its cut count, and the current
-density is held to 70% of the technology LEF's DCCURRENTDENSITY.
+weight macro's power scaled up from its own enable duty to the slots' reading duty. Sign-off's
+current map carries the core cells and macros alone, so the currents are scaled by 1.25 times
+the ratio of their peak power to their workload power, the pad cells left out of both; --scale
+gives another factor, such as the highest corner's peak current against the map's. Each wire
+segment is matched to the supply shape that carries it for its width, and each via to its cut
+count, and the current density is held to 70% of the technology LEF's DCCURRENTDENSITY.
 """
 
 import argparse
@@ -84,9 +86,12 @@ def peak_scale(reports):
         fail(f"no activity of {READING_PIN}")
     reading = duties[READING_PIN]
     added_mw = 0.0
+    pads_mw = 0.0
     macros = 0
     with open(table_path) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
+            if row.get("cell", "").startswith("sg13g2_IOPad"):
+                pads_mw += 1e3 * float(row["total_w"])
             if not WEIGHT_MACRO.match(row.get("instance", "")):
                 continue
             enable = duties.get(row["instance"] + ".A_MEN")
@@ -96,10 +101,15 @@ def peak_scale(reports):
             added_mw += 1e3 * float(row["total_w"]) * max(reading / enable - 1, 0.0)
     if macros == 0:
         fail(f"{table_path}: no weight macro")
+    if pads_mw <= 0:
+        fail(f"{table_path}: no pad cell")
     peak_mw = workload_mw + added_mw
+    core_mw = workload_mw - pads_mw
     print(f"peak: {peak_mw:.2f} mW with the {macros} weight macros read in {100 * reading:.1f}% of the cycles, "
-          f"against the workload's {workload_mw:.2f} mW; currents scaled by {PEAK_MARGIN} x {peak_mw / workload_mw:.3f}")
-    return PEAK_MARGIN * peak_mw / workload_mw
+          f"against the workload's {workload_mw:.2f} mW; without the pads' {pads_mw:.2f} mW, "
+          f"{core_mw + added_mw:.2f} against {core_mw:.2f} mW; currents scaled by {PEAK_MARGIN} x "
+          f"{(core_mw + added_mw) / core_mw:.3f}")
+    return PEAK_MARGIN * (core_mw + added_mw) / core_mw
 
 
 def newest(paths):
@@ -206,6 +216,7 @@ def main():
     parser.add_argument("--nets", default="VDD=1.2,VSS=0", help="rails and their nominal volts")
     parser.add_argument("--limit", action="append", default=[],
                         help="LAYER=VALUE for a layer that the LEF gives no DC limit")
+    parser.add_argument("--scale", type=float, help="current scale in place of 1.25 times the typical peak's")
     args = parser.parse_args()
 
     for path in (args.odb, args.lef):
@@ -225,6 +236,13 @@ def main():
     unit = block.getDbUnitsPerMicron()
 
     scale = peak_scale(args.reports)
+    basis = f"{PEAK_MARGIN} times the typical peak"
+    if args.scale is not None:
+        if args.scale <= 0:
+            fail(f"--scale {args.scale} is not a positive factor")
+        print(f"currents scaled by {args.scale:.3f} as given, in place of {scale:.3f}")
+        scale = args.scale
+        basis = "the given scale"
     failures = 0
     for entry in args.nets.split(","):
         net, nominal = entry.split("=")
@@ -325,8 +343,8 @@ def main():
                 failures += 1
 
     if failures:
-        fail(f"{failures} drop or current-density misses at {PEAK_MARGIN} times the peak power")
-    print(f"PASS: drop and current density within limits at {PEAK_MARGIN} times the peak power")
+        fail(f"{failures} drop or current-density misses at {basis}, a current scale of {scale:.3f}")
+    print(f"PASS: drop and current density within limits at {basis}, a current scale of {scale:.3f}")
 
 
 if __name__ == "__main__":
