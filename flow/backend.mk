@@ -14,7 +14,7 @@ CHECK_DIR := $(BUILD_DIR)/checks
 .PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map check-address-nets power-shares power-breakdown clock-tree-report \
         functional-paths-report scan-enable-report clock-groups-report check-spares-final crossing-paths-report \
-        power-corners check-supply-corners
+        power-corners check-supply-corners crosstalk-report
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -120,7 +120,7 @@ $(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scri
 backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
                 check-pad-map check-bist-gate check-address-nets check-spares-final power-shares power-breakdown \
                 clock-tree-report functional-paths-report scan-enable-report crossing-paths-report \
-                power-corners check-supply-corners
+                power-corners check-supply-corners crosstalk-report
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
@@ -201,6 +201,25 @@ functional-paths-report: $(PD_DIR)/6_final.odb
 	            && cat $$report.txt || { tail -5 $$report.log; status=1; }; \
 	    done; \
 	done; \
+	exit $$status
+
+# Worst slack with coupling capacitance doubled on late paths and left out on early ones, beside
+# the figure on sign-off's parasitics as extracted, in every mode at slow and fast
+crosstalk-report: $(PD_DIR)/6_final.odb
+	status=0; \
+	reports=; \
+	for mode in $(MODES); do \
+	    for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	        report=$(PD_DIR)/reports/6_crosstalk_$${mode}_$$corner; \
+	        rm -f $$report.txt; \
+	        MODE=$$mode CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef OUT=$$report.txt \
+	            $(BACKEND_RUN) scripts/report_crosstalk_bound.tcl > $$report.log 2>&1 \
+	            || { tail -5 $$report.log; status=1; }; \
+	        reports="$$reports $$report.txt"; \
+	    done; \
+	done; \
+	python3 scripts/crosstalk_summary.py $$reports > $(PD_DIR)/reports/6_crosstalk_summary.txt \
+	    && cat $(PD_DIR)/reports/6_crosstalk_summary.txt || status=1; \
 	exit $$status
 
 # Paths between clocks in each mode, bounded or synchronous, on sign-off's slow parasitics
