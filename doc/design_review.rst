@@ -703,8 +703,9 @@ wires were not checked.
        (-12.576 ns at slow). The plan and the integration notes state the
        window and the clocks' 20 ns high time.
      - ``make scan-enable-report``, seen failing with the window ending 18 ns
-       after the falling edge (-2.865 ns at slow). No capture cycle was added
-       to the scan shift simulation.
+       after the falling edge (-2.865 ns at slow). Since release 1.4.1,
+       ``make check-scan-capture`` also simulates capture cycles on the final
+       netlist with ``scan_en`` changed in its window (record of release 1.4.1).
    * - R50
      - The integration notes (Scan test, Not delivered) still say that only
        shift is constrained, that a capture cycle has no constraints of its
@@ -746,12 +747,15 @@ wires were not checked.
      - The two names left capture's list. The scan-data pins and the
        macros' BIST inputs stay timed in capture, as in func, and
        ``make functional-paths-report`` gives capture's figures without them
-       beside sign-off's. The clock gates' enables were not added to the
-       crossing lists: those paths keep a hold check and a synchronous setup
-       check, both met, which is stricter than the crossing's bound, and the
-       weakness is listed.
-     - Sign-off's slack and exceptions checks in capture;
-       ``make functional-paths-report`` in func and capture.
+       beside sign-off's. Since release 1.4.1 every SDC finds each clock
+       gate's enable by the clock at the gate's clock pin and adds it to that
+       clock's register inputs, so the holding registers' paths into the
+       eight enables take the crossing's bound and hold cut in every mode.
+     - Sign-off's slack, constrained and exceptions checks in capture;
+       ``make functional-paths-report`` in func and capture;
+       ``make crossing-paths-report`` in every mode, seen failing on release
+       1.4's capture SDC (16 paths into the clock gates' enables without a
+       reason).
    * - R52
      - The spare check takes a group as complete with one ``nand2`` and one
        ``nor2`` (``scripts/check_spares.tcl`` lines 26 and 27), where the plan

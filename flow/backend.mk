@@ -14,7 +14,7 @@ CHECK_DIR := $(BUILD_DIR)/checks
 .PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map check-address-nets power-shares power-breakdown clock-tree-report \
         functional-paths-report scan-enable-report clock-groups-report check-spares-final crossing-paths-report \
-        power-corners check-supply-corners crosstalk-report
+        power-corners check-supply-corners crosstalk-report check-scan-capture check-scan-capture-faults
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -117,7 +117,7 @@ $(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scri
 	    -rd width=1000 -rd caption="clk tree of the final layout"
 
 # Own checks of the final layout
-backend-checks: check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers \
+backend-checks: check-tm2 check-supply check-scan check-scan-capture check-xprop check-utilization check-slew check-hold-buffers \
                 check-pad-map check-bist-gate check-address-nets check-spares-final power-shares power-breakdown \
                 clock-tree-report functional-paths-report scan-enable-report crossing-paths-report \
                 power-corners check-supply-corners crosstalk-report
@@ -131,6 +131,21 @@ check-supply: $(PD_DIR)/6_final.odb
 
 check-scan: $(PD_DIR)/6_final.v
 	scripts/check_scan_shift.sh $(PD_DIR)/6_final.v $(PD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_shift
+
+# Random loads, one tester clock pulse each with scan_en low, checked unloads
+check-scan-capture: $(PD_DIR)/6_final.v $(PD_DIR)/scan_chains.txt
+	scripts/check_scan_capture.sh $(PD_DIR)/6_final.v $(PD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_capture
+
+# Each planted fault must make the capture check fail on wrong bits
+check-scan-capture-faults: $(PD_DIR)/6_final.v $(PD_DIR)/scan_chains.txt
+	mkdir -p $(CHECK_DIR)
+	for fault in gate_sce scan_en_high scan_en_rising; do \
+	    if SCAN_CAPTURE_FAULT=$$fault scripts/check_scan_capture.sh $(PD_DIR)/6_final.v $(PD_DIR)/scan_chains.txt \
+	        $(CHECK_DIR)/scan_capture_$$fault > $(CHECK_DIR)/scan_capture_$$fault.log 2>&1; then \
+	        echo "FAIL: planted fault $$fault passed the scan capture check"; exit 1; \
+	    fi; \
+	    sed -n "s/^FAIL: scan capture, /planted $$fault seen: /p" $(CHECK_DIR)/scan_capture_$$fault.log | grep . || exit 1; \
+	done
 
 check-xprop: $(PD_DIR)/6_final.v
 	scripts/check_reset_outputs.sh $(CHECK_DIR)/reset_outputs $(PD_DIR)/6_final.v
