@@ -141,7 +141,10 @@ Crossings:
 * ``rx_clk`` to ``clk``: 192-bit words through the FIFO, Gray pointers through
   two flops, the overflow event as a toggle through two flops.
 * ``spi_sclk`` to ``clk``: a request toggle through two flops qualifies the
-  holding register; the answer to a read goes back the same way.
+  holding register; the answer to a read goes back the same way. The holding
+  register also reaches the enables of eight clock gates, through decodes that
+  the synchronized request qualifies, so the constraints bound those enables
+  like the registers behind them.
 * ``clk`` to ``rx_clk``: only the receive reset, through ``reset_sync``.
 * Strobes and ``spi_cs_n``: two flops into ``clk``.
 
@@ -322,7 +325,8 @@ Modes
 Scan is full, with four chains on clk, one on rx_clk and one on spi_sclk, and
 every flop but the spare flops (Spare cells) on a chain.
 Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, enabled by
-``scan_en``. The 100 registers on the weight macros' address pins shift out
+``scan_en``, so in capture a gate passes the pulsed clock only when its
+functional enable is high. The 100 registers on the weight macros' address pins shift out
 from ``Q_N``, so a chain inverts its data at each of them; the chain file
 counts these links for each chain.
 
@@ -343,7 +347,8 @@ low. Changed after a rising edge, it would reach the register behind
 ``spi_miso``, the last flop of chain 4, which takes its data on the falling
 ``spi_sclk`` edge, within the same cycle. No sign-off mode times ``scan_en``'s
 edges, since it is constant in each, so ``make scan-enable-report`` times them
-against that window.
+against that window. ``make check-scan-capture`` simulates the procedure on the
+final netlist, two capture cycles on each clock.
 
 Under ``test_mode`` the reset synchronizers are bypassed and the register-bit
 resets are blocked, so ``rst_n`` resets every flop directly. The tester holds
@@ -895,7 +900,7 @@ it, because two overlapping arrays merge their cuts into shapes that break the
 TopVia2 width and space rules. The pdn stage stops if any entry shape overlaps
 the other net's grid or a TopVia2 array of either net.
 
-With the peak current of 47 mA at 1.25 times (58 mA), one pad pair carries
+With a core peak current of 47 mA at 1.25 times (58 mA), one pad pair carries
 about 20 mA in the worst sharing. The limits at 70% of the LEF's are
 11.2 mA/um on TopMetal2, 10.5 mA/um on TopMetal1 and 7 mA per TopVia2 cut, so
 the ring (112 mA), a stripe (45 mA) and a pad entry (at least 54.6 um wide,

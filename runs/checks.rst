@@ -140,10 +140,40 @@ their own.
   the reset nets. All 108 clock pins passed and all 108 reset pins failed on
   the tie-low. The check has not yet run on a final database with spares on
   the reset nets, since none has been built.
+- The supply check scales sign-off's per-segment currents, which carry the
+  core cells and macros alone. Until release 1.4.1 it took the scale from the
+  chip's power with the pads, so at 1.25 times the typical peak it stood for
+  1.08 times it on ``VDD``; the ratio now leaves the pads out of both powers.
+  The drop is given against 1.2 V at every corner, and the check was seen
+  failing at a scale of 6.0.
+- The capture check takes each flop's expectation from the netlist's own
+  ``D`` pin and clock gate, so it tests the scan muxes, ``scan_en``, the gates'
+  test enables, the clock paths, the falling-edge register, the lockup latch
+  and the chain order, not the logic cones, which equivalence covers. It runs
+  without cell delays but the flops' 10 ps. Bits that follow a macro's read
+  data are traced structurally and not compared, and a macro path that a
+  select blocks still counts among them. With its fixed seed the register
+  behind ``spi_miso`` captured in both ``spi_sclk`` cycles, but its ``D`` did not
+  change between the rising and the falling edge, so a capture on the wrong
+  edge of that register would pass; seed 2 has such a case and passes.
+  ``rst_n`` in capture, two clocks pulsed together and the spare flops are not
+  simulated. ``make check-scan-capture-faults`` sees it fail with one clock
+  gate's test enable tied low, with ``scan_en`` high through the pulse and with
+  the ``scan_en`` window after the rising edge.
+- The report of paths between clocks takes ``clk`` and ``tx_clk`` as one group,
+  and all clocks as one group in shift, where the tester pulses them together.
+  It fails on a synchronous path between groups without a written reason, and
+  was seen failing on release 1.4's capture SDC.
+- Power at each corner uses the typical corner's workload activity and the
+  kit's fast SRAM views at -55 C. It splits the supplies by rule, not by the
+  pads' own power groups, which the timer adds together.
 - ``make signoff`` also runs the own checks: TopMetal2 wide-line spacing,
-  supply drop and current density at 1.25 times the peak power (the workload's
-  with every weight macro read in every cycle of a slot) from sign-off's
-  per-segment currents, scan shift through every chain of the final netlist,
+  supply drop and current density at 1.25 times the typical peak power (the
+  workload's with every weight macro read in every cycle of a slot) and at
+  1.25 times the fast corner's peak ``VDD`` current from sign-off's per-segment
+  currents, scan shift through every chain of the final netlist and capture
+  cycles on it (``make check-scan-capture``), the paths between clocks
+  (``make crossing-paths-report``),
   the four-state reset check, the outline, the pad map against the layout, the
   BIST and BIST fault runs on the final netlist, the data transition at slow on
   every core pin (``make check-slew``, limit 1.0 ns), the hold buffers by class
@@ -152,6 +182,7 @@ their own.
   sink), the spare groups (``make check-spares-final``) and the clk arrival by
   group of sinks at each corner with the bands' offset at slow
   (``make clock-tree-report``, at most 0.25 ns). They also
-  print the power shares with the hold buffers apart (``make power-shares``)
-  and the power breakdown (``make power-breakdown``). The SDC sets no
+  print the power shares with the hold buffers apart (``make power-shares``),
+  the power breakdown (``make power-breakdown``), the power at every corner
+  (``make power-corners``) and the crosstalk bound (``make crosstalk-report``). The SDC sets no
   clock-path slew limit; sign-off's clock-pin slew limit applies.
