@@ -9,9 +9,9 @@ adjacent elements that the echo's elevation angle points at, and sends one
 The instrument controller loads its tables and registers over SPI.
 
 The chip is ``dbf_chip`` in IHP SG13G2, a die of 2948.16 x 2320.92 um with 66
-pads. These notes describe release 1.4. Its measured figures come from the
-release run, the fifteenth clean ``make signoff`` run, which built the layout
-from the inputs of commit fa21099 on a fresh clone, and which ``signoff
+pads. These notes describe release 1.4.1. Its measured figures come from the
+release run, the sixteenth clean ``make signoff`` run, which built the layout
+from the inputs of commit 1b397d7 on a fresh clone, and which ``signoff
 run signoff/dbf_chip.toml --release`` judged again on the same build. Each table
 or sentence that holds such a figure names that run, so a later run replaces
 those figures and nothing else. All other figures are constraint values or come
@@ -209,7 +209,7 @@ The duty cycle of ``clk`` matters more than usual. A high phase
 shorter than 5 ns moves the ``tx_clk`` edge earlier by the same amount and takes
 that time off the output setup margin, and a longer one takes it off the hold
 margin. The smallest output margins of the release run are 1.09 ns
-of setup (``tx_data[3]`` at the fast corner) and 1.12 ns of hold
+of setup (``tx_data[3]`` at the fast corner) and 1.13 ns of hold
 (``tx_frame`` at the slow corner), so the high phase of ``clk`` must stay between about
 3.9 ns and 6.1 ns at the pin.
 
@@ -221,6 +221,16 @@ strobe. It stays within the specification's 40 cycles while the window delay
 plus length is at most 12,500 samples, and in the release run the testbench
 measured 32 cycles at most in that case. A slow ``rx_clk``
 only inserts an idle bit-time on the output now and then.
+
+Every path between ``clk``, ``rx_clk`` and ``spi_sclk`` ends at the first flop
+of a two-flop synchronizer, or at a register or clock-gate enable that is read
+only after a synchronized toggle or pointer has crossed. Each is bounded to
+10 ns without clock latency and has no hold check, so the chip does not rely
+on any phase between the three clocks. ``make crossing-paths-report`` lists
+the paths between each pair of clocks in every mode. In the release run the
+only ones still timed against two asynchronous clocks were the five scan
+inputs into the first flop of their chains, in func, bist and capture, which
+carry scan data only in shift.
 
 
 Receive bus
@@ -238,25 +248,25 @@ and the trace skew between ``rx_clk`` and each data line must fit in this window
 The inputs are modelled as driven by a ``sg13g2_buf_4`` cell, so slow edges on
 the board are not covered by the timing.
 
-.. list-table:: Receive capture margins, release 1.4, fifteenth clean run (build inputs of fa21099)
+.. list-table:: Receive capture margins, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
    :header-rows: 1
 
    * - Corner
      - Setup margin
      - Hold margin
    * - slow, 1.08 V, 125 C
-     - +1.94 ns
-     - +1.90 ns
+     - +1.91 ns
+     - +1.97 ns
    * - typical, 1.20 V, 25 C
-     - +3.23 ns
-     - +1.52 ns
+     - +3.21 ns
+     - +1.56 ns
    * - fast, 1.32 V, -40 C
-     - +3.94 ns
-     - +1.33 ns
+     - +3.92 ns
+     - +1.35 ns
 
 The margins are the worst over ``rx_frame`` and ``rx_data`` into the capture
 registers in the functional mode, after the uncertainty. For example, data that
-change up to 1.94 ns later or 1.33 ns earlier than the
+change up to 1.91 ns later or 1.35 ns earlier than the
 window allows are still captured at every corner. The scan input paths from
 ``rx_data[5:0]`` are left out of this table.
 
@@ -276,7 +286,7 @@ output. On the board, the receiving device together with the trace skew between
 hold at the chip's pins. The table gives the slack of each output at the pins
 in the functional mode.
 
-.. list-table:: Output slack at the pins in ns, release 1.4, fifteenth clean run (build inputs of fa21099)
+.. list-table:: Output slack at the pins in ns, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
    :header-rows: 1
 
    * - Output
@@ -287,45 +297,45 @@ in the functional mode.
      - Setup, fast
      - Hold, fast
    * - ``tx_data[0]``
-     - +1.629
-     - +1.458
-     - +1.306
-     - +2.186
-     - +1.123
-     - +2.614
-   * - ``tx_data[1]``
-     - +1.559
-     - +1.446
-     - +1.270
-     - +2.175
-     - +1.102
-     - +2.606
-   * - ``tx_data[2]``
-     - +1.567
-     - +1.447
-     - +1.272
-     - +2.175
-     - +1.104
-     - +2.605
-   * - ``tx_data[3]``
-     - +1.535
-     - +1.499
-     - +1.254
-     - +2.204
-     - +1.095
-     - +2.622
-   * - ``tx_frame``
-     - +2.036
+     - +1.626
+     - +1.463
+     - +1.305
+     - +2.188
      - +1.122
-     - +1.570
-     - +1.967
-     - +1.294
-     - +2.466
+     - +2.615
+   * - ``tx_data[1]``
+     - +1.555
+     - +1.451
+     - +1.268
+     - +2.177
+     - +1.101
+     - +2.608
+   * - ``tx_data[2]``
+     - +1.554
+     - +1.460
+     - +1.266
+     - +2.181
+     - +1.101
+     - +2.609
+   * - ``tx_data[3]``
+     - +1.532
+     - +1.504
+     - +1.253
+     - +2.206
+     - +1.094
+     - +2.623
+   * - ``tx_frame``
+     - +2.025
+     - +1.129
+     - +1.564
+     - +1.970
+     - +1.289
+     - +2.469
 
 With the clock uncertainty kept as margin, the data are valid at least
-5.54, 5.25 and 5.09 ns before
+5.53, 5.25 and 5.09 ns before
 ``tx_clk`` rises at the slow, typical and fast corners (the output delay plus
-the smallest setup slack), and are held at least 2.12,
+the smallest setup slack), and are held at least 2.13,
 2.97 and 3.47 ns after it. A receiver that needs no
 more than 5.0 ns of setup and 1.0 ns of hold at these pins,
 board skew included, therefore works at every corner. The window is not
@@ -388,19 +398,19 @@ last bit of its word.
        4.42 ns (slow, late)
      - interface; release run
    * - ``spi_mosi`` setup before the rising edge that the chip needs
-     - 6.15 ns at the slow corner
+     - 6.10 ns at the slow corner
      - release run
    * - ``spi_miso`` change after the falling ``spi_sclk`` edge
-     - 2.45 ns (fast) to 7.33 ns
+     - 2.45 ns (fast) to 7.34 ns
        (slow)
      - release run
 
 A mode 0 host that changes ``spi_mosi`` up to 40 ns after the falling edge
 leaves the chip 10 ns before the next rising edge at 10 MHz, and in the release
-run the chip needs 6.15 ns of it at the slow corner (setup slack
-+3.852 ns). Hold is no concern, since the line changes half
+run the chip needs 6.10 ns of it at the slow corner (setup slack
++3.898 ns). Hold is no concern, since the line changes half
 a period after the edge that samples it. ``spi_miso`` meets the 40 ns budget with
-+2.370 ns of setup slack at the slow corner, so a host whose
++2.356 ns of setup slack at the slow corner, so a host whose
 own setup and trace delay stay within 40 ns reads it at every corner. After
 ``spi_cs_n`` falls the pin is driven within 5.67 ns at slow, so
 a host that drops ``spi_cs_n`` 50 ns before its first rising edge has
@@ -423,7 +433,7 @@ that sample. Nearer a sample boundary it may be attached to either neighbour.
 bit set is set. It is registered and follows the status one ``clk`` cycle later.
 Its register is clocked from the ``clk`` pad buffer ahead of the clock tree, and
 the constraint is an output delay of 2 ns against ``clk``. In the release run
-``irq`` settles within 6.1 ns of the rising ``clk`` edge at the slow
+``irq`` settles within 6.0 ns of the rising ``clk`` edge at the slow
 corner. The controller can treat it as an asynchronous level and clears it by
 writing ones to ``STATUS``.
 
@@ -487,7 +497,7 @@ chains, which share functional pins under ``test_mode``. The chains are
 balanced and take each clock's flops one clock net at a time, by location within
 each net, so their order can change with each layout.
 
-.. list-table:: Scan chains, release 1.4, fifteenth clean run (build inputs of fa21099)
+.. list-table:: Scan chains, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
    :header-rows: 1
 
    * - Chain
@@ -570,10 +580,10 @@ rising-edge chain, but ``spi_miso`` changes after the falling edge in shift. The
 longest chain takes 1187 cycles, 47.5 us at
 25 MHz, for one load or unload.
 
-In the release run the worst shift setup slack is +2.559 ns at
+In the release run the worst shift setup slack is +2.546 ns at
 the slow corner (``spi_miso`` from its falling-edge register), the worst recovery slack
-+6.229 ns (``rst_n``), and the hold slack
-+0.366, +0.221 and +0.140 ns at the
++5.251 ns (``rst_n``), and the hold slack
++0.396, +0.237 and +0.141 ns at the
 slow, typical and fast corners. ``spi_miso`` is driven throughout shift,
 whatever ``spi_cs_n`` does. Under ``test_mode`` the path from ``rst_n`` to every
 flop is bounded to 10 ns, so ``rst_n`` must change at least 10 ns before a clock
@@ -622,16 +632,28 @@ clocks. A tester that pulses two clocks in one capture cycle would race them.
 ``spi_miso``, the last flop of chain 4, takes its data on the falling
 ``spi_sclk`` edge.
 
-In the release run the worst capture setup slack is +2.559 ns
-at the slow corner and the worst capture hold slack +0.365,
-+0.221 and +0.140 ns at the slow, typical and
+In the release run the worst capture setup slack is +2.546 ns
+at the slow corner and the worst capture hold slack +0.396,
++0.237 and +0.141 ns at the slow, typical and
 fast corners. Sign-off times the scan-data pins and the macros' BIST inputs in
 capture as well, although a capture cycle uses neither. Without them the worst
-capture hold slack is +0.140 ns at the fast corner.
+capture hold slack is +0.141 ns at the fast corner.
 ``scan_en`` changed anywhere in its window meets the rising-edge flops with
-+5.384 ns of setup slack at slow (+8.167 ns
++5.340 ns of setup slack at slow (+8.139 ns
 at fast) and the falling edge of ``spi_miso``'s register with
-+6.054 ns of hold slack (+5.292 ns at fast).
++6.144 ns of hold slack (+5.324 ns at fast).
+
+Every clock gate takes ``scan_en`` as its test enable, so in capture each gate
+passes the pulsed clock only when its functional enable is high, and the
+registers behind a closed gate keep their loaded values. A pattern generator
+must therefore model the gates' enables. In the release run a capture
+simulation of the final netlist (``make check-scan-capture``) loaded random
+states through all six chains, pulsed each of the three clocks in two capture
+cycles from different states, and unloaded them. It compared 34,650 bits
+with the value at each flop's ``D`` pin before its capture edge, or with the
+loaded value for flops that were not clocked, and found 0 wrong. 480 bits
+that follow a macro's read data, which the simulation does not model, were
+not compared.
 
 
 Spare cells
@@ -655,7 +677,7 @@ tie. Each group holds a tie-low and three tie-highs for inputs that a fix
 leaves constant. The spare flops are not in the scan test, and a fix must be
 timed and checked again by sign-off.
 
-.. list-table:: Spare cells of the final layout, release 1.4, fifteenth clean run (build inputs of fa21099)
+.. list-table:: Spare cells of the final layout, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
    :header-rows: 1
 
    * - Cell
@@ -672,8 +694,8 @@ timed and checked again by sign-off.
      - 54 and 162
    * - All spares, in 54 groups
      - 972 cells, 13,913 um2: 2.17%
-       of the 44,730 logic cells and 1.72% of
-       their 806,686 um2
+       of the 44,749 logic cells and 1.72% of
+       their 806,905 um2
 
 
 Power and supply drop
@@ -684,86 +706,142 @@ Power is reported at the typical corner on the peak workload of the testbench
 angle bins with every lane and macro active while a DEM bank refills over SPI.
 In the release run power was averaged over 333.5 us of it.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.4, fifteenth clean run (build inputs of fa21099)
+.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
    :header-rows: 1
 
    * - Part
      - Power
    * - Total
-     - 74.53 mW
+     - 74.57 mW
    * - Pad cells
      - 28.08 mW
    * - SRAM macros
      - 3.39 mW
    * - Combinational cells
-     - 16.29 mW, 0.59 mW of it in
-       689 hold buffers
+     - 16.35 mW, 0.65 mW of it in
+       692 hold buffers
    * - Registers
-     - 15.46 mW
+     - 15.45 mW
    * - Clock network
-     - 11.32 mW
+     - 11.31 mW
    * - Leakage (included above)
      - 0.02 mW
 
 The weight macros are read only when a slot's bin changes, so the power follows
 the traffic. A workload whose bin changes in every slot reads every weight macro
 in every cycle of a slot. Our supply check takes that as the peak,
-99.87 mW in the release run (1.34 times the workload's
+99.91 mW in the release run (1.34 times the workload's
 power), and judges drop and current density at 1.25 times it. A supply budget
 for the chip should be made for that peak.
 
-The report does not split power by supply. The 46.5 mW outside the
-pad cells is about 39 mA from ``VDD`` at 1.2 V on the workload.
 The activity comes from a simulation without cell delays, so glitch power is
-left out, and the macro share rests on the kit's SRAM Liberty as given. Power at
-the slow and fast corners was not computed.
+left out, and the macro share rests on the kit's SRAM Liberty as given.
 
-.. list-table:: Static supply drop, release 1.4, fifteenth clean run (build inputs of fa21099)
+The same workload and peak at every corner (``make power-corners``) give the
+table below. The typical corner equals sign-off's figure. The output pads'
+internal power and the switching of their pad nets are drawn from ``IOVDD``,
+everything else from ``VDD``, and a current is the power over the corner's
+nominal voltage.
+
+.. list-table:: Power at each corner, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
+   :header-rows: 1
+
+   * - Part
+     - slow (1.08 V, 125 C)
+     - typical (1.20 V, 25 C)
+     - fast (1.32 V, -40 C)
+   * - Clock network
+     - 9.15 mW
+     - 11.31 mW
+     - 13.91 mW
+   * - Registers
+     - 13.47 mW
+     - 15.45 mW
+     - 18.64 mW
+   * - Combinational cells
+     - 13.38 mW
+     - 16.35 mW
+     - 19.88 mW
+   * - SRAM macros, workload / peak
+     - 2.75 / 23.11 mW
+     - 3.39 / 28.72 mW
+     - 4.36 / 36.72 mW
+   * - Pad cells
+     - 22.43 mW
+     - 28.08 mW
+     - 34.73 mW
+   * - Total, workload / peak
+     - 61.19 / 81.55 mW
+     - 74.57 / 99.91 mW
+     - 91.52 / 123.88 mW
+   * - ``VDD`` current, workload / peak
+     - 35.94 / 54.80 mA
+     - 38.81 / 59.92 mA
+     - 43.09 / 67.60 mA
+   * - ``IOVDD`` current
+     - 7.46 mA at 3.0 V
+     - 8.49 mA at 3.3 V
+     - 9.62 mA at 3.6 V
+
+The fast corner draws the most current from ``VDD``. Sign-off's drop analysis
+and our supply check use a current map of the core cells and macros alone, so
+the check scales it by 1.25 times the ratio of their peak to their workload
+power, the pad cells left out of both. That is 74.82 mA on ``VDD``,
+which covers the fast corner's peak of 67.60 mA, and
+``make check-supply-corners`` runs the check again at 1.25 times the fast
+corner's peak with the same limits.
+
+.. list-table:: Static supply drop, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
    :header-rows: 1
 
    * - Rail
      - At the workload's power (limit 1.6%)
-     - At 1.25 times the peak (limit 2%)
+     - At 1.25 times the typical peak (limit 2%)
+     - At 1.25 times the fast peak (limit 2%)
    * - ``VDD``
-     - 0.339% (4.07 mV)
-     - 0.57% (6.82 mV)
+     - 0.340% (4.07 mV)
+     - 0.66% (7.87 mV)
+     - 0.74% (8.89 mV)
    * - ``VSS``
      - 0.364% (4.37 mV)
-     - 0.61% (7.31 mV)
+     - 0.70% (8.44 mV)
+     - 0.79% (9.53 mV)
 
-The first column is sign-off's own analysis, and the second comes from our
+The first column is sign-off's own analysis, and the others come from our
 supply check in the same run, which also judges the current density of every
-grid, ring, via and pad-entry segment at 1.25 times the peak current. The
-worst segment of each layer is given below as a share of the technology LEF's
-DC limit for that layer (limit 70%), per cut for the vias.
+grid, ring, via and pad-entry segment. The worst segment of each layer at 1.25
+times the typical peak is given below as a share of the technology LEF's DC
+limit for that layer (limit 70%), per cut for the vias. At 1.25 times the fast
+peak the worst is Metal1, 33.7% on ``VDD`` and 43.1% on ``VSS``. The drop is
+given against 1.2 V at every corner.
 
-.. list-table:: Worst current density at 1.25 times the peak, release 1.4, fifteenth clean run (build inputs of fa21099)
+.. list-table:: Worst current density at 1.25 times the typical peak, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
    :header-rows: 1
 
    * - Layer
      - ``VDD``
      - ``VSS``
    * - Metal1 (cell rails)
-     - 27.3%
-     - 30.6%
+     - 29.8%
+     - 38.2%
    * - Via1 to Via4
-     - 2.8%
-     - 2.5%
+     - 3.2%
+     - 2.9%
    * - Metal5 (macro straps)
-     - 4.7%
-     - 5.3%
+     - 5.4%
+     - 6.1%
    * - TopVia1
-     - 5.6%
-     - 8.9%
+     - 6.5%
+     - 10.3%
    * - TopMetal1
-     - 5.2%
-     - 8.5%
+     - 6.0%
+     - 9.8%
    * - TopVia2
-     - 1.9%
-     - 3.4%
+     - 2.2%
+     - 3.9%
    * - TopMetal2
-     - 8.3%
-     - 7.1%
+     - 9.6%
+     - 8.2%
 
 Both analyses are static drops with ideal supplies at the twelve core supply
 pads, and both leave out the pads' own current. ``IOVDD`` and ``IOVSS`` were not
@@ -779,17 +857,18 @@ Sign-off's verdict on the release run was SIGNOFF PASS (30 checks), with the
 equivalence of the final netlist with the RTL under ``test_mode`` low among the
 checks, and ``signoff run signoff/dbf_chip.toml --release`` on the same build,
 which compares the lock and the record as well, gave SIGNOFF PASS (31 checks).
-The own checks of that run (TopMetal2 spacing, supply drop and current density,
-scan shift, reset outputs, outline, pad map, gate-level BIST, data transition
-at slow, hold buffers, weight address nets, spare cells and the clk tree's band
-figures) all passed. The worst data transition at slow was 0.835 ns. The
-smallest timing margins are hold at the slow corner (+0.365 ns, from a receive
-capture word into the FIFO), hold at the fast corner (+0.140 ns, from the first
-DEM macro's BIST address register into its ``A_BIST_ADDR[4]``) and setup at the
-slow corner (+0.481 ns, from the first weight macro's read data into its read
-register). Without the scan-data pins and the macros' BIST inputs,
+The own checks of that run (TopMetal2 spacing, supply drop and current density
+at the typical and the fast peak, scan shift and capture, reset outputs,
+outline, pad map, gate-level BIST, data transition at slow, hold buffers,
+weight address nets, spare cells, the clk tree's band figures and the paths
+between clocks) all passed. The worst data transition at slow was 0.905 ns. The
+smallest timing margins are hold at the slow corner (+0.396 ns, between two
+receive capture registers), hold at the fast corner (+0.141 ns, from weight
+slot 4's BIST address register into its macro's ``A_BIST_ADDR[9]``) and setup
+at the slow corner (+0.500 ns, from the first weight macro's read data into its
+read register). Without the scan-data pins and the macros' BIST inputs,
 which the functional mode does not use, the smallest functional margins are
-+0.481 ns of setup at slow and +0.140 ns
++0.500 ns of setup at slow and +0.141 ns
 of hold at fast.
 
 These limits of the verification also apply:
@@ -823,12 +902,23 @@ These limits of the verification also apply:
   30 mA output and three-state pads, because the kit's LEF gives them no gate
   area.
 * Sign-off checks DRC outside the kit's cells only. The macros and pad cells
-  are taken as drawn, and in the release run 851 markers where
-  a bond pad meets its I/O cell were not counted.
-* In capture, the SPI holding registers also reach the enables of eight clock
-  gates in the register bank, which the crossing lists do not name. Those paths
-  are timed as synchronous ``spi_sclk`` to ``clk`` paths with a hold check,
-  which is stricter than the crossing's bound.
+  are taken as drawn. In the release run its deck left 851 markers of
+  the kit's rule ``Pad.fR`` uncounted, where a bond pad meets its I/O cell
+  (488 on Metal2, 66 each on Metal3, Metal4, Metal5 and TopMetal1, and 99 on TopMetal2), and its wells deck
+  marked 1,040 ``NW.b1`` shapes inside eight of the nine 1024x32 SRAM macros.
+* Coupling capacitance is counted as grounded load, since no noise analysis
+  is installed. Timed again with it doubled on late paths and left out on early
+  ones (``make crosstalk-report``), setup at slow reads -1.311 ns on
+  102 endpoints, the worst into a lane multiplier's product register,
+  and hold -0.076 ns at slow and -0.075 ns at fast on macro data and address pins,
+  whose clock comes through the macro clock trunks with 58 to 60% of their
+  capacitance in coupling. With one factor on every net the figures are
+  -1.186 ns of setup and +0.081 ns of hold. The bound takes every
+  neighbour as switching at once against the path, so it is pessimistic, and
+  it is not strict for a neighbour much faster than its victim.
+* Glitch noise and the electromigration of signal nets were not analysed.
+  Neither has a tool on the build machine, and the kit's LEF gives DC current
+  limits only, which the supply check applies to the supply nets.
 * A fix that uses a spare flop adds a register that is on no scan chain. The
   antenna repair of a fix's new wires and its LVS are left to the fix.
 
@@ -909,7 +999,7 @@ own path under the same constraints and derates, and in the release run found
 every early and late arc within 0.40 ps of the layout's own path (36 ``clk`` and
 12 ``spi_cs_n`` arcs a side, against a tolerance of 2 ps).
 
-.. list-table:: Arcs of the models at 8 pF in ns, early / late, release 1.4, fifteenth clean run (build inputs of fa21099)
+.. list-table:: Arcs of the models at 8 pF in ns, early / late, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
    :header-rows: 1
 
    * - Arc
@@ -917,45 +1007,45 @@ every early and late arc within 0.40 ps of the layout's own path (36 ``clk`` and
      - Typical
      - Fast
    * - falling ``clk`` to rising ``tx_clk``
-     - 8.000 / 8.894
-     - 4.986 / 5.546
-     - 3.430 / 3.814
+     - 8.010 / 8.904
+     - 4.981 / 5.540
+     - 3.422 / 3.806
    * - rising ``clk`` to falling ``tx_clk``
-     - 7.300 / 8.097
-     - 4.343 / 4.822
-     - 2.889 / 3.210
+     - 7.309 / 8.106
+     - 4.337 / 4.814
+     - 2.881 / 3.202
    * - rising ``clk`` to ``tx_data``, rising
-     - 6.523 to 6.621 / 7.278 to 7.372
-     - 4.057 to 4.112 / 4.528 to 4.579
-     - 2.806 to 2.833 / 3.125 to 3.153
+     - 6.536 to 6.633 / 7.292 to 7.385
+     - 4.053 to 4.108 / 4.523 to 4.574
+     - 2.800 to 2.826 / 3.118 to 3.146
    * - rising ``clk`` to ``tx_data``, falling
-     - 6.301 to 6.354 / 7.029 to 7.085
-     - 3.725 to 3.754 / 4.158 to 4.188
-     - 2.462 to 2.479 / 2.746 to 2.762
+     - 6.314 to 6.367 / 7.043 to 7.098
+     - 3.721 to 3.750 / 4.153 to 4.184
+     - 2.457 to 2.473 / 2.740 to 2.756
    * - rising ``clk`` to ``tx_frame``, rising
-     - 6.227 / 6.909
-     - 3.862 / 4.287
-     - 2.673 / 2.968
+     - 6.245 / 6.929
+     - 3.861 / 4.286
+     - 2.671 / 2.965
    * - rising ``clk`` to ``tx_frame``, falling
-     - 5.939 / 6.579
-     - 3.494 / 3.873
-     - 2.309 / 2.562
+     - 5.954 / 6.595
+     - 3.491 / 3.870
+     - 2.305 / 2.557
    * - falling ``spi_cs_n`` to ``spi_miso`` driven high
-     - 4.978 / 5.534
-     - 3.086 / 3.428
-     - 2.135 / 2.371
+     - 4.980 / 5.532
+     - 3.088 / 3.427
+     - 2.136 / 2.371
    * - falling ``spi_cs_n`` to ``spi_miso`` driven low
-     - 4.473 / 4.976
-     - 2.533 / 2.817
-     - 1.603 / 1.783
+     - 4.475 / 4.974
+     - 2.534 / 2.816
+     - 1.604 / 1.783
    * - rising ``spi_cs_n`` to ``spi_miso`` released from low
-     - 2.816 / 3.162
-     - 1.668 / 1.871
+     - 2.818 / 3.159
+     - 1.669 / 1.871
      - 1.171 / 1.308
    * - rising ``spi_cs_n`` to ``spi_miso`` released from high
-     - 3.942 / 4.405
-     - 2.243 / 2.506
-     - 1.478 / 1.649
+     - 3.945 / 4.403
+     - 2.244 / 2.506
+     - 1.479 / 1.649
 
 
 Not delivered
@@ -968,7 +1058,9 @@ Not delivered
   the final netlist from which a pattern generator can work.
 * IBIS or other board-level models of the pads. Output edge rates and
   simultaneous switching on the output bus were not analysed.
-* Power at the slow and fast corners, dynamic supply drop, drop on the I/O
-  supplies, and a study of the order in which ``VDD`` and ``IOVDD`` come up.
+* A noise analysis (crosstalk delay with timing windows, and glitches) and the
+  electromigration of signal nets.
+* Dynamic supply drop, drop on the I/O supplies, and a study of the order in
+  which ``VDD`` and ``IOVDD`` come up.
 * Package, bonding diagram and thermal figures.
 * Measurements on silicon.

@@ -909,7 +909,10 @@ entries are drawn as strips of at most 30 um, the widest TopMetal that the kit
 allows without slits, 5 um apart on TopMetal2 and 2 um on TopMetal1, so an
 entry is 55 to 63 um wide in all. The
 drop is left to sign-off, which feeds the grid only from the 12 core supply
-pads.
+pads. The layout's peak is higher than planned: release 1.4.1's sixteenth clean
+run measured 67.6 mA from ``VDD`` at the fast corner's peak (84.5 mA at 1.25
+times, about 29 mA for one pad pair in the same sharing), which these limits
+still cover by far.
 
 Spare cells
 ~~~~~~~~~~~

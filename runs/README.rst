@@ -323,3 +323,21 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0
      - 3.55
+   * - ``release_1_4_1.rst`` (release 1.4.1's checks on release 1.4's layout: crossing lists before and after, capture simulation and its planted faults, power at every corner, the supply check's scale, crosstalk bound -1.407 / -0.148 ns)
+     - 2c90c55 to a206c3b
+     - checks on the fifteenth run's build; trial to ``3_detail.odb`` (equal to the byte)
+     - +0.481
+     - 0
+     - +0.140 (fast)
+     - 0
+     - 0
+     - 3.55
+   * - ``release_1_4_1.rst`` (sixteenth clean run, release 1.4.1's release run: SIGNOFF PASS 30, ``--release`` 31, exit status 0; bands 0.276 / 0.455 ns, 692 hold buffers, none on a crossing; 74.57 mW; crosstalk bound -1.311 / -0.076 ns)
+     - 1b397d7
+     - GDS, sign-off, release run
+     - +0.500
+     - 0
+     - +0.141 (fast)
+     - 0
+     - 0
+     - 3.55

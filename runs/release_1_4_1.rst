@@ -7,7 +7,8 @@ enables in the crossing lists, gives power at every corner and corrects the
 supply check's peak scale, and estimates the effect of coupling capacitance on
 timing. The checks below were first run on release 1.4's final layout (the
 fifteenth clean run, build inputs of fa21099) and then again in the sixteenth
-clean run, which is release 1.4.1's release run.
+clean run, which is release 1.4.1's release run (SIGNOFF PASS 30, ``--release``
+SIGNOFF PASS 31, exit status 0).
 
 Clock-gate enables in the crossing lists
 ----------------------------------------
@@ -283,3 +284,111 @@ bond pad meets its I/O cell: 488 on Metal2, 66 each on Metal3, Metal4, Metal5
 and TopMetal1, and 99 on TopMetal2. The wells deck also marked 1,040 ``NW.b1``
 shapes, all inside eight of the nine 1024x32 SRAM macros (130 in each), which the
 report does not mention.
+
+Sixteenth clean run: the release run
+------------------------------------
+
+One uninterrupted ``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=12
+BACKEND_THREADS=0-11 SIGNOFF_CORES=12`` on a fresh clone of 1b397d7 inside the
+project's folder, with an empty ``build/`` and ``HOME``, took 130 minutes and
+exited 0 with SIGNOFF PASS (30 checks) and every own check passing.
+``signoff run signoff/dbf_chip.toml -j 8 --release`` on the same build, started
+once sign-off had given its verdict, gave SIGNOFF PASS (31 checks, the lock and
+the record compared) in 21 minutes.
+
+Synthesis to placement gave the fifteenth run's databases to the byte, and the
+tree stage built the same clk tree (bands 0.251 and 0.404 ns at slow on the
+placement estimate). Without the hold checks into the clock gates' enables,
+that stage's hold repair inserted 405 buffers against 424, and everything
+after it differs: of the 36,568 synthesized cells 204 moved and 33 were
+resized, the repairs' buffers and the fill differ, and the wire grew by 0.05%
+to 3.16 m. No hold buffer is left on a crossing, where the fifteenth run had 32
+on the holding registers' paths into the gates. The hold repair of the tree
+stage and the ECO rounds placed the others differently: 11 more on scan paths,
+28 more within the bands and 4 fewer at the macros.
+
+.. list-table:: Release 1.4 against release 1.4.1
+   :header-rows: 1
+
+   * - Figure
+     - Fifteenth clean run (fa21099)
+     - Sixteenth clean run (1b397d7)
+   * - Setup, every mode, slow (goal >= +0.25 ns)
+     - +0.481
+     - +0.500, the same path (weight macro 0's ``A_DOUT[1]`` into its read register)
+   * - Hold, every mode and corner (goal >= +0.10 ns)
+     - +0.140
+     - +0.141 at fast, weight slot 4's BIST address into its macro; functional +0.141, within the SPI shift logic
+   * - Capture, setup slow / hold fast
+     - +2.559 / +0.140
+     - +2.546 / +0.141
+   * - Band spread at slow, north / south (<= 0.50 ns)
+     - 0.296 / 0.413
+     - 0.276 / 0.455
+   * - Band offset at slow (<= 0.25 ns)
+     - +0.203
+     - +0.197
+   * - Hold buffers (<= 764): scan, ports, macros, crossings, within a band
+     - 689: 173, 97, 94, 32, 293
+     - 692: 184, 97, 90, 0, 321
+   * - Weight address nets (<= 1.5)
+     - 1.41
+     - 1.16
+   * - Data transition at slow (<= 1.0 ns)
+     - 0.835
+     - 0.905
+   * - Power at typ on the workload (goal <= 90 mW)
+     - 74.53 mW
+     - 74.57 mW (combinational +0.06, of it hold buffers +0.06)
+   * - Spares, worst distance (<= 250 um)
+     - 225.1 um
+     - 225.1 um
+   * - Supply check at 1.25 x the typical peak, drop ``VDD`` / ``VSS``
+     - 0.57% / 0.61% (scale 1.675, pads in the ratio)
+     - 0.66% / 0.70% (scale 1.931)
+   * - Supply check at 1.25 x the fast peak, drop and worst Metal1 density
+     - not run
+     - 0.74% / 0.79%, 33.7% / 43.1% of the DC limit
+   * - Scan capture simulation
+     - none
+     - 6 captures, 34,650 bits compared, 480 unknown, 0 wrong
+   * - Synchronous paths between asynchronous clocks without a reason
+     - 16 (func, capture), 14 (bist)
+     - 0 in every mode
+   * - Crosstalk bound, setup slow / hold slow / hold fast
+     - -1.407 / -0.148 / -0.129 ns
+     - -1.311 / -0.076 / -0.075 ns
+   * - Sign-off / release
+     - PASS 30 / 31
+     - PASS 30 / 31
+   * - ``make signoff`` exit status
+     - 0
+     - 0
+
+The data transition grew by 70 ps at slow and the south band's spread by
+42 ps, both within their limits; both follow from the changed routing, since the
+tree stage's figures are the fifteenth run's. The power at each corner differs
+from the figures on release 1.4's layout by at most 0.06 mW
+(``power_corners_clean16.txt``): 61.19, 74.57 and 91.52 mW on the workload,
+81.55, 99.91 and 123.88 mW at the peak, and a peak ``VDD`` current of 54.80,
+59.92 and 67.60 mA at slow, typical and fast.
+
+On this layout the crosstalk bound fails on 102 setup endpoints at slow, the
+worst from lane 2's ``sample[0]`` into its ``product_q[23]`` (+0.536 ns as
+extracted, -1.311 ns on the bound), and on 16 hold endpoints at slow and 60 at
+fast, the worst into DEM macro b1's ``A_DIN[27]`` and ``A_ADDR[4]`` behind
+``macro_clock_trunk_1_out`` (58 to 60% of its capacitance in coupling). The
+causes and what a fix would take are those of release 1.4's layout above.
+
+Excerpts of the run are in ``release_1_4_1/``: ``capture_clean16.txt``,
+``crossing_paths_clean16.txt``, ``power_corners_clean16.txt``,
+``supply_typ_clean16.txt``, ``supply_fast_clean16.txt``,
+``crosstalk_clean16.txt``, ``hold_buffers_clean16.txt``,
+``clock_tree_clean16.txt``, ``functional_paths_clean16.txt`` and
+``scan_enable_clean16.txt``, with the layout and clk tree pictures.
+
+.. image:: release_1_4_1/clean16_layout.png
+
+Not run for this release: the planted faults of the capture check on the
+sixteenth run's netlist (they ran on release 1.4's), a noise analysis with
+timing windows, and any fix for the crosstalk bound.

@@ -4,8 +4,8 @@ Releases
 Each release was built by one ``make signoff SIGNOFF_FLAGS=--record`` on a
 fresh clone with an empty ``build/`` and ``HOME`` (a clean run), and judged
 again by ``signoff run ... --release`` on the same build. A release is rebuilt
-from its own commit: the main line builds release 1.4, and release 1.3 comes
-from ``make signoff`` on a clone of ef73914. The record of the clean runs (make
+from its own commit: the main line builds release 1.4.1, and release 1.4 comes
+from ``make signoff`` on a clone of fa21099. The record of the clean runs (make
 signoff from a clean checkout) and the records named below hold the figures.
 Power is at the typical corner on the workload.
 
@@ -83,6 +83,19 @@ Power is at the typical corner on the workload.
        0.296 ns (north) and 0.413 ns
        (south), 689 hold buffers, 972 spare cells
        (Release 1.4: capture timing, spare cells and the band spread).
+   * - 1.4.1
+     - 1b397d7
+     - sixteenth
+     - SIGNOFF PASS 30, ``--release`` SIGNOFF PASS 31; exit status
+       0
+     - Release 1.4's RTL, floorplan and flow with the clock gates' enables in
+       the crossing lists, a capture simulation of the final netlist, power at
+       every corner, the supply check's peak scale without the pads' share and
+       a crosstalk bound. 74.57 mW, setup +0.500 ns, hold
+       +0.141 ns, band offset +0.197 ns, band spread
+       0.276 ns (north) and 0.455 ns
+       (south), 692 hold buffers (Release 1.4.1: capture
+       simulation, clock-gate crossings, power by corner and a crosstalk bound).
 
 
 Where each release's story is
@@ -138,3 +151,10 @@ through a back end, the fourteenth clean run with its two missed own
 targets, and the fifteenth, the release run. The early and late models were first
 built on release 1.3's layout (SPI edges and the forwarded-clock arcs of the
 hand-off models, Early and late models).
+
+Release 1.4.1 keeps release 1.4's RTL, floorplan and flow. The clock gates'
+enables joined the crossing lists, which changed the hold repair from the tree
+stage on, and the back end's checks gained the capture simulation, the paths
+between clocks, power at every corner, the supply check at the fast corner's
+peak and the crosstalk bound (Release 1.4.1: capture simulation, clock-gate
+crossings, power by corner and a crosstalk bound).
