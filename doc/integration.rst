@@ -731,8 +731,7 @@ The weight macros are read only when a slot's bin changes, so the power follows
 the traffic. A workload whose bin changes in every slot reads every weight macro
 in every cycle of a slot. Our supply check takes that as the peak,
 99.91 mW in the release run (1.34 times the workload's
-power), and judges drop and current density at 1.25 times it. A supply budget
-for the chip should be made for that peak.
+power), and judges drop and current density at 1.25 times it.
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out, and the macro share rests on the kit's SRAM Liberty as given.
@@ -783,7 +782,9 @@ nominal voltage.
      - 8.49 mA at 3.3 V
      - 9.62 mA at 3.6 V
 
-The fast corner draws the most current from ``VDD``. Sign-off's drop analysis
+The fast corner draws the most, 91.52 mW on the workload and 123.88 mW at the
+peak, so a supply budget should be made for the fast corner's peak. The
+specification's 90 mW goal is set at the typical corner. Sign-off's drop analysis
 and our supply check use a current map of the core cells and macros alone, so
 the check scales it by 1.25 times the ratio of their peak to their workload
 power, the pad cells left out of both. That is 74.82 mA on ``VDD``,
