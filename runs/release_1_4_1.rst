@@ -13,10 +13,10 @@ SIGNOFF PASS 31, exit status 0).
 Clock-gate enables in the crossing lists
 ----------------------------------------
 
-``all_registers -data_pins`` names no clock-gate pin, so the eight paths from
-the SPI holding registers into the enables of the register bank's clock gates
-(and of the read-return gate) kept a synchronous ``spi_sclk`` to ``clk`` check
-with hold. Each SDC now finds every clock gate's enable by the clock at the
+``all_registers -data_pins`` names no clock-gate pin, so the paths from the SPI
+holding registers into eight clock-gate enables (six gates of the register
+bank, a clone of one of them and the read-return gate) kept a synchronous
+``spi_sclk`` to ``clk`` check with hold. Each SDC now finds every clock gate's enable by the clock at the
 gate's clock pin and adds it to that clock's register inputs, so the holding
 registers' paths into them take the same 10 ns bound and hold cut as their
 paths into registers. Every enable is a decode qualified by ``req_valid``,
@@ -25,9 +25,9 @@ which rises only after the request toggle has crossed.
 ``make crossing-paths-report`` lists every path between two clocks in each
 mode at slow, bounded by an exception or still timed as synchronous, and fails
 on a synchronous path between clocks of different groups that has no written
-reason. The groups are ``clk`` with ``tx_clk``, ``rx_clk`` and ``spi_sclk`` in
-func, bist and capture, and one group in shift, where the tester pulses all
-three clocks together. On release 1.4's layout:
+reason. In func, bist and capture the groups are ``clk`` with ``tx_clk``,
+``rx_clk`` alone and ``spi_sclk`` alone. Shift has one group, since the tester
+pulses all three clocks together there. On release 1.4's layout:
 
 .. list-table:: Synchronous paths between clocks, release 1.4's layout at slow
    :header-rows: 1
