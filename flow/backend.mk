@@ -14,7 +14,7 @@ CHECK_DIR := $(BUILD_DIR)/checks
 .PHONY: backend stitch cts grt route eco eco2 eco3 eco4 fill final gds final-timing tx-window clock-tree-image backend-checks \
         check-tm2 check-supply check-scan check-xprop check-utilization check-slew check-hold-buffers check-pad-map check-address-nets power-shares power-breakdown clock-tree-report \
         functional-paths-report scan-enable-report clock-groups-report check-spares-final crossing-paths-report \
-        power-corners check-supply-corners crosstalk-report check-scan-capture check-scan-capture-faults
+        power-corners check-supply-corners crosstalk-report clock-rule-report check-scan-capture check-scan-capture-faults
 
 backend: gds
 stitch: $(PD_DIR)/3_6_scan_stitch.odb
@@ -120,7 +120,7 @@ $(PD_DIR)/clock_tree.png: $(PD_DIR)/6_final.odb scripts/dump_clock_tree.tcl scri
 backend-checks: check-tm2 check-supply check-scan check-scan-capture check-xprop check-utilization check-slew check-hold-buffers \
                 check-pad-map check-bist-gate check-address-nets check-spares-final power-shares power-breakdown \
                 clock-tree-report functional-paths-report scan-enable-report crossing-paths-report \
-                power-corners check-supply-corners crosstalk-report
+                power-corners check-supply-corners crosstalk-report clock-rule-report
 
 check-tm2: $(PD_DIR)/6_final.gds
 	python3 scripts/check_tm2_spacing.py $(PD_DIR)/6_final.gds dbf_chip
@@ -233,9 +233,15 @@ crosstalk-report: $(PD_DIR)/6_final.odb
 	        reports="$$reports $$report.txt"; \
 	    done; \
 	done; \
-	python3 scripts/crosstalk_summary.py $$reports > $(PD_DIR)/reports/6_crosstalk_summary.txt \
-	    && cat $(PD_DIR)/reports/6_crosstalk_summary.txt || status=1; \
+	python3 scripts/crosstalk_summary.py $$reports > $(PD_DIR)/reports/6_crosstalk_summary.txt || status=1; \
+	cat $(PD_DIR)/reports/6_crosstalk_summary.txt; \
 	exit $$status
+
+# Spacing rule of the clock nets above the leaf level, and coupling share by class, on sign-off's
+# slow parasitics
+clock-rule-report: $(PD_DIR)/6_final.odb
+	ODB=$(PD_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	    OUT=$(PD_DIR)/reports/6_clock_rule_slow_1p08V_125C.txt $(BACKEND_RUN) scripts/report_clock_rule.tcl
 
 # Paths between clocks in each mode, bounded or synchronous, on sign-off's slow parasitics
 crossing-paths-report: $(PD_DIR)/6_final.odb

@@ -152,14 +152,74 @@ their own.
   and the chain order, not the logic cones, which equivalence covers. It runs
   without cell delays but the flops' 10 ps. Bits that follow a macro's read
   data are traced structurally and not compared, and a macro path that a
-  select blocks still counts among them. With its fixed seed the register
-  behind ``spi_miso`` captured in both ``spi_sclk`` cycles, but its ``D`` did not
-  change between the rising and the falling edge, so a capture on the wrong
-  edge of that register would pass; seed 2 has such a case and passes.
-  ``rst_n`` in capture, two clocks pulsed together and the spare flops are not
-  simulated. ``make check-scan-capture-faults`` sees it fail with one clock
-  gate's test enable tied low, with ``scan_en`` high through the pulse and with
-  the ``scan_en`` window after the rising edge.
+  select blocks still counts among them. The testbench is built once and run
+  with seeds 1 and 2. The check fails if either seed gives a wrong bit or a
+  wrong loaded state, or has fewer than two captures that change a flop on
+  some clock. It also fails if no seed moves the ``D`` of the register behind
+  ``spi_miso`` between its rising and falling edge, because a capture on the
+  wrong edge of that register passes otherwise. Seed 1 does not move it on
+  release 1.4.1's final netlist, and the check was seen failing there with
+  seed 1 alone (``FAIL: no seed (1) moved the D of a falling-edge spi_sclk
+  flop between its edges``). With both seeds it passes:
+
+  .. list-table:: Capture check on release 1.4.1's final netlist, on three CPUs
+     :header-rows: 1
+
+     * - Seed
+       - Bits compared
+       - Unknown
+       - Wrong
+       - Run time
+     * - 1
+       - 34,650
+       - 480
+       - 0
+       - 33 s
+     * - 2
+       - 34,626
+       - 504
+       - 0
+       - 34 s
+
+  The Verilator build took 284 s of the 352 s. ``rst_n`` in capture, two
+  clocks pulsed together and the spare flops are not simulated.
+  On release 1.4.1's netlist ``make check-scan-capture-faults`` saw both
+  seeds fail on each planted fault: one clock gate's test enable tied low,
+  ``scan_en`` high through the pulse and the ``scan_en`` window after the
+  rising edge. It builds the testbench again for each fault and took 1,231 s
+  on three CPUs, which is why ``make signoff`` does not run it.
+- The crosstalk bound (``make crosstalk-report``) times every mode at slow and
+  fast on sign-off's parasitics with each coupling capacitor counted twice on
+  late paths and left out on early ones, since no crosstalk analysis is
+  installed. It fails when the bound's worst setup or hold slack is negative in
+  any mode at either corner, with one line for each mode, corner and kind. It
+  also fails on a report that is missing, has a line it cannot parse, lacks a
+  path, a count or the nets of a path, or ends inside a line. When
+  every report parses, the summary table is kept in
+  ``6_crosstalk_summary.txt`` whether the bound passes or not. On
+  release 1.4.1's layout it fails in every mode on hold and in the functional
+  and BIST modes on setup:
+
+  .. code-block:: text
+
+     FAIL: crosstalk bound, func slow_1p08V_125C setup -1.311 ns
+     FAIL: crosstalk bound, func slow_1p08V_125C hold -0.076 ns
+     FAIL: crosstalk bound, func fast_1p32V_m40C hold -0.075 ns
+
+  The same reports with the bound's slacks made positive pass, and fail again
+  with one of them cut short (``no nets of the setup path``, or ``last line
+  cut off`` where the cut falls inside a line). The report has no closing
+  line, so one cut between two net lines of its hold path would still pass.
+- The clock rule report (``make clock-rule-report``) takes the clock network
+  from the timer on the final database and sign-off's slow parasitics. It fails
+  when a clock net above the leaf level has no non-default rule, or one with
+  less than twice the minimum spacing or less than the default width on a
+  routing layer, and on a SPEF without coupling capacitance or a routed clock
+  net missing from it. It reads the rule attached to each net, not the
+  wires: a router that ignored the rule would pass, and only the coupling
+  shares, which are reported and not judged, would show it. On release
+  1.4.1's layout it fails (458 of 458 nets without the rule), and it fails
+  again on that layout with the rule at 0.30 um spacing.
 - The report of paths between clocks takes ``clk`` and ``tx_clk`` as one group,
   and all clocks as one group in shift, where the tester pulses them together.
   It fails on a synchronous path between groups without a written reason, and
@@ -172,7 +232,9 @@ their own.
   workload's with every weight macro read in every cycle of a slot) and at
   1.25 times the fast corner's peak ``VDD`` current from sign-off's per-segment
   currents, scan shift through every chain of the final netlist and capture
-  cycles on it (``make check-scan-capture``), the paths between clocks
+  cycles on it with two seeds (``make check-scan-capture``), the crosstalk
+  bound (``make crosstalk-report``), the clock nets' spacing rule
+  (``make clock-rule-report``), the paths between clocks
   (``make crossing-paths-report``),
   the four-state reset check, the outline, the pad map against the layout, the
   BIST and BIST fault runs on the final netlist, the data transition at slow on
@@ -183,6 +245,6 @@ their own.
   group of sinks at each corner with the bands' offset at slow
   (``make clock-tree-report``, at most 0.25 ns). They also
   print the power shares with the hold buffers apart (``make power-shares``),
-  the power breakdown (``make power-breakdown``), the power at every corner
-  (``make power-corners``) and the crosstalk bound (``make crosstalk-report``). The SDC sets no
+  the power breakdown (``make power-breakdown``) and the power at every corner
+  (``make power-corners``). The SDC sets no
   clock-path slew limit; sign-off's clock-pin slew limit applies.

@@ -9,7 +9,7 @@ work=${3:?usage: check_scan_capture.sh NETLIST CHAIN_FILE WORK_FOLDER}
 here=$(cd "$(dirname "$0")" && pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 fault=${SCAN_CAPTURE_FAULT:-}
-seed=${SCAN_CAPTURE_SEED:-1}
+seeds=${SCAN_CAPTURE_SEEDS:-1 2}
 run_limit=${SCAN_CAPTURE_TIMEOUT:-1800}
 
 for file in "$netlist" "$chains" "$here/scan/scan_capture_tb.sv" "$here/scan/capture_tables.py" \
@@ -29,7 +29,7 @@ yosys -q -p "read_liberty -lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_
 # Planted faults, to see the check fail: gate_sce ties one clock gate's test enable low in a copy of
 # the netlist (SCAN_CAPTURE_GATE, else the first gate), scan_en_high leaves scan_en high through
 # every capture pulse, and scan_en_rising moves its window behind the rising clock edge.
-plusargs=(+seed="$seed")
+plusargs=()
 case "$fault" in
     "") ;;
     gate_sce)
@@ -61,7 +61,7 @@ esac
 # Flop tables and probes from the netlist and the chain file
 python3 "$here/scan/capture_tables.py" "$netlist" "$chains" "$work"
 
-# Build and run
+# Testbench build
 start=$(date +%s)
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
     --top-module scan_capture_tb -I"$work" --Mdir "$work/obj" \
@@ -69,27 +69,52 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
     "$netlist" "$here/scan/scan_capture_tb.sv" > "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; echo "FAIL: the scan capture testbench did not build"; exit 1; }
 echo "built in $(( $(date +%s) - start )) s"
-start=$(date +%s)
-run_status=0
-timeout "$run_limit" "$work/obj/Vscan_capture_tb" "${plusargs[@]}" > "$work/run.log" 2>&1 || run_status=$?
-grep -v "^- " "$work/run.log" || true
-echo "ran in $(( $(date +%s) - start )) s"
 
-# Result
-[ "$run_status" != 124 ] || { echo "FAIL: the scan capture run timed out after $run_limit s"; exit 1; }
-result=$(grep -E "^result: [0-9]+ bits compared, [0-9]+ unknown, [0-9]+ wrong$" "$work/run.log") \
-    || { echo "FAIL: no result from the scan capture run (exit $run_status)"; exit 1; }
-read -r compared unknown wrong <<< "$(echo "$result" | awk '{print $2, $5, $7}')"
-load=$(grep -E "^load: [0-9]+ of [0-9]+ loaded flop states wrong$" "$work/run.log" | awk '{print $2}') \
-    || { echo "FAIL: no load result from the scan capture run"; exit 1; }
-for clock in clk rx_clk spi_sclk; do
-    changed=$(grep -cE "^capture [0-9]+ on $clock: .*, [1-9][0-9]* changed by the capture," "$work/run.log" || true)
-    [ "$changed" -ge 2 ] || { echo "FAIL: fewer than two captures on $clock changed a flop"; exit 1; }
+# Run and judge each seed
+status=0
+edge_covered=0
+for seed in $seeds; do
+    log=$work/run_seed$seed.log
+    start=$(date +%s)
+    run_status=0
+    timeout "$run_limit" "$work/obj/Vscan_capture_tb" +seed="$seed" "${plusargs[@]}" > "$log" 2>&1 || run_status=$?
+    grep -v "^- " "$log" || true
+    echo "seed $seed ran in $(( $(date +%s) - start )) s"
+
+    [ "$run_status" != 124 ] || { echo "FAIL: seed $seed, the scan capture run timed out after $run_limit s"; status=1; continue; }
+    grep -qE "^seed $seed, [0-9]+ captures$" "$log" \
+        || { echo "FAIL: seed $seed not taken by the scan capture run (exit $run_status)"; status=1; continue; }
+    result=$(grep -E "^result: [0-9]+ bits compared, [0-9]+ unknown, [0-9]+ wrong$" "$log") \
+        || { echo "FAIL: seed $seed, no result from the scan capture run (exit $run_status)"; status=1; continue; }
+    read -r compared unknown wrong <<< "$(echo "$result" | awk '{print $2, $5, $7}')"
+    load=$(grep -E "^load: [0-9]+ of [0-9]+ loaded flop states wrong$" "$log" | awk '{print $2}') \
+        || { echo "FAIL: seed $seed, no load result from the scan capture run"; status=1; continue; }
+    if grep -qE "^capture [0-9]+ on spi_sclk: .*, [1-9][0-9]* with D moved by the rising edge\)" "$log"; then
+        edge_covered=1
+    fi
+    sparse=
+    for clock in clk rx_clk spi_sclk; do
+        changed=$(grep -cE "^capture [0-9]+ on $clock: .*, [1-9][0-9]* changed by the capture," "$log" || true)
+        [ "$changed" -ge 2 ] || sparse="$sparse $clock"
+    done
+    if [ -n "$sparse" ]; then
+        echo "FAIL: seed $seed, fewer than two captures changed a flop on$sparse"
+        status=1
+    fi
+    if [ "$run_status" != 0 ] || [ "$wrong" != 0 ] || [ "$load" != 0 ]; then
+        echo "FAIL: scan capture, seed $seed, $wrong of $compared bits wrong ($unknown unknown), $load loaded flop states wrong"
+        status=1
+    elif [ -z "$sparse" ]; then
+        captures=$(grep -c "^capture [0-9]* on " "$log")
+        echo "PASS: scan capture, seed $seed, $captures captures on clk, rx_clk and spi_sclk," \
+             "$compared bits compared, $unknown unknown, 0 wrong"
+    fi
 done
-if [ "$run_status" != 0 ] || [ "$wrong" != 0 ] || [ "$load" != 0 ]; then
-    echo "FAIL: scan capture, $wrong of $compared bits wrong ($unknown unknown), $load loaded flop states wrong"
-    exit 1
+
+# A capture on the wrong edge of the register behind spi_miso shows only where its D moves between
+# the two edges. On release 1.4.1's netlist seed 1 never moved it and seed 2 did.
+if [ "$edge_covered" = 0 ]; then
+    echo "FAIL: no seed ($seeds) moved the D of a falling-edge spi_sclk flop between its edges"
+    status=1
 fi
-captures=$(grep -c "^capture [0-9]* on " "$work/run.log")
-echo "PASS: scan capture, $captures captures on clk, rx_clk and spi_sclk (seed $seed)," \
-     "$compared bits compared, $unknown unknown, 0 wrong"
+exit $status

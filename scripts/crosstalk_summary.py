@@ -15,15 +15,19 @@ NET = re.compile(rf"^(\S+) (\S+) (setup|hold) +net (launch|data|capture) +total_
 
 
 def fail(message):
-    print(f"[FAIL] {message}", file=sys.stderr)
+    print(f"FAIL: {message}", file=sys.stderr)
     sys.exit(1)
 
 
 def read_report(name):
     try:
-        lines = open(name).read().splitlines()
+        text = open(name).read()
     except OSError as error:
         fail(f"{name}: {error}")
+    # A report cut inside its last net name still parses, so it must end with a newline.
+    if text and not text.endswith("\n"):
+        fail(f"{name}: last line cut off")
+    lines = text.splitlines()
     report = {"paths": {}, "nets": {"setup": [], "hold": []}, "violators": {}}
     for line in lines:
         if match := DESIGN.match(line):
@@ -114,3 +118,16 @@ for report, kind in failing:
         for net in sorted(chosen, key=lambda net: -net["coupling"])[:count]:
             print(f"  {net['side']:7} {net['coupling']:7.2f} of {net['total']:7.2f} fF ({net['share']:.2f}) "
                   f"{net['name']}")
+
+# Verdict
+print()
+for report, kind in failing:
+    print(f"FAIL: crosstalk bound, {report['mode']} {report['corner']} {kind} "
+          f"{report['paths'][kind, 'bound']['slack']:.3f} ns")
+if failing:
+    sys.exit(1)
+worst = []
+for kind in ("setup", "hold"):
+    report = min(reports, key=lambda report: report["paths"][kind, "bound"]["slack"])
+    worst.append(f"worst {kind} {report['paths'][kind, 'bound']['slack']:.3f} ns ({report['mode']} {report['corner']})")
+print(f"PASS: crosstalk bound, {', '.join(worst)}, {len(reports)} reports")
