@@ -1387,6 +1387,58 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew capacitance fanout}
 report_checks -path_delay min
 
+# Spacing rule above the leaf level
+# Every clock net that drives another clock cell (the pads' nets, the roots and trunks, the macro
+# row trunks, the gates' trees) is routed at twice the minimum spacing, which about halves its
+# coupling. The longest of them, the trunks that the stage places cell by cell, also take twice the
+# width, since their wire resistance adds up to 0.2 ns at the far macros. Leaf nets into registers
+# and macros keep the default rule.
+create_ndr -name $clock_ndr -spacing $clock_ndr_spacing -width $clock_ndr_width
+create_ndr -name $clock_wide_ndr -spacing $clock_ndr_spacing -width $clock_wide_width
+set ndr [$block findNonDefaultRule $clock_ndr]
+set wide_ndr [$block findNonDefaultRule $clock_wide_ndr]
+# The clock network is the timer's: the trunks that the stage builds itself are still signal nets in
+# the database here.
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+}
+set ndr_nets 0
+set wide_nets 0
+set leaf_nets 0
+foreach net [$block getNets] {
+    if {![dict exists $clock_nets [$net getName]]} continue
+    set upper 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"
+                    && [dict exists $clock_nets [[$output getNet] getName]]} {
+                set upper 1
+            }
+        }
+    }
+    if {!$upper} {
+        incr leaf_nets
+        continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] >= [um $clock_wide_length]} {
+        $net setNonDefaultRule $wide_ndr
+        puts "clock rule: [$net getName] takes $clock_wide_ndr ([format %.0f [dbu [expr {[$box dx] + [$box dy]}]]] um)"
+        incr wide_nets
+    } else {
+        $net setNonDefaultRule $ndr
+    }
+    incr ndr_nets
+}
+puts "$ndr_nets clock nets above the leaf level on a spacing rule ($wide_nets of them wide), $leaf_nets leaf nets on the default rule"
+set report [open $build_dir/reports/4_1_cts.txt a]
+puts $report "clock_ndr_nets $ndr_nets"
+puts $report "clock_wide_nets $wide_nets"
+puts $report "clock_leaf_nets $leaf_nets"
+close $report
+
 # Every register and clock gate has a clock: the tree builder's own gate cloning had left a
 # clone's clock pin unconnected in a trial.
 foreach inst [$block getInsts] {

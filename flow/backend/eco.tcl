@@ -29,6 +29,24 @@ foreach line $before {
     puts "routed: $line"
 }
 
+# Timing on the crosstalk bound
+# The bound counts each coupling capacitor twice on late paths and leaves it out on early ones, as
+# if every aggressor switched against a setup path's victims and with a hold path's.
+proc read_coupled_parasitics {stage late early} {
+    foreach {corner scale} $::eco_capacitance_scale {
+        read_spef -corner $corner -max -keep_capacitive_coupling -coupling_reduction_factor $late \
+            $::build_dir/${stage}_$corner.spef
+        read_spef -corner $corner -min -keep_capacitive_coupling -coupling_reduction_factor $early \
+            $::build_dir/${stage}_$corner.spef
+    }
+}
+read_coupled_parasitics $eco_input 2 0
+set before_bound [timing_summary]
+foreach line $before_bound {
+    puts "routed, coupling bound: $line"
+}
+read_coupled_parasitics $eco_input 1 1
+
 # Instances before the repair
 array set placed {}
 foreach inst [$block getInsts] {
@@ -54,7 +72,18 @@ if {$load_buffers > 0} {
     unset_dont_touch [get_cells [string map {5_3_ {}} $eco_output]_load_*]
 }
 
-repair_timing_modes
+# Setup is repaired on the crosstalk bound's parasitics, and hold on the extraction as it is.
+# Repaired on the bound's early parasitics, hold took 845 buffers in a round on release 1.4.1's
+# layout, where its misses come from the clock trunks. The nets that the electrical repair changed
+# keep their parasitics from before it until the next round's extraction. On parasitics read again
+# after that repair, the resizer's buffering stopped on a net whose global route it could not
+# rebuild (RSZ-0074), so setup is repaired by sizing and pin swaps, which leave every net as it is.
+lassign $eco_setup_coupling late early
+read_coupled_parasitics $eco_input $late $early
+set setup_repair_options {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
+repair_timing_modes setup
+read_coupled_parasitics $eco_input 1 1
+repair_timing_modes hold
 
 # Only new and resized cells move in the legalization. In the eighth clean run it moved a buffer
 # 7 um that drives a net through the spine's channel, whose new route cost two weight macros'
@@ -114,6 +143,9 @@ set report [open $build_dir/reports/$eco_output.txt w]
 foreach line $before {
     puts $report "routed $line"
 }
+foreach line $before_bound {
+    puts $report "routed_bound $line"
+}
 puts $report "load_buffers $load_buffers"
 puts $report "changed_instances $changed_insts"
 puts $report "rerouted_nets [dict size $stale]"
@@ -136,5 +168,10 @@ set report [open $build_dir/reports/$eco_output.txt a]
 foreach line [timing_summary] {
     puts "extracted: $line"
     puts $report "extracted $line"
+}
+read_coupled_parasitics $eco_output 2 0
+foreach line [timing_summary] {
+    puts "extracted, coupling bound: $line"
+    puts $report "extracted_bound $line"
 }
 close $report

@@ -392,20 +392,27 @@ proc repair_electrical {} {
     }
 }
 
+set ::setup_repair_options {}
+
 # Setup and hold repair after the tree, with the mode pins free
 # Setup is repaired with test_mode and scan_en at 0: shift paths are timed at shift's 40 ns clocks
 # in sign-off, and the scan-out path to irq took the repair's whole effort at the flow's 10 ns.
-# Hold is repaired with every mode pin free, so that BIST and shift paths get their buffers.
-proc repair_timing_modes {} {
+# Hold is repaired with every mode pin free, so that BIST and shift paths get their buffers. A
+# caller may read other parasitics between the two steps (eco.tcl).
+proc repair_timing_modes {{steps {setup hold}}} {
     global setup_margin hold_margin
     if {[llength $::free_mode_pins] != [llength $::mode_pins]} {
         fail "repair_timing_modes needs the mode pins free (read_built_constraints)"
     }
-    set held [get_ports {test_mode scan_en}]
-    set_case_analysis 0 $held
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-    unset_case_analysis $held
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    if {"setup" in $steps} {
+        set held [get_ports {test_mode scan_en}]
+        set_case_analysis 0 $held
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$::setup_repair_options -verbose
+        unset_case_analysis $held
+    }
+    if {"hold" in $steps} {
+        repair_timing -hold -hold_margin $hold_margin -verbose
+    }
     restore_address_rows
 }
 

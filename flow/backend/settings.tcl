@@ -145,6 +145,8 @@ set data_transition_limit 1.0
 # Routed ECO
 set eco_capacitance_scale {slow 1.12 fast 0.88}
 set eco_barred_buffers {sg13g2_buf_1 sg13g2_buf_2}
+# Coupling factors on late and early paths in the setup repair, as in the crosstalk bound
+set eco_setup_coupling {2 0}
 # The resizer's electrical repair judges a net by its own Steiner estimate, not by the extraction,
 # and left nets over their limit on sign-off's parasitics (a weight write-data register at 319 fF
 # against 300, a crossing nand2_2 at 2.84 ns of slew). Drivers at this fraction of their limit or
@@ -169,3 +171,12 @@ set route_end_iteration 64
 # Fill cells
 # Decap cells break Metal1 spacing (M1.b) here, so the rows take plain fill only.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Clock nets above the leaf level: twice the minimum spacing on every routing layer, default width,
+# and twice the width too on those whose pins span this far (um, half-perimeter)
+set clock_ndr clock_double_spacing
+set clock_ndr_spacing {*2}
+set clock_ndr_width {*1}
+set clock_wide_ndr clock_double_width
+set clock_wide_width {*2}
+set clock_wide_length 1000
