@@ -795,6 +795,70 @@ wires were not checked.
        ``D`` from its tie.
      - ``make check-spares`` holding each spare flop's reset pin to its tree;
        sign-off's electrical check.
+   * - R54
+     - The spacing rule alone is not shown to clear the bound's hold at the
+       macro pins. The bound's early side leaves every coupling capacitor
+       out whatever the spacing, so the rule moves only the late capture
+       clock. Halving the 209 fF of coupling on the 1.4 mm row trunk gains
+       115 ps at slow behind a ``buf_8`` and 23 ps at fast behind a
+       ``buf_16`` at the macro nearest the row buffer, against a 76 ps miss,
+       and no ECO round repairs hold on the bound.
+     - serious
+     - The trunks also take twice the width (R56), which halves their wire
+       resistance, and every ECO round reports the bound's setup and hold
+       before its edits and on its own extraction, so that a miss left after
+       the fourth round shows in the flow and in ``make crosstalk-report``.
+     - ``make crosstalk-report`` in ``make signoff`` (record of release 1.5).
+   * - R55
+     - The setup repair counted the coupling twice on late paths but once on
+       early ones, so a setup check's capture clock kept its coupling, and the
+       +0.244 ns that one round reached on release 1.4.1's layout is
+       optimistic by the capture branch's coupling delay. One leaf net of
+       100 fF with 30% coupling behind a ``buf_8`` is 17 ps at slow.
+     - serious
+     - The setup repair reads the parasitics as the bound does, twice the
+       coupling on late paths and none on early ones, and the hold repair
+       reads the extraction as it is again. The setup repair only sizes cells
+       and swaps pins, so every net keeps its parasitics across the second
+       reading.
+     - ECO round reports (``routed_bound``, ``extracted_bound``);
+       ``make crosstalk-report``.
+   * - R56
+     - Keeping the default width does not suit the trunks. A wire twice as
+       wide at twice the spacing still blocks one track on either side, and
+       it halves the resistance (0.515 Ohm/um at the default width): on the
+       1.8 mm macro row trunk the far macro's late wire delay falls from about
+       190 to 100 ps. The trunks lie outside the tree builder's balance, since
+       the split and the roots are fixed and the macros are meant to be early.
+     - moderate
+     - Clock nets above the leaf level whose pins span 1,000 um or more
+       (half-perimeter) take a second rule with twice the width and twice the
+       spacing: the clk pad buffer's net, the trunk from the split, both macro
+       row trunks, one south register tree net and the rx_clk register
+       tree's root. The tree builder's other nets keep the default width.
+     - ``make clock-tree-report`` on the final layout; tree stage report
+       (``clock_wide_nets``).
+   * - R57
+     - The query missed the trunks. It took clock nets by the database's
+       signal type, and at the tree stage 45 of the 1,537 nets of the clock
+       network are still signal nets there, among them the clk pad buffer's
+       net, the trunk and both macro row trunks, the nets with the most
+       coupling.
+     - moderate
+     - The tree stage and ``make clock-rule-report`` take the clock network
+       from the timer (``sta::find_all_clk_nets``), which gives 458 nets
+       above the leaf level on release 1.4.1's tree. Clock-gate enables and
+       ``scan_en`` are not in it, so the query takes no data net.
+     - ``make clock-rule-report`` in ``make signoff``, seen failing on
+       release 1.4.1's layout (458 of 458 nets without the rule).
+   * - R58
+     - The spare flops' trees take the rule although no timed path starts at
+       a spare flop, about 12 mm of the 120 mm above the leaf level.
+     - minor
+     - No change. A metal-only fix turns a spare flop into a working
+       register, whose clock should then be routed as its neighbours' are,
+       and the rule's extra tracks are under 1% of the core's.
+     - Review only.
 
 Checked and found sound in capture: the chains' clocks against the ports'
 (chains 0 to 3 on clk to ``tx_data``, chain 4 on ``spi_sclk`` to

@@ -278,6 +278,27 @@ The ``irq`` register is the one register clocked apart. Its output budget is
 2 ns against the clk pin, and the 30 mA pad alone takes 4.1 ns into 8 pF at the
 slow corner, so the register hangs on the clk pad buffer ahead of both trees.
 
+Every clock net above the leaf level is routed at twice the minimum spacing.
+Such a net drives a pin of another clock cell (a tree buffer, a clock gate, a
+pad or a delay cell), and the tree stage finds these nets by their loads at its
+end and puts them on a non-default rule with 0.42 um spacing on Metal2 to
+Metal5, against the kit's 0.21 um. On release 1.4.1's layout they were 458
+nets with 120 mm of wire. The nets into registers and macros keep the default
+rule. Without the rule the clock nets above the leaf level carried 23% of their
+capacitance in coupling, but the long trunks much more: the two macro row
+trunks 50 and 60% (1.8 and 1.4 mm, 417 and 349 fF) and a trunk of the rx_clk
+tree 64%. The crosstalk bound counts that coupling twice on the late side and
+not at all on the early side, so a macro's capture clock slowed while the launch
+clock of the registers feeding it sped up, and the bound's hold failed at the
+DEM and weight macros' address and data pins by 0.08 ns.
+
+The rule keeps the default width. A wire of the default width at twice the
+spacing blocks the track on either side, as a wire of twice the width would, so
+the width would cost no further track. The tree stage, however, balances the
+bands on the default wire's resistance and capacitance (its estimate knows no
+rule), and a wider wire on some levels and not on others would move the arrivals
+that it balanced.
+
 Placement buffers a reset net like any other high-fanout net, with chains of
 small buffers, which put the test-mode path from ``rst_n`` to the far registers
 at 11 ns against its 10 ns bound. Before the clock trees are built, every net
@@ -298,6 +319,27 @@ driver, or half-way along the global route where that runs over 500 um from
 both ends, as it does for a net that goes round an end of the spine. Only new
 and resized cells move in each round's legalization, since a moved buffer
 reroutes its nets, and a net through a channel can come back 0.15 ns slower.
+
+Each round repairs setup with the coupling counted as the crosstalk bound counts
+it, twice on the late paths, and hold on the extraction as it is. A setup path
+that meets this meets sign-off's parasitics too. On release 1.4.1's layout the
+bound's setup failed by 1.31 ns on the lanes' multiplier paths. The five lanes
+share the south band's east half, because the tap bus and the lane sum pull
+every lane's cells there, so a lane's registers spread over 1.2 mm and its
+multiplier ran through nets of 100 to 300 um, partly over the weight macros on
+Metal5, driven by the smallest cells (``net14527``, 316 um behind a ``buf_1``,
+with 49 to 65% coupling on such nets). A lane held below its weight macro, as
+the floorplan first drew it, sent the lane sum's inputs and the tap bus across
+the whole band, and global routing overflowed by 379 in the pad ring. The five
+lanes held side by side in the east half added 5% of wire. The lanes are
+therefore left where placement puts them, and the rounds size their drivers
+for the coupled load. In one round on release 1.4.1's routed layout, sizing and
+pin swaps alone took the bound's setup from -1.311 to +0.244 ns at the
+repair's own count (290 cells upsized, no cell added). The setup repair does
+not buffer, since after the parasitics are read again its buffering stopped on
+a net whose global route it could not rebuild. Repaired on the bound's early
+parasitics, hold took 845 buffers in one round, while its misses came from the
+clock trunks, which the spacing rule treats at their cause.
 
 
 Modes
