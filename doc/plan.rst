@@ -280,9 +280,11 @@ slow corner, so the register hangs on the clk pad buffer ahead of both trees.
 
 Every clock net above the leaf level is routed at twice the minimum spacing.
 Such a net drives a pin of another clock cell (a tree buffer, a clock gate, a
-pad or a delay cell), and the tree stage finds these nets by their loads at its
-end and puts them on a non-default rule with 0.42 um spacing on Metal2 to
-Metal5, against the kit's 0.21 um. On release 1.4.1's layout they were 458
+pad or a delay cell). The tree stage takes the clock network from the timer,
+since the trunks that it builds itself are still signal nets in the database
+there, finds these nets by their loads at its end and puts them on a
+non-default rule with 0.42 um spacing on Metal2 to Metal5, against the kit's
+0.21 um. On release 1.4.1's layout they were 458
 nets with 120 mm of wire. The nets into registers and macros keep the default
 rule. Without the rule the clock nets above the leaf level carried 23% of their
 capacitance in coupling, but the long trunks much more: the two macro row
@@ -292,12 +294,16 @@ not at all on the early side, so a macro's capture clock slowed while the launch
 clock of the registers feeding it sped up, and the bound's hold failed at the
 DEM and weight macros' address and data pins by 0.08 ns.
 
-The rule keeps the default width. A wire of the default width at twice the
-spacing blocks the track on either side, as a wire of twice the width would, so
-the width would cost no further track. The tree stage, however, balances the
-bands on the default wire's resistance and capacitance (its estimate knows no
-rule), and a wider wire on some levels and not on others would move the arrivals
-that it balanced.
+A wire of the default width at twice the spacing blocks the track on either
+side, as a wire of twice the width would, so width costs no further track. The
+nets whose pins span 1 mm or more (half-perimeter) take twice the width as
+well, which halves their resistance of 0.515 Ohm/um: the clk pad buffer's net,
+the trunk from the split, both macro row trunks, a net of the south register
+tree and the root of the rx_clk register tree. On the 1.8 mm macro row trunk
+the far macro's wire delay on the bound's late side falls from about 190 to
+100 ps. The split, the roots and the row buffers are placed by the stage
+itself, outside the tree builder's balance. The other nets keep the default
+width, since the tree builder balances them on the default wire's resistance.
 
 Placement buffers a reset net like any other high-fanout net, with chains of
 small buffers, which put the test-mode path from ``rst_n`` to the far registers
@@ -321,7 +327,8 @@ and resized cells move in each round's legalization, since a moved buffer
 reroutes its nets, and a net through a channel can come back 0.15 ns slower.
 
 Each round repairs setup with the coupling counted as the crosstalk bound counts
-it, twice on the late paths, and hold on the extraction as it is. A setup path
+it, twice on late paths and not at all on early ones, and hold on the
+extraction as it is. A setup path
 that meets this meets sign-off's parasitics too. On release 1.4.1's layout the
 bound's setup failed by 1.31 ns on the lanes' multiplier paths. The five lanes
 share the south band's east half, because the tap bus and the lane sum pull
@@ -337,7 +344,8 @@ for the coupled load. In one round on release 1.4.1's routed layout, sizing and
 pin swaps alone took the bound's setup from -1.311 to +0.244 ns at the
 repair's own count (290 cells upsized, no cell added). The setup repair does
 not buffer, since after the parasitics are read again its buffering stopped on
-a net whose global route it could not rebuild. Repaired on the bound's early
+a net whose global route it could not rebuild, and a repair by sizing leaves
+every net as it was, so the hold repair can read the extraction again. Repaired on the bound's early
 parasitics, hold took 845 buffers in one round, while its misses came from the
 clock trunks, which the spacing rule treats at their cause.
 
