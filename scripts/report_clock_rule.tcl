@@ -192,6 +192,73 @@ proc driver_cell {net} {
     return -
 }
 
+# Crossing places of the macro spine
+# Every x range of the core that no 1024x32 macro covers is a crossing place (an end channel or a
+# crossing channel), and a vertical run of a net crosses there when it spans the spine's middle.
+set spine_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match RM_IHPSG13_1P_1024x32* [[$inst getMaster] getName]]} {
+        lappend spine_macros [$inst getBBox]
+    }
+}
+if {[llength $spine_macros] == 0} {
+    fail "no 1024x32 macro in $odb"
+}
+set spine_low [tcl::mathfunc::min {*}[lmap box $spine_macros {$box yMin}]]
+set spine_high [tcl::mathfunc::max {*}[lmap box $spine_macros {$box yMax}]]
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set core [$block getCoreArea]
+set covered [lsort -integer -index 0 [lmap box $spine_macros {list [$box xMin] [$box xMax]}]]
+set crossing_zones {}
+set x [$core xMin]
+foreach range $covered {
+    lassign $range low high
+    if {$low - $x >= [expr {10 * $dbu}]} {
+        lappend crossing_zones [list $x $low]
+    }
+    set x [expr {max($x, $high)}]
+}
+if {[$core xMax] - $x >= [expr {10 * $dbu}]} {
+    lappend crossing_zones [list $x [$core xMax]]
+}
+foreach zone $crossing_zones {
+    set zone_nets($zone) {}
+}
+
+proc crossing_places {net} {
+    global decoder crossing_zones spine_middle
+    set places {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $places
+    }
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+        set operation [$decoder next]
+        if {$operation == $odb::dbWireDecoder_END_DECODE} break
+        if {$operation ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set previous {}
+            continue
+        }
+        set point [lrange [$decoder getPoint] 0 1]
+        if {[llength $previous] == 2} {
+            lassign $previous x0 y0
+            lassign $point x1 y1
+            if {$x0 == $x1 && min($y0, $y1) <= $spine_middle && max($y0, $y1) >= $spine_middle} {
+                foreach zone $crossing_zones {
+                    lassign $zone low high
+                    if {$x0 >= $low && $x0 <= $high && $zone ni $places} {
+                        lappend places $zone
+                    }
+                }
+            }
+        }
+        set previous $point
+    }
+    return $places
+}
+
 # Classes
 # A clock net is above the leaf level when one of its loads drives another clock net, exactly as
 # the clock tree stage assigns the rule.
@@ -264,6 +331,9 @@ foreach net [$block getNets] {
         dict set rule_gaps $rule_name [expr {$rule eq "NULL" ? {} : [rule_shortfalls $rule]}]
     }
     dict incr rule_nets $rule_name
+    foreach zone [crossing_places $net] {
+        lappend zone_nets($zone) [list [display_name [$net getName]] $rule_name]
+    }
     lassign $caps pins wire coupling
     set total [expr {$pins + $wire}]
     set share [expr {$total > 0 ? $coupling / $total : 0.0}]
@@ -384,6 +454,19 @@ foreach class $classes {
         [format %.3f [expr {$total > 0 ? $coupling / $total : 0.0}]]]
 }
 table {class nets pins_fF wire_fF coupling_fF total_fF share} $lines
+
+out ""
+out "Clock nets above the leaf level through the crossing places of the macro spine"
+out ""
+set lines {}
+foreach zone $crossing_zones {
+    lassign $zone low high
+    set names [lmap item $zone_nets($zone) {lindex $item 0}]
+    set wide [llength [lsearch -all -exact [lmap item $zone_nets($zone) {lindex $item 1}] $clock_wide_ndr]]
+    lappend lines [list [format %.1f [microns $low]] [format %.1f [microns [expr {$high - $low}]]] [llength $names] $wide \
+        [expr {[llength $names] ? [join $names { }] : "-"}]]
+}
+table {x_um width_um nets wide names} $lines
 
 proc net_rows {lines} {
     return [lmap line $lines {
