@@ -225,8 +225,26 @@ foreach zone $crossing_zones {
     set zone_nets($zone) {}
 }
 
+set all_macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+
+# Length of a horizontal run that lies over a macro
+proc over_macros {x0 x1 y} {
+    global all_macros
+    set length 0
+    foreach box $all_macros {
+        if {$y < [$box yMin] || $y > [$box yMax]} continue
+        set low [expr {max(min($x0, $x1), [$box xMin])}]
+        set high [expr {min(max($x0, $x1), [$box xMax])}]
+        if {$high > $low} {
+            incr length [expr {$high - $low}]
+        }
+    }
+    return $length
+}
+
 proc crossing_places {net} {
-    global decoder crossing_zones spine_middle
+    global decoder crossing_zones spine_middle over_macro_length
+    set over_macro_length 0
     set places {}
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -245,6 +263,9 @@ proc crossing_places {net} {
         if {[llength $previous] == 2} {
             lassign $previous x0 y0
             lassign $point x1 y1
+            if {$y0 == $y1 && [[$decoder getLayer] getName] eq "Metal5"} {
+                incr over_macro_length [over_macros $x0 $x1 $y0]
+            }
             if {$x0 == $x1 && min($y0, $y1) <= $spine_middle && max($y0, $y1) >= $spine_middle} {
                 foreach zone $crossing_zones {
                     lassign $zone low high
@@ -275,6 +296,7 @@ foreach class $classes {
     set class_capacitance($class) {0.0 0.0 0.0}
 }
 set upper_lines {}
+set macro_lengths [dict create]
 set rule_nets [dict create]
 set rule_gaps [dict create]
 set leaf_rules 0
@@ -334,6 +356,7 @@ foreach net [$block getNets] {
     foreach zone [crossing_places $net] {
         lappend zone_nets($zone) [list [display_name [$net getName]] $rule_name]
     }
+    dict incr macro_lengths $rule_name $over_macro_length
     lassign $caps pins wire coupling
     set total [expr {$pins + $wire}]
     set share [expr {$total > 0 ? $coupling / $total : 0.0}]
@@ -467,6 +490,10 @@ foreach zone $crossing_zones {
         [expr {[llength $names] ? [join $names { }] : "-"}]]
 }
 table {x_um width_um nets wide names} $lines
+out ""
+out "Metal5 over the macros, clock nets above the leaf level by rule (um)"
+out ""
+table {rule length_um} [lmap {rule_name length} $macro_lengths {list $rule_name [format %.0f [microns $length]]}]
 
 proc net_rows {lines} {
     return [lmap line $lines {
