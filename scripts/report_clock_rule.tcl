@@ -485,11 +485,10 @@ set lines {}
 foreach zone $crossing_zones {
     lassign $zone low high
     set names [lmap item $zone_nets($zone) {lindex $item 0}]
-    set wide [llength [lsearch -all -exact [lmap item $zone_nets($zone) {lindex $item 1}] $clock_wide_ndr]]
-    lappend lines [list [format %.1f [microns $low]] [format %.1f [microns [expr {$high - $low}]]] [llength $names] $wide \
+    lappend lines [list [format %.1f [microns $low]] [format %.1f [microns [expr {$high - $low}]]] [llength $names] \
         [expr {[llength $names] ? [join $names { }] : "-"}]]
 }
-table {x_um width_um nets wide names} $lines
+table {x_um width_um nets names} $lines
 out ""
 out "Metal5 over the macros, clock nets above the leaf level by rule (um)"
 out ""

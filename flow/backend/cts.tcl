@@ -1390,13 +1390,12 @@ report_checks -path_delay min
 # Spacing rule above the leaf level
 # Every clock net that drives another clock cell (the pads' nets, the roots and trunks, the macro
 # row trunks, the gates' trees) is routed at twice the minimum spacing, which about halves its
-# coupling. The longest of them, the trunks that the stage places cell by cell, also take twice the
-# width, since their wire resistance adds up to 0.2 ns at the far macros. Leaf nets into registers
-# and macros keep the default rule.
+# coupling. Leaf nets into registers and macros keep the default rule. The trunks also took twice
+# the width in a clean run, where an ECO round's antenna diode on the clk pad buffer's net left
+# that net and the trunk unconnected (DRT-0206), so every rule net keeps the default width.
 create_ndr -name $clock_ndr -spacing $clock_ndr_spacing -width $clock_ndr_width
-create_ndr -name $clock_wide_ndr -spacing $clock_ndr_spacing -width $clock_wide_width
 set ndr [$block findNonDefaultRule $clock_ndr]
-set wide_ndr [$block findNonDefaultRule $clock_wide_ndr]
+
 # The clock network is the timer's: the trunks that the stage builds itself are still signal nets in
 # the database here.
 set clock_nets [dict create]
@@ -1404,7 +1403,6 @@ foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [$net getName] 1
 }
 set ndr_nets 0
-set wide_nets 0
 set leaf_nets 0
 foreach net [$block getNets] {
     if {![dict exists $clock_nets [$net getName]]} continue
@@ -1422,20 +1420,12 @@ foreach net [$block getNets] {
         incr leaf_nets
         continue
     }
-    set box [$net getTermBBox]
-    if {[$box dx] + [$box dy] >= [um $clock_wide_length]} {
-        $net setNonDefaultRule $wide_ndr
-        puts "clock rule: [$net getName] takes $clock_wide_ndr ([format %.0f [dbu [expr {[$box dx] + [$box dy]}]]] um)"
-        incr wide_nets
-    } else {
-        $net setNonDefaultRule $ndr
-    }
+    $net setNonDefaultRule $ndr
     incr ndr_nets
 }
-puts "$ndr_nets clock nets above the leaf level on a spacing rule ($wide_nets of them wide), $leaf_nets leaf nets on the default rule"
+puts "$ndr_nets clock nets above the leaf level on $clock_ndr, $leaf_nets leaf nets on the default rule"
 set report [open $build_dir/reports/4_1_cts.txt a]
 puts $report "clock_ndr_nets $ndr_nets"
-puts $report "clock_wide_nets $wide_nets"
 puts $report "clock_leaf_nets $leaf_nets"
 close $report
 

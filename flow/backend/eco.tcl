@@ -82,6 +82,15 @@ lassign $eco_setup_coupling late early
 read_coupled_parasitics $eco_input $late $early
 set setup_repair_options {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
 repair_timing_modes setup
+
+# Hold on the bound, to zero only
+# The bound's hold misses are at the macros' inputs, behind the macro row trunks, and the clock
+# spacing rule leaves the bound's early side as it was. Repaired here without a margin, they take a
+# delay only where the bound fails.
+set normal_hold_margin $hold_margin
+set hold_margin 0.0
+repair_timing_modes hold
+set hold_margin $normal_hold_margin
 read_coupled_parasitics $eco_input 1 1
 repair_timing_modes hold
 

@@ -218,8 +218,35 @@ proc seat_address_hold_cells {} {
                 }
             }
         }
+        # Two repair steps can leave two repeaters in a row. The diode then stays where it is, at the
+        # last one, and neither is seated.
+        if {$diode eq {} && $cell ne {}} {
+            set next $cell
+            for {set level 0} {$level < 4 && $diode eq {} && $next ne {}} {incr level} {
+                set out [$next findITerm X]
+                set next {}
+                if {$out eq "NULL" || [$out getNet] eq "NULL"} break
+                set followers {}
+                foreach iterm [[$out getNet] getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set load [$iterm getInst]
+                    if {[string match address_diode_* [$load getName]]} {
+                        set diode $load
+                    } elseif {![[$load getMaster] isBlock] && [[$load getMaster] getName] ne $::antenna_cell} {
+                        lappend followers $load
+                    }
+                }
+                if {$diode eq {} && [llength $followers] == 1 && [regexp {^sg13g2_(buf|dlygate)} [[[lindex $followers 0] getMaster] getName]]} {
+                    set next [lindex $followers 0]
+                }
+            }
+            if {$diode ne {}} {
+                puts "address row: [$inst getName] has [expr {$level + 1}] repeaters in a row, none seated"
+                continue
+            }
+        }
         if {$diode eq {}} {
-            fail "seat_address_hold_cells: [$inst getName] has no address diode on its output or its repeater's"
+            fail "seat_address_hold_cells: [$inst getName] has no address diode on its output or its repeaters'"
         }
         if {$cell eq {}} continue
         set master [[$cell getMaster] getName]

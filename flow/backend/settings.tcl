@@ -172,11 +172,7 @@ set route_end_iteration 64
 # Decap cells break Metal1 spacing (M1.b) here, so the rows take plain fill only.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Clock nets above the leaf level: twice the minimum spacing on every routing layer, default width,
-# and twice the width too on those whose pins span this far (um, half-perimeter)
+# Clock nets above the leaf level: twice the minimum spacing on every routing layer, default width
 set clock_ndr clock_double_spacing
 set clock_ndr_spacing {*2}
 set clock_ndr_width {*1}
-set clock_wide_ndr clock_double_width
-set clock_wide_width {*2}
-set clock_wide_length 1000
