@@ -804,10 +804,12 @@ wires were not checked.
        ``buf_16`` at the macro nearest the row buffer, against a 76 ps miss,
        and no ECO round repairs hold on the bound.
      - serious
-     - The trunks also take twice the width (R56), which halves their wire
-       resistance, and every ECO round reports the bound's setup and hold
-       before its edits and on its own extraction, so that a miss left after
-       the fourth round shows in the flow and in ``make crosstalk-report``.
+     - Every ECO round repairs the bound's hold on the bound's own
+       parasitics, to zero only, before it repairs hold on the extraction
+       with the flow's margin, and it reports the bound's setup and hold
+       before its edits and on its own extraction. Twice the width on the
+       trunks (R56) gave +0.154 and +0.040 ns after routing but could not be
+       kept.
      - ``make crosstalk-report`` in ``make signoff`` (record of release 1.5).
    * - R55
      - The setup repair counted the coupling twice on late paths but once on
@@ -831,13 +833,14 @@ wires were not checked.
        190 to 100 ps. The trunks lie outside the tree builder's balance, since
        the split and the roots are fixed and the macros are meant to be early.
      - moderate
-     - Clock nets above the leaf level whose pins span 1,000 um or more
-       (half-perimeter) take a second rule with twice the width and twice the
-       spacing: the clk pad buffer's net, the trunk from the split, both macro
-       row trunks, one south register tree net and the rx_clk register
-       tree's root. The tree builder's other nets keep the default width.
-     - ``make clock-tree-report`` on the final layout; tree stage report
-       (``clock_wide_nets``).
+     - Tried and withdrawn. With twice the width and twice the spacing on
+       the six nets whose pins span 1,000 um or more, the seventeenth clean
+       run stopped in its second ECO round: after the antenna repair put a
+       diode on the clk pad buffer's net, the detailed router left that net
+       and the trunk unconnected (DRT-0206). Every rule net keeps the
+       default width, and the bound's hold at the macros is repaired in the
+       ECO rounds instead (R54).
+     - Record of release 1.5 (seventeenth clean run).
    * - R57
      - The query missed the trunks. It took clock nets by the database's
        signal type, and at the tree stage 45 of the 1,537 nets of the clock

@@ -295,15 +295,16 @@ clock of the registers feeding it sped up, and the bound's hold failed at the
 DEM and weight macros' address and data pins by 0.08 ns.
 
 A wire of the default width at twice the spacing blocks the track on either
-side, as a wire of twice the width would, so width costs no further track. The
-nets whose pins span 1 mm or more (half-perimeter) take twice the width as
-well, which halves their resistance of 0.515 Ohm/um: the clk pad buffer's net,
-the trunk from the split, both macro row trunks, a net of the south register
-tree and the root of the rx_clk register tree. On the 1.8 mm macro row trunk
-the far macro's wire delay on the bound's late side falls from about 190 to
-100 ps. The split, the roots and the row buffers are placed by the stage
-itself, outside the tree builder's balance. The other nets keep the default
-width, since the tree builder balances them on the default wire's resistance.
+side, as a wire of twice the width would. The nets keep the default width all
+the same. With twice the width on the six nets whose pins span 1 mm or more
+(the clk pad buffer's net, the trunk from the split, both macro row trunks and
+two register tree nets), which halves their resistance of 0.515 Ohm/um, the
+bound's hold at slow and fast was +0.154 and +0.040 ns after routing. In the second
+ECO round, though, after the antenna repair had put a diode on the clk pad
+buffer's net, the detailed router left that net and the trunk unconnected
+(DRT-0206), and the run stopped. The bound's hold misses that remain at the macros'
+inputs are therefore repaired in the routed ECO rounds below, on the bound's
+own parasitics and only to zero.
 
 Placement buffers a reset net like any other high-fanout net, with chains of
 small buffers, which put the test-mode path from ``rst_n`` to the far registers
@@ -327,8 +328,9 @@ and resized cells move in each round's legalization, since a moved buffer
 reroutes its nets, and a net through a channel can come back 0.15 ns slower.
 
 Each round repairs setup with the coupling counted as the crosstalk bound counts
-it, twice on late paths and not at all on early ones, and hold on the
-extraction as it is. A setup path
+it, twice on late paths and not at all on early ones, then the bound's hold on
+the same parasitics to zero only, and then hold on the extraction as it is
+with the flow's margin. A setup path
 that meets this meets sign-off's parasitics too. On release 1.4.1's layout the
 bound's setup failed by 1.31 ns on the lanes' multiplier paths. The five lanes
 share the south band's east half, because the tap bus and the lane sum pull
@@ -345,9 +347,10 @@ pin swaps alone took the bound's setup from -1.311 to +0.244 ns at the
 repair's own count (290 cells upsized, no cell added). The setup repair does
 not buffer, since after the parasitics are read again its buffering stopped on
 a net whose global route it could not rebuild, and a repair by sizing leaves
-every net as it was, so the hold repair can read the extraction again. Repaired on the bound's early
-parasitics, hold took 845 buffers in one round, while its misses came from the
-clock trunks, which the spacing rule treats at their cause.
+every net as it was, so the hold repair can read the extraction again. Repaired on the bound's
+parasitics with the flow's margin of 0.14 ns, hold took 845 buffers in one
+round, so the repair on the bound stops at zero, where only the endpoints that
+fail the bound take a delay.
 
 
 Modes
