@@ -341,3 +341,30 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0
      - 3.55
+   * - ``release_1_5.rst`` (trials for release 1.5: lanes held under their macros, 379 overflow; lanes side by side, +5.2% wire; ECO rounds on release 1.4.1's database, crosstalk bound setup -1.311 to -0.422 ns in two rounds)
+     - 8795d29 to 7d5d3f1
+     - trials to global route and routed ECO rounds
+     - -
+     - -
+     - -
+     - 379 / 0
+     - -
+     - 3.55
+   * - ``release_1_5.rst`` (seventeenth clean run: clock rule with double-width trunks, stopped in the second ECO round on DRT-0206)
+     - 71faa22
+     - second ECO round
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 3.55
+   * - ``release_1_5.rst`` (eighteenth clean run: SIGNOFF PASS 30; crosstalk bound setup -0.165 ns on one endpoint and 797 hold buffers, both in ``signoff/pending``; bands 0.218 / 0.335 ns)
+     - cacea65
+     - GDS, sign-off
+     - +0.494
+     - 0
+     - +0.140 (fast)
+     - 0
+     - 0
+     - 3.55

@@ -1,0 +1,224 @@
+Release 1.5: timing under the crosstalk bound
+=============================================
+
+Release 1.5 keeps release 1.4.1's RTL, floorplan, macro placement, pad ring
+and placement flow. It closes timing against the crosstalk bound, which release
+1.4.1 failed by 1.311 ns of setup and 0.076 ns of hold: the clock nets above the
+leaf level are routed on a spacing rule, the longest of them also twice as
+wide, and the routed ECO rounds repair setup with the coupling counted as the
+bound counts it. The bound is now a check of ``make signoff``, and so is the
+rule (``make clock-rule-report``).
+
+Causes on release 1.4.1's layout
+--------------------------------
+
+The bound counts each coupling capacitor twice on late paths and leaves it out
+on early ones. Its setup misses were the lanes' multiplier paths. The five lanes
+share the south band's east half, since the tap bus and the lane sum pull every
+lane there, and placement mixes them: the 139 registers of lane 2 spread from
+x 1181 to 2387 um, and its multiplier from ``sample[0]`` to ``product_q[23]``
+spans 560 um, through nets of 100 to 300 um behind ``buf_1``, ``buf_2`` and
+``xnor2_1`` cells (``sample[0]`` itself drives 162 fF from an
+``sdfrbpq_1``, 1.03 ns at slow). Its hold misses were at the DEM and weight
+macros' inputs, whose capture clock comes through the macro row trunks. Those
+carried 50 and 60% of their capacitance in coupling, the trunk from the split
+38%, an rx_clk net through the east crossing channel 64%, and the clock nets
+above the leaf level 23% on average (``make clock-rule-report`` on release 1.4.1's layout,
+``clock_rule_clean16.txt``).
+
+Trials
+------
+
+Each trial ran from release 1.4.1's placement or from its own, on six threads,
+and was judged by the bound on the flow's own extraction, which gives release
+1.4.1's sign-off figures to the picosecond (-1.311 / -0.076 / -0.075 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Trial
+     - Result
+     - Decision
+   * - Lanes held below their weight macros: each lane's registers anchored
+       through global placement in a box under its macro, as the floorplan
+       first drew it
+     - Global route overflowed by 379 (310 on Metal3), almost all in the pad
+       ring west and east of the core, where nets from the lanes ran round
+       the spine; demand +12%
+     - dropped
+   * - The five lanes held side by side in the east half, 250 um each
+     - No overflow, but 5.2% more wire at global route (4.30 against
+       4.09 m) and setup TNS -3.43 ns against -2.06 on the estimate
+     - dropped
+   * - Routed ECO rounds on release 1.4.1's database, setup repaired on the
+       bound's late parasitics by sizing and pin swaps
+     - bound setup -1.311, then -0.788 and -0.422 ns after two rounds (TNS
+       -54.5, -4.5, -1.3 ns), 290 and 33 cells upsized, no cell added. That
+       repair still counted the capture clock's coupling once (review R55).
+     - kept, with the capture clock at the bound's count
+   * - The same rounds repairing hold on the bound's early parasitics
+     - 845 hold buffers in the first round
+     - dropped: hold stays on the extraction as it is
+   * - Spacing rule from the database's clock nets, default width
+     - The four trunks were still signal nets at the tree stage and took no
+       rule (review R57). Bound before the ECO rounds: setup -1.251, hold
+       -0.130 / -0.133 ns
+     - query taken from the timer's clock network
+   * - Seventeenth clean run (build inputs 71faa22): the rule on the 458
+       nets above the leaf level, the six nets of 1 mm or more also twice as
+       wide
+     - Global route without overflow, demand 450,217 against 430,853
+       (+4.5%). Bound after routing: setup -1.130, hold +0.154 at slow and
+       +0.040 ns at fast; after the first ECO round -0.413, +0.083 and
+       -0.013 ns. In the second round, after the antenna repair put a diode
+       on the clk pad buffer's net, the detailed router left that net and the
+       trunk unconnected (DRT-0206) and the run stopped
+     - default width on every rule net; the bound's hold repaired to zero in
+       the ECO rounds
+
+Clock spacing rule
+------------------
+
+At the end of the tree stage every clock net that drives another clock cell
+goes on a non-default rule with 0.42 um spacing on Metal2 to Metal5, twice the
+kit's minimum, at the default width: 458 nets, found from the timer's clock
+network, and 1,079 leaf nets on the default rule. The rule is applied after the
+tree is built and balanced, so the tree stage's figures are release 1.4.1's
+(bands 2.636 and 2.704 ns at slow, register latency 2.527 ns).
+
+Global routing took 4.5% more of the routing resources than on release 1.4.1's
+tree (demand 450,217 against 430,853, 17.52% against 16.77%) and overflowed
+nowhere. Three nets on the rule cross the spine: the clk pad buffer's net and
+the trunk from the split through the west crossing channel, and an rx_clk net
+through the east one. At the global route the channels carried 53 and 59 nets
+against 57 and 58 (``scripts/measure_spine.tcl``), and no clock net above the
+leaf level runs on Metal5 over a macro, before or after. The two nets in the
+west channel came out 37% heavier than on the default rule (325 and 376 fF
+against 237 and 276 fF routed), because the rule pushed them off the
+channel's straight tracks, and on the global route's estimate the trunk was
+2.9 times as heavy (541 against 187 fF). That estimate put the north band's
+clock late at the global route (hold -1.087 ns at fast before the repair), and
+the repair put six hold cells on a scan input into the north band, whose setup
+then read -1.224 ns after routing until the first ECO round sized its drivers.
+The two macro row trunks, which run along the rows beside the spine, came out
+lighter (211 and 163 fF against 297 and 289 fF).
+
+ECO rounds on the bound
+-----------------------
+
+Each round repairs setup on the bound's parasitics (coupling twice on late
+paths, none on early ones) by sizing alone, then the bound's hold to zero on
+the same parasitics, then hold on the extraction with the flow's 0.14 ns
+margin. Each round reports the bound before its edits (``routed_bound``) and
+on its own extraction (``extracted_bound``). In the eighteenth clean run:
+
+.. list-table:: Bound at slow (setup, hold) and fast (hold) on the flow's extraction, ns
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow (TNS)
+     - Hold, slow
+     - Hold, fast
+     - Hold buffers added
+   * - after routing
+     - -1.505 (-49.9)
+     - +0.161
+     - +0.045
+     - 19 at global route
+   * - first round
+     - -0.430 (-2.2)
+     - +0.287
+     - +0.088
+     - 151
+   * - second round
+     - -0.166 (-0.21)
+     - +0.287
+     - +0.091
+     - 8
+   * - third round
+     - -0.165 (-0.17)
+     - +0.257
+     - +0.090
+     - 1
+   * - fourth round
+     - -0.165 (-0.17)
+     - +0.287
+     - +0.091
+     - 0
+
+The setup repair's own count ran ahead of the extraction in every round: the
+third round reported +0.277 ns for the endpoint that its extraction then put
+at -0.165 ns. Part of the gap (0.08 ns at the start of that round) came from
+the nets that the electrical repair had just buffered, which keep no
+parasitics until the next extraction. The rest comes with the reroute of the
+resized cells' nets and the legalization of the larger cells. Two orders that
+repair setup ahead of the electrical repair were tried on this run's routed
+database and both stopped in the first round: inside the incremental global
+route the electrical repair could not rebuild a resized cell's net from the
+global route (RSZ-0074), and ahead of it the resizer crashed in the global
+router's callback. The patch is kept out of the main line.
+
+Eighteenth clean run
+--------------------
+
+One uninterrupted ``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=12
+BACKEND_THREADS=0-11 SIGNOFF_CORES=12`` on a fresh clone of cacea65 inside the
+project's folder, with an empty ``build/`` and ``HOME``. Synthesis and
+placement gave release 1.4.1's databases to the byte. Sign-off gave SIGNOFF
+PASS (30 checks). No release run was made, since two of the release's own
+targets were missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4.1 (sixteenth run)
+     - Eighteenth run
+   * - Crosstalk bound, setup at slow (flow's extraction)
+     - -1.311 ns, 102 endpoints
+     - -0.165 ns, 1 endpoint (missed)
+   * - Crosstalk bound, hold at slow / fast (flow's extraction)
+     - -0.076 / -0.075 ns
+     - +0.287 / +0.091 ns
+   * - Clock nets above the leaf level on the spacing rule
+     - 0 of 458
+     - 458 of 458
+   * - Setup / hold (sign-off)
+     - +0.500 / +0.141 ns
+     - +0.494 / +0.140 ns
+   * - Bands at slow, spread north / south, offset
+     - 0.276 / 0.455, +0.197 ns
+     - 0.218 / 0.335, -0.060 ns
+   * - Hold buffers (at most 764)
+     - 692
+     - 797 (missed)
+   * - Power at typical, workload
+     - 74.57 mW
+     - 74.27 mW (clock network 10.89 mW)
+   * - Capture simulation
+     - seed 1, 0 wrong
+     - seeds 1 and 2, 34,650 and 34,626 bits compared, 0 wrong
+   * - Data transition at slow, address nets, spares
+     - pass
+     - pass (every core pin at most 1.0 ns, 100 nets within 1.5)
+
+The spacing rule brought the bound's hold into the macros from -0.076 ns to
++0.287 ns at slow without a hold cell for it. The band offset turned from
++0.197 to -0.060 ns, the north band now the later, since the trunk from the
+split to the north root came out heavier on the rule (above).
+The hold buffers grew by 105: 151 in the first ECO round, after its setup
+repair had upsized 289 cells on the bound, and 19 at the global route on scan
+inputs into the north band behind the trunk's estimate.
+
+Open
+----
+
+Both misses stand in ``signoff/pending``. A next attempt would keep the two
+nets through the crossing channels on the default rule (a tree stage patch
+that does so was routed in a trial to the global route, where the estimate of
+hold at fast came to -0.291 ns against -1.087), and find a setup repair whose
+count holds after the reroute. Not run for this release: the release run, the
+capture check's planted faults on this netlist, and the clock rule report's
+coupling shares on this layout, which ``make signoff`` was still producing
+when this record was written.

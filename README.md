@@ -17,7 +17,23 @@ bond pads.*
 
 ## Status
 
-Release 1.4.1 is the signed-off release. It keeps release 1.4's RTL,
+Release 1.5 is in progress and not signed off. Its work is in the main line:
+every clock net above the leaf level routed at twice the minimum spacing, the
+routed ECO rounds repairing setup on the project's crosstalk bound by sizing
+and the bound's hold to zero, the bound and the spacing rule among the checks
+of `make signoff`, and the capture simulation on two seeds (record of release
+1.5, Release 1.5: timing under the crosstalk bound). Its second clean run, the
+eighteenth (build inputs of cacea65), gave SIGNOFF PASS (30 checks) with setup
++0.494 ns, hold +0.140 ns and 74.27 mW, and met the bands (0.218 and 0.335 ns,
+offset -0.060 ns), but missed two of the release's own targets: the bound's
+setup still fails on one endpoint by 0.165 ns at slow (from -1.130 ns before
+the ECO rounds), and the layout has 797 hold buffers against 764. Both stand
+in `signoff/pending`, so `make signoff` on the main line exits non-zero. The
+seventeenth clean run (71faa22) stopped in its second ECO round when the
+detailed router left two double-width trunks unconnected (DRT-0206).
+
+Release 1.4.1 (1b397d7) stays the signed-off release, built from its own
+commit. It keeps release 1.4's RTL,
 floorplan and flow, and closes what a test or integration engineer would still
 have asked for. A capture cycle is simulated on the final netlist, the clock
 gates' enables join the crossing lists, power is given at every corner, the
