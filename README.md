@@ -26,8 +26,9 @@ of `make signoff`, and the capture simulation on two seeds (record of release
 eighteenth (build inputs of cacea65), gave SIGNOFF PASS (30 checks) with setup
 +0.494 ns, hold +0.140 ns and 74.27 mW, and met the bands (0.218 and 0.335 ns,
 offset -0.060 ns), but missed two of the release's own targets: the bound's
-setup still fails on one endpoint by 0.165 ns at slow (from -1.130 ns before
-the ECO rounds), and the layout has 797 hold buffers against 764. Both stand
+setup still fails on one endpoint by 0.005 ns at slow on sign-off's
+parasitics (0.165 ns on the flow's extraction, from -1.130 ns before the ECO
+rounds), while its hold passes (+0.287 and +0.091 ns), and the layout has 797 hold buffers against 764. Both stand
 in `signoff/pending`, so `make signoff` on the main line exits non-zero. The
 seventeenth clean run (71faa22) stopped in its second ECO round when the
 detailed router left two double-width trunks unconnected (DRT-0206).
