@@ -44,28 +44,39 @@ module geometry
   output logic [BIN_BITS-1:0]   next_bin
 );
 
-  // Pulse strobe
-  // The edge is registered once more than the tile strobe's, which centers the attach point
-  // on bit-times 4 to 7 of the receive sample at the pins.
+  // Strobe edges
+  // Each strobe's synchronizer has no reset, and its history flop is set by the chip reset and
+  // then follows the synchronizer, so a strobe that is high when a reset ends is taken only
+  // after it has been seen low. The pulse strobe's history stays on the chip reset through
+  // CTRL.CORE_RESET, while its edge and pending flops are held in the core reset, so a strobe
+  // that rose during CORE_RESET is never taken. The pulse strobe's edge is registered once more
+  // than the tile strobe's, which centers the attach point on bit-times 4 to 7 of the receive
+  // sample at the pins.
   logic pulse_sync;
   logic pulse_seen;
   logic pulse_rise;
   logic pulse_pending;
   logic strobe;
 
-  sync_2ff u_pulse_sync (
+  sync_2ff #(.RESET(1'b0)) u_pulse_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (chip_rst_n),
     .d     (pulse_strobe),
     .q     (pulse_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pulse_seen <= 1'b0;
-      pulse_rise <= 1'b0;
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      pulse_seen <= 1'b1;
     end else begin
       pulse_seen <= pulse_sync;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_rise <= 1'b0;
+    end else begin
       pulse_rise <= pulse_sync && !pulse_seen;
     end
   end
@@ -85,7 +96,7 @@ module geometry
   logic tile_sync;
   logic tile_seen;
 
-  sync_2ff u_tile_sync (
+  sync_2ff #(.RESET(1'b0)) u_tile_sync (
     .clk   (clk),
     .rst_n (chip_rst_n),
     .d     (tile_strobe),
@@ -94,7 +105,7 @@ module geometry
 
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
-      tile_seen <= 1'b0;
+      tile_seen <= 1'b1;
       tile_edge <= 1'b0;
     end else begin
       tile_seen <= tile_sync;

@@ -56,6 +56,7 @@ module lane_sum
   logic                       sum_valid;
   logic signed [ACC_BITS-1:0] sum_i;
   logic signed [ACC_BITS-1:0] sum_q;
+  logic [4:0]                 sum_shift;
 
   clock_gate u_gate_sum (
     .clk         (clk),
@@ -68,9 +69,11 @@ module lane_sum
     if (!rst_n) begin
       sum_i <= '0;
       sum_q <= '0;
+      sum_shift <= '0;
     end else begin
       sum_i <= total_i;
       sum_q <= total_q;
+      sum_shift <= out_shift;
     end
   end
 
@@ -85,11 +88,13 @@ module lane_sum
   end
 
   // Rounding
+  // The shift that the half was added for is registered with the sum, so a GEOM write between
+  // the two stages never mixes two OUT_SHIFT values in one word.
   logic signed [ACC_BITS-1:0] rounded_i;
   logic signed [ACC_BITS-1:0] rounded_q;
 
-  assign rounded_i = sum_i >>> out_shift;
-  assign rounded_q = sum_q >>> out_shift;
+  assign rounded_i = sum_i >>> sum_shift;
+  assign rounded_q = sum_q >>> sum_shift;
 
   logic                       round_clk;
   logic signed [ACC_BITS-1:0] scaled_i;

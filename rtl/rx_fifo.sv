@@ -1,7 +1,8 @@
 // Receive FIFO from rx_clk to clk: four 192-bit words held in gated flops on the write side, with
 // Gray-coded pointers crossing through two-flop synchronizers. A word that finds the FIFO full is
 // dropped and flips overflow_toggle. rd_valid is registered, so it rises at the third rd_clk edge
-// after the write edge, or the fourth when the first one misses the pointer change.
+// after the write edge, or the fourth when the first one misses the pointer change. The read
+// pointer never moves in two cycles in a row.
 module rx_fifo (
     input  logic         wr_clk,
     input  logic         wr_rst_n,
@@ -103,11 +104,25 @@ module rx_fifo (
 
     assign rd_count = {rd_gray[2], rd_ptr};
 
-    // A follow or flush can move rd_gray by more than one step. The write side may then see a
-    // mixed code for one cycle, which is harmless because the FIFO is empty after the jump.
+    // A follow or flush drops the words that the read side has seen, up to the write pointer
+    // that it sees in that cycle. The read pointer steps there one Gray step at a time, with a
+    // cycle between steps, so that the write side's synchronizer, whose bits may arrive up to a
+    // cycle apart, only ever holds one pointer value or the next. No word is valid until the
+    // cycle after the last step, so a pop never follows a step at once.
+    logic       drop;
+    logic [2:0] drop_to;
+    logic       dropping;
+    logic [2:0] drop_end;
+    logic       step;
+    logic       stepped;
+    logic       drop_left;
+
+    assign drop = rd_follow || rd_flush || dropping;
+    assign drop_to = (rd_follow || rd_flush) ? wr_ptr_sync : drop_end;
+
     always_comb begin
-        if (rd_follow || rd_flush) begin
-            rd_ptr_next = wr_ptr_sync;
+        if (drop) begin
+            rd_ptr_next = (rd_count != drop_to && !stepped) ? rd_count + 3'd1 : rd_count;
         end else if (rd_pop) begin
             rd_ptr_next = rd_count + 3'd1;
         end else begin
@@ -115,15 +130,24 @@ module rx_fifo (
         end
     end
 
+    assign step = rd_ptr_next != rd_count;
+    assign drop_left = drop && (step || rd_ptr_next != drop_to);
+
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             rd_ptr <= '0;
             rd_gray <= '0;
             rd_valid <= 1'b0;
+            dropping <= 1'b0;
+            drop_end <= '0;
+            stepped <= 1'b0;
         end else begin
             rd_ptr <= rd_ptr_next[1:0];
             rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
-            rd_valid <= rd_ptr_next != wr_ptr_sync;
+            rd_valid <= !drop_left && rd_ptr_next != wr_ptr_sync;
+            dropping <= drop_left;
+            drop_end <= drop_to;
+            stepped <= step;
         end
     end
 
