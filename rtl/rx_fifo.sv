@@ -1,8 +1,7 @@
 // Receive FIFO from rx_clk to clk: four 192-bit words held in gated flops on the write side, with
 // Gray-coded pointers crossing through two-flop synchronizers. A word that finds the FIFO full is
 // dropped and flips overflow_toggle. rd_valid is registered, so it rises at the third rd_clk edge
-// after the write edge, or the fourth when the first one misses the pointer change. The read
-// pointer never moves in two cycles in a row.
+// after the write edge, or the fourth when the first one misses the pointer change.
 module rx_fifo (
     input  logic         wr_clk,
     input  logic         wr_rst_n,
@@ -21,8 +20,9 @@ module rx_fifo (
 
     logic [3:0][191:0] words;
 
-    // The top bit of a Gray count equals that of its binary count, so each side registers it
-    // once. Flat synthesis would merge the two copies anyway.
+    // The top bit of a Gray count equals that of its binary count, so the write side registers it
+    // once, and the read side keeps the pointer that it shows in Gray alone. Flat synthesis would
+    // merge the copies anyway.
     logic [2:0] wr_ptr;
     logic [1:0] wr_gray;
     logic [2:0] wr_code;
@@ -30,8 +30,8 @@ module rx_fifo (
     logic       full;
     logic       write;
 
-    logic [1:0] rd_ptr;
     logic [2:0] rd_count;
+    logic [2:0] rd_shown;
     logic [2:0] rd_gray;
     logic [2:0] wr_gray_sync;
     logic [2:0] wr_ptr_sync;
@@ -102,27 +102,10 @@ module rx_fifo (
     assign wr_ptr_sync = {wr_gray_sync[2], wr_gray_sync[2] ^ wr_gray_sync[1],
                           wr_gray_sync[2] ^ wr_gray_sync[1] ^ wr_gray_sync[0]};
 
-    assign rd_count = {rd_gray[2], rd_ptr};
-
-    // A follow or flush drops the words that the read side has seen, up to the write pointer
-    // that it sees in that cycle. The read pointer steps there one Gray step at a time, with a
-    // cycle between steps, so that the write side's synchronizer, whose bits may arrive up to a
-    // cycle apart, only ever holds one pointer value or the next. No word is valid until the
-    // cycle after the last step, so a pop never follows a step at once.
-    logic       drop;
-    logic [2:0] drop_to;
-    logic       dropping;
-    logic [2:0] drop_end;
-    logic       step;
-    logic       stepped;
-    logic       drop_left;
-
-    assign drop = rd_follow || rd_flush || dropping;
-    assign drop_to = (rd_follow || rd_flush) ? wr_ptr_sync : drop_end;
-
+    // A follow or flush moves the read pointer onto the write pointer, which empties the FIFO.
     always_comb begin
-        if (drop) begin
-            rd_ptr_next = (rd_count != drop_to && !stepped) ? rd_count + 3'd1 : rd_count;
+        if (rd_follow || rd_flush) begin
+            rd_ptr_next = wr_ptr_sync;
         end else if (rd_pop) begin
             rd_ptr_next = rd_count + 3'd1;
         end else begin
@@ -130,27 +113,41 @@ module rx_fifo (
         end
     end
 
-    assign step = rd_ptr_next != rd_count;
-    assign drop_left = drop && (step || rd_ptr_next != drop_to);
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_count <= '0;
+            rd_valid <= 1'b0;
+        end else begin
+            rd_count <= rd_ptr_next;
+            rd_valid <= rd_ptr_next != wr_ptr_sync;
+        end
+    end
+
+    // Pointer shown to the write side
+    // It follows the read pointer one Gray step at a time with a cycle between steps, so that the
+    // write side's synchronizer, whose bits may arrive up to a cycle apart, only ever holds one
+    // value or the next. It lags the read pointer only after a follow or flush, which makes the
+    // write side's full test cautious and never wrong.
+    logic [2:0] rd_shown_next;
+    logic       step;
+    logic       stepped;
+
+    assign rd_shown = {rd_gray[2], rd_gray[2] ^ rd_gray[1], rd_gray[2] ^ rd_gray[1] ^ rd_gray[0]};
+    assign rd_shown_next = rd_shown + 3'd1;
+    assign step = rd_shown != rd_ptr_next && !stepped;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
-            rd_ptr <= '0;
             rd_gray <= '0;
-            rd_valid <= 1'b0;
-            dropping <= 1'b0;
-            drop_end <= '0;
             stepped <= 1'b0;
         end else begin
-            rd_ptr <= rd_ptr_next[1:0];
-            rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
-            rd_valid <= !drop_left && rd_ptr_next != wr_ptr_sync;
-            dropping <= drop_left;
-            drop_end <= drop_to;
+            if (step) begin
+                rd_gray <= rd_shown_next ^ (rd_shown_next >> 1);
+            end
             stepped <= step;
         end
     end
 
-    assign rd_data = words[rd_ptr];
+    assign rd_data = words[rd_count[1:0]];
 
 endmodule
