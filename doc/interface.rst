@@ -164,9 +164,11 @@ Frequency lock. The latency from receive pin to output pin is fixed while
 ``rx_clk`` is frequency-locked to ``clk``, which is the case when both come from
 the instrument's reference oscillator. Their phase is arbitrary and may wander.
 The core crossing then adds up to one cycle of uncertainty, and the latency is
-one of two adjacent values for a given phase. Under a frequency offset the
-latency drifts, and it is brought back at each accepted pulse strobe (see
-Re-centering).
+one of two adjacent values for a given phase. While the phase wanders, a sample
+whose phase crosses a ``clk`` edge between its capture and its FIFO write can
+take one cycle less or more than those two values (26 or 29). Under a frequency
+offset the latency drifts, and it is brought back at each accepted pulse strobe
+(see Re-centering).
 
 
 Receive framing
@@ -371,10 +373,10 @@ a sample (5 cycles in 6,250 samples at 100 ppm). The latency grows with it.
 
 At each accepted pulse strobe, attached to sample ``a``, the core looks at the
 wait of slot ``a``. If it is more than 2 cycles, the FIFO is emptied when slot
-``a`` ends, so sample ``a + 1`` is dropped, and the next slot begins on the next
-word to arrive, with a wait of 0. ``STATUS.RECENTERED`` is set. Because ``D`` is
-at least 2, the dropped sample is never a window sample. The window count,
-range index and history skip it.
+``a`` ends: the words waiting then are dropped, sample ``a + 1`` among them, and
+the next slot begins on the next word to arrive, with a wait of 0.
+``STATUS.RECENTERED`` is set. Because ``D`` is at least 2, the dropped sample is
+never a window sample. The window count, range index and history skip it.
 
 The latency within a window is then at most the frequency-lock latency plus 2
 plus ``8 x offset x (D + L)`` cycles. At 100 ppm it stays within 40 cycles
@@ -477,8 +479,11 @@ Where requests meet:
      - Taken at each slot start. Slots that began with it clear send no word.
    * - ``WIN_DELAY``, ``WIN_LENGTH`` or ``GEOM`` written during a window
      - ``WIN_DELAY`` and ``WIN_LENGTH`` are taken at the next accepted strobe.
-       ``GEOM`` fields act from the next slot and should be written only
-       between windows.
+       A ``GEOM`` write reaches every word from the second slot that begins
+       after the write is performed; earlier words, those in flight included,
+       may use the old or the new value of each field, and each word is
+       rounded with one ``OUT_SHIFT``. ``GEOM`` should be written only between
+       windows.
    * - A status bit read in the cycle in which it is set
      - The read returns the value before the set; the next read shows it.
    * - A status bit cleared in the cycle in which it is set
@@ -509,11 +514,11 @@ starts with ``spi_cs_n`` falling and ends with it rising.
      - data, most significant bit first, on ``spi_mosi`` (write) or
        ``spi_miso`` (read)
 
-A transfer may carry any number of data words. The address increments after
-each word. A write is performed in the core within 10 ``clk`` cycles after the
-last bit of its word. A read word is fetched while the previous 8 or 32 bits are
-shifted. A final word of fewer than 32 bits is discarded. Addresses outside the
-map read as 0 and ignore writes.
+A transfer may carry any number of data words. The address increments after each
+word and wraps from 0x7FFF to 0x0000. A write is performed in the core within 10
+``clk`` cycles after the last bit of its word. A read word is fetched while the
+previous 8 or 32 bits are shifted. A final word of fewer than 32 bits is
+discarded. Addresses outside the map read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +611,9 @@ read as 0. Every register is reset by ``rst_n`` to the value given, except
      - R, W1C
      - Sticky: bit 0 ``RX_OVERFLOW``, bit 1 ``STROBE_EARLY``, bit 2
        ``TABLE_ERR``, bit 3 ``WEIGHT_ERR``, bit 4 ``RECENTERED``, bit 5
-       ``SATURATED``. Live: bit 8 window open. Reset 0.
+       ``SATURATED``. Live: bit 8 window open, set from the slot start of the
+       first window sample to the slot start of the sample after the last
+       (each one cycle after that slot start). Reset 0.
    * - 0x0007
      - ``IRQ_MASK``
      - RW
@@ -643,16 +650,23 @@ Resets
    * - ``CTRL.RX_RESET``
      - Receive capture, deserializer and both sides of the FIFO. Words in
        flight are lost. The core sees no words, so no slots begin and the
-       window count pauses.
-     - 8 ``clk`` cycles, with ``rx_clk`` running. After release, capture
-       waits for the next ``rx_frame``.
+       window count pauses. A pulse strobe detected and not yet attached is
+       kept, and attaches to the first slot after the reset.
+     - 8 ``clk`` cycles, with ``rx_clk`` running. The receive side enters
+       reset as the write that sets the bit is performed, and leaves it 2 to
+       3 ``rx_clk`` cycles after the write that clears it is performed. After
+       release, capture waits for the next ``rx_frame``.
    * - ``CTRL.CORE_RESET``
      - History (to zero), geometry, window logic (to idle), lanes, lane sum
-       and output. While it is set the FIFO read pointer follows the write
-       pointer, so no backlog is left when it ends, and received words are
-       dropped without ``RX_OVERFLOW``. Pulse strobes are ignored. Registers,
-       tables, bank state and status keep their values, table accesses over
-       SPI are still performed, and a tile strobe still sets ``TILE_SEEN``.
+       and output, and a pulse strobe detected and not yet attached to a
+       slot. While it is set the FIFO read pointer follows the write pointer,
+       so no backlog is left when it ends, and received words are dropped
+       without ``RX_OVERFLOW``. Pulse strobes are ignored, and one that rose
+       while the bit was set is not taken when it clears, even if still high;
+       one that rises at the pin within the last 2 ``clk`` cycles before the
+       clearing write is performed may be taken. Registers, tables, bank
+       state and status keep their values, table accesses over SPI are still
+       performed, and a tile strobe still sets ``TILE_SEEN``.
      - 8 ``clk`` cycles. The first slot after release begins on the next
        word to arrive.
    * - ``spi_cs_n`` high
@@ -666,9 +680,14 @@ has been high for 100 ns is decoded normally. A transfer that starts after
 ``rst_n`` has risen and ``spi_cs_n`` has been high for 100 ns is accepted from
 its first bit.
 
+A strobe that is high at the first ``clk`` edge after ``rst_n`` rises is taken
+only after it has been seen low. One that rises after the second edge is taken,
+and one that rises between the two may be taken or not.
+
 No port accepts a transfer while the logic behind it is in reset. An access in
 the first cycle after a reset ends (the first ``rx_frame``, the first SPI
-edge after the minimum ``spi_cs_n`` high time) is accepted.
+edge after the minimum ``spi_cs_n`` high time, the first strobe edge) is
+accepted.
 
 
 Memory BIST
@@ -691,12 +710,19 @@ A 0 is a word of zeros and a 1 a word of ones. The run takes about 10,300
 ``clk`` cycles from the release of ``rst_n``. At its end ``done`` rises.
 ``fail`` is set if any read differed, together with the fail bit of each macro
 that differed. ``fail`` can rise before ``done``; it is final once ``done`` is
-high. In BIST mode
-``tx_data[0]`` shows done and ``tx_data[1]`` fail, while ``tx_frame`` and
-``tx_data[3:2]`` stay low. The ``BIST`` register can be read over SPI in BIST
-mode and after returning to functional mode through ``rst_n``. The results are
-cleared when a run starts and are undefined before the first run after
-power-up. Table accesses over SPI are ignored in BIST mode.
+high. In BIST mode ``tx_data[0]`` shows done and ``tx_data[1]`` fail, while
+``tx_frame`` and ``tx_data[3:2]`` stay low. The ``BIST`` register can be read
+over SPI in BIST mode and after returning to functional mode through ``rst_n``.
+The results are cleared at the fourth or fifth ``clk`` edge after ``rst_n``
+rises, when the run starts, and are undefined before the first run after
+power-up. Until then the ``BIST`` register holds the previous run's result, and
+``tx_data[1:0]`` show it from the first edge after the reset ends to the fifth
+or sixth edge, so ``done`` is watched on the pins after the sixth edge. Table
+accesses over SPI are ignored in BIST mode: a write changes nothing, a read
+returns 0, and neither sets ``TABLE_ERR`` or ``WEIGHT_ERR``. The receive path,
+window logic and lanes keep running on what the macros return; no word is sent,
+and any sticky status bit that they set, ``SATURATED`` among them, carries no
+meaning.
 
 
 Modes

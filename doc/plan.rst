@@ -691,6 +691,15 @@ The last RTL changes came from these runs:
    * - Commit
      - Change
      - Reason
+   * - ba54a48
+     - Strobe synchronizers without reset and history flops set by the chip
+       reset; ``OUT_SHIFT`` registered with the lane sum; the read pointer that
+       the FIFO shows its write side follows the read pointer one Gray step at
+       a time, a cycle apart.
+     - Interface, Resets, Where requests meet and Re-centering: a strobe high
+       at a reset's release was taken as new, a ``GEOM`` write could round a
+       word with two ``OUT_SHIFT`` values, and a jump of the read pointer could
+       show the write side a false full.
    * - a8d394d
      - BIST done and fail leave through the tx pin flops.
      - Placed timing: the mux from the sequencer to the tx pads missed
