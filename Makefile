@@ -138,9 +138,11 @@ SIGNOFF_CONFIG := signoff/dbf_chip.toml
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci ci-function ci-early check-weight-cache check-spi-release signoff signoff-run
+.PHONY: ci ci-function ci-early check-weight-cache check-spi-release check-strobe-reset check-geom-write \
+        check-rx-fifo signoff signoff-run
 
-ci: ci-function check-weight-cache check-spi-release place floorplan-check check-spares ci-early
+ci: ci-function check-weight-cache check-spi-release check-strobe-reset check-geom-write check-rx-fifo \
+    place floorplan-check check-spares ci-early
 
 # Weight store against release 1.2's, random traffic on three seeds
 check-weight-cache:
@@ -149,6 +151,18 @@ check-weight-cache:
 # spi_miso low at the start of a transfer after a read that ended on a 1
 check-spi-release:
 	scripts/check_spi_release.sh $(CHECK_DIR)/spi_release
+
+# Strobes held across rst_n and CTRL.CORE_RESET, and strobes just after them
+check-strobe-reset:
+	scripts/check_strobe_reset.sh $(CHECK_DIR)/strobe_reset
+
+# GEOM writes during a window: every word rounded with one OUT_SHIFT
+check-geom-write:
+	scripts/check_geom_write.sh $(CHECK_DIR)/geom_write
+
+# Receive FIFO alone, with skew on each pointer bit across flushes and follows
+check-rx-fifo:
+	scripts/check_rx_fifo.sh $(CHECK_DIR)/rx_fifo
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci_function
