@@ -45,15 +45,15 @@ module geometry
 );
 
   // Strobe edges
-  // Each strobe's synchronizer has no reset, and its history flop is set by the chip reset and
-  // then follows the synchronizer, so a strobe that is high when a reset ends is taken only
-  // after it has been seen low. The pulse strobe's history stays on the chip reset through
-  // CTRL.CORE_RESET, while its edge and pending flops are held in the core reset, so a strobe
-  // that rose during CORE_RESET is never taken. The pulse strobe's edge is registered once more
-  // than the tile strobe's, which centers the attach point on bit-times 4 to 7 of the receive
-  // sample at the pins.
+  // Each strobe's synchronizer has no reset, and its history flop, which records a low pin, is
+  // cleared by the chip reset and then follows the synchronizer, so a strobe that is high when a
+  // reset ends is taken only after it has been seen low. The pulse strobe's history stays on the
+  // chip reset through CTRL.CORE_RESET, while its edge and pending flops are held in the core
+  // reset, so a strobe that rose during CORE_RESET is never taken. The pulse strobe's edge is
+  // registered once more than the tile strobe's, which centers the attach point on bit-times 4
+  // to 7 of the receive sample at the pins.
   logic pulse_sync;
-  logic pulse_seen;
+  logic pulse_low;
   logic pulse_rise;
   logic pulse_pending;
   logic strobe;
@@ -67,9 +67,9 @@ module geometry
 
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
-      pulse_seen <= 1'b1;
+      pulse_low <= 1'b0;
     end else begin
-      pulse_seen <= pulse_sync;
+      pulse_low <= !pulse_sync;
     end
   end
 
@@ -77,7 +77,7 @@ module geometry
     if (!rst_n) begin
       pulse_rise <= 1'b0;
     end else begin
-      pulse_rise <= pulse_sync && !pulse_seen;
+      pulse_rise <= pulse_sync && pulse_low;
     end
   end
 
@@ -94,7 +94,7 @@ module geometry
   // Tile strobe
   // Bank state survives a core reset, so the tile strobe is kept on the chip reset.
   logic tile_sync;
-  logic tile_seen;
+  logic tile_low;
 
   sync_2ff #(.RESET(1'b0)) u_tile_sync (
     .clk   (clk),
@@ -105,11 +105,11 @@ module geometry
 
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
-      tile_seen <= 1'b1;
+      tile_low <= 1'b0;
       tile_edge <= 1'b0;
     end else begin
-      tile_seen <= tile_sync;
-      tile_edge <= tile_sync && !tile_seen;
+      tile_low <= !tile_sync;
+      tile_edge <= tile_sync && tile_low;
     end
   end
 

@@ -122,7 +122,7 @@ reason = "chip reset and the receive reset bit, asserted at once and released th
 scheme = "synchroniser"
 from = ["u_core.u_rx_fifo.wr_gray", "u_core.u_rx_fifo.wr_ptr[2]", "u_core.u_rx_fifo.rd_gray", "u_core.u_rx_fifo.overflow_toggle",
         "u_core.u_spi_slave.request_toggle"]
-reason = "Gray pointers (the top bit is shared with the binary count), the overflow toggle and the SPI request toggle, two flops each"
+reason = "Gray pointers (on the write side the top bit is shared with the binary count), the overflow toggle and the SPI request toggle, two flops each"
 
 [[crossing]]
 scheme = "qualified"
