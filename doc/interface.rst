@@ -714,15 +714,15 @@ high. In BIST mode ``tx_data[0]`` shows done and ``tx_data[1]`` fail, while
 ``tx_frame`` and ``tx_data[3:2]`` stay low. The ``BIST`` register can be read
 over SPI in BIST mode and after returning to functional mode through ``rst_n``.
 The results are cleared at the fourth or fifth ``clk`` edge after ``rst_n``
-rises, when the run starts, and are undefined before the first run after
-power-up. Until then the ``BIST`` register holds the previous run's result, and
-``tx_data[1:0]`` show it from the first edge after the reset ends to the fifth
-or sixth edge, so ``done`` is watched on the pins after the sixth edge. Table
-accesses over SPI are ignored in BIST mode: a write changes nothing, a read
-returns 0, and neither sets ``TABLE_ERR`` or ``WEIGHT_ERR``. The receive path,
-window logic and lanes keep running on what the macros return; no word is sent,
-and any sticky status bit that they set, ``SATURATED`` among them, carries no
-meaning.
+rises, when the run starts, the fail bits of the macros one edge later, and are
+undefined before the first run after power-up. Until then the ``BIST`` register
+holds the previous run's result, and ``tx_data[1:0]`` show it from the first
+edge after the reset ends to the fifth or sixth edge, so ``done`` is watched on
+the pins after the sixth edge. Table accesses over SPI are ignored in BIST mode:
+a write changes nothing, a read returns 0, and neither sets ``TABLE_ERR`` or
+``WEIGHT_ERR``. The receive path, window logic and lanes keep running on what
+the macros return; no word is sent, and any sticky status bit that they set,
+``SATURATED`` among them, carries no meaning.
 
 
 Modes

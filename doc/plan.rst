@@ -691,11 +691,12 @@ The last RTL changes came from these runs:
    * - Commit
      - Change
      - Reason
-   * - ba54a48
-     - Strobe synchronizers without reset and history flops set by the chip
-       reset; ``OUT_SHIFT`` registered with the lane sum; the read pointer that
-       the FIFO shows its write side follows the read pointer one Gray step at
-       a time, a cycle apart.
+   * - ba54a48, 19e2a7b and the commit after them
+     - Strobe synchronizers without reset and history flops cleared by the
+       chip reset (ba54a48, the last form after it); ``OUT_SHIFT`` registered
+       with the lane sum (ba54a48); the read pointer that the FIFO shows its
+       write side follows the read pointer one Gray step at a time, a cycle
+       apart (19e2a7b).
      - Interface, Resets, Where requests meet and Re-centering: a strobe high
        at a reset's release was taken as new, a ``GEOM`` write could round a
        word with two ``OUT_SHIFT`` values, and a jump of the read pointer could

@@ -44,7 +44,7 @@ their own.
   ``against = "pin"`` for every port), so the constraints do not use the
   sign-off command's mean-arrival procedure.
 - The one surviving mutant, the lost reset of the receive FIFO's word storage
-  (``rtl/rx_fifo.sv:82``), is not observable at a pin in functional or BIST
+  (``rtl/rx_fifo.sv:83``), is not observable at a pin in functional or BIST
   mode: a stored word is read only under ``rd_valid``, after a write since both
   pointers last left reset together, and no reset clears one side alone. The
   argument is in the plan's Verification section. No test can kill it, so it
@@ -90,6 +90,44 @@ their own.
 
   With the register cleared by ``spi_cs_n`` directly, it fails on the held
   data instead (``pad data 0 10 ns after spi_cs_n rose, expected 1 held``).
+- The locked bench holds no strobe across a reset, writes ``GEOM`` only
+  between windows and never shows the receive FIFO's write side a skewed
+  pointer, so three checks of ``make ci`` cover the mends of commits ba54a48
+  and 19e2a7b. Each was seen failing on the RTL before them (commit 1fd7313),
+  which its script takes as its second argument.
+
+  ``make check-strobe-reset`` runs ``dbf_chip`` in Verilator through 17
+  cases: pulse and tile strobes held high across ``rst_n`` (100 to 200 ns)
+  and across the write that clears ``CTRL.CORE_RESET``, and strobes that rise
+  after each release or fall and rise again, which must be taken. It judges
+  words sent, ``STATUS`` and ``BANKS``. Before the mends 9 cases failed (a
+  window of 20 words and a swap after the ``CORE_RESET`` write, ``BANKS``
+  ``0x00000004`` after ``rst_n``, ``STROBE_EARLY`` on the next real strobe);
+  after them all pass. It leaves out the 3-cycle release of the reset
+  synchronizer (the simulation releases after 2 edges), metastability,
+  ``RX_RESET`` and a tile strobe during ``CORE_RESET``.
+
+  ``make check-geom-write`` sends a 5,000-sample window with one unit weight
+  (slot 2, tap 5, bin 0, with zero tables holding the bin at 0) and rewrites
+  ``GEOM`` 60 times during it, ``OUT_SHIFT`` alternating 7 and 2. Each word
+  must equal its sample rounded with one of the two values in force. Before
+  the mend 10 words took the half of one value and the shift of the other;
+  after it none does (2,673 words at 7, 2,327 at 2). A write hits the cycle
+  between the two stages about one time in eight, so other seeds catch 2 to
+  9 words; saturation and ``OUT_SHIFT`` 0 are not reached.
+
+  ``make check-rx-fifo`` runs ``rx_fifo`` alone in Icarus with its own
+  transport delay of 0 to 10 ns on each bit of ``rd_gray`` and ``wr_code``
+  into the other side's synchronizer, over 56 segments of frequency offset
+  (0, 100 ppm, 1% and 3% either way) and phase, with 2,779 flushes and 2,260
+  follows at backlogs of 0 to 4 words. It checks every drop against a full
+  FIFO, the order, data and uniqueness of every word read, ``rd_valid`` low
+  during a follow, and that ``rd_gray`` changes one bit at a time and never
+  in two edges in a row. Before the mend it saw 7 drops with the FIFO not
+  full, the first where a flush took ``rd_gray`` from 001 to 110 and the
+  write side captured 000, and 2,096 changes of more than one bit; after it,
+  none. Metastability is not modelled: a bit that changes at an edge resolves
+  in the simulator's order.
 - The weight cache leaves the outputs as release 1.2's weight store gave them,
   which ``make check-weight-cache`` tests on random traffic against that store
   (three seeds of 2 million cycles), since no run of the locked bench rewrites
