@@ -890,3 +890,77 @@ equivalence check (5855 of 5855 registers) pass with the spares, the scan
 stitch and the floorplan check leave them apart, and the 1.44 um that an
 address register's slot leaves free before the scan stitch is narrower than
 the narrowest spare (1.92 um).
+
+
+Release 1.5 RTL mends
+---------------------
+
+Three mends of the RTL (plan, RTL freeze) were reviewed by a reviewer who had
+no part in them, given the changed RTL and the interface's Resets,
+Re-centering, Where requests meet and Memory BIST. The reviewer worked cases
+through the RTL and ran short simulations of ``rx_fifo`` beside its earlier
+form, of the geometry's strobe detectors with the reset synchronizer, and of
+the BIST sequencer with one collar, and a synthesis of the geometry on the slow
+Liberty. Sign-off's equivalence and gate-level checks were not part of the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R59
+     - The strobes' history flops were set to 1 by the chip reset. The kit
+       has no flop with an asynchronous set, so synthesis kept each as a
+       reset flop holding the complement under the RTL register's name, and
+       a register-by-register match against the RTL pairs them with opposite
+       polarity.
+     - minor
+     - Each history flop records a low pin (``pulse_low``, ``tile_low``),
+       cleared by the chip reset; the behaviour is the same.
+     - Sign-off's rtl and equiv checks; ``make check-strobe-reset``.
+   * - R60
+     - In test mode the chip reset comes straight from ``rst_n``, which the
+       tester pulls low only with the clocks stopped, so the strobe
+       synchronizers, which have no reset, keep what they held through it, and
+       a four-state simulation starts them at X.
+     - minor
+     - No change. Scan loads them as it loads every flop; the interface's
+       scan row names them and the BIST results as the flops without a reset.
+     - Review only.
+   * - R61
+     - The macros' fail bits (``BIST`` bits 16 and up) clear one edge after
+       ``done`` and ``fail``, since each collar clears at its first access,
+       which the interface did not say.
+     - minor
+     - The interface gives the extra edge.
+     - Review only.
+   * - R62
+     - The plan's list of RTL changes gave ba54a48 for the FIFO mend, whose
+       final form is 19e2a7b, and the sign-off configuration's crossing reason
+       said that both Gray pointers share their top bit with a binary count,
+       which the read side no longer does.
+     - minor
+     - Both corrected.
+     - Review only.
+
+Checked and found sound: the write side's full test with the lagging shown
+pointer (93 runs with 130,682 flushes and 729,482 follow cycles, full FIFOs at a
+flush, ``RX_RESET`` with the two sides released apart, ``rst_n`` and long
+``CORE_RESET``s: no overwrite, no pop out of order, no mixed capture, the shown
+pointer at most 3 behind the read pointer after an edge). Without skew the old
+and new FIFOs dropped the same words; with skew the new one dropped a few that
+the old one kept, each arriving 2.5 to 25.4 ns after the flush, inside the
+synchronizer's own delay, which the old one escaped only by a half-changed
+capture. No register duplicates another. The strobes take a rise after the
+first ``clk`` edge following ``rst_n``'s rise when the reset synchronizer
+releases after the second edge, every rise after the second edge, and a pulse
+strobe's rise in the last 2 cycles before the write that clears
+``CORE_RESET``; a detected strobe not yet attached is cleared by it. The half
+and the shift of the rounding come from one ``OUT_SHIFT``. The overflow
+toggle's and the SPI request toggle's detectors are reset with their sources,
+and no other edge detector runs off a source that its reset does not clear.

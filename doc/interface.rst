@@ -742,7 +742,8 @@ Modes
      - Every flop but the spare flops, which do no work, is on a scan chain
        (four on ``clk``, one on ``rx_clk``, one on ``spi_sclk``). Scan inputs
        are ``rx_data[5:0]``; outputs are ``tx_data[3:0]``, ``spi_miso`` and
-       ``irq``. Every flop's reset comes straight from ``rst_n``; the reset
+       ``irq``. Every flop's reset comes straight from ``rst_n`` (the strobe
+       synchronizers and the BIST results have none); the reset
        synchronizers are bypassed and the register-bit and ``spi_cs_n`` resets
        are blocked. ``scan_en`` shifts and enables every clock gate.
        ``spi_miso`` is driven whatever ``spi_cs_n`` is. Shift runs at 25 MHz.
