@@ -368,3 +368,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0
      - 3.55
+   * - ``release_1_5.rst`` (nineteenth clean run, on the RTL mends: global route without overflow, its hold repair on the estimate about five minutes an iteration, not finished when recorded; no layout)
+     - f9814bf
+     - global route (hold repair)
+     - -0.866 (estimate)
+     - -7.63
+     - -0.395 (fast, estimate)
+     - 0
+     - -
+     - 3.55

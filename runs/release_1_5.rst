@@ -219,6 +219,33 @@ coupling on all 458 nets together (9,856 fF on release 1.4.1's layout): at
 twice the spacing sign-off's extraction keeps almost no coupling capacitor on
 them, which was not looked into further.
 
+Nineteenth clean run: the RTL mends
+-----------------------------------
+
+The main line's RTL gained three mends after the eighteenth run (plan, RTL
+freeze): the strobes' synchronizers without reset and their history flops
+cleared by the chip reset, ``OUT_SHIFT`` registered with the lane sum, and the
+FIFO's shown read pointer following the read pointer one Gray step at a time.
+On the new RTL the locked bench, coverage and mutants pass (one survivor,
+``rtl/rx_fifo.sv:83``, as before), as do the three new checks of ``make ci``
+(Notes on the checks), and ``.ci/run`` passed on a fresh clone of 1a31565 in
+1,703 s on three cores.
+
+``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=12 BACKEND_THREADS=0-11
+SIGNOFF_CORES=12`` on a fresh clone of f9814bf, with an empty ``build/`` and
+``HOME``, was started at the session's 69th minute. Two earlier starts on
+ba54a48 and 19e2a7b were stopped within the first hour, when the FIFO mend and
+then the strobe history's set flops (review R59) changed. Synthesis gave 36,593
+logic and 5,972 sequential cells, placement 58.75% utilization, and the tree
+stage bands of 2.584 and 2.713 ns at slow (spread 0.374 and 0.455 ns). Global
+routing overflowed nowhere (demand 451,936, 17.59%). On the route's estimate
+setup read -0.866 ns at slow and hold -0.999 ns at fast on 489 endpoints (TNS
+-27.6 ns), and the stage's hold repair, which legalizes and routes again after
+each iteration, took about five minutes an iteration: after 20 iterations,
+1 h 40 min, it had inserted 68 buffers and held hold at -0.395 ns. The run had
+not left the global route stage when this record was written, so it gave no
+routed layout, no sign-off and no figure against the release's targets.
+
 Open
 ----
 
