@@ -246,6 +246,20 @@ each iteration, took about five minutes an iteration: after 20 iterations,
 not left the global route stage when this record was written, so it gave no
 routed layout, no sign-off and no figure against the release's targets.
 
+A timing session on the run's tree-stage database, routed globally in the same
+way, showed the two causes. Of the 496 endpoints under the 0.14 ns margin at
+fast, 288 are FIFO word bits on ``rx_clk``, whose gated clocks arrive about
+0.3 ns after the capture registers that feed them (``stored[169]`` at +0.039
+ns), so each takes a delay cell. The worst are the north band's registers
+behind the angle macros: on the estimate their clock arrives at 3.294 ns at
+fast, against 1.368 ns on the tree stage's own figure, which is the trunk's
+estimate on the spacing rule (Clock spacing rule, above), and
+``macro_data[10]`` of angle bank A reads -0.893 ns. The eighteenth run met the
+same estimate with 19 cells. A next run would take the three spine-crossing
+nets off the rule, as the trial above did, or leave the repair of such hold
+misses to the routed ECO rounds, and balance the FIFO words' gated clocks
+against the capture registers at the tree stage.
+
 Open
 ----
 
