@@ -98,10 +98,17 @@ foreach line [timing_summary] {
 }
 set before_repair [timing_summary]
 
-# Repair on global-route parasitics
+# Repair on global-route parasitics: loads, slews and setup
+# Hold is repaired at the tree stage on placement parasitics and in the routed ECO rounds on the
+# extraction, not here. The global route's estimate of the clock nets on the spacing rule is far
+# from their routes: in the eighteenth clean run it made the trunk from the split 541 fF against
+# 187 fF routed, and in the nineteenth it put the north band's clock at 3.294 ns at fast against
+# 1.368 ns at the tree stage, so that hold read -0.999 ns on 489 endpoints that the routed clock
+# does not show. Its repair there legalized and rerouted after each iteration, about five minutes
+# each, and had not finished after 1 h 40 min and 68 buffers.
 global_route -start_incremental
 repair_electrical
-repair_timing_modes
+repair_timing_modes setup
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
