@@ -588,7 +588,11 @@ on top of the specification's uncertainty and derate, so that sign-off finds at
 least +0.25 ns and +0.10 ns after extraction. Repaired to +0.05 and +0.08 ns, a
 layout came out at +0.110 and +0.058 ns. Each routed ECO round repairs hold on
 the extraction before its own edits, and the last round's edits once took hold
-at fast from +0.121 to +0.082 ns, which the hold margin covers. A data pin's
+at fast from +0.121 to +0.082 ns, which the hold margin covers. Hold is
+repaired at the tree stage and in the routed ECO rounds only: the global route
+stage repairs slews, loads and setup, since its estimate of the clock nets on
+the spacing rule is far from their routes (the north band's clock at 3.294 ns
+at fast against 1.368 ns at the tree stage in the nineteenth clean run). A data pin's
 transition is held to 1.0 ns at slow, a tenth of the period, so that no weak
 driver on a long wire is left to the margin. The flow's repair of setup, hold and slew sees the
 functional constraints with the mode pins free, plus the shift and capture
