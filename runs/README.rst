@@ -377,3 +377,21 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - -
      - 3.55
+   * - ``release_1_5.rst`` (twentieth clean run, the RTL mends laid out from the nineteenth run's tree stage, global route without hold repair: sign-off passed 27 checks to LVS, DRC still running when recorded; crosstalk bound setup -0.254 ns on the flow's extraction and 815 hold buffers, both in ``signoff/pending``)
+     - 46affad
+     - GDS, sign-off
+     - +0.044 (flow)
+     - 0
+     - +0.141 (fast)
+     - 0
+     - not finished
+     - 3.55
+   * - ``release_1_5.rst`` (trial: rx_clk register tree one level down; 488 tree-stage hold buffers against 645, 25 FIFO word bits under the hold margin at global route against 292)
+     - 46affad and ``release_1_5/rx_register_tree.patch``
+     - global route
+     - -0.796 (estimate)
+     - -0.80
+     - -0.040 (fast, estimate)
+     - 0
+     - -
+     - 3.55

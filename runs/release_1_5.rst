@@ -260,14 +260,149 @@ nets off the rule, as the trial above did, or leave the repair of such hold
 misses to the routed ECO rounds, and balance the FIFO words' gated clocks
 against the capture registers at the tree stage.
 
+Twentieth clean run: the RTL mends laid out
+-------------------------------------------
+
+The global route stage now repairs slews, loads and setup only (46affad):
+hold stays with the tree stage, on placement parasitics, and with the routed
+ECO rounds, on the extraction. ``make signoff SIGNOFF_FLAGS=--record
+FLOW_THREADS=12 BACKEND_THREADS=0-11 SIGNOFF_CORES=12`` ran on a fresh clone
+of 46affad with an empty ``HOME``. Its ``build/`` began as a copy of the
+nineteenth run's, whose stages up to the tree stage have the same inputs: the
+stage hashes matched, so the run began at the global route and took the
+nineteenth run's synthesis, placement and tree stage databases as they were.
+
+The global route stage took nine minutes. On the route's estimate setup read
+-0.866 ns at slow and hold -0.999 ns at fast, as in the nineteenth run; after
+the setup repair (17 buffers, 21 cells upsized) setup read -0.772 ns, the
+``irq`` output in the flow's constraints. After detailed routing (0
+violations, 3.18 m of wire) the extraction gave setup -0.102 ns at slow and
+hold +0.048 ns at fast: the estimate's hold misses behind the trunk were not
+there. The first ECO round took an hour, most of it in the setup repair on
+the crosstalk bound.
+
+.. list-table:: On the flow's extraction, ns
+   :header-rows: 1
+
+   * - Stage
+     - Setup, slow
+     - Hold, fast
+     - Bound setup, slow (TNS)
+     - Bound hold, slow / fast
+     - Hold buffers added
+   * - after routing
+     - -0.102
+     - +0.048
+     - -1.939 (-45.9)
+     - +0.152 / +0.037
+     - 645 at the tree stage
+   * - first round
+     - -0.081
+     - +0.130
+     - -0.376 (-2.77)
+     - +0.238 / +0.091
+     - 158
+   * - second round
+     - -0.076
+     - +0.137
+     - -0.255 (-0.28)
+     - +0.265 / +0.091
+     - 9
+   * - third round
+     - -0.075
+     - +0.108
+     - -0.254 (-0.25)
+     - +0.207 / +0.072
+     - 2
+   * - fourth round
+     - -0.075
+     - +0.141
+     - -0.254 (-0.25)
+     - +0.266 / +0.091
+     - 1
+
+The final layout has 815 hold buffers against 764 (scan 173, ports 93,
+macros 86, within a band 463, none on a crossing), 48,944 cells and 62.1%
+utilization. Of the first ECO round's 336 hold inputs under the 0.14 ns
+margin, 30 of the 32 that its log names are receive FIFO word bits, with
+slack from +0.048 ns up: their gated clocks come after the capture registers
+that feed them (trial below). The bound's setup misses by 0.254 ns on the
+flow's extraction after the fourth round, more than the eighteenth run's
+0.165 ns.
+
+Sign-off passed 27 checks in the order it ran them: lock, design, size,
+structure, bench, coverage, placement, antenna, grid, equiv, parasitics,
+electrical, macros, corners, slack, clocks, constrained, sdc, exceptions,
+routing, gatesim, power, mutants (survivor ``rtl/rx_fifo.sv:83``), rtl, ir,
+crossings and lvs (1,641 s into the run). The worst hold on sign-off's
+parasitics is +0.141 ns at fast, into ``A_ADDR[1]`` of DEM macro A0. DRC was
+still running 35 minutes later, when this record was written, and the own
+checks and reports of ``make signoff`` (crosstalk bound on sign-off's
+parasitics, bands, power by corner, capture simulation) come after it, so
+this run has no verdict and none of those figures.
+
+Trial: the receive register tree one level down
+-----------------------------------------------
+
+The receive FIFO's 768 word bits are clocked through four clock gates and
+their clones, and the capture registers that feed them hang on the rx_clk
+register tree, which the tree builder roots beside the gates' tree on the pad
+buffer's net. On the twentieth run's tree stage (placement estimate) the word
+bits' clock came at 2.302 ns at slow against 2.159 ns for the capture word
+registers (means, 1.013 against 0.964 ns at fast). On the extraction after
+routing the first ECO round's hold repair found 336 inputs under the 0.14 ns
+margin and inserted 158 buffers; 30 of the 32 endpoints that its log names are
+word bits, with slack from +0.048 ns up. The bands' register
+trees already move one level down their gates' tree (Register trees further
+down in the tree stage's script); the trial gave the rx_clk tree the same step,
+from the twentieth run's placement, on three threads, to the global route. It
+is ``rx_register_tree.patch`` beside this record (against 46affad) and not in
+the main line, since no run has routed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Twentieth run
+     - One level down
+     - Two levels down
+   * - Mean clock, slow: word bits / capture words / capture data
+     - 2.302 / 2.159 / 2.125 ns
+     - 2.323 / 2.425 / 2.319 ns
+     - 2.309 / 2.591 / 2.420 ns
+   * - Tree stage hold buffers
+     - 645
+     - 488
+     - 504
+   * - Tree stage setup / hold (slow, fast)
+     - -0.861 / +0.140 ns
+     - -0.890 / +0.140 ns
+     - -0.875 / +0.140 ns
+   * - Inputs under the 0.14 ns hold margin on a global route of the
+       stage's database: word bits / others
+     - 292 / 395
+     - 25 / 249
+     - not routed
+   * - Global route overflow, demand
+     - 0, 451,936
+     - 0, 451,403
+     - not routed
+
+The tree stage's setup figure is the ``irq`` output in the flow's
+constraints, as in every run. One level puts the capture word registers 0.10
+ns after the word bits at slow; two overshoot by 0.28 ns and move 17 of the 24
+capture data registers up the tree against the port window. A next run would
+take the one-level step and judge it on the ECO rounds' hold buffers.
+
 Open
 ----
 
-Both misses stand in ``signoff/pending``. A next attempt would keep the two
-nets through the crossing channels on the default rule (a tree stage patch
-that does so was routed in a trial to the global route, where the estimate of
-hold at fast came to -0.291 ns against -1.087), and find a setup repair whose
-count holds after the reroute. Not run for this release: the release run, the
-capture check's planted faults on this netlist, and the clock rule report's
-coupling shares on this layout, which ``make signoff`` was still producing
-when this record was written.
+Both misses stand in ``signoff/pending``, now with the twentieth run's
+figures. For the hold buffers a next run would take the one-level step of
+the trial above. For the bound, a next attempt would keep the two nets
+through the crossing channels on the default rule (a tree stage patch that
+does so was routed in a trial to the global route, where the estimate of hold
+at fast came to -0.291 ns against -1.087), and find a setup repair whose
+count holds after the reroute. Not run on the twentieth run's layout: the
+release run (``signoff/pending`` is not empty) and the capture check's
+planted faults.

@@ -22,34 +22,36 @@ every clock net above the leaf level routed at twice the minimum spacing, the
 routed ECO rounds repairing setup on the project's crosstalk bound by sizing
 and the bound's hold to zero, the bound and the spacing rule among the checks
 of `make signoff`, and the capture simulation on two seeds (record of release
-1.5, Release 1.5: timing under the crosstalk bound). Its second clean run, the
-eighteenth (build inputs of cacea65), gave SIGNOFF PASS (30 checks) with setup
-+0.494 ns, hold +0.140 ns and 74.27 mW, and met the bands (0.218 and 0.335 ns,
-offset -0.060 ns), but missed two of the release's own targets: the bound's
-setup still fails on one endpoint by 0.005 ns at slow on sign-off's
-parasitics (0.165 ns on the flow's extraction, from -1.130 ns before the ECO
-rounds), while its hold passes (+0.287 and +0.091 ns), and the layout has 797
-hold buffers against 764. Both stand in `signoff/pending`, so `make signoff` on
-the main line exits non-zero. The seventeenth clean run (71faa22) stopped in
-its second ECO round when the detailed router left two double-width trunks
-unconnected (DRT-0206).
+1.5, Release 1.5: timing under the crosstalk bound).
 
-The main line's RTL also mends three defects that release 1.4.1 and the
-eighteenth run still have (commits ba54a48, 19e2a7b and 8bacf2b; plan, RTL
-freeze; design review R59 to R62): a pulse or tile strobe held high across the
-release of `rst_n` or `CTRL.CORE_RESET` was taken as a new edge, a `GEOM` write
-during a window could round a word with the half of one `OUT_SHIFT` and the
-shift of another, and a re-centering or `CORE_RESET` moved the FIFO's Gray read
-pointer several steps at once, so that the write side could see a false full
-and drop a word. Three checks of `make ci` cover them (`make
-check-strobe-reset`, `make check-geom-write`, `make check-rx-fifo`), each seen
-failing on the RTL before the mends, and the locked bench, coverage and mutants
-pass on the new RTL. The new RTL is not laid out yet: its first clean run, the
-nineteenth (build inputs of f9814bf), reached the global route stage, whose
-hold repair on the route's estimate (489 endpoints, -0.999 ns at fast) took
-about five minutes an iteration and had not finished when this README was
-written (record of release 1.5, Nineteenth clean run). No layout or sign-off
-of the main line's RTL exists, and the figures below are release 1.4.1's.
+The main line's RTL also mends three defects that release 1.4.1 still has
+(commits ba54a48, 19e2a7b and 8bacf2b; plan, RTL freeze; design review R59 to
+R62): a pulse or tile strobe held high across the release of `rst_n` or
+`CTRL.CORE_RESET` was taken as a new edge, a `GEOM` write during a window could
+round a word with the half of one `OUT_SHIFT` and the shift of another, and a
+re-centering or `CORE_RESET` moved the FIFO's Gray read pointer several steps
+at once, so that the write side could see a false full and drop a word. Three
+checks of `make ci` cover them (`make check-strobe-reset`, `make
+check-geom-write`, `make check-rx-fifo`), each seen failing on the RTL before
+the mends, and the locked bench, coverage and mutants pass on the new RTL.
+
+The main line is laid out by the twentieth clean run (build inputs of 46affad;
+record of release 1.5, Twentieth clean run), which began at the global route
+on the nineteenth run's databases, whose stage hashes matched. The global
+route stage no longer repairs hold: its estimate of the clock nets on the
+spacing rule put hold at -0.999 ns at fast, where the routed layout read
++0.048 ns before any ECO round. Its sign-off passed 27 checks, lock to LVS, slack among
+them (worst hold +0.141 ns at fast, into a DEM macro's address), and was still
+running DRC when this README was written, so the run has no verdict yet. It
+misses two of the release's own targets: the bound's setup fails by 0.254
+ns at slow on the flow's extraction, and the layout has 815 hold buffers
+against 764, most of the first ECO round's on receive FIFO word bits whose
+gated clocks come after the capture registers that feed them. Both stand in
+`signoff/pending`, so `make signoff` on the main line exits non-zero. A
+tree-stage trial that moves the rx_clk register tree one level down its gates'
+tree, as the bands' trees already are, gave 488 hold buffers at the tree stage
+against 645; it is not in the main line, since no run has routed it. The layout
+picture above and the tables under Targets are release 1.4.1's.
 
 Release 1.4.1 (1b397d7) stays the signed-off release, built from its own
 commit. It keeps release 1.4's RTL,
