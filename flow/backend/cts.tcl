@@ -581,32 +581,32 @@ foreach net [$block getNets] {
 puts "$split_buffers buffers split clock nets of more than $cts_cluster_size loads"
 
 # Register trees further down
-# The tree builder hangs each band's ungated registers on a tree of their own, rooted beside the
-# clock gates' tree on the band net, and gives both five buffers. The gated registers then have
+# The tree builder hangs the ungated registers of each band, and of rx_clk, on a tree of their
+# own, rooted beside the clock gates' tree on the clock net, and gives both five buffers. The gated registers then have
 # the gate and its subtree on top, 0.31 ns more in the north band of release 1.3 and 0.34 ns in
-# the south at slow. The register tree's root moves down the gates' tree by the band's entry in
+# the south at slow. The register tree's root moves down the gates' tree by the net's entry in
 # register_tree_levels, each level onto the output of the gate tree's buffer nearest to it that
 # has room, which adds no cell.
-foreach band {north south} {
+dict for {band levels} $register_tree_levels {
     set register_root {}
     set gate_roots {}
-    foreach iterm [[$block findNet clk_$band] getITerms] {
+    foreach iterm [[$block findNet $band] getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[[[$inst findITerm X] getNet] getName] eq "clk_${band}_regs"} {
+        if {[[[$inst findITerm X] getNet] getName] eq "${band}_regs"} {
             lappend register_root $inst
         } else {
             lappend gate_roots $inst
         }
     }
     if {[llength $register_root] != 1 || [llength $gate_roots] != 1} {
-        fail "clk_$band: expected one register tree and one gate tree, found [llength $register_root] and [llength $gate_roots]"
+        fail "$band: expected one register tree and one gate tree, found [llength $register_root] and [llength $gate_roots]"
     }
     set register_root [lindex $register_root 0]
     set pin [$register_root findITerm A]
     lassign [inst_center $register_root] root_x root_y
     set candidates $gate_roots
-    for {set level 0} {$level < [dict get $register_tree_levels $band]} {incr level} {
+    for {set level 0} {$level < $levels} {incr level} {
         set nearest {}
         set nearest_distance 1e12
         foreach inst $candidates {
@@ -620,12 +620,12 @@ foreach band {north south} {
             }
         }
         if {$nearest eq {}} {
-            fail "clk_$band: no buffer of the gates' tree at level $level has room for the register tree"
+            fail "$band: no buffer of the gates' tree at level $level has room for the register tree"
         }
         set level_net [[$nearest findITerm X] getNet]
         $pin disconnect
         $pin connect $level_net
-        puts "clk_$band: register tree [$register_root getName] on [$level_net getName]"
+        puts "$band: register tree [$register_root getName] on [$level_net getName]"
         set candidates {}
         foreach iterm [$level_net getITerms] {
             set inst [$iterm getInst]

@@ -77,10 +77,13 @@ set cts_tree_buffer sg13g2_buf_8
 set band_tree_sizes {{north clkbuf_leaf_*_regs sg13g2_buf_4} {south clkbuf_1_*_clk_south_regs sg13g2_buf_4}}
 # Register clock slew at slow above which a leaf buffer is upsized; the stage stops at 0.16 ns
 set leaf_slew_limit 0.13
-# Levels that each band's register tree moves down the clock gates' tree. In a tree-stage trial a
-# second level in the south band put its ungated registers 0.18 ns after its gated registers'
-# mean, where one level left them 0.18 ns ahead.
-set register_tree_levels {north 1 south 1}
+# Levels that each clock net's register tree moves down the clock gates' tree, by the net's name.
+# In a tree-stage trial a second level in the south band put its ungated registers 0.18 ns after
+# its gated registers' mean, where one level left them 0.18 ns ahead. On rx_clk one level brought
+# the tree stage's hold buffers from 645 to 488, since the receive FIFO's word bits, on gated
+# clocks, no longer come about 0.27 ns after the capture registers that feed them at slow; two
+# levels put the capture words 0.28 ns after the word bits.
+set register_tree_levels {clk_north 1 clk_south 1 rx_clk_pad_buffered 1}
 # Slew at slow at the loads of a clock tree net above which its driver gets a twin
 set clock_net_slew_limit 0.25
 set cts_cluster_size 8
