@@ -198,6 +198,11 @@ extra stage:
   of the nearest buffer of that tree with room for one more load, which adds
   no cell. A second level in the south band put its ungated registers 0.18 ns
   after its gated registers' mean, where one level left them 0.18 ns ahead.
+  The rx_clk register tree takes the same one-level step: without it the
+  receive FIFO's word bits, on four gated clocks, came about 0.14 ns after
+  the capture registers that feed them at slow, and hold repair put a delay
+  cell on most of them (645 hold buffers at the tree stage and 158 in the
+  first ECO round, against 488 and 70 with the step).
 - The tree builder leaves a few registers on the register trees' level nets
   beside leaf buffers, a level or two ahead of their neighbours (one north
   register came 0.13 ns before the rest). Each moves to the nearest sibling

@@ -377,14 +377,14 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - -
      - 3.55
-   * - ``release_1_5.rst`` (twentieth clean run, the RTL mends laid out from the nineteenth run's tree stage, global route without hold repair: sign-off passed 27 checks to LVS, DRC still running when recorded; crosstalk bound setup -0.254 ns on the flow's extraction and 815 hold buffers, both in ``signoff/pending``)
+   * - ``release_1_5.rst`` (twentieth clean run, the RTL mends laid out from the nineteenth run's tree stage, global route without hold repair: sign-off passed 27 checks to LVS in the run and DRC in a run of its own afterwards; crosstalk bound on sign-off's parasitics PASS, setup +0.124 ns (the flow's -0.254 ns was a merged-mode scan-out path); 815 hold buffers, in ``signoff/pending``)
      - 46affad
-     - GDS, sign-off
+     - GDS, sign-off (no check after DRC)
      - +0.044 (flow)
      - 0
      - +0.141 (fast)
      - 0
-     - not finished
+     - pass
      - 3.55
    * - ``release_1_5.rst`` (trial: rx_clk register tree one level down; 488 tree-stage hold buffers against 645, 25 FIFO word bits under the hold margin at global route against 292)
      - 46affad and ``release_1_5/rx_register_tree.patch``
@@ -394,4 +394,13 @@ One row for each run that decided something. Timing is at the slow corner in
      - -0.040 (fast, estimate)
      - 0
      - -
+     - 3.55
+   * - ``release_1_5.rst`` (twenty-first clean run, rx_clk register tree one level down, from the twentieth run's placement: 559 hold buffers against 764; sign-off's 14 checks on the final database and netlist passed beside the GDS stage, crosstalk bound PASS, setup +0.055 ns; DRC, LVS and the rest not run when recorded)
+     - 6017d2a
+     - GDS stage (running), sign-off in part
+     - +0.489 (sign-off)
+     - 0
+     - +0.141 (fast)
+     - 0
+     - not run
      - 3.55

@@ -394,15 +394,168 @@ ns after the word bits at slow; two overshoot by 0.28 ns and move 17 of the 24
 capture data registers up the tree against the port window. A next run would
 take the one-level step and judge it on the ECO rounds' hold buffers.
 
+Twentieth clean run: DRC and the bound on sign-off's parasitics
+---------------------------------------------------------------
+
+The twentieth run's ``make signoff`` stopped with the session that started
+it, during DRC. The rest was run on its build afterwards, outside ``make``:
+
+* ``signoff run signoff/dbf_chip.toml -j 3 --only drc`` on three cores, with
+  its own ``--out``: DRC passed (``SIGNOFF PARTIAL``, 1 passed, the other
+  checks left out by ``--only``) in 83 minutes, the longest of its decks 66
+  minutes alone. With the 27 checks of the run itself, 28 of sign-off's checks
+  have passed on the twentieth run's layout; sign-off's checks after DRC and
+  the run's record were not run.
+* ``scripts/report_crosstalk_bound.tcl`` in each mode at slow and fast on
+  sign-off's parasitics of that run, and ``scripts/crosstalk_summary.py`` on
+  the eight reports, as ``make crosstalk-report`` runs them: PASS, worst
+  setup on the bound +0.124 ns in func and bist at slow, from weight slot 2's
+  ``macro_data[10]`` to ``product_i[21]`` of lane 2, and worst hold +0.091 ns
+  at fast (``crosstalk_clean20.txt``). No path fails the bound.
+
+The bound's setup figure that the flow gave after the fourth ECO round,
+-0.254 ns, is not a path that sign-off times. A timing session on the fourth
+round's database with the bound's parasitics shows it: chain 5's scan output,
+from ``u_core.u_rx_fifo.g_word[0].stored[181]`` through ``scan_out_mux_5`` to
+``irq``, launched by rx_clk and timed against ``irq``'s output budget on clk.
+The flow's sessions leave ``scan_en`` and ``test_mode`` free, so that one
+session repairs what each mode needs; sign-off's functional modes hold the
+mux on ``irq`` and its shift mode times the chain on 40 ns clocks. The
+flow's plain figure of -0.075 ns after the round is the same path. The
+``crosstalk_bound`` row of ``signoff/pending`` is removed, since no path of
+the twentieth run fails the check that ``make signoff`` runs.
+
+Not run on the twentieth run's layout: the other own checks and reports of
+``make signoff`` (bands, power by corner, capture simulation, hold buffer
+count), which the twenty-first run below makes on its own layout.
+
+Twenty-first clean run: the receive register tree one level down
+-----------------------------------------------------------------
+
+The main line takes the trial's one-level step (6017d2a): the tree stage's
+list of register trees that move down their gates' tree names the rx_clk
+pad buffer's net beside the two bands. ``make signoff SIGNOFF_FLAGS=--record
+FLOW_THREADS=12 BACKEND_THREADS=0-11 SIGNOFF_CORES=12`` was started on a
+fresh clone of 6017d2a with an empty ``HOME``; its ``build/`` began as a copy
+of the twentieth run's. The stage hashes matched through placement, so
+synthesis and placement are the twentieth run's; the scan stitch stage ran
+again, since the tree stage's settings file is among its inputs, and gave
+the twentieth run's database to the byte (5,862 scan flops in six chains).
+
+.. list-table:: Stages of the twenty-first run, on the flow's own figures, ns
+   :header-rows: 1
+
+   * - Stage (finished)
+     - Setup, slow
+     - Hold, fast
+     - Bound setup, slow (TNS)
+     - Bound hold, slow / fast
+     - Hold buffers added
+   * - tree stage (12:01)
+     - -0.890
+     - +0.140
+     - -
+     - -
+     - 488
+   * - global route, after its setup repair (12:10; no overflow, demand
+       451,403, 17.57%)
+     - -0.796 (estimate)
+     - -0.040 (estimate)
+     - -
+     - -
+     - 0
+   * - detailed route (12:45; 0 violations)
+     - -0.080
+     - +0.076
+     - -1.151 (-33.06)
+     - +0.155 / +0.063
+     - 0
+   * - first ECO round (13:54; 568 cells changed)
+     - -0.091
+     - +0.138
+     - -0.302 (-0.57)
+     - +0.245 / +0.086
+     - 70
+   * - second round (14:43)
+     - -0.089
+     - +0.140
+     - -0.300 (-0.36)
+     - +0.247 / +0.087
+     - 1
+   * - third round (15:32)
+     - -0.065
+     - +0.140
+     - -0.244 (-0.24)
+     - +0.247 / +0.087
+     - 0
+   * - fourth round (15:49)
+     - -0.065
+     - +0.141
+     - -0.244 (-0.24)
+     - +0.247 / +0.087
+     - 0
+   * - final (15:51): 48,668 cells, 62.0%
+     - +0.055
+     - +0.138
+     - -
+     - -
+     - 559 in all
+
+The tree stage's and the global route's setup figures are the ``irq`` output
+in the flow's constraints, as in every run. The first ECO round inserted 70
+hold buffers against the twentieth run's 158, and the layout ends with 559
+against 764 (``hold_buffers_clean21.txt``: scan 184, ports 98, macros 86,
+within a band 191, none on a crossing), where the twentieth run had 815, 463
+of them within a band.
+
+The tree stage moved the rx_clk register tree onto ``clknet_0_rx_clk_pad_buffered``
+and inserted 488 hold buffers, as in the trial. Its bands are the twentieth
+run's (north 2.582 ns, south 2.696 ns at slow). Thirteen of the receive
+capture data registers now take their clock one or two levels up the tree
+against the port window, where the twentieth run moved one; their arrivals at
+slow lie 0.00 to 0.13 ns above the mean of 2.209 ns.
+
+The GDS stage's metal fill takes about an hour, so sign-off's checks that
+read the final database and netlist alone were run beside it, on the final
+database of 15:51: ``signoff run signoff/dbf_chip.toml -j 10 --only
+parasitics,slack,clocks,electrical,constrained,sdc,exceptions,corners,macros,placement,routing,gatesim,power,equiv``
+with its own ``--out``. All 14 passed (``SIGNOFF PARTIAL``, 844 s): setup
++0.489 ns at slow (func, ``rx_data[2]`` into a tap weight register's scan
+input), hold +0.141 ns at fast (shift, between two receive capture word
+bits), 73.95 mW on the locked workload, 3.186 m of wire. On that run's
+parasitics the crosstalk bound, run as ``make crosstalk-report`` runs it,
+passes in every mode and corner: setup +0.055 ns at slow, from weight slot
+4's ``macro_data[14]`` to ``product_i[22]`` of lane 4, and hold +0.087 ns at
+fast, into DEM macro A0's BIST address (``crosstalk_clean21.txt``). The
+flow's bound figure of -0.244 ns after the fourth round is one endpoint, as
+in the twentieth run, and no path fails the bound that ``make signoff``
+checks.
+
+The run's own ``make signoff`` was in its GDS stage when this record was
+written. DRC, LVS, the other checks of the sign-off run and its record, and
+the own checks of ``make signoff`` (bands, power by corner, capture
+simulation and the rest) are still to come, so the twenty-first run has no
+verdict yet, and no release run was made.
+
+Metal fill
+----------
+
+The GDS stage's own metal fill (``flow/backend/metal_fill.py``) took 61
+minutes in the twentieth run. Timed step by step on that run's GDS, on one
+core, it took 68 minutes: reading the layer's wires flat 3.3 minutes on
+Metal2, the bars 4.6, 2.5, 0.9 and 0.8 minutes on Metal2 to Metal5, and the
+squares in what the bars leave 12.9, 12.1, 19.7 and 8.1 minutes. The squares
+are 78% of the time. Each layer is filled apart from the others, so four
+processes, or squares filled only where the bars' leftover is at least a
+square wide, would shorten it; neither was tried.
+
 Open
 ----
 
-Both misses stand in ``signoff/pending``, now with the twentieth run's
-figures. For the hold buffers a next run would take the one-level step of
-the trial above. For the bound, a next attempt would keep the two nets
-through the crossing channels on the default rule (a tree stage patch that
-does so was routed in a trial to the global route, where the estimate of hold
-at fast came to -0.291 ns against -1.087), and find a setup repair whose
-count holds after the reroute. Not run on the twentieth run's layout: the
-release run (``signoff/pending`` is not empty) and the capture check's
-planted faults.
+The twentieth run's two misses are closed on the twenty-first run's layout
+by the figures above: 559 hold buffers against 764, and the crosstalk bound
+passes on sign-off's parasitics in every mode and corner (on the twentieth
+run's too, +0.124 ns). ``signoff/pending`` is empty. Open: the twenty-first
+run's verdict (DRC, LVS, the sign-off run's remaining checks and record, the
+own checks of ``make signoff``), and then a release run from an empty
+``build/``. Not run on either layout: the capture check's planted faults.

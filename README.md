@@ -35,23 +35,35 @@ checks of `make ci` cover them (`make check-strobe-reset`, `make
 check-geom-write`, `make check-rx-fifo`), each seen failing on the RTL before
 the mends, and the locked bench, coverage and mutants pass on the new RTL.
 
-The main line is laid out by the twentieth clean run (build inputs of 46affad;
-record of release 1.5, Twentieth clean run), which began at the global route
-on the nineteenth run's databases, whose stage hashes matched. The global
-route stage no longer repairs hold: its estimate of the clock nets on the
-spacing rule put hold at -0.999 ns at fast, where the routed layout read
-+0.048 ns before any ECO round. Its sign-off passed 27 checks, lock to LVS, slack among
-them (worst hold +0.141 ns at fast, into a DEM macro's address), and was still
-running DRC when this README was written, so the run has no verdict yet. It
-misses two of the release's own targets: the bound's setup fails by 0.254
-ns at slow on the flow's extraction, and the layout has 815 hold buffers
-against 764, most of the first ECO round's on receive FIFO word bits whose
-gated clocks come after the capture registers that feed them. Both stand in
-`signoff/pending`, so `make signoff` on the main line exits non-zero. A
-tree-stage trial that moves the rx_clk register tree one level down its gates'
-tree, as the bands' trees already are, gave 488 hold buffers at the tree stage
-against 645; it is not in the main line, since no run has routed it. The layout
-picture above and the tables under Targets are release 1.4.1's.
+The twentieth clean run (build inputs of 46affad; record of release 1.5,
+Twentieth clean run) laid out the mended RTL. The global route stage no
+longer repairs hold: its estimate of the clock nets on the spacing rule put
+hold at -0.999 ns at fast, where the routed layout read +0.048 ns before any
+ECO round. Its `make signoff` passed 27 of sign-off's checks, lock to LVS
+(worst hold +0.141 ns at fast, into a DEM macro's address), and stopped with
+its session during DRC. DRC, run afterwards on its own (`signoff run --only
+drc`), passed; sign-off's checks after DRC and the run's record were not run,
+so that layout has no SIGNOFF PASS. The crosstalk bound on its sign-off
+parasitics passes in every mode and corner (setup +0.124 ns at slow, hold
++0.091 ns at fast); the flow's -0.254 ns was a scan-out path to `irq` that
+only the flow's merged-mode sessions time. The layout has 815 hold buffers
+against the release's 764, most of the first ECO round's on receive FIFO word
+bits whose gated clocks come after the capture registers that feed them.
+
+The main line (6017d2a) therefore moves the rx_clk register tree one level
+down its clock gates' tree, as the bands' trees already are. The twenty-first
+clean run on it (record of release 1.5, Twenty-first clean run) was started on the
+twentieth run's databases, whose stage hashes matched through placement, and
+had reached the GDS stage when this README was written. Its layout has 559
+hold buffers against 764 (488 at the tree stage, 70 + 1 in the ECO rounds),
+48,668 cells at 62.0% utilization. Sign-off's checks that read only the
+final database and netlist, run beside the GDS stage, passed (14 checks:
+setup +0.489 ns at slow, hold +0.141 ns at fast, 73.95 mW), and the crosstalk
+bound on their parasitics passes in every mode and corner (setup +0.055 ns,
+hold +0.087 ns). DRC, LVS, the sign-off run's other checks and the own checks
+of `make signoff` had not run, so release 1.5 has no verdict yet.
+`signoff/pending` is empty. The layout picture above and the tables under
+Targets are release 1.4.1's.
 
 Release 1.4.1 (1b397d7) stays the signed-off release, built from its own
 commit. It keeps release 1.4's RTL,
@@ -77,14 +89,15 @@ moved and 33 were resized, and the layout ends with 692 hold buffers against
 its commit, clean run and verdict are listed in the record of the releases
 (Releases).
 
-The crosstalk bound fails: with the coupling capacitance doubled on late paths
+Release 1.4.1's crosstalk bound fails: with the coupling capacitance doubled on late paths
 and left out on early ones, setup at slow reads -1.311 ns and hold -0.076 ns
 at slow and -0.075 ns at fast. No noise analysis is installed, so the bound
-is an estimate, and the fix is an item of its own (integration notes, Known
-limits). Still open as well: no ATPG patterns, no IBIS models, glitch noise
+is an estimate; release 1.5's layouts pass it (above). The causes are in the
+integration notes (Known limits). Still open as well: no ATPG patterns, no IBIS models, glitch noise
 and signal-net electromigration not analysed, the gate-level BIST check
-without the flop's 10 ps delay and the `rx_fifo.sv:83` mutant survivor. The
-locked bench checks `spi_miso`'s level only in the turnaround, and `make
+without the flop's 10 ps delay, the `rx_fifo.sv:83` mutant survivor, and
+the GDS stage's metal fill, which takes about an hour (record of release 1.5,
+Metal fill). The locked bench checks `spi_miso`'s level only in the turnaround, and `make
 check-spi-release` checks it from the enable after a read that ended high.
 What the checks leave out is in the notes on the checks (Notes on the checks).
 
