@@ -545,9 +545,16 @@ minutes in the twentieth run. Timed step by step on that run's GDS, on one
 core, it took 68 minutes: reading the layer's wires flat 3.3 minutes on
 Metal2, the bars 4.6, 2.5, 0.9 and 0.8 minutes on Metal2 to Metal5, and the
 squares in what the bars leave 12.9, 12.1, 19.7 and 8.1 minutes. The squares
-are 78% of the time. Each layer is filled apart from the others, so four
-processes, or squares filled only where the bars' leftover is at least a
-square wide, would shorten it; neither was tried.
+are 78% of the time. Each metal is filled apart from the others, so the
+script now fills each in a process of its own, on up to four of the cores
+that the stage is given, and places the results in the layout in the old
+order of cells. On the same GDS, on four cores, it took 22 minutes. Its output
+has the same cells, the same shapes in the fill cells and the same top-level
+instances of every cell as the one-process script's, compared as sorted lists
+of transformations and array steps in a KLayout session (that comparison
+reports all eight fill cells on the GDS before fill); only the order of the
+instance records in the file differs. The twenty-first run's GDS stage used
+the one-process script, and no clean run has used the new one.
 
 Open
 ----

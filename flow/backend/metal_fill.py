@@ -1,5 +1,7 @@
 """Metal2 to Metal5 fill over the standard-cell rows, which the kit's filler leaves empty."""
 
+import multiprocessing
+import os
 import sys
 
 import klayout.db as db
@@ -32,13 +34,21 @@ KEEP_OUT_CELLS = ("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler"
 KEEP_OUT_MARGIN = 2.0
 
 
-def main(source, target, top_name):
+def load(source, top_name):
     layout = db.Layout()
     layout.read(source)
     top = layout.cell(top_name)
     if top is None:
         sys.exit(f"metal_fill: no cell {top_name} in {source}")
+    return layout, top
+
+
+def fill_layer(task):
+    """Fill one metal in a layout of its own; return the bars' and the squares' instance arrays."""
+    source, top_name, name = task
+    layout, top = load(source, top_name)
     unit = layout.dbu
+    layer, direction = METALS[name]
 
     def region(layer, datatype):
         index = layout.find_layer(layer, datatype)
@@ -62,21 +72,64 @@ def main(source, target, top_name):
 
     across, along = (int(round(size / unit)) for size in BAR)
     gap = int(round(GAP / unit))
-    for name, (layer, direction) in METALS.items():
-        metal = region(layer, DRAWING) + region(layer, PIN)
-        filler = region(layer, FILLER)
-        # Each tile already keeps half the gap round its shape, so the region gives up the rest.
-        free = (base - region(layer, NOFILL) - metal.sized(int(round(FROM_METAL / unit)) - gap // 2)
-                - filler.sized(int(round(FROM_FILLER / unit)) - gap // 2))
+    metal = region(layer, DRAWING) + region(layer, PIN)
+    filler = region(layer, FILLER)
+    # Each tile already keeps half the gap round its shape, so the region gives up the rest.
+    free = (base - region(layer, NOFILL) - metal.sized(int(round(FROM_METAL / unit)) - gap // 2)
+            - filler.sized(int(round(FROM_FILLER / unit)) - gap // 2))
+    width, height = (across, along) if direction == "vertical" else (along, across)
+    bar = layout.create_cell(f"dbf_{name.lower()}_fill_bar")
+    left = db.Region()
+    top.fill_region(free, bar.cell_index(), db.Box(0, 0, width + gap, height + gap), None, left, db.Vector(0, 0), None)
+    square = layout.create_cell(f"dbf_{name.lower()}_fill_square")
+    side = int(round(SQUARE / unit))
+    top.fill_region(left, square.cell_index(), db.Box(0, 0, side + gap, side + gap), None)
+    return [arrays(top, cell.cell_index()) for cell in (bar, square)]
+
+
+def arrays(top, cell_index):
+    """The top cell's instances of one cell, in order, as plain numbers."""
+    found = []
+    for instance in top.each_inst():
+        if instance.cell_index != cell_index:
+            continue
+        array = instance.cell_inst
+        if array.is_complex():
+            sys.exit("metal_fill: a fill instance has a complex transformation")
+        trans = array.trans
+        found.append((trans.rot, trans.is_mirror(), trans.disp.x, trans.disp.y,
+                      array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
+    return found
+
+
+def place(layout, top, cell, found):
+    for rot, mirror, x, y, ax, ay, bx, by, na, nb in found:
+        trans = db.Trans(rot, mirror, x, y)
+        if na * nb > 1:
+            top.insert(db.CellInstArray(cell.cell_index(), trans, db.Vector(ax, ay), db.Vector(bx, by), na, nb))
+        else:
+            top.insert(db.CellInstArray(cell.cell_index(), trans))
+
+
+def main(source, target, top_name):
+    # The metals do not depend on one another, so each is filled in a process of its own, on the
+    # cores that the stage was given; the result does not depend on their number.
+    workers = max(1, min(len(METALS), len(os.sched_getaffinity(0))))
+    with multiprocessing.get_context("fork").Pool(workers) as pool:
+        results = pool.map(fill_layer, [(source, top_name, name) for name in METALS], chunksize=1)
+    layout, top = load(source, top_name)
+    unit = layout.dbu
+    across, along = (int(round(size / unit)) for size in BAR)
+    gap = int(round(GAP / unit))
+    side = int(round(SQUARE / unit))
+    for (name, (layer, direction)), (bars, squares) in zip(METALS.items(), results):
         width, height = (across, along) if direction == "vertical" else (along, across)
         bar = layout.create_cell(f"dbf_{name.lower()}_fill_bar")
         bar.shapes(layout.layer(layer, FILLER)).insert(db.Box(gap // 2, gap // 2, gap // 2 + width, gap // 2 + height))
-        left = db.Region()
-        top.fill_region(free, bar.cell_index(), db.Box(0, 0, width + gap, height + gap), None, left, db.Vector(0, 0), None)
+        place(layout, top, bar, bars)
         square = layout.create_cell(f"dbf_{name.lower()}_fill_square")
-        side = int(round(SQUARE / unit))
         square.shapes(layout.layer(layer, FILLER)).insert(db.Box(gap // 2, gap // 2, gap // 2 + side, gap // 2 + side))
-        top.fill_region(left, square.cell_index(), db.Box(0, 0, side + gap, side + gap), None)
+        place(layout, top, square, squares)
         tiles = sum(instance.cell_inst.size() for instance in top.each_inst()
                     if instance.cell_index in (bar.cell_index(), square.cell_index()))
         print(f"metal_fill: {name} {tiles} bars and squares")

@@ -96,8 +96,9 @@ is an estimate; release 1.5's layouts pass it (above). The causes are in the
 integration notes (Known limits). Still open as well: no ATPG patterns, no IBIS models, glitch noise
 and signal-net electromigration not analysed, the gate-level BIST check
 without the flop's 10 ps delay, the `rx_fifo.sv:83` mutant survivor, and
-the GDS stage's metal fill, which takes about an hour (record of release 1.5,
-Metal fill). The locked bench checks `spi_miso`'s level only in the turnaround, and `make
+the GDS stage's metal fill, which took about an hour in the twentieth and
+twenty-first runs and now runs a process for each metal (22 minutes in a
+trial, not yet in a clean run; record of release 1.5, Metal fill). The locked bench checks `spi_miso`'s level only in the turnaround, and `make
 check-spi-release` checks it from the enable after a read that ended high.
 What the checks leave out is in the notes on the checks (Notes on the checks).
 
