@@ -40,8 +40,8 @@ Twentieth clean run) laid out the mended RTL. The global route stage no
 longer repairs hold: its estimate of the clock nets on the spacing rule put
 hold at -0.999 ns at fast, where the routed layout read +0.048 ns before any
 ECO round. Its `make signoff` passed 27 of sign-off's checks, lock to LVS
-(worst hold +0.141 ns at fast, into a DEM macro's address), and stopped with
-its session during DRC. DRC, run afterwards on its own (`signoff run --only
+(worst hold +0.141 ns at fast, into a DEM macro's address), and was stopped
+during DRC. DRC, run afterwards on its own (`signoff run --only
 drc`), passed; sign-off's checks after DRC and the run's record were not run,
 so that layout has no SIGNOFF PASS. The crosstalk bound on its sign-off
 parasitics passes in every mode and corner (setup +0.124 ns at slow, hold
