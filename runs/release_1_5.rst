@@ -397,7 +397,8 @@ take the one-level step and judge it on the ECO rounds' hold buffers.
 Twentieth clean run: DRC and the bound on sign-off's parasitics
 ---------------------------------------------------------------
 
-The twentieth run's ``make signoff`` was stopped during DRC. The rest was run on its build afterwards, outside ``make``:
+The twentieth run's ``make signoff`` was stopped during DRC. The rest was
+run on its build afterwards, outside ``make``:
 
 * ``signoff run signoff/dbf_chip.toml -j 3 --only drc`` on three cores, with
   its own ``--out``: DRC passed (``SIGNOFF PARTIAL``, 1 passed, the other
