@@ -531,11 +531,11 @@ flow's bound figure of -0.244 ns after the fourth round is one endpoint, as
 in the twentieth run, and no path fails the bound that ``make signoff``
 checks.
 
-The run's own ``make signoff`` was in its GDS stage when this record was
-written. DRC, LVS, the other checks of the sign-off run and its record, and
-the own checks of ``make signoff`` (bands, power by corner, capture
-simulation and the rest) are still to come, so the twenty-first run has no
-verdict yet, and no release run was made.
+The run's own ``make signoff`` then gave SIGNOFF PASS dbf_chip: 30 passed
+(frozen, rebuilt, levels and record not applicable), LVS at 2,031 s and DRC
+at 5,624 s of the sign-off run. The own checks of ``make signoff`` (bands,
+power by corner, capture simulation and the rest) were still running when
+this record was written, and no release run was made.
 
 Metal fill
 ----------
@@ -562,7 +562,6 @@ Open
 The twentieth run's two misses are closed on the twenty-first run's layout
 by the figures above: 559 hold buffers against 764, and the crosstalk bound
 passes on sign-off's parasitics in every mode and corner (on the twentieth
-run's too, +0.124 ns). ``signoff/pending`` is empty. Open: the twenty-first
-run's verdict (DRC, LVS, the sign-off run's remaining checks and record, the
-own checks of ``make signoff``), and then a release run from an empty
-``build/``. Not run on either layout: the capture check's planted faults.
+run's too, +0.124 ns). ``signoff/pending`` is empty, and the twenty-first
+run's layout has SIGNOFF PASS. Open: the own checks of its ``make signoff``,
+and a release run from an empty ``build/``. Not run on either layout: the capture check's planted faults.

@@ -60,8 +60,10 @@ hold buffers against 764 (488 at the tree stage, 70 + 1 in the ECO rounds),
 final database and netlist, run beside the GDS stage, passed (14 checks:
 setup +0.489 ns at slow, hold +0.141 ns at fast, 73.95 mW), and the crosstalk
 bound on their parasitics passes in every mode and corner (setup +0.055 ns,
-hold +0.087 ns). DRC, LVS, the sign-off run's other checks and the own checks
-of `make signoff` had not run, so release 1.5 has no verdict yet.
+hold +0.087 ns). The run's own sign-off then gave **SIGNOFF PASS dbf_chip: 30
+passed** (frozen, rebuilt, levels and record not applicable; LVS at 2,031 s,
+DRC at 5,624 s). The own checks of `make signoff` were still running when
+this README was written, and no release run has been made.
 `signoff/pending` is empty. The layout picture above and the tables under
 Targets are release 1.4.1's.
 
