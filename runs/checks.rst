@@ -191,11 +191,14 @@ their own.
   without cell delays but the flops' 10 ps. Bits that follow a macro's read
   data are traced structurally and not compared, and a macro path that a
   select blocks still counts among them. The testbench is built once and run
-  with seeds 1 and 2. The check fails if either seed gives a wrong bit or a
+  with seeds 1 and 2. The check fails if a seed gives a wrong bit or a
   wrong loaded state, or has fewer than two captures that change a flop on
   some clock. It also fails if no seed moves the ``D`` of the register behind
   ``spi_miso`` between its rising and falling edge, because a capture on the
-  wrong edge of that register passes otherwise. Seed 1 does not move it on
+  wrong edge of that register passes otherwise. When seeds 1 and 2 pass
+  without moving it, further seeds from 3 up are run and judged in full
+  until one does, at most 16 (``SCAN_CAPTURE_MORE_SEEDS``); on the
+  twenty-second clean run's netlist seeds 1 and 2 did not, and seed 5 does. Seed 1 does not move it on
   release 1.4.1's final netlist, and the check was seen failing there with
   seed 1 alone (``FAIL: no seed (1) moved the D of a falling-edge spi_sclk
   flop between its edges``). With both seeds it passes:

@@ -10,6 +10,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 fault=${SCAN_CAPTURE_FAULT:-}
 seeds=${SCAN_CAPTURE_SEEDS:-1 2}
+more_seeds=${SCAN_CAPTURE_MORE_SEEDS:-16}
 run_limit=${SCAN_CAPTURE_TIMEOUT:-1800}
 
 for file in "$netlist" "$chains" "$here/scan/scan_capture_tb.sv" "$here/scan/capture_tables.py" \
@@ -70,25 +71,27 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
     || { tail -20 "$work/build.log"; echo "FAIL: the scan capture testbench did not build"; exit 1; }
 echo "built in $(( $(date +%s) - start )) s"
 
-# Run and judge each seed
+# Run and judge one seed
 status=0
 edge_covered=0
-for seed in $seeds; do
-    log=$work/run_seed$seed.log
+judge_seed() {
+    local seed=$1
+    local log=$work/run_seed$seed.log
+    local start run_status result compared unknown wrong load sparse changed captures clock
     start=$(date +%s)
     run_status=0
     timeout "$run_limit" "$work/obj/Vscan_capture_tb" +seed="$seed" "${plusargs[@]}" > "$log" 2>&1 || run_status=$?
     grep -v "^- " "$log" || true
     echo "seed $seed ran in $(( $(date +%s) - start )) s"
 
-    [ "$run_status" != 124 ] || { echo "FAIL: seed $seed, the scan capture run timed out after $run_limit s"; status=1; continue; }
+    [ "$run_status" != 124 ] || { echo "FAIL: seed $seed, the scan capture run timed out after $run_limit s"; status=1; return; }
     grep -qE "^seed $seed, [0-9]+ captures$" "$log" \
-        || { echo "FAIL: seed $seed not taken by the scan capture run (exit $run_status)"; status=1; continue; }
+        || { echo "FAIL: seed $seed not taken by the scan capture run (exit $run_status)"; status=1; return; }
     result=$(grep -E "^result: [0-9]+ bits compared, [0-9]+ unknown, [0-9]+ wrong$" "$log") \
-        || { echo "FAIL: seed $seed, no result from the scan capture run (exit $run_status)"; status=1; continue; }
+        || { echo "FAIL: seed $seed, no result from the scan capture run (exit $run_status)"; status=1; return; }
     read -r compared unknown wrong <<< "$(echo "$result" | awk '{print $2, $5, $7}')"
     load=$(grep -E "^load: [0-9]+ of [0-9]+ loaded flop states wrong$" "$log" | awk '{print $2}') \
-        || { echo "FAIL: seed $seed, no load result from the scan capture run"; status=1; continue; }
+        || { echo "FAIL: seed $seed, no load result from the scan capture run"; status=1; return; }
     if grep -qE "^capture [0-9]+ on spi_sclk: .*, [1-9][0-9]* with D moved by the rising edge\)" "$log"; then
         edge_covered=1
     fi
@@ -109,12 +112,25 @@ for seed in $seeds; do
         echo "PASS: scan capture, seed $seed, $captures captures on clk, rx_clk and spi_sclk," \
              "$compared bits compared, $unknown unknown, 0 wrong"
     fi
+}
+
+for seed in $seeds; do
+    judge_seed "$seed"
 done
 
 # A capture on the wrong edge of the register behind spi_miso shows only where its D moves between
-# the two edges. On release 1.4.1's netlist seed 1 never moved it and seed 2 did.
+# the two edges, which random loads reach in about one capture of ten, and the chain order, so each
+# flop's load, changes with the layout. So further seeds are run, and judged in full, until one
+# moves it.
+tried="$seeds"
+next=$(( $(printf '%s\n' $seeds | sort -n | tail -1) + 1 ))
+for (( extra = 0; status == 0 && edge_covered == 0 && extra < more_seeds; extra++ )); do
+    judge_seed "$next"
+    tried="$tried $next"
+    next=$(( next + 1 ))
+done
 if [ "$edge_covered" = 0 ]; then
-    echo "FAIL: no seed ($seeds) moved the D of a falling-edge spi_sclk flop between its edges"
+    echo "FAIL: no seed ($tried) moved the D of a falling-edge spi_sclk flop between its edges"
     status=1
 fi
 exit $status
