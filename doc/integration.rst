@@ -9,14 +9,21 @@ adjacent elements that the echo's elevation angle points at, and sends one
 The instrument controller loads its tables and registers over SPI.
 
 The chip is ``dbf_chip`` in IHP SG13G2, a die of 2948.16 x 2320.92 um with 66
-pads. These notes describe release 1.4.1. Its measured figures come from the
-release run, the sixteenth clean ``make signoff`` run, which built the layout
-from the inputs of commit 1b397d7 on a fresh clone, and which ``signoff
-run signoff/dbf_chip.toml --release`` judged again on the same build. Each table
-or sentence that holds such a figure names that run, so a later run replaces
-those figures and nothing else. All other figures are constraint values or come
-from the interface document (Bobwhite-DBF interface). Earlier releases, their
-runs and what each changed are listed in the record of the releases (Releases).
+pads. These notes describe the layout of the main line at commit 143b527,
+which holds the work of release 1.5 and has not been released. Its measured
+figures come from the twenty-second clean run, one ``make signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of 143b527 with an empty ``HOME``.
+The run's ``build/`` began as a copy of the twenty-first run's, and the stage
+hashes matched through the final database, so only the GDS stage ran again
+(its metal fill now runs one process per metal), followed by sign-off, the own
+checks, the hand-off views and the pictures. Sign-off passed, but two of the
+own checks failed, so the run ended with an error (Known limits). No release
+run (``signoff run signoff/dbf_chip.toml --release``) was made on this build.
+Each table or sentence that holds such a figure names that run, so a later run
+replaces those figures and nothing else. All other figures are constraint
+values or come from the interface document (Bobwhite-DBF interface). Release
+1.4.1 (1b397d7) remains the last release with a release run, and every release
+with its runs is listed in the record of the releases (Releases).
 
 
 Pins and supplies
@@ -106,8 +113,8 @@ the grid was analysed as fed from all of them.
 Power-up and reset
 ------------------
 
-Every register except the BIST results has an asynchronous reset, so ``rst_n``
-acts without a clock.
+Every register except the BIST results and the strobes' synchronizers has an
+asynchronous reset, so ``rst_n`` acts without a clock.
 Its release passes through a two-flop synchronizer in each of the ``clk`` and
 ``rx_clk`` domains, so both clocks must run when ``rst_n`` rises. We recommend
 this sequence:
@@ -201,15 +208,16 @@ sit behind a buffer matched to that gate, on the same leaf buffer, so the clock
 tree's insertion delay is common to data and ``tx_clk`` and cancels in the
 output window for every bit. The delay string keeps the cell count whose delay
 from the five output registers' mean clock arrival lies nearest 2.0 ns at the
-slow corner. In the release run the tree stage kept 3 cells,
-which put 2.08 ns between that arrival and the ``tx_clk`` pad at the
-slow corner, the inverter not counted (placement estimate).
+slow corner. The tree stage of this layout ran in the twenty-first clean run,
+whose databases the twenty-second run took over unchanged. It kept 3 cells,
+which put 2.10 ns between that arrival and the ``tx_clk`` pad at the slow
+corner, the inverter not counted (placement estimate).
 
 The duty cycle of ``clk`` matters more than usual. A high phase
 shorter than 5 ns moves the ``tx_clk`` edge earlier by the same amount and takes
 that time off the output setup margin, and a longer one takes it off the hold
-margin. The smallest output margins of the release run are 1.09 ns
-of setup (``tx_data[3]`` at the fast corner) and 1.13 ns of hold
+margin. The smallest output margins of the twenty-second run are 1.10 ns
+of setup (``tx_data[1]`` at the fast corner) and 1.12 ns of hold
 (``tx_frame`` at the slow corner), so the high phase of ``clk`` must stay between about
 3.9 ns and 6.1 ns at the pin.
 
@@ -218,8 +226,8 @@ oscillator. Under frequency lock the latency from receive pin to output pin is
 27 or 28 cycles for a given phase, and the phase may wander. With ``rx_clk`` up
 to 100 ppm fast the latency grows and is brought back at each accepted pulse
 strobe. It stays within the specification's 40 cycles while the window delay
-plus length is at most 12,500 samples, and in the release run the testbench
-measured 32 cycles at most in that case. A slow ``rx_clk``
+plus length is at most 12,500 samples, and in the twenty-second run the
+testbench measured 32 cycles at most in that case. A slow ``rx_clk``
 only inserts an idle bit-time on the output now and then.
 
 Every path between ``clk``, ``rx_clk`` and ``spi_sclk`` ends at the first flop
@@ -227,8 +235,8 @@ of a two-flop synchronizer, or at a register or clock-gate enable that is read
 only after a synchronized toggle or pointer has crossed. Each is bounded to
 10 ns without clock latency and has no hold check, so the chip does not rely
 on any phase between the three clocks. ``make crossing-paths-report`` lists
-the paths between each pair of clocks in every mode. In the release run the
-only ones still timed against two asynchronous clocks were the five scan
+the paths between each pair of clocks in every mode. In the twenty-second run
+the only ones still timed against two asynchronous clocks were the five scan
 inputs into the first flop of their chains, in func, bist and capture, which
 carry scan data only in shift.
 
@@ -248,25 +256,25 @@ and the trace skew between ``rx_clk`` and each data line must fit in this window
 The inputs are modelled as driven by a ``sg13g2_buf_4`` cell, so slow edges on
 the board are not covered by the timing.
 
-.. list-table:: Receive capture margins, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
+.. list-table:: Receive capture margins, release 1.5 work, twenty-second clean run (build inputs of 143b527)
    :header-rows: 1
 
    * - Corner
      - Setup margin
      - Hold margin
    * - slow, 1.08 V, 125 C
-     - +1.91 ns
-     - +1.97 ns
+     - +1.75 ns
+     - +2.27 ns
    * - typical, 1.20 V, 25 C
-     - +3.21 ns
-     - +1.56 ns
+     - +3.11 ns
+     - +1.76 ns
    * - fast, 1.32 V, -40 C
-     - +3.92 ns
-     - +1.35 ns
+     - +3.86 ns
+     - +1.49 ns
 
 The margins are the worst over ``rx_frame`` and ``rx_data`` into the capture
 registers in the functional mode, after the uncertainty. For example, data that
-change up to 1.91 ns later or 1.35 ns earlier than the
+change up to 1.75 ns later or 1.49 ns earlier than the
 window allows are still captured at every corner. The scan input paths from
 ``rx_data[5:0]`` are left out of this table.
 
@@ -286,7 +294,7 @@ output. On the board, the receiving device together with the trace skew between
 hold at the chip's pins. The table gives the slack of each output at the pins
 in the functional mode.
 
-.. list-table:: Output slack at the pins in ns, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
+.. list-table:: Output slack at the pins in ns, release 1.5 work, twenty-second clean run (build inputs of 143b527)
    :header-rows: 1
 
    * - Output
@@ -297,52 +305,52 @@ in the functional mode.
      - Setup, fast
      - Hold, fast
    * - ``tx_data[0]``
-     - +1.626
-     - +1.463
-     - +1.305
-     - +2.188
-     - +1.122
-     - +2.615
+     - +1.644
+     - +1.455
+     - +1.315
+     - +2.185
+     - +1.128
+     - +2.612
    * - ``tx_data[1]``
-     - +1.555
-     - +1.451
-     - +1.268
-     - +2.177
-     - +1.101
-     - +2.608
-   * - ``tx_data[2]``
-     - +1.554
-     - +1.460
-     - +1.266
-     - +2.181
-     - +1.101
+     - +1.548
+     - +1.457
+     - +1.264
+     - +2.182
+     - +1.099
      - +2.609
+   * - ``tx_data[2]``
+     - +1.686
+     - +1.388
+     - +1.339
+     - +2.140
+     - +1.149
+     - +2.579
    * - ``tx_data[3]``
-     - +1.532
-     - +1.504
-     - +1.253
-     - +2.206
-     - +1.094
+     - +1.590
+     - +1.494
+     - +1.284
+     - +2.204
+     - +1.113
      - +2.623
    * - ``tx_frame``
-     - +2.025
-     - +1.129
-     - +1.564
-     - +1.970
-     - +1.289
-     - +2.469
+     - +2.037
+     - +1.121
+     - +1.570
+     - +1.967
+     - +1.295
+     - +2.466
 
 With the clock uncertainty kept as margin, the data are valid at least
-5.53, 5.25 and 5.09 ns before
+5.55, 5.26 and 5.10 ns before
 ``tx_clk`` rises at the slow, typical and fast corners (the output delay plus
-the smallest setup slack), and are held at least 2.13,
+the smallest setup slack), and are held at least 2.12,
 2.97 and 3.47 ns after it. A receiver that needs no
 more than 5.0 ns of setup and 1.0 ns of hold at these pins,
 board skew included, therefore works at every corner. The window is not
-centred. Its smallest margins are the setup of ``tx_data[3]`` at the fast corner and the
+centred. Its smallest margins are the setup of ``tx_data[1]`` at the fast corner and the
 hold of ``tx_frame`` at the slow corner. The data bits pass a gate and the scan-out mux
 that ``tx_frame`` does not, so a falling ``tx_frame`` is the earliest output
-change. The ``tx_data`` bits alone are held at least 2.45 ns
+change. The ``tx_data`` bits alone are held at least 2.39 ns
 at slow.
 
 ``tx_clk`` and the data leave through the same pad type, so their pad delays
@@ -390,31 +398,31 @@ last bit of its word.
      - at least 40 ns, held 0 ns after it
      - constraint
    * - ``spi_cs_n`` falling to ``spi_miso`` driven (enable time)
-     - at most 10 ns; 1.67 ns (fast, early) to
-       5.67 ns (slow, late)
-     - interface; release run
+     - at most 10 ns; 1.63 ns (fast, early) to
+       5.59 ns (slow, late)
+     - interface; twenty-second run
    * - ``spi_cs_n`` rising to ``spi_miso`` released (release time)
-     - at most 10 ns; 1.17 ns (fast, early) to
+     - at most 10 ns; 1.16 ns (fast, early) to
        4.42 ns (slow, late)
-     - interface; release run
+     - interface; twenty-second run
    * - ``spi_mosi`` setup before the rising edge that the chip needs
-     - 6.10 ns at the slow corner
-     - release run
+     - 5.99 ns at the slow corner
+     - twenty-second run
    * - ``spi_miso`` change after the falling ``spi_sclk`` edge
-     - 2.45 ns (fast) to 7.34 ns
+     - 2.41 ns (fast) to 7.20 ns
        (slow)
-     - release run
+     - twenty-second run
 
 A mode 0 host that changes ``spi_mosi`` up to 40 ns after the falling edge
-leaves the chip 10 ns before the next rising edge at 10 MHz, and in the release
-run the chip needs 6.10 ns of it at the slow corner (setup slack
-+3.898 ns). Hold is no concern, since the line changes half
+leaves the chip 10 ns before the next rising edge at 10 MHz, and in the
+twenty-second run the chip needs 5.99 ns of it at the slow corner (setup slack
++4.013 ns). Hold is no concern, since the line changes half
 a period after the edge that samples it. ``spi_miso`` meets the 40 ns budget with
-+2.356 ns of setup slack at the slow corner, so a host whose
++2.505 ns of setup slack at the slow corner, so a host whose
 own setup and trace delay stay within 40 ns reads it at every corner. After
-``spi_cs_n`` falls the pin is driven within 5.67 ns at slow, so
+``spi_cs_n`` falls the pin is driven within 5.59 ns at slow, so
 a host that drops ``spi_cs_n`` 50 ns before its first rising edge has
-44.3 ns left for its setup and trace, more than the 40 ns that
+44.4 ns left for its setup and trace, more than the 40 ns that
 it must allow for the data bits anyway. The enable and release times are
 measured from the ``spi_cs_n`` pin with 8 pF on ``spi_miso``, the late times on
 the longest path and the early ones on the shortest, in the hand-off views' SPI
@@ -432,8 +440,8 @@ that sample. Nearer a sample boundary it may be attached to either neighbour.
 ``irq`` is an active-high level, high while any sticky status bit with its mask
 bit set is set. It is registered and follows the status one ``clk`` cycle later.
 Its register is clocked from the ``clk`` pad buffer ahead of the clock tree, and
-the constraint is an output delay of 2 ns against ``clk``. In the release run
-``irq`` settles within 6.0 ns of the rising ``clk`` edge at the slow
+the constraint is an output delay of 2 ns against ``clk``. In the twenty-second
+run ``irq`` settles within 6.6 ns of the rising ``clk`` edge at the slow
 corner. The controller can treat it as an asynchronous level and clears it by
 writing ones to ``STATUS``.
 
@@ -483,10 +491,10 @@ Sign-off simulates BIST on the final netlist, both without faults and with a
 stuck bit injected in each of three macros (an angle, a DEM and a weight macro),
 and with ``scan_en`` held high throughout. Our own gate-level BIST check (``make
 check-bist-gate``) runs both again and counts the March C- operations on every
-macro. In the release run sign-off's simulations gave pass on 2 runs, the
-own check PASS, and both reported done after
-10,249 cycles. The macros are simulated by the kit's behavioural
-model, so BIST rests on the kit's macro views as given.
+macro. In the twenty-second run sign-off's simulations of the final netlist
+passed from each of their four start states, the own check passed, and both of
+its runs reported done after 10,249 cycles. The macros are simulated by the
+kit's behavioural model, so BIST rests on the kit's macro views as given.
 
 
 Scan test
@@ -497,7 +505,7 @@ chains, which share functional pins under ``test_mode``. The chains are
 balanced and take each clock's flops one clock net at a time, by location within
 each net, so their order can change with each layout.
 
-.. list-table:: Scan chains, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
+.. list-table:: Scan chains, release 1.5 work, twenty-second clean run (build inputs of 143b527)
    :header-rows: 1
 
    * - Chain
@@ -510,25 +518,25 @@ each net, so their order can change with each layout.
      - ``clk``
      - ``rx_data[0]``
      - ``tx_data[0]``
-     - 1186
+     - 1188
      - 0
    * - 1
      - ``clk``
      - ``rx_data[1]``
      - ``tx_data[1]``
-     - 1187
+     - 1189
      - 13
    * - 2
      - ``clk``
      - ``rx_data[2]``
      - ``tx_data[2]``
-     - 1187
+     - 1188
      - 45
    * - 3
      - ``clk``
      - ``rx_data[3]``
      - ``tx_data[3]``
-     - 1187
+     - 1189
      - 42
    * - 4
      - ``spi_sclk``
@@ -566,7 +574,7 @@ Shift runs at 25 MHz with the pins held as follows:
    * - ``bist_mode``
      - low
    * - ``rst_n``
-     - high (it resets every flop directly under ``test_mode``)
+     - high (it resets every flop that has a reset directly under ``test_mode``)
    * - ``clk``, ``rx_clk``, ``spi_sclk``
      - 40 ns, driven in phase, since they are timed as one tester clock
    * - ``rx_frame``, ``rx_data``, ``spi_mosi``
@@ -577,13 +585,13 @@ Shift runs at 25 MHz with the pins held as follows:
 Chain 4 ends in the SPI output flop, which works on the falling edge. A lockup
 latch sits ahead of it, so the chain shifts 104 positions like a
 rising-edge chain, but ``spi_miso`` changes after the falling edge in shift. The
-longest chain takes 1187 cycles, 47.5 us at
+longest chain takes 1189 cycles, 47.6 us at
 25 MHz, for one load or unload.
 
-In the release run the worst shift setup slack is +2.546 ns at
+In the twenty-second run the worst shift setup slack is +2.680 ns at
 the slow corner (``spi_miso`` from its falling-edge register), the worst recovery slack
-+5.251 ns (``rst_n``), and the hold slack
-+0.396, +0.237 and +0.141 ns at the
++6.194 ns (``rst_n``), and the hold slack
++0.347, +0.210 and +0.141 ns at the
 slow, typical and fast corners. ``spi_miso`` is driven throughout shift,
 whatever ``spi_cs_n`` does. Under ``test_mode`` the path from ``rst_n`` to every
 flop is bounded to 10 ns, so ``rst_n`` must change at least 10 ns before a clock
@@ -632,28 +640,33 @@ clocks. A tester that pulses two clocks in one capture cycle would race them.
 ``spi_miso``, the last flop of chain 4, takes its data on the falling
 ``spi_sclk`` edge.
 
-In the release run the worst capture setup slack is +2.546 ns
-at the slow corner and the worst capture hold slack +0.396,
-+0.237 and +0.141 ns at the slow, typical and
+In the twenty-second run the worst capture setup slack is +2.679 ns
+at the slow corner and the worst capture hold slack +0.347,
++0.210 and +0.141 ns at the slow, typical and
 fast corners. Sign-off times the scan-data pins and the macros' BIST inputs in
 capture as well, although a capture cycle uses neither. Without them the worst
 capture hold slack is +0.141 ns at the fast corner.
 ``scan_en`` changed anywhere in its window meets the rising-edge flops with
-+5.340 ns of setup slack at slow (+8.139 ns
++5.279 ns of setup slack at slow (+7.985 ns
 at fast) and the falling edge of ``spi_miso``'s register with
-+6.144 ns of hold slack (+5.324 ns at fast).
++6.795 ns of hold slack (+5.616 ns at fast).
 
 Every clock gate takes ``scan_en`` as its test enable, so in capture each gate
 passes the pulsed clock only when its functional enable is high, and the
 registers behind a closed gate keep their loaded values. A pattern generator
-must therefore model the gates' enables. In the release run a capture
-simulation of the final netlist (``make check-scan-capture``) loaded random
-states through all six chains, pulsed each of the three clocks in two capture
-cycles from different states, and unloaded them. It compared 34,650 bits
-with the value at each flop's ``D`` pin before its capture edge, or with the
-loaded value for flops that were not clocked, and found 0 wrong. 480 bits
-that follow a macro's read data, which the simulation does not model, were
-not compared.
+must therefore model the gates' enables.
+
+The capture simulation of the final netlist (``make check-scan-capture``)
+loads random states through all six chains, pulses each of the three clocks in
+two capture cycles from different states, and unloads them. It compares each
+bit with the value at the flop's ``D`` pin before its capture edge, or with the
+loaded value for flops that were not clocked, and leaves out the bits that
+follow a macro's read data, which the simulation does not model. The check
+also fails unless one of its seeds moves the ``D`` of ``spi_miso``'s
+falling-edge register between that register's two edges, because only then
+would a capture on the wrong edge show. In the twenty-second run it failed on
+that condition (neither seed 1 nor seed 2 moved it), so this layout has no
+passing capture simulation, and these notes give no figure from it.
 
 
 Spare cells
@@ -665,7 +678,7 @@ the logic cells: they do no work, their outputs are open and their inputs are
 tied. Their flops are clocked by ``clk`` on trees of their own and reset by the
 chip and core resets with ``D`` tied low, so their outputs stay low, and they
 are on no scan chain. The back end keeps every spare in place and stops if one
-is lost. In the release run the worst logic cell lay 225.1 um
+is lost. In the twenty-second run the worst logic cell lay 225.7 um
 from its nearest group.
 
 A metal-only change may touch Metal1 to Metal5 and Via1 to Via4. The base
@@ -677,7 +690,7 @@ tie. Each group holds a tie-low and three tie-highs for inputs that a fix
 leaves constant. The spare flops are not in the scan test, and a fix must be
 timed and checked again by sign-off.
 
-.. list-table:: Spare cells of the final layout, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
+.. list-table:: Spare cells of the final layout, release 1.5 work, twenty-second clean run (build inputs of 143b527)
    :header-rows: 1
 
    * - Cell
@@ -693,9 +706,9 @@ timed and checked again by sign-off.
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - 54 and 162
    * - All spares, in 54 groups
-     - 972 cells, 13,913 um2: 2.17%
-       of the 44,749 logic cells and 1.72% of
-       their 806,905 um2
+     - 972 cells, 13,913 um2: 2.14%
+       of the 45,399 logic cells and 1.72% of
+       their 810,224 um2
 
 
 Power and supply drop
@@ -704,33 +717,33 @@ Power and supply drop
 Power is reported at the typical corner on the peak workload of the testbench
 (``test=workload``). That window runs back-to-back echo windows sweeping all 128
 angle bins with every lane and macro active while a DEM bank refills over SPI.
-In the release run power was averaged over 333.5 us of it.
+In the twenty-second run power was averaged over 333.5 us of it.
 
-.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
+.. list-table:: Power at the typical corner (1.20 V, 25 C), release 1.5 work, twenty-second clean run (build inputs of 143b527)
    :header-rows: 1
 
    * - Part
      - Power
    * - Total
-     - 74.57 mW
+     - 73.95 mW
    * - Pad cells
      - 28.08 mW
    * - SRAM macros
      - 3.39 mW
    * - Combinational cells
-     - 16.35 mW, 0.65 mW of it in
-       692 hold buffers
+     - 16.21 mW, 0.33 mW of it in
+       559 hold buffers
    * - Registers
-     - 15.45 mW
+     - 15.60 mW
    * - Clock network
-     - 11.31 mW
+     - 10.68 mW
    * - Leakage (included above)
      - 0.02 mW
 
 The weight macros are read only when a slot's bin changes, so the power follows
 the traffic. A workload whose bin changes in every slot reads every weight macro
 in every cycle of a slot. Our supply check takes that as the peak,
-99.91 mW in the release run (1.34 times the workload's
+99.30 mW in the twenty-second run (1.34 times the workload's
 power), and judges drop and current density at 1.25 times it.
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -742,7 +755,7 @@ internal power and the switching of their pad nets are drawn from ``IOVDD``,
 everything else from ``VDD``, and a current is the power over the corner's
 nominal voltage.
 
-.. list-table:: Power at each corner, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
+.. list-table:: Power at each corner, release 1.5 work, twenty-second clean run (build inputs of 143b527)
    :header-rows: 1
 
    * - Part
@@ -750,49 +763,49 @@ nominal voltage.
      - typical (1.20 V, 25 C)
      - fast (1.32 V, -40 C)
    * - Clock network
-     - 9.15 mW
-     - 11.31 mW
-     - 13.91 mW
+     - 8.60 mW
+     - 10.68 mW
+     - 13.20 mW
    * - Registers
-     - 13.47 mW
-     - 15.45 mW
-     - 18.64 mW
+     - 13.61 mW
+     - 15.60 mW
+     - 18.83 mW
    * - Combinational cells
-     - 13.38 mW
-     - 16.35 mW
-     - 19.88 mW
+     - 13.26 mW
+     - 16.21 mW
+     - 19.71 mW
    * - SRAM macros, workload / peak
-     - 2.75 / 23.11 mW
-     - 3.39 / 28.72 mW
-     - 4.36 / 36.72 mW
+     - 2.75 / 23.13 mW
+     - 3.39 / 28.74 mW
+     - 4.36 / 36.74 mW
    * - Pad cells
      - 22.43 mW
      - 28.08 mW
      - 34.73 mW
    * - Total, workload / peak
-     - 61.19 / 81.55 mW
-     - 74.57 / 99.91 mW
-     - 91.52 / 123.88 mW
+     - 60.65 / 81.03 mW
+     - 73.95 / 99.30 mW
+     - 90.82 / 123.19 mW
    * - ``VDD`` current, workload / peak
-     - 35.94 / 54.80 mA
-     - 38.81 / 59.92 mA
-     - 43.09 / 67.60 mA
+     - 35.44 / 54.31 mA
+     - 38.29 / 59.41 mA
+     - 42.56 / 67.08 mA
    * - ``IOVDD`` current
      - 7.46 mA at 3.0 V
      - 8.49 mA at 3.3 V
      - 9.62 mA at 3.6 V
 
-The fast corner draws the most, 91.52 mW on the workload and 123.88 mW at the
+The fast corner draws the most, 90.82 mW on the workload and 123.19 mW at the
 peak, so a supply budget should be made for the fast corner's peak. The
 specification's 90 mW goal is set at the typical corner. Sign-off's drop analysis
 and our supply check use a current map of the core cells and macros alone, so
 the check scales it by 1.25 times the ratio of their peak to their workload
-power, the pad cells left out of both. That is 74.82 mA on ``VDD``,
-which covers the fast corner's peak of 67.60 mA, and
+power, the pad cells left out of both. That is 74.19 mA on ``VDD``,
+which covers the fast corner's peak of 67.08 mA, and
 ``make check-supply-corners`` runs the check again at 1.25 times the fast
 corner's peak with the same limits.
 
-.. list-table:: Static supply drop, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
+.. list-table:: Static supply drop, release 1.5 work, twenty-second clean run (build inputs of 143b527)
    :header-rows: 1
 
    * - Rail
@@ -800,49 +813,49 @@ corner's peak with the same limits.
      - At 1.25 times the typical peak (limit 2%)
      - At 1.25 times the fast peak (limit 2%)
    * - ``VDD``
-     - 0.340% (4.07 mV)
-     - 0.66% (7.87 mV)
-     - 0.74% (8.89 mV)
+     - 0.319% (3.82 mV)
+     - 0.62% (7.42 mV)
+     - 0.70% (8.38 mV)
    * - ``VSS``
-     - 0.364% (4.37 mV)
-     - 0.70% (8.44 mV)
-     - 0.79% (9.53 mV)
+     - 0.345% (4.13 mV)
+     - 0.67% (8.03 mV)
+     - 0.76% (9.07 mV)
 
 The first column is sign-off's own analysis, and the others come from our
 supply check in the same run, which also judges the current density of every
 grid, ring, via and pad-entry segment. The worst segment of each layer at 1.25
 times the typical peak is given below as a share of the technology LEF's DC
 limit for that layer (limit 70%), per cut for the vias. At 1.25 times the fast
-peak the worst is Metal1, 33.7% on ``VDD`` and 43.1% on ``VSS``. The drop is
+peak the worst is Metal1, 34.3% on ``VDD`` and 37.4% on ``VSS``. The drop is
 given against 1.2 V at every corner.
 
-.. list-table:: Worst current density at 1.25 times the typical peak, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
+.. list-table:: Worst current density at 1.25 times the typical peak, release 1.5 work, twenty-second clean run (build inputs of 143b527)
    :header-rows: 1
 
    * - Layer
      - ``VDD``
      - ``VSS``
    * - Metal1 (cell rails)
-     - 29.8%
-     - 38.2%
+     - 30.4%
+     - 33.1%
    * - Via1 to Via4
-     - 3.2%
-     - 2.9%
+     - 3.1%
+     - 3.1%
    * - Metal5 (macro straps)
-     - 5.4%
-     - 6.1%
-   * - TopVia1
-     - 6.5%
-     - 10.3%
-   * - TopMetal1
+     - 5.3%
      - 6.0%
-     - 9.8%
+   * - TopVia1
+     - 6.4%
+     - 10.1%
+   * - TopMetal1
+     - 5.8%
+     - 9.6%
    * - TopVia2
      - 2.2%
      - 3.9%
    * - TopMetal2
-     - 9.6%
-     - 8.2%
+     - 9.3%
+     - 8.1%
 
 Both analyses are static drops with ideal supplies at the twelve core supply
 pads, and both leave out the pads' own current. ``IOVDD`` and ``IOVSS`` were not
@@ -854,23 +867,26 @@ TopMetal that the kit allows without slits.
 Known limits
 ------------
 
-Sign-off's verdict on the release run was SIGNOFF PASS (30 checks), with the
-equivalence of the final netlist with the RTL under ``test_mode`` low among the
-checks, and ``signoff run signoff/dbf_chip.toml --release`` on the same build,
-which compares the lock and the record as well, gave SIGNOFF PASS (31 checks).
-The own checks of that run (TopMetal2 spacing, supply drop and current density
-at the typical and the fast peak, scan shift and capture, reset outputs,
-outline, pad map, gate-level BIST, data transition at slow, hold buffers,
-weight address nets, spare cells, the clk tree's band figures and the paths
-between clocks) all passed. The worst data transition at slow was 0.905 ns. The
-smallest timing margins are hold at the slow corner (+0.396 ns, between two
-receive capture registers), hold at the fast corner (+0.141 ns, from weight
-slot 4's BIST address register into its macro's ``A_BIST_ADDR[9]``) and setup
-at the slow corner (+0.500 ns, from the first weight macro's read data into its
-read register). Without the scan-data pins and the macros' BIST inputs,
-which the functional mode does not use, the smallest functional margins are
-+0.500 ns of setup at slow and +0.141 ns
-of hold at fast.
+Sign-off's verdict on the twenty-second run was SIGNOFF PASS (30 checks), with
+the equivalence of the final netlist with the RTL under ``test_mode`` low among
+the checks. No release run (``signoff run signoff/dbf_chip.toml --release``),
+which compares the lock and the record as well, was made on this build. Two of
+the run's own checks failed, so ``make signoff`` ended with an error. One is
+the capture simulation (see Scan test). The other is the clk tree's band
+figures, where the south band's registers arrive over 0.503 ns at the slow
+corner against a limit of 0.50 ns. The remaining own checks (TopMetal2 spacing,
+supply drop and current density at the typical and the fast peak, scan shift,
+reset outputs, outline, pad map, gate-level BIST, data transition at slow, hold
+buffers, weight address nets, spare cells, the paths between clocks, the
+crosstalk bound and the clock spacing rule) passed. The worst data transition
+at slow was 0.813 ns. The smallest timing margins are hold at the slow corner
+(+0.347 ns, from a receive capture register into a receive FIFO word bit),
+hold at the fast corner (+0.141 ns, between two receive capture registers) and
+setup at the slow corner (+0.489 ns, from the scan-data pin ``rx_data[2]``
+into the first flop of chain 2). Without the scan-data pins and the macros'
+BIST inputs, which the functional mode does not use, the smallest functional
+margins are +1.098 ns of setup at slow (from weight slot 1's read register into
+a product register of lane 1) and +0.141 ns of hold at fast.
 
 These limits of the verification also apply:
 
@@ -880,7 +896,7 @@ These limits of the verification also apply:
 * The netlist simulations run without cell delays, so hold is shown by the
   timing checks alone.
 * The output window is not centred, and its smallest margins are the setup of
-  ``tx_data[3]`` at the fast corner and the hold of ``tx_frame`` at the slow corner (see Output
+  ``tx_data[1]`` at the fast corner and the hold of ``tx_frame`` at the slow corner (see Output
   bus).
 * The 8 pF board load lies above the output pads' Liberty ``max_capacitance``,
   and the pads' slew is not judged (see Output bus).
@@ -903,18 +919,18 @@ These limits of the verification also apply:
   30 mA output and three-state pads, because the kit's LEF gives them no gate
   area.
 * Sign-off checks DRC outside the kit's cells only. The macros and pad cells
-  are taken as drawn. In the release run its deck left 851 markers of
+  are taken as drawn. In the twenty-second run its deck left 851 markers of
   the kit's rule ``Pad.fR`` uncounted, where a bond pad meets its I/O cell
   (488 on Metal2, 66 each on Metal3, Metal4, Metal5 and TopMetal1, and 99 on TopMetal2), and its wells deck
   marked 1,040 ``NW.b1`` shapes inside eight of the nine 1024x32 SRAM macros.
 * Coupling capacitance is counted as grounded load, since no noise analysis
   is installed. Timed again with it doubled on late paths and left out on early
-  ones (``make crosstalk-report``), setup at slow reads -1.311 ns on
-  102 endpoints, the worst into a lane multiplier's product register,
-  and hold -0.076 ns at slow and -0.075 ns at fast on macro data and address pins,
-  whose clock comes through the macro clock trunks with 58 to 60% of their
-  capacitance in coupling. With one factor on every net the figures are
-  -1.186 ns of setup and +0.081 ns of hold. The bound takes every
+  ones (``make crosstalk-report``), no path of the twenty-second run fails in
+  any mode or corner. The worst setup is +0.055 ns at slow, from weight slot
+  4's read register into a product register of lane 4, and the worst hold
+  +0.247 ns at slow and +0.087 ns at fast, into the BIST address of DEM macro
+  A0. With one factor on every net the figures are +0.061 ns of setup and
+  +0.088 ns of hold. The bound takes every
   neighbour as switching at once against the path, so it is pessimistic, and
   it is not strict for a neighbour much faster than its victim.
 * Glitch noise and the electromigration of signal nets were not analysed.
@@ -929,8 +945,8 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views`` from the final
 database and reads each one back with OpenSTA or KLayout. The list, with the
-size of each file, goes to ``MANIFEST.txt`` there. In the release run the views
-were all written and read back without a failure.
+size of each file, goes to ``MANIFEST.txt`` there. In the twenty-second run the
+views were all written and read back without a failure.
 
 .. list-table::
    :header-rows: 1
@@ -996,11 +1012,11 @@ from ``spi_cs_n``. The LEF gives it as ``DIRECTION OUTPUT TRISTATE`` (the
 read-back fails unless the LEF and the six models agree on every port's
 direction), and the netlists declare it as a plain output. The table gives the
 arcs at 8 pF. The read-back compares every early and late arc with the layout's
-own path under the same constraints and derates, and in the release run found
-every early and late arc within 0.40 ps of the layout's own path (36 ``clk`` and
+own path under the same constraints and derates, and in the twenty-second run
+found every early and late arc within 0.40 ps of the layout's own path (36 ``clk`` and
 12 ``spi_cs_n`` arcs a side, against a tolerance of 2 ps).
 
-.. list-table:: Arcs of the models at 8 pF in ns, early / late, release 1.4.1, sixteenth clean run (build inputs of 1b397d7)
+.. list-table:: Arcs of the models at 8 pF in ns, early / late, release 1.5 work, twenty-second clean run (build inputs of 143b527)
    :header-rows: 1
 
    * - Arc
@@ -1008,45 +1024,45 @@ every early and late arc within 0.40 ps of the layout's own path (36 ``clk`` and
      - Typical
      - Fast
    * - falling ``clk`` to rising ``tx_clk``
-     - 8.010 / 8.904
-     - 4.981 / 5.540
-     - 3.422 / 3.806
+     - 7.900 / 8.784
+     - 4.923 / 5.475
+     - 3.394 / 3.774
    * - rising ``clk`` to falling ``tx_clk``
-     - 7.309 / 8.106
-     - 4.337 / 4.814
-     - 2.881 / 3.202
+     - 7.196 / 7.982
+     - 4.279 / 4.750
+     - 2.852 / 3.170
    * - rising ``clk`` to ``tx_data``, rising
-     - 6.536 to 6.633 / 7.292 to 7.385
-     - 4.053 to 4.108 / 4.523 to 4.574
-     - 2.800 to 2.826 / 3.118 to 3.146
+     - 6.377 to 6.507 / 7.113 to 7.251
+     - 3.965 to 4.040 / 4.426 to 4.501
+     - 2.746 to 2.794 / 3.060 to 3.110
    * - rising ``clk`` to ``tx_data``, falling
-     - 6.314 to 6.367 / 7.043 to 7.098
-     - 3.721 to 3.750 / 4.153 to 4.184
-     - 2.457 to 2.473 / 2.740 to 2.756
+     - 6.141 to 6.246 / 6.848 to 6.966
+     - 3.625 to 3.688 / 4.043 to 4.112
+     - 2.400 to 2.444 / 2.677 to 2.723
    * - rising ``clk`` to ``tx_frame``, rising
-     - 6.245 / 6.929
-     - 3.861 / 4.286
-     - 2.671 / 2.965
+     - 6.126 / 6.798
+     - 3.798 / 4.217
+     - 2.637 / 2.928
    * - rising ``clk`` to ``tx_frame``, falling
-     - 5.954 / 6.595
-     - 3.491 / 3.870
-     - 2.305 / 2.557
+     - 5.838 / 6.467
+     - 3.430 / 3.802
+     - 2.273 / 2.522
    * - falling ``spi_cs_n`` to ``spi_miso`` driven high
-     - 4.980 / 5.532
-     - 3.088 / 3.427
-     - 2.136 / 2.371
+     - 4.912 / 5.458
+     - 3.044 / 3.379
+     - 2.102 / 2.334
    * - falling ``spi_cs_n`` to ``spi_miso`` driven low
-     - 4.475 / 4.974
-     - 2.534 / 2.816
-     - 1.604 / 1.783
+     - 4.407 / 4.900
+     - 2.490 / 2.768
+     - 1.570 / 1.746
    * - rising ``spi_cs_n`` to ``spi_miso`` released from low
-     - 2.818 / 3.159
-     - 1.669 / 1.871
-     - 1.171 / 1.308
+     - 2.816 / 3.155
+     - 1.657 / 1.854
+     - 1.161 / 1.296
    * - rising ``spi_cs_n`` to ``spi_miso`` released from high
-     - 3.945 / 4.403
-     - 2.244 / 2.506
-     - 1.479 / 1.649
+     - 3.941 / 4.402
+     - 2.232 / 2.489
+     - 1.468 / 1.634
 
 
 Not delivered

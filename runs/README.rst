@@ -404,3 +404,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - pass
      - 3.55
+   * - ``release_1_5.rst`` (twenty-second clean run, main line from the twenty-first run's final database, GDS with metal fill per metal: SIGNOFF PASS 30, ``make signoff`` exit 2 on two own checks, south band 0.503 ns and the capture check's edge condition, in ``signoff/pending``)
+     - 143b527
+     - GDS, sign-off
+     - +0.489 (sign-off)
+     - 0
+     - +0.141 (fast)
+     - 0
+     - pass
+     - 3.55

@@ -1,13 +1,14 @@
 Release 1.5: timing under the crosstalk bound
 =============================================
 
-Release 1.5 keeps release 1.4.1's RTL, floorplan, macro placement, pad ring
-and placement flow. It closes timing against the crosstalk bound, which release
-1.4.1 failed by 1.311 ns of setup and 0.076 ns of hold: the clock nets above the
-leaf level are routed on a spacing rule, the longest of them also twice as
-wide, and the routed ECO rounds repair setup with the coupling counted as the
-bound counts it. The bound is now a check of ``make signoff``, and so is the
-rule (``make clock-rule-report``).
+Release 1.5 keeps release 1.4.1's floorplan, macro placement, pad ring and
+placement flow, and its RTL mends three defects of release 1.4.1 (Nineteenth
+clean run: the RTL mends). It closes timing against the crosstalk bound, which
+release 1.4.1 failed by 1.311 ns of setup and 0.076 ns of hold: the clock nets
+above the leaf level are routed on a spacing rule, the longest of them also
+twice as wide, and the routed ECO rounds repair setup with the coupling
+counted as the bound counts it. The bound is now a check of ``make signoff``,
+and so is the rule (``make clock-rule-report``).
 
 Causes on release 1.4.1's layout
 --------------------------------
@@ -553,15 +554,56 @@ has the same cells, the same shapes in the fill cells and the same top-level
 instances of every cell as the one-process script's, compared as sorted lists
 of transformations and array steps in a KLayout session (that comparison
 reports all eight fill cells on the GDS before fill); only the order of the
-instance records in the file differs. The twenty-first run's GDS stage used
-the one-process script, and no clean run has used the new one.
+instance records in the file differs. The twenty-second run below is the
+first clean run with it: metal fill took 23 minutes there, and the GDS has the
+same size and record count as the twenty-first run's (``scripts/gds_md5.py``).
+
+
+Twenty-second clean run: sign-off of the main line
+---------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=12 BACKEND_THREADS=0-11
+SIGNOFF_CORES=12`` on a fresh clone of 143b527 with an empty ``HOME``, its
+``build/`` begun as a copy of the twenty-first run's. The stage hashes matched
+through the final database, so the layout is the twenty-first run's. The GDS
+stage ran again with the metal fill in one process per metal (19:42 to 20:19),
+then sign-off, the own checks, the views and the pictures.
+
+Sign-off gave SIGNOFF PASS dbf_chip: 30 passed (LVS at 1,807 s, DRC at 5,756
+s). Its figures equal the twenty-first run's partial sign-off: setup +0.489 ns
+at slow, hold +0.141 ns at fast, 73.95 mW, 3.186 m of wire. ``make signoff``
+then exited with status 2 on two own checks:
+
+.. code-block:: text
+
+   FAIL: no seed (1 2) moved the D of a falling-edge spi_sclk flop between its edges
+   [FAIL] band_south registers arrive over 0.503 ns at slow_1p08V_125C, more than 0.50 ns
+
+The south band's spread of 0.503 ns is 3 ps over the project's limit
+(``bands_clean22.txt``). It is the twenty-first run's layout, whose tree
+stage gave 0.455 ns on the placement estimate. No cause has been traced yet.
+
+The capture check's two seeds compared 34,540 and 34,452 bits with 0 wrong,
+but the check also demands that some seed move the ``D`` of the register
+behind ``spi_miso`` between its two edges, since a capture on the wrong edge
+passes otherwise. That ``D`` moves only when the loaded bit counter lies in a
+read word with ``write_cmd`` low (1 of the 12 spi_sclk captures of seeds 1 to 6), and the chain
+order, hence each seed's loads, changes with the layout. Run alone on this
+netlist, seeds 3 to 6 moved it once (seed 5). The check now keeps seeds 1 and
+2 and runs further seeds, each judged in full, until one moves it, at most 16
+(``SCAN_CAPTURE_MORE_SEEDS``). It has not yet run inside ``make signoff``.
+
+Every other own check passed: TopMetal2 spacing, supply drop and current
+density at the typical and the fast peak (0.62 / 0.67% and 0.70 / 0.76%),
+scan shift, reset outputs, outline, data transition (0.813 ns), pad map,
+gate-level BIST, address nets (1.16), spares (225.7 um), 559 hold buffers,
+the crosstalk bound (setup +0.055 ns, hold +0.087 ns) and the clock rule
+(459 nets).
 
 Open
 ----
 
-The twentieth run's two misses are closed on the twenty-first run's layout
-by the figures above: 559 hold buffers against 764, and the crosstalk bound
-passes on sign-off's parasitics in every mode and corner (on the twentieth
-run's too, +0.124 ns). ``signoff/pending`` is empty, and the twenty-first
-run's layout has SIGNOFF PASS. Open: the own checks of its ``make signoff``,
-and a release run from an empty ``build/``. Not run on either layout: the capture check's planted faults.
+The twenty-second run's two own misses are in ``signoff/pending``: the south
+band's spread (0.503 ns against 0.50) and the capture check's edge condition,
+whose mended form has not run inside ``make signoff``. No release run of 1.5
+has been made. Not run on this layout: the capture check's planted faults.

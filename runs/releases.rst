@@ -6,7 +6,8 @@ fresh clone with an empty ``build/`` and ``HOME`` (a clean run), and judged
 again by ``signoff run ... --release`` on the same build. A release is rebuilt
 from its own commit: release 1.4.1 comes from ``make signoff`` on a clone of
 1b397d7, release 1.4 from one of fa21099, and the main line builds the work
-of release 1.5, which is not signed off. The record of the clean runs (make
+of release 1.5, which is not signed off (twenty-second clean run: SIGNOFF
+PASS, two own checks missed). The record of the clean runs (make
 signoff from a clean checkout) and the records named below hold the figures.
 Power is at the typical corner on the workload.
 

@@ -10,145 +10,115 @@ which is interpolated from a DEM held on chip. The chip is one flat level,
 
 ![dbf_chip final layout](runs/chip_layout.png)
 
-*Final layout of release 1.4.1 (sixteenth clean `make signoff` run, build
-inputs of 1b397d7), drawn by `make readme-image`: the macro spine with its two
-crossing channels, the angle macros at the north edge and the pad ring with
-bond pads.*
+*Final layout of the twenty-second clean `make signoff` run (build inputs of
+143b527), drawn by `make readme-image`: the macro spine with its two crossing
+channels, the angle macros at the north edge and the pad ring with bond pads.*
 
 ## Status
 
-Release 1.5 is in progress and not signed off. Its work is in the main line:
-every clock net above the leaf level routed at twice the minimum spacing, the
-routed ECO rounds repairing setup on the project's crosstalk bound by sizing
-and the bound's hold to zero, the bound and the spacing rule among the checks
-of `make signoff`, and the capture simulation on two seeds (record of release
-1.5, Release 1.5: timing under the crosstalk bound).
+The main line's layout, built from the inputs of commit 143b527, is not
+signed off. Its `make signoff` run (the twenty-second clean run, record of
+release 1.5, Twenty-second clean run) gave **SIGNOFF PASS dbf_chip: 30
+passed**, but exited with status 2, since two own checks of the back end
+failed. Both are listed in `signoff/pending`:
 
-The main line's RTL also mends three defects that release 1.4.1 still has
-(commits ba54a48, 19e2a7b and 8bacf2b; plan, RTL freeze; design review R59 to
-R62): a pulse or tile strobe held high across the release of `rst_n` or
-`CTRL.CORE_RESET` was taken as a new edge, a `GEOM` write during a window could
-round a word with the half of one `OUT_SHIFT` and the shift of another, and a
-re-centering or `CORE_RESET` moved the FIFO's Gray read pointer several steps
-at once, so that the write side could see a false full and drop a word. Three
-checks of `make ci` cover them (`make check-strobe-reset`, `make
-check-geom-write`, `make check-rx-fifo`), each seen failing on the RTL before
-the mends, and the locked bench, coverage and mutants pass on the new RTL.
+- The south band's register clk arrivals at slow spread over 0.503 ns against
+  the project's 0.50 ns (`make clock-tree-report`; north 0.282 ns).
+- The capture check's seeds 1 and 2 compared 34,540 and 34,452 bits with 0
+  wrong, but neither moved the `D` of the falling-edge register behind
+  `spi_miso`, which the check demands. The check now runs further seeds until
+  one does; on this netlist seed 5 does. The mended check has not yet run
+  inside `make signoff`.
 
-The twentieth clean run (build inputs of 46affad; record of release 1.5,
-Twentieth clean run) laid out the mended RTL. The global route stage no
-longer repairs hold: its estimate of the clock nets on the spacing rule put
-hold at -0.999 ns at fast, where the routed layout read +0.048 ns before any
-ECO round. Its `make signoff` passed 27 of sign-off's checks, lock to LVS
-(worst hold +0.141 ns at fast, into a DEM macro's address), and was stopped
-during DRC. DRC, run afterwards on its own (`signoff run --only
-drc`), passed; sign-off's checks after DRC and the run's record were not run,
-so that layout has no SIGNOFF PASS. The crosstalk bound on its sign-off
-parasitics passes in every mode and corner (setup +0.124 ns at slow, hold
-+0.091 ns at fast); the flow's -0.254 ns was a scan-out path to `irq` that
-only the flow's merged-mode sessions time. The layout has 815 hold buffers
-against the release's 764, most of the first ECO round's on receive FIFO word
-bits whose gated clocks come after the capture registers that feed them.
+The run was made on a fresh clone with an empty `HOME`. Its `build/` began as
+a copy of the twenty-first clean run's, whose stage hashes matched through the
+final database, so the GDS stage (metal fill in one process per metal),
+sign-off, the own checks, the hand-off views and the pictures ran in it. Every
+other own check passed.
 
-The main line (6017d2a) therefore moves the rx_clk register tree one level
-down its clock gates' tree, as the bands' trees already are. The twenty-first
-clean run on it (record of release 1.5, Twenty-first clean run) was started on the
-twentieth run's databases, whose stage hashes matched through placement, and
-had reached the GDS stage when this README was written. Its layout has 559
-hold buffers against 764 (488 at the tree stage, 70 + 1 in the ECO rounds),
-48,668 cells at 62.0% utilization. Sign-off's checks that read only the
-final database and netlist, run beside the GDS stage, passed (14 checks:
-setup +0.489 ns at slow, hold +0.141 ns at fast, 73.95 mW), and the crosstalk
-bound on their parasitics passes in every mode and corner (setup +0.055 ns,
-hold +0.087 ns). The run's own sign-off then gave **SIGNOFF PASS dbf_chip: 30
-passed** (frozen, rebuilt, levels and record not applicable; LVS at 2,031 s,
-DRC at 5,624 s). The own checks of `make signoff` were still running when
-this README was written, and no release run has been made.
-`signoff/pending` is empty. The layout picture above and the tables under
-Targets are release 1.4.1's.
+This layout holds the work of release 1.5. Its RTL mends three defects of
+release 1.4.1 (design review, Release 1.5 RTL mends): a pulse or tile strobe
+held high across the release of `rst_n` or `CTRL.CORE_RESET` was taken as a
+new edge, a `GEOM` write during a window could round a word with parts of two
+`OUT_SHIFT` values, and a re-centering or `CORE_RESET` could move the receive
+FIFO's Gray read pointer several steps at once. `make check-strobe-reset`,
+`make check-geom-write` and `make check-rx-fifo` cover them in `make ci`. In
+the back end every clock net above the leaf level is routed at twice the
+minimum spacing, the routed ECO rounds repair setup on the project's crosstalk
+bound, and the rx_clk register tree hangs one level down its clock gates'
+tree (record of release 1.5).
 
-Release 1.4.1 (1b397d7) stays the signed-off release, built from its own
-commit. It keeps release 1.4's RTL,
-floorplan and flow, and closes what a test or integration engineer would still
-have asked for. A capture cycle is simulated on the final netlist, the clock
-gates' enables join the crossing lists, power is given at every corner, the
-supply check's peak scale is corrected, and a crosstalk bound is estimated
-beside sign-off's timing. The record of release 1.4.1 (Release 1.4.1: capture
-simulation, clock-gate crossings, power by corner and a crosstalk bound) holds
-each of them.
+No release run of 1.5 has been made. Release 1.4.1 (1b397d7) is the last
+signed-off release, and every release is rebuilt from its own commit (record
+of the releases, Releases).
 
-Its release run is the sixteenth clean run: `make signoff
-SIGNOFF_FLAGS=--record` on a fresh clone of 1b397d7 with an empty `build/` and
-`HOME` gave SIGNOFF PASS (30 checks) and exit status 0 in 130 minutes, and
-`signoff run signoff/dbf_chip.toml --release` on the same build gave SIGNOFF
-PASS (31 checks). `signoff/pending` is empty. The final database differs from
-release 1.4's. Placement and the scan chains are the same, and the tree stage
-builds the same clk tree, but without the hold checks into the clock gates'
-enables the tree stage's hold repair inserted 405 buffers against 424, and the
-routing and ECO rounds after it differ: 204 of the 36,568 synthesized cells
-moved and 33 were resized, and the layout ends with 692 hold buffers against
-689. Release 1.4 (fa21099) stays buildable from its own commit. Every release,
-its commit, clean run and verdict are listed in the record of the releases
-(Releases).
-
-Release 1.4.1's crosstalk bound fails: with the coupling capacitance doubled on late paths
-and left out on early ones, setup at slow reads -1.311 ns and hold -0.076 ns
-at slow and -0.075 ns at fast. No noise analysis is installed, so the bound
-is an estimate; release 1.5's layouts pass it (above). The causes are in the
-integration notes (Known limits). Still open as well: no ATPG patterns, no IBIS models, glitch noise
-and signal-net electromigration not analysed, the gate-level BIST check
-without the flop's 10 ps delay, the `rx_fifo.sv:83` mutant survivor, and
-the GDS stage's metal fill, which took about an hour in the twentieth and
-twenty-first runs and now runs a process for each metal (22 minutes in a
-trial, not yet in a clean run; record of release 1.5, Metal fill). The locked bench checks `spi_miso`'s level only in the turnaround, and `make
+Also open: no ATPG patterns, no IBIS models, glitch noise and signal-net
+electromigration not analysed, the gate-level BIST check without the flop's
+10 ps delay, the `rtl/rx_fifo.sv:83` mutant survivor, and the capture check's
+planted faults (`make check-scan-capture-faults`), not run on this layout. No
+noise analysis is installed, so the crosstalk bound is an estimate. The locked
+bench checks `spi_miso`'s level only in the turnaround, and `make
 check-spi-release` checks it from the enable after a read that ended high.
 What the checks leave out is in the notes on the checks (Notes on the checks).
 
+Files kept outside the build and CI, with the commit at which each runs:
+
+| File | Use | Runs at |
+|---|---|---|
+| `runs/release_1_5/rx_register_tree.patch` | tree-stage trial of the rx_clk register tree one level down | 46affad (the main line carries the change from 6017d2a) |
+| `scripts/measure_spine.tcl` | nets across the macro spine, their lengths and channel tracks | 143b527 |
+| `scripts/gds_md5.py` | GDS files compared with their dates masked | 143b527 |
+| `flow/backend/render_routed.py` | picture of a routed DEF without the TopMetal grid | 143b527 |
+
+Release 1.2's functional ECO and its patches are not in the main line; they
+run at 9e9f866 (release 1.2.1).
+
 ## Targets
 
-Release 1.4.1's targets, from its release run, the sixteenth clean run (build
-inputs of 1b397d7), against release 1.4 (fifteenth clean run, build inputs of
-fa21099):
+Release 1.5's targets, from the twenty-second clean run (build inputs of
+143b527), against release 1.4.1's release run (sixteenth clean run, build
+inputs of 1b397d7):
 
-| Release 1.4.1 target | Release 1.4 | Release 1.4.1 |
+| Release 1.5 target | Release 1.4.1 | Main line, 143b527 |
 |---|---|---|
-| Capture cycle simulated on the final netlist (own check) | none | every chain, two captures each on clk, rx_clk and spi_sclk: 34,650 bits compared, 0 wrong, 480 bits behind macro read data counted apart; seen failing on three planted faults |
-| Paths timed synchronously between asynchronous clocks (own report) | 16 in func and capture and 14 in bist without a reason, all into clock-gate enables | none without a reason: the enables take the crossing's bound in every mode, and the 10 scan-input paths in func, bist and capture keep a written reason |
-| Power at slow, typical and fast, workload and peak (own report) | typical only | workload 61.19 / 74.57 / 91.52 mW and peak 81.55 / 99.91 / 123.88 mW at slow / typical / fast; peak `VDD` current 54.80 / 59.92 / 67.60 mA |
-| Supply check's basis against the highest corner's peak `VDD` current (own check) | 1.25 x the typical peak with the pads in the ratio, which stood for 1.08 x on `VDD` | 1.25 x the typical peak on the core's own ratio (scale 1.931, 74.82 mA) covers the fast peak of 67.60 mA; also run at 1.25 x the fast peak (scale 2.181): drop 0.74% / 0.79%, within the same limits |
-| Crosstalk bound, every mode at slow and fast (own report, an estimate) | none | setup -1.311 ns at slow on 102 endpoints, hold -0.076 ns at slow and -0.075 ns at fast; listed with causes in the integration notes |
-| Setup, every mode, slow, at least +0.25 ns (goal) | +0.481 ns | +0.500 ns, the first weight macro's read data into its read register, also the worst functional path |
-| Hold, every mode and corner, at least +0.10 ns (goal) | +0.140 ns | +0.141 ns at fast, into weight slot 4's macro BIST address; the worst functional path +0.141 ns, within the SPI shift logic |
-| Each band's register clk arrivals at slow within 0.50 ns (own script) | north 0.296 ns, south 0.413 ns | north 0.276 ns, south 0.455 ns |
-| Bands' clk offset at slow, at most 0.25 ns (own script) | +0.203 ns | +0.197 ns |
-| Hold buffers, at most 764 (own check) | 689 | 692 |
-| Weight address nets, routed over driver-to-sink distance, at most 1.5 (own script) | 1.41 | 1.16 |
-| Data transition at slow, core pins, at most 1.0 ns | 0.835 ns | 0.905 ns |
-| Power at typ on the locked workload, at most 90.0 mW (goal) | 74.53 mW | 74.57 mW |
-| Every logic cell within 250 um of a spare group (own check) | 225.1 um, 54 groups | 225.1 um, 54 groups |
-| Pad ring and die area | pad map of release 1.2.1, 6,842,444 um2 | unchanged, make check-pad-map PASS, 6,842,444 um2 |
-| Sign-off | SIGNOFF PASS 30 / `--release` 31 | SIGNOFF PASS 30 / `--release` SIGNOFF PASS 31 |
-| Exit status of `make signoff` | 0 | 0 |
+| Crosstalk bound, setup at slow on sign-off's parasitics, every mode, at least 0 (own report, an estimate) | -1.311 ns on 102 endpoints | +0.055 ns |
+| Crosstalk bound, hold at slow / fast, at least 0 | -0.076 / -0.075 ns | +0.247 / +0.087 ns |
+| Clock nets above the leaf level at twice the minimum spacing (own report) | 0 of 458 | 459 nets on the rule, every one |
+| Strobe held across reset, `GEOM` write during a window, FIFO read pointer after a flush (`make ci`) | the three defects present | the three checks pass (each fails on the RTL before the mends) |
+| Capture cycle simulated on the final netlist (own check) | seed 1: 34,650 bits compared, 0 wrong | seeds 1 and 2: 34,540 and 34,452 bits compared, 0 wrong; failed, since neither moved the falling-edge register's `D` (missed, in `signoff/pending`) |
+| Setup, every mode, slow, at least +0.25 ns (goal) | +0.500 ns | +0.489 ns, `rx_data[2]` into a tap weight register's scan input; the worst functional path +1.098 ns |
+| Hold, every mode and corner, at least +0.10 ns (goal) | +0.141 ns | +0.141 ns at fast, between two receive capture registers |
+| Each band's register clk arrivals at slow within 0.50 ns (own script) | north 0.276 ns, south 0.455 ns | north 0.282 ns, south 0.503 ns (missed, in `signoff/pending`) |
+| Bands' clk offset at slow, at most 0.25 ns (own script) | +0.197 ns | +0.241 ns |
+| Hold buffers, at most 764 (own check) | 692 | 559 |
+| Weight address nets, routed over driver-to-sink distance, at most 1.5 (own script) | 1.16 | 1.16 |
+| Data transition at slow, core pins, at most 1.0 ns | 0.905 ns | 0.813 ns |
+| Power at typ on the locked workload, at most 90.0 mW (goal) | 74.57 mW | 73.95 mW |
+| Power at slow / typical / fast, workload and peak (own report) | 61.19 / 74.57 / 91.52 mW and 81.55 / 99.91 / 123.88 mW | 60.65 / 73.95 / 90.82 mW and 81.03 / 99.30 / 123.19 mW |
+| Every logic cell within 250 um of a spare group (own check) | 225.1 um, 54 groups | 225.7 um, 54 groups |
+| Pad ring and die area | pad map of release 1.2.1, 6,842,444 um2 | unchanged, `make check-pad-map` PASS, 6,842,444 um2 |
+| Sign-off | SIGNOFF PASS 30 / `--release` SIGNOFF PASS 31 | SIGNOFF PASS 30 / no `--release` run |
+| Exit status of `make signoff` | 0 | 2 (two own checks failed) |
 
 The specification's targets in the same run:
 
-| Target (specification) | Measured (sixteenth clean run) | Check |
+| Target (specification) | Measured (twenty-second clean run) | Check |
 |---|---|---|
 | One sample per 8 core cycles | 8.000 | bench `test=workload` |
 | Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench |
-| Setup and hold at slow with 5% OCV, hold at fast as well | setup +0.500 ns and hold +0.141 ns, the worst over func, shift, bist and capture at three corners | slack |
+| Setup and hold at slow with 5% OCV, hold at fast as well | setup +0.489 ns and hold +0.141 ns, the worst over func, shift, bist and capture at three corners | slack |
 | Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc |
-| Receive bus 4.5 / 1.0 ns against rx_clk, output bus 4.0 / 1.0 ns against tx_clk at 8 pF, SPI 40 ns | receive 1.91 / 1.35 ns, output 1.09 / 1.13 ns, `spi_mosi` +3.898 ns, `spi_miso` +2.356 ns of slack at worst | slack, `make views` |
-| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 61.9% final; core 2222.40 x 1595.16 um | placement, own outline check |
+| Receive bus 4.5 / 1.0 ns against rx_clk, output bus 4.0 / 1.0 ns against tx_clk at 8 pF, SPI 40 ns | receive 1.75 / 1.49 ns, output 1.10 / 1.12 ns, `spi_mosi` +4.013 ns, `spi_miso` +2.505 ns of slack at worst | slack, `make views` |
+| Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 62.0% final; core 2222.40 x 1595.16 um | placement, own outline check |
 | Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 | goals |
-| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires on Metal2 Metal3 Metal4 Metal5 (layers with signal wire in report.json); supply on TopMetal1/2 and Metal5 straps over the macros | routing, grid |
-| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power 0.364% (4.37 mV); own check at 1.25 x the typical peak (99.91 mW): VDD 0.66%, VSS 0.70%; at 1.25 x the fast corner's peak `VDD` current: VDD 0.74%, VSS 0.79% | ir, own supply checks |
-| Current density under 70% of the DC limit at 125 C, 1.25 x peak | worst of each rail: VDD Metal1 29.8%, VSS Metal1 38.2%; at the fast corner's peak, VDD Metal1 33.7%, VSS Metal1 43.1% | own supply checks |
+| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires on Metal2 to Metal5 (3.186 m); supply on TopMetal1/2 and Metal5 straps over the macros | routing, grid |
+| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power 0.345% (4.13 mV); own check at 1.25 x the typical peak (99.30 mW): VDD 0.62%, VSS 0.67%; at 1.25 x the fast corner's peak `VDD` current: VDD 0.70%, VSS 0.76% | ir, own supply checks |
+| Current density under 70% of the DC limit at 125 C, 1.25 x peak | worst of each rail: VDD Metal1 30.4%, VSS Metal1 33.1%; at the fast corner's peak, VDD Metal1 34.3%, VSS Metal1 37.4% | own supply checks |
 | Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; 0 markers of the kit's deck with density | drc |
-| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, as the pad map (unchanged, make check-pad-map PASS) | `make check-pad-map` |
-| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift and capture (40 ns clocks) and bist; scan shift through all six chains of the final netlist (0 bits wrong in all chains (6 passed, 0 failed)), and 6 capture cycles on it with 0 bits wrong | slack, own scan checks |
-| MBIST passes in simulation of the final netlist | sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist (pass on 2 runs), and the own run of both (PASS) | gatesim, `make check-bist-gate` |
-| About 31,000 standard cells, 10 SRAM macros | 35,719 logic cells (buffers and ties aside) and 972 spare cells; 11 macros (9 of 1024x32, 2 of 256x32) | size, own spare check |
+| Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, as the pad map (unchanged, `make check-pad-map` PASS) | `make check-pad-map` |
+| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift and capture (40 ns clocks) and bist; scan shift through all six chains of the final netlist, 0 bits wrong; capture, 0 bits wrong on two seeds (the check failed on its edge condition) | slack, own scan checks |
+| MBIST passes in simulation of the final netlist | sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both (PASS) | gatesim, `make check-bist-gate` |
+| About 31,000 standard cells, 10 SRAM macros | 36,591 logic cells and 972 spare cells; 11 macros (9 of 1024x32, 2 of 256x32) | size, own spare check |
 
 The kit's SRAM models are behavioural, so BIST and timing through the macros
 rest on the kit's views as given.
