@@ -1294,6 +1294,346 @@ foreach name $strengthened {
     puts "  leaf drive: $name"
 }
 
+# Band balance
+# Taken once every clock load is in place. The tree builder and the wire repairs give some branches
+# more buffers than the rest: in a tree-stage trial the south band's register tree reached the BIST
+# collar registers along the spine's south edge, up to 1.1 mm west of its root, through eight
+# buffers, two of them wire buffers, and their leaf buffers' registers came 0.26 to 0.42 ns after
+# the band's mean, so the band's register arrivals spread over 0.68 ns at slow against the 0.50 ns
+# that the final layout is held to. A unit is a clock gate, a buffer whose loads are all registers
+# (the tree builder's dummy loads aside), or a register, hanging on a band's ungated tree. A unit
+# whose registers' mean arrival lies more than band_balance_limit ahead of the band's mean moves
+# its clock pin to the net of the same band's tree, within band_balance_distance and with room for
+# one more load, whose driver's output arrival and wire length bring that mean nearest the band's;
+# no cell is added. Each pass takes at most one new load on a net and is timed again, and a pass
+# that widens its band's spread is undone and ends that band's moves. Late units are not moved up
+# the tree: in the trial the long wires that such moves hung on upper nets slowed the branches below
+# them, and the pass widened the spread from 0.683 to 0.727 ns.
+proc balance_is_register {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    return [expr {[regexp {^sg13g2_s?dfr} [[$inst getMaster] getName]] && $name ni $::early_clock_registers \
+        && ![regexp $::spare_cell_names $name]}]
+}
+# The tree builder's dummy loads, whose outputs are left open
+proc balance_dummy {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+# Band registers below a net, through buffers and gates
+proc balance_registers {net} {
+    set registers {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *slgcp* $master]} {
+                set out [[$inst findITerm GCLK] getNet]
+            } elseif {[string match sg13g2_buf_* $master]} {
+                set out [[$inst findITerm X] getNet]
+            } else {
+                if {[balance_is_register $inst]} {
+                    lappend registers $iterm
+                }
+                continue
+            }
+            if {$out ne "NULL"} {
+                lappend pending $out
+            }
+        }
+    }
+    return $registers
+}
+# Ungated nets of a band's tree and the units hanging on them, each unit as {clock pin, registers}
+proc balance_units {band} {
+    set nets {}
+    set leaf_nets {}
+    set units {}
+    set pending [list [$::block findNet clk_$band]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match *slgcp* $master]} {
+                set registers [balance_registers [[$inst findITerm GCLK] getNet]]
+                if {[llength $registers]} {
+                    lappend units [list $iterm $registers]
+                }
+            } elseif {[string match sg13g2_buf_* $master]} {
+                set out [[$inst findITerm X] getNet]
+                if {$out eq "NULL"} continue
+                set leaf 1
+                set registers {}
+                foreach load [$out getITerms] {
+                    if {[$load isOutputSignal] || [balance_dummy [$load getInst]]} continue
+                    if {![regexp {^sg13g2_s?dfr} [[[$load getInst] getMaster] getName]]} {
+                        set leaf 0
+                    } elseif {[balance_is_register [$load getInst]]} {
+                        lappend registers $load
+                    }
+                }
+                if {!$leaf} {
+                    lappend pending $out
+                } elseif {[llength $registers]} {
+                    lappend nets $out
+                    lappend leaf_nets $out
+                    lappend units [list $iterm $registers]
+                }
+            } elseif {[balance_is_register $inst]} {
+                lappend units [list $iterm [list $iterm]]
+            }
+        }
+    }
+    return [list $nets $units $leaf_nets]
+}
+proc balance_spread {units} {
+    set times {}
+    foreach unit $units {
+        foreach iterm [lindex $unit 1] {
+            lappend times [clock_arrival [iterm_name $iterm] clk slow]
+        }
+    }
+    return [list [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+        [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+set balance_moved 0
+set balance_open {north south}
+set balance_last {}
+for {set pass 1} {$pass <= $band_balance_passes + 1 && [llength $balance_open]} {incr pass} {
+    estimate_parasitics -placement
+    foreach band $balance_open {
+        lassign [balance_units $band] nets units
+        lassign [balance_spread $units] band_spread band_mean
+        if {[dict exists $balance_last $band] && $band_spread > [lindex [dict get $balance_last $band] 0]} {
+            lassign [dict get $balance_last $band] before moves
+            foreach move $moves {
+                lassign $move iterm old_net
+                $iterm disconnect
+                $iterm connect $old_net
+                incr balance_moved -1
+            }
+            puts [format "band_balance %s pass %d: spread %.3f ns over %.3f before it, its %d moves undone" \
+                $band $pass $band_spread $before [llength $moves]]
+            set balance_open [lsearch -all -inline -not -exact $balance_open $band]
+            continue
+        }
+        if {$pass > $band_balance_passes} continue
+        puts [format "band_balance %s pass %d: %d units on %d ungated nets, mean %.3f ns, spread %.3f ns at slow" \
+            $band $pass [llength $units] [llength $nets] $band_mean $band_spread]
+        # Wire delay per um on the band's nets, fitted through zero over their buffer and gate loads
+        set sum_dt 0.0
+        set sum_dd 0.0
+        set drivers {}
+        foreach net $nets {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [$driver getInst] eq "NULL"} continue
+            set out_time [clock_arrival [iterm_name $driver] clk slow]
+            lassign [inst_center [$driver getInst]] driver_x driver_y
+            dict set drivers $net [list $out_time $driver_x $driver_y [llength [$net getITerms]]]
+            foreach load [$net getITerms] {
+                if {[$load isOutputSignal] || ![regexp {^sg13g2_(buf_|slgcp)} [[[$load getInst] getMaster] getName]]} continue
+                lassign [inst_center [$load getInst]] x y
+                set distance [dbu [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+                set sum_dt [expr {$sum_dt + $distance * ([clock_arrival [iterm_name $load] clk slow] - $out_time)}]
+                set sum_dd [expr {$sum_dd + $distance * $distance}]
+            }
+        }
+        set wire_delay [expr {$sum_dd > 0 ? max(0.0, $sum_dt / $sum_dd) : 0.0}]
+        # Units off the limit, farthest first
+        set off {}
+        foreach unit $units {
+            lassign $unit pin registers
+            set sum 0.0
+            foreach iterm $registers {
+                set sum [expr {$sum + [clock_arrival [iterm_name $iterm] clk slow]}]
+            }
+            set deviation [expr {$sum / [llength $registers] - $band_mean}]
+            if {$deviation < -$band_balance_limit} {
+                lappend off [list [expr {abs($deviation)}] $deviation $pin [llength $registers]]
+            }
+        }
+        set taken {}
+        set moves {}
+        foreach item [lsort -real -decreasing -index 0 $off] {
+            lassign $item size deviation pin count
+            set inst [$pin getInst]
+            set own_net [$pin getNet]
+            if {[$inst isDoNotTouch] || [$own_net isDoNotTouch]} continue
+            set own_out {}
+            if {[$inst findITerm X] ne "NULL"} {
+                set own_out [[$inst findITerm X] getNet]
+            }
+            set pin_time [clock_arrival [iterm_name $pin] clk slow]
+            lassign [inst_center $inst] x y
+            set best {}
+            set best_deviation $size
+            dict for {net facts} $drivers {
+                lassign $facts out_time driver_x driver_y loads
+                if {$net eq $own_net || $net eq $own_out || $net in $taken || [$net isDoNotTouch] || $loads > $cts_cluster_size} continue
+                set distance [dbu [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+                if {$distance > $band_balance_distance} continue
+                set predicted [expr {$deviation - $pin_time + $out_time + $wire_delay * $distance}]
+                if {abs($predicted) < $best_deviation} {
+                    set best_deviation [expr {abs($predicted)}]
+                    set best [list $net $predicted $distance]
+                }
+            }
+            if {![llength $best] || $size - $best_deviation < $band_balance_gain} {
+                puts [format "band_balance %s pass %d: %s (%d registers, %+.3f ns) stays, %s" $band $pass [iterm_name $pin] \
+                    $count $deviation [expr {[llength $best] ? [format "best %s at %+.3f ns" [[lindex $best 0] getName] [lindex $best 1]] : "no net with room within reach"}]]
+                continue
+            }
+            lassign $best net predicted distance
+            $pin disconnect
+            $pin connect $net
+            lappend taken $net
+            lappend moves [list $pin $own_net]
+            incr balance_moved
+            puts [format "band_balance %s pass %d: %s (%d registers, %+.3f ns) from %s to %s, %.0f um, %+.3f ns predicted" \
+                $band $pass [iterm_name $pin] $count $deviation [$own_net getName] [$net getName] $distance $predicted]
+        }
+        dict set balance_last $band [list $band_spread $moves]
+        if {![llength $moves]} {
+            set balance_open [lsearch -all -inline -not -exact $balance_open $band]
+        }
+    }
+}
+
+# Stand-ins
+# A unit more than band_balance_limit after its band's mean, such as a leaf buffer of that far
+# register row, whose neighbours are either the gates' tree (a gate and a subtree ahead of the gated
+# registers) or leaves of its own late branch, hangs instead on the latest net of its band's tree
+# within band_balance_reach that is still over the limit ahead of it, a leaf net excepted, behind a
+# string of tree buffers that stands in for the gate and subtree of its gated neighbours. The string
+# stands at that net's driver, so the net takes one short load and the string's last stage drives
+# the wire to the unit. Each round times the strings again and adds a stage at the head of a string
+# whose unit is more than half the limit ahead of the mean, or takes one where it is as far after,
+# up to band_balance_stages stages.
+proc balance_unit_deviation {unit band_mean} {
+    set sum 0.0
+    foreach iterm [lindex $unit 1] {
+        set sum [expr {$sum + [clock_arrival [iterm_name $iterm] clk slow]}]
+    }
+    return [expr {$sum / [llength [lindex $unit 1]] - $band_mean}]
+}
+set stand_ins {}
+set stand_in_count 0
+estimate_parasitics -placement
+foreach band {north south} {
+    lassign [balance_units $band] nets units leaf_nets
+    lassign [balance_spread $units] band_spread band_mean
+    set taken {}
+    foreach unit $units {
+        lassign $unit pin registers
+        set deviation [balance_unit_deviation $unit $band_mean]
+        if {$deviation <= $band_balance_limit} continue
+        set inst [$pin getInst]
+        set own_net [$pin getNet]
+        if {[$inst isDoNotTouch] || [$own_net isDoNotTouch]} continue
+        set pin_time [clock_arrival [iterm_name $pin] clk slow]
+        lassign [inst_center $inst] x y
+        # The latest net within reach that is still early enough to need a string
+        set best {}
+        set best_predicted -1e9
+        foreach net $nets {
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || $net eq $own_net || $net in $taken || $net in $leaf_nets || [$net isDoNotTouch]
+                || [llength [$net getITerms]] > $cts_cluster_size} continue
+            if {[$inst findITerm X] ne "NULL" && $net eq [[$inst findITerm X] getNet]} continue
+            lassign [inst_center [$driver getInst]] driver_x driver_y
+            set distance [dbu [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+            if {$distance > $band_balance_reach} continue
+            set predicted [expr {$deviation - $pin_time + [clock_arrival [iterm_name $driver] clk slow]}]
+            if {$predicted < -$band_balance_limit && $predicted > $best_predicted} {
+                set best_predicted $predicted
+                set best $net
+            }
+        }
+        if {$best eq {}} {
+            puts [format "band_balance %s: %s (%d registers, %+.3f ns) has no earlier net within reach" $band \
+                [iterm_name $pin] [llength $registers] $deviation]
+            continue
+        }
+        lappend taken $best
+        lassign [inst_center [[net_driver $best] getInst]] x y
+        set cell [new_inst band_stand_in_$stand_in_count $cts_tree_buffer $x $y]
+        set cell_net [new_net band_stand_in_${stand_in_count}_out]
+        incr stand_in_count
+        connect_pin $cell A $best
+        $pin disconnect
+        $pin connect $cell_net
+        connect_pin $cell X $cell_net
+        lappend stand_ins [list $band $unit $best [list $cell] $own_net]
+        puts [format "band_balance %s: %s (%d registers, %+.3f ns) from %s to a string on %s, %+.3f ns ahead of it" $band \
+            [iterm_name $pin] [llength $registers] $deviation [$own_net getName] [$best getName] $best_predicted]
+    }
+}
+for {set round 1} {$round <= 2 * $band_balance_stages && [llength $stand_ins]} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    foreach band {north south} {
+        lassign [balance_units $band] nets units
+        dict set means $band [lindex [balance_spread $units] 1]
+    }
+    set changed 0
+    set next {}
+    foreach item $stand_ins {
+        lassign $item band unit net cells
+        lassign $unit pin registers
+        set deviation [balance_unit_deviation $unit [dict get $means $band]]
+        if {$deviation < -$band_balance_limit / 2 && [llength $cells] < $band_balance_stages} {
+            # One more stage at the head of the string
+            set head [lindex $cells 0]
+            lassign [inst_center $head] x y
+            set cell [new_inst band_stand_in_$stand_in_count $cts_tree_buffer $x $y]
+            set cell_net [new_net band_stand_in_${stand_in_count}_out]
+            incr stand_in_count
+            connect_pin $cell A $net
+            connect_pin $head A $cell_net
+            connect_pin $cell X $cell_net
+            set cells [linsert $cells 0 $cell]
+            incr changed
+        } elseif {$deviation > $band_balance_limit / 2 && [llength $cells] > 1} {
+            # One stage fewer
+            set head [lindex $cells 0]
+            set head_out [[$head findITerm X] getNet]
+            connect_pin [lindex $cells 1] A $net
+            [$head findITerm A] disconnect
+            [$head findITerm X] disconnect
+            odb::dbInst_destroy $head
+            odb::dbNet_destroy $head_out
+            set cells [lrange $cells 1 end]
+            incr changed
+        }
+        puts [format "band_balance %s round %d: %s, %d stages, %+.3f ns before the round" $band $round [iterm_name $pin] \
+            [llength $cells] $deviation]
+        lappend next [list $band $unit $net $cells]
+    }
+    set stand_ins $next
+    if {!$changed} break
+}
+if {$stand_in_count} {
+    detailed_placement
+}
+estimate_parasitics -placement
+foreach band {north south} {
+    lassign [balance_units $band] nets units
+    lassign [balance_spread $units] band_spread band_mean
+    puts [format "band_balance %s: mean %.3f ns, spread %.3f ns at slow after the balance" $band $band_mean $band_spread]
+}
+puts "band_balance: [llength $stand_ins] units behind stand-in strings"
+puts "band_balance: $balance_moved clock pins moved"
+
+
 # Tree figures for the stage report
 # Taken once every clock load is in place. A register clock pin over 0.16 ns of slew at slow
 # stops the stage, as sign-off allows 0.15 ns at the typical corner.

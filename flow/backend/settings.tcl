@@ -105,6 +105,17 @@ set clock_gate_clone_size 48
 # registers came among the south band's last; without one, the leaf drive step puts a buffer at
 # their registers where the slew needs it, and a tree-stage trial had them 0.12 ns earlier.
 set untreed_gates {^u_core\.u_weight_store\.g_slot\[\d+\]\.u_gate_(addr|bin)}
+# Band balance at the tree stage. A unit of a band's ungated tree whose registers' mean clk arrival
+# at slow lies more than the limit ahead of the band's mean moves to a later net of that band's tree
+# within the distance (um) where the move is predicted to gain more than the gain (ns), in at most
+# so many passes; one more than the limit after it gets a string of at most so many stand-in
+# stages on an earlier net within the reach (um).
+set band_balance_limit 0.15
+set band_balance_distance 400
+set band_balance_gain 0.05
+set band_balance_passes 3
+set band_balance_stages 4
+set band_balance_reach 600
 # Largest difference between the two bands' mean clk arrivals at slow on the final layout
 set band_limit 0.25
 # Largest spread of one band's register clk arrivals at slow on the final layout, the registers
