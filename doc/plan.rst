@@ -181,8 +181,9 @@ budgets, so on the final layout the two bands' mean clk arrivals at slow are
 held within 0.25 ns of each other. Each band's registers are held within
 0.50 ns of each other, with the registers clocked apart on purpose (``irq`` and
 the tx registers) and the spare flops left out (``make clock-tree-report``).
-The tree stage shapes the trees towards both limits with no delay cell and no
-extra stage:
+The tree stage shapes the trees towards both limits, mostly by moving loads
+between the tree builder's nets; only the band balance and the band offset
+(last below) add buffers:
 
 - Clock gates with more than 63 registers are cloned by location, 48 registers
   a clone, and a gate with registers on both sides of the spine gets a clone
@@ -224,6 +225,27 @@ extra stage:
   band). Tree-stage trials on one placement put the bands' offset at 0.62 ns
   with the defaults, 0.55 ns with 500 um between wire buffers, 0.51 ns with
   the gates cloned, and 0.32 ns with both and the 600 um limit.
+- Once every clock load is in place, each band is balanced. The tree builder
+  and the wire repairs still give some branches more buffers than the rest:
+  the south register tree reached the BIST collar registers along the spine's
+  south edge, up to 1.1 mm west of its root, through eight buffers, two of
+  them wire buffers, and their leaf buffers' registers came 0.26 to 0.42 ns
+  after the band's mean. A unit is a clock gate, a leaf buffer or a register
+  on a band's ungated tree. A unit more than 0.15 ns ahead of its band's mean
+  moves to a later net of that tree within 400 um that has room for one more
+  load. A unit more than 0.15 ns after it hangs on an earlier net within
+  600 um behind a string of one to four tree buffers at that net's driver,
+  which stands in for the gate and subtree of its gated neighbours; the
+  strings are timed again and lengthened or shortened until each unit lies
+  within half that limit of the mean. Moving late units up the tree instead
+  hung long wires on upper nets, which slowed the branches below them.
+- The final layout has put the south band's mean further after the north
+  band's than the tree stage's estimate does (0.114 ns at the tree stage and
+  0.241 ns on sign-off's parasitics in the twenty-first and twenty-second
+  clean runs), since the trunk up the channel to the north root comes out
+  lighter when routed on its spacing rule. While the south band's mean lies
+  more than 0.10 ns after the north band's at the tree stage, the north band
+  net takes one more ``buf_16`` stage ahead of its tree, at most two.
 
 The spare flops of each band hang on a ``buf_8`` of the trunk beside the band's
 root, and the tree builder gives that net a tree of its own. A group's two

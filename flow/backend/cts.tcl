@@ -1634,6 +1634,45 @@ puts "band_balance: [llength $stand_ins] units behind stand-in strings"
 puts "band_balance: $balance_moved clock pins moved"
 
 
+# Band offset
+# The final layout has put the south band's mean further after the north band's than the tree
+# stage's estimate does: 0.114 ns at the tree stage and 0.241 ns on sign-off's parasitics in the
+# twenty-first and twenty-second clean runs, since the trunk up the channel to the north root comes
+# out lighter routed on its spacing rule than estimated, against a limit of 0.25 ns. While the
+# south band's mean at slow lies more than band_offset_target after the north band's, the north
+# band's net gets one more root buffer stage ahead of its tree, at most band_offset_stages of them.
+# In a trial on the tree stage's database one stage put the north band 0.100 ns later and left its
+# spread as it was.
+proc band_mean {band} {
+    lassign [balance_units $band] nets units
+    return [lindex [balance_spread $units] 1]
+}
+set offset_stages 0
+while {$offset_stages < $band_offset_stages} {
+    estimate_parasitics -placement
+    set offset [expr {[band_mean south] - [band_mean north]}]
+    puts [format "band_offset %.3f ns at slow with %d stages ahead of the north tree" $offset $offset_stages]
+    if {$offset <= $band_offset_target} break
+    set net [$block findNet clk_north]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    lassign [inst_center [[lindex $loads 0] getInst]] x y
+    set cell [new_inst band_offset_stage_$offset_stages $cts_root_buffer $x $y]
+    set cell_net [new_net band_offset_stage_${offset_stages}_out]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $cell_net
+    }
+    connect_pin $cell A $net
+    connect_pin $cell X $cell_net
+    incr offset_stages
+}
+if {$offset_stages} {
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "band_offset %.3f ns at slow with %d stages ahead of the north tree" \
+        [expr {[band_mean south] - [band_mean north]}] $offset_stages]
+}
+
 # Tree figures for the stage report
 # Taken once every clock load is in place. A register clock pin over 0.16 ns of slew at slow
 # stops the stage, as sign-off allows 0.15 ns at the typical corner.

@@ -116,6 +116,10 @@ set band_balance_gain 0.05
 set band_balance_passes 3
 set band_balance_stages 4
 set band_balance_reach 600
+# Largest amount by which the south band's mean clk arrival at slow may follow the north band's at
+# the tree stage, and the most root buffer stages that the north band takes to hold it
+set band_offset_target 0.10
+set band_offset_stages 2
 # Largest difference between the two bands' mean clk arrivals at slow on the final layout
 set band_limit 0.25
 # Largest spread of one band's register clk arrivals at slow on the final layout, the registers
