@@ -874,7 +874,9 @@ which compares the lock and the record as well, was made on this build. Two of
 the run's own checks failed, so ``make signoff`` ended with an error. One is
 the capture simulation (see Scan test). The other is the clk tree's band
 figures, where the south band's registers arrive over 0.503 ns at the slow
-corner against a limit of 0.50 ns. The remaining own checks (TopMetal2 spacing,
+corner against a limit of 0.50 ns; the tree stage has since taken the band
+balance and band offset steps (plan, Clocks and resets), which no finished
+layout carries yet. The remaining own checks (TopMetal2 spacing,
 supply drop and current density at the typical and the fast peak, scan shift,
 reset outputs, outline, pad map, gate-level BIST, data transition at slow, hold
 buffers, weight address nets, spare cells, the paths between clocks, the
