@@ -413,3 +413,21 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - pass
      - 3.55
+   * - ``release_1_5.rst`` (tree stage: band balance and band offset; south band spread 0.683 to 0.358 ns at slow on the estimate, offset +0.046 ns, 374 hold buffers)
+     - c021abc, 4602818
+     - clock tree
+     - -0.890 (estimate, ``irq`` output)
+     - -0.89
+     - +0.140 (fast, estimate)
+     - 
+     - 
+     - 3.55
+   * - ``release_1_5.rst`` (twenty-third clean run, the balanced tree: no overflow, 0 route violations; bands on the flow's extraction south 0.297 ns, offset +0.171 ns after the first ECO round, whose crosstalk bound setup fell to -1.967 ns; stopped in the second ECO round)
+     - 4602818
+     - first ECO round
+     - -0.248 (flow's extraction, ``irq`` output)
+     - -0.25
+     - +0.130 (fast)
+     - 0
+     - 0 (router)
+     - 3.55

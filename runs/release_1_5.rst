@@ -600,10 +600,144 @@ gate-level BIST, address nets (1.16), spares (225.7 um), 559 hold buffers,
 the crosstalk bound (setup +0.055 ns, hold +0.087 ns) and the clock rule
 (459 nets).
 
+Tree stage: the bands' balance and offset
+-----------------------------------------
+
+The tree stage of the main line's build inputs (4a56d2c, the twenty-first
+run's inputs) gives the twenty-first run's band means on the present machine,
+north 2.582 ns and south 2.696 ns at slow, and a south band spread of 0.683 ns
+on the placement estimate (0.443 ns at fast). ``make clock-groups-report
+CLOCK_GROUPS_STAGE=4_1_cts`` parts each arrival by its path. The 53
+registers more than 0.25 ns after the south band's mean were the row of
+ungated registers along the spine's south edge, the BIST collars of the weight
+slots among them, from x 490 to 1870 um. The register tree reached them from
+its root at (1562, 690) um through its first level at (1873, 860), a wire
+buffer of the repair at (1888, 758), its fourth level at (1466, 886) and a
+second wire buffer, eight buffers where the band's other ungated registers have
+five to seven, and their leaf buffers' inputs came at 2.82 to 2.92 ns. The
+tree builder clusters the band's ungated registers over the whole band, and
+that row lies up to 1.1 mm from the branch that feeds it; the gates' tree does
+reach that row early (its leaf nets there at 1.97 to 1.99 ns), but a gate and
+its subtree then follow, about 0.45 ns.
+
+The band balance (``flow/backend/cts.tcl``, after the leaf drive) takes the
+tree as it stands once every clock load is in place. Trials on a database of
+the tree stage written just before the step, each a minute to seven minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - South spread at slow
+     - Decision
+   * - Before the step
+     - 0.683 ns
+     - 
+   * - Every unit more than 0.15 ns from the mean moved to the net within
+       400 um whose driver arrival and wire length bring it nearest the mean
+     - 0.727 ns after the first pass, undone: the late leaf buffers' long
+       wires slowed the upper nets they joined
+     - dropped
+   * - The moves above undone, then each unit still more than 0.15 ns after
+       the mean behind a stand-in string of tree buffers on an earlier net
+       within 400 um, the string at the unit
+     - 0.467 ns, south mean +0.036 ns: a string on the gates' tree's root
+       net with a 400 um wire slowed that tree
+     - changed
+   * - Early units moved only; the strings at their net's driver, on nets
+       within 600 um
+     - 0.512 ns: one string hung on another unit's leaf net, so that unit's
+       string delayed it too
+     - changed
+   * - As above, no string on a leaf net
+     - 0.358 ns, 16 clock pins moved, 25 buffers in 11 strings
+     - kept (c021abc)
+
+In the stage itself (``release_1_5/band_balance_tree.txt``) the south band
+then spread 0.358 ns at slow and 0.255 ns at fast, the north band 0.274 and
+0.145 ns, and the stage inserted 399 hold buffers, with setup and hold as
+before.
+
+The twenty-first run's final layout put the south band's mean 0.241 ns after
+the north band's on sign-off's parasitics, where its tree stage had 0.114 ns:
+the trunk up the channel to the north root is lighter routed on its spacing
+rule than estimated. The balance moved the south mean to 0.146 ns after the
+north one at the tree stage, so the same growth would have ended over the
+0.25 ns limit. The band offset step (4602818) puts a ``buf_16`` stage ahead
+of the north band's tree while the tree stage's offset exceeds 0.10 ns: one
+stage put the north band 0.100 ns later (a trial on the tree stage's
+database gave 0.100 ns for a ``buf_16`` and 0.097 ns for a ``buf_8``) and
+left its spread at 0.271 ns. The tree stage of 4602818: offset +0.046 ns,
+spreads north 0.271 / south 0.358 ns at slow and 0.145 / 0.255 ns at fast,
+374 hold buffers, setup and hold unchanged (-0.890 ns at slow on the ``irq``
+output, as in every run, and +0.140 ns of hold at fast).
+
+``release_1_5/clock_tree_balanced.png`` draws that tree stage's clk tree
+(``scripts/dump_clock_tree.tcl`` with ``STAGE=4_1_cts.odb``, then
+``scripts/render_clock_tree.py``, as ``make clock-tree-image`` draws the
+final one).
+
+Twenty-third clean run: the balanced tree
+-----------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=12 BACKEND_THREADS=0-11
+SIGNOFF_CORES=12`` on a fresh clone of 4602818 with an empty ``HOME``, its
+``build/`` begun as a copy of the build in which that commit's tree stage ran,
+so the stage hashes matched through the tree stage. Global route began at
+18:39. Global route finished at 18:48 with no overflow (demand 451,428,
+17.57%), its repair leaving -0.676 ns of setup at slow (the ``irq`` output)
+and +0.016 ns of hold at fast on its estimate. Detailed route finished at
+19:40 with 0 violations: setup -0.216 ns at slow and hold +0.074 ns at fast on
+the flow's extraction, and the crosstalk bound's setup -0.969 ns (TNS -17.68
+ns) before the ECO rounds, against -1.151 ns in the twenty-first run.
+
+``scripts/report_clock_tree.tcl`` on the routed database with the flow's own
+extraction (``release_1_5/bands_clean23_route.txt``; sign-off extracts the
+final layout on its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - North spread
+     - South spread
+     - Offset
+   * - slow
+     - 0.277 ns
+     - 0.312 ns
+     - +0.173 ns
+   * - fast
+     - 0.124 ns
+     - 0.152 ns
+     - +0.054 ns
+
+The offset grew by 0.127 ns from the tree stage, as it did from the
+twenty-first run's tree stage to its final layout, and would have come to
+about 0.273 ns without the offset step.
+
+The first ECO round finished at 20:09 with 546 cells changed, 76 load
+buffers and 74 hold buffers: setup -0.248 ns at slow (the ``irq`` output)
+and hold +0.130 ns at fast on the flow's extraction. Its bands at slow: north
+0.280 ns, south 0.297 ns, offset +0.171 ns (fast 0.117 / 0.149 / +0.053 ns;
+``release_1_5/bands_clean23_eco1.txt``). The crosstalk bound's setup went from
+-0.969 to -1.967 ns (81 endpoints, -35.08 ns in ``func`` at slow), where the
+twenty-first run's first round ended at -0.302 ns. The bound's worst path runs
+from the angle store's ``tbl_rvalid`` to the SPI slave's ``read_return[29]``,
++1.430 ns without the bound, through a net that the round's load buffer drives
+(663 fF, 419 fF of it coupling) and a 611 fF net with 369 fF
+(``release_1_5/crosstalk_clean23_eco1.txt``). That was not traced further; the
+later rounds repair setup on the bound. The run was stopped in its second ECO
+round, so it has no final layout and no sign-off figure.
+
 Open
 ----
 
-The twenty-second run's two own misses are in ``signoff/pending``: the south
-band's spread (0.503 ns against 0.50) and the capture check's edge condition,
-whose mended form has not run inside ``make signoff``. No release run of 1.5
-has been made. Not run on this layout: the capture check's planted faults.
+No layout of the main line is signed off. The twenty-second run's two own
+misses stay in ``signoff/pending`` until a run of the balanced tree ends
+``make signoff`` with status 0: the south band's spread, whose cause is
+traced and which the tree stage now gives at 0.358 ns, and the capture check's
+edge condition, whose mended form has not run inside ``make signoff``. The
+crosstalk bound's setup of -1.967 ns after the twenty-third run's first ECO
+round is not traced. No release run of 1.5 has been made. Not run on this layout: the capture check's
+planted faults.

@@ -16,11 +16,15 @@ channels, the angle macros at the north edge and the pad ring with bond pads.*
 
 ## Status
 
-The main line's layout, built from the inputs of commit 143b527, is not
-signed off. Its `make signoff` run (the twenty-second clean run, record of
-release 1.5, Twenty-second clean run) gave **SIGNOFF PASS dbf_chip: 30
-passed**, but exited with status 2, since two own checks of the back end
-failed. Both are listed in `signoff/pending`:
+No layout of the main line is signed off. Release 1.4.1 (1b397d7) is the last
+signed-off layout, and it has the three defects that release 1.5's RTL mends
+(below), so the mends are not yet in a signed-off layout.
+
+The last finished layout of the main line is of the build inputs of 143b527
+(the twenty-second clean run, record of release 1.5, Twenty-second clean run).
+Its `make signoff` gave **SIGNOFF PASS dbf_chip: 30 passed**, but exited with
+status 2, since two own checks of the back end failed. Both are listed in
+`signoff/pending`:
 
 - The south band's register clk arrivals at slow spread over 0.503 ns against
   the project's 0.50 ns (`make clock-tree-report`; north 0.282 ns).
@@ -30,13 +34,25 @@ failed. Both are listed in `signoff/pending`:
   one does; on this netlist seed 5 does. The mended check has not yet run
   inside `make signoff`.
 
-The run was made on a fresh clone with an empty `HOME`. Its `build/` began as
-a copy of the twenty-first clean run's, whose stage hashes matched through the
-final database, so the GDS stage (metal fill in one process per metal),
-sign-off, the own checks, the hand-off views and the pictures ran in it. Every
-other own check passed.
+Every other own check of that run passed.
 
-This layout holds the work of release 1.5. Its RTL mends three defects of
+The band spread's cause is traced (record of release 1.5, Tree stage: the
+bands' balance and offset): the south register tree reached the row of
+ungated registers along the spine's south edge through eight buffers, two of
+them wire buffers, 0.26 to 0.42 ns after the band's mean. The tree stage now
+balances each band, moving early units to later nets and hanging late ones on
+earlier nets behind short strings of tree buffers (c021abc), and holds the
+bands' offset with a stage ahead of the north tree (4602818). On the tree
+stage's estimate the south band spreads over 0.358 ns at slow, against
+0.683 ns before, with the bands' offset at +0.046 ns. The twenty-third clean
+run lays out 4602818 (record of release 1.5, Twenty-third clean run). On the
+flow's own extraction its routed database gives the south band 0.312 ns and
+the offset +0.173 ns at slow, and its first ECO round 0.297 ns and +0.171 ns;
+that round left the crosstalk bound's setup at -1.967 ns, not yet traced. The
+run was stopped in its second ECO round, so it has no final layout, and the
+mends remain unsigned.
+
+The main line holds the work of release 1.5. Its RTL mends three defects of
 release 1.4.1 (design review, Release 1.5 RTL mends): a pulse or tile strobe
 held high across the release of `rst_n` or `CTRL.CORE_RESET` was taken as a
 new edge, a `GEOM` write during a window could round a word with parts of two
@@ -48,9 +64,8 @@ minimum spacing, the routed ECO rounds repair setup on the project's crosstalk
 bound, and the rx_clk register tree hangs one level down its clock gates'
 tree (record of release 1.5).
 
-No release run of 1.5 has been made. Release 1.4.1 (1b397d7) is the last
-signed-off release, and every release is rebuilt from its own commit (record
-of the releases, Releases).
+No release run of 1.5 has been made. Every release is rebuilt from its own
+commit (record of the releases, Releases).
 
 Also open: no ATPG patterns, no IBIS models, glitch noise and signal-net
 electromigration not analysed, the gate-level BIST check without the flop's
