@@ -422,12 +422,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 
      - 
      - 3.55
-   * - ``release_1_5.rst`` (twenty-third clean run, the balanced tree: no overflow, 0 route violations; bands on the flow's extraction south 0.297 ns, offset +0.171 ns after the first ECO round, whose crosstalk bound setup fell to -1.967 ns; stopped in the second ECO round)
+   * - ``release_1_5.rst`` (twenty-third clean run, the balanced tree: no overflow, 0 route violations; bands on the flow's extraction south 0.297 ns, offset +0.171 ns after the first ECO round; crosstalk bound setup -1.967 and -1.878 ns after the first and second rounds, not converging; stopped after the second round)
      - 4602818
-     - first ECO round
-     - -0.248 (flow's extraction, ``irq`` output)
-     - -0.25
-     - +0.130 (fast)
+     - second ECO round
+     - -0.233 (flow's extraction, one endpoint)
+     - -0.23
+     - +0.135 (fast)
      - 0
      - 0 (router)
      - 3.55

@@ -686,7 +686,7 @@ SIGNOFF_CORES=12`` on a fresh clone of 4602818 with an empty ``HOME``, its
 ``build/`` begun as a copy of the build in which that commit's tree stage ran,
 so the stage hashes matched through the tree stage. Global route began at
 18:39. Global route finished at 18:48 with no overflow (demand 451,428,
-17.57%), its repair leaving -0.676 ns of setup at slow (the ``irq`` output)
+17.57%), its repair leaving -0.676 ns of setup at slow on one endpoint
 and +0.016 ns of hold at fast on its estimate. Detailed route finished at
 19:40 with 0 violations: setup -0.216 ns at slow and hold +0.074 ns at fast on
 the flow's extraction, and the crosstalk bound's setup -0.969 ns (TNS -17.68
@@ -717,7 +717,7 @@ twenty-first run's tree stage to its final layout, and would have come to
 about 0.273 ns without the offset step.
 
 The first ECO round finished at 20:09 with 546 cells changed, 76 load
-buffers and 74 hold buffers: setup -0.248 ns at slow (the ``irq`` output)
+buffers and 74 hold buffers: setup -0.248 ns at slow on one endpoint
 and hold +0.130 ns at fast on the flow's extraction. Its bands at slow: north
 0.280 ns, south 0.297 ns, offset +0.171 ns (fast 0.117 / 0.149 / +0.053 ns;
 ``release_1_5/bands_clean23_eco1.txt``). The crosstalk bound's setup went from
@@ -726,9 +726,21 @@ twenty-first run's first round ended at -0.302 ns. The bound's worst path runs
 from the angle store's ``tbl_rvalid`` to the SPI slave's ``read_return[29]``,
 +1.430 ns without the bound, through a net that the round's load buffer drives
 (663 fF, 419 fF of it coupling) and a 611 fF net with 369 fF
-(``release_1_5/crosstalk_clean23_eco1.txt``). That was not traced further; the
-later rounds repair setup on the bound. The run was stopped in its second ECO
-round, so it has no final layout and no sign-off figure.
+(``release_1_5/crosstalk_clean23_eco1.txt``).
+
+The second round finished at 20:46 with 101 cells changed and 27 load
+buffers: setup -0.233 ns at slow and hold +0.135 ns at fast, but the bound's
+setup stayed at -1.878 ns and its total grew to -142.3 ns (168 endpoints in
+``func`` at slow). Its worst path runs from the history's ``phase[1]`` to the
+``GATE`` pin of weight slot 0's address gate, +0.543 ns without the bound,
+through two nets of that round's load buffers (317 fF with 130 fF coupling,
+360 fF with 159 fF) and a 475 fF net with 289 fF
+(``release_1_5/crosstalk_clean23_eco2.txt``). In both rounds the worst nets are
+long nets behind the load buffers of the electrical repair, with 40 to 63% of
+their capacitance in coupling, and the repair did not converge on the bound.
+The run was stopped there, so it has no final layout and no sign-off
+figure. The cause was not traced: whether the balanced tree changes what the
+rounds meet, or the load buffers' nets do it alone, is open.
 
 Open
 ----
@@ -738,6 +750,6 @@ misses stay in ``signoff/pending`` until a run of the balanced tree ends
 ``make signoff`` with status 0: the south band's spread, whose cause is
 traced and which the tree stage now gives at 0.358 ns, and the capture check's
 edge condition, whose mended form has not run inside ``make signoff``. The
-crosstalk bound's setup of -1.967 ns after the twenty-third run's first ECO
-round is not traced. No release run of 1.5 has been made. Not run on this layout: the capture check's
+crosstalk bound's setup in the twenty-third run's ECO rounds (-1.967 and
+-1.878 ns, total -35.7 and -142.3 ns) is not traced. No release run of 1.5 has been made. Not run on this layout: the capture check's
 planted faults.

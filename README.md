@@ -47,10 +47,12 @@ stage's estimate the south band spreads over 0.358 ns at slow, against
 0.683 ns before, with the bands' offset at +0.046 ns. The twenty-third clean
 run lays out 4602818 (record of release 1.5, Twenty-third clean run). On the
 flow's own extraction its routed database gives the south band 0.312 ns and
-the offset +0.173 ns at slow, and its first ECO round 0.297 ns and +0.171 ns;
-that round left the crosstalk bound's setup at -1.967 ns, not yet traced. The
-run was stopped in its second ECO round, so it has no final layout, and the
-mends remain unsigned.
+the offset +0.173 ns at slow, and its first ECO round 0.297 ns and +0.171 ns.
+The ECO rounds did not converge on the crosstalk bound (setup -1.967 and
+-1.878 ns, total -35.7 and -142.3 ns after the first and second rounds, on
+long nets behind the electrical repair's load buffers), which is not yet
+traced. The run was stopped after its second ECO round, so it has no final
+layout, and the mends remain unsigned.
 
 The main line holds the work of release 1.5. Its RTL mends three defects of
 release 1.4.1 (design review, Release 1.5 RTL mends): a pulse or tile strobe
