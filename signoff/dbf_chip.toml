@@ -159,3 +159,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/scan_en_unqualified.patch"
 fails = "bench"
+
+# Weight slots from NUM_SLOTS on lie outside the map: the fault must fail the bench
+[[fault]]
+patch = "tests/faults/wgt_space_bound.patch"
+fails = "bench"
