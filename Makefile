@@ -139,10 +139,10 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: ci ci-function ci-early check-weight-cache check-spi-release check-strobe-reset check-geom-write \
-        check-rx-fifo signoff signoff-run
+        check-rx-fifo check-weight-map signoff signoff-run
 
 ci: ci-function check-weight-cache check-spi-release check-strobe-reset check-geom-write check-rx-fifo \
-    place floorplan-check check-spares ci-early
+    check-weight-map place floorplan-check check-spares ci-early
 
 # Weight store against release 1.2's, random traffic on three seeds
 check-weight-cache:
@@ -163,6 +163,10 @@ check-geom-write:
 # Receive FIFO alone, with skew on each pointer bit across flushes and follows
 check-rx-fifo:
 	scripts/check_rx_fifo.sh $(CHECK_DIR)/rx_fifo
+
+# Weight words at each slot's edges and in the slot codes past the last slot, combiner idle and enabled
+check-weight-map:
+	scripts/check_weight_map.sh $(CHECK_DIR)/weight_map
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci_function

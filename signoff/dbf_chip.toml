@@ -160,7 +160,15 @@ fails = "bench"
 patch = "tests/faults/scan_en_unqualified.patch"
 fails = "bench"
 
-# Weight slots from NUM_SLOTS on lie outside the map: the fault must fail the bench
+# Weight slots from NUM_SLOTS on lie outside the map: the fault must fail the weight map test
 [[fault]]
 patch = "tests/faults/wgt_space_bound.patch"
-fails = "bench"
+command = "make check-weight-map"
+says = "FAIL: weight map test"
+
+# Weight map bounds at the slot edges, with the combiner idle and enabled
+[[extra_bench]]
+top = "weight_map_tb"
+files = ["tests/weight_map/weight_map_tb.sv"]
+plusargs = ["+test=weight_map"]
+timescale = "1ns/1ps"

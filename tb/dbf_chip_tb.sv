@@ -895,8 +895,6 @@ module dbf_chip_tb;
             default: fail("unknown figure in the plan");
           endcase
         OP_END: begin
-          if (test_name == "tables")
-            check_weight_bounds();
           finish_run();
           return;
         end
@@ -953,109 +951,6 @@ module dbf_chip_tb;
     if (!failed)
       $display("BENCH PASS");
     $finish;
-  endtask
-
-  // weight addresses at the ends of each slot's range
-
-  localparam int REG_CTRL    = 'h0001;
-  localparam int REG_STATUS  = 'h0006;
-  localparam int COMB_EN     = 1;
-  localparam int WEIGHT_BASE = 'h4000;
-  localparam int SLOT_WORDS  = 'h400;
-
-  // Host accesses after the plan, with their words from spi_mem[0] on
-  // Reads are masked out of spi_transfer's own check and compared by the caller. The wait tops up
-  // spi_cs_n high time to its 100 ns minimum.
-  task automatic host_transfer(input bit write, input int addr, input int count);
-    spi_busy = 1'b1;
-    spi_transfer(write, addr, count, 0, 50000, 0, !write);
-    #100;
-  endtask
-
-  task automatic host_write(input int addr, input logic [31:0] data);
-    spi_mem[0] = {data, 64'd0};
-    host_transfer(1'b1, addr, 1);
-  endtask
-
-  task automatic check_table_errors(input logic [1:0] expected, input string when);
-    spi_mem[0] = '0;
-    host_transfer(1'b0, REG_STATUS, 1);
-    if (captured[0][3:2] !== expected)
-      fail($sformatf("STATUS %08h %s, expected TABLE_ERR %0d and WEIGHT_ERR %0d", captured[0], when, expected[0],
-                     expected[1]));
-  endtask
-
-  function automatic bit weight_in_map(input int addr);
-    return addr >= WEIGHT_BASE && addr < WEIGHT_BASE + SLOT_WORDS * slots;
-  endfunction
-
-  function automatic logic [31:0] guard_word(input int addr);
-    return {~addr[15:0], addr[15:0]};
-  endfunction
-
-  // burst k: the first weight word, then the last word of slot k - 1 and the word after it
-  function automatic int edge_start(input int k);
-    return k == 0 ? WEIGHT_BASE : WEIGHT_BASE + SLOT_WORDS * k - 1;
-  endfunction
-
-  function automatic int edge_count(input int k);
-    return k == 0 ? 1 : 2;
-  endfunction
-
-  // words in the map carry their guard word, and words outside it are written with other values and read as 0
-  task automatic weight_edges(input bit write, input int start, input int count, input bit enabled);
-    int w;
-    int a;
-    for (w = 0; w < count; w++) begin
-      a = start + w;
-      if (weight_in_map(a))
-        spi_mem[w] = {guard_word(a), 64'd0};
-      else
-        spi_mem[w] = {enabled ? {a[15:0], a[15:0]} : ~guard_word(a), 64'd0};
-    end
-    host_transfer(write, start, count);
-    if (!write)
-      for (w = 0; w < count; w++) begin
-        a = start + w;
-        if (!weight_in_map(a) && captured[w] !== 32'd0)
-          fail($sformatf("word %04h outside the weight map read as %08h with COMB_EN %0d", a, captured[w], enabled));
-        if (weight_in_map(a) && captured[w] !== guard_word(a))
-          fail($sformatf("weight word %04h read as %08h, not its guard word %08h", a, captured[w], guard_word(a)));
-      end
-  endtask
-
-  task automatic check_weight_bounds();
-    int k;
-    int map_end;
-    map_end = WEIGHT_BASE + SLOT_WORDS * slots;
-    host_write(REG_STATUS, 32'h3F);
-
-    // combiner idle: guard words in the map, other values outside it
-    for (k = 0; k <= 8; k++)
-      weight_edges(1'b1, edge_start(k), edge_count(k), 1'b0);
-    check_table_errors(2'b00, "after weight writes with COMB_EN clear");
-
-    // combiner enabled: slots from NUM_SLOTS on are outside the map, so nothing is refused
-    host_write(REG_CTRL, COMB_EN);
-    weight_edges(1'b1, map_end, 1, 1'b1);
-    for (k = slots + 1; k <= 8; k++)
-      weight_edges(1'b1, edge_start(k), edge_count(k), 1'b1);
-    weight_edges(1'b0, map_end, 1, 1'b1);
-    for (k = slots + 1; k <= 8; k++)
-      weight_edges(1'b0, edge_start(k), edge_count(k), 1'b1);
-    check_table_errors(2'b00, "after weight accesses outside the map with COMB_EN set");
-
-    // a write in the map is refused meanwhile
-    host_write(WEIGHT_BASE, 32'd0);
-    check_table_errors(2'b10, "after a weight write in the map with COMB_EN set");
-    host_write(REG_STATUS, 32'h3F);
-    host_write(REG_CTRL, 0);
-
-    // combiner idle: guard words kept, zeros outside the map
-    for (k = 0; k <= 8; k++)
-      weight_edges(1'b0, edge_start(k), edge_count(k), 1'b0);
-    check_table_errors(2'b00, "after weight reads with COMB_EN clear");
-    $display("weight map ends checked for %0d slots", slots);
   endtask
 
   // spi_miso enable and release in each mode
