@@ -528,10 +528,28 @@ proc route_middle {net driver_x driver_y} {
     return $best
 }
 
+# Distance from a point to the nearest load of a net
+proc nearest_load {net x y} {
+    set nearest {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [inst_center [$iterm getInst]] load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$nearest eq {} || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    return [expr {$nearest eq {} ? 0 : $nearest}]
+}
+
 # One buffer on each net, which then drives all the net's loads: at the driver, or where the route
 # runs far from both ends. Nets that cross the spine go round its ends when the channels are full,
 # and a buffer at the driver left such a 3 mm net at 1.53 ns of slew at slow in the eighth clean
 # run, so those get the buffer half-way along their route.
+# A net with a load near its driver keeps the buffer at the driver. Half-way along the route, the
+# near loads were wired back from the buffer: the weight store's wen net, with a scan input beside
+# its register and a load 780 um away, went from 0.30 to 1.27 pF, and a weight macro's A_REN lost
+# 2.0 ns of setup at slow.
 proc buffer_at_drivers {drivers cell prefix} {
     global repeater_distance
     set count 0
@@ -542,8 +560,9 @@ proc buffer_at_drivers {drivers cell prefix} {
             set x [$box xCenter]
             set y [$box yCenter]
         }
-        lassign [route_middle [[ord::get_db_block] findNet $name] $x $y] middle_x middle_y distance
-        if {$distance > [um $repeater_distance]} {
+        set net [[ord::get_db_block] findNet $name]
+        lassign [route_middle $net $x $y] middle_x middle_y distance
+        if {$distance > [um $repeater_distance] && [nearest_load $net $x $y] > [um $repeater_distance]} {
             set x $middle_x
             set y $middle_y
             puts "repeater for $name half-way along its route, [format %.0f [dbu $distance]] um from either end"
