@@ -742,6 +742,69 @@ The run was stopped there, so it has no final layout and no sign-off
 figure. The cause was not traced: whether the balanced tree changes what the
 rounds meet, or the load buffers' nets do it alone, is open.
 
+Twenty-fourth clean run: wen behind a load buffer
+--------------------------------------------------
+
+``make signoff`` of 35012fe from a clean checkout fails sign-off on four
+setup endpoints at slow in ``func`` and ``bist``: -0.0546 ns (-0.121 ns in
+all), from the weight store's ``wen`` register to weight slot 4's ``A_REN``.
+The goal (+0.25 ns) and the record (+0.489 ns and 3.1856 m of wire, from the
+twenty-second run) fail with it, with 3.2813 m of wire. That run was made
+outside this repository's runs, so we repeated it: the twenty-fourth clean run
+is ``make signoff`` of 35012fe on a fresh clone with an empty ``HOME`` and the
+default thread counts, from an empty build. Its routed database and first ECO
+round give the same figures as the twenty-third run's (setup -0.216 ns,
+hold +0.074 ns at fast after routing; 76 load buffers and 74 hold buffers in
+the first round), so the flow repeats across thread counts here.
+
+The path has 3.80 ns of slack on the routed database and 1.81 ns after the
+first ECO round, on the flow's extraction. ``wen`` drives two loads: the scan
+input of a DEM collar register about 20 um from it and a buffer 780 um south, which
+feeds the five macros. The net ran at 96% of the slew limit at slow, so the
+round's electrical step gave it a load buffer. Its route crosses the spine
+through the channel at x 1242 um, and ``buffer_at_drivers`` placed the
+buffer where that route runs farthest from the driver and from the loads'
+mean point, at (1242, 890). Both loads were then wired back from there. The
+register drove 0.632 pF at 1.99 ns of slew and the buffer 0.637 pF, against
+0.301 pF for the whole net before.
+
+.. list-table:: Weight slot 4's ``A_REN`` at slow, flow's extraction
+   :header-rows: 1
+
+   * - Stage
+     - ``wen`` load, pF
+     - ``wen`` slew, ns
+     - Arrival, ns
+     - Slack, ns
+   * - Routed
+     - 0.301
+     - 0.962
+     - 6.78
+     - +3.80
+   * - First ECO round
+     - 0.632 + 0.637
+     - 1.986
+     - 9.10
+     - +1.81
+   * - Final layout, sign-off (35012fe, make signoff from a clean checkout)
+     - 
+     - 
+     - 
+     - -0.0546
+
+The setup repair of the rounds sizes cells and swaps pins only, so it cannot
+undo such a detour. Twenty nets of the first round got a buffer half-way
+along their route, ``wen`` among them. The rule now keeps the buffer at the
+driver for a net that has a load within ``repeater_distance`` (500 um) of its
+driver. Nets whose loads all lie far away, such as the spine crossings that
+the rule was made for, still get it half-way along their route.
+
+Excerpts are in ``release_1_5/wen_path_clean24_route.txt`` and
+``release_1_5/wen_path_clean24_eco1.txt``. The twenty-fourth run was still in
+its ECO rounds when this record was written, so it has no final layout of its
+own. The sign-off figures above are those of the clean-checkout run of
+35012fe.
+
 Open
 ----
 
@@ -750,6 +813,10 @@ misses stay in ``signoff/pending`` until a run of the balanced tree ends
 ``make signoff`` with status 0: the south band's spread, whose cause is
 traced and which the tree stage now gives at 0.358 ns, and the capture check's
 edge condition, whose mended form has not run inside ``make signoff``. The
+setup miss of 35012fe (-0.0546 ns, ``wen`` to ``A_REN``), its goal and the
+record's setup and wire length are listed there too, with their figures.
+The load buffer rule that mends the setup path has no final layout yet. The
 crosstalk bound's setup in the twenty-third run's ECO rounds (-1.967 and
--1.878 ns, total -35.7 and -142.3 ns) is not traced. No release run of 1.5 has been made. Not run on this layout: the capture check's
-planted faults.
+-1.878 ns, total -35.7 and -142.3 ns) is not traced further, and whether the
+half-way load buffers cause it is open. No release run of 1.5 has been made.
+Not run on this layout: the capture check's planted faults.
