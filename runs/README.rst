@@ -431,12 +431,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0 (router)
      - 3.55
-   * - ``release_1_5.rst`` (twenty-fourth clean run, ``make signoff`` of 35012fe with default threads from an empty build: routed and first-round figures equal the twenty-third run's; ``wen`` to weight slot 4's ``A_REN`` +3.80 ns routed, +1.81 ns after the first round, behind a load buffer half-way along its route; the sign-off figure -0.0546 ns is the clean-checkout run of 35012fe)
+   * - ``release_1_5.rst`` (twenty-fourth clean run, ``make signoff`` of 35012fe with default threads from an empty build: routed and first-round figures equal the twenty-third run's; ``wen`` to weight slot 4's ``A_REN`` +3.80 ns routed, +1.81 and +1.80 ns after the first and second rounds, behind a load buffer half-way along its route; stopped in the third round; the sign-off figure -0.0546 ns is the clean-checkout run of 35012fe)
      - 35012fe
-     - first ECO round (the run went on)
-     - -0.248 (flow's extraction, one endpoint)
+     - second ECO round
+     - -0.233 (flow's extraction, one endpoint)
      - 
-     - +0.130 (fast)
+     - +0.135 (fast)
      - 0
      - 0 (router)
      - 3.55

@@ -786,6 +786,11 @@ register drove 0.632 pF at 1.99 ns of slew and the buffer 0.637 pF, against
      - 1.986
      - 9.10
      - +1.81
+   * - Second ECO round
+     - 0.460 + 0.235 + ...
+     - 1.462
+     - 9.12
+     - +1.80
    * - Final layout, sign-off (35012fe, make signoff from a clean checkout)
      - 
      - 
@@ -799,11 +804,13 @@ driver for a net that has a load within ``repeater_distance`` (500 um) of its
 driver. Nets whose loads all lie far away, such as the spine crossings that
 the rule was made for, still get it half-way along their route.
 
-Excerpts are in ``release_1_5/wen_path_clean24_route.txt`` and
-``release_1_5/wen_path_clean24_eco1.txt``. The twenty-fourth run was still in
-its ECO rounds when this record was written, so it has no final layout of its
-own. The sign-off figures above are those of the clean-checkout run of
-35012fe.
+In the second round the load step buffered both halves again, so ``wen``
+reaches the macros through four load and wire buffers, and the path held at
++1.80 ns. The twenty-fourth run was stopped in its third round, to free the
+cores for other work, so it has no final layout of its own. The 1.85 ns lost
+between its second round and the sign-off figure of the clean-checkout run of
+35012fe is not traced. Excerpts are in
+``release_1_5/wen_path_clean24_route.txt``, ``_eco1.txt`` and ``_eco2.txt``.
 
 Open
 ----
