@@ -21,11 +21,10 @@ signed-off layout, and it has the three defects that release 1.5's RTL mends
 (below), so the mends are not yet in a signed-off layout.
 
 The last finished layout of the main line with a run record here is of the
-build inputs of 143b527
-(the twenty-second clean run, record of release 1.5, Twenty-second clean run).
-Its `make signoff` gave **SIGNOFF PASS dbf_chip: 30 passed**, but exited with
-status 2, since two own checks of the back end failed. Both are listed in
-`signoff/pending`:
+build inputs of 143b527 (the twenty-second clean run, record of release 1.5,
+Twenty-second clean run). Its `make signoff` gave **SIGNOFF PASS dbf_chip: 30
+passed**, but exited with status 2, since two own checks of the back end
+failed. Both are listed in `signoff/pending`:
 
 - The south band's register clk arrivals at slow spread over 0.503 ns against
   the project's 0.50 ns (`make clock-tree-report`; north 0.282 ns).
@@ -51,22 +50,22 @@ buffer at the driver. No final layout of that rule has been made, so the
 setup miss stays open.
 
 The band spread's cause is traced (record of release 1.5, Tree stage: the
-bands' balance and offset): the south register tree reached the row of
-ungated registers along the spine's south edge through eight buffers, two of
-them wire buffers, 0.26 to 0.42 ns after the band's mean. The tree stage now
-balances each band, moving early units to later nets and hanging late ones on
-earlier nets behind short strings of tree buffers (c021abc), and holds the
-bands' offset with a stage ahead of the north tree (4602818). On the tree
-stage's estimate the south band spreads over 0.358 ns at slow, against
-0.683 ns before, with the bands' offset at +0.046 ns. The twenty-third clean
-run lays out 4602818 (record of release 1.5, Twenty-third clean run). On the
-flow's own extraction its routed database gives the south band 0.312 ns and
-the offset +0.173 ns at slow, and its first ECO round 0.297 ns and +0.171 ns.
-The ECO rounds did not converge on the crosstalk bound (setup -1.967 and
--1.878 ns, total -35.7 and -142.3 ns after the first and second rounds, on
-long nets behind the electrical repair's load buffers), which is not yet
-traced. The run was stopped after its second ECO round, so it has no final
-layout, and the mends remain unsigned.
+bands' balance and offset): the south register tree reached the row of ungated
+registers along the spine's south edge through eight buffers, two of them wire
+buffers, 0.26 to 0.42 ns after the band's mean. The tree stage now balances
+each band, moving early units to later nets and hanging late ones on earlier
+nets behind short strings of tree buffers (c021abc), and holds the bands'
+offset with a stage ahead of the north tree (4602818). On the tree stage's
+estimate the south band spreads over 0.358 ns at slow, against 0.683 ns
+before, with the bands' offset at +0.046 ns. The twenty-third clean run lays
+out 4602818 (record of release 1.5, Twenty-third clean run). On the flow's own
+extraction its routed database gives the south band 0.312 ns and the offset
++0.173 ns at slow, and its first ECO round 0.297 ns and +0.171 ns. The ECO
+rounds did not converge on the crosstalk bound (setup -1.967 and -1.878 ns,
+total -35.7 and -142.3 ns after the first and second rounds, on long nets
+behind the electrical repair's load buffers), which is not yet traced; whether
+the load buffer rule above helps there is open. The run was stopped after its
+second ECO round, so it has no final layout, and the mends remain unsigned.
 
 The main line holds the work of release 1.5. Its RTL mends three defects of
 release 1.4.1 (design review, Release 1.5 RTL mends): a pulse or tile strobe
@@ -74,15 +73,15 @@ held high across the release of `rst_n` or `CTRL.CORE_RESET` was taken as a
 new edge, a `GEOM` write during a window could round a word with parts of two
 `OUT_SHIFT` values, and a re-centering or `CORE_RESET` could move the receive
 FIFO's Gray read pointer several steps at once. `make check-strobe-reset`,
-`make check-geom-write` and `make check-rx-fifo` cover them in `make ci`. `make check-weight-map`
-(also an extra bench of sign-off) writes and reads the weight words at each
-slot's ends and in the slot codes past the last slot, with the combiner idle
-and enabled; a decode that takes slot 5 into the map fails it, which sign-off
-plants as a fault (`tests/faults/wgt_space_bound.patch`). In
-the back end every clock net above the leaf level is routed at twice the
-minimum spacing, the routed ECO rounds repair setup on the project's crosstalk
-bound, and the rx_clk register tree hangs one level down its clock gates'
-tree (record of release 1.5).
+`make check-geom-write` and `make check-rx-fifo` cover them in `make ci`.
+`make check-weight-map` (also an extra bench of sign-off) writes and reads the
+weight words at each slot's ends and in the slot codes past the last slot,
+with the combiner idle and enabled; a decode that takes slot 5 into the map
+fails it, which sign-off plants as a fault
+(`tests/faults/wgt_space_bound.patch`). In the back end every clock net above
+the leaf level is routed at twice the minimum spacing, the routed ECO rounds
+repair setup on the project's crosstalk bound, and the rx_clk register tree
+hangs one level down its clock gates' tree (record of release 1.5).
 
 No release run of 1.5 has been made. Every release is rebuilt from its own
 commit (record of the releases, Releases).
