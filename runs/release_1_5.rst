@@ -804,6 +804,16 @@ driver for a net that has a load within ``repeater_distance`` (500 um) of its
 driver. Nets whose loads all lie far away, such as the spine crossings that
 the rule was made for, still get it half-way along their route.
 
+A trial of the rule ran the first ECO round again on the twenty-fourth
+run's routed database (``flow/backend/eco.tcl`` of b09114f, 8 threads). Eight
+of the round's 76 load buffers went half-way along their route, against 20
+before. After the round, on the flow's extraction, setup read -0.239 ns at
+slow on one endpoint and hold +0.133 ns at fast, and the crosstalk bound's
+setup read -0.555 ns with -0.605 ns in all, against -1.967 ns and -35.7 ns in
+the round without the rule. So most of the bound's non-convergence came from
+the same buffers. The later rounds, the final layout and sign-off were not
+run on the rule.
+
 In the second round the load step buffered both halves again, so ``wen``
 reaches the macros through four load and wire buffers, and the path held at
 +1.80 ns. The twenty-fourth run was stopped in its third round, to free the

@@ -46,8 +46,10 @@ figures. The twenty-fourth clean run repeats that run and traces the path
 electrical step put a load buffer half-way along `wen`'s 2 mm route, and the
 register's load beside it was wired back from there, so `wen` went from
 0.30 to 1.27 pF and the path lost 2.0 ns. Such a net now keeps its load
-buffer at the driver. No final layout of that rule has been made, so the
-setup miss stays open.
+buffer at the driver. In a trial of the rule on the same routed database,
+the first ECO round ended with the crosstalk bound's setup at -0.555 ns
+(-0.605 ns in all), against -1.967 ns (-35.7 ns) without it. No final layout
+of that rule has been made, so the setup miss stays open.
 
 The band spread's cause is traced (record of release 1.5, Tree stage: the
 bands' balance and offset): the south register tree reached the row of ungated
@@ -63,8 +65,8 @@ extraction its routed database gives the south band 0.312 ns and the offset
 +0.173 ns at slow, and its first ECO round 0.297 ns and +0.171 ns. The ECO
 rounds did not converge on the crosstalk bound (setup -1.967 and -1.878 ns,
 total -35.7 and -142.3 ns after the first and second rounds, on long nets
-behind the electrical repair's load buffers), which is not yet traced; whether
-the load buffer rule above helps there is open. The run was stopped after its
+behind the electrical repair's load buffers), which is not yet traced beyond
+the load buffer rule's first-round trial above. The run was stopped after its
 second ECO round, so it has no final layout, and the mends remain unsigned.
 
 The main line holds the work of release 1.5. Its RTL mends three defects of
