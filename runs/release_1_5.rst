@@ -811,7 +811,8 @@ before. After the round, on the flow's extraction, setup read -0.239 ns at
 slow on one endpoint and hold +0.133 ns at fast, and the crosstalk bound's
 setup read -0.555 ns with -0.605 ns in all, against -1.967 ns and -35.7 ns in
 the round without the rule. So most of the bound's non-convergence came from
-the same buffers. The later rounds, the final layout and sign-off were not
+the same buffers. ``wen``'s buffer stayed at the register, and slot 4's
+``A_REN`` read +4.96 ns (``release_1_5/wen_path_trial_eco1.txt``). The later rounds, the final layout and sign-off were not
 run on the rule.
 
 In the second round the load step buffered both halves again, so ``wen``
