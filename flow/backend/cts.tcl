@@ -1624,6 +1624,37 @@ for {set round 1} {$round <= 2 * $band_balance_stages && [llength $stand_ins]} {
 if {$stand_in_count} {
     detailed_placement
 }
+
+# Buffers left without a load
+# The balance moves units' clock pins off their nets, and the stand-ins move leaf buffers off wire
+# buffers, so a buffer can be left driving nothing. In the twenty-fifth clean run three leaf buffers
+# and three wire buffers of the south tree were, and the final layout's data transition check
+# failed on their nets, which have no wire. Each such buffer is removed, and so in turn is a buffer
+# that drives only those.
+proc unloaded_buffers {} {
+    set buffers {}
+    foreach inst [$::block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]
+                || [regexp $::spare_cell_names [$inst getName]]} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL" && [llength [$out getITerms]] == 1 && ![llength [$out getBTerms]]} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+set unloaded_removed 0
+while {[llength [set unloaded [unloaded_buffers]]]} {
+    foreach inst $unloaded {
+        set out [[$inst findITerm X] getNet]
+        puts "[$inst getName] ([[$inst getMaster] getName]) drives no load on [$out getName]: removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr unloaded_removed
+    }
+}
+puts "band_balance: $unloaded_removed buffers without a load removed"
+
 estimate_parasitics -placement
 foreach band {north south} {
     lassign [balance_units $band] nets units
@@ -1816,6 +1847,11 @@ foreach inst [$block getInsts] {
     if {[[$inst findITerm CLK] getNet] eq "NULL"} {
         fail "[$inst getName] ($master) has no clock at the end of the tree stage"
     }
+}
+
+# Every buffer drives a load, since the band offset and the repairs follow the sweep above
+foreach inst [unloaded_buffers] {
+    fail "[$inst getName] drives no load at the end of the tree stage"
 }
 
 write_stage 4_1_cts
