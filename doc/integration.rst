@@ -875,13 +875,14 @@ the run's own checks failed, so ``make signoff`` ended with an error. One is
 the capture simulation (see Scan test). The other is the clk tree's band
 figures, where the south band's registers arrive over 0.503 ns at the slow
 corner against a limit of 0.50 ns; the tree stage has since taken the band
-balance and band offset steps (plan, Clocks and resets). Their one finished
-layout, from ``make signoff`` of 35012fe on a clean checkout, missed setup by
-0.0546 ns at slow, from the weight store's ``wen`` register to weight slot 4's
-``A_REN``. The routed ECO rounds had put ``wen``'s load buffer half-way along
-its route, and its load beside the register was wired back from there. The
-rounds now keep such a net's buffer at its driver, which no finished layout
-carries yet. The remaining own checks (TopMetal2 spacing,
+balance and band offset steps (plan, Clocks and resets), and the routed ECO
+rounds keep a net's load buffer at its driver when one of its loads is near
+it. The twenty-fifth clean run laid them out (bdcbb1f): sign-off passed, the
+south band spread over 0.306 ns and the capture check passed, but the data
+transition check failed on six clock buffers that the band balance had left
+without a load. The tree stage now removes such buffers (66bb5b4); no layout
+of that commit has finished yet, and these notes' figures are not renewed
+from the twenty-fifth run. The remaining own checks (TopMetal2 spacing,
 supply drop and current density at the typical and the fast peak, scan shift,
 reset outputs, outline, pad map, gate-level BIST, data transition at slow, hold
 buffers, weight address nets, spare cells, the paths between clocks, the

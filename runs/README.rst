@@ -440,3 +440,12 @@ One row for each run that decided something. Timing is at the slow corner in
      - 0
      - 0 (router)
      - 3.55
+   * - ``release_1_5.rst`` (twenty-fifth clean run, ``make signoff`` of bdcbb1f with an empty ``signoff/pending``: ECO rounds converge with the load buffer rule, 76, 6, 0 and 1 load buffers; SIGNOFF PASS 30; ``wen`` to slot 4's ``A_REN`` +4.957 ns; south band 0.306 ns; capture check and its planted faults pass; ``make check-slew`` fails on six clock buffers without a load, mended in the tree stage by 66bb5b4)
+     - bdcbb1f
+     - GDS, sign-off
+     - +0.561 (sign-off)
+     - 0
+     - +0.142 (fast)
+     - 0
+     - pass
+     - 3.55

@@ -823,18 +823,179 @@ between its second round and the sign-off figure of the clean-checkout run of
 35012fe is not traced. Excerpts are in
 ``release_1_5/wen_path_clean24_route.txt``, ``_eco1.txt`` and ``_eco2.txt``.
 
+Twenty-fifth clean run: sign-off of the main line
+-------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=14 BACKEND_THREADS=0-13
+SIGNOFF_CORES=14`` on a fresh clone of bdcbb1f with an empty ``HOME``. Its
+``build/`` began as a copy of the twenty-fourth run's (35012fe). The stage
+hashes matched through placement; the load buffer rule (b09114f) changed
+``flow/backend/lib.tcl``, so every stage from scan stitching on ran again.
+bdcbb1f holds the tree stage's band balance and offset (c021abc, 4602818),
+the load buffer rule and the capture check that draws further seeds
+(5051f35), and its ``signoff/pending`` is empty, so every miss fails the run.
+
+Scan stitching ended at 15:24, the tree stage at 15:40, global route at 15:49
+and detailed route at 16:19. The routed database is the twenty-third and
+twenty-fourth runs' again (their stages had the same inputs but for the
+rule, which only the ECO rounds use): global route's repair left -0.676 ns
+of setup at slow and +0.016 ns of hold at fast on its estimate, and detailed
+route 0 violations, with setup -0.216 ns at slow, hold +0.074 ns at fast and
+the crosstalk bound's setup -0.969 ns (-17.68 ns in all) on the flow's
+extraction. The first ECO round equals the rule's trial on the twenty-fourth
+run's routed database, figure for figure.
+
+.. list-table:: ECO rounds, flow's extraction and constraints, ns
+   :header-rows: 1
+
+   * - Round (ended)
+     - Load buffers
+     - Cells changed
+     - Nets routed again
+     - Setup, slow
+     - Hold, fast
+     - Bound setup, slow (TNS)
+   * - first (16:56)
+     - 76
+     - 546
+     - 1,191
+     - -0.239
+     - +0.133
+     - -0.555 (-0.605)
+   * - second (17:11)
+     - 6
+     - 62
+     - 167
+     - -0.227
+     - +0.142
+     - -0.531 (-0.531)
+   * - third (17:26)
+     - 0
+     - 7
+     - 26
+     - -0.241
+     - +0.142
+     - -0.555 (-0.555)
+   * - fourth (17:42)
+     - 1
+     - 2
+     - 5
+     - -0.248
+     - +0.142
+     - -0.577 (-0.577)
+
+Against the twenty-third run's rounds (76, then 27 load buffers, and the
+bound at -1.967 and -1.878 ns with -35.7 and -142.3 ns in all), the rounds
+converge: the second round changed 62 cells and the fourth two. The one
+endpoint left in the flow's figures is the ``irq`` output behind
+``scan_out_mux_5``, which the flow's constraints time with ``scan_en`` free
+and no sign-off mode times (``reports/6_final.txt``: -0.111 ns on the final
+database). On the flow's extraction of the third round, the bound read by
+``scripts/report_crosstalk_bound.tcl`` in ``func`` at slow, as sign-off's
+modes hold ``scan_en``, was +0.123 ns (from weight slot 2's ``macro_data[13]``
+to lane 2's ``product_i[23]``), and in ``shift`` no endpoint failed it.
+
+Fill and the final database ended at 17:44 and the GDS at 18:15.
+
+Sign-off ran from 18:15 and gave **SIGNOFF PASS dbf_chip: 30 passed** (LVS
+at 1,807 s, DRC at 4,857 s), with none of the seven rows that the earlier
+layouts had left in ``signoff/pending``. Setup at slow is +0.561 ns in
+``func`` and ``bist`` (``rx_data[2]`` into a tap weight register's scan input,
+``release_1_5/worst_setup_clean25.txt``) and hold +0.142 ns at fast (between
+two address registers of weight slot 0). Weight slot 4's ``A_REN``, which
+missed by 0.0546 ns in ``make signoff`` of 35012fe, reads +4.957 ns on
+sign-off's parasitics: ``wen``'s register drives 10 fF at 0.079 ns of slew
+into its load buffer beside it (``release_1_5/wen_path_clean25_final.txt``).
+Against the record of the twenty-second run, the run's main figures moved as
+follows; every one lies within the record's bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Twenty-second run (record)
+     - Twenty-fifth run
+     - Reason
+   * - Setup slack, ns
+     - +0.489
+     - +0.561
+     - the same path, ``rx_data[2]`` to a tap weight register's scan input,
+       after a different tree and ECO rounds; not traced further
+   * - Hold slack, ns
+     - +0.141
+     - +0.142
+     - another pair of registers at fast (two receive capture registers
+       before); 456 hold buffers against 559
+   * - Wire length, m
+     - 3.1856
+     - 3.1690
+     - the balanced tree and the load buffer rule; not traced net by net
+   * - Power at typ, mW
+     - 73.95
+     - 74.12
+     - not traced; the clock network takes 10.96 mW
+   * - Cell area, um2
+     - 837,973
+     - 836,578
+     - 103 fewer hold buffers; the rest not traced
+
+The run was made with ``SIGNOFF_FLAGS=--record``, so its sign-off wrote the
+figures into the clone's ``runs/signoff.csv``. Since an own check failed (below),
+that file was not taken into the main line, and the record stays the
+twenty-second run's.
+
+The own checks of the back end then ran. All passed but one: TopMetal2
+spacing, supply drop and current density at the typical and the fast peak
+(VDD 0.62 / 0.70%, VSS 0.67 / 0.76%; Metal1 at most 40.2% of its limit,
+``release_1_5/supply_clean25.txt``), scan shift, the capture check (seeds 1 to
+5, 0 bits wrong; seed 5 moved the ``D`` of the falling-edge register behind
+``spi_miso``), reset outputs, outline, pad map, gate-level BIST, weight
+address nets (1.14), spares, 456 hold buffers, the band figures (north 0.276
+ns, south 0.306 ns, offset +0.183 ns at slow, ``release_1_5/bands_clean25.txt``),
+the paths between clocks, power by corner, the crosstalk bound (setup +0.031
+ns, hold +0.092 ns) and the clock rule (479 nets). The data transition check
+(``make check-slew``) failed in every mode:
+
+.. code-block:: text
+
+   [FAIL] net of clkbuf_leaf_14_clk_south/X has no parasitics in build/signoff/dbf_chip/parasitics/slow_1p08V_125C.spef
+
+A scan of the run's databases found six buffers of the south tree with no
+load, present from the tree stage on: the leaf buffers of
+``clknet_leaf_4``, ``_5`` and ``_14_clk_south``, whose every unit the band
+balance had moved to other nets, and the wire buffers ``wire17409``,
+``wire17410`` and ``max_length17411``, whose leaf buffers had moved to
+stand-in strings (``release_1_5/slew_clean25.txt``). A net with only its
+driver gets no wire, so sign-off's extraction writes no parasitics for it,
+and the check fails on a driven net without them, as it should. The buffers
+also switch at 100 MHz for nothing and load the nets above them. The tree
+stage now removes a buffer left without a load, and in turn a buffer that
+drives only such buffers, and stops if one is left at its end (66bb5b4). With
+the six nets set aside in a copy of the check outside the repository, the
+worst data transition at slow was 0.845 ns on the other 162,722 pins in each
+mode; that figure is not the check's verdict.
+
+The capture check's three planted faults (``make
+check-scan-capture-faults``) were run on this run's netlist, as its target
+runs them but outside ``make``, on one core: each was seen, ``gate_sce`` with
+3,482 and 3,371 wrong bits, ``scan_en_high`` with 5,454 and 5,540 and
+``scan_en_rising`` with 3 and 2 on seeds 1 and 2.
+
+The hand-off views and the pictures ran after the checks. The README's picture
+is this run's final layout. ``make signoff`` exited with status 2.
+
+The twenty-sixth run, ``make signoff`` of 66bb5b4 on a fresh clone whose
+``build/`` began as a copy of this run's, began at 20:03. Its tree stage
+removed the six buffers (``band_balance: 6 buffers without a load removed``)
+and gave the bands' offset at +0.038 ns at slow on its estimate. It had not
+finished when this record was written.
+
 Open
 ----
 
-No layout of the main line is signed off. The twenty-second run's two own
-misses stay in ``signoff/pending`` until a run of the balanced tree ends
-``make signoff`` with status 0: the south band's spread, whose cause is
-traced and which the tree stage now gives at 0.358 ns, and the capture check's
-edge condition, whose mended form has not run inside ``make signoff``. The
-setup miss of 35012fe (-0.0546 ns, ``wen`` to ``A_REN``), its goal and the
-record's setup and wire length are listed there too, with their figures.
-The load buffer rule that mends the setup path has no final layout yet. The
-crosstalk bound's setup in the twenty-third run's ECO rounds (-1.967 and
--1.878 ns, total -35.7 and -142.3 ns) is not traced further, and whether the
-half-way load buffers cause it is open. No release run of 1.5 has been made.
-Not run on this layout: the capture check's planted faults.
+The twenty-fifth run's layout (bdcbb1f) passed sign-off, and ``make signoff``
+failed on it only in the data transition check, on six clock buffers without
+a load, which ``signoff/pending`` lists as ``data_slew``. The tree stage's
+mend (66bb5b4) has no finished layout yet, so no run
+of release 1.5 has ended ``make signoff`` with status 0, and the record is
+not renewed. No release run of 1.5 has been made.

@@ -10,92 +10,56 @@ which is interpolated from a DEM held on chip. The chip is one flat level,
 
 ![dbf_chip final layout](runs/chip_layout.png)
 
-*Final layout of the twenty-second clean `make signoff` run (build inputs of
-143b527), drawn by `make readme-image`: the macro spine with its two crossing
+*Final layout of the twenty-fifth clean `make signoff` run (bdcbb1f), drawn
+by `make readme-image`: the macro spine with its two crossing
 channels, the angle macros at the north edge and the pad ring with bond pads.*
 
 ## Status
 
-No layout of the main line is signed off. Release 1.4.1 (1b397d7) is the last
-signed-off layout, and it has the three defects that release 1.5's RTL mends
-(below), so the mends are not yet in a signed-off layout.
+The main line's last finished layout is that of `make signoff` of bdcbb1f, the
+twenty-fifth clean run (record of release 1.5, Twenty-fifth clean run).
+Sign-off passed on it: **SIGNOFF PASS dbf_chip: 30 passed**, with setup +0.561
+ns at slow and hold +0.142 ns at fast. Its figures lie within the record's
+bounds (`runs/signoff.csv`, from the twenty-second clean run), which is not
+renewed, since the run did not pass as a whole. One own check of the back end
+failed, so `make signoff` did not end with status 0: `make check-slew` found
+six buffers of the south clock tree that drive no load, left so by the tree
+stage's band balance, and whose nets therefore have no wire and no parasitics
+in sign-off's extraction (`data_slew` in `signoff/pending`). The tree stage
+now removes such buffers and stops if one is left (66bb5b4); no layout of that
+commit has finished yet, so the layout is not yet closed. Every other own
+check of the run passed, the south band's spread (0.306 ns) and the capture
+check among them.
 
-The last finished layout of the main line with a run record here is of the
-build inputs of 143b527 (the twenty-second clean run, record of release 1.5,
-Twenty-second clean run). Its `make signoff` gave **SIGNOFF PASS dbf_chip: 30
-passed**, but exited with status 2, since two own checks of the back end
-failed. Both are listed in `signoff/pending`:
+Release 1.4.1 (1b397d7) is the last released and fully signed-off layout. It
+has the three defects that release 1.5's RTL mends (design review, Release
+1.5 RTL mends): a pulse or tile strobe held high across the release of
+`rst_n` or `CTRL.CORE_RESET` was taken as a new edge, a re-centering or
+`CORE_RESET` could move the receive FIFO's Gray read pointer several steps at
+once, and a `GEOM` write during a window could round a word with parts of two
+`OUT_SHIFT` values. `make check-strobe-reset`, `make check-rx-fifo` and `make
+check-geom-write` cover the mends in `make ci`; each fails on the RTL before
+them. `make check-weight-map` (also an extra bench of sign-off) writes and
+reads the weight words at each slot's ends and in the slot codes past the
+last slot, with the combiner idle and enabled; a decode that takes slot 5
+into the map fails it, which sign-off plants as a fault
+(`tests/faults/wgt_space_bound.patch`).
 
-- The south band's register clk arrivals at slow spread over 0.503 ns against
-  the project's 0.50 ns (`make clock-tree-report`; north 0.282 ns).
-- The capture check's seeds 1 and 2 compared 34,540 and 34,452 bits with 0
-  wrong, but neither moved the `D` of the falling-edge register behind
-  `spi_miso`, which the check demands. The check now runs further seeds until
-  one does; on this netlist seed 5 does. The mended check has not yet run
-  inside `make signoff`.
+In the back end every clock net above the leaf level is routed at twice the
+minimum spacing, the routed ECO rounds repair setup on the project's
+crosstalk bound and keep an electrical load buffer at its driver when the net
+has a load within `repeater_distance` of it, and the tree stage balances each
+band's register arrivals, holds the bands' offset and removes tree buffers
+left without a load (record of release 1.5).
 
-Every other own check of that run passed.
-
-`make signoff` of 35012fe, the balanced tree's layout, fails sign-off on
-setup at slow in `func` and `bist`: -0.0546 ns on four endpoints, from the
-weight store's `wen` register to weight slot 4's `A_REN`, and with it the
-setup goal and the record's setup and wire length (3.2813 m against
-3.1856 m). These five items are listed in `signoff/pending` with their
-figures. The twenty-fourth clean run repeats that run and traces the path
-(record of release 1.5, Twenty-fourth clean run): the first ECO round's
-electrical step put a load buffer half-way along `wen`'s 2 mm route, and the
-register's load beside it was wired back from there, so `wen` went from
-0.30 to 1.27 pF and the path lost 2.0 ns. Such a net now keeps its load
-buffer at the driver. In a trial of the rule on the same routed database,
-the first ECO round ended with the crosstalk bound's setup at -0.555 ns
-(-0.605 ns in all), against -1.967 ns (-35.7 ns) without it. No final layout
-of that rule has been made, so the setup miss stays open.
-
-The band spread's cause is traced (record of release 1.5, Tree stage: the
-bands' balance and offset): the south register tree reached the row of ungated
-registers along the spine's south edge through eight buffers, two of them wire
-buffers, 0.26 to 0.42 ns after the band's mean. The tree stage now balances
-each band, moving early units to later nets and hanging late ones on earlier
-nets behind short strings of tree buffers (c021abc), and holds the bands'
-offset with a stage ahead of the north tree (4602818). On the tree stage's
-estimate the south band spreads over 0.358 ns at slow, against 0.683 ns
-before, with the bands' offset at +0.046 ns. The twenty-third clean run lays
-out 4602818 (record of release 1.5, Twenty-third clean run). On the flow's own
-extraction its routed database gives the south band 0.312 ns and the offset
-+0.173 ns at slow, and its first ECO round 0.297 ns and +0.171 ns. The ECO
-rounds did not converge on the crosstalk bound (setup -1.967 and -1.878 ns,
-total -35.7 and -142.3 ns after the first and second rounds, on long nets
-behind the electrical repair's load buffers), which is not yet traced beyond
-the load buffer rule's first-round trial above. The run was stopped after its
-second ECO round, so it has no final layout, and the mends remain unsigned.
-
-The main line holds the work of release 1.5. Its RTL mends three defects of
-release 1.4.1 (design review, Release 1.5 RTL mends): a pulse or tile strobe
-held high across the release of `rst_n` or `CTRL.CORE_RESET` was taken as a
-new edge, a `GEOM` write during a window could round a word with parts of two
-`OUT_SHIFT` values, and a re-centering or `CORE_RESET` could move the receive
-FIFO's Gray read pointer several steps at once. `make check-strobe-reset`,
-`make check-geom-write` and `make check-rx-fifo` cover them in `make ci`.
-`make check-weight-map` (also an extra bench of sign-off) writes and reads the
-weight words at each slot's ends and in the slot codes past the last slot,
-with the combiner idle and enabled; a decode that takes slot 5 into the map
-fails it, which sign-off plants as a fault
-(`tests/faults/wgt_space_bound.patch`). In the back end every clock net above
-the leaf level is routed at twice the minimum spacing, the routed ECO rounds
-repair setup on the project's crosstalk bound, and the rx_clk register tree
-hangs one level down its clock gates' tree (record of release 1.5).
-
-No release run of 1.5 has been made. Every release is rebuilt from its own
-commit (record of the releases, Releases).
-
-Also open: no ATPG patterns, no IBIS models, glitch noise and signal-net
-electromigration not analysed, the gate-level BIST check without the flop's
-10 ps delay, the `rtl/rx_fifo.sv:83` mutant survivor, and the capture check's
-planted faults (`make check-scan-capture-faults`), not run on this layout. No
-noise analysis is installed, so the crosstalk bound is an estimate. The locked
-bench checks `spi_miso`'s level only in the turnaround, and `make
-check-spi-release` checks it from the enable after a read that ended high.
-What the checks leave out is in the notes on the checks (Notes on the checks).
+Open: the layout of 66bb5b4 and its `make signoff`, no release run of 1.5, no
+ATPG patterns, no IBIS models, glitch noise and signal-net electromigration
+not analysed, the gate-level BIST check without the flop's 10 ps delay, and
+the `rtl/rx_fifo.sv:83` mutant survivor. No noise analysis is installed, so
+the crosstalk bound is an estimate. The locked bench checks `spi_miso`'s
+level only in the turnaround, and `make check-spi-release` checks it from the
+enable after a read that ended high. What the checks leave out is in the
+notes on the checks (Notes on the checks).
 
 Files kept outside the build and CI, with the commit at which each runs:
 
@@ -111,48 +75,48 @@ run at 9e9f866 (release 1.2.1).
 
 ## Targets
 
-Release 1.5's targets, from the twenty-second clean run (build inputs of
-143b527), against release 1.4.1's release run (sixteenth clean run, build
-inputs of 1b397d7):
+Release 1.5's targets, from the twenty-fifth clean run (bdcbb1f), against
+release 1.4.1's release run (sixteenth clean run, build inputs of 1b397d7):
 
-| Release 1.5 target | Release 1.4.1 | Main line, 143b527 |
+| Release 1.5 target | Release 1.4.1 | Main line, bdcbb1f |
 |---|---|---|
-| Crosstalk bound, setup at slow on sign-off's parasitics, every mode, at least 0 (own report, an estimate) | -1.311 ns on 102 endpoints | +0.055 ns |
-| Crosstalk bound, hold at slow / fast, at least 0 | -0.076 / -0.075 ns | +0.247 / +0.087 ns |
-| Clock nets above the leaf level at twice the minimum spacing (own report) | 0 of 458 | 459 nets on the rule, every one |
+| Crosstalk bound, setup at slow on sign-off's parasitics, every mode, at least 0 (own report, an estimate) | -1.311 ns on 102 endpoints | +0.031 ns |
+| Crosstalk bound, hold at slow / fast, at least 0 | -0.076 / -0.075 ns | +0.276 / +0.092 ns |
+| Clock nets above the leaf level at twice the minimum spacing (own report) | 0 of 458 | 479 nets on the rule, every one |
 | Strobe held across reset, `GEOM` write during a window, FIFO read pointer after a flush (`make ci`) | the three defects present | the three checks pass (each fails on the RTL before the mends) |
-| Capture cycle simulated on the final netlist (own check) | seed 1: 34,650 bits compared, 0 wrong | seeds 1 and 2: 34,540 and 34,452 bits compared, 0 wrong; failed, since neither moved the falling-edge register's `D` (missed, in `signoff/pending`) |
-| Setup, every mode, slow, at least +0.25 ns (goal) | +0.500 ns | +0.489 ns, `rx_data[2]` into a tap weight register's scan input; the worst functional path +1.098 ns |
-| Hold, every mode and corner, at least +0.10 ns (goal) | +0.141 ns | +0.141 ns at fast, between two receive capture registers |
-| Each band's register clk arrivals at slow within 0.50 ns (own script) | north 0.276 ns, south 0.455 ns | north 0.282 ns, south 0.503 ns (missed, in `signoff/pending`) |
-| Bands' clk offset at slow, at most 0.25 ns (own script) | +0.197 ns | +0.241 ns |
-| Hold buffers, at most 764 (own check) | 692 | 559 |
-| Weight address nets, routed over driver-to-sink distance, at most 1.5 (own script) | 1.16 | 1.16 |
-| Data transition at slow, core pins, at most 1.0 ns | 0.905 ns | 0.813 ns |
-| Power at typ on the locked workload, at most 90.0 mW (goal) | 74.57 mW | 73.95 mW |
-| Power at slow / typical / fast, workload and peak (own report) | 61.19 / 74.57 / 91.52 mW and 81.55 / 99.91 / 123.88 mW | 60.65 / 73.95 / 90.82 mW and 81.03 / 99.30 / 123.19 mW |
-| Every logic cell within 250 um of a spare group (own check) | 225.1 um, 54 groups | 225.7 um, 54 groups |
+| Capture cycle simulated on the final netlist (own check) | seed 1: 34,650 bits compared, 0 wrong | seeds 1 to 5: 34,452 to 34,820 bits each, 0 wrong; seed 5 moved the falling-edge register's `D` |
+| Capture check on its three planted faults (`make check-scan-capture-faults`) | not run | each fault seen (run on this netlist outside `make signoff`) |
+| Setup, every mode, slow, at least +0.25 ns (goal) | +0.500 ns | +0.561 ns, `rx_data[2]` into a tap weight register's scan input; the worst functional path +1.100 ns |
+| Hold, every mode and corner, at least +0.10 ns (goal) | +0.141 ns | +0.142 ns at fast, between two address registers of weight slot 0 |
+| Each band's register clk arrivals at slow within 0.50 ns (own script) | north 0.276 ns, south 0.455 ns | north 0.276 ns, south 0.306 ns |
+| Bands' clk offset at slow, at most 0.25 ns (own script) | +0.197 ns | +0.183 ns |
+| Hold buffers, at most 764 (own check) | 692 | 456 |
+| Weight address nets, routed over driver-to-sink distance, at most 1.5 (own script) | 1.16 | 1.14 |
+| Data transition at slow, core pins, at most 1.0 ns (own check) | 0.905 ns | failed: six clock buffers without a load have no parasitics; 0.845 ns on the other 162,722 pins (the check's measure, run with those nets set aside outside the project) |
+| Power at typ on the locked workload, at most 90.0 mW (goal) | 74.57 mW | 74.12 mW |
+| Power at slow / typical / fast, workload and peak (own report) | 61.19 / 74.57 / 91.52 mW and 81.55 / 99.91 / 123.88 mW | 60.79 / 74.12 / 91.04 mW and 81.17 / 99.47 / 123.41 mW |
+| Every logic cell within 250 um of a spare group (own check) | 225.1 um, 54 groups | within 250 um, 54 groups |
 | Pad ring and die area | pad map of release 1.2.1, 6,842,444 um2 | unchanged, `make check-pad-map` PASS, 6,842,444 um2 |
 | Sign-off | SIGNOFF PASS 30 / `--release` SIGNOFF PASS 31 | SIGNOFF PASS 30 / no `--release` run |
-| Exit status of `make signoff` | 0 | 2 (two own checks failed) |
+| Exit status of `make signoff` | 0 | 2 (the data transition check failed) |
 
 The specification's targets in the same run:
 
-| Target (specification) | Measured (twenty-second clean run) | Check |
+| Target (specification) | Measured (twenty-fifth clean run) | Check |
 |---|---|---|
 | One sample per 8 core cycles | 8.000 | bench `test=workload` |
 | Latency pin to pin fixed, at most 40 cycles | 27 under frequency lock, 32 at most with rx_clk 100 ppm fast | bench |
-| Setup and hold at slow with 5% OCV, hold at fast as well | setup +0.489 ns and hold +0.141 ns, the worst over func, shift, bist and capture at three corners | slack |
+| Setup and hold at slow with 5% OCV, hold at fast as well | setup +0.561 ns and hold +0.142 ns, the worst over func, shift, bist and capture at three corners | slack |
 | Clock uncertainty 0.3 ns setup, 50 ps hold | in every mode's SDC | sdc |
-| Receive bus 4.5 / 1.0 ns against rx_clk, output bus 4.0 / 1.0 ns against tx_clk at 8 pF, SPI 40 ns | receive 1.75 / 1.49 ns, output 1.10 / 1.12 ns, `spi_mosi` +4.013 ns, `spi_miso` +2.505 ns of slack at worst | slack, `make views` |
+| Receive bus 4.5 / 1.0 ns against rx_clk, output bus 4.0 / 1.0 ns against tx_clk at 8 pF, SPI 40 ns | every path to and from these ports met in sign-off's slack check, every mode and corner; `spi_mosi` +3.834 ns and `spi_miso` +2.500 ns of setup slack at slow (`make views`); the bus margins were not read out of this run | slack, `make views` |
 | Core utilization 56% at RTL freeze, rectangular core fixed then | 55.7% placed at freeze (706a5da); 62.0% final; core 2222.40 x 1595.16 um | placement, own outline check |
 | Die area within the outline fixed at RTL freeze (at most 6,842,500 um2) | 6,842,444 um2 | goals |
-| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires on Metal2 to Metal5 (3.186 m); supply on TopMetal1/2 and Metal5 straps over the macros | routing, grid |
-| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power 0.345% (4.13 mV); own check at 1.25 x the typical peak (99.30 mW): VDD 0.62%, VSS 0.67%; at 1.25 x the fast corner's peak `VDD` current: VDD 0.70%, VSS 0.76% | ir, own supply checks |
-| Current density under 70% of the DC limit at 125 C, 1.25 x peak | worst of each rail: VDD Metal1 30.4%, VSS Metal1 33.1%; at the fast corner's peak, VDD Metal1 34.3%, VSS Metal1 37.4% | own supply checks |
+| Signals on Metal1 to Metal5; ring and grid on TopMetal1 and TopMetal2, Metal5 straps | signal wires on Metal2 to Metal5 (3.169 m); supply on TopMetal1/2 and Metal5 straps over the macros | routing, grid |
+| Static IR drop 2% per rail at 1.25 x peak power, from the 12 core supply pads | at the workload's power 0.348% (4.17 mV); own check at 1.25 x the typical peak (99.47 mW): VDD 0.62%, VSS 0.67%; at 1.25 x the fast corner's peak `VDD` current: VDD 0.70%, VSS 0.76% | ir, own supply checks |
+| Current density under 70% of the DC limit at 125 C, 1.25 x peak | worst of each rail: VDD Metal1 30.1%, VSS Metal1 35.6%; at the fast corner's peak, VDD Metal1 34.0%, VSS Metal1 40.2% | own supply checks |
 | Seal ring and fill in the final GDS | seal ring, metal and active fill drawn; 0 markers of the kit's deck with density | drc |
 | Pads: 44 signal, 6 + 6 core supply, 5 + 5 I/O supply, sides as planned | 66 pads, as the pad map (unchanged, `make check-pad-map` PASS) | `make check-pad-map` |
-| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift and capture (40 ns clocks) and bist; scan shift through all six chains of the final netlist, 0 bits wrong; capture, 0 bits wrong on two seeds (the check failed on its edge condition) | slack, own scan checks |
+| Modes: functional, scan shift at 25 MHz, BIST | timed in func, shift and capture (40 ns clocks) and bist; scan shift through all six chains of the final netlist, 0 bits wrong; capture, 0 bits wrong on five seeds | slack, own scan checks |
 | MBIST passes in simulation of the final netlist | sign-off's gatesim of `test=bist` and `test=bist_fault` on the final netlist, and the own run of both (PASS) | gatesim, `make check-bist-gate` |
 | About 31,000 standard cells, 10 SRAM macros | 36,591 logic cells and 972 spare cells; 11 macros (9 of 1024x32, 2 of 256x32) | size, own spare check |
 
