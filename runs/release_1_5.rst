@@ -986,9 +986,13 @@ is this run's final layout. ``make signoff`` exited with status 2.
 
 The twenty-sixth run, ``make signoff`` of 66bb5b4 on a fresh clone whose
 ``build/`` began as a copy of this run's, began at 20:03. Its tree stage
-removed the six buffers (``band_balance: 6 buffers without a load removed``)
-and gave the bands' offset at +0.038 ns at slow on its estimate. It had not
-finished when this record was written.
+removed the six buffers (``band_balance: 6 buffers without a load removed``).
+On its estimate at slow the south band spread over 0.382 ns after the
+balance, against 0.358 ns in the twenty-fifth run, and the bands' offset was
++0.038 ns. Global route ended at 20:28 with no overflow (demand 451,522,
+17.57%); its repair left -0.847 ns of setup at slow and -0.064 ns of hold at
+fast (-0.117 ns in all) on its estimate, where the twenty-fifth run's left
+-0.676 and +0.016 ns. The run had not finished when this record was written.
 
 Open
 ----
